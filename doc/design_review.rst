@@ -1,0 +1,272 @@
+========================
+Tigress-PB design review
+========================
+
+Each row is a fault that was shown in the plan of the block, by a concrete
+case worked through it, before design work began. The fix is part of the
+specification, and the last column names the testbench run, Murphi model, script
+or sign-off check that covers it. Rows R15 and R16 come from a second check of
+the revised plan. Testbench runs are given by their names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - At ``TICK_SHIFT`` 3, packet A (release 1007) is appended to tick 125
+       ahead of packet B (release 1001). B waits behind A and leaves at
+       1008 + L, seven cycles late, so the latency depends on arrival order.
+       With a 128-cycle tick the error would reach 127 cycles.
+     - Serious
+     - Release is resolved to one tick. A release time rounds up to a tick
+       boundary, and all descriptors of a slot fall due in the first cycle
+       of its tick.
+     - ``release`` run with two packets in one tick in reverse release order,
+       with the ``release_cycles`` and ``release_jitter_cycles`` goals
+   * - R2
+     - With a 16-cycle tick the scheduler takes slot 40 at cycle 637, and a
+       packet due at 640 completes at 638. It either starts a new list that
+       waits a whole turn of 4,096 cycles, or the walk stops at the old tail
+       and the packet's cells are never freed.
+     - Serious
+     - Slot tails are flip-flops, the slot in service stays open and its
+       walk follows the live tail, and a slot closes only when no append to
+       it is in the enqueue pipeline.
+     - ``model/pipeline.m``, and the ``release`` and ``tick_shift`` runs with
+       releases from now to now + 3 ticks at every ``TICK_SHIFT``
+   * - R3
+     - The four beats of a burst of epoch E are accepted in cycles q-2 to
+       q+1, and the request for E in cycle q. The controller does not return
+       the burst, the block has freed its cells, and the packet is lost.
+     - Serious
+     - The request for E is raised only when no burst of E is open, no burst
+       of E is opened after it, "before" means an earlier cycle, and a staged
+       cell is freed only once the controller has accepted its beat.
+     - ``model/buffer.m``, and the ``staging`` run whose controller accepts
+       the request at every offset of an open burst
+   * - R4
+     - One-cell packets arrive every cycle at ``TICK_SHIFT`` 0 with a
+       100-cycle delay. Each cycle needs a tail read and a head read on the
+       single calendar read port, and descriptor appends and walk reads
+       collide one cycle in four, so the block settles near 0.875 cells per
+       cycle.
+     - Serious
+     - Slot tails are flip-flops, so the calendar read port serves only the
+       scheduler. Descriptor writes pass a four-entry buffer that forwards to
+       the walk.
+     - ``workload`` run with a one-cell packet every cycle, with the
+       ``in_cells_per_cycle`` and ``out_cells_per_cycle`` goals of 0.999
+   * - R5
+     - With a 16-cycle tick a 2,000-cycle delay is near, so 2,000 cells
+       would be held against 1,024. ``s_axis_tready`` falls and the input
+       settles near 0.51 cells per cycle.
+     - Serious
+     - ``TICK_SHIFT`` is limited to 0 to 3, and the specification derives
+       the largest usable value at each rate (2 at 400G, 3 at 100G).
+     - ``workload`` run at ``TICK_SHIFT`` 2 with the longest near delay at
+       full rate
+   * - R6
+     - A far cell takes four bank accesses. The two reads are tied to their
+       chains' banks and meet one cycle in four, and the first grant order let
+       the ingress write take the staging-out bank, so far traffic cannot
+       reach one cell per cycle.
+     - Serious
+     - Both reads are granted before the writes, and the specification states
+       the far rate (about 0.75 cells per cycle at 4 banks).
+     - ``staging`` run, with ``FIGURE far_cells_per_cycle``
+   * - R7
+     - With one far FIFO at ``TICK_SHIFT`` 0, two 256-cell packets of a later
+       epoch stand ahead of packet X of epoch S+3. When S+3 is requested, X
+       is reached at cycle 512 or later and leaves more than 320 cycles late.
+     - Serious
+     - One far list for each of epochs S+3 to S+6 and one for later epochs,
+       served earliest first. At the request, the unsent packets of the epoch
+       go to the enqueue unit.
+     - ``model/buffer.m``, and the ``staging`` run with a long far packet
+       ahead of a nearer one
+   * - R8
+     - A switch from 400G to 100G stops the core clock for 3 to 5 cycles
+       while ``s_axis_tready`` and ``m_axis_tvalid`` stay high, so a partner
+       on a running clock repeats or loses a beat at each of its edges.
+     - Serious
+     - ``tpb_rate_ctrl`` closes all ports before the switch (readies low,
+       raised valids accepted, then valids low) and reopens them on the new
+       clock. ``rate_ack`` gives the rate in effect.
+     - Rate-switch script (20 switches under traffic, scoreboard at the
+       ports), and the ``rate_switch`` run
+   * - R9
+     - With ``core_rst_n`` released through a core-domain synchronizer, a
+       switch that resets with both gates closed never sees a core edge and
+       stays in reset. One that resets to the high branch is dead when only
+       the 100G PLL runs.
+     - Serious
+     - Each line domain has its own reset synchronizer in the switch, both
+       gates are closed in reset, the branch follows the synchronized
+       ``rate_sel``, and the core reset is released only once a branch runs.
+     - ``core_reset`` run at each rate and during a switch, and the
+       four-state reset simulation
+   * - R10
+     - The ASAP7 clock gate model passes no constant from its enable, so case
+       analysis on the enable leaves the unused line clock on all core
+       registers, and paths between the line clocks are timed with a 6 ps
+       edge. The merged flow constraints also timed ``scan_clk`` against the
+       line clocks at 117.6 ps.
+     - Serious
+     - Case analysis is placed on the unused gate's output at the OR input.
+       The flow reads ``func400`` with ``scan_clk`` physically exclusive with
+       the line clocks.
+     - ``signoff run --early`` in all three modes (``sdc``, ``constrained``,
+       ``exceptions``) in CI, and the report of the clocks that reach the
+       core registers in each mode
+   * - R11
+     - With a toggle handshake, an APB reset clears the APB side's toggle.
+       The core sees a change and loads the reset configuration, so
+       ``TICK_SHIFT`` and ``DUP_GAP`` change under traffic.
+     - Serious
+     - The APB reset is synchronized into the core, which ignores the
+       crossing while it is asserted. The APB registers then reload from the
+       core's copy.
+     - ``apb_reset`` run with the reset in mid-traffic and an access in the
+       first cycle after it
+   * - R12
+     - Routed north and south, the staging buses put 1,024 wires over each
+       33.25 um bank column, against 692 M5 and 346 free M7 tracks, which
+       fills 74% to 99% of them.
+     - Serious
+     - The staging-out chain runs east on M6 beside the egress chain (768 of
+       1,312 tracks) and turns north in the east band. Only the staging-in
+       bus runs down the columns (49%).
+     - Global-route congestion map of the first placed run, kept with its
+       run record
+   * - R13
+     - The 40 ps macro clock lead at SS is about 22 ps at FF, and a scan flop
+       gives 25 to 40 ps, against the 63 ps needed at some 2,700
+       register-driven macro inputs.
+     - Serious
+     - The lead is kept, and one or two ``HB1xp67`` cells are added at each
+       input, about 4,000 cells counted in the 50,000, with the ``HB*`` cells
+       allowed in the flow.
+     - ``slack`` at FF in the first full pass, with the hold-cell count in
+       its run record
+   * - R14
+     - 330 ps of insertion delay with a 5% derate is 346.5 ps of the 350 ps
+       allowed, and ASAP7 trees of this size take 260 to 300 ps before any
+       mux.
+     - Serious
+     - The test mux joins the rate switch as the third gated branch of one
+       OR3, the tree is SLVT on M5 and M6, and 305 ps is budgeted at SS.
+     - Skew and insertion script at every corner after clock tree synthesis,
+       and ``clocks``
+   * - R15
+     - A core reset stops the core clock, so the registered ready and valid
+       outputs freeze, possibly at 1, and a partner can transfer into or out
+       of logic that is in reset.
+     - Serious
+     - Each core-side ready and valid output is ANDed with the output of the
+       core reset synchronizer, which is asserted asynchronously.
+     - ``core_reset`` run that checks all readies and valids low from the
+       assertion with the core clock stopped, and the four-state reset
+       simulation
+   * - R16
+     - After a rate switch the ports reopen on the new core clock before the
+       partners can have changed theirs, so beats pass between clocks of
+       different rates.
+     - Serious
+     - ``rate_ack`` changes while the ports are still closed, and they reopen
+       only once the synchronized ``rate_peer`` shows that the partners run
+       at the new rate.
+     - ``rate_switch`` run with partners that change ``rate_peer`` late, and
+       the rate-switch script
+   * - M1
+     - The data flow called a packet near when its last copy fell in the
+       window, while the time rules used its first copy's epoch. A first copy
+       129 ticks ahead was near by one rule and far by the other.
+     - Minor
+     - Only the epoch rule of the first copy stands.
+     - ``model/buffer.m``, and the ``staging`` run with packets on both sides
+       of the epoch boundary
+   * - M2
+     - The rate-switch check passed 470 ps pulses, but half of 941.176 ps is
+       470.588 ps.
+     - Minor
+     - Pulses must be at least half the 400G period, 470.588 ps, measured
+       with sub-picosecond resolution. The rounded figure of 470.6 ps would
+       fail the 400G clock's own phases, so it is not used.
+     - Rate-switch script
+   * - M3
+     - At 5 banks there are 1,280 cells, but one 64x64 register file holds
+       only 1,024 counts.
+     - Minor
+     - A second reference-count macro is used at 5 banks.
+     - None while ``NUM_BANKS`` is 4. The macro count follows ``NUM_BANKS``,
+       and ``macros`` runs at the count chosen.
+   * - M4
+     - A ``TICK_SHIFT`` change while far packets sit in external memory
+       requests them at the wrong time or never.
+     - Minor
+     - The block is idle only with no far packet outstanding, and a
+       ``TIMING`` write is refused otherwise.
+     - ``tick_shift`` run with a ``TIMING`` write while a far packet is
+       outstanding
+   * - M5
+     - Near a distance of 2\ :sup:`31` cycles, the 26-bit epoch difference
+       and the 32-bit time difference disagree.
+     - Minor
+     - Delays of 2\ :sup:`30` cycles or more are dropped and counted.
+     - ``limits`` run with delays of 2\ :sup:`30` - 1 and 2\ :sup:`30`
+   * - M6
+     - A core reset alone in mid-packet cuts a packet at the ports, and the
+       next beat is taken as a first beat with a random tag.
+     - Minor
+     - The specification states what each port does across a reset of either
+       domain alone, cut packets included, and the integration notes name the
+       partners that share ``core_rst_n``.
+     - ``core_reset`` run with the reset in mid-packet at each port and an
+       access in the first cycle after it
+   * - M7
+     - At 15 copies, 768 descriptors cover only 51 packets.
+     - Minor
+     - The specification states it as a capacity limit.
+     - ``limits`` run that fills the descriptors with packets of 15 copies
+   * - M8
+     - The clock switch was placed both at the center of the block and by
+       the south pins.
+     - Minor
+     - It is placed just inside the south clock pins, and the trunk runs
+       north.
+     - Floorplan check script
+   * - M9
+     - An M9 strap pitch of about 10 um puts one strap in three over a
+       reserved M7 stripe.
+     - Minor
+     - The strap pitch is a multiple of 6.144 um, with each M9 strap centered
+       in a free span.
+     - Floorplan check script, and ``grid``
+   * - M10
+     - Over the link macros and the south macro row one bump cell reaches
+       about 4.7 W/mm\ :sup:`2`, which scales to about 3.8% drop.
+     - Minor
+     - Drop is checked per 50 um bump cell with the power of each macro, and
+       the straps are widened there.
+     - ``ir``
+   * - M11
+     - If the old line clock stops before its gate closes, the new branch
+       never opens.
+     - Minor
+     - None in the block, which cannot open a branch without the old clock.
+       Both line clocks must run through a switch, and the integration notes
+       say so.
+     - ``rate_switch`` run and rate-switch script, both with the two clocks
+       running
+   * - M12
+     - 65-byte frames at a full 400G line need 1.11 cells per cycle, more
+       than the one cell per cycle that is specified.
+     - Minor
+     - None. It is a limit of the requirements, stated in the specification.
+     - ``workload`` run with back-to-back 65-byte frames at one cell per
+       cycle

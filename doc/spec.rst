@@ -1,0 +1,836 @@
+========================
+Tigress-PB specification
+========================
+
+.. Figures that the RTL and synthesis fix. Each is set once here from measurement.
+
+.. |release_latency| replace:: 6
+.. |sweep_cycles| replace:: 64
+.. |append_cycles| replace:: 8
+.. |cell_area| replace:: 8,500
+.. |core_area| replace:: 74,100
+.. |core_side| replace:: 272
+
+Tigress-PB (``tigress_pb``) holds the packets of one 400G port for a programmed
+delay and sends each one at its release time, as many times as its copy count
+asks. The chip places eight of them, one per port. The block is one flat
+hardened macro in ASAP7, clocked at 1.0625 GHz at 400G and at 644.53125 MHz at
+100G, with about 50,000 placed cells and 18 SRAM macros.
+
+Data flow
+=========
+
+A packet arrives on the 512-bit ingress stream, one 64-byte cell per beat. The
+first beat carries the release time and the copy count in ``s_axis_tuser``. The
+block drives its own time base on ``s_axis_time``, so the upstream impairment
+engine stamps release times in the same count.
+
+The ingress writer takes a free cell for each beat and writes it in the same
+cycle into a bank that the bank arbiter chooses. Consecutive cells of one
+packet are placed in different banks. Each cell has a link entry that points to
+its successor, and the link entry is written one or more cycles after the cell,
+when the link macro of its bank is not being read. A packet is complete when its
+last cell and all of its link entries are written.
+
+A complete packet is near or far by the epoch rule (see `Near and far
+packets`_). For a near packet the enqueue unit appends one descriptor per copy
+to the calendar slot of that copy's release tick. A far packet gets one
+descriptor on the far list of its epoch, and the staging-out engine writes it to
+the external memory controller.
+
+The release scheduler serves the 256 calendar slots in turn. All descriptors
+in a slot is due in the first cycle of the slot's tick, and the scheduler hands
+the descriptors to the egress reader in list order. The egress reader walks the
+cell chain at one cell per cycle onto the egress stream. The reference-count
+store counts the copies sent, and the last copy frees each cell as it is read.
+The staging-in engine requests each far epoch before it is due, writes the
+returned packets into free cells and passes them to the enqueue unit like
+ingress packets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``tigress_pb``
+     - Top level with the ports, units and macros
+   * - ``tpb_clock_switch``
+     - Glitch-free switch of the two line clocks and the scan clock, its reset
+       synchronizers, and the test clock mux of the APB domain
+   * - ``tpb_reset_sync``
+     - Reset synchronizer of each domain, held inactive in test mode
+   * - ``tpb_apb_regs``
+     - APB slave, configuration, counters and the handshake into the core
+   * - ``tpb_rate_ctrl``
+     - Closes the ports around a rate switch and grants it
+   * - ``tpb_ingress``
+     - Stream intake, tag capture, drops, cell writes and deferred link writes
+   * - ``tpb_free_cells``
+     - Free bitmap and free-cell cache of each bank
+   * - ``tpb_bank_arbiter``
+     - Matches the four requesters to the banks every cycle
+   * - ``tpb_bank``
+     - Two data macros, a link macro, the link write queue and the read select
+   * - ``tpb_enqueue``
+     - Descriptor allocation, copies, slot appends and the far lists
+   * - ``tpb_calendar``
+     - Slot heads in a macro, slot tails and non-empty bits in flip-flops
+   * - ``tpb_desc_store``
+     - The four descriptor macros and their write buffer
+   * - ``tpb_sched``
+     - Time base, ticks, slot service, list walk and epoch requests
+   * - ``tpb_refcount``
+     - Read-modify-write of the reference counts with forwarding
+   * - ``tpb_egress``
+     - Chain walk, copy accounting, frees and the egress stream
+   * - ``tpb_stage_out``
+     - Far list walk, write bursts and frees
+   * - ``tpb_stage_in``
+     - Read bursts and their cell writes
+
+Each macro sits behind a ``tpb_sram_*`` wrapper, and clock gates, clock ORs and
+synchronizers sit behind ``tpb_clock_gate``, ``tpb_clock_or`` and ``tpb_sync``.
+
+Storage
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 8 50
+
+   * - Store
+     - Macro
+     - Count
+     - Organization
+   * - Cell data
+     - ``fakeram7_256x256``
+     - 8
+     - Two per bank, bits 255:0 in the low macro and 511:256 in the high one
+   * - Cell links
+     - ``fakeram7_256x32``
+     - 4
+     - One per bank, one entry per cell
+   * - Descriptors
+     - ``fakeram_256x64``
+     - 4
+     - 1,024 descriptors, macro ``ptr[1:0]``, row ``ptr[9:2]``
+   * - Calendar
+     - ``fakeregfile_128x64``
+     - 1
+     - Head of slot ``s`` in word ``s[7:1]``, bits 31:0 for even and 63:32 for
+       odd slots, written with the mask
+   * - Reference counts
+     - ``fakeregfile_64x64``
+     - 1
+     - One 4-bit count per head cell, word ``head[9:4]``, nibble ``head[3:0]``
+
+The bank count is ``NUM_BANKS`` in ``tpb_pkg`` and is 4. It may be set from 3 to
+5 after synthesis, and capacity, staging rate and macro count follow it. At 5
+banks the 1,280 cells need a second reference-count macro. A cell pointer is 10
+bits, with the bank in bits 9:8 and the index in bits 7:0.
+
+All macros read in one cycle with 218 ps from clock to data and 50 ps of setup
+and hold. These figures come from a typical-only model, so the timing figures
+below that use them is an estimate.
+
+Link entries and descriptors
+----------------------------
+
+.. list-table:: Link entry, written for each cell
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 9:0
+     - Next cell (not used on the last cell)
+   * - 10
+     - Last cell of the packet
+   * - 16:11
+     - Bytes minus one of this cell (63 on all cells but the last)
+   * - 31:17
+     - Zero
+
+.. list-table:: Near descriptor, one per copy on a slot list
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 9:0
+     - Next descriptor
+   * - 19:10
+     - Head cell
+   * - 23:20
+     - Copy count of the packet (1 to 15)
+   * - 24
+     - Discard (walk and free the chain, send nothing)
+   * - 25
+     - Late
+   * - 63:26
+     - Zero
+
+.. list-table:: Far descriptor, one per packet on a far list
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 9:0
+     - Next descriptor
+   * - 19:10
+     - Head cell
+   * - 23:20
+     - Copy count
+   * - 29:24
+     - Bytes minus one of the last cell
+   * - 61:30
+     - Release time
+   * - 63:62
+     - Zero
+
+Bank arbitration
+----------------
+
+A bank serves one access per cycle on its data macros, and the arbiter grants it
+in the request's own cycle. The egress read is always granted. The staging-out
+read is granted unless the egress holds its bank. The ingress write then takes
+any remaining bank that has a free cell and is not the bank of its previous
+cell, starting with the next bank in rotation, and the staging-in write takes a
+bank left after that. Read data leaves the macros in the next cycle through the
+read select of the bank that was read.
+
+A bank's link macro is read together with its data macros. In a cycle when no
+reader holds the bank, it writes one entry from the bank's link write queue.
+
+Time and release
+================
+
+The time base ``now`` is a 32-bit count of core cycles. It starts from 0 when a
+core reset ends and wraps at 2\ :sup:`32`. It stops only while the core clock is
+stopped during a rate switch, so release times count core cycles and not
+nanoseconds. Times and epochs compare by serial-number arithmetic.
+
+A tick is 2\ :sup:`TICK_SHIFT` cycles, with ``TICK_SHIFT`` from 0 to 3. Slot =
+tick mod 256 and epoch = tick / 64. For a packet with release time R and copy
+count C, copy i (0 to C-1) has the release tick
+
+   T\ :sub:`i` = ceil(R / 2\ :sup:`TICK_SHIFT`) + i * ``DUP_GAP``
+
+with ``DUP_GAP`` from 0 to 4 ticks. Copy i is due in cycle T\ :sub:`i` *
+2\ :sup:`TICK_SHIFT`. The copies of one packet span at most 56 ticks.
+
+Release latency and resolution
+------------------------------
+
+The release resolution is one tick. All descriptors in a slot are due in the
+first cycle of its tick, whatever its release time within the tick.
+
+The release latency L is |release_latency| cycles. When the egress is idle and
+no earlier descriptor is waiting, the first beat of a copy due in cycle n is
+valid on ``m_axis`` in the cycle in which ``s_axis_time`` shows n + L. L is the
+same at both rates and all values of ``TICK_SHIFT``, and is at most 10. The emulator's
+delay calibration subtracts L and rounds to the tick, so a copy leaves between L
+and L + 2\ :sup:`TICK_SHIFT` - 1 cycles after its release time.
+
+Due copies leave in slot order, and within a slot in list order. The egress
+sends one beat per cycle while ``m_axis_tready`` is high, across copy and packet
+boundaries.
+
+Late copies and the slot in service
+-----------------------------------
+
+The slot in service stays open until its tick has ended and its walk has
+reached the live tail. A copy whose release tick is at or behind the slot in
+service is appended to the slot in service and sent in that service after the
+copies already in it. It is counted late (``LATE``) if the packet's release time
+has passed when it is appended.
+
+The append follows the packet's last beat by up to |append_cycles| cycles when no
+reader holds a bank that the packet's link entries need. So, with the egress
+idle, a first copy whose release tick begins before the cycle of the last beat
+is always counted late, and a copy whose release time is more than
+|append_cycles| cycles after that cycle is counted late only under bank
+contention.
+
+Intake rules
+------------
+
+The delay of a packet is R minus the value of ``s_axis_time`` in the cycle in
+which its first beat is accepted, as a signed 32-bit number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Copy count 0
+     - All beats are accepted and dropped, and ``DROP_COPY0`` counts the packet
+   * - Delay of 2\ :sup:`30` or more
+     - All beats are accepted and dropped, and ``DROP_DELAY`` counts the
+       packet
+   * - Negative delay
+     - Copies whose release tick is at or behind the slot in service are
+       appended to it and counted late
+   * - More than 256 cells
+     - The first 256 cells are freed through one discard descriptor in the slot
+       in service, the rest is accepted and dropped, and ``DROP_OVERSIZE``
+       counts the packet
+
+Copies and the reference count
+==============================
+
+The reference-count store holds the number of copies already sent for each head
+cell. The egress reads it when it starts a copy and writes it one cycle later,
+with forwarding between back-to-back copies in one word. The copy that reads C-1
+is the last one. It writes 0 and frees each cell of the chain as it reads it.
+After a core reset the store is cleared by a sweep of |sweep_cycles| cycles, and
+no port opens until the sweep has ended.
+
+Each slot list is a FIFO that ends in an allocated, unfilled placeholder. An
+append fills the placeholder and links a new one in a single descriptor write.
+Slot tails and non-empty bits are flip-flops, so an append never reads the
+calendar, whose read port serves only the scheduler. Descriptor writes pass a
+four-entry buffer that writes to a macro the walk is not reading and forwards to
+the walk. A slot closes, frees its placeholder and clears its non-empty bit only
+in a cycle in which no append to it is in the enqueue pipeline.
+
+Near and far packets
+====================
+
+A packet is near when the epoch of its first copy's tick is at most two more
+than the service epoch S, and far otherwise. A near first copy is then at most
+191 ticks ahead of the slot in service and its last copy at most 247, within the
+256 slots.
+
+A far packet is placed on one of five far lists: one for each of epochs S+3 to
+S+6 and one for all later epochs. The staging-out engine takes the earliest
+non-empty list first and writes the packet as one burst with its staging
+descriptor and the epoch of its first copy. It frees each cell when the
+controller accepts that cell's beat.
+
+When the service epoch becomes S, the block requests epoch S+2. It raises the
+request only when no burst of epoch S+2 is open, and after raising it opens no
+burst of S+2. A packet of an epoch that has already been requested is passed to
+the enqueue unit with no cell read. Epochs are requested once each and in order.
+The controller returns all bursts of the requested epoch whose last beat it
+accepted in a cycle before the one in which it accepted the request. This leaves
+the controller 128 ticks between the request and the start of the epoch, less
+the time to finish a burst that was open when S began.
+
+Capacity and throughput
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Resource
+     - Limit
+     - Derivation
+   * - Cells
+     - 1,024
+     - 256 per bank at 4 banks
+   * - Packet length
+     - 256 cells
+     - Longer packets are dropped
+   * - Copies of a packet
+     - 1 to 15
+     - 4-bit count, 0 drops the packet
+   * - Descriptors for copies
+     - at least 768
+     - 1,024 less one placeholder per non-empty slot (256 at most)
+   * - Packets of 15 copies
+     - 51
+     - 768 / 15
+   * - Delay
+     - below 2\ :sup:`30` cycles
+     - 1.01 s at 400G, 1.67 s at 100G
+
+The ingress holds ``s_axis_tready`` low at a first beat while fewer than 17
+descriptors are free, and on any beat while no bank it may use has a free cell.
+
+The block sustains one cell in and one cell out per cycle for near traffic,
+one-cell packets included. A full 400G line of 65-byte frames (85 bytes on the
+wire) needs 588 million packets of two cells per second, which is 1.11 cells per
+cycle. This exceeds the one cell per cycle that the block is specified for, so
+such traffic is held back by ``s_axis_tready``.
+
+Near horizon and TICK_SHIFT
+---------------------------
+
+A near packet holds its cells until its last copy has been read. With one copy
+the cells stay on chip for up to 191 ticks. With C copies the input can reach
+at most 1/C cells per cycle, because the egress sends one cell per cycle. At 400G the input can reach one cell per
+cycle, and the worst case is one copy. At 100G the line carries at most 0.456
+cells per cycle (65-byte frames at 644.53125 MHz), and the worst case is two
+copies with ``DUP_GAP`` 4 (195 ticks at 0.456 cells per cycle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 23 23
+
+   * - ``TICK_SHIFT``
+     - Tick (cycles)
+     - Near horizon (cycles)
+     - Cells held at 400G
+     - Cells held at 100G
+   * - 0
+     - 1
+     - 191
+     - 191
+     - 89
+   * - 1
+     - 2
+     - 382
+     - 382
+     - 178
+   * - 2
+     - 4
+     - 764
+     - 764
+     - 356
+   * - 3
+     - 8
+     - 1,528
+     - 1,528
+     - 712
+
+Against 1,024 cells, the largest usable ``TICK_SHIFT`` is 2 at 400G and 3 at
+100G. At 400G, 3 exceeds the store even for full cells at line rate (0.735
+cells per cycle, 1,123 cells). At ``TICK_SHIFT`` 2 and one-cell packets every
+cycle, the 764 copies and up to 192 placeholders take 956 of the 1,024
+descriptors. The reset value of ``TICK_SHIFT`` is 2. ``TICK_SHIFT`` and
+``DUP_GAP`` can be written only while the block is idle, with no packet on chip
+and none outstanding in external memory.
+
+Far rate
+--------
+
+A far cell takes four bank accesses: the ingress write, the staging-out read,
+the staging-in write and the egress read. Both reads are tied to the bank of
+their chain's next cell, and at 4 banks the two chains meet on one bank in one
+cycle out of four, when the staging-out read waits. So far traffic alone runs at
+about 0.75 cells per cycle, which is just above the 0.735 cells per cycle of
+full cells at 400G and below the rate of short packets. The staging run of the
+testbench measures it (``far_cells_per_cycle``).
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - Clock
+     - Frequency
+     - Period
+     - Drives
+   * - ``clk_line_hi``
+     - 1.0625 GHz
+     - 941.176 ps
+     - The core at 400G
+   * - ``clk_line_lo``
+     - 644.53125 MHz
+     - 1,551.515 ps
+     - The core at 100G
+   * - ``apb_pclk``
+     - 100 MHz
+     - 10 ns
+     - The APB registers
+   * - ``scan_clk``
+     - 100 MHz
+     - 10 ns
+     - All scan flops in shift mode
+
+Each of the three core clock sources passes a clock gate of its own, and an OR3
+combines the gated clocks into the core clock. The rate mux and the test mux
+are therefore one stage. The enables of the two line branches come from
+synchronizers in their own domains and are cross-coupled, so a branch opens only
+after the other branch's enable, synchronized into its domain, is low. No core
+clock pulse is narrower than half the 400G period (470.588 ps, checked with sub-picosecond resolution). ``test_mode``
+closes both line branches and opens the scan branch. A second mux of two gates
+and an OR2 selects ``scan_clk`` for the APB domain in test mode. Unit clock
+gates, with their test enable on ``scan_en``, follow the OR3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 44 16
+
+   * - Mode
+     - Constraints
+     - Case analysis
+     - Core clock
+   * - ``func400``
+     - ``constraints/func400.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0, low and scan branches 0
+     - ``clk_line_hi``
+   * - ``func100``
+     - ``constraints/func100.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0, high and scan branches 0
+     - ``clk_line_lo``
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - ``test_mode`` 1, ``scan_en`` 1, high and low branches 0
+     - ``scan_clk``
+
+The case value of an unused branch is set on its gate's output at the OR input,
+because the ASAP7 gate model passes no constant from its enable. Clocks are
+created on the four clock ports only, and no clock group is declared
+asynchronous. Each crossing and asynchronous input is bounded by a maximum
+delay of 0.941 ns that ignores clock latency, with its hold check removed. The
+flow reads ``func400`` with ``test_mode`` and ``scan_en`` free and ``scan_clk``
+physically exclusive with the line clocks.
+
+Setup uncertainty is 3% of the period (28.2 ps at 400G, 46.5 ps at 100G and
+300 ps on the 10 ns clocks) and hold uncertainty is 8 ps. Derates are 5% on
+cells and wires and 10% on the macros.
+
+Rate switch
+===========
+
+``rate_sel`` selects 400G when 1 and 100G when 0. ``rate_ack`` gives the rate at
+which the core runs, and ``rate_peer`` the rate at which the stream and staging
+partners run, in the same coding. When the synchronized ``rate_sel`` changes,
+``tpb_rate_ctrl`` switches in four steps.
+
+#. It closes the ports. All readies fall at once, and no new valid is raised.
+   A valid that is already high stays high until its transfer. The ports close
+   between beats, also inside a packet or burst, and the partner keeps the rest
+   until they reopen.
+#. Once no beat or request is raised, it changes the select of the clock
+   switch, which closes the old branch and then opens the new one.
+#. Once the core runs on the new clock, it changes ``rate_ack``, with the ports
+   still closed.
+#. Once the synchronized ``rate_peer`` equals ``rate_ack``, it reopens the
+   ports.
+
+No transfer can happen while the core clock is stopped or while the partners
+run at the other rate. Copies that fall due while the ports are closed leave when
+they reopen, in order. Both line clocks must run through the whole switch,
+because the new branch opens only after the old gate has closed in its own
+domain. ``rate_sel`` must stay stable until ``rate_ack`` equals it.
+
+Resets
+======
+
+``core_rst_n`` resets the core and the clock switch, and ``apb_presetn`` resets
+the APB domain. Each is asserted asynchronously at its synchronizer and released
+synchronously. All flip-flops outside the clock switch and the reset
+synchronizers has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one.
+
+During a core reset the clock switch holds both line gates closed, so the core
+clock stops. Every core-side ready and valid output (``s_axis_tready``,
+``m_axis_tvalid``, ``stg_wr_valid``, ``stg_rq_valid`` and ``stg_rd_ready``) is
+the AND of its register with the output of the core reset synchronizer, and
+falls at once when the reset is asserted, clock or no clock. When
+``core_rst_n`` is released, each line branch leaves reset in its own domain and
+the switch opens the branch that the synchronized ``rate_sel`` names. The core
+reset synchronizer is released only after that branch runs, so the synchronous
+resets of the core see clock edges.
+
+Core reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Ports
+     - During the reset
+     - After it
+   * - ``s_axis_tready``
+     - Low from the assertion. The beats already accepted of a packet are
+       lost.
+     - Stays low until the sweep and the configuration reload have ended. The
+       next accepted beat is taken as a first beat.
+   * - ``s_axis_time``
+     - Not valid
+     - Counts from 0
+   * - ``m_axis_tvalid``
+     - Low from the assertion. A copy being sent is cut without ``tlast``.
+     - Nothing held before the reset is sent
+   * - ``stg_wr_valid``
+     - Low from the assertion. A burst may be cut without ``stg_wr_last``.
+     - Nothing held before the reset is written
+   * - ``stg_rq_valid``
+     - Low from the assertion. An unaccepted request is withdrawn.
+     - Requests follow the new time base
+   * - ``stg_rd_ready``
+     - Low from the assertion. A returned burst may be cut.
+     - Opens with the other ports
+   * - ``rate_ack``
+     - Not valid
+     - Gives the running rate before any port opens
+   * - Other stream and channel outputs
+     - Not valid
+     - Valid only with their valid
+   * - Stream and channel inputs
+     - Ignored
+     - Taken only while their ready is high
+   * - Scan pins
+     - Not affected
+     - Not affected
+   * - APB
+     - ``STATUS`` and ``ID`` answer at once, with ``STATUS`` bit 3 set. Every
+       other access waits.
+     - Counters read 0. The core reloads its configuration from the APB
+       registers.
+
+APB reset alone
+---------------
+
+While ``apb_presetn`` is low, no APB access is served and the core ignores the
+crossing. The core keeps its configuration, its counters and its traffic, and
+every port outside the APB goes on as before. After
+the reset the APB registers reload from the core's copy, and an access that
+arrives before the reload has ended waits. If the two resets overlap, the
+configuration returns to its reset values, and a write made after the APB reset
+has ended takes effect once the core runs.
+
+In test mode the reset synchronizers are held inactive.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The macros take 27,070 um\ :sup:`2`: eight data macros of 33.25 x 84 um, four
+link macros of 8.36 x 42 um, four descriptor macros of 16.72 x 42 um, the
+calendar of 8.36 x 33.6 um and the reference-count macro of 8.36 x 28 um. About
+50,000 cells, a fifth of them scan flops, take |cell_area| um\ :sup:`2`. At
+48% utilization the core is (27,070 + |cell_area|) / 0.48 = |core_area|
+um\ :sup:`2`, a square of |core_side| um, which meets the aspect limit of 1 to
+1.3. The outline is fixed at RTL freeze from the synthesized cell area.
+
+Placement
+---------
+
+The eight data macros form an array in the middle, four bank columns of two.
+The low macros form the lower row in R0 and the high macros the upper row in MX,
+so the address and control pins of both meet on the array's center line. All
+macro pins face west, and each bank column has a channel at least 14 um
+wide on its west side for its write register, read select and hold buffers. The
+array is 168 um tall and 189 um wide without the link macros.
+
+The four link macros and the arbiter are placed on the center line between bank
+columns 1 and 2, which keeps the loop from a link macro through the arbiter to a
+bank's address pins under 200 um of wire. The ingress band lies along the west
+edge and the egress band along the east edge. The staging engines lie in a band
+along the north edge, with one staging-in register set above each bank channel.
+The descriptor, calendar and reference-count macros stand in a row along the
+south edge, with the scheduler, enqueue unit and APB block above them. The clock
+switch is placed just inside the clock pins in the middle of the south edge, and
+the clock trunk runs north from it to the center of the array.
+
+Routing
+-------
+
+Signals use M1 to M7, and M8 and M9 carry only power. A third of the M7 tracks
+(32 tracks in every 96, a period of 6.144 um) is kept free by routing blockages
+for the chip's SerDes lane buses, and no power via stack uses those stripes.
+
+The ingress write bus and the egress and staging-out read chains run east and
+west on M6 over the macro rows, sliced by bit to the macros' pin heights. Each
+row carries 256 bits of each, 768 wires against the 1,312 M6 tracks of an 84 um
+row (59%). The staging-out chain turns north in the east band. Only the
+staging-in bus runs north and south, down each bank column. Over a 33.25 um
+column that is 512 wires against 692 M5 tracks and the 346 free M7 tracks of the
+519 there (49%).
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Edge
+     - Pins
+     - Layers
+     - Interfaces
+   * - West
+     - 647
+     - M4, M6
+     - Ingress stream
+   * - East
+     - 579
+     - M4, M6
+     - Egress stream
+   * - North
+     - 1,212
+     - M5
+     - Staging channels
+   * - South
+     - 128
+     - M5
+     - APB, clocks, reset, rate and scan
+
+Timing budgets
+==============
+
+Critical paths
+--------------
+
+The four paths below limit the 400G period at SS (941 ps). The macro
+clock-to-data and the 55 ps setup at a macro include the 10% derate, and 20 ps
+is allowed for local skew. At 100G each path gains
+592 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 10 10
+
+   * - Path
+     - Parts (ps)
+     - Total
+     - Slack
+   * - Cell chain, link macro to bank address
+     - 240 macro, 150 arbiter and select, 100 wire, 55 setup, 28 uncertainty,
+       20 skew
+     - 593
+     - 348
+   * - Descriptor walk, descriptor to descriptor address
+     - 240 macro, 100 next-pointer select and forwarding, 50 wire, 55 setup,
+       28 uncertainty, 20 skew
+     - 493
+     - 448
+   * - Reference count, read to masked write
+     - 240 macro, 90 nibble select and forwarding, 60 decrement and compare,
+       30 wire, 55 setup, 28 uncertainty, 20 skew
+     - 523
+     - 418
+   * - Bank read to egress register
+     - 240 macro, 80 four-stage OR, 125 wire, 15 register setup,
+       28 uncertainty, 20 skew
+     - 508
+     - 433
+
+The macros' clock pins are tapped about 40 ps ahead of the registers that feed
+them, which costs the register-to-macro paths 40 ps.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the block's registers, not
+from the clock pin, because the chip's partners are clocked from a balanced tree
+of their own. The SDC gives each port delay a reference pin for this, so the
+insertion delay cancels and each path keeps its share of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Ports
+     - External
+     - Inputs, pin to register
+     - Outputs, register to pin
+   * - Ingress (45%)
+     - 424 ps
+     - 518 ps
+     - 518 ps
+   * - Egress (40%)
+     - 376 ps
+     - 565 ps
+     - 565 ps
+   * - Staging (50%)
+     - 471 ps
+     - 471 ps
+     - 471 ps
+
+Each share still loses the setup uncertainty (28 ps) and the skew of the port
+register from the mean (at most 30 ps on ASAP7 by sign-off's clock rule). At 100G
+each share grows by 287 ps or more.
+
+Hold
+----
+
+Hold at a macro input needs 55 ps (the 50 ps hold time with the 10% derate)
+plus 8 ps of uncertainty at all corners. At FF a scan flop gives 25 to 40 ps from clock to
+data, and the 40 ps clock lead of the macros shrinks to about 22 ps, which
+leaves 1 to 16 ps short. One or two ``HB1xp67`` cells (about 15 ps each at FF)
+close it on each of the about 2,700 register-driven macro inputs. That is about
+4,000 cells in the bank channels, counted in the 50,000, and the ``HB*`` cells
+are not excluded from the flow.
+
+The minimum port delays are 0 from the mean clock arrival, so an input
+register needs its hold time, its own lead on the mean arrival and 8 ps of
+uncertainty from the pin-to-register path. That is met by the input buffer and
+wire on most ports, and hold repair adds delay cells where it is not.
+
+Insertion delay
+---------------
+
+Insertion delay is budgeted at SS, where it is largest, without derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Delay (ps)
+   * - Clock switch (gate and OR3)
+     - 55
+   * - Trunk, 140 um
+     - 55
+   * - Tree to the unit clock gates
+     - 120
+   * - Unit clock gate
+     - 35
+   * - Leaves
+     - 40
+   * - Total, against 350 allowed
+     - 305
+
+The 45 ps margin covers the 5% derate (15 ps). The tree is SLVT on M5 and M6
+with a non-default rule, and logic is mapped LVT and RVT first, so SLVT stays
+under 32% of cells. The 40 ps macro lead counts against the 80 ps skew limit.
+The tree after the OR3 is shared by both line clocks and must meet hold at both
+periods.
+
+Power and IR drop
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Load
+     - Power (mW)
+   * - Eight ``fakeram7_256x256`` at 8 mW
+     - 64
+   * - Ten other macros at 3 mW
+     - 30
+   * - Logic (estimate)
+     - 50
+   * - Total
+     - 144
+
+Over |core_area| um\ :sup:`2` this is about 2 W/mm\ :sup:`2` and 206 mA at
+0.7 V. Each rail may drop 3% of 0.7 V, which is 21 mV, measured from the M9
+pads. The block takes the whole 3%, because the chip feeds the pads straight
+from the bumps above them and adds no on-die drop. The grid is the M1 and M2
+rails, M8 and M9 straps at a pitch that is a multiple of 6.144 um with each M9
+strap centered in a free span of M7, via stacks between them, and a macro grid
+down to each macro's M4 supply pins. It is fed at one VDD and one VSS bump every
+50 um, each under a 16 um pad on M9.
+
+At the average density the drop is estimated at 1.6% (11 mV). The bump cells
+over the link macros and the south macro row reach about 4.7 W/mm\ :sup:`2`,
+which scales to 3.8%, so the straps are widened there. Drop is checked per rail
+and per 50 um bump cell with each macro's own power.
+
+Protocol models
+===============
+
+Two Murphi models check the buffer protocol before its RTL is written, at the
+smallest size at which requests collide. ``model/buffer.m`` models the messages
+of cells, links, copies, frees and staging epochs, and treats any message that a
+state does not expect as an error. ``model/pipeline.m`` models the enqueue and
+scheduler pipeline cycle by cycle, with its tables and the stalls and bypasses
+stated here. Both check ownership, data, order and deadlock. ``make model`` runs
+them.
