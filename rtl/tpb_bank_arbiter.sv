@@ -1,0 +1,246 @@
+// Bank arbiter
+
+module tpb_bank_arbiter
+  import tpb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // Egress read
+  input  logic eg_rd_valid,
+  input  cell_t eg_rd_cell,
+  output logic [DATA_BITS-1:0] eg_rd_data,
+  output logic [LINK_WORD_BITS-1:0] eg_rd_link,
+
+  // Stage-out read
+  input  logic so_rd_valid,
+  input  cell_t so_rd_cell,
+  output logic so_rd_grant,
+  output logic [DATA_BITS-1:0] so_rd_data,
+  output logic [LINK_WORD_BITS-1:0] so_rd_link,
+
+  // Ingress write
+  input  logic in_wr_valid,
+  input  logic [NUM_BANKS-1:0] in_wr_avoid,
+  output logic in_wr_grant,
+  output cell_t in_wr_cell,
+
+  // Stage-in write
+  input  logic si_wr_valid,
+  input  logic [NUM_BANKS-1:0] si_wr_avoid,
+  output logic si_wr_grant,
+  output cell_t si_wr_cell,
+
+  // Free cells
+  input  logic [NUM_BANKS-1:0] cell_avail,
+  input  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] cell_next,
+  output logic [NUM_BANKS-1:0] cell_take,
+
+  // Bank controls
+  output logic [NUM_BANKS-1:0] bank_ce,
+  output logic [NUM_BANKS-1:0] bank_we,
+  output logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_addr,
+  output logic [NUM_BANKS-1:0] bank_write_ingress,
+  output logic [NUM_BANKS-1:0] bank_read,
+  output logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_read_index,
+
+  // Bank read data
+  input  logic [NUM_BANKS-1:0][DATA_BITS-1:0] bank_rd_data,
+  input  logic [NUM_BANKS-1:0][LINK_WORD_BITS-1:0] bank_rd_link,
+
+  // Stage-in link queues
+  input  logic [BANK_BITS-1:0] si_lk_bank,
+  input  logic [NUM_BANKS-1:0] bank_si_lk_room,
+  input  logic [NUM_BANKS-1:0][LINK_COUNT_BITS-1:0] bank_si_lk_count,
+  output logic si_lk_room,
+  output logic [5:0] si_lk_pending
+);
+
+  logic [BANK_BITS-1:0] eg_bank;
+  logic [BANK_BITS-1:0] so_bank;
+  logic [INDEX_BITS-1:0] eg_index;
+  logic [INDEX_BITS-1:0] so_index;
+  logic [NUM_BANKS-1:0] eg_hit;
+  logic [NUM_BANKS-1:0] so_want;
+  logic [NUM_BANKS-1:0] so_hit;
+  logic [NUM_BANKS-1:0] reader;
+  logic [NUM_BANKS-1:0] in_ok;
+  logic [NUM_BANKS-1:0] si_ok;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] in_block;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] si_block;
+  logic [NUM_BANKS-1:0] in_pick;
+  logic [NUM_BANKS-1:0] si_pick;
+  logic [BANK_BITS-1:0] in_rotation_q;
+  logic [BANK_BITS-1:0] si_rotation_q;
+  logic [BANK_BITS-1:0] in_bank;
+  logic [BANK_BITS-1:0] si_bank;
+  logic [INDEX_BITS-1:0] in_index;
+  logic [INDEX_BITS-1:0] si_index;
+  logic [NUM_BANKS-1:0] eg_select_q;
+  logic [NUM_BANKS-1:0] so_select_q;
+
+  // Split the read cells
+  assign eg_bank = eg_rd_cell[CELL_BITS-1:INDEX_BITS];
+  assign eg_index = eg_rd_cell[INDEX_BITS-1:0];
+  assign so_bank = so_rd_cell[CELL_BITS-1:INDEX_BITS];
+  assign so_index = so_rd_cell[INDEX_BITS-1:0];
+
+  // Grant the egress, then the stage-out
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      eg_hit[b] = eg_rd_valid && (eg_bank == BANK_BITS'(b));
+      so_want[b] = so_rd_valid && (so_bank == BANK_BITS'(b));
+      so_hit[b] = so_want[b] & !eg_hit[b];
+      reader[b] = eg_hit[b] | so_hit[b];
+    end
+  end
+
+  assign so_rd_grant = |so_hit;
+
+  // Find the banks each writer may use
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      in_ok[b] = in_wr_valid & cell_avail[b] & !in_wr_avoid[b];
+      si_ok[b] = si_wr_valid & cell_avail[b] & !si_wr_avoid[b];
+    end
+  end
+
+  // Mark the banks ahead in rotation
+  // Every term here comes from registers, so only the reader banks are late
+  // when the picks below are formed.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int c = 0; c < NUM_BANKS; c++) begin
+        in_block[b][c] = in_ok[c] && (distance(in_rotation_q, c) < distance(in_rotation_q, b));
+        si_block[b][c] = si_ok[c] && (distance(si_rotation_q, c) < distance(si_rotation_q, b));
+      end
+    end
+  end
+
+  // Pick the ingress bank
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      in_pick[b] = in_ok[b] & !reader[b];
+      for (int c = 0; c < NUM_BANKS; c++) begin
+        in_pick[b] = in_pick[b] & (!in_block[b][c] | reader[c]);
+      end
+    end
+  end
+
+  // Pick the stage-in bank from those left
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      si_pick[b] = si_ok[b] & !reader[b] & !in_pick[b];
+      for (int c = 0; c < NUM_BANKS; c++) begin
+        si_pick[b] = si_pick[b] & (!si_block[b][c] | reader[c] | in_pick[c]);
+      end
+    end
+  end
+
+  // Encode the writer cells
+  always_comb begin
+    in_bank = '0;
+    si_bank = '0;
+    in_index = '0;
+    si_index = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      in_bank = in_bank | ({BANK_BITS{in_pick[b]}} & BANK_BITS'(b));
+      si_bank = si_bank | ({BANK_BITS{si_pick[b]}} & BANK_BITS'(b));
+      in_index = in_index | ({INDEX_BITS{in_pick[b]}} & cell_next[b]);
+      si_index = si_index | ({INDEX_BITS{si_pick[b]}} & cell_next[b]);
+    end
+  end
+
+  assign in_wr_grant = |in_pick;
+  assign si_wr_grant = |si_pick;
+  assign in_wr_cell = {in_bank, in_index};
+  assign si_wr_cell = {si_bank, si_index};
+  assign cell_take = in_pick | si_pick;
+
+  // Drive the bank pins
+  // A bank that no reader holds always takes the head of its own free-cell
+  // cache as its address. The stage-out and cache choice is made first, so
+  // the egress decode, which comes from a link just read, meets only the
+  // last mux.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_ce[b] = reader[b] | in_pick[b] | si_pick[b];
+      bank_we[b] = !reader[b];
+      bank_read[b] = reader[b];
+      bank_write_ingress[b] = in_pick[b];
+      bank_read_index[b] = eg_hit[b] ? eg_index : so_index;
+      bank_addr[b] = eg_hit[b] ? eg_index : (so_want[b] ? so_index : cell_next[b]);
+    end
+  end
+
+  // Advance the rotations
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_rotation_q <= '0;
+      si_rotation_q <= '0;
+    end else begin
+      if (in_wr_grant) begin
+        in_rotation_q <= following(in_bank);
+      end
+      if (si_wr_grant) begin
+        si_rotation_q <= following(si_bank);
+      end
+    end
+  end
+
+  // Hold the read selects
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eg_select_q <= '0;
+      so_select_q <= '0;
+    end else begin
+      eg_select_q <= eg_hit;
+      so_select_q <= so_hit;
+    end
+  end
+
+  // Select the read data
+  always_comb begin
+    eg_rd_data = '0;
+    eg_rd_link = '0;
+    so_rd_data = '0;
+    so_rd_link = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      eg_rd_data = eg_rd_data | ({DATA_BITS{eg_select_q[b]}} & bank_rd_data[b]);
+      eg_rd_link = eg_rd_link | ({LINK_WORD_BITS{eg_select_q[b]}} & bank_rd_link[b]);
+      so_rd_data = so_rd_data | ({DATA_BITS{so_select_q[b]}} & bank_rd_data[b]);
+      so_rd_link = so_rd_link | ({LINK_WORD_BITS{so_select_q[b]}} & bank_rd_link[b]);
+    end
+  end
+
+  // Report the stage-in link queues
+  always_comb begin
+    si_lk_room = 1'b0;
+    si_lk_pending = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      si_lk_room = si_lk_room | (bank_si_lk_room[b] & (si_lk_bank == BANK_BITS'(b)));
+      si_lk_pending = si_lk_pending + 6'(bank_si_lk_count[b]);
+    end
+  end
+
+  // Rotation helpers
+  function automatic int distance(input logic [BANK_BITS-1:0] start, input int bank);
+    int offset;
+    offset = bank - int'(start);
+    if (offset < 0) begin
+      offset = offset + NUM_BANKS;
+    end
+    return offset;
+  endfunction
+
+  function automatic logic [BANK_BITS-1:0] following(input logic [BANK_BITS-1:0] bank);
+    logic [BANK_BITS-1:0] result;
+    if (int'(bank) == NUM_BANKS - 1) begin
+      result = '0;
+    end else begin
+      result = bank + 1'b1;
+    end
+    return result;
+  endfunction
+
+endmodule

@@ -1,0 +1,119 @@
+// Release calendar
+
+module tpb_calendar
+  import tpb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // Append from the enqueue unit
+  input  logic append_valid,
+  input  logic [SLOT_BITS-1:0] append_slot,
+  input  desc_ptr_t append_tail,
+  input  logic append_head_valid,
+  input  desc_ptr_t append_head,
+
+  // Close from the scheduler
+  input  logic close_valid,
+  input  logic [SLOT_BITS-1:0] close_slot,
+
+  // Lookup for the enqueue unit
+  input  logic [SLOT_BITS-1:0] lookup_slot,
+  output logic lookup_nonempty,
+  output desc_ptr_t lookup_tail,
+
+  // Lookups for the scheduler
+  input  logic [SLOT_BITS-1:0] service_slot,
+  output logic service_nonempty,
+  output desc_ptr_t service_tail,
+  input  logic [SLOT_BITS-1:0] next_slot,
+  output logic next_nonempty,
+
+  // Head read, one cycle
+  input  logic [SLOT_BITS-1:0] read_slot,
+  output desc_ptr_t read_head,
+
+  // Head write that the macro takes this cycle
+  output logic head_write_valid,
+  output logic [SLOT_BITS-1:0] head_write_slot,
+  output desc_ptr_t head_write_head
+);
+
+  desc_ptr_t tail_q [NUM_SLOTS];
+  logic [NUM_SLOTS-1:0] nonempty_q;
+
+  logic read_half_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0] write_mask;
+  logic [63:0] write_word;
+
+  // Keep the tails
+  always_ff @(posedge clk) begin
+    if (append_valid) begin
+      tail_q[append_slot] <= append_tail;
+    end
+  end
+
+  // Keep the non-empty bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nonempty_q <= '0;
+    end else begin
+      if (close_valid) begin
+        nonempty_q[close_slot] <= 1'b0;
+      end
+      if (append_valid) begin
+        nonempty_q[append_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // Look up the slots
+  assign lookup_nonempty = nonempty_q[lookup_slot];
+  assign lookup_tail = tail_q[lookup_slot];
+  assign service_nonempty = nonempty_q[service_slot];
+  assign service_tail = tail_q[service_slot];
+  assign next_nonempty = nonempty_q[next_slot];
+
+  // Register the head write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_write_valid <= 1'b0;
+    end else begin
+      head_write_valid <= append_valid && append_head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append_valid && append_head_valid) begin
+      head_write_slot <= append_slot;
+      head_write_head <= append_head;
+    end
+  end
+
+  // Write one half of a word
+  assign write_mask = head_write_slot[0] ? {32'hffff_ffff, 32'h0} : {32'h0, 32'hffff_ffff};
+  assign write_word = {22'h0, head_write_head, 22'h0, head_write_head};
+
+  tpb_sram_calendar u_sram (
+    .clk(clk),
+    .rst_n(rst_n),
+    .read_enable(1'b1),
+    .read_address(read_slot[SLOT_BITS-1:1]),
+    .read_data(read_word),
+    .write_enable(head_write_valid),
+    .write_address(head_write_slot[SLOT_BITS-1:1]),
+    .write_mask(write_mask),
+    .write_data(write_word)
+  );
+
+  // Select the half of the read word
+  always_ff @(posedge clk) begin
+    read_half_q <= read_slot[0];
+  end
+
+  assign read_head = read_half_q ? read_word[32 +: DESC_BITS] : read_word[DESC_BITS-1:0];
+
+endmodule

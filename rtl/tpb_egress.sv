@@ -1,0 +1,274 @@
+// Egress reader
+
+module tpb_egress
+  import tpb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // Due copies
+  input  logic due_valid,
+  output logic due_ready,
+  input  cell_t due_head,
+  input  logic [3:0] due_copies,
+  input  logic due_discard,
+
+  // Bank reads
+  output logic eg_rd_valid,
+  output cell_t eg_rd_cell,
+  input  logic [DATA_BITS-1:0] eg_rd_data,
+  input  logic [LINK_WORD_BITS-1:0] eg_rd_link,
+
+  // Reference counts
+  output logic rc_rd_valid,
+  output cell_t rc_rd_head,
+  input  logic [3:0] rc_sent,
+  output logic rc_wr_valid,
+  output cell_t rc_wr_head,
+  output logic [3:0] rc_wr_value,
+
+  // Frees
+  output logic eg_free_valid,
+  output cell_t eg_free_cell,
+
+  // Egress stream
+  output logic m_axis_tvalid,
+  input  logic m_axis_tready,
+  output logic [DATA_BITS-1:0] m_axis_tdata,
+  output logic [KEEP_BITS-1:0] m_axis_tkeep,
+  output logic m_axis_tlast,
+
+  input  logic ports_open,
+  output logic egress_busy,
+  output logic ev_copy_out,
+  output logic ev_cell_out
+);
+
+  localparam int BEAT_BITS = DATA_BITS + KEEP_BITS + 1;
+  localparam int FIFO_DEPTH = 2;
+
+  // The upper link bits are always zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  link_t link;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic credit_ok;
+  logic can_walk;
+  logic chain_next;
+  logic early_read;
+  cell_t early_cell;
+  logic start;
+  logic read_discard;
+  logic read_counts;
+  logic count_is_last;
+  logic last_copy_now;
+  logic free_now;
+  logic beat_in;
+  logic [BEAT_BITS-1:0] beat;
+  logic [KEEP_BITS-1:0] last_keep;
+  logic out_free;
+  logic load_from_fifo;
+  logic bypass;
+  logic push;
+  logic accepted;
+
+  logic rd_valid_q;
+  cell_t rd_cell_q;
+  logic rd_first_q;
+  logic rd_discard_q;
+  logic hold_valid_q;
+  cell_t hold_cell_q;
+  cell_t copy_head_q;
+  logic [3:0] copy_copies_q;
+  logic copy_discard_q;
+  logic last_copy_q;
+  logic [1:0] beats_held_q;
+  logic out_valid_q;
+  logic [KEEP_BITS:0] out_side_q;
+  logic [DATA_BITS-1:0] out_data_q;
+  logic [FIFO_DEPTH-1:0] fifo_valid_q;
+  logic [FIFO_DEPTH-1:0][BEAT_BITS-1:0] fifo_beat_q;
+  logic [FIFO_DEPTH-1:0] fifo_valid_next;
+  logic [FIFO_DEPTH-1:0][BEAT_BITS-1:0] fifo_beat_next;
+  logic [FIFO_DEPTH:0] fifo_filled;
+
+  assign link = link_t'(eg_rd_link);
+
+  // Allow a read only if its beat has a place
+  // Counting the beats held ignores this cycle's pop, so no stream input
+  // reaches the read request.
+  assign credit_ok = (beats_held_q != 2'd3) & ports_open;
+  assign can_walk = copy_discard_q | credit_ok;
+
+  // Follow the chain, resume a held walk or start a copy
+  // Only the last bit and the next pointer of the link just read are late,
+  // and each passes one mux to the read request.
+  assign chain_next = rd_valid_q & !link.last;
+  assign early_read = hold_valid_q ? can_walk : (due_valid & credit_ok);
+  assign early_cell = hold_valid_q ? hold_cell_q : due_head;
+  assign eg_rd_valid = chain_next ? can_walk : early_read;
+  assign eg_rd_cell = chain_next ? link.next : early_cell;
+
+  assign due_ready = !chain_next & !hold_valid_q & credit_ok;
+  assign start = due_ready & due_valid;
+  assign read_discard = start ? due_discard : copy_discard_q;
+  assign read_counts = eg_rd_valid & !read_discard;
+
+  // Track the walk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid_q <= 1'b0;
+      rd_first_q <= 1'b0;
+      rd_discard_q <= 1'b0;
+      hold_valid_q <= 1'b0;
+      copy_discard_q <= 1'b0;
+    end else begin
+      rd_valid_q <= eg_rd_valid;
+      rd_first_q <= start;
+      rd_discard_q <= read_discard;
+      if (chain_next & !can_walk) begin
+        hold_valid_q <= 1'b1;
+      end else if (hold_valid_q & can_walk) begin
+        hold_valid_q <= 1'b0;
+      end
+      if (start) begin
+        copy_discard_q <= due_discard;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_cell_q <= eg_rd_cell;
+    if (chain_next) begin
+      hold_cell_q <= link.next;
+    end
+    if (start) begin
+      copy_head_q <= due_head;
+      copy_copies_q <= due_copies;
+    end
+  end
+
+  // Read the count while a copy waits
+  assign rc_rd_valid = due_valid & !due_discard;
+  assign rc_rd_head = due_head;
+
+  // Write the new count after the head read
+  // The copy that finds copies-1 already sent is the last one and clears it.
+  assign count_is_last = ({1'b0, rc_sent} + 5'd1) >= {1'b0, copy_copies_q};
+  assign rc_wr_valid = rd_valid_q & rd_first_q & !rd_discard_q;
+  assign rc_wr_head = copy_head_q;
+  assign rc_wr_value = count_is_last ? 4'd0 : rc_sent + 4'd1;
+  assign last_copy_now = rd_discard_q | count_is_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_copy_q <= 1'b0;
+    end else if (rd_valid_q & rd_first_q) begin
+      last_copy_q <= last_copy_now;
+    end
+  end
+
+  // Free each cell of the last copy
+  assign free_now = rd_valid_q & (rd_first_q ? last_copy_now : last_copy_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eg_free_valid <= 1'b0;
+    end else begin
+      eg_free_valid <= free_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    eg_free_cell <= rd_cell_q;
+  end
+
+  // Form the beat
+  always_comb begin
+    for (int i = 0; i < KEEP_BITS; i++) begin
+      last_keep[i] = (i <= int'(link.bytes));
+    end
+  end
+
+  assign beat_in = rd_valid_q & !rd_discard_q;
+  assign beat = {link.last, link.last ? last_keep : {KEEP_BITS{1'b1}}, eg_rd_data};
+
+  // Pass beats through the FIFO to the output register
+  assign out_free = !out_valid_q | m_axis_tready;
+  assign load_from_fifo = out_free & ports_open & fifo_valid_q[0];
+  assign bypass = out_free & ports_open & !fifo_valid_q[0] & beat_in;
+  assign push = beat_in & !bypass;
+  assign accepted = out_valid_q & m_axis_tready;
+
+  always_comb begin
+    fifo_valid_next = fifo_valid_q;
+    fifo_beat_next = fifo_beat_q;
+    if (load_from_fifo) begin
+      for (int i = 0; i < FIFO_DEPTH - 1; i++) begin
+        fifo_valid_next[i] = fifo_valid_q[i + 1];
+        fifo_beat_next[i] = fifo_beat_q[i + 1];
+      end
+      fifo_valid_next[FIFO_DEPTH - 1] = 1'b0;
+    end
+    fifo_filled = {fifo_valid_next, 1'b1};
+    if (push) begin
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        if (!fifo_valid_next[i] && fifo_filled[i]) begin
+          fifo_beat_next[i] = beat;
+        end
+      end
+      fifo_valid_next = {fifo_valid_next[FIFO_DEPTH-2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_valid_q <= '0;
+      out_valid_q <= 1'b0;
+      beats_held_q <= '0;
+    end else begin
+      fifo_valid_q <= fifo_valid_next;
+      if (out_free) begin
+        out_valid_q <= load_from_fifo | bypass;
+      end
+      beats_held_q <= beats_held_q + 2'(read_counts) - 2'(accepted);
+    end
+  end
+
+  // Keep the side bands known after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_side_q <= '0;
+    end else if (load_from_fifo) begin
+      out_side_q <= fifo_beat_q[0][BEAT_BITS-1:DATA_BITS];
+    end else if (bypass) begin
+      out_side_q <= beat[BEAT_BITS-1:DATA_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fifo_beat_q <= fifo_beat_next;
+    if (load_from_fifo) begin
+      out_data_q <= fifo_beat_q[0][DATA_BITS-1:0];
+    end else if (bypass) begin
+      out_data_q <= eg_rd_data;
+    end
+  end
+
+  assign m_axis_tvalid = out_valid_q;
+  assign m_axis_tlast = out_side_q[KEEP_BITS];
+  assign m_axis_tkeep = out_side_q[KEEP_BITS-1:0];
+  assign m_axis_tdata = out_data_q;
+  assign egress_busy = out_valid_q;
+
+  // Pulse the events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_cell_out <= 1'b0;
+      ev_copy_out <= 1'b0;
+    end else begin
+      ev_cell_out <= accepted;
+      ev_copy_out <= accepted & out_side_q[KEEP_BITS];
+    end
+  end
+
+endmodule

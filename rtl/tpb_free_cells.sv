@@ -1,0 +1,146 @@
+// Free cell store
+
+module tpb_free_cells
+  import tpb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // Cells offered to the arbiter
+  output logic [NUM_BANKS-1:0] cell_avail,
+  output logic [NUM_BANKS-1:0][INDEX_BITS-1:0] cell_next,
+  input  logic [NUM_BANKS-1:0] cell_take,
+
+  // Frees
+  input  logic eg_free_valid,
+  input  cell_t eg_free_cell,
+  input  logic so_free_valid,
+  input  cell_t so_free_cell,
+
+  output logic [10:0] cells_used
+);
+
+  localparam int CACHE_DEPTH = 2;
+  localparam int GROUPS = CELLS_PER_BANK / 16;
+
+  logic [NUM_BANKS-1:0][CELLS_PER_BANK-1:0] bitmap_q;
+  logic [NUM_BANKS-1:0][CACHE_DEPTH-1:0] cache_valid_q;
+  logic [NUM_BANKS-1:0][CACHE_DEPTH-1:0][INDEX_BITS-1:0] cache_index_q;
+  logic [NUM_BANKS-1:0] any_free;
+  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] first_free;
+  logic [NUM_BANKS-1:0] fill;
+  logic [NUM_BANKS-1:0][CACHE_DEPTH-1:0] cache_valid_next;
+  logic [NUM_BANKS-1:0][CACHE_DEPTH-1:0][INDEX_BITS-1:0] cache_index_next;
+  logic [NUM_BANKS-1:0][CELLS_PER_BANK-1:0] bitmap_next;
+  logic [2:0] takes;
+  logic [1:0] frees;
+
+  // Find the first free cell of each bank
+  // The search is split into groups of 16 to keep the priority logic short.
+  always_comb begin
+    logic [GROUPS-1:0] group_any;
+    logic [GROUPS-1:0][3:0] group_low;
+    logic [3:0] group_pick;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_any[g] = |bitmap_q[b][g*16 +: 16];
+        group_low[g] = '0;
+        for (int i = 15; i >= 0; i--) begin
+          if (bitmap_q[b][g*16 + i]) begin
+            group_low[g] = 4'(i);
+          end
+        end
+      end
+      group_pick = '0;
+      for (int g = GROUPS - 1; g >= 0; g--) begin
+        if (group_any[g]) begin
+          group_pick = 4'(g);
+        end
+      end
+      any_free[b] = |group_any;
+      first_free[b] = {group_pick, group_low[group_pick]};
+    end
+  end
+
+  // Pop taken cells and refill the caches
+  always_comb begin
+    logic [CACHE_DEPTH:0] filled;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      cache_valid_next[b] = cache_valid_q[b];
+      cache_index_next[b] = cache_index_q[b];
+      if (cell_take[b]) begin
+        for (int i = 0; i < CACHE_DEPTH - 1; i++) begin
+          cache_valid_next[b][i] = cache_valid_q[b][i + 1];
+          cache_index_next[b][i] = cache_index_q[b][i + 1];
+        end
+        cache_valid_next[b][CACHE_DEPTH - 1] = 1'b0;
+      end
+      fill[b] = any_free[b] & !cache_valid_next[b][CACHE_DEPTH - 1];
+      filled = {cache_valid_next[b], 1'b1};
+      if (fill[b]) begin
+        for (int i = 0; i < CACHE_DEPTH; i++) begin
+          if (!cache_valid_next[b][i] && filled[i]) begin
+            cache_index_next[b][i] = first_free[b];
+          end
+        end
+        cache_valid_next[b] = {cache_valid_next[b][CACHE_DEPTH-2:0], 1'b1};
+      end
+    end
+  end
+
+  // Set freed cells and clear cached ones
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bitmap_next[b] = bitmap_q[b];
+      if (fill[b]) begin
+        bitmap_next[b][first_free[b]] = 1'b0;
+      end
+      if (eg_free_valid && (eg_free_cell[CELL_BITS-1:INDEX_BITS] == BANK_BITS'(b))) begin
+        bitmap_next[b][eg_free_cell[INDEX_BITS-1:0]] = 1'b1;
+      end
+      if (so_free_valid && (so_free_cell[CELL_BITS-1:INDEX_BITS] == BANK_BITS'(b))) begin
+        bitmap_next[b][so_free_cell[INDEX_BITS-1:0]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bitmap_q <= '1;
+      cache_valid_q <= '0;
+    end else begin
+      bitmap_q <= bitmap_next;
+      cache_valid_q <= cache_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cache_index_q <= cache_index_next;
+  end
+
+  // Offer the cache heads
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      cell_avail[b] = cache_valid_q[b][0];
+      cell_next[b] = cache_index_q[b][0];
+    end
+  end
+
+  // Count the cells in use
+  always_comb begin
+    takes = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      takes = takes + 3'(cell_take[b]);
+    end
+    frees = 2'(eg_free_valid) + 2'(so_free_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cells_used <= '0;
+    end else begin
+      cells_used <= cells_used + 11'(takes) - 11'(frees);
+    end
+  end
+
+endmodule

@@ -1,0 +1,466 @@
+// Ingress writer
+
+module tpb_ingress
+  import tpb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // Ingress stream
+  input  logic s_axis_tvalid,
+  output logic s_axis_tready,
+  input  logic [DATA_BITS-1:0] s_axis_tdata,
+  input  logic [KEEP_BITS-1:0] s_axis_tkeep,
+  input  logic s_axis_tlast,
+  input  logic [35:0] s_axis_tuser,
+
+  input  logic [TIME_BITS-1:0] now,
+  input  logic cfg_enable,
+  input  logic ports_open,
+  input  logic desc_room,
+
+  // Cell writes
+  output logic in_wr_valid,
+  output logic [NUM_BANKS-1:0] in_wr_avoid,
+  output logic [DATA_BITS-1:0] in_wr_data,
+  input  logic in_wr_grant,
+  input  cell_t in_wr_cell,
+
+  // Link writes
+  output logic in_lk_valid,
+  output cell_t in_lk_cell,
+  output logic [LINK_DATA_BITS-1:0] in_lk_data,
+  input  logic [NUM_BANKS-1:0][LINK_COUNT_BITS-1:0] in_lk_count,
+  input  logic [NUM_BANKS-1:0] in_lk_written,
+
+  // Complete packets
+  output logic in_pkt_valid,
+  input  logic in_pkt_ready,
+  output cell_t in_pkt_head,
+  output logic [TIME_BITS-1:0] in_pkt_release,
+  output logic [3:0] in_pkt_copies,
+  output logic [5:0] in_pkt_last_bytes,
+  output logic [7:0] in_pkt_cells,
+  output logic in_pkt_discard,
+
+  // Events
+  output logic ev_pkt_in,
+  output logic ev_cell_in,
+  output logic ev_drop_copy0,
+  output logic ev_drop_delay,
+  output logic ev_drop_oversize
+);
+
+  localparam int RECORD_DEPTH = 8;
+
+  typedef struct packed {
+    cell_t head;
+    logic [TIME_BITS-1:0] release_time;
+    logic [3:0] copies;
+    logic [5:0] last_bytes;
+    logic [7:0] cells;
+    logic discard;
+  } record_t;
+
+  // Intake registers
+  logic ready_q;
+  logic [1:0] a_valid_q;
+  logic [1:0][DATA_BITS-1:0] a_data_q;
+  logic [1:0] a_last_q;
+  logic [1:0][5:0] a_bytes_q;
+  logic [1:0][35:0] a_user_q;
+  logic [1:0] a_far_q;
+  logic [1:0] a_valid_next;
+  logic take;
+  logic [5:0] intake_bytes;
+  logic [TIME_BITS-1:0] intake_delay;
+  logic intake_far;
+
+  // Packet classification
+  logic in_packet_q;
+  logic drop_q;
+  logic [8:0] beats_q;
+  logic head_first;
+  logic head_drop_tag;
+  logic head_skip;
+  logic head_cut;
+  logic head_write;
+  logic admit;
+  logic consume;
+  logic load_write;
+
+  // Write register
+  logic b_write_q;
+  logic b_close_q;
+  logic b_first_q;
+  logic b_last_q;
+  logic [5:0] b_bytes_q;
+  logic [DATA_BITS-1:0] b_data_q;
+  logic b_free;
+  logic [NUM_BANKS-1:0] avoid_previous_q;
+  logic [NUM_BANKS-1:0] link_full_q;
+
+  // Packet state
+  logic [TIME_BITS-1:0] pkt_release_q;
+  logic [3:0] pkt_copies_q;
+  cell_t pkt_head_q;
+  logic [7:0] pkt_cells_q;
+  logic [BANK_BITS-1:0] last_bank_q;
+  logic open_valid_q;
+  cell_t open_cell_q;
+  logic grant;
+  logic [BANK_BITS-1:0] grant_bank;
+  logic [7:0] cells_now;
+  logic end_grant;
+  logic end_close;
+  logic packet_end;
+  logic predecessor_link;
+
+  // Link entry pipeline
+  logic held_valid_q;
+  cell_t held_cell_q;
+  logic [5:0] held_bytes_q;
+  logic out_valid_q;
+  cell_t out_cell_q;
+  logic [LINK_DATA_BITS-1:0] out_data_q;
+  logic [NUM_BANKS-1:0][LINK_COUNT_BITS-1:0] outstanding;
+  logic [NUM_BANKS-1:0][LINK_COUNT_BITS-1:0] remaining;
+
+  // Packet records
+  record_t new_record;
+  record_t [RECORD_DEPTH-1:0] record_q;
+  logic [RECORD_DEPTH-1:0][NUM_BANKS-1:0][LINK_COUNT_BITS-1:0] record_remaining_q;
+  logic [2:0] record_write_q;
+  logic [2:0] record_read_q;
+  logic [3:0] record_count_q;
+  logic record_done;
+  logic record_pop;
+  record_t pkt_q;
+  logic pkt_valid_q;
+
+  // Take a beat
+  assign s_axis_tready = ready_q;
+  assign take = s_axis_tvalid & ready_q;
+
+  // Measure the last cell and the delay
+  // A delay is taken as a signed count, so only 2^30 up to 2^31-1 drops.
+  always_comb begin
+    intake_bytes = '0;
+    for (int i = 0; i < KEEP_BITS; i++) begin
+      if (s_axis_tkeep[i]) begin
+        intake_bytes = 6'(i);
+      end
+    end
+  end
+
+  assign intake_delay = s_axis_tuser[TIME_BITS-1:0] - now;
+  assign intake_far = !intake_delay[TIME_BITS-1] & intake_delay[MAX_DELAY_BITS];
+
+  // Classify the oldest beat
+  assign head_first = !in_packet_q;
+  assign head_drop_tag = head_first & ((a_user_q[0][35:32] == 4'd0) | a_far_q[0]);
+  assign head_skip = !head_first & drop_q;
+  assign head_cut = !head_first & !drop_q & (beats_q == 9'(MAX_PACKET_CELLS));
+  assign head_write = !head_drop_tag & !head_skip & !head_cut;
+
+  // Admit a packet only with descriptors and a record to spare
+  assign admit = !head_first | (desc_room & (record_count_q <= 4'(RECORD_DEPTH - 2)));
+
+  // Move a beat into the write register
+  // The write register frees in the cycle of its grant, so the intake pops on
+  // the grant that the arbiter gives in this same cycle.
+  assign b_free = !b_write_q | in_wr_grant;
+  assign load_write = a_valid_q[0] & (head_write | head_cut) & b_free & admit;
+  assign consume = a_valid_q[0] & (head_drop_tag | head_skip | ((head_write | head_cut) & b_free & admit));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_packet_q <= 1'b0;
+      drop_q <= 1'b0;
+      beats_q <= '0;
+    end else if (consume) begin
+      in_packet_q <= !a_last_q[0];
+      drop_q <= !a_last_q[0] & (head_drop_tag | head_skip | head_cut);
+      if (head_first) begin
+        beats_q <= 9'd1;
+      end else if (head_write) begin
+        beats_q <= beats_q + 9'd1;
+      end
+    end
+  end
+
+  // Shift the intake buffer
+  always_comb begin
+    a_valid_next = a_valid_q;
+    if (consume) begin
+      a_valid_next = {1'b0, a_valid_q[1]};
+    end
+    if (take) begin
+      a_valid_next = {a_valid_next[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid_q <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      a_valid_q <= a_valid_next;
+      ready_q <= !a_valid_next[1] & ports_open & cfg_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (consume) begin
+      a_data_q[0] <= a_valid_q[1] ? a_data_q[1] : s_axis_tdata;
+      a_last_q[0] <= a_valid_q[1] ? a_last_q[1] : s_axis_tlast;
+      a_bytes_q[0] <= a_valid_q[1] ? a_bytes_q[1] : intake_bytes;
+      a_user_q[0] <= a_valid_q[1] ? a_user_q[1] : s_axis_tuser;
+      a_far_q[0] <= a_valid_q[1] ? a_far_q[1] : intake_far;
+    end else if (!a_valid_q[0]) begin
+      a_data_q[0] <= s_axis_tdata;
+      a_last_q[0] <= s_axis_tlast;
+      a_bytes_q[0] <= intake_bytes;
+      a_user_q[0] <= s_axis_tuser;
+      a_far_q[0] <= intake_far;
+    end
+    if (consume ? a_valid_q[1] : !a_valid_q[1]) begin
+      a_data_q[1] <= s_axis_tdata;
+      a_last_q[1] <= s_axis_tlast;
+      a_bytes_q[1] <= intake_bytes;
+      a_user_q[1] <= s_axis_tuser;
+      a_far_q[1] <= intake_far;
+    end
+  end
+
+  // Load the write register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_write_q <= 1'b0;
+      b_close_q <= 1'b0;
+    end else if (load_write) begin
+      b_write_q <= head_write;
+      b_close_q <= head_cut;
+    end else if (b_free) begin
+      b_write_q <= 1'b0;
+      b_close_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_write) begin
+      b_first_q <= head_first;
+      b_last_q <= a_last_q[0];
+      b_bytes_q <= a_last_q[0] ? a_bytes_q[0] : 6'd63;
+      b_data_q <= a_data_q[0];
+    end
+    if (load_write & head_first) begin
+      pkt_release_q <= a_user_q[0][TIME_BITS-1:0];
+      pkt_copies_q <= a_user_q[0][35:32];
+    end
+  end
+
+  assign in_wr_valid = b_write_q;
+  assign in_wr_data = b_data_q;
+  assign in_wr_avoid = avoid_previous_q | link_full_q;
+
+  // Follow the granted cells
+  assign grant = b_write_q & in_wr_grant;
+  assign grant_bank = in_wr_cell[CELL_BITS-1:INDEX_BITS];
+  assign cells_now = b_first_q ? 8'd0 : pkt_cells_q + 8'd1;
+  assign end_grant = grant & b_last_q;
+  assign end_close = b_close_q;
+  assign packet_end = end_grant | end_close;
+  assign predecessor_link = grant & open_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_valid_q <= 1'b0;
+      last_bank_q <= '0;
+      avoid_previous_q <= '0;
+    end else begin
+      if (grant) begin
+        open_valid_q <= !b_last_q;
+        last_bank_q <= grant_bank;
+      end else if (end_close) begin
+        open_valid_q <= 1'b0;
+      end
+      if (load_write) begin
+        avoid_previous_q <= head_first ? '0 : bank_mask(grant ? grant_bank : last_bank_q);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      open_cell_q <= in_wr_cell;
+      pkt_cells_q <= cells_now;
+    end
+    if (grant & b_first_q) begin
+      pkt_head_q <= in_wr_cell;
+    end
+  end
+
+  // Queue the link entries
+  // A cell's pointer goes out the cycle after its successor is granted, and a
+  // last cell's entry waits one more cycle in the held register. The two
+  // never meet, because the cell granted after a last cell starts a packet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid_q <= 1'b0;
+      out_valid_q <= 1'b0;
+    end else begin
+      held_valid_q <= packet_end;
+      out_valid_q <= predecessor_link | held_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (packet_end) begin
+      held_cell_q <= end_close ? open_cell_q : in_wr_cell;
+      held_bytes_q <= end_close ? 6'd63 : b_bytes_q;
+    end
+    if (predecessor_link) begin
+      out_cell_q <= open_cell_q;
+      out_data_q <= {6'd63, 1'b0, in_wr_cell};
+    end else begin
+      out_cell_q <= held_cell_q;
+      out_data_q <= {held_bytes_q, 1'b1, CELL_BITS'(0)};
+    end
+  end
+
+  assign in_lk_valid = out_valid_q;
+  assign in_lk_cell = out_cell_q;
+  assign in_lk_data = out_data_q;
+
+  // Count the entries bound for each bank
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      outstanding[b] = in_lk_count[b];
+      outstanding[b] = outstanding[b] + LINK_COUNT_BITS'(out_valid_q && (out_cell_q[CELL_BITS-1:INDEX_BITS] == BANK_BITS'(b)));
+      outstanding[b] = outstanding[b] + LINK_COUNT_BITS'(held_valid_q && (held_cell_q[CELL_BITS-1:INDEX_BITS] == BANK_BITS'(b)));
+      outstanding[b] = outstanding[b] + LINK_COUNT_BITS'(open_valid_q && (open_cell_q[CELL_BITS-1:INDEX_BITS] == BANK_BITS'(b)));
+      remaining[b] = outstanding[b] + LINK_COUNT_BITS'(end_grant && (grant_bank == BANK_BITS'(b)));
+    end
+  end
+
+  // Keep a bank whose link queue may fill out of the next grant
+  // The register lags one cycle, so it leaves a place for a grant in that
+  // cycle as well as for the cells already bound for the bank.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_full_q <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        link_full_q[b] <= outstanding[b] > LINK_COUNT_BITS'(LINK_QUEUE_DEPTH - 2);
+      end
+    end
+  end
+
+  // Record the finished packet
+  // An oversize packet ends at its 256th cell and goes out as one discard.
+  always_comb begin
+    new_record.head = (end_grant & b_first_q) ? in_wr_cell : pkt_head_q;
+    new_record.release_time = pkt_release_q;
+    new_record.copies = end_close ? 4'd1 : pkt_copies_q;
+    new_record.last_bytes = end_close ? 6'd63 : b_bytes_q;
+    new_record.cells = end_close ? pkt_cells_q : cells_now;
+    new_record.discard = end_close;
+  end
+
+  // Complete the oldest record once its links are written
+  always_comb begin
+    record_done = record_count_q != 4'd0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (record_remaining_q[record_read_q][b] > LINK_COUNT_BITS'(in_lk_written[b])) begin
+        record_done = 1'b0;
+      end
+    end
+  end
+
+  assign record_pop = record_done & (!pkt_valid_q | in_pkt_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_write_q <= '0;
+      record_read_q <= '0;
+      record_count_q <= '0;
+    end else begin
+      if (packet_end) begin
+        record_write_q <= record_write_q + 3'd1;
+      end
+      if (record_pop) begin
+        record_read_q <= record_read_q + 3'd1;
+      end
+      record_count_q <= record_count_q + 4'(packet_end) - 4'(record_pop);
+    end
+  end
+
+  // Count down the links still to be written
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RECORD_DEPTH; r++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (packet_end && (record_write_q == 3'(r))) begin
+          record_remaining_q[r][b] <= remaining[b];
+        end else if (in_lk_written[b] && (record_remaining_q[r][b] != '0)) begin
+          record_remaining_q[r][b] <= record_remaining_q[r][b] - 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (packet_end) begin
+      record_q[record_write_q] <= new_record;
+    end
+  end
+
+  // Hand the packet to the enqueue unit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pkt_valid_q <= 1'b0;
+    end else if (!pkt_valid_q | in_pkt_ready) begin
+      pkt_valid_q <= record_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_pop) begin
+      pkt_q <= record_q[record_read_q];
+    end
+  end
+
+  assign in_pkt_valid = pkt_valid_q;
+  assign in_pkt_head = pkt_q.head;
+  assign in_pkt_release = pkt_q.release_time;
+  assign in_pkt_copies = pkt_q.copies;
+  assign in_pkt_last_bytes = pkt_q.last_bytes;
+  assign in_pkt_cells = pkt_q.cells;
+  assign in_pkt_discard = pkt_q.discard;
+
+  // Pulse the events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_pkt_in <= 1'b0;
+      ev_cell_in <= 1'b0;
+      ev_drop_copy0 <= 1'b0;
+      ev_drop_delay <= 1'b0;
+      ev_drop_oversize <= 1'b0;
+    end else begin
+      ev_pkt_in <= pkt_valid_q & in_pkt_ready & !pkt_q.discard;
+      ev_cell_in <= grant;
+      ev_drop_copy0 <= consume & head_first & (a_user_q[0][35:32] == 4'd0);
+      ev_drop_delay <= consume & head_first & (a_user_q[0][35:32] != 4'd0) & a_far_q[0];
+      ev_drop_oversize <= end_close;
+    end
+  end
+
+  function automatic logic [NUM_BANKS-1:0] bank_mask(input logic [BANK_BITS-1:0] bank);
+    logic [NUM_BANKS-1:0] mask;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      mask[b] = bank == BANK_BITS'(b);
+    end
+    return mask;
+  endfunction
+
+endmodule

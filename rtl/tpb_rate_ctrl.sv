@@ -1,0 +1,142 @@
+// Rate switch control
+
+module tpb_rate_ctrl (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic rate_sel,
+  input  logic rate_peer,
+  input  logic running_hi,
+  input  logic running_lo,
+  input  logic egress_busy,
+  input  logic stage_busy,
+  input  logic sweep_busy,
+  input  logic config_loaded,
+  output logic core_select,
+  output logic rate_ack,
+  output logic ports_open,
+  output logic switching
+);
+
+  typedef enum logic [2:0] {
+    STATE_SETTLE,
+    STATE_CONFIRM,
+    STATE_OPEN,
+    STATE_DRAIN,
+    STATE_GRANT
+  } state_t;
+
+  state_t state;
+  state_t state_next;
+  logic rate_sel_sync;
+  logic rate_peer_sync;
+  logic granted_running;
+  logic peer_match;
+  logic ports_quiet;
+  logic [1:0] quiet_count;
+
+  // Synchronize the rate pins
+  tpb_sync u_rate_sel_sync (
+    .clk(clk),
+    .data_in(rate_sel),
+    .data_out(rate_sel_sync)
+  );
+
+  tpb_sync u_rate_peer_sync (
+    .clk(clk),
+    .data_in(rate_peer),
+    .data_out(rate_peer_sync)
+  );
+
+  assign granted_running = core_select ? running_hi & ~running_lo : running_lo & ~running_hi;
+  assign peer_match = rate_peer_sync == rate_ack;
+  assign ports_quiet = ~egress_busy & ~stage_busy;
+
+  // Choose the next state
+  always_comb begin
+    state_next = state;
+    case (state)
+      STATE_SETTLE: begin
+        if (granted_running) begin
+          state_next = STATE_CONFIRM;
+        end
+      end
+      STATE_CONFIRM: begin
+        if (rate_sel_sync != core_select) begin
+          state_next = STATE_DRAIN;
+        end else if (peer_match) begin
+          state_next = STATE_OPEN;
+        end
+      end
+      STATE_OPEN: begin
+        if (rate_sel_sync != core_select) begin
+          state_next = STATE_DRAIN;
+        end
+      end
+      STATE_DRAIN: begin
+        if (ports_quiet && quiet_count == 2'd2) begin
+          state_next = STATE_GRANT;
+        end
+      end
+      STATE_GRANT: begin
+        if (granted_running) begin
+          state_next = STATE_CONFIRM;
+        end
+      end
+      default: begin
+        state_next = STATE_SETTLE;
+      end
+    endcase
+  end
+
+  // Step the sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_SETTLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // Count quiet cycles once the ports are closed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_count <= 2'd0;
+    end else if (state != STATE_DRAIN || !ports_quiet) begin
+      quiet_count <= 2'd0;
+    end else if (quiet_count != 2'd2) begin
+      quiet_count <= quiet_count + 2'd1;
+    end
+  end
+
+  // Grant the new select with the ports quiet
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_select <= rate_sel_sync;
+    end else if (state == STATE_DRAIN && state_next == STATE_GRANT) begin
+      core_select <= rate_sel_sync;
+    end
+  end
+
+  // Report the rate once the core runs on it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rate_ack <= running_hi;
+    end else if (state == STATE_SETTLE) begin
+      rate_ack <= running_hi;
+    end else if (state == STATE_GRANT && granted_running) begin
+      rate_ack <= core_select;
+    end
+  end
+
+  // Open the ports only at the partners' rate
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ports_open <= 1'b0;
+    end else begin
+      ports_open <= state_next == STATE_OPEN && peer_match && !sweep_busy && config_loaded;
+    end
+  end
+
+  assign switching = state == STATE_DRAIN || state == STATE_GRANT || state == STATE_CONFIRM;
+
+endmodule

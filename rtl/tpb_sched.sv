@@ -1,0 +1,283 @@
+// Release scheduler
+
+module tpb_sched
+  import tpb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [1:0] cfg_tick_shift,
+  input  logic ports_open,
+
+  // Time base
+  output logic [TIME_BITS-1:0] now,
+  output logic [TIME_BITS-1:0] current_tick,
+  output logic [TIME_BITS-1:0] service_tick,
+  output logic [EPOCH_BITS-1:0] service_epoch,
+
+  // Calendar
+  output logic [SLOT_BITS-1:0] service_slot,
+  output logic [SLOT_BITS-1:0] next_slot,
+  input  logic service_nonempty,
+  input  desc_ptr_t service_tail,
+  input  logic next_nonempty,
+  output logic [SLOT_BITS-1:0] calendar_read_slot,
+  input  desc_ptr_t calendar_read_head,
+  input  logic head_write_valid,
+  input  logic [SLOT_BITS-1:0] head_write_slot,
+  input  desc_ptr_t head_write_head,
+  output logic close_valid,
+  output logic [SLOT_BITS-1:0] close_slot,
+
+  // Enqueue unit
+  input  logic append_to_service,
+  output logic walk_free_valid,
+  output desc_ptr_t walk_free_ptr,
+  output logic close_free_valid,
+  output desc_ptr_t close_free_ptr,
+
+  // Descriptor read port 1
+  output logic read1_valid,
+  output desc_ptr_t read1_ptr,
+  input  logic [DESC_WORD_BITS-1:0] read1_data,
+
+  // Due copies to the egress
+  output logic due_valid,
+  input  logic due_ready,
+  output cell_t due_head,
+  output logic [3:0] due_copies,
+  output logic due_discard,
+
+  // Epoch requests
+  output logic stg_rq_valid,
+  input  logic stg_rq_ready,
+  output logic [EPOCH_BITS-1:0] stg_rq_epoch,
+  input  logic burst_open,
+  input  logic [EPOCH_BITS-1:0] burst_epoch
+);
+
+  localparam int DUE_DEPTH = 4;
+
+  logic [TIME_BITS-1:0] now_q;
+  logic [TIME_BITS-1:0] tick_q;
+  logic [TIME_BITS-1:0] service_tick_q;
+  logic [TIME_BITS-1:0] tick_mask;
+  logic tick_step;
+  logic tick_ended;
+
+  desc_ptr_t cur_q;
+  logic cur_valid_q;
+  logic flight_q;
+  desc_ptr_t flight_ptr_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  near_desc_t flight_desc;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic previous_write_valid_q;
+  logic [SLOT_BITS-1:0] previous_write_slot_q;
+  desc_ptr_t previous_write_head_q;
+  desc_ptr_t next_head;
+
+  desc_ptr_t walk_ptr;
+  logic walk_valid;
+  logic at_tail;
+  logic close;
+  logic credit;
+  logic read_continue;
+  logic read_next_slot;
+
+  cell_t due_head_q [DUE_DEPTH];
+  logic [3:0] due_copies_q [DUE_DEPTH];
+  logic [DUE_DEPTH-1:0] due_discard_q;
+  logic [1:0] due_read_q;
+  logic [1:0] due_write_q;
+  logic [2:0] due_count_q;
+  logic due_push;
+  logic due_pop;
+
+  logic [EPOCH_BITS-1:0] request_q;
+  logic request_valid_q;
+  logic [EPOCH_BITS-1:0] request_limit;
+  logic [EPOCH_BITS-1:0] request_gap;
+  logic request_due;
+  logic request_blocked;
+
+  // Count cycles and ticks
+  always_comb begin
+    case (cfg_tick_shift)
+      2'd0: tick_mask = 32'h0;
+      2'd1: tick_mask = 32'h1;
+      2'd2: tick_mask = 32'h3;
+      default: tick_mask = 32'h7;
+    endcase
+  end
+
+  assign tick_step = (now_q & tick_mask) == tick_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now_q <= '0;
+      tick_q <= '0;
+    end else begin
+      now_q <= now_q + 32'd1;
+      if (tick_step) begin
+        tick_q <= tick_q + 32'd1;
+      end
+    end
+  end
+
+  assign now = now_q;
+  assign current_tick = tick_q;
+  assign service_tick = service_tick_q;
+  assign service_epoch = service_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
+  assign service_slot = service_tick_q[SLOT_BITS-1:0];
+  assign next_slot = service_slot + 8'd1;
+  assign tick_ended = tick_q != service_tick_q;
+
+  // Find the head of the next slot
+  always_comb begin
+    if (head_write_valid && (head_write_slot == next_slot)) begin
+      next_head = head_write_head;
+    end else if (previous_write_valid_q && (previous_write_slot_q == next_slot)) begin
+      next_head = previous_write_head_q;
+    end else begin
+      next_head = calendar_read_head;
+    end
+  end
+
+  // Keep the head write the calendar read missed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_write_valid_q <= 1'b0;
+    end else begin
+      previous_write_valid_q <= head_write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    previous_write_slot_q <= head_write_slot;
+    previous_write_head_q <= head_write_head;
+  end
+
+  // Locate the walk
+  assign flight_desc = near_desc_t'(read1_data);
+
+  always_comb begin
+    if (flight_q) begin
+      walk_ptr = flight_desc.next;
+      walk_valid = 1'b1;
+    end else if (cur_valid_q) begin
+      walk_ptr = cur_q;
+      walk_valid = 1'b1;
+    end else begin
+      // A slot taken empty turns non-empty in the cycle its head is written
+      walk_ptr = head_write_head;
+      walk_valid = service_nonempty;
+    end
+  end
+
+  // Decide the walk step
+  assign credit = (32'(due_count_q) + 32'(flight_q)) < DUE_DEPTH;
+  assign at_tail = !walk_valid || (walk_ptr == service_tail);
+  assign close = tick_ended && at_tail && !append_to_service;
+  assign read_continue = walk_valid && !at_tail && credit;
+  assign read_next_slot = close && next_nonempty && credit;
+
+  assign read1_valid = read_continue || read_next_slot;
+  assign read1_ptr = close ? next_head : walk_ptr;
+
+  // Read the head of the slot after next
+  assign calendar_read_slot = close ? service_slot + 8'd2 : next_slot;
+
+  // Close the slot in service
+  assign close_valid = close;
+  assign close_slot = service_slot;
+  assign close_free_valid = close && service_nonempty;
+  assign close_free_ptr = service_tail;
+
+  // Return each walked descriptor
+  assign walk_free_valid = flight_q;
+  assign walk_free_ptr = flight_ptr_q;
+
+  // Advance the walk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      service_tick_q <= '0;
+      cur_valid_q <= 1'b0;
+      flight_q <= 1'b0;
+    end else begin
+      flight_q <= read1_valid;
+      if (close) begin
+        service_tick_q <= service_tick_q + 32'd1;
+        cur_valid_q <= next_nonempty && !read_next_slot;
+      end else begin
+        cur_valid_q <= walk_valid && !read_continue;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_ptr_q <= read1_ptr;
+    if (close) begin
+      cur_q <= next_head;
+    end else begin
+      cur_q <= walk_ptr;
+    end
+  end
+
+  // Queue the due copies
+  assign due_push = flight_q;
+  assign due_pop = due_valid && due_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_read_q <= '0;
+      due_write_q <= '0;
+      due_count_q <= '0;
+    end else begin
+      if (due_push) begin
+        due_write_q <= due_write_q + 2'd1;
+      end
+      if (due_pop) begin
+        due_read_q <= due_read_q + 2'd1;
+      end
+      due_count_q <= due_count_q + 3'(due_push) - 3'(due_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (due_push) begin
+      due_head_q[due_write_q] <= flight_desc.head;
+      due_copies_q[due_write_q] <= flight_desc.copies;
+      due_discard_q[due_write_q] <= flight_desc.discard;
+    end
+  end
+
+  assign due_valid = due_count_q != 3'd0;
+  assign due_head = due_head_q[due_read_q];
+  assign due_copies = due_copies_q[due_read_q];
+  assign due_discard = due_discard_q[due_read_q];
+
+  // Request each epoch two ahead of service, in order
+  assign request_limit = service_epoch + 26'd2;
+  assign request_gap = request_limit - request_q;
+  assign request_due = !request_gap[EPOCH_BITS-1];
+  assign request_blocked = burst_open && (burst_epoch == request_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= 26'd2;
+      request_valid_q <= 1'b0;
+    end else if (request_valid_q) begin
+      if (stg_rq_ready) begin
+        request_valid_q <= 1'b0;
+        request_q <= request_q + 26'd1;
+      end
+    end else if (request_due && ports_open && !request_blocked) begin
+      request_valid_q <= 1'b1;
+    end
+  end
+
+  assign stg_rq_valid = request_valid_q;
+  assign stg_rq_epoch = request_q;
+
+endmodule

@@ -1,0 +1,235 @@
+// Staging-in engine
+
+module tpb_stage_in
+  import tpb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic cfg_enable,
+  input  logic ports_open,
+  input  logic desc_room,
+
+  // Staging read channel
+  input  logic stg_rd_valid,
+  output logic stg_rd_ready,
+  input  logic [DATA_BITS-1:0] stg_rd_data,
+  input  logic stg_rd_last,
+  input  stage_desc_t stg_rd_desc,
+
+  // Cell writes
+  output logic si_wr_valid,
+  output logic [NUM_BANKS-1:0] si_wr_avoid,
+  output logic [DATA_BITS-1:0] si_wr_data,
+  input  logic si_wr_grant,
+  input  cell_t si_wr_cell,
+
+  // Deferred link writes
+  output logic si_lk_valid,
+  output cell_t si_lk_cell,
+  output logic [LINK_DATA_BITS-1:0] si_lk_data,
+  input  logic si_lk_room,
+  input  logic [5:0] si_lk_pending,
+
+  // Returned packets to the enqueue unit
+  output logic si_pkt_valid,
+  input  logic si_pkt_ready,
+  output cell_t si_pkt_head,
+  output logic [TIME_BITS-1:0] si_pkt_release,
+  output logic [3:0] si_pkt_copies,
+  output logic [5:0] si_pkt_last_bytes,
+  output logic [7:0] si_pkt_cells,
+
+  // Status
+  output logic far_returned,
+  output logic ev_far_in
+);
+
+  localparam int BEAT_DEPTH = 2;
+  localparam int LINK_DEPTH = 3;
+
+  logic [DATA_BITS-1:0] beat_data_q [BEAT_DEPTH];
+  logic [BEAT_DEPTH-1:0] beat_last_q;
+  stage_desc_t beat_desc_q [BEAT_DEPTH];
+  logic [1:0] beat_count_q;
+  logic [1:0] beat_after_pop;
+  logic [1:0] beat_count_next;
+  logic beat_push;
+  logic beat_pop;
+  logic ready_q;
+  logic first_q;
+  logic first_next;
+
+  logic completing_q;
+  logic previous_valid_q;
+  cell_t previous_cell_q;
+  cell_t packet_head_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  stage_desc_t packet_desc_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic granted;
+  logic first_cell;
+
+  cell_t link_cell_q [LINK_DEPTH];
+  logic [LINK_DATA_BITS-1:0] link_data_q [LINK_DEPTH];
+  logic [1:0] link_count_q;
+  logic link_idle_q;
+  logic link_pop;
+  logic [1:0] link_after_pop;
+  logic [1:0] link_push_count;
+  cell_t push_cell [2];
+  link_t push_link [2];
+  logic [1:0] push_valid;
+
+  logic handoff;
+  logic pkt_valid_q;
+  logic returned_q;
+
+  // Accept beats into two entries
+  assign stg_rd_ready = ready_q && ports_open;
+  assign beat_push = stg_rd_valid && stg_rd_ready;
+  assign beat_pop = granted;
+  assign beat_after_pop = beat_count_q - 2'(beat_pop);
+  assign beat_count_next = beat_after_pop + 2'(beat_push);
+  assign first_next = beat_push ? stg_rd_last : first_q;
+
+  // Open for a beat only with room for it, and for a new packet only with descriptors
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count_q <= '0;
+      first_q <= 1'b1;
+      ready_q <= 1'b0;
+    end else begin
+      beat_count_q <= beat_count_next;
+      first_q <= first_next;
+      ready_q <= cfg_enable && (beat_count_next <= 2'd1) && (!first_next || desc_room);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_pop) begin
+      beat_data_q[0] <= beat_data_q[1];
+      beat_last_q[0] <= beat_last_q[1];
+      beat_desc_q[0] <= beat_desc_q[1];
+    end
+    if (beat_push) begin
+      beat_data_q[beat_after_pop[0]] <= stg_rd_data;
+      beat_last_q[beat_after_pop[0]] <= stg_rd_last;
+      beat_desc_q[beat_after_pop[0]] <= stg_rd_desc;
+    end
+  end
+
+  // Request a cell for the oldest beat
+  assign si_wr_valid = !completing_q && (beat_count_q != 2'd0) && (link_count_q <= 2'd1);
+  assign si_wr_data = beat_data_q[0];
+  assign granted = si_wr_valid && si_wr_grant;
+  assign first_cell = !previous_valid_q;
+
+  always_comb begin
+    si_wr_avoid = '0;
+    if (previous_valid_q) begin
+      si_wr_avoid[previous_cell_q[CELL_BITS-1:INDEX_BITS]] = 1'b1;
+    end
+  end
+
+  // Link the previous cell to this one, and close the last
+  always_comb begin
+    push_valid = '0;
+    push_cell[0] = previous_cell_q;
+    push_link[0] = '{zero: '0, bytes: 6'd63, last: 1'b0, next: si_wr_cell};
+    push_cell[1] = si_wr_cell;
+    push_link[1] = '{zero: '0, bytes: beat_desc_q[0].last_bytes, last: 1'b1, next: '0};
+    if (granted) begin
+      push_valid[0] = previous_valid_q;
+      push_valid[1] = beat_last_q[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_valid_q <= 1'b0;
+      completing_q <= 1'b0;
+    end else begin
+      if (granted) begin
+        previous_valid_q <= !beat_last_q[0];
+        completing_q <= beat_last_q[0];
+      end else if (handoff) begin
+        completing_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (granted) begin
+      previous_cell_q <= si_wr_cell;
+      if (first_cell) begin
+        packet_head_q <= si_wr_cell;
+      end
+      if (beat_last_q[0]) begin
+        packet_desc_q <= beat_desc_q[0];
+      end
+    end
+  end
+
+  // Queue the link entries
+  assign si_lk_valid = (link_count_q != 2'd0) && si_lk_room;
+  assign si_lk_cell = link_cell_q[0];
+  assign si_lk_data = link_data_q[0];
+  assign link_pop = si_lk_valid;
+  assign link_after_pop = link_count_q - 2'(link_pop);
+  assign link_push_count = 2'(push_valid[0]) + 2'(push_valid[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_count_q <= '0;
+      link_idle_q <= 1'b1;
+    end else begin
+      link_count_q <= link_after_pop + link_push_count;
+      link_idle_q <= link_count_q == 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_pop) begin
+      for (int i = 0; i < LINK_DEPTH - 1; i++) begin
+        link_cell_q[i] <= link_cell_q[i + 1];
+        link_data_q[i] <= link_data_q[i + 1];
+      end
+    end
+    if (push_valid[0]) begin
+      link_cell_q[link_after_pop] <= push_cell[0];
+      link_data_q[link_after_pop] <= push_link[0][LINK_DATA_BITS-1:0];
+    end
+    if (push_valid[1]) begin
+      link_cell_q[link_after_pop + 2'(push_valid[0])] <= push_cell[1];
+      link_data_q[link_after_pop + 2'(push_valid[0])] <= push_link[1][LINK_DATA_BITS-1:0];
+    end
+  end
+
+  // Hand the packet over once the bank has written every link entry.
+  // The pending count is registered in the banks, so it is trusted only a cycle after the last entry left.
+  assign handoff = completing_q && (link_count_q == 2'd0) && link_idle_q && (si_lk_pending == 6'd0) && !pkt_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pkt_valid_q <= 1'b0;
+      returned_q <= 1'b0;
+    end else begin
+      if (handoff) begin
+        pkt_valid_q <= 1'b1;
+      end else if (si_pkt_ready) begin
+        pkt_valid_q <= 1'b0;
+      end
+      returned_q <= pkt_valid_q && si_pkt_ready;
+    end
+  end
+
+  assign si_pkt_valid = pkt_valid_q;
+  assign si_pkt_head = packet_head_q;
+  assign si_pkt_release = packet_desc_q.release_time;
+  assign si_pkt_copies = packet_desc_q.copies;
+  assign si_pkt_last_bytes = packet_desc_q.last_bytes;
+  assign si_pkt_cells = packet_desc_q.cells;
+  assign far_returned = returned_q;
+  assign ev_far_in = returned_q;
+
+endmodule

@@ -1,0 +1,396 @@
+// Staging-out engine
+
+module tpb_stage_out
+  import tpb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [1:0] cfg_tick_shift,
+  input  logic ports_open,
+
+  // Time base
+  input  logic [TIME_BITS-1:0] now,
+  input  logic [TIME_BITS-1:0] current_tick,
+  input  logic [EPOCH_BITS-1:0] service_epoch,
+
+  // Far lists
+  input  logic far_pop_valid,
+  output logic far_pop_ready,
+  input  desc_ptr_t far_pop_head,
+  output logic far_pop_done,
+  output desc_ptr_t far_pop_next,
+
+  // Descriptor read port 2
+  output logic read2_valid,
+  output desc_ptr_t read2_ptr,
+  input  logic read2_grant,
+  input  logic [DESC_WORD_BITS-1:0] read2_data,
+  output logic desc_free_valid,
+  output desc_ptr_t desc_free_ptr,
+
+  // Diverted packets to the enqueue unit
+  output logic so_div_valid,
+  input  logic so_div_ready,
+  output cell_t so_div_head,
+  output logic [TIME_BITS-1:0] so_div_release,
+  output logic [3:0] so_div_copies,
+  output logic [5:0] so_div_last_bytes,
+  output logic [7:0] so_div_cells,
+
+  // Cell reads
+  output logic so_rd_valid,
+  output cell_t so_rd_cell,
+  input  logic so_rd_grant,
+  input  logic [DATA_BITS-1:0] so_rd_data,
+  input  logic [LINK_WORD_BITS-1:0] so_rd_link,
+
+  // Staging write channel
+  output logic stg_wr_valid,
+  input  logic stg_wr_ready,
+  output logic [DATA_BITS-1:0] stg_wr_data,
+  output logic stg_wr_last,
+  output stage_desc_t stg_wr_desc,
+  output logic [EPOCH_BITS-1:0] stg_wr_epoch,
+
+  // Cell frees
+  output logic so_free_valid,
+  output cell_t so_free_cell,
+
+  // Epoch requests and status
+  output logic burst_open,
+  output logic [EPOCH_BITS-1:0] burst_epoch,
+  input  logic request_raised,
+  input  logic far_returned,
+  output logic stage_busy,
+  output logic [15:0] far_outstanding,
+  output logic ev_far_out
+);
+
+  localparam int SKID_DEPTH = 2;
+  localparam int BEAT_SLOTS = 3;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ_FAR,
+    WAIT_FAR,
+    READ_EXTENSION,
+    WAIT_EXTENSION,
+    EPOCH,
+    DIVERT,
+    SEND
+  } state_t;
+
+  state_t state_q;
+  desc_ptr_t desc_ptr_q;
+  cell_t head_q;
+  logic [TIME_BITS-1:0] release_q;
+  logic [3:0] copies_q;
+  logic [5:0] last_bytes_q;
+  logic [7:0] cells_q;
+  logic [TIME_BITS-1:0] ahead_q;
+  logic [TIME_BITS-1:0] base_q;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  far_desc_t far_word;
+  far_extension_t extension_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [TIME_BITS-1:0] tick_mask;
+  logic [TIME_BITS-1:0] release_ceiling;
+  logic [TIME_BITS-1:0] release_distance;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TIME_BITS-1:0] first_tick;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [EPOCH_BITS-1:0] packet_epoch;
+  logic [EPOCH_BITS-1:0] epoch_gap;
+  logic requested;
+
+  logic burst_open_q;
+  logic [EPOCH_BITS-1:0] burst_epoch_q;
+  stage_desc_t stage_desc_q;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  link_t arrival_link;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic flight_q;
+  cell_t flight_cell_q;
+  cell_t next_cell_q;
+  logic next_valid_q;
+  cell_t chain_cell;
+  logic chain_valid;
+  logic credit;
+  logic read_granted;
+
+  logic out_valid_q;
+  logic [DATA_BITS-1:0] out_data_q;
+  logic out_last_q;
+  cell_t out_cell_q;
+  logic [DATA_BITS-1:0] skid_data_q [SKID_DEPTH];
+  logic [SKID_DEPTH-1:0] skid_last_q;
+  cell_t skid_cell_q [SKID_DEPTH];
+  logic [1:0] skid_count_q;
+  logic [1:0] skid_after_pop;
+  logic out_free;
+  logic out_load;
+  logic skid_push;
+  logic skid_pop;
+  logic beat_accepted;
+  logic burst_end;
+
+  logic so_free_valid_q;
+  cell_t so_free_cell_q;
+  logic [15:0] far_outstanding_q;
+  logic ev_far_out_q;
+
+  assign far_word = far_desc_t'(read2_data);
+  assign extension_word = far_extension_t'(read2_data);
+
+  // Pop a far list when idle
+  assign far_pop_ready = state_q == IDLE;
+
+  // Read the far descriptor, then its extension
+  assign read2_valid = (state_q == READ_FAR) || (state_q == READ_EXTENSION);
+  assign read2_ptr = desc_ptr_q;
+
+  // Return each descriptor once read
+  assign desc_free_valid = (state_q == WAIT_FAR) || (state_q == WAIT_EXTENSION);
+  assign desc_free_ptr = desc_ptr_q;
+
+  // Hand the list its new head
+  always_comb begin
+    far_pop_done = 1'b0;
+    far_pop_next = extension_word.next;
+    if (state_q == WAIT_FAR) begin
+      far_pop_done = far_word.copies == 4'd0;
+      far_pop_next = far_word.next;
+    end else if (state_q == WAIT_EXTENSION) begin
+      far_pop_done = 1'b1;
+    end
+  end
+
+  // Count ticks ahead of the current tick
+  always_comb begin
+    case (cfg_tick_shift)
+      2'd0: tick_mask = 32'h0;
+      2'd1: tick_mask = 32'h1;
+      2'd2: tick_mask = 32'h3;
+      default: tick_mask = 32'h7;
+    endcase
+  end
+
+  assign release_ceiling = (release_q + tick_mask) & ~tick_mask;
+  assign release_distance = release_ceiling - (now & ~tick_mask);
+
+  // Divert a packet whose epoch the scheduler requests already
+  assign first_tick = base_q + ahead_q;
+  assign packet_epoch = first_tick[TIME_BITS-1:EPOCH_TICKS_BITS];
+  assign epoch_gap = packet_epoch - service_epoch;
+  assign requested = $signed(epoch_gap) < 26'sd3;
+
+  // Step the packet state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      burst_open_q <= 1'b0;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          if (far_pop_valid) begin
+            state_q <= READ_FAR;
+          end
+        end
+        READ_FAR: begin
+          if (read2_grant) begin
+            state_q <= WAIT_FAR;
+          end
+        end
+        WAIT_FAR: begin
+          if (far_word.copies == 4'd0) begin
+            state_q <= IDLE;
+          end else begin
+            state_q <= READ_EXTENSION;
+          end
+        end
+        READ_EXTENSION: begin
+          if (read2_grant) begin
+            state_q <= WAIT_EXTENSION;
+          end
+        end
+        WAIT_EXTENSION: begin
+          state_q <= EPOCH;
+        end
+        EPOCH: begin
+          if (requested) begin
+            state_q <= DIVERT;
+          end else begin
+            state_q <= SEND;
+            burst_open_q <= 1'b1;
+          end
+        end
+        DIVERT: begin
+          if (so_div_ready) begin
+            state_q <= IDLE;
+          end
+        end
+        default: begin
+          if (burst_end) begin
+            state_q <= IDLE;
+            burst_open_q <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Capture the packet fields
+  always_ff @(posedge clk) begin
+    case (state_q)
+      IDLE: begin
+        desc_ptr_q <= far_pop_head;
+      end
+      WAIT_FAR: begin
+        desc_ptr_q <= far_word.next;
+        head_q <= far_word.head;
+        release_q <= far_word.release_time;
+        copies_q <= far_word.copies;
+        last_bytes_q <= far_word.last_bytes;
+      end
+      WAIT_EXTENSION: begin
+        cells_q <= extension_word.cells;
+      end
+      default: begin
+      end
+    endcase
+    if (state_q == EPOCH) begin
+      burst_epoch_q <= packet_epoch;
+      stage_desc_q <= '{zero: '0, cells: cells_q, last_bytes: last_bytes_q, copies: copies_q, release_time: release_q};
+    end
+  end
+
+  // Register the tick distance a cycle ahead of the epoch check
+  always_ff @(posedge clk) begin
+    ahead_q <= TIME_BITS'($signed(release_distance) >>> cfg_tick_shift);
+    base_q <= current_tick;
+  end
+
+  // Divert to the enqueue unit
+  assign so_div_valid = state_q == DIVERT;
+  assign so_div_head = head_q;
+  assign so_div_release = release_q;
+  assign so_div_copies = copies_q;
+  assign so_div_last_bytes = last_bytes_q;
+  assign so_div_cells = cells_q;
+
+  // Follow the cell chain.
+  // The credit counts three beat slots because it is taken from registers, one cycle behind the output.
+  assign arrival_link = link_t'(so_rd_link);
+  assign chain_cell = flight_q ? arrival_link.next : next_cell_q;
+  assign chain_valid = flight_q ? !arrival_link.last : next_valid_q;
+  assign credit = (3'(flight_q) + 3'(skid_count_q) + 3'(out_valid_q)) < 3'(BEAT_SLOTS);
+  assign so_rd_valid = (state_q == SEND) && chain_valid && credit;
+  assign so_rd_cell = chain_cell;
+  assign read_granted = so_rd_valid && so_rd_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_q <= 1'b0;
+      next_valid_q <= 1'b0;
+    end else begin
+      flight_q <= read_granted;
+      if (state_q == EPOCH) begin
+        next_valid_q <= !requested;
+      end else begin
+        next_valid_q <= chain_valid && !read_granted;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_cell_q <= chain_cell;
+    if (state_q == EPOCH) begin
+      next_cell_q <= head_q;
+    end else begin
+      next_cell_q <= chain_cell;
+    end
+  end
+
+  // Move beats through the skid entries to the output
+  assign beat_accepted = out_valid_q && stg_wr_ready;
+  assign burst_end = beat_accepted && out_last_q;
+  assign out_free = !out_valid_q || stg_wr_ready;
+  assign out_load = out_free && ports_open && ((skid_count_q != 2'd0) || flight_q);
+  assign skid_pop = out_load && (skid_count_q != 2'd0);
+  assign skid_push = flight_q && !(out_load && (skid_count_q == 2'd0));
+  assign skid_after_pop = skid_count_q - 2'(skid_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      skid_count_q <= '0;
+    end else begin
+      if (out_load) begin
+        out_valid_q <= 1'b1;
+      end else if (stg_wr_ready) begin
+        out_valid_q <= 1'b0;
+      end
+      skid_count_q <= skid_after_pop + 2'(skid_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      if (skid_count_q != 2'd0) begin
+        out_data_q <= skid_data_q[0];
+        out_last_q <= skid_last_q[0];
+        out_cell_q <= skid_cell_q[0];
+      end else begin
+        out_data_q <= so_rd_data;
+        out_last_q <= arrival_link.last;
+        out_cell_q <= flight_cell_q;
+      end
+    end
+    if (skid_pop) begin
+      skid_data_q[0] <= skid_data_q[1];
+      skid_last_q[0] <= skid_last_q[1];
+      skid_cell_q[0] <= skid_cell_q[1];
+    end
+    if (skid_push) begin
+      skid_data_q[skid_after_pop[0]] <= so_rd_data;
+      skid_last_q[skid_after_pop[0]] <= arrival_link.last;
+      skid_cell_q[skid_after_pop[0]] <= flight_cell_q;
+    end
+  end
+
+  assign stg_wr_valid = out_valid_q;
+  assign stg_wr_data = out_data_q;
+  assign stg_wr_last = out_last_q;
+  assign stg_wr_desc = stage_desc_q;
+  assign stg_wr_epoch = burst_epoch_q;
+
+  // Free each cell the controller accepts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      so_free_valid_q <= 1'b0;
+      ev_far_out_q <= 1'b0;
+      far_outstanding_q <= '0;
+    end else begin
+      so_free_valid_q <= beat_accepted;
+      ev_far_out_q <= burst_end;
+      far_outstanding_q <= far_outstanding_q + 16'(burst_end) - 16'(far_returned);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    so_free_cell_q <= out_cell_q;
+  end
+
+  assign so_free_valid = so_free_valid_q;
+  assign so_free_cell = so_free_cell_q;
+  assign ev_far_out = ev_far_out_q;
+  assign far_outstanding = far_outstanding_q;
+
+  // Report the open burst
+  assign burst_open = burst_open_q;
+  assign burst_epoch = burst_epoch_q;
+  assign stage_busy = out_valid_q || request_raised;
+
+endmodule
