@@ -400,7 +400,7 @@ last and set contiguously from bit 0 on the last beat. The block ignores
 it takes the byte count as the highest set bit plus one, and a last beat with
 no bit set has an unspecified count of 1 to 64 bytes.
 
-``s_axis_tready`` is low at a first beat while fewer than 17 descriptors are
+``s_axis_tready`` is low at a first beat while fewer than 62 descriptors are
 free, on any beat while no usable bank has a free cell, and while ``CTRL`` bit 0
 is 0. The drops and the delay rules are given
 in the specification (Time and release, Intake rules).

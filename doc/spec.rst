@@ -352,8 +352,13 @@ Capacity and throughput
      - below 2\ :sup:`30` cycles
      - 1.01 s at 400G, 1.67 s at 100G
 
-The ingress holds ``s_axis_tready`` low at a first beat while fewer than 17
+The ingress holds ``s_axis_tready`` low at a first beat while fewer than 62
 descriptors are free, and on any beat while no bank it may use has a free cell.
+A packet of 15 copies whose copies all land in empty slots takes 30 descriptors
+(each copy and a new placeholder), and the ingress and the staging-in engine can
+each hold one such packet, so 62 descriptors are kept back. A smaller reserve
+can deadlock the enqueue unit, as the pipeline model showed (see Protocol
+models).
 
 The block sustains one cell in and one cell out per cycle for near traffic,
 one-cell packets included. A full 400G line of 65-byte frames (85 bytes on the
@@ -827,10 +832,53 @@ and per 50 um bump cell with each macro's own power.
 Protocol models
 ===============
 
-Two Murphi models check the buffer protocol before its RTL is written, at the
-smallest size at which requests collide. ``model/buffer.m`` models the messages
-of cells, links, copies, frees and staging epochs, and treats any message that a
-state does not expect as an error. ``model/pipeline.m`` models the enqueue and
-scheduler pipeline cycle by cycle, with its tables and the stalls and bypasses
-stated here. Both check ownership, data, order and deadlock. ``make model`` runs
-them.
+Two Murphi models check the buffer protocol at the smallest size at which
+requests collide. ``make model`` runs both, each within five minutes, and
+``make model-faults`` runs four broken copies, each of which must stop on its
+own error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Model
+     - Size and checks
+     - Left out
+   * - ``model/buffer.m``
+     - 3 cells, 2 packets of 1 or 2 beats and 1 or 2 copies, epochs from S-1
+       to S+4. Every cell has one owner (free list, packet being written,
+       stored packet, burst in flight), every beat carries its packet's data,
+       the reference count equals the copies already sent, no packet is lost
+       or sent twice, requests are accepted in order, an unexpected message is
+       an error, and every state can drain.
+     - Banks and the arbiter, cycle timing, reference-count forwarding,
+       ``DUP_GAP``, drops, resets, the rate switch, the later-epochs list.
+   * - ``model/pipeline.m``
+     - 4 slots, 6 descriptors on 4 macros, a four-entry write buffer, packets
+       of 1 or 2 copies, ``DUP_GAP`` 0 or 1, ``TICK_SHIFT`` 0 and 1, cycle by
+       cycle. Every descriptor is free or on exactly one list, every walked
+       descriptor belongs to the slot in service, no descriptor is freed twice
+       or read through a stale macro, and every list can drain.
+     - The egress, cells, far lists and diversion, the late count,
+       ``TICK_SHIFT`` 2 and 3, copy counts above 2, throughput.
+
+The models settled these rules, which the sections above state:
+
+* A far packet counts as an open burst of its epoch from the cycle in which
+  the staging-out engine takes it off its far list until the controller accepts
+  its last beat. Counting from the first beat loses the packet when the service
+  epoch moves in between.
+* The staging-out engine diverts a packet whose epoch is at most S+2 from the
+  cycle in which that epoch's request falls due, not from the cycle in which it
+  is raised, so a stream of bursts cannot hold the request off.
+* Each far cell is freed when the controller accepts its beat. This is safe
+  because no request for the epoch is raised while the burst is open.
+* A copy's target slot is fixed when it enters the append stage, and a slot
+  closes only when no copy for it is in or entering that stage.
+* The ingress admits a packet only with 62 descriptors free. The first rule
+  tried (17 free) deadlocks the enqueue unit when future slots hold most
+  descriptors.
+* The write buffer drains its oldest entry whose macro the walk is not reading,
+  which keeps two writes to one reused descriptor in order.
+* Two writers, each holding part of a packet, cannot deadlock while the store
+  holds at least 2 x (255) + 1 cells, which 1,024 cells meet.

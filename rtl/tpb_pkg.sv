@@ -18,7 +18,7 @@ package tpb_pkg;
   localparam int DESC_BITS = 10;
   localparam int DESC_MACROS = 4;
   localparam int DESC_WORD_BITS = 64;
-  localparam int DESC_RESERVE = 17;
+  localparam int DESC_RESERVE = 62;
 
   // Calendar and time
   localparam int NUM_SLOTS = 256;

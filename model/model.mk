@@ -1,0 +1,78 @@
+# Protocol models
+
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT ?= 300
+MODEL_NAMES := buffer pipeline
+
+# Broken copies and the error that each must stop on
+MODEL_FAULTS := \
+  buffer_request_open_burst \
+  buffer_burst_open_late \
+  pipeline_close_during_append \
+  pipeline_descriptor_room
+buffer_request_open_burst_EXPECT := every packet in external memory is still to be requested
+buffer_burst_open_late_EXPECT := every packet in external memory is still to be requested
+pipeline_close_during_append_EXPECT := every descriptor is free or on exactly one list
+pipeline_descriptor_room_EXPECT := deadlock
+
+.PHONY: model model-faults model-force
+.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/faults/%.c $(MODEL_BUILD)/%.bin $(MODEL_BUILD)/faults/%.bin
+
+model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.result)
+	@echo "model: all models PASS"
+
+model-faults: $(MODEL_FAULTS:%=$(MODEL_BUILD)/faults/%.result)
+	@echo "model: every broken copy stopped on its error"
+
+model-force:
+
+# Generate and compile each verifier
+$(MODEL_BUILD)/%.c: model/%.m
+	@mkdir -p $(@D)
+	@echo "model: generating $@"
+	@rumur --quiet --threads $(MODEL_THREADS) --output $@ $<
+
+# Run broken copies on one thread so that the trace is a shortest one
+$(MODEL_BUILD)/faults/%.c: tests/cases/model/%.m
+	@mkdir -p $(@D)
+	@echo "model: generating $@"
+	@rumur --quiet --threads 1 --output $@ $<
+
+$(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
+	@echo "model: compiling $@"
+	@cc -O2 -mcx16 -o $@ $< -lpthread
+
+# Check one model, and stop on an error or a run past the time limit
+$(MODEL_BUILD)/%.result: $(MODEL_BUILD)/%.bin model-force
+	@echo "model: checking $*, at most $(MODEL_TIMEOUT) s"
+	@start=$$(date +%s); \
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 124 ]; then \
+	  echo "model: $* FAIL, past $(MODEL_TIMEOUT) s"; \
+	  exit 1; \
+	fi; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
+	  grep -A2 "error trace for the error" $(MODEL_BUILD)/$*.log; \
+	  echo "model: $* FAIL, see $(MODEL_BUILD)/$*.log"; \
+	  exit 1; \
+	fi; \
+	summary=$$(grep -E '^[[:space:]]*[0-9]+ states,' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*//'); \
+	echo "model: $* PASS, $$summary ($$seconds s wall)" | tee $@
+
+# Check that a broken copy stops on its own error
+$(MODEL_BUILD)/faults/%.result: $(MODEL_BUILD)/faults/%.bin model-force
+	@echo "model: checking broken copy $*, expecting: $($*_EXPECT)"
+	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/faults/$*.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  echo "model: $* FAIL, past $(MODEL_TIMEOUT) s"; \
+	  exit 1; \
+	fi; \
+	if [ $$status -eq 0 ] || ! grep -A2 "error trace for the error" $(MODEL_BUILD)/faults/$*.log | grep -q "$($*_EXPECT)"; then \
+	  echo "model: $* FAIL, did not stop on its error"; \
+	  exit 1; \
+	fi; \
+	echo "model: $* PASS, stopped after $$(grep -c '^Rule' $(MODEL_BUILD)/faults/$*.log) steps" | tee $@
