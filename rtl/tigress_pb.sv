@@ -313,6 +313,7 @@ module tigress_pb
     .apb_pslverr(apb_pslverr),
     .clk(core_clock),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .now(now),
     .cells_used(cells_used),
     .desc_free(desc_free),
@@ -340,6 +341,7 @@ module tigress_pb
   tpb_ingress u_ingress (
     .clk(core_clock),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready_core),
     .s_axis_tdata(s_axis_tdata),
@@ -621,6 +623,7 @@ module tigress_pb
   tpb_egress u_egress (
     .clk(core_clock),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .due_valid(due_valid),
     .due_ready(due_ready),
     .due_head(due_head),
@@ -653,6 +656,7 @@ module tigress_pb
   tpb_stage_out u_stage_out (
     .clk(core_clock),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .cfg_tick_shift(cfg_tick_shift),
     .ports_open(ports_open),
     .now(now),
@@ -702,6 +706,7 @@ module tigress_pb
   tpb_stage_in u_stage_in (
     .clk(core_clock),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .cfg_enable(cfg_enable),
     .ports_open(ports_open),
     .desc_room(desc_room),

@@ -16,6 +16,7 @@ module tpb_apb_regs (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] now,
   input  logic [10:0] cells_used,
   input  logic [10:0] desc_free,
@@ -112,6 +113,8 @@ module tpb_apb_regs (
   logic [NUM_COUNTERS-1:0] events;
   logic [NUM_COUNTERS-1:0] counter_clear;
   logic [31:0] counter [NUM_COUNTERS];
+  logic        response_load;
+  logic        response_clock;
 
   // Reset the bus side
   tpb_reset_sync u_reset_sync (
@@ -321,16 +324,32 @@ module tpb_apb_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      if (!request_core) begin
-        response_data <= 32'd0;
-        response_error <= 1'b0;
-      end
     end else if (acknowledge) begin
       if (!request_core) begin
         acknowledge <= 1'b0;
       end
     end else if (take_request) begin
       acknowledge <= 1'b1;
+    end
+  end
+
+  // Gate the response register
+  // The enable follows the load exactly, including the reset clear that
+  // waits for the request to drop.
+  assign response_load = rst_n ? take_request : !request_core;
+
+  tpb_clock_gate u_gate_response (
+    .clk(clk),
+    .enable(response_load),
+    .test_enable(scan_en),
+    .gated_clock(response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    if (!rst_n) begin
+      response_data <= 32'd0;
+      response_error <= 1'b0;
+    end else begin
       response_error <= timing_refused;
       if (request_kind == KIND_FETCH) begin
         response_data <= (32'(cfg_enable) << IMAGE_ENABLE) | (32'(cfg_tick_shift) << IMAGE_TICK_SHIFT) | (32'(cfg_dup_gap) << IMAGE_DUP_GAP);
@@ -387,18 +406,31 @@ module tpb_apb_regs (
   assign events = {ev_cell_out, ev_cell_in, ev_far_in, ev_far_out, ev_late, ev_drop_oversize, ev_drop_delay, ev_drop_copy0, ev_copy_out, ev_pkt_in};
 
   for (genvar n = 0; n < NUM_COUNTERS; n++) begin : counters
+    logic [31:0] count_q;
+    logic count_clock;
+
     assign counter_clear[n] = take_request && request_kind == KIND_WRITE && request_address == ADDR_COUNTER_FIRST[4:0] + 5'(n);
 
+    // Gate the counter, open in reset
+    tpb_clock_gate u_gate_counter (
+      .clk(clk),
+      .enable(counter_clear[n] | events[n] | !rst_n),
+      .test_enable(scan_en),
+      .gated_clock(count_clock)
+    );
+
     // Count the event of a clearing cycle after the clear
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clock) begin
       if (!rst_n) begin
-        counter[n] <= 32'd0;
+        count_q <= 32'd0;
       end else if (counter_clear[n]) begin
-        counter[n] <= 32'(events[n]);
-      end else if (events[n]) begin
-        counter[n] <= counter[n] + 32'd1;
+        count_q <= 32'(events[n]);
+      end else begin
+        count_q <= count_q + 32'd1;
       end
     end
+
+    assign counter[n] = count_q;
   end
 
 endmodule

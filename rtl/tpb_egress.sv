@@ -5,6 +5,7 @@ module tpb_egress
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Due copies
   input  logic due_valid,
@@ -69,7 +70,10 @@ module tpb_egress
   logic load_from_fifo;
   logic bypass;
   logic push;
+  logic out_load;
   logic accepted;
+  logic out_data_clock;
+  logic out_side_clock;
 
   logic rd_valid_q;
   cell_t rd_cell_q;
@@ -90,6 +94,9 @@ module tpb_egress
   logic [FIFO_DEPTH-1:0] fifo_valid_next;
   logic [FIFO_DEPTH-1:0][BEAT_BITS-1:0] fifo_beat_next;
   logic [FIFO_DEPTH:0] fifo_filled;
+  logic [FIFO_DEPTH-1:0] fifo_fill;
+  logic [FIFO_DEPTH-1:0] fifo_load;
+  logic [FIFO_DEPTH-1:0] fifo_clock;
 
   assign link = link_t'(eg_rd_link);
 
@@ -197,26 +204,38 @@ module tpb_egress
   assign load_from_fifo = out_free & ports_open & fifo_valid_q[0];
   assign bypass = out_free & ports_open & !fifo_valid_q[0] & beat_in;
   assign push = beat_in & !bypass;
+  assign out_load = load_from_fifo | bypass;
   assign accepted = out_valid_q & m_axis_tready;
 
   always_comb begin
     fifo_valid_next = fifo_valid_q;
-    fifo_beat_next = fifo_beat_q;
     if (load_from_fifo) begin
       for (int i = 0; i < FIFO_DEPTH - 1; i++) begin
         fifo_valid_next[i] = fifo_valid_q[i + 1];
-        fifo_beat_next[i] = fifo_beat_q[i + 1];
       end
       fifo_valid_next[FIFO_DEPTH - 1] = 1'b0;
     end
     fifo_filled = {fifo_valid_next, 1'b1};
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      fifo_fill[i] = push && !fifo_valid_next[i] && fifo_filled[i];
+    end
     if (push) begin
-      for (int i = 0; i < FIFO_DEPTH; i++) begin
-        if (!fifo_valid_next[i] && fifo_filled[i]) begin
-          fifo_beat_next[i] = beat;
-        end
-      end
       fifo_valid_next = {fifo_valid_next[FIFO_DEPTH-2:0], 1'b1};
+    end
+  end
+
+  // Load an entry on a shift or a push
+  // The push wins, because it fills the entry that the shift has just emptied.
+  always_comb begin
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      fifo_load[i] = fifo_fill[i];
+      fifo_beat_next[i] = beat;
+    end
+    for (int i = 0; i < FIFO_DEPTH - 1; i++) begin
+      fifo_load[i] = fifo_fill[i] | load_from_fifo;
+      if (!fifo_fill[i]) begin
+        fifo_beat_next[i] = fifo_beat_q[i + 1];
+      end
     end
   end
 
@@ -234,22 +253,55 @@ module tpb_egress
     end
   end
 
+  // Gate each FIFO entry
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : entries
+    logic [BEAT_BITS-1:0] entry_q;
+
+    tpb_clock_gate u_gate_fifo (
+      .clk(clk),
+      .enable(fifo_load[i]),
+      .test_enable(scan_en),
+      .gated_clock(fifo_clock[i])
+    );
+
+    always_ff @(posedge fifo_clock[i]) begin
+      entry_q <= fifo_beat_next[i];
+    end
+
+    assign fifo_beat_q[i] = entry_q;
+  end
+
+  // Gate the output register
+  // The side bands reset through their own gate, which is held open in reset.
+  tpb_clock_gate u_gate_out_side (
+    .clk(clk),
+    .enable(out_load | !rst_n),
+    .test_enable(scan_en),
+    .gated_clock(out_side_clock)
+  );
+
+  tpb_clock_gate u_gate_out_data (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(scan_en),
+    .gated_clock(out_data_clock)
+  );
+
   // Keep the side bands known after reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_side_clock) begin
     if (!rst_n) begin
       out_side_q <= '0;
     end else if (load_from_fifo) begin
       out_side_q <= fifo_beat_q[0][BEAT_BITS-1:DATA_BITS];
-    end else if (bypass) begin
+    end else begin
       out_side_q <= beat[BEAT_BITS-1:DATA_BITS];
     end
   end
 
-  always_ff @(posedge clk) begin
-    fifo_beat_q <= fifo_beat_next;
+  always_ff @(posedge out_data_clock) begin
     if (load_from_fifo) begin
       out_data_q <= fifo_beat_q[0][DATA_BITS-1:0];
-    end else if (bypass) begin
+    end else begin
       out_data_q <= eg_rd_data;
     end
   end

@@ -5,6 +5,7 @@ module tpb_ingress
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Ingress stream
   input  logic s_axis_tvalid,
@@ -52,6 +53,7 @@ module tpb_ingress
 );
 
   localparam int RECORD_DEPTH = 8;
+  localparam int INTAKE_DEPTH = 2;
 
   typedef struct packed {
     cell_t head;
@@ -65,11 +67,20 @@ module tpb_ingress
   // Intake registers
   logic ready_q;
   logic [1:0] a_valid_q;
-  logic [1:0][DATA_BITS-1:0] a_data_q;
-  logic [1:0] a_last_q;
-  logic [1:0][5:0] a_bytes_q;
-  logic [1:0][35:0] a_user_q;
-  logic [1:0] a_far_q;
+  logic [INTAKE_DEPTH-1:0][DATA_BITS-1:0] a_data_q;
+  logic [INTAKE_DEPTH-1:0] a_last_q;
+  logic [INTAKE_DEPTH-1:0][5:0] a_bytes_q;
+  logic [INTAKE_DEPTH-1:0][35:0] a_user_q;
+  logic [INTAKE_DEPTH-1:0] a_far_q;
+  logic a_write_q;
+  logic a_read_q;
+  logic [INTAKE_DEPTH-1:0] a_load;
+  logic [INTAKE_DEPTH-1:0] a_clock;
+  logic [DATA_BITS-1:0] oldest_data;
+  logic oldest_last;
+  logic [5:0] oldest_bytes;
+  logic [35:0] oldest_user;
+  logic oldest_far;
   logic [1:0] a_valid_next;
   logic take;
   logic [5:0] intake_bytes;
@@ -137,6 +148,7 @@ module tpb_ingress
   logic record_pop;
   record_t pkt_q;
   logic pkt_valid_q;
+  logic packet_clock;
 
   // Take a beat
   assign s_axis_tready = ready_q;
@@ -158,7 +170,7 @@ module tpb_ingress
 
   // Classify the oldest beat
   assign head_first = !in_packet_q;
-  assign head_drop_tag = head_first & ((a_user_q[0][35:32] == 4'd0) | a_far_q[0]);
+  assign head_drop_tag = head_first & ((oldest_user[35:32] == 4'd0) | oldest_far);
   assign head_skip = !head_first & drop_q;
   assign head_cut = !head_first & !drop_q & (beats_q == 9'(MAX_PACKET_CELLS));
   assign head_write = !head_drop_tag & !head_skip & !head_cut;
@@ -179,8 +191,8 @@ module tpb_ingress
       drop_q <= 1'b0;
       beats_q <= '0;
     end else if (consume) begin
-      in_packet_q <= !a_last_q[0];
-      drop_q <= !a_last_q[0] & (head_drop_tag | head_skip | head_cut);
+      in_packet_q <= !oldest_last;
+      drop_q <= !oldest_last & (head_drop_tag | head_skip | head_cut);
       if (head_first) begin
         beats_q <= 9'd1;
       end else if (head_write) begin
@@ -204,34 +216,59 @@ module tpb_ingress
     if (!rst_n) begin
       a_valid_q <= '0;
       ready_q <= 1'b0;
+      a_write_q <= 1'b0;
+      a_read_q <= 1'b0;
     end else begin
       a_valid_q <= a_valid_next;
       ready_q <= !a_valid_next[1] & ports_open & cfg_enable;
+      if (take) begin
+        a_write_q <= !a_write_q;
+      end
+      if (consume) begin
+        a_read_q <= !a_read_q;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      a_data_q[0] <= a_valid_q[1] ? a_data_q[1] : s_axis_tdata;
-      a_last_q[0] <= a_valid_q[1] ? a_last_q[1] : s_axis_tlast;
-      a_bytes_q[0] <= a_valid_q[1] ? a_bytes_q[1] : intake_bytes;
-      a_user_q[0] <= a_valid_q[1] ? a_user_q[1] : s_axis_tuser;
-      a_far_q[0] <= a_valid_q[1] ? a_far_q[1] : intake_far;
-    end else if (!a_valid_q[0]) begin
-      a_data_q[0] <= s_axis_tdata;
-      a_last_q[0] <= s_axis_tlast;
-      a_bytes_q[0] <= intake_bytes;
-      a_user_q[0] <= s_axis_tuser;
-      a_far_q[0] <= intake_far;
+  // Write the intake entries in turn
+  // The entries form a ring. An entry loads only with the beat taken into
+  // it, which keeps the bank grant out of its gate enable.
+  for (genvar i = 0; i < INTAKE_DEPTH; i++) begin : entries
+    logic [DATA_BITS-1:0] data_q;
+    logic last_q;
+    logic [5:0] bytes_q;
+    logic [35:0] user_q;
+    logic far_q;
+
+    assign a_load[i] = take & (a_write_q == 1'(i));
+
+    tpb_clock_gate u_gate_intake (
+      .clk(clk),
+      .enable(a_load[i]),
+      .test_enable(scan_en),
+      .gated_clock(a_clock[i])
+    );
+
+    always_ff @(posedge a_clock[i]) begin
+      data_q <= s_axis_tdata;
+      last_q <= s_axis_tlast;
+      bytes_q <= intake_bytes;
+      user_q <= s_axis_tuser;
+      far_q <= intake_far;
     end
-    if (consume ? a_valid_q[1] : !a_valid_q[1]) begin
-      a_data_q[1] <= s_axis_tdata;
-      a_last_q[1] <= s_axis_tlast;
-      a_bytes_q[1] <= intake_bytes;
-      a_user_q[1] <= s_axis_tuser;
-      a_far_q[1] <= intake_far;
-    end
+
+    assign a_data_q[i] = data_q;
+    assign a_last_q[i] = last_q;
+    assign a_bytes_q[i] = bytes_q;
+    assign a_user_q[i] = user_q;
+    assign a_far_q[i] = far_q;
   end
+
+  assign oldest_data = a_data_q[a_read_q];
+  assign oldest_last = a_last_q[a_read_q];
+  assign oldest_bytes = a_bytes_q[a_read_q];
+  assign oldest_user = a_user_q[a_read_q];
+  assign oldest_far = a_far_q[a_read_q];
 
   // Load the write register
   always_ff @(posedge clk) begin
@@ -250,13 +287,13 @@ module tpb_ingress
   always_ff @(posedge clk) begin
     if (load_write) begin
       b_first_q <= head_first;
-      b_last_q <= a_last_q[0];
-      b_bytes_q <= a_last_q[0] ? a_bytes_q[0] : 6'd63;
-      b_data_q <= a_data_q[0];
+      b_last_q <= oldest_last;
+      b_bytes_q <= oldest_last ? oldest_bytes : 6'd63;
+      b_data_q <= oldest_data;
     end
     if (load_write & head_first) begin
-      pkt_release_q <= a_user_q[0][TIME_BITS-1:0];
-      pkt_copies_q <= a_user_q[0][35:32];
+      pkt_release_q <= oldest_user[TIME_BITS-1:0];
+      pkt_copies_q <= oldest_user[35:32];
     end
   end
 
@@ -424,10 +461,16 @@ module tpb_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_pop) begin
-      pkt_q <= record_q[record_read_q];
-    end
+  // Gate the packet register
+  tpb_clock_gate u_gate_packet (
+    .clk(clk),
+    .enable(record_pop),
+    .test_enable(scan_en),
+    .gated_clock(packet_clock)
+  );
+
+  always_ff @(posedge packet_clock) begin
+    pkt_q <= record_q[record_read_q];
   end
 
   assign in_pkt_valid = pkt_valid_q;
@@ -449,8 +492,8 @@ module tpb_ingress
     end else begin
       ev_pkt_in <= pkt_valid_q & in_pkt_ready & !pkt_q.discard;
       ev_cell_in <= grant;
-      ev_drop_copy0 <= consume & head_first & (a_user_q[0][35:32] == 4'd0);
-      ev_drop_delay <= consume & head_first & (a_user_q[0][35:32] != 4'd0) & a_far_q[0];
+      ev_drop_copy0 <= consume & head_first & (oldest_user[35:32] == 4'd0);
+      ev_drop_delay <= consume & head_first & (oldest_user[35:32] != 4'd0) & oldest_far;
       ev_drop_oversize <= end_close;
     end
   end

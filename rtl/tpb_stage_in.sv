@@ -5,6 +5,7 @@ module tpb_stage_in
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic cfg_enable,
   input  logic ports_open,
   input  logic desc_room,
@@ -55,6 +56,13 @@ module tpb_stage_in
   logic [1:0] beat_count_next;
   logic beat_push;
   logic beat_pop;
+  logic beat_write_q;
+  logic beat_read_q;
+  logic [BEAT_DEPTH-1:0] beat_load;
+  logic [BEAT_DEPTH-1:0] beat_clock;
+  logic [DATA_BITS-1:0] oldest_data;
+  logic oldest_last;
+  stage_desc_t oldest_desc;
   logic ready_q;
   logic first_q;
   logic first_next;
@@ -98,29 +106,56 @@ module tpb_stage_in
       beat_count_q <= '0;
       first_q <= 1'b1;
       ready_q <= 1'b0;
+      beat_write_q <= 1'b0;
+      beat_read_q <= 1'b0;
     end else begin
       beat_count_q <= beat_count_next;
       first_q <= first_next;
       ready_q <= cfg_enable && (beat_count_next <= 2'd1) && (!first_next || desc_room);
+      if (beat_push) begin
+        beat_write_q <= !beat_write_q;
+      end
+      if (beat_pop) begin
+        beat_read_q <= !beat_read_q;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_pop) begin
-      beat_data_q[0] <= beat_data_q[1];
-      beat_last_q[0] <= beat_last_q[1];
-      beat_desc_q[0] <= beat_desc_q[1];
+  // Write the beat entries in turn
+  // The entries form a ring. An entry loads only with the beat written into
+  // it, which keeps the bank grant out of its gate enable.
+  for (genvar i = 0; i < BEAT_DEPTH; i++) begin : entries
+    logic [DATA_BITS-1:0] data_q;
+    logic last_q;
+    stage_desc_t desc_q;
+
+    assign beat_load[i] = beat_push && (beat_write_q == 1'(i));
+
+    tpb_clock_gate u_gate_beat (
+      .clk(clk),
+      .enable(beat_load[i]),
+      .test_enable(scan_en),
+      .gated_clock(beat_clock[i])
+    );
+
+    always_ff @(posedge beat_clock[i]) begin
+      data_q <= stg_rd_data;
+      last_q <= stg_rd_last;
+      desc_q <= stg_rd_desc;
     end
-    if (beat_push) begin
-      beat_data_q[beat_after_pop[0]] <= stg_rd_data;
-      beat_last_q[beat_after_pop[0]] <= stg_rd_last;
-      beat_desc_q[beat_after_pop[0]] <= stg_rd_desc;
-    end
+
+    assign beat_data_q[i] = data_q;
+    assign beat_last_q[i] = last_q;
+    assign beat_desc_q[i] = desc_q;
   end
+
+  assign oldest_data = beat_data_q[beat_read_q];
+  assign oldest_last = beat_last_q[beat_read_q];
+  assign oldest_desc = beat_desc_q[beat_read_q];
 
   // Request a cell for the oldest beat
   assign si_wr_valid = !completing_q && (beat_count_q != 2'd0) && (link_count_q <= 2'd1);
-  assign si_wr_data = beat_data_q[0];
+  assign si_wr_data = oldest_data;
   assign granted = si_wr_valid && si_wr_grant;
   assign first_cell = !previous_valid_q;
 
@@ -137,10 +172,10 @@ module tpb_stage_in
     push_cell[0] = previous_cell_q;
     push_link[0] = '{zero: '0, bytes: 6'd63, last: 1'b0, next: si_wr_cell};
     push_cell[1] = si_wr_cell;
-    push_link[1] = '{zero: '0, bytes: beat_desc_q[0].last_bytes, last: 1'b1, next: '0};
+    push_link[1] = '{zero: '0, bytes: oldest_desc.last_bytes, last: 1'b1, next: '0};
     if (granted) begin
       push_valid[0] = previous_valid_q;
-      push_valid[1] = beat_last_q[0];
+      push_valid[1] = oldest_last;
     end
   end
 
@@ -150,8 +185,8 @@ module tpb_stage_in
       completing_q <= 1'b0;
     end else begin
       if (granted) begin
-        previous_valid_q <= !beat_last_q[0];
-        completing_q <= beat_last_q[0];
+        previous_valid_q <= !oldest_last;
+        completing_q <= oldest_last;
       end else if (handoff) begin
         completing_q <= 1'b0;
       end
@@ -164,8 +199,8 @@ module tpb_stage_in
       if (first_cell) begin
         packet_head_q <= si_wr_cell;
       end
-      if (beat_last_q[0]) begin
-        packet_desc_q <= beat_desc_q[0];
+      if (oldest_last) begin
+        packet_desc_q <= oldest_desc;
       end
     end
   end

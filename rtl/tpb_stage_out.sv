@@ -5,6 +5,7 @@ module tpb_stage_out
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [1:0] cfg_tick_shift,
   input  logic ports_open,
 
@@ -107,6 +108,10 @@ module tpb_stage_out
   logic burst_open_q;
   logic [EPOCH_BITS-1:0] burst_epoch_q;
   stage_desc_t stage_desc_q;
+  logic take_descriptor;
+  logic open_burst;
+  logic descriptor_clock;
+  logic burst_clock;
 
   /* verilator lint_off UNUSEDSIGNAL */
   link_t arrival_link;
@@ -133,6 +138,13 @@ module tpb_stage_out
   logic out_load;
   logic skid_push;
   logic skid_pop;
+  logic [SKID_DEPTH-1:0] skid_fill;
+  logic [SKID_DEPTH-1:0] skid_load;
+  logic [DATA_BITS-1:0] skid_data_next [SKID_DEPTH];
+  logic [SKID_DEPTH-1:0] skid_last_next;
+  cell_t skid_cell_next [SKID_DEPTH];
+  logic [SKID_DEPTH-1:0] skid_clock;
+  logic out_clock;
   logic beat_accepted;
   logic burst_end;
 
@@ -249,10 +261,6 @@ module tpb_stage_out
       end
       WAIT_FAR: begin
         desc_ptr_q <= far_word.next;
-        head_q <= far_word.head;
-        release_q <= far_word.release_time;
-        copies_q <= far_word.copies;
-        last_bytes_q <= far_word.last_bytes;
       end
       WAIT_EXTENSION: begin
         cells_q <= extension_word.cells;
@@ -260,10 +268,36 @@ module tpb_stage_out
       default: begin
       end
     endcase
-    if (state_q == EPOCH) begin
-      burst_epoch_q <= packet_epoch;
-      stage_desc_q <= '{zero: '0, cells: cells_q, last_bytes: last_bytes_q, copies: copies_q, release_time: release_q};
-    end
+  end
+
+  // Gate the descriptor and burst fields
+  assign take_descriptor = state_q == WAIT_FAR;
+  assign open_burst = state_q == EPOCH;
+
+  tpb_clock_gate u_gate_descriptor (
+    .clk(clk),
+    .enable(take_descriptor),
+    .test_enable(scan_en),
+    .gated_clock(descriptor_clock)
+  );
+
+  tpb_clock_gate u_gate_burst (
+    .clk(clk),
+    .enable(open_burst),
+    .test_enable(scan_en),
+    .gated_clock(burst_clock)
+  );
+
+  always_ff @(posedge descriptor_clock) begin
+    head_q <= far_word.head;
+    release_q <= far_word.release_time;
+    copies_q <= far_word.copies;
+    last_bytes_q <= far_word.last_bytes;
+  end
+
+  always_ff @(posedge burst_clock) begin
+    burst_epoch_q <= packet_epoch;
+    stage_desc_q <= '{zero: '0, cells: cells_q, last_bytes: last_bytes_q, copies: copies_q, release_time: release_q};
   end
 
   // Register the tick distance a cycle ahead of the epoch check
@@ -322,6 +356,26 @@ module tpb_stage_out
   assign skid_push = flight_q && !(out_load && (skid_count_q == 2'd0));
   assign skid_after_pop = skid_count_q - 2'(skid_pop);
 
+  // Load an entry on a pop or a push
+  // The push wins, because it fills the entry that the pop has just emptied.
+  always_comb begin
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      skid_fill[i] = skid_push && (skid_after_pop[0] == 1'(i));
+      skid_load[i] = skid_fill[i];
+      skid_data_next[i] = so_rd_data;
+      skid_last_next[i] = arrival_link.last;
+      skid_cell_next[i] = flight_cell_q;
+    end
+    for (int i = 0; i < SKID_DEPTH - 1; i++) begin
+      skid_load[i] = skid_fill[i] || skid_pop;
+      if (!skid_fill[i]) begin
+        skid_data_next[i] = skid_data_q[i + 1];
+        skid_last_next[i] = skid_last_q[i + 1];
+        skid_cell_next[i] = skid_cell_q[i + 1];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
@@ -336,28 +390,48 @@ module tpb_stage_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      if (skid_count_q != 2'd0) begin
-        out_data_q <= skid_data_q[0];
-        out_last_q <= skid_last_q[0];
-        out_cell_q <= skid_cell_q[0];
-      end else begin
-        out_data_q <= so_rd_data;
-        out_last_q <= arrival_link.last;
-        out_cell_q <= flight_cell_q;
-      end
+  // Gate the output register
+  tpb_clock_gate u_gate_out (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(scan_en),
+    .gated_clock(out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    if (skid_count_q != 2'd0) begin
+      out_data_q <= skid_data_q[0];
+      out_last_q <= skid_last_q[0];
+      out_cell_q <= skid_cell_q[0];
+    end else begin
+      out_data_q <= so_rd_data;
+      out_last_q <= arrival_link.last;
+      out_cell_q <= flight_cell_q;
     end
-    if (skid_pop) begin
-      skid_data_q[0] <= skid_data_q[1];
-      skid_last_q[0] <= skid_last_q[1];
-      skid_cell_q[0] <= skid_cell_q[1];
+  end
+
+  // Gate each skid entry
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : entries
+    logic [DATA_BITS-1:0] data_q;
+    logic last_q;
+    cell_t cell_q;
+
+    tpb_clock_gate u_gate_skid (
+      .clk(clk),
+      .enable(skid_load[i]),
+      .test_enable(scan_en),
+      .gated_clock(skid_clock[i])
+    );
+
+    always_ff @(posedge skid_clock[i]) begin
+      data_q <= skid_data_next[i];
+      last_q <= skid_last_next[i];
+      cell_q <= skid_cell_next[i];
     end
-    if (skid_push) begin
-      skid_data_q[skid_after_pop[0]] <= so_rd_data;
-      skid_last_q[skid_after_pop[0]] <= arrival_link.last;
-      skid_cell_q[skid_after_pop[0]] <= flight_cell_q;
-    end
+
+    assign skid_data_q[i] = data_q;
+    assign skid_last_q[i] = last_q;
+    assign skid_cell_q[i] = cell_q;
   end
 
   assign stg_wr_valid = out_valid_q;
