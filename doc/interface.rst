@@ -474,10 +474,11 @@ and while ``CTRL`` bit 0 is 0.
 APB
 ===
 
-The slave follows APB4 with wait states and error response. Each access takes
-a full word. ``ID`` and ``STATUS`` answer without wait states. All other
-accesses reaches the core through a handshake, and ``apb_pready`` stays low until
-the core has answered. While the core is in reset or its clock is switched, such
+The slave follows APB4 with wait states, byte strobes and error response. A
+write changes only the bytes whose ``apb_pstrb`` bit is set. Reads of ``ID``,
+``CTRL``, ``TIMING`` and ``STATUS`` are served in the APB domain with one wait
+state. Every other access, and every write, reaches the core through a
+handshake, and ``apb_pready`` stays low until the core has answered. While the core is in reset or its clock is switched, such
 an access waits until the core runs again, with no timeout. An access to an
 unmapped address completes with ``apb_pslverr`` and read data 0. A write to a
 read-only register changes nothing and completes without error.
@@ -533,8 +534,9 @@ Registers
    * - 0x018
      - ``FREE_DESC``
      - RO
-     - 1,024
-     - [10:0] free descriptors (placeholders count as used)
+     - 1,019
+     - [10:0] free descriptors (placeholders count as used; each of the five
+       far lists keeps one placeholder, so an idle block reads 1,019)
    * - 0x020
      - ``PKTS_IN``
      - RO, clear
@@ -646,6 +648,10 @@ Where requests meet
    * - A core reset during a rate switch
      - All readies and valids fall at once. After the reset the clock switch
        opens the branch that ``rate_sel`` names.
+   * - The ports reopening after a reset or a rate switch
+     - Each ready and valid follows its own conditions once the ports reopen,
+       so ``s_axis_tready`` and ``stg_rd_ready`` need not rise in the same
+       cycle.
    * - A change of ``rate_sel`` during a rate switch
      - Not allowed. ``rate_sel`` must stay stable until ``rate_ack`` equals
        it.

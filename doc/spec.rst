@@ -4,7 +4,7 @@ Tigress-PB specification
 
 .. Figures that the RTL and synthesis fix. Each is set once here from measurement.
 
-.. |release_latency| replace:: 6
+.. |release_latency| replace:: 4
 .. |sweep_cycles| replace:: 64
 .. |append_cycles| replace:: 8
 .. |cell_area| replace:: 8,500
@@ -230,9 +230,10 @@ Release latency and resolution
 The release resolution is one tick. All descriptors in a slot are due in the
 first cycle of its tick, whatever its release time within the tick.
 
-The release latency L is |release_latency| cycles. When the egress is idle and
-no earlier descriptor is waiting, the first beat of a copy due in cycle n is
-valid on ``m_axis`` in the cycle in which ``s_axis_time`` shows n + L. L is the
+The release latency L is |release_latency| cycles. When the egress is idle, no
+earlier descriptor is waiting, and the packet's last beat was accepted at least
+16 cycles before the due cycle, the first beat of a copy due in cycle n is valid
+on ``m_axis`` in the cycle in which ``s_axis_time`` shows n + L. L is the
 same at both rates and all values of ``TICK_SHIFT``, and is at most 10. The emulator's
 delay calibration subtracts L and rounds to the tick, so a copy leaves between L
 and L + 2\ :sup:`TICK_SHIFT` - 1 cycles after its release time.
