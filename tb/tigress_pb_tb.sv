@@ -1,0 +1,1365 @@
+// Tigress-PB testbench
+
+module tigress_pb_tb;
+
+  import tpb_bench_pkg::*;
+  import tpb_reference_pkg::*;
+  import tpb_scoreboard_pkg::*;
+
+  // Register addresses
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_TIMING = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_NOW = 12'h010;
+  localparam logic [11:0] ADDR_FREE_CELLS = 12'h014;
+  localparam logic [11:0] ADDR_FREE_DESC = 12'h018;
+  localparam logic [11:0] ADDR_PKTS_IN = 12'h020;
+  localparam logic [11:0] ADDR_PKTS_OUT = 12'h024;
+  localparam logic [11:0] ADDR_DROP_COPY0 = 12'h028;
+  localparam logic [11:0] ADDR_DROP_DELAY = 12'h02C;
+  localparam logic [11:0] ADDR_DROP_OVERSIZE = 12'h030;
+  localparam logic [11:0] ADDR_LATE = 12'h034;
+  localparam logic [11:0] ADDR_FAR_OUT = 12'h038;
+  localparam logic [11:0] ADDR_FAR_IN = 12'h03C;
+  localparam logic [11:0] ADDR_CELLS_IN = 12'h040;
+  localparam logic [11:0] ADDR_CELLS_OUT = 12'h044;
+
+  // Clocks
+  real hi_period_ns = 0.941176;
+  real lo_period_ns = 1.551515;
+  logic clk_line_hi = 0;
+  logic clk_line_lo = 0;
+  logic apb_pclk = 0;
+  logic scan_clk = 0;
+  bit hi_running = 1;
+  bit partner_rate = 1;
+  logic partner_clock;
+
+  // Block ports
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [511:0] s_axis_tdata;
+  logic [63:0]  s_axis_tkeep;
+  logic         s_axis_tlast;
+  logic [35:0]  s_axis_tuser;
+  logic [31:0]  s_axis_time;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [511:0] m_axis_tdata;
+  logic [63:0]  m_axis_tkeep;
+  logic         m_axis_tlast;
+  logic         stg_wr_valid;
+  logic         stg_wr_ready;
+  logic [511:0] stg_wr_data;
+  logic         stg_wr_last;
+  logic [63:0]  stg_wr_desc;
+  logic [25:0]  stg_wr_epoch;
+  logic         stg_rq_valid;
+  logic         stg_rq_ready;
+  logic [25:0]  stg_rq_epoch;
+  logic         stg_rd_valid;
+  logic         stg_rd_ready;
+  logic [511:0] stg_rd_data;
+  logic         stg_rd_last;
+  logic [63:0]  stg_rd_desc;
+  logic         apb_presetn;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [3:0]   apb_pstrb;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         core_rst_n = 0;
+  logic         rate_sel = 1;
+  logic         rate_ack;
+  logic         rate_peer = 1;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  string test_name = "workload";
+  longint watchdog_ns = 60000;
+  int follow_delay = 6;
+  int confirm_delay = 6;
+  int switches_done;
+
+  // Generate the clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", hi_period_ns));
+    partner_period_ns = hi_period_ns;
+    forever begin
+      #(hi_period_ns * 0.5ns);
+      if (hi_running) begin
+        clk_line_hi = ~clk_line_hi;
+      end
+    end
+  end
+
+  initial begin
+    #(0.3ns);
+    forever begin
+      #(lo_period_ns * 0.5ns);
+      clk_line_lo = ~clk_line_lo;
+    end
+  end
+
+  initial begin
+    #(1.7ns);
+    forever begin
+      #(5ns);
+      apb_pclk = ~apb_pclk;
+    end
+  end
+
+  initial begin
+    #(2.9ns);
+    forever begin
+      #(5ns);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  assign partner_clock = partner_rate ? clk_line_hi : clk_line_lo;
+
+  tigress_pb dut (
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_time   (s_axis_time),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tlast  (m_axis_tlast),
+    .stg_wr_valid  (stg_wr_valid),
+    .stg_wr_ready  (stg_wr_ready),
+    .stg_wr_data   (stg_wr_data),
+    .stg_wr_last   (stg_wr_last),
+    .stg_wr_desc   (stg_wr_desc),
+    .stg_wr_epoch  (stg_wr_epoch),
+    .stg_rq_valid  (stg_rq_valid),
+    .stg_rq_ready  (stg_rq_ready),
+    .stg_rq_epoch  (stg_rq_epoch),
+    .stg_rd_valid  (stg_rd_valid),
+    .stg_rd_ready  (stg_rd_ready),
+    .stg_rd_data   (stg_rd_data),
+    .stg_rd_last   (stg_rd_last),
+    .stg_rd_desc   (stg_rd_desc),
+    .apb_pclk      (apb_pclk),
+    .apb_presetn   (apb_presetn),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pstrb     (apb_pstrb),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .clk_line_hi   (clk_line_hi),
+    .clk_line_lo   (clk_line_lo),
+    .core_rst_n    (core_rst_n),
+    .rate_sel      (rate_sel),
+    .rate_ack      (rate_ack),
+    .rate_peer     (rate_peer),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  tpb_stream_source source (
+    .clock         (partner_clock),
+    .core_rst_n    (core_rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_time   (s_axis_time)
+  );
+
+  tpb_stream_sink sink (
+    .clock         (partner_clock),
+    .core_rst_n    (core_rst_n),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tlast  (m_axis_tlast),
+    .s_axis_time   (s_axis_time)
+  );
+
+  tpb_memory_model memory (
+    .clock        (partner_clock),
+    .core_rst_n   (core_rst_n),
+    .stg_wr_valid (stg_wr_valid),
+    .stg_wr_ready (stg_wr_ready),
+    .stg_wr_data  (stg_wr_data),
+    .stg_wr_last  (stg_wr_last),
+    .stg_wr_desc  (stg_wr_desc),
+    .stg_wr_epoch (stg_wr_epoch),
+    .stg_rq_valid (stg_rq_valid),
+    .stg_rq_ready (stg_rq_ready),
+    .stg_rq_epoch (stg_rq_epoch),
+    .stg_rd_valid (stg_rd_valid),
+    .stg_rd_ready (stg_rd_ready),
+    .stg_rd_data  (stg_rd_data),
+    .stg_rd_last  (stg_rd_last),
+    .stg_rd_desc  (stg_rd_desc)
+  );
+
+  tpb_apb_master apb (
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // Check that every core port stays closed through a core reset, clock or no clock
+  always @(negedge core_rst_n) begin
+    bit reported;
+    reported = 0;
+    #(1ps);
+    while (!core_rst_n) begin
+      if (!reported && (s_axis_tready || m_axis_tvalid || stg_wr_valid || stg_rq_valid
+                        || stg_rd_ready)) begin
+        fail($sformatf("core port open in core reset (tready %b, tvalid %b, wr %b, rq %b, rd %b)",
+                       s_axis_tready, m_axis_tvalid, stg_wr_valid, stg_rq_valid, stg_rd_ready));
+        reported = 1;
+      end
+      #(50ps);
+    end
+  end
+
+  // Check that no transfer happens while the partners run at another rate
+  always begin
+    @(posedge partner_clock);
+    #(partner_period_ns * 0.7ns);
+    if (core_rst_n && (rate_ack !== rate_peer || partner_rate !== rate_ack)) begin
+      if ((s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready)
+          || (stg_wr_valid && stg_wr_ready) || (stg_rq_valid && stg_rq_ready)
+          || (stg_rd_valid && stg_rd_ready)) begin
+        fail($sformatf("transfer with rate_ack %b, rate_peer %b, partners at %b", rate_ack,
+                       rate_peer, partner_rate));
+      end
+    end
+  end
+
+  // Follow rate_ack with the partners' clock, then confirm on rate_peer
+  always begin
+    @(posedge partner_clock);
+    #(partner_period_ns * 0.7ns);
+    if (core_rst_n && rate_ack !== partner_rate) begin
+      repeat (follow_delay) @(posedge partner_clock);
+      while (clk_line_hi || clk_line_lo) begin
+        @(clk_line_hi or clk_line_lo);
+      end
+      partner_rate = rate_ack;
+      partner_period_ns = partner_rate ? hi_period_ns : lo_period_ns;
+      $display("[%0d] partners now run at %s", current_now, partner_rate ? "400G" : "100G");
+      repeat (confirm_delay) @(posedge partner_clock);
+      #(partner_period_ns * 0.15ns);
+      rate_peer = partner_rate;
+      switches_done++;
+    end
+  end
+
+  // Stop a hung run
+  initial begin
+    #(1ns);
+    #(watchdog_ns * 1ns);
+    $display("watchdog: no progress by %0d ns in run %s", watchdog_ns, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge partner_clock);
+  endtask
+
+  // Wait for a drive point just after a partner clock edge
+  task automatic drive_point();
+    @(posedge partner_clock);
+    #(partner_period_ns * 0.15ns);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb.read(address, data, error);
+    if (error) begin
+      fail($sformatf("read of %h gave pslverr", address));
+    end
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic error;
+    apb.write(address, data, 4'hF, error);
+    if (error) begin
+      fail($sformatf("write of %h to %h gave pslverr", data, address));
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask, input string name);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s reads %h, expected %h (mask %h)", name, data, expected, mask));
+    end else begin
+      $display("[%0d] %s = %h", current_now, name, data);
+    end
+  endtask
+
+  // Poll STATUS until the block is idle
+  task automatic wait_idle(int polls = 400);
+    logic [31:0] status;
+    for (int i = 0; i < polls; i++) begin
+      read_register(ADDR_STATUS, status);
+      if (status[0]) begin
+        return;
+      end
+      cycles(20);
+    end
+    fail($sformatf("block not idle after %0d polls of STATUS (%h)", polls, status));
+  endtask
+
+  task automatic set_timing(int shift, int gap);
+    logic [31:0] value;
+    wait_idle();
+    value = {21'h0, 3'(gap), 6'h0, 2'(shift)};
+    write_register(ADDR_TIMING, value);
+    expect_register(ADDR_TIMING, value, 32'h0000_0703, "TIMING");
+    tick_shift = shift;
+    dup_gap = gap;
+    $display("[%0d] TICK_SHIFT %0d, DUP_GAP %0d", current_now, shift, gap);
+  endtask
+
+  function automatic tpb_packet packet(int cells, int last_bytes, int copies,
+                                       release_mode_t mode, longint value);
+    tpb_packet result;
+    result = new_packet(cells, last_bytes, copies);
+    result.mode = mode;
+    result.value = value;
+    return result;
+  endfunction
+
+  function automatic void send(tpb_packet item);
+    source.push(item);
+  endfunction
+
+  function automatic int random_size();
+    return $urandom_range(1, 24);
+  endfunction
+
+  function automatic int random_bytes();
+    return $urandom_range(1, 64);
+  endfunction
+
+  // Wait until every copy due within the horizon has left
+  task automatic drain(int limit = 8000, int horizon = 16);
+    int waited;
+    while (source.busy() || reference.outstanding_due(current_now + horizon) != 0 || scoreboard.in_copy
+           || memory.returning.size() != 0 || memory.sending != null) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("drain did not finish in %0d cycles: %0d copies due, source busy %0b",
+                       limit, reference.outstanding_due(current_now + horizon), source.busy()));
+        void'(reference.lost(current_now, 0));
+        return;
+      end
+    end
+    cycles(8);
+    $display("[%0d] drained: %0d copies sent, %0d waiting for later releases", current_now,
+             reference.copies_sent, reference.outstanding());
+  endtask
+
+  // Raise a core reset between a drive and a sample point
+  task automatic enter_core_reset();
+    drive_point();
+    #(partner_period_ns * 0.15ns);
+    core_rst_n = 0;
+    reference.core_reset();
+    scoreboard.core_reset();
+    $display("[%0d] core reset asserted", current_now);
+  endtask
+
+  // Release the core reset and count the cycles until the ingress opens
+  task automatic leave_core_reset(output int closed_cycles);
+    @(posedge partner_clock);
+    #(partner_period_ns * 0.08ns);
+    core_rst_n = 1;
+    closed_cycles = 0;
+    forever begin
+      #(partner_period_ns * 0.55ns);
+      if (s_axis_tready) begin
+        break;
+      end
+      closed_cycles++;
+      if (m_axis_tvalid || stg_wr_valid || stg_rq_valid || stg_rd_ready) begin
+        fail($sformatf("core port open before the ingress after the core reset (tvalid %b, wr %b, rq %b, rd %b)",
+                       m_axis_tvalid, stg_wr_valid, stg_rq_valid, stg_rd_ready));
+      end
+      if (closed_cycles > 5000) begin
+        fail("ingress still closed 5000 cycles after the core reset");
+        break;
+      end
+      @(posedge partner_clock);
+    end
+    $display("[%0d] core reset released, ingress opened after %0d cycles", current_now,
+             closed_cycles);
+    if (closed_cycles < 64) begin
+      fail($sformatf("ingress opened %0d cycles after the core reset, before the sweep ended",
+                     closed_cycles));
+    end
+    if (rate_ack !== rate_sel) begin
+      fail($sformatf("rate_ack %b when the ports opened with rate_sel %b", rate_ack, rate_sel));
+    end
+  endtask
+
+  // Change rate_sel and wait until the partners confirm the new rate
+  task automatic switch_rate(bit rate, int limit = 4000);
+    int waited;
+    egress_exempt = 1;
+    #(0.37ns);
+    rate_sel = rate;
+    $display("[%0d] rate_sel -> %s", current_now, rate ? "400G" : "100G");
+    while (rate_ack !== rate || rate_peer !== rate) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("rate switch to %0d not done in %0d cycles (rate_ack %b, rate_peer %b)",
+                       rate, limit, rate_ack, rate_peer));
+        break;
+      end
+    end
+    cycles(64);
+    reference.quiet(current_now + 64);
+    egress_exempt = 0;
+    $display("[%0d] rate switch to %s done", current_now, rate ? "400G" : "100G");
+  endtask
+
+  // Queue steady random traffic
+  task automatic queue_traffic(int cells_total, int far_percent, int copies_max, int delay_low,
+                               int delay_high, int far_low, int far_high);
+    int cells;
+    tpb_packet item;
+    while (cells < cells_total) begin
+      if ($urandom_range(99) < far_percent) begin
+        item = packet(random_size(), random_bytes(), $urandom_range(1, copies_max),
+                      RELEASE_DELAY, $urandom_range(far_low, far_high));
+      end else begin
+        item = packet(random_size(), random_bytes(), $urandom_range(1, copies_max),
+                      RELEASE_DELAY, $urandom_range(delay_low, delay_high));
+      end
+      send(item);
+      cells += item.cells;
+    end
+  endtask
+
+  task automatic wait_now(longint end_now);
+    while (current_now < end_now) begin
+      cycles(1);
+    end
+  endtask
+
+  // Sustained near traffic
+  task automatic run_workload();
+    int delay;
+    int cells;
+    int stretch;
+    int choice;
+    real in_rate;
+    real out_rate;
+    tpb_packet item;
+
+    delay = 400;
+    $display("[%0d] workload: TICK_SHIFT 2, delay %0d cycles, one copy", current_now, delay);
+    queue_backlog(48, current_now + delay + 64);
+    cells = 48;
+
+    // Queue sizes 1 to 24 with stretches of one-cell packets and of 65-byte frames
+    while (cells < delay + 5200) begin
+      choice = $urandom_range(19);
+      stretch = (choice < 2) ? $urandom_range(20, 60) : 1;
+      for (int i = 0; i < stretch; i++) begin
+        if (choice == 0) begin
+          item = packet(1, random_bytes(), 1, RELEASE_DELAY, delay);
+        end else if (choice == 1) begin
+          item = packet(2, 1, 1, RELEASE_DELAY, delay);
+        end else begin
+          item = packet(random_size(), random_bytes(), 1, RELEASE_DELAY, delay);
+        end
+        send(item);
+        cells += item.cells;
+      end
+    end
+    $display("[%0d] workload: %0d cells queued", current_now, cells);
+
+    // Measure both rates over the steady window
+    wait_now(current_now + delay + 300);
+    $display("[%0d] workload: steady window opens", current_now);
+    measure_rates(4000, in_rate, out_rate);
+    $display("[%0d] workload: steady window closes", current_now);
+    $display("FIGURE in_cells_per_cycle %0.4f", in_rate);
+    $display("FIGURE out_cells_per_cycle %0.4f", out_rate);
+    if (in_rate < 0.999 || out_rate < 0.999) begin
+      fail($sformatf("workload rates %0.4f in, %0.4f out, below 0.999", in_rate, out_rate));
+    end
+    drain();
+  endtask
+
+  // Send packets one at a time so that each release meets an idle egress
+  task automatic single_releases(int count, int delay);
+    tpb_packet item;
+    for (int i = 0; i < count; i++) begin
+      item = packet($urandom_range(1, 16), random_bytes(), 1, RELEASE_DELAY, delay + i % 8);
+      item.idle_before = 40 + $urandom_range(0, 7);
+      send(item);
+    end
+    drain();
+  endtask
+
+  // Two or three packets in one tick, appended in reverse release order
+  task automatic reversed_pairs(int pairs);
+    longint tick;
+    int period;
+    tpb_packet first;
+    tpb_packet second;
+    tpb_packet third;
+    period = 1 << tick_shift;
+    for (int i = 0; i < pairs; i++) begin
+      wait_now(current_now + 1);
+      tick = (current_now + 160) >> tick_shift;
+      first = packet($urandom_range(1, 6), random_bytes(), 1, RELEASE_ABSOLUTE,
+                     (tick << tick_shift) - ((period > 2) ? i % 2 : 0));
+      second = packet($urandom_range(1, 6), random_bytes(), 1, RELEASE_ABSOLUTE,
+                      ((tick - 1) << tick_shift) + 1);
+      send(first);
+      send(second);
+      if (i % 3 == 2) begin
+        third = packet(1, random_bytes(), 1, RELEASE_ABSOLUTE, ((tick - 1) << tick_shift) + 1);
+        send(third);
+      end
+      drain(20000, 400);
+      if (second.copy_start_now <= first.copy_start_now) begin
+        fail($sformatf("packet %0d left before packet %0d, which was appended first", second.id,
+                       first.id));
+      end
+      $display("[%0d] release order: packet %0d (release %0d) at %0d, packet %0d (release %0d) at %0d",
+               current_now, first.id, first.release_time, first.copy_start_now, second.id,
+               second.release_time, second.copy_start_now);
+    end
+  endtask
+
+  // Send one-cell packets released from now to now + 3 ticks
+  task automatic near_releases(int rounds);
+    int period;
+    int step;
+    tpb_packet item;
+    period = 1 << tick_shift;
+    step = (period >= 4) ? period / 4 : 1;
+    $display("[%0d] releases at now to now + 3 ticks, TICK_SHIFT %0d", current_now, tick_shift);
+    for (int round = 0; round < rounds; round++) begin
+      for (int delay = 0; delay < 4 * period; delay += step) begin
+        send(packet(1, 16, 1 + delay % 2, RELEASE_DELAY, delay + round));
+      end
+      item = packet(2, 64, 1, RELEASE_DELAY, 3 * period);
+      item.idle_before = 5 + round;
+      send(item);
+    end
+    drain(20000, 100);
+  endtask
+
+  // Release latency with an idle egress
+  task automatic run_release();
+    $display("[%0d] release: single packets at TICK_SHIFT 2", current_now);
+    single_releases(24, 120);
+    single_releases(8, 470);
+    set_timing(3, 0);
+    $display("[%0d] release: reversed order in one tick at TICK_SHIFT 3", current_now);
+    reversed_pairs(6);
+    single_releases(12, 140);
+    near_releases(3);
+    set_timing(0, 0);
+    single_releases(12, 100);
+    reversed_pairs(2);
+    set_timing(1, 0);
+    single_releases(12, 110);
+    reversed_pairs(3);
+    if (reference.uncontended == 0) begin
+      fail("no release met an idle egress");
+    end else begin
+      $display("[%0d] release: %0d uncontended releases, latency %0d to %0d", current_now,
+               reference.uncontended, reference.latency_min, reference.latency_max);
+      $display("FIGURE release_cycles %0d", reference.latency_max);
+      $display("FIGURE release_jitter_cycles %0d", reference.latency_max - reference.latency_min);
+      if (reference.latency != SPEC_RELEASE_LATENCY) begin
+        fail($sformatf("release latency %0d cycles, the specification gives %0d",
+                       reference.latency, SPEC_RELEASE_LATENCY));
+      end
+    end
+  endtask
+
+  // Copy counts 1, 2 and 15 at several gaps
+  task automatic run_copies();
+    int counts[6] = '{1, 2, 15, 2, 1, 15};
+    int gaps[4] = '{0, 1, 4, 2};
+    tpb_packet item;
+    foreach (gaps[g]) begin
+      set_timing(1, gaps[g]);
+      $display("[%0d] copies: DUP_GAP %0d", current_now, gaps[g]);
+      for (int i = 0; i < 12; i++) begin
+        item = packet($urandom_range(1, 9), random_bytes(), counts[i % 6], RELEASE_DELAY,
+                      $urandom_range(150, 240));
+        item.idle_before = $urandom_range(0, 12);
+        send(item);
+      end
+      item = packet($urandom_range(2, 9), random_bytes(), 15, RELEASE_DELAY, 640);
+      send(item);
+      item = packet(1, random_bytes(), 2, RELEASE_DELAY, 700);
+      send(item);
+      drain();
+    end
+  endtask
+
+  // Far traffic through the memory controller model
+  task automatic run_staging();
+    longint window_start;
+    longint cells_start;
+    real far_rate;
+    int covered;
+    tpb_packet long_one;
+    tpb_packet long_two;
+    tpb_packet near_one;
+    tpb_packet item;
+    logic [31:0] value;
+
+    set_timing(0, 0);
+
+    // Measure the far rate with every packet staged
+    $display("[%0d] staging: far rate at TICK_SHIFT 0", current_now);
+    queue_traffic(2400, 100, 1, 0, 0, 330, 420);
+    window_start = current_now + 700;
+    wait_now(window_start);
+    cells_start = source.cells_accepted;
+    wait_now(window_start + 1200);
+    far_rate = real'(source.cells_accepted - cells_start) / real'(current_now - window_start);
+    $display("FIGURE far_cells_per_cycle %0.4f", far_rate);
+    if (memory.bursts_out == 0 || memory.bursts_in == 0) begin
+      fail("no burst went through the memory controller model");
+    end
+    if (far_rate < 0.5) begin
+      fail($sformatf("far rate %0.4f is below half a cell a cycle", far_rate));
+    end
+    drain();
+
+    // Take each request at a stepped offset of an open burst
+    $display("[%0d] staging: requests at every burst offset", current_now);
+    memory.request_offset = 0;
+    memory.sweep_offsets = 1;
+    memory.request_wait_limit = 40;
+    for (int i = 0; i < 170; i++) begin
+      item = packet((i % 3 == 0) ? $urandom_range(1, 12) : 24, random_bytes(), 1, RELEASE_EPOCH,
+                    3 + i % 2);
+      item.tick_offset = $urandom_range(0, 63);
+      send(item);
+    end
+    drain();
+    memory.request_offset = -1;
+    memory.sweep_offsets = 0;
+    foreach (memory.offsets_hit[k]) begin
+      covered++;
+    end
+    $display("[%0d] staging: %0d requests, %0d inside a burst, %0d beat offsets seen",
+             current_now, memory.requests, memory.requests_in_burst, covered);
+    if (covered < 24) begin
+      fail($sformatf("requests met only %0d of 24 burst offsets", covered));
+    end
+
+    // Place packets on both sides of the near and far epoch boundary
+    $display("[%0d] staging: packets on both sides of the epoch boundary", current_now);
+    for (int i = 0; i < 8; i++) begin
+      item = packet($urandom_range(1, 4), random_bytes(), 1 + i % 3, RELEASE_EPOCH, 2);
+      item.tick_offset = 63;
+      item.idle_before = $urandom_range(0, 40);
+      send(item);
+      item = packet($urandom_range(1, 4), random_bytes(), 1 + i % 3, RELEASE_EPOCH, 3);
+      item.tick_offset = 0;
+      send(item);
+    end
+    drain();
+    wait_now(current_now + 5 * 64);
+    drain();
+
+    // Put a packet of a near far epoch behind two long packets of a later one
+    $display("[%0d] staging: long far packets ahead of a nearer one", current_now);
+    long_one = packet(256, 64, 1, RELEASE_EPOCH, 24);
+    long_two = packet(256, 64, 1, RELEASE_EPOCH, 24);
+    near_one = packet(1, 64, 1, RELEASE_EPOCH, 3);
+    near_one.tick_offset = 32;
+    send(long_one);
+    send(long_two);
+    send(near_one);
+    drain();
+    wait_now(near_one.done_now + 400);
+    if (near_one.copy_start_now < 0) begin
+      fail($sformatf("packet %0d behind the long far packets did not leave", near_one.id));
+    end else if (near_one.copy_start_now - longint'(near_one.release_time)
+                 > ((reference.latency < 0) ? 10 : reference.latency) + 4) begin
+      fail($sformatf("packet %0d behind the long far packets left %0d cycles after its release",
+                     near_one.id, near_one.copy_start_now - longint'(near_one.release_time)));
+    end
+    drain();
+    wait_now(long_two.done_now + 26 * 64);
+    drain();
+
+    // Compare the staging counters with the model
+    read_register(ADDR_FAR_OUT, value);
+    if (value != 32'(memory.bursts_out)) begin
+      fail($sformatf("FAR_OUT %0d, controller took %0d bursts", value, memory.bursts_out));
+    end
+    read_register(ADDR_FAR_IN, value);
+    if (value != 32'(memory.bursts_in)) begin
+      fail($sformatf("FAR_IN %0d, controller returned %0d bursts", value, memory.bursts_in));
+    end
+    $display("[%0d] staging: %0d bursts out, %0d back, %0d stored", current_now,
+             memory.bursts_out, memory.bursts_in, memory.stored_count());
+  endtask
+
+  // Wait until a packet, a copy and if possible a staging burst are in flight
+  task automatic wait_mid_packet();
+    for (int i = 0; i < 600; i++) begin
+      if (source.current != null && source.beat > 0 && scoreboard.in_copy
+          && (i > 300 || memory.open_burst != null)) begin
+        break;
+      end
+      cycles(1);
+    end
+    $display("[%0d] in flight: ingress beat %0d, egress copy %0b, staging burst %0b", current_now,
+             source.beat, scoreboard.in_copy, memory.open_burst != null);
+  endtask
+
+  // Check the ports and registers while the core is held in reset
+  task automatic check_in_reset();
+    logic [31:0] status;
+    logic error;
+    int waited;
+    apb.read(ADDR_STATUS, status, error);
+    waited = apb.last_wait;
+    if (error || !status[3]) begin
+      fail($sformatf("STATUS in core reset reads %h (pslverr %b), bit 3 clear", status, error));
+    end
+    if (waited > 0) begin
+      fail($sformatf("STATUS read in core reset waited %0d cycles", waited));
+    end
+    expect_register(ADDR_ID, 32'h5450_0100, '1, "ID in core reset");
+  endtask
+
+  // Core reset alone, in mid-traffic, at each rate and inside a switch
+  task automatic run_core_reset();
+    int closed;
+    set_timing(1, 1);
+    send(packet(2, 64, 0, RELEASE_DELAY, 100));
+    queue_traffic(1200, 10, 3, 60, 200, 500, 700);
+    cycles(500);
+    expect_register(ADDR_DROP_COPY0, 1, '1, "DROP_COPY0 before the reset");
+    wait_mid_packet();
+
+    // Reset at 400G with the line clock stopped for a while
+    enter_core_reset();
+    cycles(10);
+    hi_running = 0;
+    $display("[%0d] clk_line_hi stopped inside the reset", current_now);
+    #(25ns);
+    hi_running = 1;
+    check_in_reset();
+    source.queue.delete();
+    send(packet(3, 40, 2, RELEASE_DELAY, 90));
+    queue_traffic(900, 10, 3, 60, 200, 500, 700);
+    leave_core_reset(closed);
+    expect_register(ADDR_DROP_COPY0, 0, '1, "DROP_COPY0 after the reset");
+    expect_register(ADDR_TIMING, 32'h101, '1, "TIMING after the reset");
+    cycles(700);
+
+    // Reset at 100G
+    switch_rate(0);
+    cycles(300);
+    wait_mid_packet();
+    enter_core_reset();
+    cycles(30);
+    check_in_reset();
+    source.queue.delete();
+    send(packet(1, 9, 3, RELEASE_DELAY, 70));
+    queue_traffic(700, 10, 3, 60, 200, 500, 700);
+    leave_core_reset(closed);
+    if (rate_ack !== 0) begin
+      fail("rate_ack left 100G across a core reset with rate_sel at 100G");
+    end
+    cycles(500);
+
+    // Reset inside a switch back to 400G
+    wait_mid_packet();
+    egress_exempt = 1;
+    #(0.37ns);
+    rate_sel = 1;
+    $display("[%0d] rate_sel -> 400G, core reset follows", current_now);
+    cycles(4);
+    enter_core_reset();
+    cycles(40);
+    source.queue.delete();
+    send(packet(2, 64, 1, RELEASE_DELAY, 80));
+    queue_traffic(700, 10, 3, 60, 200, 500, 700);
+    leave_core_reset(closed);
+    switch_rate(1);
+    drain();
+    wait_now(current_now + 800);
+    drain();
+  endtask
+
+  // APB reset alone, in mid-traffic
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    logic error;
+    set_timing(1, 2);
+    queue_traffic(1600, 5, 2, 80, 220, 500, 600);
+    cycles(500);
+    $display("[%0d] APB reset asserted", current_now);
+    apb.enter_reset();
+    repeat (6) @(posedge apb_pclk);
+    apb.leave_reset_and_read(ADDR_TIMING, data, error);
+    $display("[%0d] APB reset released, TIMING read in the first cycle: %h", current_now, data);
+    if (error || (data & 32'h703) !== 32'h201) begin
+      fail($sformatf("TIMING after the APB reset reads %h (pslverr %b), expected 201", data,
+                     error));
+    end
+    expect_register(ADDR_CTRL, 32'h1, 32'h1, "CTRL");
+    write_register(ADDR_CTRL, 32'h1);
+    expect_register(ADDR_TIMING, 32'h201, 32'h703, "TIMING");
+    drain();
+    $display("[%0d] second APB reset during a read", current_now);
+    queue_traffic(400, 0, 2, 80, 220, 0, 0);
+    cycles(200);
+    apb.enter_reset();
+    repeat (3) @(posedge apb_pclk);
+    apb.leave_reset_and_read(ADDR_STATUS, data, error);
+    if (error) begin
+      fail("STATUS read in the first cycle after the APB reset gave pslverr");
+    end
+    drain();
+    expect_register(ADDR_TIMING, 32'h201, 32'h703, "TIMING");
+  endtask
+
+  // Switch the rate under traffic
+  task automatic run_rate_switch();
+    queue_traffic(5000, 8, 2, 80, 480, 900, 1100);
+    cycles(400);
+    switch_rate(0);
+    cycles(300);
+    switch_rate(1);
+    cycles(200);
+
+    // Hold the partners' confirmation back
+    confirm_delay = 300;
+    switch_rate(0);
+    confirm_delay = 6;
+    cycles(200);
+    follow_delay = 40;
+    switch_rate(1);
+    follow_delay = 6;
+    cycles(100);
+    switch_rate(0);
+    cycles(100);
+    switch_rate(1);
+    drain();
+    wait_now(current_now + 1200);
+    drain();
+    $display("[%0d] rate switch: %0d partner switches", current_now, switches_done);
+  endtask
+
+  // Hold or free the egress and the staging writes
+  task automatic hold_outputs(bit hold);
+    if (hold) begin
+      egress_exempt = 1;
+      order_exempt = 1;
+      sink.paused = 1;
+      memory.write_ready_percent = 0;
+    end else begin
+      sink.paused = 0;
+      memory.write_ready_percent = 100;
+      cycles(400);
+      egress_exempt = 0;
+      order_exempt = 0;
+      reference.quiet(current_now + 400);
+    end
+  endtask
+
+  // Drops, edges, full stores and backpressure
+  task automatic run_limits();
+    tpb_packet item;
+    tpb_packet far_edge;
+    logic [31:0] value;
+
+    // Drops and edge releases
+    $display("[%0d] limits: copy count 0 and 15, delay 2^30, oversize, late", current_now);
+    send(packet(3, 20, 0, RELEASE_DELAY, 100));
+    send(packet(1, 64, 0, RELEASE_DELAY, 100));
+    send(packet(5, 64, 15, RELEASE_DELAY, 160));
+    send(packet(1, 2, 15, RELEASE_DELAY, 170));
+    send(packet(24, 33, 15, RELEASE_DELAY, 180));
+    drain();
+    item = packet(2, 10, 1, RELEASE_DELAY, 1 << 30);
+    item.idle_before = 30;
+    send(item);
+    send(packet(257, 64, 1, RELEASE_DELAY, 150));
+    send(packet(4, 17, 2, RELEASE_DELAY, 150));
+    drain();
+    send(packet(2, 8, 2, RELEASE_DELAY, -100));
+    send(packet(1, 8, 1, RELEASE_DELAY, 0));
+    send(packet(1, 8, 1, RELEASE_DELAY, 2));
+    send(packet(3, 8, 3, RELEASE_DELAY, -2));
+    item = packet(2, 9, 1, RELEASE_DELAY, 60);
+    item.last_keep = 64'h0105;
+    item.last_bytes = 9;
+    send(item);
+    drain();
+    expect_register(ADDR_DROP_COPY0, 2, '1, "DROP_COPY0");
+    expect_register(ADDR_DROP_DELAY, 1, '1, "DROP_DELAY");
+    expect_register(ADDR_DROP_OVERSIZE, 1, '1, "DROP_OVERSIZE");
+
+    $display("[%0d] limits: last near tick and first far tick", current_now);
+    item = packet(3, 64, 2, RELEASE_EPOCH, 2);
+    item.tick_offset = 63;
+    send(item);
+    item = packet(3, 64, 2, RELEASE_EPOCH, 3);
+    item.tick_offset = 0;
+    send(item);
+    item = packet(1, 64, 1, RELEASE_EPOCH, 3);
+    item.tick_offset = 0;
+    item.idle_before = 200;
+    send(item);
+    drain();
+    wait_now(current_now + 1100);
+    drain();
+
+    // Fill the cell store with the egress and the staging writes held
+    $display("[%0d] limits: full cell store", current_now);
+    hold_outputs(1);
+    for (int i = 0; i < 72; i++) begin
+      send(packet(16, 64, 1, RELEASE_DELAY, 60));
+    end
+    while (source.stall_run < 200 && source.busy()) begin
+      cycles(1);
+    end
+    read_register(ADDR_FREE_CELLS, value);
+    $display("[%0d] limits: ingress stalled for %0d cycles, FREE_CELLS %0d", current_now,
+             source.stall_run, value);
+    if (source.stall_run < 200) begin
+      fail("the ingress never stalled on a full cell store");
+    end
+    if (value > 16) begin
+      fail($sformatf("ingress stalled with %0d cells free", value));
+    end
+    hold_outputs(0);
+    drain(8000, 1000);
+
+    // Run out of descriptors with fifteen copies of one-cell packets
+    set_timing(3, 0);
+    $display("[%0d] limits: descriptor store exhausted", current_now);
+    hold_outputs(1);
+    for (int i = 0; i < 100; i++) begin
+      send(packet(1, 60, 15, RELEASE_DELAY, 64));
+    end
+    while (source.stall_run < 200 && source.busy()) begin
+      cycles(1);
+    end
+    read_register(ADDR_FREE_DESC, value);
+    $display("[%0d] limits: ingress stalled for %0d cycles, FREE_DESC %0d", current_now,
+             source.stall_run, value);
+    if (source.stall_run < 200) begin
+      fail("the ingress never stalled on the descriptor store");
+    end
+    if (value >= 17) begin
+      fail($sformatf("ingress stalled with %0d descriptors free", value));
+    end
+    hold_outputs(0);
+    drain(8000, 2000);
+    set_timing(2, 0);
+
+    // Back-pressure every port
+    $display("[%0d] limits: backpressure on every port", current_now);
+    reference.slack = 256;
+    sink.ready_percent = 55;
+    source.gap_percent = 30;
+    memory.write_ready_percent = 60;
+    memory.read_gap_percent = 40;
+    memory.request_offset = 0;
+    memory.sweep_offsets = 1;
+    memory.request_wait_limit = 24;
+    queue_traffic(2500, 20, 4, 100, 500, 900, 1000);
+    drain(40000);
+    wait_now(current_now + 1300);
+    drain(40000);
+    sink.ready_percent = 100;
+    source.gap_percent = 0;
+    memory.write_ready_percent = 100;
+    memory.read_gap_percent = 0;
+    memory.request_offset = -1;
+    memory.sweep_offsets = 0;
+
+    // Leave one packet a cycle short of the delay limit
+    far_edge = packet(2, 64, 1, RELEASE_DELAY, (1 << 30) - 1);
+    far_edge.idle_before = 20;
+    send(far_edge);
+    cycles(600);
+    if (far_edge.copy_start_now >= 0) begin
+      fail("the packet released 2^30 - 1 cycles ahead has left");
+    end
+    drain();
+  endtask
+
+  // Measure input and output over a window of core cycles
+  task automatic measure_rates(longint length, output real in_rate, output real out_rate);
+    longint window_start;
+    longint cells_start;
+    longint beats_start;
+    window_start = current_now;
+    cells_start = source.cells_accepted;
+    beats_start = sink.beats;
+    wait_now(window_start + length);
+    in_rate = real'(source.cells_accepted - cells_start) / real'(current_now - window_start);
+    out_rate = real'(sink.beats - beats_start) / real'(current_now - window_start);
+  endtask
+
+  // Queue packets that share one release, so the egress keeps a backlog
+  task automatic queue_backlog(int cells_wanted, longint release_time);
+    int cells;
+    tpb_packet item;
+    while (cells < cells_wanted) begin
+      item = packet(random_size(), random_bytes(), 1, RELEASE_ABSOLUTE, release_time);
+      send(item);
+      cells += item.cells;
+    end
+  endtask
+
+  // Releases from now to now + 3 ticks at every TICK_SHIFT, then full-rate cases
+  task automatic run_tick_shift();
+    real in_rate;
+    real out_rate;
+    logic [31:0] value;
+    logic error;
+    tpb_packet item;
+
+    for (int shift = 0; shift < 4; shift++) begin
+      set_timing(shift, 0);
+      near_releases(3);
+    end
+
+    // Refuse a TIMING write while a far packet is outstanding
+    set_timing(0, 0);
+    $display("[%0d] tick_shift: TIMING write with a far packet outstanding", current_now);
+    item = packet(3, 64, 1, RELEASE_DELAY, 450);
+    send(item);
+    for (int i = 0; i < 400 && memory.stored_count() == 0; i++) begin
+      cycles(1);
+    end
+    if (memory.stored_count() == 0) begin
+      fail("the far packet was not staged");
+    end
+    apb.write(ADDR_TIMING, 32'h1, 4'hF, error);
+    if (!error) begin
+      fail("TIMING write with a far packet outstanding gave no pslverr");
+    end
+    expect_register(ADDR_TIMING, 32'h0, '1, "TIMING after a refused write");
+    wait_now(item.done_now + 500);
+    drain();
+
+    // Send one-cell packets every cycle at TICK_SHIFT 0 and a 100-cycle delay
+    $display("[%0d] tick_shift: one-cell packets every cycle at TICK_SHIFT 0", current_now);
+    queue_backlog(32, current_now + 140);
+    for (int i = 0; i < 1800; i++) begin
+      send(packet(1, random_bytes(), 1, RELEASE_DELAY, 100));
+    end
+    wait_now(current_now + 300);
+    measure_rates(1200, in_rate, out_rate);
+    $display("[%0d] tick_shift: %0.4f cells in and %0.4f out a cycle", current_now, in_rate,
+             out_rate);
+    if (in_rate < 0.999 || out_rate < 0.999) begin
+      fail($sformatf("one-cell packets at TICK_SHIFT 0 ran at %0.4f in, %0.4f out", in_rate,
+                     out_rate));
+    end
+    drain();
+
+    // Hold the longest near delay at full rate
+    set_timing(2, 0);
+    $display("[%0d] tick_shift: longest near delay at full rate", current_now);
+    queue_backlog(48, ((((current_now >> 2) >> 6) + 3) << 8) - 4);
+    for (int cells = 0; cells < 3400;) begin
+      item = packet(random_size(), random_bytes(), 1, RELEASE_EPOCH, 2);
+      item.tick_offset = 63;
+      send(item);
+      cells += item.cells;
+    end
+    wait_now(current_now + 900);
+    measure_rates(2000, in_rate, out_rate);
+    $display("[%0d] tick_shift: %0.4f cells in and %0.4f out a cycle at the longest near delay",
+             current_now, in_rate, out_rate);
+    if (in_rate < 0.999 || out_rate < 0.999) begin
+      fail($sformatf("longest near delay ran at %0.4f in, %0.4f out", in_rate, out_rate));
+    end
+    drain();
+  endtask
+
+  // Register map
+  task automatic run_apb();
+    logic [31:0] data;
+    logic [31:0] now_start;
+    logic [31:0] now_end;
+    logic error;
+    tpb_packet item;
+    int sizes[6] = '{1, 5, 24, 2, 9, 13};
+    int counts[6] = '{1, 2, 3, 1, 15, 2};
+    int cells_in;
+    int copies_out;
+    int cells_out;
+    logic [11:0] unmapped[4] = '{12'h01C, 12'h048, 12'h100, 12'hFFC};
+
+    // Read the reset values
+    $display("[%0d] apb: reset values", current_now);
+    expect_register(ADDR_ID, 32'h5450_0100, '1, "ID");
+    if (apb.last_wait != 0) begin
+      fail($sformatf("ID read took %0d wait states", apb.last_wait));
+    end
+    expect_register(ADDR_STATUS, 32'h3, 32'h1F, "STATUS");
+    if (apb.last_wait != 0) begin
+      fail($sformatf("STATUS read took %0d wait states", apb.last_wait));
+    end
+    expect_register(ADDR_CTRL, 32'h1, '1, "CTRL");
+    expect_register(ADDR_TIMING, 32'h2, '1, "TIMING");
+    expect_register(ADDR_STATUS, 32'h3, 32'h1F, "STATUS");
+    expect_register(ADDR_FREE_CELLS, 32'd1024, '1, "FREE_CELLS");
+    expect_register(ADDR_FREE_DESC, 32'd1024, '1, "FREE_DESC");
+    for (logic [11:0] address = ADDR_PKTS_IN; address <= ADDR_CELLS_OUT; address += 4) begin
+      expect_register(address, 32'h0, '1, $sformatf("counter %h", address));
+    end
+
+    // Follow the time base
+    now_start = s_axis_time;
+    read_register(ADDR_NOW, data);
+    now_end = s_axis_time;
+    if (data < now_start || data > now_end) begin
+      fail($sformatf("NOW reads %0d outside %0d to %0d", data, now_start, now_end));
+    end
+
+    // Write and read back
+    $display("[%0d] apb: write and read", current_now);
+    write_register(ADDR_CTRL, 32'h0);
+    expect_register(ADDR_CTRL, 32'h0, '1, "CTRL");
+    item = packet(2, 64, 1, RELEASE_DELAY, 100);
+    send(item);
+    cycles(60);
+    if (item.started) begin
+      fail("ingress took a packet with CTRL.enable at 0");
+    end
+    write_register(ADDR_CTRL, 32'h1);
+    drain();
+    write_register(ADDR_TIMING, 32'h403);
+    expect_register(ADDR_TIMING, 32'h403, '1, "TIMING");
+
+    // Write a full word whatever the strobes
+    apb.write(ADDR_TIMING, 32'h0000_0201, 4'b0001, error);
+    if (error) begin
+      fail("TIMING write with one byte strobe gave pslverr");
+    end
+    expect_register(ADDR_TIMING, 32'h201, '1, "TIMING after a one-strobe write");
+    write_register(ADDR_TIMING, 32'h2);
+    tick_shift = 2;
+    dup_gap = 0;
+
+    // Ignore writes to read-only registers
+    write_register(ADDR_ID, 32'hFFFF_FFFF);
+    expect_register(ADDR_ID, 32'h5450_0100, '1, "ID after a write");
+    write_register(ADDR_STATUS, 32'h0);
+    expect_register(ADDR_STATUS, 32'h3, 32'h1F, "STATUS after a write");
+
+    // Clear CTRL.enable inside a packet
+    $display("[%0d] apb: enable cleared inside a packet", current_now);
+    item = packet(200, 17, 1, RELEASE_DELAY, 300);
+    send(item);
+    while (!item.started) begin
+      cycles(1);
+    end
+    write_register(ADDR_CTRL, 32'h0);
+    cycles(2);
+    cells_in = source.cells_accepted;
+    cycles(60);
+    if (item.done || source.cells_accepted != cells_in) begin
+      fail("ingress took beats with CTRL.enable at 0");
+    end
+    write_register(ADDR_CTRL, 32'h1);
+    drain(20000, 400);
+    cells_in = 0;
+
+    // Expect pslverr on unmapped addresses
+    $display("[%0d] apb: pslverr cases", current_now);
+    foreach (unmapped[i]) begin
+      apb.read(unmapped[i], data, error);
+      if (!error || data !== 0) begin
+        fail($sformatf("read of unmapped %h: pslverr %b, data %h", unmapped[i], error, data));
+      end
+      apb.write(unmapped[i], 32'hFFFF_FFFF, 4'hF, error);
+      if (!error) begin
+        fail($sformatf("write of unmapped %h gave no pslverr", unmapped[i]));
+      end
+    end
+
+    // Refuse a TIMING write while packets wait
+    item = packet(24, 64, 3, RELEASE_DELAY, 480);
+    send(item);
+    while (!item.done) begin
+      cycles(1);
+    end
+    cycles(20);
+    expect_register(ADDR_STATUS, 32'h0, 32'h1, "STATUS with a packet held");
+    expect_register(ADDR_FREE_CELLS, 32'd1000, '1, "FREE_CELLS with 24 cells held");
+    read_register(ADDR_FREE_DESC, data);
+    if (data < 1020 || data > 1021) begin
+      fail($sformatf("FREE_DESC %0d with three copies held", data));
+    end
+    apb.write(ADDR_TIMING, 32'h3, 4'hF, error);
+    if (!error) begin
+      fail("TIMING write while busy gave no pslverr");
+    end
+    expect_register(ADDR_TIMING, 32'h2, '1, "TIMING after a refused write");
+    drain();
+    wait_idle();
+
+    // Count a clean batch
+    $display("[%0d] apb: counters", current_now);
+    for (logic [11:0] address = ADDR_PKTS_IN; address <= ADDR_CELLS_OUT; address += 4) begin
+      write_register(address, 32'h0);
+    end
+    foreach (sizes[i]) begin
+      send(packet(sizes[i], 64, counts[i], RELEASE_DELAY, 120 + 10 * i));
+      cells_in += sizes[i];
+      copies_out += counts[i];
+      cells_out += sizes[i] * counts[i];
+    end
+    drain();
+    wait_idle();
+    expect_register(ADDR_PKTS_IN, 6, '1, "PKTS_IN");
+    expect_register(ADDR_CELLS_IN, cells_in, '1, "CELLS_IN");
+    expect_register(ADDR_PKTS_OUT, copies_out, '1, "PKTS_OUT");
+    expect_register(ADDR_CELLS_OUT, cells_out, '1, "CELLS_OUT");
+    expect_register(ADDR_LATE, 0, '1, "LATE");
+    write_register(ADDR_PKTS_OUT, 32'h1234);
+    expect_register(ADDR_PKTS_OUT, 0, '1, "PKTS_OUT after a write");
+
+    // Count drops and late copies
+    for (logic [11:0] address = ADDR_PKTS_IN; address <= ADDR_CELLS_OUT; address += 4) begin
+      write_register(address, 32'h0);
+    end
+    send(packet(2, 64, 0, RELEASE_DELAY, 100));
+    send(packet(1, 64, 0, RELEASE_DELAY, 100));
+    item = packet(1, 64, 1, RELEASE_DELAY, 1 << 30);
+    item.idle_before = 10;
+    send(item);
+    send(packet(257, 64, 1, RELEASE_DELAY, 100));
+    send(packet(3, 64, 2, RELEASE_DELAY, -40));
+    send(packet(1, 64, 2, RELEASE_DELAY, -400));
+    drain();
+    cycles(400);
+    wait_idle();
+    expect_register(ADDR_DROP_COPY0, 2, '1, "DROP_COPY0");
+    expect_register(ADDR_DROP_DELAY, 1, '1, "DROP_DELAY");
+    expect_register(ADDR_DROP_OVERSIZE, 1, '1, "DROP_OVERSIZE");
+    expect_register(ADDR_LATE, 4, '1, "LATE");
+    expect_register(ADDR_PKTS_OUT, 4, '1, "PKTS_OUT");
+    expect_register(ADDR_FREE_CELLS, 32'd1024, '1, "FREE_CELLS when idle");
+  endtask
+
+  // Report the run and end it
+  task automatic finish_run();
+    void'(reference.lost(current_now, 2000));
+    $display("[%0d] %s: %0d packets accepted, %0d dropped, %0d copies sent, %0d beats checked",
+             current_now, test_name, reference.packets_accepted, reference.packets_dropped,
+             reference.copies_sent, scoreboard.cells_checked);
+    $display("[%0d] %s: %0d releases met an idle egress, latency %0d to %0d", current_now,
+             test_name, reference.uncontended, reference.latency_min, reference.latency_max);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  endtask
+
+  // Reset, run the chosen test and report
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("error_limit=%d", error_limit));
+    case (test_name)
+      "workload": watchdog_ns = 14000;
+      "release": watchdog_ns = 30000;
+      "copies": watchdog_ns = 30000;
+      "staging": watchdog_ns = 30000;
+      "core_reset": watchdog_ns = 30000;
+      "apb_reset": watchdog_ns = 20000;
+      "rate_switch": watchdog_ns = 40000;
+      "limits": watchdog_ns = 60000;
+      "apb": watchdog_ns = 40000;
+      "tick_shift": watchdog_ns = 30000;
+      default: watchdog_ns = 1000;
+    endcase
+    reference = new();
+    scoreboard = new();
+    $display("run %s: watchdog at %0d ns, 400G period %0.6f ns", test_name, watchdog_ns,
+             hi_period_ns);
+
+    // Release the APB reset, then the core reset
+    #(25ns);
+    apb.leave_reset();
+    #(20ns);
+    drive_point();
+    core_rst_n = 1;
+    for (int i = 0; i < 2000 && !s_axis_tready; i++) begin
+      cycles(1);
+    end
+    $display("[%0d] out of reset, s_axis_tready %b", current_now, s_axis_tready);
+
+    case (test_name)
+      "workload": run_workload();
+      "release": run_release();
+      "copies": run_copies();
+      "staging": run_staging();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "rate_switch": run_rate_switch();
+      "limits": run_limits();
+      "apb": run_apb();
+      "tick_shift": run_tick_shift();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
