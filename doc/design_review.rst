@@ -270,3 +270,30 @@ the revised plan. Testbench runs are given by their names.
      - None. It is a limit of the requirements, stated in the specification.
      - ``workload`` run with back-to-back 65-byte frames at one cell per
        cycle
+   * - R17
+     - Found by the pipeline model. With 17 free descriptors as the admission
+       rule, future slots hold most descriptors, a packet of several copies
+       into empty slots is admitted, and the enqueue unit waits for
+       descriptors that only its own appends could free.
+     - Serious
+     - The ingress admits a packet only with 62 descriptors free, enough for
+       a 15-copy packet into empty slots from each of the two writers.
+     - ``model/pipeline.m`` and its broken copy
+       ``tests/cases/model/pipeline_descriptor_room.m``; ``limits`` run
+   * - R18
+     - Found by the buffer model. A far packet counted as an open burst only
+       from its first beat. The service epoch moves between the take and the
+       first beat, the request for its epoch is raised, and the packet goes
+       out after the request and is lost.
+     - Serious
+     - The burst counts as open from the cycle in which the staging-out engine
+       takes the packet off its far list until its last beat is accepted.
+     - ``model/buffer.m`` and its broken copy
+       ``tests/cases/model/buffer_burst_open_late.m``; ``staging`` run
+   * - M13
+     - A far packet needs its release time, copy count, last-cell bytes, cell
+       count, head and list pointer, 70 bits against a 64-bit descriptor.
+     - Minor
+     - A far packet takes two descriptor words. Far packets are few, and the
+       descriptor reserve covers them.
+     - ``staging`` run

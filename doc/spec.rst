@@ -174,14 +174,14 @@ Link entries and descriptors
    * - 63:26
      - Zero
 
-.. list-table:: Far descriptor, one per packet on a far list
+.. list-table:: Far descriptor, the first of two words per far packet
    :header-rows: 1
    :widths: 15 85
 
    * - Bits
      - Field
    * - 9:0
-     - Next descriptor
+     - Its extension word
    * - 19:10
      - Head cell
    * - 23:20
@@ -192,6 +192,23 @@ Link entries and descriptors
      - Release time
    * - 63:62
      - Zero
+
+.. list-table:: Far extension, the second word
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 9:0
+     - Next far descriptor on the list
+   * - 17:10
+     - Cells minus one
+   * - 63:18
+     - Zero
+
+A far packet takes two descriptor words, because its release time, copy count,
+last-cell bytes and cell count don't fit one word with two pointers. The
+staging descriptor needs the cell count on the first beat of the burst.
 
 Bank arbitration
 ----------------
