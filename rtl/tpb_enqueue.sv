@@ -427,8 +427,9 @@ module tpb_enqueue
       if (far_second_fire) begin
         far_tail_q[far_list] <= p2_spare_q;
       end
+      // Jump the base with every list empty, because a TICK_SHIFT change renumbers the epochs
       if (shift_now) begin
-        list_base_q <= list_base_q + 26'd1;
+        list_base_q <= (|far_nonempty) ? list_base_q + 26'd1 : service_epoch + 26'd3;
         for (int k = 1; k < FAR_LISTS - 1; k++) begin
           far_head_q[k] <= far_head_q[k + 1];
           far_tail_q[k] <= far_tail_q[k + 1];

@@ -60,8 +60,11 @@ module tpb_rate_ctrl (
           state_next = STATE_CONFIRM;
         end
       end
+      // Finish the handshake before another switch
+      // A partner that has not yet confirmed the last rate_ack may still
+      // change its clock, so its rate_peer would not show the rate it runs at.
       STATE_CONFIRM: begin
-        if (rate_sel_sync != core_select) begin
+        if (peer_match && rate_sel_sync != core_select) begin
           state_next = STATE_DRAIN;
         end else if (peer_match) begin
           state_next = STATE_OPEN;

@@ -60,8 +60,11 @@ module tpb_sched
   logic [TIME_BITS-1:0] now_q;
   logic [TIME_BITS-1:0] tick_q;
   logic [TIME_BITS-1:0] service_tick_q;
-  logic [TIME_BITS-1:0] tick_mask;
-  logic tick_step;
+  logic [1:0] tick_shift_q;
+  logic [1:0] tick_shift_next;
+  logic [TIME_BITS-1:0] now_next;
+  logic [TIME_BITS-1:0] tick_next;
+  logic realign;
   logic tick_ended;
 
   desc_ptr_t cur_q;
@@ -101,27 +104,26 @@ module tpb_sched
   logic request_due;
   logic request_blocked;
 
-  // Count cycles and ticks
-  always_comb begin
-    case (cfg_tick_shift)
-      2'd0: tick_mask = 32'h0;
-      2'd1: tick_mask = 32'h1;
-      2'd2: tick_mask = 32'h3;
-      default: tick_mask = 32'h7;
-    endcase
-  end
+  // Take a new TICK_SHIFT with the slot in service empty
+  // Ticks are numbered from now, so the tick, the slot in service and the
+  // next epoch request all move to the new numbering at once. The block is
+  // idle, so only an empty slot or a placeholder can stand in service.
+  assign realign = (cfg_tick_shift != tick_shift_q) && !service_nonempty && !flight_q && !request_valid_q;
+  assign tick_shift_next = realign ? cfg_tick_shift : tick_shift_q;
 
-  assign tick_step = (now_q & tick_mask) == tick_mask;
+  // Count cycles and ticks
+  assign now_next = now_q + 32'd1;
+  assign tick_next = now_next >> tick_shift_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       now_q <= '0;
       tick_q <= '0;
+      tick_shift_q <= TICK_SHIFT_RESET;
     end else begin
-      now_q <= now_q + 32'd1;
-      if (tick_step) begin
-        tick_q <= tick_q + 32'd1;
-      end
+      now_q <= now_next;
+      tick_q <= tick_next;
+      tick_shift_q <= tick_shift_next;
     end
   end
 
@@ -206,7 +208,10 @@ module tpb_sched
       flight_q <= 1'b0;
     end else begin
       flight_q <= read1_valid;
-      if (close) begin
+      if (realign) begin
+        service_tick_q <= tick_next;
+        cur_valid_q <= 1'b0;
+      end else if (close) begin
         service_tick_q <= service_tick_q + 32'd1;
         cur_valid_q <= next_nonempty && !read_next_slot;
       end else begin
@@ -267,6 +272,8 @@ module tpb_sched
     if (!rst_n) begin
       request_q <= 26'd2;
       request_valid_q <= 1'b0;
+    end else if (realign) begin
+      request_q <= tick_next[TIME_BITS-1:EPOCH_TICKS_BITS] + 26'd2;
     end else if (request_valid_q) begin
       if (stg_rq_ready) begin
         request_valid_q <= 1'b0;

@@ -154,7 +154,9 @@ module tpb_stage_in
   assign oldest_desc = beat_desc_q[beat_read_q];
 
   // Request a cell for the oldest beat
-  assign si_wr_valid = !completing_q && (beat_count_q != 2'd0) && (link_count_q <= 2'd1);
+  // A packet waiting for the enqueue unit still owns the head and descriptor
+  // registers, so no cell of the next packet is written until it is taken.
+  assign si_wr_valid = !completing_q && !pkt_valid_q && (beat_count_q != 2'd0) && (link_count_q <= 2'd1);
   assign si_wr_data = oldest_data;
   assign granted = si_wr_valid && si_wr_grant;
   assign first_cell = !previous_valid_q;

@@ -316,10 +316,12 @@ module tpb_stage_out
 
   // Follow the cell chain.
   // The credit counts three beat slots because it is taken from registers, one cycle behind the output.
+  // The output register is one of them, so no cell is read while the ports are closed and the
+  // output cannot load.
   assign arrival_link = link_t'(so_rd_link);
   assign chain_cell = flight_q ? arrival_link.next : next_cell_q;
   assign chain_valid = flight_q ? !arrival_link.last : next_valid_q;
-  assign credit = (3'(flight_q) + 3'(skid_count_q) + 3'(out_valid_q)) < 3'(BEAT_SLOTS);
+  assign credit = ports_open && ((3'(flight_q) + 3'(skid_count_q) + 3'(out_valid_q)) < 3'(BEAT_SLOTS));
   assign so_rd_valid = (state_q == SEND) && chain_valid && credit;
   assign so_rd_cell = chain_cell;
   assign read_granted = so_rd_valid && so_rd_grant;
@@ -436,7 +438,8 @@ module tpb_stage_out
 
   assign stg_wr_valid = out_valid_q;
   assign stg_wr_data = out_data_q;
-  assign stg_wr_last = out_last_q;
+  // Mask the last flag, whose register has no reset and loads only on its gated clock
+  assign stg_wr_last = out_last_q && out_valid_q;
   assign stg_wr_desc = stage_desc_q;
   assign stg_wr_epoch = burst_epoch_q;
 
