@@ -459,6 +459,11 @@ which it wrote no burst. When it accepts a request, the controller must return
 on the read channel, exactly once, every burst of that epoch whose last beat it
 accepted in an earlier cycle. It may accept a request in any cycle.
 
+A ``TICK_SHIFT`` change renumbers the epochs, so the requests then restart at
+the new service epoch plus two. The change is accepted only while the block is
+idle, with nothing held in external memory, so no burst is affected. After a
+core reset the requests start at epoch 2.
+
 Staging read channel
 --------------------
 

@@ -537,7 +537,9 @@ No transfer can happen while the core clock is stopped or while the partners
 run at the other rate. Copies that fall due while the ports are closed leave when
 they reopen, in order. Both line clocks must run through the whole switch,
 because the new branch opens only after the old gate has closed in its own
-domain. ``rate_sel`` must stay stable until ``rate_ack`` equals it.
+domain. ``rate_sel`` must stay stable until ``rate_ack`` equals it. A partner
+drives ``rate_peer`` to a rate only once it runs at that rate, and a later change
+of ``rate_sel`` waits until ``rate_peer`` has confirmed the switch before it.
 
 Resets
 ======
