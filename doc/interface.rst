@@ -262,7 +262,7 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - ``apb_pclk``
      - 40%
-     - Write strobes, ignored (every write is a full word)
+     - Write strobes, one per byte
    * - ``apb_prdata``
      - 32
      - out

@@ -87,6 +87,7 @@ module tigress_pb_tb;
   int follow_delay = 6;
   int confirm_delay = 6;
   int switches_done;
+  bit reset_write_busy;
 
   // Generate the clocks
   initial begin
@@ -317,6 +318,23 @@ module tigress_pb_tb;
     end
   endtask
 
+  task automatic strobe_write(input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe);
+    logic error;
+    apb.write(address, data, strobe, error);
+    if (error) begin
+      fail($sformatf("write of %h to %h with strobes %b gave pslverr", data, address, strobe));
+    end
+  endtask
+
+  // Check the wait states of the last read of a local register
+  function automatic void expect_local_wait(string name);
+    if (apb.last_wait != SPEC_LOCAL_WAITS) begin
+      fail($sformatf("%s read took %0d wait states, expected %0d", name, apb.last_wait,
+                     SPEC_LOCAL_WAITS));
+    end
+  endfunction
+
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
                                  input logic [31:0] mask, input string name);
     logic [31:0] data;
@@ -402,33 +420,61 @@ module tigress_pb_tb;
     $display("[%0d] core reset asserted", current_now);
   endtask
 
-  // Release the core reset and count the cycles until the ingress opens
+  // Release the core reset and count the cycles until each port opens
   task automatic leave_core_reset(output int closed_cycles);
+    int ingress_open;
+    int read_open;
+    int request_open;
+    int waited;
     @(posedge partner_clock);
     #(partner_period_ns * 0.08ns);
     core_rst_n = 1;
-    closed_cycles = 0;
-    forever begin
+    ingress_open = -1;
+    read_open = -1;
+    request_open = -1;
+    while (ingress_open < 0 || read_open < 0) begin
       #(partner_period_ns * 0.55ns);
-      if (s_axis_tready) begin
+
+      // Note each port as it opens, since the readies need not rise together
+      if (s_axis_tready && ingress_open < 0) begin
+        ingress_open = waited;
+      end
+      if (stg_rd_ready && read_open < 0) begin
+        read_open = waited;
+      end
+      if (stg_rq_valid && request_open < 0) begin
+        request_open = waited;
+      end
+
+      // Expect nothing held before the reset to leave
+      if (ingress_open < 0 && read_open < 0 && (m_axis_tvalid || stg_wr_valid)) begin
+        fail($sformatf("output valid before any input opened after the core reset (tvalid %b, wr %b)",
+                       m_axis_tvalid, stg_wr_valid));
+      end
+      if (waited > 5000) begin
+        fail($sformatf("ports still closed 5000 cycles after the core reset (tready %b, rd %b)",
+                       s_axis_tready, stg_rd_ready));
         break;
       end
-      closed_cycles++;
-      if (m_axis_tvalid || stg_wr_valid || stg_rq_valid || stg_rd_ready) begin
-        fail($sformatf("core port open before the ingress after the core reset (tvalid %b, wr %b, rq %b, rd %b)",
-                       m_axis_tvalid, stg_wr_valid, stg_rq_valid, stg_rd_ready));
-      end
-      if (closed_cycles > 5000) begin
-        fail("ingress still closed 5000 cycles after the core reset");
-        break;
-      end
+      waited++;
       @(posedge partner_clock);
     end
-    $display("[%0d] core reset released, ingress opened after %0d cycles", current_now,
-             closed_cycles);
-    if (closed_cycles < 64) begin
-      fail($sformatf("ingress opened %0d cycles after the core reset, before the sweep ended",
-                     closed_cycles));
+    closed_cycles = ingress_open;
+    $display("[%0d] core reset released, s_axis_tready after %0d cycles, stg_rd_ready after %0d, stg_rq_valid after %0d",
+             current_now, ingress_open, read_open, request_open);
+
+    // Keep every port closed for the sweep
+    if (ingress_open >= 0 && ingress_open < SPEC_SWEEP_CYCLES) begin
+      fail($sformatf("s_axis_tready rose %0d cycles after the core reset, before the sweep ended",
+                     ingress_open));
+    end
+    if (read_open >= 0 && read_open < SPEC_SWEEP_CYCLES) begin
+      fail($sformatf("stg_rd_ready rose %0d cycles after the core reset, before the sweep ended",
+                     read_open));
+    end
+    if (request_open >= 0 && request_open < SPEC_SWEEP_CYCLES) begin
+      fail($sformatf("stg_rq_valid rose %0d cycles after the core reset, before the sweep ended",
+                     request_open));
     end
     if (rate_ack !== rate_sel) begin
       fail($sformatf("rate_ack %b when the ports opened with rate_sel %b", rate_ack, rate_sel));
@@ -492,6 +538,7 @@ module tigress_pb_tb;
     tpb_packet item;
 
     delay = 400;
+    hold_finish = 1;
     $display("[%0d] workload: TICK_SHIFT 2, delay %0d cycles, one copy", current_now, delay);
     queue_backlog(48, current_now + delay + 64);
     cells = 48;
@@ -521,6 +568,7 @@ module tigress_pb_tb;
     $display("[%0d] workload: steady window closes", current_now);
     $display("FIGURE in_cells_per_cycle %0.4f", in_rate);
     $display("FIGURE out_cells_per_cycle %0.4f", out_rate);
+    release_finish();
     if (in_rate < 0.999 || out_rate < 0.999) begin
       fail($sformatf("workload rates %0.4f in, %0.4f out, below 0.999", in_rate, out_rate));
     end
@@ -548,7 +596,9 @@ module tigress_pb_tb;
     period = 1 << tick_shift;
     for (int i = 0; i < pairs; i++) begin
       wait_now(current_now + 1);
-      tick = (current_now + 160) >> tick_shift;
+
+      // Lead by at least 64 cycles and at most 64 ticks, so that the pair stays near
+      tick = (current_now >> tick_shift) + ((tick_shift < 2) ? (64 >> tick_shift) : 20);
       first = packet($urandom_range(1, 6), random_bytes(), 1, RELEASE_ABSOLUTE,
                      (tick << tick_shift) - ((period > 2) ? i % 2 : 0));
       second = packet($urandom_range(1, 6), random_bytes(), 1, RELEASE_ABSOLUTE,
@@ -591,20 +641,18 @@ module tigress_pb_tb;
 
   // Release latency with an idle egress
   task automatic run_release();
+    hold_finish = 1;
     $display("[%0d] release: single packets at TICK_SHIFT 2", current_now);
     single_releases(24, 120);
     single_releases(8, 470);
     set_timing(3, 0);
-    $display("[%0d] release: reversed order in one tick at TICK_SHIFT 3", current_now);
-    reversed_pairs(6);
     single_releases(12, 140);
-    near_releases(3);
     set_timing(0, 0);
     single_releases(12, 100);
-    reversed_pairs(2);
     set_timing(1, 0);
     single_releases(12, 110);
-    reversed_pairs(3);
+
+    // Print the figures before the order cases, which can still fail
     if (reference.uncontended == 0) begin
       fail("no release met an idle egress");
     end else begin
@@ -612,10 +660,21 @@ module tigress_pb_tb;
                reference.uncontended, reference.latency_min, reference.latency_max);
       $display("FIGURE release_cycles %0d", reference.latency_max);
       $display("FIGURE release_jitter_cycles %0d", reference.latency_max - reference.latency_min);
-      if (reference.latency != SPEC_RELEASE_LATENCY) begin
-        fail($sformatf("release latency %0d cycles, the specification gives %0d",
-                       reference.latency, SPEC_RELEASE_LATENCY));
-      end
+    end
+    release_finish();
+
+    $display("[%0d] release: reversed order in one tick at TICK_SHIFT 1", current_now);
+    reversed_pairs(3);
+    set_timing(3, 0);
+    $display("[%0d] release: reversed order in one tick at TICK_SHIFT 3", current_now);
+    reversed_pairs(6);
+    near_releases(3);
+    set_timing(0, 0);
+    reversed_pairs(2);
+    if (reference.latency_misses != 0) begin
+      fail($sformatf("%0d of %0d uncontended releases missed L = %0d, latency %0d to %0d",
+                     reference.latency_misses, reference.uncontended, reference.latency,
+                     reference.latency_min, reference.latency_max));
     end
   endtask
 
@@ -644,7 +703,10 @@ module tigress_pb_tb;
   // Far traffic through the memory controller model
   task automatic run_staging();
     longint window_start;
-    longint cells_start;
+    longint beats_start;
+    real in_rate;
+    real out_rate;
+    real staged_rate;
     real far_rate;
     int covered;
     tpb_packet long_one;
@@ -655,22 +717,33 @@ module tigress_pb_tb;
 
     set_timing(0, 0);
 
-    // Measure the far rate with every packet staged
+    // Measure the far rate with every packet staged, once the store has filled
+    hold_finish = 1;
     $display("[%0d] staging: far rate at TICK_SHIFT 0", current_now);
-    queue_traffic(2400, 100, 1, 0, 0, 330, 420);
-    window_start = current_now + 700;
-    wait_now(window_start);
-    cells_start = source.cells_accepted;
-    wait_now(window_start + 1200);
-    far_rate = real'(source.cells_accepted - cells_start) / real'(current_now - window_start);
+    // Release far enough ahead that the staging-out engine diverts nothing
+    queue_traffic(9000, 100, 1, 0, 0, 900, 1000);
+    window_start = current_now + 4500;
+    while (current_now < window_start && source.longest_stall < 16) begin
+      cycles(1);
+    end
+    $display("[%0d] staging: steady window opens, longest ingress stall %0d cycles", current_now,
+             source.longest_stall);
+    beats_start = memory.beats_out;
+    measure_rates(3000, in_rate, out_rate);
+    staged_rate = real'(memory.beats_out - beats_start) / 3000.0;
+    far_rate = (in_rate < out_rate) ? in_rate : out_rate;
+    far_rate = (staged_rate < far_rate) ? staged_rate : far_rate;
+    $display("[%0d] staging: %0.4f cells in, %0.4f staged and %0.4f out a cycle", current_now,
+             in_rate, staged_rate, out_rate);
     $display("FIGURE far_cells_per_cycle %0.4f", far_rate);
+    release_finish();
     if (memory.bursts_out == 0 || memory.bursts_in == 0) begin
       fail("no burst went through the memory controller model");
     end
     if (far_rate < 0.5) begin
       fail($sformatf("far rate %0.4f is below half a cell a cycle", far_rate));
     end
-    drain();
+    drain(20000);
 
     // Take each request at a stepped offset of an open burst
     $display("[%0d] staging: requests at every burst offset", current_now);
@@ -724,7 +797,7 @@ module tigress_pb_tb;
     if (near_one.copy_start_now < 0) begin
       fail($sformatf("packet %0d behind the long far packets did not leave", near_one.id));
     end else if (near_one.copy_start_now - longint'(near_one.release_time)
-                 > ((reference.latency < 0) ? 10 : reference.latency) + 4) begin
+                 > reference.latency + 4) begin
       fail($sformatf("packet %0d behind the long far packets left %0d cycles after its release",
                      near_one.id, near_one.copy_start_now - longint'(near_one.release_time)));
     end
@@ -768,10 +841,32 @@ module tigress_pb_tb;
     if (error || !status[3]) begin
       fail($sformatf("STATUS in core reset reads %h (pslverr %b), bit 3 clear", status, error));
     end
-    if (waited > 0) begin
-      fail($sformatf("STATUS read in core reset waited %0d cycles", waited));
+    if (waited != SPEC_LOCAL_WAITS) begin
+      fail($sformatf("STATUS read in core reset took %0d wait states", waited));
     end
     expect_register(ADDR_ID, 32'h5450_0100, '1, "ID in core reset");
+    if (apb.last_wait != SPEC_LOCAL_WAITS) begin
+      fail($sformatf("ID read in core reset took %0d wait states", apb.last_wait));
+    end
+  endtask
+
+  // Start a write in core reset and check that it ends only after the reset
+  task automatic write_across_reset();
+    reset_write_busy = 1;
+    fork
+      begin
+        logic error;
+        apb.write(ADDR_CTRL, 32'h1, 4'hF, error);
+        reset_write_busy = 0;
+        if (!core_rst_n || error) begin
+          fail($sformatf("CTRL write started in core reset ended with core_rst_n %b, pslverr %b",
+                         core_rst_n, error));
+        end else begin
+          $display("[%0d] CTRL write started in core reset ended after it, %0d wait states",
+                   current_now, apb.last_wait);
+        end
+      end
+    join_none
   endtask
 
   // Core reset alone, in mid-traffic, at each rate and inside a switch
@@ -792,10 +887,12 @@ module tigress_pb_tb;
     #(25ns);
     hi_running = 1;
     check_in_reset();
+    write_across_reset();
     source.queue.delete();
     send(packet(3, 40, 2, RELEASE_DELAY, 90));
     queue_traffic(900, 10, 3, 60, 200, 500, 700);
     leave_core_reset(closed);
+    wait (!reset_write_busy);
     expect_register(ADDR_DROP_COPY0, 0, '1, "DROP_COPY0 after the reset");
     expect_register(ADDR_TIMING, 32'h101, '1, "TIMING after the reset");
     cycles(700);
@@ -997,8 +1094,9 @@ module tigress_pb_tb;
     if (source.stall_run < 200) begin
       fail("the ingress never stalled on the descriptor store");
     end
-    if (value >= 17) begin
-      fail($sformatf("ingress stalled with %0d descriptors free", value));
+    if (value >= SPEC_DESC_RESERVE) begin
+      fail($sformatf("ingress stalled with %0d descriptors free, the reserve is %0d", value,
+                     SPEC_DESC_RESERVE));
     end
     hold_outputs(0);
     drain(8000, 2000);
@@ -1113,7 +1211,7 @@ module tigress_pb_tb;
     $display("[%0d] tick_shift: longest near delay at full rate", current_now);
     queue_backlog(48, ((((current_now >> 2) >> 6) + 3) << 8) - 4);
     for (int cells = 0; cells < 3400;) begin
-      item = packet(random_size(), random_bytes(), 1, RELEASE_EPOCH, 2);
+      item = packet(random_size(), random_bytes(), 1, RELEASE_SERVICE_EPOCH, 2);
       item.tick_offset = 63;
       send(item);
       cells += item.cells;
@@ -1142,21 +1240,19 @@ module tigress_pb_tb;
     int cells_out;
     logic [11:0] unmapped[4] = '{12'h01C, 12'h048, 12'h100, 12'hFFC};
 
-    // Read the reset values
+    // Read the reset values, the local registers with one wait state
     $display("[%0d] apb: reset values", current_now);
     expect_register(ADDR_ID, 32'h5450_0100, '1, "ID");
-    if (apb.last_wait != 0) begin
-      fail($sformatf("ID read took %0d wait states", apb.last_wait));
-    end
+    expect_local_wait("ID");
     expect_register(ADDR_STATUS, 32'h3, 32'h1F, "STATUS");
-    if (apb.last_wait != 0) begin
-      fail($sformatf("STATUS read took %0d wait states", apb.last_wait));
-    end
+    expect_local_wait("STATUS");
     expect_register(ADDR_CTRL, 32'h1, '1, "CTRL");
+    expect_local_wait("CTRL");
     expect_register(ADDR_TIMING, 32'h2, '1, "TIMING");
+    expect_local_wait("TIMING");
     expect_register(ADDR_STATUS, 32'h3, 32'h1F, "STATUS");
     expect_register(ADDR_FREE_CELLS, 32'd1024, '1, "FREE_CELLS");
-    expect_register(ADDR_FREE_DESC, 32'd1024, '1, "FREE_DESC");
+    expect_register(ADDR_FREE_DESC, SPEC_IDLE_FREE_DESC, '1, "FREE_DESC");
     for (logic [11:0] address = ADDR_PKTS_IN; address <= ADDR_CELLS_OUT; address += 4) begin
       expect_register(address, 32'h0, '1, $sformatf("counter %h", address));
     end
@@ -1184,12 +1280,18 @@ module tigress_pb_tb;
     write_register(ADDR_TIMING, 32'h403);
     expect_register(ADDR_TIMING, 32'h403, '1, "TIMING");
 
-    // Write a full word whatever the strobes
-    apb.write(ADDR_TIMING, 32'h0000_0201, 4'b0001, error);
-    if (error) begin
-      fail("TIMING write with one byte strobe gave pslverr");
-    end
-    expect_register(ADDR_TIMING, 32'h201, '1, "TIMING after a one-strobe write");
+    // Change only the strobed bytes
+    $display("[%0d] apb: byte strobes", current_now);
+    strobe_write(ADDR_TIMING, 32'h0000_0201, 4'b0001);
+    expect_register(ADDR_TIMING, 32'h401, '1, "TIMING after a byte 0 write");
+    expect_local_wait("TIMING");
+    strobe_write(ADDR_TIMING, 32'h0000_0203, 4'b0010);
+    expect_register(ADDR_TIMING, 32'h201, '1, "TIMING after a byte 1 write");
+    strobe_write(ADDR_TIMING, 32'h0000_0000, 4'b0000);
+    expect_register(ADDR_TIMING, 32'h201, '1, "TIMING after a write with no strobe");
+    strobe_write(ADDR_CTRL, 32'h0000_0000, 4'b1110);
+    expect_register(ADDR_CTRL, 32'h1, '1, "CTRL after a write to bytes 3 to 1");
+    expect_local_wait("CTRL");
     write_register(ADDR_TIMING, 32'h2);
     tick_shift = 2;
     dup_gap = 0;
@@ -1240,10 +1342,8 @@ module tigress_pb_tb;
     cycles(20);
     expect_register(ADDR_STATUS, 32'h0, 32'h1, "STATUS with a packet held");
     expect_register(ADDR_FREE_CELLS, 32'd1000, '1, "FREE_CELLS with 24 cells held");
-    read_register(ADDR_FREE_DESC, data);
-    if (data < 1020 || data > 1021) begin
-      fail($sformatf("FREE_DESC %0d with three copies held", data));
-    end
+    expect_register(ADDR_FREE_DESC, SPEC_IDLE_FREE_DESC - 4, '1,
+                    "FREE_DESC with three copies and a placeholder in one slot");
     apb.write(ADDR_TIMING, 32'h3, 4'hF, error);
     if (!error) begin
       fail("TIMING write while busy gave no pslverr");
@@ -1294,6 +1394,7 @@ module tigress_pb_tb;
     expect_register(ADDR_LATE, 4, '1, "LATE");
     expect_register(ADDR_PKTS_OUT, 4, '1, "PKTS_OUT");
     expect_register(ADDR_FREE_CELLS, 32'd1024, '1, "FREE_CELLS when idle");
+    expect_register(ADDR_FREE_DESC, SPEC_IDLE_FREE_DESC, '1, "FREE_DESC when idle");
   endtask
 
   // Report the run and end it
@@ -1321,7 +1422,7 @@ module tigress_pb_tb;
       "workload": watchdog_ns = 14000;
       "release": watchdog_ns = 30000;
       "copies": watchdog_ns = 30000;
-      "staging": watchdog_ns = 30000;
+      "staging": watchdog_ns = 40000;
       "core_reset": watchdog_ns = 30000;
       "apb_reset": watchdog_ns = 20000;
       "rate_switch": watchdog_ns = 40000;

@@ -88,7 +88,14 @@ module tpb_apb_master
   task automatic write(input logic [11:0] address, input logic [31:0] data,
                        input logic [3:0] strobe, output logic error);
     logic [31:0] unused;
+
+    // Mark the write while it lasts, because the core applies it before pready returns
+    timing_write_busy = address == 12'h008;
     access(1, address, data, strobe, unused, error);
+    if (timing_write_busy) begin
+      timing_writes++;
+      timing_write_busy = 0;
+    end
   endtask
 
   // Hold the APB domain in reset

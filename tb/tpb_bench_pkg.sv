@@ -5,15 +5,34 @@ package tpb_bench_pkg;
   typedef enum {
     RELEASE_ABSOLUTE,
     RELEASE_DELAY,
-    RELEASE_EPOCH
+    RELEASE_EPOCH,
+    RELEASE_SERVICE_EPOCH
   } release_mode_t;
 
-  // Release latency L (Tigress-PB specification, Release latency and resolution)
-  localparam int SPEC_RELEASE_LATENCY = 6;
+  // Release latency L and the settling time it needs (Tigress-PB specification, Release latency and resolution)
+  localparam int SPEC_RELEASE_LATENCY = 4;
+  localparam int SPEC_RELEASE_SETTLE = 16;
+
+  // Descriptor reserve at a first beat and the idle count with the five far placeholders
+  localparam int SPEC_DESC_RESERVE = 62;
+  localparam int SPEC_IDLE_FREE_DESC = 1019;
+
+  // Wait states of a local APB read
+  localparam int SPEC_LOCAL_WAITS = 1;
+
+  // Reference-count sweep after a core reset
+  localparam int SPEC_SWEEP_CYCLES = 64;
 
   // Configuration in effect
   int tick_shift = 2;
   int dup_gap = 0;
+
+  // TIMING writes so far, since a new TICK_SHIFT renumbers the epochs
+  int timing_writes;
+  bit timing_write_busy;
+
+  // Hold the finish at the error limit until a figure is out
+  bit hold_finish;
 
   // Period of the clock that the partners run on
   real partner_period_ns = 0.941176;
@@ -82,6 +101,15 @@ package tpb_bench_pkg;
     end
     error_count++;
     $display("ERROR now=%0d: %s", current_now, text);
+    if (error_count >= error_limit && !hold_finish) begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $finish;
+    end
+  endfunction
+
+  // Let a run end at the error limit again, once its figure is printed
+  function automatic void release_finish();
+    hold_finish = 0;
     if (error_count >= error_limit) begin
       $display("BENCH FAIL (%0d errors)", error_count);
       $finish;

@@ -38,6 +38,7 @@ module tpb_memory_model
 
   bit requested_any;
   logic [25:0] last_requested;
+  int timing_writes_seen;
 
   // Totals
   longint bursts_out;
@@ -246,6 +247,12 @@ module tpb_memory_model
       request_held = 0;
       request_waited = 0;
       return;
+    end
+
+    // Start a new request sequence after a TIMING write
+    if (timing_write_busy || timing_writes != timing_writes_seen) begin
+      timing_writes_seen = timing_writes;
+      requested_any = 0;
     end
 
     // Check that raised beats and requests hold until taken

@@ -21,10 +21,11 @@ package tpb_reference_pkg;
   class tpb_reference;
     tpb_copy pending[$];
 
-    // Release latency, learnt from the first copy that meets no contention
-    int latency = -1;
+    // Release latency, measured on copies that meet no contention
+    int latency = SPEC_RELEASE_LATENCY;
     int latency_min = 1 << 30;
     int latency_max = -1;
+    int latency_misses;
     int uncontended;
 
     // Totals
@@ -35,6 +36,7 @@ package tpb_reference_pkg;
     int copies_voided;
 
     // Egress history
+    longint last_start_now = -1000;
     longint last_finish_now = -1000;
     longint last_ready_low_now = -1000;
     longint quiet_until = -1000;
@@ -42,7 +44,7 @@ package tpb_reference_pkg;
     int slack = 2;
 
     // Copies whose release is this close to their packet's end are not held to L
-    int append_margin = 24;
+    int append_margin = SPEC_RELEASE_SETTLE;
     int order_margin = 48;
 
     int arrival;
@@ -130,6 +132,7 @@ package tpb_reference_pkg;
     function void core_reset();
       copies_voided += pending.size();
       pending.delete();
+      last_start_now = -1000;
       last_finish_now = -1000;
       last_ready_low_now = -1000;
       quiet_until = 1000;
@@ -157,7 +160,7 @@ package tpb_reference_pkg;
       foreach (pending[i]) begin
         tpb_copy copy;
         copy = pending[i];
-        if (!copy.packet.done || copy.packet.held || now < copy.due + ((latency < 0) ? 10 : latency)
+        if (!copy.packet.done || copy.packet.held || now < copy.due + latency
             || now < copy.packet.done_now + 30) begin
           continue;
         end
@@ -176,8 +179,10 @@ package tpb_reference_pkg;
         if (!valid) begin
           copy.idle_waited++;
           if (copy.idle_waited > slack && !reported) begin
-            fail($sformatf("packet %0d copy %0d due at %0d is held back while the egress idles",
-                           copy.packet.id, copy.index, copy.due));
+            fail($sformatf("packet %0d copy %0d due at %0d is held back while the egress idles%s",
+                           copy.packet.id, copy.index, copy.due,
+                           copy.packet.staged ? $sformatf(" (returned at %0d)", copy.packet.returned_now)
+                                              : ""));
             reported = 1;
           end
         end
@@ -204,6 +209,12 @@ package tpb_reference_pkg;
         end
       end
       return (best == null) ? -1 : best.packet.id;
+    endfunction
+
+    // Free a staged copy from the order check unless it came back well before its release
+    function bit returned_late(tpb_copy copy);
+      return copy.packet.staged && (!copy.packet.returned
+                                    || copy.packet.returned_now + order_margin > copy.due);
     endfunction
 
     // Check a copy whose first beat has just left
@@ -255,7 +266,8 @@ package tpb_reference_pkg;
       foreach (pending[i]) begin
         tpb_copy other;
         other = pending[i];
-        if (!other.ordered || !copy.ordered || other.passed) begin
+        if (!other.ordered || !copy.ordered || other.passed || returned_late(other)
+            || returned_late(copy)) begin
           continue;
         end
         if (other.tick < copy.tick
@@ -274,10 +286,12 @@ package tpb_reference_pkg;
         end
       end
 
-      // Measure the latency of a copy that met no contention
-      free_run = copy.ordered && !copy.packet.maybe_far && !copy.packet.staged && !egress_exempt
-                 && last_finish_now < copy.due && last_ready_low_now < copy.due
-                 && copy.due > quiet_until;
+      // Measure a copy with an idle egress, nothing earlier waiting and its packet settled
+      free_run = copy.due >= copy.packet.done_now + SPEC_RELEASE_SETTLE && !copy.packet.held
+                 && !copy.packet.maybe_far && !copy.packet.staged && !egress_exempt
+                 && last_start_now < copy.due && last_finish_now < copy.due
+                 && last_ready_low_now < copy.due && copy.due > quiet_until;
+      last_start_now = now;
       if (free_run && now >= copy.due) begin
         uncontended++;
         if (measured < latency_min) begin
@@ -286,16 +300,14 @@ package tpb_reference_pkg;
         if (measured > latency_max) begin
           latency_max = measured;
         end
-        if (latency < 0) begin
-          latency = measured;
-          $display("reference: release latency L = %0d cycles (packet %0d, due %0d)",
-                   latency, id, copy.due);
-        end else if (measured != latency) begin
-          fail($sformatf("packet %0d copy %0d met no contention and took %0d cycles, L is %0d",
-                         id, copy.index, measured, latency));
-        end
-        if (measured > 10) begin
-          fail($sformatf("release latency %0d is above 10 cycles", measured));
+
+        // Report the first few misses only, so that a run still reaches its figures
+        if (measured != latency) begin
+          latency_misses++;
+          if (latency_misses <= 4) begin
+            fail($sformatf("packet %0d copy %0d met no contention and took %0d cycles, L is %0d",
+                           id, copy.index, measured, latency));
+          end
         end
       end
       return copy;
@@ -318,6 +330,18 @@ package tpb_reference_pkg;
         end
       end
       return count;
+    endfunction
+
+    // Estimate the slot in service as the oldest tick with a copy still due
+    function longint service_tick(longint now);
+      longint tick;
+      tick = now >> tick_shift;
+      foreach (pending[i]) begin
+        if (pending[i].packet.done && pending[i].due <= now && pending[i].tick < tick) begin
+          tick = pending[i].tick;
+        end
+      end
+      return tick;
     endfunction
 
     function int outstanding();

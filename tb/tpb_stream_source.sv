@@ -56,6 +56,13 @@ module tpb_stream_source
     case (packet.mode)
       RELEASE_ABSOLUTE: return 32'(packet.value);
       RELEASE_DELAY: return now + 32'(packet.value);
+
+      // Count from the oldest due copy, because the slot in service lags a busy egress
+      RELEASE_SERVICE_EPOCH: begin
+        tick = (reference.service_tick(longint'(now)) >> 6) + packet.value;
+        tick = (tick << 6) + packet.tick_offset;
+        return 32'(tick << tick_shift);
+      end
       default: begin
         tick = ((longint'(now) >> tick_shift) >> 6) + packet.value;
         tick = (tick << 6) + packet.tick_offset;
