@@ -194,6 +194,10 @@ module tigress_pb
   logic lookup_nonempty;
   desc_ptr_t lookup_tail;
   logic append_to_service;
+  logic issue_ahead;
+  logic [SLOT_BITS-1:0] issue_slot;
+  logic [SLOT_BITS-4:0] lookahead_index;
+  logic [7:0] lookahead_group;
   logic service_nonempty;
   desc_ptr_t service_tail;
   logic next_nonempty;
@@ -514,6 +518,8 @@ module tigress_pb
     .lookup_nonempty(lookup_nonempty),
     .lookup_tail(lookup_tail),
     .append_to_service(append_to_service),
+    .issue_ahead(issue_ahead),
+    .issue_slot(issue_slot),
     .write_valid(write_valid),
     .write_ready(write_ready),
     .write_ptr(write_ptr),
@@ -553,6 +559,8 @@ module tigress_pb
     .service_tail(service_tail),
     .next_slot(next_slot),
     .next_nonempty(next_nonempty),
+    .lookahead_index(lookahead_index),
+    .lookahead_group(lookahead_group),
     .read_slot(calendar_read_slot),
     .read_head(calendar_read_head),
     .head_write_valid(head_write_valid),
@@ -600,6 +608,12 @@ module tigress_pb
     .close_valid(close_valid),
     .close_slot(close_slot),
     .append_to_service(append_to_service),
+    .append_valid(append_valid),
+    .append_slot(append_slot),
+    .issue_ahead(issue_ahead),
+    .issue_slot(issue_slot),
+    .lookahead_index(lookahead_index),
+    .lookahead_group(lookahead_group),
     .walk_free_valid(walk_free_valid),
     .walk_free_ptr(walk_free_ptr),
     .close_free_valid(close_free_valid),

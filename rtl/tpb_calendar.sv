@@ -28,6 +28,8 @@ module tpb_calendar
   output desc_ptr_t service_tail,
   input  logic [SLOT_BITS-1:0] next_slot,
   output logic next_nonempty,
+  input  logic [SLOT_BITS-4:0] lookahead_index,
+  output logic [7:0] lookahead_group,
 
   // Head read, one cycle
   input  logic [SLOT_BITS-1:0] read_slot,
@@ -76,6 +78,7 @@ module tpb_calendar
   assign service_nonempty = nonempty_q[service_slot];
   assign service_tail = tail_q[service_slot];
   assign next_nonempty = nonempty_q[next_slot];
+  assign lookahead_group = nonempty_q[{lookahead_index, 3'd0} +: 8];
 
   // Register the head write
   always_ff @(posedge clk) begin

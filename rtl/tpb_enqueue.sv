@@ -52,6 +52,8 @@ module tpb_enqueue
   input  logic lookup_nonempty,
   input  desc_ptr_t lookup_tail,
   output logic append_to_service,
+  output logic issue_ahead,
+  output logic [SLOT_BITS-1:0] issue_slot,
 
   // Descriptor writes
   output logic write_valid,
@@ -316,6 +318,10 @@ module tpb_enqueue
   assign p2_last = p2_far_q ? p2_phase_q : (p2_left_q == 4'd0);
 
   assign append_to_service = near_fire && to_service;
+
+  // Show the scheduler a copy waiting for a slot ahead of service
+  assign issue_ahead = p2_valid_q && !p2_far_q && !to_service;
+  assign issue_slot = p2_tick_q[SLOT_BITS-1:0];
   assign ev_late = near_fire && copy_late;
 
   // Choose the far list by epoch offset

@@ -30,6 +30,12 @@ module tpb_sched
 
   // Enqueue unit
   input  logic append_to_service,
+  input  logic append_valid,
+  input  logic [SLOT_BITS-1:0] append_slot,
+  input  logic issue_ahead,
+  input  logic [SLOT_BITS-1:0] issue_slot,
+  output logic [SLOT_BITS-4:0] lookahead_index,
+  input  logic [7:0] lookahead_group,
   output logic walk_free_valid,
   output desc_ptr_t walk_free_ptr,
   output logic close_free_valid,
@@ -88,6 +94,30 @@ module tpb_sched
   logic read_continue;
   logic read_next_slot;
 
+  logic [TIME_BITS-1:0] lookahead_q;
+  logic [TIME_BITS-1:0] lookahead_read_q;
+  logic lookahead_read_valid_q;
+  logic lookahead_back_q;
+  logic read_lookahead;
+  logic read_lookahead_closing;
+  logic [TIME_BITS-1:0] jump_distance;
+  logic [SLOT_BITS-1:0] issue_distance;
+  logic issue_blocks;
+  logic jump;
+  logic [TIME_BITS-1:0] target_tick;
+  logic [2:0] lookahead_offset;
+  logic [3:0] lookahead_run;
+  logic lookahead_stop;
+  logic [TIME_BITS-1:0] tick_room;
+  logic [TIME_BITS-1:0] lookahead_gap;
+  logic [3:0] lookahead_step;
+  logic [TIME_BITS-1:0] lookahead_advanced;
+  logic [TIME_BITS-1:0] advanced_gap;
+  logic [SLOT_BITS-1:0] append_distance;
+  logic lookahead_clamp;
+  logic [TIME_BITS-1:0] lookahead_kept;
+  logic [TIME_BITS-1:0] lookahead_next;
+
   cell_t due_head_q [DUE_DEPTH];
   logic [3:0] due_copies_q [DUE_DEPTH];
   logic [DUE_DEPTH-1:0] due_discard_q;
@@ -132,8 +162,19 @@ module tpb_sched
   assign service_tick = service_tick_q;
   assign service_epoch = service_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
   assign service_slot = service_tick_q[SLOT_BITS-1:0];
-  assign next_slot = service_slot + 8'd1;
   assign tick_ended = tick_q != service_tick_q;
+
+  // Jump over the empty slots that the lookahead has passed
+  // The head of the lookahead slot was read in the previous cycle. A copy about
+  // to be appended to a skipped slot holds the jump, because that slot would
+  // then fill behind the slot in service.
+  assign jump_distance = lookahead_read_q - service_tick_q;
+  assign issue_distance = issue_slot - service_slot;
+  assign issue_blocks = issue_ahead && ((jump_distance[TIME_BITS-1:SLOT_BITS] != '0)
+                                        || (issue_distance < jump_distance[SLOT_BITS-1:0]));
+  assign jump = lookahead_read_valid_q && !lookahead_back_q && !issue_blocks;
+  assign target_tick = jump ? lookahead_read_q : service_tick_q + 32'd1;
+  assign next_slot = target_tick[SLOT_BITS-1:0];
 
   // Find the head of the next slot
   always_comb begin
@@ -187,8 +228,19 @@ module tpb_sched
   assign read1_valid = read_continue || read_next_slot;
   assign read1_ptr = close ? next_head : walk_ptr;
 
-  // Read the head of the slot after next
-  assign calendar_read_slot = close ? service_slot + 8'd2 : next_slot;
+  // Read the head of the lookahead slot, else of the slot after the target
+  assign read_lookahead = !realign && (advanced_gap[TIME_BITS-1:1] != '0);
+  assign read_lookahead_closing = !jump && (advanced_gap[TIME_BITS-1:1] != '0) && (advanced_gap != 32'd2);
+
+  always_comb begin
+    if (close) begin
+      calendar_read_slot = read_lookahead_closing ? lookahead_advanced[SLOT_BITS-1:0] : next_slot + 8'd1;
+    end else if (read_lookahead) begin
+      calendar_read_slot = lookahead_advanced[SLOT_BITS-1:0];
+    end else begin
+      calendar_read_slot = service_slot + 8'd1;
+    end
+  end
 
   // Close the slot in service
   assign close_valid = close;
@@ -212,7 +264,7 @@ module tpb_sched
         service_tick_q <= tick_next;
         cur_valid_q <= 1'b0;
       end else if (close) begin
-        service_tick_q <= service_tick_q + 32'd1;
+        service_tick_q <= target_tick;
         cur_valid_q <= next_nonempty && !read_next_slot;
       end else begin
         cur_valid_q <= walk_valid && !read_continue;
@@ -227,6 +279,79 @@ module tpb_sched
     end else begin
       cur_q <= walk_ptr;
     end
+  end
+
+  // Advance the lookahead over empty slots
+  // The lookahead stays within 255 slots of the slot in service, so that no slot
+  // number it passes is reused, and never passes the tick of the next cycle.
+  assign lookahead_index = lookahead_q[SLOT_BITS-1:3];
+  assign lookahead_offset = lookahead_q[2:0];
+  assign tick_room = tick_next - lookahead_q;
+  assign lookahead_gap = lookahead_q - service_tick_q;
+
+  always_comb begin
+    lookahead_run = 4'd0;
+    lookahead_stop = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (i >= int'(lookahead_offset)) begin
+        if (lookahead_group[i] || lookahead_stop) begin
+          lookahead_stop = 1'b1;
+        end else begin
+          lookahead_run = lookahead_run + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    lookahead_step = lookahead_run;
+    if (tick_room[TIME_BITS-1]) begin
+      lookahead_step = 4'd0;
+    end else if ((tick_room[TIME_BITS-2:3] == '0) && (4'(tick_room[2:0]) < lookahead_step)) begin
+      lookahead_step = 4'(tick_room[2:0]);
+    end
+    if (lookahead_gap[TIME_BITS-1:SLOT_BITS] != '0) begin
+      lookahead_step = 4'd0;
+    end else if ((8'd255 - lookahead_gap[SLOT_BITS-1:0]) < 8'(lookahead_step)) begin
+      lookahead_step = 4'(8'd255 - lookahead_gap[SLOT_BITS-1:0]);
+    end
+  end
+
+  assign lookahead_advanced = lookahead_q + 32'(lookahead_step);
+  assign advanced_gap = lookahead_advanced - service_tick_q;
+
+  // Pull the lookahead back to a slot that an append fills
+  assign append_distance = append_slot - service_slot;
+  assign lookahead_clamp = append_valid && (append_distance != 8'd0)
+                       && (32'(append_distance) < advanced_gap);
+  assign lookahead_kept = lookahead_clamp ? service_tick_q + 32'(append_distance) : lookahead_advanced;
+
+  always_comb begin
+    if (realign) begin
+      lookahead_next = tick_next + 32'd1;
+    end else if (close && jump) begin
+      lookahead_next = lookahead_read_q + 32'd1;
+    end else if (close && (lookahead_kept == service_tick_q + 32'd1)) begin
+      lookahead_next = service_tick_q + 32'd2;
+    end else begin
+      lookahead_next = lookahead_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookahead_q <= 32'd1;
+      lookahead_read_valid_q <= 1'b0;
+      lookahead_back_q <= 1'b0;
+    end else begin
+      lookahead_q <= lookahead_next;
+      lookahead_read_valid_q <= !realign && (close ? read_lookahead_closing : read_lookahead);
+      lookahead_back_q <= lookahead_clamp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookahead_read_q <= lookahead_advanced;
   end
 
   // Queue the due copies
