@@ -708,6 +708,7 @@ module tigress_pb_tb;
     real out_rate;
     real staged_rate;
     real far_rate;
+    int diverted_start;
     int covered;
     tpb_packet long_one;
     tpb_packet long_two;
@@ -717,24 +718,27 @@ module tigress_pb_tb;
 
     set_timing(0, 0);
 
-    // Measure the far rate with every packet staged, once the store has filled
+    // Offer far traffic at the specification's far rate and measure it once returns flow
+    // The ingress leaves a quarter of its cycles empty, because a fuller stream fills the store
+    // with cells waiting for the staging-out engine and the returned bursts then wait for cells.
+    // A release 4,000 cycles ahead keeps every packet far until it is written, so the engine
+    // diverts nothing and the window sees far traffic alone.
     hold_finish = 1;
     $display("[%0d] staging: far rate at TICK_SHIFT 0", current_now);
-    // Release far enough ahead that the staging-out engine diverts nothing
-    queue_traffic(9000, 100, 1, 0, 0, 900, 1000);
-    window_start = current_now + 4500;
-    while (current_now < window_start && source.longest_stall < 16) begin
-      cycles(1);
-    end
-    $display("[%0d] staging: steady window opens, longest ingress stall %0d cycles", current_now,
-             source.longest_stall);
+    source.gap_percent = 25;
+    queue_traffic(9000, 100, 1, 0, 0, 4000, 4200);
+    window_start = current_now + 4800;
+    wait_now(window_start);
+    $display("[%0d] staging: steady window opens, %0d bursts back, longest ingress stall %0d cycles",
+             current_now, memory.bursts_in, source.longest_stall);
     beats_start = memory.beats_out;
+    diverted_start = reference.far_diverted;
     measure_rates(3000, in_rate, out_rate);
     staged_rate = real'(memory.beats_out - beats_start) / 3000.0;
     far_rate = (in_rate < out_rate) ? in_rate : out_rate;
     far_rate = (staged_rate < far_rate) ? staged_rate : far_rate;
-    $display("[%0d] staging: %0.4f cells in, %0.4f staged and %0.4f out a cycle", current_now,
-             in_rate, staged_rate, out_rate);
+    $display("[%0d] staging: %0.4f cells in, %0.4f staged and %0.4f out a cycle, %0d far packets diverted",
+             current_now, in_rate, staged_rate, out_rate, reference.far_diverted - diverted_start);
     $display("FIGURE far_cells_per_cycle %0.4f", far_rate);
     release_finish();
     if (memory.bursts_out == 0 || memory.bursts_in == 0) begin
@@ -743,6 +747,9 @@ module tigress_pb_tb;
     if (far_rate < 0.5) begin
       fail($sformatf("far rate %0.4f is below half a cell a cycle", far_rate));
     end
+    source.queue.delete();
+    source.gap_percent = 0;
+    wait_now(current_now + 4400);
     drain(20000);
 
     // Take each request at a stepped offset of an open burst
@@ -784,16 +791,25 @@ module tigress_pb_tb;
     drain();
 
     // Put a packet of a near far epoch behind two long packets of a later one
+    // The staging writes are held until all three wait on their far lists, because the burst
+    // that is open when the nearer packet arrives must end before it can be taken. Its release,
+    // six epochs ahead, falls after the first long burst and before the second.
     $display("[%0d] staging: long far packets ahead of a nearer one", current_now);
+    memory.write_ready_percent = 0;
     long_one = packet(256, 64, 1, RELEASE_EPOCH, 24);
     long_two = packet(256, 64, 1, RELEASE_EPOCH, 24);
-    near_one = packet(1, 64, 1, RELEASE_EPOCH, 3);
-    near_one.tick_offset = 32;
+    near_one = packet(1, 64, 1, RELEASE_EPOCH, 6);
+    near_one.tick_offset = 63;
     send(long_one);
     send(long_two);
     send(near_one);
+    while (!near_one.done) begin
+      cycles(1);
+    end
+    cycles(16);
+    memory.write_ready_percent = 100;
     drain();
-    wait_now(near_one.done_now + 400);
+    wait_now(near_one.done_now + 500);
     if (near_one.copy_start_now < 0) begin
       fail($sformatf("packet %0d behind the long far packets did not leave", near_one.id));
     end else if (near_one.copy_start_now - longint'(near_one.release_time)
@@ -1208,21 +1224,87 @@ module tigress_pb_tb;
 
     // Hold the longest near delay at full rate
     set_timing(2, 0);
-    $display("[%0d] tick_shift: longest near delay at full rate", current_now);
-    queue_backlog(48, ((((current_now >> 2) >> 6) + 3) << 8) - 4);
-    for (int cells = 0; cells < 3400;) begin
+    longest_near_delay();
+  endtask
+
+  // Fill the store at the longest near delay, then drain it back to back at full rate
+  // Three epochs of arrivals go by cell count to the last ticks of epochs E+2 to E+4, so that
+  // the batches fall due one epoch apart and the egress never runs dry. The first batch takes
+  // 40 cells more to cover packet boundaries. Later arrivals take the estimated service epoch
+  // plus two, because the slot in service then trails the time base by a batch.
+  task automatic longest_near_delay();
+    longint epoch_start;
+    longint batch_tick;
+    longint window_start;
+    longint window_end;
+    longint cells_start;
+    longint beats_start;
+    longint fill_start;
+    int cells;
+    int empty_cycles;
+    int held;
+    int held_most;
+    real in_rate;
+    real out_rate;
+    tpb_packet item;
+
+    // Start a few ticks into an epoch, so that the slot in service is in it
+    epoch_start = ((current_now >> 8) + 1) << 8;
+    wait_now(epoch_start + 6);
+    $display("[%0d] tick_shift: longest near delay at full rate from epoch %0d", current_now,
+             epoch_start >> 8);
+
+    // Queue three batches of the longest near delay, then the follow-on traffic
+    while (cells < 808) begin
+      batch_tick = ((epoch_start >> 2) + 64 * (2 + ((cells < 296) ? 0 : (cells - 296) / 256 + 1))) + 63;
+      item = packet(random_size(), random_bytes(), 1, RELEASE_ABSOLUTE, batch_tick << 2);
+      send(item);
+      cells += item.cells;
+    end
+    while (cells < 1800) begin
       item = packet(random_size(), random_bytes(), 1, RELEASE_SERVICE_EPOCH, 2);
       item.tick_offset = 63;
       send(item);
       cells += item.cells;
     end
-    wait_now(current_now + 900);
-    measure_rates(2000, in_rate, out_rate);
+
+    // Follow the cells held until the first batch falls due
+    fill_start = current_now;
+    cells_start = source.cells_accepted;
+    beats_start = sink.beats;
+    while (current_now < epoch_start + 3 * 256 - 4 + SPEC_RELEASE_LATENCY) begin
+      cycles(1);
+      held = int'((source.cells_accepted - cells_start) - (sink.beats - beats_start));
+      held_most = (held > held_most) ? held : held_most;
+    end
+    $display("[%0d] tick_shift: %0d cells held at most, %0d taken in %0d cycles", current_now,
+             held_most, source.cells_accepted - cells_start, current_now - fill_start);
+
+    // Measure the egress while the three batches drain
+    window_start = epoch_start + 3 * 256 + 16;
+    window_end = epoch_start + 5 * 256 + 200;
+    wait_now(window_start);
+    beats_start = sink.beats;
+    while (current_now < window_end) begin
+      cycles(1);
+      if (!m_axis_tvalid && reference.outstanding_due(current_now - SPEC_RELEASE_LATENCY) == 0) begin
+        empty_cycles++;
+      end
+    end
+    in_rate = real'(source.cells_accepted - cells_start) / real'(current_now - fill_start);
+    out_rate = real'(sink.beats - beats_start) / real'(current_now - window_start);
     $display("[%0d] tick_shift: %0.4f cells in and %0.4f out a cycle at the longest near delay",
              current_now, in_rate, out_rate);
+    if (empty_cycles != 0) begin
+      fail($sformatf("the stimulus left %0d cycles of the window with no copy due", empty_cycles));
+    end
     if (in_rate < 0.999 || out_rate < 0.999) begin
       fail($sformatf("longest near delay ran at %0.4f in, %0.4f out", in_rate, out_rate));
     end
+    if (held_most < 700) begin
+      fail($sformatf("only %0d cells were held at the longest near delay", held_most));
+    end
+    source.queue.delete();
     drain();
   endtask
 

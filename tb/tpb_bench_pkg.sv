@@ -59,6 +59,7 @@ package tpb_bench_pkg;
     logic [63:0] last_keep;
     int idle_before;
     bit maybe_far;
+    bit surely_far;
 
     // Filled in as the packet is sent
     logic [31:0] release_time;
@@ -87,6 +88,7 @@ package tpb_bench_pkg;
   endclass
 
   class tpb_burst;
+    tpb_packet packet;
     logic [25:0] epoch;
     logic [63:0] desc;
     logic [511:0] beats[$];

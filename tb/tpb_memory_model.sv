@@ -73,10 +73,33 @@ module tpb_memory_model
     return difference[25] == 0;
   endfunction
 
-  function automatic tpb_packet packet_of(tpb_burst burst);
-    int id;
-    id = int'(burst.beats[0][31:0]);
-    return packets.exists(id) ? packets[id] : null;
+  // Find the packet of a burst from the defined bytes of its first beat
+  // A one-cell packet of fewer than four bytes leaves part of word 0 as fill, so such a
+  // packet is matched on its low bytes among the one-cell packets not yet staged, and the
+  // descriptor's release time picks between packets that share those bytes.
+  function automatic tpb_packet burst_packet(logic [511:0] data, logic [63:0] desc);
+    int defined;
+    logic [31:0] mask;
+    tpb_packet found;
+    tpb_packet candidate;
+
+    defined = (desc[49:42] == 0) ? int'(desc[41:36]) + 1 : 64;
+    if (defined >= 4) begin
+      return packets.exists(int'(data[31:0])) ? packets[int'(data[31:0])] : null;
+    end
+    mask = (32'd1 << (8 * defined)) - 32'd1;
+    foreach (packets[id]) begin
+      candidate = packets[id];
+      if (candidate.cells != 1 || !candidate.started || candidate.cut || candidate.staged
+          || ((32'(id) ^ data[31:0]) & mask) != 0) begin
+        continue;
+      end
+      if (found == null || (candidate.release_time == desc[31:0]
+                            && found.release_time != desc[31:0])) begin
+        found = candidate;
+      end
+    end
+    return found;
   endfunction
 
   function automatic int open_beats();
@@ -182,28 +205,31 @@ module tpb_memory_model
 
   // Store a write beat and check its descriptor against the packet
   task automatic take_beat();
-    int id;
     tpb_packet packet;
+    logic [511:0] expected;
+    int beat;
+    int defined;
 
     if (open_burst == null) begin
       open_burst = new();
       open_burst.epoch = stg_wr_epoch;
       open_burst.desc = stg_wr_desc;
-      id = int'(stg_wr_data[31:0]);
       if (stg_wr_desc[63:50] != 0) begin
         fail($sformatf("stg_wr_desc bits 63:50 are %h", stg_wr_desc[63:50]));
       end
-      if (!packets.exists(id)) begin
-        fail($sformatf("staged burst of no known packet (word 0 %h)", stg_wr_data[31:0]));
+      packet = burst_packet(stg_wr_data, stg_wr_desc);
+      open_burst.packet = packet;
+      if (packet == null) begin
+        fail($sformatf("staged burst of no known packet (word 0 %h, descriptor %h)",
+                       stg_wr_data[31:0], stg_wr_desc));
       end else begin
-        packet = packets[id];
         if (stg_wr_desc[31:0] != packet.release_time || stg_wr_desc[35:32] != packet.copies[3:0]
             || int'(stg_wr_desc[41:36]) != packet.last_bytes - 1
             || int'(stg_wr_desc[49:42]) != packet.cells - 1) begin
-          fail($sformatf("packet %0d staged with descriptor %h", id, stg_wr_desc));
+          fail($sformatf("packet %0d staged with descriptor %h", packet.id, stg_wr_desc));
         end
         if (stg_wr_epoch != epoch_of(packet.release_time, tick_shift)) begin
-          fail($sformatf("packet %0d staged in epoch %0d, its first copy is in %0d", id,
+          fail($sformatf("packet %0d staged in epoch %0d, its first copy is in %0d", packet.id,
                          stg_wr_epoch, epoch_of(packet.release_time, tick_shift)));
         end
       end
@@ -215,11 +241,26 @@ module tpb_memory_model
       fail("stg_wr_desc or stg_wr_epoch changed inside a burst");
     end
 
+    // Compare the defined bytes of the beat with the packet's cell
+    packet = open_burst.packet;
+    beat = open_burst.beats.size();
+    if (packet != null && beat < packet.cells) begin
+      expected = cell_data(packet.id, beat);
+      defined = (beat == packet.cells - 1) ? packet.last_bytes : 64;
+      for (int b = 0; b < defined; b++) begin
+        if (stg_wr_data[8*b +: 8] !== expected[8*b +: 8]) begin
+          fail($sformatf("packet %0d staged beat %0d: byte %0d is %h, expected %h", packet.id,
+                         beat, b, stg_wr_data[8*b +: 8], expected[8*b +: 8]));
+          break;
+        end
+      end
+    end
+
     open_burst.beats.push_back(stg_wr_data);
     beats_out++;
     if (stg_wr_last) begin
-      if (packet_of(open_burst) != null) begin
-        packet_of(open_burst).staged = 1;
+      if (open_burst.packet != null) begin
+        open_burst.packet.staged = 1;
       end
       if (open_burst.beats.size() != int'(open_burst.desc[49:42]) + 1) begin
         fail($sformatf("burst of %0d beats, its descriptor gives %0d", open_burst.beats.size(),
@@ -281,9 +322,9 @@ module tpb_memory_model
       beats_in++;
       if (stg_rd_last) begin
         bursts_in++;
-        if (packet_of(sending) != null) begin
-          packet_of(sending).returned = 1;
-          packet_of(sending).returned_now = current_now;
+        if (sending.packet != null) begin
+          sending.packet.returned = 1;
+          sending.packet.returned_now = current_now;
         end
       end
     end

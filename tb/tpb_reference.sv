@@ -34,6 +34,7 @@ package tpb_reference_pkg;
     int copies_expected;
     int copies_sent;
     int copies_voided;
+    int far_diverted;
 
     // Egress history
     longint last_start_now = -1000;
@@ -46,6 +47,9 @@ package tpb_reference_pkg;
     // Copies whose release is this close to their packet's end are not held to L
     int append_margin = SPEC_RELEASE_SETTLE;
     int order_margin = 48;
+
+    // Ticks by which the slot in service can trail the oldest copy still due
+    int service_margin = 16;
 
     int arrival;
 
@@ -78,7 +82,6 @@ package tpb_reference_pkg;
       packets_accepted++;
       packet.arrival = arrival++;
       tick = tick_of(packet.release_time, tick_shift);
-      packet.maybe_far = (tick >> 6) >= ((now >> tick_shift) >> 6) + 3;
       for (int i = 0; i < packet.copies; i++) begin
         copy = new();
         copy.packet = packet;
@@ -94,9 +97,19 @@ package tpb_reference_pkg;
     // Note the last beat of a packet
     function void packet_done(tpb_packet packet, longint now);
       int backlog;
+      longint service_low;
       packet.done = 1;
       packet.done_now = now;
       packet.held = order_exempt;
+
+      // Judge near or far against a lower bound of the service epoch
+      // The block judges by the slot in service, which trails now while the egress is backlogged
+      // and which the bench cannot see. The oldest copy still due bounds it, less a margin, and a
+      // packet that may have gone far is not held to arrival order within its tick.
+      service_low = service_tick(now) - service_margin;
+      packet.maybe_far = (tick_of(packet.release_time, tick_shift) >> 6) >= (service_low >> 6) + 3;
+      packet.surely_far = (tick_of(packet.release_time, tick_shift) >> 6)
+                          >= (((now + 16) >> tick_shift) >> 6) + 3;
 
       // Hold the idle check while a discard walks its chain behind the copies due ahead of it
       if (packet.discard) begin
@@ -244,6 +257,9 @@ package tpb_reference_pkg;
       end
       if (copy.index == 0) begin
         copy.packet.copy_start_now = now;
+        if (copy.packet.surely_far && !copy.packet.staged) begin
+          far_diverted++;
+        end
       end
       copies_sent++;
       start_count++;
