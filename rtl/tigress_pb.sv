@@ -126,7 +126,6 @@ module tigress_pb
   cell_t si_lk_cell;
   logic [LINK_DATA_BITS-1:0] si_lk_data;
   logic si_lk_room;
-  logic [5:0] si_lk_pending;
   logic [NUM_BANKS-1:0][LINK_COUNT_BITS-1:0] bank_si_lk_count;
   logic [NUM_BANKS-1:0] bank_si_lk_room;
 
@@ -232,6 +231,7 @@ module tigress_pb
   logic far_pop_valid;
   logic far_pop_ready;
   desc_ptr_t far_pop_head;
+  logic far_pop_nearest;
   logic far_pop_done;
   desc_ptr_t far_pop_next;
 
@@ -415,9 +415,7 @@ module tigress_pb
     .bank_rd_link(bank_rd_link),
     .si_lk_bank(si_lk_cell[CELL_BITS-1:INDEX_BITS]),
     .bank_si_lk_room(bank_si_lk_room),
-    .bank_si_lk_count(bank_si_lk_count),
-    .si_lk_room(si_lk_room),
-    .si_lk_pending(si_lk_pending)
+    .si_lk_room(si_lk_room)
   );
 
   // Banks
@@ -527,6 +525,7 @@ module tigress_pb
     .far_pop_valid(far_pop_valid),
     .far_pop_ready(far_pop_ready),
     .far_pop_head(far_pop_head),
+    .far_pop_nearest(far_pop_nearest),
     .far_pop_done(far_pop_done),
     .far_pop_next(far_pop_next),
     .walk_free_valid(walk_free_valid),
@@ -679,6 +678,7 @@ module tigress_pb
     .far_pop_valid(far_pop_valid),
     .far_pop_ready(far_pop_ready),
     .far_pop_head(far_pop_head),
+    .far_pop_nearest(far_pop_nearest),
     .far_pop_done(far_pop_done),
     .far_pop_next(far_pop_next),
     .read2_valid(read2_valid),
@@ -738,7 +738,7 @@ module tigress_pb
     .si_lk_cell(si_lk_cell),
     .si_lk_data(si_lk_data),
     .si_lk_room(si_lk_room),
-    .si_lk_pending(si_lk_pending),
+    .bank_si_lk_count(bank_si_lk_count),
     .si_pkt_valid(si_pkt_valid),
     .si_pkt_ready(si_pkt_ready),
     .si_pkt_head(si_pkt_head),

@@ -51,9 +51,7 @@ module tpb_bank_arbiter
   // Stage-in link queues
   input  logic [BANK_BITS-1:0] si_lk_bank,
   input  logic [NUM_BANKS-1:0] bank_si_lk_room,
-  input  logic [NUM_BANKS-1:0][LINK_COUNT_BITS-1:0] bank_si_lk_count,
-  output logic si_lk_room,
-  output logic [5:0] si_lk_pending
+  output logic si_lk_room
 );
 
   logic [BANK_BITS-1:0] eg_bank;
@@ -213,13 +211,11 @@ module tpb_bank_arbiter
     end
   end
 
-  // Report the stage-in link queues
+  // Report the stage-in link queue room
   always_comb begin
     si_lk_room = 1'b0;
-    si_lk_pending = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       si_lk_room = si_lk_room | (bank_si_lk_room[b] & (si_lk_bank == BANK_BITS'(b)));
-      si_lk_pending = si_lk_pending + 6'(bank_si_lk_count[b]);
     end
   end
 

@@ -65,6 +65,7 @@ module tpb_enqueue
   output logic far_pop_valid,
   input  logic far_pop_ready,
   output desc_ptr_t far_pop_head,
+  output logic far_pop_nearest,
   input  logic far_pop_done,
   input  desc_ptr_t far_pop_next,
 
@@ -405,6 +406,7 @@ module tpb_enqueue
 
   assign far_pop_valid = !pop_busy_q && !shift_pending && (|far_nonempty);
   assign far_pop_head = far_head_q[first_list];
+  assign far_pop_nearest = far_nonempty[0];
 
   // Move the lists down once the service epoch advances
   assign shift_pending = list_base_q != (service_epoch + 26'd3);

@@ -29,7 +29,7 @@ module tpb_stage_in
   output cell_t si_lk_cell,
   output logic [LINK_DATA_BITS-1:0] si_lk_data,
   input  logic si_lk_room,
-  input  logic [5:0] si_lk_pending,
+  input  logic [NUM_BANKS-1:0][LINK_COUNT_BITS-1:0] bank_si_lk_count,
 
   // Returned packets to the enqueue unit
   output logic si_pkt_valid,
@@ -67,20 +67,24 @@ module tpb_stage_in
   logic first_q;
   logic first_next;
 
-  logic completing_q;
   logic previous_valid_q;
   cell_t previous_cell_q;
   cell_t packet_head_q;
-  /* verilator lint_off UNUSEDSIGNAL */
-  stage_desc_t packet_desc_q;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic granted;
   logic first_cell;
+  logic end_cell;
+
+  logic done_valid_q;
+  logic done_pushed_q;
+  cell_t done_head_q;
+  stage_desc_t done_desc_q;
+  logic [LINK_COUNT_BITS-1:0] behind_q [NUM_BANKS];
+  logic final_leaves;
+  logic links_written;
 
   cell_t link_cell_q [LINK_DEPTH];
   logic [LINK_DATA_BITS-1:0] link_data_q [LINK_DEPTH];
   logic [1:0] link_count_q;
-  logic link_idle_q;
   logic link_pop;
   logic [1:0] link_after_pop;
   logic [1:0] link_push_count;
@@ -90,6 +94,10 @@ module tpb_stage_in
 
   logic handoff;
   logic pkt_valid_q;
+  cell_t pkt_head_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  stage_desc_t pkt_desc_q;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic returned_q;
 
   // Accept beats into two entries
@@ -154,12 +162,13 @@ module tpb_stage_in
   assign oldest_desc = beat_desc_q[beat_read_q];
 
   // Request a cell for the oldest beat
-  // A packet waiting for the enqueue unit still owns the head and descriptor
-  // registers, so no cell of the next packet is written until it is taken.
-  assign si_wr_valid = !completing_q && !pkt_valid_q && (beat_count_q != 2'd0) && (link_count_q <= 2'd1);
+  // The last cell of a packet waits while the packet before it waits for its
+  // links, because the completion registers hold one packet.
+  assign si_wr_valid = (beat_count_q != 2'd0) && (link_count_q <= 2'd1) && !(oldest_last && done_valid_q);
   assign si_wr_data = oldest_data;
   assign granted = si_wr_valid && si_wr_grant;
   assign first_cell = !previous_valid_q;
+  assign end_cell = granted && oldest_last;
 
   always_comb begin
     si_wr_avoid = '0;
@@ -184,14 +193,8 @@ module tpb_stage_in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       previous_valid_q <= 1'b0;
-      completing_q <= 1'b0;
-    end else begin
-      if (granted) begin
-        previous_valid_q <= !oldest_last;
-        completing_q <= oldest_last;
-      end else if (handoff) begin
-        completing_q <= 1'b0;
-      end
+    end else if (granted) begin
+      previous_valid_q <= !oldest_last;
     end
   end
 
@@ -201,9 +204,14 @@ module tpb_stage_in
       if (first_cell) begin
         packet_head_q <= si_wr_cell;
       end
-      if (oldest_last) begin
-        packet_desc_q <= oldest_desc;
-      end
+    end
+  end
+
+  // Hold the written packet until its links are written
+  always_ff @(posedge clk) begin
+    if (end_cell) begin
+      done_head_q <= first_cell ? si_wr_cell : packet_head_q;
+      done_desc_q <= oldest_desc;
     end
   end
 
@@ -218,10 +226,8 @@ module tpb_stage_in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_count_q <= '0;
-      link_idle_q <= 1'b1;
     end else begin
       link_count_q <= link_after_pop + link_push_count;
-      link_idle_q <= link_count_q == 2'd0;
     end
   end
 
@@ -242,9 +248,53 @@ module tpb_stage_in
     end
   end
 
-  // Hand the packet over once the bank has written every link entry.
-  // The pending count is registered in the banks, so it is trusted only a cycle after the last entry left.
-  assign handoff = completing_q && (link_count_q == 2'd0) && link_idle_q && (si_lk_pending == 6'd0) && !pkt_valid_q;
+  // Count the entries queued behind the packet's last link in each bank.
+  // A bank writes its queue in order, so the packet's links are written once
+  // no bank holds more entries than were queued behind them. The bank counts
+  // are registered and match these counts a cycle after each entry leaves.
+  assign final_leaves = si_lk_valid && si_lk_data[LINK_LAST_BIT] && done_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid_q <= 1'b0;
+      done_pushed_q <= 1'b0;
+    end else begin
+      if (end_cell) begin
+        done_valid_q <= 1'b1;
+        done_pushed_q <= 1'b0;
+      end else begin
+        if (handoff) begin
+          done_valid_q <= 1'b0;
+        end
+        if (final_leaves) begin
+          done_pushed_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (final_leaves) begin
+        behind_q[b] <= '0;
+      end else if (si_lk_valid && (si_lk_cell[CELL_BITS-1:INDEX_BITS] == BANK_BITS'(b))
+                   && (behind_q[b] < LINK_COUNT_BITS'(LINK_QUEUE_DEPTH))) begin
+        behind_q[b] <= behind_q[b] + 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    links_written = done_pushed_q;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (bank_si_lk_count[b] > behind_q[b]) begin
+        links_written = 1'b0;
+      end
+    end
+  end
+
+  // Hand the packet to the enqueue unit
+  assign handoff = done_valid_q && links_written && (!pkt_valid_q || si_pkt_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,12 +310,19 @@ module tpb_stage_in
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (handoff) begin
+      pkt_head_q <= done_head_q;
+      pkt_desc_q <= done_desc_q;
+    end
+  end
+
   assign si_pkt_valid = pkt_valid_q;
-  assign si_pkt_head = packet_head_q;
-  assign si_pkt_release = packet_desc_q.release_time;
-  assign si_pkt_copies = packet_desc_q.copies;
-  assign si_pkt_last_bytes = packet_desc_q.last_bytes;
-  assign si_pkt_cells = packet_desc_q.cells;
+  assign si_pkt_head = pkt_head_q;
+  assign si_pkt_release = pkt_desc_q.release_time;
+  assign si_pkt_copies = pkt_desc_q.copies;
+  assign si_pkt_last_bytes = pkt_desc_q.last_bytes;
+  assign si_pkt_cells = pkt_desc_q.cells;
   assign far_returned = returned_q;
   assign ev_far_in = returned_q;
 

@@ -18,6 +18,7 @@ module tpb_stage_out
   input  logic far_pop_valid,
   output logic far_pop_ready,
   input  desc_ptr_t far_pop_head,
+  input  logic far_pop_nearest,
   output logic far_pop_done,
   output desc_ptr_t far_pop_next,
 
@@ -69,6 +70,7 @@ module tpb_stage_out
 
   localparam int SKID_DEPTH = 2;
   localparam int BEAT_SLOTS = 3;
+  localparam int TAKE_AHEAD = 8;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -77,9 +79,15 @@ module tpb_stage_out
     READ_EXTENSION,
     WAIT_EXTENSION,
     EPOCH,
-    DIVERT,
-    SEND
+    DIVERT
   } state_t;
+
+  // Burst queue entry, one per open burst
+  typedef struct packed {
+    logic [EPOCH_BITS-1:0] epoch;
+    stage_desc_t desc;
+    cell_t head;
+  } burst_t;
 
   state_t state_q;
   desc_ptr_t desc_ptr_q;
@@ -104,26 +112,46 @@ module tpb_stage_out
   logic [EPOCH_BITS-1:0] packet_epoch;
   logic [EPOCH_BITS-1:0] epoch_gap;
   logic requested;
-
-  logic burst_open_q;
-  logic [EPOCH_BITS-1:0] burst_epoch_q;
-  stage_desc_t stage_desc_q;
+  logic [7:0] packet_cells;
+  logic decide;
   logic take_descriptor;
-  logic open_burst;
   logic descriptor_clock;
-  logic burst_clock;
+
+  burst_t burst_q [2];
+  logic [1:0] burst_valid_q;
+  logic [1:0] burst_started_q;
+  burst_t burst_new;
+  burst_t burst_next [2];
+  logic [1:0] burst_valid_next;
+  logic [1:0] burst_started_next;
+  logic [1:0] burst_load;
+  logic [1:0] burst_clock;
+  logic burst_push;
+  logic burst_pop;
+  logic [EPOCH_BITS-1:0] epoch_order;
 
   /* verilator lint_off UNUSEDSIGNAL */
   link_t arrival_link;
   /* verilator lint_on UNUSEDSIGNAL */
   logic flight_q;
+  logic flight_more_q;
+  logic flight_last_q;
   cell_t flight_cell_q;
   cell_t next_cell_q;
   logic next_valid_q;
+  logic [7:0] left_q;
   cell_t chain_cell;
   logic chain_valid;
   logic credit;
   logic read_granted;
+  logic read_last;
+  logic candidate_valid;
+  logic candidate_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  burst_t candidate;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic start;
+  logic walk_ending;
 
   logic out_valid_q;
   logic [DATA_BITS-1:0] out_data_q;
@@ -156,8 +184,12 @@ module tpb_stage_out
   assign far_word = far_desc_t'(read2_data);
   assign extension_word = far_extension_t'(read2_data);
 
-  // Pop a far list when idle
-  assign far_pop_ready = state_q == IDLE;
+  // Pop a far list when idle and the walk is near its last read.
+  // Only the list of the next epoch to request is taken earlier, so that its
+  // packets can divert during a long burst. Any other early take could put a
+  // later epoch ahead of a packet that reaches the nearest list meanwhile.
+  assign walk_ending = !burst_valid_q[1] && burst_started_q[0] && (left_q < 8'(TAKE_AHEAD));
+  assign far_pop_ready = (state_q == IDLE) && (!burst_valid_q[0] || walk_ending || far_pop_nearest);
 
   // Read the far descriptor, then its extension
   assign read2_valid = (state_q == READ_FAR) || (state_q == READ_EXTENSION);
@@ -198,15 +230,21 @@ module tpb_stage_out
   assign epoch_gap = packet_epoch - service_epoch;
   assign requested = $signed(epoch_gap) < 26'sd3;
 
+  // Decide as the extension arrives, or later while the walk is busy.
+  // The tick distance registered during the extension read is already valid then.
+  // A packet waiting here is not yet open and still diverts once its epoch is requested.
+  assign decide = (state_q == WAIT_EXTENSION) || (state_q == EPOCH);
+  assign packet_cells = (state_q == WAIT_EXTENSION) ? extension_word.cells : cells_q;
+  assign burst_push = decide && !requested && (!burst_valid_q[0] || walk_ending);
+
   // Step the packet state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
-      burst_open_q <= 1'b0;
     end else begin
       case (state_q)
         IDLE: begin
-          if (far_pop_valid) begin
+          if (far_pop_valid && far_pop_ready) begin
             state_q <= READ_FAR;
           end
         end
@@ -227,26 +265,18 @@ module tpb_stage_out
             state_q <= WAIT_EXTENSION;
           end
         end
-        WAIT_EXTENSION: begin
-          state_q <= EPOCH;
-        end
-        EPOCH: begin
+        WAIT_EXTENSION, EPOCH: begin
           if (requested) begin
             state_q <= DIVERT;
-          end else begin
-            state_q <= SEND;
-            burst_open_q <= 1'b1;
-          end
-        end
-        DIVERT: begin
-          if (so_div_ready) begin
+          end else if (burst_push) begin
             state_q <= IDLE;
+          end else begin
+            state_q <= EPOCH;
           end
         end
         default: begin
-          if (burst_end) begin
+          if (so_div_ready) begin
             state_q <= IDLE;
-            burst_open_q <= 1'b0;
           end
         end
       endcase
@@ -270,9 +300,8 @@ module tpb_stage_out
     endcase
   end
 
-  // Gate the descriptor and burst fields
+  // Gate the descriptor fields
   assign take_descriptor = state_q == WAIT_FAR;
-  assign open_burst = state_q == EPOCH;
 
   tpb_clock_gate u_gate_descriptor (
     .clk(clk),
@@ -281,23 +310,11 @@ module tpb_stage_out
     .gated_clock(descriptor_clock)
   );
 
-  tpb_clock_gate u_gate_burst (
-    .clk(clk),
-    .enable(open_burst),
-    .test_enable(scan_en),
-    .gated_clock(burst_clock)
-  );
-
   always_ff @(posedge descriptor_clock) begin
     head_q <= far_word.head;
     release_q <= far_word.release_time;
     copies_q <= far_word.copies;
     last_bytes_q <= far_word.last_bytes;
-  end
-
-  always_ff @(posedge burst_clock) begin
-    burst_epoch_q <= packet_epoch;
-    stage_desc_q <= '{zero: '0, cells: cells_q, last_bytes: last_bytes_q, copies: copies_q, release_time: release_q};
   end
 
   // Register the tick distance a cycle ahead of the epoch check
@@ -314,38 +331,123 @@ module tpb_stage_out
   assign so_div_last_bytes = last_bytes_q;
   assign so_div_cells = cells_q;
 
-  // Follow the cell chain.
-  // The credit counts three beat slots because it is taken from registers, one cycle behind the output.
-  // The output register is one of them, so no cell is read while the ports are closed and the
-  // output cannot load.
-  assign arrival_link = link_t'(so_rd_link);
-  assign chain_cell = flight_q ? arrival_link.next : next_cell_q;
-  assign chain_valid = flight_q ? !arrival_link.last : next_valid_q;
-  assign credit = ports_open && ((3'(flight_q) + 3'(skid_count_q) + 3'(out_valid_q)) < 3'(BEAT_SLOTS));
-  assign so_rd_valid = (state_q == SEND) && chain_valid && credit;
-  assign so_rd_cell = chain_cell;
-  assign read_granted = so_rd_valid && so_rd_grant;
+  // Queue the open bursts.
+  // Entry 0 is the burst on the write channel and entry 1 the next one, which
+  // the chain walk may start before entry 0 has left. Each entry counts as an
+  // open burst from its decision until its last beat is accepted.
+  assign burst_new = '{epoch: packet_epoch,
+                       desc: '{zero: '0, cells: packet_cells, last_bytes: last_bytes_q, copies: copies_q, release_time: release_q},
+                       head: head_q};
+  assign burst_pop = burst_end;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flight_q <= 1'b0;
-      next_valid_q <= 1'b0;
-    end else begin
-      flight_q <= read_granted;
-      if (state_q == EPOCH) begin
-        next_valid_q <= !requested;
+  // Pick the oldest burst the walk has not started
+  assign candidate_index = !(burst_valid_q[0] && !burst_started_q[0]);
+  assign candidate_valid = burst_valid_q[candidate_index] && !burst_started_q[candidate_index];
+  assign candidate = burst_q[candidate_index];
+
+  always_comb begin
+    logic [1:0] started;
+    started = burst_started_q;
+    if (start) begin
+      started[candidate_index] = 1'b1;
+    end
+    burst_next[0] = burst_new;
+    burst_next[1] = burst_new;
+    burst_valid_next = burst_valid_q;
+    burst_started_next = started;
+    burst_load = '0;
+
+    // Shift entry 1 down at the end of a burst
+    if (burst_pop) begin
+      burst_next[0] = burst_q[1];
+      burst_valid_next = {1'b0, burst_valid_q[1]};
+      burst_started_next = {1'b0, started[1]};
+      burst_load[0] = burst_valid_q[1];
+    end
+
+    // Append a new burst behind the open ones
+    if (burst_push) begin
+      if (burst_valid_next[0]) begin
+        burst_load[1] = 1'b1;
+        burst_valid_next[1] = 1'b1;
+        burst_started_next[1] = 1'b0;
       end else begin
-        next_valid_q <= chain_valid && !read_granted;
+        burst_next[0] = burst_new;
+        burst_load[0] = 1'b1;
+        burst_valid_next[0] = 1'b1;
+        burst_started_next[0] = 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_valid_q <= '0;
+      burst_started_q <= '0;
+    end else begin
+      burst_valid_q <= burst_valid_next;
+      burst_started_q <= burst_started_next;
+    end
+  end
+
+  // Gate each burst entry
+  for (genvar i = 0; i < 2; i++) begin : bursts
+    burst_t entry_q;
+
+    tpb_clock_gate u_gate_entry (
+      .clk(clk),
+      .enable(burst_load[i]),
+      .test_enable(scan_en),
+      .gated_clock(burst_clock[i])
+    );
+
+    always_ff @(posedge burst_clock[i]) begin
+      entry_q <= burst_next[i];
+    end
+
+    assign burst_q[i] = entry_q;
+  end
+
+  // Follow the cell chain.
+  // The walk counts the cells from the extension, so the read of the next
+  // packet's head follows the last read of a packet with no gap. The link of
+  // a last cell is never used.
+  // The credit counts three beat slots because it is taken from registers, one cycle behind the output.
+  // The output register is one of them, so no cell is read while the ports are closed and the
+  // output cannot load.
+  assign arrival_link = link_t'(so_rd_link);
+  assign chain_cell = flight_more_q ? arrival_link.next : next_cell_q;
+  assign chain_valid = flight_more_q || next_valid_q;
+  assign credit = ports_open && ((3'(flight_q) + 3'(skid_count_q) + 3'(out_valid_q)) < 3'(BEAT_SLOTS));
+  assign so_rd_valid = chain_valid && credit;
+  assign so_rd_cell = chain_cell;
+  assign read_granted = so_rd_valid && so_rd_grant;
+  assign read_last = left_q == 8'd0;
+  assign start = candidate_valid && (!chain_valid || (read_granted && read_last));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_q <= 1'b0;
+      flight_more_q <= 1'b0;
+      next_valid_q <= 1'b0;
+    end else begin
+      flight_q <= read_granted;
+      flight_more_q <= read_granted && !read_last;
+      next_valid_q <= start || (chain_valid && !read_granted);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     flight_cell_q <= chain_cell;
-    if (state_q == EPOCH) begin
-      next_cell_q <= head_q;
+    flight_last_q <= read_last;
+    if (start) begin
+      next_cell_q <= candidate.head;
+      left_q <= candidate.desc.cells;
     end else begin
       next_cell_q <= chain_cell;
+      if (read_granted && !read_last) begin
+        left_q <= left_q - 8'd1;
+      end
     end
   end
 
@@ -365,7 +467,7 @@ module tpb_stage_out
       skid_fill[i] = skid_push && (skid_after_pop[0] == 1'(i));
       skid_load[i] = skid_fill[i];
       skid_data_next[i] = so_rd_data;
-      skid_last_next[i] = arrival_link.last;
+      skid_last_next[i] = flight_last_q;
       skid_cell_next[i] = flight_cell_q;
     end
     for (int i = 0; i < SKID_DEPTH - 1; i++) begin
@@ -407,7 +509,7 @@ module tpb_stage_out
       out_cell_q <= skid_cell_q[0];
     end else begin
       out_data_q <= so_rd_data;
-      out_last_q <= arrival_link.last;
+      out_last_q <= flight_last_q;
       out_cell_q <= flight_cell_q;
     end
   end
@@ -440,8 +542,8 @@ module tpb_stage_out
   assign stg_wr_data = out_data_q;
   // Mask the last flag, whose register has no reset and loads only on its gated clock
   assign stg_wr_last = out_last_q && out_valid_q;
-  assign stg_wr_desc = stage_desc_q;
-  assign stg_wr_epoch = burst_epoch_q;
+  assign stg_wr_desc = burst_q[0].desc;
+  assign stg_wr_epoch = burst_q[0].epoch;
 
   // Free each cell the controller accepts
   always_ff @(posedge clk) begin
@@ -465,9 +567,12 @@ module tpb_stage_out
   assign ev_far_out = ev_far_out_q;
   assign far_outstanding = far_outstanding_q;
 
-  // Report the open burst
-  assign burst_open = burst_open_q;
-  assign burst_epoch = burst_epoch_q;
+  // Report the earliest open burst
+  // Every open epoch is at or past the next epoch to request, so the earliest
+  // one is the only one that can hold the request back.
+  assign epoch_order = burst_q[1].epoch - burst_q[0].epoch;
+  assign burst_open = burst_valid_q[0];
+  assign burst_epoch = (burst_valid_q[1] && epoch_order[EPOCH_BITS-1]) ? burst_q[1].epoch : burst_q[0].epoch;
   assign stage_busy = out_valid_q || request_raised;
 
 endmodule
