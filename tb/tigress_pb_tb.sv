@@ -946,6 +946,78 @@ module tigress_pb_tb;
     drain();
     wait_now(current_now + 800);
     drain();
+    stale_counts();
+  endtask
+
+  // Hold all but 64 cells, then cycle copies of one-cell packets through the rest
+  // Cells are taken lowest index first in each bank, so the held packets leave the last
+  // cells of every bank to the copies, among them the heads of the last reference-count
+  // words. The held packets fall due at the last tick of the second epoch ahead.
+  task automatic fill_with_copies(int count, output tpb_packet last_held);
+    longint epoch_start;
+    int epoch_shift;
+    logic [31:0] held_release;
+
+    epoch_shift = tick_shift + 6;
+    epoch_start = ((current_now >> epoch_shift) + 1) << epoch_shift;
+    wait_now(epoch_start + 2);
+    held_release = 32'(epoch_start + (2 << epoch_shift) + (63 << tick_shift));
+    for (int i = 0; i < 60; i++) begin
+      last_held = packet(16, 64, 1, RELEASE_ABSOLUTE, held_release);
+      send(last_held);
+    end
+    for (int i = 0; i < count; i++) begin
+      send(packet(1, $urandom_range(4, 64), 2 + i % 2, RELEASE_DELAY, 40));
+    end
+  endtask
+
+  // Reset with copies partly sent, then send copies through the same heads
+  // Every copy must leave once with its own data. A count that the sweep leaves behind ends
+  // the copies early and frees the cell, and the stalled ingress writes it again at once.
+  task automatic stale_counts();
+    int closed;
+    longint stalls;
+    logic [31:0] free_cells;
+    tpb_packet last_held;
+
+    set_timing(3, 4);
+    $display("[%0d] core_reset: store full of copies in flight", current_now);
+    stalls = source.stall_cycles;
+    fill_with_copies(400, last_held);
+    while (!last_held.done) begin
+      cycles(1);
+    end
+    cycles(250);
+    $display("[%0d] core_reset: %0d copies sent, ingress stalled for %0d cycles", current_now,
+             reference.copies_sent, source.stall_cycles - stalls);
+    if (source.stall_cycles - stalls < 100) begin
+      fail("the store did not fill before the reset");
+    end
+    enter_core_reset();
+    cycles(20);
+    source.queue.delete();
+    leave_core_reset(closed);
+    expect_register(ADDR_TIMING, 32'h403, '1, "TIMING after the reset");
+
+    // Send the same traffic again and check every copy
+    $display("[%0d] core_reset: copies through the same heads after the reset", current_now);
+    stalls = source.stall_cycles;
+    fill_with_copies(300, last_held);
+    while (!last_held.done) begin
+      cycles(1);
+    end
+    cycles(250);
+    $display("[%0d] core_reset: ingress stalled for %0d cycles on the full store", current_now,
+             source.stall_cycles - stalls);
+    if (source.stall_cycles - stalls < 100) begin
+      fail("the store did not fill after the reset");
+    end
+    drain(20000);
+    wait_idle();
+    read_register(ADDR_FREE_CELLS, free_cells);
+    if (free_cells != 1024) begin
+      fail($sformatf("FREE_CELLS %0d when idle after the copies", free_cells));
+    end
   endtask
 
   // APB reset alone, in mid-traffic
@@ -1477,6 +1549,44 @@ module tigress_pb_tb;
     expect_register(ADDR_PKTS_OUT, 4, '1, "PKTS_OUT");
     expect_register(ADDR_FREE_CELLS, 32'd1024, '1, "FREE_CELLS when idle");
     expect_register(ADDR_FREE_DESC, SPEC_IDLE_FREE_DESC, '1, "FREE_DESC when idle");
+
+    // Stage one packet out and back, so that every counter holds a count
+    $display("[%0d] apb: one far packet for FAR_OUT and FAR_IN", current_now);
+    item = packet(2, 64, 1, RELEASE_DELAY, 1200);
+    send(item);
+    while (!item.done) begin
+      cycles(1);
+    end
+    wait_now(item.done_now + 1300);
+    drain();
+    wait_idle();
+    clear_each_counter();
+  endtask
+
+  // Clear the counters one at a time, each with a write of its own value
+  task automatic clear_each_counter();
+    logic [31:0] counts[10];
+    logic [11:0] address;
+
+    $display("[%0d] apb: clear each counter alone", current_now);
+    for (int i = 0; i < 10; i++) begin
+      address = ADDR_PKTS_IN + 12'(4 * i);
+      read_register(address, counts[i]);
+      if (counts[i] == 0) begin
+        fail($sformatf("counter %h reads 0 before its clear, so the clear cannot be seen", address));
+      end
+    end
+
+    // Expect the written counter at 0 and the next one untouched
+    for (int i = 0; i < 10; i++) begin
+      address = ADDR_PKTS_IN + 12'(4 * i);
+      write_register(address, 32'hC1EA_0000 | 32'(i));
+      expect_register(address, 32'h0, '1, $sformatf("counter %h after its write", address));
+      if (i < 9) begin
+        expect_register(address + 12'h4, counts[i + 1], '1,
+                        $sformatf("counter %h after a write to %h", address + 12'h4, address));
+      end
+    end
   endtask
 
   // Report the run and end it
