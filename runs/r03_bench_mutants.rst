@@ -1,0 +1,86 @@
+R03: bench, coverage and mutants on the full RTL
+================================================
+
+``signoff run signoff/tigress_pb.toml --only bench`` and ``--only
+mutants,coverage`` on the RTL and bench after the staging engines were
+pipelined and two survivor cases were added.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 44 s
+   figures: bench_in_cells_per_cycle=1 bench_out_cells_per_cycle=1 bench_release_cycles=4
+            bench_release_jitter_cycles=0 bench_far_cells_per_cycle=0.7567
+   PASS  coverage     lines 99.45%, branches 99.06%
+   PASS  mutants      28 of 30 caught, 19 of 20 in control logic
+
+How the bench got here
+----------------------
+
+The first full runs passed only the workload. The faults found, in the order
+they were fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Found by
+     - Fault
+     - Fix
+   * - rate-switch script
+     - the staging-in engine overwrote a returned packet's head before the
+       enqueue unit took it, so two packets shared one chain
+     - hold the next packet's cells until the previous one is taken
+   * - rate-switch script
+     - the staging-out skid buffer overflowed while the ports were closed, and
+       a cell was freed twice
+     - the read credit needs open ports
+   * - four-state reset script
+     - ``stg_wr_last`` unknown after reset
+     - masked with its valid
+   * - bench, ``copies``
+     - the tick drifted from ``now >> TICK_SHIFT`` after a change, so the
+       staged epoch was one low
+     - the tick is loaded from the time base
+   * - bench, ``copies``, ``release``
+     - the scheduler closed one slot a cycle, so the egress idled while copies
+       were due and a quiet release took five cycles at ``TICK_SHIFT`` 0
+     - a lookahead over empty slots, eight a cycle
+   * - bench, ``staging``
+     - far traffic ran at 0.44 cells a cycle
+     - the staging engines were pipelined (0.757)
+
+Several bench faults were fixed on the way: the memory-controller model matched
+undefined bytes of short packets, the order check used ``now`` where the epoch
+rule uses the service epoch, and the R5 and far-rate stimuli did not offer the
+load they were meant to measure.
+
+Surviving mutants
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test can show it
+   * - ``tpb_sram_desc.sv:16``, ``rst_n`` stuck at 1 in the macro enable
+     - After a core reset every descriptor is free, and none is read before a
+       write made after the reset. A write that slips in during reset leaves
+       contents that power-up could also have left.
+   * - ``tpb_egress.sv:151``, ``start`` stuck at 1 in the copy-count load
+     - The copy count is used only by the last-copy test in the cycle after a
+       copy starts, when the register holds the value taken at the start edge
+       whether or not it reloads in other cycles.
+   * - ``tpb_bank.sv:173``, link-queue fairness bit stuck at 0
+     - Without it an ingress link entry goes first, and a staging-in entry
+       waits while bank 0's ingress queue is non-empty. The ingress avoids a
+       bank whose queue holds more than two entries, so the wait is short. A
+       probe measured the longest wait going from 7 to 14 cycles, with no
+       change at the ports.
+
+Open
+----
+
+In one scratch run with every variable started at random (Verilator's
+``+verilator+rand+reset+2``, seed 1), ``core_reset`` failed on the unchanged
+RTL with the time base left at a random value; seeds 7 and 8 passed. This was
+not investigated, and sign-off's gate simulation, which starts from random
+values too, has not been run.
