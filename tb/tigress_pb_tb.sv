@@ -73,7 +73,7 @@ module tigress_pb_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic         core_rst_n = 0;
+  logic         core_rst_n = 1;
   logic         rate_sel = 1;
   logic         rate_ack;
   logic         rate_peer = 1;
@@ -1627,6 +1627,12 @@ module tigress_pb_tb;
     scoreboard = new();
     $display("run %s: watchdog at %0d ns, 400G period %0.6f ns", test_name, watchdog_ns,
              hi_period_ns);
+
+    // Assert the core reset just after time zero
+    // Its falling edge is needed, because the clock switch keeps the core clock stopped in reset
+    // and a simulated asynchronous reset acts only on that edge.
+    #(0.1ns);
+    core_rst_n = 0;
 
     // Release the APB reset, then the core reset
     #(25ns);
