@@ -82,6 +82,7 @@ module tigress_pb
   logic [2:0] cfg_dup_gap;
   logic config_loaded;
   logic ports_open;
+  logic ports_open_stage_in;
   logic switching;
   logic egress_busy;
   logic stage_busy;
@@ -89,6 +90,10 @@ module tigress_pb
 
   // Time base
   logic [TIME_BITS-1:0] now;
+  logic [TIME_BITS-1:0] now_ingress;
+  logic [TIME_BITS-1:0] now_enqueue;
+  logic [TIME_BITS-1:0] now_stage_out;
+  logic [TIME_BITS-1:0] now_registers;
   logic [TIME_BITS-1:0] current_tick;
   logic [TIME_BITS-1:0] service_tick;
   logic [EPOCH_BITS-1:0] service_epoch;
@@ -185,16 +190,22 @@ module tigress_pb
 
   // Calendar
   logic append_valid;
+  logic append_pending;
   logic [SLOT_BITS-1:0] append_slot;
   desc_ptr_t append_tail;
   logic append_head_valid;
   desc_ptr_t append_head;
+  logic lookup_valid;
   logic [SLOT_BITS-1:0] lookup_slot;
+  logic [15:0] lookup_group;
+  logic [15:0] lookup_index;
   logic lookup_nonempty;
   desc_ptr_t lookup_tail;
   logic append_to_service;
   logic issue_ahead;
   logic [SLOT_BITS-1:0] issue_slot;
+  logic commit_valid;
+  logic [SLOT_BITS-1:0] commit_slot;
   logic [SLOT_BITS-4:0] lookahead_index;
   logic [7:0] lookahead_group;
   logic service_nonempty;
@@ -243,8 +254,8 @@ module tigress_pb
   logic due_discard;
 
   // Staging state
-  logic burst_open;
-  logic [EPOCH_BITS-1:0] burst_epoch;
+  logic [1:0] burst_open;
+  logic [1:0][EPOCH_BITS-1:0] burst_epoch;
   logic far_returned;
   logic [15:0] far_outstanding;
   stage_desc_t stg_wr_desc_fields;
@@ -298,6 +309,7 @@ module tigress_pb
     .core_select(core_select),
     .rate_ack(rate_ack),
     .ports_open(ports_open),
+    .ports_open_stage_in(ports_open_stage_in),
     .switching(switching)
   );
 
@@ -318,7 +330,7 @@ module tigress_pb
     .clk(core_clock),
     .rst_n(core_rst_sync_n),
     .scan_en(scan_en),
-    .now(now),
+    .now(now_registers),
     .cells_used(cells_used),
     .desc_free(desc_free),
     .far_outstanding(far_outstanding),
@@ -352,7 +364,7 @@ module tigress_pb
     .s_axis_tkeep(s_axis_tkeep),
     .s_axis_tlast(s_axis_tlast),
     .s_axis_tuser(s_axis_tuser),
-    .now(now),
+    .now(now_ingress),
     .cfg_enable(cfg_enable),
     .ports_open(ports_open),
     .desc_room(desc_room),
@@ -481,7 +493,7 @@ module tigress_pb
     .rst_n(core_rst_sync_n),
     .cfg_tick_shift(cfg_tick_shift),
     .cfg_dup_gap(cfg_dup_gap),
-    .now(now),
+    .now(now_enqueue),
     .current_tick(current_tick),
     .service_tick(service_tick),
     .service_epoch(service_epoch),
@@ -508,16 +520,22 @@ module tigress_pb
     .so_div_last_bytes(so_div_last_bytes),
     .so_div_cells(so_div_cells),
     .append_valid(append_valid),
+    .append_pending(append_pending),
     .append_slot(append_slot),
     .append_tail(append_tail),
     .append_head_valid(append_head_valid),
     .append_head(append_head),
+    .lookup_valid(lookup_valid),
     .lookup_slot(lookup_slot),
+    .lookup_group(lookup_group),
+    .lookup_index(lookup_index),
     .lookup_nonempty(lookup_nonempty),
     .lookup_tail(lookup_tail),
     .append_to_service(append_to_service),
     .issue_ahead(issue_ahead),
     .issue_slot(issue_slot),
+    .commit_valid(commit_valid),
+    .commit_slot(commit_slot),
     .write_valid(write_valid),
     .write_ready(write_ready),
     .write_ptr(write_ptr),
@@ -544,13 +562,17 @@ module tigress_pb
     .clk(core_clock),
     .rst_n(core_rst_sync_n),
     .append_valid(append_valid),
+    .append_pending(append_pending),
     .append_slot(append_slot),
     .append_tail(append_tail),
     .append_head_valid(append_head_valid),
     .append_head(append_head),
     .close_valid(close_valid),
     .close_slot(close_slot),
+    .lookup_valid(lookup_valid),
     .lookup_slot(lookup_slot),
+    .lookup_group(lookup_group),
+    .lookup_index(lookup_index),
     .lookup_nonempty(lookup_nonempty),
     .lookup_tail(lookup_tail),
     .service_slot(service_slot),
@@ -591,6 +613,10 @@ module tigress_pb
     .cfg_tick_shift(cfg_tick_shift),
     .ports_open(ports_open),
     .now(now),
+    .now_ingress(now_ingress),
+    .now_enqueue(now_enqueue),
+    .now_stage_out(now_stage_out),
+    .now_registers(now_registers),
     .current_tick(current_tick),
     .service_tick(service_tick),
     .service_epoch(service_epoch),
@@ -607,8 +633,8 @@ module tigress_pb
     .close_valid(close_valid),
     .close_slot(close_slot),
     .append_to_service(append_to_service),
-    .append_valid(append_valid),
-    .append_slot(append_slot),
+    .append_valid(commit_valid),
+    .append_slot(commit_slot),
     .issue_ahead(issue_ahead),
     .issue_slot(issue_slot),
     .lookahead_index(lookahead_index),
@@ -672,7 +698,7 @@ module tigress_pb
     .scan_en(scan_en),
     .cfg_tick_shift(cfg_tick_shift),
     .ports_open(ports_open),
-    .now(now),
+    .now(now_stage_out),
     .current_tick(current_tick),
     .service_epoch(service_epoch),
     .far_pop_valid(far_pop_valid),
@@ -722,7 +748,7 @@ module tigress_pb
     .rst_n(core_rst_sync_n),
     .scan_en(scan_en),
     .cfg_enable(cfg_enable),
-    .ports_open(ports_open),
+    .ports_open(ports_open_stage_in),
     .desc_room(desc_room),
     .stg_rd_valid(stg_rd_valid),
     .stg_rd_ready(stg_rd_ready_core),

@@ -420,13 +420,18 @@ module tpb_apb_regs (
     );
 
     // Count the event of a clearing cycle after the clear
+    // Each half adds one on its own, and the upper half steps when the lower
+    // one is full, so no carry runs through all 32 bits.
     always_ff @(posedge count_clock) begin
       if (!rst_n) begin
         count_q <= 32'd0;
       end else if (counter_clear[n]) begin
         count_q <= 32'(events[n]);
       end else begin
-        count_q <= count_q + 32'd1;
+        count_q[15:0] <= count_q[15:0] + 16'd1;
+        if (&count_q[15:0]) begin
+          count_q[31:16] <= count_q[31:16] + 16'd1;
+        end
       end
     end
 

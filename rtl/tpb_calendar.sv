@@ -8,6 +8,7 @@ module tpb_calendar
 
   // Append from the enqueue unit
   input  logic append_valid,
+  input  logic append_pending,
   input  logic [SLOT_BITS-1:0] append_slot,
   input  desc_ptr_t append_tail,
   input  logic append_head_valid,
@@ -18,7 +19,10 @@ module tpb_calendar
   input  logic [SLOT_BITS-1:0] close_slot,
 
   // Lookup for the enqueue unit
+  input  logic lookup_valid,
   input  logic [SLOT_BITS-1:0] lookup_slot,
+  input  logic [15:0] lookup_group,
+  input  logic [15:0] lookup_index,
   output logic lookup_nonempty,
   output desc_ptr_t lookup_tail,
 
@@ -72,13 +76,43 @@ module tpb_calendar
     end
   end
 
-  // Look up the slots
-  assign lookup_nonempty = nonempty_q[lookup_slot];
-  assign lookup_tail = tail_q[lookup_slot];
+  // Look up the enqueue unit's slot through its one-hot selects
+  // Two one-hot halves of the slot number replace the binary select, whose low
+  // bits would each drive over a thousand mux inputs through a buffer tree.
+  always_comb begin
+    lookup_nonempty = 1'b0;
+    lookup_tail = '0;
+    for (int g = 0; g < 16; g++) begin
+      logic group_nonempty;
+      desc_ptr_t group_tail;
+      group_nonempty = 1'b0;
+      group_tail = '0;
+      for (int i = 0; i < 16; i++) begin
+        group_nonempty = group_nonempty | (nonempty_q[16 * g + i] & lookup_index[i]);
+        group_tail = group_tail | (tail_q[16 * g + i] & {DESC_BITS{lookup_index[i]}});
+      end
+      lookup_nonempty = lookup_nonempty | (group_nonempty & lookup_group[g]);
+      lookup_tail = lookup_tail | (group_tail & {DESC_BITS{lookup_group[g]}});
+    end
+  end
+
+  // Look up the scheduler's slots
   assign service_nonempty = nonempty_q[service_slot];
   assign service_tail = tail_q[service_slot];
   assign next_nonempty = nonempty_q[next_slot];
-  assign lookahead_group = nonempty_q[{lookahead_index, 3'd0} +: 8];
+
+  // Show the lookahead the slots of copies still in the enqueue pipeline
+  // Their non-empty bits are set only at the append, and a lookahead that ran
+  // past such a slot would let the scheduler jump over it.
+  always_comb begin
+    lookahead_group = nonempty_q[{lookahead_index, 3'd0} +: 8];
+    if (lookup_valid && (lookup_slot[SLOT_BITS-1:3] == lookahead_index)) begin
+      lookahead_group[lookup_slot[2:0]] = 1'b1;
+    end
+    if (append_pending && (append_slot[SLOT_BITS-1:3] == lookahead_index)) begin
+      lookahead_group[append_slot[2:0]] = 1'b1;
+    end
+  end
 
   // Register the head write
   always_ff @(posedge clk) begin

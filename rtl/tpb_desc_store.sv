@@ -27,6 +27,8 @@ module tpb_desc_store
   localparam int ENTRIES = 4;
 
   logic [ENTRIES-1:0] entry_valid_q;
+  logic [ENTRIES-1:0] entry_valid_next;
+  logic write_ready_q;
   desc_ptr_t entry_ptr_q [ENTRIES];
   logic [DESC_WORD_BITS-1:0] entry_data_q [ENTRIES];
 
@@ -59,7 +61,8 @@ module tpb_desc_store
   logic [DESC_WORD_BITS-1:0] forward2_data_q;
 
   // Accept a write while any entry is free
-  assign write_ready = !(&entry_valid_q);
+  // The flag is kept in a flop, because the enqueue unit's stalls start from it.
+  assign write_ready = write_ready_q;
 
   // Pick the oldest-indexed entry for each macro
   always_comb begin
@@ -137,17 +140,25 @@ module tpb_desc_store
   end
 
   // Update the write buffer
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (write_valid && write_target[e]) begin
+        entry_valid_next[e] = 1'b1;
+      end else if (entry_drained[e]) begin
+        entry_valid_next[e] = 1'b0;
+      end else begin
+        entry_valid_next[e] = entry_valid_q[e];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid_q <= '0;
+      write_ready_q <= 1'b1;
     end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (write_valid && write_target[e]) begin
-          entry_valid_q[e] <= 1'b1;
-        end else if (entry_drained[e]) begin
-          entry_valid_q[e] <= 1'b0;
-        end
-      end
+      entry_valid_q <= entry_valid_next;
+      write_ready_q <= !(&entry_valid_next);
     end
   end
 

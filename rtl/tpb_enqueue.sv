@@ -44,16 +44,24 @@ module tpb_enqueue
 
   // Calendar
   output logic append_valid,
+  output logic append_pending,
   output logic [SLOT_BITS-1:0] append_slot,
   output desc_ptr_t append_tail,
   output logic append_head_valid,
   output desc_ptr_t append_head,
+  output logic lookup_valid,
   output logic [SLOT_BITS-1:0] lookup_slot,
+  output logic [15:0] lookup_group,
+  output logic [15:0] lookup_index,
   input  logic lookup_nonempty,
   input  desc_ptr_t lookup_tail,
+
+  // Scheduler
   output logic append_to_service,
   output logic issue_ahead,
   output logic [SLOT_BITS-1:0] issue_slot,
+  output logic commit_valid,
+  output logic [SLOT_BITS-1:0] commit_slot,
 
   // Descriptor writes
   output logic write_valid,
@@ -83,12 +91,52 @@ module tpb_enqueue
   output logic ev_late
 );
 
-  localparam int CACHE_DEPTH = 8;
-  localparam int HALF_BITS = NUM_DESC / 2;
-  localparam int WORD_BITS = 64;
-  localparam int HALF_WORDS = HALF_BITS / WORD_BITS;
+  localparam int CACHE_DEPTH = 16;
+  localparam int QUARTERS = 4;
+  localparam int QUARTER_BITS = NUM_DESC / QUARTERS;
+  localparam int WORD_BITS = 32;
+  localparam int QUARTER_WORDS = QUARTER_BITS / WORD_BITS;
+  localparam int FREE_SOURCES = 4;
+  localparam int WINDOW_BITS = 10;
+
+  // Configuration and time copies
+  logic [1:0] tick_shift_q;
+  logic [2:0] dup_gap_q;
+  logic [TIME_BITS-1:0] tick_mask;
+  logic [TIME_BITS-1:0] tick_gap;
+  logic [TIME_BITS-1:0] release_gap;
+  logic [2:0] tick_gap_q;
+  logic [5:0] release_gap_q;
+  logic [TIME_BITS-1:0] previous_now_q;
+  logic [TIME_BITS-1:0] service_tick_q;
+  logic [WINDOW_BITS-1:0] service_before_q;
+  logic [WINDOW_BITS-1:0] service_one_q;
+  logic [WINDOW_BITS-1:0] service_two_q;
+  logic service_moved_one;
+  logic service_moved_two;
+  logic service_known;
+  logic [EPOCH_BITS-1:0] service_epoch_q;
+  logic [EPOCH_BITS-1:0] list_target_q;
+  logic [SLOT_BITS-1:0] service_slot;
 
   // Input stage
+  logic skid_valid_q;
+  cell_t skid_head_q;
+  logic [TIME_BITS-1:0] skid_release_q;
+  logic [3:0] skid_copies_q;
+  logic [5:0] skid_last_bytes_q;
+  logic [7:0] skid_cells_q;
+  logic skid_discard_q;
+  logic input_valid;
+  cell_t input_head;
+  logic [TIME_BITS-1:0] input_release;
+  logic [3:0] input_copies;
+  logic [5:0] input_last_bytes;
+  logic [7:0] input_cells;
+  logic input_discard;
+  logic [3:0] chain_full_q;
+  logic [4:0] valid_next;
+
   logic p0_valid_q;
   cell_t p0_head_q;
   logic [TIME_BITS-1:0] p0_release_q;
@@ -98,14 +146,10 @@ module tpb_enqueue
   logic p0_discard_q;
   logic p0_load;
 
-  logic [TIME_BITS-1:0] tick_mask;
-  logic [TIME_BITS-1:0] release_ceiling;
-  logic [TIME_BITS-1:0] release_distance;
-  logic [TIME_BITS-1:0] ticks_ahead;
-
-  // Tick stage
+  // Ceiling stage
   logic p1_valid_q;
-  logic [TIME_BITS-1:0] p1_ahead_q;
+  logic [TIME_BITS-1:0] p1_ceiling_q;
+  logic [TIME_BITS-1:0] p1_floor_q;
   logic [TIME_BITS-1:0] p1_base_q;
   cell_t p1_head_q;
   logic [TIME_BITS-1:0] p1_release_q;
@@ -114,37 +158,131 @@ module tpb_enqueue
   logic [7:0] p1_cells_q;
   logic p1_discard_q;
   logic p1_take;
-  logic [TIME_BITS-1:0] first_tick;
-  logic [EPOCH_BITS-1:0] epoch_gap;
-  logic near;
 
-  // Issue stage
+  // Distance stage
   logic p2_valid_q;
-  logic [TIME_BITS-1:0] p2_tick_q;
-  logic [TIME_BITS-1:0] p2_release_q;
+  logic [TIME_BITS-1:0] p2_ahead_q;
+  logic [TIME_BITS-1:0] p2_base_q;
+  logic [TIME_BITS-1:0] p2_base_plus_q;
   cell_t p2_head_q;
+  logic [TIME_BITS-1:0] p2_release_q;
   logic [3:0] p2_copies_q;
   logic [5:0] p2_last_bytes_q;
   logic [7:0] p2_cells_q;
   logic p2_discard_q;
-  logic p2_far_q;
-  logic [3:0] p2_left_q;
-  logic p2_phase_q;
-  desc_ptr_t p2_extension_q;
-  desc_ptr_t p2_spare_q;
   logic p2_take;
-  logic p2_fire;
-  logic p2_last;
+  logic [TIME_BITS-1:0] release_distance;
 
-  logic [TIME_BITS-1:0] service_gap;
+  // Tick stage
+  logic p3_valid_q;
+  logic [TIME_BITS-1:0] p3_tick_q;
+  logic [TIME_BITS-1:0] p3_tick_plus_q;
+  logic [TIME_BITS-1:0] p3_release_plus_q;
+  cell_t p3_head_q;
+  logic [TIME_BITS-1:0] p3_release_q;
+  logic [3:0] p3_copies_q;
+  logic [5:0] p3_last_bytes_q;
+  logic [7:0] p3_cells_q;
+  logic p3_discard_q;
+  logic p3_take;
+
+  logic [EPOCH_BITS-1:0] load_epoch_gap;
+  logic load_near;
+  logic [TIME_BITS-1:0] load_gap;
+  logic [TIME_BITS-1:0] next_gap;
+  logic [TIME_BITS-1:0] hold_gap;
+  logic [2:0] load_flags;
+  logic [2:0] next_flags;
+  logic [2:0] hold_flags;
+
+  // Issue stage
+  logic p4_valid_q;
+  logic [TIME_BITS-1:0] p4_tick_q;
+  logic [TIME_BITS-1:0] p4_tick_plus_q;
+  logic [TIME_BITS-1:0] p4_release_q;
+  logic [TIME_BITS-1:0] p4_release_plus_q;
+  cell_t p4_head_q;
+  logic [3:0] p4_copies_q;
+  logic [5:0] p4_last_bytes_q;
+  logic [7:0] p4_cells_q;
+  logic p4_discard_q;
+  logic p4_far_q;
+  logic [2:0] load_flags_q;
+  logic [2:0] next_flags_q;
+  logic [2:0] hold_flags_q;
+  logic [1:0] flag_source_q;
+  logic [2:0] p4_flags;
+  logic p4_behind;
+  logic [3:0] p4_left_q;
+  logic p4_ready;
+  logic p4_fire;
+  logic p4_last;
+  logic p4_done;
+  logic p4_take;
+
   logic [TIME_BITS-1:0] late_gap;
   logic to_service;
-  logic copy_late;
-  logic near_fire;
-  logic far_first_fire;
-  logic far_second_fire;
+  logic maybe_service;
+
+  // Lookup stage
+  logic p5_valid_q;
+  logic p5_far_q;
+  logic p5_to_service_q;
+  logic [SLOT_BITS-1:0] p5_service_slot_q;
+  logic [SLOT_BITS-1:0] p5_tick_slot_q;
+  logic [15:0] p5_service_group_q;
+  logic [15:0] p5_service_index_q;
+  logic [15:0] p5_tick_group_q;
+  logic [15:0] p5_tick_index_q;
+  logic [SLOT_BITS-1:0] p5_slot;
+  logic [EPOCH_BITS-1:0] p5_epoch_q;
+  logic [TIME_BITS-1:0] p5_release_q;
+  cell_t p5_head_q;
+  logic [3:0] p5_copies_q;
+  logic [5:0] p5_last_bytes_q;
+  logic [7:0] p5_cells_q;
+  logic p5_discard_q;
+  logic p5_late_q;
+  desc_ptr_t p5_first_q;
+  desc_ptr_t p5_second_q;
+  logic p5_free;
+  logic p5_valid_next;
+  logic p5_far_next;
+
+  logic lookup_forward;
   logic [EPOCH_BITS-1:0] list_offset;
   logic [2:0] far_list;
+
+  // Write stage
+  logic p6_valid_q;
+  logic p6_far_q;
+  logic p6_phase_q;
+  logic [SLOT_BITS-1:0] p6_slot_q;
+  logic p6_nonempty_q;
+  desc_ptr_t p6_tail_q;
+  logic [2:0] p6_list_q;
+  logic [TIME_BITS-1:0] p6_release_q;
+  cell_t p6_head_q;
+  logic [3:0] p6_copies_q;
+  logic [5:0] p6_last_bytes_q;
+  logic [7:0] p6_cells_q;
+  logic p6_discard_q;
+  logic p6_late_q;
+  desc_ptr_t p6_first_q;
+  desc_ptr_t p6_second_q;
+  logic write_go;
+  logic p6_fire;
+  logic p6_done;
+  logic p6_free;
+  logic p6_valid_next;
+  logic p6_far_next;
+  logic p6_phase_next;
+  logic pipe_open_q;
+  logic p6_last_q;
+  logic far_stages_q;
+  desc_ptr_t p6_new_tail;
+  logic ev_late_q;
+
   near_desc_t near_word;
   far_desc_t far_word;
   far_extension_t extension_word;
@@ -153,79 +291,99 @@ module tpb_enqueue
   // Far lists
   desc_ptr_t far_head_q [FAR_LISTS];
   desc_ptr_t far_tail_q [FAR_LISTS];
+  desc_ptr_t far_head_next [FAR_LISTS];
+  desc_ptr_t far_tail_next [FAR_LISTS];
+  logic [FAR_LISTS-1:0] far_nonempty_q;
+  logic [FAR_LISTS-1:0] far_nonempty_next;
+  logic [2:0] first_list_q;
+  logic [2:0] first_list_next;
   logic [EPOCH_BITS-1:0] list_base_q;
-  logic [FAR_LISTS-1:0] far_nonempty;
-  logic [2:0] first_list;
   logic pop_busy_q;
   logic [2:0] pop_list_q;
-  logic shift_pending;
+  logic shift_pending_q;
+  logic [EPOCH_BITS-1:0] list_base_next;
   logic shift_merge;
+  logic shift_ready;
+  logic shift_select;
   logic shift_now;
   logic shift_write;
 
   // Free list
   logic [NUM_DESC-1:0] bitmap_q;
   logic [NUM_DESC-1:0] bitmap_next;
+  logic [2:0] word_index_q [QUARTERS];
+  logic [2:0] word_index_next [QUARTERS];
+  logic [WORD_BITS-1:0] work_word_q [QUARTERS];
+  logic [2:0] work_index_q [QUARTERS];
+  logic [WORD_BITS-1:0] lowest_free [QUARTERS];
+  logic [QUARTERS-1:0] work_empty;
+  logic [QUARTERS-1:0] extract;
+  logic [QUARTERS-1:0] found_valid_q;
+  desc_ptr_t found_ptr_q [QUARTERS];
+  logic push_enable;
+  logic [2:0] push_count;
+  logic [3:0] push_offset [QUARTERS];
   desc_ptr_t cache_q [CACHE_DEPTH];
-  logic [2:0] cache_read_q;
-  logic [2:0] cache_write_q;
-  logic [3:0] cache_count_q;
+  logic [CACHE_DEPTH-1:0] cache_read_q;
+  logic [3:0] cache_write_q;
+  logic [4:0] cache_count_q;
+  logic [4:0] cache_count_next;
+  logic cache_ready_q;
+  logic cache_any_q;
   desc_ptr_t cache_first;
   desc_ptr_t cache_second;
-  logic [1:0] extract_valid;
-  desc_ptr_t extract_ptr [2];
-  logic extract_enable;
-  logic [1:0] push_count;
   logic [1:0] take_count;
-  logic [1:0] free_count;
+  logic [FREE_SOURCES-1:0] free_valid_q;
+  desc_ptr_t free_ptr_q [FREE_SOURCES];
+  logic [2:0] free_count;
+  logic return_valid;
   logic [10:0] desc_free_q;
+  logic [10:0] desc_free_returned;
   logic [10:0] desc_free_next;
   logic desc_room_q;
 
-  // Take one packet, diverted first, then stage-in, then ingress
-  assign p0_load = !p0_valid_q || p1_take;
-  assign so_div_ready = p0_load;
-  assign si_pkt_ready = p0_load && !so_div_valid;
-  assign in_pkt_ready = p0_load && !so_div_valid && !si_pkt_valid;
+  // Tell whether a - b is negative in ten-bit serial arithmetic
+  function automatic logic window_negative(input logic [WINDOW_BITS-1:0] a, input logic [WINDOW_BITS-1:0] b);
+    logic [WINDOW_BITS-1:0] difference;
+    difference = a - b;
+    return difference[WINDOW_BITS-1];
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p0_valid_q <= 1'b0;
-    end else if (p0_load) begin
-      p0_valid_q <= so_div_valid || si_pkt_valid || in_pkt_valid;
+  // Keep only the lowest set bit of a bitmap word
+  function automatic logic [WORD_BITS-1:0] lowest_one(input logic [WORD_BITS-1:0] word);
+    logic [WORD_BITS-1:0] below;
+    below = word << 1;
+    for (int step = 1; step < WORD_BITS; step = step * 2) begin
+      below = below | (below << step);
     end
-  end
+    return word & ~below;
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (p0_load) begin
-      if (so_div_valid) begin
-        p0_head_q <= so_div_head;
-        p0_release_q <= so_div_release;
-        p0_copies_q <= so_div_copies;
-        p0_last_bytes_q <= so_div_last_bytes;
-        p0_cells_q <= so_div_cells;
-        p0_discard_q <= 1'b0;
-      end else if (si_pkt_valid) begin
-        p0_head_q <= si_pkt_head;
-        p0_release_q <= si_pkt_release;
-        p0_copies_q <= si_pkt_copies;
-        p0_last_bytes_q <= si_pkt_last_bytes;
-        p0_cells_q <= si_pkt_cells;
-        p0_discard_q <= 1'b0;
-      end else begin
-        p0_head_q <= in_pkt_head;
-        p0_release_q <= in_pkt_release;
-        p0_copies_q <= in_pkt_copies;
-        p0_last_bytes_q <= in_pkt_last_bytes;
-        p0_cells_q <= in_pkt_cells;
-        p0_discard_q <= in_pkt_discard;
+  // Encode a one-hot word
+  function automatic logic [4:0] one_hot_index(input logic [WORD_BITS-1:0] word);
+    logic [4:0] index;
+    index = '0;
+    for (int b = 0; b < WORD_BITS; b++) begin
+      if (word[b]) begin
+        index = index | 5'(b);
       end
     end
+    return index;
+  endfunction
+
+  // Register the configuration
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_shift_q <= TICK_SHIFT_RESET;
+      dup_gap_q <= DUP_GAP_RESET;
+    end else begin
+      tick_shift_q <= cfg_tick_shift;
+      dup_gap_q <= cfg_dup_gap;
+    end
   end
 
-  // Round the release time up to a tick
   always_comb begin
-    case (cfg_tick_shift)
+    case (tick_shift_q)
       2'd0: tick_mask = 32'h0;
       2'd1: tick_mask = 32'h1;
       2'd2: tick_mask = 32'h3;
@@ -233,24 +391,190 @@ module tpb_enqueue
     endcase
   end
 
-  assign release_ceiling = (p0_release_q + tick_mask) & ~tick_mask;
-  assign release_distance = release_ceiling - (now & ~tick_mask);
-  assign ticks_ahead = TIME_BITS'($signed(release_distance) >>> cfg_tick_shift);
+  // Register the gaps between copies
+  always_ff @(posedge clk) begin
+    tick_gap_q <= dup_gap_q;
+    release_gap_q <= 6'(dup_gap_q) << tick_shift_q;
+  end
 
-  // Register the ticks ahead with the tick they count from
-  assign p1_take = !p1_valid_q || p2_take;
+  assign tick_gap = TIME_BITS'(tick_gap_q);
+  assign release_gap = TIME_BITS'(release_gap_q);
+
+  // Keep copies of the time base
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_target_q <= 26'd3;
+    end else begin
+      list_target_q <= service_epoch_q + 26'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    previous_now_q <= now;
+    service_tick_q <= service_tick;
+    service_epoch_q <= service_epoch;
+    service_before_q <= service_tick_q[WINDOW_BITS-1:0];
+    service_one_q <= service_tick_q[WINDOW_BITS-1:0] + 10'd1;
+    service_two_q <= service_tick_q[WINDOW_BITS-1:0] + 10'd2;
+  end
+
+  // Measure how far the service tick moved in the last two cycles
+  assign service_moved_one = service_tick[WINDOW_BITS-1:0] == service_one_q;
+  assign service_moved_two = service_tick[WINDOW_BITS-1:0] == service_two_q;
+  assign service_known = service_moved_one || service_moved_two
+                         || (service_tick[WINDOW_BITS-1:0] == service_before_q);
+
+  assign service_slot = service_tick[SLOT_BITS-1:0];
+
+  // Stall the issue, lookup and write stages
+  assign write_go = write_ready && !shift_select;
+  assign p6_fire = p6_valid_q && write_go;
+  assign p6_done = p6_fire && p6_last_q;
+  assign p6_free = !p6_valid_q || p6_done;
+  assign p5_free = pipe_open_q || (write_go && p6_last_q);
+  assign p4_ready = p4_valid_q && cache_ready_q && !(p4_far_q && shift_pending_q);
+  assign p4_fire = p4_ready && !shift_select && p5_free;
+
+  // Keep the write and lookup stages' state for the stalls in flops
+  assign p5_valid_next = p5_free ? p4_fire : p5_valid_q;
+  assign p5_far_next = p4_fire ? p4_far_q : p5_far_q;
+  assign p6_valid_next = p6_free ? p5_valid_q : p6_valid_q;
+  assign p6_far_next = (p6_free && p5_valid_q) ? p5_far_q : p6_far_q;
+  assign p6_phase_next = !p6_free && (p6_phase_q || p6_fire);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pipe_open_q <= 1'b1;
+      p6_last_q <= 1'b1;
+      far_stages_q <= 1'b0;
+    end else begin
+      pipe_open_q <= !p5_valid_next || !p6_valid_next;
+      p6_last_q <= !p6_far_next || p6_phase_next;
+      far_stages_q <= (p5_valid_next && p5_far_next) || (p6_valid_next && p6_far_next);
+    end
+  end
+
+  // Move the packet stages
+  // A packet stage moves when a stage at or after it is empty or the issue
+  // stage finishes a packet. chain_full_q keeps the first condition in flops,
+  // so the late term passes one gate on its way to every stage.
+  assign p4_last = p4_far_q || (p4_left_q == 4'd0);
+  assign p4_done = p4_fire && p4_last;
+  assign p4_take = !p4_valid_q || p4_done;
+  assign p3_take = !chain_full_q[3] || p4_done;
+  assign p2_take = !chain_full_q[2] || p4_done;
+  assign p1_take = !chain_full_q[1] || p4_done;
+  assign p0_load = !chain_full_q[0] || p4_done;
+
+  // Track which stages will hold a packet
+  assign valid_next[4] = p4_take ? p3_valid_q : p4_valid_q;
+  assign valid_next[3] = p3_take ? p2_valid_q : p3_valid_q;
+  assign valid_next[2] = p2_take ? p1_valid_q : p2_valid_q;
+  assign valid_next[1] = p1_take ? p0_valid_q : p1_valid_q;
+  assign valid_next[0] = p0_load ? (skid_valid_q || input_valid) : p0_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_full_q <= '0;
+    end else begin
+      chain_full_q[3] <= valid_next[3] && valid_next[4];
+      chain_full_q[2] <= valid_next[2] && valid_next[3] && valid_next[4];
+      chain_full_q[1] <= valid_next[1] && valid_next[2] && valid_next[3] && valid_next[4];
+      chain_full_q[0] <= &valid_next;
+    end
+  end
+
+  // Take one packet, diverted first, then stage-in, then ingress
+  // The skid register keeps the readies in flops, and a packet that arrives
+  // while the input stage stalls waits there.
+  assign so_div_ready = !skid_valid_q;
+  assign si_pkt_ready = !skid_valid_q && !so_div_valid;
+  assign in_pkt_ready = !skid_valid_q && !so_div_valid && !si_pkt_valid;
+  assign input_valid = !skid_valid_q && (so_div_valid || si_pkt_valid || in_pkt_valid);
+
+  always_comb begin
+    if (so_div_valid) begin
+      input_head = so_div_head;
+      input_release = so_div_release;
+      input_copies = so_div_copies;
+      input_last_bytes = so_div_last_bytes;
+      input_cells = so_div_cells;
+      input_discard = 1'b0;
+    end else if (si_pkt_valid) begin
+      input_head = si_pkt_head;
+      input_release = si_pkt_release;
+      input_copies = si_pkt_copies;
+      input_last_bytes = si_pkt_last_bytes;
+      input_cells = si_pkt_cells;
+      input_discard = 1'b0;
+    end else begin
+      input_head = in_pkt_head;
+      input_release = in_pkt_release;
+      input_copies = in_pkt_copies;
+      input_last_bytes = in_pkt_last_bytes;
+      input_cells = in_pkt_cells;
+      input_discard = in_pkt_discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p0_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      p0_valid_q <= valid_next[0];
+      if (p0_load) begin
+        skid_valid_q <= 1'b0;
+      end else if (input_valid) begin
+        skid_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid_q) begin
+      skid_head_q <= input_head;
+      skid_release_q <= input_release;
+      skid_copies_q <= input_copies;
+      skid_last_bytes_q <= input_last_bytes;
+      skid_cells_q <= input_cells;
+      skid_discard_q <= input_discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p0_load) begin
+      if (skid_valid_q) begin
+        p0_head_q <= skid_head_q;
+        p0_release_q <= skid_release_q;
+        p0_copies_q <= skid_copies_q;
+        p0_last_bytes_q <= skid_last_bytes_q;
+        p0_cells_q <= skid_cells_q;
+        p0_discard_q <= skid_discard_q;
+      end else begin
+        p0_head_q <= input_head;
+        p0_release_q <= input_release;
+        p0_copies_q <= input_copies;
+        p0_last_bytes_q <= input_last_bytes;
+        p0_cells_q <= input_cells;
+        p0_discard_q <= input_discard;
+      end
+    end
+  end
+
+  // Round the release time up to a tick, with the tick it counts from
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       p1_valid_q <= 1'b0;
-    end else if (p1_take) begin
-      p1_valid_q <= p0_valid_q;
+    end else begin
+      p1_valid_q <= valid_next[1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (p1_take) begin
-      p1_ahead_q <= ticks_ahead;
+      p1_ceiling_q <= (p0_release_q + tick_mask) & ~tick_mask;
+      p1_floor_q <= now & ~tick_mask;
       p1_base_q <= current_tick;
       p1_head_q <= p0_head_q;
       p1_release_q <= p0_release_q;
@@ -261,72 +585,209 @@ module tpb_enqueue
     end
   end
 
-  // Decide near or far by the first copy's epoch
-  assign first_tick = p1_base_q + p1_ahead_q;
-  assign epoch_gap = first_tick[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch;
-  assign near = p1_discard_q || $signed(epoch_gap) < 26'sd3;
-
-  // Load the issue stage
-  assign p2_take = !p2_valid_q || (p2_fire && p2_last);
+  // Count the ticks ahead
+  assign release_distance = p1_ceiling_q - p1_floor_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p2_valid_q <= 1'b0;
-    end else if (p2_take) begin
-      p2_valid_q <= p1_valid_q;
+    end else begin
+      p2_valid_q <= valid_next[2];
     end
   end
 
   always_ff @(posedge clk) begin
     if (p2_take) begin
-      p2_tick_q <= first_tick;
-      p2_release_q <= p1_release_q;
+      p2_ahead_q <= TIME_BITS'($signed(release_distance) >>> tick_shift_q);
+      p2_base_q <= p1_base_q;
+      p2_base_plus_q <= p1_base_q + tick_gap;
       p2_head_q <= p1_head_q;
+      p2_release_q <= p1_release_q;
       p2_copies_q <= p1_copies_q;
       p2_last_bytes_q <= p1_last_bytes_q;
       p2_cells_q <= p1_cells_q;
       p2_discard_q <= p1_discard_q;
-      p2_far_q <= !near;
-      p2_phase_q <= 1'b0;
-      if (p1_discard_q || (p1_copies_q == 4'd0)) begin
-        p2_left_q <= 4'd0;
-      end else begin
-        p2_left_q <= p1_copies_q - 4'd1;
-      end
-    end else if (near_fire) begin
-      p2_tick_q <= p2_tick_q + TIME_BITS'(cfg_dup_gap);
-      p2_release_q <= p2_release_q + (TIME_BITS'(cfg_dup_gap) << cfg_tick_shift);
-      p2_left_q <= p2_left_q - 4'd1;
-    end else if (far_first_fire) begin
-      p2_phase_q <= 1'b1;
-      p2_extension_q <= cache_first;
-      p2_spare_q <= cache_second;
     end
   end
 
+  // Add the ticks ahead to their base
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p3_valid_q <= 1'b0;
+    end else begin
+      p3_valid_q <= valid_next[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p3_take) begin
+      p3_tick_q <= p2_base_q + p2_ahead_q;
+      p3_tick_plus_q <= p2_base_plus_q + p2_ahead_q;
+      p3_release_plus_q <= p2_release_q + release_gap;
+      p3_head_q <= p2_head_q;
+      p3_release_q <= p2_release_q;
+      p3_copies_q <= p2_copies_q;
+      p3_last_bytes_q <= p2_last_bytes_q;
+      p3_cells_q <= p2_cells_q;
+      p3_discard_q <= p2_discard_q;
+    end
+  end
+
+  // Decide near or far by the first copy's epoch
+  // The service epoch of the previous cycle can only be behind, so a packet
+  // found near here is near at its append too.
+  assign load_epoch_gap = p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch_q;
+  assign load_near = p3_discard_q || $signed(load_epoch_gap) < 26'sd3;
+
+  // Compare the copy of the next cycle with the service tick
+  // The flags tell whether the tick is at or behind, one ahead or two ahead.
+  assign load_gap = p3_tick_q - service_tick_q;
+  assign next_gap = p4_tick_plus_q - service_tick_q;
+  assign hold_gap = p4_tick_q - service_tick_q;
+  assign load_flags = {load_gap == 32'd2, load_gap == 32'd1, load_gap[TIME_BITS-1] || (p3_tick_q == service_tick_q)};
+  assign next_flags = {next_gap == 32'd2, next_gap == 32'd1, next_gap[TIME_BITS-1] || (p4_tick_plus_q == service_tick_q)};
+  assign hold_flags = {hold_gap == 32'd2, hold_gap == 32'd1, hold_gap[TIME_BITS-1] || (p4_tick_q == service_tick_q)};
+
+  // Count a copy late when its release time has passed as it issues
+  // now advances by one every cycle, so release - now is release + ~previous_now_q.
+  assign late_gap = p4_release_q + ~previous_now_q;
+
+  // Pick the flags of the copy now in the issue stage
+  // All three sets are registered and only the choice follows the stall, so
+  // the late stall signal never reaches the subtractors.
+  always_comb begin
+    case (flag_source_q)
+      2'd0: p4_flags = load_flags_q;
+      2'd1: p4_flags = next_flags_q;
+      default: p4_flags = hold_flags_q;
+    endcase
+  end
+
+  assign p4_behind = p4_flags[0];
+
   // Send a copy at or behind the slot in service to that slot
-  assign service_gap = p2_tick_q - service_tick;
-  assign to_service = p2_discard_q || service_gap[TIME_BITS-1] || (service_gap == '0);
-  assign lookup_slot = to_service ? service_tick[SLOT_BITS-1:0] : p2_tick_q[SLOT_BITS-1:0];
-  assign late_gap = p2_release_q - now;
-  assign copy_late = !p2_discard_q && late_gap[TIME_BITS-1];
+  // The flags compare the copy with the service tick of two cycles ago, which
+  // moves at most 255 ticks a cycle. A copy not behind it is therefore within
+  // 512 ticks of the live tick, and ten bits decide the target.
+  assign to_service = p4_discard_q || p4_behind
+                      || !window_negative(service_tick[WINDOW_BITS-1:0], p4_tick_q[WINDOW_BITS-1:0]);
 
-  // Fire one descriptor write a cycle
-  assign near_fire = p2_valid_q && !p2_far_q && write_ready && (cache_count_q >= 4'd2) && !shift_write;
-  assign far_first_fire = p2_valid_q && p2_far_q && !p2_phase_q && write_ready && (cache_count_q >= 4'd2) && !shift_pending;
-  assign far_second_fire = p2_valid_q && p2_far_q && p2_phase_q && write_ready;
-  assign p2_fire = near_fire || far_first_fire || far_second_fire;
-  assign p2_last = p2_far_q ? p2_phase_q : (p2_left_q == 4'd0);
+  // Hold the slot in service open for a copy that may issue to it
+  // Equalities with the live tick decide this unless the tick jumped, and then
+  // the close waits a cycle.
+  assign maybe_service = p4_discard_q || p4_behind || !service_known
+                         || (p4_flags[1] && (service_moved_one || service_moved_two))
+                         || (p4_flags[2] && service_moved_two);
 
-  assign append_to_service = near_fire && to_service;
+  // Issue one copy a cycle with its two descriptors in hand
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p4_valid_q <= 1'b0;
+    end else begin
+      p4_valid_q <= valid_next[4];
+    end
+  end
 
-  // Show the scheduler a copy waiting for a slot ahead of service
-  assign issue_ahead = p2_valid_q && !p2_far_q && !to_service;
-  assign issue_slot = p2_tick_q[SLOT_BITS-1:0];
-  assign ev_late = near_fire && copy_late;
+  always_ff @(posedge clk) begin
+    if (p4_take) begin
+      p4_tick_q <= p3_tick_q;
+      p4_tick_plus_q <= p3_tick_plus_q;
+      p4_release_q <= p3_release_q;
+      p4_release_plus_q <= p3_release_plus_q;
+      p4_head_q <= p3_head_q;
+      p4_copies_q <= p3_copies_q;
+      p4_last_bytes_q <= p3_last_bytes_q;
+      p4_cells_q <= p3_cells_q;
+      p4_discard_q <= p3_discard_q;
+      p4_far_q <= !load_near;
+      if (p3_discard_q || (p3_copies_q == 4'd0)) begin
+        p4_left_q <= 4'd0;
+      end else begin
+        p4_left_q <= p3_copies_q - 4'd1;
+      end
+    end else if (p4_fire) begin
+      p4_tick_q <= p4_tick_plus_q;
+      p4_tick_plus_q <= p4_tick_plus_q + tick_gap;
+      p4_release_q <= p4_release_plus_q;
+      p4_release_plus_q <= p4_release_plus_q + release_gap;
+      p4_left_q <= p4_left_q - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_flags_q <= load_flags;
+    next_flags_q <= next_flags;
+    hold_flags_q <= hold_flags;
+    if (p4_take) begin
+      flag_source_q <= 2'd0;
+    end else if (p4_fire) begin
+      flag_source_q <= 2'd1;
+    end else begin
+      flag_source_q <= 2'd2;
+    end
+  end
+
+  // Show the scheduler the copy waiting to issue and the copy issued
+  // A copy that turns out to be at the slot in service still shows as ahead,
+  // which only holds back a jump in a cycle whose close it already blocks.
+  assign issue_ahead = p4_valid_q && !p4_far_q && !p4_discard_q && !p4_behind;
+  assign issue_slot = p4_tick_q[SLOT_BITS-1:0];
+  assign commit_valid = p4_fire && !p4_far_q && !p4_discard_q && !p4_behind;
+  assign commit_slot = p4_tick_q[SLOT_BITS-1:0];
+
+  // Hold the slot in service open for every copy issued to it
+  assign append_to_service = (p4_fire && !p4_far_q && maybe_service)
+                             || (p5_valid_q && !p5_far_q && (p5_slot == service_slot))
+                             || (p6_valid_q && !p6_far_q && (p6_slot_q == service_slot));
+
+  // Register the issued copy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p5_valid_q <= 1'b0;
+    end else begin
+      p5_valid_q <= p5_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p4_fire) begin
+      p5_far_q <= p4_far_q;
+      p5_to_service_q <= to_service;
+      p5_service_slot_q <= service_slot;
+      p5_tick_slot_q <= p4_tick_q[SLOT_BITS-1:0];
+      for (int i = 0; i < 16; i++) begin
+        p5_service_group_q[i] <= service_slot[SLOT_BITS-1:4] == 4'(i);
+        p5_service_index_q[i] <= service_slot[3:0] == 4'(i);
+        p5_tick_group_q[i] <= p4_tick_q[SLOT_BITS-1:4] == 4'(i);
+        p5_tick_index_q[i] <= p4_tick_q[3:0] == 4'(i);
+      end
+      p5_epoch_q <= p4_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
+      p5_release_q <= p4_release_q;
+      p5_head_q <= p4_head_q;
+      p5_copies_q <= p4_copies_q;
+      p5_last_bytes_q <= p4_last_bytes_q;
+      p5_cells_q <= p4_cells_q;
+      p5_discard_q <= p4_discard_q;
+      p5_late_q <= !p4_discard_q && late_gap[TIME_BITS-1];
+      p5_first_q <= cache_first;
+      p5_second_q <= cache_second;
+    end
+  end
+
+  // Settle the target slot of the issued copy
+  // The issue stage registers its choice with both candidates, so the live
+  // service compare ends at a single flop.
+  assign p5_slot = p5_to_service_q ? p5_service_slot_q : p5_tick_slot_q;
+
+  // Look up the tail, taking the append in the write stage first
+  assign lookup_valid = p5_valid_q && !p5_far_q;
+  assign lookup_slot = p5_slot;
+  assign lookup_group = p5_to_service_q ? p5_service_group_q : p5_tick_group_q;
+  assign lookup_index = p5_to_service_q ? p5_service_index_q : p5_tick_index_q;
+  assign lookup_forward = p6_valid_q && !p6_far_q && (p6_slot_q == p5_slot);
 
   // Choose the far list by epoch offset
-  assign list_offset = p2_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS] - list_base_q;
+  assign list_offset = p5_epoch_q - list_base_q;
 
   always_comb begin
     if (list_offset[EPOCH_BITS-1]) begin
@@ -338,87 +799,176 @@ module tpb_enqueue
     end
   end
 
+  // Register the lookup
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p6_valid_q <= 1'b0;
+      p6_phase_q <= 1'b0;
+    end else begin
+      p6_valid_q <= p6_valid_next;
+      p6_phase_q <= p6_phase_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p6_free && p5_valid_q) begin
+      p6_far_q <= p5_far_q;
+      p6_slot_q <= p5_slot;
+      p6_nonempty_q <= lookup_forward || lookup_nonempty;
+      p6_tail_q <= lookup_forward ? p6_new_tail : lookup_tail;
+      p6_list_q <= far_list;
+      p6_release_q <= p5_release_q;
+      p6_head_q <= p5_head_q;
+      p6_copies_q <= p5_copies_q;
+      p6_last_bytes_q <= p5_last_bytes_q;
+      p6_cells_q <= p5_cells_q;
+      p6_discard_q <= p5_discard_q;
+      p6_late_q <= p5_late_q;
+      p6_first_q <= p5_first_q;
+      p6_second_q <= p5_second_q;
+    end
+  end
+
+  // Link a new placeholder behind the copy
+  assign p6_new_tail = p6_nonempty_q ? p6_first_q : p6_second_q;
+
   // Build the descriptor words
   always_comb begin
     near_word = '0;
-    near_word.late = copy_late;
-    near_word.discard = p2_discard_q;
-    near_word.copies = p2_copies_q;
-    near_word.head = p2_head_q;
-    near_word.next = lookup_nonempty ? cache_first : cache_second;
+    near_word.late = p6_late_q;
+    near_word.discard = p6_discard_q;
+    near_word.copies = p6_copies_q;
+    near_word.head = p6_head_q;
+    near_word.next = p6_new_tail;
 
     extension_word = '0;
-    extension_word.cells = p2_cells_q;
-    extension_word.next = cache_second;
+    extension_word.cells = p6_cells_q;
+    extension_word.next = p6_second_q;
 
     far_word = '0;
-    far_word.release_time = p2_release_q;
-    far_word.last_bytes = p2_last_bytes_q;
-    far_word.copies = p2_copies_q;
-    far_word.head = p2_head_q;
-    far_word.next = p2_extension_q;
+    far_word.release_time = p6_release_q;
+    far_word.last_bytes = p6_last_bytes_q;
+    far_word.copies = p6_copies_q;
+    far_word.head = p6_head_q;
+    far_word.next = p6_first_q;
 
     // A link word has no copies and only joins two far lists
     link_word = '0;
     link_word.next = far_head_q[1];
   end
 
-  // Drive the descriptor write and the calendar append
+  // Drive the descriptor write
+  // The word is chosen from flops alone, and write_ready only gates the valid.
+  assign write_valid = write_ready && (shift_select || p6_valid_q);
+
   always_comb begin
-    write_valid = 1'b0;
-    write_ptr = cache_first;
-    write_data = near_word;
-    append_valid = 1'b0;
-    append_slot = lookup_slot;
-    append_tail = lookup_nonempty ? cache_first : cache_second;
-    append_head_valid = !lookup_nonempty;
-    append_head = cache_first;
-    if (shift_write) begin
-      write_valid = 1'b1;
+    if (shift_select) begin
       write_ptr = far_tail_q[0];
       write_data = link_word;
-    end else if (near_fire) begin
-      write_valid = 1'b1;
-      write_ptr = lookup_nonempty ? lookup_tail : cache_first;
+    end else if (!p6_far_q) begin
+      write_ptr = p6_nonempty_q ? p6_tail_q : p6_first_q;
       write_data = near_word;
-      append_valid = 1'b1;
-    end else if (far_first_fire) begin
-      write_valid = 1'b1;
-      write_ptr = cache_first;
+    end else if (!p6_phase_q) begin
+      write_ptr = p6_first_q;
       write_data = extension_word;
-    end else if (far_second_fire) begin
-      write_valid = 1'b1;
-      write_ptr = far_tail_q[far_list];
+    end else begin
+      write_ptr = far_tail_q[p6_list_q];
       write_data = far_word;
     end
   end
 
-  // Find the earliest non-empty far list
+  // Append to the calendar
+  assign append_valid = p6_fire && !p6_far_q;
+  assign append_pending = p6_valid_q && !p6_far_q;
+  assign append_slot = p6_slot_q;
+  assign append_tail = p6_new_tail;
+  assign append_head_valid = !p6_nonempty_q;
+  assign append_head = p6_first_q;
+
+  // Count the late copies
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_late_q <= 1'b0;
+    end else begin
+      ev_late_q <= append_valid && p6_late_q;
+    end
+  end
+
+  assign ev_late = ev_late_q;
+
+  // Update the far lists
   always_comb begin
-    first_list = 3'd0;
-    for (int k = FAR_LISTS - 1; k >= 0; k--) begin
-      far_nonempty[k] = far_head_q[k] != far_tail_q[k];
-      if (far_nonempty[k]) begin
-        first_list = 3'(k);
+    for (int k = 0; k < FAR_LISTS; k++) begin
+      far_head_next[k] = far_head_q[k];
+      far_tail_next[k] = far_tail_q[k];
+    end
+    if (far_pop_done) begin
+      far_head_next[pop_list_q] = far_pop_next;
+    end
+    if (p6_fire && p6_far_q && p6_phase_q) begin
+      far_tail_next[p6_list_q] = p6_second_q;
+    end
+    if (shift_now) begin
+      for (int k = 1; k < FAR_LISTS - 1; k++) begin
+        far_head_next[k] = far_head_q[k + 1];
+        far_tail_next[k] = far_tail_q[k + 1];
+      end
+      if (!far_nonempty_q[0]) begin
+        far_head_next[0] = far_head_q[1];
+        far_tail_next[0] = far_tail_q[1];
+        far_head_next[FAR_LISTS - 1] = far_tail_q[0];
+        far_tail_next[FAR_LISTS - 1] = far_tail_q[0];
+      end else if (!far_nonempty_q[1]) begin
+        far_head_next[FAR_LISTS - 1] = far_tail_q[1];
+        far_tail_next[FAR_LISTS - 1] = far_tail_q[1];
+      end else begin
+        far_tail_next[0] = far_tail_q[1];
+        far_head_next[FAR_LISTS - 1] = cache_first;
+        far_tail_next[FAR_LISTS - 1] = cache_first;
       end
     end
   end
 
-  assign far_pop_valid = !pop_busy_q && !shift_pending && (|far_nonempty);
-  assign far_pop_head = far_head_q[first_list];
-  assign far_pop_nearest = far_nonempty[0];
+  // Jump the base with every list empty, because a TICK_SHIFT change renumbers the epochs
+  always_comb begin
+    list_base_next = list_base_q;
+    if (shift_now) begin
+      list_base_next = (|far_nonempty_q) ? list_base_q + 26'd1 : list_target_q;
+    end
+  end
+
+  // Find the earliest non-empty far list of the next cycle
+  always_comb begin
+    first_list_next = 3'd0;
+    for (int k = FAR_LISTS - 1; k >= 0; k--) begin
+      far_nonempty_next[k] = far_head_next[k] != far_tail_next[k];
+      if (far_nonempty_next[k]) begin
+        first_list_next = 3'(k);
+      end
+    end
+  end
+
+  assign far_pop_valid = !pop_busy_q && !shift_pending_q && (|far_nonempty_q);
+  assign far_pop_head = far_head_q[first_list_q];
+  assign far_pop_nearest = far_nonempty_q[0];
 
   // Move the lists down once the service epoch advances
-  assign shift_pending = list_base_q != (service_epoch + 26'd3);
-  assign shift_merge = far_nonempty[0] && far_nonempty[1];
-  assign shift_now = shift_pending && !pop_busy_q && !(p2_valid_q && p2_far_q && p2_phase_q)
-                     && (!shift_merge || (write_ready && (cache_count_q >= 4'd1)));
-  assign shift_write = shift_now && shift_merge;
+  // A far packet in the lookup or write stage holds the shift, because its list
+  // number was taken against the current base.
+  assign shift_merge = far_nonempty_q[0] && far_nonempty_q[1];
+  assign shift_ready = shift_pending_q && !pop_busy_q && !far_stages_q;
+  assign shift_select = shift_ready && shift_merge && cache_any_q;
+  assign shift_write = shift_select && write_ready;
+  assign shift_now = shift_ready && (!shift_merge || shift_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pop_busy_q <= 1'b0;
+      pop_list_q <= 3'd0;
       list_base_q <= 26'd3;
+      shift_pending_q <= 1'b0;
+      far_nonempty_q <= '0;
+      first_list_q <= 3'd0;
       for (int k = 0; k < FAR_LISTS; k++) begin
         far_head_q[k] <= DESC_BITS'(k);
         far_tail_q[k] <= DESC_BITS'(k);
@@ -426,35 +976,18 @@ module tpb_enqueue
     end else begin
       if (far_pop_valid && far_pop_ready) begin
         pop_busy_q <= 1'b1;
-        pop_list_q <= first_list;
+        pop_list_q <= first_list_q;
       end
       if (far_pop_done) begin
         pop_busy_q <= 1'b0;
-        far_head_q[pop_list_q] <= far_pop_next;
       end
-      if (far_second_fire) begin
-        far_tail_q[far_list] <= p2_spare_q;
-      end
-      // Jump the base with every list empty, because a TICK_SHIFT change renumbers the epochs
-      if (shift_now) begin
-        list_base_q <= (|far_nonempty) ? list_base_q + 26'd1 : service_epoch + 26'd3;
-        for (int k = 1; k < FAR_LISTS - 1; k++) begin
-          far_head_q[k] <= far_head_q[k + 1];
-          far_tail_q[k] <= far_tail_q[k + 1];
-        end
-        if (!far_nonempty[0]) begin
-          far_head_q[0] <= far_head_q[1];
-          far_tail_q[0] <= far_tail_q[1];
-          far_head_q[FAR_LISTS - 1] <= far_tail_q[0];
-          far_tail_q[FAR_LISTS - 1] <= far_tail_q[0];
-        end else if (!far_nonempty[1]) begin
-          far_head_q[FAR_LISTS - 1] <= far_tail_q[1];
-          far_tail_q[FAR_LISTS - 1] <= far_tail_q[1];
-        end else begin
-          far_tail_q[0] <= far_tail_q[1];
-          far_head_q[FAR_LISTS - 1] <= cache_first;
-          far_tail_q[FAR_LISTS - 1] <= cache_first;
-        end
+      list_base_q <= list_base_next;
+      shift_pending_q <= list_base_next != (service_epoch_q + 26'd3);
+      far_nonempty_q <= far_nonempty_next;
+      first_list_q <= first_list_next;
+      for (int k = 0; k < FAR_LISTS; k++) begin
+        far_head_q[k] <= far_head_next[k];
+        far_tail_q[k] <= far_tail_next[k];
       end
     end
   end
@@ -464,87 +997,165 @@ module tpb_enqueue
     take_count = 2'd0;
     if (shift_write) begin
       take_count = 2'd1;
-    end else if (near_fire) begin
-      take_count = lookup_nonempty ? 2'd1 : 2'd2;
-    end else if (far_first_fire) begin
+    end else if (p4_fire) begin
       take_count = 2'd2;
     end
   end
 
-  // Find a free descriptor in each half of the bitmap
+  // Find the first non-empty word of each quarter
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      logic word_found;
-      logic [2:0] word_index;
-      logic [WORD_BITS-1:0] word;
-      logic [5:0] bit_index;
-      word_found = 1'b0;
-      word_index = '0;
-      for (int w = HALF_WORDS - 1; w >= 0; w--) begin
-        if (|bitmap_q[h * HALF_BITS + w * WORD_BITS +: WORD_BITS]) begin
-          word_found = 1'b1;
-          word_index = 3'(w);
+    for (int q = 0; q < QUARTERS; q++) begin
+      word_index_next[q] = '0;
+      for (int w = QUARTER_WORDS - 1; w >= 0; w--) begin
+        if (|bitmap_q[q * QUARTER_BITS + w * WORD_BITS +: WORD_BITS]) begin
+          word_index_next[q] = 3'(w);
         end
       end
-      word = bitmap_q[h * HALF_BITS + 32'(word_index) * WORD_BITS +: WORD_BITS];
-      bit_index = '0;
-      for (int b = WORD_BITS - 1; b >= 0; b--) begin
-        if (word[b]) begin
-          bit_index = 6'(b);
-        end
-      end
-      extract_valid[h] = word_found;
-      extract_ptr[h] = {1'(h), word_index, bit_index};
     end
   end
 
-  // Refill the cache while it has room for two
-  assign extract_enable = cache_count_q <= 4'(CACHE_DEPTH - 2);
-  assign push_count = extract_enable ? 2'(extract_valid[0]) + 2'(extract_valid[1]) : 2'd0;
-  assign cache_first = cache_q[cache_read_q];
-  assign cache_second = cache_q[cache_read_q + 3'd1];
+  // Take the lowest free bit of each work word
+  // A quarter copies one bitmap word at a time and takes its bits in turn,
+  // clearing each in the bitmap as it goes. It copies the next word only once
+  // its copy is empty, so every bit it copies is still set in the bitmap.
+  assign push_enable = cache_count_q <= 5'(CACHE_DEPTH - QUARTERS);
+
+  always_comb begin
+    for (int q = 0; q < QUARTERS; q++) begin
+      lowest_free[q] = lowest_one(work_word_q[q]);
+      work_empty[q] = work_word_q[q] == '0;
+      extract[q] = !work_empty[q] && (!found_valid_q[q] || push_enable);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cache_read_q <= '0;
-      cache_write_q <= '0;
-      cache_count_q <= '0;
+      found_valid_q <= '0;
+      for (int q = 0; q < QUARTERS; q++) begin
+        word_index_q[q] <= '0;
+        work_word_q[q] <= '0;
+        work_index_q[q] <= '0;
+      end
     end else begin
-      cache_read_q <= cache_read_q + 3'(take_count);
-      cache_write_q <= cache_write_q + 3'(push_count);
-      cache_count_q <= cache_count_q + 4'(push_count) - 4'(take_count);
+      for (int q = 0; q < QUARTERS; q++) begin
+        word_index_q[q] <= word_index_next[q];
+        if (work_empty[q]) begin
+          work_word_q[q] <= bitmap_q[q * QUARTER_BITS + 32'(word_index_q[q]) * WORD_BITS +: WORD_BITS];
+          work_index_q[q] <= word_index_q[q];
+        end else if (extract[q]) begin
+          work_word_q[q] <= work_word_q[q] & ~lowest_free[q];
+        end
+        if (extract[q]) begin
+          found_valid_q[q] <= 1'b1;
+        end else if (push_enable) begin
+          found_valid_q[q] <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (extract_enable) begin
-      if (extract_valid[0]) begin
-        cache_q[cache_write_q] <= extract_ptr[0];
-      end
-      if (extract_valid[1]) begin
-        cache_q[cache_write_q + 3'(extract_valid[0])] <= extract_ptr[1];
+    for (int q = 0; q < QUARTERS; q++) begin
+      if (extract[q]) begin
+        found_ptr_q[q] <= {2'(q), work_index_q[q], one_hot_index(lowest_free[q])};
       end
     end
+  end
+
+  // Push the found descriptors into the cache
+  always_comb begin
+    push_count = '0;
+    for (int q = 0; q < QUARTERS; q++) begin
+      push_offset[q] = 4'(push_count);
+      push_count = push_count + 3'(found_valid_q[q]);
+    end
+    if (!push_enable) begin
+      push_count = '0;
+    end
+  end
+
+  // Read the cache through a one-hot pointer, which keeps its select fanout low
+  always_comb begin
+    cache_first = '0;
+    cache_second = '0;
+    for (int e = 0; e < CACHE_DEPTH; e++) begin
+      cache_first = cache_first | (cache_q[e] & {DESC_BITS{cache_read_q[e]}});
+      cache_second = cache_second | (cache_q[(e + 1) % CACHE_DEPTH] & {DESC_BITS{cache_read_q[e]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_read_q <= CACHE_DEPTH'(1);
+      cache_write_q <= '0;
+      cache_count_q <= '0;
+    end else begin
+      case (take_count)
+        2'd0: cache_read_q <= cache_read_q;
+        2'd1: cache_read_q <= {cache_read_q[CACHE_DEPTH-2:0], cache_read_q[CACHE_DEPTH-1]};
+        default: cache_read_q <= {cache_read_q[CACHE_DEPTH-3:0], cache_read_q[CACHE_DEPTH-1:CACHE_DEPTH-2]};
+      endcase
+      cache_write_q <= cache_write_q + 4'(push_count);
+      cache_count_q <= cache_count_next;
+    end
+  end
+
+  assign cache_count_next = cache_count_q + 5'(push_count) - 5'(take_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_ready_q <= 1'b0;
+      cache_any_q <= 1'b0;
+    end else begin
+      cache_ready_q <= cache_count_next >= 5'd2;
+      cache_any_q <= cache_count_next >= 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_enable) begin
+      for (int q = 0; q < QUARTERS; q++) begin
+        if (found_valid_q[q]) begin
+          cache_q[cache_write_q + push_offset[q]] <= found_ptr_q[q];
+        end
+      end
+    end
+  end
+
+  // Register the returned descriptors before they reach the bitmap
+  // The spare descriptor of a copy appended to a non-empty slot goes back too.
+  assign return_valid = p6_fire && !p6_far_q && p6_nonempty_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid_q <= '0;
+    end else begin
+      free_valid_q <= {return_valid, stage_free_valid, close_free_valid, walk_free_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_ptr_q[0] <= walk_free_ptr;
+    free_ptr_q[1] <= close_free_ptr;
+    free_ptr_q[2] <= stage_free_ptr;
+    free_ptr_q[3] <= p6_second_q;
   end
 
   // Clear the taken bits and set the returned ones
   always_comb begin
     bitmap_next = bitmap_q;
-    if (extract_enable) begin
-      for (int h = 0; h < 2; h++) begin
-        if (extract_valid[h]) begin
-          bitmap_next[extract_ptr[h]] = 1'b0;
+    for (int q = 0; q < QUARTERS; q++) begin
+      for (int w = 0; w < QUARTER_WORDS; w++) begin
+        if (extract[q] && (work_index_q[q] == 3'(w))) begin
+          bitmap_next[q * QUARTER_BITS + w * WORD_BITS +: WORD_BITS] =
+            bitmap_q[q * QUARTER_BITS + w * WORD_BITS +: WORD_BITS] & ~lowest_free[q];
         end
       end
     end
-    if (walk_free_valid) begin
-      bitmap_next[walk_free_ptr] = 1'b1;
-    end
-    if (close_free_valid) begin
-      bitmap_next[close_free_ptr] = 1'b1;
-    end
-    if (stage_free_valid) begin
-      bitmap_next[stage_free_ptr] = 1'b1;
+    for (int f = 0; f < FREE_SOURCES; f++) begin
+      if (free_valid_q[f]) begin
+        bitmap_next[free_ptr_q[f]] = 1'b1;
+      end
     end
   end
 
@@ -558,8 +1169,16 @@ module tpb_enqueue
   end
 
   // Count the free descriptors
-  assign free_count = 2'(walk_free_valid) + 2'(close_free_valid) + 2'(stage_free_valid);
-  assign desc_free_next = desc_free_q + 11'(free_count) - 11'(take_count);
+  always_comb begin
+    free_count = '0;
+    for (int f = 0; f < FREE_SOURCES; f++) begin
+      free_count = free_count + 3'(free_valid_q[f]);
+    end
+  end
+
+  // Compare before the take, which is known late, and choose the result
+  assign desc_free_returned = desc_free_q + 11'(free_count);
+  assign desc_free_next = desc_free_returned - 11'(take_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -567,7 +1186,11 @@ module tpb_enqueue
       desc_room_q <= 1'b0;
     end else begin
       desc_free_q <= desc_free_next;
-      desc_room_q <= desc_free_next >= 11'(DESC_RESERVE);
+      case (take_count)
+        2'd0: desc_room_q <= desc_free_returned >= 11'(DESC_RESERVE);
+        2'd1: desc_room_q <= desc_free_returned >= 11'(DESC_RESERVE + 1);
+        default: desc_room_q <= desc_free_returned >= 11'(DESC_RESERVE + 2);
+      endcase
     end
   end
 

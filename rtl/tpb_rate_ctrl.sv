@@ -14,6 +14,7 @@ module tpb_rate_ctrl (
   output logic core_select,
   output logic rate_ack,
   output logic ports_open,
+  output logic ports_open_stage_in,
   output logic switching
 );
 
@@ -137,6 +138,17 @@ module tpb_rate_ctrl (
       ports_open <= 1'b0;
     end else begin
       ports_open <= state_next == STATE_OPEN && peer_match && !sweep_busy && config_loaded;
+    end
+  end
+
+  // Keep a copy for the stage-in engine
+  // The copy drives stg_rd_ready through one gate, away from the fan-out of the
+  // other units. Its block carries keep, because synthesis would merge it again.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ports_open_stage_in <= 1'b0;
+    end else begin
+      ports_open_stage_in <= state_next == STATE_OPEN && peer_match && !sweep_busy && config_loaded;
     end
   end
 

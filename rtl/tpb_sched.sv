@@ -8,8 +8,12 @@ module tpb_sched
   input  logic [1:0] cfg_tick_shift,
   input  logic ports_open,
 
-  // Time base
+  // Time base, with a registered copy for each consumer
   output logic [TIME_BITS-1:0] now,
+  output logic [TIME_BITS-1:0] now_ingress,
+  output logic [TIME_BITS-1:0] now_enqueue,
+  output logic [TIME_BITS-1:0] now_stage_out,
+  output logic [TIME_BITS-1:0] now_registers,
   output logic [TIME_BITS-1:0] current_tick,
   output logic [TIME_BITS-1:0] service_tick,
   output logic [EPOCH_BITS-1:0] service_epoch,
@@ -57,20 +61,39 @@ module tpb_sched
   output logic stg_rq_valid,
   input  logic stg_rq_ready,
   output logic [EPOCH_BITS-1:0] stg_rq_epoch,
-  input  logic burst_open,
-  input  logic [EPOCH_BITS-1:0] burst_epoch
+  input  logic [1:0] burst_open,
+  input  logic [1:0][EPOCH_BITS-1:0] burst_epoch
 );
 
   localparam int DUE_DEPTH = 4;
 
+  localparam int HALF_BITS = TIME_BITS / 2;
+
+  logic [HALF_BITS-1:0] now_low_q;
+  logic [HALF_BITS-1:0] now_high_q;
   logic [TIME_BITS-1:0] now_q;
+  logic [TIME_BITS-1:0] now_ingress_q;
+  logic [TIME_BITS-1:0] now_enqueue_q;
+  logic [TIME_BITS-1:0] now_stage_out_q;
+  logic [TIME_BITS-1:0] now_registers_q;
+  logic [TIME_BITS-1:0] service_tick_copy_q;
+  logic [HALF_BITS-1:0] tick_low_q;
+  logic [HALF_BITS-1:0] tick_high_q;
   logic [TIME_BITS-1:0] tick_q;
   logic [TIME_BITS-1:0] service_tick_q;
+  logic [TIME_BITS-1:0] service_tick_next;
   logic [1:0] tick_shift_q;
-  logic [1:0] tick_shift_next;
-  logic [TIME_BITS-1:0] now_next;
+  logic [2:0] tick_mask;
+  logic tick_step;
   logic [TIME_BITS-1:0] tick_next;
   logic realign;
+  logic realign_ready;
+  logic [1:0] realign_shift_q;
+  logic [1:0] realign_shift_early_q;
+  logic [TIME_BITS-1:0] realign_base_q;
+  logic [TIME_BITS-1:0] realign_tick_q;
+  logic [TIME_BITS-1:0] realign_ahead_q;
+  logic [EPOCH_BITS-1:0] realign_request_q;
   logic tick_ended;
 
   desc_ptr_t cur_q;
@@ -100,7 +123,8 @@ module tpb_sched
   logic lookahead_back_q;
   logic read_lookahead;
   logic read_lookahead_closing;
-  logic [TIME_BITS-1:0] jump_distance;
+  logic [SLOT_BITS:0] jump_distance;
+  logic [SLOT_BITS:0] lookahead_read_gap_q;
   logic [SLOT_BITS-1:0] issue_distance;
   logic issue_blocks;
   logic jump;
@@ -110,9 +134,10 @@ module tpb_sched
   logic lookahead_stop;
   logic [TIME_BITS-1:0] tick_room;
   logic [TIME_BITS-1:0] lookahead_gap;
+  logic lookahead_far;
   logic [3:0] lookahead_step;
   logic [TIME_BITS-1:0] lookahead_advanced;
-  logic [TIME_BITS-1:0] advanced_gap;
+  logic [SLOT_BITS:0] advanced_gap;
   logic [SLOT_BITS-1:0] append_distance;
   logic lookahead_clamp;
   logic [TIME_BITS-1:0] lookahead_kept;
@@ -132,34 +157,117 @@ module tpb_sched
   logic [EPOCH_BITS-1:0] request_limit;
   logic [EPOCH_BITS-1:0] request_gap;
   logic request_due;
+  logic request_due_q;
+  logic request_raise;
+  logic request_accept;
   logic request_blocked;
 
-  // Take a new TICK_SHIFT with the slot in service empty
+  // Count cycles in two halves
+  // Each half adds one on its own, and the upper half steps when the lower one
+  // is full, so no carry runs through all 32 bits. The counter keeps its own
+  // registers apart from the copies below.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now_low_q <= '0;
+      now_high_q <= '0;
+    end else begin
+      now_low_q <= now_low_q + 16'd1;
+      if (&now_low_q) begin
+        now_high_q <= now_high_q + 16'd1;
+      end
+    end
+  end
+
+  assign now_q = {now_high_q, now_low_q};
+
+  // Give each consumer its own copy of the time base
+  // The copies are loaded with the next count, so they equal now in every cycle.
+  // Their block carries keep, because synthesis would merge identical registers again.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now_ingress_q <= '0;
+      now_enqueue_q <= '0;
+      now_stage_out_q <= '0;
+      now_registers_q <= '0;
+    end else begin
+      now_ingress_q <= {(&now_low_q) ? now_high_q + 16'd1 : now_high_q, now_low_q + 16'd1};
+      now_enqueue_q <= {(&now_low_q) ? now_high_q + 16'd1 : now_high_q, now_low_q + 16'd1};
+      now_stage_out_q <= {(&now_low_q) ? now_high_q + 16'd1 : now_high_q, now_low_q + 16'd1};
+      now_registers_q <= {(&now_low_q) ? now_high_q + 16'd1 : now_high_q, now_low_q + 16'd1};
+    end
+  end
+
+  // Step the tick at each boundary of the count
+  always_comb begin
+    case (tick_shift_q)
+      2'd0: tick_mask = 3'h0;
+      2'd1: tick_mask = 3'h1;
+      2'd2: tick_mask = 3'h3;
+      default: tick_mask = 3'h7;
+    endcase
+  end
+
+  assign tick_step = &(now_low_q[2:0] | ~tick_mask);
+
+  // Count ticks in two halves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_low_q <= '0;
+      tick_high_q <= '0;
+    end else if (realign) begin
+      tick_low_q <= realign_tick_q[HALF_BITS-1:0];
+      tick_high_q <= realign_tick_q[TIME_BITS-1:HALF_BITS];
+    end else if (tick_step) begin
+      tick_low_q <= tick_low_q + 16'd1;
+      if (&tick_low_q) begin
+        tick_high_q <= tick_high_q + 16'd1;
+      end
+    end
+  end
+
+  assign tick_q = {tick_high_q, tick_low_q};
+  assign tick_next = tick_q + TIME_BITS'(tick_step);
+
+  // Prepare a realignment two cycles ahead
   // Ticks are numbered from now, so the tick, the slot in service and the
   // next epoch request all move to the new numbering at once. The block is
-  // idle, so only an empty slot or a placeholder can stand in service.
-  assign realign = (cfg_tick_shift != tick_shift_q) && !service_nonempty && !flight_q && !request_valid_q;
-  assign tick_shift_next = realign ? cfg_tick_shift : tick_shift_q;
+  // idle, so only an empty slot or a placeholder can stand in service. The
+  // new numbers are computed from the count two cycles early, and the
+  // decision a cycle early, from a state that no append, read or request
+  // could change in between. A close is allowed only onto an empty slot,
+  // because at TICK_SHIFT 0 an idle scheduler closes a slot in every cycle.
+  always_ff @(posedge clk) begin
+    realign_shift_early_q <= cfg_tick_shift;
+    realign_base_q <= (now_q + 32'd3) >> cfg_tick_shift;
+    realign_shift_q <= realign_shift_early_q;
+    realign_tick_q <= realign_base_q;
+    realign_ahead_q <= realign_base_q + 32'd1;
+    realign_request_q <= realign_base_q[TIME_BITS-1:EPOCH_TICKS_BITS] + 26'd2;
+  end
 
-  // Count cycles and ticks
-  assign now_next = now_q + 32'd1;
-  assign tick_next = now_next >> tick_shift_next;
+  assign realign_ready = (cfg_tick_shift != tick_shift_q) && (cfg_tick_shift == realign_shift_early_q)
+                         && !realign && !service_nonempty && !flight_q && !read1_valid && !(close && next_nonempty)
+                         && !append_valid && !request_valid_q && !request_raise;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      now_q <= '0;
-      tick_q <= '0;
+      realign <= 1'b0;
       tick_shift_q <= TICK_SHIFT_RESET;
     end else begin
-      now_q <= now_next;
-      tick_q <= tick_next;
-      tick_shift_q <= tick_shift_next;
+      realign <= realign_ready;
+      if (realign) begin
+        tick_shift_q <= realign_shift_q;
+      end
     end
   end
 
   assign now = now_q;
+  assign now_ingress = now_ingress_q;
+  assign now_enqueue = now_enqueue_q;
+  assign now_stage_out = now_stage_out_q;
+  assign now_registers = now_registers_q;
   assign current_tick = tick_q;
-  assign service_tick = service_tick_q;
+  assign service_tick = service_tick_copy_q;
   assign service_epoch = service_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
   assign service_slot = service_tick_q[SLOT_BITS-1:0];
   assign tick_ended = tick_q != service_tick_q;
@@ -168,10 +276,9 @@ module tpb_sched
   // The head of the lookahead slot was read in the previous cycle. A copy about
   // to be appended to a skipped slot holds the jump, because that slot would
   // then fill behind the slot in service.
-  assign jump_distance = lookahead_read_q - service_tick_q;
+  assign jump_distance = lookahead_read_gap_q;
   assign issue_distance = issue_slot - service_slot;
-  assign issue_blocks = issue_ahead && ((jump_distance[TIME_BITS-1:SLOT_BITS] != '0)
-                                        || (issue_distance < jump_distance[SLOT_BITS-1:0]));
+  assign issue_blocks = issue_ahead && (jump_distance[SLOT_BITS] || (issue_distance < jump_distance[SLOT_BITS-1:0]));
   assign jump = lookahead_read_valid_q && !lookahead_back_q && !issue_blocks;
   assign target_tick = jump ? lookahead_read_q : service_tick_q + 32'd1;
   assign next_slot = target_tick[SLOT_BITS-1:0];
@@ -219,18 +326,21 @@ module tpb_sched
   end
 
   // Decide the walk step
-  assign credit = (32'(due_count_q) + 32'(flight_q)) < DUE_DEPTH;
+  assign credit = (due_count_q + 3'(flight_q)) < 3'(DUE_DEPTH);
   assign at_tail = !walk_valid || (walk_ptr == service_tail);
   assign close = tick_ended && at_tail && !append_to_service;
   assign read_continue = walk_valid && !at_tail && credit;
   assign read_next_slot = close && next_nonempty && credit;
 
+  // Select the read address by the tail match alone
+  // A read at the tail is always the next slot's head, so the late append and
+  // tick terms of the close stay off the descriptor walk loop.
   assign read1_valid = read_continue || read_next_slot;
-  assign read1_ptr = close ? next_head : walk_ptr;
+  assign read1_ptr = at_tail ? next_head : walk_ptr;
 
   // Read the head of the lookahead slot, else of the slot after the target
-  assign read_lookahead = !realign && (advanced_gap[TIME_BITS-1:1] != '0);
-  assign read_lookahead_closing = !jump && (advanced_gap[TIME_BITS-1:1] != '0) && (advanced_gap != 32'd2);
+  assign read_lookahead = !realign && (advanced_gap > 9'd1);
+  assign read_lookahead_closing = !jump && (advanced_gap > 9'd2);
 
   always_comb begin
     if (close) begin
@@ -253,22 +363,40 @@ module tpb_sched
   assign walk_free_ptr = flight_ptr_q;
 
   // Advance the walk
-  always_ff @(posedge clk) begin
+  always_comb begin
+    if (realign) begin
+      service_tick_next = realign_tick_q;
+    end else if (close) begin
+      service_tick_next = target_tick;
+    end else begin
+      service_tick_next = service_tick_q;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       service_tick_q <= '0;
       cur_valid_q <= 1'b0;
       flight_q <= 1'b0;
     end else begin
       flight_q <= read1_valid;
+      service_tick_q <= service_tick_next;
       if (realign) begin
-        service_tick_q <= tick_next;
         cur_valid_q <= 1'b0;
       end else if (close) begin
-        service_tick_q <= target_tick;
         cur_valid_q <= next_nonempty && !read_next_slot;
       end else begin
         cur_valid_q <= walk_valid && !read_continue;
       end
+    end
+  end
+
+  // Keep a copy of the slot in service for the enqueue unit
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      service_tick_copy_q <= '0;
+    end else begin
+      service_tick_copy_q <= service_tick_next;
     end
   end
 
@@ -288,6 +416,7 @@ module tpb_sched
   assign lookahead_offset = lookahead_q[2:0];
   assign tick_room = tick_next - lookahead_q;
   assign lookahead_gap = lookahead_q - service_tick_q;
+  assign lookahead_far = lookahead_gap[TIME_BITS-1:SLOT_BITS] != '0;
 
   always_comb begin
     lookahead_run = 4'd0;
@@ -310,28 +439,30 @@ module tpb_sched
     end else if ((tick_room[TIME_BITS-2:3] == '0) && (4'(tick_room[2:0]) < lookahead_step)) begin
       lookahead_step = 4'(tick_room[2:0]);
     end
-    if (lookahead_gap[TIME_BITS-1:SLOT_BITS] != '0) begin
+    if (lookahead_far) begin
       lookahead_step = 4'd0;
     end else if ((8'd255 - lookahead_gap[SLOT_BITS-1:0]) < 8'(lookahead_step)) begin
       lookahead_step = 4'(8'd255 - lookahead_gap[SLOT_BITS-1:0]);
     end
   end
 
+  // Measure the advanced lookahead from the slot in service
+  // A lookahead 256 or more slots away never steps, so nine bits carry its distance.
   assign lookahead_advanced = lookahead_q + 32'(lookahead_step);
-  assign advanced_gap = lookahead_advanced - service_tick_q;
+  assign advanced_gap = lookahead_far ? 9'h100 : 9'(lookahead_gap[SLOT_BITS-1:0]) + 9'(lookahead_step);
 
   // Pull the lookahead back to a slot that an append fills
   assign append_distance = append_slot - service_slot;
   assign lookahead_clamp = append_valid && (append_distance != 8'd0)
-                       && (32'(append_distance) < advanced_gap);
+                       && (9'(append_distance) < advanced_gap);
   assign lookahead_kept = lookahead_clamp ? service_tick_q + 32'(append_distance) : lookahead_advanced;
 
   always_comb begin
     if (realign) begin
-      lookahead_next = tick_next + 32'd1;
+      lookahead_next = realign_ahead_q;
     end else if (close && jump) begin
       lookahead_next = lookahead_read_q + 32'd1;
-    end else if (close && (lookahead_kept == service_tick_q + 32'd1)) begin
+    end else if (close && (lookahead_clamp ? (append_distance == 8'd1) : (advanced_gap == 9'd1))) begin
       lookahead_next = service_tick_q + 32'd2;
     end else begin
       lookahead_next = lookahead_kept;
@@ -350,8 +481,11 @@ module tpb_sched
     end
   end
 
+  // Keep the distance of the read slot from the next slot in service
+  // A close without a jump moves the slot in service on by one.
   always_ff @(posedge clk) begin
     lookahead_read_q <= lookahead_advanced;
+    lookahead_read_gap_q <= (close && !advanced_gap[SLOT_BITS]) ? advanced_gap - 9'd1 : advanced_gap;
   end
 
   // Queue the due copies
@@ -388,23 +522,38 @@ module tpb_sched
   assign due_discard = due_discard_q[due_read_q];
 
   // Request each epoch two ahead of service, in order
+  // The comparison is registered, so a request rises a cycle after the service
+  // epoch reaches it. The stage-out engine diverts by the same registered epoch,
+  // so a burst it opens in that cycle is seen here before the request rises.
+  // The comparison is void in the cycle after a request is taken or realigned.
   assign request_limit = service_epoch + 26'd2;
   assign request_gap = request_limit - request_q;
   assign request_due = !request_gap[EPOCH_BITS-1];
-  assign request_blocked = burst_open && (burst_epoch == request_q);
+  assign request_accept = request_valid_q && stg_rq_ready;
+  assign request_blocked = (burst_open[0] && (burst_epoch[0] == request_q))
+                           || (burst_open[1] && (burst_epoch[1] == request_q));
+  assign request_raise = !realign && !request_valid_q && request_due_q && ports_open && !request_blocked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_due_q <= 1'b0;
+    end else begin
+      request_due_q <= request_due && !request_accept && !realign;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= 26'd2;
       request_valid_q <= 1'b0;
     end else if (realign) begin
-      request_q <= tick_next[TIME_BITS-1:EPOCH_TICKS_BITS] + 26'd2;
+      request_q <= realign_request_q;
     end else if (request_valid_q) begin
       if (stg_rq_ready) begin
         request_valid_q <= 1'b0;
         request_q <= request_q + 26'd1;
       end
-    end else if (request_due && ports_open && !request_blocked) begin
+    end else if (request_raise) begin
       request_valid_q <= 1'b1;
     end
   end

@@ -59,8 +59,8 @@ module tpb_stage_out
   output cell_t so_free_cell,
 
   // Epoch requests and status
-  output logic burst_open,
-  output logic [EPOCH_BITS-1:0] burst_epoch,
+  output logic [1:0] burst_open,
+  output logic [1:0][EPOCH_BITS-1:0] burst_epoch,
   input  logic request_raised,
   input  logic far_returned,
   output logic stage_busy,
@@ -70,7 +70,7 @@ module tpb_stage_out
 
   localparam int SKID_DEPTH = 2;
   localparam int BEAT_SLOTS = 3;
-  localparam int TAKE_AHEAD = 8;
+  localparam int TAKE_AHEAD = 9;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -98,18 +98,20 @@ module tpb_stage_out
   logic [7:0] cells_q;
   logic [TIME_BITS-1:0] ahead_q;
   logic [TIME_BITS-1:0] base_q;
+  logic [TIME_BITS-1:0] bias_q;
+  logic [TIME_BITS-1:0] tick_snapshot_q;
+  logic [EPOCH_BITS-1:0] packet_epoch_q;
+  logic [EPOCH_BITS-1:0] limit_q;
 
   /* verilator lint_off UNUSEDSIGNAL */
   far_desc_t far_word;
   far_extension_t extension_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [TIME_BITS-1:0] tick_mask;
-  logic [TIME_BITS-1:0] release_ceiling;
   logic [TIME_BITS-1:0] release_distance;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [TIME_BITS-1:0] first_tick;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [EPOCH_BITS-1:0] packet_epoch;
   logic [EPOCH_BITS-1:0] epoch_gap;
   logic requested;
   logic [7:0] packet_cells;
@@ -120,15 +122,13 @@ module tpb_stage_out
   burst_t burst_q [2];
   logic [1:0] burst_valid_q;
   logic [1:0] burst_started_q;
+  logic burst_head_q;
+  logic burst_tail;
   burst_t burst_new;
-  burst_t burst_next [2];
-  logic [1:0] burst_valid_next;
-  logic [1:0] burst_started_next;
   logic [1:0] burst_load;
   logic [1:0] burst_clock;
   logic burst_push;
   logic burst_pop;
-  logic [EPOCH_BITS-1:0] epoch_order;
 
   /* verilator lint_off UNUSEDSIGNAL */
   link_t arrival_link;
@@ -161,20 +161,22 @@ module tpb_stage_out
   logic [SKID_DEPTH-1:0] skid_last_q;
   cell_t skid_cell_q [SKID_DEPTH];
   logic [1:0] skid_count_q;
-  logic [1:0] skid_after_pop;
+  logic skid_read_q;
+  logic skid_write_q;
+  logic skid_empty_q;
   logic out_free;
   logic out_load;
   logic skid_push;
   logic skid_pop;
-  logic [SKID_DEPTH-1:0] skid_fill;
   logic [SKID_DEPTH-1:0] skid_load;
-  logic [DATA_BITS-1:0] skid_data_next [SKID_DEPTH];
-  logic [SKID_DEPTH-1:0] skid_last_next;
-  cell_t skid_cell_next [SKID_DEPTH];
   logic [SKID_DEPTH-1:0] skid_clock;
+  logic [DATA_BITS-1:0] out_data_next;
+  logic out_last_next;
+  cell_t out_cell_next;
   logic out_clock;
   logic beat_accepted;
   logic burst_end;
+  logic burst_end_q;
 
   logic so_free_valid_q;
   cell_t so_free_cell_q;
@@ -188,8 +190,8 @@ module tpb_stage_out
   // Only the list of the next epoch to request is taken earlier, so that its
   // packets can divert during a long burst. Any other early take could put a
   // later epoch ahead of a packet that reaches the nearest list meanwhile.
-  assign walk_ending = !burst_valid_q[1] && burst_started_q[0] && (left_q < 8'(TAKE_AHEAD));
-  assign far_pop_ready = (state_q == IDLE) && (!burst_valid_q[0] || walk_ending || far_pop_nearest);
+  assign walk_ending = !burst_valid_q[!burst_head_q] && burst_started_q[burst_head_q] && (left_q < 8'(TAKE_AHEAD));
+  assign far_pop_ready = (state_q == IDLE) && (!burst_valid_q[burst_head_q] || walk_ending || far_pop_nearest);
 
   // Read the far descriptor, then its extension
   assign read2_valid = (state_q == READ_FAR) || (state_q == READ_EXTENSION);
@@ -221,21 +223,33 @@ module tpb_stage_out
     endcase
   end
 
-  assign release_ceiling = (release_q + tick_mask) & ~tick_mask;
-  assign release_distance = release_ceiling - (now & ~tick_mask);
+  // Snapshot the time base with its tick
+  // The bias folds the rounding mask into the time, so the distance needs one
+  // subtraction. Both registers come from the same cycle, so their sum is exact.
+  always_ff @(posedge clk) begin
+    bias_q <= (now & ~tick_mask) - tick_mask;
+    tick_snapshot_q <= current_tick;
+  end
+
+  assign release_distance = release_q - bias_q;
+
+  // Register the epoch limit of the requests
+  // The limit trails the service epoch by a cycle. The scheduler raises a
+  // request a cycle later as well, so no burst opens after its request.
+  always_ff @(posedge clk) begin
+    limit_q <= service_epoch + 26'd3;
+  end
 
   // Divert a packet whose epoch the scheduler requests already
   assign first_tick = base_q + ahead_q;
-  assign packet_epoch = first_tick[TIME_BITS-1:EPOCH_TICKS_BITS];
-  assign epoch_gap = packet_epoch - service_epoch;
-  assign requested = $signed(epoch_gap) < 26'sd3;
+  assign epoch_gap = packet_epoch_q - limit_q;
+  assign requested = epoch_gap[EPOCH_BITS-1];
 
-  // Decide as the extension arrives, or later while the walk is busy.
-  // The tick distance registered during the extension read is already valid then.
+  // Decide once the epoch is registered, or later while the walk is busy
   // A packet waiting here is not yet open and still diverts once its epoch is requested.
-  assign decide = (state_q == WAIT_EXTENSION) || (state_q == EPOCH);
-  assign packet_cells = (state_q == WAIT_EXTENSION) ? extension_word.cells : cells_q;
-  assign burst_push = decide && !requested && (!burst_valid_q[0] || walk_ending);
+  assign decide = state_q == EPOCH;
+  assign packet_cells = cells_q;
+  assign burst_push = decide && !requested && (!burst_valid_q[burst_head_q] || walk_ending);
 
   // Step the packet state
   always_ff @(posedge clk) begin
@@ -265,7 +279,10 @@ module tpb_stage_out
             state_q <= WAIT_EXTENSION;
           end
         end
-        WAIT_EXTENSION, EPOCH: begin
+        WAIT_EXTENSION: begin
+          state_q <= EPOCH;
+        end
+        EPOCH: begin
           if (requested) begin
             state_q <= DIVERT;
           end else if (burst_push) begin
@@ -317,10 +334,11 @@ module tpb_stage_out
     last_bytes_q <= far_word.last_bytes;
   end
 
-  // Register the tick distance a cycle ahead of the epoch check
+  // Register the tick distance, then the epoch, ahead of the check
   always_ff @(posedge clk) begin
     ahead_q <= TIME_BITS'($signed(release_distance) >>> cfg_tick_shift);
-    base_q <= current_tick;
+    base_q <= tick_snapshot_q;
+    packet_epoch_q <= first_tick[TIME_BITS-1:EPOCH_TICKS_BITS];
   end
 
   // Divert to the enqueue unit
@@ -331,52 +349,26 @@ module tpb_stage_out
   assign so_div_last_bytes = last_bytes_q;
   assign so_div_cells = cells_q;
 
-  // Queue the open bursts.
-  // Entry 0 is the burst on the write channel and entry 1 the next one, which
-  // the chain walk may start before entry 0 has left. Each entry counts as an
-  // open burst from its decision until its last beat is accepted.
-  assign burst_new = '{epoch: packet_epoch,
+  // Queue the open bursts
+  // The two entries form a ring. The head is the burst on the write channel and
+  // the other entry the next one, which the chain walk may start before the head
+  // has left. Each entry counts as an open burst from its decision until its last
+  // beat is accepted. The head moves without shifting any entry, so the late
+  // stg_wr_ready steers only the valid flags and the head pointer.
+  assign burst_new = '{epoch: packet_epoch_q,
                        desc: '{zero: '0, cells: packet_cells, last_bytes: last_bytes_q, copies: copies_q, release_time: release_q},
                        head: head_q};
   assign burst_pop = burst_end;
+  assign burst_tail = burst_head_q ^ burst_valid_q[burst_head_q];
 
   // Pick the oldest burst the walk has not started
-  assign candidate_index = !(burst_valid_q[0] && !burst_started_q[0]);
+  assign candidate_index = (burst_valid_q[burst_head_q] && !burst_started_q[burst_head_q]) ? burst_head_q : !burst_head_q;
   assign candidate_valid = burst_valid_q[candidate_index] && !burst_started_q[candidate_index];
   assign candidate = burst_q[candidate_index];
 
   always_comb begin
-    logic [1:0] started;
-    started = burst_started_q;
-    if (start) begin
-      started[candidate_index] = 1'b1;
-    end
-    burst_next[0] = burst_new;
-    burst_next[1] = burst_new;
-    burst_valid_next = burst_valid_q;
-    burst_started_next = started;
-    burst_load = '0;
-
-    // Shift entry 1 down at the end of a burst
-    if (burst_pop) begin
-      burst_next[0] = burst_q[1];
-      burst_valid_next = {1'b0, burst_valid_q[1]};
-      burst_started_next = {1'b0, started[1]};
-      burst_load[0] = burst_valid_q[1];
-    end
-
-    // Append a new burst behind the open ones
-    if (burst_push) begin
-      if (burst_valid_next[0]) begin
-        burst_load[1] = 1'b1;
-        burst_valid_next[1] = 1'b1;
-        burst_started_next[1] = 1'b0;
-      end else begin
-        burst_next[0] = burst_new;
-        burst_load[0] = 1'b1;
-        burst_valid_next[0] = 1'b1;
-        burst_started_next[0] = 1'b0;
-      end
+    for (int i = 0; i < 2; i++) begin
+      burst_load[i] = burst_push && (burst_tail == 1'(i));
     end
   end
 
@@ -384,9 +376,21 @@ module tpb_stage_out
     if (!rst_n) begin
       burst_valid_q <= '0;
       burst_started_q <= '0;
+      burst_head_q <= 1'b0;
     end else begin
-      burst_valid_q <= burst_valid_next;
-      burst_started_q <= burst_started_next;
+      for (int i = 0; i < 2; i++) begin
+        if (burst_load[i]) begin
+          burst_valid_q[i] <= 1'b1;
+          burst_started_q[i] <= 1'b0;
+        end else if (burst_pop && (burst_head_q == 1'(i))) begin
+          burst_valid_q[i] <= 1'b0;
+        end else if (start && (candidate_index == 1'(i))) begin
+          burst_started_q[i] <= 1'b1;
+        end
+      end
+      if (burst_pop) begin
+        burst_head_q <= !burst_head_q;
+      end
     end
   end
 
@@ -402,7 +406,7 @@ module tpb_stage_out
     );
 
     always_ff @(posedge burst_clock[i]) begin
-      entry_q <= burst_next[i];
+      entry_q <= burst_new;
     end
 
     assign burst_q[i] = entry_q;
@@ -451,46 +455,61 @@ module tpb_stage_out
     end
   end
 
-  // Move beats through the skid entries to the output
+  // Move beats through the skid ring to the output
+  // Every arriving beat is written at the write pointer, whether or not it goes
+  // straight to the output, so the entry enables and the data selects come from
+  // registers. The late stg_wr_ready reaches only the output gate, the valid
+  // flags and the pointers.
   assign beat_accepted = out_valid_q && stg_wr_ready;
   assign burst_end = beat_accepted && out_last_q;
   assign out_free = !out_valid_q || stg_wr_ready;
-  assign out_load = out_free && ports_open && ((skid_count_q != 2'd0) || flight_q);
-  assign skid_pop = out_load && (skid_count_q != 2'd0);
-  assign skid_push = flight_q && !(out_load && (skid_count_q == 2'd0));
-  assign skid_after_pop = skid_count_q - 2'(skid_pop);
+  assign out_load = out_free && ports_open && (!skid_empty_q || flight_q);
+  assign skid_pop = out_load && !skid_empty_q;
+  assign skid_push = flight_q && !(out_load && skid_empty_q);
 
-  // Load an entry on a pop or a push
-  // The push wins, because it fills the entry that the pop has just emptied.
   always_comb begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      skid_fill[i] = skid_push && (skid_after_pop[0] == 1'(i));
-      skid_load[i] = skid_fill[i];
-      skid_data_next[i] = so_rd_data;
-      skid_last_next[i] = flight_last_q;
-      skid_cell_next[i] = flight_cell_q;
-    end
-    for (int i = 0; i < SKID_DEPTH - 1; i++) begin
-      skid_load[i] = skid_fill[i] || skid_pop;
-      if (!skid_fill[i]) begin
-        skid_data_next[i] = skid_data_q[i + 1];
-        skid_last_next[i] = skid_last_q[i + 1];
-        skid_cell_next[i] = skid_cell_q[i + 1];
-      end
+      skid_load[i] = flight_q && (skid_write_q == 1'(i));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
+      out_last_q <= 1'b0;
       skid_count_q <= '0;
+      skid_empty_q <= 1'b1;
+      skid_read_q <= 1'b0;
+      skid_write_q <= 1'b0;
     end else begin
       if (out_load) begin
         out_valid_q <= 1'b1;
+        out_last_q <= out_last_next;
       end else if (stg_wr_ready) begin
         out_valid_q <= 1'b0;
+        out_last_q <= 1'b0;
       end
-      skid_count_q <= skid_after_pop + 2'(skid_push);
+      skid_count_q <= skid_count_q - 2'(skid_pop) + 2'(skid_push);
+      skid_empty_q <= (skid_count_q - 2'(skid_pop) + 2'(skid_push)) == 2'd0;
+      if (skid_pop) begin
+        skid_read_q <= !skid_read_q;
+      end
+      if (skid_push) begin
+        skid_write_q <= !skid_write_q;
+      end
+    end
+  end
+
+  // Select the next output beat
+  always_comb begin
+    if (skid_empty_q) begin
+      out_data_next = so_rd_data;
+      out_last_next = flight_last_q;
+      out_cell_next = flight_cell_q;
+    end else begin
+      out_data_next = skid_data_q[skid_read_q];
+      out_last_next = skid_last_q[skid_read_q];
+      out_cell_next = skid_cell_q[skid_read_q];
     end
   end
 
@@ -503,15 +522,8 @@ module tpb_stage_out
   );
 
   always_ff @(posedge out_clock) begin
-    if (skid_count_q != 2'd0) begin
-      out_data_q <= skid_data_q[0];
-      out_last_q <= skid_last_q[0];
-      out_cell_q <= skid_cell_q[0];
-    end else begin
-      out_data_q <= so_rd_data;
-      out_last_q <= flight_last_q;
-      out_cell_q <= flight_cell_q;
-    end
+    out_data_q <= out_data_next;
+    out_cell_q <= out_cell_next;
   end
 
   // Gate each skid entry
@@ -528,9 +540,9 @@ module tpb_stage_out
     );
 
     always_ff @(posedge skid_clock[i]) begin
-      data_q <= skid_data_next[i];
-      last_q <= skid_last_next[i];
-      cell_q <= skid_cell_next[i];
+      data_q <= so_rd_data;
+      last_q <= flight_last_q;
+      cell_q <= flight_cell_q;
     end
 
     assign skid_data_q[i] = data_q;
@@ -540,21 +552,22 @@ module tpb_stage_out
 
   assign stg_wr_valid = out_valid_q;
   assign stg_wr_data = out_data_q;
-  // Mask the last flag, whose register has no reset and loads only on its gated clock
-  assign stg_wr_last = out_last_q && out_valid_q;
-  assign stg_wr_desc = burst_q[0].desc;
-  assign stg_wr_epoch = burst_q[0].epoch;
+  assign stg_wr_last = out_last_q;
+  assign stg_wr_desc = burst_q[burst_head_q].desc;
+  assign stg_wr_epoch = burst_q[burst_head_q].epoch;
 
   // Free each cell the controller accepts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       so_free_valid_q <= 1'b0;
       ev_far_out_q <= 1'b0;
+      burst_end_q <= 1'b0;
       far_outstanding_q <= '0;
     end else begin
       so_free_valid_q <= beat_accepted;
       ev_far_out_q <= burst_end;
-      far_outstanding_q <= far_outstanding_q + 16'(burst_end) - 16'(far_returned);
+      burst_end_q <= burst_end;
+      far_outstanding_q <= far_outstanding_q + 16'(burst_end_q) - 16'(far_returned);
     end
   end
 
@@ -567,12 +580,11 @@ module tpb_stage_out
   assign ev_far_out = ev_far_out_q;
   assign far_outstanding = far_outstanding_q;
 
-  // Report the earliest open burst
-  // Every open epoch is at or past the next epoch to request, so the earliest
-  // one is the only one that can hold the request back.
-  assign epoch_order = burst_q[1].epoch - burst_q[0].epoch;
-  assign burst_open = burst_valid_q[0];
-  assign burst_epoch = (burst_valid_q[1] && epoch_order[EPOCH_BITS-1]) ? burst_q[1].epoch : burst_q[0].epoch;
+  // Report the open bursts
+  // The scheduler holds the request of an epoch while either entry carries it.
+  assign burst_open = burst_valid_q;
+  assign burst_epoch[0] = burst_q[0].epoch;
+  assign burst_epoch[1] = burst_q[1].epoch;
   assign stage_busy = out_valid_q || request_raised;
 
 endmodule
