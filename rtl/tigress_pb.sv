@@ -135,12 +135,13 @@ module tigress_pb
   logic [NUM_BANKS-1:0] bank_si_lk_room;
 
   // Bank controls
-  logic [NUM_BANKS-1:0] bank_ce;
-  logic [NUM_BANKS-1:0] bank_we;
-  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_addr;
-  logic [NUM_BANKS-1:0] bank_write_ingress;
   logic [NUM_BANKS-1:0] bank_read;
   logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_read_index;
+  logic [NUM_BANKS-1:0] bank_in_busy;
+  logic [NUM_BANKS-1:0] bank_si_busy;
+  logic [NUM_BANKS-1:0] bank_in_load;
+  logic [NUM_BANKS-1:0] bank_si_load;
+  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_write_index;
   logic [NUM_BANKS-1:0][DATA_BITS-1:0] bank_rd_data;
   logic [NUM_BANKS-1:0][LINK_WORD_BITS-1:0] bank_rd_link;
 
@@ -417,12 +418,13 @@ module tigress_pb
     .cell_avail(cell_avail),
     .cell_next(cell_next),
     .cell_take(cell_take),
-    .bank_ce(bank_ce),
-    .bank_we(bank_we),
-    .bank_addr(bank_addr),
-    .bank_write_ingress(bank_write_ingress),
     .bank_read(bank_read),
     .bank_read_index(bank_read_index),
+    .bank_in_busy(bank_in_busy),
+    .bank_si_busy(bank_si_busy),
+    .bank_in_load(bank_in_load),
+    .bank_si_load(bank_si_load),
+    .bank_write_index(bank_write_index),
     .bank_rd_data(bank_rd_data),
     .bank_rd_link(bank_rd_link),
     .si_lk_bank(si_lk_cell[CELL_BITS-1:INDEX_BITS]),
@@ -437,14 +439,16 @@ module tigress_pb
     ) u_bank (
       .clk(core_clock),
       .rst_n(core_rst_sync_n),
-      .bank_ce(bank_ce[b]),
-      .bank_we(bank_we[b]),
-      .bank_addr(bank_addr[b]),
-      .bank_write_ingress(bank_write_ingress[b]),
-      .in_wr_data(in_wr_data),
-      .si_wr_data(si_wr_data),
+      .scan_en(scan_en),
       .bank_read(bank_read[b]),
       .bank_read_index(bank_read_index[b]),
+      .in_load(bank_in_load[b]),
+      .si_load(bank_si_load[b]),
+      .write_index(bank_write_index[b]),
+      .in_wr_data(in_wr_data),
+      .si_wr_data(si_wr_data),
+      .in_busy(bank_in_busy[b]),
+      .si_busy(bank_si_busy[b]),
       .rd_data(bank_rd_data[b]),
       .rd_link(bank_rd_link[b]),
       .in_lk_valid(in_lk_valid),
@@ -467,6 +471,8 @@ module tigress_pb
     .cell_avail(cell_avail),
     .cell_next(cell_next),
     .cell_take(cell_take),
+    .in_take(in_wr_grant),
+    .si_take(si_wr_grant),
     .eg_free_valid(eg_free_valid),
     .eg_free_cell(eg_free_cell),
     .so_free_valid(so_free_valid),

@@ -36,13 +36,16 @@ module tpb_bank_arbiter
   input  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] cell_next,
   output logic [NUM_BANKS-1:0] cell_take,
 
-  // Bank controls
-  output logic [NUM_BANKS-1:0] bank_ce,
-  output logic [NUM_BANKS-1:0] bank_we,
-  output logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_addr,
-  output logic [NUM_BANKS-1:0] bank_write_ingress,
+  // Bank reads
   output logic [NUM_BANKS-1:0] bank_read,
   output logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_read_index,
+
+  // Bank write registers
+  input  logic [NUM_BANKS-1:0] bank_in_busy,
+  input  logic [NUM_BANKS-1:0] bank_si_busy,
+  output logic [NUM_BANKS-1:0] bank_in_load,
+  output logic [NUM_BANKS-1:0] bank_si_load,
+  output logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_write_index,
 
   // Bank read data
   input  logic [NUM_BANKS-1:0][DATA_BITS-1:0] bank_rd_data,
@@ -61,7 +64,6 @@ module tpb_bank_arbiter
   logic [NUM_BANKS-1:0] eg_hit;
   logic [NUM_BANKS-1:0] so_want;
   logic [NUM_BANKS-1:0] so_hit;
-  logic [NUM_BANKS-1:0] reader;
   logic [NUM_BANKS-1:0] in_ok;
   logic [NUM_BANKS-1:0] si_ok;
   logic [NUM_BANKS-1:0][NUM_BANKS-1:0] in_block;
@@ -89,23 +91,33 @@ module tpb_bank_arbiter
       eg_hit[b] = eg_rd_valid && (eg_bank == BANK_BITS'(b));
       so_want[b] = so_rd_valid && (so_bank == BANK_BITS'(b));
       so_hit[b] = so_want[b] & !eg_hit[b];
-      reader[b] = eg_hit[b] | so_hit[b];
     end
   end
 
   assign so_rd_grant = |so_hit;
 
-  // Find the banks each writer may use
+  // Drive the read side of each bank
+  // Only the bank compare of a link just read reaches these outputs. A bank
+  // that no reader holds ignores the index.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      in_ok[b] = in_wr_valid & cell_avail[b] & !in_wr_avoid[b];
-      si_ok[b] = si_wr_valid & cell_avail[b] & !si_wr_avoid[b];
+      bank_read[b] = eg_hit[b] | so_hit[b];
+      bank_read_index[b] = eg_hit[b] ? eg_index : so_index;
+    end
+  end
+
+  // Find the banks each writer may use
+  // A write goes to the writer's own register in the bank, which the bank
+  // empties in a cycle that no reader holds it. So the writers never wait for
+  // the readers, and the grants come from registers alone.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      in_ok[b] = in_wr_valid & cell_avail[b] & !in_wr_avoid[b] & !bank_in_busy[b];
+      si_ok[b] = si_wr_valid & cell_avail[b] & !si_wr_avoid[b] & !bank_si_busy[b];
     end
   end
 
   // Mark the banks ahead in rotation
-  // Every term here comes from registers, so only the reader banks are late
-  // when the picks below are formed.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int c = 0; c < NUM_BANKS; c++) begin
@@ -118,19 +130,16 @@ module tpb_bank_arbiter
   // Pick the ingress bank
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      in_pick[b] = in_ok[b] & !reader[b];
-      for (int c = 0; c < NUM_BANKS; c++) begin
-        in_pick[b] = in_pick[b] & (!in_block[b][c] | reader[c]);
-      end
+      in_pick[b] = in_ok[b] & !(|in_block[b]);
     end
   end
 
   // Pick the stage-in bank from those left
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      si_pick[b] = si_ok[b] & !reader[b] & !in_pick[b];
+      si_pick[b] = si_ok[b] & !in_pick[b];
       for (int c = 0; c < NUM_BANKS; c++) begin
-        si_pick[b] = si_pick[b] & (!si_block[b][c] | reader[c] | in_pick[c]);
+        si_pick[b] = si_pick[b] & (!si_block[b][c] | in_pick[c]);
       end
     end
   end
@@ -149,25 +158,19 @@ module tpb_bank_arbiter
     end
   end
 
-  assign in_wr_grant = |in_pick;
-  assign si_wr_grant = |si_pick;
+  // Grant from the candidates, which is shallower than the picks
+  assign in_wr_grant = |in_ok;
+  assign si_wr_grant = |(si_ok & ~in_pick);
   assign in_wr_cell = {in_bank, in_index};
   assign si_wr_cell = {si_bank, si_index};
   assign cell_take = in_pick | si_pick;
 
-  // Drive the bank pins
-  // A bank that no reader holds always takes the head of its own free-cell
-  // cache as its address. The stage-out and cache choice is made first, so
-  // the egress decode, which comes from a link just read, meets only the
-  // last mux.
+  // Load the write registers
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_ce[b] = reader[b] | in_pick[b] | si_pick[b];
-      bank_we[b] = !reader[b];
-      bank_read[b] = reader[b];
-      bank_write_ingress[b] = in_pick[b];
-      bank_read_index[b] = eg_hit[b] ? eg_index : so_index;
-      bank_addr[b] = eg_hit[b] ? eg_index : (so_want[b] ? so_index : cell_next[b]);
+      bank_in_load[b] = in_pick[b];
+      bank_si_load[b] = si_pick[b];
+      bank_write_index[b] = cell_next[b];
     end
   end
 

@@ -45,7 +45,8 @@ module tpb_egress
   output logic ev_cell_out
 );
 
-  localparam int BEAT_BITS = DATA_BITS + KEEP_BITS + 1;
+  localparam int SIDE_BITS = 8;
+  localparam int BEAT_BITS = DATA_BITS + SIDE_BITS;
   localparam int FIFO_DEPTH = 2;
 
   // The upper link bits are always zero
@@ -65,7 +66,7 @@ module tpb_egress
   logic free_now;
   logic beat_in;
   logic [BEAT_BITS-1:0] beat;
-  logic [KEEP_BITS-1:0] last_keep;
+  logic [5:0] beat_bytes;
   logic out_free;
   logic load_from_fifo;
   logic bypass;
@@ -82,12 +83,12 @@ module tpb_egress
   logic hold_valid_q;
   cell_t hold_cell_q;
   cell_t copy_head_q;
-  logic [3:0] copy_copies_q;
+  logic [3:0] copy_last_count_q;
   logic copy_discard_q;
   logic last_copy_q;
   logic [1:0] beats_held_q;
   logic out_valid_q;
-  logic [KEEP_BITS:0] out_side_q;
+  logic [SIDE_BITS-1:0] out_side_q;
   logic [DATA_BITS-1:0] out_data_q;
   logic [FIFO_DEPTH-1:0] fifo_valid_q;
   logic [FIFO_DEPTH-1:0][BEAT_BITS-1:0] fifo_beat_q;
@@ -150,7 +151,7 @@ module tpb_egress
     end
     if (start) begin
       copy_head_q <= due_head;
-      copy_copies_q <= due_copies;
+      copy_last_count_q <= (due_copies == 4'd0) ? 4'd0 : due_copies - 4'd1;
     end
   end
 
@@ -160,7 +161,8 @@ module tpb_egress
 
   // Write the new count after the head read
   // The copy that finds copies-1 already sent is the last one and clears it.
-  assign count_is_last = ({1'b0, rc_sent} + 5'd1) >= {1'b0, copy_copies_q};
+  // The limit is formed at the start, so only a compare follows the read.
+  assign count_is_last = rc_sent >= copy_last_count_q;
   assign rc_wr_valid = rd_valid_q & rd_first_q & !rd_discard_q;
   assign rc_wr_head = copy_head_q;
   assign rc_wr_value = count_is_last ? 4'd0 : rc_sent + 4'd1;
@@ -190,14 +192,13 @@ module tpb_egress
   end
 
   // Form the beat
-  always_comb begin
-    for (int i = 0; i < KEEP_BITS; i++) begin
-      last_keep[i] = (i <= int'(link.bytes));
-    end
-  end
-
+  // A beat carries its byte count, and the output register expands it into
+  // the keep bits. So a link just read passes no decoder on its way into
+  // the FIFO. The top side bit marks a loaded beat, which keeps the keep bits
+  // low after reset.
   assign beat_in = rd_valid_q & !rd_discard_q;
-  assign beat = {link.last, link.last ? last_keep : {KEEP_BITS{1'b1}}, eg_rd_data};
+  assign beat_bytes = link.last ? link.bytes : 6'd63;
+  assign beat = {1'b1, link.last, beat_bytes, eg_rd_data};
 
   // Pass beats through the FIFO to the output register
   assign out_free = !out_valid_q | m_axis_tready;
@@ -225,7 +226,9 @@ module tpb_egress
   end
 
   // Load an entry on a shift or a push
-  // The push wins, because it fills the entry that the shift has just emptied.
+  // An entry takes the one above it when that one is full, and the new beat
+  // otherwise. The choice comes from registers, so the stream ready only
+  // reaches the gate enables.
   always_comb begin
     for (int i = 0; i < FIFO_DEPTH; i++) begin
       fifo_load[i] = fifo_fill[i];
@@ -233,7 +236,7 @@ module tpb_egress
     end
     for (int i = 0; i < FIFO_DEPTH - 1; i++) begin
       fifo_load[i] = fifo_fill[i] | load_from_fifo;
-      if (!fifo_fill[i]) begin
+      if (fifo_valid_q[i + 1]) begin
         fifo_beat_next[i] = fifo_beat_q[i + 1];
       end
     end
@@ -288,10 +291,12 @@ module tpb_egress
   );
 
   // Keep the side bands known after reset
+  // The output loads from the FIFO whenever it holds a beat, so the select is
+  // a register and the stream ready only reaches the gate enables.
   always_ff @(posedge out_side_clock) begin
     if (!rst_n) begin
       out_side_q <= '0;
-    end else if (load_from_fifo) begin
+    end else if (fifo_valid_q[0]) begin
       out_side_q <= fifo_beat_q[0][BEAT_BITS-1:DATA_BITS];
     end else begin
       out_side_q <= beat[BEAT_BITS-1:DATA_BITS];
@@ -299,7 +304,7 @@ module tpb_egress
   end
 
   always_ff @(posedge out_data_clock) begin
-    if (load_from_fifo) begin
+    if (fifo_valid_q[0]) begin
       out_data_q <= fifo_beat_q[0][DATA_BITS-1:0];
     end else begin
       out_data_q <= eg_rd_data;
@@ -307,8 +312,14 @@ module tpb_egress
   end
 
   assign m_axis_tvalid = out_valid_q;
-  assign m_axis_tlast = out_side_q[KEEP_BITS];
-  assign m_axis_tkeep = out_side_q[KEEP_BITS-1:0];
+  // Expand the byte count
+  always_comb begin
+    for (int i = 0; i < KEEP_BITS; i++) begin
+      m_axis_tkeep[i] = out_side_q[7] & (i <= int'(out_side_q[5:0]));
+    end
+  end
+
+  assign m_axis_tlast = out_side_q[6];
   assign m_axis_tdata = out_data_q;
   assign egress_busy = out_valid_q;
 
@@ -319,7 +330,7 @@ module tpb_egress
       ev_copy_out <= 1'b0;
     end else begin
       ev_cell_out <= accepted;
-      ev_copy_out <= accepted & out_side_q[KEEP_BITS];
+      ev_copy_out <= accepted & out_side_q[6];
     end
   end
 

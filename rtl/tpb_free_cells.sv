@@ -10,6 +10,8 @@ module tpb_free_cells
   output logic [NUM_BANKS-1:0] cell_avail,
   output logic [NUM_BANKS-1:0][INDEX_BITS-1:0] cell_next,
   input  logic [NUM_BANKS-1:0] cell_take,
+  input  logic in_take,
+  input  logic si_take,
 
   // Frees
   input  logic eg_free_valid,
@@ -28,12 +30,14 @@ module tpb_free_cells
   logic [NUM_BANKS-1:0][CACHE_DEPTH-1:0][INDEX_BITS-1:0] cache_index_q;
   logic [NUM_BANKS-1:0] any_free;
   logic [NUM_BANKS-1:0][INDEX_BITS-1:0] first_free;
+  logic [NUM_BANKS-1:0][CELLS_PER_BANK-1:0] first_mark;
   logic [NUM_BANKS-1:0] fill;
   logic [NUM_BANKS-1:0][CACHE_DEPTH-1:0] cache_valid_next;
   logic [NUM_BANKS-1:0][CACHE_DEPTH-1:0][INDEX_BITS-1:0] cache_index_next;
   logic [NUM_BANKS-1:0][CELLS_PER_BANK-1:0] bitmap_next;
-  logic [2:0] takes;
+  logic [1:0] takes;
   logic [1:0] frees;
+  logic [4:0][10:0] used_step;
 
   // Find the first free cell of each bank
   // The search is split into groups of 16 to keep the priority logic short.
@@ -62,7 +66,33 @@ module tpb_free_cells
     end
   end
 
+  // Mark the first free cell of each bank
+  // The bitmap is cleared from this one-hot form, so the index above is never
+  // decoded again on the way back to the bitmap.
+  always_comb begin
+    logic [GROUPS-1:0] group_any;
+    logic group_before;
+    logic lower;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_any[g] = |bitmap_q[b][g*16 +: 16];
+      end
+      group_before = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        lower = 1'b0;
+        for (int i = 0; i < 16; i++) begin
+          first_mark[b][g*16 + i] = bitmap_q[b][g*16 + i] & !lower & !group_before;
+          lower = lower | bitmap_q[b][g*16 + i];
+        end
+        group_before = group_before | group_any[g];
+      end
+    end
+  end
+
   // Pop taken cells and refill the caches
+  // A cache refills only when its last place was empty at the start of the
+  // cycle, so a take never reaches the bitmap. It still offers a cell in every
+  // cycle to a bank that is taken in every cycle.
   always_comb begin
     logic [CACHE_DEPTH:0] filled;
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -75,7 +105,7 @@ module tpb_free_cells
         end
         cache_valid_next[b][CACHE_DEPTH - 1] = 1'b0;
       end
-      fill[b] = any_free[b] & !cache_valid_next[b][CACHE_DEPTH - 1];
+      fill[b] = any_free[b] & !cache_valid_q[b][CACHE_DEPTH - 1];
       filled = {cache_valid_next[b], 1'b1};
       if (fill[b]) begin
         for (int i = 0; i < CACHE_DEPTH; i++) begin
@@ -91,10 +121,7 @@ module tpb_free_cells
   // Set freed cells and clear cached ones
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bitmap_next[b] = bitmap_q[b];
-      if (fill[b]) begin
-        bitmap_next[b][first_free[b]] = 1'b0;
-      end
+      bitmap_next[b] = bitmap_q[b] & ~({CELLS_PER_BANK{fill[b]}} & first_mark[b]);
       if (eg_free_valid && (eg_free_cell[CELL_BITS-1:INDEX_BITS] == BANK_BITS'(b))) begin
         bitmap_next[b][eg_free_cell[INDEX_BITS-1:0]] = 1'b1;
       end
@@ -127,19 +154,21 @@ module tpb_free_cells
   end
 
   // Count the cells in use
+  // At most two cells are taken and two freed in a cycle. The counts one and
+  // two either side are formed from the register, and the takes only select.
   always_comb begin
-    takes = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      takes = takes + 3'(cell_take[b]);
-    end
+    takes = 2'(in_take) + 2'(si_take);
     frees = 2'(eg_free_valid) + 2'(so_free_valid);
+    for (int step = 0; step < 5; step++) begin
+      used_step[step] = cells_used + 11'(step) - 11'd2;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cells_used <= '0;
     end else begin
-      cells_used <= cells_used + 11'(takes) - 11'(frees);
+      cells_used <= used_step[3'd2 + 3'(takes) - 3'(frees)];
     end
   end
 

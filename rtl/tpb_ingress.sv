@@ -54,6 +54,7 @@ module tpb_ingress
 
   localparam int RECORD_DEPTH = 8;
   localparam int INTAKE_DEPTH = 2;
+  localparam int DELAY_GROUPS = 8;
 
   typedef struct packed {
     cell_t head;
@@ -81,11 +82,11 @@ module tpb_ingress
   logic [5:0] oldest_bytes;
   logic [35:0] oldest_user;
   logic oldest_far;
+  logic [DELAY_GROUPS-1:0] intake_below;
+  logic [DELAY_GROUPS-1:0] intake_equal;
+  logic [1:0] intake_high;
   logic [1:0] a_valid_next;
   logic take;
-  logic [5:0] intake_bytes;
-  logic [TIME_BITS-1:0] intake_delay;
-  logic intake_far;
 
   // Packet classification
   logic in_packet_q;
@@ -154,20 +155,6 @@ module tpb_ingress
   assign s_axis_tready = ready_q;
   assign take = s_axis_tvalid & ready_q;
 
-  // Measure the last cell and the delay
-  // A delay is taken as a signed count, so only 2^30 up to 2^31-1 drops.
-  always_comb begin
-    intake_bytes = '0;
-    for (int i = 0; i < KEEP_BITS; i++) begin
-      if (s_axis_tkeep[i]) begin
-        intake_bytes = 6'(i);
-      end
-    end
-  end
-
-  assign intake_delay = s_axis_tuser[TIME_BITS-1:0] - now;
-  assign intake_far = !intake_delay[TIME_BITS-1] & intake_delay[MAX_DELAY_BITS];
-
   // Classify the oldest beat
   assign head_first = !in_packet_q;
   assign head_drop_tag = head_first & ((oldest_user[35:32] == 4'd0) | oldest_far);
@@ -230,15 +217,35 @@ module tpb_ingress
     end
   end
 
+  // Compare the release time with the time base in groups
+  // A delay is taken as a signed count, so only 2^30 up to 2^31-1 drops. The
+  // low 30 bits are compared in groups of four as the beat is taken, and the
+  // top two bits are resolved for both values of the borrow out of them. Each
+  // entry then finishes the compare with a short tree.
+  always_comb begin
+    logic [DELAY_GROUPS*4-1:0] release_low;
+    logic [DELAY_GROUPS*4-1:0] now_low;
+    release_low = (DELAY_GROUPS*4)'(s_axis_tuser[MAX_DELAY_BITS-1:0]);
+    now_low = (DELAY_GROUPS*4)'(now[MAX_DELAY_BITS-1:0]);
+    for (int g = 0; g < DELAY_GROUPS; g++) begin
+      intake_below[g] = release_low[g*4 +: 4] < now_low[g*4 +: 4];
+      intake_equal[g] = release_low[g*4 +: 4] == now_low[g*4 +: 4];
+    end
+    intake_high = s_axis_tuser[TIME_BITS-1:MAX_DELAY_BITS] - now[TIME_BITS-1:MAX_DELAY_BITS];
+  end
+
   // Write the intake entries in turn
   // The entries form a ring. An entry loads only with the beat taken into
   // it, which keeps the bank grant out of its gate enable.
   for (genvar i = 0; i < INTAKE_DEPTH; i++) begin : entries
     logic [DATA_BITS-1:0] data_q;
     logic last_q;
-    logic [5:0] bytes_q;
+    logic [KEEP_BITS-1:0] keep_q;
     logic [35:0] user_q;
-    logic far_q;
+    logic [DELAY_GROUPS-1:0] below_q;
+    logic [DELAY_GROUPS-1:0] equal_q;
+    logic far_plain_q;
+    logic far_borrow_q;
 
     assign a_load[i] = take & (a_write_q == 1'(i));
 
@@ -252,16 +259,19 @@ module tpb_ingress
     always_ff @(posedge a_clock[i]) begin
       data_q <= s_axis_tdata;
       last_q <= s_axis_tlast;
-      bytes_q <= intake_bytes;
+      keep_q <= s_axis_tkeep;
       user_q <= s_axis_tuser;
-      far_q <= intake_far;
+      below_q <= intake_below;
+      equal_q <= intake_equal;
+      far_plain_q <= intake_high == 2'b01;
+      far_borrow_q <= intake_high == 2'b10;
     end
 
     assign a_data_q[i] = data_q;
     assign a_last_q[i] = last_q;
-    assign a_bytes_q[i] = bytes_q;
+    assign a_bytes_q[i] = highest_set(keep_q);
     assign a_user_q[i] = user_q;
-    assign a_far_q[i] = far_q;
+    assign a_far_q[i] = group_below(below_q, equal_q) ? far_borrow_q : far_plain_q;
   end
 
   assign oldest_data = a_data_q[a_read_q];
@@ -289,9 +299,18 @@ module tpb_ingress
       b_first_q <= head_first;
       b_last_q <= oldest_last;
       b_bytes_q <= oldest_last ? oldest_bytes : 6'd63;
+    end
+  end
+
+  // Load the write data and tag whenever the write register frees
+  // Both are used only with a written first beat, so they may load a beat
+  // that is then dropped. Only the grant reaches these enables, and the drop
+  // and delay checks of the oldest beat stay off them.
+  always_ff @(posedge clk) begin
+    if (b_free) begin
       b_data_q <= oldest_data;
     end
-    if (load_write & head_first) begin
+    if (b_free & head_first) begin
       pkt_release_q <= oldest_user[TIME_BITS-1:0];
       pkt_copies_q <= oldest_user[35:32];
     end
@@ -497,6 +516,36 @@ module tpb_ingress
       ev_drop_oversize <= end_close;
     end
   end
+
+  // Index of the highest set bit, 0 when none is set
+  function automatic logic [5:0] highest_set(input logic [KEEP_BITS-1:0] keep);
+    logic [KEEP_BITS-1:0] window;
+    logic [5:0] index;
+    window = keep;
+    for (int k = 5; k >= 0; k--) begin
+      index[k] = |(window >> (1 << k));
+      if (index[k]) begin
+        window = window >> (1 << k);
+      end
+    end
+    return index;
+  endfunction
+
+  // Combine group compares into a < b, as a tree
+  function automatic logic group_below(input logic [DELAY_GROUPS-1:0] below_in,
+                                       input logic [DELAY_GROUPS-1:0] equal_in);
+    logic [DELAY_GROUPS-1:0] below;
+    logic [DELAY_GROUPS-1:0] equal;
+    below = below_in;
+    equal = equal_in;
+    for (int span = 1; span < DELAY_GROUPS; span = span * 2) begin
+      for (int g = 0; g + span < DELAY_GROUPS; g = g + 2 * span) begin
+        below[g] = below[g + span] | (equal[g + span] & below[g]);
+        equal[g] = equal[g + span] & equal[g];
+      end
+    end
+    return below[0];
+  endfunction
 
   function automatic logic [NUM_BANKS-1:0] bank_mask(input logic [BANK_BITS-1:0] bank);
     logic [NUM_BANKS-1:0] mask;

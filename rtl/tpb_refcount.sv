@@ -28,6 +28,11 @@ module tpb_refcount
   logic [5:0] write_addr;
   logic [63:0] write_mask;
   logic [63:0] write_data;
+  logic write_valid_q;
+  cell_t write_head_q;
+  logic [3:0] write_value_q;
+  logic forward_new;
+  logic forward_old;
 
   // Clear every word after reset
   always_ff @(posedge clk) begin
@@ -42,16 +47,33 @@ module tpb_refcount
     end
   end
 
+  // Register the write
+  // The count is written one cycle after the egress forms it, so the read
+  // data never reaches the macro's write pins. A read meets the write in
+  // flight through the forwarding below.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= rc_wr_valid & !sweep_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_head_q <= rc_wr_head;
+    write_value_q <= rc_wr_value;
+  end
+
   // Form the masked write
   // The value is copied into every nibble, so only the mask depends on the
-  // head and the data path from the count read stays short.
+  // head.
   always_comb begin
-    write_enable = sweep_busy | rc_wr_valid;
-    write_addr = sweep_busy ? sweep_word_q : rc_wr_head[9:4];
-    write_data = sweep_busy ? '0 : {16{rc_wr_value}};
+    write_enable = sweep_busy | write_valid_q;
+    write_addr = sweep_busy ? sweep_word_q : write_head_q[9:4];
+    write_data = sweep_busy ? '0 : {16{write_value_q}};
     write_mask = '1;
     if (!sweep_busy) begin
-      write_mask = 64'hF << {rc_wr_head[3:0], 2'b00};
+      write_mask = 64'hF << {write_head_q[3:0], 2'b00};
     end
   end
 
@@ -66,20 +88,25 @@ module tpb_refcount
     .write_data(write_data)
   );
 
-  // Forward a write to the same head in the read cycle
+  // Forward the writes not yet in the macro
   // The register file returns the old word when one head is read and written
-  // in one cycle, which happens when copies of one packet follow each other.
+  // in one cycle, and the count formed in the read cycle is written only in
+  // the next. Copies of one packet that follow each other meet both cases,
+  // and the newer value wins.
+  assign forward_new = rc_wr_valid && !sweep_busy && (rc_wr_head == rc_rd_head);
+  assign forward_old = write_valid_q && (write_head_q == rc_rd_head);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forward_q <= 1'b0;
     end else begin
-      forward_q <= rc_wr_valid && !sweep_busy && (rc_wr_head == rc_rd_head);
+      forward_q <= forward_new | forward_old;
     end
   end
 
   always_ff @(posedge clk) begin
     nibble_q <= rc_rd_head[3:0];
-    forward_value_q <= rc_wr_value;
+    forward_value_q <= forward_new ? rc_wr_value : write_value_q;
   end
 
   // Select the count
