@@ -6,7 +6,7 @@ Tigress-PB specification
 
 .. |release_latency| replace:: 4
 .. |sweep_cycles| replace:: 64
-.. |append_cycles| replace:: 8
+.. |append_cycles| replace:: 12
 .. |cell_area| replace:: 8,500
 .. |core_area| replace:: 74,100
 .. |core_side| replace:: 272
