@@ -13,6 +13,13 @@ pipelined and two survivor cases were added.
    PASS  coverage     lines 99.45%, branches 99.06%
    PASS  mutants      28 of 30 caught, 19 of 20 in control logic
 
+After the RTL timing round (commit 8482270) the draw moved with the code:
+
+.. code-block:: text
+
+   PASS  coverage     lines 99.35%, branches 98.68%
+   PASS  mutants      29 of 30 caught, 19 of 20 in control logic
+
 How the bench got here
 ----------------------
 
@@ -69,12 +76,19 @@ Surviving mutants
      - The copy count is used only by the last-copy test in the cycle after a
        copy starts, when the register holds the value taken at the start edge
        whether or not it reloads in other cycles.
-   * - ``tpb_bank.sv:173``, link-queue fairness bit stuck at 0
+   * - ``tpb_bank.sv:173``, link-queue fairness bit stuck at 0 (before the
+       timing round)
      - Without it an ingress link entry goes first, and a staging-in entry
        waits while bank 0's ingress queue is non-empty. The ingress avoids a
        bank whose queue holds more than two entries, so the wait is short. A
        probe measured the longest wait going from 7 to 14 cycles, with no
        change at the ports.
+   * - ``tpb_bank.sv:135``, write-register fairness term stuck at 0 (after the
+       timing round)
+     - The same kind of fairness bit, between the ingress and staging-in write
+       registers of a bank. Without it the ingress write goes first, and the
+       staging-in write waits for the next cycle in which no reader holds the
+       bank. No test was found that shows it at the ports; it was not probed.
 
 Open
 ----
