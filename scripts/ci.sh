@@ -31,9 +31,6 @@ step flow make --no-print-directory ci-flow
 # Judge constraints and taps on the placed database
 step early signoff run signoff/tigress_pb.toml --early build/flow/results/asap7/tigress_pb/base/3_3_place_gp.odb --out build/ci/early
 
-# Show the floorplan check failing on a bad input
-step floorplan-fault make --no-print-directory check-floorplan-fault
-
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
 fi

@@ -1,0 +1,97 @@
+# Tigress-PB flow settings
+
+export DESIGN_NAME = tigress_pb
+export DESIGN_NICKNAME = tigress_pb
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+TEAM_SCRIPTS := $(FLOW_DIR)/scripts
+
+# Sources and constraints
+# The package goes first, since read_slang elaborates the files in the order given.
+export VERILOG_FILES = $(if $(FLOW_VERILOG_FILES),$(FLOW_VERILOG_FILES),$(PROJECT_DIR)/rtl/tpb_pkg.sv $(filter-out %/tpb_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))))
+export SDC_FILE = $(if $(FLOW_SDC),$(FLOW_SDC),$(PROJECT_DIR)/constraints/flow.sdc)
+export TEAM_SDC_FILE = $(SDC_FILE)
+
+# Macros
+MACRO_NAMES = fakeram7_256x256 fakeram7_256x32 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+# Synthesis maps at the slow corner, and every later stage times the slow and fast corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(TEAM_SCRIPTS)/layer_rc.tcl
+
+# Synthesis
+export ASAP7_USE_VT = LVT RVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 0
+# Drop the platform's adder map, which builds every wide compare and counter
+# as a ripple of half adders, so that ABC chooses the structure for speed.
+export ADDER_MAP_FILE =
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TEAM_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(TEAM_SCRIPTS)/scan_swap.tcl
+export FLOORPLAN_UTILIZATION = 0.48
+# The wire-load repair at the floorplan gives way to timing-driven placement,
+# which removes synthesis buffers anyway.
+export REMOVE_ABC_BUFFERS = 1
+export FLOORPLAN_ASPECT_MAX = 1.3
+export MACRO_PLACEMENT_TCL = $(TEAM_SCRIPTS)/macro_place.tcl
+export BANK_CHANNEL = 14
+export LINK_CHANNEL = 6
+export SOUTH_CHANNEL = 6
+export CLOCK_GAP = 30
+export NORTH_BAND = 16
+export EDGE_BAND_MIN = 12
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export LANE_PERIOD_TRACKS = 96
+export LANE_FIRST_TRACK = 32
+export LANE_TRACKS = 32
+export PDN_TCL = $(TEAM_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(TEAM_SCRIPTS)/lane_blockages.tcl
+export PDN_STRAP_WIDTH = 1.6
+export PDN_PAIR_WIDTH = 0.216
+export PDN_PAIR_OFFSET = 0.5
+
+# Pins
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(TEAM_SCRIPTS)/pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TEAM_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TEAM_SCRIPTS)/place_dont_use.tcl
+export POST_GLOBAL_PLACE_TCL = $(TEAM_SCRIPTS)/supply_connect.tcl
+export PRE_RESIZE_TCL = $(TEAM_SCRIPTS)/place_dont_use.tcl
+export POST_DETAIL_PLACE_TCL = $(TEAM_SCRIPTS)/supply_connect.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+# The flow's own placement report gives the figures, and the stock metrics
+# take two minutes a stage.
+export SKIP_REPORT_METRICS = 1
+
+# Global route
+# Twenty rounds of congestion repair keep this stage near half an hour at
+# 100,000 cells, and the overflow left after them is what the map shows.
+export GROUTE_ADJUSTMENT = 0.25
+export GROUTE_CONGESTION_ITERATIONS = 20

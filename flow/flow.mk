@@ -1,0 +1,110 @@
+# Implementation flow
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_PROJECT := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(FLOW_PROJECT)/build/flow
+FLOW_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/tigress_pb/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/tigress_pb/base
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/tigress_pb/base
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+
+# Sources and constraints
+FLOW_RTL = $(if $(FLOW_VERILOG_FILES),$(FLOW_VERILOG_FILES),$(FLOW_PROJECT)/rtl/tpb_pkg.sv $(filter-out %/tpb_pkg.sv,$(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv))))
+FLOW_CONSTRAINTS = $(if $(FLOW_SDC),$(FLOW_SDC),$(FLOW_PROJECT)/constraints/flow.sdc)
+
+# Cells kept from synthesis and repair
+# This replaces the platform's list, which bars every *xp* cell and so the HB
+# delay cells that hold repair needs at the macro inputs. DFFHQx4 and DFFLQx4
+# have no scan twin. The list must go on the command line, because the platform
+# sets its own with '='. Synthesis bars the HB cells as well, because ABC takes
+# them as buffers, and the placement hooks do the same.
+FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) HB*
+
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS='$(strip $(FLOW_DONT_USE))' \
+  FLOW_VERILOG_FILES='$(strip $(FLOW_RTL))' FLOW_SDC=$(FLOW_CONSTRAINTS)
+FLOW_RUN = $(FLOW_ORFS) run
+
+# Hash each stage's inputs
+# A stage reruns when the content of its inputs or of an earlier stage's inputs
+# changes, never on a file date. Each hash names the stamp of its stage.
+FLOW_HASH = python3 $(FLOW_DIR)/scripts/stage_hash.py --config $(FLOW_DIR)/config.mk
+FLOW_SCRIPTS = $(FLOW_DIR)/scripts
+SYNTH_HASH := $(shell $(FLOW_HASH) --sections "Sources and constraints;Macros;Corners;Synthesis" \
+  --files $(FLOW_RTL) $(FLOW_CONSTRAINTS) $(FLOW_SCRIPTS)/layer_rc.tcl --text '$(FLOW_SYNTH_DONT_USE)')
+FLOORPLAN_HASH := $(shell $(FLOW_HASH) --sections "Floorplan;Routing layers" --previous $(SYNTH_HASH) \
+  --files $(addprefix $(FLOW_SCRIPTS)/,outline.tcl scan_swap.tcl macro_place.tcl lanes.tcl lane_blockages.tcl pdn.tcl))
+GPLACE_HASH := $(shell $(FLOW_HASH) --sections "Pins;Placement" --previous $(FLOORPLAN_HASH) \
+  --files $(addprefix $(FLOW_SCRIPTS)/,pins.tcl scan_stitch.tcl place_dont_use.tcl supply_connect.tcl))
+PLACE_HASH := $(shell $(FLOW_HASH) --previous $(GPLACE_HASH) --files $(FLOW_SCRIPTS)/place_report.tcl)
+GROUTE_HASH := $(shell $(FLOW_HASH) --sections "Global route" --previous $(PLACE_HASH) \
+  --files $(FLOW_SCRIPTS)/groute.tcl $(FLOW_SCRIPTS)/groute_images.tcl)
+
+.PHONY: synth floorplan gplace place groute ci-flow flow-clean
+
+synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
+floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
+gplace: $(FLOW_STAMPS)/gplace.$(GPLACE_HASH)
+place: $(FLOW_STAMPS)/place.$(PLACE_HASH)
+groute: $(FLOW_STAMPS)/groute.$(GROUTE_HASH)
+
+# Synthesize
+$(FLOW_STAMPS)/synth.$(SYNTH_HASH):
+	@echo "flow: synthesis, inputs $(SYNTH_HASH)"
+	@mkdir -p $(FLOW_STAMPS) && rm -f $(FLOW_STAMPS)/synth.*
+	$(FLOW_ORFS) DONT_USE_CELLS='$(strip $(FLOW_SYNTH_DONT_USE))' do-yosys-canonicalize do-yosys do-1_synth
+	$(FLOW_RUN) RUN_LOG_NAME_STEM=1_3_synth_report RUN_SCRIPT=$(FLOW_SCRIPTS)/synth_report.tcl
+	@touch $@
+
+# Floorplan, macros, taps and grid
+$(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH): | $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
+	@echo "flow: floorplan, inputs $(FLOORPLAN_HASH)"
+	@rm -f $(FLOW_STAMPS)/floorplan.*
+	$(FLOW_ORFS) do-floorplan
+	@touch $@
+
+# Place globally
+$(FLOW_STAMPS)/gplace.$(GPLACE_HASH): | $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
+	@echo "flow: global placement, inputs $(GPLACE_HASH)"
+	@rm -f $(FLOW_STAMPS)/gplace.*
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@touch $@
+
+# Repair and legalize, then report timing
+$(FLOW_STAMPS)/place.$(PLACE_HASH): | $(FLOW_STAMPS)/gplace.$(GPLACE_HASH)
+	@echo "flow: placement, inputs $(PLACE_HASH)"
+	@rm -f $(FLOW_STAMPS)/place.*
+	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(FLOW_RUN) RUN_LOG_NAME_STEM=3_6_place_report RUN_SCRIPT=$(FLOW_SCRIPTS)/place_report.tcl
+	@touch $@
+
+# Route globally and draw the layout
+# The GUI draws off screen, so no display is needed.
+$(FLOW_STAMPS)/groute.$(GROUTE_HASH): | $(FLOW_STAMPS)/place.$(PLACE_HASH)
+	@echo "flow: global route, inputs $(GROUTE_HASH)"
+	@rm -f $(FLOW_STAMPS)/groute.*
+	rm -f $(FLOW_BUILD)/tigress_pb_placed.png $(FLOW_BUILD)/tigress_pb_congestion.png
+	QT_QPA_PLATFORM=offscreen $(FLOW_RUN) RUN_LOG_NAME_STEM=5_1_groute RUN_SCRIPT=$(FLOW_SCRIPTS)/groute.tcl
+	@touch $@
+
+# Check the placed design
+# This always runs, so a CI run reports on the database it has. The bad
+# settings case must fail, which shows that the floorplan check can fail.
+ci-flow: gplace
+	@echo "flow: checking the globally placed design"
+	$(FLOW_RUN) RUN_LOG_NAME_STEM=3_7_ci_checks RUN_SCRIPT=$(FLOW_SCRIPTS)/ci_checks.tcl
+	FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit \
+	  $(FLOW_PROJECT)/scripts/check_floorplan.tcl
+	@echo "flow: checking that the bad settings case fails"
+	@if FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_SETTINGS=$(FLOW_PROJECT)/tests/cases/floorplan_bad_settings.mk \
+	  openroad -no_init -no_splash -exit $(FLOW_PROJECT)/scripts/check_floorplan.tcl; then \
+	  echo "flow: the bad settings case passed the floorplan check"; exit 1; \
+	else echo "flow: the bad settings case failed the floorplan check, as it must"; fi
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

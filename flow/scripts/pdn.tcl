@@ -1,0 +1,69 @@
+# Power grid
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Find the free M7 spans
+# The M9 straps and every via stack through M7 sit in the middle of the spans
+# between the reserved lane stripes.
+source [file join [file dirname [info script]] lanes.tcl]
+set stripes [lane_stripes $block]
+set first_center [expr {([lindex $stripes 0 1] + [lindex $stripes 1 0]) / 2.0 / $dbu}]
+set period [expr {double([lindex $stripes 1 0] - [lindex $stripes 0 0]) / $dbu}]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+while {$first_center - $period > $core_x0} {
+  set first_center [expr {$first_center - $period}]
+}
+
+# Build the core grid
+# M5 straps stand in pairs in the middle of every free span and carry the rails
+# up to M8. The VDD and VSS straps on M8 and M9 alternate from one lane period to
+# the next, so each net has a pitch of two lane periods (12.288 um).
+set strap_width $::env(PDN_STRAP_WIDTH)
+set strap_spacing [expr {$period - $strap_width}]
+set strap_pitch [expr {2 * $period}]
+set pair_width $::env(PDN_PAIR_WIDTH)
+set pair_offset $::env(PDN_PAIR_OFFSET)
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $pair_width -spacing [expr {2 * $pair_offset - $pair_width}] \
+  -pitch $period -offset [expr {$first_center - $pair_offset - $core_x0}] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [expr {$period / 2}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [expr {$first_center - $core_x0}] -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Build a grid over each macro
+# The same M5 pairs cross each macro and pick up its M4 supply pins.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set x0 [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  set offset [expr {fmod($first_center - $pair_offset - $x0, $period)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $period}]
+  }
+
+  # Escape the name, since pdngen matches instances by regular expression
+  set name [$inst getName]
+  set pattern ^[regsub -all {[^A-Za-z0-9_]} $name {\\&}]\$
+  define_pdn_grid -name macro_$name -voltage_domains CORE -macro -instances [list $pattern] \
+    -halo {2 2 2 2} -grid_over_boundary
+  add_pdn_stripe -grid macro_$name -layer M5 -width $pair_width \
+    -spacing [expr {2 * $pair_offset - $pair_width}] -pitch $period -offset $offset -starts_with POWER
+  add_pdn_connect -grid macro_$name -layers {M4 M5}
+  add_pdn_connect -grid macro_$name -layers {M5 M8} -cut_pitch {0.34 0.08}
+}
