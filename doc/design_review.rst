@@ -297,3 +297,17 @@ the revised plan. Testbench runs are given by their names.
      - A far packet takes two descriptor words. Far packets are few, and the
        descriptor reserve covers them.
      - ``staging`` run
+   * - R19
+     - Found at the first placement. The plan's macro loop (link macro to the
+       next bank's address pins, 593 ps) also carried the ingress and
+       staging-in bank choice, which depends on the readers' banks, and the
+       grant drove the 512-bit write enables. The loop measured about 1,850 ps.
+     - Serious
+     - Each bank has a write register for each writer. Writers are granted
+       from registers and write in the first cycle that no reader holds the
+       bank, and a link entry waits behind its cell's data. It adds about
+       4,100 flops. The loop still misses by 185 to 445 ps after placement
+       and is open.
+     - ``workload``, ``staging`` and ``rate_switch`` runs; placement timing in
+       runs/r04
+

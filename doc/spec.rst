@@ -213,16 +213,24 @@ staging descriptor needs the cell count on the first beat of the burst.
 Bank arbitration
 ----------------
 
-A bank serves one access per cycle on its data macros, and the arbiter grants it
-in the request's own cycle. The egress read is always granted. The staging-out
-read is granted unless the egress holds its bank. The ingress write then takes
-any remaining bank that has a free cell and is not the bank of its previous
-cell, starting with the next bank in rotation, and the staging-in write takes a
-bank left after that. Read data leaves the macros in the next cycle through the
-read select of the bank that was read.
+A bank serves one access per cycle on its data macros. The egress read is
+always granted, in the request's own cycle. The staging-out read is granted in
+its own cycle unless the egress holds its bank. Read data leaves the macros in
+the next cycle through the read select of the bank that was read.
+
+Writes do not meet the readers in the arbiter. Each bank has one write register
+for the ingress and one for the staging-in engine, and the arbiter grants a
+writer a bank whose register for that writer is empty, has a free cell, and is
+not the bank of the writer's previous cell, starting with the next bank in
+rotation. The granted cell waits in the register and is written into the
+macros in the first cycle in which no reader holds the bank, the ingress
+register first. The grants therefore come from registers alone, and only the
+bank compare of a link just read reaches the macro pins.
 
 A bank's link macro is read together with its data macros. In a cycle when no
-reader holds the bank, it writes one entry from the bank's link write queue.
+reader holds the bank, it writes one entry from the bank's link write queue. A
+link entry waits while both write registers of its bank are full, so a cell's
+data always reaches the macros before its link.
 
 Time and release
 ================
