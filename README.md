@@ -9,15 +9,61 @@ packets whose delay exceeds the on-chip window go to external memory and come
 back in time. The block runs at 1.0625 GHz (400G) or 644.5 MHz (100G) in ASAP7,
 with 18 SRAM macros, and the chip places eight of them.
 
-PICTURE
+![Placed layout of tigress_pb](runs/r04_placed.png)
+
+The placed design of run R04, drawn by `scripts/layout_picture.tcl` with the
+placement density as a heat map: the eight data macros in four bank columns in
+the middle, the link macros on their center line, the descriptor, calendar and
+reference-count macros along the south edge, and the reserved M7 stripes as
+vertical lines.
 
 ## Targets and results
 
-RESULTS
+Figures come from the run and commit named in each row; runs/ has the records.
+The design is not signed off: no routed layout exists yet.
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Setup at SS, `func400`, after placement | WNS -47 ps or better | -721 ps (TNS -645 ns) | R04, 8482270 |
+| Setup and hold in all three modes at SS and FF, routed | met | not run | - |
+| Placed cells | about 50,000 | 111,488 | R04, 8482270 |
+| SRAM macros | 18 | 18 | R04, 8482270 |
+| Utilization at the floorplan | 48% | 48.0% | R02, 0b82e55 |
+| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, 8482270 |
+| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 8482270 |
+| Far rate at four banks | about 0.75 cells a cycle | 0.756 | bench `staging`, 8482270 |
+| 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, narrowest pulse 470.588 ps, 32,858 of 32,858 cells out, none repeated | rate-switch script, 8482270 |
+| No control output unknown after reset | none | none, both rates | four-state reset script, 8482270 |
+| RTL coverage | 90% lines and branches | 99.35% lines, 98.68% branches | signoff coverage, 8482270 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff mutants, 8482270 |
+| Core skew, insertion delay | 80 ps, 350 ps | not run (no clock tree) | - |
+| SLVT share | at most 32% | 0% at synthesis (LVT and RVT only) | R04, 8482270 |
+| Static IR drop | at most 3% per rail | not run | - |
 
 ## Status
 
-STATUS
+Closed:
+- The specification, interface, design review and integration notes (doc/).
+- The two Murphi models and their broken copies (`make model`, `make model-faults`).
+- The full-size RTL with four banks and 18 macros, and its self-checking bench,
+  which passes all ten runs under `signoff`, with mutants and coverage in CI.
+- The rate-switch and four-state reset scripts, each shown failing on a bad input.
+- The flow through global placement on the designed floorplan, with CI's own
+  checks of the placed database and of the floorplan rules.
+- Two cases of a second review of the plan: handshake outputs fall at once in
+  a core reset, and the ports reopen after a rate switch only once the partners
+  confirm the new rate on `rate_peer`.
+
+Open (signoff/pending lists each with its figure):
+- Placement timing misses the -47 ps target by 674 ps; the scheduler's
+  lookahead, the macro-to-macro loop and the enqueue unit's issue stage are the
+  worst paths (runs/r04).
+- Placed cells are about twice the plan's estimate (runs/r01, runs/r04).
+- Scan stitching, the clock tree, routing, GDS, the whole `signoff` run in the
+  three modes, the power feed at the bumps, and the scan shift, skew and
+  insertion, SLVT share and per-bump drop scripts.
+- The pipeline model still describes the enqueue pipeline before the timing
+  round.
 
 ## Using the repository
 
