@@ -279,7 +279,7 @@ the revised plan. Testbench runs are given by their names.
      - The ingress admits a packet only with 62 descriptors free, enough for
        a 15-copy packet into empty slots from each of the two writers.
      - ``model/pipeline.m`` and its broken copy
-       ``tests/cases/model/pipeline_descriptor_room.m``; ``limits`` run
+       ``tests/cases/model/pipeline_descriptor_room.patch``; ``limits`` run
    * - R18
      - Found by the buffer model. A far packet counted as an open burst only
        from its first beat. The service epoch moves between the take and the
@@ -289,7 +289,7 @@ the revised plan. Testbench runs are given by their names.
      - The burst counts as open from the cycle in which the staging-out engine
        takes the packet off its far list until its last beat is accepted.
      - ``model/buffer.m`` and its broken copy
-       ``tests/cases/model/buffer_burst_open_late.m``; ``staging`` run
+       ``tests/cases/model/buffer_burst_open_late.patch``; ``staging`` run
    * - M13
      - A far packet needs its release time, copy count, last-cell bytes, cell
        count, head and list pointer, 70 bits against a 64-bit descriptor.

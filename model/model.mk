@@ -17,7 +17,7 @@ pipeline_close_during_append_EXPECT := every descriptor is free or on exactly on
 pipeline_descriptor_room_EXPECT := deadlock
 
 .PHONY: model model-faults model-force
-.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/faults/%.c $(MODEL_BUILD)/%.bin $(MODEL_BUILD)/faults/%.bin
+.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/faults/%.m $(MODEL_BUILD)/faults/%.c $(MODEL_BUILD)/%.bin $(MODEL_BUILD)/faults/%.bin
 
 model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.result)
 	@echo "model: all models PASS"
@@ -33,9 +33,14 @@ $(MODEL_BUILD)/%.c: model/%.m
 	@echo "model: generating $@"
 	@rumur --quiet --threads $(MODEL_THREADS) --output $@ $<
 
-# Run broken copies on one thread so that the trace is a shortest one
-$(MODEL_BUILD)/faults/%.c: tests/cases/model/%.m
+# Make each broken copy from its model and its patch
+$(MODEL_BUILD)/faults/%.m: tests/cases/model/%.patch
 	@mkdir -p $(@D)
+	@echo "model: patching model/$(firstword $(subst _, ,$*)).m with $<"
+	@patch --quiet -o $(realpath $(@D))/$(@F) model/$(firstword $(subst _, ,$*)).m < $<
+
+# Run broken copies on one thread so that the trace is a shortest one
+$(MODEL_BUILD)/faults/%.c: $(MODEL_BUILD)/faults/%.m
 	@echo "model: generating $@"
 	@rumur --quiet --threads 1 --output $@ $<
 
