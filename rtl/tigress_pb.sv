@@ -101,8 +101,9 @@ module tigress_pb
   logic [SLOT_BITS-1:0] next_slot;
 
   // Bank requests
-  logic eg_rd_valid;
-  cell_t eg_rd_cell;
+  logic eg_walk_ok;
+  logic eg_early_valid;
+  cell_t eg_early_cell;
   logic [DATA_BITS-1:0] eg_rd_data;
   logic [LINK_WORD_BITS-1:0] eg_rd_link;
   logic so_rd_valid;
@@ -398,8 +399,9 @@ module tigress_pb
   tpb_bank_arbiter u_arbiter (
     .clk(core_clock),
     .rst_n(core_rst_sync_n),
-    .eg_rd_valid(eg_rd_valid),
-    .eg_rd_cell(eg_rd_cell),
+    .eg_walk_ok(eg_walk_ok),
+    .eg_early_valid(eg_early_valid),
+    .eg_early_cell(eg_early_cell),
     .eg_rd_data(eg_rd_data),
     .eg_rd_link(eg_rd_link),
     .so_rd_valid(so_rd_valid),
@@ -674,8 +676,9 @@ module tigress_pb
     .due_head(due_head),
     .due_copies(due_copies),
     .due_discard(due_discard),
-    .eg_rd_valid(eg_rd_valid),
-    .eg_rd_cell(eg_rd_cell),
+    .eg_walk_ok(eg_walk_ok),
+    .eg_early_valid(eg_early_valid),
+    .eg_early_cell(eg_early_cell),
     .eg_rd_data(eg_rd_data),
     .eg_rd_link(eg_rd_link),
     .rc_rd_valid(rc_rd_valid),

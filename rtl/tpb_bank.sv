@@ -73,6 +73,8 @@ module tpb_bank
   logic [LINK_COUNT_BITS-1:0] si_count_q;
   logic [LINK_COUNT_BITS-1:0] in_count_keep;
   logic [LINK_COUNT_BITS-1:0] si_count_keep;
+  logic [LINK_COUNT_BITS-1:0] in_count_idle;
+  logic [LINK_COUNT_BITS-1:0] si_count_idle;
   logic [LINK_COUNT_BITS-1:0] in_count_next;
   logic [LINK_COUNT_BITS-1:0] si_count_next;
   logic in_any;
@@ -80,6 +82,9 @@ module tpb_bank
   logic prefer_stage_in_q;
   logic use_stage_in;
   logic link_pending;
+  logic link_write_idle;
+  logic in_pop_idle;
+  logic si_pop_idle;
   logic link_write;
   logic in_pop;
   logic si_pop;
@@ -180,9 +185,12 @@ module tpb_bank
   // Write a queued link when no reader holds the bank
   // The link waits while both write registers are full, so that a cell's data
   // always reaches the macros no later than its link.
-  assign link_write = link_pending & !bank_read & !(in_pending_q & si_pending_q);
-  assign in_pop = link_write & !use_stage_in;
-  assign si_pop = link_write & use_stage_in;
+  assign link_write_idle = link_pending & !(in_pending_q & si_pending_q);
+  assign in_pop_idle = link_write_idle & !use_stage_in;
+  assign si_pop_idle = link_write_idle & use_stage_in;
+  assign link_write = link_write_idle & !bank_read;
+  assign in_pop = in_pop_idle & !bank_read;
+  assign si_pop = si_pop_idle & !bank_read;
 
   // Drive the link macro
   assign link_ce = bank_read | link_pending;
@@ -220,11 +228,14 @@ module tpb_bank
   end
 
   // Count the queued entries
-  // Both counts are formed ahead, so the late pop only selects.
+  // The counts of an idle bank are formed ahead, and the read of a link
+  // just decoded picks between them and the kept counts in the last mux.
   assign in_count_keep = in_count_q + LINK_COUNT_BITS'(in_store);
   assign si_count_keep = si_count_q + LINK_COUNT_BITS'(si_store);
-  assign in_count_next = in_pop ? in_count_keep - 1'b1 : in_count_keep;
-  assign si_count_next = si_pop ? si_count_keep - 1'b1 : si_count_keep;
+  assign in_count_idle = in_pop_idle ? in_count_keep - 1'b1 : in_count_keep;
+  assign si_count_idle = si_pop_idle ? si_count_keep - 1'b1 : si_count_keep;
+  assign in_count_next = bank_read ? in_count_keep : in_count_idle;
+  assign si_count_next = bank_read ? si_count_keep : si_count_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

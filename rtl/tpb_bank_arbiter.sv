@@ -7,8 +7,9 @@ module tpb_bank_arbiter
   input  logic rst_n,
 
   // Egress read
-  input  logic eg_rd_valid,
-  input  cell_t eg_rd_cell,
+  input  logic eg_walk_ok,
+  input  logic eg_early_valid,
+  input  cell_t eg_early_cell,
   output logic [DATA_BITS-1:0] eg_rd_data,
   output logic [LINK_WORD_BITS-1:0] eg_rd_link,
 
@@ -57,9 +58,16 @@ module tpb_bank_arbiter
   output logic si_lk_room
 );
 
-  logic [BANK_BITS-1:0] eg_bank;
+  link_t [NUM_BANKS-1:0] bank_link;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] link_names;
+  logic eg_chain_next;
+  logic [NUM_BANKS-1:0] eg_link_hit;
+  logic [NUM_BANKS-1:0] eg_link_take;
+  logic [NUM_BANKS-1:0] eg_early_take;
+  logic [INDEX_BITS-1:0] eg_link_index;
+  logic [BANK_BITS-1:0] eg_early_bank;
+  logic [INDEX_BITS-1:0] eg_early_index;
   logic [BANK_BITS-1:0] so_bank;
-  logic [INDEX_BITS-1:0] eg_index;
   logic [INDEX_BITS-1:0] so_index;
   logic [NUM_BANKS-1:0] eg_hit;
   logic [NUM_BANKS-1:0] so_want;
@@ -80,15 +88,44 @@ module tpb_bank_arbiter
   logic [NUM_BANKS-1:0] so_select_q;
 
   // Split the read cells
-  assign eg_bank = eg_rd_cell[CELL_BITS-1:INDEX_BITS];
-  assign eg_index = eg_rd_cell[INDEX_BITS-1:0];
+  assign eg_early_bank = eg_early_cell[CELL_BITS-1:INDEX_BITS];
+  assign eg_early_index = eg_early_cell[INDEX_BITS-1:0];
   assign so_bank = so_rd_cell[CELL_BITS-1:INDEX_BITS];
   assign so_index = so_rd_cell[INDEX_BITS-1:0];
 
-  // Grant the egress, then the stage-out
+  // Decode each link before the read select
+  // Every bank's own link word names the bank of its next cell, and the
+  // registered egress select then picks one of four one-hot vectors. So the
+  // compare runs beside the select instead of after it.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      eg_hit[b] = eg_rd_valid && (eg_bank == BANK_BITS'(b));
+      bank_link[b] = link_t'(bank_rd_link[b]);
+      for (int j = 0; j < NUM_BANKS; j++) begin
+        link_names[b][j] = !bank_link[b].last && (bank_link[b].next[CELL_BITS-1:INDEX_BITS] == BANK_BITS'(j));
+      end
+    end
+  end
+
+  // Select the egress chain
+  always_comb begin
+    eg_chain_next = 1'b0;
+    eg_link_hit = '0;
+    eg_link_index = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      eg_chain_next = eg_chain_next | (eg_select_q[b] & !bank_link[b].last);
+      eg_link_hit = eg_link_hit | ({NUM_BANKS{eg_select_q[b]}} & link_names[b]);
+      eg_link_index = eg_link_index | ({INDEX_BITS{eg_select_q[b]}} & bank_link[b].next[INDEX_BITS-1:0]);
+    end
+  end
+
+  // Grant the egress, then the stage-out
+  // The egress select holds exactly the bank read in the last cycle, so it
+  // stands for the egress's own read valid.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      eg_link_take[b] = eg_walk_ok & eg_link_hit[b];
+      eg_early_take[b] = eg_early_valid & !eg_chain_next & (eg_early_bank == BANK_BITS'(b));
+      eg_hit[b] = eg_link_take[b] | eg_early_take[b];
       so_want[b] = so_rd_valid && (so_bank == BANK_BITS'(b));
       so_hit[b] = so_want[b] & !eg_hit[b];
     end
@@ -97,12 +134,12 @@ module tpb_bank_arbiter
   assign so_rd_grant = |so_hit;
 
   // Drive the read side of each bank
-  // Only the bank compare of a link just read reaches these outputs. A bank
-  // that no reader holds ignores the index.
+  // The index of a link just read enters the last mux stage. A bank that no
+  // reader holds ignores the index.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_read[b] = eg_hit[b] | so_hit[b];
-      bank_read_index[b] = eg_hit[b] ? eg_index : so_index;
+      bank_read_index[b] = eg_link_take[b] ? eg_link_index : (eg_early_take[b] ? eg_early_index : so_index);
     end
   end
 

@@ -15,8 +15,9 @@ module tpb_egress
   input  logic due_discard,
 
   // Bank reads
-  output logic eg_rd_valid,
-  output cell_t eg_rd_cell,
+  output logic eg_walk_ok,
+  output logic eg_early_valid,
+  output cell_t eg_early_cell,
   input  logic [DATA_BITS-1:0] eg_rd_data,
   input  logic [LINK_WORD_BITS-1:0] eg_rd_link,
 
@@ -53,6 +54,8 @@ module tpb_egress
   /* verilator lint_off UNUSEDSIGNAL */
   link_t link;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic eg_rd_valid;
+  cell_t eg_rd_cell;
   logic credit_ok;
   logic can_walk;
   logic chain_next;
@@ -115,6 +118,13 @@ module tpb_egress
   assign early_cell = hold_valid_q ? hold_cell_q : due_head;
   assign eg_rd_valid = chain_next ? can_walk : early_read;
   assign eg_rd_cell = chain_next ? link.next : early_cell;
+
+  // Hand the arbiter the parts of the read request
+  // The arbiter decodes the link's bank before its read select, so it
+  // takes the walk permission and the early request apart.
+  assign eg_walk_ok = can_walk;
+  assign eg_early_valid = early_read;
+  assign eg_early_cell = early_cell;
 
   assign due_ready = !chain_next & !hold_valid_q & credit_ok;
   assign start = due_ready & due_valid;
