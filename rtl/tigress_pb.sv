@@ -98,7 +98,10 @@ module tigress_pb
   logic [TIME_BITS-1:0] service_tick;
   logic [EPOCH_BITS-1:0] service_epoch;
   logic [SLOT_BITS-1:0] service_slot;
-  logic [SLOT_BITS-1:0] next_slot;
+  logic [SLOT_BITS-1:0] ahead_slot;
+  logic [SLOT_BITS-1:0] jump_slot;
+  logic service_move;
+  logic service_jump;
 
   // Bank requests
   logic eg_walk_ok;
@@ -586,7 +589,10 @@ module tigress_pb
     .service_slot(service_slot),
     .service_nonempty(service_nonempty),
     .service_tail(service_tail),
-    .next_slot(next_slot),
+    .ahead_slot(ahead_slot),
+    .jump_slot(jump_slot),
+    .service_move(service_move),
+    .service_jump(service_jump),
     .next_nonempty(next_nonempty),
     .lookahead_index(lookahead_index),
     .lookahead_group(lookahead_group),
@@ -629,7 +635,10 @@ module tigress_pb
     .service_tick(service_tick),
     .service_epoch(service_epoch),
     .service_slot(service_slot),
-    .next_slot(next_slot),
+    .ahead_slot(ahead_slot),
+    .jump_slot(jump_slot),
+    .service_move(service_move),
+    .service_jump(service_jump),
     .service_nonempty(service_nonempty),
     .service_tail(service_tail),
     .next_nonempty(next_nonempty),

@@ -30,7 +30,10 @@ module tpb_calendar
   input  logic [SLOT_BITS-1:0] service_slot,
   output logic service_nonempty,
   output desc_ptr_t service_tail,
-  input  logic [SLOT_BITS-1:0] next_slot,
+  input  logic [SLOT_BITS-1:0] ahead_slot,
+  input  logic [SLOT_BITS-1:0] jump_slot,
+  input  logic service_move,
+  input  logic service_jump,
   output logic next_nonempty,
   input  logic [SLOT_BITS-4:0] lookahead_index,
   output logic [7:0] lookahead_group,
@@ -54,6 +57,17 @@ module tpb_calendar
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] write_mask;
   logic [63:0] write_word;
+
+  logic ahead_nonempty;
+  desc_ptr_t ahead_tail;
+  logic jump_nonempty;
+  desc_ptr_t jump_tail;
+  logic append_service;
+  logic append_ahead;
+  logic append_jump;
+  logic append_target;
+  logic service_nonempty_q;
+  desc_ptr_t service_tail_q;
 
   // Keep the tails
   always_ff @(posedge clk) begin
@@ -96,10 +110,50 @@ module tpb_calendar
     end
   end
 
-  // Look up the scheduler's slots
-  assign service_nonempty = nonempty_q[service_slot];
-  assign service_tail = tail_q[service_slot];
-  assign next_nonempty = nonempty_q[next_slot];
+  // Look up the two slots the scheduler can move to
+  // Both indices come from registers, so only a two-way select follows the
+  // scheduler's late jump decision.
+  assign ahead_nonempty = nonempty_q[ahead_slot];
+  assign ahead_tail = tail_q[ahead_slot];
+  assign jump_nonempty = nonempty_q[jump_slot];
+  assign jump_tail = tail_q[jump_slot];
+  assign next_nonempty = service_jump ? jump_nonempty : ahead_nonempty;
+
+  // Match the append against those slots
+  assign append_service = append_valid && (append_slot == service_slot);
+  assign append_ahead = append_valid && (append_slot == ahead_slot);
+  assign append_jump = append_valid && (append_slot == jump_slot);
+  assign append_target = service_jump ? append_jump : append_ahead;
+
+  // Keep the entry of the slot in service
+  // These registers follow the non-empty bit and tail of the slot in service,
+  // so the descriptor walk compares against a flop instead of a 256-way select.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      service_nonempty_q <= 1'b0;
+    end else if (service_move) begin
+      service_nonempty_q <= append_target || next_nonempty;
+    end else if (append_service) begin
+      service_nonempty_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (service_move) begin
+      if (append_target) begin
+        service_tail_q <= append_tail;
+      end else if (service_jump) begin
+        service_tail_q <= jump_tail;
+      end else begin
+        service_tail_q <= ahead_tail;
+      end
+    end else if (append_service) begin
+      service_tail_q <= append_tail;
+    end
+  end
+
+  assign service_nonempty = service_nonempty_q;
+  assign service_tail = service_tail_q;
 
   // Show the lookahead the slots of copies still in the enqueue pipeline
   // Their non-empty bits are set only at the append, and a lookahead that ran

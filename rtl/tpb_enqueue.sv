@@ -216,6 +216,7 @@ module tpb_enqueue
   logic [3:0] p4_left_q;
   logic p4_ready;
   logic p4_fire;
+  logic issue_may_fire;
   logic p4_last;
   logic p4_done;
   logic p4_take;
@@ -270,6 +271,7 @@ module tpb_enqueue
   logic p6_late_q;
   desc_ptr_t p6_first_q;
   desc_ptr_t p6_second_q;
+  desc_ptr_t p6_far_tail_q;
   logic write_go;
   logic p6_fire;
   logic p6_done;
@@ -280,6 +282,7 @@ module tpb_enqueue
   logic pipe_open_q;
   logic p6_last_q;
   logic far_stages_q;
+  logic far_stages_next;
   desc_ptr_t p6_new_tail;
   logic ev_late_q;
 
@@ -292,19 +295,38 @@ module tpb_enqueue
   desc_ptr_t far_head_q [FAR_LISTS];
   desc_ptr_t far_tail_q [FAR_LISTS];
   desc_ptr_t far_head_next [FAR_LISTS];
+  desc_ptr_t far_head_moved [FAR_LISTS];
+  desc_ptr_t far_tail_moved [FAR_LISTS];
+  logic [FAR_LISTS-1:0] moved_nonempty;
+  logic [FAR_LISTS-1:0] appended;
+  logic far_append;
+  logic popped_tail_kept;
+  logic popped_tail_appended;
   desc_ptr_t far_tail_next [FAR_LISTS];
   logic [FAR_LISTS-1:0] far_nonempty_q;
   logic [FAR_LISTS-1:0] far_nonempty_next;
   logic [2:0] first_list_q;
+  logic [FAR_LISTS-1:0] settled_nonempty;
+  logic [FAR_LISTS-1:0] popped_kept;
+  logic [FAR_LISTS-1:0] popped_emptied;
+  logic popped_nonempty;
+  logic [2:0] first_if_kept;
+  logic [2:0] first_if_emptied;
+  logic [2:0] first_if_settled;
   logic [2:0] first_list_next;
   logic [EPOCH_BITS-1:0] list_base_q;
   logic pop_busy_q;
   logic [2:0] pop_list_q;
   logic shift_pending_q;
   logic [EPOCH_BITS-1:0] list_base_next;
+  logic [EPOCH_BITS-1:0] list_base_shifted;
+  logic [EPOCH_BITS-1:0] list_target_now;
+  logic shift_pending_next;
   logic shift_merge;
   logic shift_ready;
   logic shift_select;
+  logic merge_armed_next;
+  logic merge_armed_q;
   logic shift_now;
   logic shift_write;
 
@@ -329,7 +351,6 @@ module tpb_enqueue
   logic [4:0] cache_count_q;
   logic [4:0] cache_count_next;
   logic cache_ready_q;
-  logic cache_any_q;
   desc_ptr_t cache_first;
   desc_ptr_t cache_second;
   logic [1:0] take_count;
@@ -347,6 +368,37 @@ module tpb_enqueue
     logic [WINDOW_BITS-1:0] difference;
     difference = a - b;
     return difference[WINDOW_BITS-1];
+  endfunction
+
+  // Add through a parallel prefix of carries
+  // Synthesis maps + and - to a ripple chain, which is over 600 ps at 32 bits
+  // after placement, so the time and epoch arithmetic uses this instead.
+  function automatic logic [TIME_BITS-1:0] prefix_sum(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b, input logic carry_in);
+    logic [TIME_BITS-1:0] half_sum;
+    logic [TIME_BITS-1:0] carry_generate;
+    logic [TIME_BITS-1:0] carry_propagate;
+    logic [TIME_BITS-1:0] generate_step;
+    logic [TIME_BITS-1:0] propagate_step;
+    half_sum = a ^ b;
+    carry_generate = a & b;
+    carry_propagate = half_sum;
+    carry_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
+    for (int step = 1; step < TIME_BITS; step = step * 2) begin
+      generate_step = carry_generate;
+      propagate_step = carry_propagate;
+      for (int i = step; i < TIME_BITS; i++) begin
+        generate_step[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - step]);
+        propagate_step[i] = carry_propagate[i] & carry_propagate[i - step];
+      end
+      carry_generate = generate_step;
+      carry_propagate = propagate_step;
+    end
+    return half_sum ^ {carry_generate[TIME_BITS-2:0], carry_in};
+  endfunction
+
+  // Subtract through the same prefix
+  function automatic logic [TIME_BITS-1:0] prefix_difference(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
+    return prefix_sum(a, ~b, 1'b1);
   endfunction
 
   // Keep only the lowest set bit of a bitmap word
@@ -442,6 +494,8 @@ module tpb_enqueue
   assign p6_far_next = (p6_free && p5_valid_q) ? p5_far_q : p6_far_q;
   assign p6_phase_next = !p6_free && (p6_phase_q || p6_fire);
 
+  assign far_stages_next = (p5_valid_next && p5_far_next) || (p6_valid_next && p6_far_next);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pipe_open_q <= 1'b1;
@@ -450,7 +504,7 @@ module tpb_enqueue
     end else begin
       pipe_open_q <= !p5_valid_next || !p6_valid_next;
       p6_last_q <= !p6_far_next || p6_phase_next;
-      far_stages_q <= (p5_valid_next && p5_far_next) || (p6_valid_next && p6_far_next);
+      far_stages_q <= far_stages_next;
     end
   end
 
@@ -573,7 +627,7 @@ module tpb_enqueue
 
   always_ff @(posedge clk) begin
     if (p1_take) begin
-      p1_ceiling_q <= (p0_release_q + tick_mask) & ~tick_mask;
+      p1_ceiling_q <= prefix_sum(p0_release_q, tick_mask, 1'b0) & ~tick_mask;
       p1_floor_q <= now & ~tick_mask;
       p1_base_q <= current_tick;
       p1_head_q <= p0_head_q;
@@ -586,7 +640,7 @@ module tpb_enqueue
   end
 
   // Count the ticks ahead
-  assign release_distance = p1_ceiling_q - p1_floor_q;
+  assign release_distance = prefix_difference(p1_ceiling_q, p1_floor_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -600,7 +654,7 @@ module tpb_enqueue
     if (p2_take) begin
       p2_ahead_q <= TIME_BITS'($signed(release_distance) >>> tick_shift_q);
       p2_base_q <= p1_base_q;
-      p2_base_plus_q <= p1_base_q + tick_gap;
+      p2_base_plus_q <= prefix_sum(p1_base_q, tick_gap, 1'b0);
       p2_head_q <= p1_head_q;
       p2_release_q <= p1_release_q;
       p2_copies_q <= p1_copies_q;
@@ -621,9 +675,9 @@ module tpb_enqueue
 
   always_ff @(posedge clk) begin
     if (p3_take) begin
-      p3_tick_q <= p2_base_q + p2_ahead_q;
-      p3_tick_plus_q <= p2_base_plus_q + p2_ahead_q;
-      p3_release_plus_q <= p2_release_q + release_gap;
+      p3_tick_q <= prefix_sum(p2_base_q, p2_ahead_q, 1'b0);
+      p3_tick_plus_q <= prefix_sum(p2_base_plus_q, p2_ahead_q, 1'b0);
+      p3_release_plus_q <= prefix_sum(p2_release_q, release_gap, 1'b0);
       p3_head_q <= p2_head_q;
       p3_release_q <= p2_release_q;
       p3_copies_q <= p2_copies_q;
@@ -636,21 +690,21 @@ module tpb_enqueue
   // Decide near or far by the first copy's epoch
   // The service epoch of the previous cycle can only be behind, so a packet
   // found near here is near at its append too.
-  assign load_epoch_gap = p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch_q;
+  assign load_epoch_gap = EPOCH_BITS'(prefix_difference(TIME_BITS'(p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS]), TIME_BITS'(service_epoch_q)));
   assign load_near = p3_discard_q || $signed(load_epoch_gap) < 26'sd3;
 
   // Compare the copy of the next cycle with the service tick
   // The flags tell whether the tick is at or behind, one ahead or two ahead.
-  assign load_gap = p3_tick_q - service_tick_q;
-  assign next_gap = p4_tick_plus_q - service_tick_q;
-  assign hold_gap = p4_tick_q - service_tick_q;
+  assign load_gap = prefix_difference(p3_tick_q, service_tick_q);
+  assign next_gap = prefix_difference(p4_tick_plus_q, service_tick_q);
+  assign hold_gap = prefix_difference(p4_tick_q, service_tick_q);
   assign load_flags = {load_gap == 32'd2, load_gap == 32'd1, load_gap[TIME_BITS-1] || (p3_tick_q == service_tick_q)};
   assign next_flags = {next_gap == 32'd2, next_gap == 32'd1, next_gap[TIME_BITS-1] || (p4_tick_plus_q == service_tick_q)};
   assign hold_flags = {hold_gap == 32'd2, hold_gap == 32'd1, hold_gap[TIME_BITS-1] || (p4_tick_q == service_tick_q)};
 
   // Count a copy late when its release time has passed as it issues
   // now advances by one every cycle, so release - now is release + ~previous_now_q.
-  assign late_gap = p4_release_q + ~previous_now_q;
+  assign late_gap = prefix_sum(p4_release_q, ~previous_now_q, 1'b0);
 
   // Pick the flags of the copy now in the issue stage
   // All three sets are registered and only the choice follows the stall, so
@@ -707,9 +761,9 @@ module tpb_enqueue
       end
     end else if (p4_fire) begin
       p4_tick_q <= p4_tick_plus_q;
-      p4_tick_plus_q <= p4_tick_plus_q + tick_gap;
+      p4_tick_plus_q <= prefix_sum(p4_tick_plus_q, tick_gap, 1'b0);
       p4_release_q <= p4_release_plus_q;
-      p4_release_plus_q <= p4_release_plus_q + release_gap;
+      p4_release_plus_q <= prefix_sum(p4_release_plus_q, release_gap, 1'b0);
       p4_left_q <= p4_left_q - 4'd1;
     end
   end
@@ -736,7 +790,12 @@ module tpb_enqueue
   assign commit_slot = p4_tick_q[SLOT_BITS-1:0];
 
   // Hold the slot in service open for every copy issued to it
-  assign append_to_service = (p4_fire && !p4_far_q && maybe_service)
+  // The issue term leaves out write_ready, so that the descriptor store's flop
+  // stays off the scheduler's close. A copy held back by a full write buffer
+  // then keeps the slot open for the cycle or two until the buffer drains.
+  assign issue_may_fire = p4_ready && !shift_select && (pipe_open_q || p6_last_q);
+
+  assign append_to_service = (issue_may_fire && !p4_far_q && maybe_service)
                              || (p5_valid_q && !p5_far_q && (p5_slot == service_slot))
                              || (p6_valid_q && !p6_far_q && (p6_slot_q == service_slot));
 
@@ -787,7 +846,7 @@ module tpb_enqueue
   assign lookup_forward = p6_valid_q && !p6_far_q && (p6_slot_q == p5_slot);
 
   // Choose the far list by epoch offset
-  assign list_offset = p5_epoch_q - list_base_q;
+  assign list_offset = EPOCH_BITS'(prefix_difference(TIME_BITS'(p5_epoch_q), TIME_BITS'(list_base_q)));
 
   always_comb begin
     if (list_offset[EPOCH_BITS-1]) begin
@@ -857,6 +916,14 @@ module tpb_enqueue
     link_word.next = far_head_q[1];
   end
 
+  // Copy the far tail that the second write of a far packet links to
+  // Only this packet's own append moves the tail while it is in the write
+  // stage, and the shift waits for it, so the copy made during the first
+  // write holds until the second.
+  always_ff @(posedge clk) begin
+    p6_far_tail_q <= far_tail_q[p6_list_q];
+  end
+
   // Drive the descriptor write
   // The word is chosen from flops alone, and write_ready only gates the valid.
   assign write_valid = write_ready && (shift_select || p6_valid_q);
@@ -872,7 +939,7 @@ module tpb_enqueue
       write_ptr = p6_first_q;
       write_data = extension_word;
     end else begin
-      write_ptr = far_tail_q[p6_list_q];
+      write_ptr = p6_far_tail_q;
       write_data = far_word;
     end
   end
@@ -896,55 +963,109 @@ module tpb_enqueue
 
   assign ev_late = ev_late_q;
 
-  // Update the far lists
+  // Move every list down by one epoch
   always_comb begin
     for (int k = 0; k < FAR_LISTS; k++) begin
-      far_head_next[k] = far_head_q[k];
-      far_tail_next[k] = far_tail_q[k];
+      far_head_moved[k] = far_head_q[k];
+      far_tail_moved[k] = far_tail_q[k];
+    end
+    for (int k = 1; k < FAR_LISTS - 1; k++) begin
+      far_head_moved[k] = far_head_q[k + 1];
+      far_tail_moved[k] = far_tail_q[k + 1];
+    end
+    if (!far_nonempty_q[0]) begin
+      far_head_moved[0] = far_head_q[1];
+      far_tail_moved[0] = far_tail_q[1];
+      far_head_moved[FAR_LISTS - 1] = far_tail_q[0];
+      far_tail_moved[FAR_LISTS - 1] = far_tail_q[0];
+    end else if (!far_nonempty_q[1]) begin
+      far_head_moved[FAR_LISTS - 1] = far_tail_q[1];
+      far_tail_moved[FAR_LISTS - 1] = far_tail_q[1];
+    end else begin
+      far_tail_moved[0] = far_tail_q[1];
+      far_head_moved[FAR_LISTS - 1] = cache_first;
+      far_tail_moved[FAR_LISTS - 1] = cache_first;
+    end
+  end
+
+  // Update the far lists
+  // The shift waits for every far packet in the lookup and write stages, and
+  // a pop ends only while pop_busy_q holds off the shift. So a shift never
+  // meets an append or a pop, and each late term is applied last.
+  assign far_append = p6_fire && p6_far_q && p6_phase_q;
+
+  always_comb begin
+    for (int k = 0; k < FAR_LISTS; k++) begin
+      far_head_next[k] = shift_now ? far_head_moved[k] : far_head_q[k];
+      far_tail_next[k] = shift_now ? far_tail_moved[k] : far_tail_q[k];
+    end
+    if (far_append) begin
+      far_tail_next[p6_list_q] = p6_second_q;
     end
     if (far_pop_done) begin
       far_head_next[pop_list_q] = far_pop_next;
     end
-    if (p6_fire && p6_far_q && p6_phase_q) begin
-      far_tail_next[p6_list_q] = p6_second_q;
-    end
-    if (shift_now) begin
-      for (int k = 1; k < FAR_LISTS - 1; k++) begin
-        far_head_next[k] = far_head_q[k + 1];
-        far_tail_next[k] = far_tail_q[k + 1];
-      end
-      if (!far_nonempty_q[0]) begin
-        far_head_next[0] = far_head_q[1];
-        far_tail_next[0] = far_tail_q[1];
-        far_head_next[FAR_LISTS - 1] = far_tail_q[0];
-        far_tail_next[FAR_LISTS - 1] = far_tail_q[0];
-      end else if (!far_nonempty_q[1]) begin
-        far_head_next[FAR_LISTS - 1] = far_tail_q[1];
-        far_tail_next[FAR_LISTS - 1] = far_tail_q[1];
-      end else begin
-        far_tail_next[0] = far_tail_q[1];
-        far_head_next[FAR_LISTS - 1] = cache_first;
-        far_tail_next[FAR_LISTS - 1] = cache_first;
-      end
-    end
   end
 
   // Jump the base with every list empty, because a TICK_SHIFT change renumbers the epochs
+  assign list_base_shifted = (|far_nonempty_q) ? EPOCH_BITS'(prefix_sum(TIME_BITS'(list_base_q), 32'd1, 1'b0)) : list_target_q;
+  assign list_base_next = shift_now ? list_base_shifted : list_base_q;
+
+  // Compare both bases with the target before the late shift picks one
+  assign list_target_now = EPOCH_BITS'(prefix_sum(TIME_BITS'(service_epoch_q), 32'd3, 1'b0));
+  assign shift_pending_next = shift_now ? (list_base_shifted != list_target_now) : (list_base_q != list_target_now);
+
+  // Find the earliest non-empty far list of the next cycle
+  // The new head of a pop arrives late from the descriptor macro, so both
+  // answers for the popped list are prepared from flops and the pop only
+  // selects one.
   always_comb begin
-    list_base_next = list_base_q;
-    if (shift_now) begin
-      list_base_next = (|far_nonempty_q) ? list_base_q + 26'd1 : list_target_q;
+    for (int k = 0; k < FAR_LISTS; k++) begin
+      moved_nonempty[k] = far_head_moved[k] != far_tail_moved[k];
+      appended[k] = far_append && (p6_list_q == 3'(k));
     end
   end
 
-  // Find the earliest non-empty far list of the next cycle
+  // Count an appended list non-empty, since its tail moves to a fresh placeholder
+  assign settled_nonempty = shift_now ? moved_nonempty : (far_nonempty_q | appended);
+
+  // Compare the popped head with both possible tails
+  assign popped_tail_kept = far_pop_next != far_tail_q[pop_list_q];
+  assign popped_tail_appended = far_pop_next != p6_second_q;
+  assign popped_nonempty = (far_append && (p6_list_q == pop_list_q)) ? popped_tail_appended : popped_tail_kept;
+
   always_comb begin
-    first_list_next = 3'd0;
+    popped_kept = settled_nonempty;
+    popped_emptied = settled_nonempty;
+    popped_kept[pop_list_q] = 1'b1;
+    popped_emptied[pop_list_q] = 1'b0;
+    first_if_kept = 3'd0;
+    first_if_emptied = 3'd0;
+    first_if_settled = 3'd0;
     for (int k = FAR_LISTS - 1; k >= 0; k--) begin
-      far_nonempty_next[k] = far_head_next[k] != far_tail_next[k];
-      if (far_nonempty_next[k]) begin
-        first_list_next = 3'(k);
+      if (popped_kept[k]) begin
+        first_if_kept = 3'(k);
       end
+      if (popped_emptied[k]) begin
+        first_if_emptied = 3'(k);
+      end
+      if (settled_nonempty[k]) begin
+        first_if_settled = 3'(k);
+      end
+    end
+  end
+
+  // Choose by the pop's outcome
+  always_comb begin
+    if (!far_pop_done) begin
+      far_nonempty_next = settled_nonempty;
+      first_list_next = first_if_settled;
+    end else if (popped_nonempty) begin
+      far_nonempty_next = popped_kept;
+      first_list_next = first_if_kept;
+    end else begin
+      far_nonempty_next = popped_emptied;
+      first_list_next = first_if_emptied;
     end
   end
 
@@ -957,7 +1078,23 @@ module tpb_enqueue
   // number was taken against the current base.
   assign shift_merge = far_nonempty_q[0] && far_nonempty_q[1];
   assign shift_ready = shift_pending_q && !pop_busy_q && !far_stages_q;
-  assign shift_select = shift_ready && shift_merge && cache_any_q;
+
+  // Prepare the merge write's select a cycle early
+  // It stalls the issue stage, whose fire reaches the scheduler, so only the
+  // pop flag is left to the current cycle.
+  assign merge_armed_next = shift_pending_next && !far_stages_next
+                            && far_nonempty_next[0] && far_nonempty_next[1]
+                            && (cache_count_next >= 5'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_armed_q <= 1'b0;
+    end else begin
+      merge_armed_q <= merge_armed_next;
+    end
+  end
+
+  assign shift_select = merge_armed_q && !pop_busy_q;
   assign shift_write = shift_select && write_ready;
   assign shift_now = shift_ready && (!shift_merge || shift_write);
 
@@ -982,7 +1119,7 @@ module tpb_enqueue
         pop_busy_q <= 1'b0;
       end
       list_base_q <= list_base_next;
-      shift_pending_q <= list_base_next != (service_epoch_q + 26'd3);
+      shift_pending_q <= shift_pending_next;
       far_nonempty_q <= far_nonempty_next;
       first_list_q <= first_list_next;
       for (int k = 0; k < FAR_LISTS; k++) begin
@@ -1105,10 +1242,8 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cache_ready_q <= 1'b0;
-      cache_any_q <= 1'b0;
     end else begin
       cache_ready_q <= cache_count_next >= 5'd2;
-      cache_any_q <= cache_count_next >= 5'd1;
     end
   end
 
@@ -1178,7 +1313,15 @@ module tpb_enqueue
 
   // Compare before the take, which is known late, and choose the result
   assign desc_free_returned = desc_free_q + 11'(free_count);
-  assign desc_free_next = desc_free_returned - 11'(take_count);
+
+  // Subtract each possible take ahead of the late take count
+  always_comb begin
+    case (take_count)
+      2'd0: desc_free_next = desc_free_returned;
+      2'd1: desc_free_next = desc_free_returned - 11'd1;
+      default: desc_free_next = desc_free_returned - 11'd2;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

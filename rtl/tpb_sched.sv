@@ -20,7 +20,10 @@ module tpb_sched
 
   // Calendar
   output logic [SLOT_BITS-1:0] service_slot,
-  output logic [SLOT_BITS-1:0] next_slot,
+  output logic [SLOT_BITS-1:0] ahead_slot,
+  output logic [SLOT_BITS-1:0] jump_slot,
+  output logic service_move,
+  output logic service_jump,
   input  logic service_nonempty,
   input  desc_ptr_t service_tail,
   input  logic next_nonempty,
@@ -82,10 +85,10 @@ module tpb_sched
   logic [TIME_BITS-1:0] tick_q;
   logic [TIME_BITS-1:0] service_tick_q;
   logic [TIME_BITS-1:0] service_tick_next;
+  logic [TIME_BITS-1:0] service_tick_ahead_q;
   logic [1:0] tick_shift_q;
   logic [2:0] tick_mask;
   logic tick_step;
-  logic [TIME_BITS-1:0] tick_next;
   logic realign;
   logic realign_ready;
   logic [1:0] realign_shift_q;
@@ -108,6 +111,8 @@ module tpb_sched
   logic [SLOT_BITS-1:0] previous_write_slot_q;
   desc_ptr_t previous_write_head_q;
   desc_ptr_t next_head;
+  desc_ptr_t ahead_head;
+  desc_ptr_t jump_head;
 
   desc_ptr_t walk_ptr;
   logic walk_valid;
@@ -132,11 +137,21 @@ module tpb_sched
   logic [2:0] lookahead_offset;
   logic [3:0] lookahead_run;
   logic lookahead_stop;
-  logic [TIME_BITS-1:0] tick_room;
-  logic [TIME_BITS-1:0] lookahead_gap;
-  logic lookahead_far;
+  logic [TIME_BITS-1:0] service_lag_q;
+  logic [TIME_BITS-1:0] service_lag_next;
+  logic [TIME_BITS-1:0] lag_to_ahead;
+  logic [TIME_BITS-1:0] lag_to_jump;
+  logic lag_small;
+  logic [SLOT_BITS+1:0] tick_room;
+  logic [SLOT_BITS-1:0] lookahead_distance_q;
+  logic [SLOT_BITS-1:0] lookahead_distance_next;
+  logic [SLOT_BITS-1:0] kept_distance;
   logic [3:0] lookahead_step;
   logic [TIME_BITS-1:0] lookahead_advanced;
+  logic [SLOT_BITS:0] advanced_low;
+  logic [TIME_BITS-1:SLOT_BITS] lookahead_high_next;
+  logic [TIME_BITS-1:SLOT_BITS] service_high_next;
+  logic [TIME_BITS-1:0] lookahead_appended;
   logic [SLOT_BITS:0] advanced_gap;
   logic [SLOT_BITS-1:0] append_distance;
   logic lookahead_clamp;
@@ -153,6 +168,7 @@ module tpb_sched
   logic due_pop;
 
   logic [EPOCH_BITS-1:0] request_q;
+  logic [EPOCH_BITS-1:0] request_ahead_q;
   logic request_valid_q;
   logic [EPOCH_BITS-1:0] request_limit;
   logic [EPOCH_BITS-1:0] request_gap;
@@ -226,7 +242,6 @@ module tpb_sched
   end
 
   assign tick_q = {tick_high_q, tick_low_q};
-  assign tick_next = tick_q + TIME_BITS'(tick_step);
 
   // Prepare a realignment two cycles ahead
   // Ticks are numbered from now, so the tick, the slot in service and the
@@ -280,19 +295,39 @@ module tpb_sched
   assign issue_distance = issue_slot - service_slot;
   assign issue_blocks = issue_ahead && (jump_distance[SLOT_BITS] || (issue_distance < jump_distance[SLOT_BITS-1:0]));
   assign jump = lookahead_read_valid_q && !lookahead_back_q && !issue_blocks;
-  assign target_tick = jump ? lookahead_read_q : service_tick_q + 32'd1;
-  assign next_slot = target_tick[SLOT_BITS-1:0];
+  assign target_tick = jump ? lookahead_read_q : service_tick_ahead_q;
 
-  // Find the head of the next slot
+  // Tell the calendar where the slot in service moves
+  // A realignment moves it to the slot held in the lookahead read register.
+  assign service_move = close || realign;
+  assign service_jump = jump || realign;
+  assign ahead_slot = service_tick_ahead_q[SLOT_BITS-1:0];
+  assign jump_slot = lookahead_read_q[SLOT_BITS-1:0];
+
+  // Find the head of either slot the walk can move to
+  // Each candidate is matched against the head writes on its own, so the late
+  // jump decision only selects between the two results.
   always_comb begin
-    if (head_write_valid && (head_write_slot == next_slot)) begin
-      next_head = head_write_head;
-    end else if (previous_write_valid_q && (previous_write_slot_q == next_slot)) begin
-      next_head = previous_write_head_q;
+    if (head_write_valid && (head_write_slot == ahead_slot)) begin
+      ahead_head = head_write_head;
+    end else if (previous_write_valid_q && (previous_write_slot_q == ahead_slot)) begin
+      ahead_head = previous_write_head_q;
     end else begin
-      next_head = calendar_read_head;
+      ahead_head = calendar_read_head;
     end
   end
+
+  always_comb begin
+    if (head_write_valid && (head_write_slot == jump_slot)) begin
+      jump_head = head_write_head;
+    end else if (previous_write_valid_q && (previous_write_slot_q == jump_slot)) begin
+      jump_head = previous_write_head_q;
+    end else begin
+      jump_head = calendar_read_head;
+    end
+  end
+
+  assign next_head = jump ? jump_head : ahead_head;
 
   // Keep the head write the calendar read missed
   always_ff @(posedge clk) begin
@@ -339,16 +374,20 @@ module tpb_sched
   assign read1_ptr = at_tail ? next_head : walk_ptr;
 
   // Read the head of the lookahead slot, else of the slot after the target
+  // A lookahead that does not reach past the target already names the slot
+  // after it, so the late distance compares stay off the read address.
   assign read_lookahead = !realign && (advanced_gap > 9'd1);
   assign read_lookahead_closing = !jump && (advanced_gap > 9'd2);
 
   always_comb begin
-    if (close) begin
-      calendar_read_slot = read_lookahead_closing ? lookahead_advanced[SLOT_BITS-1:0] : next_slot + 8'd1;
-    end else if (read_lookahead) begin
-      calendar_read_slot = lookahead_advanced[SLOT_BITS-1:0];
+    if (close && jump) begin
+      calendar_read_slot = jump_slot + 8'd1;
+    end else if (close && (lookahead_distance_q == 8'd1) && (lookahead_step == 4'd0)) begin
+      calendar_read_slot = ahead_slot + 8'd1;
+    end else if (!close && realign) begin
+      calendar_read_slot = ahead_slot;
     end else begin
-      calendar_read_slot = service_slot + 8'd1;
+      calendar_read_slot = lookahead_advanced[SLOT_BITS-1:0];
     end
   end
 
@@ -391,6 +430,42 @@ module tpb_sched
     end
   end
 
+  // Keep the lag of the slot in service behind the tick
+  // Each candidate is formed from registers, and the close and jump only select.
+  assign lag_to_ahead = service_lag_q - 32'd1;
+  assign lag_to_jump = tick_q - lookahead_read_q;
+
+  always_comb begin
+    if (realign) begin
+      service_lag_next = '0;
+    end else if (close && jump) begin
+      service_lag_next = lag_to_jump + 32'(tick_step);
+    end else if (close) begin
+      service_lag_next = lag_to_ahead + 32'(tick_step);
+    end else begin
+      service_lag_next = service_lag_q + 32'(tick_step);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      service_lag_q <= '0;
+    end else begin
+      service_lag_q <= service_lag_next;
+    end
+  end
+
+  // Keep the tick after the slot in service
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      service_tick_ahead_q <= 32'd1;
+    end else if (realign) begin
+      service_tick_ahead_q <= realign_ahead_q;
+    end else if (close) begin
+      service_tick_ahead_q <= jump ? lookahead_read_q + 32'd1 : service_tick_ahead_q + 32'd1;
+    end
+  end
+
   // Keep a copy of the slot in service for the enqueue unit
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -412,11 +487,15 @@ module tpb_sched
   // Advance the lookahead over empty slots
   // The lookahead stays within 255 slots of the slot in service, so that no slot
   // number it passes is reused, and never passes the tick of the next cycle.
+  // Its distance from the slot in service is kept in its own register.
   assign lookahead_index = lookahead_q[SLOT_BITS-1:3];
   assign lookahead_offset = lookahead_q[2:0];
-  assign tick_room = tick_next - lookahead_q;
-  assign lookahead_gap = lookahead_q - service_tick_q;
-  assign lookahead_far = lookahead_gap[TIME_BITS-1:SLOT_BITS] != '0;
+
+  // Measure the room to the tick of the next cycle
+  // The lag of the slot in service behind the tick is kept in a register, so
+  // only a ten-bit subtract of the lookahead distance limits the step.
+  assign lag_small = service_lag_q[TIME_BITS-1:SLOT_BITS+1] == '0;
+  assign tick_room = 10'(service_lag_q[SLOT_BITS:0]) + 10'(tick_step) - 10'(lookahead_distance_q);
 
   always_comb begin
     lookahead_run = 4'd0;
@@ -434,28 +513,29 @@ module tpb_sched
 
   always_comb begin
     lookahead_step = lookahead_run;
-    if (tick_room[TIME_BITS-1]) begin
+    if (lag_small && tick_room[SLOT_BITS+1]) begin
       lookahead_step = 4'd0;
-    end else if ((tick_room[TIME_BITS-2:3] == '0) && (4'(tick_room[2:0]) < lookahead_step)) begin
+    end else if (lag_small && (tick_room[SLOT_BITS:3] == '0) && (4'(tick_room[2:0]) < lookahead_step)) begin
       lookahead_step = 4'(tick_room[2:0]);
     end
-    if (lookahead_far) begin
-      lookahead_step = 4'd0;
-    end else if ((8'd255 - lookahead_gap[SLOT_BITS-1:0]) < 8'(lookahead_step)) begin
-      lookahead_step = 4'(8'd255 - lookahead_gap[SLOT_BITS-1:0]);
+    if ((8'd255 - lookahead_distance_q) < 8'(lookahead_step)) begin
+      lookahead_step = 4'(8'd255 - lookahead_distance_q);
     end
   end
 
   // Measure the advanced lookahead from the slot in service
-  // A lookahead 256 or more slots away never steps, so nine bits carry its distance.
-  assign lookahead_advanced = lookahead_q + 32'(lookahead_step);
-  assign advanced_gap = lookahead_far ? 9'h100 : 9'(lookahead_gap[SLOT_BITS-1:0]) + 9'(lookahead_step);
+  assign lookahead_high_next = lookahead_q[TIME_BITS-1:SLOT_BITS] + 24'd1;
+  assign advanced_low = 9'(lookahead_q[SLOT_BITS-1:0]) + 9'(lookahead_step);
+  assign lookahead_advanced = {advanced_low[SLOT_BITS] ? lookahead_high_next : lookahead_q[TIME_BITS-1:SLOT_BITS], advanced_low[SLOT_BITS-1:0]};
+  assign advanced_gap = 9'(lookahead_distance_q) + 9'(lookahead_step);
 
   // Pull the lookahead back to a slot that an append fills
   assign append_distance = append_slot - service_slot;
   assign lookahead_clamp = append_valid && (append_distance != 8'd0)
                        && (9'(append_distance) < advanced_gap);
-  assign lookahead_kept = lookahead_clamp ? service_tick_q + 32'(append_distance) : lookahead_advanced;
+  assign service_high_next = service_tick_q[TIME_BITS-1:SLOT_BITS] + 24'd1;
+  assign lookahead_appended = {(append_slot < service_slot) ? service_high_next : service_tick_q[TIME_BITS-1:SLOT_BITS], append_slot};
+  assign lookahead_kept = lookahead_clamp ? lookahead_appended : lookahead_advanced;
 
   always_comb begin
     if (realign) begin
@@ -463,28 +543,48 @@ module tpb_sched
     end else if (close && jump) begin
       lookahead_next = lookahead_read_q + 32'd1;
     end else if (close && (lookahead_clamp ? (append_distance == 8'd1) : (advanced_gap == 9'd1))) begin
-      lookahead_next = service_tick_q + 32'd2;
+      lookahead_next = service_tick_ahead_q + 32'd1;
     end else begin
       lookahead_next = lookahead_kept;
+    end
+  end
+
+  // Track the distance of the next lookahead from the next slot in service
+  assign kept_distance = lookahead_clamp ? append_distance : advanced_gap[SLOT_BITS-1:0];
+
+  always_comb begin
+    if (realign) begin
+      lookahead_distance_next = 8'd1;
+    end else if (close && jump) begin
+      lookahead_distance_next = 8'd1;
+    end else if (close && (lookahead_clamp ? (append_distance == 8'd1) : (advanced_gap == 9'd1))) begin
+      lookahead_distance_next = 8'd1;
+    end else if (close) begin
+      lookahead_distance_next = kept_distance - 8'd1;
+    end else begin
+      lookahead_distance_next = kept_distance;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookahead_q <= 32'd1;
+      lookahead_distance_q <= 8'd1;
       lookahead_read_valid_q <= 1'b0;
       lookahead_back_q <= 1'b0;
     end else begin
       lookahead_q <= lookahead_next;
-      lookahead_read_valid_q <= !realign && (close ? read_lookahead_closing : read_lookahead);
+      lookahead_distance_q <= lookahead_distance_next;
+      lookahead_read_valid_q <= !realign && !realign_ready && (close ? read_lookahead_closing : read_lookahead);
       lookahead_back_q <= lookahead_clamp;
     end
   end
 
   // Keep the distance of the read slot from the next slot in service
-  // A close without a jump moves the slot in service on by one.
+  // A close without a jump moves the slot in service on by one. Ahead of a
+  // realignment the register takes the new slot instead, for the calendar.
   always_ff @(posedge clk) begin
-    lookahead_read_q <= lookahead_advanced;
+    lookahead_read_q <= realign_ready ? realign_base_q : lookahead_advanced;
     lookahead_read_gap_q <= (close && !advanced_gap[SLOT_BITS]) ? advanced_gap - 9'd1 : advanced_gap;
   end
 
@@ -542,19 +642,31 @@ module tpb_sched
     end
   end
 
+  // Step the requested epoch from a precomputed successor
+  // The port's ready arrives late, so it only selects the next epoch. The
+  // successor is a cycle behind a change of the request, which is safe because
+  // no request is raised in the cycle after an accept or a realignment.
+  always_ff @(posedge clk) begin
+    request_ahead_q <= request_q + 26'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= 26'd2;
-      request_valid_q <= 1'b0;
     end else if (realign) begin
       request_q <= realign_request_q;
+    end else if (request_accept) begin
+      request_q <= request_ahead_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
     end else if (request_valid_q) begin
-      if (stg_rq_ready) begin
-        request_valid_q <= 1'b0;
-        request_q <= request_q + 26'd1;
-      end
-    end else if (request_raise) begin
-      request_valid_q <= 1'b1;
+      request_valid_q <= !stg_rq_ready;
+    end else begin
+      request_valid_q <= request_raise;
     end
   end
 
