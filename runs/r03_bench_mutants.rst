@@ -20,6 +20,13 @@ After the RTL timing round (commit 8482270) the draw moved with the code:
    PASS  coverage     lines 99.35%, branches 98.68%
    PASS  mutants      29 of 30 caught, 19 of 20 in control logic
 
+After the second timing round (commit e728493):
+
+.. code-block:: text
+
+   PASS  coverage     lines 99.50%, branches 99.02%
+   PASS  mutants      29 of 30 caught, 18 of 20 in control logic
+
 How the bench got here
 ----------------------
 
@@ -89,6 +96,11 @@ Surviving mutants
        registers of a bank. Without it the ingress write goes first, and the
        staging-in write waits for the next cycle in which no reader holds the
        bank. No test was found that shows it at the ports; it was not probed.
+   * - ``tpb_sched.sv:527``, bit 29 of the lookahead tick stuck at 0 (after
+       the second timing round)
+     - The lookahead's tick reaches bit 29 only after 2\ :sup:`29` ticks, over
+       half a second of traffic at 400G, which no bench run can reach within
+       its time budget.
 
 Open
 ----
