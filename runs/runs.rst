@@ -48,3 +48,13 @@ otherwise. A dash means the run did not reach that measurement.
      - -
      - 111,488
      - 16,342
+   * - R05 timing round two
+     - e728493
+     - detailed placement
+     - -490
+     - -393
+     - -
+     - -
+     - -
+     - 107,579
+     - 16,124

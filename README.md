@@ -24,18 +24,18 @@ The design is not signed off: no routed layout exists yet.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, `func400`, after placement | WNS -47 ps or better | -721 ps (TNS -645 ns) | R04, 8482270 |
+| Setup at SS, `func400`, after placement | WNS -47 ps or better | -490 ps (TNS -393 ns) | R05, e728493 |
 | Setup and hold in all three modes at SS and FF, routed | met | not run | - |
-| Placed cells | about 50,000 | 111,488 | R04, 8482270 |
+| Placed cells | about 50,000 | 107,579 | R05, e728493 |
 | SRAM macros | 18 | 18 | R04, 8482270 |
 | Utilization at the floorplan | 48% | 48.0% | R02, 0b82e55 |
-| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, 8482270 |
-| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 8482270 |
-| Far rate at four banks | about 0.75 cells a cycle | 0.756 | bench `staging`, 8482270 |
-| 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, narrowest pulse 470.588 ps, 32,858 of 32,858 cells out, none repeated | rate-switch script, 8482270 |
-| No control output unknown after reset | none | none, both rates | four-state reset script, 8482270 |
-| RTL coverage | 90% lines and branches | 99.35% lines, 98.68% branches | signoff coverage, 8482270 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff mutants, 8482270 |
+| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, e728493 |
+| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, e728493 |
+| Far rate at four banks | about 0.75 cells a cycle | 0.756 | bench `staging`, e728493 |
+| 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, narrowest pulse 470.588 ps, 32,858 of 32,858 cells out, none repeated | rate-switch script, e728493 |
+| No control output unknown after reset | none | none, both rates | four-state reset script, e728493 |
+| RTL coverage | 90% lines and branches | 99.50% lines, 99.02% branches | signoff coverage, e728493 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants, e728493 |
 | Core skew, insertion delay | 80 ps, 350 ps | not run (no clock tree) | - |
 | SLVT share | at most 32% | 0% at synthesis (LVT and RVT only) | R04, 8482270 |
 | Static IR drop | at most 3% per rail | not run | - |
@@ -55,9 +55,8 @@ Closed:
   confirm the new rate on `rate_peer`.
 
 Open (signoff/pending lists each with its figure):
-- Placement timing misses the -47 ps target by 674 ps; the scheduler's
-  lookahead, the macro-to-macro loop and the enqueue unit's issue stage are the
-  worst paths (runs/r04).
+- Placement timing misses the -47 ps target by 443 ps after two RTL timing
+  rounds (runs/r04, runs/r05).
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r04).
 - Scan stitching, the clock tree, routing, GDS, the whole `signoff` run in the
   three modes, the power feed at the bumps, and the scan shift, skew and
