@@ -72,6 +72,19 @@ module tigress_pb
   logic core_clock;
   logic apb_clock;
   logic core_rst_sync_n;
+  logic rst_rate_n;
+  logic rst_ingress_n;
+  logic rst_arbiter_n;
+  logic rst_free_cells_n;
+  logic rst_refcount_n;
+  logic rst_enqueue_n;
+  logic rst_calendar_n;
+  logic rst_desc_store_n;
+  logic rst_sched_n;
+  logic rst_egress_n;
+  logic rst_stage_out_n;
+  logic rst_stage_in_n;
+  logic [NUM_BANKS-1:0] rst_bank_n;
   logic core_running_hi;
   logic core_running_lo;
   logic core_select;
@@ -215,7 +228,8 @@ module tigress_pb
   logic [7:0] lookahead_group;
   logic service_nonempty;
   desc_ptr_t service_tail;
-  logic next_nonempty;
+  logic ahead_nonempty;
+  logic jump_nonempty;
   logic [SLOT_BITS-1:0] calendar_read_slot;
   desc_ptr_t calendar_read_head;
   logic head_write_valid;
@@ -229,8 +243,16 @@ module tigress_pb
   logic write_ready;
   desc_ptr_t write_ptr;
   logic [DESC_WORD_BITS-1:0] write_data;
-  logic read1_valid;
-  desc_ptr_t read1_ptr;
+  logic read1_head_select;
+  logic read1_head_jump;
+  logic read1_ahead_valid;
+  desc_ptr_t read1_ahead_ptr;
+  logic read1_jump_valid;
+  desc_ptr_t read1_jump_ptr;
+  logic read1_walk_valid;
+  desc_ptr_t read1_walk_ptr;
+  desc_ptr_t read1_tail;
+  logic read1_tail_hit;
   logic [DESC_WORD_BITS-1:0] read1_data;
   logic read2_valid;
   desc_ptr_t read2_ptr;
@@ -299,10 +321,84 @@ module tigress_pb
     .core_running_lo(core_running_lo)
   );
 
+  // Copy the core reset for each unit
+  // Each unit takes its synchronous reset from its own register, so no reset
+  // net spans the block. The copies are kept, or synthesis would merge them
+  // back into one register. The port handshakes still close on the
+  // synchronizer's output, which is asserted at once. The register block
+  // reports the core reset across to the APB side, so it takes the
+  // synchronizer's output too.
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    rst_rate_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    rst_ingress_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    rst_arbiter_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    rst_free_cells_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    rst_refcount_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    rst_enqueue_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    rst_calendar_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    rst_desc_store_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    rst_sched_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    rst_egress_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    rst_stage_out_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    rst_stage_in_n <= core_rst_sync_n;
+  end
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : bank_reset
+    (* keep *)
+    always_ff @(posedge core_clock) begin
+      rst_bank_n[b] <= core_rst_sync_n;
+    end
+  end
+
   // Rate control
   tpb_rate_ctrl u_rate_ctrl (
     .clk(core_clock),
-    .rst_n(core_rst_sync_n),
+    .rst_n(rst_rate_n),
     .rate_sel(rate_sel),
     .rate_peer(rate_peer),
     .running_hi(core_running_hi),
@@ -361,7 +457,7 @@ module tigress_pb
   // Ingress writer
   tpb_ingress u_ingress (
     .clk(core_clock),
-    .rst_n(core_rst_sync_n),
+    .rst_n(rst_ingress_n),
     .scan_en(scan_en),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready_core),
@@ -401,7 +497,7 @@ module tigress_pb
   // Bank arbiter
   tpb_bank_arbiter u_arbiter (
     .clk(core_clock),
-    .rst_n(core_rst_sync_n),
+    .rst_n(rst_arbiter_n),
     .eg_walk_ok(eg_walk_ok),
     .eg_early_valid(eg_early_valid),
     .eg_early_cell(eg_early_cell),
@@ -443,7 +539,7 @@ module tigress_pb
       .BANK_INDEX(b)
     ) u_bank (
       .clk(core_clock),
-      .rst_n(core_rst_sync_n),
+      .rst_n(rst_bank_n[b]),
       .scan_en(scan_en),
       .bank_read(bank_read[b]),
       .bank_read_index(bank_read_index[b]),
@@ -472,7 +568,7 @@ module tigress_pb
   // Free cells
   tpb_free_cells u_free_cells (
     .clk(core_clock),
-    .rst_n(core_rst_sync_n),
+    .rst_n(rst_free_cells_n),
     .cell_avail(cell_avail),
     .cell_next(cell_next),
     .cell_take(cell_take),
@@ -488,7 +584,7 @@ module tigress_pb
   // Reference counts
   tpb_refcount u_refcount (
     .clk(core_clock),
-    .rst_n(core_rst_sync_n),
+    .rst_n(rst_refcount_n),
     .rc_rd_valid(rc_rd_valid),
     .rc_rd_head(rc_rd_head),
     .rc_sent(rc_sent),
@@ -501,7 +597,7 @@ module tigress_pb
   // Enqueue unit
   tpb_enqueue u_enqueue (
     .clk(core_clock),
-    .rst_n(core_rst_sync_n),
+    .rst_n(rst_enqueue_n),
     .cfg_tick_shift(cfg_tick_shift),
     .cfg_dup_gap(cfg_dup_gap),
     .now(now_enqueue),
@@ -571,7 +667,7 @@ module tigress_pb
   // Calendar
   tpb_calendar u_calendar (
     .clk(core_clock),
-    .rst_n(core_rst_sync_n),
+    .rst_n(rst_calendar_n),
     .append_valid(append_valid),
     .append_pending(append_pending),
     .append_slot(append_slot),
@@ -593,7 +689,8 @@ module tigress_pb
     .jump_slot(jump_slot),
     .service_move(service_move),
     .service_jump(service_jump),
-    .next_nonempty(next_nonempty),
+    .ahead_nonempty(ahead_nonempty),
+    .jump_nonempty(jump_nonempty),
     .lookahead_index(lookahead_index),
     .lookahead_group(lookahead_group),
     .read_slot(calendar_read_slot),
@@ -606,13 +703,21 @@ module tigress_pb
   // Descriptor store
   tpb_desc_store u_desc_store (
     .clk(core_clock),
-    .rst_n(core_rst_sync_n),
+    .rst_n(rst_desc_store_n),
     .write_valid(write_valid),
     .write_ready(write_ready),
     .write_ptr(write_ptr),
     .write_data(write_data),
-    .read1_valid(read1_valid),
-    .read1_ptr(read1_ptr),
+    .read1_head_select(read1_head_select),
+    .read1_head_jump(read1_head_jump),
+    .read1_ahead_valid(read1_ahead_valid),
+    .read1_ahead_ptr(read1_ahead_ptr),
+    .read1_jump_valid(read1_jump_valid),
+    .read1_jump_ptr(read1_jump_ptr),
+    .read1_walk_valid(read1_walk_valid),
+    .read1_walk_ptr(read1_walk_ptr),
+    .read1_tail(read1_tail),
+    .read1_tail_hit(read1_tail_hit),
     .read1_data(read1_data),
     .read2_valid(read2_valid),
     .read2_ptr(read2_ptr),
@@ -623,7 +728,7 @@ module tigress_pb
   // Release scheduler
   tpb_sched u_sched (
     .clk(core_clock),
-    .rst_n(core_rst_sync_n),
+    .rst_n(rst_sched_n),
     .cfg_tick_shift(cfg_tick_shift),
     .ports_open(ports_open),
     .now(now),
@@ -641,7 +746,8 @@ module tigress_pb
     .service_jump(service_jump),
     .service_nonempty(service_nonempty),
     .service_tail(service_tail),
-    .next_nonempty(next_nonempty),
+    .ahead_nonempty(ahead_nonempty),
+    .jump_nonempty(jump_nonempty),
     .calendar_read_slot(calendar_read_slot),
     .calendar_read_head(calendar_read_head),
     .head_write_valid(head_write_valid),
@@ -660,8 +766,16 @@ module tigress_pb
     .walk_free_ptr(walk_free_ptr),
     .close_free_valid(close_free_valid),
     .close_free_ptr(close_free_ptr),
-    .read1_valid(read1_valid),
-    .read1_ptr(read1_ptr),
+    .read1_head_select(read1_head_select),
+    .read1_head_jump(read1_head_jump),
+    .read1_ahead_valid(read1_ahead_valid),
+    .read1_ahead_ptr(read1_ahead_ptr),
+    .read1_jump_valid(read1_jump_valid),
+    .read1_jump_ptr(read1_jump_ptr),
+    .read1_walk_valid(read1_walk_valid),
+    .read1_walk_ptr(read1_walk_ptr),
+    .read1_tail(read1_tail),
+    .read1_tail_hit(read1_tail_hit),
     .read1_data(read1_data),
     .due_valid(due_valid),
     .due_ready(due_ready),
@@ -678,7 +792,7 @@ module tigress_pb
   // Egress reader
   tpb_egress u_egress (
     .clk(core_clock),
-    .rst_n(core_rst_sync_n),
+    .rst_n(rst_egress_n),
     .scan_en(scan_en),
     .due_valid(due_valid),
     .due_ready(due_ready),
@@ -712,7 +826,7 @@ module tigress_pb
   // Staging out
   tpb_stage_out u_stage_out (
     .clk(core_clock),
-    .rst_n(core_rst_sync_n),
+    .rst_n(rst_stage_out_n),
     .scan_en(scan_en),
     .cfg_tick_shift(cfg_tick_shift),
     .ports_open(ports_open),
@@ -763,7 +877,7 @@ module tigress_pb
   // Staging in
   tpb_stage_in u_stage_in (
     .clk(core_clock),
-    .rst_n(core_rst_sync_n),
+    .rst_n(rst_stage_in_n),
     .scan_en(scan_en),
     .cfg_enable(cfg_enable),
     .ports_open(ports_open_stage_in),

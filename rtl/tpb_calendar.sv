@@ -34,7 +34,8 @@ module tpb_calendar
   input  logic [SLOT_BITS-1:0] jump_slot,
   input  logic service_move,
   input  logic service_jump,
-  output logic next_nonempty,
+  output logic ahead_nonempty,
+  output logic jump_nonempty,
   input  logic [SLOT_BITS-4:0] lookahead_index,
   output logic [7:0] lookahead_group,
 
@@ -58,14 +59,14 @@ module tpb_calendar
   logic [63:0] write_mask;
   logic [63:0] write_word;
 
-  logic ahead_nonempty;
   desc_ptr_t ahead_tail;
-  logic jump_nonempty;
   desc_ptr_t jump_tail;
   logic append_service;
   logic append_ahead;
   logic append_jump;
-  logic append_target;
+  desc_ptr_t ahead_tail_next;
+  desc_ptr_t jump_tail_next;
+  desc_ptr_t stay_tail_next;
   logic service_nonempty_q;
   desc_ptr_t service_tail_q;
 
@@ -112,18 +113,26 @@ module tpb_calendar
 
   // Look up the two slots the scheduler can move to
   // Both indices come from registers, so only a two-way select follows the
-  // scheduler's late jump decision.
-  assign ahead_nonempty = nonempty_q[ahead_slot];
-  assign ahead_tail = tail_q[ahead_slot];
-  assign jump_nonempty = nonempty_q[jump_slot];
-  assign jump_tail = tail_q[jump_slot];
-  assign next_nonempty = service_jump ? jump_nonempty : ahead_nonempty;
+  // scheduler's late jump decision. The lookups are written as decoded
+  // AND-OR trees, because synthesis merges two indexed reads of one array
+  // into one read behind a muxed index, which puts the jump in front of it.
+  always_comb begin
+    ahead_nonempty = 1'b0;
+    ahead_tail = '0;
+    jump_nonempty = 1'b0;
+    jump_tail = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      ahead_nonempty = ahead_nonempty | (nonempty_q[s] & (ahead_slot == 8'(s)));
+      ahead_tail = ahead_tail | (tail_q[s] & {DESC_BITS{ahead_slot == 8'(s)}});
+      jump_nonempty = jump_nonempty | (nonempty_q[s] & (jump_slot == 8'(s)));
+      jump_tail = jump_tail | (tail_q[s] & {DESC_BITS{jump_slot == 8'(s)}});
+    end
+  end
 
   // Match the append against those slots
   assign append_service = append_valid && (append_slot == service_slot);
   assign append_ahead = append_valid && (append_slot == ahead_slot);
   assign append_jump = append_valid && (append_slot == jump_slot);
-  assign append_target = service_jump ? append_jump : append_ahead;
 
   // Keep the entry of the slot in service
   // These registers follow the non-empty bit and tail of the slot in service,
@@ -132,23 +141,24 @@ module tpb_calendar
     if (!rst_n) begin
       service_nonempty_q <= 1'b0;
     end else if (service_move) begin
-      service_nonempty_q <= append_target || next_nonempty;
+      service_nonempty_q <= service_jump ? (append_jump || jump_nonempty) : (append_ahead || ahead_nonempty);
     end else if (append_service) begin
       service_nonempty_q <= 1'b1;
     end
   end
 
+  // Form each candidate tail apart, so the move and jump only select
+  assign ahead_tail_next = append_ahead ? append_tail : ahead_tail;
+  assign jump_tail_next = append_jump ? append_tail : jump_tail;
+  assign stay_tail_next = append_service ? append_tail : service_tail_q;
+
   always_ff @(posedge clk) begin
-    if (service_move) begin
-      if (append_target) begin
-        service_tail_q <= append_tail;
-      end else if (service_jump) begin
-        service_tail_q <= jump_tail;
-      end else begin
-        service_tail_q <= ahead_tail;
-      end
-    end else if (append_service) begin
-      service_tail_q <= append_tail;
+    if (!service_move) begin
+      service_tail_q <= stay_tail_next;
+    end else if (service_jump) begin
+      service_tail_q <= jump_tail_next;
+    end else begin
+      service_tail_q <= ahead_tail_next;
     end
   end
 

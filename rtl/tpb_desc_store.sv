@@ -13,8 +13,16 @@ module tpb_desc_store
   input  logic [DESC_WORD_BITS-1:0] write_data,
 
   // Read port 1, list walk
-  input  logic read1_valid,
-  input  desc_ptr_t read1_ptr,
+  input  logic read1_head_select,
+  input  logic read1_head_jump,
+  input  logic read1_ahead_valid,
+  input  desc_ptr_t read1_ahead_ptr,
+  input  logic read1_jump_valid,
+  input  desc_ptr_t read1_jump_ptr,
+  input  logic read1_walk_valid,
+  input  desc_ptr_t read1_walk_ptr,
+  input  desc_ptr_t read1_tail,
+  output logic read1_tail_hit,
   output logic [DESC_WORD_BITS-1:0] read1_data,
 
   // Read port 2, stage-out
@@ -34,8 +42,13 @@ module tpb_desc_store
 
   logic [DESC_MACROS-1:0] macro_pending;
   logic [1:0] macro_entry [DESC_MACROS];
+  logic [DESC_MACROS-1:0] ahead_use;
+  logic [DESC_MACROS-1:0] jump_use;
+  logic [DESC_MACROS-1:0] head_use;
+  logic [DESC_MACROS-1:0] walk_use;
   logic [DESC_MACROS-1:0] read1_use;
-  logic [DESC_MACROS-1:0] read2_use;
+  logic [DESC_MACROS-1:0] read2_target;
+  logic [DESC_MACROS-1:0] macro_busy;
   logic [DESC_MACROS-1:0] macro_drain;
   logic [ENTRIES-1:0] entry_drained;
 
@@ -44,18 +57,29 @@ module tpb_desc_store
 
   logic [DESC_MACROS-1:0] macro_enable;
   logic [DESC_MACROS-1:0] macro_write;
+  logic [7:0] other_address [DESC_MACROS];
+  logic [7:0] ahead_address [DESC_MACROS];
+  logic [7:0] jump_address [DESC_MACROS];
+  logic [7:0] head_address [DESC_MACROS];
+  logic [7:0] walk_address [DESC_MACROS];
   logic [7:0] macro_address [DESC_MACROS];
   logic [DESC_WORD_BITS-1:0] macro_write_data [DESC_MACROS];
   logic [DESC_WORD_BITS-1:0] macro_read_data [DESC_MACROS];
 
-  logic forward1_hit;
-  logic [DESC_WORD_BITS-1:0] forward1_data;
+  logic forward_ahead_hit;
+  logic [DESC_WORD_BITS-1:0] forward_ahead_data;
+  logic forward_jump_hit;
+  logic [DESC_WORD_BITS-1:0] forward_jump_data;
+  logic forward_walk_hit;
+  logic [DESC_WORD_BITS-1:0] forward_walk_data;
   logic forward2_hit;
   logic [DESC_WORD_BITS-1:0] forward2_data;
 
-  logic [1:0] read1_macro_q;
+  logic [DESC_MACROS-1:0] read1_source_q;
   logic forward1_hit_q;
   logic [DESC_WORD_BITS-1:0] forward1_data_q;
+  logic [DESC_MACROS-1:0] macro_tail_hit;
+  logic forward1_tail_hit;
   logic [1:0] read2_macro_q;
   logic forward2_hit_q;
   logic [DESC_WORD_BITS-1:0] forward2_data_q;
@@ -78,16 +102,30 @@ module tpb_desc_store
     end
   end
 
+  // Decode every walk candidate per macro
+  // The walk pointer follows the read data, and the head select follows the
+  // tail match on it. Every other term of the macro pins is formed beside
+  // them, so the read data reaches the address pins through two selects.
+  always_comb begin
+    for (int m = 0; m < DESC_MACROS; m++) begin
+      ahead_use[m] = read1_ahead_valid && (read1_ahead_ptr[1:0] == 2'(m));
+      jump_use[m] = read1_jump_valid && (read1_jump_ptr[1:0] == 2'(m));
+      head_use[m] = read1_head_jump ? jump_use[m] : ahead_use[m];
+      walk_use[m] = read1_walk_valid && (read1_walk_ptr[1:0] == 2'(m));
+      read1_use[m] = read1_head_select ? head_use[m] : walk_use[m];
+      read2_target[m] = read2_valid && (read2_ptr[1:0] == 2'(m));
+      macro_busy[m] = read2_target[m] || !macro_pending[m];
+    end
+  end
+
   // Grant port 2 unless port 1 reads the same macro
-  assign read2_grant = read2_valid && !(read1_valid && (read1_ptr[1:0] == read2_ptr[1:0]));
+  assign read2_grant = |(read2_target & ~read1_use);
 
   // Drain into every macro that no reader uses
   always_comb begin
     entry_drained = '0;
     for (int m = 0; m < DESC_MACROS; m++) begin
-      read1_use[m] = read1_valid && (read1_ptr[1:0] == 2'(m));
-      read2_use[m] = read2_grant && (read2_ptr[1:0] == 2'(m));
-      macro_drain[m] = macro_pending[m] && !read1_use[m] && !read2_use[m];
+      macro_drain[m] = !macro_busy[m] && !read1_use[m];
       if (macro_drain[m]) begin
         entry_drained[macro_entry[m]] = 1'b1;
       end
@@ -97,16 +135,15 @@ module tpb_desc_store
   // Drive the macro pins
   always_comb begin
     for (int m = 0; m < DESC_MACROS; m++) begin
-      macro_enable[m] = read1_use[m] | read2_use[m] | macro_drain[m];
+      macro_enable[m] = read1_use[m] | read2_target[m] | macro_pending[m];
       macro_write[m] = macro_drain[m];
       macro_write_data[m] = entry_data_q[macro_entry[m]];
-      if (read1_use[m]) begin
-        macro_address[m] = read1_ptr[DESC_BITS-1:2];
-      end else if (read2_use[m]) begin
-        macro_address[m] = read2_ptr[DESC_BITS-1:2];
-      end else begin
-        macro_address[m] = entry_ptr_q[macro_entry[m]][DESC_BITS-1:2];
-      end
+      other_address[m] = read2_target[m] ? read2_ptr[DESC_BITS-1:2] : entry_ptr_q[macro_entry[m]][DESC_BITS-1:2];
+      ahead_address[m] = ahead_use[m] ? read1_ahead_ptr[DESC_BITS-1:2] : other_address[m];
+      jump_address[m] = jump_use[m] ? read1_jump_ptr[DESC_BITS-1:2] : other_address[m];
+      head_address[m] = read1_head_jump ? jump_address[m] : ahead_address[m];
+      walk_address[m] = walk_use[m] ? read1_walk_ptr[DESC_BITS-1:2] : other_address[m];
+      macro_address[m] = read1_head_select ? head_address[m] : walk_address[m];
     end
   end
 
@@ -172,15 +209,28 @@ module tpb_desc_store
   end
 
   // Find buffered data for the readers
+  // Each walk candidate is matched on its own, and the head select picks.
   always_comb begin
-    forward1_hit = 1'b0;
-    forward1_data = '0;
+    forward_ahead_hit = 1'b0;
+    forward_ahead_data = '0;
+    forward_jump_hit = 1'b0;
+    forward_jump_data = '0;
+    forward_walk_hit = 1'b0;
+    forward_walk_data = '0;
     forward2_hit = 1'b0;
     forward2_data = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (entry_valid_q[e] && (entry_ptr_q[e] == read1_ptr)) begin
-        forward1_hit = 1'b1;
-        forward1_data = forward1_data | entry_data_q[e];
+      if (entry_valid_q[e] && (entry_ptr_q[e] == read1_ahead_ptr)) begin
+        forward_ahead_hit = 1'b1;
+        forward_ahead_data = forward_ahead_data | entry_data_q[e];
+      end
+      if (entry_valid_q[e] && (entry_ptr_q[e] == read1_jump_ptr)) begin
+        forward_jump_hit = 1'b1;
+        forward_jump_data = forward_jump_data | entry_data_q[e];
+      end
+      if (entry_valid_q[e] && (entry_ptr_q[e] == read1_walk_ptr)) begin
+        forward_walk_hit = 1'b1;
+        forward_walk_data = forward_walk_data | entry_data_q[e];
       end
       if (entry_valid_q[e] && (entry_ptr_q[e] == read2_ptr)) begin
         forward2_hit = 1'b1;
@@ -190,12 +240,25 @@ module tpb_desc_store
   end
 
   // Register the read selects
+  // Port 1 registers in every cycle, because the walk uses its data only in
+  // the cycle after a read.
   always_ff @(posedge clk) begin
-    if (read1_valid) begin
-      read1_macro_q <= read1_ptr[1:0];
-      forward1_hit_q <= forward1_hit;
-      forward1_data_q <= forward1_data;
+    if (read1_head_select && read1_head_jump) begin
+      forward1_hit_q <= forward_jump_hit;
+      forward1_data_q <= forward_jump_data;
+      read1_source_q <= forward_jump_hit ? '0 : DESC_MACROS'(1) << read1_jump_ptr[1:0];
+    end else if (read1_head_select) begin
+      forward1_hit_q <= forward_ahead_hit;
+      forward1_data_q <= forward_ahead_data;
+      read1_source_q <= forward_ahead_hit ? '0 : DESC_MACROS'(1) << read1_ahead_ptr[1:0];
+    end else begin
+      forward1_hit_q <= forward_walk_hit;
+      forward1_data_q <= forward_walk_data;
+      read1_source_q <= forward_walk_hit ? '0 : DESC_MACROS'(1) << read1_walk_ptr[1:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (read2_grant) begin
       read2_macro_q <= read2_ptr[1:0];
       forward2_hit_q <= forward2_hit;
@@ -203,8 +266,20 @@ module tpb_desc_store
     end
   end
 
-  // Select the read data
-  assign read1_data = forward1_hit_q ? forward1_data_q : macro_read_data[read1_macro_q];
+  // Select the walk data and its tail match
+  // Each macro output is matched against the tail beside the select, so the
+  // compare does not follow it.
+  always_comb begin
+    read1_data = forward1_hit_q ? forward1_data_q : '0;
+    forward1_tail_hit = forward1_data_q[DESC_BITS-1:0] == read1_tail;
+    read1_tail_hit = forward1_hit_q && forward1_tail_hit;
+    for (int m = 0; m < DESC_MACROS; m++) begin
+      macro_tail_hit[m] = macro_read_data[m][DESC_BITS-1:0] == read1_tail;
+      read1_data = read1_data | (macro_read_data[m] & {DESC_WORD_BITS{read1_source_q[m]}});
+      read1_tail_hit = read1_tail_hit | (macro_tail_hit[m] && read1_source_q[m]);
+    end
+  end
+
   assign read2_data = forward2_hit_q ? forward2_data_q : macro_read_data[read2_macro_q];
 
 endmodule

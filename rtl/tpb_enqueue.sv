@@ -1261,15 +1261,10 @@ module tpb_enqueue
   // The spare descriptor of a copy appended to a non-empty slot goes back too.
   assign return_valid = p6_fire && !p6_far_q && p6_nonempty_q;
 
+  // Take the returns without a reset term, since the late scheduler returns
+  // reach these flops straight. Every source is low while the core is in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_valid_q <= '0;
-    end else begin
-      free_valid_q <= {return_valid, stage_free_valid, close_free_valid, walk_free_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    free_valid_q <= {return_valid, stage_free_valid, close_free_valid, walk_free_valid};
     free_ptr_q[0] <= walk_free_ptr;
     free_ptr_q[1] <= close_free_ptr;
     free_ptr_q[2] <= stage_free_ptr;

@@ -35,8 +35,8 @@ module tpb_free_cells
   logic [NUM_BANKS-1:0][CACHE_DEPTH-1:0] cache_valid_next;
   logic [NUM_BANKS-1:0][CACHE_DEPTH-1:0][INDEX_BITS-1:0] cache_index_next;
   logic [NUM_BANKS-1:0][CELLS_PER_BANK-1:0] bitmap_next;
-  logic [1:0] takes;
-  logic [1:0] frees;
+  logic [1:0] takes_q;
+  logic [1:0] frees_q;
   logic [4:0][10:0] used_step;
 
   // Find the first free cell of each bank
@@ -153,12 +153,21 @@ module tpb_free_cells
     end
   end
 
+  // Register the takes and frees ahead of the count
+  // The count is status only, so it trails the bitmap by a cycle. This keeps
+  // the late bank grant off the count's carry chain.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      takes_q <= '0;
+      frees_q <= '0;
+    end else begin
+      takes_q <= 2'(in_take) + 2'(si_take);
+      frees_q <= 2'(eg_free_valid) + 2'(so_free_valid);
+    end
+  end
+
   // Count the cells in use
-  // At most two cells are taken and two freed in a cycle. The counts one and
-  // two either side are formed from the register, and the takes only select.
   always_comb begin
-    takes = 2'(in_take) + 2'(si_take);
-    frees = 2'(eg_free_valid) + 2'(so_free_valid);
     for (int step = 0; step < 5; step++) begin
       used_step[step] = cells_used + 11'(step) - 11'd2;
     end
@@ -168,7 +177,7 @@ module tpb_free_cells
     if (!rst_n) begin
       cells_used <= '0;
     end else begin
-      cells_used <= used_step[3'd2 + 3'(takes) - 3'(frees)];
+      cells_used <= used_step[3'd2 + 3'(takes_q) - 3'(frees_q)];
     end
   end
 

@@ -108,6 +108,7 @@ module tpb_ingress
   logic b_last_q;
   logic [5:0] b_bytes_q;
   logic [DATA_BITS-1:0] b_data_q;
+  logic b_data_clock;
   logic b_free;
   logic [NUM_BANKS-1:0] avoid_previous_q;
   logic [NUM_BANKS-1:0] link_full_q;
@@ -137,10 +138,15 @@ module tpb_ingress
   logic [LINK_DATA_BITS-1:0] out_data_q;
   logic [NUM_BANKS-1:0][LINK_COUNT_BITS-1:0] outstanding;
   logic [NUM_BANKS-1:0][LINK_COUNT_BITS-1:0] remaining;
+  logic [NUM_BANKS-1:0][LINK_COUNT_BITS-1:0] outstanding_plus;
+  logic [RECORD_DEPTH-1:0] last_here;
+  logic [RECORD_DEPTH-1:0] close_here;
 
   // Packet records
   record_t new_record;
   record_t [RECORD_DEPTH-1:0] record_q;
+  logic [RECORD_DEPTH-1:0] record_load;
+  logic [RECORD_DEPTH-1:0] record_clock;
   logic [RECORD_DEPTH-1:0][NUM_BANKS-1:0][LINK_COUNT_BITS-1:0] record_remaining_q;
   logic [2:0] record_write_q;
   logic [2:0] record_read_q;
@@ -306,10 +312,18 @@ module tpb_ingress
   // Both are used only with a written first beat, so they may load a beat
   // that is then dropped. Only the grant reaches these enables, and the drop
   // and delay checks of the oldest beat stay off them.
+  tpb_clock_gate u_gate_write_data (
+    .clk(clk),
+    .enable(b_free),
+    .test_enable(scan_en),
+    .gated_clock(b_data_clock)
+  );
+
+  always_ff @(posedge b_data_clock) begin
+    b_data_q <= oldest_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (b_free) begin
-      b_data_q <= oldest_data;
-    end
     if (b_free & head_first) begin
       pkt_release_q <= oldest_user[TIME_BITS-1:0];
       pkt_copies_q <= oldest_user[35:32];
@@ -396,7 +410,8 @@ module tpb_ingress
       outstanding[b] = outstanding[b] + LINK_COUNT_BITS'(out_valid_q && (out_cell_q[CELL_BITS-1:INDEX_BITS] == BANK_BITS'(b)));
       outstanding[b] = outstanding[b] + LINK_COUNT_BITS'(held_valid_q && (held_cell_q[CELL_BITS-1:INDEX_BITS] == BANK_BITS'(b)));
       outstanding[b] = outstanding[b] + LINK_COUNT_BITS'(open_valid_q && (open_cell_q[CELL_BITS-1:INDEX_BITS] == BANK_BITS'(b)));
-      remaining[b] = outstanding[b] + LINK_COUNT_BITS'(end_grant && (grant_bank == BANK_BITS'(b)));
+      outstanding_plus[b] = outstanding[b] + 1'b1;
+      remaining[b] = (end_grant && (grant_bank == BANK_BITS'(b))) ? outstanding_plus[b] : outstanding[b];
     end
   end
 
@@ -456,7 +471,7 @@ module tpb_ingress
   always_ff @(posedge clk) begin
     for (int r = 0; r < RECORD_DEPTH; r++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (packet_end && (record_write_q == 3'(r))) begin
+        if (record_load[r]) begin
           record_remaining_q[r][b] <= remaining[b];
         end else if (in_lk_written[b] && (record_remaining_q[r][b] != '0)) begin
           record_remaining_q[r][b] <= record_remaining_q[r][b] - 1'b1;
@@ -465,10 +480,27 @@ module tpb_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (packet_end) begin
-      record_q[record_write_q] <= new_record;
+  // Gate each record entry
+  // The bank grant reaches eight gate enables here instead of every record bit.
+  for (genvar r = 0; r < RECORD_DEPTH; r++) begin : records
+    record_t entry_q;
+
+    assign last_here[r] = b_last_q & (record_write_q == 3'(r));
+    assign close_here[r] = b_close_q & (record_write_q == 3'(r));
+    assign record_load[r] = (grant & last_here[r]) | close_here[r];
+
+    tpb_clock_gate u_gate_record (
+      .clk(clk),
+      .enable(record_load[r]),
+      .test_enable(scan_en),
+      .gated_clock(record_clock[r])
+    );
+
+    always_ff @(posedge record_clock[r]) begin
+      entry_q <= new_record;
     end
+
+    assign record_q[r] = entry_q;
   end
 
   // Hand the packet to the enqueue unit

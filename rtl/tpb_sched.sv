@@ -26,7 +26,8 @@ module tpb_sched
   output logic service_jump,
   input  logic service_nonempty,
   input  desc_ptr_t service_tail,
-  input  logic next_nonempty,
+  input  logic ahead_nonempty,
+  input  logic jump_nonempty,
   output logic [SLOT_BITS-1:0] calendar_read_slot,
   input  desc_ptr_t calendar_read_head,
   input  logic head_write_valid,
@@ -49,8 +50,16 @@ module tpb_sched
   output desc_ptr_t close_free_ptr,
 
   // Descriptor read port 1
-  output logic read1_valid,
-  output desc_ptr_t read1_ptr,
+  output logic read1_head_select,
+  output logic read1_head_jump,
+  output logic read1_ahead_valid,
+  output desc_ptr_t read1_ahead_ptr,
+  output logic read1_jump_valid,
+  output desc_ptr_t read1_jump_ptr,
+  output logic read1_walk_valid,
+  output desc_ptr_t read1_walk_ptr,
+  output desc_ptr_t read1_tail,
+  input  logic read1_tail_hit,
   input  logic [DESC_WORD_BITS-1:0] read1_data,
 
   // Due copies to the egress
@@ -87,8 +96,10 @@ module tpb_sched
   logic [TIME_BITS-1:0] service_tick_next;
   logic [TIME_BITS-1:0] service_tick_ahead_q;
   logic [1:0] tick_shift_q;
-  logic [2:0] tick_mask;
+  logic [2:0] tick_mask_next;
+  logic [1:0] tick_shift_next;
   logic tick_step;
+  logic tick_step_q;
   logic realign;
   logic realign_ready;
   logic [1:0] realign_shift_q;
@@ -98,6 +109,10 @@ module tpb_sched
   logic [TIME_BITS-1:0] realign_ahead_q;
   logic [EPOCH_BITS-1:0] realign_request_q;
   logic tick_ended;
+  logic tick_ended_q;
+  logic open_ended;
+  logic ahead_ended;
+  logic jump_ended;
 
   desc_ptr_t cur_q;
   logic cur_valid_q;
@@ -111,16 +126,20 @@ module tpb_sched
   logic [SLOT_BITS-1:0] previous_write_slot_q;
   desc_ptr_t previous_write_head_q;
   desc_ptr_t next_head;
+  logic next_nonempty;
+  logic head_read_valid;
   desc_ptr_t ahead_head;
   desc_ptr_t jump_head;
 
   desc_ptr_t walk_ptr;
-  logic walk_valid;
+  desc_ptr_t idle_ptr;
+  logic idle_valid;
+  logic idle_at_tail;
   logic at_tail;
+  logic close_ready;
   logic close;
   logic credit;
-  logic read_continue;
-  logic read_next_slot;
+  logic read1_valid;
 
   logic [TIME_BITS-1:0] lookahead_q;
   logic [TIME_BITS-1:0] lookahead_read_q;
@@ -130,25 +149,46 @@ module tpb_sched
   logic read_lookahead_closing;
   logic [SLOT_BITS:0] jump_distance;
   logic [SLOT_BITS:0] lookahead_read_gap_q;
-  logic [SLOT_BITS-1:0] issue_distance;
+  logic jump_wraps;
+  logic issue_at_or_after_service;
+  logic issue_before_jump;
   logic issue_blocks;
   logic jump;
   logic [TIME_BITS-1:0] target_tick;
   logic [2:0] lookahead_offset;
-  logic [3:0] lookahead_run;
-  logic lookahead_stop;
+  logic [7:0] group_window;
+  logic [8:0] run_reach;
+  logic [8:0] room_reach;
+  logic [8:0] step_reach;
+  logic [8:0] step_select;
+  logic [SLOT_BITS:0] low_candidate [9];
+  logic [SLOT_BITS:0] gap_candidate [9];
+  logic [8:0] append_within;
   logic [TIME_BITS-1:0] service_lag_q;
   logic [TIME_BITS-1:0] service_lag_next;
-  logic [TIME_BITS-1:0] lag_to_ahead;
-  logic [TIME_BITS-1:0] lag_to_jump;
+  logic [TIME_BITS-1:SLOT_BITS+1] lag_high;
+  (* keep *) logic [TIME_BITS-1:SLOT_BITS+1] lag_high_up;
+  (* keep *) logic [TIME_BITS-1:SLOT_BITS+1] lag_high_down;
+  logic [SLOT_BITS+2:0] open_low;
+  logic [SLOT_BITS+2:0] ahead_low;
+  logic [SLOT_BITS+2:0] jump_low;
+  (* keep *) logic [TIME_BITS-1:0] lag_open;
+  (* keep *) logic [TIME_BITS-1:0] lag_ahead;
+  (* keep *) logic [TIME_BITS-1:0] lag_jump;
+  (* keep *) logic [TIME_BITS-1:0] ahead_plus_one;
+  (* keep *) logic [TIME_BITS-1:0] read_plus_one;
   logic lag_small;
+  logic lag_small_q;
+  logic high_zero;
+  logic high_one;
+  logic high_full;
   logic [SLOT_BITS+1:0] tick_room;
   logic [SLOT_BITS-1:0] lookahead_distance_q;
   logic [SLOT_BITS-1:0] lookahead_distance_next;
   logic [SLOT_BITS-1:0] kept_distance;
-  logic [3:0] lookahead_step;
   logic [TIME_BITS-1:0] lookahead_advanced;
   logic [SLOT_BITS:0] advanced_low;
+  logic advanced_within;
   logic [TIME_BITS-1:SLOT_BITS] lookahead_high_next;
   logic [TIME_BITS-1:SLOT_BITS] service_high_next;
   logic [TIME_BITS-1:0] lookahead_appended;
@@ -214,16 +254,28 @@ module tpb_sched
   end
 
   // Step the tick at each boundary of the count
+  // The step is decided a cycle ahead from the next count and tick shift,
+  // because the lookahead limit and the lag both start from it.
+  assign tick_shift_next = realign ? realign_shift_q : tick_shift_q;
+
   always_comb begin
-    case (tick_shift_q)
-      2'd0: tick_mask = 3'h0;
-      2'd1: tick_mask = 3'h1;
-      2'd2: tick_mask = 3'h3;
-      default: tick_mask = 3'h7;
+    case (tick_shift_next)
+      2'd0: tick_mask_next = 3'h0;
+      2'd1: tick_mask_next = 3'h1;
+      2'd2: tick_mask_next = 3'h3;
+      default: tick_mask_next = 3'h7;
     endcase
   end
 
-  assign tick_step = &(now_low_q[2:0] | ~tick_mask);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_step_q <= (TICK_SHIFT_RESET == 0);
+    end else begin
+      tick_step_q <= &((now_low_q[2:0] + 3'd1) | ~tick_mask_next);
+    end
+  end
+
+  assign tick_step = tick_step_q;
 
   // Count ticks in two halves
   always_ff @(posedge clk) begin
@@ -285,15 +337,25 @@ module tpb_sched
   assign service_tick = service_tick_copy_q;
   assign service_epoch = service_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
   assign service_slot = service_tick_q[SLOT_BITS-1:0];
-  assign tick_ended = tick_q != service_tick_q;
+  assign tick_ended = tick_ended_q;
 
   // Jump over the empty slots that the lookahead has passed
   // The head of the lookahead slot was read in the previous cycle. A copy about
   // to be appended to a skipped slot holds the jump, because that slot would
   // then fill behind the slot in service.
   assign jump_distance = lookahead_read_gap_q;
-  assign issue_distance = issue_slot - service_slot;
-  assign issue_blocks = issue_ahead && (jump_distance[SLOT_BITS] || (issue_distance < jump_distance[SLOT_BITS-1:0]));
+
+  // Test the issued slot against the skipped range
+  // A lookahead read that can jump lies 2 to 255 slots past the slot in
+  // service, at the jump slot. The issued slot is compared with both ends of
+  // that range, which are registers, instead of subtracting the slot in
+  // service from it.
+  assign jump_wraps = jump_slot < service_slot;
+  assign issue_at_or_after_service = issue_slot >= service_slot;
+  assign issue_before_jump = issue_slot < jump_slot;
+  assign issue_blocks = issue_ahead && (jump_distance[SLOT_BITS]
+                        || (jump_wraps ? (issue_at_or_after_service || issue_before_jump)
+                                       : (issue_at_or_after_service && issue_before_jump)));
   assign jump = lookahead_read_valid_q && !lookahead_back_q && !issue_blocks;
   assign target_tick = jump ? lookahead_read_q : service_tick_ahead_q;
 
@@ -329,6 +391,9 @@ module tpb_sched
 
   assign next_head = jump ? jump_head : ahead_head;
 
+  // The calendar moves to the jump slot also at a realignment
+  assign next_nonempty = (jump || realign) ? jump_nonempty : ahead_nonempty;
+
   // Keep the head write the calendar read missed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,31 +412,43 @@ module tpb_sched
   assign flight_desc = near_desc_t'(read1_data);
 
   always_comb begin
-    if (flight_q) begin
-      walk_ptr = flight_desc.next;
-      walk_valid = 1'b1;
-    end else if (cur_valid_q) begin
-      walk_ptr = cur_q;
-      walk_valid = 1'b1;
+    if (cur_valid_q) begin
+      idle_ptr = cur_q;
+      idle_valid = 1'b1;
     end else begin
       // A slot taken empty turns non-empty in the cycle its head is written
-      walk_ptr = head_write_head;
-      walk_valid = service_nonempty;
+      idle_ptr = head_write_head;
+      idle_valid = service_nonempty;
     end
   end
 
-  // Decide the walk step
-  assign credit = (due_count_q + 3'(flight_q)) < 3'(DUE_DEPTH);
-  assign at_tail = !walk_valid || (walk_ptr == service_tail);
-  assign close = tick_ended && at_tail && !append_to_service;
-  assign read_continue = walk_valid && !at_tail && credit;
-  assign read_next_slot = close && next_nonempty && credit;
+  assign walk_ptr = flight_q ? flight_desc.next : idle_ptr;
 
-  // Select the read address by the tail match alone
-  // A read at the tail is always the next slot's head, so the late append and
-  // tick terms of the close stay off the descriptor walk loop.
-  assign read1_valid = read_continue || read_next_slot;
-  assign read1_ptr = at_tail ? next_head : walk_ptr;
+  // Decide the walk step
+  // Only the tail match depends on the read data, and it arrives from the
+  // descriptor store matched per macro. Every other term is taken from
+  // registers, so the match only selects between ready results.
+  assign credit = (due_count_q + 3'(flight_q)) < 3'(DUE_DEPTH);
+  assign idle_at_tail = !idle_valid || (idle_ptr == service_tail);
+  assign at_tail = flight_q ? read1_tail_hit : idle_at_tail;
+  assign close_ready = tick_ended && !append_to_service;
+  assign close = close_ready && at_tail;
+
+  // Offer every read to the descriptor store
+  // A read at the tail is always the head of the next slot, the slot after
+  // the slot in service or the jump slot. The tail match and the jump arrive
+  // last, so both heads are offered and they only select.
+  assign read1_head_select = at_tail;
+  assign read1_head_jump = jump;
+  assign read1_ahead_valid = close_ready && credit && (realign ? jump_nonempty : ahead_nonempty);
+  assign read1_ahead_ptr = ahead_head;
+  assign read1_jump_valid = close_ready && credit && jump_nonempty;
+  assign read1_jump_ptr = jump_head;
+  assign head_read_valid = close_ready && next_nonempty && credit;
+  assign read1_walk_valid = (flight_q || idle_valid) && credit;
+  assign read1_walk_ptr = walk_ptr;
+  assign read1_tail = service_tail;
+  assign read1_valid = at_tail ? head_read_valid : read1_walk_valid;
 
   // Read the head of the lookahead slot, else of the slot after the target
   // A lookahead that does not reach past the target already names the slot
@@ -382,7 +459,7 @@ module tpb_sched
   always_comb begin
     if (close && jump) begin
       calendar_read_slot = jump_slot + 8'd1;
-    end else if (close && (lookahead_distance_q == 8'd1) && (lookahead_step == 4'd0)) begin
+    end else if (close && (lookahead_distance_q == 8'd1) && !step_reach[1]) begin
       calendar_read_slot = ahead_slot + 8'd1;
     end else if (!close && realign) begin
       calendar_read_slot = ahead_slot;
@@ -423,27 +500,49 @@ module tpb_sched
       if (realign) begin
         cur_valid_q <= 1'b0;
       end else if (close) begin
-        cur_valid_q <= next_nonempty && !read_next_slot;
+        cur_valid_q <= next_nonempty && !head_read_valid;
+      end else if (at_tail) begin
+        cur_valid_q <= flight_q || idle_valid;
       end else begin
-        cur_valid_q <= walk_valid && !read_continue;
+        cur_valid_q <= !credit;
       end
     end
   end
 
   // Keep the lag of the slot in service behind the tick
-  // Each candidate is formed from registers, and the close and jump only select.
-  assign lag_to_ahead = service_lag_q - 32'd1;
-  assign lag_to_jump = tick_q - lookahead_read_q;
+  // Each candidate is formed from registers, and the close and jump only
+  // select. The jump slot lies the jump distance past the slot in service, so
+  // its lag is the lag less that distance. Only the low nine bits take the
+  // step and the distance, and the high part moves by at most one either way,
+  // so both of its neighbours are formed ahead.
+  assign lag_high = service_lag_q[TIME_BITS-1:SLOT_BITS+1];
+  assign lag_high_up = lag_high + 23'd1;
+  assign lag_high_down = lag_high - 23'd1;
+  assign open_low = 11'(service_lag_q[SLOT_BITS:0]) + 11'(tick_step);
+  assign ahead_low = 11'(service_lag_q[SLOT_BITS:0]) + 11'(tick_step) - 11'd1;
+  assign jump_low = 11'(service_lag_q[SLOT_BITS:0]) + 11'(tick_step) - 11'(jump_distance[SLOT_BITS-1:0]);
+
+  always_comb begin
+    lag_open = {open_low[SLOT_BITS+1] ? lag_high_up : lag_high, open_low[SLOT_BITS:0]};
+    lag_ahead = {ahead_low[SLOT_BITS+2] ? lag_high_down : lag_high, ahead_low[SLOT_BITS:0]};
+    if (jump_low[SLOT_BITS+2]) begin
+      lag_jump = {lag_high_down, jump_low[SLOT_BITS:0]};
+    end else if (jump_low[SLOT_BITS+1]) begin
+      lag_jump = {lag_high_up, jump_low[SLOT_BITS:0]};
+    end else begin
+      lag_jump = {lag_high, jump_low[SLOT_BITS:0]};
+    end
+  end
 
   always_comb begin
     if (realign) begin
       service_lag_next = '0;
-    end else if (close && jump) begin
-      service_lag_next = lag_to_jump + 32'(tick_step);
-    end else if (close) begin
-      service_lag_next = lag_to_ahead + 32'(tick_step);
+    end else if (!close) begin
+      service_lag_next = lag_open;
+    end else if (jump) begin
+      service_lag_next = lag_jump;
     end else begin
-      service_lag_next = service_lag_q + 32'(tick_step);
+      service_lag_next = lag_ahead;
     end
   end
 
@@ -455,14 +554,48 @@ module tpb_sched
     end
   end
 
+  // Keep the tick end and a small lag as flags
+  // The tick has ended exactly when the lag is not zero, so the flags are
+  // loaded with their tests of each candidate lag.
+  assign open_ended = lag_open != '0;
+  assign ahead_ended = lag_ahead != '0;
+  assign jump_ended = lag_jump != '0;
+
+  // Test the high part of the lag before it moves
+  assign high_zero = lag_high == '0;
+  assign high_one = lag_high == 23'd1;
+  assign high_full = &lag_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_ended_q <= 1'b0;
+      lag_small_q <= 1'b1;
+    end else if (realign) begin
+      tick_ended_q <= 1'b0;
+      lag_small_q <= 1'b1;
+    end else if (!close) begin
+      tick_ended_q <= open_ended;
+      lag_small_q <= open_low[SLOT_BITS+1] ? high_full : high_zero;
+    end else if (jump) begin
+      tick_ended_q <= jump_ended;
+      lag_small_q <= jump_low[SLOT_BITS+2] ? high_one : (jump_low[SLOT_BITS+1] ? high_full : high_zero);
+    end else begin
+      tick_ended_q <= ahead_ended;
+      lag_small_q <= ahead_low[SLOT_BITS+2] ? high_one : high_zero;
+    end
+  end
+
   // Keep the tick after the slot in service
+  assign ahead_plus_one = service_tick_ahead_q + 32'd1;
+  assign read_plus_one = lookahead_read_q + 32'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       service_tick_ahead_q <= 32'd1;
     end else if (realign) begin
       service_tick_ahead_q <= realign_ahead_q;
     end else if (close) begin
-      service_tick_ahead_q <= jump ? lookahead_read_q + 32'd1 : service_tick_ahead_q + 32'd1;
+      service_tick_ahead_q <= jump ? read_plus_one : ahead_plus_one;
     end
   end
 
@@ -476,7 +609,7 @@ module tpb_sched
   end
 
   always_ff @(posedge clk) begin
-    flight_ptr_q <= read1_ptr;
+    flight_ptr_q <= at_tail ? next_head : walk_ptr;
     if (close) begin
       cur_q <= next_head;
     end else begin
@@ -494,45 +627,58 @@ module tpb_sched
   // Measure the room to the tick of the next cycle
   // The lag of the slot in service behind the tick is kept in a register, so
   // only a ten-bit subtract of the lookahead distance limits the step.
-  assign lag_small = service_lag_q[TIME_BITS-1:SLOT_BITS+1] == '0;
+  assign lag_small = lag_small_q;
   assign tick_room = 10'(service_lag_q[SLOT_BITS:0]) + 10'(tick_step) - 10'(lookahead_distance_q);
 
+  // Limit the step as a thermometer code
+  // Bit k of each code says that a step of k slots is allowed. The group bits
+  // arrive late, so the step is their code ANDed with the limits from
+  // registers, and its one-hot edge selects among sums formed ahead.
+  assign group_window = 8'({8'hff, lookahead_group} >> lookahead_offset);
+
   always_comb begin
-    lookahead_run = 4'd0;
-    lookahead_stop = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      if (i >= int'(lookahead_offset)) begin
-        if (lookahead_group[i] || lookahead_stop) begin
-          lookahead_stop = 1'b1;
-        end else begin
-          lookahead_run = lookahead_run + 4'd1;
-        end
-      end
+    logic clear;
+    clear = 1'b1;
+    run_reach[0] = 1'b1;
+    room_reach[0] = 1'b1;
+    for (int k = 1; k <= 8; k++) begin
+      clear = clear && !group_window[k - 1];
+      run_reach[k] = clear;
+      room_reach[k] = (!lag_small || (!tick_room[SLOT_BITS+1] && ((tick_room[SLOT_BITS:3] != '0) || (4'(tick_room[2:0]) >= 4'(k)))))
+                      && ((8'd255 - lookahead_distance_q) >= 8'(k));
+    end
+  end
+
+  assign step_reach = run_reach & room_reach;
+  assign step_select = step_reach & ~(step_reach >> 1);
+
+  // Form the advanced lookahead and its distance for every step
+  always_comb begin
+    for (int k = 0; k <= 8; k++) begin
+      low_candidate[k] = 9'(lookahead_q[SLOT_BITS-1:0]) + 9'(k);
+      gap_candidate[k] = 9'(lookahead_distance_q) + 9'(k);
+      append_within[k] = 9'(append_distance) < gap_candidate[k];
     end
   end
 
   always_comb begin
-    lookahead_step = lookahead_run;
-    if (lag_small && tick_room[SLOT_BITS+1]) begin
-      lookahead_step = 4'd0;
-    end else if (lag_small && (tick_room[SLOT_BITS:3] == '0) && (4'(tick_room[2:0]) < lookahead_step)) begin
-      lookahead_step = 4'(tick_room[2:0]);
-    end
-    if ((8'd255 - lookahead_distance_q) < 8'(lookahead_step)) begin
-      lookahead_step = 4'(8'd255 - lookahead_distance_q);
+    advanced_low = '0;
+    advanced_gap = '0;
+    advanced_within = 1'b0;
+    for (int k = 0; k <= 8; k++) begin
+      advanced_low = advanced_low | (low_candidate[k] & {(SLOT_BITS+1){step_select[k]}});
+      advanced_gap = advanced_gap | (gap_candidate[k] & {(SLOT_BITS+1){step_select[k]}});
+      advanced_within = advanced_within | (append_within[k] && step_select[k]);
     end
   end
 
   // Measure the advanced lookahead from the slot in service
   assign lookahead_high_next = lookahead_q[TIME_BITS-1:SLOT_BITS] + 24'd1;
-  assign advanced_low = 9'(lookahead_q[SLOT_BITS-1:0]) + 9'(lookahead_step);
   assign lookahead_advanced = {advanced_low[SLOT_BITS] ? lookahead_high_next : lookahead_q[TIME_BITS-1:SLOT_BITS], advanced_low[SLOT_BITS-1:0]};
-  assign advanced_gap = 9'(lookahead_distance_q) + 9'(lookahead_step);
 
   // Pull the lookahead back to a slot that an append fills
   assign append_distance = append_slot - service_slot;
-  assign lookahead_clamp = append_valid && (append_distance != 8'd0)
-                       && (9'(append_distance) < advanced_gap);
+  assign lookahead_clamp = append_valid && (append_distance != 8'd0) && advanced_within;
   assign service_high_next = service_tick_q[TIME_BITS-1:SLOT_BITS] + 24'd1;
   assign lookahead_appended = {(append_slot < service_slot) ? service_high_next : service_tick_q[TIME_BITS-1:SLOT_BITS], append_slot};
   assign lookahead_kept = lookahead_clamp ? lookahead_appended : lookahead_advanced;
@@ -541,9 +687,9 @@ module tpb_sched
     if (realign) begin
       lookahead_next = realign_ahead_q;
     end else if (close && jump) begin
-      lookahead_next = lookahead_read_q + 32'd1;
+      lookahead_next = read_plus_one;
     end else if (close && (lookahead_clamp ? (append_distance == 8'd1) : (advanced_gap == 9'd1))) begin
-      lookahead_next = service_tick_ahead_q + 32'd1;
+      lookahead_next = ahead_plus_one;
     end else begin
       lookahead_next = lookahead_kept;
     end

@@ -78,6 +78,7 @@ module tpb_stage_in
   logic done_pushed_q;
   cell_t done_head_q;
   stage_desc_t done_desc_q;
+  logic done_clock;
   logic [LINK_COUNT_BITS-1:0] behind_q [NUM_BANKS];
   logic final_leaves;
   logic links_written;
@@ -208,11 +209,17 @@ module tpb_stage_in
   end
 
   // Hold the written packet until its links are written
-  always_ff @(posedge clk) begin
-    if (end_cell) begin
-      done_head_q <= first_cell ? si_wr_cell : packet_head_q;
-      done_desc_q <= oldest_desc;
-    end
+  // A gate takes the late grant, so it reaches one enable and not every bit.
+  tpb_clock_gate u_gate_done (
+    .clk(clk),
+    .enable(end_cell),
+    .test_enable(scan_en),
+    .gated_clock(done_clock)
+  );
+
+  always_ff @(posedge done_clock) begin
+    done_head_q <= first_cell ? si_wr_cell : packet_head_q;
+    done_desc_q <= oldest_desc;
   end
 
   // Queue the link entries

@@ -71,13 +71,13 @@ module tpb_stage_out
   localparam int SKID_DEPTH = 2;
   localparam int BEAT_SLOTS = 3;
   localparam int TAKE_AHEAD = 9;
+  localparam int HALF_BITS = TIME_BITS / 2;
 
   typedef enum logic [2:0] {
     IDLE,
     READ_FAR,
-    WAIT_FAR,
     READ_EXTENSION,
-    WAIT_EXTENSION,
+    TICK,
     EPOCH,
     DIVERT
   } state_t;
@@ -90,14 +90,23 @@ module tpb_stage_out
   } burst_t;
 
   state_t state_q;
+  logic read_granted_q;
+  logic wait_far;
+  logic wait_extension;
   desc_ptr_t desc_ptr_q;
   cell_t head_q;
   logic [TIME_BITS-1:0] release_q;
   logic [3:0] copies_q;
   logic [5:0] last_bytes_q;
   logic [7:0] cells_q;
-  logic [TIME_BITS-1:0] ahead_q;
-  logic [TIME_BITS-1:0] base_q;
+  logic [TIME_BITS-1:0] distance_q;
+  logic [TIME_BITS-1:0] distance_base_q;
+  logic [TIME_BITS-1:0] ahead;
+  logic [HALF_BITS:0] low_tick;
+  logic [HALF_BITS-1:EPOCH_TICKS_BITS] low_tick_q;
+  logic low_carry_q;
+  logic [TIME_BITS-1:HALF_BITS] ahead_high_q;
+  logic [TIME_BITS-1:HALF_BITS] base_high_q;
   logic [TIME_BITS-1:0] bias_q;
   logic [TIME_BITS-1:0] tick_snapshot_q;
   logic [EPOCH_BITS-1:0] packet_epoch_q;
@@ -108,10 +117,7 @@ module tpb_stage_out
   far_extension_t extension_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [TIME_BITS-1:0] tick_mask;
-  logic [TIME_BITS-1:0] release_distance;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [TIME_BITS-1:0] first_tick;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [TIME_BITS-1:HALF_BITS] high_tick;
   logic [EPOCH_BITS-1:0] epoch_gap;
   logic requested;
   logic [7:0] packet_cells;
@@ -183,6 +189,16 @@ module tpb_stage_out
   logic [15:0] far_outstanding_q;
   logic ev_far_out_q;
 
+  logic pop_done_q;
+  desc_ptr_t pop_next_q;
+  logic channel_load;
+  logic channel_clock;
+  /* verilator lint_off UNUSEDSIGNAL */
+  burst_t channel_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  stage_desc_t channel_desc_q;
+  logic [EPOCH_BITS-1:0] channel_epoch_q;
+
   assign far_word = far_desc_t'(read2_data);
   assign extension_word = far_extension_t'(read2_data);
 
@@ -194,24 +210,39 @@ module tpb_stage_out
   assign far_pop_ready = (state_q == IDLE) && (!burst_valid_q[burst_head_q] || walk_ending || far_pop_nearest);
 
   // Read the far descriptor, then its extension
-  assign read2_valid = (state_q == READ_FAR) || (state_q == READ_EXTENSION);
+  // The grant goes straight into a register, and a read state with the grant
+  // registered is the cycle in which its data arrives. So the descriptor
+  // store's late grant reaches no other logic here.
+  always_ff @(posedge clk) begin
+    read_granted_q <= read2_grant;
+  end
+
+  assign wait_far = (state_q == READ_FAR) && read_granted_q;
+  assign wait_extension = (state_q == READ_EXTENSION) && read_granted_q;
+  assign read2_valid = ((state_q == READ_FAR) || (state_q == READ_EXTENSION)) && !read_granted_q;
   assign read2_ptr = desc_ptr_q;
 
   // Return each descriptor once read
-  assign desc_free_valid = (state_q == WAIT_FAR) || (state_q == WAIT_EXTENSION);
+  assign desc_free_valid = wait_far || wait_extension;
   assign desc_free_ptr = desc_ptr_q;
 
   // Hand the list its new head
-  always_comb begin
-    far_pop_done = 1'b0;
-    far_pop_next = extension_word.next;
-    if (state_q == WAIT_FAR) begin
-      far_pop_done = far_word.copies == 4'd0;
-      far_pop_next = far_word.next;
-    end else if (state_q == WAIT_EXTENSION) begin
-      far_pop_done = 1'b1;
+  // The pop ends a cycle after the read data arrives, from registers, so the
+  // descriptor macro's late data stays out of the far list heads.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_done_q <= 1'b0;
+    end else begin
+      pop_done_q <= (wait_far && (far_word.copies == 4'd0)) || wait_extension;
     end
   end
+
+  always_ff @(posedge clk) begin
+    pop_next_q <= wait_far ? far_word.next : extension_word.next;
+  end
+
+  assign far_pop_done = pop_done_q;
+  assign far_pop_next = pop_next_q;
 
   // Count ticks ahead of the current tick
   always_comb begin
@@ -231,8 +262,6 @@ module tpb_stage_out
     tick_snapshot_q <= current_tick;
   end
 
-  assign release_distance = release_q - bias_q;
-
   // Register the epoch limit of the requests
   // The limit trails the service epoch by a cycle. The scheduler raises a
   // request a cycle later as well, so no burst opens after its request.
@@ -241,7 +270,6 @@ module tpb_stage_out
   end
 
   // Divert a packet whose epoch the scheduler requests already
-  assign first_tick = base_q + ahead_q;
   assign epoch_gap = packet_epoch_q - limit_q;
   assign requested = epoch_gap[EPOCH_BITS-1];
 
@@ -263,23 +291,20 @@ module tpb_stage_out
           end
         end
         READ_FAR: begin
-          if (read2_grant) begin
-            state_q <= WAIT_FAR;
-          end
-        end
-        WAIT_FAR: begin
-          if (far_word.copies == 4'd0) begin
-            state_q <= IDLE;
-          end else begin
-            state_q <= READ_EXTENSION;
+          if (read_granted_q) begin
+            if (far_word.copies == 4'd0) begin
+              state_q <= IDLE;
+            end else begin
+              state_q <= READ_EXTENSION;
+            end
           end
         end
         READ_EXTENSION: begin
-          if (read2_grant) begin
-            state_q <= WAIT_EXTENSION;
+          if (read_granted_q) begin
+            state_q <= TICK;
           end
         end
-        WAIT_EXTENSION: begin
+        TICK: begin
           state_q <= EPOCH;
         end
         EPOCH: begin
@@ -302,23 +327,18 @@ module tpb_stage_out
 
   // Capture the packet fields
   always_ff @(posedge clk) begin
-    case (state_q)
-      IDLE: begin
-        desc_ptr_q <= far_pop_head;
-      end
-      WAIT_FAR: begin
-        desc_ptr_q <= far_word.next;
-      end
-      WAIT_EXTENSION: begin
-        cells_q <= extension_word.cells;
-      end
-      default: begin
-      end
-    endcase
+    if (state_q == IDLE) begin
+      desc_ptr_q <= far_pop_head;
+    end else if (wait_far) begin
+      desc_ptr_q <= far_word.next;
+    end
+    if (wait_extension) begin
+      cells_q <= extension_word.cells;
+    end
   end
 
   // Gate the descriptor fields
-  assign take_descriptor = state_q == WAIT_FAR;
+  assign take_descriptor = wait_far;
 
   tpb_clock_gate u_gate_descriptor (
     .clk(clk),
@@ -334,11 +354,21 @@ module tpb_stage_out
     last_bytes_q <= far_word.last_bytes;
   end
 
-  // Register the tick distance, then the epoch, ahead of the check
+  // Register the distance, then the first tick in two halves, ahead of the check
+  // Each step holds at most one carry chain of 32 bits or two of 16. The base
+  // follows the bias through the same stages, so the sum stays exact.
+  assign ahead = TIME_BITS'($signed(distance_q) >>> cfg_tick_shift);
+  assign low_tick = {1'b0, distance_base_q[HALF_BITS-1:0]} + {1'b0, ahead[HALF_BITS-1:0]};
+  assign high_tick = base_high_q + ahead_high_q + (TIME_BITS-HALF_BITS)'(low_carry_q);
+
   always_ff @(posedge clk) begin
-    ahead_q <= TIME_BITS'($signed(release_distance) >>> cfg_tick_shift);
-    base_q <= tick_snapshot_q;
-    packet_epoch_q <= first_tick[TIME_BITS-1:EPOCH_TICKS_BITS];
+    distance_q <= release_q - bias_q;
+    distance_base_q <= tick_snapshot_q;
+    low_tick_q <= low_tick[HALF_BITS-1:EPOCH_TICKS_BITS];
+    low_carry_q <= low_tick[HALF_BITS];
+    ahead_high_q <= ahead[TIME_BITS-1:HALF_BITS];
+    base_high_q <= distance_base_q[TIME_BITS-1:HALF_BITS];
+    packet_epoch_q <= {high_tick, low_tick_q};
   end
 
   // Divert to the enqueue unit
@@ -410,6 +440,24 @@ module tpb_stage_out
     end
 
     assign burst_q[i] = entry_q;
+  end
+
+  // Copy the head burst for the write channel
+  // The copy loads when the head moves or an empty queue takes a burst, so the
+  // descriptor and epoch ports leave a register with no select behind it.
+  assign channel_load = burst_pop || (burst_push && !burst_valid_q[burst_head_q]);
+  assign channel_next = (burst_valid_q[burst_head_q] && burst_valid_q[!burst_head_q]) ? burst_q[!burst_head_q] : burst_new;
+
+  tpb_clock_gate u_gate_channel (
+    .clk(clk),
+    .enable(channel_load),
+    .test_enable(scan_en),
+    .gated_clock(channel_clock)
+  );
+
+  always_ff @(posedge channel_clock) begin
+    channel_desc_q <= channel_next.desc;
+    channel_epoch_q <= channel_next.epoch;
   end
 
   // Follow the cell chain.
@@ -553,8 +601,8 @@ module tpb_stage_out
   assign stg_wr_valid = out_valid_q;
   assign stg_wr_data = out_data_q;
   assign stg_wr_last = out_last_q;
-  assign stg_wr_desc = burst_q[burst_head_q].desc;
-  assign stg_wr_epoch = burst_q[burst_head_q].epoch;
+  assign stg_wr_desc = channel_desc_q;
+  assign stg_wr_epoch = channel_epoch_q;
 
   // Free each cell the controller accepts
   always_ff @(posedge clk) begin
