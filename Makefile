@@ -9,15 +9,18 @@ PLACED_DB := build/flow/results/asap7/tigress_pb/base/3_3_place_gp.odb
 
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
+include scripts/power.mk
 
-.PHONY: help lint bench function early ci
+.PHONY: help lint bench function early ci signoff
 
 help:
 	@echo "make lint       Verilator lint of the RTL"
 	@echo "make bench      the bench on the RTL under signoff"
 	@echo "make function   lock, design, bench and mutants under signoff"
 	@echo "make model      the Murphi models of the protocol and the pipeline"
-	@echo "make synth | floorplan | gplace | place | groute"
+	@echo "make synth | floorplan | gplace | place | groute | cts | route | finish"
+	@echo "make signoff    rebuild to GDS, then signoff and the project's own checks"
 	@echo "make early      signoff's early checks on the placed database"
 	@echo "make ci         what CI runs"
 
@@ -33,7 +36,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Judge the placed database early
 early: gplace
@@ -41,3 +44,7 @@ early: gplace
 
 ci:
 	scripts/ci.sh
+
+# Rebuild everything and judge it
+signoff:
+	scripts/signoff_all.sh

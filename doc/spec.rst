@@ -825,6 +825,35 @@ under 32% of cells. The 40 ps macro lead counts against the 80 ps skew limit.
 The tree after the OR3 is shared by both line clocks and must meet hold at both
 periods.
 
+Clock tree
+----------
+
+The clock hooks of the flow (``flow/scripts/clock_tree.tcl`` and
+``clock_finish.tcl``) build the core clock in this order:
+
+#. The three branch gates and the OR3, and the APB domain's two gates and OR2,
+   are placed in one row 2 um inside the core, just north of the four clock
+   pins in the middle of the south edge.
+#. A trunk of ``BUFx16f`` SLVT buffers, one every 45 um at most, runs from the
+   OR3 north and then across to the mean position of the core clock's
+   registers. Most registers sit in the south band, so the trunk ends well
+   south of the macro array's center (about 70 um north of the pins). The
+   trunk nets carry a rule of double width and spacing.
+#. The tree builder grows an SLVT tree (``BUFx4`` to ``BUFx12f``) below the
+   trunk, through the unit clock gates, and balances the gated branches
+   against the free ones. Clock nets are routed on M5 and M6.
+#. The macros' clock pins are taken off the core clock before the tree is
+   built, and afterwards each joins the input net of the nearest ungated leaf
+   buffer. A macro is then clocked about one leaf-buffer delay ahead of the
+   registers near it (design review R13).
+#. Timing is read again with the built tree (the port budgets follow its mean
+   arrival), setup is repaired on the worst endpoint only while the RTL misses
+   its clock, and hold is repaired with a 10 ps margin, with the ``HB*`` delay
+   cells and SLVT cells free.
+
+The tree builder skips a net whose driver is one of its own buffers, so the
+trunk uses a cell that is not in the tree's buffer list.
+
 Power and IR drop
 =================
 

@@ -29,7 +29,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(TEAM_SCRIPTS)/layer_rc.tcl
 
 # Synthesis
-export ASAP7_USE_VT = LVT RVT
+# Logic is mapped to LVT and RVT. The SLVT libraries are loaded for the clock
+# tree and for timing repair after it, and stay barred until then.
+export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 0
@@ -90,8 +92,40 @@ export HOLD_SLACK_MARGIN = 10
 # take two minutes a stage.
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree
+# The hooks build the trunk and hang the macros on the tree, and the repair
+# after the tree runs in the post hook, once the constraints know the tree.
+export PRE_CTS_TCL = $(TEAM_SCRIPTS)/clock_tree.tcl
+export POST_CTS_TCL = $(TEAM_SCRIPTS)/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The trunk cell is kept out of the tree's buffer list, because the tree
+# builder skips a net whose driver is one of its own buffers (CTS-0105).
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_TRUNK_STEP = 45
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+export CTS_SETUP_REPAIR = 0
+export CTS_SETUP_TNS_PERCENT = 0
+export CTS_HOLD_BUFFER_PERCENT = 5
+
 # Global route
-# Twenty rounds of congestion repair keep this stage near half an hour at
-# 100,000 cells, and the overflow left after them is what the map shows.
+# The look-ahead route after placement (make groute) and the route after the
+# tree share the capacity setting. Twenty rounds of congestion repair keep the
+# look-ahead near half an hour at 100,000 cells, and the overflow left after
+# them is what its map shows.
 export GROUTE_ADJUSTMENT = 0.25
 export GROUTE_CONGESTION_ITERATIONS = 20
+export PRE_GLOBAL_ROUTE_TCL = $(TEAM_SCRIPTS)/route_layers.tcl
+# The clock tree is routed on M5 and M6, with the trunk's wide rule.
+export CLOCK_ROUTING_LAYERS = M5-M6
+# Repair after the global route is left out while setup misses by hundreds of
+# picoseconds, because the router then stops on a far-missed clock (DRT-9419).
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Finish
+export USE_FILL = 0

@@ -19,10 +19,11 @@ FLOW_CONSTRAINTS = $(if $(FLOW_SDC),$(FLOW_SDC),$(FLOW_PROJECT)/constraints/flow
 # delay cells that hold repair needs at the macro inputs. DFFHQx4 and DFFLQx4
 # have no scan twin. The list must go on the command line, because the platform
 # sets its own with '='. Synthesis bars the HB cells as well, because ABC takes
-# them as buffers, and the placement hooks do the same.
+# them as buffers, and the placement hooks do the same. SLVT cells wait for the
+# clock tree, so that synthesis and placement map to LVT and RVT alone.
 FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
   N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) HB*
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) HB* *_ASAP7_75t_SL
 
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_CORES) \
@@ -41,17 +42,26 @@ FLOORPLAN_HASH := $(shell $(FLOW_HASH) --sections "Floorplan;Routing layers" --p
   --files $(addprefix $(FLOW_SCRIPTS)/,outline.tcl scan_swap.tcl macro_place.tcl lanes.tcl lane_blockages.tcl pdn.tcl))
 GPLACE_HASH := $(shell $(FLOW_HASH) --sections "Pins;Placement" --previous $(FLOORPLAN_HASH) \
   --files $(addprefix $(FLOW_SCRIPTS)/,pins.tcl scan_stitch.tcl place_dont_use.tcl supply_connect.tcl))
-PLACE_HASH := $(shell $(FLOW_HASH) --previous $(GPLACE_HASH) --files $(FLOW_SCRIPTS)/place_report.tcl)
+PLACE_HASH := $(shell $(FLOW_HASH) --previous $(GPLACE_HASH) --files $(FLOW_SCRIPTS)/stage_report.tcl)
 GROUTE_HASH := $(shell $(FLOW_HASH) --sections "Global route" --previous $(PLACE_HASH) \
   --files $(FLOW_SCRIPTS)/groute.tcl $(FLOW_SCRIPTS)/groute_images.tcl)
+CTS_HASH := $(shell $(FLOW_HASH) --sections "Clock tree" --previous $(PLACE_HASH) \
+  --files $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_finish.tcl $(FLOW_SCRIPTS)/stage_report.tcl)
+ROUTE_HASH := $(shell $(FLOW_HASH) --sections "Global route;Detailed route" --previous $(CTS_HASH) \
+  --files $(FLOW_SCRIPTS)/route_layers.tcl)
+FINISH_HASH := $(shell $(FLOW_HASH) --sections "Finish" --previous $(ROUTE_HASH) \
+  --files $(FLOW_SCRIPTS)/stage_report.tcl $(FLOW_PROJECT)/scripts/layout_picture.tcl)
 
-.PHONY: synth floorplan gplace place groute ci-flow flow-clean
+.PHONY: synth floorplan gplace place groute cts route finish ci-flow flow-clean
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
 gplace: $(FLOW_STAMPS)/gplace.$(GPLACE_HASH)
 place: $(FLOW_STAMPS)/place.$(PLACE_HASH)
 groute: $(FLOW_STAMPS)/groute.$(GROUTE_HASH)
+cts: $(FLOW_STAMPS)/cts.$(CTS_HASH)
+route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+finish: $(FLOW_STAMPS)/finish.$(FINISH_HASH)
 
 # Synthesize
 $(FLOW_STAMPS)/synth.$(SYNTH_HASH):
@@ -80,7 +90,8 @@ $(FLOW_STAMPS)/place.$(PLACE_HASH): | $(FLOW_STAMPS)/gplace.$(GPLACE_HASH)
 	@echo "flow: placement, inputs $(PLACE_HASH)"
 	@rm -f $(FLOW_STAMPS)/place.*
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(FLOW_RUN) RUN_LOG_NAME_STEM=3_6_place_report RUN_SCRIPT=$(FLOW_SCRIPTS)/place_report.tcl
+	$(FLOW_RUN) RUN_LOG_NAME_STEM=3_6_place_report RUN_SCRIPT=$(FLOW_SCRIPTS)/stage_report.tcl \
+	  REPORT_STAGE=place REPORT_DB=3_place.odb REPORT_SDC=3_place.sdc REPORT_PARASITICS=placement
 	@touch $@
 
 # Route globally and draw the layout
@@ -90,6 +101,34 @@ $(FLOW_STAMPS)/groute.$(GROUTE_HASH): | $(FLOW_STAMPS)/place.$(PLACE_HASH)
 	@rm -f $(FLOW_STAMPS)/groute.*
 	rm -f $(FLOW_BUILD)/tigress_pb_placed.png $(FLOW_BUILD)/tigress_pb_congestion.png
 	QT_QPA_PLATFORM=offscreen $(FLOW_RUN) RUN_LOG_NAME_STEM=5_1_groute RUN_SCRIPT=$(FLOW_SCRIPTS)/groute.tcl
+	@touch $@
+
+# Build the clock tree and repair after it
+$(FLOW_STAMPS)/cts.$(CTS_HASH): | $(FLOW_STAMPS)/place.$(PLACE_HASH)
+	@echo "flow: clock tree, inputs $(CTS_HASH)"
+	@rm -f $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/finish.*
+	$(FLOW_ORFS) do-4_1_cts do-4_cts
+	$(FLOW_RUN) RUN_LOG_NAME_STEM=4_2_cts_report RUN_SCRIPT=$(FLOW_SCRIPTS)/stage_report.tcl \
+	  REPORT_STAGE=cts REPORT_DB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_PARASITICS=placement
+	@touch $@
+
+# Route globally, then in detail, and fill
+$(FLOW_STAMPS)/route.$(ROUTE_HASH): | $(FLOW_STAMPS)/cts.$(CTS_HASH)
+	@echo "flow: routing, inputs $(ROUTE_HASH)"
+	@rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/finish.*
+	$(FLOW_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# Write the final database, netlist and GDS
+$(FLOW_STAMPS)/finish.$(FINISH_HASH): | $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+	@echo "flow: final database and GDS, inputs $(FINISH_HASH)"
+	@rm -f $(FLOW_STAMPS)/finish.*
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW_ORFS) do-gds
+	$(FLOW_RUN) RUN_LOG_NAME_STEM=6_3_final_report RUN_SCRIPT=$(FLOW_SCRIPTS)/stage_report.tcl \
+	  REPORT_STAGE=final REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=spef
+	LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb LAYOUT_PNG=$(FLOW_BUILD)/tigress_pb_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash $(FLOW_PROJECT)/scripts/layout_picture.tcl
 	@touch $@
 
 # Check the placed design

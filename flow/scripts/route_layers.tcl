@@ -1,0 +1,9 @@
+# Routing layers and capacity
+
+# Keep signals below M8 and the tree on M5 and M6
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_ROUTING_LAYERS)
+
+# Reserve capacity for the detailed router
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(GROUTE_ADJUSTMENT)
