@@ -11,6 +11,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/clock.mk
 
 .PHONY: help lint bench function early ci signoff
 

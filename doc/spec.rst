@@ -834,6 +834,13 @@ The clock hooks of the flow (``flow/scripts/clock_tree.tcl`` and
 #. The three branch gates and the OR3, and the APB domain's two gates and OR2,
    are placed in one row 2 um inside the core, just north of the four clock
    pins in the middle of the south edge.
+#. Each unit clock gate that drives more than 32 registers is cloned, and the
+   registers are split by halving their spread until no group is larger than
+   32. Each clone (``ICGx4``, SLVT) takes the gate's clock, enable and test
+   enable and stands at the middle of its group, so only a small subtree is
+   left behind it. Behind one gate, the 520 to 630 registers of a bank write
+   register or an ingress entry needed a subtree of four or five levels, which
+   the tree builder then matched by delaying every free branch.
 #. A trunk of ``BUFx16f`` SLVT buffers, one every 45 um at most, runs from the
    OR3 north and then across to the mean position of the core clock's
    registers. Most registers sit in the south band, so the trunk ends well

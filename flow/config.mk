@@ -102,6 +102,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # builder skips a net whose driver is one of its own buffers (CTS-0105).
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP = 45
+# Each unit gate is cloned so that no gate drives more than this many
+# registers, which keeps the gated branches as shallow as the free ones.
+export CLOCK_GATE_SINKS = 32
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export CTS_SETUP_REPAIR = 0

@@ -4,15 +4,14 @@ IR_BUMPS_DB ?= build/flow/results/asap7/tigress_pb/base/6_final.odb
 IR_BUMPS_LIST ?= scripts/ir_bumps/bumps.csv
 IR_BUMPS_BAD_LIST ?= tests/cases/ir_bumps/bumps_without_link_cells.csv
 IR_BUMPS_LOGIC_MW ?= 50
-IR_BUMPS_THREADS ?= 2
 IR_BUMPS_BUILD ?= build/ir_bumps
 IR_BUMPS_CHECK = FLOW_HOME=$(FLOW_HOME) python3 scripts/ir_bumps/ir_bumps.py --db $(IR_BUMPS_DB) \
-  --logic-mw $(IR_BUMPS_LOGIC_MW) --threads $(IR_BUMPS_THREADS)
+  --logic-mw $(IR_BUMPS_LOGIC_MW)
 
 .PHONY: ir-bumps ir-bumps-selftest ir-bumps-list
 
 # Check the drop in every bump cell
-# Two solver runs go side by side, one for each net, with IR_BUMPS_THREADS each.
+# The two nets run side by side, one thread each.
 ir-bumps:
 	$(IR_BUMPS_CHECK) --bumps $(IR_BUMPS_LIST) --out $(IR_BUMPS_BUILD)/main
 

@@ -90,8 +90,10 @@ estimate_parasitics -placement
 if {$::env(CTS_SETUP_REPAIR)} {
   repair_timing -setup -repair_tns $::env(CTS_SETUP_TNS_PERCENT) -setup_margin 0 -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
-  -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+  -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose} message]} {
+  utl::warn FLW 982 "hold repair stopped early: $message"
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cell $::env(CLOCK_TRUNK_CELL)
 
+# Clone the large unit gates
+source [file join [file dirname [info script]] clock_gate_split.tcl]
+
 # Find the clock pins
 set pin_x 0.0
 set pin_y 0.0
@@ -101,6 +104,11 @@ for {set i 1} {$i <= $stages} {incr i} {
   lappend ::clock_trunk_buffers [$inst getName]
   puts [format "clock: trunk buffer %s at %.1f %.1f um" [$inst getName] {*}$location]
 }
+
+# Name the net below the trunk
+# Synthesis named it after the first register it found, and the tree builder
+# takes plain names in its net list.
+$core_net rename core_clock_tree
 
 # Route the trunk wide
 # Double width and spacing on the trunk keeps its delay low and its slew sharp.

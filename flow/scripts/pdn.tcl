@@ -46,7 +46,12 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Build a grid over each macro
-# The same M5 pairs cross each macro and pick up its M4 supply pins.
+# The same M5 pairs cross each macro and pick up its M4 supply pins. Above and
+# below a macro the core straps stop 1 um from it, inside the 2 um that the rows
+# keep. With a halo as high as the rows' own, the straps were trimmed back past
+# the first rail there, which then had no via over the macro's whole width. The
+# sides keep 2 um, so that no strap runs along the pin edge.
+set macro_halo {2 1 2 1}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -61,7 +66,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set pattern ^[regsub -all {[^A-Za-z0-9_]} $name {\\&}]\$
   define_pdn_grid -name macro_$name -voltage_domains CORE -macro -instances [list $pattern] \
-    -halo {2 2 2 2} -grid_over_boundary
+    -halo $macro_halo -grid_over_boundary
   add_pdn_stripe -grid macro_$name -layer M5 -width $pair_width \
     -spacing [expr {2 * $pair_offset - $pair_width}] -pitch $period -offset $offset -starts_with POWER
   add_pdn_connect -grid macro_$name -layers {M4 M5}

@@ -62,43 +62,66 @@ def read_bumps(path):
     return points
 
 
-def solve(database, points, macro_mw, logic_mw, threads, work):
-    """Run the grid solver on both nets side by side."""
-    runs = {}
-    for net in NETS:
-        voltage = SUPPLY_V if net == "VDD" else 0.0
-        source_file = work / f"{net}.vsrc"
-        source_file.write_text("".join(f"{x:.3f},{y:.3f},{SOURCE_SIZE_UM},{voltage}\n" for _, x, y in points[net]))
-        environment = dict(os.environ,
-                           IR_DB=str(database), IR_NET=net, IR_THREADS=str(threads),
-                           IR_VSRC=str(source_file), IR_VOLTAGES=str(work / f"{net}.voltages.csv"),
-                           IR_POWERS=str(work / f"{net}.powers.csv"), IR_SUPPLY_V=str(SUPPLY_V),
-                           IR_LOGIC_MW=str(logic_mw),
-                           IR_MACRO_MW=" ".join(f"{name}={power}" for name, power in macro_mw.items()))
-        log = open(work / f"{net}.log", "w")
-        say(f"solving {net} from {len(points[net])} feed points, log in {work / (net + '.log')}")
-        runs[net] = (subprocess.Popen(["openroad", "-exit", "-no_splash", str(HERE / "ir_net.tcl")],
-                                      env=environment, stdout=log, stderr=subprocess.STDOUT), log)
-    deadline = time.time() + RUN_TIMEOUT_S
-    failures = []
-    for net, (process, log) in runs.items():
+def run_side_by_side(commands, deadline):
+    """Run one command per net at the same time and return the nets that failed."""
+    runs = {net: subprocess.Popen(command, **options) for net, (command, options) in commands.items()}
+    failures = {}
+    for net, process in runs.items():
         try:
             status = process.wait(timeout=max(1, deadline - time.time()))
         except subprocess.TimeoutExpired:
             process.kill()
             process.wait()
-            status = "time-out"
-        log.close()
+            status = "a time-out"
+        if status != 0:
+            failures[net] = status
+    return failures
+
+
+def solve(database, points, macro_mw, logic_mw, work, deadline):
+    """Write each net's network with OpenROAD, then solve both nets side by side."""
+    commands = {}
+    logs = {}
+    for net in NETS:
+        voltage = SUPPLY_V if net == "VDD" else 0.0
+        (work / f"{net}.vsrc").write_text(
+            "".join(f"{x:.3f},{y:.3f},{SOURCE_SIZE_UM},{voltage}\n" for _, x, y in points[net]))
+        environment = dict(os.environ,
+                           IR_DB=str(database), IR_NET=net, IR_VSRC=str(work / f"{net}.vsrc"),
+                           IR_SPICE=str(work / f"{net}.sp"), IR_PINS=str(work / f"{net}.pins.csv"),
+                           IR_POWERS=str(work / f"{net}.powers.csv"), IR_SUPPLY_V=str(SUPPLY_V),
+                           IR_LOGIC_MW=str(logic_mw),
+                           IR_MACRO_MW=" ".join(f"{name}={power}" for name, power in macro_mw.items()))
+        logs[net] = open(work / f"{net}.log", "w")
+        commands[net] = (["openroad", "-exit", "-no_splash", str(HERE / "ir_net.tcl")],
+                         dict(env=environment, stdout=logs[net], stderr=subprocess.STDOUT))
+        say(f"writing the {net} network and loads, log in {work / (net + '.log')}")
+    failures = run_side_by_side(commands, deadline)
+    for net in NETS:
+        logs[net].close()
         text = (work / f"{net}.log").read_text()
-        if status != 0 or "ir_net: " + net + " solved" not in text:
-            errors = [line for line in text.splitlines() if "ERROR" in line or "Error" in line]
-            failures.append(f"{net} solver ended with {status}: {'; '.join(errors[-3:]) or 'no result'}")
-            continue
         for line in text.splitlines():
-            if line.startswith(("Total power", "Worstcase IR drop", "ir_net:")):
+            if line.startswith("ir_net:"):
                 say(f"{net} {line.strip()}")
+        if net not in failures and f"ir_net: {net} network written" not in text:
+            failures[net] = "no network"
     if failures:
-        raise CheckFailed("; ".join(failures))
+        raise CheckFailed("; ".join(f"OpenROAD for {net} ended with {status}" for net, status in failures.items()))
+
+    # Solve both nets
+    # The solver pins its numerical libraries to one thread, so the two runs take two.
+    environment = dict(os.environ, OMP_NUM_THREADS="1", OPENBLAS_NUM_THREADS="1", MKL_NUM_THREADS="1")
+    commands = {}
+    for net in NETS:
+        commands[net] = ([sys.executable, str(HERE / "grid_solve.py"), "--net", net, "--supply", str(SUPPLY_V),
+                          "--spice", str(work / f"{net}.sp"), "--pins", str(work / f"{net}.pins.csv"),
+                          "--powers", str(work / f"{net}.powers.csv"), "--vsrc", str(work / f"{net}.vsrc"),
+                          "--out", str(work / f"{net}.drops.csv")],
+                         dict(env=environment))
+    say("solving both nets")
+    failures = run_side_by_side(commands, deadline)
+    if failures:
+        raise CheckFailed("; ".join(f"the {net} solve ended with {status}" for net, status in failures.items()))
 
 
 def read_die(path):
@@ -127,21 +150,20 @@ def cell_of(x, y, cells):
 
 def worst_per_cell(net, work, cells):
     """Worst drop in mV and the instance that sees it, for each bump cell."""
-    path = work / f"{net}.voltages.csv"
+    path = work / f"{net}.drops.csv"
     if not path.is_file():
         raise CheckFailed(f"{path} not written")
     worst = {}
     count = 0
     with open(path) as handle:
         for row in csv.DictReader(handle):
-            voltage = float(row["Voltage"])
-            drop_mv = 1e3 * (SUPPLY_V - voltage if net == "VDD" else voltage)
-            cell = cell_of(float(row["X location"]), float(row["Y location"]), cells)
+            drop_mv = float(row["drop_mv"])
+            cell = cell_of(float(row["x_um"]), float(row["y_um"]), cells)
             if cell not in worst or drop_mv > worst[cell][0]:
-                worst[cell] = (drop_mv, row["Instance"])
+                worst[cell] = (drop_mv, row["instance"])
             count += 1
     if count == 0:
-        raise CheckFailed(f"{path} holds no pin voltages")
+        raise CheckFailed(f"{path} holds no load drops")
     return worst
 
 
@@ -202,7 +224,6 @@ def main():
     parser.add_argument("--db", required=True, help="placed or routed database with the supply grid")
     parser.add_argument("--bumps", default=str(HERE / "bumps.csv"), help="feed point list")
     parser.add_argument("--logic-mw", type=float, default=50.0, help="logic power estimate, spread by cell area")
-    parser.add_argument("--threads", type=int, default=2, help="threads for each of the two solver runs")
     parser.add_argument("--out", default="build/ir_bumps/main", help="work folder")
     arguments = parser.parse_args()
 
@@ -221,7 +242,7 @@ def main():
         say(f"limit {limit_pct} % of {SUPPLY_V} V, logic {arguments.logic_mw} mW by cell area, macros "
             + ", ".join(f"{name} {power} mW" for name, power in macro_mw.items()))
 
-        solve(database, points, macro_mw, arguments.logic_mw, arguments.threads, work)
+        solve(database, points, macro_mw, arguments.logic_mw, work, start + RUN_TIMEOUT_S)
         cells = bump_cells(read_die(work / "VDD.powers.csv"))
         worst = {net: worst_per_cell(net, work, cells) for net in NETS}
         load, macros = power_per_cell(work, cells)

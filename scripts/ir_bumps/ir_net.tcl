@@ -1,8 +1,7 @@
-# Static IR drop of one supply net
+# Supply network and loads of one net
 
 set net_name $::env(IR_NET)
 set start [clock seconds]
-set_thread_count $::env(IR_THREADS)
 
 # Load the database and the units
 # Only the library units are needed, since every instance gets its power below.
@@ -48,12 +47,16 @@ if {$logic_area <= 0} {
 }
 set logic_w_per_area [expr {$::env(IR_LOGIC_MW) * 1e-3 / $logic_area}]
 
-# Set every instance's power and list it
+# List every load with its power and its pin shapes on this net
+# Pin shapes are in database units with the routing level of their layer.
 set die [$block getDieArea]
 set power_list [open $::env(IR_POWERS) w]
 puts $power_list [format "# die %.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] \
   [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 puts $power_list "instance,master,x_um,y_um,power_mw"
+set pin_list [open $::env(IR_PINS) w]
+puts $pin_list "# dbu $dbu"
+puts $pin_list "instance,level,x0,y0,x1,y1"
 set total_mw 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -68,16 +71,33 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  set_pdnsim_inst_power -inst [$inst getName] -power $power
   set box [$inst getBBox]
   puts $power_list [format "%s,%s,%.3f,%.3f,%.6f" [$inst getName] [$master getName] \
     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
     [expr {$power * 1e3}]]
   set total_mw [expr {$total_mw + $power * 1e3}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne $net_name} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      puts $pin_list [format "%s,%d,%d,%d,%d,%d" [$inst getName] [$layer getRoutingLevel] \
+        [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
 }
 close $power_list
-puts "ir_net: $net_name powers set, [format %.1f $total_mw] mW in all ([expr {[clock seconds] - $start}] s)"
+close $pin_list
+puts "ir_net: $net_name loads listed, [format %.1f $total_mw] mW in all ([expr {[clock seconds] - $start}] s)"
 
-# Solve the grid from the bumps
-analyze_power_grid -net $net_name -vsrc $::env(IR_VSRC) -voltage_file $::env(IR_VOLTAGES)
-puts "ir_net: $net_name solved ([expr {[clock seconds] - $start}] s)"
+# Write the resistor network
+# write_pg_spice stops with map::at when it reaches the current sinks, after the
+# resistor section is complete. The error is reported and the network is used,
+# because the loads come from the lists above. The solver checks that the
+# section ends with the sink header.
+if {[catch {write_pg_spice -net $net_name -vsrc $::env(IR_VSRC) $::env(IR_SPICE)} message]} {
+  puts "ir_net: write_pg_spice stopped at the sinks: $message"
+}
+puts "ir_net: $net_name network written ([expr {[clock seconds] - $start}] s)"

@@ -1,0 +1,99 @@
+# Unit clock gate clones
+
+# Split a list of sink pins at the median of the longer side
+# Each group ends with at most the given number of pins, so one gate can drive
+# the group directly as a leaf.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach sink $sinks x $xs y $ys {
+    lappend keyed [list [expr {$span_x >= $span_y ? $x : $y}] $sink]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+# Clone each large unit gate next to its registers
+# A unit gate drives up to 630 registers spread over a bank column or a unit.
+# Behind one gate they need a subtree of four or five levels, which the tree
+# builder then balances by delaying every free branch. A clone for each group
+# of registers drives them directly, like a leaf buffer, and takes the same
+# clock and enable as the gate it copies.
+set block [ord::get_db_block]
+set limit $::env(CLOCK_GATE_SINKS)
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clock_switch.* [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set groups [split_sinks $sinks $limit]
+  if {[llength $groups] < 2} {
+    continue
+  }
+
+  # Keep the gate for the first group and clone it for the rest
+  # Every copy is the stronger gate cell, since it drives its registers
+  # without a buffer.
+  $gate swapMaster $gate_master
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set clone $gate
+      set net $output
+    } else {
+      set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone$index"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $net
+      }
+      incr clones
+    }
+
+    # Place the gate at the middle of its group
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign [$sink getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock: [$gate getName] split into [llength $groups] gates of at most $limit registers"
+}
+puts "clock: $clones unit gate clones added"

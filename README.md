@@ -82,7 +82,7 @@ the mutants under `signoff`, synthesizes and places the design, runs
 | `make model` | the Murphi models of the protocol and the enqueue pipeline |
 | `make synth`, `floorplan`, `gplace`, `place`, `groute`, `cts`, `route`, `finish` | the flow, one stage at a time (`groute` is the look-ahead route of the placed design) |
 | `make early` | `signoff`'s early checks on the placed database |
-| `make scan-shift`, `slvt-share`, `ir-bumps` | the project's own layout checks; each has a `-selftest` target that shows it failing on a bad input |
+| `make scan-shift`, `slvt-share`, `ir-bumps`, `skew-insertion` | the project's own layout checks; each has a `-selftest` target that shows it failing on a bad input |
 | `make ci` | everything CI runs |
 | `make signoff` | rebuild from the RTL to GDS, then run `signoff` and every own check (hours) |
 
@@ -97,7 +97,7 @@ checkout, for example under `/var/cache`.
 | `model/` | Murphi models of the buffer protocol and the enqueue pipeline |
 | `constraints/` | SDC for `func400`, `func100`, `shift` and the flow |
 | `flow/` | the flow settings and the team's Tcl hooks |
-| `scripts/` | the project's own checks: rate switch, four-state reset, floorplan, scan shift, SLVT share, drop per bump cell |
+| `scripts/` | the project's own checks: rate switch, four-state reset, floorplan, scan shift, SLVT share, drop per bump cell, skew and insertion delay |
 | `signoff/` | the sign-off configuration, the locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
