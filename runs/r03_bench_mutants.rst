@@ -27,6 +27,17 @@ After the second timing round (commit e728493):
    PASS  coverage     lines 99.50%, branches 99.02%
    PASS  mutants      29 of 30 caught, 18 of 20 in control logic
 
+After the scheduler change that tests the issued slot against the slot in
+service and the jump slot, ``u_sched.issue_before_jump`` inverted
+(``tpb_sched.sv:355``) survived. The ``release`` run now ends with eight rounds
+of late copies behind a backlog, and the mutant fails it:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 115 s
+   PASS  coverage     lines 99.43%, branches 98.61%
+   PASS  mutants      29 of 30 caught, 18 of 20 in control logic
+
 How the bench got here
 ----------------------
 
@@ -66,6 +77,21 @@ Several bench faults were fixed on the way: the memory-controller model matched
 undefined bytes of short packets, the order check used ``now`` where the epoch
 rule uses the service epoch, and the R5 and far-rate stimuli did not offer the
 load they were meant to measure.
+
+No run issued a copy into a slot that the jump over empty slots was about to
+skip, so the hold on that jump went untested. In each new round at
+``TICK_SHIFT`` 0, a backlog of one release holds the slot in service while the
+tick runs on, and one-cell packets follow every other cycle, each released a
+tick before the last. Their ticks have passed but lie ahead of the slot in
+service, so each lands in a slot that the lookahead has already passed. A copy
+that issues as the backlog slot closes must hold the jump. With the hold broken
+the copy is left a lap behind the slot in service, and the idle check reports
+it still waiting about 200 cycles after its release (6 of 8 rounds in the
+mutant run).
+
+Late appends to the slot in service keep it open while the egress waits between
+them, so the idle check is held during each round and resumes 128 cycles after
+its last packet, well inside the lap of 256 ticks.
 
 Surviving mutants
 -----------------

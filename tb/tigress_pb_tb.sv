@@ -639,6 +639,49 @@ module tigress_pb_tb;
     drain(20000, 100);
   endtask
 
+  // Send late copies in falling release order while a backlog holds the slot in service
+  // Each one-cell packet is released a tick before the last, already passed but ahead of the slot
+  // in service, so it lands in an empty slot that the lookahead has passed. A copy that issues as
+  // a slot closes must hold the jump over its slot, else it leaves a lap of 256 ticks late. The
+  // idle check is held for each round, because late appends keep the slot in service open while
+  // the egress waits between them, and it resumes well inside the lap. The counts assume
+  // TICK_SHIFT 0.
+  task automatic late_behind_backlog(int rounds);
+    longint backlog_release;
+    longint late_release;
+    int cells;
+    tpb_packet item;
+    $display("[%0d] release: late copies behind a backlog", current_now);
+    for (int round = 0; round < rounds; round++) begin
+      wait_now(current_now + 1);
+      egress_exempt = 1;
+
+      // Queue a backlog of one release, ending in short packets so that its walk ends late
+      cells = 16 * (5 + round % 3) + 6;
+      backlog_release = current_now + cells + 20;
+      for (int i = 0; i < cells - 6; i += 16) begin
+        send(packet(16, 64, 1, RELEASE_ABSOLUTE, backlog_release));
+      end
+      for (int i = 0; i < 6; i++) begin
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, backlog_release));
+      end
+
+      // Follow it with releases that fall by a tick a packet, every other cycle
+      late_release = backlog_release + cells - 10;
+      for (int i = 0; i < 64; i++) begin
+        item = packet(1, 16, 1, RELEASE_ABSOLUTE, late_release - i);
+        item.idle_before = (i == 0) ? round % 4 : 1;
+        send(item);
+      end
+      while (!item.done) begin
+        cycles(1);
+      end
+      egress_exempt = 0;
+      reference.quiet(current_now + 128);
+      drain(20000, 100);
+    end
+  endtask
+
   // Release latency with an idle egress
   task automatic run_release();
     hold_finish = 1;
@@ -671,6 +714,7 @@ module tigress_pb_tb;
     near_releases(3);
     set_timing(0, 0);
     reversed_pairs(2);
+    late_behind_backlog(8);
     if (reference.latency_misses != 0) begin
       fail($sformatf("%0d of %0d uncontended releases missed L = %0d, latency %0d to %0d",
                      reference.latency_misses, reference.uncontended, reference.latency,
