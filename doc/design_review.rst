@@ -278,6 +278,7 @@ the revised plan. Testbench runs are given by their names.
      - Serious
      - The ingress admits a packet only with 62 descriptors free, enough for
        a 15-copy packet into empty slots from each of the two writers.
+       The longer pipeline after the timing rounds reopened this as R23.
      - ``model/pipeline.m`` and its broken copy
        ``tests/cases/model/pipeline_descriptor_room.patch``; ``limits`` run
    * - R18
@@ -311,3 +312,51 @@ the revised plan. Testbench runs are given by their names.
      - ``workload``, ``staging`` and ``rate_switch`` runs; placement timing in
        runs/r04
 
+   * - R20
+     - Found at the first clock tree. The insertion budget counts five levels
+       below the trunk, but 21,000 registers behind 39 unit gates gave the tree
+       builder nine levels on the free branch and four or five behind each
+       gate, and it then delayed the free branch with a chain of buffers to
+       match the gated ones. A trial tree of RVT buffers measured 720 to
+       843 ps of insertion and 123 ps of skew at SS.
+     - Serious
+     - Each unit gate is cloned for every 32 registers, next to them, so that
+       the gated branches are as shallow as the free one (97 ps of skew, 650
+       to 747 ps on the same trial). The tree is SLVT. Insertion is still far
+       over 350 ps and is open.
+     - Skew and insertion script; runs/r07
+   * - R21
+     - Found by the drop check. The flow's grid analyzer does not converge on
+       this grid: with no load at all it reports 286 mV of drop, and 289 mV
+       with the planned load.
+     - Serious (for the check)
+     - The project's drop check solves the grid that OpenROAD writes with its
+       own solver, and first checks that a solve with no load gives no drop.
+       The grid then shows 11.6 mV on VDD and 18.4 mV on VSS in the worst
+       bump cell.
+     - ``make ir-bumps`` and its self-test
+   * - R22
+     - Found at the first global route after the clock tree. With clock nets
+       held to M5 and M6, as the plan puts the tree, the 3,700 leaf nets
+       overflowed those two layers and the router did not settle.
+     - Minor
+     - Clock nets may use M4 to M7, and the trunk keeps its rule of double
+       width and spacing.
+     - runs/r07
+   * - R23
+     - Found by the pipeline model after the third timing round. Each copy
+       now takes two descriptors at the enqueue's issue stage, and up to 19
+       packets can lie between the admission test and that stage (nine in the
+       ingress, three in the staging-in engine, one diverted by the
+       staging-out engine and six in the enqueue's stages). The 62 descriptors
+       of R17 then no longer cover every admitted packet, and the issue stage
+       can wait for descriptors. The model finds no deadlock, because the
+       issue stage holds the slot's close only while it has its two
+       descriptors, but appends can fall behind the 12-cycle figure. Covering
+       every admitted packet would take 572, which leaves fewer descriptors for
+       the slot lists than ``TICK_SHIFT`` 2 needs for one-cell packets.
+     - Moderate
+     - None yet. An admission test that counts the descriptors already
+       promised, or fewer ingress records, would avoid both limits. Open.
+     - ``model/pipeline.m`` and its broken copy
+       ``tests/cases/model/pipeline_descriptor_room.patch``

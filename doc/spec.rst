@@ -378,13 +378,47 @@ Capacity and throughput
      - below 2\ :sup:`30` cycles
      - 1.01 s at 400G, 1.67 s at 100G
 
-The ingress holds ``s_axis_tready`` low at a first beat while fewer than 62
-descriptors are free, and on any beat while no bank it may use has a free cell.
-A packet of 15 copies whose copies all land in empty slots takes 30 descriptors
-(each copy and a new placeholder), and the ingress and the staging-in engine can
-each hold one such packet, so 62 descriptors are kept back. A smaller reserve
-can deadlock the enqueue unit, as the pipeline model showed (see Protocol
-models).
+The ingress holds ``s_axis_tready`` low at a first beat while fewer than
+``DESC_RESERVE`` (62) descriptors are free, and on any beat while no bank it may
+use has a free cell. The staging-in engine makes the same test a cycle before
+the first beat of a returned packet.
+
+The issue stage of the enqueue unit takes two descriptors for every copy, the
+copy and a new placeholder, and returns the spare after the write when the slot
+was not empty. A packet of 15 copies therefore takes 30 descriptors whatever its
+slots, and the reserve must cover every packet that has passed the test but has
+not been issued, plus the two descriptors that the issue stage can take between
+the staging-in engine's test and its first beat. The 62 cover two packets, one
+in the ingress and one in the staging-in engine. The current pipeline can hold
+more packets at once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Holder between the test and the issue stage
+     - Packets
+   * - Ingress records and its hand-off register
+     - 9
+   * - Staging-in engine: packet in reception, finished packet, hand-off register
+     - 3
+   * - Staging-out diversion, which passes no test
+     - 1
+   * - Enqueue skid, input, ceiling, distance and tick stages, and the issue stage
+     - 6
+   * - Total
+     - 19
+
+So the issue stage never waits only with a reserve of 19 x 30 + 2 = 572
+descriptors. With 62, a burst of 15-copy packets can leave the issue stage
+waiting for descriptors, and appends can then fall behind the |append_cycles|
+cycles given in `Late copies and the slot in service`_. The wait cannot deadlock
+the block, because the issue stage holds the slot in service open only while it
+has its two descriptors, so the walk goes on freeing (see Protocol models). Note
+that a reserve of 572 leaves 452 descriptors for the slot lists, fewer than the
+956 that ``TICK_SHIFT`` 2 needs for one-cell packets, so the constant can't
+simply be raised. An admission test that counts the descriptors already promised
+to admitted packets, or fewer ingress records, avoids that conflict.
 
 The block sustains one cell in and one cell out per cycle for near traffic,
 one-cell packets included. A full 400G line of 65-byte frames (85 bytes on the
@@ -848,7 +882,9 @@ The clock hooks of the flow (``flow/scripts/clock_tree.tcl`` and
    trunk nets carry a rule of double width and spacing.
 #. The tree builder grows an SLVT tree (``BUFx4`` to ``BUFx12f``) below the
    trunk, through the unit clock gates, and balances the gated branches
-   against the free ones. Clock nets are routed on M5 and M6.
+   against the free ones. Clock nets are routed on M4 to M7. Held to M5 and
+   M6, the tree's 3,700 leaf nets overflowed those two layers in global
+   routing, which did not settle.
 #. The macros' clock pins are taken off the core clock before the tree is
    built, and afterwards each joins the input net of the nearest ungated leaf
    buffer. A macro is then clocked about one leaf-buffer delay ahead of the
@@ -898,7 +934,7 @@ Protocol models
 
 Two Murphi models check the buffer protocol at the smallest size at which
 requests collide. ``make model`` runs both, each within five minutes, and
-``make model-faults`` runs four broken copies, each of which must stop on its
+``make model-faults`` runs five broken copies, each of which must stop on its
 own error.
 
 .. list-table::
@@ -918,13 +954,26 @@ own error.
      - Banks and the arbiter, cycle timing, reference-count forwarding,
        ``DUP_GAP``, drops, resets, the rate switch, the later-epochs list.
    * - ``model/pipeline.m``
-     - 4 slots, 6 descriptors on 4 macros, a four-entry write buffer, packets
-       of 1 or 2 copies, ``DUP_GAP`` 0 or 1, ``TICK_SHIFT`` 0 and 1, cycle by
-       cycle. Every descriptor is free or on exactly one list, every walked
-       descriptor belongs to the slot in service, no descriptor is freed twice
-       or read through a stale macro, and every list can drain.
-     - The egress, cells, far lists and diversion, the late count,
-       ``TICK_SHIFT`` 2 and 3, copy counts above 2, throughput.
+     - 3 slots, 5 descriptors on 2 macros, a two-entry write buffer, a
+       one-entry due queue, packets of 1 or 2 copies up to 2 ticks ahead,
+       ``DUP_GAP`` 0 or 1, and ticks that may end in any cycle, cycle by cycle.
+       The six packet stages before the issue stage are a count of admitted
+       packets. The issue stage takes two descriptors a copy, the lookup stage
+       reads the tail flops with the write stage's tail forwarded, and the
+       write stage writes the descriptor and the tail flops. The walk has its
+       read in flight, the tail match on the read word, the head read at the
+       close and the due-queue credit. The write buffer merges writes to one
+       descriptor, drains per macro and forwards to the walk. Every descriptor
+       is free, being returned, held by a stage or on exactly one list, every
+       walked descriptor belongs to the slot in service, no descriptor is
+       freed twice or read through a stale macro, the admitted packets fit the
+       reserve scaled to the model, there is no deadlock and every list can
+       drain.
+     - The egress, cells, far lists, diversion and the merge write, the
+       staging-out read port, the lookahead and its jumps, ``TICK_SHIFT``
+       changes, the free-list search delay, the late count, copy counts above
+       2, throughput, and the one-cycle step of each packet stage (a packet
+       can reach the issue stage in the cycle after it is admitted).
 
 The models settled these rules, which the sections above state:
 
@@ -937,12 +986,26 @@ The models settled these rules, which the sections above state:
   is raised, so a stream of bursts cannot hold the request off.
 * Each far cell is freed when the controller accepts its beat. This is safe
   because no request for the epoch is raised while the burst is open.
-* A copy's target slot is fixed when it enters the append stage, and a slot
-  closes only when no copy for it is in or entering that stage.
-* The ingress admits a packet only with 62 descriptors free. The first rule
-  tried (17 free) deadlocks the enqueue unit when future slots hold most
-  descriptors.
-* The write buffer drains its oldest entry whose macro the walk is not reading,
-  which keeps two writes to one reused descriptor in order.
+* A copy's target slot is fixed when it is issued. The slot in service closes
+  only while no copy for it is in the lookup or write stage and none with its
+  two descriptors is in the issue stage. Without the write stage's term, a
+  copy is appended to a slot that has just closed
+  (``pipeline_close_during_append``).
+* The lookup stage takes the tail from the write stage when both hold copies
+  for one slot. Without this, the second copy is linked behind a stale tail
+  (``pipeline_lookup_forward``).
+* An issue stage that waits for descriptors does not hold the close, so a short
+  reserve delays appends but can't deadlock the block. The model admits a
+  packet at 4 free descriptors, so its issue stage does wait, and no deadlock
+  is found. Its reserve is counted as at full size, 2 descriptors a copy for
+  each of its 7 stages up to the issue stage (28). The model can't show that
+  62 is too small, because its 5 descriptors limit admissions before many
+  packets are held. At most 10 are ever needed there, so the reserve of
+  `Capacity and throughput`_ rests on the count of holders in the RTL. The
+  broken copy ``pipeline_descriptor_room`` scales the first rule tried (17 free,
+  that is copies + 2) and fails.
+* The write buffer merges a write into the entry of the same descriptor and
+  drains, into every macro that no read uses, the lowest entry of that macro.
+  So two writes to one reused descriptor are never in the buffer at once.
 * Two writers, each holding part of a packet, cannot deadlock while the store
   holds at least 2 x (255) + 1 cells, which 1,024 cells meet.

@@ -120,8 +120,10 @@ export CTS_HOLD_BUFFER_PERCENT = 5
 export GROUTE_ADJUSTMENT = 0.25
 export GROUTE_CONGESTION_ITERATIONS = 20
 export PRE_GLOBAL_ROUTE_TCL = $(TEAM_SCRIPTS)/route_layers.tcl
-# The clock tree is routed on M5 and M6, with the trunk's wide rule.
-export CLOCK_ROUTING_LAYERS = M5-M6
+# Clock nets may use M4 to M7. With the clock held to M5 and M6, the 3,700
+# leaf nets of the tree overflowed those layers and the router did not
+# settle, so only the trunk keeps its wide rule.
+export CLOCK_ROUTING_LAYERS = M4-M7
 # Repair after the global route is left out while setup misses by hundreds of
 # picoseconds, because the router then stops on a far-missed clock (DRT-9419).
 export SKIP_INCREMENTAL_REPAIR = 1

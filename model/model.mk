@@ -10,11 +10,13 @@ MODEL_FAULTS := \
   buffer_request_open_burst \
   buffer_burst_open_late \
   pipeline_close_during_append \
-  pipeline_descriptor_room
+  pipeline_descriptor_room \
+  pipeline_lookup_forward
 buffer_request_open_burst_EXPECT := every packet in external memory is still to be requested
 buffer_burst_open_late_EXPECT := every packet in external memory is still to be requested
 pipeline_close_during_append_EXPECT := every descriptor is free or on exactly one list
-pipeline_descriptor_room_EXPECT := deadlock
+pipeline_descriptor_room_EXPECT := the reserve covers every admitted packet
+pipeline_lookup_forward_EXPECT := every descriptor is free or on exactly one list
 
 .PHONY: model model-faults model-force
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/faults/%.m $(MODEL_BUILD)/faults/%.c $(MODEL_BUILD)/%.bin $(MODEL_BUILD)/faults/%.bin
@@ -37,7 +39,7 @@ $(MODEL_BUILD)/%.c: model/%.m
 $(MODEL_BUILD)/faults/%.m: tests/cases/model/%.patch
 	@mkdir -p $(@D)
 	@echo "model: patching model/$(firstword $(subst _, ,$*)).m with $<"
-	@patch --quiet -o $(realpath $(@D))/$(@F) model/$(firstword $(subst _, ,$*)).m < $<
+	@patch --quiet -o $$(realpath $(@D))/$(@F) model/$(firstword $(subst _, ,$*)).m < $<
 
 # Run broken copies on one thread so that the trace is a shortest one
 $(MODEL_BUILD)/faults/%.c: $(MODEL_BUILD)/faults/%.m

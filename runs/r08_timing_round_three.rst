@@ -1,0 +1,55 @@
+R08: placement after the third timing round
+===========================================
+
+The RTL of commit 3fe36b0 through synthesis and placement (``make place``, five
+threads) with the flow of commit c3e6b5d. R07, a placement of the RTL of R05
+(commit 4bfa3e1) with the SLVT libraries loaded but barred, gave -581 ps where
+R05 gave -490 ps, so the same RTL varies by about 90 ps from one placement to
+the next.
+
+.. code-block:: text
+
+   synth: cells 100009
+   synth: flops 21215
+   synth: clock_gates 50
+   place: cells 104763
+   place: cell_area_um2 15976.1
+   place: utilization_pct 50.5
+   place: setup_wns_slow_ps -284.0
+   place: setup_tns_slow_ps -119833.7
+   place: hold_wns_fast_ps -10.5
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - R05 (e728493)
+     - R07 (4bfa3e1)
+     - R08 (3fe36b0)
+   * - WNS at SS (ps)
+     - -490
+     - -581
+     - -284
+   * - TNS at SS (ns)
+     - -393
+     - -384
+     - -120
+   * - Placed cells
+     - 107,579
+     - 107,097
+     - 104,763
+
+What changed: the descriptor store matches the walk's tail on each macro's
+output, so macro read data reaches the macro address through two selects. The
+scheduler's close picks precomputed values, the calendar looks up the next and
+the jump slot separately, and the stage-out registers its late inputs and
+drives the staging write port from a register. The ingress entries are behind
+clock gates, and each unit takes its own registered copy of the core reset.
+
+The worst pairs of units are now the scheduler against itself (-284 ps, 133
+endpoints), the scheduler into the calendar (-247) and the descriptor store
+(-240), the descriptor store into the calendar (-174, 258 endpoints), the APB
+registers into the stage-out (-151), and the core reset synchronizer's output
+into the staging handshake ports (-130 to -108). The target of -47 ps is still
+missed by 237 ps. Hold at FF with ideal clocks is -10.5 ps, which the repair
+after the clock tree takes up.

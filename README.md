@@ -61,8 +61,10 @@ Open (signoff/pending lists each with its figure):
 - Scan stitching, the clock tree, routing, GDS, the whole `signoff` run in the
   three modes, the power feed at the bumps, and the scan shift, skew and
   insertion, SLVT share and per-bump drop scripts.
-- The pipeline model still describes the enqueue pipeline before the timing
-  round.
+- The pipeline model now follows the RTL after three timing rounds and shows
+  that the 62-descriptor reserve no longer covers every admitted packet: the
+  enqueue's issue stage can wait for descriptors, without deadlock (design
+  review R23).
 
 ## Using the repository
 
