@@ -72,6 +72,8 @@ module tigress_pb
   logic core_clock;
   logic apb_clock;
   logic core_rst_sync_n;
+  logic core_rst_east_n;
+  logic core_rst_north_n;
   logic rst_rate_n;
   logic rst_ingress_n;
   logic rst_arbiter_n;
@@ -154,6 +156,8 @@ module tigress_pb
   // Bank controls
   logic [NUM_BANKS-1:0] bank_read;
   logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_read_index;
+  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_drain_index;
+  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_data_index;
   logic [NUM_BANKS-1:0] bank_in_busy;
   logic [NUM_BANKS-1:0] bank_si_busy;
   logic [NUM_BANKS-1:0] bank_in_load;
@@ -225,6 +229,9 @@ module tigress_pb
   logic commit_valid;
   logic [SLOT_BITS-1:0] commit_slot;
   logic [SLOT_BITS-4:0] lookahead_index;
+  logic [NUM_SLOTS/8-1:0] lookahead_select;
+  logic [15:0] jump_group;
+  logic [15:0] jump_index;
   logic [7:0] lookahead_group;
   logic service_nonempty;
   desc_ptr_t service_tail;
@@ -317,6 +324,8 @@ module tigress_pb
     .core_clock(core_clock),
     .apb_clock(apb_clock),
     .core_rst_sync_n(core_rst_sync_n),
+    .core_rst_east_n(core_rst_east_n),
+    .core_rst_north_n(core_rst_north_n),
     .core_running_hi(core_running_hi),
     .core_running_lo(core_running_lo)
   );
@@ -521,6 +530,8 @@ module tigress_pb
     .cell_take(cell_take),
     .bank_read(bank_read),
     .bank_read_index(bank_read_index),
+    .bank_drain_index(bank_drain_index),
+    .bank_data_index(bank_data_index),
     .bank_in_busy(bank_in_busy),
     .bank_si_busy(bank_si_busy),
     .bank_in_load(bank_in_load),
@@ -543,6 +554,8 @@ module tigress_pb
       .scan_en(scan_en),
       .bank_read(bank_read[b]),
       .bank_read_index(bank_read_index[b]),
+      .data_index(bank_data_index[b]),
+      .drain_index(bank_drain_index[b]),
       .in_load(bank_in_load[b]),
       .si_load(bank_si_load[b]),
       .write_index(bank_write_index[b]),
@@ -687,11 +700,14 @@ module tigress_pb
     .service_tail(service_tail),
     .ahead_slot(ahead_slot),
     .jump_slot(jump_slot),
+    .jump_group(jump_group),
+    .jump_index(jump_index),
     .service_move(service_move),
     .service_jump(service_jump),
     .ahead_nonempty(ahead_nonempty),
     .jump_nonempty(jump_nonempty),
     .lookahead_index(lookahead_index),
+    .lookahead_select(lookahead_select),
     .lookahead_group(lookahead_group),
     .read_slot(calendar_read_slot),
     .read_head(calendar_read_head),
@@ -742,6 +758,8 @@ module tigress_pb
     .service_slot(service_slot),
     .ahead_slot(ahead_slot),
     .jump_slot(jump_slot),
+    .jump_group(jump_group),
+    .jump_index(jump_index),
     .service_move(service_move),
     .service_jump(service_jump),
     .service_nonempty(service_nonempty),
@@ -761,6 +779,7 @@ module tigress_pb
     .issue_ahead(issue_ahead),
     .issue_slot(issue_slot),
     .lookahead_index(lookahead_index),
+    .lookahead_select(lookahead_select),
     .lookahead_group(lookahead_group),
     .walk_free_valid(walk_free_valid),
     .walk_free_ptr(walk_free_ptr),
@@ -910,12 +929,13 @@ module tigress_pb
 
   // Close handshake outputs in reset
   // The core clock stops during a core reset and the port registers keep their
-  // values. The reset synchronizer's output falls at once and closes them.
+  // values. The reset synchronizer's last stage and its copies for the east
+  // and north edges fall at once and close them.
   assign s_axis_tready = s_axis_tready_core & core_rst_sync_n;
-  assign m_axis_tvalid = m_axis_tvalid_core & core_rst_sync_n;
-  assign stg_wr_valid = stg_wr_valid_core & core_rst_sync_n;
-  assign stg_rq_valid = stg_rq_valid_core & core_rst_sync_n;
-  assign stg_rd_ready = stg_rd_ready_core & core_rst_sync_n;
+  assign m_axis_tvalid = m_axis_tvalid_core & core_rst_east_n;
+  assign stg_wr_valid = stg_wr_valid_core & core_rst_north_n;
+  assign stg_rq_valid = stg_rq_valid_core & core_rst_north_n;
+  assign stg_rd_ready = stg_rd_ready_core & core_rst_north_n;
 
   // Drive the time base and staging descriptor
   assign s_axis_time = now;

@@ -12,6 +12,8 @@ module tpb_bank
   // Reads
   input  logic bank_read,
   input  logic [INDEX_BITS-1:0] bank_read_index,
+  input  logic [INDEX_BITS-1:0] data_index,
+  output logic [INDEX_BITS-1:0] drain_index,
 
   // Write registers
   input  logic in_load,
@@ -147,10 +149,13 @@ module tpb_bank
   assign si_busy = si_pending_q;
 
   // Put the read last on the macro pins
+  // The arbiter forms the data address, with this bank's drain index for a
+  // cycle that no reader holds it, so the late read decision passes no mux here.
   assign write_data = drain_stage_in ? si_data_q : in_data_q;
   assign data_ce = bank_read | in_pending_q | si_pending_q;
   assign data_we = !bank_read;
-  assign data_addr = bank_read ? bank_read_index : (drain_stage_in ? si_index_q : in_index_q);
+  assign drain_index = drain_stage_in ? si_index_q : in_index_q;
+  assign data_addr = data_index;
 
   // Data macros
   tpb_sram_data u_data_low (

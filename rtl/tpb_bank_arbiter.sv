@@ -40,6 +40,8 @@ module tpb_bank_arbiter
   // Bank reads
   output logic [NUM_BANKS-1:0] bank_read,
   output logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_read_index,
+  input  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_drain_index,
+  output logic [NUM_BANKS-1:0][INDEX_BITS-1:0] bank_data_index,
 
   // Bank write registers
   input  logic [NUM_BANKS-1:0] bank_in_busy,
@@ -72,6 +74,7 @@ module tpb_bank_arbiter
   logic [NUM_BANKS-1:0] eg_hit;
   logic [NUM_BANKS-1:0] so_want;
   logic [NUM_BANKS-1:0] so_hit;
+  (* keep *) logic [NUM_BANKS-1:0][INDEX_BITS-1:0] other_index;
   logic [NUM_BANKS-1:0] in_ok;
   logic [NUM_BANKS-1:0] si_ok;
   logic [NUM_BANKS-1:0][NUM_BANKS-1:0] in_block;
@@ -135,11 +138,15 @@ module tpb_bank_arbiter
 
   // Drive the read side of each bank
   // The index of a link just read enters the last mux stage. A bank that no
-  // reader holds ignores the index.
+  // reader holds ignores the read index, and its data macros take the index
+  // of the write register that it empties. That index is chosen here from
+  // registers, so the data address passes no mux behind the read decision.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_read[b] = eg_hit[b] | so_hit[b];
       bank_read_index[b] = eg_link_take[b] ? eg_link_index : (eg_early_take[b] ? eg_early_index : so_index);
+      other_index[b] = (so_rd_valid && (so_bank == BANK_BITS'(b))) ? so_index : bank_drain_index[b];
+      bank_data_index[b] = eg_link_take[b] ? eg_link_index : (eg_early_take[b] ? eg_early_index : other_index[b]);
     end
   end
 

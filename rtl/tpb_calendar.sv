@@ -32,11 +32,14 @@ module tpb_calendar
   output desc_ptr_t service_tail,
   input  logic [SLOT_BITS-1:0] ahead_slot,
   input  logic [SLOT_BITS-1:0] jump_slot,
+  input  logic [15:0] jump_group,
+  input  logic [15:0] jump_index,
   input  logic service_move,
   input  logic service_jump,
   output logic ahead_nonempty,
   output logic jump_nonempty,
   input  logic [SLOT_BITS-4:0] lookahead_index,
+  input  logic [NUM_SLOTS/8-1:0] lookahead_select,
   output logic [7:0] lookahead_group,
 
   // Head read, one cycle
@@ -51,6 +54,14 @@ module tpb_calendar
 
   desc_ptr_t tail_q [NUM_SLOTS];
   logic [NUM_SLOTS-1:0] nonempty_q;
+  logic clear_valid_q;
+  logic [SLOT_BITS-1:0] clear_slot_q;
+  logic lookup_cleared;
+  logic ahead_cleared;
+  logic jump_cleared;
+  logic lookup_nonempty_raw;
+  logic ahead_nonempty_raw;
+  logic jump_nonempty_raw;
 
   logic read_half_q;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -77,13 +88,30 @@ module tpb_calendar
     end
   end
 
+  // Clear a closed slot a cycle late
+  // The close follows the descriptor read data, and its fan-out to all 256
+  // non-empty bits does not fit in the same cycle. The bit is cleared a cycle
+  // later and the lookups below mask it meanwhile. An append to the slot in
+  // the close cycle cancels the clear, as it would override it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_valid_q <= 1'b0;
+    end else begin
+      clear_valid_q <= close_valid && !(append_valid && (append_slot == close_slot));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_slot_q <= close_slot;
+  end
+
   // Keep the non-empty bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nonempty_q <= '0;
     end else begin
-      if (close_valid) begin
-        nonempty_q[close_slot] <= 1'b0;
+      if (clear_valid_q) begin
+        nonempty_q[clear_slot_q] <= 1'b0;
       end
       if (append_valid) begin
         nonempty_q[append_slot] <= 1'b1;
@@ -95,7 +123,7 @@ module tpb_calendar
   // Two one-hot halves of the slot number replace the binary select, whose low
   // bits would each drive over a thousand mux inputs through a buffer tree.
   always_comb begin
-    lookup_nonempty = 1'b0;
+    lookup_nonempty_raw = 1'b0;
     lookup_tail = '0;
     for (int g = 0; g < 16; g++) begin
       logic group_nonempty;
@@ -106,7 +134,7 @@ module tpb_calendar
         group_nonempty = group_nonempty | (nonempty_q[16 * g + i] & lookup_index[i]);
         group_tail = group_tail | (tail_q[16 * g + i] & {DESC_BITS{lookup_index[i]}});
       end
-      lookup_nonempty = lookup_nonempty | (group_nonempty & lookup_group[g]);
+      lookup_nonempty_raw = lookup_nonempty_raw | (group_nonempty & lookup_group[g]);
       lookup_tail = lookup_tail | (group_tail & {DESC_BITS{lookup_group[g]}});
     end
   end
@@ -117,17 +145,25 @@ module tpb_calendar
   // AND-OR trees, because synthesis merges two indexed reads of one array
   // into one read behind a muxed index, which puts the jump in front of it.
   always_comb begin
-    ahead_nonempty = 1'b0;
+    ahead_nonempty_raw = 1'b0;
     ahead_tail = '0;
-    jump_nonempty = 1'b0;
+    jump_nonempty_raw = 1'b0;
     jump_tail = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      ahead_nonempty = ahead_nonempty | (nonempty_q[s] & (ahead_slot == 8'(s)));
+      ahead_nonempty_raw = ahead_nonempty_raw | (nonempty_q[s] & (ahead_slot == 8'(s)));
       ahead_tail = ahead_tail | (tail_q[s] & {DESC_BITS{ahead_slot == 8'(s)}});
-      jump_nonempty = jump_nonempty | (nonempty_q[s] & (jump_slot == 8'(s)));
-      jump_tail = jump_tail | (tail_q[s] & {DESC_BITS{jump_slot == 8'(s)}});
+      jump_nonempty_raw = jump_nonempty_raw | (nonempty_q[s] & jump_group[s / 16] & jump_index[s % 16]);
+      jump_tail = jump_tail | (tail_q[s] & {DESC_BITS{jump_group[s / 16] & jump_index[s % 16]}});
     end
   end
+
+  // Mask the slot whose clear is still pending
+  assign lookup_cleared = clear_valid_q && (lookup_slot == clear_slot_q);
+  assign ahead_cleared = clear_valid_q && (ahead_slot == clear_slot_q);
+  assign jump_cleared = clear_valid_q && (jump_slot == clear_slot_q);
+  assign lookup_nonempty = lookup_nonempty_raw && !lookup_cleared;
+  assign ahead_nonempty = ahead_nonempty_raw && !ahead_cleared;
+  assign jump_nonempty = jump_nonempty_raw && !jump_cleared;
 
   // Match the append against those slots
   assign append_service = append_valid && (append_slot == service_slot);
@@ -167,9 +203,14 @@ module tpb_calendar
 
   // Show the lookahead the slots of copies still in the enqueue pipeline
   // Their non-empty bits are set only at the append, and a lookahead that ran
-  // past such a slot would let the scheduler jump over it.
+  // past such a slot would let the scheduler jump over it. A slot whose clear
+  // is pending still shows as non-empty, which only holds the lookahead back
+  // for a cycle.
   always_comb begin
-    lookahead_group = nonempty_q[{lookahead_index, 3'd0} +: 8];
+    lookahead_group = '0;
+    for (int g = 0; g < NUM_SLOTS / 8; g++) begin
+      lookahead_group = lookahead_group | (nonempty_q[8 * g +: 8] & {8{lookahead_select[g]}});
+    end
     if (lookup_valid && (lookup_slot[SLOT_BITS-1:3] == lookahead_index)) begin
       lookahead_group[lookup_slot[2:0]] = 1'b1;
     end

@@ -14,6 +14,8 @@ module tpb_clock_switch #(
   output logic core_clock,
   output logic apb_clock,
   output logic core_rst_sync_n,
+  output logic core_rst_east_n,
+  output logic core_rst_north_n,
   output logic core_running_hi,
   output logic core_running_lo
 );
@@ -178,14 +180,18 @@ module tpb_clock_switch #(
   );
 
   // Release the core only on a running branch
+  // Two copies of the last stage close the east and north port handshakes,
+  // because one register by the south pins cannot reach both edges in the
+  // port budgets.
   tpb_reset_sync #(
-    .STAGES(CORE_RESET_STAGES)
+    .STAGES(CORE_RESET_STAGES),
+    .COPIES(3)
   ) u_core_reset_sync (
     .clk(core_clock),
     .rst_n(core_rst_n),
     .release_enable(core_running_hi | core_running_lo),
     .test_mode(test_mode),
-    .rst_sync_n(core_rst_sync_n)
+    .rst_sync_n({core_rst_north_n, core_rst_east_n, core_rst_sync_n})
   );
 
   // Select the scan clock for the APB domain in test mode

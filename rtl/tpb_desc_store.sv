@@ -47,6 +47,7 @@ module tpb_desc_store
   logic [DESC_MACROS-1:0] head_use;
   logic [DESC_MACROS-1:0] walk_use;
   logic [DESC_MACROS-1:0] read1_use;
+  logic [DESC_MACROS-1:0] read1_reach;
   logic [DESC_MACROS-1:0] read2_target;
   logic [DESC_MACROS-1:0] macro_busy;
   logic [DESC_MACROS-1:0] macro_drain;
@@ -113,13 +114,16 @@ module tpb_desc_store
       head_use[m] = read1_head_jump ? jump_use[m] : ahead_use[m];
       walk_use[m] = read1_walk_valid && (read1_walk_ptr[1:0] == 2'(m));
       read1_use[m] = read1_head_select ? head_use[m] : walk_use[m];
+      read1_reach[m] = ahead_use[m] || jump_use[m] || walk_use[m];
       read2_target[m] = read2_valid && (read2_ptr[1:0] == 2'(m));
       macro_busy[m] = read2_target[m] || !macro_pending[m];
     end
   end
 
-  // Grant port 2 unless port 1 reads the same macro
-  assign read2_grant = |(read2_target & ~read1_use);
+  // Grant port 2 unless port 1 can read the same macro
+  // The grant leaves out the tail match and the jump, which arrive late, so it
+  // also yields to a head or walk read that port 1 does not take.
+  assign read2_grant = |(read2_target & ~read1_reach);
 
   // Drain into every macro that no reader uses
   always_comb begin
@@ -241,7 +245,8 @@ module tpb_desc_store
 
   // Register the read selects
   // Port 1 registers in every cycle, because the walk uses its data only in
-  // the cycle after a read.
+  // the cycle after a read. Port 2 registers on every request instead of on
+  // the grant, because the stage-out engine uses its data only after a grant.
   always_ff @(posedge clk) begin
     if (read1_head_select && read1_head_jump) begin
       forward1_hit_q <= forward_jump_hit;
@@ -259,7 +264,7 @@ module tpb_desc_store
   end
 
   always_ff @(posedge clk) begin
-    if (read2_grant) begin
+    if (read2_valid) begin
       read2_macro_q <= read2_ptr[1:0];
       forward2_hit_q <= forward2_hit;
       forward2_data_q <= forward2_data;

@@ -98,6 +98,8 @@ module tpb_enqueue
   localparam int QUARTER_WORDS = QUARTER_BITS / WORD_BITS;
   localparam int FREE_SOURCES = 4;
   localparam int WINDOW_BITS = 10;
+  localparam int HALF_BITS = TIME_BITS / 2;
+  localparam int COMPARE_GROUPS = 8;
 
   // Configuration and time copies
   logic [1:0] tick_shift_q;
@@ -163,7 +165,6 @@ module tpb_enqueue
   logic p2_valid_q;
   logic [TIME_BITS-1:0] p2_ahead_q;
   logic [TIME_BITS-1:0] p2_base_q;
-  logic [TIME_BITS-1:0] p2_base_plus_q;
   cell_t p2_head_q;
   logic [TIME_BITS-1:0] p2_release_q;
   logic [3:0] p2_copies_q;
@@ -172,12 +173,11 @@ module tpb_enqueue
   logic p2_discard_q;
   logic p2_take;
   logic [TIME_BITS-1:0] release_distance;
+  logic [TIME_BITS-1:0] ahead_ticks;
 
   // Tick stage
   logic p3_valid_q;
   logic [TIME_BITS-1:0] p3_tick_q;
-  logic [TIME_BITS-1:0] p3_tick_plus_q;
-  logic [TIME_BITS-1:0] p3_release_plus_q;
   cell_t p3_head_q;
   logic [TIME_BITS-1:0] p3_release_q;
   logic [3:0] p3_copies_q;
@@ -188,9 +188,13 @@ module tpb_enqueue
 
   logic [EPOCH_BITS-1:0] load_epoch_gap;
   logic load_near;
-  logic [TIME_BITS-1:0] load_gap;
-  logic [TIME_BITS-1:0] next_gap;
-  logic [TIME_BITS-1:0] hold_gap;
+  logic [TIME_BITS-1:0] service_one_full_q;
+  logic [TIME_BITS-1:0] service_two_full_q;
+  logic [2:0][TIME_BITS-1:0] flag_tick;
+  (* keep *) logic [2:0][COMPARE_GROUPS-1:0] group_below;
+  (* keep *) logic [2:0][COMPARE_GROUPS-1:0] group_equal;
+  logic [2:0] tick_below;
+  logic [2:0] tick_behind;
   logic [2:0] load_flags;
   logic [2:0] next_flags;
   logic [2:0] hold_flags;
@@ -221,7 +225,8 @@ module tpb_enqueue
   logic p4_done;
   logic p4_take;
 
-  logic [TIME_BITS-1:0] late_gap;
+  logic [HALF_BITS:0] late_low;
+  logic [HALF_BITS-1:0] late_high;
   logic to_service;
   logic maybe_service;
 
@@ -243,7 +248,9 @@ module tpb_enqueue
   logic [5:0] p5_last_bytes_q;
   logic [7:0] p5_cells_q;
   logic p5_discard_q;
-  logic p5_late_q;
+  logic p5_late_live_q;
+  logic p5_late_carry_q;
+  logic [HALF_BITS-1:0] p5_late_time_q;
   desc_ptr_t p5_first_q;
   desc_ptr_t p5_second_q;
   logic p5_free;
@@ -257,6 +264,7 @@ module tpb_enqueue
   // Write stage
   logic p6_valid_q;
   logic p6_far_q;
+  logic p6_write_far_q;
   logic p6_phase_q;
   logic [SLOT_BITS-1:0] p6_slot_q;
   logic p6_nonempty_q;
@@ -464,6 +472,8 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     previous_now_q <= now;
     service_tick_q <= service_tick;
+    service_one_full_q <= service_tick + 32'd1;
+    service_two_full_q <= service_tick + 32'd2;
     service_epoch_q <= service_epoch;
     service_before_q <= service_tick_q[WINDOW_BITS-1:0];
     service_one_q <= service_tick_q[WINDOW_BITS-1:0] + 10'd1;
@@ -627,8 +637,8 @@ module tpb_enqueue
 
   always_ff @(posedge clk) begin
     if (p1_take) begin
-      p1_ceiling_q <= prefix_sum(p0_release_q, tick_mask, 1'b0) & ~tick_mask;
-      p1_floor_q <= now & ~tick_mask;
+      p1_ceiling_q <= prefix_sum(p0_release_q >> tick_shift_q, TIME_BITS'(|(p0_release_q & tick_mask)), 1'b0);
+      p1_floor_q <= now >> tick_shift_q;
       p1_base_q <= current_tick;
       p1_head_q <= p0_head_q;
       p1_release_q <= p0_release_q;
@@ -640,7 +650,19 @@ module tpb_enqueue
   end
 
   // Count the ticks ahead
+  // Both times are in ticks already, so the difference only needs its sign
+  // spread over the bits above the tick range, which are the last to settle
+  // and pass one small mux.
   assign release_distance = prefix_difference(p1_ceiling_q, p1_floor_q);
+
+  always_comb begin
+    ahead_ticks = release_distance;
+    for (int i = TIME_BITS - 3; i < TIME_BITS; i++) begin
+      if (i >= TIME_BITS - int'(tick_shift_q)) begin
+        ahead_ticks[i] = release_distance[TIME_BITS-1-int'(tick_shift_q)];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -652,9 +674,8 @@ module tpb_enqueue
 
   always_ff @(posedge clk) begin
     if (p2_take) begin
-      p2_ahead_q <= TIME_BITS'($signed(release_distance) >>> tick_shift_q);
+      p2_ahead_q <= ahead_ticks;
       p2_base_q <= p1_base_q;
-      p2_base_plus_q <= prefix_sum(p1_base_q, tick_gap, 1'b0);
       p2_head_q <= p1_head_q;
       p2_release_q <= p1_release_q;
       p2_copies_q <= p1_copies_q;
@@ -676,8 +697,6 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     if (p3_take) begin
       p3_tick_q <= prefix_sum(p2_base_q, p2_ahead_q, 1'b0);
-      p3_tick_plus_q <= prefix_sum(p2_base_plus_q, p2_ahead_q, 1'b0);
-      p3_release_plus_q <= prefix_sum(p2_release_q, release_gap, 1'b0);
       p3_head_q <= p2_head_q;
       p3_release_q <= p2_release_q;
       p3_copies_q <= p2_copies_q;
@@ -695,16 +714,40 @@ module tpb_enqueue
 
   // Compare the copy of the next cycle with the service tick
   // The flags tell whether the tick is at or behind, one ahead or two ahead.
-  assign load_gap = prefix_difference(p3_tick_q, service_tick_q);
-  assign next_gap = prefix_difference(p4_tick_plus_q, service_tick_q);
-  assign hold_gap = prefix_difference(p4_tick_q, service_tick_q);
-  assign load_flags = {load_gap == 32'd2, load_gap == 32'd1, load_gap[TIME_BITS-1] || (p3_tick_q == service_tick_q)};
-  assign next_flags = {next_gap == 32'd2, next_gap == 32'd1, next_gap[TIME_BITS-1] || (p4_tick_plus_q == service_tick_q)};
-  assign hold_flags = {hold_gap == 32'd2, hold_gap == 32'd1, hold_gap[TIME_BITS-1] || (p4_tick_q == service_tick_q)};
+  // The two ticks ahead are equalities with registered sums, and the sign of
+  // the difference is a compare of the low 31 bits. The compare is split into
+  // kept groups of four bits, so that synthesis keeps it a shallow tree.
+  assign flag_tick[0] = p3_tick_q;
+  assign flag_tick[1] = p4_tick_plus_q;
+  assign flag_tick[2] = p4_tick_q;
+
+  always_comb begin
+    for (int f = 0; f < 3; f++) begin
+      for (int g = 0; g < COMPARE_GROUPS; g++) begin
+        group_below[f][g] = flag_tick[f][4*g +: 4] < service_tick_q[4*g +: 4];
+        group_equal[f][g] = flag_tick[f][4*g +: 4] == service_tick_q[4*g +: 4];
+      end
+      group_below[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] < service_tick_q[TIME_BITS-2 -: 3];
+      group_equal[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] == service_tick_q[TIME_BITS-2 -: 3];
+      tick_below[f] = 1'b0;
+      for (int g = 0; g < COMPARE_GROUPS; g++) begin
+        tick_below[f] = group_below[f][g] || (group_equal[f][g] && tick_below[f]);
+      end
+      tick_behind[f] = (flag_tick[f][TIME_BITS-1] ^ service_tick_q[TIME_BITS-1] ^ tick_below[f])
+                       || ((flag_tick[f][TIME_BITS-1] == service_tick_q[TIME_BITS-1]) && (&group_equal[f]));
+    end
+  end
+
+  assign load_flags = {p3_tick_q == service_two_full_q, p3_tick_q == service_one_full_q, tick_behind[0]};
+  assign next_flags = {p4_tick_plus_q == service_two_full_q, p4_tick_plus_q == service_one_full_q, tick_behind[1]};
+  assign hold_flags = {p4_tick_q == service_two_full_q, p4_tick_q == service_one_full_q, tick_behind[2]};
 
   // Count a copy late when its release time has passed as it issues
   // now advances by one every cycle, so release - now is release + ~previous_now_q.
-  assign late_gap = prefix_sum(p4_release_q, ~previous_now_q, 1'b0);
+  // The issue stage adds the low halves and keeps the carry with the high half
+  // of the time, and the lookup stage finishes the sign.
+  assign late_low = {1'b0, p4_release_q[HALF_BITS-1:0]} + {1'b0, ~previous_now_q[HALF_BITS-1:0]};
+  assign late_high = p5_release_q[TIME_BITS-1:HALF_BITS] + p5_late_time_q + HALF_BITS'(p5_late_carry_q);
 
   // Pick the flags of the copy now in the issue stage
   // All three sets are registered and only the choice follows the stall, so
@@ -745,9 +788,9 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     if (p4_take) begin
       p4_tick_q <= p3_tick_q;
-      p4_tick_plus_q <= p3_tick_plus_q;
+      p4_tick_plus_q <= prefix_sum(p3_tick_q, tick_gap, 1'b0);
       p4_release_q <= p3_release_q;
-      p4_release_plus_q <= p3_release_plus_q;
+      p4_release_plus_q <= prefix_sum(p3_release_q, release_gap, 1'b0);
       p4_head_q <= p3_head_q;
       p4_copies_q <= p3_copies_q;
       p4_last_bytes_q <= p3_last_bytes_q;
@@ -827,7 +870,9 @@ module tpb_enqueue
       p5_last_bytes_q <= p4_last_bytes_q;
       p5_cells_q <= p4_cells_q;
       p5_discard_q <= p4_discard_q;
-      p5_late_q <= !p4_discard_q && late_gap[TIME_BITS-1];
+      p5_late_live_q <= !p4_discard_q;
+      p5_late_carry_q <= late_low[HALF_BITS];
+      p5_late_time_q <= ~previous_now_q[TIME_BITS-1:HALF_BITS];
       p5_first_q <= cache_first;
       p5_second_q <= cache_second;
     end
@@ -882,7 +927,7 @@ module tpb_enqueue
       p6_last_bytes_q <= p5_last_bytes_q;
       p6_cells_q <= p5_cells_q;
       p6_discard_q <= p5_discard_q;
-      p6_late_q <= p5_late_q;
+      p6_late_q <= p5_late_live_q && late_high[HALF_BITS-1];
       p6_first_q <= p5_first_q;
       p6_second_q <= p5_second_q;
     end
@@ -924,6 +969,16 @@ module tpb_enqueue
     p6_far_tail_q <= far_tail_q[p6_list_q];
   end
 
+  // Copy the far flag for the word select
+  // The copy is kept from merging, so that the flag's many other loads stay
+  // off the write path into the descriptor store.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (p6_free && p5_valid_q) begin
+      p6_write_far_q <= p5_far_q;
+    end
+  end
+
   // Drive the descriptor write
   // The word is chosen from flops alone, and write_ready only gates the valid.
   assign write_valid = write_ready && (shift_select || p6_valid_q);
@@ -932,7 +987,7 @@ module tpb_enqueue
     if (shift_select) begin
       write_ptr = far_tail_q[0];
       write_data = link_word;
-    end else if (!p6_far_q) begin
+    end else if (!p6_write_far_q) begin
       write_ptr = p6_nonempty_q ? p6_tail_q : p6_first_q;
       write_data = near_word;
     end else if (!p6_phase_q) begin

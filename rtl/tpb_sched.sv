@@ -22,6 +22,8 @@ module tpb_sched
   output logic [SLOT_BITS-1:0] service_slot,
   output logic [SLOT_BITS-1:0] ahead_slot,
   output logic [SLOT_BITS-1:0] jump_slot,
+  output logic [15:0] jump_group,
+  output logic [15:0] jump_index,
   output logic service_move,
   output logic service_jump,
   input  logic service_nonempty,
@@ -43,6 +45,7 @@ module tpb_sched
   input  logic issue_ahead,
   input  logic [SLOT_BITS-1:0] issue_slot,
   output logic [SLOT_BITS-4:0] lookahead_index,
+  output logic [NUM_SLOTS/8-1:0] lookahead_select,
   input  logic [7:0] lookahead_group,
   output logic walk_free_valid,
   output desc_ptr_t walk_free_ptr,
@@ -78,6 +81,8 @@ module tpb_sched
 );
 
   localparam int DUE_DEPTH = 4;
+
+  localparam int GROUPS = NUM_SLOTS / 8;
 
   localparam int HALF_BITS = TIME_BITS / 2;
 
@@ -142,7 +147,15 @@ module tpb_sched
   logic read1_valid;
 
   logic [TIME_BITS-1:0] lookahead_q;
+  logic [GROUPS-1:0] lookahead_select_q;
+  logic [GROUPS-1:0] lookahead_select_next;
+  logic [GROUPS-1:0] advanced_select;
+  logic [GROUPS-1:0] appended_select;
+  logic [GROUPS-1:0] kept_select;
   logic [TIME_BITS-1:0] lookahead_read_q;
+  logic [SLOT_BITS-1:0] lookahead_read_next;
+  logic [15:0] jump_group_q;
+  logic [15:0] jump_index_q;
   logic lookahead_read_valid_q;
   logic lookahead_back_q;
   logic read_lookahead;
@@ -197,6 +210,8 @@ module tpb_sched
   logic lookahead_clamp;
   logic [TIME_BITS-1:0] lookahead_kept;
   logic [TIME_BITS-1:0] lookahead_next;
+  logic [SLOT_BITS-1:0] read_slot_closing;
+  logic [SLOT_BITS-1:0] read_slot_open;
 
   cell_t due_head_q [DUE_DEPTH];
   logic [3:0] due_copies_q [DUE_DEPTH];
@@ -365,6 +380,8 @@ module tpb_sched
   assign service_jump = jump || realign;
   assign ahead_slot = service_tick_ahead_q[SLOT_BITS-1:0];
   assign jump_slot = lookahead_read_q[SLOT_BITS-1:0];
+  assign jump_group = jump_group_q;
+  assign jump_index = jump_index_q;
 
   // Find the head of either slot the walk can move to
   // Each candidate is matched against the head writes on its own, so the late
@@ -456,17 +473,19 @@ module tpb_sched
   assign read_lookahead = !realign && (advanced_gap > 9'd1);
   assign read_lookahead_closing = !jump && (advanced_gap > 9'd2);
 
+  // Form the read slot for either outcome of the close, which selects last
   always_comb begin
-    if (close && jump) begin
-      calendar_read_slot = jump_slot + 8'd1;
-    end else if (close && (lookahead_distance_q == 8'd1) && !step_reach[1]) begin
-      calendar_read_slot = ahead_slot + 8'd1;
-    end else if (!close && realign) begin
-      calendar_read_slot = ahead_slot;
+    if (jump) begin
+      read_slot_closing = jump_slot + 8'd1;
+    end else if ((lookahead_distance_q == 8'd1) && !step_reach[1]) begin
+      read_slot_closing = ahead_slot + 8'd1;
     end else begin
-      calendar_read_slot = lookahead_advanced[SLOT_BITS-1:0];
+      read_slot_closing = lookahead_advanced[SLOT_BITS-1:0];
     end
   end
+
+  assign read_slot_open = realign ? ahead_slot : lookahead_advanced[SLOT_BITS-1:0];
+  assign calendar_read_slot = close ? read_slot_closing : read_slot_open;
 
   // Close the slot in service
   assign close_valid = close;
@@ -622,6 +641,7 @@ module tpb_sched
   // number it passes is reused, and never passes the tick of the next cycle.
   // Its distance from the slot in service is kept in its own register.
   assign lookahead_index = lookahead_q[SLOT_BITS-1:3];
+  assign lookahead_select = lookahead_select_q;
   assign lookahead_offset = lookahead_q[2:0];
 
   // Measure the room to the tick of the next cycle
@@ -712,6 +732,37 @@ module tpb_sched
     end
   end
 
+  // Keep the lookahead group decoded
+  // The group lookup in the calendar selects one of 32 groups by this one-hot
+  // copy, because the binary index would drive every mux input through a
+  // buffer tree at the start of the lookahead step. Each candidate is decoded
+  // apart, and the advanced lookahead either stays in its group or enters the
+  // next one, so the late step only rotates the code.
+  assign advanced_select = (advanced_low[3] != lookahead_q[3]) ? {lookahead_select_q[GROUPS-2:0], lookahead_select_q[GROUPS-1]}
+                                                               : lookahead_select_q;
+  assign appended_select = GROUPS'(1) << append_slot[SLOT_BITS-1:3];
+  assign kept_select = lookahead_clamp ? appended_select : advanced_select;
+
+  always_comb begin
+    if (realign) begin
+      lookahead_select_next = GROUPS'(1) << realign_ahead_q[SLOT_BITS-1:3];
+    end else if (close && jump) begin
+      lookahead_select_next = GROUPS'(1) << read_plus_one[SLOT_BITS-1:3];
+    end else if (close && (lookahead_clamp ? (append_distance == 8'd1) : (advanced_gap == 9'd1))) begin
+      lookahead_select_next = GROUPS'(1) << ahead_plus_one[SLOT_BITS-1:3];
+    end else begin
+      lookahead_select_next = kept_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookahead_select_q <= GROUPS'(1);
+    end else begin
+      lookahead_select_q <= lookahead_select_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookahead_q <= 32'd1;
@@ -732,6 +783,17 @@ module tpb_sched
   always_ff @(posedge clk) begin
     lookahead_read_q <= realign_ready ? realign_base_q : lookahead_advanced;
     lookahead_read_gap_q <= (close && !advanced_gap[SLOT_BITS]) ? advanced_gap - 9'd1 : advanced_gap;
+  end
+
+  // Decode the jump slot for the calendar lookups
+  // Two one-hot halves of the slot number stand in for the binary select, so
+  // the jump slot's non-empty bit reaches the head read valids through an
+  // AND-OR tree instead of a 256-way decode.
+  assign lookahead_read_next = realign_ready ? realign_base_q[SLOT_BITS-1:0] : lookahead_advanced[SLOT_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    jump_group_q <= 16'(1) << lookahead_read_next[SLOT_BITS-1:4];
+    jump_index_q <= 16'(1) << lookahead_read_next[3:0];
   end
 
   // Queue the due copies

@@ -47,6 +47,8 @@ module tpb_stage_in
 
   localparam int BEAT_DEPTH = 2;
   localparam int LINK_DEPTH = 3;
+  localparam int READ_COPIES = 4;
+  localparam int SLICE_BITS = DATA_BITS / READ_COPIES;
 
   logic [DATA_BITS-1:0] beat_data_q [BEAT_DEPTH];
   logic [BEAT_DEPTH-1:0] beat_last_q;
@@ -158,7 +160,24 @@ module tpb_stage_in
     assign beat_desc_q[i] = desc_q;
   end
 
-  assign oldest_data = beat_data_q[beat_read_q];
+  // Copy the read pointer for each slice of the data select
+  // Each copy is kept from merging and drives a quarter of the 512 selects,
+  // so the pointer needs no deep buffer tree on its way to the banks.
+  for (genvar k = 0; k < READ_COPIES; k++) begin : read_copies
+    logic pointer_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer_q <= 1'b0;
+      end else if (beat_pop) begin
+        pointer_q <= !pointer_q;
+      end
+    end
+
+    assign oldest_data[k*SLICE_BITS +: SLICE_BITS] = pointer_q ? beat_data_q[1][k*SLICE_BITS +: SLICE_BITS] : beat_data_q[0][k*SLICE_BITS +: SLICE_BITS];
+  end
+
   assign oldest_last = beat_last_q[beat_read_q];
   assign oldest_desc = beat_desc_q[beat_read_q];
 

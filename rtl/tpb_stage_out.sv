@@ -72,6 +72,7 @@ module tpb_stage_out
   localparam int BEAT_SLOTS = 3;
   localparam int TAKE_AHEAD = 9;
   localparam int HALF_BITS = TIME_BITS / 2;
+  localparam int LIMIT_GROUPS = (EPOCH_BITS - 1) / 5;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -116,9 +117,13 @@ module tpb_stage_out
   far_desc_t far_word;
   far_extension_t extension_word;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0] tick_shift_q;
+  logic [2:0] tick_mask_q;
   logic [TIME_BITS-1:0] tick_mask;
   logic [TIME_BITS-1:HALF_BITS] high_tick;
-  logic [EPOCH_BITS-1:0] epoch_gap;
+  (* keep *) logic [LIMIT_GROUPS-1:0] limit_below;
+  (* keep *) logic [LIMIT_GROUPS-1:0] limit_equal;
+  logic epoch_below;
   logic requested;
   logic [7:0] packet_cells;
   logic decide;
@@ -157,6 +162,12 @@ module tpb_stage_out
   burst_t candidate;
   /* verilator lint_on UNUSEDSIGNAL */
   logic start;
+  (* keep *) logic start_granted;
+  (* keep *) logic start_held;
+  (* keep *) cell_t cell_granted;
+  (* keep *) cell_t cell_held;
+  (* keep *) logic [7:0] left_granted;
+  (* keep *) logic [7:0] left_held;
   logic walk_ending;
 
   logic out_valid_q;
@@ -170,9 +181,16 @@ module tpb_stage_out
   logic skid_read_q;
   logic skid_write_q;
   logic skid_empty_q;
+  (* keep *) logic load_ready;
+  (* keep *) logic load_waiting;
+  (* keep *) logic [1:0] count_ready;
+  (* keep *) logic [1:0] count_waiting;
+  (* keep *) logic write_ready;
+  (* keep *) logic write_waiting;
+  (* keep *) logic last_ready;
+  (* keep *) logic last_waiting;
   logic out_free;
   logic out_load;
-  logic skid_push;
   logic skid_pop;
   logic [SKID_DEPTH-1:0] skid_load;
   logic [SKID_DEPTH-1:0] skid_clock;
@@ -244,15 +262,16 @@ module tpb_stage_out
   assign far_pop_done = pop_done_q;
   assign far_pop_next = pop_next_q;
 
-  // Count ticks ahead of the current tick
-  always_comb begin
-    case (cfg_tick_shift)
-      2'd0: tick_mask = 32'h0;
-      2'd1: tick_mask = 32'h1;
-      2'd2: tick_mask = 32'h3;
-      default: tick_mask = 32'h7;
-    endcase
+  // Copy the tick shift and its mask here
+  // TIMING changes only while the block is idle, so no far packet meets the
+  // cycle in which the copy still holds the old value. The copy keeps the long
+  // wire from the register block off the tick sums.
+  always_ff @(posedge clk) begin
+    tick_shift_q <= cfg_tick_shift;
+    tick_mask_q <= tick_mask_bits(cfg_tick_shift);
   end
+
+  assign tick_mask = TIME_BITS'(tick_mask_q);
 
   // Snapshot the time base with its tick
   // The bias folds the rounding mask into the time, so the distance needs one
@@ -270,8 +289,20 @@ module tpb_stage_out
   end
 
   // Divert a packet whose epoch the scheduler requests already
-  assign epoch_gap = packet_epoch_q - limit_q;
-  assign requested = epoch_gap[EPOCH_BITS-1];
+  // The sign of the epoch difference is a compare of the low 25 bits, split
+  // into kept groups of five, so that synthesis keeps it a shallow tree.
+  always_comb begin
+    for (int g = 0; g < LIMIT_GROUPS; g++) begin
+      limit_below[g] = packet_epoch_q[5*g +: 5] < limit_q[5*g +: 5];
+      limit_equal[g] = packet_epoch_q[5*g +: 5] == limit_q[5*g +: 5];
+    end
+    epoch_below = 1'b0;
+    for (int g = 0; g < LIMIT_GROUPS; g++) begin
+      epoch_below = limit_below[g] || (limit_equal[g] && epoch_below);
+    end
+  end
+
+  assign requested = packet_epoch_q[EPOCH_BITS-1] ^ limit_q[EPOCH_BITS-1] ^ epoch_below;
 
   // Decide once the epoch is registered, or later while the walk is busy
   // A packet waiting here is not yet open and still diverts once its epoch is requested.
@@ -357,7 +388,7 @@ module tpb_stage_out
   // Register the distance, then the first tick in two halves, ahead of the check
   // Each step holds at most one carry chain of 32 bits or two of 16. The base
   // follows the bias through the same stages, so the sum stays exact.
-  assign ahead = TIME_BITS'($signed(distance_q) >>> cfg_tick_shift);
+  assign ahead = TIME_BITS'($signed(distance_q) >>> tick_shift_q);
   assign low_tick = {1'b0, distance_base_q[HALF_BITS-1:0]} + {1'b0, ahead[HALF_BITS-1:0]};
   assign high_tick = base_high_q + ahead_high_q + (TIME_BITS-HALF_BITS)'(low_carry_q);
 
@@ -475,7 +506,18 @@ module tpb_stage_out
   assign so_rd_cell = chain_cell;
   assign read_granted = so_rd_valid && so_rd_grant;
   assign read_last = left_q == 8'd0;
-  assign start = candidate_valid && (!chain_valid || (read_granted && read_last));
+  assign start = so_rd_grant ? start_granted : start_held;
+
+  // Form the walk state for both outcomes of the grant
+  // The grant comes late from the egress's link decision, so it only picks
+  // between the two. The alternatives are kept as nets, because synthesis
+  // would otherwise fold the grant back into the walk logic.
+  assign start_granted = candidate_valid && (!chain_valid || (so_rd_valid && read_last));
+  assign start_held = candidate_valid && !chain_valid;
+  assign cell_granted = start_granted ? candidate.head : chain_cell;
+  assign cell_held = start_held ? candidate.head : chain_cell;
+  assign left_granted = start_granted ? candidate.desc.cells : ((so_rd_valid && !read_last) ? left_q - 8'd1 : left_q);
+  assign left_held = start_held ? candidate.desc.cells : left_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -485,22 +527,15 @@ module tpb_stage_out
     end else begin
       flight_q <= read_granted;
       flight_more_q <= read_granted && !read_last;
-      next_valid_q <= start || (chain_valid && !read_granted);
+      next_valid_q <= so_rd_grant ? (start_granted || (chain_valid && !so_rd_valid)) : (start_held || chain_valid);
     end
   end
 
   always_ff @(posedge clk) begin
     flight_cell_q <= chain_cell;
     flight_last_q <= read_last;
-    if (start) begin
-      next_cell_q <= candidate.head;
-      left_q <= candidate.desc.cells;
-    end else begin
-      next_cell_q <= chain_cell;
-      if (read_granted && !read_last) begin
-        left_q <= left_q - 8'd1;
-      end
-    end
+    next_cell_q <= so_rd_grant ? cell_granted : cell_held;
+    left_q <= so_rd_grant ? left_granted : left_held;
   end
 
   // Move beats through the skid ring to the output
@@ -513,13 +548,24 @@ module tpb_stage_out
   assign out_free = !out_valid_q || stg_wr_ready;
   assign out_load = out_free && ports_open && (!skid_empty_q || flight_q);
   assign skid_pop = out_load && !skid_empty_q;
-  assign skid_push = flight_q && !(out_load && skid_empty_q);
 
   always_comb begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
       skid_load[i] = flight_q && (skid_write_q == 1'(i));
     end
   end
+
+  // Form the ring state for both values of the ready
+  // The ready port has half the period as budget, so it only picks between
+  // two kept results in front of the registers.
+  assign load_ready = ports_open && (!skid_empty_q || flight_q);
+  assign load_waiting = !out_valid_q && load_ready;
+  assign count_ready = skid_count_q - 2'(load_ready && !skid_empty_q) + 2'(flight_q && !(load_ready && skid_empty_q));
+  assign count_waiting = skid_count_q - 2'(load_waiting && !skid_empty_q) + 2'(flight_q && !(load_waiting && skid_empty_q));
+  assign write_ready = skid_write_q ^ (flight_q && !(load_ready && skid_empty_q));
+  assign write_waiting = skid_write_q ^ (flight_q && !(load_waiting && skid_empty_q));
+  assign last_ready = load_ready && out_last_next;
+  assign last_waiting = load_waiting ? out_last_next : out_last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -530,21 +576,14 @@ module tpb_stage_out
       skid_read_q <= 1'b0;
       skid_write_q <= 1'b0;
     end else begin
-      if (out_load) begin
-        out_valid_q <= 1'b1;
-        out_last_q <= out_last_next;
-      end else if (stg_wr_ready) begin
-        out_valid_q <= 1'b0;
-        out_last_q <= 1'b0;
-      end
-      skid_count_q <= skid_count_q - 2'(skid_pop) + 2'(skid_push);
-      skid_empty_q <= (skid_count_q - 2'(skid_pop) + 2'(skid_push)) == 2'd0;
+      out_valid_q <= stg_wr_ready ? load_ready : (out_valid_q || load_waiting);
+      out_last_q <= stg_wr_ready ? last_ready : last_waiting;
+      skid_count_q <= stg_wr_ready ? count_ready : count_waiting;
+      skid_empty_q <= stg_wr_ready ? (count_ready == 2'd0) : (count_waiting == 2'd0);
       if (skid_pop) begin
         skid_read_q <= !skid_read_q;
       end
-      if (skid_push) begin
-        skid_write_q <= !skid_write_q;
-      end
+      skid_write_q <= stg_wr_ready ? write_ready : write_waiting;
     end
   end
 
@@ -634,5 +673,17 @@ module tpb_stage_out
   assign burst_epoch[0] = burst_q[0].epoch;
   assign burst_epoch[1] = burst_q[1].epoch;
   assign stage_busy = out_valid_q || request_raised;
+
+  // Rounding mask of a tick shift
+  function automatic logic [2:0] tick_mask_bits(input logic [1:0] shift);
+    logic [2:0] mask;
+    case (shift)
+      2'd0: mask = 3'b000;
+      2'd1: mask = 3'b001;
+      2'd2: mask = 3'b011;
+      default: mask = 3'b111;
+    endcase
+    return mask;
+  endfunction
 
 endmodule

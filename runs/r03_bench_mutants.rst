@@ -117,13 +117,13 @@ Surviving mutants
        probe measured the longest wait going from 7 to 14 cycles, with no
        change at the ports.
    * - ``tpb_bank.sv:135``, write-register fairness term stuck at 0 (after the
-       timing round)
+       timing round; line 142 after the fourth round)
      - The same kind of fairness bit, between the ingress and staging-in write
        registers of a bank. Without it the ingress write goes first, and the
        staging-in write waits for the next cycle in which no reader holds the
        bank. No test was found that shows it at the ports; it was not probed.
    * - ``tpb_sched.sv:527``, bit 29 of the lookahead tick stuck at 0 (after
-       the second timing round)
+       the second timing round; line 696 after the fourth round)
      - The lookahead's tick reaches bit 29 only after 2\ :sup:`29` ticks, over
        half a second of traffic at 400G, which no bench run can reach within
        its time budget.
