@@ -53,3 +53,26 @@ registers into the stage-out (-151), and the core reset synchronizer's output
 into the staging handshake ports (-130 to -108). The target of -47 ps is still
 missed by 237 ps. Hold at FF with ideal clocks is -10.5 ps, which the repair
 after the clock tree takes up.
+
+Clock tree
+----------
+
+The clock tree of commit c3e6b5d, with the unit gates cloned, gave:
+
+.. code-block:: text
+
+   cts: cells 116882
+   cts: hold_delay_cells 6026
+   cts: setup_wns_slow_ps -1240.7
+   cts: setup_wns_fast_ps -580.6
+   cts: hold_wns_fast_ps -89.7
+   cts: hold_tns_fast_ps -2228.1
+
+Hold at FF fell from -212 ns of total slack (R07) to -2.2 ns, but setup fell
+to -1,241 ps. The worst paths are APB to core crossings, bounded at 941 ps,
+through five ``HB4xp67`` cells of about 100 ps each. The flow's constraints
+let scan_clk clock both the APB registers and the core, so hold repair padded
+the captures between the two trees, which lie about 450 ps apart. No mode
+signs those captures off, and the chains never cross between the domains, so
+the flow's constraints now name scan_clk apart behind each gate and drop the
+paths between the two. The run was stopped before global route.

@@ -3,7 +3,9 @@ Runs
 
 One row for each flow run that decided something. Slack is at the slow corner
 in ``func400`` with ideal clocks and placement parasitics, unless the stage says
-otherwise. A dash means the run did not reach that measurement.
+otherwise; after the clock tree it is with the built tree. Hold is the worst
+hold slack at FF after the clock tree. A dash means the run did not reach that
+measurement.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +60,43 @@ otherwise. A dash means the run did not reach that measurement.
      - -
      - 107,579
      - 16,124
+   * - R06 global route
+     - 0b82e55 and edits
+     - global route
+     - -3,112
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - R07 first clock tree
+     - 4bfa3e1 (RTL), a76731c (flow)
+     - clock tree, hold repair stopped at 5% new cells
+     - -608
+     - -613
+     - -134
+     - -
+     - -
+     - 119,658
+     - 17,718
+   * - R08 timing round three
+     - 3fe36b0 (RTL), c3e6b5d (flow)
+     - clock tree, hold repair stopped at 5% new cells
+     - -284 (placed), -1,241 (tree)
+     - -120 (placed)
+     - -90
+     - -
+     - -
+     - 116,882
+     - 17,804
+   * - R09 timing round four
+     - 7972f7a (RTL), 1d55884 (flow)
+     - placement; clock tree cut off with its machine
+     - -289
+     - -78
+     - -
+     - -
+     - -
+     - 104,196
+     - -
