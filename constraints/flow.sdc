@@ -13,15 +13,8 @@ set_clock_uncertainty -setup 300 [get_clocks apb_pclk]
 # Define scan clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-# Name scan_clk apart behind its two gates
-# The chains are split by domain, so no shift path runs between the APB registers and the core. The paths between them under scan_clk are captures, which no sign-off mode times, and the flow must not pad them with hold cells for the difference between the two trees.
-create_generated_clock -name scan_core -combinational -source [get_ports scan_clk] [get_pins u_clock_switch.u_gate_scan.u_cell/GCLK]
-create_generated_clock -name scan_apb -combinational -source [get_ports scan_clk] [get_pins u_clock_switch.u_apb_gate_scan.u_cell/GCLK]
-set_false_path -from [get_clocks scan_core] -to [get_clocks scan_apb] ;# captures only, see above
-set_false_path -from [get_clocks scan_apb] -to [get_clocks scan_core] ;# captures only, see above
-set_clock_uncertainty -setup 300 [get_clocks {scan_core scan_apb}]
 # Keep scan_clk apart from the functional clocks, which it meets only at the core OR and the APB test mux (Clock mux timing constraints; SDC command set_clock_groups, section 1.2).
-set_clock_groups -physically_exclusive -group {scan_clk scan_core scan_apb} -group {clk_line_hi clk_line_lo apb_pclk}
+set_clock_groups -physically_exclusive -group scan_clk -group {clk_line_hi clk_line_lo apb_pclk}
 
 # Set hold uncertainty
 set_clock_uncertainty -hold 8 [all_clocks]

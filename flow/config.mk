@@ -29,8 +29,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(TEAM_SCRIPTS)/layer_rc.tcl
 
 # Synthesis
-# Logic is mapped to LVT and RVT. The SLVT libraries are loaded for the clock
-# tree and for timing repair after it, and stay barred until then.
+# Logic is mapped to LVT and RVT. The SLVT libraries are loaded for timing
+# repair in placement and after the clock tree, and for the tree itself.
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
@@ -38,6 +38,9 @@ export ABC_AREA = 0
 # Drop the platform's adder map, which builds every wide compare and counter
 # as a ripple of half adders, so that ABC chooses the structure for speed.
 export ADDER_MAP_FILE =
+# Skip Yosys's generic ABC pass, so that the mapping to the libraries is the
+# only one and wide adders and compares keep the structure it chooses for speed.
+export SYNTH_ARGS = -noabc
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TEAM_SCRIPTS)/outline.tcl
@@ -106,6 +109,15 @@ export CLOCK_TRUNK_STEP = 45
 # registers, which keeps the gated branches as shallow as the free ones.
 export CLOCK_GATE_SINKS = 32
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+# Each macro clock pin joins the tree net within reach whose arrival is the
+# lead ahead of the registers' mean (design review R13).
+export CLOCK_MACRO_LEAD = 40
+export CLOCK_MACRO_REACH = 60
+# A chain of these buffers at the APB clock mux brings the APB registers'
+# arrival under scan_clk to the core's; the step is the first guess of one
+# buffer's delay at SS, in ps, and the chain is then sized by measurement.
+export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_SL
+export CLOCK_BALANCE_STEP = 20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export CTS_SETUP_REPAIR = 0
@@ -114,10 +126,13 @@ export CTS_HOLD_BUFFER_PERCENT = 5
 
 # Global route
 # The look-ahead route after placement (make groute) and the route after the
-# tree share the capacity setting. Twenty rounds of congestion repair keep the
+# tree share the capacity settings. Twenty rounds of congestion repair keep the
 # look-ahead near half an hour at 100,000 cells, and the overflow left after
-# them is what its map shows.
-export GROUTE_ADJUSTMENT = 0.25
+# them is what its map shows. Over the macros, which block M1 to M4, M6 is the
+# only horizontal layer, and the bank buses overflowed it there with a quarter
+# of every layer held back (R10). The upper layers carry long straight runs
+# with few pins, so they keep back less than the pin layers.
+export GROUTE_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.10
 export GROUTE_CONGESTION_ITERATIONS = 20
 export PRE_GLOBAL_ROUTE_TCL = $(TEAM_SCRIPTS)/route_layers.tcl
 # Clock nets may use M4 to M7. With the clock held to M5 and M6, the 3,700

@@ -19,8 +19,8 @@ FLOW_CONSTRAINTS = $(if $(FLOW_SDC),$(FLOW_SDC),$(FLOW_PROJECT)/constraints/flow
 # delay cells that hold repair needs at the macro inputs. DFFHQx4 and DFFLQx4
 # have no scan twin. The list must go on the command line, because the platform
 # sets its own with '='. Synthesis bars the HB cells as well, because ABC takes
-# them as buffers, and the placement hooks do the same. SLVT cells wait for the
-# clock tree, so that synthesis and placement map to LVT and RVT alone.
+# them as buffers, and the placement hooks do the same. Synthesis also bars SLVT,
+# so that logic is mapped to LVT and RVT first; repair may take SLVT later.
 FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
   N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) HB* *_ASAP7_75t_SL

@@ -3,11 +3,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the ungated leaf buffers
-# Walk down from the net that feeds the registers through the builder's
-# buffers, and stop at clock gates and registers.
-proc clock_leaf_buffers {root_net} {
-  set leaves {}
+# Find the ungated tree buffers
+# Walk down from the net below the trunk through the builder's buffers, and
+# stop at clock gates and registers, so that no macro is tapped behind a unit
+# gate.
+proc clock_tree_buffers {root_net} {
+  set found {}
   set pending [list $root_net]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
@@ -17,68 +18,171 @@ proc clock_leaf_buffers {root_net} {
         continue
       }
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![string match BUF* $master]} {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} {
         continue
       }
-      set drives_registers 0
-      foreach load [$output getITerms] {
-        set load_master [[$load getInst] getMaster]
-        if {[string match BUF* [$load_master getName]]} {
-          continue
-        }
-        if {[[$load getMTerm] getName] eq "CLK"} {
-          set drives_registers 1
-        }
-      }
-      if {$drives_registers} {
-        lappend leaves $inst
-      }
+      lappend found $inst
       lappend pending $output
     }
   }
-  return $leaves
-}
-
-# Hang each macro one level above the registers
-# A macro clock pin joins the input net of the nearest ungated leaf buffer, so
-# that it is clocked about one buffer delay ahead of its registers.
-set root_net [[[$block findInst [lindex $::clock_trunk_buffers end]] findITerm Y] getNet]
-set leaves [clock_leaf_buffers $root_net]
-puts "clock: [llength $leaves] ungated leaf buffers below [$root_net getName]"
-if {[llength $leaves] == 0} {
-  utl::error FLW 981 "no leaf buffer found for the macro clock pins"
-}
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name
-  set inst [$block findInst $inst_name]
-  set box [$inst getBBox]
-  set iterm [$inst findITerm $pin_name]
-  set pin_box [$iterm getBBox]
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    set leaf_box [$leaf getBBox]
-    set distance [expr {abs([$leaf_box xMin] - [$pin_box xMin]) + abs([$leaf_box yMin] - [$pin_box yMin])}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set tap [[$best findITerm A] getNet]
-  $iterm connect $tap
-  puts [format "clock: %s/%s on %s, %.1f um from leaf %s" $inst_name $pin_name [$tap getName] \
-    [expr {$best_distance / double($dbu)}] [$best getName]]
+  return $found
 }
 
 # Time with the built tree
 # The constraints take the tree's mean arrival for the port budgets only once
 # they know that the tree is built.
 set ::clock_tree_built 1
+source $::env(TEAM_SDC_FILE)
+estimate_parasitics -placement
+
+# Mean register latency of each clock at one corner
+# The latencies come from the port-budget procedures that the constraints
+# source; macros are left out, since they are tapped apart.
+proc clock_mean_latency {latencies clock corner {only {}}} {
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get $latencies $clock] {
+    if {[llength $only] > 0 && ![dict exists $only $pin]} {
+      continue
+    }
+    if {[dict exists $corners $corner]} {
+      set sum [expr {$sum + [dict get $corners $corner]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 983 "no register of $clock has a latency at corner $corner"
+  }
+  return [list [expr {$sum / $count}] $count]
+}
+
+# Latest arrival of a clock at a pin, at the slow corner
+proc clock_pin_arrival {pin clock} {
+  set vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0]
+  set found ""
+  dict for {key time} [::clock_arrival::edges $vertex rise max] {
+    lassign $key key_clock corner edge
+    if {$key_clock eq $clock && $corner eq "slow" && $edge eq "rise"} {
+      set found $time
+    }
+  }
+  if {$found eq ""} {
+    utl::error FLW 984 "no rising arrival of $clock at $pin"
+  }
+  return $found
+}
+
+set macro_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      lappend macro_masters [$master getName]
+    }
+  }
+}
+set latencies [::clock_arrival::latencies $macro_masters]
+lassign [clock_mean_latency $latencies clk_line_hi slow] core_mean core_count
+puts [format "clock: %d core registers, mean latency %.1f ps at SS" $core_count [expr {$core_mean * 1e12}]]
+
+# Hang each macro ahead of the registers
+# A macro clock pin joins the tree net, within reach of it, whose arrival is
+# nearest the registers' mean latency less the lead, so that each macro is
+# clocked about that much ahead of the registers that feed it (design review
+# R13). The nearest leaf alone left the macros behind where the builder had
+# delayed the free branch.
+set lead [expr {$::env(CLOCK_MACRO_LEAD) * 1e-12}]
+set reach [expr {$::env(CLOCK_MACRO_REACH) * $dbu}]
+set root_net [[[$block findInst [lindex $::clock_trunk_buffers end]] findITerm Y] getNet]
+set candidates {}
+foreach leaf [clock_tree_buffers $root_net] {
+  set input [$leaf findITerm A]
+  lappend candidates [list $leaf [$input getNet] \
+    [clock_pin_arrival [$leaf getName]/A clk_line_hi]]
+}
+puts "clock: [llength $candidates] tree buffers below [$root_net getName]"
+if {[llength $candidates] == 0} {
+  utl::error FLW 981 "no tree buffer found for the macro clock pins"
+}
+set target [expr {$core_mean - $lead}]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set best ""
+  set best_error 1e30
+  foreach candidate $candidates {
+    lassign $candidate leaf net arrival
+    set leaf_box [$leaf getBBox]
+    set distance [expr {abs([$leaf_box xMin] - [$pin_box xMin]) + abs([$leaf_box yMin] - [$pin_box yMin])}]
+    if {$distance > $reach} {
+      continue
+    }
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best $candidate
+      set best_error $error
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 985 "no tree buffer within reach of $inst_name/$pin_name"
+  }
+  lassign $best leaf net arrival
+  $iterm connect $net
+  puts [format "clock: %s/%s on %s (%.1f ps at SS, target %.1f), %.1f um away" $inst_name $pin_name \
+    [$net getName] [expr {$arrival * 1e12}] [expr {$target * 1e12}] [expr {$best_distance / double($dbu)}]]
+}
+estimate_parasitics -placement
+
+# Balance the APB registers against the core under scan_clk
+# In the shift mode scan_clk clocks the core and the APB registers alike, and
+# the captures between the two are timed. The APB tree is far shallower than
+# the core's trunk and tree, so a chain of buffers at the APB clock mux brings
+# its mean arrival to the core's. Functional APB timing counts from the APB
+# tree's own mean arrival, and the crossings are bounded without latency, so
+# the chain costs no functional budget.
+set apb_or [$block findInst u_clock_switch.u_apb_or.two_inputs.u_cell]
+set apb_net [[$apb_or findITerm Y] getNet]
+lassign [$apb_or getLocation] apb_x apb_y
+set chain_cell $::env(CLOCK_BALANCE_CELL)
+set chain 0
+for {set round 0} {$round < 3} {incr round} {
+  set latencies [::clock_arrival::latencies $macro_masters]
+  set core_pins [dict get $latencies clk_line_hi]
+  set apb_pins [dict get $latencies apb_pclk]
+  lassign [clock_mean_latency $latencies scan_clk slow $core_pins] scan_core
+  lassign [clock_mean_latency $latencies scan_clk slow $apb_pins] scan_apb
+  set gap [expr {$scan_core - $scan_apb}]
+  puts [format "clock: scan_clk mean latency %.1f ps at the core, %.1f at the APB registers, %d chain buffers" \
+    [expr {$scan_core * 1e12}] [expr {$scan_apb * 1e12}] $chain]
+  if {$round == 0} {
+    set step $::env(CLOCK_BALANCE_STEP)
+  } else {
+    set step [expr {($scan_apb - $first_apb) / $chain * 1e12}]
+  }
+  if {$round == 0} {
+    set first_apb $scan_apb
+  }
+  set count [expr {int(floor($gap * 1e12 / $step))}]
+  if {$count <= 0} {
+    break
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set location [list [expr {$apb_x / double($dbu)}] [expr {$apb_y / double($dbu) + 1.0 + 0.27 * ($chain % 20)}]]
+    set buffer [insert_buffer -buffer_cell $chain_cell -net [$apb_net getName] -location $location \
+      -buffer_name clock_apb_delay -net_name clock_apb_delay]
+    [$block findInst [get_full_name $buffer]] setPlacementStatus PLACED
+    incr chain
+  }
+  estimate_parasitics -placement
+}
+puts "clock: $chain buffers balance the APB registers"
+
+# Take the budgets from the finished tree
 source $::env(TEAM_SDC_FILE)
 estimate_parasitics -placement
 

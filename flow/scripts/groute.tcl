@@ -6,8 +6,9 @@ load_design 3_place.odb 3_place.sdc
 # Set layers and capacity
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(GROUTE_ADJUSTMENT)
+foreach {layer adjustment} $::env(GROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route and keep the congestion report
 # The route may end with overflow, since its map is what this stage is for.

@@ -5,5 +5,5 @@
 # port buffering and repair_design would otherwise take them as buffers.
 set_dont_use [get_lib_cells */HB*]
 
-# Bar SLVT cells until the clock tree
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+# SLVT cells stay free here: synthesis maps to LVT and RVT alone, and timing
+# repair may then take SLVT on the paths that need it, within the plan's share.

@@ -40,7 +40,9 @@ def main():
             if name not in sections:
                 raise SystemExit(f"stage_hash: no section '{name}' in {args.config}")
             digest.update(f"[{name}]\n".encode())
-            digest.update("\n".join(sections[name]).encode())
+            # Comments change no result, so they are left out.
+            settings = [line for line in sections[name] if not line.lstrip().startswith("#")]
+            digest.update("\n".join(settings).encode())
 
     # Hash the input files by content
     for name in args.files:
