@@ -152,7 +152,10 @@ Link entries and descriptors
      - Last cell of the packet
    * - 16:11
      - Bytes minus one of this cell (63 on all cells but the last)
-   * - 31:17
+   * - 20:17
+     - Bank of the next cell, one bit per bank (bit 17 for bank 0), so that a
+       reader finds the next bank without a compare
+   * - 31:21
      - Zero
 
 .. list-table:: Near descriptor, one per copy on a slot list

@@ -73,7 +73,9 @@ module tigress_pb
   logic apb_clock;
   logic core_rst_sync_n;
   logic core_rst_east_n;
-  logic core_rst_north_n;
+  logic core_rst_write_n;
+  logic core_rst_request_n;
+  logic core_rst_read_n;
   logic rst_rate_n;
   logic rst_ingress_n;
   logic rst_arbiter_n;
@@ -125,7 +127,9 @@ module tigress_pb
   logic [DATA_BITS-1:0] eg_rd_data;
   logic [LINK_WORD_BITS-1:0] eg_rd_link;
   logic so_rd_valid;
-  cell_t so_rd_cell;
+  logic [INDEX_BITS-1:0] so_rd_index;
+  logic so_rd_follow;
+  logic [BANK_BITS-1:0] so_rd_held_bank;
   logic so_rd_grant;
   logic [DATA_BITS-1:0] so_rd_data;
   logic [LINK_WORD_BITS-1:0] so_rd_link;
@@ -325,7 +329,9 @@ module tigress_pb
     .apb_clock(apb_clock),
     .core_rst_sync_n(core_rst_sync_n),
     .core_rst_east_n(core_rst_east_n),
-    .core_rst_north_n(core_rst_north_n),
+    .core_rst_write_n(core_rst_write_n),
+    .core_rst_request_n(core_rst_request_n),
+    .core_rst_read_n(core_rst_read_n),
     .core_running_hi(core_running_hi),
     .core_running_lo(core_running_lo)
   );
@@ -513,7 +519,9 @@ module tigress_pb
     .eg_rd_data(eg_rd_data),
     .eg_rd_link(eg_rd_link),
     .so_rd_valid(so_rd_valid),
-    .so_rd_cell(so_rd_cell),
+    .so_rd_index(so_rd_index),
+    .so_rd_follow(so_rd_follow),
+    .so_rd_held_bank(so_rd_held_bank),
     .so_rd_grant(so_rd_grant),
     .so_rd_data(so_rd_data),
     .so_rd_link(so_rd_link),
@@ -872,7 +880,9 @@ module tigress_pb
     .so_div_last_bytes(so_div_last_bytes),
     .so_div_cells(so_div_cells),
     .so_rd_valid(so_rd_valid),
-    .so_rd_cell(so_rd_cell),
+    .so_rd_index(so_rd_index),
+    .so_rd_follow(so_rd_follow),
+    .so_rd_held_bank(so_rd_held_bank),
     .so_rd_grant(so_rd_grant),
     .so_rd_data(so_rd_data),
     .so_rd_link(so_rd_link),
@@ -930,12 +940,12 @@ module tigress_pb
   // Close handshake outputs in reset
   // The core clock stops during a core reset and the port registers keep their
   // values. The reset synchronizer's last stage and its copies for the east
-  // and north edges fall at once and close them.
+  // edge and each north channel fall at once and close them.
   assign s_axis_tready = s_axis_tready_core & core_rst_sync_n;
   assign m_axis_tvalid = m_axis_tvalid_core & core_rst_east_n;
-  assign stg_wr_valid = stg_wr_valid_core & core_rst_north_n;
-  assign stg_rq_valid = stg_rq_valid_core & core_rst_north_n;
-  assign stg_rd_ready = stg_rd_ready_core & core_rst_north_n;
+  assign stg_wr_valid = stg_wr_valid_core & core_rst_write_n;
+  assign stg_rq_valid = stg_rq_valid_core & core_rst_request_n;
+  assign stg_rd_ready = stg_rd_ready_core & core_rst_read_n;
 
   // Drive the time base and staging descriptor
   assign s_axis_time = now;

@@ -407,6 +407,7 @@ module tpb_apb_regs (
 
   for (genvar n = 0; n < NUM_COUNTERS; n++) begin : counters
     logic [31:0] count_q;
+    logic low_full_q;
     logic count_clock;
 
     assign counter_clear[n] = take_request && request_kind == KIND_WRITE && request_address == ADDR_COUNTER_FIRST[4:0] + 5'(n);
@@ -420,16 +421,20 @@ module tpb_apb_regs (
     );
 
     // Count the event of a clearing cycle after the clear
-    // Each half adds one on its own, and the upper half steps when the lower
-    // one is full, so no carry runs through all 32 bits.
+    // Each half adds one on its own, and the upper half steps when a flag
+    // says that the lower one is full. The flag is set a step ahead, so no
+    // carry runs from the lower half into the upper one.
     always_ff @(posedge count_clock) begin
       if (!rst_n) begin
         count_q <= 32'd0;
+        low_full_q <= 1'b0;
       end else if (counter_clear[n]) begin
         count_q <= 32'(events[n]);
+        low_full_q <= 1'b0;
       end else begin
         count_q[15:0] <= count_q[15:0] + 16'd1;
-        if (&count_q[15:0]) begin
+        low_full_q <= count_q[15:0] == 16'hfffe;
+        if (low_full_q) begin
           count_q[31:16] <= count_q[31:16] + 16'd1;
         end
       end

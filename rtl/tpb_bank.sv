@@ -44,6 +44,7 @@ module tpb_bank
 );
 
   localparam int ENTRY_BITS = INDEX_BITS + LINK_DATA_BITS;
+  localparam int LINK_TARGET_LSB = LINK_DATA_BITS;
   localparam int POINTER_BITS = $clog2(LINK_QUEUE_DEPTH);
 
   logic in_clock;
@@ -201,7 +202,16 @@ module tpb_bank
   assign link_ce = bank_read | link_pending;
   assign link_we = !bank_read;
   assign link_addr = bank_read ? bank_read_index : head_entry[ENTRY_BITS-1:LINK_DATA_BITS];
-  assign link_wdata = LINK_WORD_BITS'(head_entry[LINK_DATA_BITS-1:0]);
+
+  // Mark the bank of the next cell in the spare link bits
+  // The readers take the next bank one-hot from the macro, so no compare
+  // stands between a link just read and the bank pins.
+  always_comb begin
+    link_wdata = LINK_WORD_BITS'(head_entry[LINK_DATA_BITS-1:0]);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      link_wdata[LINK_TARGET_LSB + b] = head_entry[CELL_BITS-1:INDEX_BITS] == BANK_BITS'(b);
+    end
+  end
 
   tpb_sram_link u_link (
     .clk(clk),

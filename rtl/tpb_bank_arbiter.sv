@@ -15,7 +15,9 @@ module tpb_bank_arbiter
 
   // Stage-out read
   input  logic so_rd_valid,
-  input  cell_t so_rd_cell,
+  input  logic [INDEX_BITS-1:0] so_rd_index,
+  input  logic so_rd_follow,
+  input  logic [BANK_BITS-1:0] so_rd_held_bank,
   output logic so_rd_grant,
   output logic [DATA_BITS-1:0] so_rd_data,
   output logic [LINK_WORD_BITS-1:0] so_rd_link,
@@ -60,17 +62,23 @@ module tpb_bank_arbiter
   output logic si_lk_room
 );
 
+  localparam int LINK_TARGET_LSB = LINK_DATA_BITS;
+
+  /* verilator lint_off UNUSEDSIGNAL */
   link_t [NUM_BANKS-1:0] bank_link;
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] link_names;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] link_target;
   logic eg_chain_next;
-  logic [NUM_BANKS-1:0] eg_link_hit;
   logic [NUM_BANKS-1:0] eg_link_take;
   logic [NUM_BANKS-1:0] eg_early_take;
   logic [INDEX_BITS-1:0] eg_link_index;
   logic [BANK_BITS-1:0] eg_early_bank;
   logic [INDEX_BITS-1:0] eg_early_index;
-  logic [BANK_BITS-1:0] so_bank;
   logic [INDEX_BITS-1:0] so_index;
+  (* keep *) logic [NUM_BANKS-1:0] eg_walk_select;
+  (* keep *) logic [NUM_BANKS-1:0] eg_early_hit;
+  (* keep *) logic [NUM_BANKS-1:0] so_follow_select;
+  (* keep *) logic [NUM_BANKS-1:0] so_held_hit;
   logic [NUM_BANKS-1:0] eg_hit;
   logic [NUM_BANKS-1:0] so_want;
   logic [NUM_BANKS-1:0] so_hit;
@@ -93,43 +101,56 @@ module tpb_bank_arbiter
   // Split the read cells
   assign eg_early_bank = eg_early_cell[CELL_BITS-1:INDEX_BITS];
   assign eg_early_index = eg_early_cell[INDEX_BITS-1:0];
-  assign so_bank = so_rd_cell[CELL_BITS-1:INDEX_BITS];
-  assign so_index = so_rd_cell[INDEX_BITS-1:0];
+  assign so_index = so_rd_index;
 
-  // Decode each link before the read select
-  // Every bank's own link word names the bank of its next cell, and the
-  // registered egress select then picks one of four one-hot vectors. So the
-  // compare runs beside the select instead of after it.
+  // Take the next bank of each link one-hot from the macro
+  // Each link word carries its next cell's bank decoded in the spare bits, so
+  // a link just read passes only an AND-OR to the grants, with no compare.
   always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_link[b] = link_t'(bank_rd_link[b]);
-      for (int j = 0; j < NUM_BANKS; j++) begin
-        link_names[b][j] = !bank_link[b].last && (bank_link[b].next[CELL_BITS-1:INDEX_BITS] == BANK_BITS'(j));
-      end
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      bank_link[k] = link_t'(bank_rd_link[k]);
+      link_target[k] = bank_rd_link[k][LINK_TARGET_LSB +: NUM_BANKS];
     end
   end
 
-  // Select the egress chain
+  // Form the register side of each request
+  // These terms are kept as nets, so that synthesis builds each grant as one
+  // shallow AND-OR on the link bits and does not fold them back behind the
+  // link decode.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      eg_walk_select[b] = eg_select_q[b] & eg_walk_ok;
+      eg_early_hit[b] = eg_early_valid & (eg_early_bank == BANK_BITS'(b));
+      so_follow_select[b] = so_rd_valid & so_rd_follow & so_select_q[b];
+      so_held_hit[b] = so_rd_valid & !so_rd_follow & (so_rd_held_bank == BANK_BITS'(b));
+    end
+  end
+
+  // Follow the egress chain
+  // The egress select holds exactly the bank read in the last cycle, so it
+  // stands for the egress's own read valid.
   always_comb begin
     eg_chain_next = 1'b0;
-    eg_link_hit = '0;
     eg_link_index = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      eg_chain_next = eg_chain_next | (eg_select_q[b] & !bank_link[b].last);
-      eg_link_hit = eg_link_hit | ({NUM_BANKS{eg_select_q[b]}} & link_names[b]);
-      eg_link_index = eg_link_index | ({INDEX_BITS{eg_select_q[b]}} & bank_link[b].next[INDEX_BITS-1:0]);
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      eg_chain_next = eg_chain_next | (eg_select_q[k] & !bank_link[k].last);
+      eg_link_index = eg_link_index | ({INDEX_BITS{eg_select_q[k]}} & bank_link[k].next[INDEX_BITS-1:0]);
     end
   end
 
   // Grant the egress, then the stage-out
-  // The egress select holds exactly the bank read in the last cycle, so it
-  // stands for the egress's own read valid.
+  // The stage-out's next cell comes from the link that it read last cycle
+  // when the walk follows its chain, and from its own register otherwise.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      eg_link_take[b] = eg_walk_ok & eg_link_hit[b];
-      eg_early_take[b] = eg_early_valid & !eg_chain_next & (eg_early_bank == BANK_BITS'(b));
+      eg_link_take[b] = 1'b0;
+      so_want[b] = so_held_hit[b];
+      for (int k = 0; k < NUM_BANKS; k++) begin
+        eg_link_take[b] = eg_link_take[b] | (eg_walk_select[k] & !bank_link[k].last & link_target[k][b]);
+        so_want[b] = so_want[b] | (so_follow_select[k] & link_target[k][b]);
+      end
+      eg_early_take[b] = eg_early_hit[b] & !eg_chain_next;
       eg_hit[b] = eg_link_take[b] | eg_early_take[b];
-      so_want[b] = so_rd_valid && (so_bank == BANK_BITS'(b));
       so_hit[b] = so_want[b] & !eg_hit[b];
     end
   end
@@ -143,9 +164,9 @@ module tpb_bank_arbiter
   // registers, so the data address passes no mux behind the read decision.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_read[b] = eg_hit[b] | so_hit[b];
+      bank_read[b] = eg_hit[b] | so_want[b];
       bank_read_index[b] = eg_link_take[b] ? eg_link_index : (eg_early_take[b] ? eg_early_index : so_index);
-      other_index[b] = (so_rd_valid && (so_bank == BANK_BITS'(b))) ? so_index : bank_drain_index[b];
+      other_index[b] = so_want[b] ? so_index : bank_drain_index[b];
       bank_data_index[b] = eg_link_take[b] ? eg_link_index : (eg_early_take[b] ? eg_early_index : other_index[b]);
     end
   end

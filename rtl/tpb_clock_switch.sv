@@ -15,7 +15,9 @@ module tpb_clock_switch #(
   output logic apb_clock,
   output logic core_rst_sync_n,
   output logic core_rst_east_n,
-  output logic core_rst_north_n,
+  output logic core_rst_write_n,
+  output logic core_rst_request_n,
+  output logic core_rst_read_n,
   output logic core_running_hi,
   output logic core_running_lo
 );
@@ -180,18 +182,19 @@ module tpb_clock_switch #(
   );
 
   // Release the core only on a running branch
-  // Two copies of the last stage close the east and north port handshakes,
-  // because one register by the south pins cannot reach both edges in the
-  // port budgets.
+  // Copies of the last stage close the east port and each north port
+  // handshake on its own, because one register by the south pins cannot reach
+  // both edges in the port budgets, and one copy shared by the three north
+  // channels sits too far from at least one of them.
   tpb_reset_sync #(
     .STAGES(CORE_RESET_STAGES),
-    .COPIES(3)
+    .COPIES(5)
   ) u_core_reset_sync (
     .clk(core_clock),
     .rst_n(core_rst_n),
     .release_enable(core_running_hi | core_running_lo),
     .test_mode(test_mode),
-    .rst_sync_n({core_rst_north_n, core_rst_east_n, core_rst_sync_n})
+    .rst_sync_n({core_rst_read_n, core_rst_request_n, core_rst_write_n, core_rst_east_n, core_rst_sync_n})
   );
 
   // Select the scan clock for the APB domain in test mode

@@ -50,7 +50,7 @@ module tpb_egress
   localparam int BEAT_BITS = DATA_BITS + SIDE_BITS;
   localparam int FIFO_DEPTH = 2;
 
-  // The upper link bits are always zero
+  // The upper link bits carry only the arbiter's bank marks
   /* verilator lint_off UNUSEDSIGNAL */
   link_t link;
   /* verilator lint_on UNUSEDSIGNAL */

@@ -92,6 +92,7 @@ module tpb_ingress
   logic in_packet_q;
   logic drop_q;
   logic [8:0] beats_q;
+  (* keep *) logic [8:0] beats_next;
   logic head_first;
   logic head_drop_tag;
   logic head_skip;
@@ -178,6 +179,11 @@ module tpb_ingress
   assign load_write = a_valid_q[0] & (head_write | head_cut) & b_free & admit;
   assign consume = a_valid_q[0] & (head_drop_tag | head_skip | ((head_write | head_cut) & b_free & admit));
 
+  // Count the beats ahead of the pop
+  // The next count is kept as a net, so that the late bank grant behind the
+  // pop only enables the register and stays off the incrementer.
+  assign beats_next = head_first ? 9'd1 : (head_write ? beats_q + 9'd1 : beats_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet_q <= 1'b0;
@@ -186,11 +192,7 @@ module tpb_ingress
     end else if (consume) begin
       in_packet_q <= !oldest_last;
       drop_q <= !oldest_last & (head_drop_tag | head_skip | head_cut);
-      if (head_first) begin
-        beats_q <= 9'd1;
-      end else if (head_write) begin
-        beats_q <= beats_q + 9'd1;
-      end
+      beats_q <= beats_next;
     end
   end
 

@@ -41,7 +41,9 @@ module tpb_stage_out
 
   // Cell reads
   output logic so_rd_valid,
-  output cell_t so_rd_cell,
+  output logic [INDEX_BITS-1:0] so_rd_index,
+  output logic so_rd_follow,
+  output logic [BANK_BITS-1:0] so_rd_held_bank,
   input  logic so_rd_grant,
   input  logic [DATA_BITS-1:0] so_rd_data,
   input  logic [LINK_WORD_BITS-1:0] so_rd_link,
@@ -73,6 +75,9 @@ module tpb_stage_out
   localparam int TAKE_AHEAD = 9;
   localparam int HALF_BITS = TIME_BITS / 2;
   localparam int LIMIT_GROUPS = (EPOCH_BITS - 1) / 5;
+  localparam int SUM_GROUP_BITS = 4;
+  localparam int DISTANCE_GROUPS = TIME_BITS / SUM_GROUP_BITS;
+  localparam int HALF_GROUPS = HALF_BITS / SUM_GROUP_BITS;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -103,7 +108,14 @@ module tpb_stage_out
   logic [TIME_BITS-1:0] distance_q;
   logic [TIME_BITS-1:0] distance_base_q;
   logic [TIME_BITS-1:0] ahead;
+  logic [TIME_BITS-1:0] distance;
   logic [HALF_BITS:0] low_tick;
+  (* keep *) logic [HALF_GROUPS:0] low_carry;
+  // The carries out of the top groups are dropped
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic [DISTANCE_GROUPS:0] distance_carry;
+  (* keep *) logic [HALF_GROUPS:0] high_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [HALF_BITS-1:EPOCH_TICKS_BITS] low_tick_q;
   logic low_carry_q;
   logic [TIME_BITS-1:HALF_BITS] ahead_high_q;
@@ -171,6 +183,7 @@ module tpb_stage_out
   logic walk_ending;
 
   logic out_valid_q;
+  logic port_valid_q;
   logic [DATA_BITS-1:0] out_data_q;
   logic out_last_q;
   cell_t out_cell_q;
@@ -386,14 +399,51 @@ module tpb_stage_out
   end
 
   // Register the distance, then the first tick in two halves, ahead of the check
-  // Each step holds at most one carry chain of 32 bits or two of 16. The base
+  // Each step holds at most one sum of 32 bits or two of 16. The base
   // follows the bias through the same stages, so the sum stays exact.
   assign ahead = TIME_BITS'($signed(distance_q) >>> tick_shift_q);
-  assign low_tick = {1'b0, distance_base_q[HALF_BITS-1:0]} + {1'b0, ahead[HALF_BITS-1:0]};
-  assign high_tick = base_high_q + ahead_high_q + (TIME_BITS-HALF_BITS)'(low_carry_q);
+
+  // Add in groups of four bits for both carries in
+  // Only the group carries pass a mux each, because synthesis otherwise
+  // builds every sum here as one ripple chain behind the shift select.
+  assign distance_carry[0] = 1'b1;
+  assign low_carry[0] = 1'b0;
+  assign high_carry[0] = low_carry_q;
+
+  for (genvar g = 0; g < DISTANCE_GROUPS; g++) begin : distance_groups
+    (* keep *) logic [SUM_GROUP_BITS:0] sum_plain;
+    (* keep *) logic [SUM_GROUP_BITS:0] sum_carry;
+
+    assign sum_plain = {1'b0, release_q[g*SUM_GROUP_BITS +: SUM_GROUP_BITS]} + {1'b0, ~bias_q[g*SUM_GROUP_BITS +: SUM_GROUP_BITS]};
+    assign sum_carry = {1'b0, release_q[g*SUM_GROUP_BITS +: SUM_GROUP_BITS]} + {1'b0, ~bias_q[g*SUM_GROUP_BITS +: SUM_GROUP_BITS]} + 1'b1;
+    assign distance[g*SUM_GROUP_BITS +: SUM_GROUP_BITS] = distance_carry[g] ? sum_carry[SUM_GROUP_BITS-1:0] : sum_plain[SUM_GROUP_BITS-1:0];
+    assign distance_carry[g+1] = distance_carry[g] ? sum_carry[SUM_GROUP_BITS] : sum_plain[SUM_GROUP_BITS];
+  end
+
+  for (genvar g = 0; g < HALF_GROUPS; g++) begin : low_groups
+    (* keep *) logic [SUM_GROUP_BITS:0] sum_plain;
+    (* keep *) logic [SUM_GROUP_BITS:0] sum_carry;
+
+    assign sum_plain = {1'b0, distance_base_q[g*SUM_GROUP_BITS +: SUM_GROUP_BITS]} + {1'b0, ahead[g*SUM_GROUP_BITS +: SUM_GROUP_BITS]};
+    assign sum_carry = {1'b0, distance_base_q[g*SUM_GROUP_BITS +: SUM_GROUP_BITS]} + {1'b0, ahead[g*SUM_GROUP_BITS +: SUM_GROUP_BITS]} + 1'b1;
+    assign low_tick[g*SUM_GROUP_BITS +: SUM_GROUP_BITS] = low_carry[g] ? sum_carry[SUM_GROUP_BITS-1:0] : sum_plain[SUM_GROUP_BITS-1:0];
+    assign low_carry[g+1] = low_carry[g] ? sum_carry[SUM_GROUP_BITS] : sum_plain[SUM_GROUP_BITS];
+  end
+
+  assign low_tick[HALF_BITS] = low_carry[HALF_GROUPS];
+
+  for (genvar g = 0; g < HALF_GROUPS; g++) begin : high_groups
+    (* keep *) logic [SUM_GROUP_BITS:0] sum_plain;
+    (* keep *) logic [SUM_GROUP_BITS:0] sum_carry;
+
+    assign sum_plain = {1'b0, base_high_q[HALF_BITS + g*SUM_GROUP_BITS +: SUM_GROUP_BITS]} + {1'b0, ahead_high_q[HALF_BITS + g*SUM_GROUP_BITS +: SUM_GROUP_BITS]};
+    assign sum_carry = {1'b0, base_high_q[HALF_BITS + g*SUM_GROUP_BITS +: SUM_GROUP_BITS]} + {1'b0, ahead_high_q[HALF_BITS + g*SUM_GROUP_BITS +: SUM_GROUP_BITS]} + 1'b1;
+    assign high_tick[HALF_BITS + g*SUM_GROUP_BITS +: SUM_GROUP_BITS] = high_carry[g] ? sum_carry[SUM_GROUP_BITS-1:0] : sum_plain[SUM_GROUP_BITS-1:0];
+    assign high_carry[g+1] = high_carry[g] ? sum_carry[SUM_GROUP_BITS] : sum_plain[SUM_GROUP_BITS];
+  end
 
   always_ff @(posedge clk) begin
-    distance_q <= release_q - bias_q;
+    distance_q <= distance;
     distance_base_q <= tick_snapshot_q;
     low_tick_q <= low_tick[HALF_BITS-1:EPOCH_TICKS_BITS];
     low_carry_q <= low_tick[HALF_BITS];
@@ -503,7 +553,9 @@ module tpb_stage_out
   assign chain_valid = flight_more_q || next_valid_q;
   assign credit = ports_open && ((3'(flight_q) + 3'(skid_count_q) + 3'(out_valid_q)) < 3'(BEAT_SLOTS));
   assign so_rd_valid = chain_valid && credit;
-  assign so_rd_cell = chain_cell;
+  assign so_rd_index = chain_cell[INDEX_BITS-1:0];
+  assign so_rd_follow = flight_more_q;
+  assign so_rd_held_bank = next_cell_q[CELL_BITS-1:INDEX_BITS];
   assign read_granted = so_rd_valid && so_rd_grant;
   assign read_last = left_q == 8'd0;
   assign start = so_rd_grant ? start_granted : start_held;
@@ -587,6 +639,18 @@ module tpb_stage_out
     end
   end
 
+  // Copy the output valid for the port
+  // The copy has no load but the port, so that it is placed by the north pins.
+  // It is kept, or synthesis would merge it with the valid flag.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= stg_wr_ready ? load_ready : (out_valid_q || load_waiting);
+    end
+  end
+
   // Select the next output beat
   always_comb begin
     if (skid_empty_q) begin
@@ -637,7 +701,7 @@ module tpb_stage_out
     assign skid_cell_q[i] = cell_q;
   end
 
-  assign stg_wr_valid = out_valid_q;
+  assign stg_wr_valid = port_valid_q;
   assign stg_wr_data = out_data_q;
   assign stg_wr_last = out_last_q;
   assign stg_wr_desc = channel_desc_q;
