@@ -120,7 +120,7 @@ export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP = 20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-export CTS_SETUP_REPAIR = 0
+export CTS_SETUP_REPAIR = 1
 export CTS_SETUP_TNS_PERCENT = 0
 export CTS_HOLD_BUFFER_PERCENT = 5
 

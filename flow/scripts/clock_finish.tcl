@@ -186,15 +186,23 @@ puts "clock: $chain buffers balance the APB registers"
 source $::env(TEAM_SDC_FILE)
 estimate_parasitics -placement
 
+# Buffer the cloned gates' enables
+# Each unit gate's enable now drives every clone of it, up to 32 gates across
+# the unit, and the placement's repair never saw those nets (R10: 1 ns of wire
+# on one enable).
+repair_design -verbose
+estimate_parasitics -placement
+
 # Repair setup on the worst paths, then hold
 # Setup repair is held to the worst endpoint, and can be left out, while the
 # RTL still misses its clock by hundreds of picoseconds. Hold repair stops at a
 # share of new buffers, so that a poor tree shows as misses rather than as
-# tens of thousands of delay cells.
+# tens of thousands of delay cells, and it may not take setup slack, so that a
+# hold miss on a path that also misses setup stays in sight.
 if {$::env(CTS_SETUP_REPAIR)} {
   repair_timing -setup -repair_tns $::env(CTS_SETUP_TNS_PERCENT) -setup_margin 0 -verbose
 }
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose} message]} {
   utl::warn FLW 982 "hold repair stopped early: $message"
 }
