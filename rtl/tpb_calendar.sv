@@ -78,6 +78,9 @@ module tpb_calendar
   desc_ptr_t ahead_tail_next;
   desc_ptr_t jump_tail_next;
   desc_ptr_t stay_tail_next;
+  (* keep *) desc_ptr_t moved_tail_next;
+  (* keep *) logic moved_nonempty_next;
+  logic stay_nonempty_next;
   logic service_nonempty_q;
   desc_ptr_t service_tail_q;
 
@@ -173,29 +176,25 @@ module tpb_calendar
   // Keep the entry of the slot in service
   // These registers follow the non-empty bit and tail of the slot in service,
   // so the descriptor walk compares against a flop instead of a 256-way select.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      service_nonempty_q <= 1'b0;
-    end else if (service_move) begin
-      service_nonempty_q <= service_jump ? (append_jump || jump_nonempty) : (append_ahead || ahead_nonempty);
-    end else if (append_service) begin
-      service_nonempty_q <= 1'b1;
-    end
-  end
-
-  // Form each candidate tail apart, so the move and jump only select
+  // The entry of a move is formed and kept apart, so the move, which follows
+  // the descriptor read data, passes a single mux.
   assign ahead_tail_next = append_ahead ? append_tail : ahead_tail;
   assign jump_tail_next = append_jump ? append_tail : jump_tail;
   assign stay_tail_next = append_service ? append_tail : service_tail_q;
+  assign moved_tail_next = service_jump ? jump_tail_next : ahead_tail_next;
+  assign moved_nonempty_next = service_jump ? (append_jump || jump_nonempty) : (append_ahead || ahead_nonempty);
+  assign stay_nonempty_next = append_service || service_nonempty_q;
 
   always_ff @(posedge clk) begin
-    if (!service_move) begin
-      service_tail_q <= stay_tail_next;
-    end else if (service_jump) begin
-      service_tail_q <= jump_tail_next;
+    if (!rst_n) begin
+      service_nonempty_q <= 1'b0;
     end else begin
-      service_tail_q <= ahead_tail_next;
+      service_nonempty_q <= service_move ? moved_nonempty_next : stay_nonempty_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    service_tail_q <= service_move ? moved_tail_next : stay_tail_next;
   end
 
   assign service_nonempty = service_nonempty_q;

@@ -37,6 +37,17 @@ module tpb_desc_store
   logic [ENTRIES-1:0] entry_valid_q;
   logic [ENTRIES-1:0] entry_valid_next;
   logic write_ready_q;
+  logic [ENTRIES-1:0] entry_written;
+  logic [ENTRIES-1:0] drained_if_ahead;
+  logic [ENTRIES-1:0] drained_if_jump;
+  logic [ENTRIES-1:0] drained_if_walk;
+  (* keep *) logic [ENTRIES-1:0] valid_if_ahead;
+  (* keep *) logic [ENTRIES-1:0] valid_if_jump;
+  (* keep *) logic [ENTRIES-1:0] valid_if_walk;
+  (* keep *) logic room_if_ahead;
+  (* keep *) logic room_if_jump;
+  (* keep *) logic room_if_walk;
+  logic room_next;
   desc_ptr_t entry_ptr_q [ENTRIES];
   logic [DESC_WORD_BITS-1:0] entry_data_q [ENTRIES];
 
@@ -51,7 +62,6 @@ module tpb_desc_store
   logic [DESC_MACROS-1:0] read2_target;
   logic [DESC_MACROS-1:0] macro_busy;
   logic [DESC_MACROS-1:0] macro_drain;
-  logic [ENTRIES-1:0] entry_drained;
 
   logic [ENTRIES-1:0] merge_hit;
   logic [ENTRIES-1:0] write_target;
@@ -76,6 +86,10 @@ module tpb_desc_store
   logic forward2_hit;
   logic [DESC_WORD_BITS-1:0] forward2_data;
 
+  (* keep *) logic head_hit;
+  (* keep *) logic [DESC_WORD_BITS-1:0] head_data;
+  (* keep *) logic [DESC_MACROS-1:0] head_source;
+  (* keep *) logic [DESC_MACROS-1:0] walk_source;
   logic [DESC_MACROS-1:0] read1_source_q;
   logic forward1_hit_q;
   logic [DESC_WORD_BITS-1:0] forward1_data_q;
@@ -127,19 +141,19 @@ module tpb_desc_store
 
   // Drain into every macro that no reader uses
   always_comb begin
-    entry_drained = '0;
     for (int m = 0; m < DESC_MACROS; m++) begin
       macro_drain[m] = !macro_busy[m] && !read1_use[m];
-      if (macro_drain[m]) begin
-        entry_drained[macro_entry[m]] = 1'b1;
-      end
     end
   end
 
   // Drive the macro pins
+  // A macro is enabled for every port 1 read that can reach it, so the tail
+  // match and the jump stay off the enable pins. A read that port 1 then does
+  // not take leaves data that no reader uses, because each port takes its
+  // data only in the cycle after its own read.
   always_comb begin
     for (int m = 0; m < DESC_MACROS; m++) begin
-      macro_enable[m] = read1_use[m] | read2_target[m] | macro_pending[m];
+      macro_enable[m] = read1_reach[m] | read2_target[m] | macro_pending[m];
       macro_write[m] = macro_drain[m];
       macro_write_data[m] = entry_data_q[macro_entry[m]];
       other_address[m] = read2_target[m] ? read2_ptr[DESC_BITS-1:2] : entry_ptr_q[macro_entry[m]][DESC_BITS-1:2];
@@ -181,15 +195,47 @@ module tpb_desc_store
   end
 
   // Update the write buffer
+  // A written entry stays valid, and a drained one is freed. The drains follow
+  // the port 1 read, so the entries and the free entry that write_ready
+  // announces are formed for the ahead, jump and walk reads apart, and the
+  // late head select and jump only choose.
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (write_valid && write_target[e]) begin
-        entry_valid_next[e] = 1'b1;
-      end else if (entry_drained[e]) begin
-        entry_valid_next[e] = 1'b0;
-      end else begin
-        entry_valid_next[e] = entry_valid_q[e];
+    drained_if_ahead = '0;
+    drained_if_jump = '0;
+    drained_if_walk = '0;
+    for (int m = 0; m < DESC_MACROS; m++) begin
+      if (!macro_busy[m] && !ahead_use[m]) begin
+        drained_if_ahead[macro_entry[m]] = 1'b1;
       end
+      if (!macro_busy[m] && !jump_use[m]) begin
+        drained_if_jump[macro_entry[m]] = 1'b1;
+      end
+      if (!macro_busy[m] && !walk_use[m]) begin
+        drained_if_walk[macro_entry[m]] = 1'b1;
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_written[e] = write_valid && write_target[e];
+    end
+  end
+
+  assign valid_if_ahead = entry_written | (entry_valid_q & ~drained_if_ahead);
+  assign valid_if_jump = entry_written | (entry_valid_q & ~drained_if_jump);
+  assign valid_if_walk = entry_written | (entry_valid_q & ~drained_if_walk);
+  assign room_if_ahead = !(&valid_if_ahead);
+  assign room_if_jump = !(&valid_if_jump);
+  assign room_if_walk = !(&valid_if_walk);
+
+  always_comb begin
+    if (!read1_head_select) begin
+      entry_valid_next = valid_if_walk;
+      room_next = room_if_walk;
+    end else if (read1_head_jump) begin
+      entry_valid_next = valid_if_jump;
+      room_next = room_if_jump;
+    end else begin
+      entry_valid_next = valid_if_ahead;
+      room_next = room_if_ahead;
     end
   end
 
@@ -199,7 +245,7 @@ module tpb_desc_store
       write_ready_q <= 1'b1;
     end else begin
       entry_valid_q <= entry_valid_next;
-      write_ready_q <= !(&entry_valid_next);
+      write_ready_q <= room_next;
     end
   end
 
@@ -247,19 +293,30 @@ module tpb_desc_store
   // Port 1 registers in every cycle, because the walk uses its data only in
   // the cycle after a read. Port 2 registers on every request instead of on
   // the grant, because the stage-out engine uses its data only after a grant.
+  // The head candidates are kept apart from the walk's, so that the late
+  // head select passes one mux to these flops.
+  always_comb begin
+    if (read1_head_jump) begin
+      head_hit = forward_jump_hit;
+      head_data = forward_jump_data;
+      head_source = forward_jump_hit ? '0 : DESC_MACROS'(1) << read1_jump_ptr[1:0];
+    end else begin
+      head_hit = forward_ahead_hit;
+      head_data = forward_ahead_data;
+      head_source = forward_ahead_hit ? '0 : DESC_MACROS'(1) << read1_ahead_ptr[1:0];
+    end
+    walk_source = forward_walk_hit ? '0 : DESC_MACROS'(1) << read1_walk_ptr[1:0];
+  end
+
   always_ff @(posedge clk) begin
-    if (read1_head_select && read1_head_jump) begin
-      forward1_hit_q <= forward_jump_hit;
-      forward1_data_q <= forward_jump_data;
-      read1_source_q <= forward_jump_hit ? '0 : DESC_MACROS'(1) << read1_jump_ptr[1:0];
-    end else if (read1_head_select) begin
-      forward1_hit_q <= forward_ahead_hit;
-      forward1_data_q <= forward_ahead_data;
-      read1_source_q <= forward_ahead_hit ? '0 : DESC_MACROS'(1) << read1_ahead_ptr[1:0];
+    if (read1_head_select) begin
+      forward1_hit_q <= head_hit;
+      forward1_data_q <= head_data;
+      read1_source_q <= head_source;
     end else begin
       forward1_hit_q <= forward_walk_hit;
       forward1_data_q <= forward_walk_data;
-      read1_source_q <= forward_walk_hit ? '0 : DESC_MACROS'(1) << read1_walk_ptr[1:0];
+      read1_source_q <= walk_source;
     end
   end
 

@@ -100,6 +100,8 @@ module tpb_enqueue
   localparam int WINDOW_BITS = 10;
   localparam int HALF_BITS = TIME_BITS / 2;
   localparam int COMPARE_GROUPS = 8;
+  localparam int PREFIX_LEVELS = 5;
+  localparam int KEPT_SUMS = 3;
 
   // Configuration and time copies
   logic [1:0] tick_shift_q;
@@ -175,6 +177,14 @@ module tpb_enqueue
   logic [TIME_BITS-1:0] release_distance;
   logic [TIME_BITS-1:0] ahead_ticks;
 
+  // Kept prefix sums
+  logic [KEPT_SUMS-1:0][TIME_BITS-1:0] kept_a;
+  logic [KEPT_SUMS-1:0][TIME_BITS-1:0] kept_b;
+  logic [KEPT_SUMS-1:0] kept_carry_in;
+  (* keep *) logic [KEPT_SUMS-1:0][PREFIX_LEVELS:0][TIME_BITS-2:0] kept_generate;
+  (* keep *) logic [KEPT_SUMS-1:0][PREFIX_LEVELS-1:0][TIME_BITS-2:0] kept_propagate;
+  logic [KEPT_SUMS-1:0][TIME_BITS-1:0] kept_sum;
+
   // Tick stage
   logic p3_valid_q;
   logic [TIME_BITS-1:0] p3_tick_q;
@@ -233,14 +243,10 @@ module tpb_enqueue
   // Lookup stage
   logic p5_valid_q;
   logic p5_far_q;
-  logic p5_to_service_q;
-  logic [SLOT_BITS-1:0] p5_service_slot_q;
-  logic [SLOT_BITS-1:0] p5_tick_slot_q;
-  logic [15:0] p5_service_group_q;
-  logic [15:0] p5_service_index_q;
-  logic [15:0] p5_tick_group_q;
-  logic [15:0] p5_tick_index_q;
-  logic [SLOT_BITS-1:0] p5_slot;
+  logic p5_near_q;
+  logic [SLOT_BITS-1:0] p5_slot_q;
+  logic [15:0] p5_group_q;
+  logic [15:0] p5_index_q;
   logic [EPOCH_BITS-1:0] p5_epoch_q;
   logic [TIME_BITS-1:0] p5_release_q;
   cell_t p5_head_q;
@@ -264,6 +270,7 @@ module tpb_enqueue
   // Write stage
   logic p6_valid_q;
   logic p6_far_q;
+  logic p6_near_q;
   logic p6_write_far_q;
   logic p6_phase_q;
   logic [SLOT_BITS-1:0] p6_slot_q;
@@ -506,15 +513,22 @@ module tpb_enqueue
 
   assign far_stages_next = (p5_valid_next && p5_far_next) || (p6_valid_next && p6_far_next);
 
+  // Keep a near copy in the lookup and write stages as flags
+  // The calendar shows their slots to the scheduler's lookahead, which has
+  // little time left, so each flag comes from its own flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pipe_open_q <= 1'b1;
       p6_last_q <= 1'b1;
       far_stages_q <= 1'b0;
+      p5_near_q <= 1'b0;
+      p6_near_q <= 1'b0;
     end else begin
       pipe_open_q <= !p5_valid_next || !p6_valid_next;
       p6_last_q <= !p6_far_next || p6_phase_next;
       far_stages_q <= far_stages_next;
+      p5_near_q <= p5_valid_next && !p5_far_next;
+      p6_near_q <= p6_valid_next && !p6_far_next;
     end
   end
 
@@ -649,11 +663,52 @@ module tpb_enqueue
     end
   end
 
+  // Add the stage sums through kept carry prefixes
+  // Synthesis flattens the prefix of prefix_sum and, finding slack on its own
+  // delay model, rebuilds it as a ripple of majority gates that misses the
+  // cycle after placement. Keeping the nets of every level holds the tree.
+  assign kept_a[0] = p1_ceiling_q;
+  assign kept_b[0] = ~p1_floor_q;
+  assign kept_carry_in[0] = 1'b1;
+  assign kept_a[1] = p2_base_q;
+  assign kept_b[1] = p2_ahead_q;
+  assign kept_carry_in[1] = 1'b0;
+  assign kept_a[2] = {p5_epoch_q, EPOCH_TICKS_BITS'(0)};
+  assign kept_b[2] = {~list_base_q, {EPOCH_TICKS_BITS{1'b1}}};
+  assign kept_carry_in[2] = 1'b1;
+
+  always_comb begin
+    for (int n = 0; n < KEPT_SUMS; n++) begin
+      kept_generate[n][0] = kept_a[n][TIME_BITS-2:0] & kept_b[n][TIME_BITS-2:0];
+      kept_propagate[n][0] = kept_a[n][TIME_BITS-2:0] ^ kept_b[n][TIME_BITS-2:0];
+      kept_generate[n][0][0] = (kept_a[n][0] & kept_b[n][0]) | ((kept_a[n][0] ^ kept_b[n][0]) & kept_carry_in[n]);
+      for (int level = 1; level <= PREFIX_LEVELS; level++) begin
+        for (int i = 0; i < TIME_BITS - 1; i++) begin
+          if (i >= (1 << (level - 1))) begin
+            kept_generate[n][level][i] = kept_generate[n][level - 1][i]
+                                         | (kept_propagate[n][level - 1][i] & kept_generate[n][level - 1][i - (1 << (level - 1))]);
+          end else begin
+            kept_generate[n][level][i] = kept_generate[n][level - 1][i];
+          end
+          // Drop a propagate that reaches bit 0, whose generate holds the carry in
+          if (level < PREFIX_LEVELS) begin
+            if (i >= (1 << level)) begin
+              kept_propagate[n][level][i] = kept_propagate[n][level - 1][i] & kept_propagate[n][level - 1][i - (1 << (level - 1))];
+            end else begin
+              kept_propagate[n][level][i] = 1'b0;
+            end
+          end
+        end
+      end
+      kept_sum[n] = kept_a[n] ^ kept_b[n] ^ {kept_generate[n][PREFIX_LEVELS], kept_carry_in[n]};
+    end
+  end
+
   // Count the ticks ahead
   // Both times are in ticks already, so the difference only needs its sign
   // spread over the bits above the tick range, which are the last to settle
   // and pass one small mux.
-  assign release_distance = prefix_difference(p1_ceiling_q, p1_floor_q);
+  assign release_distance = kept_sum[0];
 
   always_comb begin
     ahead_ticks = release_distance;
@@ -696,7 +751,7 @@ module tpb_enqueue
 
   always_ff @(posedge clk) begin
     if (p3_take) begin
-      p3_tick_q <= prefix_sum(p2_base_q, p2_ahead_q, 1'b0);
+      p3_tick_q <= kept_sum[1];
       p3_head_q <= p2_head_q;
       p3_release_q <= p2_release_q;
       p3_copies_q <= p2_copies_q;
@@ -839,8 +894,8 @@ module tpb_enqueue
   assign issue_may_fire = p4_ready && !shift_select && (pipe_open_q || p6_last_q);
 
   assign append_to_service = (issue_may_fire && !p4_far_q && maybe_service)
-                             || (p5_valid_q && !p5_far_q && (p5_slot == service_slot))
-                             || (p6_valid_q && !p6_far_q && (p6_slot_q == service_slot));
+                             || (p5_near_q && (p5_slot_q == service_slot))
+                             || (p6_near_q && (p6_slot_q == service_slot));
 
   // Register the issued copy
   always_ff @(posedge clk) begin
@@ -854,14 +909,10 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     if (p4_fire) begin
       p5_far_q <= p4_far_q;
-      p5_to_service_q <= to_service;
-      p5_service_slot_q <= service_slot;
-      p5_tick_slot_q <= p4_tick_q[SLOT_BITS-1:0];
+      p5_slot_q <= to_service ? service_slot : p4_tick_q[SLOT_BITS-1:0];
       for (int i = 0; i < 16; i++) begin
-        p5_service_group_q[i] <= service_slot[SLOT_BITS-1:4] == 4'(i);
-        p5_service_index_q[i] <= service_slot[3:0] == 4'(i);
-        p5_tick_group_q[i] <= p4_tick_q[SLOT_BITS-1:4] == 4'(i);
-        p5_tick_index_q[i] <= p4_tick_q[3:0] == 4'(i);
+        p5_group_q[i] <= to_service ? (service_slot[SLOT_BITS-1:4] == 4'(i)) : (p4_tick_q[SLOT_BITS-1:4] == 4'(i));
+        p5_index_q[i] <= to_service ? (service_slot[3:0] == 4'(i)) : (p4_tick_q[3:0] == 4'(i));
       end
       p5_epoch_q <= p4_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
       p5_release_q <= p4_release_q;
@@ -878,20 +929,20 @@ module tpb_enqueue
     end
   end
 
-  // Settle the target slot of the issued copy
-  // The issue stage registers its choice with both candidates, so the live
-  // service compare ends at a single flop.
-  assign p5_slot = p5_to_service_q ? p5_service_slot_q : p5_tick_slot_q;
-
   // Look up the tail, taking the append in the write stage first
-  assign lookup_valid = p5_valid_q && !p5_far_q;
-  assign lookup_slot = p5_slot;
-  assign lookup_group = p5_to_service_q ? p5_service_group_q : p5_tick_group_q;
-  assign lookup_index = p5_to_service_q ? p5_service_index_q : p5_tick_index_q;
-  assign lookup_forward = p6_valid_q && !p6_far_q && (p6_slot_q == p5_slot);
+  // The target slot is chosen as the copy issues and registered with its
+  // decoded halves, so the lookup and the scheduler's lookahead start from
+  // flops.
+  assign lookup_valid = p5_near_q;
+  assign lookup_slot = p5_slot_q;
+  assign lookup_group = p5_group_q;
+  assign lookup_index = p5_index_q;
+  assign lookup_forward = p6_near_q && (p6_slot_q == p5_slot_q);
 
   // Choose the far list by epoch offset
-  assign list_offset = EPOCH_BITS'(prefix_difference(TIME_BITS'(p5_epoch_q), TIME_BITS'(list_base_q)));
+  // The epochs sit in the high bits of a kept sum, whose low bits only carry
+  // the one that completes the subtraction.
+  assign list_offset = kept_sum[2][TIME_BITS-1:EPOCH_TICKS_BITS];
 
   always_comb begin
     if (list_offset[EPOCH_BITS-1]) begin
@@ -917,7 +968,7 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     if (p6_free && p5_valid_q) begin
       p6_far_q <= p5_far_q;
-      p6_slot_q <= p5_slot;
+      p6_slot_q <= p5_slot_q;
       p6_nonempty_q <= lookup_forward || lookup_nonempty;
       p6_tail_q <= lookup_forward ? p6_new_tail : lookup_tail;
       p6_list_q <= far_list;
@@ -1000,8 +1051,8 @@ module tpb_enqueue
   end
 
   // Append to the calendar
-  assign append_valid = p6_fire && !p6_far_q;
-  assign append_pending = p6_valid_q && !p6_far_q;
+  assign append_valid = p6_near_q && write_go;
+  assign append_pending = p6_near_q;
   assign append_slot = p6_slot_q;
   assign append_tail = p6_new_tail;
   assign append_head_valid = !p6_nonempty_q;
@@ -1314,7 +1365,7 @@ module tpb_enqueue
 
   // Register the returned descriptors before they reach the bitmap
   // The spare descriptor of a copy appended to a non-empty slot goes back too.
-  assign return_valid = p6_fire && !p6_far_q && p6_nonempty_q;
+  assign return_valid = p6_near_q && write_go && p6_nonempty_q;
 
   // Take the returns without a reset term, since the late scheduler returns
   // reach these flops straight. Every source is low while the core is in reset.

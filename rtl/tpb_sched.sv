@@ -86,6 +86,8 @@ module tpb_sched
 
   localparam int HALF_BITS = TIME_BITS / 2;
 
+  localparam int PREFIX_LEVELS = 5;
+
   logic [HALF_BITS-1:0] now_low_q;
   logic [HALF_BITS-1:0] now_high_q;
   logic [TIME_BITS-1:0] now_q;
@@ -99,6 +101,8 @@ module tpb_sched
   logic [TIME_BITS-1:0] tick_q;
   logic [TIME_BITS-1:0] service_tick_q;
   logic [TIME_BITS-1:0] service_tick_next;
+  (* keep *) logic [TIME_BITS-1:0] service_tick_moved;
+  (* keep *) logic [TIME_BITS-1:0] ahead_tick_moved;
   logic [TIME_BITS-1:0] service_tick_ahead_q;
   logic [1:0] tick_shift_q;
   logic [2:0] tick_mask_next;
@@ -115,9 +119,6 @@ module tpb_sched
   logic [EPOCH_BITS-1:0] realign_request_q;
   logic tick_ended;
   logic tick_ended_q;
-  logic open_ended;
-  logic ahead_ended;
-  logic jump_ended;
 
   desc_ptr_t cur_q;
   logic cur_valid_q;
@@ -145,15 +146,27 @@ module tpb_sched
   logic close;
   logic credit;
   logic read1_valid;
+  logic idle_close;
+  logic idle_read;
 
   logic [TIME_BITS-1:0] lookahead_q;
+  logic [SLOT_BITS-4:0] lookahead_index_q;
+  logic [SLOT_BITS-1:0] room_distance_q;
   logic [GROUPS-1:0] lookahead_select_q;
   logic [GROUPS-1:0] lookahead_select_next;
   logic [GROUPS-1:0] advanced_select;
   logic [GROUPS-1:0] appended_select;
   logic [GROUPS-1:0] kept_select;
+  logic [GROUPS-1:0] restarted_select;
   logic [TIME_BITS-1:0] lookahead_read_q;
-  logic [SLOT_BITS-1:0] lookahead_read_next;
+  logic [15:0] jump_group_next;
+  logic [15:0] jump_index_next;
+  logic [15:0] lookahead_group16;
+  logic [15:0] lookahead_index16;
+  logic [15:0] index_candidate [9];
+  logic [8:0] group16_cross;
+  logic group16_crossed;
+  logic [15:0] advanced_index;
   logic [15:0] jump_group_q;
   logic [15:0] jump_index_q;
   logic lookahead_read_valid_q;
@@ -169,7 +182,8 @@ module tpb_sched
   logic jump;
   logic [TIME_BITS-1:0] target_tick;
   logic [2:0] lookahead_offset;
-  logic [7:0] group_window;
+  logic [7:0] span_mask [1:8];
+  logic [8:1] span_fits;
   logic [8:0] run_reach;
   logic [8:0] room_reach;
   logic [8:0] step_reach;
@@ -177,6 +191,12 @@ module tpb_sched
   logic [SLOT_BITS:0] low_candidate [9];
   logic [SLOT_BITS:0] gap_candidate [9];
   logic [8:0] append_within;
+  logic [SLOT_BITS:0] gap_less [9];
+  logic [SLOT_BITS:0] gap_closing [9];
+  logic [8:0] gap_one;
+  logic [8:0] gap_past_one;
+  logic [8:0] gap_past_two;
+  logic [8:0] group_cross;
   logic [TIME_BITS-1:0] service_lag_q;
   logic [TIME_BITS-1:0] service_lag_next;
   logic [TIME_BITS-1:SLOT_BITS+1] lag_high;
@@ -188,8 +208,16 @@ module tpb_sched
   (* keep *) logic [TIME_BITS-1:0] lag_open;
   (* keep *) logic [TIME_BITS-1:0] lag_ahead;
   (* keep *) logic [TIME_BITS-1:0] lag_jump;
+  (* keep *) logic open_ended;
+  (* keep *) logic ahead_ended;
+  (* keep *) logic jump_ended;
+  (* keep *) logic [TIME_BITS-1:0] lag_moved;
+  (* keep *) logic ended_moved;
+  (* keep *) logic small_moved;
+  logic small_open;
   (* keep *) logic [TIME_BITS-1:0] ahead_plus_one;
   (* keep *) logic [TIME_BITS-1:0] read_plus_one;
+  (* keep *) logic [1:0][PREFIX_LEVELS:0][TIME_BITS-2:0] successor_carry;
   logic lag_small;
   logic lag_small_q;
   logic high_zero;
@@ -206,12 +234,22 @@ module tpb_sched
   logic [TIME_BITS-1:SLOT_BITS] service_high_next;
   logic [TIME_BITS-1:0] lookahead_appended;
   logic [SLOT_BITS:0] advanced_gap;
+  logic [SLOT_BITS:0] advanced_gap_less;
+  logic [SLOT_BITS:0] advanced_gap_closing;
+  logic advanced_one;
+  logic advanced_past_one;
+  logic advanced_past_two;
+  logic advanced_cross;
+  logic ahead_restart;
+  logic [SLOT_BITS-1:0] closing_distance;
   logic [SLOT_BITS-1:0] append_distance;
   logic lookahead_clamp;
   logic [TIME_BITS-1:0] lookahead_kept;
   logic [TIME_BITS-1:0] lookahead_next;
   logic [SLOT_BITS-1:0] read_slot_closing;
-  logic [SLOT_BITS-1:0] read_slot_open;
+  logic [SLOT_BITS-1:0] read_slot_other;
+  logic read_slot_advanced;
+  logic lookahead_restart;
 
   cell_t due_head_q [DUE_DEPTH];
   logic [3:0] due_copies_q [DUE_DEPTH];
@@ -328,7 +366,7 @@ module tpb_sched
   end
 
   assign realign_ready = (cfg_tick_shift != tick_shift_q) && (cfg_tick_shift == realign_shift_early_q)
-                         && !realign && !service_nonempty && !flight_q && !read1_valid && !(close && next_nonempty)
+                         && !realign && !service_nonempty && !flight_q && !idle_read && !(idle_close && next_nonempty)
                          && !append_valid && !request_valid_q && !request_raise;
 
   always_ff @(posedge clk) begin
@@ -467,25 +505,25 @@ module tpb_sched
   assign read1_tail = service_tail;
   assign read1_valid = at_tail ? head_read_valid : read1_walk_valid;
 
+  // Test the walk at rest for a realignment
+  // A realignment waits for the read in flight, so the walk stands at its
+  // idle pointer and the late tail match of the read data is left out.
+  assign idle_close = close_ready && idle_at_tail;
+  assign idle_read = idle_at_tail ? head_read_valid : (idle_valid && credit);
+
   // Read the head of the lookahead slot, else of the slot after the target
   // A lookahead that does not reach past the target already names the slot
   // after it, so the late distance compares stay off the read address.
-  assign read_lookahead = !realign && (advanced_gap > 9'd1);
-  assign read_lookahead_closing = !jump && (advanced_gap > 9'd2);
+  assign read_lookahead = !realign && advanced_past_one;
+  assign read_lookahead_closing = !jump && advanced_past_two;
 
-  // Form the read slot for either outcome of the close, which selects last
-  always_comb begin
-    if (jump) begin
-      read_slot_closing = jump_slot + 8'd1;
-    end else if ((lookahead_distance_q == 8'd1) && !step_reach[1]) begin
-      read_slot_closing = ahead_slot + 8'd1;
-    end else begin
-      read_slot_closing = lookahead_advanced[SLOT_BITS-1:0];
-    end
-  end
-
-  assign read_slot_open = realign ? ahead_slot : lookahead_advanced[SLOT_BITS-1:0];
-  assign calendar_read_slot = close ? read_slot_closing : read_slot_open;
+  // Read the advanced lookahead unless the close or a realignment names a slot
+  // The advanced lookahead follows the late group bits, so it selects last,
+  // and the other slots are formed from registers.
+  assign read_slot_closing = jump ? jump_slot + 8'd1 : ahead_slot + 8'd1;
+  assign read_slot_other = close ? read_slot_closing : ahead_slot;
+  assign read_slot_advanced = close ? (!jump && !((lookahead_distance_q == 8'd1) && !step_reach[1])) : !realign;
+  assign calendar_read_slot = read_slot_advanced ? advanced_low[SLOT_BITS-1:0] : read_slot_other;
 
   // Close the slot in service
   assign close_valid = close;
@@ -498,15 +536,10 @@ module tpb_sched
   assign walk_free_ptr = flight_ptr_q;
 
   // Advance the walk
-  always_comb begin
-    if (realign) begin
-      service_tick_next = realign_tick_q;
-    end else if (close) begin
-      service_tick_next = target_tick;
-    end else begin
-      service_tick_next = service_tick_q;
-    end
-  end
+  // The moved tick is kept apart, so that the close, which follows the tail
+  // match on the read data, only selects it.
+  assign service_tick_moved = realign ? realign_tick_q : target_tick;
+  assign service_tick_next = (close || realign) ? service_tick_moved : service_tick_q;
 
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -553,15 +586,16 @@ module tpb_sched
     end
   end
 
+  // Choose the lag of a move ahead of the close, which selects last
+  assign lag_moved = jump ? lag_jump : lag_ahead;
+
   always_comb begin
     if (realign) begin
       service_lag_next = '0;
-    end else if (!close) begin
-      service_lag_next = lag_open;
-    end else if (jump) begin
-      service_lag_next = lag_jump;
+    end else if (close) begin
+      service_lag_next = lag_moved;
     end else begin
-      service_lag_next = lag_ahead;
+      service_lag_next = lag_open;
     end
   end
 
@@ -575,7 +609,8 @@ module tpb_sched
 
   // Keep the tick end and a small lag as flags
   // The tick has ended exactly when the lag is not zero, so the flags are
-  // loaded with their tests of each candidate lag.
+  // loaded with their tests of each candidate lag. The tests are kept, so
+  // that synthesis does not move them behind the close onto the chosen lag.
   assign open_ended = lag_open != '0;
   assign ahead_ended = lag_ahead != '0;
   assign jump_ended = lag_jump != '0;
@@ -585,6 +620,11 @@ module tpb_sched
   assign high_one = lag_high == 23'd1;
   assign high_full = &lag_high;
 
+  assign small_open = open_low[SLOT_BITS+1] ? high_full : high_zero;
+  assign ended_moved = jump ? jump_ended : ahead_ended;
+  assign small_moved = jump ? (jump_low[SLOT_BITS+2] ? high_one : (jump_low[SLOT_BITS+1] ? high_full : high_zero))
+                            : (ahead_low[SLOT_BITS+2] ? high_one : high_zero);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_ended_q <= 1'b0;
@@ -592,29 +632,53 @@ module tpb_sched
     end else if (realign) begin
       tick_ended_q <= 1'b0;
       lag_small_q <= 1'b1;
-    end else if (!close) begin
-      tick_ended_q <= open_ended;
-      lag_small_q <= open_low[SLOT_BITS+1] ? high_full : high_zero;
-    end else if (jump) begin
-      tick_ended_q <= jump_ended;
-      lag_small_q <= jump_low[SLOT_BITS+2] ? high_one : (jump_low[SLOT_BITS+1] ? high_full : high_zero);
+    end else if (close) begin
+      tick_ended_q <= ended_moved;
+      lag_small_q <= small_moved;
     end else begin
-      tick_ended_q <= ahead_ended;
-      lag_small_q <= ahead_low[SLOT_BITS+2] ? high_one : high_zero;
+      tick_ended_q <= open_ended;
+      lag_small_q <= small_open;
     end
   end
 
   // Keep the tick after the slot in service
-  assign ahead_plus_one = service_tick_ahead_q + 32'd1;
-  assign read_plus_one = lookahead_read_q + 32'd1;
+  // Both successors carry through kept AND prefixes, because synthesis
+  // otherwise rebuilds a 32-bit increment as a ripple that misses the cycle
+  // after placement.
+  always_comb begin
+    successor_carry[0][0] = service_tick_ahead_q[TIME_BITS-2:0];
+    successor_carry[1][0] = lookahead_read_q[TIME_BITS-2:0];
+    for (int n = 0; n < 2; n++) begin
+      for (int level = 1; level <= PREFIX_LEVELS; level++) begin
+        for (int i = 0; i < TIME_BITS - 1; i++) begin
+          if (i >= (1 << (level - 1))) begin
+            successor_carry[n][level][i] = successor_carry[n][level - 1][i] & successor_carry[n][level - 1][i - (1 << (level - 1))];
+          end else begin
+            successor_carry[n][level][i] = successor_carry[n][level - 1][i];
+          end
+        end
+      end
+    end
+  end
+
+  assign ahead_plus_one = service_tick_ahead_q ^ {successor_carry[0][PREFIX_LEVELS], 1'b1};
+  assign read_plus_one = lookahead_read_q ^ {successor_carry[1][PREFIX_LEVELS], 1'b1};
+
+  always_comb begin
+    if (realign) begin
+      ahead_tick_moved = realign_ahead_q;
+    end else if (jump) begin
+      ahead_tick_moved = read_plus_one;
+    end else begin
+      ahead_tick_moved = ahead_plus_one;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       service_tick_ahead_q <= 32'd1;
-    end else if (realign) begin
-      service_tick_ahead_q <= realign_ahead_q;
-    end else if (close) begin
-      service_tick_ahead_q <= jump ? read_plus_one : ahead_plus_one;
+    end else if (close || realign) begin
+      service_tick_ahead_q <= ahead_tick_moved;
     end
   end
 
@@ -640,7 +704,7 @@ module tpb_sched
   // The lookahead stays within 255 slots of the slot in service, so that no slot
   // number it passes is reused, and never passes the tick of the next cycle.
   // Its distance from the slot in service is kept in its own register.
-  assign lookahead_index = lookahead_q[SLOT_BITS-1:3];
+  assign lookahead_index = lookahead_index_q;
   assign lookahead_select = lookahead_select_q;
   assign lookahead_offset = lookahead_q[2:0];
 
@@ -648,22 +712,26 @@ module tpb_sched
   // The lag of the slot in service behind the tick is kept in a register, so
   // only a ten-bit subtract of the lookahead distance limits the step.
   assign lag_small = lag_small_q;
-  assign tick_room = 10'(service_lag_q[SLOT_BITS:0]) + 10'(tick_step) - 10'(lookahead_distance_q);
+  assign tick_room = 10'(service_lag_q[SLOT_BITS:0]) + 10'(tick_step) - 10'(room_distance_q);
 
   // Limit the step as a thermometer code
   // Bit k of each code says that a step of k slots is allowed. The group bits
   // arrive late, so the step is their code ANDed with the limits from
   // registers, and its one-hot edge selects among sums formed ahead.
-  assign group_window = 8'({8'hff, lookahead_group} >> lookahead_offset);
+  // The run of k slots is masked out of the group by a mask decoded from the
+  // offset, instead of shifting the group, so the group bits pass one AND-OR.
+  always_comb begin
+    for (int k = 1; k <= 8; k++) begin
+      span_mask[k] = 8'((16'(1) << k) - 16'd1) << lookahead_offset;
+      span_fits[k] = 4'(lookahead_offset) + 4'(k) <= 4'd8;
+    end
+  end
 
   always_comb begin
-    logic clear;
-    clear = 1'b1;
     run_reach[0] = 1'b1;
     room_reach[0] = 1'b1;
     for (int k = 1; k <= 8; k++) begin
-      clear = clear && !group_window[k - 1];
-      run_reach[k] = clear;
+      run_reach[k] = span_fits[k] && ((lookahead_group & span_mask[k]) == '0);
       room_reach[k] = (!lag_small || (!tick_room[SLOT_BITS+1] && ((tick_room[SLOT_BITS:3] != '0) || (4'(tick_room[2:0]) >= 4'(k)))))
                       && ((8'd255 - lookahead_distance_q) >= 8'(k));
     end
@@ -673,22 +741,47 @@ module tpb_sched
   assign step_select = step_reach & ~(step_reach >> 1);
 
   // Form the advanced lookahead and its distance for every step
+  // Every result that the step feeds, down to the compares and the decrement
+  // at a close, is formed for each step from registers, so the late step only
+  // selects.
   always_comb begin
     for (int k = 0; k <= 8; k++) begin
       low_candidate[k] = 9'(lookahead_q[SLOT_BITS-1:0]) + 9'(k);
       gap_candidate[k] = 9'(lookahead_distance_q) + 9'(k);
+      gap_less[k] = 9'(lookahead_distance_q) + 9'(k) - 9'd1;
+      gap_closing[k] = gap_candidate[k][SLOT_BITS] ? gap_candidate[k] : gap_less[k];
+      gap_one[k] = gap_candidate[k] == 9'd1;
+      gap_past_one[k] = gap_candidate[k] > 9'd1;
+      gap_past_two[k] = gap_candidate[k] > 9'd2;
+      group_cross[k] = low_candidate[k][3] != lookahead_q[3];
       append_within[k] = 9'(append_distance) < gap_candidate[k];
     end
   end
 
+  // Select the results of the step
+  // The append test takes the reach instead of the step. append_within rises
+  // with the step and the reach falls, so they meet exactly when the append
+  // lies within the advanced lookahead.
   always_comb begin
     advanced_low = '0;
     advanced_gap = '0;
+    advanced_gap_less = '0;
+    advanced_gap_closing = '0;
+    advanced_one = 1'b0;
+    advanced_past_one = 1'b0;
+    advanced_past_two = 1'b0;
+    advanced_cross = 1'b0;
     advanced_within = 1'b0;
     for (int k = 0; k <= 8; k++) begin
       advanced_low = advanced_low | (low_candidate[k] & {(SLOT_BITS+1){step_select[k]}});
       advanced_gap = advanced_gap | (gap_candidate[k] & {(SLOT_BITS+1){step_select[k]}});
-      advanced_within = advanced_within | (append_within[k] && step_select[k]);
+      advanced_gap_less = advanced_gap_less | (gap_less[k] & {(SLOT_BITS+1){step_select[k]}});
+      advanced_gap_closing = advanced_gap_closing | (gap_closing[k] & {(SLOT_BITS+1){step_select[k]}});
+      advanced_one = advanced_one | (gap_one[k] && step_select[k]);
+      advanced_past_one = advanced_past_one | (gap_past_one[k] && step_select[k]);
+      advanced_past_two = advanced_past_two | (gap_past_two[k] && step_select[k]);
+      advanced_cross = advanced_cross | (group_cross[k] && step_select[k]);
+      advanced_within = advanced_within | (append_within[k] && step_reach[k]);
     end
   end
 
@@ -703,30 +796,22 @@ module tpb_sched
   assign lookahead_appended = {(append_slot < service_slot) ? service_high_next : service_tick_q[TIME_BITS-1:SLOT_BITS], append_slot};
   assign lookahead_kept = lookahead_clamp ? lookahead_appended : lookahead_advanced;
 
-  always_comb begin
-    if (realign) begin
-      lookahead_next = realign_ahead_q;
-    end else if (close && jump) begin
-      lookahead_next = read_plus_one;
-    end else if (close && (lookahead_clamp ? (append_distance == 8'd1) : (advanced_gap == 9'd1))) begin
-      lookahead_next = ahead_plus_one;
-    end else begin
-      lookahead_next = lookahead_kept;
-    end
-  end
+  // Restart from the slot after the target when the lookahead reaches no further
+  // A realignment and a jump restart it as well, at the new tick after the
+  // slot in service.
+  assign ahead_restart = lookahead_clamp ? (append_distance == 8'd1) : advanced_one;
+  assign lookahead_restart = realign || (close && (jump || ahead_restart));
+  assign lookahead_next = lookahead_restart ? ahead_tick_moved : lookahead_kept;
 
   // Track the distance of the next lookahead from the next slot in service
   assign kept_distance = lookahead_clamp ? append_distance : advanced_gap[SLOT_BITS-1:0];
+  assign closing_distance = lookahead_clamp ? append_distance - 8'd1 : advanced_gap_less[SLOT_BITS-1:0];
 
   always_comb begin
-    if (realign) begin
-      lookahead_distance_next = 8'd1;
-    end else if (close && jump) begin
-      lookahead_distance_next = 8'd1;
-    end else if (close && (lookahead_clamp ? (append_distance == 8'd1) : (advanced_gap == 9'd1))) begin
+    if (lookahead_restart) begin
       lookahead_distance_next = 8'd1;
     end else if (close) begin
-      lookahead_distance_next = kept_distance - 8'd1;
+      lookahead_distance_next = closing_distance;
     end else begin
       lookahead_distance_next = kept_distance;
     end
@@ -738,22 +823,21 @@ module tpb_sched
   // buffer tree at the start of the lookahead step. Each candidate is decoded
   // apart, and the advanced lookahead either stays in its group or enters the
   // next one, so the late step only rotates the code.
-  assign advanced_select = (advanced_low[3] != lookahead_q[3]) ? {lookahead_select_q[GROUPS-2:0], lookahead_select_q[GROUPS-1]}
-                                                               : lookahead_select_q;
+  assign advanced_select = advanced_cross ? {lookahead_select_q[GROUPS-2:0], lookahead_select_q[GROUPS-1]} : lookahead_select_q;
   assign appended_select = GROUPS'(1) << append_slot[SLOT_BITS-1:3];
   assign kept_select = lookahead_clamp ? appended_select : advanced_select;
 
   always_comb begin
     if (realign) begin
-      lookahead_select_next = GROUPS'(1) << realign_ahead_q[SLOT_BITS-1:3];
-    end else if (close && jump) begin
-      lookahead_select_next = GROUPS'(1) << read_plus_one[SLOT_BITS-1:3];
-    end else if (close && (lookahead_clamp ? (append_distance == 8'd1) : (advanced_gap == 9'd1))) begin
-      lookahead_select_next = GROUPS'(1) << ahead_plus_one[SLOT_BITS-1:3];
+      restarted_select = GROUPS'(1) << realign_ahead_q[SLOT_BITS-1:3];
+    end else if (jump) begin
+      restarted_select = GROUPS'(1) << read_plus_one[SLOT_BITS-1:3];
     end else begin
-      lookahead_select_next = kept_select;
+      restarted_select = GROUPS'(1) << ahead_plus_one[SLOT_BITS-1:3];
     end
   end
+
+  assign lookahead_select_next = lookahead_restart ? restarted_select : kept_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -763,7 +847,23 @@ module tpb_sched
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Copy the lookahead group and distance for their first loads
+  // The calendar matches the group number against the slots in the enqueue
+  // pipeline, and the room test subtracts the distance, both at the start of
+  // the step. Each copy drives only those, while the registers they copy
+  // feed every step's sums. Both blocks carry keep, because synthesis would
+  // merge the copies again.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookahead_index_q <= '0;
+      room_distance_q <= 8'd1;
+    end else begin
+      lookahead_index_q <= lookahead_next[SLOT_BITS-1:3];
+      room_distance_q <= lookahead_distance_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookahead_q <= 32'd1;
       lookahead_distance_q <= 8'd1;
@@ -782,18 +882,46 @@ module tpb_sched
   // realignment the register takes the new slot instead, for the calendar.
   always_ff @(posedge clk) begin
     lookahead_read_q <= realign_ready ? realign_base_q : lookahead_advanced;
-    lookahead_read_gap_q <= (close && !advanced_gap[SLOT_BITS]) ? advanced_gap - 9'd1 : advanced_gap;
+    lookahead_read_gap_q <= close ? advanced_gap_closing : advanced_gap;
   end
 
   // Decode the jump slot for the calendar lookups
   // Two one-hot halves of the slot number stand in for the binary select, so
   // the jump slot's non-empty bit reaches the head read valids through an
-  // AND-OR tree instead of a 256-way decode.
-  assign lookahead_read_next = realign_ready ? realign_base_q[SLOT_BITS-1:0] : lookahead_advanced[SLOT_BITS-1:0];
+  // AND-OR tree instead of a 256-way decode. The halves of the lookahead are
+  // decoded from its register, and the step only rotates them.
+  assign lookahead_group16 = 16'(1) << lookahead_q[SLOT_BITS-1:4];
+  assign lookahead_index16 = 16'(1) << lookahead_q[3:0];
+
+  always_comb begin
+    for (int k = 0; k <= 8; k++) begin
+      index_candidate[k] = 16'({lookahead_index16, lookahead_index16} >> (16 - k));
+      group16_cross[k] = low_candidate[k][4] != lookahead_q[4];
+    end
+  end
+
+  always_comb begin
+    advanced_index = '0;
+    group16_crossed = 1'b0;
+    for (int k = 0; k <= 8; k++) begin
+      advanced_index = advanced_index | (index_candidate[k] & {16{step_select[k]}});
+      group16_crossed = group16_crossed | (group16_cross[k] && step_select[k]);
+    end
+  end
+
+  always_comb begin
+    if (realign_ready) begin
+      jump_group_next = 16'(1) << realign_base_q[SLOT_BITS-1:4];
+      jump_index_next = 16'(1) << realign_base_q[3:0];
+    end else begin
+      jump_group_next = group16_crossed ? {lookahead_group16[14:0], lookahead_group16[15]} : lookahead_group16;
+      jump_index_next = advanced_index;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    jump_group_q <= 16'(1) << lookahead_read_next[SLOT_BITS-1:4];
-    jump_index_q <= 16'(1) << lookahead_read_next[3:0];
+    jump_group_q <= jump_group_next;
+    jump_index_q <= jump_index_next;
   end
 
   // Queue the due copies
