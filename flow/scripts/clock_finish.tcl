@@ -108,9 +108,7 @@ if {[llength $candidates] == 0} {
   utl::error FLW 981 "no tree buffer found for the macro clock pins"
 }
 set target [expr {$core_mean - $lead}]
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+proc clock_macro_tap {iterm candidates reach wanted} {
   set pin_box [$iterm getBBox]
   set best ""
   set best_error 1e30
@@ -121,22 +119,46 @@ foreach entry $::macro_clock_pins {
     if {$distance > $reach} {
       continue
     }
-    set error [expr {abs($arrival - $target)}]
+    set error [expr {abs($arrival - $wanted)}]
     if {$error < $best_error} {
       set best $candidate
       set best_error $error
-      set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 985 "no tree buffer within reach of $inst_name/$pin_name"
-  }
-  lassign $best leaf net arrival
-  $iterm connect $net
-  puts [format "clock: %s/%s on %s (%.1f ps at SS, target %.1f), %.1f um away" $inst_name $pin_name \
-    [$net getName] [expr {$arrival * 1e12}] [expr {$target * 1e12}] [expr {$best_distance / double($dbu)}]]
+  return $best
 }
-estimate_parasitics -placement
+
+# Tap, then correct once for the wire and the macro's own pin load
+# The macro pin lies up to the reach away from the net's buffers and loads the
+# net, so it arrives later than the net's buffers do. A second choice asks for
+# a net that much earlier.
+set penalties {}
+foreach pass {first correction} {
+  foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set wanted $target
+    if {$pass eq "correction"} {
+      set wanted [expr {$target - [dict get $penalties $inst_name/$pin_name]}]
+    }
+    set best [clock_macro_tap $iterm $candidates $reach $wanted]
+    if {$best eq ""} {
+      utl::error FLW 985 "no tree buffer within reach of $inst_name/$pin_name"
+    }
+    lassign $best leaf net arrival
+    $iterm connect $net
+    dict set chosen $inst_name/$pin_name $arrival
+  }
+  estimate_parasitics -placement
+  foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name
+    set key $inst_name/$pin_name
+    set actual [clock_pin_arrival $key clk_line_hi]
+    dict set penalties $key [expr {$actual - [dict get $chosen $key]}]
+    puts [format "clock: %s pass, %s on %s, %.1f ps at SS against a target of %.1f" $pass $key \
+      [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getName] [expr {$actual * 1e12}] [expr {$target * 1e12}]]
+  }
+}
 
 # Balance the APB registers against the core under scan_clk
 # In the shift mode scan_clk clocks the core and the APB registers alike, and
