@@ -150,6 +150,7 @@ foreach pass {first correction} {
     dict set chosen $inst_name/$pin_name $arrival
   }
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
   foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name
     set key $inst_name/$pin_name
