@@ -225,10 +225,28 @@ Writes do not meet the readers in the arbiter. Each bank has one write register
 for the ingress and one for the staging-in engine, and the arbiter grants a
 writer a bank whose register for that writer is empty, has a free cell, and is
 not the bank of the writer's previous cell, starting with the next bank in
-rotation. The granted cell waits in the register and is written into the
-macros in the first cycle in which no reader holds the bank, the ingress
-register first. The grants therefore come from registers alone, and only the
-bank compare of a link just read reaches the macro pins.
+rotation. The granted cell waits in the register from the next cycle on, and
+one register is written into the macros in each cycle in which no reader holds
+the bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Registers full
+     - Register written
+   * - Ingress only
+     - Ingress
+   * - Staging-in only
+     - Staging-in
+   * - Both
+     - The one that was not written the last time both were full. After a core
+       reset the ingress register goes first.
+
+When both registers stay full, they are written in turn. A cell therefore waits
+in its register at most until the second cycle in which no reader holds its
+bank. The grants come from registers alone, and of a link just read only its
+one-hot next-bank field reaches the macro pins.
 
 A bank's link macro is read together with its data macros. In a cycle when no
 reader holds the bank, it writes one entry from the bank's link write queue. A

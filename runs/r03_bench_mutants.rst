@@ -104,7 +104,11 @@ Surviving mutants
    * - ``tpb_sram_desc.sv:16``, ``rst_n`` stuck at 1 in the macro enable
      - After a core reset every descriptor is free, and none is read before a
        write made after the reset. A write that slips in during reset leaves
-       contents that power-up could also have left.
+       contents that power-up could also have left. A probe counted one such
+       write in each run (three accesses in ``core_reset``), and the ports
+       recorded every cycle of all ten runs identically with and without the
+       mutant, and with all four descriptor macros overwritten at random at
+       every reset.
    * - ``tpb_egress.sv:151``, ``start`` stuck at 1 in the copy-count load
      - The copy count is used only by the last-copy test in the cycle after a
        copy starts, when the register holds the value taken at the start edge
@@ -117,16 +121,26 @@ Surviving mutants
        probe measured the longest wait going from 7 to 14 cycles, with no
        change at the ports.
    * - ``tpb_bank.sv:135``, write-register fairness term stuck at 0 (after the
-       timing round; line 142 after the fourth round)
-     - The same kind of fairness bit, between the ingress and staging-in write
-       registers of a bank. Without it the ingress write goes first, and the
-       staging-in write waits for the next cycle in which no reader holds the
-       bank. No test was found that shows it at the ports; it was not probed.
+       timing round; line 143 after the fifth round)
+     - Without it the ingress register is always written first when both write
+       registers of a bank are full. The specification's bank arbitration said
+       so, while the RTL alternates; the specification now states the
+       alternation and its bound (a cell waits at most until the second
+       reader-free cycle of its bank). A probe found the staging-in register
+       first in 172 of 344 both-full cycles of bank 1 in ``staging``, and the
+       longest staging-in wait going from 6 to 9 cycles with the mutant, with
+       only one-cycle shifts of ready and valid at the ports, which the
+       interface leaves free. A check of the bound inside the bank fails the
+       mutant in a scratch build (20 errors in ``staging``), but the bench may
+       not reach inside the design, and the mutants are run on a flattened
+       netlist, so the check is not in the bench.
    * - ``tpb_sched.sv:527``, bit 29 of the lookahead tick stuck at 0 (after
        the second timing round; line 696 after the fourth round)
-     - The lookahead's tick reaches bit 29 only after 2\ :sup:`29` ticks, over
-       half a second of traffic at 400G, which no bench run can reach within
-       its time budget.
+     - The lookahead's tick reaches bit 29 only after 2\ :sup:`29` ticks. The
+       time base restarts at zero after every core reset and no register loads
+       it, so the first carry with bit 29 set comes after 536,871,168 cycles.
+       The bench simulates about 52,000 idle cycles a second, so one such run
+       would take about 2.9 hours, against the bench's 40 seconds.
 
 Open
 ----
