@@ -109,10 +109,13 @@ export CLOCK_TRUNK_STEP = 45
 # registers, which keeps the gated branches as shallow as the free ones.
 export CLOCK_GATE_SINKS = 32
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
-# Each macro clock pin joins the tree net within reach whose arrival is the
-# lead ahead of the registers' mean (design review R13).
+# Each macro has a clock buffer of its own, fed from the tree net within reach
+# whose arrival is the lead ahead of the registers' mean (design review R13);
+# the buffer's delay is a first guess in ps, which the hook then corrects.
 export CLOCK_MACRO_LEAD = 40
 export CLOCK_MACRO_REACH = 60
+export CLOCK_MACRO_CELL = BUFx8_ASAP7_75t_SL
+export CLOCK_MACRO_BUFFER_DELAY = 20
 # A chain of these buffers at the APB clock mux brings the APB registers'
 # arrival under scan_clk to the core's; the step is the first guess of one
 # buffer's delay at SS, in ps, and the chain is then sized by measurement.

@@ -89,11 +89,12 @@ lassign [clock_mean_latency $latencies clk_line_hi slow] core_mean core_count
 puts [format "clock: %d core registers, mean latency %.1f ps at SS" $core_count [expr {$core_mean * 1e12}]]
 
 # Hang each macro ahead of the registers
-# A macro clock pin joins the tree net, within reach of it, whose arrival is
-# nearest the registers' mean latency less the lead, so that each macro is
-# clocked about that much ahead of the registers that feed it (design review
-# R13). The nearest leaf alone left the macros behind where the builder had
-# delayed the free branch.
+# Each macro gets a clock buffer of its own beside its clock pins, fed from the
+# tree net within reach whose arrival is nearest the registers' mean latency
+# less the lead, so that the macro is clocked about that much ahead of the
+# registers that feed it (design review R13). A macro pin hung straight on a
+# leaf net arrived up to 80 ps after the net's buffers, since the pin lies up
+# to 60 um away and loads the whole net, and slowed that net's registers too.
 set lead [expr {$::env(CLOCK_MACRO_LEAD) * 1e-12}]
 set reach [expr {$::env(CLOCK_MACRO_REACH) * $dbu}]
 set root_net [[[$block findInst [lindex $::clock_trunk_buffers end]] findITerm Y] getNet]
@@ -108,14 +109,13 @@ if {[llength $candidates] == 0} {
   utl::error FLW 981 "no tree buffer found for the macro clock pins"
 }
 set target [expr {$core_mean - $lead}]
-proc clock_macro_tap {iterm candidates reach wanted} {
-  set pin_box [$iterm getBBox]
+proc clock_macro_tap {box candidates reach wanted} {
   set best ""
   set best_error 1e30
   foreach candidate $candidates {
     lassign $candidate leaf net arrival
     set leaf_box [$leaf getBBox]
-    set distance [expr {abs([$leaf_box xMin] - [$pin_box xMin]) + abs([$leaf_box yMin] - [$pin_box yMin])}]
+    set distance [expr {abs([$leaf_box xMin] - [$box xMin]) + abs([$leaf_box yMin] - [$box yMin])}]
     if {$distance > $reach} {
       continue
     }
@@ -128,36 +128,55 @@ proc clock_macro_tap {iterm candidates reach wanted} {
   return $best
 }
 
-# Tap, then correct once for the wire and the macro's own pin load
-# The macro pin lies up to the reach away from the net's buffers and loads the
-# net, so it arrives later than the net's buffers do. A second choice asks for
-# a net that much earlier.
+# Give each macro its own clock buffer
+# The buffer stands just west of the macro's first clock pin, where the pins
+# of every macro face, and the detailed placement after repair legalizes it.
+set macro_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_CELL)]
+set macro_buffers {}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  if {![dict exists $macro_buffers $inst_name]} {
+    set index [dict size $macro_buffers]
+    set buffer [odb::dbInst_create $block $macro_master clock_macro_$index]
+    set net [odb::dbNet_create $block clock_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set pin_box [$iterm getBBox]
+    $buffer setLocation [expr {[$pin_box xMin] - 3 * $dbu}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers $inst_name [list $buffer $net $pin_name]
+  }
+  $iterm connect [lindex [dict get $macro_buffers $inst_name] 1]
+}
+
+# Tap, then correct once for the buffer and its wire
+# A second choice asks for a tree net earlier by what the first choice lost
+# between the tree net and the macro pin.
 set penalties {}
 foreach pass {first correction} {
-  foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set wanted $target
+  dict for {inst_name entry} $macro_buffers {
+    lassign $entry buffer net pin_name
+    set wanted [expr {$target - $::env(CLOCK_MACRO_BUFFER_DELAY) * 1e-12}]
     if {$pass eq "correction"} {
-      set wanted [expr {$target - [dict get $penalties $inst_name/$pin_name]}]
+      set wanted [expr {$target - [dict get $penalties $inst_name]}]
     }
-    set best [clock_macro_tap $iterm $candidates $reach $wanted]
+    set best [clock_macro_tap [$buffer getBBox] $candidates $reach $wanted]
     if {$best eq ""} {
-      utl::error FLW 985 "no tree buffer within reach of $inst_name/$pin_name"
+      utl::error FLW 985 "no tree buffer within reach of $inst_name"
     }
-    lassign $best leaf net arrival
-    $iterm connect $net
-    dict set chosen $inst_name/$pin_name $arrival
+    lassign $best leaf tap arrival
+    [$buffer findITerm A] connect $tap
+    dict set chosen $inst_name $arrival
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin_name
-    set key $inst_name/$pin_name
-    set actual [clock_pin_arrival $key clk_line_hi]
-    dict set penalties $key [expr {$actual - [dict get $chosen $key]}]
-    puts [format "clock: %s pass, %s on %s, %.1f ps at SS against a target of %.1f" $pass $key \
-      [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getName] [expr {$actual * 1e12}] [expr {$target * 1e12}]]
+  dict for {inst_name entry} $macro_buffers {
+    lassign $entry buffer net pin_name
+    set actual [clock_pin_arrival $inst_name/$pin_name clk_line_hi]
+    dict set penalties $inst_name [expr {$actual - [dict get $chosen $inst_name]}]
+    puts [format "clock: %s pass, %s/%s from %s, %.1f ps at SS against a target of %.1f" $pass $inst_name \
+      $pin_name [[[$buffer findITerm A] getNet] getName] [expr {$actual * 1e12}] [expr {$target * 1e12}]]
   }
 }
 
