@@ -234,6 +234,8 @@ module tigress_pb
   logic [SLOT_BITS-1:0] commit_slot;
   logic [SLOT_BITS-4:0] lookahead_index;
   logic [NUM_SLOTS/8-1:0] lookahead_select;
+  logic [15:0] ahead_group;
+  logic [15:0] ahead_index;
   logic [15:0] jump_group;
   logic [15:0] jump_index;
   logic [7:0] lookahead_group;
@@ -708,6 +710,8 @@ module tigress_pb
     .service_tail(service_tail),
     .ahead_slot(ahead_slot),
     .jump_slot(jump_slot),
+    .ahead_group(ahead_group),
+    .ahead_index(ahead_index),
     .jump_group(jump_group),
     .jump_index(jump_index),
     .service_move(service_move),
@@ -766,6 +770,8 @@ module tigress_pb
     .service_slot(service_slot),
     .ahead_slot(ahead_slot),
     .jump_slot(jump_slot),
+    .ahead_group(ahead_group),
+    .ahead_index(ahead_index),
     .jump_group(jump_group),
     .jump_index(jump_index),
     .service_move(service_move),

@@ -32,6 +32,8 @@ module tpb_calendar
   output desc_ptr_t service_tail,
   input  logic [SLOT_BITS-1:0] ahead_slot,
   input  logic [SLOT_BITS-1:0] jump_slot,
+  input  logic [15:0] ahead_group,
+  input  logic [15:0] ahead_index,
   input  logic [15:0] jump_group,
   input  logic [15:0] jump_index,
   input  logic service_move,
@@ -62,6 +64,7 @@ module tpb_calendar
   logic lookup_nonempty_raw;
   logic ahead_nonempty_raw;
   logic jump_nonempty_raw;
+  (* keep *) logic [15:0] jump_group_nonempty;
 
   logic read_half_q;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -143,22 +146,32 @@ module tpb_calendar
   end
 
   // Look up the two slots the scheduler can move to
-  // Both indices come from registers, so only a two-way select follows the
-  // scheduler's late jump decision. The lookups are written as decoded
-  // AND-OR trees, because synthesis merges two indexed reads of one array
-  // into one read behind a muxed index, which puts the jump in front of it.
+  // Both slots come from registers as one-hot halves, so only a two-way
+  // select follows the scheduler's late jump decision. The lookups are
+  // written as decoded AND-OR trees, because synthesis merges two indexed
+  // reads of one array into one read behind a muxed index, which puts the
+  // jump in front of it.
   always_comb begin
     ahead_nonempty_raw = 1'b0;
     ahead_tail = '0;
-    jump_nonempty_raw = 1'b0;
     jump_tail = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      ahead_nonempty_raw = ahead_nonempty_raw | (nonempty_q[s] & (ahead_slot == 8'(s)));
-      ahead_tail = ahead_tail | (tail_q[s] & {DESC_BITS{ahead_slot == 8'(s)}});
-      jump_nonempty_raw = jump_nonempty_raw | (nonempty_q[s] & jump_group[s / 16] & jump_index[s % 16]);
+      ahead_nonempty_raw = ahead_nonempty_raw | (nonempty_q[s] & ahead_group[s / 16] & ahead_index[s % 16]);
+      ahead_tail = ahead_tail | (tail_q[s] & {DESC_BITS{ahead_group[s / 16] & ahead_index[s % 16]}});
       jump_tail = jump_tail | (tail_q[s] & {DESC_BITS{jump_group[s / 16] & jump_index[s % 16]}});
     end
   end
+
+  // Find the jump slot's non-empty bit group by group
+  // The bit selects the scheduler's next read and realignment, so its tree is
+  // kept in two levels of sixteen instead of one chain over all 256 slots.
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      jump_group_nonempty[g] = |(nonempty_q[16 * g +: 16] & jump_index);
+    end
+  end
+
+  assign jump_nonempty_raw = |(jump_group_nonempty & jump_group);
 
   // Mask the slot whose clear is still pending
   assign lookup_cleared = clear_valid_q && (lookup_slot == clear_slot_q);

@@ -38,15 +38,18 @@ module tpb_desc_store
   logic [ENTRIES-1:0] entry_valid_next;
   logic write_ready_q;
   logic [ENTRIES-1:0] entry_written;
-  logic [ENTRIES-1:0] drained_if_ahead;
-  logic [ENTRIES-1:0] drained_if_jump;
-  logic [ENTRIES-1:0] drained_if_walk;
-  (* keep *) logic [ENTRIES-1:0] valid_if_ahead;
-  (* keep *) logic [ENTRIES-1:0] valid_if_jump;
-  (* keep *) logic [ENTRIES-1:0] valid_if_walk;
-  (* keep *) logic room_if_ahead;
-  (* keep *) logic room_if_jump;
-  (* keep *) logic room_if_walk;
+  logic [ENTRIES-1:0] drained_if_read [DESC_MACROS+1];
+  (* keep *) logic [ENTRIES-1:0] valid_if_read [DESC_MACROS+1];
+  (* keep *) logic [DESC_MACROS:0] room_if_read;
+  logic [ENTRIES-1:0] valid_if_ahead;
+  logic [ENTRIES-1:0] valid_if_jump;
+  logic [ENTRIES-1:0] valid_if_walk;
+  logic room_if_ahead;
+  logic room_if_jump;
+  logic room_if_walk;
+  logic [2:0] ahead_read;
+  logic [2:0] jump_read;
+  logic [2:0] walk_read;
   logic room_next;
   desc_ptr_t entry_ptr_q [ENTRIES];
   logic [DESC_WORD_BITS-1:0] entry_data_q [ENTRIES];
@@ -197,21 +200,16 @@ module tpb_desc_store
   // Update the write buffer
   // A written entry stays valid, and a drained one is freed. The drains follow
   // the port 1 read, so the entries and the free entry that write_ready
-  // announces are formed for the ahead, jump and walk reads apart, and the
-  // late head select and jump only choose.
+  // announces are formed for a read of each macro and for no read. The read
+  // pointers arrive late, so their low bits only select among these, and the
+  // late head select and jump choose last.
   always_comb begin
-    drained_if_ahead = '0;
-    drained_if_jump = '0;
-    drained_if_walk = '0;
-    for (int m = 0; m < DESC_MACROS; m++) begin
-      if (!macro_busy[m] && !ahead_use[m]) begin
-        drained_if_ahead[macro_entry[m]] = 1'b1;
-      end
-      if (!macro_busy[m] && !jump_use[m]) begin
-        drained_if_jump[macro_entry[m]] = 1'b1;
-      end
-      if (!macro_busy[m] && !walk_use[m]) begin
-        drained_if_walk[macro_entry[m]] = 1'b1;
+    for (int r = 0; r <= DESC_MACROS; r++) begin
+      drained_if_read[r] = '0;
+      for (int m = 0; m < DESC_MACROS; m++) begin
+        if (!macro_busy[m] && (r != m)) begin
+          drained_if_read[r][macro_entry[m]] = 1'b1;
+        end
       end
     end
     for (int e = 0; e < ENTRIES; e++) begin
@@ -219,12 +217,22 @@ module tpb_desc_store
     end
   end
 
-  assign valid_if_ahead = entry_written | (entry_valid_q & ~drained_if_ahead);
-  assign valid_if_jump = entry_written | (entry_valid_q & ~drained_if_jump);
-  assign valid_if_walk = entry_written | (entry_valid_q & ~drained_if_walk);
-  assign room_if_ahead = !(&valid_if_ahead);
-  assign room_if_jump = !(&valid_if_jump);
-  assign room_if_walk = !(&valid_if_walk);
+  always_comb begin
+    for (int r = 0; r <= DESC_MACROS; r++) begin
+      valid_if_read[r] = entry_written | (entry_valid_q & ~drained_if_read[r]);
+      room_if_read[r] = !(&valid_if_read[r]);
+    end
+  end
+
+  assign ahead_read = read1_ahead_valid ? {1'b0, read1_ahead_ptr[1:0]} : 3'(DESC_MACROS);
+  assign jump_read = read1_jump_valid ? {1'b0, read1_jump_ptr[1:0]} : 3'(DESC_MACROS);
+  assign walk_read = read1_walk_valid ? {1'b0, read1_walk_ptr[1:0]} : 3'(DESC_MACROS);
+  assign valid_if_ahead = valid_if_read[ahead_read];
+  assign valid_if_jump = valid_if_read[jump_read];
+  assign valid_if_walk = valid_if_read[walk_read];
+  assign room_if_ahead = room_if_read[ahead_read];
+  assign room_if_jump = room_if_read[jump_read];
+  assign room_if_walk = room_if_read[walk_read];
 
   always_comb begin
     if (!read1_head_select) begin

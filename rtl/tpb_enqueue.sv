@@ -236,7 +236,11 @@ module tpb_enqueue
   logic p4_take;
 
   logic [HALF_BITS:0] late_low;
-  logic [HALF_BITS-1:0] late_high;
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic [HALF_BITS-1:0] late_generate [5];
+  (* keep *) logic [HALF_BITS-1:0] late_propagate [5];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic late_sign;
   logic to_service;
   logic maybe_service;
 
@@ -802,7 +806,29 @@ module tpb_enqueue
   // The issue stage adds the low halves and keeps the carry with the high half
   // of the time, and the lookup stage finishes the sign.
   assign late_low = {1'b0, p4_release_q[HALF_BITS-1:0]} + {1'b0, ~previous_now_q[HALF_BITS-1:0]};
-  assign late_high = p5_release_q[TIME_BITS-1:HALF_BITS] + p5_late_time_q + HALF_BITS'(p5_late_carry_q);
+
+  // Find the carry into the sign of the high half through a kept tree
+  // Synthesis otherwise builds the three-input add as a ripple of majority
+  // gates that misses the cycle. The carry from the low half enters as the
+  // lowest generate bit, so no group that holds it ever propagates.
+  always_comb begin
+    late_generate[0][0] = p5_late_carry_q;
+    late_propagate[0][0] = 1'b0;
+    for (int i = 1; i < HALF_BITS; i++) begin
+      late_generate[0][i] = p5_release_q[HALF_BITS + i - 1] & p5_late_time_q[i - 1];
+      late_propagate[0][i] = p5_release_q[HALF_BITS + i - 1] ^ p5_late_time_q[i - 1];
+    end
+    for (int level = 1; level < 5; level++) begin
+      late_generate[level] = '0;
+      late_propagate[level] = '0;
+      for (int j = 0; j < (HALF_BITS >> level); j++) begin
+        late_generate[level][j] = late_generate[level - 1][2 * j + 1] | (late_propagate[level - 1][2 * j + 1] & late_generate[level - 1][2 * j]);
+        late_propagate[level][j] = late_propagate[level - 1][2 * j + 1] & late_propagate[level - 1][2 * j];
+      end
+    end
+  end
+
+  assign late_sign = p5_release_q[TIME_BITS-1] ^ p5_late_time_q[HALF_BITS-1] ^ late_generate[4][0];
 
   // Pick the flags of the copy now in the issue stage
   // All three sets are registered and only the choice follows the stall, so
@@ -978,7 +1004,7 @@ module tpb_enqueue
       p6_last_bytes_q <= p5_last_bytes_q;
       p6_cells_q <= p5_cells_q;
       p6_discard_q <= p5_discard_q;
-      p6_late_q <= p5_late_live_q && late_high[HALF_BITS-1];
+      p6_late_q <= p5_late_live_q && late_sign;
       p6_first_q <= p5_first_q;
       p6_second_q <= p5_second_q;
     end

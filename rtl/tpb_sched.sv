@@ -22,6 +22,8 @@ module tpb_sched
   output logic [SLOT_BITS-1:0] service_slot,
   output logic [SLOT_BITS-1:0] ahead_slot,
   output logic [SLOT_BITS-1:0] jump_slot,
+  output logic [15:0] ahead_group,
+  output logic [15:0] ahead_index,
   output logic [15:0] jump_group,
   output logic [15:0] jump_index,
   output logic service_move,
@@ -104,6 +106,10 @@ module tpb_sched
   (* keep *) logic [TIME_BITS-1:0] service_tick_moved;
   (* keep *) logic [TIME_BITS-1:0] ahead_tick_moved;
   logic [TIME_BITS-1:0] service_tick_ahead_q;
+  logic [15:0] ahead_group_q;
+  logic [15:0] ahead_index_q;
+  logic [15:0] ahead_group_moved;
+  logic [15:0] ahead_index_moved;
   logic [1:0] tick_shift_q;
   logic [2:0] tick_mask_next;
   logic [1:0] tick_shift_next;
@@ -111,6 +117,9 @@ module tpb_sched
   logic tick_step_q;
   logic realign;
   logic realign_ready;
+  logic realign_idle;
+  (* keep *) logic realign_if_empty;
+  (* keep *) logic realign_if_nonempty;
   logic [1:0] realign_shift_q;
   logic [1:0] realign_shift_early_q;
   logic [TIME_BITS-1:0] realign_base_q;
@@ -146,8 +155,6 @@ module tpb_sched
   logic close;
   logic credit;
   logic read1_valid;
-  logic idle_close;
-  logic idle_read;
 
   logic [TIME_BITS-1:0] lookahead_q;
   logic [SLOT_BITS-4:0] lookahead_index_q;
@@ -157,7 +164,7 @@ module tpb_sched
   logic [GROUPS-1:0] advanced_select;
   logic [GROUPS-1:0] appended_select;
   logic [GROUPS-1:0] kept_select;
-  logic [GROUPS-1:0] restarted_select;
+  logic [GROUPS-1:0] realigned_select;
   logic [TIME_BITS-1:0] lookahead_read_q;
   logic [15:0] jump_group_next;
   logic [15:0] jump_index_next;
@@ -247,9 +254,16 @@ module tpb_sched
   logic [TIME_BITS-1:0] lookahead_kept;
   logic [TIME_BITS-1:0] lookahead_next;
   logic [SLOT_BITS-1:0] read_slot_closing;
-  logic [SLOT_BITS-1:0] read_slot_other;
-  logic read_slot_advanced;
-  logic lookahead_restart;
+  (* keep *) logic [TIME_BITS-1:0] lookahead_stay;
+  (* keep *) logic [TIME_BITS-1:0] lookahead_moved_ahead;
+  (* keep *) logic [TIME_BITS-1:0] lookahead_moved_jump;
+  (* keep *) logic [SLOT_BITS-1:0] distance_stay;
+  (* keep *) logic [SLOT_BITS-1:0] distance_moved_ahead;
+  (* keep *) logic [GROUPS-1:0] select_stay;
+  (* keep *) logic [GROUPS-1:0] select_moved_ahead;
+  (* keep *) logic [GROUPS-1:0] select_moved_jump;
+  (* keep *) logic [SLOT_BITS-1:0] read_slot_open;
+  (* keep *) logic [SLOT_BITS-1:0] read_slot_closed;
 
   cell_t due_head_q [DUE_DEPTH];
   logic [3:0] due_copies_q [DUE_DEPTH];
@@ -365,9 +379,10 @@ module tpb_sched
     realign_request_q <= realign_base_q[TIME_BITS-1:EPOCH_TICKS_BITS] + 26'd2;
   end
 
-  assign realign_ready = (cfg_tick_shift != tick_shift_q) && (cfg_tick_shift == realign_shift_early_q)
-                         && !realign && !service_nonempty && !flight_q && !idle_read && !(idle_close && next_nonempty)
-                         && !append_valid && !request_valid_q && !request_raise;
+  assign realign_idle = (cfg_tick_shift != tick_shift_q) && (cfg_tick_shift == realign_shift_early_q)
+                        && !realign && !service_nonempty && !flight_q
+                        && !append_valid && !request_valid_q && !request_raise;
+  assign realign_ready = next_nonempty ? realign_if_nonempty : realign_if_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -418,6 +433,8 @@ module tpb_sched
   assign service_jump = jump || realign;
   assign ahead_slot = service_tick_ahead_q[SLOT_BITS-1:0];
   assign jump_slot = lookahead_read_q[SLOT_BITS-1:0];
+  assign ahead_group = ahead_group_q;
+  assign ahead_index = ahead_index_q;
   assign jump_group = jump_group_q;
   assign jump_index = jump_index_q;
 
@@ -507,9 +524,11 @@ module tpb_sched
 
   // Test the walk at rest for a realignment
   // A realignment waits for the read in flight, so the walk stands at its
-  // idle pointer and the late tail match of the read data is left out.
-  assign idle_close = close_ready && idle_at_tail;
-  assign idle_read = idle_at_tail ? head_read_valid : (idle_valid && credit);
+  // idle pointer and the late tail match of the read data is left out. The
+  // non-empty bit of the next slot arrives last, so the test is formed for
+  // both of its values and the bit only selects.
+  assign realign_if_empty = realign_idle && (idle_at_tail || !(idle_valid && credit));
+  assign realign_if_nonempty = realign_idle && (idle_at_tail ? !close_ready : !(idle_valid && credit));
 
   // Read the head of the lookahead slot, else of the slot after the target
   // A lookahead that does not reach past the target already names the slot
@@ -518,12 +537,12 @@ module tpb_sched
   assign read_lookahead_closing = !jump && advanced_past_two;
 
   // Read the advanced lookahead unless the close or a realignment names a slot
-  // The advanced lookahead follows the late group bits, so it selects last,
-  // and the other slots are formed from registers.
+  // The slot is formed for a close and for an open slot apart, because the
+  // close follows the tail match on the read data and selects last.
   assign read_slot_closing = jump ? jump_slot + 8'd1 : ahead_slot + 8'd1;
-  assign read_slot_other = close ? read_slot_closing : ahead_slot;
-  assign read_slot_advanced = close ? (!jump && !((lookahead_distance_q == 8'd1) && !step_reach[1])) : !realign;
-  assign calendar_read_slot = read_slot_advanced ? advanced_low[SLOT_BITS-1:0] : read_slot_other;
+  assign read_slot_open = realign ? ahead_slot : advanced_low[SLOT_BITS-1:0];
+  assign read_slot_closed = (jump || ((lookahead_distance_q == 8'd1) && !step_reach[1])) ? read_slot_closing : advanced_low[SLOT_BITS-1:0];
+  assign calendar_read_slot = close ? read_slot_closed : read_slot_open;
 
   // Close the slot in service
   assign close_valid = close;
@@ -682,6 +701,33 @@ module tpb_sched
     end
   end
 
+  // Keep the slot after the slot in service decoded
+  // The calendar looks up this slot through two one-hot halves, because the
+  // binary slot would drive its 256-way select through a buffer tree. Each
+  // candidate is decoded apart, so the late jump and close only select.
+  always_comb begin
+    if (realign) begin
+      ahead_group_moved = 16'(1) << realign_ahead_q[SLOT_BITS-1:4];
+      ahead_index_moved = 16'(1) << realign_ahead_q[3:0];
+    end else if (jump) begin
+      ahead_group_moved = 16'(1) << read_plus_one[SLOT_BITS-1:4];
+      ahead_index_moved = 16'(1) << read_plus_one[3:0];
+    end else begin
+      ahead_group_moved = 16'(1) << ahead_plus_one[SLOT_BITS-1:4];
+      ahead_index_moved = 16'(1) << ahead_plus_one[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_group_q <= 16'h0001;
+      ahead_index_q <= 16'h0002;
+    end else if (close || realign) begin
+      ahead_group_q <= ahead_group_moved;
+      ahead_index_q <= ahead_index_moved;
+    end
+  end
+
   // Keep a copy of the slot in service for the enqueue unit
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -798,24 +844,21 @@ module tpb_sched
 
   // Restart from the slot after the target when the lookahead reaches no further
   // A realignment and a jump restart it as well, at the new tick after the
-  // slot in service.
+  // slot in service. The result is formed for an open slot, a move to the
+  // next slot and a jump apart, because the close and the jump arrive last
+  // and only select.
   assign ahead_restart = lookahead_clamp ? (append_distance == 8'd1) : advanced_one;
-  assign lookahead_restart = realign || (close && (jump || ahead_restart));
-  assign lookahead_next = lookahead_restart ? ahead_tick_moved : lookahead_kept;
+  assign lookahead_stay = realign ? realign_ahead_q : lookahead_kept;
+  assign lookahead_moved_ahead = realign ? realign_ahead_q : (ahead_restart ? ahead_plus_one : lookahead_kept);
+  assign lookahead_moved_jump = realign ? realign_ahead_q : read_plus_one;
+  assign lookahead_next = close ? (jump ? lookahead_moved_jump : lookahead_moved_ahead) : lookahead_stay;
 
   // Track the distance of the next lookahead from the next slot in service
   assign kept_distance = lookahead_clamp ? append_distance : advanced_gap[SLOT_BITS-1:0];
   assign closing_distance = lookahead_clamp ? append_distance - 8'd1 : advanced_gap_less[SLOT_BITS-1:0];
-
-  always_comb begin
-    if (lookahead_restart) begin
-      lookahead_distance_next = 8'd1;
-    end else if (close) begin
-      lookahead_distance_next = closing_distance;
-    end else begin
-      lookahead_distance_next = kept_distance;
-    end
-  end
+  assign distance_stay = realign ? 8'd1 : kept_distance;
+  assign distance_moved_ahead = ahead_restart ? 8'd1 : closing_distance;
+  assign lookahead_distance_next = close ? ((jump || realign) ? 8'd1 : distance_moved_ahead) : distance_stay;
 
   // Keep the lookahead group decoded
   // The group lookup in the calendar selects one of 32 groups by this one-hot
@@ -827,17 +870,11 @@ module tpb_sched
   assign appended_select = GROUPS'(1) << append_slot[SLOT_BITS-1:3];
   assign kept_select = lookahead_clamp ? appended_select : advanced_select;
 
-  always_comb begin
-    if (realign) begin
-      restarted_select = GROUPS'(1) << realign_ahead_q[SLOT_BITS-1:3];
-    end else if (jump) begin
-      restarted_select = GROUPS'(1) << read_plus_one[SLOT_BITS-1:3];
-    end else begin
-      restarted_select = GROUPS'(1) << ahead_plus_one[SLOT_BITS-1:3];
-    end
-  end
-
-  assign lookahead_select_next = lookahead_restart ? restarted_select : kept_select;
+  assign realigned_select = GROUPS'(1) << realign_ahead_q[SLOT_BITS-1:3];
+  assign select_stay = realign ? realigned_select : kept_select;
+  assign select_moved_ahead = realign ? realigned_select : (ahead_restart ? GROUPS'(1) << ahead_plus_one[SLOT_BITS-1:3] : kept_select);
+  assign select_moved_jump = realign ? realigned_select : GROUPS'(1) << read_plus_one[SLOT_BITS-1:3];
+  assign lookahead_select_next = close ? (jump ? select_moved_jump : select_moved_ahead) : select_stay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
