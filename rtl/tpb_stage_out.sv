@@ -166,6 +166,13 @@ module tpb_stage_out
   cell_t chain_cell;
   logic chain_valid;
   logic credit;
+  logic room_q;
+  logic [2:0] beats_held;
+  logic [2:0] beats_ready;
+  (* keep *) logic room_ready_granted;
+  (* keep *) logic room_ready_held;
+  (* keep *) logic room_waiting_granted;
+  (* keep *) logic room_waiting_held;
   logic read_granted;
   logic read_last;
   logic candidate_valid;
@@ -551,7 +558,7 @@ module tpb_stage_out
   assign arrival_link = link_t'(so_rd_link);
   assign chain_cell = flight_more_q ? arrival_link.next : next_cell_q;
   assign chain_valid = flight_more_q || next_valid_q;
-  assign credit = ports_open && ((3'(flight_q) + 3'(skid_count_q) + 3'(out_valid_q)) < 3'(BEAT_SLOTS));
+  assign credit = ports_open && room_q;
   assign so_rd_valid = chain_valid && credit;
   assign so_rd_index = chain_cell[INDEX_BITS-1:0];
   assign so_rd_follow = flight_more_q;
@@ -580,6 +587,26 @@ module tpb_stage_out
       flight_q <= read_granted;
       flight_more_q <= read_granted && !read_last;
       next_valid_q <= so_rd_grant ? (start_granted || (chain_valid && !so_rd_valid)) : (start_held || chain_valid);
+    end
+  end
+
+  // Register the room for another read
+  // The slots in use change by the read granted and the beat accepted, so the
+  // late grant and ready only pick between four room flags formed ahead.
+  assign beats_held = 3'(flight_q) + 3'(skid_count_q) + 3'(out_valid_q);
+  assign beats_ready = 3'(flight_q) + 3'(skid_count_q);
+  assign room_ready_granted = (beats_ready + 3'd1) < 3'(BEAT_SLOTS);
+  assign room_ready_held = beats_ready < 3'(BEAT_SLOTS);
+  assign room_waiting_granted = (beats_held + 3'd1) < 3'(BEAT_SLOTS);
+  assign room_waiting_held = beats_held < 3'(BEAT_SLOTS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_q <= 1'b1;
+    end else if (stg_wr_ready) begin
+      room_q <= read_granted ? room_ready_granted : room_ready_held;
+    end else begin
+      room_q <= read_granted ? room_waiting_granted : room_waiting_held;
     end
   end
 
