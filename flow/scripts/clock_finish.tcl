@@ -39,27 +39,6 @@ set ::clock_tree_built 1
 source $::env(TEAM_SDC_FILE)
 estimate_parasitics -placement
 
-# Mean register latency of each clock at one corner
-# The latencies come from the port-budget procedures that the constraints
-# source; macros are left out, since they are tapped apart.
-proc clock_mean_latency {latencies clock corner {only {}}} {
-  set sum 0.0
-  set count 0
-  dict for {pin corners} [dict get $latencies $clock] {
-    if {[llength $only] > 0 && ![dict exists $only $pin]} {
-      continue
-    }
-    if {[dict exists $corners $corner]} {
-      set sum [expr {$sum + [dict get $corners $corner]}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 983 "no register of $clock has a latency at corner $corner"
-  }
-  return [list [expr {$sum / $count}] $count]
-}
-
 # Latest arrival of a clock at a pin, at the slow corner
 proc clock_pin_arrival {pin clock} {
   set vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0]
@@ -76,17 +55,56 @@ proc clock_pin_arrival {pin clock} {
   return $found
 }
 
-set macro_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isBlock]} {
-      lappend macro_masters [$master getName]
+# Collect the register clock pins below a clock net
+# The walk passes buffers and unit gates. The core's registers are sampled,
+# since reading every one of 21,000 arrivals took minutes a round.
+proc clock_register_pins {root_net every} {
+  set found {}
+  set seen 0
+  set pending [list $root_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+        set next [[$inst findITerm $output] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+        if {$seen % $every == 0} {
+          lappend found "[$inst getName]/CLK"
+        }
+        incr seen
+      }
     }
   }
+  return $found
 }
-set latencies [::clock_arrival::latencies $macro_masters]
-lassign [clock_mean_latency $latencies clk_line_hi slow] core_mean core_count
-puts [format "clock: %d core registers, mean latency %.1f ps at SS" $core_count [expr {$core_mean * 1e12}]]
+
+proc clock_mean_arrival {pins clock} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_pin_arrival $pin $clock]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Sample the core registers' arrival
+# Every arrival here is the late one at SS, for the registers and the macros
+# alike.
+set root_net [[[$block findInst [lindex $::clock_trunk_buffers end]] findITerm Y] getNet]
+set core_sample [clock_register_pins $root_net 25]
+sta::worst_slack_cmd max
+set core_mean [clock_mean_arrival $core_sample clk_line_hi]
+puts [format "clock: %d core registers sampled, mean arrival %.1f ps at SS" [llength $core_sample] \
+  [expr {$core_mean * 1e12}]]
 
 # Hang each macro ahead of the registers
 # Each macro gets a clock buffer of its own beside its clock pins, fed from the
@@ -97,7 +115,6 @@ puts [format "clock: %d core registers, mean latency %.1f ps at SS" $core_count 
 # to 60 um away and loads the whole net, and slowed that net's registers too.
 set lead [expr {$::env(CLOCK_MACRO_LEAD) * 1e-12}]
 set reach [expr {$::env(CLOCK_MACRO_REACH) * $dbu}]
-set root_net [[[$block findInst [lindex $::clock_trunk_buffers end]] findITerm Y] getNet]
 set candidates {}
 foreach leaf [clock_tree_buffers $root_net] {
   set input [$leaf findITerm A]
@@ -190,24 +207,22 @@ foreach pass {first correction} {
 set apb_or [$block findInst u_clock_switch.u_apb_or.two_inputs.u_cell]
 set apb_net [[$apb_or findITerm Y] getNet]
 lassign [$apb_or getLocation] apb_x apb_y
+
 set chain_cell $::env(CLOCK_BALANCE_CELL)
 set chain 0
 for {set round 0} {$round < 3} {incr round} {
-  set latencies [::clock_arrival::latencies $macro_masters]
-  set core_pins [dict get $latencies clk_line_hi]
-  set apb_pins [dict get $latencies apb_pclk]
-  lassign [clock_mean_latency $latencies scan_clk slow $core_pins] scan_core
-  lassign [clock_mean_latency $latencies scan_clk slow $apb_pins] scan_apb
+  sta::worst_slack_cmd max
+  set apb_pins [clock_register_pins [[$apb_or findITerm Y] getNet] 1]
+  set scan_core [clock_mean_arrival $core_sample scan_clk]
+  set scan_apb [clock_mean_arrival $apb_pins scan_clk]
   set gap [expr {$scan_core - $scan_apb}]
-  puts [format "clock: scan_clk mean latency %.1f ps at the core, %.1f at the APB registers, %d chain buffers" \
-    [expr {$scan_core * 1e12}] [expr {$scan_apb * 1e12}] $chain]
+  puts [format "clock: scan_clk mean arrival %.1f ps at the core, %.1f at %d APB registers, %d chain buffers" \
+    [expr {$scan_core * 1e12}] [expr {$scan_apb * 1e12}] [llength $apb_pins] $chain]
   if {$round == 0} {
     set step $::env(CLOCK_BALANCE_STEP)
+    set first_apb $scan_apb
   } else {
     set step [expr {($scan_apb - $first_apb) / $chain * 1e12}]
-  }
-  if {$round == 0} {
-    set first_apb $scan_apb
   }
   set count [expr {int(floor($gap * 1e12 / $step))}]
   if {$count <= 0} {
