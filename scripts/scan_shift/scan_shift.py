@@ -54,6 +54,30 @@ def cell_models():
     return [str(path) for path in paths], macros
 
 
+def delay_flop_outputs(cells, work):
+    """Copy the flop models with a clock-to-output delay.
+
+    With every cell at zero delay, a register deeper in the clock tree than the
+    one ahead of it in its chain takes the new value in the same edge, and the
+    chain loses a bit. A register's output then changes 20 ps after its clock,
+    after every clock buffer has passed the edge.
+    """
+    delayed = []
+    for path in cells:
+        if "_SEQ_" not in Path(path).name:
+            delayed.append(path)
+            continue
+        text = Path(path).read_text()
+        text, count = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #(0.02) (\2, \3);", text, flags=re.M)
+        if count == 0:
+            raise CheckFailed(f"no flop output found in {path}")
+        copy = work / Path(path).name
+        copy.write_text("`timescale 1ns/1ps\n" + text)
+        say(f"flop models with a 20 ps clock-to-output delay: {count} outputs in {copy.name}")
+        delayed.append(str(copy))
+    return delayed
+
+
 def write_netlist(database, work):
     """Write the netlist of a database with OpenROAD."""
     if not shutil.which("openroad"):
@@ -277,7 +301,7 @@ def check(netlist_path, work, edit=None):
     patterns, length, longest = make_patterns(chains)
     sim_netlist, cycles = write_bench(netlist, chains, patterns, length, longest, work)
     say(f"pattern of {length} bits, longest chain {longest}")
-    build(sim_netlist, work, cells, macros)
+    build(sim_netlist, work, delay_flop_outputs(cells, work), macros)
     samples = simulate(work, cycles)
 
     # Report each chain
