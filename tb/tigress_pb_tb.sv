@@ -682,6 +682,47 @@ module tigress_pb_tb;
     end
   endtask
 
+  // Follow a backlog with two copies in one slot and one copy 2 to 9 ticks later
+  // All one-cell copies are due before the backlog has left, so the egress must send them on
+  // consecutive cycles (Egress stream). The pair's slot ends a block of eight, so the distances
+  // reach every slot of the next block and one past it. The counts assume TICK_SHIFT 0.
+  task automatic slots_after_backlog();
+    longint backlog_tick;
+    longint pair_tick;
+    longint span;
+    tpb_packet first;
+    tpb_packet last;
+    int count;
+    $display("[%0d] release: a slot 2 to 9 ticks past a backlog", current_now);
+    for (int distance = 2; distance <= 9; distance++) begin
+      wait_now(current_now + 1);
+      backlog_tick = current_now + 120;
+      pair_tick = backlog_tick + 15 - backlog_tick % 8;
+      count = 35;
+
+      // Queue 32 copies in one slot, two in the pair's slot and the last one
+      first = packet(1, 64, 1, RELEASE_ABSOLUTE, backlog_tick);
+      send(first);
+      for (int i = 1; i < count - 3; i++) begin
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, backlog_tick));
+      end
+      send(packet(1, 64, 1, RELEASE_ABSOLUTE, pair_tick));
+      send(packet(1, 64, 1, RELEASE_ABSOLUTE, pair_tick));
+      last = packet(1, 64, 1, RELEASE_ABSOLUTE, pair_tick + distance);
+      send(last);
+      drain(2000, 100);
+
+      // Check that the copies left back to back
+      span = last.copy_start_now - first.copy_start_now + 1;
+      $display("[%0d] release: slot %0d ticks on, %0d copies from %0d over %0d cycles", current_now,
+               distance, count, first.copy_start_now, span);
+      if (span != count) begin
+        fail($sformatf("%0d due copies took %0d cycles with the last slot %0d ticks on", count,
+                       span, distance));
+      end
+    end
+  endtask
+
   // Release latency with an idle egress
   task automatic run_release();
     hold_finish = 1;
@@ -715,6 +756,7 @@ module tigress_pb_tb;
     set_timing(0, 0);
     reversed_pairs(2);
     late_behind_backlog(8);
+    slots_after_backlog();
     if (reference.latency_misses != 0) begin
       fail($sformatf("%0d of %0d uncontended releases missed L = %0d, latency %0d to %0d",
                      reference.latency_misses, reference.uncontended, reference.latency,
@@ -757,7 +799,10 @@ module tigress_pb_tb;
     tpb_packet long_one;
     tpb_packet long_two;
     tpb_packet near_one;
+    tpb_packet later_one;
+    tpb_packet blocker;
     tpb_packet item;
+    longint start_epoch;
     logic [31:0] value;
 
     set_timing(0, 0);
@@ -864,6 +909,40 @@ module tigress_pb_tb;
     drain();
     wait_now(long_two.done_now + 26 * 64);
     drain();
+
+    // Queue a far packet of a later epoch and then one of S + 4 to S + 6 behind an open burst
+    // The nearer epoch is the first of a block of 32 that S + 3 has not reached, so its list
+    // follows from an epoch difference that carries across that boundary. The blocking burst
+    // ends before the nearer epoch is requested, and the earliest list is taken first, so the
+    // nearer packet must be staged ahead of the later one.
+    start_epoch = (current_now >> 6) + 8;
+    start_epoch += 32 - start_epoch % 32;
+    wait_now((start_epoch - 6) << 6);
+    $display("[%0d] staging: far lists across epoch %0d", current_now, start_epoch);
+    memory.write_ready_percent = 0;
+    blocker = packet(64, 64, 1, RELEASE_EPOCH, 24);
+    later_one = packet(1, 64, 1, RELEASE_EPOCH, 20);
+    near_one = packet(1, 64, 1, RELEASE_ABSOLUTE, (start_epoch << 6) + 63);
+    send(blocker);
+    send(later_one);
+    send(near_one);
+    while (!near_one.done) begin
+      cycles(1);
+    end
+    cycles(16);
+    memory.write_ready_percent = 100;
+    drain();
+    wait_now(later_one.done_now + 22 * 64);
+    drain();
+
+    // Check the order of the two bursts
+    if (!near_one.staged || !later_one.staged) begin
+      fail($sformatf("packets %0d and %0d were not both staged", near_one.id, later_one.id));
+    end else if (near_one.staged_now > later_one.staged_now) begin
+      fail($sformatf("packet %0d of epoch %0d was staged at %0d, after packet %0d of epoch %0d",
+                     near_one.id, start_epoch, near_one.staged_now, later_one.id,
+                     epoch_of(later_one.release_time, tick_shift)));
+    end
 
     // Compare the staging counters with the model
     read_register(ADDR_FAR_OUT, value);

@@ -72,6 +72,7 @@ package tpb_bench_pkg;
     bit discard;
     bit held;
     bit staged;
+    longint staged_now;
     bit returned;
     longint returned_now;
     int arrival;

@@ -261,6 +261,7 @@ module tpb_memory_model
     if (stg_wr_last) begin
       if (open_burst.packet != null) begin
         open_burst.packet.staged = 1;
+        open_burst.packet.staged_now = current_now;
       end
       if (open_burst.beats.size() != int'(open_burst.desc[49:42]) + 1) begin
         fail($sformatf("burst of %0d beats, its descriptor gives %0d", open_burst.beats.size(),
