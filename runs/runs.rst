@@ -100,3 +100,23 @@ measurement.
      - -
      - 104,196
      - -
+   * - R10 synthesis without the generic ABC pass
+     - 7972f7a (RTL), 50eb6cc (flow)
+     - clock tree, hold repair stopped at 5% new cells; look-ahead global route
+     - -173 (placed), -1,363 (tree)
+     - -34 (placed), -461 (tree)
+     - -47
+     - 49 (look-ahead)
+     - -
+     - 115,416
+     - 17,784
+   * - R11 fifth round, edge units
+     - c7d9449
+     - look-ahead global route; clock tree stopped
+     - -236
+     - -59
+     - -
+     - 0 (look-ahead)
+     - -
+     - 103,569
+     - -

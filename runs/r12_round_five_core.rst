@@ -1,0 +1,75 @@
+R12: the fifth round's core loop
+================================
+
+The RTL of commit 8ba487c (the fifth timing round in the scheduler, calendar,
+descriptor store and enqueue, on top of R11's edge units) with the flow of
+commit b3ae033. Eight threads, ``make place`` and ``make cts``.
+
+.. code-block:: text
+
+   synth: cells 101939
+   place: cells 103856
+   place: utilization_pct 50.3
+   place: setup_wns_slow_ps -124.4
+   place: setup_tns_slow_ps -20636.5
+   place: hold_wns_fast_ps -10.1
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - R10 (7972f7a)
+     - R11 (c7d9449)
+     - R12 (8ba487c)
+   * - WNS at SS (ps)
+     - -173
+     - -236
+     - -124
+   * - TNS at SS (ns)
+     - -34
+     - -59
+     - -21
+   * - Failing endpoints
+     - 684
+     - 851
+     - 376
+   * - Placed cells
+     - 103,304
+     - 103,569
+     - 103,856
+
+The failing pairs of units, worst first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Worst (ps)
+     - Endpoints
+   * - descriptor macro read data, scheduler lookahead
+     - -124
+     - 181
+   * - scheduler jump index, jump group
+     - -116
+     - 68
+   * - descriptor macro read data, calendar macro address
+     - -113
+     - 9
+   * - scheduler tick ahead, descriptor store write ready
+     - -91
+     - 68
+   * - enqueue tick, scheduler lookahead select
+     - -82
+     - 4
+   * - staging-out reads in flight, bank macro addresses
+     - -39
+     - 16
+   * - free-cell bitmap, free-cell cache index
+     - -14
+     - 6
+
+The worst paths now start at the descriptor macros' read data, whose tail
+match with the slot in service decides the scheduler's close, and at the
+scheduler's own jump search. The sixth round (commits a7b9133 and 78c28b8)
+lets the close and the jump only select among results formed ahead, and
+registers the staging-out read credit's room test.

@@ -9,13 +9,12 @@ packets whose delay exceeds the on-chip window go to external memory and come
 back in time. The block runs at 1.0625 GHz (400G) or 644.5 MHz (100G) in ASAP7,
 with 18 SRAM macros, and the chip places eight of them.
 
-![Placed layout of tigress_pb](runs/r04_placed.png)
+![Placed layout of tigress_pb](runs/r10_placed.png)
 
-The placed design of run R04, drawn by `scripts/layout_picture.tcl` with the
-placement density as a heat map: the eight data macros in four bank columns in
-the middle, the link macros on their center line, the descriptor, calendar and
-reference-count macros along the south edge, and the reserved M7 stripes as
-vertical lines.
+The placed design of run R10, drawn by `flow/scripts/groute.tcl`: the eight
+data macros in four bank columns, the link macros on their center line, the
+descriptor, calendar and reference-count macros along the south edge, and the
+reserved M7 stripes as vertical lines.
 
 ## Targets and results
 
@@ -24,21 +23,25 @@ The design is not signed off: no routed layout exists yet.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, `func400`, after placement | WNS -47 ps or better | -490 ps (TNS -393 ns) | R05, e728493 |
+| Setup at SS, `func400`, after placement | WNS -47 ps or better | -124 ps (TNS -21 ns) | R12, RTL 8ba487c, flow b3ae033 |
+| Setup at SS, `func400`, after the clock tree | met | -1,363 ps (one gate enable, repaired in the flow since) | R10, RTL 7972f7a, flow 50eb6cc |
 | Setup and hold in all three modes at SS and FF, routed | met | not run | - |
-| Placed cells | about 50,000 | 107,579 | R05, e728493 |
-| SRAM macros | 18 | 18 | R04, 8482270 |
-| Utilization at the floorplan | 48% | 48.0% | R02, 0b82e55 |
-| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, e728493 |
-| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, e728493 |
-| Far rate at four banks | about 0.75 cells a cycle | 0.756 | bench `staging`, e728493 |
-| 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, narrowest pulse 470.588 ps, 32,858 of 32,858 cells out, none repeated | rate-switch script, e728493 |
-| No control output unknown after reset | none | none, both rates | four-state reset script, e728493 |
-| RTL coverage | 90% lines and branches | 99.50% lines, 99.02% branches | signoff coverage, e728493 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants, e728493 |
-| Core skew, insertion delay | 80 ps, 350 ps | not run (no clock tree) | - |
-| SLVT share | at most 32% | 0% at synthesis (LVT and RVT only) | R04, 8482270 |
-| Static IR drop | at most 3% per rail | not run | - |
+| Placed cells | about 50,000 | 103,856 | R12, RTL 8ba487c |
+| SRAM macros | 18 | 18 | R10 |
+| Utilization at the floorplan | 48% | 48.0% (die 301.1 x 291.6 um) | R10 |
+| Global route overflow | 0 | 0 in the look-ahead route of the placed design (49 before the capacity change) | R11, c7d9449 |
+| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, 7972f7a |
+| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 7972f7a |
+| Far rate at four banks | about 0.75 cells a cycle | 0.7543 | bench `staging`, 7972f7a |
+| 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, narrowest pulse 470.588 ps, 32,175 of 32,175 cells out, none repeated | rate-switch script, 7972f7a |
+| No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 7972f7a |
+| RTL coverage | 90% lines and branches | 99.45% lines, 98.69% branches | signoff coverage, 7972f7a |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants, 7972f7a |
+| Core skew, insertion delay at SS | 80 ps, 350 ps | 137 ps, 442 to 585 ps | R10, skew and insertion script |
+| Core skew, insertion delay at FF | 80 ps, 350 ps | 110 ps, 288 to 404 ps | R10, skew and insertion script |
+| Hold cells after the tree | as few as needed | 6,117 at the 5% limit, FF hold -46.8 ps left | R10 |
+| SLVT share | at most 32% | 4.82% after the clock tree | R10, SLVT share script |
+| Static IR drop per bump cell | at most 3% per rail | 1.64% VDD, 2.59% VSS on the placed grid | R10, drop per bump cell script |
 
 ## Status
 
@@ -50,21 +53,28 @@ Closed:
 - The rate-switch and four-state reset scripts, each shown failing on a bad input.
 - The flow through global placement on the designed floorplan, with CI's own
   checks of the placed database and of the floorplan rules.
-- Two cases of a second review of the plan: handshake outputs fall at once in
-  a core reset, and the ports reopen after a rate switch only once the partners
-  confirm the new rate on `rate_peer`.
+- Scan swap and stitching (16 chains, split by domain), the clock tree hook
+  (trunk, cloned unit gates, macro taps ahead of the registers, the APB tree
+  balanced to the core under scan_clk), hold repair with the `HB` cells freed,
+  the routing and finishing stages, and the power feed at the bump grid.
+- The project's layout checks: scan shift, skew and insertion, SLVT share and
+  drop per bump cell, each with a self-test that fails on a bad input.
 
 Open (signoff/pending lists each with its figure):
-- Placement timing misses the -47 ps target by 443 ps after two RTL timing
-  rounds (runs/r04, runs/r05).
-- Placed cells are about twice the plan's estimate (runs/r01, runs/r04).
-- Scan stitching, the clock tree, routing, GDS, the whole `signoff` run in the
-  three modes, the power feed at the bumps, and the scan shift, skew and
-  insertion, SLVT share and per-bump drop scripts.
-- The pipeline model now follows the RTL after three timing rounds and shows
-  that the 62-descriptor reserve no longer covers every admitted packet: the
-  enqueue's issue stage can wait for descriptors, without deadlock (design
-  review R23).
+- Placement timing misses the -47 ps target by 77 ps after the fifth RTL
+  timing round (runs/r12).
+- Placed cells are about twice the plan's estimate (runs/r01, runs/r10).
+- The clock tree misses its skew and insertion targets, and hold repair stops
+  at its limit of new cells (runs/r10, design review R20).
+- The global route after the clock tree has not been run since its capacity
+  change; the look-ahead route of the placed design no longer overflows
+  (runs/r11).
+- Detailed routing, GDS, the whole `signoff` run in the three modes and the
+  RTL freeze, since timing is not yet nearly met.
+- The 62-descriptor reserve no longer covers every admitted packet (design
+  review R23), and after a long backlog the egress can idle while a copy is
+  due (bench seed 17).
+- Three mutants survive the draw; runs/r03 gives the reason for each.
 
 ## Using the repository
 
