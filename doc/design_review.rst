@@ -360,3 +360,40 @@ the revised plan. Testbench runs are given by their names.
        promised, or fewer ingress records, would avoid both limits. Open.
      - ``model/pipeline.m`` and its broken copy
        ``tests/cases/model/pipeline_descriptor_room.patch``
+   * - R24
+     - Found at R09's clock tree. With scan_clk named apart behind its core
+       and APB gates, scan_clk itself clocked no register, so the scan ports'
+       budgets lost the tree's mean arrival, and hold repair met 25,405
+       failing endpoints at the scan inputs.
+     - Serious (for the flow)
+     - The flow's constraints clock the core and the APB registers with one
+       scan_clk, and the clock tree hook balances the APB tree to the core's
+       arrival under scan_clk with a buffer chain at the APB clock mux.
+     - runs/r09, runs/r10
+   * - R25
+     - Found at R10's clock tree. Each unit gate's clones are made after
+       placement repair, so the enable that drives up to 32 of them across a
+       unit was left unbuffered (1 ns of wire, -1,363 ps at SS), and hold
+       repair put delay cells on register outputs ahead of long functional
+       paths.
+     - Serious (for the flow)
+     - The tree hook runs repair_design after the clones and the tree, and
+       hold repair may not take setup slack.
+     - runs/r10
+   * - R26
+     - Found at R10 and R11's trees. A macro clock pin hung on a leaf net
+       arrived up to 200 ps after the net's buffers and slowed the registers
+       on that net, so the macros lagged the registers instead of leading
+       them (R13).
+     - Moderate
+     - Each macro has a clock buffer of its own, fed from the tree net whose
+       arrival suits, corrected once by measurement.
+     - runs/r11; the skew and insertion script
+   * - R27
+     - Found by a surviving mutant. The specification wrote the ingress
+       register first when both write registers of a bank are full, while the
+       RTL writes them in turn.
+     - Minor
+     - The specification states the alternation and its bound. No port check
+       can tell the two apart, so the mutant survives (runs/r03).
+     - runs/r03
