@@ -61,7 +61,6 @@ module tpb_desc_store
   logic [DESC_MACROS-1:0] head_use;
   logic [DESC_MACROS-1:0] walk_use;
   logic [DESC_MACROS-1:0] read1_use;
-  logic [DESC_MACROS-1:0] read1_reach;
   logic [DESC_MACROS-1:0] read2_target;
   logic [DESC_MACROS-1:0] macro_busy;
   logic [DESC_MACROS-1:0] macro_drain;
@@ -69,6 +68,12 @@ module tpb_desc_store
   logic [ENTRIES-1:0] merge_hit;
   logic [ENTRIES-1:0] write_target;
 
+  logic [DESC_MACROS-1:0] ahead_target;
+  (* keep *) logic [DESC_MACROS-1:0] enable_other;
+  (* keep *) logic [DESC_MACROS-1:0] enable_if_ahead;
+  (* keep *) logic [DESC_MACROS-1:0] grant_other;
+  (* keep *) logic grant_if_ahead;
+  (* keep *) logic grant_no_ahead;
   logic [DESC_MACROS-1:0] macro_enable;
   logic [DESC_MACROS-1:0] macro_write;
   logic [7:0] other_address [DESC_MACROS];
@@ -126,12 +131,12 @@ module tpb_desc_store
   // them, so the read data reaches the address pins through two selects.
   always_comb begin
     for (int m = 0; m < DESC_MACROS; m++) begin
-      ahead_use[m] = read1_ahead_valid && (read1_ahead_ptr[1:0] == 2'(m));
+      ahead_target[m] = read1_ahead_ptr[1:0] == 2'(m);
+      ahead_use[m] = read1_ahead_valid && ahead_target[m];
       jump_use[m] = read1_jump_valid && (read1_jump_ptr[1:0] == 2'(m));
       head_use[m] = read1_head_jump ? jump_use[m] : ahead_use[m];
       walk_use[m] = read1_walk_valid && (read1_walk_ptr[1:0] == 2'(m));
       read1_use[m] = read1_head_select ? head_use[m] : walk_use[m];
-      read1_reach[m] = ahead_use[m] || jump_use[m] || walk_use[m];
       read2_target[m] = read2_valid && (read2_ptr[1:0] == 2'(m));
       macro_busy[m] = read2_target[m] || !macro_pending[m];
     end
@@ -139,8 +144,13 @@ module tpb_desc_store
 
   // Grant port 2 unless port 1 can read the same macro
   // The grant leaves out the tail match and the jump, which arrive late, so it
-  // also yields to a head or walk read that port 1 does not take.
-  assign read2_grant = |(read2_target & ~read1_reach);
+  // also yields to a head or walk read that port 1 does not take. It is formed
+  // with and without the read of the next slot's head, whose valid follows
+  // the calendar lookup and only selects.
+  assign grant_other = read2_target & ~(jump_use | walk_use);
+  assign grant_if_ahead = |(grant_other & ~ahead_target);
+  assign grant_no_ahead = |grant_other;
+  assign read2_grant = read1_ahead_valid ? grant_if_ahead : grant_no_ahead;
 
   // Drain into every macro that no reader uses
   always_comb begin
@@ -153,10 +163,13 @@ module tpb_desc_store
   // A macro is enabled for every port 1 read that can reach it, so the tail
   // match and the jump stay off the enable pins. A read that port 1 then does
   // not take leaves data that no reader uses, because each port takes its
-  // data only in the cycle after its own read.
+  // data only in the cycle after its own read. The valid of the next slot's
+  // head read arrives last, so the enable is formed with and without it.
   always_comb begin
     for (int m = 0; m < DESC_MACROS; m++) begin
-      macro_enable[m] = read1_reach[m] | read2_target[m] | macro_pending[m];
+      enable_other[m] = jump_use[m] | walk_use[m] | read2_target[m] | macro_pending[m];
+      enable_if_ahead[m] = ahead_target[m] | enable_other[m];
+      macro_enable[m] = read1_ahead_valid ? enable_if_ahead[m] : enable_other[m];
       macro_write[m] = macro_drain[m];
       macro_write_data[m] = entry_data_q[macro_entry[m]];
       other_address[m] = read2_target[m] ? read2_ptr[DESC_BITS-1:2] : entry_ptr_q[macro_entry[m]][DESC_BITS-1:2];

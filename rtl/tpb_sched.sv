@@ -172,6 +172,9 @@ module tpb_sched
   logic [15:0] lookahead_index16;
   logic [15:0] index_candidate [9];
   logic [8:0] group16_cross;
+  logic [8:0] group16_first;
+  (* keep *) logic [15:0] group16_stay;
+  (* keep *) logic [15:0] group16_moved;
   logic group16_crossed;
   logic [15:0] advanced_index;
   logic [15:0] jump_group_q;
@@ -204,6 +207,7 @@ module tpb_sched
   logic [8:0] gap_past_one;
   logic [8:0] gap_past_two;
   logic [8:0] group_cross;
+  logic [8:0] group_first;
   logic [TIME_BITS-1:0] service_lag_q;
   logic [TIME_BITS-1:0] service_lag_next;
   logic [TIME_BITS-1:SLOT_BITS+1] lag_high;
@@ -231,11 +235,13 @@ module tpb_sched
   logic high_one;
   logic high_full;
   logic [SLOT_BITS+1:0] tick_room;
+  logic [8:0] room_fits;
   logic [SLOT_BITS-1:0] lookahead_distance_q;
   logic [SLOT_BITS-1:0] lookahead_distance_next;
   logic [SLOT_BITS-1:0] kept_distance;
   logic [TIME_BITS-1:0] lookahead_advanced;
   logic [SLOT_BITS:0] advanced_low;
+  logic [SLOT_BITS:3] group_after;
   logic advanced_within;
   logic [TIME_BITS-1:SLOT_BITS] lookahead_high_next;
   logic [TIME_BITS-1:SLOT_BITS] service_high_next;
@@ -257,6 +263,9 @@ module tpb_sched
   (* keep *) logic [TIME_BITS-1:0] lookahead_stay;
   (* keep *) logic [TIME_BITS-1:0] lookahead_moved_ahead;
   (* keep *) logic [TIME_BITS-1:0] lookahead_moved_jump;
+  (* keep *) logic [TIME_BITS-1:0] lookahead_moved;
+  (* keep *) logic [SLOT_BITS-1:0] distance_moved;
+  (* keep *) logic [GROUPS-1:0] select_moved;
   (* keep *) logic [SLOT_BITS-1:0] distance_stay;
   (* keep *) logic [SLOT_BITS-1:0] distance_moved_ahead;
   (* keep *) logic [GROUPS-1:0] select_stay;
@@ -756,9 +765,17 @@ module tpb_sched
 
   // Measure the room to the tick of the next cycle
   // The lag of the slot in service behind the tick is kept in a register, so
-  // only a ten-bit subtract of the lookahead distance limits the step.
+  // only a ten-bit subtract of the lookahead distance limits the step. The
+  // tick step stays out of the subtract and shifts the fitting steps by one.
+  // The distance is never zero, so the room with the step cannot wrap.
   assign lag_small = lag_small_q;
-  assign tick_room = 10'(service_lag_q[SLOT_BITS:0]) + 10'(tick_step) - 10'(room_distance_q);
+  assign tick_room = 10'(service_lag_q[SLOT_BITS:0]) - 10'(room_distance_q);
+
+  always_comb begin
+    for (int k = 0; k <= 8; k++) begin
+      room_fits[k] = !tick_room[SLOT_BITS+1] && ((tick_room[SLOT_BITS:3] != '0) || (4'(tick_room[2:0]) >= 4'(k)));
+    end
+  end
 
   // Limit the step as a thermometer code
   // Bit k of each code says that a step of k slots is allowed. The group bits
@@ -778,7 +795,7 @@ module tpb_sched
     room_reach[0] = 1'b1;
     for (int k = 1; k <= 8; k++) begin
       run_reach[k] = span_fits[k] && ((lookahead_group & span_mask[k]) == '0);
-      room_reach[k] = (!lag_small || (!tick_room[SLOT_BITS+1] && ((tick_room[SLOT_BITS:3] != '0) || (4'(tick_room[2:0]) >= 4'(k)))))
+      room_reach[k] = (!lag_small || (tick_step ? room_fits[k-1] : room_fits[k]))
                       && ((8'd255 - lookahead_distance_q) >= 8'(k));
     end
   end
@@ -804,6 +821,13 @@ module tpb_sched
     end
   end
 
+  // Mark the first step that enters the next group
+  // The reach is a thermometer code, so the step crosses exactly when the
+  // reach covers this first crossing step. This keeps the edge detection of
+  // the step off the group rotation.
+  assign group_first = group_cross & ~(group_cross << 1);
+  assign group16_first = group16_cross & ~(group16_cross << 1);
+
   // Select the results of the step
   // The append test takes the reach instead of the step. append_within rises
   // with the step and the reach falls, so they meet exactly when the append
@@ -819,17 +843,23 @@ module tpb_sched
     advanced_cross = 1'b0;
     advanced_within = 1'b0;
     for (int k = 0; k <= 8; k++) begin
-      advanced_low = advanced_low | (low_candidate[k] & {(SLOT_BITS+1){step_select[k]}});
+      advanced_low[2:0] = advanced_low[2:0] | (low_candidate[k][2:0] & {3{step_select[k]}});
       advanced_gap = advanced_gap | (gap_candidate[k] & {(SLOT_BITS+1){step_select[k]}});
       advanced_gap_less = advanced_gap_less | (gap_less[k] & {(SLOT_BITS+1){step_select[k]}});
       advanced_gap_closing = advanced_gap_closing | (gap_closing[k] & {(SLOT_BITS+1){step_select[k]}});
       advanced_one = advanced_one | (gap_one[k] && step_select[k]);
       advanced_past_one = advanced_past_one | (gap_past_one[k] && step_select[k]);
       advanced_past_two = advanced_past_two | (gap_past_two[k] && step_select[k]);
-      advanced_cross = advanced_cross | (group_cross[k] && step_select[k]);
+      advanced_cross = advanced_cross | (group_first[k] && step_reach[k]);
       advanced_within = advanced_within | (append_within[k] && step_reach[k]);
     end
+    advanced_low[SLOT_BITS:3] = advanced_cross ? group_after : {1'b0, lookahead_q[SLOT_BITS-1:3]};
   end
+
+  // Form the next group number ahead
+  // A step of at most eight slots enters at most the next group, so the
+  // crossing only selects the group part of the advanced lookahead.
+  assign group_after = {1'b0, lookahead_q[SLOT_BITS-1:3]} + 6'd1;
 
   // Measure the advanced lookahead from the slot in service
   assign lookahead_high_next = lookahead_q[TIME_BITS-1:SLOT_BITS] + 24'd1;
@@ -845,20 +875,22 @@ module tpb_sched
   // Restart from the slot after the target when the lookahead reaches no further
   // A realignment and a jump restart it as well, at the new tick after the
   // slot in service. The result is formed for an open slot, a move to the
-  // next slot and a jump apart, because the close and the jump arrive last
-  // and only select.
+  // next slot and a jump apart. The jump picks the move first, so the close,
+  // which arrives last and drives every bit, passes a single mux.
   assign ahead_restart = lookahead_clamp ? (append_distance == 8'd1) : advanced_one;
   assign lookahead_stay = realign ? realign_ahead_q : lookahead_kept;
   assign lookahead_moved_ahead = realign ? realign_ahead_q : (ahead_restart ? ahead_plus_one : lookahead_kept);
   assign lookahead_moved_jump = realign ? realign_ahead_q : read_plus_one;
-  assign lookahead_next = close ? (jump ? lookahead_moved_jump : lookahead_moved_ahead) : lookahead_stay;
+  assign lookahead_moved = jump ? lookahead_moved_jump : lookahead_moved_ahead;
+  assign lookahead_next = close ? lookahead_moved : lookahead_stay;
 
   // Track the distance of the next lookahead from the next slot in service
   assign kept_distance = lookahead_clamp ? append_distance : advanced_gap[SLOT_BITS-1:0];
   assign closing_distance = lookahead_clamp ? append_distance - 8'd1 : advanced_gap_less[SLOT_BITS-1:0];
   assign distance_stay = realign ? 8'd1 : kept_distance;
   assign distance_moved_ahead = ahead_restart ? 8'd1 : closing_distance;
-  assign lookahead_distance_next = close ? ((jump || realign) ? 8'd1 : distance_moved_ahead) : distance_stay;
+  assign distance_moved = (jump || realign) ? 8'd1 : distance_moved_ahead;
+  assign lookahead_distance_next = close ? distance_moved : distance_stay;
 
   // Keep the lookahead group decoded
   // The group lookup in the calendar selects one of 32 groups by this one-hot
@@ -874,7 +906,8 @@ module tpb_sched
   assign select_stay = realign ? realigned_select : kept_select;
   assign select_moved_ahead = realign ? realigned_select : (ahead_restart ? GROUPS'(1) << ahead_plus_one[SLOT_BITS-1:3] : kept_select);
   assign select_moved_jump = realign ? realigned_select : GROUPS'(1) << read_plus_one[SLOT_BITS-1:3];
-  assign lookahead_select_next = close ? (jump ? select_moved_jump : select_moved_ahead) : select_stay;
+  assign select_moved = jump ? select_moved_jump : select_moved_ahead;
+  assign lookahead_select_next = close ? select_moved : select_stay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -930,6 +963,12 @@ module tpb_sched
   assign lookahead_group16 = 16'(1) << lookahead_q[SLOT_BITS-1:4];
   assign lookahead_index16 = 16'(1) << lookahead_q[3:0];
 
+  // Keep both group codes as nets
+  // Synthesis otherwise folds the rotation into a compare of the group
+  // number, which puts an XNOR behind the late crossing.
+  assign group16_stay = lookahead_group16;
+  assign group16_moved = {lookahead_group16[14:0], lookahead_group16[15]};
+
   always_comb begin
     for (int k = 0; k <= 8; k++) begin
       index_candidate[k] = 16'({lookahead_index16, lookahead_index16} >> (16 - k));
@@ -942,7 +981,7 @@ module tpb_sched
     group16_crossed = 1'b0;
     for (int k = 0; k <= 8; k++) begin
       advanced_index = advanced_index | (index_candidate[k] & {16{step_select[k]}});
-      group16_crossed = group16_crossed | (group16_cross[k] && step_select[k]);
+      group16_crossed = group16_crossed | (group16_first[k] && step_reach[k]);
     end
   end
 
@@ -951,7 +990,7 @@ module tpb_sched
       jump_group_next = 16'(1) << realign_base_q[SLOT_BITS-1:4];
       jump_index_next = 16'(1) << realign_base_q[3:0];
     end else begin
-      jump_group_next = group16_crossed ? {lookahead_group16[14:0], lookahead_group16[15]} : lookahead_group16;
+      jump_group_next = group16_crossed ? group16_moved : group16_stay;
       jump_index_next = advanced_index;
     end
   end
