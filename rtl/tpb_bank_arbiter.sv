@@ -83,6 +83,7 @@ module tpb_bank_arbiter
   logic [NUM_BANKS-1:0] so_want;
   logic [NUM_BANKS-1:0] so_hit;
   (* keep *) logic [NUM_BANKS-1:0][INDEX_BITS-1:0] other_index;
+  logic [NUM_BANKS-1:0] in_free;
   logic [NUM_BANKS-1:0] in_ok;
   logic [NUM_BANKS-1:0] si_ok;
   logic [NUM_BANKS-1:0][NUM_BANKS-1:0] in_block;
@@ -177,16 +178,20 @@ module tpb_bank_arbiter
   // the readers, and the grants come from registers alone.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      in_ok[b] = in_wr_valid & cell_avail[b] & !in_wr_avoid[b] & !bank_in_busy[b];
+      in_free[b] = cell_avail[b] & !in_wr_avoid[b] & !bank_in_busy[b];
+      in_ok[b] = in_wr_valid & in_free[b];
       si_ok[b] = si_wr_valid & cell_avail[b] & !si_wr_avoid[b] & !bank_si_busy[b];
     end
   end
 
   // Mark the banks ahead in rotation
+  // The ingress marks leave out its valid, which is applied once to the picks.
+  // The valid comes from the far side of the block, so this keeps its wire off
+  // the priority logic.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int c = 0; c < NUM_BANKS; c++) begin
-        in_block[b][c] = in_ok[c] && (distance(in_rotation_q, c) < distance(in_rotation_q, b));
+        in_block[b][c] = in_free[c] && (distance(in_rotation_q, c) < distance(in_rotation_q, b));
         si_block[b][c] = si_ok[c] && (distance(si_rotation_q, c) < distance(si_rotation_q, b));
       end
     end
@@ -195,7 +200,7 @@ module tpb_bank_arbiter
   // Pick the ingress bank
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      in_pick[b] = in_ok[b] & !(|in_block[b]);
+      in_pick[b] = in_free[b] & !(|in_block[b]) & in_wr_valid;
     end
   end
 

@@ -84,6 +84,7 @@ module tpb_egress
   logic rd_first_q;
   logic rd_discard_q;
   logic hold_valid_q;
+  logic hold_read_q;
   cell_t hold_cell_q;
   cell_t copy_head_q;
   logic [3:0] copy_last_count_q;
@@ -114,8 +115,9 @@ module tpb_egress
   // Only the last bit and the next pointer of the link just read are late,
   // and each passes one mux to the read request.
   assign chain_next = rd_valid_q & !link.last;
-  assign early_read = hold_valid_q ? can_walk : (due_valid & credit_ok);
-  assign early_cell = hold_valid_q ? hold_cell_q : due_head;
+  assign early_read = hold_read_q ? can_walk : (due_valid & credit_ok);
+  assign early_cell[CELL_BITS-1:INDEX_BITS] = hold_read_q ? hold_cell_q[CELL_BITS-1:INDEX_BITS] : due_head[CELL_BITS-1:INDEX_BITS];
+  assign early_cell[INDEX_BITS-1:0] = hold_valid_q ? hold_cell_q[INDEX_BITS-1:0] : due_head[INDEX_BITS-1:0];
   assign eg_rd_valid = chain_next ? can_walk : early_read;
   assign eg_rd_cell = chain_next ? link.next : early_cell;
 
@@ -151,6 +153,20 @@ module tpb_egress
       if (start) begin
         copy_discard_q <= due_discard;
       end
+    end
+  end
+
+  // Copy the hold flag for the early request
+  // The copy drives only the read valid and the bank bits, which reach the
+  // bank enables, so the rest of the flag's load stays off that path. It
+  // steps from its own state, which keeps synthesis from merging the two.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_read_q <= 1'b0;
+    end else if (chain_next & !can_walk) begin
+      hold_read_q <= 1'b1;
+    end else if (hold_read_q & can_walk) begin
+      hold_read_q <= 1'b0;
     end
   end
 

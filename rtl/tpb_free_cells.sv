@@ -41,10 +41,15 @@ module tpb_free_cells
 
   // Find the first free cell of each bank
   // The search is split into groups of 16 to keep the priority logic short.
+  // The first group is taken one-hot, each from a flat OR of the groups below
+  // it, so the index is an AND-OR and not a ripple chain ahead of a mux.
   always_comb begin
     logic [GROUPS-1:0] group_any;
+    logic [GROUPS-1:0] group_first;
+    logic [GROUPS-1:0] lower_groups;
     logic [GROUPS-1:0][3:0] group_low;
     logic [3:0] group_pick;
+    logic [3:0] low_pick;
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int g = 0; g < GROUPS; g++) begin
         group_any[g] = |bitmap_q[b][g*16 +: 16];
@@ -55,14 +60,18 @@ module tpb_free_cells
           end
         end
       end
+      for (int g = 0; g < GROUPS; g++) begin
+        lower_groups = (GROUPS'(1) << g) - GROUPS'(1);
+        group_first[g] = group_any[g] && ((group_any & lower_groups) == '0);
+      end
       group_pick = '0;
-      for (int g = GROUPS - 1; g >= 0; g--) begin
-        if (group_any[g]) begin
-          group_pick = 4'(g);
-        end
+      low_pick = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_pick = group_pick | ({4{group_first[g]}} & 4'(g));
+        low_pick = low_pick | ({4{group_first[g]}} & group_low[g]);
       end
       any_free[b] = |group_any;
-      first_free[b] = {group_pick, group_low[group_pick]};
+      first_free[b] = {group_pick, low_pick};
     end
   end
 

@@ -133,7 +133,9 @@ module tpb_rate_ctrl (
   end
 
   // Open the ports only at the partners' rate
-  always_ff @(posedge clk) begin
+  // Both copies carry keep. With keep on one alone, synthesis merged the
+  // other into it, and the stage-in copy drove every port.
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       ports_open <= 1'b0;
     end else begin
@@ -143,7 +145,7 @@ module tpb_rate_ctrl (
 
   // Keep a copy for the stage-in engine
   // The copy drives stg_rd_ready through one gate, away from the fan-out of the
-  // other units. Its block carries keep, because synthesis would merge it again.
+  // other units.
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       ports_open_stage_in <= 1'b0;
