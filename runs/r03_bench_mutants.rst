@@ -142,6 +142,32 @@ Surviving mutants
        The bench simulates about 52,000 idle cycles a second, so one such run
        would take about 2.9 hours, against the bench's 40 seconds.
 
+   * - ``tpb_enqueue.sv:819``, one propagate of the late test's carry tree
+       stuck at 1 (after the sixth timing round)
+     - The late test forms the sign of the release time less the previous
+       ``now``, and this propagate covers bit 28. It changes the result only
+       once ``now`` has bit 28 set, which takes 2\ :sup:`28` cycles after a
+       core reset, since no port or register loads the time base. The bench
+       simulates about 78,000 idle cycles a second, so one such run would take
+       about 57 minutes. With both inputs of the late test offset by
+       2\ :sup:`28` - 6144 in a scratch copy, the ``apb`` run's LATE counter
+       check fails the mutant and passes the RTL.
+
+After the sixth timing round three more mutants survived at first: the
+scheduler's step test for a step of three and of five slots, each of which
+costs one cycle at the next close, and one carry of the enqueue's far-list
+offset. The ``release`` run now ends with 35 due copies after every step size,
+which must leave on 35 consecutive cycles, and the ``staging`` run checks that
+a packet released on a 32-epoch boundary is staged before a later one. All
+three now fail:
+
+.. code-block:: text
+
+   ERROR now=10040: 35 due copies took 36 cycles with the last slot 6 ticks on
+   ERROR now=9706: 35 due copies took 36 cycles with the last slot 4 ticks on
+   ERROR now=21580: packet 929 of epoch 320 was staged at 20259, after packet 928 of epoch 335
+   PASS  mutants      29 of 30 caught, 17 of 20 in control logic
+
 Open
 ----
 

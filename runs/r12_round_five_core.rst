@@ -73,3 +73,14 @@ match with the slot in service decides the scheduler's close, and at the
 scheduler's own jump search. The sixth round (commits a7b9133 and 78c28b8)
 lets the close and the jump only select among results formed ahead, and
 registers the staging-out read credit's room test.
+
+Clock tree (stopped)
+--------------------
+
+The tree step with the flow of commit 170cf1e buffered the cloned gates'
+enables (``Inserted 139 buffers in 32 nets``) and balanced the APB registers
+with ten buffers (503 against the core's 510 ps under scan_clk). Setup repair
+after the tree started from -280 ps and had reached -90 ps after 566 rounds,
+against -1,363 ps on R10's tree before the enables were buffered. The step was
+stopped there, before hold repair, to give its cores to R13, whose tree has
+the macro clock buffers and the faster measurement as well.

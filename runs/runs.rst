@@ -120,3 +120,33 @@ measurement.
      - -
      - 103,569
      - -
+   * - R12 fifth round, core loop
+     - 8ba487c (RTL), b3ae033 (flow)
+     - clock tree stopped in setup repair
+     - -124 (placed), -90 (tree, in repair)
+     - -21 (placed)
+     - -
+     - -
+     - -
+     - 103,856
+     - -
+   * - R13 sixth round, core loop
+     - a7b9133 (RTL), d27eeda (tree hook)
+     - clock tree with hold repair
+     - -52 (placed), -113 (tree)
+     - -4.2 (placed), -5.1 (tree)
+     - 0.0
+     - -
+     - -
+     - 117,771
+     - 18,119
+   * - R15 seventh round
+     - f7673c6
+     - placement
+     - -85
+     - -6.2
+     - -
+     - -
+     - -
+     - 102,800
+     - 15,973

@@ -19,28 +19,29 @@ reserved M7 stripes as vertical lines.
 ## Targets and results
 
 Figures come from the run and commit named in each row; runs/ has the records.
-The design is not signed off: no routed layout exists yet.
+The RTL and bench figures are from commit f7673c6, the last change to the RTL
+and bench. The design is not signed off: no routed layout exists yet.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, `func400`, after placement | WNS -47 ps or better | -124 ps (TNS -21 ns) | R12, RTL 8ba487c, flow b3ae033 |
-| Setup at SS, `func400`, after the clock tree | met | -1,363 ps (one gate enable, repaired in the flow since) | R10, RTL 7972f7a, flow 50eb6cc |
+| Setup at SS, `func400`, after placement | WNS -47 ps or better | -52 ps (TNS -4.2 ns) on the sixth round's RTL; -85 ps (TNS -6.2 ns) on the seventh's | R13, a7b9133; R15, f7673c6 |
+| Setup at SS, `func400`, after the clock tree | met | -113 ps (TNS -5.1 ns) | R13, RTL a7b9133, tree hook d27eeda |
 | Setup and hold in all three modes at SS and FF, routed | met | not run | - |
-| Placed cells | about 50,000 | 103,856 | R12, RTL 8ba487c |
+| Placed cells | about 50,000 | 102,800 | R15, f7673c6 |
 | SRAM macros | 18 | 18 | R10 |
 | Utilization at the floorplan | 48% | 48.0% (die 301.1 x 291.6 um) | R10 |
 | Global route overflow | 0 | 0 in the look-ahead route of the placed design (49 before the capacity change) | R11, c7d9449 |
-| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, 7972f7a |
-| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 7972f7a |
-| Far rate at four banks | about 0.75 cells a cycle | 0.7543 | bench `staging`, 7972f7a |
-| 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, narrowest pulse 470.588 ps, 32,175 of 32,175 cells out, none repeated | rate-switch script, 7972f7a |
-| No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 7972f7a |
-| RTL coverage | 90% lines and branches | 99.45% lines, 98.69% branches | signoff coverage, 7972f7a |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | signoff mutants, 7972f7a |
-| Core skew, insertion delay at SS | 80 ps, 350 ps | 137 ps, 442 to 585 ps | R10, skew and insertion script |
-| Core skew, insertion delay at FF | 80 ps, 350 ps | 110 ps, 288 to 404 ps | R10, skew and insertion script |
-| Hold cells after the tree | as few as needed | 6,117 at the 5% limit, FF hold -46.8 ps left | R10 |
-| SLVT share | at most 32% | 4.82% after the clock tree | R10, SLVT share script |
+| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, f7673c6 |
+| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, f7673c6 |
+| Far rate at four banks | about 0.75 cells a cycle | 0.7543 | bench `staging`, f7673c6 |
+| 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, narrowest pulse 470.588 ps, 32,175 of 32,175 cells out, none repeated | rate-switch script, f7673c6 |
+| No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, f7673c6 |
+| RTL coverage | 90% lines and branches | 99.48% lines, 99.01% branches | signoff coverage, f7673c6 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | signoff mutants, f7673c6 |
+| Core skew, insertion delay at SS | 80 ps, 350 ps | 67 ps, 421 to 523 ps (macros 45 ps ahead) | R13, skew and insertion script |
+| Core skew, insertion delay at FF | 80 ps, 350 ps | 53 ps, 269 to 348 ps (macros 30 ps ahead) | R13, skew and insertion script |
+| Hold after the tree | met at FF with few cells | met at SS and FF; 3,134 cells from hold repair, 8,360 `HB` cells in all | R13 |
+| SLVT share | at most 32% | 5.25% after the clock tree | R13, SLVT share script |
 | Static IR drop per bump cell | at most 3% per rail | 1.64% VDD, 2.59% VSS on the placed grid | R10, drop per bump cell script |
 
 ## Status
@@ -61,11 +62,13 @@ Closed:
   drop per bump cell, each with a self-test that fails on a bad input.
 
 Open (signoff/pending lists each with its figure):
-- Placement timing misses the -47 ps target by 77 ps after the fifth RTL
-  timing round (runs/r12).
-- Placed cells are about twice the plan's estimate (runs/r01, runs/r10).
-- The clock tree misses its skew and insertion targets, and hold repair stops
-  at its limit of new cells (runs/r10, design review R20).
+- Placement timing misses the -47 ps target by 5 ps on the sixth round's RTL
+  (runs/r13) and by 38 ps on the seventh's (runs/r15), whose worst path runs
+  from the scheduler's slot-ahead registers to the descriptor macros' address.
+- Placed cells are about twice the plan's estimate (runs/r01, runs/r15).
+- Insertion delay at SS is 523 ps against 350 ps, and setup after the tree
+  misses by 113 ps (runs/r13, design review R20). Skew, hold and the macro
+  lead meet their targets on that tree.
 - The global route after the clock tree has not been run since its capacity
   change; the look-ahead route of the placed design no longer overflows
   (runs/r11).
@@ -74,7 +77,7 @@ Open (signoff/pending lists each with its figure):
 - The 62-descriptor reserve no longer covers every admitted packet (design
   review R23), and after a long backlog the egress can idle while a copy is
   due (bench seed 17).
-- Three mutants survive the draw; runs/r03 gives the reason for each.
+- Four mutants survive the draw; runs/r03 gives the reason for each.
 
 ## Using the repository
 
