@@ -50,4 +50,25 @@ lie within -38 ps. The worst path:
 The target of -47 ps is missed by 38 ps on this RTL, and by 5 ps on R13's.
 Registering the next slot's non-empty bit a cycle ahead, which appends can
 change, would take it off the address; that change was not made in this
-session. The clock tree of this placement was not run.
+session.
+
+Clock tree
+----------
+
+The tree step of the same commit, started at the end of the session:
+
+.. code-block:: text
+
+   cts: cells 117068
+   cts: hold_delay_cells 8147
+   cts: slvt_pct 5.1
+   cts: setup_wns_slow_ps -130.4
+   cts: setup_tns_slow_ps -7646.5
+   cts: hold_wns_fast_ps -10.2
+   cts: hold_tns_fast_ps -10.2
+
+Setup after the tree is -130 ps at SS, 45 ps worse than at placement, as on
+R13's tree. Hold repair found 9,359 failing endpoints, inserted only 134
+cells and left one endpoint at -10.2 ps at FF (RSZ-0064), so most of the 8,147
+``HB`` cells come from the repairs before it, which were not traced. The skew
+and insertion script was not run on this tree.

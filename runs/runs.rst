@@ -142,11 +142,11 @@ measurement.
      - 18,119
    * - R15 seventh round
      - f7673c6
-     - placement
-     - -85
-     - -6.2
+     - clock tree with hold repair
+     - -85 (placed), -130 (tree)
+     - -6.2 (placed), -7.6 (tree)
+     - -10.2
      - -
      - -
-     - -
-     - 102,800
-     - 15,973
+     - 117,068
+     - 18,041

@@ -40,7 +40,7 @@ and bench. The design is not signed off: no routed layout exists yet.
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | signoff mutants, f7673c6 |
 | Core skew, insertion delay at SS | 80 ps, 350 ps | 67 ps, 421 to 523 ps (macros 45 ps ahead) | R13, skew and insertion script |
 | Core skew, insertion delay at FF | 80 ps, 350 ps | 53 ps, 269 to 348 ps (macros 30 ps ahead) | R13, skew and insertion script |
-| Hold after the tree | met at FF with few cells | met at SS and FF; 3,134 cells from hold repair, 8,360 `HB` cells in all | R13 |
+| Hold after the tree | met at FF, hold cells counted | met at SS and FF; 3,134 cells from hold repair, 8,360 `HB` cells in all | R13 |
 | SLVT share | at most 32% | 5.25% after the clock tree | R13, SLVT share script |
 | Static IR drop per bump cell | at most 3% per rail | 1.64% VDD, 2.59% VSS on the placed grid | R10, drop per bump cell script |
 
