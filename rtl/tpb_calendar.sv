@@ -62,7 +62,18 @@ module tpb_calendar
   logic ahead_cleared;
   logic jump_cleared;
   logic lookup_nonempty_raw;
-  logic ahead_nonempty_raw;
+  logic ahead_nonempty_q;
+  logic [15:0] ahead_plus_group;
+  logic [15:0] ahead_plus_index;
+  logic [15:0] jump_plus_group;
+  logic [15:0] jump_plus_index;
+  logic [SLOT_BITS-1:0] ahead_plus_slot;
+  logic [SLOT_BITS-1:0] jump_plus_slot;
+  (* keep *) logic [15:0] ahead_plus_group_nonempty;
+  (* keep *) logic [15:0] jump_plus_group_nonempty;
+  logic ahead_plus_nonempty;
+  logic jump_plus_nonempty;
+  logic ahead_nonempty_next;
   logic jump_nonempty_raw;
   (* keep *) logic [15:0] jump_group_nonempty;
 
@@ -152,11 +163,9 @@ module tpb_calendar
   // reads of one array into one read behind a muxed index, which puts the
   // jump in front of it.
   always_comb begin
-    ahead_nonempty_raw = 1'b0;
     ahead_tail = '0;
     jump_tail = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      ahead_nonempty_raw = ahead_nonempty_raw | (nonempty_q[s] & ahead_group[s / 16] & ahead_index[s % 16]);
       ahead_tail = ahead_tail | (tail_q[s] & {DESC_BITS{ahead_group[s / 16] & ahead_index[s % 16]}});
       jump_tail = jump_tail | (tail_q[s] & {DESC_BITS{jump_group[s / 16] & jump_index[s % 16]}});
     end
@@ -178,13 +187,59 @@ module tpb_calendar
   assign ahead_cleared = clear_valid_q && (ahead_slot == clear_slot_q);
   assign jump_cleared = clear_valid_q && (jump_slot == clear_slot_q);
   assign lookup_nonempty = lookup_nonempty_raw && !lookup_cleared;
-  assign ahead_nonempty = ahead_nonempty_raw && !ahead_cleared;
+  assign ahead_nonempty = ahead_nonempty_q && !ahead_cleared;
   assign jump_nonempty = jump_nonempty_raw && !jump_cleared;
 
   // Match the append against those slots
   assign append_service = append_valid && (append_slot == service_slot);
   assign append_ahead = append_valid && (append_slot == ahead_slot);
   assign append_jump = append_valid && (append_slot == jump_slot);
+
+  // Look up the slots after the ahead and jump slots
+  // The next slot's non-empty bit enables a descriptor macro's read, and a
+  // 256-way select in front of the macro address missed the cycle (R15). The
+  // bit is kept in a register, loaded a cycle early from the slot that each
+  // move leads to. A move, also a realignment, makes the slot after the new
+  // slot in service the ahead slot, and the rotated selects name that slot.
+  assign ahead_plus_index = {ahead_index[14:0], ahead_index[15]};
+  assign ahead_plus_group = ahead_index[15] ? {ahead_group[14:0], ahead_group[15]} : ahead_group;
+  assign jump_plus_index = {jump_index[14:0], jump_index[15]};
+  assign jump_plus_group = jump_index[15] ? {jump_group[14:0], jump_group[15]} : jump_group;
+  assign ahead_plus_slot = ahead_slot + 8'd1;
+  assign jump_plus_slot = jump_slot + 8'd1;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      ahead_plus_group_nonempty[g] = |(nonempty_q[16 * g +: 16] & ahead_plus_index);
+      jump_plus_group_nonempty[g] = |(nonempty_q[16 * g +: 16] & jump_plus_index);
+    end
+  end
+
+  // Apply this cycle's clear and append to each candidate
+  assign ahead_plus_nonempty = (append_valid && (append_slot == ahead_plus_slot))
+                               || (|(ahead_plus_group_nonempty & ahead_plus_group)
+                                   && !(clear_valid_q && (clear_slot_q == ahead_plus_slot)));
+  assign jump_plus_nonempty = (append_valid && (append_slot == jump_plus_slot))
+                              || (|(jump_plus_group_nonempty & jump_plus_group)
+                                  && !(clear_valid_q && (clear_slot_q == jump_plus_slot)));
+
+  always_comb begin
+    if (!service_move) begin
+      ahead_nonempty_next = append_ahead || ahead_nonempty;
+    end else if (service_jump) begin
+      ahead_nonempty_next = jump_plus_nonempty;
+    end else begin
+      ahead_nonempty_next = ahead_plus_nonempty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_nonempty_q <= 1'b0;
+    end else begin
+      ahead_nonempty_q <= ahead_nonempty_next;
+    end
+  end
 
   // Keep the entry of the slot in service
   // These registers follow the non-empty bit and tail of the slot in service,
