@@ -397,3 +397,22 @@ the revised plan. Testbench runs are given by their names.
      - The specification states the alternation and its bound. No port check
        can tell the two apart, so the mutant survives (runs/r03).
      - runs/r03
+   * - R28
+     - Found at R15's tree. A unit clock gate stands one to two tree levels
+       ahead of its registers (about 155 ps at SS), and the enables that
+       followed stg_rd_valid, stg_wr_ready, m_axis_tready or the staging
+       epoch compare missed the gates' setup by up to 130 ps.
+     - Major
+     - The staging-in beat entries load from the write pointer whenever the
+       port is ready, so their gate enable comes from registers. The
+       staging-out output register and burst entries and the egress FIFO
+       entries take load enables instead of clock gates.
+     - runs/r16; the bench
+   * - R29
+     - Found at R15's placement. The next slot's non-empty bit came from a
+       256-way select of the calendar and reached the descriptor macros'
+       address through their read enables, 85 ps over the placed clock.
+     - Major
+     - The calendar keeps the bit in a register, loaded a cycle early from
+       the slot that each move of the scheduler leads to.
+     - runs/r16; the bench

@@ -896,6 +896,10 @@ The clock hooks of the flow (``flow/scripts/clock_tree.tcl`` and
    left behind it. Behind one gate, the 520 to 630 registers of a bank write
    register or an ingress entry needed a subtree of four or five levels, which
    the tree builder then matched by delaying every free branch.
+#. A register whose load follows a port's valid or ready, or a compare late
+   in the cycle, takes a load enable instead of a unit clock gate. A gate's
+   clock leads its registers by one or two tree levels, and such enables
+   missed its setup after the tree (design review R28).
 #. A trunk of ``BUFx16f`` SLVT buffers, one every 45 um at most, runs from the
    OR3 north and then across to the mean position of the core clock's
    registers. Most registers sit in the south band, so the trunk ends well

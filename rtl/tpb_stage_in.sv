@@ -133,14 +133,17 @@ module tpb_stage_in
   end
 
   // Write the beat entries in turn
-  // The entries form a ring. An entry loads only with the beat written into
-  // it, which keeps the bank grant out of its gate enable.
+  // The entries form a ring, and the entry at the write pointer is free
+  // whenever the port is ready. It loads in every such cycle, and only a beat
+  // that is pushed moves the pointer, so the gate enable comes from registers.
+  // With stg_rd_valid in the enable, the port missed the gate's early clock
+  // after the clock tree (R15).
   for (genvar i = 0; i < BEAT_DEPTH; i++) begin : entries
     logic [DATA_BITS-1:0] data_q;
     logic last_q;
     stage_desc_t desc_q;
 
-    assign beat_load[i] = beat_push && (beat_write_q == 1'(i));
+    assign beat_load[i] = ready_q && (beat_write_q == 1'(i));
 
     tpb_clock_gate u_gate_beat (
       .clk(clk),

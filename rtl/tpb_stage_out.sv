@@ -149,7 +149,6 @@ module tpb_stage_out
   logic burst_tail;
   burst_t burst_new;
   logic [1:0] burst_load;
-  logic [1:0] burst_clock;
   logic burst_push;
   logic burst_pop;
 
@@ -217,7 +216,6 @@ module tpb_stage_out
   logic [DATA_BITS-1:0] out_data_next;
   logic out_last_next;
   cell_t out_cell_next;
-  logic out_clock;
   logic beat_accepted;
   logic burst_end;
   logic burst_end_q;
@@ -512,19 +510,16 @@ module tpb_stage_out
     end
   end
 
-  // Gate each burst entry
+  // Load each burst entry
+  // A load enable stands in for a clock gate, because the push follows the
+  // epoch compare late in the cycle and a gate's clock arrives early (R15).
   for (genvar i = 0; i < 2; i++) begin : bursts
     burst_t entry_q;
 
-    tpb_clock_gate u_gate_entry (
-      .clk(clk),
-      .enable(burst_load[i]),
-      .test_enable(scan_en),
-      .gated_clock(burst_clock[i])
-    );
-
-    always_ff @(posedge burst_clock[i]) begin
-      entry_q <= burst_new;
+    always_ff @(posedge clk) begin
+      if (burst_load[i]) begin
+        entry_q <= burst_new;
+      end
     end
 
     assign burst_q[i] = entry_q;
@@ -691,17 +686,15 @@ module tpb_stage_out
     end
   end
 
-  // Gate the output register
-  tpb_clock_gate u_gate_out (
-    .clk(clk),
-    .enable(out_load),
-    .test_enable(scan_en),
-    .gated_clock(out_clock)
-  );
-
-  always_ff @(posedge out_clock) begin
-    out_data_q <= out_data_next;
-    out_cell_q <= out_cell_next;
+  // Load the output register
+  // The register takes a load enable instead of a clock gate. The enable
+  // follows stg_wr_ready, and a gate's clock arrives too early for a port
+  // (R15).
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_data_q <= out_data_next;
+      out_cell_q <= out_cell_next;
+    end
   end
 
   // Gate each skid entry
