@@ -106,9 +106,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP = 45
 # Each unit gate is cloned so that no gate drives more than this many
-# registers, which keeps the gated branches as shallow as the free ones.
-export CLOCK_GATE_SINKS = 32
+# registers, spread over no more than this half-perimeter in um, and each
+# drives its group without a buffer.
+export CLOCK_GATE_SINKS = 16
+export CLOCK_GATE_SPAN = 20
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CLOCK_SWITCH_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CLOCK_SWITCH_OR_CELL = OR3x4_ASAP7_75t_SL
+export CLOCK_PORT_CELL = BUFx12f_ASAP7_75t_SL
 # Each macro has a clock buffer of its own, fed from the tree net within reach
 # whose arrival is the lead ahead of the registers' mean (design review R13);
 # the buffer's delay is a first guess in ps, which the hook then corrects.

@@ -1,12 +1,9 @@
 # Unit clock gate clones
 
 # Split a list of sink pins at the median of the longer side
-# Each group ends with at most the given number of pins, so one gate can drive
-# the group directly as a leaf.
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# Each group ends with at most the given number of pins within the given
+# half-perimeter, so one gate can drive the group directly as a leaf.
+proc split_sinks {sinks limit span} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -16,6 +13,9 @@ proc split_sinks {sinks limit} {
   }
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $span_x + $span_y <= $span)} {
+    return [list $sinks]
+  }
   set keyed {}
   foreach sink $sinks x $xs y $ys {
     lappend keyed [list [expr {$span_x >= $span_y ? $x : $y}] $sink]
@@ -25,18 +25,21 @@ proc split_sinks {sinks limit} {
     lappend sorted [lindex $pair 1]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
-# Clone each large unit gate next to its registers
+# Clone each unit gate next to its registers
 # A unit gate drives up to 630 registers spread over a bank column or a unit.
 # Behind one gate they need a subtree of four or five levels, which the tree
 # builder then balances by delaying every free branch. A clone for each group
 # of registers drives them directly, like a leaf buffer, and takes the same
-# clock and enable as the gate it copies.
+# clock and enable as the gate it copies. The tree builder is given only the
+# core and APB clock nets, so no subtree is grown behind a gate.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set limit $::env(CLOCK_GATE_SINKS)
+set span [expr {round($::env(CLOCK_GATE_SPAN) * $dbu)}]
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set gates {}
 foreach inst [$block getInsts] {
@@ -53,10 +56,7 @@ foreach gate $gates {
       lappend sinks $iterm
     }
   }
-  set groups [split_sinks $sinks $limit]
-  if {[llength $groups] < 2} {
-    continue
-  }
+  set groups [split_sinks $sinks $limit $span]
 
   # Keep the gate for the first group and clone it for the rest
   # Every copy is the stronger gate cell, since it drives its registers

@@ -31,11 +31,21 @@ set switch_cells {
   u_clock_switch.u_apb_gate_scan.u_cell
   u_clock_switch.u_apb_or.two_inputs.u_cell
 }
+# The core's branch gates and OR3 take the stronger SLVT cells, which took
+# about 40 ps off the insertion delay of a trial tree.
+set strong_cells [dict create \
+  u_clock_switch.u_gate_hi.u_cell $::env(CLOCK_SWITCH_GATE_CELL) \
+  u_clock_switch.u_gate_lo.u_cell $::env(CLOCK_SWITCH_GATE_CELL) \
+  u_clock_switch.u_gate_scan.u_cell $::env(CLOCK_SWITCH_GATE_CELL) \
+  u_clock_switch.u_core_or.three_inputs.u_cell $::env(CLOCK_SWITCH_OR_CELL)]
 set x [expr {$pin_x - 4.0}]
 foreach name $switch_cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 980 "clock switch cell $name not found"
+  }
+  if {[dict exists $strong_cells $name]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $strong_cells $name]]
   }
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($row_y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -116,3 +126,25 @@ create_ndr -name clock_trunk -spacing *2 -width *2
 foreach net $::clock_trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
+
+# Buffer each clock port
+# A buffer of its own just inside each clock pin drives the pin's few sinks,
+# because the tree builder is not given the port nets and would otherwise
+# add two levels there.
+set port_cell $::env(CLOCK_PORT_CELL)
+foreach name $pins {
+  set bterm [$block findBTerm $name]
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$core yMin] / double($dbu) + 1.0}]]
+  set buffer [insert_buffer -buffer_cell $port_cell -net [[$bterm getNet] getName] -location $location \
+    -buffer_name clock_port -net_name ${name}_buffered]
+  [$block findInst [get_full_name $buffer]] setPlacementStatus PLACED
+}
+
+# Give the tree builder the core and APB clock nets only
+# The trunk and the port buffers stay as built, and each unit gate drives its
+# registers directly.
+set apb_or [$block findInst u_clock_switch.u_apb_or.two_inputs.u_cell]
+set tree_nets [list core_clock_tree [[[$apb_or findITerm Y] getNet] getName]]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
+puts "clock: tree nets $tree_nets"
