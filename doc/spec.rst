@@ -889,31 +889,31 @@ The clock hooks of the flow (``flow/scripts/clock_tree.tcl`` and
 #. The three branch gates and the OR3, and the APB domain's two gates and OR2,
    are placed in one row 2 um inside the core, just north of the four clock
    pins in the middle of the south edge.
-#. Each unit clock gate that drives more than 32 registers is cloned, and the
-   registers are split by halving their spread until no group is larger than
-   32. Each clone (``ICGx4``, SLVT) takes the gate's clock, enable and test
-   enable and stands at the middle of its group, so only a small subtree is
-   left behind it. Behind one gate, the 520 to 630 registers of a bank write
-   register or an ingress entry needed a subtree of four or five levels, which
-   the tree builder then matched by delaying every free branch.
-#. A register whose load follows a port's valid or ready, or a compare late
-   in the cycle, takes a load enable instead of a unit clock gate. A gate's
-   clock leads its registers by one or two tree levels, and such enables
-   missed its setup after the tree (design review R28).
+#. Each unit clock gate is cloned, and its registers are split by halving
+   their spread until no group has more than 16 registers or a half-perimeter
+   over 20 um. Each clone (``ICGx4``, SLVT) takes the gate's clock, enable and
+   test enable, stands at the middle of its group and drives it without a
+   buffer. Behind one gate, the 520 to 630 registers of a bank write register
+   or an ingress entry needed a subtree of four or five levels, which the tree
+   builder then matched by delaying every free branch, and the gates stood
+   about 155 ps ahead of the registers (R15).
 #. A trunk of ``BUFx16f`` SLVT buffers, one every 45 um at most, runs from the
    OR3 north and then across to the mean position of the core clock's
    registers. Most registers sit in the south band, so the trunk ends well
    south of the macro array's center (about 70 um north of the pins). The
    trunk nets carry a rule of double width and spacing.
-#. The tree builder grows an SLVT tree (``BUFx4`` to ``BUFx12f``) below the
-   trunk, through the unit clock gates, and balances the gated branches
-   against the free ones. Clock nets are routed on M4 to M7. Held to M5 and
-   M6, the tree's 3,700 leaf nets overflowed those two layers in global
-   routing, which did not settle.
+#. The three branch gates and the OR3 are ``ICGx4`` and ``OR3x4`` in SLVT,
+   and each clock port drives its few sinks through a ``BUFx12f`` of its own.
+#. The tree builder grows an SLVT tree (``BUFx4`` to ``BUFx12f``) on the core
+   clock below the trunk and on the APB clock, and on no other net, so the
+   unit gate clones are its leaves. Clock nets are routed on M4 to M7. Held
+   to M5 and M6, the tree's 3,700 leaf nets overflowed those two layers in
+   global routing, which did not settle.
 #. The macros' clock pins are taken off the core clock before the tree is
-   built, and afterwards each joins the input net of the nearest ungated leaf
-   buffer. A macro is then clocked about one leaf-buffer delay ahead of the
-   registers near it (design review R13).
+   built. Afterwards each macro gets a ``BUFx8`` clock buffer of its own,
+   fed from the tree net whose arrival lies about 40 ps ahead of the
+   registers' mean, and the choice is corrected once by measurement (design
+   review R13, R26).
 #. Timing is read again with the built tree (the port budgets follow its mean
    arrival), setup is repaired on the worst endpoint only while the RTL misses
    its clock, and hold is repaired with a 10 ps margin, with the ``HB*`` delay
@@ -921,6 +921,11 @@ The clock hooks of the flow (``flow/scripts/clock_tree.tcl`` and
 
 The tree builder skips a net whose driver is one of its own buffers, so the
 trunk uses a cell that is not in the tree's buffer list.
+
+A unit clock gate is clocked ahead of its registers, so its enable has less
+time than a register's input. A register whose load follows a port's valid
+or ready, or a compare late in the cycle, therefore takes a load enable
+instead of a clock gate (design review R28).
 
 Power and IR drop
 =================
