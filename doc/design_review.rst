@@ -403,11 +403,14 @@ the revised plan. Testbench runs are given by their names.
        followed stg_rd_valid, stg_wr_ready, m_axis_tready or the staging
        epoch compare missed the gates' setup by up to 130 ps.
      - Major
-     - The staging-in beat entries load from the write pointer whenever the
-       port is ready, so their gate enable comes from registers. The
-       staging-out output register and burst entries and the egress FIFO
-       entries take load enables instead of clock gates.
-     - runs/r16; the bench
+     - The unit gates drive their registers directly, so they lead them by
+       about 30 ps instead of 155. The staging-in beat entries load from the
+       write pointer whenever the port is ready, so their gate enable comes
+       from registers, and the staging-out burst entries take a load enable.
+       Load enables on the staging-out output register and the egress FIFO
+       were tried and taken back, because a 500-way select behind a port's
+       ready missed the placed clock by 106 ps (R17).
+     - runs/r17; the bench
    * - R29
      - Found at R15's placement. The next slot's non-empty bit came from a
        256-way select of the calendar and reached the descriptor macros'
@@ -415,4 +418,4 @@ the revised plan. Testbench runs are given by their names.
      - Major
      - The calendar keeps the bit in a register, loaded a cycle early from
        the slot that each move of the scheduler leads to.
-     - runs/r16; the bench
+     - runs/r17; the bench

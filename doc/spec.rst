@@ -923,9 +923,9 @@ The tree builder skips a net whose driver is one of its own buffers, so the
 trunk uses a cell that is not in the tree's buffer list.
 
 A unit clock gate is clocked ahead of its registers, so its enable has less
-time than a register's input. A register whose load follows a port's valid
-or ready, or a compare late in the cycle, therefore takes a load enable
-instead of a clock gate (design review R28).
+time than a register's input. An enable is therefore formed from registers
+where the function allows it, as for the staging-in beat entries, which load
+at the write pointer whenever the port is ready (design review R28).
 
 Power and IR drop
 =================

@@ -42,7 +42,7 @@ FLOORPLAN_HASH := $(shell $(FLOW_HASH) --sections "Floorplan;Routing layers" --p
   --files $(addprefix $(FLOW_SCRIPTS)/,outline.tcl scan_swap.tcl macro_place.tcl lanes.tcl lane_blockages.tcl pdn.tcl))
 GPLACE_HASH := $(shell $(FLOW_HASH) --sections "Pins;Placement" --previous $(FLOORPLAN_HASH) \
   --files $(addprefix $(FLOW_SCRIPTS)/,pins.tcl scan_stitch.tcl place_dont_use.tcl supply_connect.tcl))
-PLACE_HASH := $(shell $(FLOW_HASH) --previous $(GPLACE_HASH) --files $(FLOW_SCRIPTS)/stage_report.tcl)
+PLACE_HASH := $(shell $(FLOW_HASH) --previous $(GPLACE_HASH) --files $(FLOW_SCRIPTS)/stage_report.tcl $(FLOW_SCRIPTS)/place_repair.tcl)
 GROUTE_HASH := $(shell $(FLOW_HASH) --sections "Global route" --previous $(PLACE_HASH) \
   --files $(FLOW_SCRIPTS)/groute.tcl $(FLOW_SCRIPTS)/groute_images.tcl)
 CTS_HASH := $(shell $(FLOW_HASH) --sections "Clock tree" --previous $(PLACE_HASH) \

@@ -101,6 +101,7 @@ module tpb_egress
   logic [FIFO_DEPTH:0] fifo_filled;
   logic [FIFO_DEPTH-1:0] fifo_fill;
   logic [FIFO_DEPTH-1:0] fifo_load;
+  logic [FIFO_DEPTH-1:0] fifo_clock;
 
   assign link = link_t'(eg_rd_link);
 
@@ -281,16 +282,19 @@ module tpb_egress
     end
   end
 
-  // Load each FIFO entry
-  // Load enables stand in for clock gates, because each load follows
-  // m_axis_tready and a gate's clock arrives too early for a port (R15).
+  // Gate each FIFO entry
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : entries
     logic [BEAT_BITS-1:0] entry_q;
 
-    always_ff @(posedge clk) begin
-      if (fifo_load[i]) begin
-        entry_q <= fifo_beat_next[i];
-      end
+    tpb_clock_gate u_gate_fifo (
+      .clk(clk),
+      .enable(fifo_load[i]),
+      .test_enable(scan_en),
+      .gated_clock(fifo_clock[i])
+    );
+
+    always_ff @(posedge fifo_clock[i]) begin
+      entry_q <= fifo_beat_next[i];
     end
 
     assign fifo_beat_q[i] = entry_q;

@@ -210,6 +210,7 @@ module tpb_stage_out
   (* keep *) logic last_waiting;
   logic out_free;
   logic out_load;
+  logic out_clock;
   logic skid_pop;
   logic [SKID_DEPTH-1:0] skid_load;
   logic [SKID_DEPTH-1:0] skid_clock;
@@ -686,15 +687,17 @@ module tpb_stage_out
     end
   end
 
-  // Load the output register
-  // The register takes a load enable instead of a clock gate. The enable
-  // follows stg_wr_ready, and a gate's clock arrives too early for a port
-  // (R15).
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data_q <= out_data_next;
-      out_cell_q <= out_cell_next;
-    end
+  // Gate the output register
+  tpb_clock_gate u_gate_out (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(scan_en),
+    .gated_clock(out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_data_q <= out_data_next;
+    out_cell_q <= out_cell_next;
   end
 
   // Gate each skid entry
