@@ -150,3 +150,13 @@ measurement.
      - -
      - 117,068
      - 18,041
+   * - R17 port loads off the gates
+     - 98d4d16
+     - placement
+     - -106
+     - -73
+     - -
+     - -
+     - -
+     - 106,873
+     - 16,347
