@@ -129,7 +129,7 @@ export CLOCK_BALANCE_STEP = 20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export CTS_SETUP_REPAIR = 1
-export CTS_SETUP_TNS_PERCENT = 0
+export CTS_SETUP_TNS_PERCENT = 100
 export CTS_HOLD_BUFFER_PERCENT = 5
 
 # Global route
@@ -147,8 +147,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TEAM_SCRIPTS)/route_layers.tcl
 # leaf nets of the tree overflowed those layers and the router did not
 # settle, so only the trunk keeps its wide rule.
 export CLOCK_ROUTING_LAYERS = M4-M7
-# Repair after the global route is left out while setup misses by hundreds of
-# picoseconds, because the router then stops on a far-missed clock (DRT-9419).
+# Repair after the global route is left out, since setup is repaired on every
+# endpoint in placement and after the tree, and each incremental round at
+# this size costs a global route.
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -251,8 +251,9 @@ repair_design -verbose
 estimate_parasitics -placement
 
 # Repair setup on the worst paths, then hold
-# Setup repair is held to the worst endpoint, and can be left out, while the
-# RTL still misses its clock by hundreds of picoseconds. Hold repair stops at a
+# Setup repair covers the share of failing endpoints that the settings give,
+# and can be left out while the RTL misses its clock by hundreds of
+# picoseconds. Hold repair stops at a
 # share of new buffers, so that a poor tree shows as misses rather than as
 # tens of thousands of delay cells, and it may not take setup slack, so that a
 # hold miss on a path that also misses setup stays in sight.
