@@ -7,7 +7,7 @@
 source [file join [file dirname [info script]] place_dont_use.tcl]
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
