@@ -160,3 +160,13 @@ measurement.
      - -
      - 106,873
      - 16,347
+   * - R18 placement with setup repair
+     - 8d16fa5 (RTL), e7d5647 (flow)
+     - placement
+     - 0.0 (-59 before repair)
+     - 0.0 (-7.6 before repair)
+     - -
+     - -
+     - -
+     - 103,716
+     - 16,077
