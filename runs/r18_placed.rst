@@ -45,8 +45,8 @@ on every failing endpoint. Four threads, ``make place``.
 Until R17 the placed figures were read straight after detailed placement,
 with no timing repair but the placer's own sizing. The repair step closed the
 last 59 ps with 78 swaps to a faster threshold flavor and 12 upsized cells, and
-no new buffer. Placed WNS at SS in ``func400`` meets the -47 ps target, and
-also without the repair step it came within 12 ps of it. The worst paths
+no new buffer. Placed WNS at SS in ``func400`` meets the -47 ps target. Without
+the repair step it would miss the target by 12 ps. The worst paths
 before the repair were the scheduler's lookahead into the calendar (the
 tail of the slot in service and the macro's read address), as in R17.
 
