@@ -409,8 +409,12 @@ the revised plan. Testbench runs are given by their names.
        from registers, and the staging-out burst entries take a load enable.
        Load enables on the staging-out output register and the egress FIFO
        were tried and taken back, because a 500-way select behind a port's
-       ready missed the placed clock by 106 ps (R17).
-     - runs/r17; the bench
+       ready missed the placed clock by 106 ps (R17). The staging-out output
+       register and its skid entries became a ring of three entries shown at
+       the port through a select on a registered read pointer, so
+       stg_wr_ready reaches no gate enable (it missed by 93 ps at R18's
+       tree).
+     - runs/r17, runs/r18; the bench
    * - R29
      - Found at R15's placement. The next slot's non-empty bit came from a
        256-way select of the calendar and reached the descriptor macros'

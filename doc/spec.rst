@@ -925,7 +925,10 @@ trunk uses a cell that is not in the tree's buffer list.
 A unit clock gate is clocked ahead of its registers, so its enable has less
 time than a register's input. An enable is therefore formed from registers
 where the function allows it, as for the staging-in beat entries, which load
-at the write pointer whenever the port is ready (design review R28).
+at the write pointer whenever the port is ready. The staging-out beats wait in
+a ring of three entries, and the write channel shows the entry at the read
+pointer through a select, so stg_wr_ready moves only the pointer and the
+flags (design review R28).
 
 Power and IR drop
 =================

@@ -70,7 +70,9 @@ module tpb_stage_out
   output logic ev_far_out
 );
 
-  localparam int SKID_DEPTH = 2;
+  localparam int RING_DEPTH = 3;
+  localparam int READ_COPIES = 4;
+  localparam int SLICE_BITS = DATA_BITS / READ_COPIES;
   localparam int BEAT_SLOTS = 3;
   localparam int TAKE_AHEAD = 9;
   localparam int HALF_BITS = TIME_BITS / 2;
@@ -190,33 +192,22 @@ module tpb_stage_out
 
   logic out_valid_q;
   logic port_valid_q;
-  logic [DATA_BITS-1:0] out_data_q;
-  logic out_last_q;
-  cell_t out_cell_q;
-  logic [DATA_BITS-1:0] skid_data_q [SKID_DEPTH];
-  logic [SKID_DEPTH-1:0] skid_last_q;
-  cell_t skid_cell_q [SKID_DEPTH];
-  logic [1:0] skid_count_q;
-  logic skid_read_q;
-  logic skid_write_q;
-  logic skid_empty_q;
+  logic [DATA_BITS-1:0] out_data;
+  logic out_last;
+  cell_t out_cell;
+  logic [DATA_BITS-1:0] ring_data_q [RING_DEPTH];
+  logic [RING_DEPTH-1:0] ring_last_q;
+  cell_t ring_cell_q [RING_DEPTH];
+  logic [1:0] ring_count_q;
+  logic [RING_DEPTH-1:0] ring_read_q;
+  logic [RING_DEPTH-1:0] ring_write_q;
+  logic [RING_DEPTH-1:0] ring_load;
+  logic [RING_DEPTH-1:0] ring_clock;
+  logic beat_queued;
   (* keep *) logic load_ready;
   (* keep *) logic load_waiting;
   (* keep *) logic [1:0] count_ready;
   (* keep *) logic [1:0] count_waiting;
-  (* keep *) logic write_ready;
-  (* keep *) logic write_waiting;
-  (* keep *) logic last_ready;
-  (* keep *) logic last_waiting;
-  logic out_free;
-  logic out_load;
-  logic out_clock;
-  logic skid_pop;
-  logic [SKID_DEPTH-1:0] skid_load;
-  logic [SKID_DEPTH-1:0] skid_clock;
-  logic [DATA_BITS-1:0] out_data_next;
-  logic out_last_next;
-  cell_t out_cell_next;
   logic beat_accepted;
   logic burst_end;
   logic burst_end_q;
@@ -589,8 +580,8 @@ module tpb_stage_out
   // Register the room for another read
   // The slots in use change by the read granted and the beat accepted, so the
   // late grant and ready only pick between four room flags formed ahead.
-  assign beats_held = 3'(flight_q) + 3'(skid_count_q) + 3'(out_valid_q);
-  assign beats_ready = 3'(flight_q) + 3'(skid_count_q);
+  assign beats_held = 3'(flight_q) + 3'(ring_count_q);
+  assign beats_ready = 3'(flight_q) + 3'(ring_count_q) - 3'(out_valid_q);
   assign room_ready_granted = (beats_ready + 3'd1) < 3'(BEAT_SLOTS);
   assign room_ready_held = beats_ready < 3'(BEAT_SLOTS);
   assign room_waiting_granted = (beats_held + 3'd1) < 3'(BEAT_SLOTS);
@@ -613,52 +604,46 @@ module tpb_stage_out
     left_q <= so_rd_grant ? left_granted : left_held;
   end
 
-  // Move beats through the skid ring to the output
-  // Every arriving beat is written at the write pointer, whether or not it goes
-  // straight to the output, so the entry enables and the data selects come from
-  // registers. The late stg_wr_ready reaches only the output gate, the valid
-  // flags and the pointers.
+  // Hold the beats for the write channel in a ring
+  // Every arriving beat is written at the write pointer, and the port shows
+  // the entry at the read pointer through a select. The entry enables come
+  // from registers, so the late stg_wr_ready reaches only the read pointer,
+  // the count and the valid flags. An output register loaded on the ready
+  // put the port's ready in front of clock gates that are clocked ahead of
+  // the registers, and missed setup by 93 ps after the tree (R18).
   assign beat_accepted = out_valid_q && stg_wr_ready;
-  assign burst_end = beat_accepted && out_last_q;
-  assign out_free = !out_valid_q || stg_wr_ready;
-  assign out_load = out_free && ports_open && (!skid_empty_q || flight_q);
-  assign skid_pop = out_load && !skid_empty_q;
+  assign burst_end = beat_accepted && out_last;
+  assign beat_queued = ring_count_q > 2'(out_valid_q);
 
   always_comb begin
-    for (int i = 0; i < SKID_DEPTH; i++) begin
-      skid_load[i] = flight_q && (skid_write_q == 1'(i));
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      ring_load[i] = flight_q && ring_write_q[i];
     end
   end
 
   // Form the ring state for both values of the ready
   // The ready port has half the period as budget, so it only picks between
   // two kept results in front of the registers.
-  assign load_ready = ports_open && (!skid_empty_q || flight_q);
-  assign load_waiting = !out_valid_q && load_ready;
-  assign count_ready = skid_count_q - 2'(load_ready && !skid_empty_q) + 2'(flight_q && !(load_ready && skid_empty_q));
-  assign count_waiting = skid_count_q - 2'(load_waiting && !skid_empty_q) + 2'(flight_q && !(load_waiting && skid_empty_q));
-  assign write_ready = skid_write_q ^ (flight_q && !(load_ready && skid_empty_q));
-  assign write_waiting = skid_write_q ^ (flight_q && !(load_waiting && skid_empty_q));
-  assign last_ready = load_ready && out_last_next;
-  assign last_waiting = load_waiting ? out_last_next : out_last_q;
+  assign load_ready = ports_open && (beat_queued || flight_q);
+  assign load_waiting = out_valid_q || load_ready;
+  assign count_ready = ring_count_q + 2'(flight_q) - 2'(out_valid_q);
+  assign count_waiting = ring_count_q + 2'(flight_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
-      out_last_q <= 1'b0;
-      skid_count_q <= '0;
-      skid_empty_q <= 1'b1;
-      skid_read_q <= 1'b0;
-      skid_write_q <= 1'b0;
+      ring_count_q <= '0;
+      ring_read_q <= RING_DEPTH'(1);
+      ring_write_q <= RING_DEPTH'(1);
     end else begin
-      out_valid_q <= stg_wr_ready ? load_ready : (out_valid_q || load_waiting);
-      out_last_q <= stg_wr_ready ? last_ready : last_waiting;
-      skid_count_q <= stg_wr_ready ? count_ready : count_waiting;
-      skid_empty_q <= stg_wr_ready ? (count_ready == 2'd0) : (count_waiting == 2'd0);
-      if (skid_pop) begin
-        skid_read_q <= !skid_read_q;
+      out_valid_q <= stg_wr_ready ? load_ready : load_waiting;
+      ring_count_q <= stg_wr_ready ? count_ready : count_waiting;
+      if (beat_accepted) begin
+        ring_read_q <= {ring_read_q[RING_DEPTH-2:0], ring_read_q[RING_DEPTH-1]};
       end
-      skid_write_q <= stg_wr_ready ? write_ready : write_waiting;
+      if (flight_q) begin
+        ring_write_q <= {ring_write_q[RING_DEPTH-2:0], ring_write_q[RING_DEPTH-1]};
+      end
     end
   end
 
@@ -670,63 +655,77 @@ module tpb_stage_out
     if (!rst_n) begin
       port_valid_q <= 1'b0;
     end else begin
-      port_valid_q <= stg_wr_ready ? load_ready : (out_valid_q || load_waiting);
+      port_valid_q <= stg_wr_ready ? load_ready : load_waiting;
     end
   end
 
-  // Select the next output beat
+  // Copy the read pointer for each slice of the data select
+  // Each copy is kept from merging and drives a quarter of the 512 selects.
+  for (genvar k = 0; k < READ_COPIES; k++) begin : read_copies
+    logic [RING_DEPTH-1:0] pointer_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer_q <= RING_DEPTH'(1);
+      end else if (beat_accepted) begin
+        pointer_q <= {pointer_q[RING_DEPTH-2:0], pointer_q[RING_DEPTH-1]};
+      end
+    end
+
+    always_comb begin
+      out_data[k*SLICE_BITS +: SLICE_BITS] = '0;
+      for (int i = 0; i < RING_DEPTH; i++) begin
+        out_data[k*SLICE_BITS +: SLICE_BITS] = out_data[k*SLICE_BITS +: SLICE_BITS]
+                                               | (ring_data_q[i][k*SLICE_BITS +: SLICE_BITS] & {SLICE_BITS{pointer_q[i]}});
+      end
+    end
+  end
+
+  // Select the beat's side bands
   always_comb begin
-    if (skid_empty_q) begin
-      out_data_next = so_rd_data;
-      out_last_next = flight_last_q;
-      out_cell_next = flight_cell_q;
-    end else begin
-      out_data_next = skid_data_q[skid_read_q];
-      out_last_next = skid_last_q[skid_read_q];
-      out_cell_next = skid_cell_q[skid_read_q];
+    out_last = 1'b0;
+    out_cell = '0;
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      out_last = out_last | (ring_last_q[i] & ring_read_q[i]);
+      out_cell = out_cell | (ring_cell_q[i] & {CELL_BITS{ring_read_q[i]}});
     end
   end
 
-  // Gate the output register
-  tpb_clock_gate u_gate_out (
-    .clk(clk),
-    .enable(out_load),
-    .test_enable(scan_en),
-    .gated_clock(out_clock)
-  );
-
-  always_ff @(posedge out_clock) begin
-    out_data_q <= out_data_next;
-    out_cell_q <= out_cell_next;
-  end
-
-  // Gate each skid entry
-  for (genvar i = 0; i < SKID_DEPTH; i++) begin : entries
+  // Gate each ring entry
+  // The last flags reset, so that the port's last is known before the first
+  // beat.
+  for (genvar i = 0; i < RING_DEPTH; i++) begin : entries
     logic [DATA_BITS-1:0] data_q;
-    logic last_q;
     cell_t cell_q;
 
-    tpb_clock_gate u_gate_skid (
+    tpb_clock_gate u_gate_ring (
       .clk(clk),
-      .enable(skid_load[i]),
+      .enable(ring_load[i]),
       .test_enable(scan_en),
-      .gated_clock(skid_clock[i])
+      .gated_clock(ring_clock[i])
     );
 
-    always_ff @(posedge skid_clock[i]) begin
+    always_ff @(posedge ring_clock[i]) begin
       data_q <= so_rd_data;
-      last_q <= flight_last_q;
       cell_q <= flight_cell_q;
     end
 
-    assign skid_data_q[i] = data_q;
-    assign skid_last_q[i] = last_q;
-    assign skid_cell_q[i] = cell_q;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ring_last_q[i] <= 1'b0;
+      end else if (ring_load[i]) begin
+        ring_last_q[i] <= flight_last_q;
+      end
+    end
+
+    assign ring_data_q[i] = data_q;
+    assign ring_cell_q[i] = cell_q;
   end
 
   assign stg_wr_valid = port_valid_q;
-  assign stg_wr_data = out_data_q;
-  assign stg_wr_last = out_last_q;
+  assign stg_wr_data = out_data;
+  assign stg_wr_last = out_last;
   assign stg_wr_desc = channel_desc_q;
   assign stg_wr_epoch = channel_epoch_q;
 
@@ -746,7 +745,7 @@ module tpb_stage_out
   end
 
   always_ff @(posedge clk) begin
-    so_free_cell_q <= out_cell_q;
+    so_free_cell_q <= out_cell;
   end
 
   assign so_free_valid = so_free_valid_q;
