@@ -138,7 +138,27 @@ foreach name $pins {
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$core yMin] / double($dbu) + 1.0}]]
   set buffer [insert_buffer -buffer_cell $port_cell -net [[$bterm getNet] getName] -location $location \
     -buffer_name clock_port -net_name ${name}_buffered]
-  [$block findInst [get_full_name $buffer]] setPlacementStatus PLACED
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  $buffer_inst setPlacementStatus PLACED
+
+  # Gather the port's registers by the buffer
+  # The switch's enables and synchronizers are clocked straight from the
+  # port, and placed where their logic pulled them they gave the net 190 ps
+  # of slew at FF (R18). They move into the rows just north of the switch,
+  # and the detailed placement after the tree legalizes them.
+  set column 0
+  foreach iterm [[[$buffer_inst findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [lsearch $switch_cells [$inst getName]] >= 0} {
+      continue
+    }
+    set x [expr {[lindex $location 0] - 3.0 + 1.5 * ($column % 5)}]
+    set y [expr {$row_y + 1.0 + 0.6 * ($column / 5)}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr column
+  }
+  puts "clock: $column registers of $name gathered by its buffer"
 }
 
 # Give the tree builder the core and APB clock nets only
