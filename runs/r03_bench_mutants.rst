@@ -153,6 +153,13 @@ Surviving mutants
        2\ :sup:`28` - 6144 in a scratch copy, the ``apb`` run's LATE counter
        check fails the mutant and passes the RTL.
 
+The draw numbers the mutants afresh when the RTL changes. In the draw of commit
+e82a413 the survivors are 18 (the descriptor macro enable), 93 (the write
+register alternation), 104 (bit 29 of the lookahead tick) and 105 (the late
+test's propagate at ``tpb_enqueue.sv:819``), the same four lines as above,
+with 29 of 30 and 17 of 20 caught, coverage at 99.49% of lines and 99.02% of
+branches.
+
 After the sixth timing round three more mutants survived at first: the
 scheduler's step test for a step of three and of five slots, each of which
 costs one cycle at the next close, and one carry of the enqueue's far-list
