@@ -162,11 +162,21 @@ measurement.
      - 16,347
    * - R18 placement with setup repair
      - 8d16fa5 (RTL), e7d5647 (flow)
+     - detailed route, stopped
+     - 0.0 (placed, -59 before repair), -92.7 (tree)
+     - 0.0 (placed), -2.8 (tree)
+     - -55.0
+     - 0 (after the tree)
+     - 60,982 (first pass)
+     - 114,888
+     - 17,795
+   * - R19 staging-out ring
+     - e82a413 (RTL), e7d5647 (flow)
      - placement
-     - 0.0 (-59 before repair)
-     - 0.0 (-7.6 before repair)
+     - -0.4 (-59 before repair)
+     - -0.0004 (-5.8 before repair)
      - -
      - -
      - -
-     - 103,716
-     - 16,077
+     - 103,279
+     - 16,084
