@@ -19,29 +19,29 @@ reserved M7 stripes as vertical lines.
 ## Targets and results
 
 Figures come from the run and commit named in each row; runs/ has the records.
-The RTL and bench figures are from commit f7673c6, the last change to the RTL
-and bench. The design is not signed off: no routed layout exists yet.
+The RTL and bench figures are from commit e82a413, the last change to the RTL.
+The design is not signed off: no routed layout exists yet.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, `func400`, after placement | WNS -47 ps or better | -52 ps (TNS -4.2 ns) on the sixth round's RTL; -85 ps (TNS -6.2 ns) on the seventh's | R13, a7b9133; R15, f7673c6 |
-| Setup at SS, `func400`, after the clock tree | met | -113 ps (TNS -5.1 ns) | R13, RTL a7b9133, tree hook d27eeda |
+| Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.4 ps (TNS -0.4 ps), -58.5 ps before the placement's repair step | R19, e82a413 |
+| Setup at SS, `func400`, after the clock tree | met | -92.7 ps (TNS -2.8 ns) at 41 gate clones behind `stg_wr_ready`, which e82a413 removes; every other endpoint within -5 ps | R18, 8d16fa5, flow d80be08 |
 | Setup and hold in all three modes at SS and FF, routed | met | not run | - |
-| Placed cells | about 50,000 | 102,800 | R15, f7673c6 |
+| Placed cells | about 50,000 | 103,279 | R19, e82a413 |
 | SRAM macros | 18 | 18 | R10 |
-| Utilization at the floorplan | 48% | 48.0% (die 301.1 x 291.6 um) | R10 |
-| Global route overflow | 0 | 0 in the look-ahead route of the placed design (49 before the capacity change) | R11, c7d9449 |
-| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, f7673c6 |
-| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, f7673c6 |
-| Far rate at four banks | about 0.75 cells a cycle | 0.7543 | bench `staging`, f7673c6 |
-| 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, narrowest pulse 470.588 ps, 32,175 of 32,175 cells out, none repeated | rate-switch script, f7673c6 |
-| No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, f7673c6 |
-| RTL coverage | 90% lines and branches | 99.48% lines, 99.01% branches | signoff coverage, f7673c6 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | signoff mutants, f7673c6 |
-| Core skew, insertion delay at SS | 80 ps, 350 ps | 67 ps, 421 to 523 ps (macros 45 ps ahead) | R13, skew and insertion script |
-| Core skew, insertion delay at FF | 80 ps, 350 ps | 53 ps, 269 to 348 ps (macros 30 ps ahead) | R13, skew and insertion script |
-| Hold after the tree | met at FF, hold cells counted | met at SS and FF; 3,134 cells from hold repair, 8,360 `HB` cells in all | R13 |
-| SLVT share | at most 32% | 5.25% after the clock tree | R13, SLVT share script |
+| Utilization at the floorplan | 48% | 48.0% (die 301.1 x 294.3 um) | R18 |
+| Global route overflow after the clock tree | 0 | 0, in 9 minutes | R18 |
+| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, e82a413 |
+| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, e82a413 |
+| Far rate at four banks | about 0.75 cells a cycle | 0.7543 | bench `staging`, e82a413 |
+| 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, narrowest pulse 470.588 ps, 32,175 of 32,175 cells out, none repeated | rate-switch script, e82a413 |
+| No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, e82a413 |
+| RTL coverage | 90% lines and branches | 99.49% lines, 99.02% branches | signoff coverage, e82a413 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | signoff mutants, e82a413 |
+| Core skew, insertion delay at SS | 80 ps, 350 ps | 98.5 ps, 333 to 452 ps (macros 37.5 ps ahead) | R18, skew and insertion script |
+| Core skew, insertion delay at FF | 80 ps, 350 ps | 81.9 ps, 219 to 318 ps (macros 25.5 ps ahead) | R18, skew and insertion script |
+| Hold after the tree | met at FF, hold cells counted | -55 ps at FF at the clock switch's running-status synchronizers; 6,116 cells from hold repair | R18 |
+| SLVT share | at most 32% | 4.3% after the clock tree | R18 |
 | Static IR drop per bump cell | at most 3% per rail | 1.64% VDD, 2.59% VSS on the placed grid | R10, drop per bump cell script |
 
 ## Status
@@ -52,28 +52,33 @@ Closed:
 - The full-size RTL with four banks and 18 macros, and its self-checking bench,
   which passes all ten runs under `signoff`, with mutants and coverage in CI.
 - The rate-switch and four-state reset scripts, each shown failing on a bad input.
-- The flow through global placement on the designed floorplan, with CI's own
-  checks of the placed database and of the floorplan rules.
+- The flow through placement on the designed floorplan, with CI's own checks
+  of the placed database and of the floorplan rules. Placed setup at SS meets
+  the -47 ps target (R18, R19), with a setup repair step at the end of
+  placement; without it the placed design misses by 12 ps.
 - Scan swap and stitching (16 chains, split by domain), the clock tree hook
-  (trunk, cloned unit gates, macro taps ahead of the registers, the APB tree
-  balanced to the core under scan_clk), hold repair with the `HB` cells freed,
-  the routing and finishing stages, and the power feed at the bump grid.
+  (trunk, unit gates cloned next to their registers and driving them
+  directly, macro taps ahead of the registers, the APB tree balanced to the
+  core under scan_clk), hold repair with the `HB` cells freed, and the power
+  feed at the bump grid.
+- The global route after the clock tree, without overflow (R18).
 - The project's layout checks: scan shift, skew and insertion, SLVT share and
   drop per bump cell, each with a self-test that fails on a bad input.
 
 Open (signoff/pending lists each with its figure):
-- Placement timing misses the -47 ps target by 5 ps on the sixth round's RTL
-  (runs/r13) and by 38 ps on the seventh's (runs/r15), whose worst path runs
-  from the scheduler's slot-ahead registers to the descriptor macros' address.
-- Placed cells are about twice the plan's estimate (runs/r01, runs/r15).
-- Insertion delay at SS is 523 ps against 350 ps, and setup after the tree
-  misses by 113 ps (runs/r13, design review R20). Skew, hold and the macro
-  lead meet their targets on that tree.
-- The global route after the clock tree has not been run since its capacity
-  change; the look-ahead route of the placed design no longer overflows
-  (runs/r11).
 - Detailed routing, GDS, the whole `signoff` run in the three modes and the
-  RTL freeze, since timing is not yet nearly met.
+  RTL freeze. R18's detailed route needed 43 GB and 41 minutes for its first
+  pass, which left 60,982 router violations, and could not finish within the
+  session; the tree of the final RTL (R19) has not been built.
+- Setup after the tree: R18 missed by 93 ps at the gates behind
+  `stg_wr_ready`, which the ring of e82a413 removes from the RTL.
+- Hold at the clock switch's running-status synchronizers (-55 ps at FF), where
+  a branch enable is captured by the core clock about 360 ps after it is
+  launched.
+- Insertion delay (up to 452 ps at SS against 350 ps) and skew (98.5 ps
+  against 80 ps) on R18's tree, and the slew of the clock port nets, which
+  651e665 addresses.
+- Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
 - The 62-descriptor reserve no longer covers every admitted packet (design
   review R23), and after a long backlog the egress can idle while a copy is
   due (bench seed 17).
