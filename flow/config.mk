@@ -154,8 +154,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export DETAILED_ROUTE_END_ITERATION = 64
+# At 115,000 cells each of the router's first three passes takes about 40
+# minutes on eight threads and the whole router about 43 GB (R18). Antennas
+# are repaired after the global route, so one round of repair after the
+# detailed route is allowed, since each round reruns the router's first passes.
+# The router stops after sixteen passes; what violations remain then stand in
+# the run record and in sign-off's routing check.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # Finish
 export USE_FILL = 0
