@@ -163,5 +163,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 16
 
+# Routed-database change
+# Hold is repaired on the extracted wires at FF with the HB cells free, within
+# a small share of new cells; setup repair there is off unless a run needs it.
+export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_BUFFER_PERCENT = 1
+export ECO_SETUP_REPAIR = 0
+
 # Finish
 export USE_FILL = 0

@@ -1,0 +1,159 @@
+# Routed-database change
+#
+# Repairs the hold misses, and optionally the setup misses, that remain on the
+# extracted wires of the detailed route, then routes again only what changed.
+# The route stage keeps its database as 5_route_base.odb; this stage reads it
+# and writes 5_route.odb, which the finish stage takes. Cells that were there
+# before are locked while the new and resized ones are legalized, so only the
+# nets of new, resized or moved cells and the nets whose pins changed lose
+# their wires.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_base.odb 5_route_base.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# Time the built tree on the extracted wires
+# The constraints take the tree's mean arrival for the port budgets once they
+# know that the tree is built. Each corner reads the same extraction, one
+# corner at a time.
+set ::clock_tree_built 1
+source $::env(TEAM_SDC_FILE)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+}
+
+# Figures before the change, at each corner
+proc eco_slack {label} {
+  foreach name {slow fast} {
+    set scene [sta::find_scene $name]
+    puts [format "eco: %s setup_wns_%s_ps %.1f" $label $name [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
+    puts [format "eco: %s hold_wns_%s_ps %.1f" $label $name [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+eco_slack before
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end
+
+# Record every cell and the pins of every net
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Repair
+# The filler cells go first, so that new cells find room beside their pins.
+# HB delay cells are free here, as after the tree.
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+if {$::env(ECO_SETUP_REPAIR)} {
+  repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net that changed
+# A net changed where its pins differ from before, or where one of its cells
+# is new, resized or moved.
+set changed_cells [dict create]
+set new_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  if {![dict exists $cells_before $name]} {
+    dict set changed_cells $name 1
+    incr new_cells
+  } elseif {[lrange [dict get $cells_before $name] 0 2] ne [lrange $now 0 2]} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: new_cells $new_cells"
+puts "eco: changed_cells [dict size $changed_cells]"
+puts "eco: rerouted_nets $rerouted"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+if {$rerouted > 0} {
+  detailed_route {*}$route_args
+}
+
+# Fill and connect
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
