@@ -150,6 +150,27 @@ if {$rerouted > 0} {
   detailed_route {*}$route_args
 }
 
+# Rename nets that share a cell's name
+# The tree hooks name a new buffer and its output net alike, which a Verilog
+# netlist can't hold, since a wire and a cell share one name space there.
+set cell_names [dict create]
+foreach inst [$block getInsts] {
+  dict set cell_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $cell_names $name]} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "eco: renamed_nets $renamed"
+
 # Fill and connect
 filler_placement $::env(FILL_CELLS)
 global_connect
