@@ -1042,3 +1042,13 @@ The models settled these rules, which the sections above state:
   So two writes to one reused descriptor are never in the buffer at once.
 * Two writers, each holding part of a packet, cannot deadlock while the store
   holds at least 2 x (255) + 1 cells, which 1,024 cells meet.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit e82a413, the last change to ``rtl/``: the
+staging-out ring of design review R28 on top of the registered next-slot bit of
+R29. The first full pass to GDS (run R20 in ``runs/``) is built from it. From
+the freeze on, a change to ``rtl/`` needs a reason from a report, a review row
+or a failing test, and its commit message names that reason. The bench,
+coverage and mutants in CI keep running on every commit.

@@ -46,7 +46,7 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["rate_sel", "rate_peer", "core_rst_n", "apb_presetn", "u_clock_switch.enable_hi", "u_clock_switch.enable_lo", "u_clock_switch.u_core_reset_sync.stage", "u_rate_ctrl.core_select"]
+from = ["rate_sel", "core_rst_n", "apb_presetn", "u_clock_switch.enable_hi", "u_clock_switch.enable_lo", "u_rate_ctrl.core_select"]
 reason = "In shift every scan flop takes its scan input through a plain mux and test_mode holds each reset synchronizer's output inactive, so the crossings are only exercised functionally; the scan shift simulation covers the chains"
 
 # Asynchronous pins
@@ -66,8 +66,22 @@ reason = "Cross-coupled branch enables, synchronized into the other line domain,
 [[crossing]]
 scheme = "synchroniser"
 modes = ["func400", "func100"]
-from = ["u_rate_ctrl.core_select", "u_clock_switch.u_core_reset_sync.stage"]
-reason = "The core's granted select and its reset state, synchronized into each line branch"
+from = ["u_rate_ctrl.core_select"]
+reason = "The core's granted select, synchronized into each line branch"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func400", "func100"]
+from = ["u_clock_switch.u_core_reset_sync.stage_copy[1].flop"]
+reason = "The core's reset state, from the copy of the reset synchronizer's last stage that drives the core's reset status, synchronized into each line branch and into the APB domain"
+
+# Scan output in function
+[[crossing]]
+scheme = "other"
+modes = ["func400", "func100"]
+from = ["u_apb_regs.apb_prdata[31]"]
+to = ["scan_out"]
+reason = "The last flop of an APB scan chain drives its scan_out port, which carries data only in shift mode; in function the port is not read, and its output budget against the core clock is that of every output"
 
 # APB handshake
 [[crossing]]
@@ -79,8 +93,8 @@ reason = "Request level and APB reset state, synchronized into the core"
 [[crossing]]
 scheme = "synchroniser"
 modes = ["func400", "func100"]
-from = ["u_apb_regs.acknowledge", "u_apb_regs.need_config", "u_apb_regs.status_core", "u_clock_switch.u_core_reset_sync.stage"]
-reason = "Acknowledge, reload request, status bits and core reset state, synchronized into the APB domain; the status bits are independent levels"
+from = ["u_apb_regs.acknowledge", "u_apb_regs.need_config", "u_apb_regs.status_core"]
+reason = "Acknowledge, reload request and status bits, synchronized into the APB domain; the status bits are independent levels"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,6 +114,27 @@ scheme = "reset"
 modes = ["func400", "func100"]
 from = ["core_rst_n", "apb_presetn"]
 reason = "Asserted asynchronously at the reset synchronizers of each domain and released synchronously through them"
+
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["stg_wr_desc[50]", "stg_wr_desc[51]", "stg_wr_desc[52]", "stg_wr_desc[53]", "stg_wr_desc[54]", "stg_wr_desc[55]", "stg_wr_desc[56]", "stg_wr_desc[57]", "stg_wr_desc[58]", "stg_wr_desc[59]", "stg_wr_desc[60]", "stg_wr_desc[61]", "stg_wr_desc[62]", "stg_wr_desc[63]"]
+reason = "Bits 63:50 of the staging descriptor are zero (Tigress-PB interface, Staging write channel)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb[3]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "No register has a writable field in these bits of the write data, so byte strobe 3 has nothing to select (Tigress-PB interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["stg_rd_desc[50]", "stg_rd_desc[51]", "stg_rd_desc[52]", "stg_rd_desc[53]", "stg_rd_desc[54]", "stg_rd_desc[55]", "stg_rd_desc[56]", "stg_rd_desc[57]", "stg_rd_desc[58]", "stg_rd_desc[59]", "stg_rd_desc[60]", "stg_rd_desc[61]", "stg_rd_desc[62]", "stg_rd_desc[63]"]
+reason = "Bits 63:50 of the staging descriptor are zero and not read back (Tigress-PB interface, Staging write channel)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep[0]"]
+reason = "The last beat's byte count is the highest set keep bit plus one, and a beat with no bit set counts as one byte, so bit 0 never changes the count (Tigress-PB interface, Ingress stream)"
 
 [[inserted]]
 hold = { scan_en = 0 }
