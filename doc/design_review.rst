@@ -423,3 +423,21 @@ the revised plan. Testbench runs are given by their names.
      - The calendar keeps the bit in a register, loaded a cycle early from
        the slot that each move of the scheduler leads to.
      - runs/r17; the bench
+   * - R30
+     - Found at R20's tree. The staging-out channel gate's enable still
+       follows stg_wr_ready, and its clones, which lead the registers' mean
+       by about 80 ps, missed setup at SS by 15.8 ps after the tree.
+     - Minor
+     - None in the frozen RTL yet. The tree's setup repair brought the path
+       from -424 ps to -15.8 ps; the routed figure and any repair after the
+       route are in the run record. Taking the ready off this enable, as R28
+       did for the output gate, is the RTL fix if the routed design misses.
+     - runs/r20
+   * - R31
+     - Found by sign-off's logic checks on R20's tree. The tree hook named
+       each macro clock buffer and its output net alike (clock_macro_N),
+       which a Verilog netlist can't hold, so the netlist reader stopped.
+     - Major
+     - The routed-database change renames every net that shares a cell's
+       name before the final netlist is written (18 nets).
+     - runs/r20; sign-off's structure, equiv and gatesim checks

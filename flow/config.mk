@@ -166,6 +166,8 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # Routed-database change
 # Hold is repaired on the extracted wires at FF with the HB cells free, within
 # a small share of new cells; setup repair there is off unless a run needs it.
+# With both off, the stage only renames and writes the database.
+export ECO_HOLD_REPAIR = 1
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_BUFFER_PERCENT = 1
 export ECO_SETUP_REPAIR = 0

@@ -39,115 +39,120 @@ eco_slack before
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end
 
-# Record every cell and the pins of every net
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] \
-    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# Change and route again only where a repair is asked for
+if {$::env(ECO_HOLD_REPAIR) || $::env(ECO_SETUP_REPAIR)} {
+  # Record every cell and the pins of every net
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-
-# Repair
-# The filler cells go first, so that new cells find room beside their pins.
-# HB delay cells are free here, as after the tree.
-remove_fillers
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-if {$::env(ECO_SETUP_REPAIR)} {
-  repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
-}
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
-
-# Legalize only the new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    continue
-  }
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take the wires off every net that changed
-# A net changed where its pins differ from before, or where one of its cells
-# is new, resized or moved.
-set changed_cells [dict create]
-set new_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-  if {![dict exists $cells_before $name]} {
-    dict set changed_cells $name 1
-    incr new_cells
-  } elseif {[lrange [dict get $cells_before $name] 0 2] ne [lrange $now 0 2]} {
-    dict set changed_cells $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$touched} {
+  proc net_pins {net} {
+    set pins {}
     foreach iterm [$net getITerms] {
-      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-        set touched 1
-        break
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # Repair
+  # The filler cells go first, so that new cells find room beside their pins.
+  # HB delay cells are free here, as after the tree.
+  remove_fillers
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {$::env(ECO_SETUP_REPAIR)} {
+    repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
+  }
+  if {$::env(ECO_HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+      -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
+  }
+
+  # Legalize only the new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Take the wires off every net that changed
+  # A net changed where its pins differ from before, or where one of its cells
+  # is new, resized or moved.
+  set changed_cells [dict create]
+  set new_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    if {![dict exists $cells_before $name]} {
+      dict set changed_cells $name 1
+      incr new_cells
+    } elseif {[lrange [dict get $cells_before $name] 0 2] ne [lrange $now 0 2]} {
+      dict set changed_cells $name 1
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+          set touched 1
+          break
+        }
       }
     }
-  }
-  if {$touched} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {$touched} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
     }
-    incr rerouted
   }
-}
-puts "eco: new_cells $new_cells"
-puts "eco: changed_cells [dict size $changed_cells]"
-puts "eco: rerouted_nets $rerouted"
+  puts "eco: new_cells $new_cells"
+  puts "eco: changed_cells [dict size $changed_cells]"
+  puts "eco: rerouted_nets $rerouted"
 
-# Route the changed nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-if {$rerouted > 0} {
-  detailed_route {*}$route_args
+  # Route the changed nets
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  if {$rerouted > 0} {
+    detailed_route {*}$route_args
+  }
 }
 
 # Rename nets that share a cell's name
@@ -172,7 +177,9 @@ foreach net [$block getNets] {
 puts "eco: renamed_nets $renamed"
 
 # Fill and connect
-filler_placement $::env(FILL_CELLS)
+if {$::env(ECO_HOLD_REPAIR) || $::env(ECO_SETUP_REPAIR)} {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement
 
