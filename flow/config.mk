@@ -166,8 +166,12 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # Routed-database change
 # Hold is repaired on the extracted wires at FF with the HB cells free, within
 # a small share of new cells; setup repair there is off unless a run needs it.
-# With both off, the stage only renames and writes the database.
-export ECO_HOLD_REPAIR = 1
+# With both off, the stage only reports the extracted slack, renames and writes
+# the database. Both are off for the first full pass (R20): its detailed route
+# took well over two hours, and a repair's incremental route would rerun the
+# router's pin access and passes over the whole die (about half an hour), so
+# the misses of that pass stand in the record instead.
+export ECO_HOLD_REPAIR = 0
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_BUFFER_PERCENT = 1
 export ECO_SETUP_REPAIR = 0
