@@ -162,7 +162,7 @@ measurement.
      - 16,347
    * - R18 placement with setup repair
      - 8d16fa5 (RTL), e7d5647 (flow)
-     - detailed route, stopped
+     - detailed route, stopped in its third pass when the session ended
      - 0.0 (placed, -59 before repair), -92.7 (tree)
      - 0.0 (placed), -2.8 (tree)
      - -55.0
@@ -180,3 +180,13 @@ measurement.
      - -
      - 103,279
      - 16,084
+   * - R20 first full pass
+     - e82a413 (RTL), flow as named in runs/r20
+     - GDS and the whole sign-off run
+     - -0.4 (placed), -15.8 (tree), -103.6 (routed, extracted)
+     - -0.0004 (placed), -0.98 (tree), -20.5 (routed)
+     - 0.0 (tree), -92.2 (routed)
+     - 0 (after the tree)
+     - 61,926 (first pass), 13,096 (second), 3 (sixteenth)
+     - 115,403
+     - 17,898

@@ -15,3 +15,11 @@ skew-insertion:
 # fail the check.
 skew-insertion-selftest:
 	FLOW_HOME=$(FLOW_HOME) scripts/skew_insertion/selftest.sh $(SKEW_DB) build/skew_insertion_selftest
+
+# Draw the routed layout
+ROUTED_DB ?= build/flow/results/asap7/tigress_pb/base/6_final.odb
+ROUTED_PNG ?= build/tigress_pb_routed_wires.png
+.PHONY: routed-picture
+routed-picture:
+	LAYOUT_DB=$(ROUTED_DB) LAYOUT_PNG=$(ROUTED_PNG) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash scripts/routed_picture.tcl
