@@ -23,6 +23,7 @@ help:
 	@echo "make synth | floorplan | gplace | place | groute | cts | route | eco | finish"
 	@echo "make signoff    rebuild to GDS, then signoff and the project's own checks"
 	@echo "make early      signoff's early checks on the placed database"
+	@echo "make routed-picture  draw the routed layout"
 	@echo "make ci         what CI runs"
 
 # Lint the RTL

@@ -173,3 +173,107 @@ tree for the wire delay that the estimate leaves out.
 
 The routed layout, drawn by ``make routed-picture`` from the final database:
 cells, macros and signal wires, without the supply grid.
+
+Sign-off
+--------
+
+``signoff run signoff/tigress_pb.toml --record``, the whole run in
+``func400``, ``func100`` and ``shift`` at SS, TT and FF, from a checkout of
+commit 4501161 with the build of this run. The checkout lay outside the
+project's folder, so the lock was not compared in this run; ``--only lock``
+from the project's folder passes (2 of 2). The verdicts, in the order the
+checks ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   FAIL  antenna      0 of 1 items passed, 67 s
+   PASS  size         2 of 2 items passed, 75 s
+   PASS  structure    7 of 7 items passed, 100 s
+   PASS  bench        16 of 16 items passed, 154 s
+   PASS  design       14 of 14 items passed, 158 s
+   FAIL  placement    4 of 5 items passed, 220 s
+   PASS  coverage     3 of 3 items passed, 309 s
+   PASS  equiv        6 of 6 items passed, 367 s
+   PASS  mutants      2 of 2 items passed, 666 s
+   PASS  gatesim      20 of 20 items passed, 805 s
+   OPEN  lvs          6 of 7 items passed, 1717 s
+   OPEN  rtl          3 of 6 items passed, 2396 s
+   OPEN  drc          2 of 10 items passed, 2580 s
+   FAIL  grid         7 of 8 items passed, 3053 s
+   FAIL  parasitics   3 of 4 items passed, 3089 s
+   OPEN  electrical   10 of 19 items passed, 3090 s
+   FAIL  corners      14 of 15 items passed, 3103 s
+   OPEN  slack        55 of 69 items passed, 3104 s
+   PASS  crossings    15 of 15 items passed, 3157 s
+   FAIL  power        6 of 7 items passed, 3346 s
+   (the checks macros, routing, ir, clocks, sdc, constrained, exceptions and record had not ended when this was written)
+
+A FAIL whose only failing item is ``pending/*`` is a check that now passes
+under a stale row of ``signoff/pending``: antenna, placement, grid,
+parasitics, corners and power pass on R20, and their rows are removed. The
+classes of failure that remain:
+
+* Timing (slack): setup at SS in ``func400`` -103.6 ps over 907 endpoints and
+  -70.8 ps at 293 outputs; hold at FF -96.8 ps over 833 endpoints, from the
+  staging read data into the staging-in entries and from the ingress write
+  register into bank 0's input register, whose clock the routed tree brings
+  late; in ``func100``, hold -144.7 ps at FF at the low branch's
+  running-status synchronizer, the path R18 showed at the high branch, and
+  setup -259 ps at SS from ``scan_in[0]`` into an APB scan input.
+* Electrical: slew over the limit on 778 pins at SS, the worst the scan
+  enable at the staging-in gate clones' SE pins (0.61 ns against 0.32),
+  since the net that feeds the clones' SE pins is not buffered.
+* Layout against the deck (drc): seven rules of the kit's deck on the 186 of
+  930 windows checked, most of them M2 enclosure of V1 (42,319) and M3
+  corner spacing (4,976), and 20 M2 shapes of the database missing from the
+  GDS (also lvs).
+* Comparison with the RTL (rtl): 5,059 of 21,354 registers unmatched, with
+  the final netlist proved equal to the synthesized one and passing the
+  bench.
+
+The equivalence of the final and synthesized netlists, the bench on both
+netlists from random and all-ones starts, the crossings (15 of 15, with the
+entries that the clock tree's netlist called for), the structure, coverage
+and mutants pass.
+
+The project's own checks
+------------------------
+
+On the final database and netlist of this run:
+
+.. code-block:: text
+
+   check_floorplan: all passed
+   scan_shift: ran in 1265 s
+   scan_shift check: PASS                       (16 of 16 chains)
+   slvt_share: SLVT share 4.76% against a limit of 32% from the specification: within the limit
+   ir_bumps: PASS, every bump cell within 3.0 % on both rails (444 s)
+             worst VDD 1.61 % (u_calendar.u_sram), worst VSS 2.44 % (u_refcount.u_store)
+   skew_insertion (extracted parasitics):
+   mode     clock        corner registers  macros  ins_max  ins_min ins_mean    skew    lead  verdict
+   func400  clk_line_hi  slow       21229      20    587.2    340.5    412.7   213.0    51.0  FAIL
+   func400  clk_line_hi  fast       21229      20    441.6    229.8    283.5   186.7    35.5  FAIL
+   func100  clk_line_lo  slow       21229      20    585.4    338.8    410.9   213.0    51.0  FAIL
+   func100  clk_line_lo  fast       21229      20    440.9    229.1    282.8   186.7    35.5  FAIL
+   shift    scan_clk     slow       21229      20    584.6    337.9    410.1   213.0    51.0  FAIL
+   shift    scan_clk     fast       21229      20    440.4    228.6    282.3   186.7    35.5  FAIL
+   rate_switch: 7 passed, 0 failed
+   reset_4state: 12 passed, 0 failed
+
+The scan shift self-test (a broken chain must fail) was started on this
+netlist and stopped unfinished for time; it was shown failing on the
+clock-tree database of R10. The look-ahead global route of the placed design,
+which draws the congestion map, stopped with GRT-0229 (an edge usage of
+65,535 against a limit of 3,400) in its first extra round, so this run has
+no congestion map.
+
+What the next pass needs, from these results: the tree judged and built on
+routed clock wires (skew, and bank 0's late input register), the routed-
+database change with hold repair, setup margin for the wires that the
+placement estimate leaves out, a buffered scan enable to the gate clones, the
+``func100`` running-status synchronizer path, the deck's M2 and M3 rules in
+routing, and the cause of the missing M2 shapes and of the unmatched
+registers.

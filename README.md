@@ -9,28 +9,30 @@ packets whose delay exceeds the on-chip window go to external memory and come
 back in time. The block runs at 1.0625 GHz (400G) or 644.5 MHz (100G) in ASAP7,
 with 18 SRAM macros, and the chip places eight of them.
 
-![Placed layout of tigress_pb](runs/r10_placed.png)
+![Routed layout of tigress_pb](runs/r20_routed.png)
 
-The placed design of run R10, drawn by `flow/scripts/groute.tcl`: the eight
-data macros in four bank columns, the link macros on their center line, the
-descriptor, calendar and reference-count macros along the south edge, and the
-reserved M7 stripes as vertical lines.
+The routed design of run R20, drawn by `make routed-picture` from the final
+database: cells, macros and signal wires on M2 to M7, without the supply grid.
 
 ## Targets and results
 
 Figures come from the run and commit named in each row; runs/ has the records.
-The RTL and bench figures are from commit e82a413, the last change to the RTL.
-The design is not signed off: no routed layout exists yet.
+The RTL is frozen at commit e82a413 (the specification's RTL freeze section),
+and the RTL and bench figures are from it. R20 is the first pass of the frozen
+RTL from an empty build folder; its placement repeats R19's figures exactly.
+The design is not signed off.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.4 ps (TNS -0.4 ps), -58.5 ps before the placement's repair step | R19, e82a413 |
-| Setup at SS, `func400`, after the clock tree | met | -92.7 ps (TNS -2.8 ns) at 41 gate clones behind `stg_wr_ready`, which e82a413 removes; every other endpoint within -5 ps | R18, 8d16fa5, flow d80be08 |
-| Setup and hold in all three modes at SS and FF, routed | met | not run | - |
-| Placed cells | about 50,000 | 103,279 | R19, e82a413 |
-| SRAM macros | 18 | 18 | R10 |
-| Utilization at the floorplan | 48% | 48.0% (die 301.1 x 294.3 um) | R18 |
-| Global route overflow after the clock tree | 0 | 0, in 9 minutes | R18 |
+| Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.4 ps (TNS -0.4 ps), -58.5 ps before the placement's repair step | R20 (as R19), e82a413 |
+| Setup at SS, `func400`, after the clock tree | met | -15.8 ps (TNS -0.98 ns, 181 endpoints), worst at the staging-out channel gate behind `stg_wr_ready` (design review R30) | R20, e82a413, flow ab47ca9 |
+| Hold at FF after the clock tree | met, hold cells counted | met (0.0 ps); 4,928 cells from hold repair, 7,066 HB cells in all | R20 |
+| Setup and hold at SS and FF, routed, extracted | met | setup -103.6 ps at SS (TNS -20.5 ns), hold -92.2 ps at FF (TNS -19.7 ns), -61.4 ps at SS; `signoff` per mode in runs/r20 | R20, flow 4501161 |
+| Placed cells | about 50,000 | 103,279 | R20, e82a413 |
+| SRAM macros | 18 | 18 | R20 |
+| Utilization at the floorplan | 48% | 48.0% (die 301.056 x 294.300 um) | R20 |
+| Global route overflow after the clock tree | 0 | 0, in 11 minutes | R20 |
+| Detailed route | no violation | 3 (one M4 shape of the clock trunk), after 16 passes in 2 h 48 min; no antenna violation | R20, flow 25f4207 |
 | One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, e82a413 |
 | Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, e82a413 |
 | Far rate at four banks | about 0.75 cells a cycle | 0.7543 | bench `staging`, e82a413 |
@@ -38,52 +40,59 @@ The design is not signed off: no routed layout exists yet.
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, e82a413 |
 | RTL coverage | 90% lines and branches | 99.49% lines, 99.02% branches | signoff coverage, e82a413 |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | signoff mutants, e82a413 |
-| Core skew, insertion delay at SS | 80 ps, 350 ps | 98.5 ps, 333 to 452 ps (macros 37.5 ps ahead) | R18, skew and insertion script |
-| Core skew, insertion delay at FF | 80 ps, 350 ps | 81.9 ps, 219 to 318 ps (macros 25.5 ps ahead) | R18, skew and insertion script |
-| Hold after the tree | met at FF, hold cells counted | -55 ps at FF at the clock switch's running-status synchronizers; 6,116 cells from hold repair | R18 |
-| SLVT share | at most 32% | 4.3% after the clock tree | R18 |
-| Static IR drop per bump cell | at most 3% per rail | 1.64% VDD, 2.59% VSS on the placed grid | R10, drop per bump cell script |
+| Core skew, insertion delay at SS | 80 ps, 350 ps | 213.0 ps, 341 to 587 ps routed (120.9 ps, 337 to 482 ps on the tree's estimate) | R20, skew and insertion script |
+| Core skew, insertion delay at FF | 80 ps, 350 ps | 186.7 ps, 230 to 442 ps routed | R20, skew and insertion script |
+| SLVT share | at most 32% | 4.76%, routed | R20, SLVT share script |
+| Static IR drop per bump cell | at most 3% per rail | 1.61% VDD, 2.44% VSS, routed | R20, drop per bump cell script |
+| Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 | R20, scan shift script |
 
 ## Status
 
+The first full pass (R20) took the frozen RTL from an empty build folder to a
+routed GDS and through a whole `signoff` run in `func400`, `func100` and
+`shift` at SS and FF. Its verdicts are in runs/r20; the failures that remain are listed below and in
+`signoff/pending`, each with its figure.
+
 Closed:
-- The specification, interface, design review and integration notes (doc/).
+- The specification, interface, design review and integration notes (doc/),
+  with the RTL freeze at e82a413 in the specification.
 - The two Murphi models and their broken copies (`make model`, `make model-faults`).
 - The full-size RTL with four banks and 18 macros, and its self-checking bench,
-  which passes all ten runs under `signoff`, with mutants and coverage in CI.
+  which passes all ten runs under `signoff`, on the RTL and on the synthesized
+  and final netlists, with mutants and coverage in CI.
 - The rate-switch and four-state reset scripts, each shown failing on a bad input.
-- The flow through placement on the designed floorplan, with CI's own checks
-  of the placed database and of the floorplan rules. Placed setup at SS meets
-  the -47 ps target (R18, R19), with a setup repair step at the end of
-  placement; without it the placed design misses by 12 ps.
-- Scan swap and stitching (16 chains, split by domain), the clock tree hook
-  (trunk, unit gates cloned next to their registers and driving them
-  directly, macro taps ahead of the registers, the APB tree balanced to the
-  core under scan_clk), hold repair with the `HB` cells freed, and the power
-  feed at the bump grid.
-- The global route after the clock tree, without overflow (R18).
-- The project's layout checks: scan shift, skew and insertion, SLVT share and
-  drop per bump cell, each with a self-test that fails on a bad input.
+- The flow from the RTL to GDS in one command (`make finish`; `make signoff`
+  adds `signoff` and the own checks), each stage rerun only when its inputs'
+  content changes: synthesis, the designed floorplan, scan swap and stitching
+  (16 chains, split by domain), placement with setup repair, the clock tree
+  hook (trunk, unit gates cloned beside their registers, macro taps ahead of
+  the registers, the APB tree balanced under scan_clk), hold repair with the
+  `HB` cells freed, global and detailed route, a routed-database change stage
+  and the GDS.
+- The project's own checks on the routed design of R20: scan shift (all 16
+  chains), SLVT share, drop per bump cell and the floorplan rules pass; skew
+  and insertion fail (below). Each has a self-test that fails on a bad input.
 
 Open (signoff/pending lists each with its figure):
-- Detailed routing, GDS, the whole `signoff` run in the three modes and the
-  RTL freeze. R18's detailed route needed 43 GB and 41 minutes for its first
-  pass, which left 60,982 router violations, and could not finish within the
-  session; the tree of the final RTL (R19) has not been built.
-- Setup after the tree: R18 missed by 93 ps at the gates behind
-  `stg_wr_ready`, which the ring of e82a413 removes from the RTL.
-- Hold at the clock switch's running-status synchronizers (-55 ps at FF), where
-  a branch enable is captured by the core clock about 360 ps after it is
-  launched.
-- Insertion delay (up to 452 ps at SS against 350 ps) and skew (98.5 ps
-  against 80 ps) on R18's tree, and the slew of the clock port nets, which
-  651e665 addresses.
+- Timing of the routed design: setup at SS -103.6 ps (TNS -20.5 ns) and hold
+  at FF -92.2 ps (TNS -19.7 ns) on extracted parasitics. The tree step's
+  estimate gave -15.8 ps and met hold, so the estimate of the clock and data
+  wires is far from the routed one. The routed-database change stage can
+  repair hold and setup, but ran without repair in R20 (runs/r20).
+- The routed tree: skew 213 ps at SS and 187 ps at FF against 80 ps, insertion
+  up to 587 ps against 350 ps, the latest registers being bank 0's input data
+  register.
+- Three router violations on one M4 shape of the clock trunk net.
+- The comparison of the netlist with the RTL (`signoff`'s rtl check) leaves
+  5,059 of 21,354 registers unmatched; the final netlist equals the
+  synthesized one and passes the bench, and the cause is not yet found.
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
 - The 62-descriptor reserve no longer covers every admitted packet (design
   review R23), and after a long backlog the egress can idle while a copy is
   due (bench seed 17).
 - Four mutants survive the draw; runs/r03 gives the reason for each.
-
+- The staging-out channel gate's enable still follows `stg_wr_ready`
+  (design review R30).
 ## Using the repository
 
 You need the installed tools of this machine: OpenROAD-flow-scripts
@@ -100,9 +109,10 @@ the mutants under `signoff`, synthesizes and places the design, runs
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | the bench on the RTL under `signoff` |
 | `make model` | the Murphi models of the protocol and the enqueue pipeline |
-| `make synth`, `floorplan`, `gplace`, `place`, `groute`, `cts`, `route`, `finish` | the flow, one stage at a time (`groute` is the look-ahead route of the placed design) |
+| `make synth`, `floorplan`, `gplace`, `place`, `groute`, `cts`, `route`, `eco`, `finish` | the flow, one stage at a time (`groute` is the look-ahead route of the placed design; `eco` repairs and renames on the routed database) |
 | `make early` | `signoff`'s early checks on the placed database |
 | `make scan-shift`, `slvt-share`, `ir-bumps`, `skew-insertion` | the project's own layout checks; each has a `-selftest` target that shows it failing on a bad input |
+| `make routed-picture` | draws the routed layout from the final database |
 | `make ci` | everything CI runs |
 | `make signoff` | rebuild from the RTL to GDS, then run `signoff` and every own check (hours) |
 
