@@ -4,9 +4,9 @@ R20: the first full pass to GDS
 The frozen RTL of commit e82a413, built from an empty build folder with the
 flow of the commits named in each stage: the placement and the tree of commit
 ab47ca9 (flow as at 651e665), the route of commit 25f4207 (sixteen router
-passes, one antenna round), and the routed-database change and finish of
-commit 88a1667. Eight threads to the tree, twelve for the route (alone on the
-machine), ``make cts``, ``make route``, ``make eco``, ``make finish``.
+passes, one antenna round), and the routed-database change (without repair)
+and finish of commit 4501161. Eight threads to the tree, twelve for the route (alone on the
+machine) and the finish, ``make cts``, ``make route``, ``make eco``, ``make finish``.
 
 Placement
 ---------
@@ -209,9 +209,22 @@ checks ended:
    OPEN  slack        55 of 69 items passed, 3104 s
    PASS  crossings    15 of 15 items passed, 3157 s
    FAIL  power        6 of 7 items passed, 3346 s
-   (the checks macros, routing, ir, clocks, sdc, constrained, exceptions and record had not ended when this was written)
 
-A FAIL whose only failing item is ``pending/*`` is a check that now passes
+The run did not end. Its timing audits, which feed the sdc, constrained and
+exceptions checks, ran in ``func400`` and ``shift`` at SS for over half an
+hour and slowed to about 60 endpoints a minute (54,000 written), with the
+``func100`` audit, macros, routing, ir, clocks and record still waiting, when
+the work had to land. Macros, routing, ir and clocks were started in a second
+run of their own (``--only``), below. The sdc, constrained and exceptions
+checks pass in CI's early run on the placed database with the same
+constraints, which is not the final database's result.
+
+That run repeats the timing and the workload simulation that clocks and ir
+need, and it had not ended either when the work landed, so macros, routing,
+ir and clocks have no verdict on R20; ``signoff/pending`` gives the own
+checks' figures in their place.
+
+A FAIL whose only failing item is ``pending/*`` is a check that passes
 under a stale row of ``signoff/pending``: antenna, placement, grid,
 parasitics, corners and power pass on R20, and their rows are removed. The
 classes of failure that remain:

@@ -182,7 +182,7 @@ measurement.
      - 16,084
    * - R20 first full pass
      - e82a413 (RTL), flow as named in runs/r20
-     - GDS and the whole sign-off run
+     - GDS; the whole sign-off run was started and did not end
      - -0.4 (placed), -15.8 (tree), -103.6 (routed, extracted)
      - -0.0004 (placed), -0.98 (tree), -20.5 (routed)
      - 0.0 (tree), -92.2 (routed)

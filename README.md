@@ -49,9 +49,12 @@ The design is not signed off.
 ## Status
 
 The first full pass (R20) took the frozen RTL from an empty build folder to a
-routed GDS and through a whole `signoff` run in `func400`, `func100` and
-`shift` at SS and FF. Its verdicts are in runs/r20; the failures that remain are listed below and in
-`signoff/pending`, each with its figure.
+routed GDS, and a whole `signoff` run was started on it in `func400`,
+`func100` and `shift`. Twenty-three of its checks ended and are in runs/r20;
+its timing audits (the sdc, constrained and exceptions checks) were still
+running at about 60 endpoints a minute, and the record check had not started,
+when the work had to land, so the whole run did not end. The failures that
+were found are listed below and in `signoff/pending`, each with its figure.
 
 Closed:
 - The specification, interface, design review and integration notes (doc/),
@@ -74,6 +77,9 @@ Closed:
   and insertion fail (below). Each has a self-test that fails on a bad input.
 
 Open (signoff/pending lists each with its figure):
+- The whole `signoff` run on R20 did not end (its timing audits were slow),
+  so macros, routing, ir, clocks, sdc, constrained, exceptions and record
+  have no verdict on the routed design, and `runs/signoff.csv` is not written.
 - Timing of the routed design: setup at SS -103.6 ps (TNS -20.5 ns) and hold
   at FF -92.2 ps (TNS -19.7 ns) on extracted parasitics. The tree step's
   estimate gave -15.8 ps and met hold, so the estimate of the clock and data
