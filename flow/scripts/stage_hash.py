@@ -45,9 +45,16 @@ def main():
             digest.update("\n".join(settings).encode())
 
     # Hash the input files by content
+    # A file is named from the project's root, so that a checkout in another
+    # folder finds the stamps of a build folder that it takes over.
+    root = pathlib.Path(args.config).resolve().parent.parent if args.config else pathlib.Path.cwd()
     for name in args.files:
         path = pathlib.Path(name)
-        digest.update(f"<{name}>".encode())
+        try:
+            shown = path.resolve().relative_to(root).as_posix()
+        except ValueError:
+            shown = name
+        digest.update(f"<{shown}>".encode())
         digest.update(path.read_bytes() if path.is_file() else b"missing")
 
     print(digest.hexdigest()[:16])
