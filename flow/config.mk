@@ -164,17 +164,20 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 16
 
 # Routed-database change
-# Hold is repaired on the extracted wires at FF with the HB cells free, within
-# a small share of new cells; setup repair there is off unless a run needs it.
-# With both off, the stage only reports the extracted slack, renames and writes
-# the database. Both are off for the first full pass (R20): its detailed route
-# took well over two hours, and a repair's incremental route would rerun the
-# router's pin access and passes over the whole die (about half an hour), so
-# the misses of that pass stand in the record instead.
-export ECO_HOLD_REPAIR = 0
-export ECO_HOLD_MARGIN = 5
-export ECO_HOLD_BUFFER_PERCENT = 1
-export ECO_SETUP_REPAIR = 0
+# Each repair runs on the extracted wires of the detailed route: slew and
+# capacitance first, then setup at SS, then hold at FF with the HB cells free,
+# within a share of new cells. R20's routed design missed the slew limit on
+# 778 pins, setup by 103.6 ps on 907 endpoints and hold by 96.8 ps on 833, so
+# all three are on. Hold gets a 10 ps margin, since sign-off read 4.6 ps worse
+# hold at FF than this stage's own extraction did on R20, and up to 5% new
+# cells, about four delay cells for each endpoint that missed. With all three
+# off, the stage only reports the extracted slack, renames and writes the
+# database, as in the first full pass (R20).
+export ECO_DESIGN_REPAIR = 1
+export ECO_SETUP_REPAIR = 1
+export ECO_HOLD_REPAIR = 1
+export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_BUFFER_PERCENT = 5
 
 # Finish
 export USE_FILL = 0

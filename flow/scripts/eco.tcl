@@ -1,7 +1,8 @@
 # Routed-database change
 #
-# Repairs the hold misses, and optionally the setup misses, that remain on the
-# extracted wires of the detailed route, then routes again only what changed.
+# Repairs the slew and capacitance misses, the setup misses and the hold misses
+# that remain on the extracted wires of the detailed route, each where its
+# setting asks for it, then routes again only what changed.
 # The route stage keeps its database as 5_route_base.odb; this stage reads it
 # and writes 5_route.odb, which the finish stage takes. Cells that were there
 # before are locked while the new and resized ones are legalized, so only the
@@ -40,7 +41,8 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_c
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end
 
 # Change and route again only where a repair is asked for
-if {$::env(ECO_HOLD_REPAIR) || $::env(ECO_SETUP_REPAIR)} {
+set eco_repairs [expr {$::env(ECO_DESIGN_REPAIR) || $::env(ECO_SETUP_REPAIR) || $::env(ECO_HOLD_REPAIR)}]
+if {$eco_repairs} {
   # Record every cell and the pins of every net
   set cells_before [dict create]
   foreach inst [$block getInsts] {
@@ -71,6 +73,12 @@ if {$::env(ECO_HOLD_REPAIR) || $::env(ECO_SETUP_REPAIR)} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
+  # Slew and capacitance first, so that timing repair starts from legal
+  # transitions; this buffers nets such as the scan enable to the cloned clock
+  # gates, whose pins see a slew over Liberty's limit on the routed wires.
+  if {$::env(ECO_DESIGN_REPAIR)} {
+    repair_design -slew_margin 0 -cap_margin 0 -verbose
+  }
   if {$::env(ECO_SETUP_REPAIR)} {
     repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
   }
@@ -177,11 +185,23 @@ foreach net [$block getNets] {
 puts "eco: renamed_nets $renamed"
 
 # Fill and connect
-if {$::env(ECO_HOLD_REPAIR) || $::env(ECO_SETUP_REPAIR)} {
+if {$eco_repairs} {
   filler_placement $::env(FILL_CELLS)
 }
 global_connect
 check_placement
+
+# Figures after the change, extracted again from the routed wires
+if {$eco_repairs} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_eco_after.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_after.spef
+  }
+  eco_slack after
+  report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
