@@ -20,7 +20,7 @@ help:
 	@echo "make bench      the bench on the RTL under signoff"
 	@echo "make function   lock, design, bench and mutants under signoff"
 	@echo "make model      the Murphi models of the protocol and the pipeline"
-	@echo "make synth | floorplan | gplace | place | groute | cts | route | eco | finish"
+	@echo "make synth | floorplan | gplace | place | groute | cts | route | eco | eco-route | finish"
 	@echo "make signoff    rebuild to GDS, then signoff and the project's own checks"
 	@echo "make early      signoff's early checks on the placed database"
 	@echo "make routed-picture  draw the routed layout"

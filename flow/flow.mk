@@ -52,10 +52,11 @@ ROUTE_HASH := $(shell $(FLOW_HASH) --sections "Global route;Detailed route" --pr
   --files $(FLOW_SCRIPTS)/route_layers.tcl)
 ECO_HASH := $(shell $(FLOW_HASH) --sections "Routed-database change" --previous $(ROUTE_HASH) \
   --files $(FLOW_SCRIPTS)/eco.tcl)
-FINISH_HASH := $(shell $(FLOW_HASH) --sections "Finish" --previous $(ECO_HASH) \
+ECO_ROUTE_HASH := $(shell $(FLOW_HASH) --previous $(ECO_HASH) --files $(FLOW_SCRIPTS)/eco_route.tcl)
+FINISH_HASH := $(shell $(FLOW_HASH) --sections "Finish" --previous $(ECO_ROUTE_HASH) \
   --files $(FLOW_SCRIPTS)/stage_report.tcl $(FLOW_PROJECT)/scripts/layout_picture.tcl)
 
-.PHONY: synth floorplan gplace place groute cts route eco finish ci-flow flow-clean
+.PHONY: synth floorplan gplace place groute cts route eco eco-route finish ci-flow flow-clean
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -65,6 +66,7 @@ groute: $(FLOW_STAMPS)/groute.$(GROUTE_HASH)
 cts: $(FLOW_STAMPS)/cts.$(CTS_HASH)
 route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 eco: $(FLOW_STAMPS)/eco.$(ECO_HASH)
+eco-route: $(FLOW_STAMPS)/eco_route.$(ECO_ROUTE_HASH)
 finish: $(FLOW_STAMPS)/finish.$(FINISH_HASH)
 
 # Synthesize
@@ -119,21 +121,28 @@ $(FLOW_STAMPS)/cts.$(CTS_HASH): | $(FLOW_STAMPS)/place.$(PLACE_HASH)
 # Route globally, then in detail, and fill
 $(FLOW_STAMPS)/route.$(ROUTE_HASH): | $(FLOW_STAMPS)/cts.$(CTS_HASH)
 	@echo "flow: routing, inputs $(ROUTE_HASH)"
-	@rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*
+	@rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/eco_route.* $(FLOW_STAMPS)/finish.*
 	$(FLOW_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_base.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_base.sdc
 	@touch $@
 
-# Repair what the route left, on its database
+# Repair what the route left, on its database, and route the change globally
 $(FLOW_STAMPS)/eco.$(ECO_HASH): | $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 	@echo "flow: routed-database change, inputs $(ECO_HASH)"
-	@rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/finish.*
+	@rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/eco_route.* $(FLOW_STAMPS)/finish.*
 	$(FLOW_RUN) RUN_LOG_NAME_STEM=5_4_eco RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl
 	@touch $@
 
+# Route the change in detail
+$(FLOW_STAMPS)/eco_route.$(ECO_ROUTE_HASH): | $(FLOW_STAMPS)/eco.$(ECO_HASH)
+	@echo "flow: routed-database change, detailed route, inputs $(ECO_ROUTE_HASH)"
+	@rm -f $(FLOW_STAMPS)/eco_route.* $(FLOW_STAMPS)/finish.*
+	$(FLOW_RUN) RUN_LOG_NAME_STEM=5_5_eco_route RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_route.tcl
+	@touch $@
+
 # Write the final database, netlist and GDS
-$(FLOW_STAMPS)/finish.$(FINISH_HASH): | $(FLOW_STAMPS)/eco.$(ECO_HASH)
+$(FLOW_STAMPS)/finish.$(FINISH_HASH): | $(FLOW_STAMPS)/eco_route.$(ECO_ROUTE_HASH)
 	@echo "flow: final database and GDS, inputs $(FINISH_HASH)"
 	@rm -f $(FLOW_STAMPS)/finish.*
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

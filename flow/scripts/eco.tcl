@@ -2,9 +2,11 @@
 #
 # Repairs the slew and capacitance misses, the setup misses and the hold misses
 # that remain on the extracted wires of the detailed route, each where its
-# setting asks for it, then routes again only what changed.
+# setting asks for it, and routes the changed nets globally. eco_route.tcl then
+# routes them in detail.
 # The route stage keeps its database as 5_route_base.odb; this stage reads it
-# and writes 5_route.odb, which the finish stage takes. Cells that were there
+# and writes 5_eco_repaired.odb, from which eco_route.tcl writes 5_route.odb
+# for the finish stage. Cells that were there
 # before are locked while the new and resized ones are legalized, so only the
 # nets of new, resized or moved cells and the nets whose pins changed lose
 # their wires.
@@ -41,6 +43,7 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_c
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end
 
 # Change and route again only where a repair is asked for
+set rerouted_names {}
 set eco_repairs [expr {$::env(ECO_DESIGN_REPAIR) || $::env(ECO_SETUP_REPAIR) || $::env(ECO_HOLD_REPAIR)}]
 if {$eco_repairs} {
   # Record every cell and the pins of every net
@@ -145,63 +148,25 @@ if {$eco_repairs} {
         odb::dbWire_destroy $wire
       }
       incr rerouted
+      lappend rerouted_names $name
     }
   }
   puts "eco: new_cells $new_cells"
   puts "eco: changed_cells [dict size $changed_cells]"
   puts "eco: rerouted_nets $rerouted"
 
-  # Route the changed nets
+  # Route the changed nets globally
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-  if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend route_args -or_seed $::env(OR_SEED)
-  }
-  if {$rerouted > 0} {
-    detailed_route {*}$route_args
-  }
 }
 
-# Rename nets that share a cell's name
-# The tree hooks name a new buffer and its output net alike, which a Verilog
-# netlist can't hold, since a wire and a cell share one name space there.
-set cell_names [dict create]
-foreach inst [$block getInsts] {
-  dict set cell_names [$inst getName] 1
+# Save the repaired database
+# The detailed route of the changed nets is a stage of its own (eco_route.tcl),
+# so that it can start again from here without a new repair. The names of the
+# nets that lost their wires go beside the database.
+set listed [open $::env(RESULTS_DIR)/5_eco_rerouted.txt w]
+foreach name $rerouted_names {
+  puts $listed $name
 }
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $cell_names $name]} {
-    set new_name ${name}_net
-    while {[$block findNet $new_name] ne "NULL"} {
-      append new_name _
-    }
-    $net rename $new_name
-    incr renamed
-  }
-}
-puts "eco: renamed_nets $renamed"
-
-# Fill and connect
-if {$eco_repairs} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement
-
-# Figures after the change, extracted again from the routed wires
-if {$eco_repairs} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_eco_after.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_after.spef
-  }
-  eco_slack after
-  report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end
-  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+close $listed
+orfs_write_db $::env(RESULTS_DIR)/5_eco_repaired.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco_repaired.sdc

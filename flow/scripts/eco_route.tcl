@@ -1,0 +1,99 @@
+# Routed-database change: detailed route
+#
+# Routes in detail the nets that the repair step (eco.tcl) took the wires off,
+# renames nets that share a cell's name, fills, and writes 5_route.odb for the
+# finish stage. With every repair off, no net lost its wires, and this step
+# only renames and writes.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_repaired.odb 5_eco_repaired.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set eco_repairs [expr {$::env(ECO_DESIGN_REPAIR) || $::env(ECO_SETUP_REPAIR) || $::env(ECO_HOLD_REPAIR)}]
+
+# The nets to route, each with the guides of the repair step's global route
+set listed [open $::env(RESULTS_DIR)/5_eco_rerouted.txt]
+set names [split [string trim [read $listed]] "\n"]
+close $listed
+set unguided {}
+set unrouted 0
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+    continue
+  }
+  incr unrouted
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided $name
+  }
+}
+puts "eco: listed_nets [llength $names]"
+puts "eco: unrouted_nets $unrouted"
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] nets to route have no route guide, the first [lindex $unguided 0]"
+}
+
+if {$unrouted > 0} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+}
+
+# Figures at each corner
+proc eco_slack {label} {
+  foreach name {slow fast} {
+    set scene [sta::find_scene $name]
+    puts [format "eco: %s setup_wns_%s_ps %.1f" $label $name [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
+    puts [format "eco: %s hold_wns_%s_ps %.1f" $label $name [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+
+# Rename nets that share a cell's name
+# The tree hooks name a new buffer and its output net alike, which a Verilog
+# netlist can't hold, since a wire and a cell share one name space there.
+set cell_names [dict create]
+foreach inst [$block getInsts] {
+  dict set cell_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $cell_names $name]} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "eco: renamed_nets $renamed"
+
+# Fill and connect
+if {$eco_repairs} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement
+
+# Figures after the change, extracted again from the routed wires
+if {$eco_repairs} {
+  set ::clock_tree_built 1
+  source $::env(TEAM_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_eco_after.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_after.spef
+  }
+  eco_slack after
+  report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
