@@ -166,16 +166,17 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # Routed-database change
 # Each repair runs on the extracted wires of the detailed route: slew and
 # capacitance first, then setup at SS, then hold at FF with the HB cells free,
-# within a share of new cells. R20's routed design missed the slew limit on
-# 778 pins, setup by 103.6 ps on 907 endpoints and hold by 96.8 ps on 833, so
-# all three are on. Hold gets a 10 ps margin, since sign-off read 4.6 ps worse
-# hold at FF than this stage's own extraction did on R20, and up to 5% new
-# cells, about four delay cells for each endpoint that missed. With all three
-# off, the stage only reports the extracted slack, renames and writes the
-# database, as in the first full pass (R20).
-export ECO_DESIGN_REPAIR = 1
-export ECO_SETUP_REPAIR = 1
-export ECO_HOLD_REPAIR = 1
+# within a share of new cells. Hold gets a 10 ps margin, since sign-off read
+# 4.6 ps worse hold at FF than this stage's own extraction did on R20, and up
+# to 5% new cells, about four delay cells for each endpoint that missed.
+# All three are off: with them on (R21, on a copy of R20), the repair worked,
+# but the detailed route of its 5,065 changed nets found two million
+# violations in its first pass and did not end. Off, the stage only reports
+# the extracted slack, renames and writes the database, as for R20, so that
+# the flow rebuilds R20's results.
+export ECO_DESIGN_REPAIR = 0
+export ECO_SETUP_REPAIR = 0
+export ECO_HOLD_REPAIR = 0
 export ECO_HOLD_MARGIN = 10
 export ECO_HOLD_BUFFER_PERCENT = 5
 
