@@ -51,8 +51,8 @@ CTS_HASH := $(shell $(FLOW_HASH) --sections "Clock tree" --previous $(PLACE_HASH
 ROUTE_HASH := $(shell $(FLOW_HASH) --sections "Global route;Detailed route" --previous $(CTS_HASH) \
   --files $(FLOW_SCRIPTS)/route_layers.tcl)
 ECO_HASH := $(shell $(FLOW_HASH) --sections "Routed-database change" --previous $(ROUTE_HASH) \
-  --files $(FLOW_SCRIPTS)/eco.tcl)
-ECO_ROUTE_HASH := $(shell $(FLOW_HASH) --previous $(ECO_HASH) --files $(FLOW_SCRIPTS)/eco_route.tcl)
+  --files $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_timing.tcl)
+ECO_ROUTE_HASH := $(shell $(FLOW_HASH) --previous $(ECO_HASH) --files $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_timing.tcl)
 FINISH_HASH := $(shell $(FLOW_HASH) --sections "Finish" --previous $(ECO_ROUTE_HASH) \
   --files $(FLOW_SCRIPTS)/stage_report.tcl $(FLOW_PROJECT)/scripts/layout_picture.tcl)
 

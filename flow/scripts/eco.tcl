@@ -16,31 +16,10 @@ load_design 5_route_base.odb 5_route_base.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
-# Time the built tree on the extracted wires
-# The constraints take the tree's mean arrival for the port budgets once they
-# know that the tree is built. Each corner reads the same extraction, one
-# corner at a time.
-set ::clock_tree_built 1
-source $::env(TEAM_SDC_FILE)
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
-}
-
-# Figures before the change, at each corner
-proc eco_slack {label} {
-  foreach name {slow fast} {
-    set scene [sta::find_scene $name]
-    puts [format "eco: %s setup_wns_%s_ps %.1f" $label $name [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
-    puts [format "eco: %s hold_wns_%s_ps %.1f" $label $name [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
-  }
-}
+# Time the built tree on the extracted wires, before the change
+source [file join [file dirname [info script]] eco_timing.tcl]
+eco_extract 5_eco_before.spef
 eco_slack before
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end
 
 # Change and route again only where a repair is asked for
 set rerouted_names {}

@@ -42,15 +42,6 @@ if {$unrouted > 0} {
   detailed_route {*}$route_args
 }
 
-# Figures at each corner
-proc eco_slack {label} {
-  foreach name {slow fast} {
-    set scene [sta::find_scene $name]
-    puts [format "eco: %s setup_wns_%s_ps %.1f" $label $name [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
-    puts [format "eco: %s hold_wns_%s_ps %.1f" $label $name [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
-  }
-}
-
 # Rename nets that share a cell's name
 # The tree hooks name a new buffer and its output net alike, which a Verilog
 # netlist can't hold, since a wire and a cell share one name space there.
@@ -81,18 +72,9 @@ check_placement
 
 # Figures after the change, extracted again from the routed wires
 if {$eco_repairs} {
-  set ::clock_tree_built 1
-  source $::env(TEAM_SDC_FILE)
-  set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_eco_after.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_after.spef
-  }
+  source [file join [file dirname [info script]] eco_timing.tcl]
+  eco_extract 5_eco_after.spef
   eco_slack after
-  report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end
-  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
