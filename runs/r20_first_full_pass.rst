@@ -177,80 +177,119 @@ cells, macros and signal wires, without the supply grid.
 Sign-off
 --------
 
-``signoff run signoff/tigress_pb.toml --record``, the whole run in
-``func400``, ``func100`` and ``shift`` at SS, TT and FF, from a checkout of
-commit 4501161 with the build of this run. The checkout lay outside the
-project's folder, so the lock was not compared in this run; ``--only lock``
-from the project's folder passes (2 of 2). The verdicts, in the order the
+First attempt
+~~~~~~~~~~~~~
+
+``signoff run signoff/tigress_pb.toml --record`` from a checkout of commit
+4501161 with the build of this run, outside the project's folder (so the
+lock was not compared). It did not end before the work had to land: its
+timing audits, which feed the sdc, constrained and exceptions checks, were
+still running at about 60 ports a minute. Of its checks, antenna, placement,
+grid, parasitics, corners and power failed only on stale rows of
+``signoff/pending``, which were removed.
+
+Whole run
+~~~~~~~~~
+
+``signoff run signoff/tigress_pb.toml --record`` from the project's folder at
+commit 4dc9e76, on this run's build (its flow inputs are those of 4501161),
+in ``func400``, ``func100`` and ``shift`` at SS, TT and FF. It ended after
+3 h 54 min on 15 cores. The timing audit takes a search from every port, about
+80 minutes for each mode, and only two fit in memory side by side, so the
+audit of ``shift`` waited for the other two. The verdicts, in the order the
 checks ended:
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
-   FAIL  antenna      0 of 1 items passed, 67 s
-   PASS  size         2 of 2 items passed, 75 s
-   PASS  structure    7 of 7 items passed, 100 s
-   PASS  bench        16 of 16 items passed, 154 s
-   PASS  design       14 of 14 items passed, 158 s
-   FAIL  placement    4 of 5 items passed, 220 s
-   PASS  coverage     3 of 3 items passed, 309 s
-   PASS  equiv        6 of 6 items passed, 367 s
-   PASS  mutants      2 of 2 items passed, 666 s
-   PASS  gatesim      20 of 20 items passed, 805 s
-   OPEN  lvs          6 of 7 items passed, 1717 s
-   OPEN  rtl          3 of 6 items passed, 2396 s
-   OPEN  drc          2 of 10 items passed, 2580 s
-   FAIL  grid         7 of 8 items passed, 3053 s
-   FAIL  parasitics   3 of 4 items passed, 3089 s
-   OPEN  electrical   10 of 19 items passed, 3090 s
-   FAIL  corners      14 of 15 items passed, 3103 s
-   OPEN  slack        55 of 69 items passed, 3104 s
-   PASS  crossings    15 of 15 items passed, 3157 s
-   FAIL  power        6 of 7 items passed, 3346 s
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  structure    7 of 7 items passed, 109 s
+   PASS  bench        16 of 16 items passed, 151 s
+   PASS  design       14 of 14 items passed, 156 s
+   PASS  coverage     3 of 3 items passed, 226 s
+   PASS  equiv        6 of 6 items passed, 330 s
+   PASS  gatesim      20 of 20 items passed, 654 s
+   PASS  mutants      2 of 2 items passed, 654 s
+   PASS  grid         7 of 7 items passed, 762 s
+   PASS  placement    4 of 4 items passed, 1319 s
+   PASS  crossings    15 of 15 items passed, 2029 s
+   OPEN  rtl          3 of 6 items passed, 2235 s
+   OPEN  drc          2 of 10 items passed, 2472 s
+   OPEN  lvs          6 of 7 items passed, 2795 s
+   PASS  parasitics   3 of 3 items passed, 2896 s
+   OPEN  electrical   10 of 19 items passed, 2896 s
+   FAIL  macros       23 of 24 items passed, 2902 s
+           fail pending/*: nothing fails under the pending row tigress_pb:macros: remove the row
+   OPEN  slack        55 of 69 items passed, 2906 s
+   PASS  corners      14 of 14 items passed, 2906 s
+   PASS  power        6 of 6 items passed, 7546 s
+   OPEN  ir           0 of 2 items passed, 8016 s
+   PASS  exceptions   3 of 3 items passed, 11383 s
+   OPEN  clocks       12 of 21 items passed, 11383 s
+   PASS  constrained  26 of 26 items passed, 11384 s
+   PASS  sdc          35 of 35 items passed, 11391 s
+   OPEN  routing      5 of 24 items passed, 13995 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row tigress_pb:record: remove the row
+           note: 18 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=213.6 period_ns=0.94118 setup_slack_ns=-0.25904
+            hold_slack_ns=-0.14474 timed_endpoints=1.4537e+05 exceptions=78 ...
+   SIGNOFF FAIL tigress_pb (not signed off): 19 passed; failed: macros, record;
+     open: rtl, routing, ir, drc, lvs, slack, clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, levels, faults
 
-The run did not end. Its timing audits, which feed the sdc, constrained and
-exceptions checks, ran in ``func400`` and ``shift`` at SS for over half an
-hour and slowed to about 60 endpoints a minute (54,000 written), with the
-``func100`` audit, macros, routing, ir, clocks and record still waiting, when
-the work had to land. Macros, routing, ir and clocks were started in a second
-run of their own (``--only``), below. The sdc, constrained and exceptions
-checks pass in CI's early run on the placed database with the same
-constraints, which is not the final database's result.
+Macros and record fail only on rows of ``signoff/pending`` that the first
+attempt had left for checks without a verdict; both pass on this design, the
+rows are removed, and ``runs/signoff.csv`` holds the figures that the run
+wrote (a file that ``signoff --record`` generates). Every other failure is
+under a row of ``signoff/pending`` with its figure. The classes of failure:
 
-That run repeats the timing and the workload simulation that clocks and ir
-need, and it had not ended either when the work landed, so macros, routing,
-ir and clocks have no verdict on R20; ``signoff/pending`` gives the own
-checks' figures in their place.
+* Timing (slack): setup at SS in ``func400`` -103.6 ps over 907 endpoints
+  (from the arbiter's egress select into the egress output register) and
+  -70.8 ps at 293 outputs; hold at FF -96.8 ps over 833 endpoints in
+  ``func400`` and -96.4 ps in ``shift``, from the staging read data into the
+  staging-in entries and from the ingress write register into bank 0's input
+  register; in ``func100``, hold -144.7 ps at FF at the low branch's
+  running-status synchronizer, and setup -259 ps at SS from ``scan_in[0]``
+  into an APB register's scan input.
+* Clocks: registers on port paths up to 155.9 ps from the mean arrival at SS
+  against 47.1 ps (218 of 4,651 port registers, the worst bank 0's stage-in
+  data register at 540 ps against a mean of 385 ps), and one clock pin at
+  87.5 ps of slew at TT against 60.
+* Electrical: slew over the limit on 778 pins at SS in each mode, the worst
+  the scan enable at the staging-in gate clones' SE pins (0.61 ns against
+  0.32).
+* Supply drop (ir): 4.17% on VDD and 6.61% on VSS against 3%, both at
+  macros along the south edge (the calendar's at 142.42, 19.10 um and the
+  reference count's at 176.98, 16.08 um). The VSS feed has 48 source points
+  against VDD's 80. The own per-bump check, which takes each bump cell with
+  its own macros' power, gives 1.61% and 2.44%.
+* Routing rules of the technology LEF: corner spacing on M2 to M6 (18,762 in
+  all, 11,193 of them on M3 and many beside VSS straps), minimum area on M2
+  to M6 (39,391, of them 32,374 on M2) and 82 end-of-line and spacing
+  markers, where the router itself reported 3 violations.
+* Layout against the deck (drc): seven rules on the 186 of 930 windows
+  checked, most of them M2 enclosure of V1 (42,319) and M3 corner spacing
+  (4,976), and 20 M2 shapes of the database missing from the GDS (also lvs).
+  The flow's DEF holds each missing shape as a 3 nm segment at the end of a
+  net's wire (net ``_004480_`` ends with one from 200.640 to 200.637 um at
+  38.223 um).
+* Comparison with the RTL (rtl): 5,919 of 21,354 registers differ or can't be
+  matched; 71 registers of the RTL and 44 of the final netlist have no
+  partner, among them the banks' small counters, the arbiter's select
+  registers and seven unnamed registers. The final netlist is proved equal to
+  the synthesized one and passes the bench on both. A synthesis of the same
+  RTL without FSM extraction (``-nofsm``, not adopted), compared with
+  ``--only rtl``, still left 5,174 registers differing and 33 without a
+  partner, so FSM recoding is not the main cause.
 
-A FAIL whose only failing item is ``pending/*`` is a check that passes
-under a stale row of ``signoff/pending``: antenna, placement, grid,
-parasitics, corners and power pass on R20, and their rows are removed. The
-classes of failure that remain:
-
-* Timing (slack): setup at SS in ``func400`` -103.6 ps over 907 endpoints and
-  -70.8 ps at 293 outputs; hold at FF -96.8 ps over 833 endpoints, from the
-  staging read data into the staging-in entries and from the ingress write
-  register into bank 0's input register, whose clock the routed tree brings
-  late; in ``func100``, hold -144.7 ps at FF at the low branch's
-  running-status synchronizer, the path R18 showed at the high branch, and
-  setup -259 ps at SS from ``scan_in[0]`` into an APB scan input.
-* Electrical: slew over the limit on 778 pins at SS, the worst the scan
-  enable at the staging-in gate clones' SE pins (0.61 ns against 0.32),
-  since the net that feeds the clones' SE pins is not buffered.
-* Layout against the deck (drc): seven rules of the kit's deck on the 186 of
-  930 windows checked, most of them M2 enclosure of V1 (42,319) and M3
-  corner spacing (4,976), and 20 M2 shapes of the database missing from the
-  GDS (also lvs).
-* Comparison with the RTL (rtl): 5,059 of 21,354 registers unmatched, with
-  the final netlist proved equal to the synthesized one and passing the
-  bench.
-
-The equivalence of the final and synthesized netlists, the bench on both
-netlists from random and all-ones starts, the crossings (15 of 15, with the
-entries that the clock tree's netlist called for), the structure, coverage
-and mutants pass.
+The timing constraints pass all three audits on the routed design: sdc (35
+of 35), constrained (26 of 26) and exceptions (3 of 3).
 
 The project's own checks
 ------------------------
@@ -276,9 +315,10 @@ On the final database and netlist of this run:
    rate_switch: 7 passed, 0 failed
    reset_4state: 12 passed, 0 failed
 
-The scan shift self-test (a broken chain must fail) was started on this
-netlist and stopped unfinished for time; it was shown failing on the
-clock-tree database of R10. The look-ahead global route of the placed design,
+The scan shift self-test (``make scan-shift-selftest``, 18 minutes) ran on
+this netlist later: both broken inputs fail as they must (a scan input tied
+low: 1 chain; scan inputs swapped across chains: 2 chains), and the self-test
+passes. The look-ahead global route of the placed design,
 which draws the congestion map, stopped with GRT-0229 (an edge usage of
 65,535 against a limit of 3,400) in its first extra round, so this run has
 no congestion map.

@@ -182,7 +182,7 @@ measurement.
      - 16,084
    * - R20 first full pass
      - e82a413 (RTL), flow as named in runs/r20
-     - GDS; the whole sign-off run was started and did not end
+     - GDS and a whole sign-off run (SIGNOFF FAIL: 19 checks pass, 8 open, 2 fail on stale open-item rows)
      - -0.4 (placed), -15.8 (tree), -103.6 (routed, extracted)
      - -0.0004 (placed), -0.98 (tree), -20.5 (routed)
      - 0.0 (tree), -92.2 (routed)
@@ -190,3 +190,13 @@ measurement.
      - 61,926 (first pass), 13,096 (second), 3 (sixteenth)
      - 115,403
      - 17,898
+   * - R21 repair on R20's routed database
+     - e82a413 (RTL), 0ee35e2 and 4fe5074 (flow)
+     - repair of the routed database; its detailed route stopped (2.1 million violations in the first pass)
+     - -25.8 (repair's estimate, unrouted changes)
+     - -
+     - -56.1 (repair's estimate)
+     - -
+     - -
+     - 117,511
+     - -

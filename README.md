@@ -27,7 +27,8 @@ The design is not signed off.
 | Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.4 ps (TNS -0.4 ps), -58.5 ps before the placement's repair step | R20 (as R19), e82a413 |
 | Setup at SS, `func400`, after the clock tree | met | -15.8 ps (TNS -0.98 ns, 181 endpoints), worst at the staging-out channel gate behind `stg_wr_ready` (design review R30) | R20, e82a413, flow ab47ca9 |
 | Hold at FF after the clock tree | met, hold cells counted | met (0.0 ps); 4,928 cells from hold repair, 7,066 HB cells in all | R20 |
-| Setup and hold at SS and FF, routed, extracted | met | setup -103.6 ps at SS (TNS -20.5 ns), hold -92.2 ps at FF (TNS -19.7 ns), -61.4 ps at SS; `signoff` per mode in runs/r20 | R20, flow 4501161 |
+| Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -103.6 ps at SS in `func400` (907 endpoints), -259 ps in `func100` (one scan input); hold -96.8 ps at FF in `func400`, -144.7 ps in `func100` | R20, whole run at 4dc9e76 |
+| Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | ended: SIGNOFF FAIL, 19 checks pass; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical; macros and record failed only on stale open-item rows, since removed | R20, whole run at 4dc9e76 |
 | Placed cells | about 50,000 | 103,279 | R20, e82a413 |
 | SRAM macros | 18 | 18 | R20 |
 | Utilization at the floorplan | 48% | 48.0% (die 301.056 x 294.300 um) | R20 |
@@ -44,17 +45,26 @@ The design is not signed off.
 | Core skew, insertion delay at FF | 80 ps, 350 ps | 186.7 ps, 230 to 442 ps routed | R20, skew and insertion script |
 | SLVT share | at most 32% | 4.76%, routed | R20, SLVT share script |
 | Static IR drop per bump cell | at most 3% per rail | 1.61% VDD, 2.44% VSS, routed | R20, drop per bump cell script |
-| Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 | R20, scan shift script |
+| Static IR drop, whole die | at most 3% per rail | 4.17% VDD, 6.61% VSS (`signoff` ir, at macros on the south edge) | R20, whole run at 4dc9e76 |
+| Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16; the self-test's two broken netlists fail | R20, scan shift script |
 
 ## Status
 
-The first full pass (R20) took the frozen RTL from an empty build folder to a
-routed GDS, and a whole `signoff` run was started on it in `func400`,
-`func100` and `shift`. Twenty-three of its checks ended and are in runs/r20;
-its timing audits (the sdc, constrained and exceptions checks) were still
-running at about 60 endpoints a minute, and the record check had not started,
-when the work had to land, so the whole run did not end. The failures that
-were found are listed below and in `signoff/pending`, each with its figure.
+R20 took the frozen RTL from an empty build folder to a routed GDS, and a
+whole `signoff` run on it in `func400`, `func100` and `shift` ended (3 h 54
+min, from the project's folder at commit 4dc9e76; runs/r20 has its verdicts
+and `runs/signoff.csv` its figures). Nineteen checks pass, among them the
+bench on the final netlist, equivalence, crossings, grid, placement, power
+and all three constraint audits (sdc, constrained, exceptions). Eight are
+open, each under a row of `signoff/pending` with its figure; macros and record
+failed only on rows that an earlier, unfinished run had left, and those rows
+are removed. The design is not signed off.
+
+R21 ran the routed-database repair on a copy of R20: it buffered the slew
+misses, took setup from -80 to -26 ps and hold from -92 to -56 ps on its own
+estimate, but the detailed route of its 5,065 changed nets found 2.1 million
+violations in its first pass and was stopped, so no repaired database is
+routed (runs/r21).
 
 Closed:
 - The specification, interface, design review and integration notes (doc/),
@@ -66,32 +76,38 @@ Closed:
 - The rate-switch and four-state reset scripts, each shown failing on a bad input.
 - The flow from the RTL to GDS in one command (`make finish`; `make signoff`
   adds `signoff` and the own checks), each stage rerun only when its inputs'
-  content changes: synthesis, the designed floorplan, scan swap and stitching
-  (16 chains, split by domain), placement with setup repair, the clock tree
-  hook (trunk, unit gates cloned beside their registers, macro taps ahead of
-  the registers, the APB tree balanced under scan_clk), hold repair with the
-  `HB` cells freed, global and detailed route, a routed-database change stage
-  and the GDS.
+  content changes, wherever the checkout lies: synthesis, the designed
+  floorplan, scan swap and stitching (16 chains, split by domain), placement
+  with setup repair, the clock tree hook (trunk, unit gates cloned beside
+  their registers, macro taps ahead of the registers, the APB tree balanced
+  under scan_clk), hold repair with the `HB` cells freed, global and detailed
+  route, the routed-database repair and its detailed route as two stages, and
+  the GDS.
+- A whole `signoff` run on the routed GDS in all three modes (R20).
 - The project's own checks on the routed design of R20: scan shift (all 16
-  chains), SLVT share, drop per bump cell and the floorplan rules pass; skew
-  and insertion fail (below). Each has a self-test that fails on a bad input.
+  chains, and its self-test), SLVT share, drop per bump cell and the
+  floorplan rules pass; skew and insertion fail (below). Each has a
+  self-test that fails on a bad input.
 
 Open (signoff/pending lists each with its figure):
-- The whole `signoff` run on R20 did not end (its timing audits were slow),
-  so macros, routing, ir, clocks, sdc, constrained, exceptions and record
-  have no verdict on the routed design, and `runs/signoff.csv` is not written.
-- Timing of the routed design: setup at SS -103.6 ps (TNS -20.5 ns) and hold
-  at FF -92.2 ps (TNS -19.7 ns) on extracted parasitics. The tree step's
-  estimate gave -15.8 ps and met hold, so the estimate of the clock and data
-  wires is far from the routed one. The routed-database change stage can
-  repair hold and setup, but ran without repair in R20 (runs/r20).
-- The routed tree: skew 213 ps at SS and 187 ps at FF against 80 ps, insertion
-  up to 587 ps against 350 ps, the latest registers being bank 0's input data
-  register.
-- Three router violations on one M4 shape of the clock trunk net.
+- Timing of the routed design (slack): setup -103.6 ps at SS in `func400`,
+  hold -96.8 ps at FF; in `func100` hold -144.7 ps at the low branch's
+  running-status synchronizer and setup -259 ps from `scan_in[0]`.
+- The routed tree (clocks and the own script): port registers up to 156 ps
+  from the mean arrival against 47 ps, skew 213 ps at SS against 80 ps,
+  insertion up to 587 ps against 350 ps; the latest registers are bank 0's
+  input and stage-in data registers.
+- The repair of the routed database does not route (runs/r21).
+- Electrical: 778 pins over the slew limit, the worst the unbuffered scan
+  enable to the staging-in gate clones.
+- Supply drop in `signoff`'s whole-die analysis: 4.17% on VDD and 6.61% on
+  VSS against 3%, at macros along the south edge.
+- Routing rules of the technology LEF (corner spacing and minimum area on M2
+  to M6) and seven rules of the kit's deck (drc); 20 M2 shapes of the
+  database missing from the GDS (drc, lvs).
 - The comparison of the netlist with the RTL (`signoff`'s rtl check) leaves
-  5,059 of 21,354 registers unmatched; the final netlist equals the
-  synthesized one and passes the bench, and the cause is not yet found.
+  5,919 of 21,354 registers differing or unmatched, while the final netlist
+  equals the synthesized one and passes the bench; the cause is not yet found.
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
 - The 62-descriptor reserve no longer covers every admitted packet (design
   review R23), and after a long backlog the egress can idle while a copy is
@@ -99,6 +115,9 @@ Open (signoff/pending lists each with its figure):
 - Four mutants survive the draw; runs/r03 gives the reason for each.
 - The staging-out channel gate's enable still follows `stg_wr_ready`
   (design review R30).
+- R20 has no congestion map (its look-ahead global route stopped with
+  GRT-0229).
+
 ## Using the repository
 
 You need the installed tools of this machine: OpenROAD-flow-scripts
@@ -115,7 +134,7 @@ the mutants under `signoff`, synthesizes and places the design, runs
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | the bench on the RTL under `signoff` |
 | `make model` | the Murphi models of the protocol and the enqueue pipeline |
-| `make synth`, `floorplan`, `gplace`, `place`, `groute`, `cts`, `route`, `eco`, `finish` | the flow, one stage at a time (`groute` is the look-ahead route of the placed design; `eco` repairs and renames on the routed database) |
+| `make synth`, `floorplan`, `gplace`, `place`, `groute`, `cts`, `route`, `eco`, `eco-route`, `finish` | the flow, one stage at a time (`groute` is the look-ahead route of the placed design; `eco` repairs the routed database and routes the change globally, `eco-route` routes it in detail and renames) |
 | `make early` | `signoff`'s early checks on the placed database |
 | `make scan-shift`, `slvt-share`, `ir-bumps`, `skew-insertion` | the project's own layout checks; each has a `-selftest` target that shows it failing on a bad input |
 | `make routed-picture` | draws the routed layout from the final database |
