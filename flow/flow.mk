@@ -56,7 +56,7 @@ ECO_ROUTE_HASH := $(shell $(FLOW_HASH) --previous $(ECO_HASH) --files $(FLOW_SCR
 FINISH_HASH := $(shell $(FLOW_HASH) --sections "Finish" --previous $(ECO_ROUTE_HASH) \
   --files $(FLOW_SCRIPTS)/stage_report.tcl $(FLOW_PROJECT)/scripts/layout_picture.tcl)
 
-.PHONY: synth floorplan gplace place groute cts route eco eco-route finish ci-flow flow-clean
+.PHONY: synth floorplan gplace place groute groute-tree cts route eco eco-route finish ci-flow flow-clean
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -108,6 +108,14 @@ $(FLOW_STAMPS)/groute.$(GROUTE_HASH): | $(FLOW_STAMPS)/place.$(PLACE_HASH)
 	rm -f $(FLOW_BUILD)/tigress_pb_placed.png $(FLOW_BUILD)/tigress_pb_congestion.png
 	QT_QPA_PLATFORM=offscreen $(FLOW_RUN) RUN_LOG_NAME_STEM=5_1_groute RUN_SCRIPT=$(FLOW_SCRIPTS)/groute.tcl
 	@touch $@
+
+# Route the design with its clock tree globally and draw its congestion map
+# This draws the map that the route stage's own global route leaves no picture
+# of. It always runs, and changes no stage's database.
+groute-tree: | $(FLOW_STAMPS)/cts.$(CTS_HASH)
+	rm -f $(FLOW_BUILD)/tigress_pb_groute_tree_placed.png $(FLOW_BUILD)/tigress_pb_groute_tree_congestion.png
+	QT_QPA_PLATFORM=offscreen $(FLOW_RUN) RUN_LOG_NAME_STEM=5_1_groute_tree RUN_SCRIPT=$(FLOW_SCRIPTS)/groute.tcl \
+	  GROUTE_FROM=4_cts GROUTE_NAME=groute_tree
 
 # Build the clock tree and repair after it
 $(FLOW_STAMPS)/cts.$(CTS_HASH): | $(FLOW_STAMPS)/place.$(PLACE_HASH)

@@ -90,6 +90,40 @@ Eleven minutes, with no overflow after nine extra rounds:
    [INFO GRT-0018] Total wirelength: 1726353 um
    [INFO ANT-0002] Found 0 net violations.
 
+Congestion map
+~~~~~~~~~~~~~~
+
+The route stage's global route leaves no picture, and the look-ahead route
+of the placed design stopped (below), so ``make groute-tree`` routed the
+design with its tree globally once more, with the look-ahead's settings, and
+drew its congestion map (13 minutes, no overflow):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1583276        460477           29.08%             0 /  0 /  0
+   M3             2056129        654193           31.82%             0 /  0 /  0
+   M4             1634449        420325           25.72%             0 /  0 /  0
+   M5             2037618        357237           17.53%             0 /  0 /  0
+   M6             2096615        527620           25.17%             0 /  0 /  0
+   M7             1398252        104405            7.47%             0 /  0 /  0
+   Total         10806339       2524257           23.36%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1712077 um
+
+Its figures differ a little from the route stage's own (1,726,353 um), whose
+global route the route stage's settings drive. The GUI warns that the heat
+map has no data (GUI-0066) before it draws it; a map drawn from the saved
+database with only the macros and the heat map shown is the same picture, so
+the colours are the heat map's.
+
+.. image:: r20_congestion.png
+   :alt: Congestion map of R20 after the clock tree
+   :width: 600
+
+The macros and the channels between them are red, since the macros block the
+lower layers. Among the cells, the column between the two western data
+macros and the logic just south of the large macros are the most used.
+
 Detailed route
 --------------
 
@@ -318,10 +352,10 @@ On the final database and netlist of this run:
 The scan shift self-test (``make scan-shift-selftest``, 18 minutes) ran on
 this netlist later: both broken inputs fail as they must (a scan input tied
 low: 1 chain; scan inputs swapped across chains: 2 chains), and the self-test
-passes. The look-ahead global route of the placed design,
-which draws the congestion map, stopped with GRT-0229 (an edge usage of
-65,535 against a limit of 3,400) in its first extra round, so this run has
-no congestion map.
+passes. The look-ahead global route of the placed design
+stopped with GRT-0229 (an edge usage of 65,535 against a limit of 3,400) in
+its first extra round; the congestion map above comes from the design with
+its tree instead.
 
 What the next pass needs, from these results: the tree judged and built on
 routed clock wires (skew, and bank 0's late input register), the routed-

@@ -1,7 +1,14 @@
 # Global route and layout pictures
+#
+# Routes the placed design (3_place) globally, or the design named by
+# GROUTE_FROM (4_cts for the map after the clock tree), and names its
+# database, reports and pictures after GROUTE_NAME (groute by default).
 
+set from [expr {[info exists ::env(GROUTE_FROM)] ? $::env(GROUTE_FROM) : "3_place"}]
+set name [expr {[info exists ::env(GROUTE_NAME)] ? $::env(GROUTE_NAME) : "groute"}]
+set ::env(GROUTE_PICTURES) [expr {$name eq "groute" ? "tigress_pb" : "tigress_pb_$name"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $from.odb $from.sdc
 
 # Set layers and capacity
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -12,14 +19,14 @@ foreach {layer adjustment} $::env(GROUTE_ADJUSTMENTS) {
 
 # Route and keep the congestion report
 # The route may end with overflow, since its map is what this stage is for.
-tee -file $::env(REPORTS_DIR)/groute.txt [list global_route \
-  -congestion_report_file $::env(REPORTS_DIR)/groute_congestion.rpt \
+tee -file $::env(REPORTS_DIR)/$name.txt [list global_route \
+  -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion.rpt \
   -congestion_iterations $::env(GROUTE_CONGESTION_ITERATIONS) -allow_congestion -verbose]
-orfs_write_db $::env(RESULTS_DIR)/5_1_groute.odb
-write_guides $::env(RESULTS_DIR)/5_1_groute.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_$name.odb
+write_guides $::env(RESULTS_DIR)/5_1_$name.guide
 
 # Collect overflow by layer
-set text [read [set file [open $::env(REPORTS_DIR)/groute.txt]]]
+set text [read [set file [open $::env(REPORTS_DIR)/$name.txt]]]
 close $file
 set figures {}
 set total 0
@@ -33,7 +40,7 @@ foreach line [split $text \n] {
 if {[llength $figures] == 0} {
   utl::error FLW 970 "no layer table in the global route report"
 }
-set report [open $::env(REPORTS_DIR)/groute_figures.txt w]
+set report [open $::env(REPORTS_DIR)/${name}_figures.txt w]
 foreach {name value} [concat [list overflow_total $total] $figures] {
   puts "groute: $name $value"
   puts $report "$name $value"
@@ -48,8 +55,9 @@ if {![ord::openroad_gui_compiled]} {
 }
 gui::show "source [file join [file dirname [info script]] groute_images.tcl]" false
 foreach picture {placed congestion} {
-  if {![file exists $::env(WORK_HOME)/tigress_pb_$picture.png]} {
+  set path $::env(WORK_HOME)/$::env(GROUTE_PICTURES)_$picture.png
+  if {![file exists $path]} {
     utl::error FLW 972 "no $picture picture was written"
   }
-  puts "groute: picture $::env(WORK_HOME)/tigress_pb_$picture.png"
+  puts "groute: picture $path"
 }

@@ -115,8 +115,8 @@ Open (signoff/pending lists each with its figure):
 - Four mutants survive the draw; runs/r03 gives the reason for each.
 - The staging-out channel gate's enable still follows `stg_wr_ready`
   (design review R30).
-- R20 has no congestion map (its look-ahead global route stopped with
-  GRT-0229).
+- The look-ahead global route of R20's placed design stopped with GRT-0229;
+  R20's congestion map comes from the design with its tree (`make groute-tree`).
 
 ## Using the repository
 
@@ -138,6 +138,7 @@ the mutants under `signoff`, synthesizes and places the design, runs
 | `make early` | `signoff`'s early checks on the placed database |
 | `make scan-shift`, `slvt-share`, `ir-bumps`, `skew-insertion` | the project's own layout checks; each has a `-selftest` target that shows it failing on a bad input |
 | `make routed-picture` | draws the routed layout from the final database |
+| `make groute-tree` | routes the design with its clock tree globally and draws its congestion map |
 | `make ci` | everything CI runs |
 | `make signoff` | rebuild from the RTL to GDS, then run `signoff` and every own check (hours) |
 
