@@ -267,6 +267,7 @@ checks ended:
    PASS  sdc          35 of 35 items passed, 11391 s
    OPEN  routing      5 of 24 items passed, 13995 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    FAIL  record       0 of 1 items passed, 0 s
            fail pending/*: nothing fails under the pending row tigress_pb:record: remove the row
@@ -278,9 +279,11 @@ checks ended:
      not applicable: frozen, antenna, rebuilt, levels, faults
 
 Macros and record fail only on rows of ``signoff/pending`` that the first
-attempt had left for checks without a verdict; both pass on this design, the
-rows are removed, and ``runs/signoff.csv`` holds the figures that the run
-wrote (a file that ``signoff --record`` generates). Every other failure is
+attempt had left for checks without a verdict. The rows are removed; macros
+then passes on its own (``--only macros``: 23 of 23 items, 368 s), while
+record needs the figures of a whole run and was not run again.
+``runs/signoff.csv`` holds the figures that the run wrote (a file that
+``signoff --record`` generates). Every other failure is
 under a row of ``signoff/pending`` with its figure. The classes of failure:
 
 * Timing (slack): setup at SS in ``func400`` -103.6 ps over 907 endpoints
@@ -305,7 +308,7 @@ under a row of ``signoff/pending`` with its figure. The classes of failure:
   its own macros' power, gives 1.61% and 2.44%.
 * Routing rules of the technology LEF: corner spacing on M2 to M6 (18,762 in
   all, 11,193 of them on M3 and many beside VSS straps), minimum area on M2
-  to M6 (39,391, of them 32,374 on M2) and 82 end-of-line and spacing
+  to M6 (39,391, of them 32,374 on M2) and 84 end-of-line and spacing
   markers, where the router itself reported 3 violations.
 * Layout against the deck (drc): seven rules on the 186 of 930 windows
   checked, most of them M2 enclosure of V1 (42,319) and M3 corner spacing

@@ -86,3 +86,14 @@ excerpts of the stage logs 5_4_eco.log and 5_5_eco_route.log of the copy of
 the build; the copy was then used to rebuild R20's routed-database change and
 finish with the repairs off (commit 67435cd), which overwrote the repair
 log.
+
+Rebuild with the repairs off
+----------------------------
+
+With the repairs off again (commit 67435cd, the committed setting), the two
+stages and the finish on the same copy of R20's build gave R20's figures and
+layout: ``eco: before setup_wns_slow_ps -103.6``, ``hold_wns_fast_ps
+-92.2``, no net to route, 18 nets renamed, ``final: cells 115403``; the final
+DEF equals R20's line for line, and ``strmcmp`` finds no difference between
+the two GDS files (they differ only in the bytes of their time stamps). The
+two stages and the finish took 29 minutes on eight threads.
