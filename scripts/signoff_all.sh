@@ -16,6 +16,9 @@ if [ ! -f "$results/6_final.gds" ]; then
   exit 1
 fi
 
+# Draw the congestion map of the design with its tree
+step congestion make --no-print-directory groute-tree FLOW_BUILD="$(realpath -m "$flow_build")"
+
 # Judge the layout
 step signoff signoff run signoff/tigress_pb.toml --out build/signoff/tigress_pb
 
