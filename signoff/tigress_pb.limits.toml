@@ -95,3 +95,8 @@ max = 10
 [[goal]]
 figure = "bench_max_release_jitter_cycles"
 max = 0                               # the release latency is fixed
+
+# Outline, frozen with the RTL: die 301.056 um x 294.300 um
+[[goal]]
+figure = "die_area_um2"
+max = 88700.0
