@@ -31,6 +31,9 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VERILOG_FILES='$(strip $(FLOW_RTL))' FLOW_SDC=$(FLOW_CONSTRAINTS)
 FLOW_RUN = $(FLOW_ORFS) run
 
+# The routed-database change's three repair switches, as one word (000: all off)
+FLOW_ECO_REPAIRS := $(shell sed -n 's/^export ECO_[A-Z]*_REPAIR *= *//p' $(FLOW_DIR)/config.mk | tr -d ' \n')
+
 # Hash each stage's inputs
 # A stage reruns when the content of its inputs or of an earlier stage's inputs
 # changes, never on a file date. Each hash names the stamp of its stage.
@@ -51,8 +54,9 @@ CTS_HASH := $(shell $(FLOW_HASH) --sections "Clock tree" --previous $(PLACE_HASH
 ROUTE_HASH := $(shell $(FLOW_HASH) --sections "Global route;Detailed route" --previous $(CTS_HASH) \
   --files $(FLOW_SCRIPTS)/route_layers.tcl)
 ECO_HASH := $(shell $(FLOW_HASH) --sections "Routed-database change" --previous $(ROUTE_HASH) \
-  --files $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_timing.tcl)
-ECO_ROUTE_HASH := $(shell $(FLOW_HASH) --previous $(ECO_HASH) --files $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_timing.tcl)
+  --files $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_timing.tcl $(FLOW_SCRIPTS)/eco_report.tcl)
+ECO_ROUTE_HASH := $(shell $(FLOW_HASH) --previous $(ECO_HASH) --files $(FLOW_SCRIPTS)/eco_route.tcl \
+  $(FLOW_SCRIPTS)/eco_timing.tcl $(FLOW_SCRIPTS)/eco_report.tcl)
 FINISH_HASH := $(shell $(FLOW_HASH) --sections "Finish" --previous $(ECO_ROUTE_HASH) \
   --files $(FLOW_SCRIPTS)/stage_report.tcl $(FLOW_PROJECT)/scripts/layout_picture.tcl)
 
@@ -139,6 +143,8 @@ $(FLOW_STAMPS)/route.$(ROUTE_HASH): | $(FLOW_STAMPS)/cts.$(CTS_HASH)
 $(FLOW_STAMPS)/eco.$(ECO_HASH): | $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 	@echo "flow: routed-database change, inputs $(ECO_HASH)"
 	@rm -f $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/eco_route.* $(FLOW_STAMPS)/finish.*
+	$(FLOW_RUN) RUN_LOG_NAME_STEM=5_4_eco_before RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_report.tcl \
+	  ECO_REPORT_DB=5_route_base.odb ECO_REPORT_SDC=5_route_base.sdc ECO_REPORT_SPEF=5_eco_before.spef ECO_REPORT_LABEL=before
 	$(FLOW_RUN) RUN_LOG_NAME_STEM=5_4_eco RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl
 	@touch $@
 
@@ -147,6 +153,10 @@ $(FLOW_STAMPS)/eco_route.$(ECO_ROUTE_HASH): | $(FLOW_STAMPS)/eco.$(ECO_HASH)
 	@echo "flow: routed-database change, detailed route, inputs $(ECO_ROUTE_HASH)"
 	@rm -f $(FLOW_STAMPS)/eco_route.* $(FLOW_STAMPS)/finish.*
 	$(FLOW_RUN) RUN_LOG_NAME_STEM=5_5_eco_route RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_route.tcl
+	if [ "$(FLOW_ECO_REPAIRS)" != 000 ]; then \
+	  $(FLOW_RUN) RUN_LOG_NAME_STEM=5_5_eco_after RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_report.tcl \
+	    ECO_REPORT_DB=5_route.odb ECO_REPORT_SDC=5_route.sdc ECO_REPORT_SPEF=5_eco_after.spef ECO_REPORT_LABEL=after; \
+	fi
 	@touch $@
 
 # Write the final database, netlist and GDS

@@ -17,9 +17,11 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
 # Time the built tree on the extracted wires, before the change
+# eco_report.tcl extracted them in a session of its own, since extraction
+# drops the router's patches from the database that this stage writes.
 source [file join [file dirname [info script]] eco_timing.tcl]
-eco_extract 5_eco_before.spef
-eco_slack before
+eco_constraints
+eco_read_spef 5_eco_before.spef
 
 # Change and route again only where a repair is asked for
 set rerouted_names {}

@@ -70,12 +70,5 @@ if {$eco_repairs} {
 global_connect
 check_placement
 
-# Figures after the change, extracted again from the routed wires
-if {$eco_repairs} {
-  source [file join [file dirname [info script]] eco_timing.tcl]
-  eco_extract 5_eco_after.spef
-  eco_slack after
-}
-
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -1,17 +1,27 @@
 # Routed-database change: timing on the extracted wires
 #
-# Shared by eco.tcl and eco_route.tcl. The constraints take the tree's mean
-# arrival for the port budgets once they know that the tree is built. Each
-# corner reads the same extraction, one corner at a time.
+# Shared by the ECO stages. Extraction drops the router's patches from the
+# database in memory, so a session that extracts never writes a database:
+# eco_report.tcl extracts and writes SPEF, and the sessions that change and
+# write the database read that SPEF. The constraints take the tree's mean
+# arrival for the port budgets once they know that the tree is built.
 
-# Extract the routed wires, write them as SPEF_NAME and time each corner on them
-proc eco_extract {spef_name} {
+# Read the constraints with the tree built
+proc eco_constraints {} {
   set ::clock_tree_built 1
   uplevel #0 [list source $::env(TEAM_SDC_FILE)]
   set_propagated_clock [all_clocks]
+}
+
+# Extract the routed wires and write them as SPEF_NAME
+proc eco_extract {spef_name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$spef_name
+}
+
+# Annotate each corner with the same extraction
+proc eco_read_spef {spef_name} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$spef_name
   }
