@@ -63,7 +63,8 @@
       "+test=rate_switch",
       "+test=limits",
       "+test=apb",
-      "+test=tick_shift"
+      "+test=tick_shift",
+      "+test=staging_stall"
     ]
   },
   "spec": "doc/spec.rst",

@@ -288,6 +288,12 @@ module tigress_pb_tb;
     #(1ns);
     #(watchdog_ns * 1ns);
     $display("watchdog: no progress by %0d ns in run %s", watchdog_ns, test_name);
+    $display("watchdog: now %0d, s_axis_tready %b, m_axis_tvalid %b, stg_wr_valid %b ready %b epoch %0d, stg_rq_valid %b epoch %0d, stg_rd_valid %b ready %b, rate_sel %b rate_ack %b",
+             current_now, s_axis_tready, m_axis_tvalid, stg_wr_valid, stg_wr_ready, stg_wr_epoch,
+             stg_rq_valid, stg_rq_epoch, stg_rd_valid, stg_rd_ready, rate_sel, rate_ack);
+    $display("watchdog: controller holds %0d beats in %0d bursts, last request %0d, %0d copies due",
+             memory.beats_held(), memory.stored_count(), memory.last_requested,
+             reference.outstanding_due(current_now));
     $display("BENCH FAIL");
     $finish;
   end
@@ -1012,6 +1018,7 @@ module tigress_pb_tb;
   task automatic run_core_reset();
     int closed;
     set_timing(1, 1);
+    stale_bursts();
     send(packet(2, 64, 0, RELEASE_DELAY, 100));
     queue_traffic(1200, 10, 3, 60, 200, 500, 700);
     cycles(500);
@@ -1343,6 +1350,303 @@ module tigress_pb_tb;
       fail("the packet released 2^30 - 1 cycles ahead has left");
     end
     drain();
+  endtask
+
+  // Strand a packet of S + 7 on the later list behind packets of S + 20, under a slow controller
+  // At TICK_SHIFT 2 the later list holds packets of S + 20 and then packet P of S + 7. For five
+  // epochs the controller takes one write beat in seven and a stream of far packets five and six
+  // epochs ahead keeps the nearer lists busy, so the later list moves down unserved and takes
+  // the stream's packets of its epoch behind P. P's epoch is requested at S + 5, while P still
+  // stands behind the packets of S + 20, and P must leave at its release all the same.
+  task automatic later_list_behind_slow_controller();
+    longint start_epoch;
+    longint epoch_length;
+    longint late_start;
+    tpb_packet later[3];
+    tpb_packet stranded;
+    tpb_packet follower;
+    tpb_packet item;
+    int streamed;
+    logic [31:0] value;
+
+    set_timing(2, 0);
+    read_register(ADDR_LATE, value);
+    late_start = value;
+    epoch_length = 64 << tick_shift;
+    start_epoch = (current_now / epoch_length) + 1;
+    wait_now(start_epoch * epoch_length + 2);
+    $display("[%0d] staging_stall: later list behind a slow controller from epoch %0d", current_now,
+             start_epoch);
+    memory.write_ready_every = 7;
+
+    // Fill the lists of S + 3 to S + 6, then the later list, well inside epoch S
+    for (int offset = 3; offset <= 6; offset++) begin
+      send(packet(2, 64, 1, RELEASE_EPOCH, offset));
+    end
+    foreach (later[i]) begin
+      later[i] = packet(64, 64, 1, RELEASE_ABSOLUTE, ((start_epoch + 20) * 64 + 9 * i) << tick_shift);
+      send(later[i]);
+    end
+    stranded = packet(1, 64, 1, RELEASE_ABSOLUTE, ((start_epoch + 7) * 64) << tick_shift);
+    send(stranded);
+    follower = packet(3, 64, 2, RELEASE_ABSOLUTE, ((start_epoch + 7) * 64 + 2) << tick_shift);
+    send(follower);
+
+    // Keep the nearer lists fuller than the controller can drain for five epochs
+    while (current_now < (start_epoch + 5) * epoch_length) begin
+      item = packet(8, 64, 1, RELEASE_EPOCH, 5 + streamed % 2);
+      streamed++;
+      item.tick_offset = $urandom_range(0, 63);
+      item.idle_before = 32;
+      send(item);
+      while (source.busy()) begin
+        cycles(1);
+      end
+    end
+    memory.write_ready_every = 0;
+    $display("[%0d] staging_stall: controller at full rate again, %0d bursts stored, packet %0d staged %0b",
+             current_now, memory.stored_count(), stranded.id, stranded.staged);
+
+    // Expect P and its follower to leave at their releases
+    wait_now((start_epoch + 8) * epoch_length);
+    drain();
+    check_on_time(stranded, "behind the later list");
+    check_on_time(follower, "behind the later list");
+    wait_now((start_epoch + 21) * epoch_length + 200);
+    drain();
+    foreach (later[i]) begin
+      if (!later[i].staged || !later[i].returned) begin
+        fail($sformatf("packet %0d of epoch %0d was not staged and returned", later[i].id,
+                       start_epoch + 20));
+      end
+    end
+
+    // Check that P still stood behind a packet of S + 20 when its epoch was requested
+    if (!memory.request_now.exists(start_epoch + 7)) begin
+      fail($sformatf("epoch %0d was never requested", start_epoch + 7));
+    end else begin
+      $display("[%0d] staging_stall: epoch %0d requested at %0d, last packet of epoch %0d staged at %0d",
+               current_now, start_epoch + 7, memory.request_now[start_epoch + 7], start_epoch + 20,
+               later[2].staged_now);
+      if (stranded.staged || later[2].staged_now < memory.request_now[start_epoch + 7]) begin
+        fail("the later list was served before the request, so the case was not reached");
+      end
+    end
+    read_register(ADDR_LATE, value);
+    $display("[%0d] staging_stall: packet %0d (release %0d) left at %0d, staged %0b; %0d copies late in all",
+             current_now, stranded.id, stranded.release_time, stranded.copy_start_now,
+             stranded.staged, value - late_start);
+  endtask
+
+  // Check that a packet's first copy left within L and 32 cycles of its due cycle
+  function automatic void check_on_time(tpb_packet item, string where);
+    longint due;
+    due = tick_of(item.release_time, tick_shift) << tick_shift;
+    if (item.copy_start_now < 0) begin
+      fail($sformatf("packet %0d %s never left", item.id, where));
+    end else if (item.copy_start_now > due + reference.latency + 32) begin
+      fail($sformatf("packet %0d %s left at %0d, %0d cycles after its due cycle %0d", item.id,
+                     where, item.copy_start_now, item.copy_start_now - due, due));
+    end
+  endfunction
+
+  // Give the controller the room of the phase's longest delay, or the room of a plusarg
+  function automatic void set_room(int beats, string setting);
+    int forced;
+    if ($value$plusargs({setting, "=%d"}, forced)) begin
+      beats = forced;
+    end
+    memory.room_beats = beats;
+    $display("[%0d] controller room %0d beats", current_now, beats);
+  endfunction
+
+  // Fill the controller with later epochs, then stage a packet of the next epoch to request
+  // With room for the phase's longest delay the controller never waits. With less room
+  // (+full_room=192) its memory is full of epochs S + 4 to S + 9 when the burst of S + 3
+  // arrives, and the burst's beat waits for room that only the request of S + 3 can make.
+  task automatic full_memory();
+    longint start_epoch;
+    longint epoch_length;
+    tpb_packet nearest;
+
+    epoch_length = 64 << tick_shift;
+    start_epoch = (current_now / epoch_length) + 1;
+    wait_now(start_epoch * epoch_length + 2);
+    set_room(11 * epoch_length, "full_room");
+    $display("[%0d] staging_stall: controller memory filled with epochs %0d to %0d", current_now,
+             start_epoch + 5, start_epoch + 10);
+    for (int offset = 5; offset <= 10; offset++) begin
+      send(packet(32, 64, 1, RELEASE_ABSOLUTE, ((start_epoch + offset) * 64 + 3) << tick_shift));
+    end
+    while (memory.beats_held() < 192 && current_now < (start_epoch + 1) * epoch_length) begin
+      cycles(1);
+    end
+    wait_now((start_epoch + 1) * epoch_length + 2);
+    $display("[%0d] staging_stall: controller holds %0d beats, packet of epoch %0d follows", current_now,
+             memory.beats_held(), start_epoch + 4);
+    nearest = packet(8, 64, 1, RELEASE_ABSOLUTE, ((start_epoch + 4) * 64 + 40) << tick_shift);
+    send(nearest);
+    wait_now((start_epoch + 11) * epoch_length + 100);
+    drain();
+    check_on_time(nearest, "staged into a full memory");
+    if (!nearest.staged) begin
+      fail($sformatf("packet %0d was not staged", nearest.id));
+    end
+    $display("[%0d] staging_stall: packet %0d of epoch %0d left at %0d, %0d beats held at most",
+             current_now, nearest.id, start_epoch + 4, nearest.copy_start_now, memory.most_held);
+  endtask
+
+  // Switch the rate while bursts return and a write burst waits for room
+  // The controller frees room only as the block takes beats back. With less room
+  // (+switch_room=160) the write beat that the switch waits for finds none, because the
+  // switch has closed the read channel.
+  task automatic switch_during_returns();
+    longint start_epoch;
+    longint epoch_length;
+    tpb_packet later;
+
+    epoch_length = 64 << tick_shift;
+    start_epoch = (current_now / epoch_length) + 1;
+    wait_now(start_epoch * epoch_length + 2);
+    set_room(10 * epoch_length, "switch_room");
+    $display("[%0d] staging_stall: rate switch while bursts of epoch %0d return", current_now,
+             start_epoch + 3);
+    memory.read_gap_percent = 85;
+    for (int i = 0; i < 4; i++) begin
+      send(packet(32, 64, 1, RELEASE_ABSOLUTE, ((start_epoch + 3) * 64 + 10 * i) << tick_shift));
+    end
+    later = packet(64, 64, 1, RELEASE_ABSOLUTE, ((start_epoch + 6) * 64 + 5) << tick_shift);
+    send(later);
+
+    // Start the switch once a burst returns and a write burst is open
+    // The returns pause as the switch starts, as from a slow memory, so that no return beat
+    // makes room between the request for the switch and the closing of the read channel.
+    while (!(memory.sending != null && memory.open_burst != null)
+           && current_now < (start_epoch + 3) * epoch_length) begin
+      cycles(1);
+    end
+    $display("[%0d] staging_stall: %0d beats held, return open %0b, write burst open %0b", current_now,
+             memory.beats_held(), memory.sending != null, memory.open_burst != null);
+    memory.read_gap_percent = 100;
+    switch_rate(0);
+    memory.read_gap_percent = 0;
+    cycles(200);
+    switch_rate(1);
+    wait_now((start_epoch + 7) * epoch_length + 100);
+    drain();
+    check_on_time(later, "written across the switch");
+  endtask
+
+  // Far lists and controller room under a slow or full controller
+  task automatic run_staging_stall();
+    later_list_behind_slow_controller();
+    full_memory();
+    switch_during_returns();
+    if (memory.room_refusals != 0) begin
+      $display("[%0d] staging_stall: controller held write beats for room in %0d cycles", current_now,
+               memory.room_refusals);
+    end
+  endtask
+
+  // Fill every descriptor with copies due in one slot, then send a packet due 40 ticks earlier
+  // At 100G and TICK_SHIFT 3, 68 one-cell packets of 15 copies and one of 3, all due in tick 190
+  // of an epoch, arrive from its tick 0. Their appends and placeholders need more descriptors
+  // than are free, so the packet behind them, due in the empty slot of tick 150, waits in the
+  // enqueue pipeline while the slot in service passes its slot. Descriptors come back only
+  // once tick 190 is served. The packet must still leave at its release, since its last beat
+  // came long before it. The frozen RTL fails this run (design review R34), so design.json
+  // leaves it out of the runs that mutants and gatesim repeat.
+  task automatic run_descriptor_wait();
+    longint base_tick;
+    longint late_start;
+    longint due;
+    logic [31:0] value;
+    int free_least;
+    tpb_packet early;
+
+    switch_rate(0);
+    set_timing(3, 0);
+    read_register(ADDR_LATE, value);
+    late_start = value;
+    base_tick = ((current_now >> 9) + 1) << 6;
+    wait_now(base_tick << 3);
+    $display("[%0d] descriptor_wait: 1,023 copies due in tick %0d, one copy in tick %0d", current_now,
+             base_tick + 190, base_tick + 150);
+    for (int i = 0; i < 69; i++) begin
+      send(packet(1, 64, (i < 68) ? 15 : 3, RELEASE_ABSOLUTE, (base_tick + 190) << 3));
+    end
+    early = packet(1, 64, 1, RELEASE_ABSOLUTE, (base_tick + 150) << 3);
+    send(early);
+
+    // Follow the free descriptors until the early packet's tick
+    due = (base_tick + 150) << 3;
+    free_least = 1 << 20;
+    while (current_now < due + 40) begin
+      read_register(ADDR_FREE_DESC, value);
+      free_least = (int'(value) < free_least) ? int'(value) : free_least;
+    end
+    $display("[%0d] descriptor_wait: %0d descriptors free at least, packet %0d in at %0d, ingress stalled %0d cycles",
+             current_now, free_least, early.id, early.done_now, source.stall_cycles);
+
+    // Expect no deadlock, then the early copy at its release
+    wait_now(((base_tick + 190) << 3) + 1200);
+    drain(20000);
+    read_register(ADDR_LATE, value);
+    $display("[%0d] descriptor_wait: packet %0d due at %0d left at %0d, %0d copies counted late",
+             current_now, early.id, due, early.copy_start_now, value - late_start);
+    if (early.copy_start_now < 0) begin
+      fail($sformatf("packet %0d due in tick %0d never left", early.id, base_tick + 150));
+    end else if (early.copy_start_now > due + reference.latency + 32) begin
+      fail($sformatf("packet %0d, in %0d cycles before its release, left %0d cycles late, after the copies of tick %0d",
+                     early.id, due - early.done_now, early.copy_start_now - due, base_tick + 190));
+    end
+    wait_idle();
+    expect_register(ADDR_FREE_DESC, SPEC_IDLE_FREE_DESC, '1, "FREE_DESC after the full slot");
+    switch_rate(1);
+  endtask
+
+  // Stage far packets, reset the core alone, and run until their epoch is requested again
+  // The controller shares the core reset, so it drops the bursts and the block sends none of
+  // them after the reset. With +memory_keeps_bursts it keeps them, which breaks that duty, and
+  // it returns them when the block requests their epoch in its new time base.
+  task automatic stale_bursts();
+    int closed;
+    longint epoch_length;
+    longint old_epoch;
+    longint bursts_in;
+    tpb_packet item;
+
+    memory.keep_across_reset = $test$plusargs("memory_keeps_bursts");
+    epoch_length = 64 << tick_shift;
+    old_epoch = current_now / epoch_length + 20;
+    $display("[%0d] core_reset: far packets of epoch %0d staged before the reset", current_now,
+             old_epoch);
+    for (int i = 0; i < 3; i++) begin
+      item = packet(4 + i, 64, 2, RELEASE_ABSOLUTE, (old_epoch * 64 + 7 * i) << tick_shift);
+      send(item);
+    end
+    while (memory.stored_count() < 3 && current_now < (old_epoch - 4) * epoch_length) begin
+      cycles(1);
+    end
+    $display("[%0d] core_reset: controller holds %0d bursts", current_now, memory.stored_count());
+    enter_core_reset();
+    cycles(20);
+    source.queue.delete();
+    leave_core_reset(closed);
+    bursts_in = memory.bursts_in;
+
+    // Run past the request of the old epoch in the new time base
+    while (!(memory.requested_any && memory.last_requested >= 26'(old_epoch))) begin
+      cycles(16);
+    end
+    $display("[%0d] core_reset: epoch %0d requested after the reset", current_now, old_epoch);
+    wait_now((old_epoch + 1) * epoch_length + 100);
+    drain();
+    if (memory.bursts_in != bursts_in) begin
+      fail($sformatf("controller returned %0d bursts from before the core reset",
+                     memory.bursts_in - bursts_in));
+    end
+    memory.keep_across_reset = 0;
   endtask
 
   // Measure input and output over a window of core cycles
@@ -1744,6 +2048,8 @@ module tigress_pb_tb;
       "limits": watchdog_ns = 60000;
       "apb": watchdog_ns = 40000;
       "tick_shift": watchdog_ns = 30000;
+      "staging_stall": watchdog_ns = 30000;
+      "descriptor_wait": watchdog_ns = 20000;
       default: watchdog_ns = 1000;
     endcase
     reference = new();
@@ -1779,6 +2085,8 @@ module tigress_pb_tb;
       "limits": run_limits();
       "apb": run_apb();
       "tick_shift": run_tick_shift();
+      "staging_stall": run_staging_stall();
+      "descriptor_wait": run_descriptor_wait();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -23,10 +23,22 @@ module tpb_memory_model
 
   // Channel shapes
   int write_ready_percent = 100;
+  int write_ready_every;
+  longint cycle_count;
   int read_gap_percent;
   int request_offset = -1;
   int request_wait_limit = 64;
   bit sweep_offsets;
+
+  // Room in beats, 0 for no limit, and whether the stored bursts outlive a core reset
+  // A beat takes room from its acceptance until the block accepts it back on the read
+  // channel. Both settings can break a duty of the controller, which the model reports.
+  int room_beats;
+  bit keep_across_reset;
+  bit room_refused;
+  bit reset_seen;
+  longint room_refusals;
+  int most_held;
 
   tpb_burst stored[$];
   tpb_burst returning[$];
@@ -47,6 +59,7 @@ module tpb_memory_model
   longint beats_in;
   longint requests;
   longint requests_in_burst;
+  longint request_now[longint];
   int offsets_hit[int];
 
   // Previous cycle, for the stability checks
@@ -114,6 +127,22 @@ module tpb_memory_model
     return stored.size();
   endfunction
 
+  // Count the beats that hold room, from acceptance until returned
+  function automatic int beats_held();
+    int count;
+    count = open_beats();
+    foreach (stored[i]) begin
+      count += stored[i].beats.size();
+    end
+    foreach (returning[i]) begin
+      count += returning[i].beats.size();
+    end
+    if (sending != null) begin
+      count += sending.beats.size() - send_beat;
+    end
+    return count;
+  endfunction
+
   task automatic drive_cycle();
     bit beat_now;
 
@@ -125,6 +154,16 @@ module tpb_memory_model
     end
 
     stg_wr_ready = write_ready_percent >= 100 || $urandom_range(99) < write_ready_percent;
+    cycle_count++;
+    if (write_ready_every > 0) begin
+      stg_wr_ready = cycle_count % write_ready_every == 0;
+    end
+
+    // Hold a beat that finds no room, which breaks the write duty of the controller
+    room_refused = room_beats > 0 && stg_wr_valid && beats_held() >= room_beats;
+    if (room_refused) begin
+      stg_wr_ready = 0;
+    end
 
     // Take a request at the chosen beat offset of an open burst
     if (request_offset < 0) begin
@@ -167,6 +206,7 @@ module tpb_memory_model
 
     epoch = stg_rq_epoch;
     requests++;
+    request_now[longint'(epoch)] = current_now;
     request_waited = 0;
     if (requested_any && epoch != last_requested + 26'd1) begin
       fail($sformatf("request for epoch %0d follows the request for %0d", epoch, last_requested));
@@ -277,10 +317,21 @@ module tpb_memory_model
     bit write_fire;
     bit request_fire;
 
-    // Forget everything on a core reset
+    // Forget everything on a core reset, or keep the stored bursts when told to
+    // A controller must drop the bursts of a block whose core is reset, so keeping any
+    // breaks its reset duty.
     if (!core_rst_n) begin
-      stored.delete();
-      returning.delete();
+      if (keep_across_reset && !reset_seen) begin
+        if (stored.size() != 0) begin
+          fail($sformatf("controller keeps %0d bursts (epochs %0d to %0d) across a core reset, but must drop them",
+                         stored.size(), stored[0].epoch, stored[stored.size() - 1].epoch));
+        end
+        returning.delete();
+      end else if (!keep_across_reset) begin
+        stored.delete();
+        returning.delete();
+      end
+      reset_seen = 1;
       open_burst = null;
       sending = null;
       read_fire = 0;
@@ -289,6 +340,18 @@ module tpb_memory_model
       request_held = 0;
       request_waited = 0;
       return;
+    end
+    reset_seen = 0;
+
+    most_held = (beats_held() > most_held) ? beats_held() : most_held;
+
+    // Report a beat held for room, then every thousand cycles that it waits
+    if (room_refused && stg_wr_valid) begin
+      room_refusals++;
+      if (room_refusals == 1 || room_refusals % 1000 == 0) begin
+        fail($sformatf("controller holds a write beat for room (%0d of %0d beats held, %0d cycles so far), but must never wait for a request or a return",
+                       beats_held(), room_beats, room_refusals));
+      end
     end
 
     // Start a new request sequence after a TIMING write
