@@ -6,7 +6,9 @@ Each row is a fault that was shown in the plan of the block, by a concrete
 case worked through it, before design work began. The fix is part of the
 specification, and the last column names the testbench run, Murphi model, script
 or sign-off check that covers it. Rows R15 and R16 come from a second check of
-the revised plan. Testbench runs are given by their names.
+the revised plan. Rows R32 to R35 come from a check of the staging and
+descriptor limits, each case run as a directed testbench phase on the frozen
+RTL. Testbench runs are given by their names.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +361,8 @@ the revised plan. Testbench runs are given by their names.
      - None yet. An admission test that counts the descriptors already
        promised, or fewer ingress records, would avoid both limits. Open.
      - ``model/pipeline.m`` and its broken copy
-       ``tests/cases/model/pipeline_descriptor_room.patch``
+       ``tests/cases/model/pipeline_descriptor_room.patch``; ``descriptor_wait``
+       run (R34)
    * - R24
      - Found at R09's clock tree. With scan_clk named apart behind its core
        and APB gates, scan_clk itself clocked no register, so the scan ports'
@@ -441,3 +444,73 @@ the revised plan. Testbench runs are given by their names.
      - The routed-database change renames every net that shares a cell's
        name before the final netlist is written (18 nets).
      - runs/r20; sign-off's structure, equiv and gatesim checks
+   * - R32
+     - At ``TICK_SHIFT`` 2 and service epoch S, packet P of S+7 joins the
+       later list behind packets of S+20. A slow controller leaves the later
+       list unserved for five epochs, and P's epoch is requested at S+5 while
+       P still stands inside the mixed list. P was thought to block the list,
+       or to be staged after the request and lost.
+     - None (the case does not fail)
+     - None needed. The staging-out engine compares each packet's epoch with
+       the request limit as it takes the packet off any list, and passes a
+       requested one to the enqueue unit, so a mixed list needs no search at
+       the request. In the run P's epoch is requested at cycle 1,794, a packet
+       of S+20 ahead of P is staged at 1,874, and P is diverted and leaves at
+       2,308 for its release at 2,304. P is late only if the cells ahead of
+       it take the controller longer to accept than the time left to P's
+       release.
+     - ``staging_stall`` run, first phase
+   * - R33
+     - The controller's memory is full of epochs S+3 and later, so it holds
+       ``stg_wr_ready`` low. The open burst belongs to S+3, the earliest
+       list, and the block does not request S+3 while that burst is open, so
+       no return makes room. A rate switch hangs the same way when the
+       controller waits for returns to make room, since the switch closes
+       ``stg_rd_ready`` and then waits for the raised write beat.
+     - Serious (for the controller)
+     - A duty of the controller, stated in the interface (staging write and
+       request channels) and the integration notes: it accepts write beats
+       and requests without waiting for a request or for the read channel,
+       which takes room for one beat per core cycle of the longest delay in
+       use (2\ :sup:`30` beats, 64 GiB, at the delay limit). The bench's
+       controller model reports every beat that it holds for room. With room
+       for 192 beats the block stops at cycle 6,691 with the request of S+3
+       due and blocked and a burst of S+3 open on the write channel; with room
+       for 160 the switch stays in its drain state with ``stg_wr_valid``
+       high. A block that diverted an open burst with no accepted beat would
+       need room for one burst of 256 beats only, but the frozen RTL has no
+       such path.
+     - ``staging_stall`` run, second and third phases; ``+full_room=192`` and
+       ``+switch_room=160`` break the duty and fail
+   * - R34
+     - At 100G and ``TICK_SHIFT`` 3, 68 one-cell packets of 15 copies and one
+       of 3, all due in tick 190 of an epoch, arrive from its tick 0, and then
+       a packet due in the empty slot of tick 150. Its append waits for
+       descriptors, which only the service of slot 190 returns, and slot 150
+       was thought to stay open for it, so that both wait for ever.
+     - Serious
+     - No deadlock, because an issue stage that has no descriptors doesn't
+       hold the close, and the slot in service passes slot 150. But the
+       packet, complete 338 cycles before its release, leaves 1,347 cycles
+       late, behind all 1,023 copies of tick 190, while the egress idles for
+       the 320 cycles before they are due. The ingress admits packets at 62
+       free descriptors without counting those promised to packets already
+       admitted (R23), and the issue stage waits with one or two free from
+       about cycle 1,630 until slot 190 falls due at 2,032. Open until the admission test counts promised
+       descriptors.
+     - ``descriptor_wait`` run, a listed miss that is kept out of the CI runs
+   * - R35
+     - The controller holds bursts of epoch 5,000 when ``core_rst_n`` alone is
+       pulsed. The block forgets them and restarts its time base, and when it
+       later requests epoch 5,000 the controller returns the old bursts, which
+       the block sends as live traffic.
+     - Serious (for the chip)
+     - A duty of the chip and the controller: the controller's staging port
+       is reset with ``core_rst_n`` and drops every burst that it holds
+       (integration notes, Resets; the interface, staging request channel).
+       The block can't tell an old burst from a new one, since both carry
+       epochs and release times of the new time base. With
+       ``+memory_keeps_bursts`` the controller model keeps three bursts of
+       epoch 21, reports them at the reset, and the block requests epoch 21
+       at cycle 2,450 and sends all six copies as new traffic.
+     - ``core_reset`` run, first phase

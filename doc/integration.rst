@@ -127,6 +127,44 @@ depends on the rate and on ``TICK_SHIFT``.
      - 1,024
      - 1,589 ns
 
+Size the controller's memory so that it never holds a write beat for room.
+Each 64-byte beat holds room from its acceptance until the block takes it back
+on the read channel, and the block writes at most one beat per core cycle, so
+the room needed is one beat for each core cycle of the longest delay that you
+program.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Longest delay
+     - Beats at 400G
+     - Memory at 400G
+     - Beats at 100G
+     - Memory at 100G
+   * - 1 ms
+     - 1,062,500
+     - 68 MB
+     - 644,532
+     - 41.3 MB
+   * - 2\ :sup:`30` cycles, the block's limit
+     - 1,073,741,824
+     - 64 GiB
+     - 1,073,741,824
+     - 64 GiB
+
+A controller with less room deadlocks the block once its memory is full. The
+burst it then holds back belongs to the earliest far epoch, which the block
+does not request while that burst is open, so no return makes room. Accept
+write beats and requests without waiting for the read channel as well,
+because a rate switch closes that channel first and then waits for the
+block's raised write beat and request.
+
+The staging port of the controller shares ``core_rst_n`` with the block (see
+Resets). A burst kept across a core reset comes back when the block, counting
+from its new time base, next requests that epoch number, and the block sends
+it as new traffic.
+
 Routing over the block
 ======================
 

@@ -450,6 +450,19 @@ until it returns the burst.
 ``stg_wr_epoch`` is bits 31:6 of the first copy's release tick,
 ceil(R / 2\ :sup:`TICK_SHIFT`), taken as a 32-bit number.
 
+The controller must accept every beat without waiting for a request or for the
+read channel, so its memory must have room for every beat that can be
+outstanding. A beat is outstanding from its acceptance until the block accepts
+it back on the read channel. The channel carries at most one beat per core
+cycle and no packet waits 2\ :sup:`30` cycles, so room for one beat per core
+cycle of the longest delay in use is enough, and 2\ :sup:`30` beats (64 GiB)
+cover every delay that the block accepts. With less room the block can
+deadlock. The burst that waits for room belongs to the earliest far list, the
+block does not request its epoch while it is open (see `Where requests
+meet`_), and nothing else returns room. The controller may hold
+``stg_wr_ready`` low for other reasons for a bounded time, which delays the
+request of the open burst's epoch and so shortens the time left for its return.
+
 Staging request channel
 -----------------------
 
@@ -459,10 +472,22 @@ which it wrote no burst. When it accepts a request, the controller must return
 on the read channel, exactly once, every burst of that epoch whose last beat it
 accepted in an earlier cycle. It may accept a request in any cycle.
 
+The controller must accept a request within a bounded time that does not depend
+on the read channel. A rate switch closes the read channel and then waits until
+the block's raised write beat and request are accepted (Tigress-PB
+specification, Rate switch), so a controller that waits for returns to make
+room or to take a request hangs the switch.
+
 A ``TICK_SHIFT`` change renumbers the epochs, so the requests then restart at
 the new service epoch plus two. The change is accepted only while the block is
 idle, with nothing held in external memory, so no burst is affected. After a
 core reset the requests start at epoch 2.
+
+The controller's staging port must be reset with the core. At every assertion
+of ``core_rst_n`` it drops every burst that it holds for the block and forgets
+the requests. The block's time base restarts after the reset, so a burst kept
+across it would come back when the block next requests its epoch number, and
+the block would send it as new traffic.
 
 Staging read channel
 --------------------

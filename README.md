@@ -71,8 +71,10 @@ Closed:
   with the RTL freeze at e82a413 in the specification.
 - The two Murphi models and their broken copies (`make model`, `make model-faults`).
 - The full-size RTL with four banks and 18 macros, and its self-checking bench,
-  which passes all ten runs under `signoff`, on the RTL and on the synthesized
-  and final netlists, with mutants and coverage in CI.
+  whose first ten runs pass under `signoff` on the RTL and on the synthesized
+  and final netlists, with mutants and coverage in CI. The `staging_stall` run
+  (a slow and a full controller) passes on the RTL; `descriptor_wait` fails on
+  it and stays out of the CI runs until the RTL is fixed (design review R34).
 - The rate-switch and four-state reset scripts, each shown failing on a bad input.
 - The flow from the RTL to GDS in one command (`make finish`; `make signoff`
   adds `signoff` and the own checks), each stage rerun only when its inputs'
