@@ -90,6 +90,8 @@ set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# Release the scan inputs, because scan_en is held at 0 here, so every scan flop takes D, and each scan_in port drives only the SI pin at the head of its chain.
+set_false_path -from [get_ports scan_in*]
 
 # Budget APB
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
@@ -134,3 +136,8 @@ set_false_path -hold -from [get_clocks clk_line_hi] -to [get_clocks clk_line_lo]
 # The clock switch's cross-coupled enables and the core's select pass to the high branch through its own synchronizers.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_line_lo] -to [get_clocks clk_line_hi]
 set_false_path -hold -from [get_clocks clk_line_lo] -to [get_clocks clk_line_hi] ;# asynchronous, so no hold check
+
+# Release the low branch's running-status synchronizer from hold
+# enable_lo changes only in a rate switch, on the last edge of the low branch before its gate closes or before the gate first opens.
+# The synchronizer takes an input of any phase, as in 400G mode where this path crosses clocks, so capturing the new value one core edge early is an outcome that it already allows.
+set_false_path -hold -from [get_pins {u_clock_switch.enable_lo$_DFF_PN0_/CLK}] -to [get_pins {u_clock_switch.u_running_sync_lo.stage\[0\]$_DFF_PN0_/D}]
