@@ -28,7 +28,6 @@ step rate_switch scripts/rate_switch/run.sh
 step reset_4state scripts/reset_4state/run.sh
 step scan_shift make --no-print-directory scan-shift SCAN_NETLIST="$results/6_final.v"
 step slvt_share make --no-print-directory slvt-share SLVT_DB="$results/6_final.odb"
-step ir_bumps make --no-print-directory ir-bumps IR_BUMPS_DB="$results/6_final.odb"
 step skew_insertion make --no-print-directory skew-insertion SKEW_DB="$results/6_final.odb"
 
 summary

@@ -46,7 +46,10 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Build a grid over each macro
-# The same M5 pairs cross each macro and pick up its M4 supply pins. Above and
+# M5 straps cross each macro and pick up its M4 supply pins. A macro narrower
+# than two lane periods gets a strap of each net every sixth of a period, since
+# its current otherwise runs along its thin M4 pins to a single pair (R20: 46 mV
+# at the 8 um wide reference-count macro). Above and
 # below a macro the core straps stop 1 um from it, inside the 2 um that the rows
 # keep. With a halo as high as the rows' own, the straps were trimmed back past
 # the first rail there, which then had no via over the macro's whole width. The
@@ -67,8 +70,16 @@ foreach inst [$block getInsts] {
   set pattern ^[regsub -all {[^A-Za-z0-9_]} $name {\\&}]\$
   define_pdn_grid -name macro_$name -voltage_domains CORE -macro -instances [list $pattern] \
     -halo $macro_halo -grid_over_boundary
-  add_pdn_stripe -grid macro_$name -layer M5 -width $pair_width \
-    -spacing [expr {2 * $pair_offset - $pair_width}] -pitch $period -offset $offset -starts_with POWER
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  if {$width < 2 * $period} {
+    set pitch [expr {$period / 6}]
+    set spacing [expr {$pitch / 2 - $pair_width}]
+  } else {
+    set pitch $period
+    set spacing [expr {2 * $pair_offset - $pair_width}]
+  }
+  add_pdn_stripe -grid macro_$name -layer M5 -width $pair_width -spacing $spacing -pitch $pitch \
+    -offset [expr {fmod($offset, $pitch)}] -starts_with POWER
   add_pdn_connect -grid macro_$name -layers {M4 M5}
   add_pdn_connect -grid macro_$name -layers {M5 M8} -cut_pitch {0.34 0.08}
 }
