@@ -65,7 +65,9 @@ export LANE_FIRST_TRACK = 32
 export LANE_TRACKS = 32
 export PDN_TCL = $(TEAM_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(TEAM_SCRIPTS)/lane_blockages.tcl
-export PDN_STRAP_WIDTH = 1.6
+# M8 and M9 straps are as wide as the layers allow, since they carry no signal
+# and the sign-off drop is measured from the bumps through them.
+export PDN_STRAP_WIDTH = 2.0
 export PDN_PAIR_WIDTH = 0.216
 export PDN_PAIR_OFFSET = 0.5
 
@@ -88,6 +90,12 @@ export POST_DETAIL_PLACE_TCL = $(TEAM_SCRIPTS)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
+# One site of padding on each side of every cell keeps an M2 track free between
+# neighbours' pins: R20's first router pass found 61,926 violations, 17,478 of
+# them M2 end-of-line keep-outs and 5,884 M2 shorts at cells placed edge to
+# edge, and its first three passes took 2 h 14 min.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
@@ -111,6 +119,8 @@ export CLOCK_TRUNK_STEP = 45
 export CLOCK_GATE_SINKS = 16
 export CLOCK_GATE_SPAN = 20
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+# A buffer of this cell drives each group of gate enable and scan enable pins.
+export CLOCK_GATE_ENABLE_CELL = BUFx6f_ASAP7_75t_L
 export CLOCK_SWITCH_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_SWITCH_OR_CELL = OR3x4_ASAP7_75t_SL
 export CLOCK_PORT_CELL = BUFx12f_ASAP7_75t_SL

@@ -97,3 +97,59 @@ foreach gate $gates {
   puts "clock: [$gate getName] split into [llength $groups] gates of at most $limit registers"
 }
 puts "clock: $clones unit gate clones added"
+
+# Buffer the enables that the clones fan out
+# Every clone takes its gate's ENA and SE nets, so those nets gain a pin a
+# clone across the whole unit; R20's scan enable to 62 staging-in clones had
+# 0.61 ns of slew when routed. Each net gets a buffer tree built like the
+# clones: groups of gate pins, then groups of those buffers within twice the
+# span, and so on up to the net's driver.
+set enable_cell $::env(CLOCK_GATE_ENABLE_CELL)
+set fanned_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $gate_master || [string match u_clock_switch.* [$inst getName]]} {
+    continue
+  }
+  foreach pin {ENA SE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict lappend fanned_nets [$net getName] [$inst findITerm $pin]
+    }
+  }
+}
+set enable_buffers 0
+dict for {net_name loads} $fanned_nets {
+  set level_span $span
+  while {[llength $loads] > 1} {
+    set next {}
+    foreach group [split_sinks $loads $limit $level_span] {
+      if {[llength $group] == 1} {
+        lappend next [lindex $group 0]
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set load_pins {}
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set location [list [expr {double($sum_x) / [llength $group] / $dbu}] \
+        [expr {double($sum_y) / [llength $group] / $dbu}]]
+      set buffer [insert_buffer -buffer_cell $enable_cell -net $net_name -load_pins $load_pins \
+        -location $location -buffer_name clock_gate_enable -net_name clock_gate_enable]
+      set buffer_inst [$block findInst [get_full_name $buffer]]
+      $buffer_inst setPlacementStatus PLACED
+      lappend next [$buffer_inst findITerm A]
+      incr enable_buffers
+    }
+    if {[llength $next] == [llength $loads]} {
+      break
+    }
+    set loads $next
+    set level_span [expr {2 * $level_span}]
+  }
+}
+puts "clock: $enable_buffers buffers on [dict size $fanned_nets] gate enable nets"
