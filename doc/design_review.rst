@@ -332,11 +332,10 @@ RTL. Testbench runs are given by their names.
        this grid: with no load at all it reports 286 mV of drop, and 289 mV
        with the planned load.
      - Serious (for the check)
-     - The project's drop check solves the grid that OpenROAD writes with its
-       own solver, and first checks that a solve with no load gives no drop.
-       The grid then shows 11.6 mV on VDD and 18.4 mV on VSS in the worst
-       bump cell.
-     - ``make ir-bumps`` and its self-test
+     - The drop is judged by the sign-off's ir check, which feeds the grid at
+       the bump plan's points; the project's own solver, which stood in while
+       the grid analyzer failed, is removed.
+     - Sign-off ir check
    * - R22
      - Found at the first global route after the clock tree. With clock nets
        held to M5 and M6, as the plan puts the tree, the 3,700 leaf nets
@@ -514,3 +513,16 @@ RTL. Testbench runs are given by their names.
        epoch 21, reports them at the reset, and the block requests epoch 21
        at cycle 2,450 and sends all six copies as new traffic.
      - ``core_reset`` run, first phase
+   * - R36
+     - Found by the sign-off's ir check on R20: 4.17% on VDD and 6.61% on VSS,
+       against 3%, at the calendar and reference-count macros on the south
+       edge. Each narrow macro was crossed by one pair of M5 straps, so its
+       current ran along its thin M4 pins, and VSS had 48 feed points where
+       VDD had 80.
+     - Serious
+     - Narrow macros get an M5 strap of each net every 1.024 um, the M8 and M9
+       straps are 2 um wide, and the VSS pads sit three lane periods from the
+       VDD pads, so both rails have 288 feed points. On R20's layout and power
+       the ir check's own solver then gives 1.65% and 2.25% (an estimate until
+       the next pass is judged).
+     - Sign-off ir check

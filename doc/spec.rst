@@ -949,18 +949,26 @@ Power and IR drop
      - 144
 
 Over |core_area| um\ :sup:`2` this is about 2 W/mm\ :sup:`2` and 206 mA at
-0.7 V. Each rail may drop 3% of 0.7 V, which is 21 mV, measured from the M9
-pads. The block takes the whole 3%, because the chip feeds the pads straight
-from the bumps above them and adds no on-die drop. The grid is the M1 and M2
-rails, M8 and M9 straps at a pitch that is a multiple of 6.144 um with each M9
-strap centered in a free span of M7, via stacks between them, and a macro grid
-down to each macro's M4 supply pins. It is fed at one VDD and one VSS bump every
-50 um, each under a 16 um pad on M9.
+0.7 V. Each rail may drop 3% of 0.7 V, which is 21 mV, measured from the
+bumps. The block takes the whole 3%, because the chip feeds the pads straight
+from the bumps above them and adds no on-die drop.
 
-At the average density the drop is estimated at 1.6% (11 mV). The bump cells
-over the link macros and the south macro row reach about 4.7 W/mm\ :sup:`2`,
-which scales to 3.8%, so the straps are widened there. Drop is checked per rail
-and per 50 um bump cell with each macro's own power.
+The grid is the M1 and M2 rails, a pair of M5 straps in the middle of every
+free M7 span, and M8 and M9 straps 2 um wide at a pitch of 12.288 um for each
+net, with each M9 strap centered in a free span and via stacks between them.
+Each macro has a grid of its own down to its M4 supply pins. A macro narrower
+than two lane periods (the link memories, the calendar and the reference-count
+memory, 8.36 um wide) gets an M5 strap of each net every 1.024 um, because its
+current otherwise runs along its thin M4 pins to a single pair of straps. Via
+stacks above M5 stay out of the lane stripes.
+
+You feed the block at one VDD and one VSS bump every 50 um, each under a 16 um
+pad on M9. The VSS pad sits 18.432 um (three lane periods) from the VDD pad in
+x and y, so that each pad covers its own net's straps in the same way and both
+rails have the same number of feed points (288 each, every 2 um along each own
+strap under a pad). ``make bumps`` writes the list (scripts/bumps/bumps.csv)
+and the sign-off configuration's power sources from the floorplan database.
+The drop is judged by the sign-off's ir check alone.
 
 Protocol models
 ===============
