@@ -219,13 +219,7 @@ module tpb_stage_out
 
   logic pop_done_q;
   desc_ptr_t pop_next_q;
-  logic channel_load;
-  logic channel_clock;
-  /* verilator lint_off UNUSEDSIGNAL */
-  burst_t channel_next;
-  /* verilator lint_on UNUSEDSIGNAL */
-  stage_desc_t channel_desc_q;
-  logic [EPOCH_BITS-1:0] channel_epoch_q;
+  logic channel_head_q;
 
   assign far_word = far_desc_t'(read2_data);
   assign extension_word = far_extension_t'(read2_data);
@@ -517,22 +511,19 @@ module tpb_stage_out
     assign burst_q[i] = entry_q;
   end
 
-  // Copy the head burst for the write channel
-  // The copy loads when the head moves or an empty queue takes a burst, so the
-  // descriptor and epoch ports leave a register with no select behind it.
-  assign channel_load = burst_pop || (burst_push && !burst_valid_q[burst_head_q]);
-  assign channel_next = (burst_valid_q[burst_head_q] && burst_valid_q[!burst_head_q]) ? burst_q[!burst_head_q] : burst_new;
-
-  tpb_clock_gate u_gate_channel (
-    .clk(clk),
-    .enable(channel_load),
-    .test_enable(scan_en),
-    .gated_clock(channel_clock)
-  );
-
-  always_ff @(posedge channel_clock) begin
-    channel_desc_q <= channel_next.desc;
-    channel_epoch_q <= channel_next.epoch;
+  // Copy the head pointer for the write channel
+  // The descriptor and epoch ports show the head entry through a two-way
+  // select on this copy. A copy of the head burst loaded at each pop put
+  // stg_wr_ready in front of its clock gate, whose clones missed setup after
+  // the tree (R30). The head entry never loads while it holds a burst, so the
+  // ports stay steady through every burst.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_head_q <= 1'b0;
+    end else if (burst_pop) begin
+      channel_head_q <= !channel_head_q;
+    end
   end
 
   // Follow the cell chain.
@@ -726,8 +717,8 @@ module tpb_stage_out
   assign stg_wr_valid = port_valid_q;
   assign stg_wr_data = out_data;
   assign stg_wr_last = out_last;
-  assign stg_wr_desc = channel_desc_q;
-  assign stg_wr_epoch = channel_epoch_q;
+  assign stg_wr_desc = channel_head_q ? burst_q[1].desc : burst_q[0].desc;
+  assign stg_wr_epoch = channel_head_q ? burst_q[1].epoch : burst_q[0].epoch;
 
   // Free each cell the controller accepts
   always_ff @(posedge clk) begin
