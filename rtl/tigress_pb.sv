@@ -211,8 +211,13 @@ module tigress_pb
   logic [3:0] so_div_copies;
   logic [5:0] so_div_last_bytes;
   logic [7:0] so_div_cells;
-  logic desc_room;
   logic [10:0] desc_free;
+  logic [10:0] desc_headroom;
+  logic [5:0] desc_credit;
+  logic [4:0] so_release;
+  logic [4:0] si_promise;
+  logic si_waiting;
+  logic si_room;
 
   // Calendar
   logic append_valid;
@@ -451,6 +456,7 @@ module tigress_pb
     .now(now_registers),
     .cells_used(cells_used),
     .desc_free(desc_free),
+    .desc_headroom(desc_headroom),
     .far_outstanding(far_outstanding),
     .rate_ack(rate_ack),
     .switching(switching),
@@ -485,7 +491,11 @@ module tigress_pb
     .now(now_ingress),
     .cfg_enable(cfg_enable),
     .ports_open(ports_open),
-    .desc_room(desc_room),
+    .desc_credit(desc_credit),
+    .si_promise(si_promise),
+    .si_waiting(si_waiting),
+    .si_room(si_room),
+    .desc_headroom(desc_headroom),
     .in_wr_valid(in_wr_valid),
     .in_wr_avoid(in_wr_avoid),
     .in_wr_data(in_wr_data),
@@ -682,7 +692,8 @@ module tigress_pb
     .close_free_ptr(close_free_ptr),
     .stage_free_valid(stage_free_valid),
     .stage_free_ptr(stage_free_ptr),
-    .desc_room(desc_room),
+    .so_release(so_release),
+    .desc_credit(desc_credit),
     .desc_free(desc_free),
     .ev_late(ev_late)
   );
@@ -878,6 +889,7 @@ module tigress_pb
     .read2_data(read2_data),
     .desc_free_valid(stage_free_valid),
     .desc_free_ptr(stage_free_ptr),
+    .so_release(so_release),
     .so_div_valid(so_div_valid),
     .so_div_ready(so_div_ready),
     .so_div_head(so_div_head),
@@ -916,7 +928,9 @@ module tigress_pb
     .scan_en(scan_en),
     .cfg_enable(cfg_enable),
     .ports_open(ports_open_stage_in),
-    .desc_room(desc_room),
+    .si_room(si_room),
+    .si_promise(si_promise),
+    .si_waiting(si_waiting),
     .stg_rd_valid(stg_rd_valid),
     .stg_rd_ready(stg_rd_ready_core),
     .stg_rd_data(stg_rd_data),

@@ -20,6 +20,7 @@ module tpb_apb_regs (
   input  logic [31:0] now,
   input  logic [10:0] cells_used,
   input  logic [10:0] desc_free,
+  input  logic [10:0] desc_headroom,
   input  logic [15:0] far_outstanding,
   input  logic        rate_ack,
   input  logic        switching,
@@ -50,6 +51,7 @@ module tpb_apb_regs (
   localparam logic [9:0] ADDR_NOW = 10'h004;
   localparam logic [9:0] ADDR_FREE_CELLS = 10'h005;
   localparam logic [9:0] ADDR_FREE_DESC = 10'h006;
+  localparam logic [9:0] ADDR_DESC_ROOM = 10'h007;
   localparam logic [9:0] ADDR_COUNTER_FIRST = 10'h008;
   localparam logic [9:0] ADDR_COUNTER_LAST = 10'h011;
   localparam int NUM_COUNTERS = 10;
@@ -156,7 +158,7 @@ module tpb_apb_regs (
   assign word = apb_paddr[11:2];
   assign access = apb_psel && apb_penable && !apb_pready;
   assign aligned = apb_paddr[1:0] == 2'd0;
-  assign mapped = aligned && (word <= ADDR_FREE_DESC || (word >= ADDR_COUNTER_FIRST && word <= ADDR_COUNTER_LAST));
+  assign mapped = aligned && (word <= ADDR_DESC_ROOM || (word >= ADDR_COUNTER_FIRST && word <= ADDR_COUNTER_LAST));
   assign ctrl_value = {31'd0, apb_enable};
   assign timing_value = {21'd0, apb_dup_gap, 6'd0, apb_tick_shift};
   assign write_mask = {{8{apb_pstrb[3]}}, {8{apb_pstrb[2]}}, {8{apb_pstrb[1]}}, {8{apb_pstrb[0]}}};
@@ -183,7 +185,7 @@ module tpb_apb_regs (
       ADDR_STATUS: begin
         local_data = {27'd0, status_apb[3], !core_alive_apb, status_apb[2:0]};
       end
-      ADDR_NOW, ADDR_FREE_CELLS, ADDR_FREE_DESC: begin
+      ADDR_NOW, ADDR_FREE_CELLS, ADDR_FREE_DESC, ADDR_DESC_ROOM: begin
         local_access = apb_pwrite;
       end
       default: begin
@@ -310,6 +312,9 @@ module tpb_apb_regs (
         end
         ADDR_FREE_DESC[4:0]: begin
           read_value = {21'd0, desc_free};
+        end
+        ADDR_DESC_ROOM[4:0]: begin
+          read_value = {21'd0, desc_headroom};
         end
         default: begin
           read_value = 32'd0;

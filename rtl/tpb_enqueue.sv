@@ -85,8 +85,11 @@ module tpb_enqueue
   input  logic stage_free_valid,
   input  desc_ptr_t stage_free_ptr,
 
+  // Headroom returns
+  input  logic [4:0] so_release,
+  output logic [5:0] desc_credit,
+
   // Status
-  output logic desc_room,
   output logic [10:0] desc_free,
   output logic ev_late
 );
@@ -380,7 +383,8 @@ module tpb_enqueue
   logic [10:0] desc_free_q;
   logic [10:0] desc_free_returned;
   logic [10:0] desc_free_next;
-  logic desc_room_q;
+  logic near_done_q;
+  logic [5:0] desc_credit_q;
 
   // Tell whether a - b is negative in ten-bit serial arithmetic
   function automatic logic window_negative(input logic [WINDOW_BITS-1:0] a, input logic [WINDOW_BITS-1:0] b);
@@ -1453,18 +1457,31 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_free_q <= 11'(NUM_DESC - FAR_LISTS);
-      desc_room_q <= 1'b0;
     end else begin
       desc_free_q <= desc_free_next;
-      case (take_count)
-        2'd0: desc_room_q <= desc_free_returned >= 11'(DESC_RESERVE);
-        2'd1: desc_room_q <= desc_free_returned >= 11'(DESC_RESERVE + 1);
-        default: desc_room_q <= desc_free_returned >= 11'(DESC_RESERVE + 2);
-      endcase
     end
   end
 
   assign desc_free = desc_free_q;
-  assign desc_room = desc_room_q;
+
+  // Return headroom to the ingress
+  // Every descriptor that a near copy took comes back through the walk, the
+  // close or the spare return, and a near packet's extra promise once it has
+  // issued. A far packet's promise stays with it on the far list, so the
+  // staging-out engine's frees are left out and it returns the whole promise
+  // once the packet goes to external memory. The far-list merge takes its link
+  // word out of that promise. The sum is registered, so the returns reach the
+  // headroom a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      near_done_q <= 1'b0;
+      desc_credit_q <= '0;
+    end else begin
+      near_done_q <= p4_done && !p4_far_q;
+      desc_credit_q <= 6'(free_valid_q[0]) + 6'(free_valid_q[1]) + 6'(free_valid_q[3]) + 6'(near_done_q) + 6'(so_release);
+    end
+  end
+
+  assign desc_credit = desc_credit_q;
 
 endmodule

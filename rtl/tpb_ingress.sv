@@ -18,7 +18,13 @@ module tpb_ingress
   input  logic [TIME_BITS-1:0] now,
   input  logic cfg_enable,
   input  logic ports_open,
-  input  logic desc_room,
+
+  // Descriptor headroom
+  input  logic [5:0] desc_credit,
+  input  logic [4:0] si_promise,
+  input  logic si_waiting,
+  output logic si_room,
+  output logic [10:0] desc_headroom,
 
   // Cell writes
   output logic in_wr_valid,
@@ -100,6 +106,17 @@ module tpb_ingress
   logic head_write;
   logic admit;
   logic consume;
+
+  // Descriptor headroom
+  logic [10:0] headroom_q;
+  logic [10:0] headroom_kept;
+  logic [10:0] headroom_taken;
+  logic [4:0] head_promise;
+  logic [5:0] promise_needed;
+  logic room;
+  logic promise_now;
+  logic si_room_q;
+  logic [4:0] oversize_release_q;
   logic load_write;
 
   // Write register
@@ -169,8 +186,14 @@ module tpb_ingress
   assign head_cut = !head_first & !drop_q & (beats_q == 9'(MAX_PACKET_CELLS));
   assign head_write = !head_drop_tag & !head_skip & !head_cut;
 
-  // Admit a packet only with descriptors and a record to spare
-  assign admit = !head_first | (desc_room & (record_count_q <= 4'(RECORD_DEPTH - 2)));
+  // Admit a packet only with its promise covered and a record to spare
+  // The staging-in engine's last promise reaches the headroom a cycle late, so
+  // the test leaves room for it too. While that engine waits for headroom, no
+  // ingress packet is admitted, so that it can't be held off for good.
+  assign head_promise = {oldest_user[35:32], 1'b1};
+  assign promise_needed = 6'(head_promise) + 6'(si_promise);
+  assign room = headroom_q >= 11'(promise_needed);
+  assign admit = !head_first | (room & !si_waiting & (record_count_q <= 4'(RECORD_DEPTH - 2)));
 
   // Move a beat into the write register
   // The write register frees in the cycle of its grant, so the intake pops on
@@ -178,6 +201,28 @@ module tpb_ingress
   assign b_free = !b_write_q | in_wr_grant;
   assign load_write = a_valid_q[0] & (head_write | head_cut) & b_free & admit;
   assign consume = a_valid_q[0] & (head_drop_tag | head_skip | ((head_write | head_cut) & b_free & admit));
+
+  // Count the descriptor headroom
+  // The headroom is the free descriptors less those promised to admitted
+  // packets and to far packets on the far lists. Returns reach it a cycle or
+  // two late, which only holds an admission back. The admission, which
+  // follows the late bank grant, only selects between two sums formed ahead.
+  assign promise_now = load_write & head_first;
+  assign headroom_kept = headroom_q + 11'(desc_credit) + 11'(oversize_release_q) - 11'(si_promise);
+  assign headroom_taken = headroom_kept - 11'(head_promise);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      headroom_q <= 11'(NUM_DESC - FAR_LISTS);
+      si_room_q <= 1'b0;
+    end else begin
+      headroom_q <= promise_now ? headroom_taken : headroom_kept;
+      si_room_q <= promise_now ? (headroom_taken >= 11'(STAGE_IN_ROOM)) : (headroom_kept >= 11'(STAGE_IN_ROOM));
+    end
+  end
+
+  assign si_room = si_room_q;
+  assign desc_headroom = headroom_q;
 
   // Count the beats ahead of the pop
   // The next count is kept as a net, so that the late bank grant behind the
@@ -533,6 +578,16 @@ module tpb_ingress
   assign in_pkt_last_bytes = pkt_q.last_bytes;
   assign in_pkt_cells = pkt_q.cells;
   assign in_pkt_discard = pkt_q.discard;
+
+  // Return the promise of the copies that a cut packet no longer has
+  // The cut packet leaves as one discard, which takes what one copy takes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oversize_release_q <= '0;
+    end else begin
+      oversize_release_q <= end_close ? {pkt_copies_q - 4'd1, 1'b0} : 5'd0;
+    end
+  end
 
   // Pulse the events
   always_ff @(posedge clk) begin

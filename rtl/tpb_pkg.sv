@@ -18,7 +18,12 @@ package tpb_pkg;
   localparam int DESC_BITS = 10;
   localparam int DESC_MACROS = 4;
   localparam int DESC_WORD_BITS = 64;
-  localparam int DESC_RESERVE = 62;
+
+  // Descriptor promises
+  // A packet of C copies is promised 2C + 1 descriptors at admission, and the
+  // staging-in engine hands a packet over only with room for two such packets.
+  localparam int MAX_PROMISE = 31;
+  localparam int STAGE_IN_ROOM = 2 * MAX_PROMISE;
 
   // Calendar and time
   localparam int NUM_SLOTS = 256;

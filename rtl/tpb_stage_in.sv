@@ -8,7 +8,11 @@ module tpb_stage_in
   input  logic scan_en,
   input  logic cfg_enable,
   input  logic ports_open,
-  input  logic desc_room,
+
+  // Descriptor headroom
+  input  logic si_room,
+  output logic [4:0] si_promise,
+  output logic si_waiting,
 
   // Staging read channel
   input  logic stg_rd_valid,
@@ -66,8 +70,6 @@ module tpb_stage_in
   logic oldest_last;
   stage_desc_t oldest_desc;
   logic ready_q;
-  logic first_q;
-  logic first_next;
 
   logic previous_valid_q;
   cell_t previous_cell_q;
@@ -96,6 +98,9 @@ module tpb_stage_in
   logic [1:0] push_valid;
 
   logic handoff;
+  logic handoff_ready;
+  logic [4:0] promise_q;
+  logic waiting_q;
   logic pkt_valid_q;
   cell_t pkt_head_q;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -109,20 +114,17 @@ module tpb_stage_in
   assign beat_pop = granted;
   assign beat_after_pop = beat_count_q - 2'(beat_pop);
   assign beat_count_next = beat_after_pop + 2'(beat_push);
-  assign first_next = beat_push ? stg_rd_last : first_q;
 
-  // Open for a beat only with room for it, and for a new packet only with descriptors
+  // Open for a beat only with room for it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count_q <= '0;
-      first_q <= 1'b1;
       ready_q <= 1'b0;
       beat_write_q <= 1'b0;
       beat_read_q <= 1'b0;
     end else begin
       beat_count_q <= beat_count_next;
-      first_q <= first_next;
-      ready_q <= cfg_enable && (beat_count_next <= 2'd1) && (!first_next || desc_room);
+      ready_q <= cfg_enable && (beat_count_next <= 2'd1);
       if (beat_push) begin
         beat_write_q <= !beat_write_q;
       end
@@ -322,8 +324,26 @@ module tpb_stage_in
     end
   end
 
-  // Hand the packet to the enqueue unit
-  assign handoff = done_valid_q && links_written && (!pkt_valid_q || si_pkt_ready);
+  // Hand the packet to the enqueue unit once its promise is covered
+  // Handoffs are at least two cycles apart, because the completion registers
+  // are empty in the cycle after each one. The headroom rule relies on this,
+  // since the ingress sees each promise a cycle late.
+  assign handoff_ready = done_valid_q && links_written;
+  assign handoff = handoff_ready && si_room && (!pkt_valid_q || si_pkt_ready);
+
+  // Promise the packet's descriptors, and report a wait for headroom
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      promise_q <= '0;
+      waiting_q <= 1'b0;
+    end else begin
+      promise_q <= handoff ? {done_desc_q.copies, 1'b1} : 5'd0;
+      waiting_q <= handoff_ready && !si_room;
+    end
+  end
+
+  assign si_promise = promise_q;
+  assign si_waiting = waiting_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

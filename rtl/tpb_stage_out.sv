@@ -29,6 +29,7 @@ module tpb_stage_out
   input  logic [DESC_WORD_BITS-1:0] read2_data,
   output logic desc_free_valid,
   output desc_ptr_t desc_free_ptr,
+  output logic [4:0] so_release,
 
   // Diverted packets to the enqueue unit
   output logic so_div_valid,
@@ -219,6 +220,7 @@ module tpb_stage_out
 
   logic pop_done_q;
   desc_ptr_t pop_next_q;
+  logic [4:0] promise_release_q;
   logic channel_head_q;
 
   assign far_word = far_desc_t'(read2_data);
@@ -313,6 +315,18 @@ module tpb_stage_out
   assign decide = state_q == EPOCH;
   assign packet_cells = cells_q;
   assign burst_push = decide && !requested && (!burst_valid_q[burst_head_q] || walk_ending);
+
+  // Return the packet's promise once it goes to external memory
+  // A diverted packet keeps its promise for the enqueue unit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      promise_release_q <= '0;
+    end else begin
+      promise_release_q <= burst_push ? {copies_q, 1'b1} : 5'd0;
+    end
+  end
+
+  assign so_release = promise_release_q;
 
   // Step the packet state
   always_ff @(posedge clk) begin

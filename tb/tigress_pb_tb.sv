@@ -14,6 +14,7 @@ module tigress_pb_tb;
   localparam logic [11:0] ADDR_NOW = 12'h010;
   localparam logic [11:0] ADDR_FREE_CELLS = 12'h014;
   localparam logic [11:0] ADDR_FREE_DESC = 12'h018;
+  localparam logic [11:0] ADDR_DESC_ROOM = 12'h01C;
   localparam logic [11:0] ADDR_PKTS_IN = 12'h020;
   localparam logic [11:0] ADDR_PKTS_OUT = 12'h024;
   localparam logic [11:0] ADDR_DROP_COPY0 = 12'h028;
@@ -955,6 +956,7 @@ module tigress_pb_tb;
     end
     $display("[%0d] staging: %0d bursts out, %0d back, %0d stored", current_now,
              memory.bursts_out, memory.bursts_in, memory.stored_count());
+    check_idle_headroom("after the staging run");
   endtask
 
   // Wait until a packet, a copy and if possible a staging burst are in flight
@@ -1225,6 +1227,7 @@ module tigress_pb_tb;
     tpb_packet item;
     tpb_packet far_edge;
     logic [31:0] value;
+    logic [31:0] room;
 
     // Drops and edge releases
     $display("[%0d] limits: copy count 0 and 15, delay 2^30, oversize, late", current_now);
@@ -1300,14 +1303,19 @@ module tigress_pb_tb;
       cycles(1);
     end
     read_register(ADDR_FREE_DESC, value);
-    $display("[%0d] limits: ingress stalled for %0d cycles, FREE_DESC %0d", current_now,
-             source.stall_run, value);
+    read_register(ADDR_DESC_ROOM, room);
+    $display("[%0d] limits: ingress stalled for %0d cycles, FREE_DESC %0d, DESC_ROOM %0d",
+             current_now, source.stall_run, value, room);
     if (source.stall_run < 200) begin
       fail("the ingress never stalled on the descriptor store");
     end
-    if (value >= SPEC_DESC_RESERVE) begin
-      fail($sformatf("ingress stalled with %0d descriptors free, the reserve is %0d", value,
-                     SPEC_DESC_RESERVE));
+    if (room >= SPEC_MAX_PROMISE) begin
+      fail($sformatf("ingress stalled with a headroom of %0d, a packet of 15 copies needs %0d", room,
+                     SPEC_MAX_PROMISE));
+    end
+    if (room != value) begin
+      fail($sformatf("headroom %0d differs from the %0d free descriptors with every packet issued",
+                     room, value));
     end
     hold_outputs(0);
     drain(8000, 2000);
@@ -1334,6 +1342,12 @@ module tigress_pb_tb;
     memory.request_offset = -1;
     memory.sweep_offsets = 0;
 
+    // Return the promise of a cut packet's copies
+    $display("[%0d] limits: headroom after a cut packet of four copies", current_now);
+    send(packet(260, 64, 4, RELEASE_DELAY, 150));
+    drain();
+    check_idle_headroom("after the limits");
+
     // Leave one packet a cycle short of the delay limit
     far_edge = packet(2, 64, 1, RELEASE_DELAY, (1 << 30) - 1);
     far_edge.idle_before = 20;
@@ -1343,6 +1357,15 @@ module tigress_pb_tb;
       fail("the packet released 2^30 - 1 cycles ahead has left");
     end
     drain();
+  endtask
+
+  // Wait for idle and compare the headroom with the free descriptors
+  // Every promise has then come back, so a difference is a leak in the count.
+  task automatic check_idle_headroom(string when);
+    wait_idle();
+    cycles(8);
+    expect_register(ADDR_DESC_ROOM, SPEC_IDLE_FREE_DESC, '1, $sformatf("DESC_ROOM %s", when));
+    expect_register(ADDR_FREE_DESC, SPEC_IDLE_FREE_DESC, '1, $sformatf("FREE_DESC %s", when));
   endtask
 
   // Measure input and output over a window of core cycles
@@ -1515,7 +1538,7 @@ module tigress_pb_tb;
     int cells_in;
     int copies_out;
     int cells_out;
-    logic [11:0] unmapped[4] = '{12'h01C, 12'h048, 12'h100, 12'hFFC};
+    logic [11:0] unmapped[4] = '{12'h04C, 12'h048, 12'h100, 12'hFFC};
 
     // Read the reset values, the local registers with one wait state
     $display("[%0d] apb: reset values", current_now);
@@ -1530,6 +1553,7 @@ module tigress_pb_tb;
     expect_register(ADDR_STATUS, 32'h3, 32'h1F, "STATUS");
     expect_register(ADDR_FREE_CELLS, 32'd1024, '1, "FREE_CELLS");
     expect_register(ADDR_FREE_DESC, SPEC_IDLE_FREE_DESC, '1, "FREE_DESC");
+    expect_register(ADDR_DESC_ROOM, SPEC_IDLE_FREE_DESC, '1, "DESC_ROOM");
     for (logic [11:0] address = ADDR_PKTS_IN; address <= ADDR_CELLS_OUT; address += 4) begin
       expect_register(address, 32'h0, '1, $sformatf("counter %h", address));
     end
@@ -1621,6 +1645,8 @@ module tigress_pb_tb;
     expect_register(ADDR_FREE_CELLS, 32'd1000, '1, "FREE_CELLS with 24 cells held");
     expect_register(ADDR_FREE_DESC, SPEC_IDLE_FREE_DESC - 4, '1,
                     "FREE_DESC with three copies and a placeholder in one slot");
+    expect_register(ADDR_DESC_ROOM, SPEC_IDLE_FREE_DESC - 4, '1,
+                    "DESC_ROOM with three copies and a placeholder in one slot");
     apb.write(ADDR_TIMING, 32'h3, 4'hF, error);
     if (!error) begin
       fail("TIMING write while busy gave no pslverr");
@@ -1672,6 +1698,7 @@ module tigress_pb_tb;
     expect_register(ADDR_PKTS_OUT, 4, '1, "PKTS_OUT");
     expect_register(ADDR_FREE_CELLS, 32'd1024, '1, "FREE_CELLS when idle");
     expect_register(ADDR_FREE_DESC, SPEC_IDLE_FREE_DESC, '1, "FREE_DESC when idle");
+    expect_register(ADDR_DESC_ROOM, SPEC_IDLE_FREE_DESC, '1, "DESC_ROOM when idle");
 
     // Stage one packet out and back, so that every counter holds a count
     $display("[%0d] apb: one far packet for FAR_OUT and FAR_IN", current_now);

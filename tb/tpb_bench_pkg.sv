@@ -13,8 +13,8 @@ package tpb_bench_pkg;
   localparam int SPEC_RELEASE_LATENCY = 4;
   localparam int SPEC_RELEASE_SETTLE = 16;
 
-  // Descriptor reserve at a first beat and the idle count with the five far placeholders
-  localparam int SPEC_DESC_RESERVE = 62;
+  // Promise of a packet of 15 copies and the idle count with the five far placeholders
+  localparam int SPEC_MAX_PROMISE = 31;
   localparam int SPEC_IDLE_FREE_DESC = 1019;
 
   // Wait states of a local APB read
