@@ -11,12 +11,20 @@ MODEL_FAULTS := \
   buffer_burst_open_late \
   pipeline_close_during_append \
   pipeline_descriptor_room \
-  pipeline_lookup_forward
+  pipeline_lookup_forward \
+  pipeline_promise_late \
+  pipeline_stage_in_room \
+  pipeline_next_bit_append \
+  pipeline_next_bit_clear
 buffer_request_open_burst_EXPECT := every packet in external memory is still to be requested
 buffer_burst_open_late_EXPECT := every packet in external memory is still to be requested
 pipeline_close_during_append_EXPECT := every descriptor is free or on exactly one list
-pipeline_descriptor_room_EXPECT := the reserve covers every admitted packet
+pipeline_descriptor_room_EXPECT := the free descriptors cover every promise
 pipeline_lookup_forward_EXPECT := every descriptor is free or on exactly one list
+pipeline_promise_late_EXPECT := the free descriptors cover every promise
+pipeline_stage_in_room_EXPECT := the free descriptors cover every promise
+pipeline_next_bit_append_EXPECT := the registered next-slot bit follows the calendar
+pipeline_next_bit_clear_EXPECT := the registered next-slot bit follows the calendar
 
 .PHONY: model model-faults model-force
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/faults/%.m $(MODEL_BUILD)/faults/%.c $(MODEL_BUILD)/%.bin $(MODEL_BUILD)/faults/%.bin

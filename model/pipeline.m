@@ -2,11 +2,12 @@
 
 const
   SLOT_COUNT: 3;
-  DESC_COUNT: 5;
+  DESC_COUNT: 6;
   MACRO_COUNT: 2;
   BUFFER_COUNT: 2;
-  COPY_COUNT: 2;
-  GAP_LIMIT: 1;
+  COPY_COUNT: 1;
+  RETURN_COPY_COUNT: 1;
+  GAP_LIMIT: 0;
   HORIZON: 2;
   LAG_LIMIT: 1;
   DUE_DEPTH: 1;
@@ -14,11 +15,18 @@ const
   -- Packet stages ahead of the issue stage: the ingress hand-off, skid, input, ceiling, distance and tick
   WAIT_STAGES: 6;
 
-  -- Free descriptors that the ingress needs to admit a packet, one packet's worth at this size
-  ADMIT_FREE: 2 * COPY_COUNT;
+  -- Descriptors promised to a packet beyond two a copy, which a near packet returns once it has issued
+  PACKET_EXTRA: 1;
 
-  -- Descriptor reserve scaled to this size: two per copy for every packet stage up to the issue stage
-  RESERVE: 2 * COPY_COUNT * (WAIT_STAGES + 1);
+  -- Largest promise of an ingress packet and of a returned packet
+  INGRESS_PROMISE: 2 * COPY_COUNT + PACKET_EXTRA;
+  RETURN_PROMISE: 2 * RETURN_COPY_COUNT + PACKET_EXTRA;
+
+  -- Headroom for a staging-in hand-off: its own promise and an ingress admission in the same cycle
+  STAGE_IN_ROOM: INGRESS_PROMISE + RETURN_PROMISE;
+
+  -- Returns that reach the headroom in one cycle: walk, close, spare and a near packet issued
+  CREDIT_LIMIT: 4;
 
 type
   slot_t: 0..SLOT_COUNT-1;
@@ -28,8 +36,14 @@ type
   entry_count_t: 0..BUFFER_COUNT;
   ahead_t: 0..HORIZON;
   copy_t: 1..COPY_COUNT;
+  offer_t: 0..COPY_COUNT;
   gap_t: 0..GAP_LIMIT;
   wait_count_t: 0..WAIT_STAGES;
+  headroom_t: -2 * DESC_COUNT..2 * DESC_COUNT;
+  promise_t: 0..INGRESS_PROMISE * WAIT_STAGES * COPY_COUNT;
+
+  -- Staging-in engine in a cycle: nothing, a hand-off, or a packet whose links are now written
+  return_step_t: enum { RETURN_NONE, RETURN_HANDOFF, RETURN_ARRIVE };
 
   content_t: record
     next: desc_t;
@@ -55,10 +69,17 @@ var
   flight_content: content_t;
   due_count: 0..DUE_DEPTH;
 
-  -- Calendar heads, tails and non-empty bits
+  -- Calendar heads, tails and non-empty bits, and the clear of a closed slot a cycle late
   head: array [slot_t] of desc_t;
   tail: array [slot_t] of desc_t;
   nonempty: array [slot_t] of boolean;
+  clear_valid: boolean;
+  clear_slot: slot_t;
+
+  -- Calendar registers of the slot in service and of the slot after it
+  service_bit: boolean;
+  service_tail: desc_t;
+  ahead_bit: boolean;
 
   -- Descriptor store, write buffer and free list
   desc_free: array [desc_t] of boolean;
@@ -66,8 +87,19 @@ var
   macro: array [desc_t] of content_t;
   buffer: array [entry_t] of entry_rec_t;
 
-  -- Admitted packets in the stages ahead of the issue stage
-  waiting: wait_count_t;
+  -- Admitted packets in the stages ahead of the issue stage, by copy count
+  waiting: array [copy_t] of wait_count_t;
+
+  -- Headroom count of the ingress and the returns on their way to it
+  headroom: headroom_t;
+  credit: 0..CREDIT_LIMIT;
+  near_done: boolean;
+
+  -- Staging-in engine: a packet ready to hand over, and the registers between it and the ingress
+  return_ready: boolean;
+  return_promise: 0..RETURN_PROMISE;
+  return_room: boolean;
+  return_waiting: boolean;
 
   -- Issue stage
   issue_valid: boolean;
@@ -89,6 +121,12 @@ var
   write_first: desc_t;
   write_second: desc_t;
 
+-- Promise of a packet of c copies
+function promise(c: copy_t): promise_t;
+begin
+  return 2 * c + PACKET_EXTRA;
+end;
+
 -- Count the free descriptors, the issue stage's cache included
 function free_count(): desc_count_t;
 var n: desc_count_t;
@@ -98,6 +136,31 @@ begin
     if desc_free[d] then
       n := n + 1;
     end;
+  end;
+  return n;
+end;
+
+-- Count the descriptors promised to admitted packets that have not issued all their copies
+function promised(): promise_t;
+var n: promise_t;
+begin
+  n := 0;
+  for c: copy_t do
+    n := n + waiting[c] * promise(c);
+  end;
+  if issue_valid then
+    n := n + 2 * issue_left + PACKET_EXTRA;
+  end;
+  return n;
+end;
+
+-- Count the admitted packets ahead of the issue stage
+function waiting_count(): 0..WAIT_STAGES * COPY_COUNT;
+var n: 0..WAIT_STAGES * COPY_COUNT;
+begin
+  n := 0;
+  for c: copy_t do
+    n := n + waiting[c];
   end;
   return n;
 end;
@@ -137,16 +200,15 @@ begin
   return false;
 end;
 
--- Count the descriptors that admitted packets may still take
-function reserved(): 0..2 * COPY_COUNT * (WAIT_STAGES + 1);
-var n: 0..2 * COPY_COUNT * (WAIT_STAGES + 1);
+-- Tell whether a slot holds a list, with a clear still pending taken as done
+function listed(s: slot_t): boolean;
 begin
-  n := 0;
-  n := 2 * COPY_COUNT * waiting;
-  if issue_valid then
-    n := n + 2 * issue_left;
+  if clear_valid then
+    if clear_slot = s then
+      return false;
+    end;
   end;
-  return n;
+  return nonempty[s];
 end;
 
 -- Check that every descriptor is free, returning, held by a stage or on exactly one list
@@ -187,7 +249,7 @@ begin
 
   -- Follow each list from the walk or its head to the tail
   for s: slot_t do
-    if nonempty[s] then
+    if listed(s) then
       if s = service & flight then
         p := flight_ptr;
       elsif s = service & cur_valid then
@@ -239,6 +301,11 @@ begin
     undefine tail[s];
     nonempty[s] := false;
   end;
+  clear_valid := false;
+  undefine clear_slot;
+  service_bit := false;
+  undefine service_tail;
+  ahead_bit := false;
   for d: desc_t do
     desc_free[d] := true;
     returning[d] := false;
@@ -249,7 +316,16 @@ begin
     undefine buffer[e].addr;
     undefine buffer[e].content;
   end;
-  waiting := 0;
+  for c: copy_t do
+    waiting[c] := 0;
+  end;
+  headroom := DESC_COUNT;
+  credit := 0;
+  near_done := false;
+  return_ready := false;
+  return_promise := 0;
+  return_room := false;
+  return_waiting := false;
   issue_valid := false;
   undefine issue_left;
   undefine issue_ahead;
@@ -269,7 +345,7 @@ end;
 -- Tell whether the issue stage can load a packet in this cycle
 function loads(): boolean;
 begin
-  if waiting = 0 then
+  if waiting_count() = 0 then
     return false;
   elsif !issue_valid then
     return true;
@@ -277,9 +353,23 @@ begin
   return free_count() >= 2 & issue_left = 1 & (!lookup_valid | !write_valid | buffer_room());
 end;
 
+-- Tell whether the ingress admits a first beat of c copies
+-- The staging-in engine's promise of the last cycle is not in the headroom yet, so the test leaves it out too.
+function ingress_admits(c: copy_t): boolean;
+begin
+  return headroom >= promise(c) + return_promise & !return_waiting & waiting_count() < WAIT_STAGES;
+end;
+
+-- Tell whether the staging-in engine can hand its packet over
+function return_hands_off(): boolean;
+begin
+  return return_ready & return_room & waiting_count() < WAIT_STAGES;
+end;
+
 -- Run one core cycle with its inputs
 procedure cycle(ahead: ahead_t; copies: copy_t; gap: gap_t;
-                offer: boolean; step: boolean; due_ready: boolean);
+                offer: offer_t; return_step: return_step_t;
+                step: boolean; due_ready: boolean);
 var write_ready: boolean;
 var write_fire: boolean;
 var lookup_free: boolean;
@@ -290,12 +380,15 @@ var to_service: boolean;
 var idle_valid: boolean;
 var idle_ptr: desc_t;
 var walk_ptr: desc_t;
-var credit: boolean;
+var due_credit: boolean;
 var at_tail: boolean;
 var close_ready: boolean;
 var close: boolean;
 var next_slot: slot_t;
+var after_slot: slot_t;
 var next_nonempty: boolean;
+var after_nonempty: boolean;
+var next_tail: desc_t;
 var next_head: desc_t;
 var head_read: boolean;
 var read_valid: boolean;
@@ -311,31 +404,54 @@ var new_tail: desc_t;
 var forward: boolean;
 var load: boolean;
 var freed: array [desc_t] of boolean;
+var freed_count: 0..DESC_COUNT;
 var lookup_nonempty: boolean;
 var lookup_tail: desc_t;
 var old_service: slot_t;
 var service_nonempty: boolean;
-var service_tail: desc_t;
+var service_last: desc_t;
 var appended: boolean;
 var appended_slot: slot_t;
 var kept: boolean;
 var first: desc_t;
 var second: desc_t;
 var issued_slot: slot_t;
+var clearing: boolean;
+var cleared_slot: slot_t;
+var old_return_ready: boolean;
+var old_return_room: boolean;
+var new_headroom: headroom_t;
+var append_service: boolean;
+var append_next: boolean;
+var append_after: boolean;
 begin
-  -- Read the tail flops for the lookup stage and the close before any update
+  -- Take the calendar's registers and the tail flops before any update
+  -- Every lookup of a non-empty bit masks the clear that is still pending.
   old_service := service;
-  service_nonempty := nonempty[service];
-  undefine service_tail;
+  service_nonempty := service_bit;
+  undefine service_last;
   if service_nonempty then
-    service_tail := tail[service];
+    service_last := service_tail;
+  end;
+  next_slot := (service + 1) % SLOT_COUNT;
+  after_slot := (service + 2) % SLOT_COUNT;
+  next_nonempty := ahead_bit & listed(next_slot);
+  after_nonempty := listed(after_slot);
+  undefine next_tail;
+  if listed(next_slot) then
+    next_tail := tail[next_slot];
+  end;
+  clearing := clear_valid;
+  undefine cleared_slot;
+  if clearing then
+    cleared_slot := clear_slot;
   end;
   appended := false;
   undefine appended_slot;
   lookup_nonempty := false;
   undefine lookup_tail;
   if lookup_valid then
-    lookup_nonempty := nonempty[lookup_slot];
+    lookup_nonempty := listed(lookup_slot);
     if lookup_nonempty then
       lookup_tail := tail[lookup_slot];
     end;
@@ -346,7 +462,7 @@ begin
   write_fire := write_valid & write_ready;
   lookup_free := !lookup_valid | !write_valid | write_ready;
 
-  -- Decide the issue stage, which waits for two descriptors in the cache
+  -- Decide the issue stage, which takes two descriptors from the cache
   issue_ready := issue_valid & free_count() >= 2;
   issue_fire := issue_ready & lookup_free;
   issue_done := false;
@@ -355,7 +471,7 @@ begin
   end;
 
   -- Load the issue stage from the packet stages
-  load := waiting > 0 & (!issue_valid | issue_done);
+  load := waiting_count() > 0 & (!issue_valid | issue_done);
 
   -- Hold the slot in service for a copy that may issue to it or is looked up or written for it
   to_service := false;
@@ -374,7 +490,7 @@ begin
     idle_valid := true;
     idle_ptr := cur;
   else
-    idle_valid := nonempty[service];
+    idle_valid := service_nonempty;
     if idle_valid then
       idle_ptr := head[service];
     else
@@ -390,11 +506,11 @@ begin
   end;
 
   -- Decide the walk step from the tail match of the word in flight
-  credit := due_count + (flight ? 1 : 0) < DUE_DEPTH;
+  due_credit := due_count + (flight ? 1 : 0) < DUE_DEPTH;
   if flight then
-    at_tail := flight_content.next = tail[service];
+    at_tail := flight_content.next = service_last;
   elsif idle_valid then
-    at_tail := idle_ptr = tail[service];
+    at_tail := idle_ptr = service_last;
   else
     at_tail := true;
   end;
@@ -402,14 +518,12 @@ begin
   close := close_ready & at_tail;
 
   -- Offer the head of the next slot, or the next descriptor of the walk
-  next_slot := (service + 1) % SLOT_COUNT;
-  next_nonempty := nonempty[next_slot];
   if next_nonempty then
     next_head := head[next_slot];
   else
     undefine next_head;
   end;
-  head_read := close_ready & next_nonempty & credit;
+  head_read := close_ready & next_nonempty & due_credit;
   if at_tail then
     read_valid := head_read;
     if read_valid then
@@ -418,7 +532,7 @@ begin
       undefine read_ptr;
     end;
   else
-    read_valid := (flight | idle_valid) & credit;
+    read_valid := (flight | idle_valid) & due_credit;
     if read_valid then
       read_ptr := walk_ptr;
     else
@@ -507,6 +621,13 @@ begin
     forward := write_slot = lookup_slot;
   end;
 
+  -- Clear the slot closed in the last cycle, before this cycle's append
+  if clearing then
+    nonempty[cleared_slot] := false;
+    undefine head[cleared_slot];
+    undefine tail[cleared_slot];
+  end;
+
   -- Append in the write stage, and return the spare of a non-empty slot
   if write_fire then
     appended := true;
@@ -571,33 +692,32 @@ begin
     end;
   end;
 
-  -- Move the packet stages, and admit a packet at its first beat while enough descriptors are free
+  -- Move a packet into the issue stage
   if load then
-    waiting := waiting - 1;
+    waiting[copies] := waiting[copies] - 1;
     issue_valid := true;
     issue_left := copies;
     issue_ahead := ahead;
     issue_gap := gap;
   end;
-  if offer then
-    waiting := waiting + 1;
+
+  -- Admit a packet at its first beat, and take one from the staging-in engine
+  if offer > 0 then
+    waiting[offer] := waiting[offer] + 1;
+  end;
+  if return_step = RETURN_HANDOFF then
+    waiting[RETURN_COPY_COUNT] := waiting[RETURN_COPY_COUNT] + 1;
   end;
 
-  -- Close the slot in service, free its placeholder and move on
-  -- The close takes the tail flops as they were at the start of the cycle, and an append in the same cycle wins.
+  -- Close the slot in service, return its placeholder and move on
+  -- The close takes the registers as they were at the start of the cycle, and an append in the same cycle wins.
+  kept := false;
   if close then
     if service_nonempty then
-      returning[service_tail] := true;
+      returning[service_last] := true;
     end;
     if appended then
       kept := appended_slot = service;
-    else
-      kept := false;
-    end;
-    if !kept then
-      nonempty[service] := false;
-      undefine head[service];
-      undefine tail[service];
     end;
     service := next_slot;
     if issue_valid then
@@ -605,6 +725,40 @@ begin
         issue_ahead := issue_ahead - 1;
       end;
     end;
+  end;
+  clear_valid := close & !kept;
+  if clear_valid then
+    clear_slot := old_service;
+  else
+    undefine clear_slot;
+  end;
+
+  -- Load the registers of the new slot in service and of the slot after it
+  -- An append in this cycle to either slot is taken as it is written.
+  append_service := false;
+  append_next := false;
+  append_after := false;
+  if appended then
+    append_service := appended_slot = old_service;
+    append_next := appended_slot = next_slot;
+    append_after := appended_slot = after_slot;
+  end;
+  if close then
+    service_bit := append_next | next_nonempty;
+    ahead_bit := append_after | after_nonempty;
+    if append_next then
+      service_tail := new_tail;
+    elsif next_nonempty then
+      service_tail := next_tail;
+    else
+      undefine service_tail;
+    end;
+  else
+    if append_service then
+      service_bit := true;
+      service_tail := new_tail;
+    end;
+    ahead_bit := append_next | next_nonempty;
   end;
 
   -- Return the walked descriptor and queue its copy for the egress
@@ -630,7 +784,7 @@ begin
       undefine cur;
     end;
   else
-    cur_valid := !credit;
+    cur_valid := !due_credit;
     if cur_valid then
       cur := walk_ptr;
     else
@@ -647,10 +801,12 @@ begin
   end;
 
   -- Free the returned descriptors, whose old words are never read again
+  freed_count := 0;
   for d: desc_t do
     if freed[d] then
       assert !desc_free[d] "descriptor freed twice";
       desc_free[d] := true;
+      freed_count := freed_count + 1;
       undefine macro[d];
       for e: entry_t do
         if buffer[e].valid then
@@ -662,6 +818,28 @@ begin
     end;
   end;
 
+  -- Count the headroom, with the admission taken at once and every return a cycle after the free list has it
+  new_headroom := headroom + credit - return_promise;
+  if offer > 0 then
+    new_headroom := new_headroom - promise(offer);
+  end;
+  headroom := new_headroom;
+  credit := freed_count + (near_done ? PACKET_EXTRA : 0);
+  near_done := issue_done;
+
+  -- Step the staging-in engine's registers
+  -- It hands over no packet in the cycle after a hand-off, which the RTL's completion register ensures.
+  old_return_ready := return_ready;
+  old_return_room := return_room;
+  return_room := new_headroom >= STAGE_IN_ROOM;
+  return_waiting := old_return_ready & !old_return_room;
+  return_promise := (return_step = RETURN_HANDOFF) ? RETURN_PROMISE : 0;
+  if return_step = RETURN_HANDOFF then
+    return_ready := false;
+  elsif return_step = RETURN_ARRIVE then
+    return_ready := true;
+  end;
+
   -- Count time, and let the lag reach its limit at most
   if close then
     lag := lag - 1;
@@ -671,30 +849,35 @@ begin
   end;
 end;
 
--- One core cycle in which the issue stage loads a packet with its copies and its target
-ruleset ahead: ahead_t; copies: copy_t; gap: gap_t;
-        offer: boolean; step: boolean; due_ready: boolean do
+-- One core cycle in which the issue stage loads a packet with its target
+ruleset ahead: ahead_t; copies: copy_t; gap: gap_t; offer: offer_t; return_step: return_step_t;
+        step: boolean; due_ready: boolean do
   rule "cycle with a packet to issue"
     loads()
+    & waiting[copies] > 0
     & (copies = 1 -> gap = 0)
     & ahead + (copies - 1) * gap <= HORIZON
     & (due_ready -> due_count > 0)
-    & (offer -> (free_count() >= ADMIT_FREE & waiting < WAIT_STAGES))
+    & (offer > 0 -> ingress_admits(offer))
+    & (return_step = RETURN_HANDOFF -> return_hands_off())
+    & (return_step = RETURN_ARRIVE -> !return_ready)
   ==>
   begin
-    cycle(ahead, copies, gap, offer, step, due_ready);
+    cycle(ahead, copies, gap, offer, return_step, step, due_ready);
   end;
 end;
 
 -- One core cycle
-ruleset offer: boolean; step: boolean; due_ready: boolean do
+ruleset offer: offer_t; return_step: return_step_t; step: boolean; due_ready: boolean do
   rule "cycle"
     !loads()
     & (due_ready -> due_count > 0)
-    & (offer -> (free_count() >= ADMIT_FREE & waiting < WAIT_STAGES))
+    & (offer > 0 -> ingress_admits(offer))
+    & (return_step = RETURN_HANDOFF -> return_hands_off())
+    & (return_step = RETURN_ARRIVE -> !return_ready)
   ==>
   begin
-    cycle(0, 1, 0, offer, step, due_ready);
+    cycle(0, 1, 0, offer, return_step, step, due_ready);
   end;
 end;
 
@@ -703,10 +886,22 @@ end;
 invariant "every descriptor is free or on exactly one list"
   lists_hold();
 
-invariant "the reserve covers every admitted packet"
-  reserved() <= RESERVE;
+invariant "the free descriptors cover every promise"
+  free_count() >= promised();
+
+invariant "the headroom is never above the free descriptors less the promises"
+  headroom - return_promise <= free_count() - promised();
+
+-- Calendar registers
+
+invariant "the registered next-slot bit follows the calendar"
+  ahead_bit = listed((service + 1) % SLOT_COUNT);
+
+invariant "the registers of the slot in service follow the calendar"
+  service_bit = listed(service)
+  & (service_bit -> service_tail = tail[service]);
 
 liveness "every list drains"
   !issue_valid & !lookup_valid & !write_valid
-  & waiting = 0
+  & waiting_count() = 0 & !return_ready
   & (forall s: slot_t do !nonempty[s] end);
