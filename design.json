@@ -64,7 +64,8 @@
       "+test=limits",
       "+test=apb",
       "+test=tick_shift",
-      "+test=staging_stall"
+      "+test=staging_stall",
+      "+test=descriptor_wait"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1567,9 +1567,10 @@ module tigress_pb_tb;
   // of an epoch, arrive from its tick 0. Their appends and placeholders need more descriptors
   // than are free, so the packet behind them, due in the empty slot of tick 150, waits in the
   // enqueue pipeline while the slot in service passes its slot. Descriptors come back only
-  // once tick 190 is served. The packet must still leave at its release, since its last beat
-  // came long before it. The frozen RTL fails this run (design review R34), so design.json
-  // leaves it out of the runs that mutants and gatesim repeat.
+  // once tick 190 is served. A packet whose last beat was accepted 16 cycles before its due
+  // cycle must leave at its release; a packet that the ingress holds until descriptors come
+  // back must leave once they do and count late. The frozen RTL of e82a413 accepted the packet
+  // and left it 1,347 cycles late (design review R34).
   task automatic run_descriptor_wait();
     longint base_tick;
     longint late_start;
@@ -1610,6 +1611,12 @@ module tigress_pb_tb;
              current_now, early.id, due, early.copy_start_now, value - late_start);
     if (early.copy_start_now < 0) begin
       fail($sformatf("packet %0d due in tick %0d never left", early.id, base_tick + 150));
+    end else if (early.done_now + 16 > due) begin
+      // Held at the ingress until descriptors came back: the release guarantee needs the last
+      // beat accepted 16 cycles before the due cycle, so the copy counts late
+      if (value == late_start) begin
+        fail($sformatf("packet %0d, accepted after its due cycle, was not counted late", early.id));
+      end
     end else if (early.copy_start_now > due + reference.latency + 32) begin
       fail($sformatf("packet %0d, in %0d cycles before its release, left %0d cycles late, after the copies of tick %0d",
                      early.id, due - early.done_now, early.copy_start_now - due, base_tick + 190));
