@@ -68,7 +68,8 @@ Units
    * - ``tpb_rate_ctrl``
      - Closes the ports around a rate switch and grants it
    * - ``tpb_ingress``
-     - Stream intake, tag capture, drops, cell writes and deferred link writes
+     - Stream intake, tag capture, drops, descriptor headroom, cell writes and
+       deferred link writes
    * - ``tpb_free_cells``
      - Free bitmap and free-cell cache of each bank
    * - ``tpb_bank_arbiter``
@@ -358,8 +359,9 @@ than the service epoch S, and far otherwise. A near first copy is then at most
 A far packet is placed on one of five far lists: one for each of epochs S+3 to
 S+6 and one for all later epochs. The staging-out engine takes the earliest
 non-empty list first and writes the packet as one burst with its staging
-descriptor and the epoch of its first copy. It frees each cell when the
-controller accepts that cell's beat.
+descriptor and the epoch of its first copy. It holds two bursts, the one on the
+write channel and the next, whose cells it can start to read before the first
+has left. It frees each cell when the controller accepts that cell's beat.
 
 When the service epoch becomes S, the block requests epoch S+2. It raises the
 request only when no burst of epoch S+2 is open, and after raising it opens no
@@ -399,53 +401,101 @@ Capacity and throughput
      - below 2\ :sup:`30` cycles
      - 1.01 s at 400G, 1.67 s at 100G
 
-The ingress holds ``s_axis_tready`` low at a first beat while fewer than
-``DESC_RESERVE`` (62) descriptors are free, and on any beat while no bank it may
-use has a free cell. The staging-in engine makes the same test a cycle before
-the first beat of a returned packet.
-
-The issue stage of the enqueue unit takes two descriptors for every copy, the
-copy and a new placeholder, and returns the spare after the write when the slot
-was not empty. A packet of 15 copies therefore takes 30 descriptors whatever its
-slots, and the reserve must cover every packet that has passed the test but has
-not been issued, plus the two descriptors that the issue stage can take between
-the staging-in engine's test and its first beat. The 62 cover two packets, one
-in the ingress and one in the staging-in engine. The current pipeline can hold
-more packets at once:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Holder between the test and the issue stage
-     - Packets
-   * - Ingress records and its hand-off register
-     - 9
-   * - Staging-in engine: packet in reception, finished packet, hand-off register
-     - 3
-   * - Staging-out diversion, which passes no test
-     - 1
-   * - Enqueue skid, input, ceiling, distance and tick stages, and the issue stage
-     - 6
-   * - Total
-     - 19
-
-So the issue stage never waits only with a reserve of 19 x 30 + 2 = 572
-descriptors. With 62, a burst of 15-copy packets can leave the issue stage
-waiting for descriptors, and appends can then fall behind the |append_cycles|
-cycles given in `Late copies and the slot in service`_. The wait cannot deadlock
-the block, because the issue stage holds the slot in service open only while it
-has its two descriptors, so the walk goes on freeing (see Protocol models). Note
-that a reserve of 572 leaves 452 descriptors for the slot lists, fewer than the
-956 that ``TICK_SHIFT`` 2 needs for one-cell packets, so the constant can't
-simply be raised. An admission test that counts the descriptors already promised
-to admitted packets, or fewer ingress records, avoids that conflict.
+The ingress holds ``s_axis_tready`` low while a first beat waits for descriptor
+headroom (see `Descriptor headroom`_), on any beat while no bank it may use has
+a free cell, and while ``CTRL`` bit 0 is 0.
 
 The block sustains one cell in and one cell out per cycle for near traffic,
 one-cell packets included. A full 400G line of 65-byte frames (85 bytes on the
 wire) needs 588 million packets of two cells per second, which is 1.11 cells per
 cycle. This exceeds the one cell per cycle that the block is specified for, so
 such traffic is held back by ``s_axis_tready``.
+
+Descriptor headroom
+-------------------
+
+The issue stage of the enqueue unit takes two descriptors for every copy, the
+copy and a new placeholder, and returns the spare after the write when the slot
+was not empty. A far packet takes two descriptor words on its far list instead.
+So that the issue stage never waits for descriptors, every packet is promised
+its descriptors as it enters the pipeline, and the ingress keeps a headroom
+count: the free descriptors less those promised and not yet taken.
+
+A packet of C copies is promised 2C + 1 descriptors, so a packet of 15 copies is
+promised 31. Two per copy cover the issue stage. The extra one leaves every far
+packet at least one promised descriptor beyond its two words, and a merge of
+its far list with the next takes that one for the link word that joins the two
+lists. A near packet holds its promise from admission until it has issued, and
+from then on its descriptors come back one by one as the walk, the slot close
+and the spare return free them. A far packet holds its promise while it waits
+on its far list, until the staging-out engine sends it out. When it comes back,
+the staging-in engine promises its descriptors again.
+
+The headroom is 1,019 after a core reset, the 1,024 descriptors less the five
+far-list placeholders, and you can read it as ``DESC_ROOM``. It changes as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Event
+     - Headroom
+   * - The ingress admits the first beat of a packet of C copies
+     - Less 2C + 1
+   * - The staging-in engine hands a returned packet of C copies to the
+       enqueue unit
+     - Less 2C + 1
+   * - The walk, a slot close or a spare return frees a descriptor
+     - Plus 1, a cycle after ``FREE_DESC``
+   * - A near packet has issued all its copies
+     - Plus 1
+   * - The staging-out engine sends a far packet of C copies to external
+       memory
+     - Plus 2C + 1
+   * - The staging-out engine frees a far packet's words or a link word, or
+       diverts a packet to the enqueue unit
+     - No change, because the words were taken out of a promise that is
+       still held
+   * - The ingress cuts a packet of C copies at 256 cells
+     - Plus 2C - 2, because the cut packet leaves as one discard
+
+A first beat of C copies is admitted only while the headroom is at least
+2C + 1 plus the promise that the staging-in engine made in the cycle before,
+which reaches the count a cycle late. It is also held while the staging-in
+engine waits for headroom and while the ingress has no packet record to spare.
+The beat then waits in the two-entry intake, and ``s_axis_tready`` falls once
+both entries are full. A packet that is dropped at its first beat (copy count
+0, or a delay of 2\ :sup:`30` cycles or more) needs no headroom.
+
+The staging-in engine takes returned beats whenever its two beat entries have
+room and writes them into free cells. It hands a finished packet to the enqueue
+unit only with a headroom of at least 62. Its test is registered, so the 62
+must cover its own promise and an ingress admission in the same cycle, at most
+31 each. Its hand-offs are at least two cycles apart, so that every test,
+its own and the ingress's, already counts the hand-off before. While the
+engine waits, no ingress packet is admitted, so the headroom only grows until
+the hand-off, and ingress traffic can't hold returned packets off for good. The
+last cell of the next returned packet waits behind the held one, and
+``stg_rd_ready`` falls once both beat entries are full.
+
+A fixed reserve of free descriptors, as the block first had, would have to
+cover every packet between the reserve test and the issue stage. That is up to
+19 packets of 30 descriptors and 2 more, 572 in all, which leaves 452 for the
+slot lists, fewer than the 956 that ``TICK_SHIFT`` 2 needs for one-cell
+packets (see `Near horizon and TICK_SHIFT`_). The headroom charges a near
+packet only while it is on its way to the issue stage. With one-cell packets every cycle at
+``TICK_SHIFT`` 2, the slot lists hold 956 descriptors and the at most 19
+packets on their way are promised 3 each, 57 in all, so about 1,013 of the
+1,019 are in use or promised. The workload run measures 1.0000 cells per cycle
+in and out in this case.
+
+Packets of many copies use up the descriptors sooner (51 packets at 15 copies,
+see the table above), and the ingress then waits for descriptors to come back.
+The release latency holds only for a last beat accepted 16 cycles before the
+due cycle, so a packet held there until after its release leaves late, and its
+copies are counted in ``LATE``. The ``descriptor_wait`` run holds such a packet
+at the ingress for 1,192 cycles (design review R34).
 
 Near horizon and TICK_SHIFT
 ---------------------------
@@ -927,8 +977,17 @@ time than a register's input. An enable is therefore formed from registers
 where the function allows it, as for the staging-in beat entries, which load
 at the write pointer whenever the port is ready. The staging-out beats wait in
 a ring of three entries, and the write channel shows the entry at the read
-pointer through a select, so stg_wr_ready moves only the pointer and the
+pointer through a select, so ``stg_wr_ready`` moves only the pointer and the
 flags (design review R28).
+
+The burst's descriptor and epoch reach the channel the same way. The two burst
+entries form a ring whose head entry never loads while it holds a burst, and
+``stg_wr_desc`` and ``stg_wr_epoch`` select the head entry through a registered
+copy of the head pointer, which moves when the last beat is accepted. So
+``stg_wr_ready`` reaches only flop D pins in the staging-out engine, and no gate
+enable. The channel first had a gated copy of the head burst, loaded at each
+burst's end, which put the ready in front of the gate's enable. That gate's
+clones missed setup by 15.8 ps after R20's tree (design review R30).
 
 Power and IR drop
 =================
@@ -975,7 +1034,7 @@ Protocol models
 
 Two Murphi models check the buffer protocol at the smallest size at which
 requests collide. ``make model`` runs both, each within five minutes, and
-``make model-faults`` runs five broken copies, each of which must stop on its
+``make model-faults`` runs nine broken copies, each of which must stop on its
 own error.
 
 .. list-table::
@@ -995,26 +1054,34 @@ own error.
      - Banks and the arbiter, cycle timing, reference-count forwarding,
        ``DUP_GAP``, drops, resets, the rate switch, the later-epochs list.
    * - ``model/pipeline.m``
-     - 3 slots, 5 descriptors on 2 macros, a two-entry write buffer, a
-       one-entry due queue, packets of 1 or 2 copies up to 2 ticks ahead,
-       ``DUP_GAP`` 0 or 1, and ticks that may end in any cycle, cycle by cycle.
-       The six packet stages before the issue stage are a count of admitted
-       packets. The issue stage takes two descriptors a copy, the lookup stage
-       reads the tail flops with the write stage's tail forwarded, and the
-       write stage writes the descriptor and the tail flops. The walk has its
-       read in flight, the tail match on the read word, the head read at the
-       close and the due-queue credit. The write buffer merges writes to one
-       descriptor, drains per macro and forwards to the walk. Every descriptor
-       is free, being returned, held by a stage or on exactly one list, every
-       walked descriptor belongs to the slot in service, no descriptor is
-       freed twice or read through a stale macro, the admitted packets fit the
-       reserve scaled to the model, there is no deadlock and every list can
-       drain.
-     - The egress, cells, far lists, diversion and the merge write, the
+     - 3 slots, 6 descriptors on 2 macros, a two-entry write buffer, a
+       one-entry due queue, packets of one copy from the ingress and from the
+       staging-in engine up to 2 ticks ahead, and ticks that may end in any
+       cycle, cycle by cycle. The six packet stages before the issue stage
+       are a count of admitted packets. The issue stage takes two descriptors
+       a copy, the lookup stage reads the tail flops with the write stage's
+       tail forwarded, and the write stage writes the descriptor and the tail
+       flops. The walk has its read in flight, the tail match on the read
+       word, the head read at the close and the due-queue credit. The write
+       buffer merges writes to one descriptor, drains per macro and forwards
+       to the walk. The calendar clears a closed slot a cycle late, and keeps
+       the next slot's non-empty bit and the entry of the slot in service in
+       registers. Admission follows the headroom rule with the RTL's register
+       timing, at a promise of 3 and a staging-in room of 6. Every descriptor
+       is free, being returned, held by a stage or on exactly one list, the
+       walk stays in its slot, no descriptor is freed twice or read after its
+       free, the free descriptors cover every promise, the headroom never
+       exceeds the free descriptors less the promises, the calendar's
+       registers follow the calendar, there is no deadlock and every list can
+       drain. It explores 815,611 states in 152 s.
+     - The egress, cells, far lists, diversion and the merge write (so the
+       far part of the promise and its return by the staging-out engine), the
        staging-out read port, the lookahead and its jumps, ``TICK_SHIFT``
-       changes, the free-list search delay, the late count, copy counts above
-       2, throughput, and the one-cycle step of each packet stage (a packet
-       can reach the issue stage in the cycle after it is admitted).
+       changes, the free-list search delay, the late count, cut packets,
+       throughput, and the one-cycle step of each packet stage (a packet can
+       reach the issue stage in the cycle after it is admitted). Packets of
+       two copies, and with them ``DUP_GAP``, were taken out to keep the run
+       within five minutes.
 
 The models settled these rules, which the sections above state:
 
@@ -1035,16 +1102,25 @@ The models settled these rules, which the sections above state:
 * The lookup stage takes the tail from the write stage when both hold copies
   for one slot. Without this, the second copy is linked behind a stale tail
   (``pipeline_lookup_forward``).
-* An issue stage that waits for descriptors does not hold the close, so a short
-  reserve delays appends but can't deadlock the block. The model admits a
-  packet at 4 free descriptors, so its issue stage does wait, and no deadlock
-  is found. Its reserve is counted as at full size, 2 descriptors a copy for
-  each of its 7 stages up to the issue stage (28). The model can't show that
-  62 is too small, because its 5 descriptors limit admissions before many
-  packets are held. At most 10 are ever needed there, so the reserve of
-  `Capacity and throughput`_ rests on the count of holders in the RTL. The
-  broken copy ``pipeline_descriptor_room`` scales the first rule tried (17 free,
-  that is copies + 2) and fails.
+* The issue stage never waits for descriptors while the free descriptors cover
+  every promise. The ingress sees a staging-in promise a cycle late, so its
+  test adds that promise, and without it the promises outrun the free
+  descriptors (``pipeline_promise_late``). The staging-in engine tests a
+  registered flag, so its room must cover an ingress admission as well as its
+  own packet, and room for its own packet alone fails
+  (``pipeline_stage_in_room``). Its hand-offs are never in consecutive cycles.
+  Returns reach the headroom a cycle after the free list, which only holds an
+  admission back. The fixed reserve that the RTL had before, room for two full
+  promises among the free descriptors, fails at the model's size (6 free) as
+  well (``pipeline_descriptor_room``), as its 62 did at full size (design
+  review R23).
+* An issue stage that waits for descriptors does not hold the close, so a
+  shortage of descriptors could delay appends but not deadlock the block.
+* The calendar clears a closed slot a cycle late, and every lookup of a
+  non-empty bit masks a clear that is still pending. The registered next-slot
+  bit (design review R29) must take an append to the next slot in the same
+  cycle (``pipeline_next_bit_append``) and must see the pending clear of the
+  slot after it (``pipeline_next_bit_clear``).
 * The write buffer merges a write into the entry of the same descriptor and
   drains, into every macro that no read uses, the lowest entry of that macro.
   So two writes to one reused descriptor are never in the buffer at once.
@@ -1054,9 +1130,42 @@ The models settled these rules, which the sections above state:
 RTL freeze
 ==========
 
-The RTL is frozen at commit e82a413, the last change to ``rtl/``: the
-staging-out ring of design review R28 on top of the registered next-slot bit of
-R29. The first full pass to GDS (run R20 in ``runs/``) is built from it. From
+The RTL is frozen at commit adfb186, which merges two changes into the first
+freeze at e82a413 (the staging-out ring of design review R28 on top of the
+registered next-slot bit of R29). The first full pass to GDS (run R20 in
+``runs/``) is built from e82a413, and the next pass is built from adfb186. From
 the freeze on, a change to ``rtl/`` needs a reason from a report, a review row
 or a failing test, and its commit message names that reason. The bench,
 coverage and mutants in CI keep running on every commit.
+
+.. list-table:: Changes to the RTL since e82a413
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Commit
+     - Change
+     - Reason
+   * - 64d0ec4
+     - The staging-out engine shows the head burst's descriptor and epoch on
+       the write channel through a select on a registered copy of the head
+       pointer. The gated copy of the head burst and its clock gate are
+       removed, and the ports are unchanged on every beat.
+     - Design review R30. After R20's clock tree, setup missed by 15.8 ps at
+       the clones of the staging-out channel gate, whose enable followed
+       ``stg_wr_ready`` through seven cells.
+   * - 1f9f31c
+     - A packet is admitted only while the descriptor headroom covers its
+       promise (`Descriptor headroom`_). ``DESC_RESERVE`` is removed, and the
+       headroom reads as ``DESC_ROOM``.
+     - Design review R23 and R34. The reserve of 62 free descriptors no
+       longer covered every packet between admission and the issue stage
+       (572 would be needed). In the ``descriptor_wait`` run a packet
+       accepted 338 cycles before its release waited behind an issue stage
+       with no descriptors and left 1,347 cycles late.
+
+The pipeline model was brought up to the new RTL in the same merge (see
+`Protocol models`_), and the ``descriptor_wait`` run joined the bench's runs
+once it passed. On the frozen RTL all eleven runs pass. The rates in and out
+are 1.0000 cells per cycle and the far rate is 0.7543, as on e82a413, and each
+time the bench finds the block idle, ``DESC_ROOM`` reads 1,019, equal to
+``FREE_DESC``.
