@@ -400,10 +400,16 @@ last and set contiguously from bit 0 on the last beat. The block ignores
 it takes the byte count as the highest set bit plus one, and a last beat with
 no bit set has an unspecified count of 1 to 64 bytes.
 
-``s_axis_tready`` is low at a first beat while fewer than 62 descriptors are
-free, on any beat while no usable bank has a free cell, and while ``CTRL`` bit 0
-is 0. The drops and the delay rules are given
-in the specification (Time and release, Intake rules).
+The block takes beats into a two-entry intake. When it holds the oldest beat
+back, ``s_axis_tready`` falls once the beat after it has been accepted as well.
+A first beat of a packet of C copies is held while the descriptor headroom
+(``DESC_ROOM``) is less than its promise of 2C + 1 descriptors plus any promise
+that the staging-in engine made in the cycle before, and while a returned
+packet waits for headroom (specification, Capacity and throughput, Descriptor
+headroom). A first beat that is dropped for its copy count or its delay needs
+no headroom. Any beat is held while no usable bank has a free cell.
+``s_axis_tready`` is also low while ``CTRL`` bit 0 is 0. The drops and the
+delay rules are given in the specification (Time and release, Intake rules).
 
 ``s_axis_time`` shows the time base ``now`` in every cycle. It counts core
 cycles from 0 after a core reset, wraps at 2\ :sup:`32` and stops while the core
@@ -424,11 +430,12 @@ Staging write channel
 ---------------------
 
 Each burst carries one far packet, one beat per cell in chain order, with
-``stg_wr_last`` on its last beat. ``stg_wr_desc`` and ``stg_wr_epoch`` are the
-same on all beats of a burst. Bursts do not interleave, and the block can leave
-cycles without a beat inside a burst. The bytes after the packet's end on its
-last beat are not specified. The controller must keep each beat it accepts
-until it returns the burst.
+``stg_wr_last`` on its last beat. ``stg_wr_desc`` and ``stg_wr_epoch`` hold
+steady from the burst's first beat until its last beat is accepted, also in
+cycles without a beat, and are not specified between bursts. Bursts do not
+interleave, and the block can leave cycles without a beat inside a burst. The
+bytes after the packet's end on its last beat are not specified. The controller
+must keep each beat it accepts until it returns the burst.
 
 .. list-table:: Staging descriptor on ``stg_wr_desc`` and ``stg_rd_desc``
    :header-rows: 1
@@ -498,8 +505,11 @@ Bursts must not interleave, and cycles without a beat inside a burst are
 allowed. The bursts of one epoch, and of different epochs, may come back in any
 order, because each packet is placed by its release time. A packet that
 comes back after its release time is sent late and counted in ``LATE``.
-``stg_rd_ready`` is low while the block has no free cell or descriptor for it,
-and while ``CTRL`` bit 0 is 0.
+The block takes beats into two entries and writes each into a free cell.
+``stg_rd_ready`` falls once both entries are full, which happens while no
+usable bank has a free cell, and while a returned packet waits for a descriptor
+headroom of 62 before it passes to the enqueue unit, since the next packet's
+last beat then waits too. It is also low while ``CTRL`` bit 0 is 0.
 
 APB
 ===
@@ -567,6 +577,14 @@ Registers
      - 1,019
      - [10:0] free descriptors (placeholders count as used; each of the five
        far lists keeps one placeholder, so an idle block reads 1,019)
+   * - 0x01C
+     - ``DESC_ROOM``
+     - RO
+     - 1,019
+     - [10:0] descriptor headroom, the free descriptors less those promised
+       to packets not yet issued and to far packets not yet sent out. It
+       follows the frees a cycle after ``FREE_DESC``, and equals it in an
+       idle block once the last frees have reached both.
    * - 0x020
      - ``PKTS_IN``
      - RO, clear
@@ -649,6 +667,11 @@ Where requests meet
    * - Ingress and staging-in writes in one cycle
      - They go to different banks. When no bank is left for the staging-in
        write, ``stg_rd_ready`` falls until one is.
+   * - An ingress packet and a returned packet for the last descriptors
+     - Both can take headroom in one cycle, because the staging-in engine hands
+       a packet over only with a headroom of 62, enough for both. While a
+       returned packet waits for headroom, no ingress packet is admitted, so
+       the returned packet goes first.
    * - Egress and staging-out reads of one bank
      - The egress reads first, and the staging-write beat follows in a later
        cycle.
