@@ -7,8 +7,9 @@ case worked through it, before design work began. The fix is part of the
 specification, and the last column names the testbench run, Murphi model, script
 or sign-off check that covers it. Rows R15 and R16 come from a second check of
 the revised plan. Rows R32 to R35 come from a check of the staging and
-descriptor limits, each case run as a directed testbench phase on the frozen
-RTL. Testbench runs are given by their names.
+descriptor limits, each case run as a directed testbench phase on the RTL of
+the first freeze (e82a413). The RTL revision frozen at adfb186 fixes R23, R30
+and R34 (specification, RTL freeze). Testbench runs are given by their names.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +281,8 @@ RTL. Testbench runs are given by their names.
      - Serious
      - The ingress admits a packet only with 62 descriptors free, enough for
        a 15-copy packet into empty slots from each of the two writers.
-       The longer pipeline after the timing rounds reopened this as R23.
+       The longer pipeline after the timing rounds reopened this as R23,
+       whose headroom rule replaced the 62.
      - ``model/pipeline.m`` and its broken copy
        ``tests/cases/model/pipeline_descriptor_room.patch``; ``limits`` run
    * - R18
@@ -297,8 +299,8 @@ RTL. Testbench runs are given by their names.
      - A far packet needs its release time, copy count, last-cell bytes, cell
        count, head and list pointer, 70 bits against a 64-bit descriptor.
      - Minor
-     - A far packet takes two descriptor words. Far packets are few, and the
-       descriptor reserve covers them.
+     - A far packet takes two descriptor words. Both come out of the 2C + 1
+       descriptors promised to the packet at its admission (R23).
      - ``staging`` run
    * - R19
      - Found at the first placement. The plan's macro loop (link macro to the
@@ -357,11 +359,24 @@ RTL. Testbench runs are given by their names.
        every admitted packet would take 572, which leaves fewer descriptors for
        the slot lists than ``TICK_SHIFT`` 2 needs for one-cell packets.
      - Moderate
-     - None yet. An admission test that counts the descriptors already
-       promised, or fewer ingress records, would avoid both limits. Open.
-     - ``model/pipeline.m`` and its broken copy
-       ``tests/cases/model/pipeline_descriptor_room.patch``; ``descriptor_wait``
-       run (R34)
+     - The ingress keeps a descriptor headroom, the free descriptors less
+       those promised. A packet of C copies is promised 2C + 1 from its
+       admission until it has issued, and a far packet keeps its promise
+       until the staging-out engine sends it out. A first beat is admitted
+       only while the headroom covers its promise and the staging-in
+       engine's last one, and the staging-in engine hands a packet over only
+       with a headroom of 62. The issue stage then never waits for
+       descriptors, and since a near packet is charged only on its way to the
+       issue stage, the slot lists keep the 956 descriptors that
+       ``TICK_SHIFT`` 2 needs. ``DESC_ROOM`` shows the headroom
+       (specification, Descriptor headroom).
+     - ``model/pipeline.m`` (815,611 states) and its broken copies
+       ``tests/cases/model/pipeline_descriptor_room.patch``,
+       ``pipeline_promise_late.patch`` and ``pipeline_stage_in_room.patch``;
+       ``limits`` run (the ingress stalls with a headroom below 31, and
+       ``DESC_ROOM`` equals ``FREE_DESC``, 1,019, when idle), ``workload``
+       run (1.0000 cells per cycle in and out) and ``descriptor_wait`` run
+       (R34)
    * - R24
      - Found at R09's clock tree. With scan_clk named apart behind its core
        and APB gates, scan_clk itself clocked no register, so the scan ports'
@@ -430,11 +445,14 @@ RTL. Testbench runs are given by their names.
        follows stg_wr_ready, and its clones, which lead the registers' mean
        by about 80 ps, missed setup at SS by 15.8 ps after the tree.
      - Minor
-     - None in the frozen RTL yet. The tree's setup repair brought the path
-       from -424 ps to -15.8 ps; the routed figure and any repair after the
-       route are in the run record. Taking the ready off this enable, as R28
-       did for the output gate, is the RTL fix if the routed design misses.
-     - runs/r20
+     - The gated copy of the head burst and its gate are removed.
+       ``stg_wr_desc`` and ``stg_wr_epoch`` select the head burst entry
+       through a registered copy of the head pointer, and the head entry
+       never loads while it holds a burst, so the ports are unchanged on
+       every beat and stg_wr_ready reaches only flop D pins.
+     - runs/r20 for the miss; the bench on the revised RTL (all runs pass,
+       far rate 0.7543 as before). The setup figure waits for the first full
+       pass built from adfb186.
    * - R31
      - Found by sign-off's logic checks on R20's tree. The tree hook named
        each macro clock buffer and its output net alike (clock_macro_N),
@@ -489,15 +507,19 @@ RTL. Testbench runs are given by their names.
        was thought to stay open for it, so that both wait for ever.
      - Serious
      - No deadlock, because an issue stage that has no descriptors doesn't
-       hold the close, and the slot in service passes slot 150. But the
-       packet, complete 338 cycles before its release, leaves 1,347 cycles
-       late, behind all 1,023 copies of tick 190, while the egress idles for
-       the 320 cycles before they are due. The ingress admits packets at 62
-       free descriptors without counting those promised to packets already
-       admitted (R23), and the issue stage waits with one or two free from
-       about cycle 1,630 until slot 190 falls due at 2,032. Open until the admission test counts promised
-       descriptors.
-     - ``descriptor_wait`` run, a listed miss that is kept out of the CI runs
+       hold the close, and the slot in service passes slot 150. On e82a413
+       the packet, complete 338 cycles before its release, left 1,347 cycles
+       late, behind all 1,023 copies of tick 190, while the egress idled for
+       the 320 cycles before they were due. The admission by descriptor
+       headroom (R23) now holds the packet's first beat at the ingress until
+       descriptors come back, so no accepted packet waits at the issue stage,
+       and the release latency holds for every packet accepted 16 cycles
+       before its due cycle. A packet held past its release leaves late and
+       is counted late.
+     - ``descriptor_wait`` run, now among the CI runs. On the revised RTL the
+       packet is held at the ingress for 1,192 cycles and still leaves 1,347
+       cycles after its due cycle, now as a late arrival. 34 copies are
+       counted late, all 1,024 copies leave and the block does not deadlock.
    * - R35
      - The controller holds bursts of epoch 5,000 when ``core_rst_n`` alone is
        pulsed. The block forgets them and restarts its time base, and when it
