@@ -9,6 +9,13 @@ placed_db=build/flow/results/asap7/tigress_pb/base/3_3_place_gp.odb
 mkdir -p build/ci
 declare -A pids
 
+# Share the threads
+# The flow takes FLOW_CORES and each signoff run beside it SIGNOFF_CORES, so
+# that a shared machine can pin both.
+export FLOW_CORES=${FLOW_CORES:-8}
+signoff_cores=${SIGNOFF_CORES:-7}
+echo "ci: $FLOW_CORES threads for the flow, $signoff_cores for each signoff run"
+
 # Time a command
 timed() {
   local name=$1 start=$SECONDS status
@@ -40,9 +47,8 @@ collect() {
 }
 
 # Check the RTL, bench, coverage and mutants under signoff
-# This needs only the sources, so it runs beside synthesis. Seven cores keep
-# it clear of the flow's eight threads.
-launch function signoff run signoff/tigress_pb.toml -j 7 --only lock,design,bench,coverage,mutants --out build/ci/function
+# This needs only the sources, so it runs beside synthesis.
+launch function signoff run signoff/tigress_pb.toml -j "$signoff_cores" --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Synthesize and place the design
 step place timed place make --no-print-directory gplace
@@ -52,7 +58,7 @@ step place timed place make --no-print-directory gplace
 # they run side by side. Neither runs without a placed database, and both
 # then count as failed.
 if [ -f "$placed_db" ] && [ "$failed" -eq 0 ]; then
-  launch early signoff run signoff/tigress_pb.toml --early "$placed_db" --out build/ci/early
+  launch early signoff run signoff/tigress_pb.toml -j "$signoff_cores" --early "$placed_db" --out build/ci/early
   step checks timed checks make --no-print-directory ci-flow
   step function collect function
   step early collect early
