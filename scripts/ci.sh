@@ -10,11 +10,15 @@ mkdir -p build/ci
 declare -A pids
 
 # Share the threads
-# The flow takes FLOW_CORES and each signoff run beside it SIGNOFF_CORES, so
-# that a shared machine can pin both.
-export FLOW_CORES=${FLOW_CORES:-8}
-signoff_cores=${SIGNOFF_CORES:-7}
-echo "ci: $FLOW_CORES threads for the flow, $signoff_cores for each signoff run"
+# CI_CORES caps the threads that CI runs at once. The flow keeps FLOW_CORES,
+# three by default, because global placement is no faster with eight and
+# writes the same database. The RTL checks beside it take the rest. The early
+# checks then take all but the one of the placed design checks.
+ci_cores=${CI_CORES:-$(nproc)}
+flow_cores=${FLOW_CORES:-3}
+function_cores=$(( ci_cores > flow_cores ? ci_cores - flow_cores : 1 ))
+early_cores=$(( ci_cores > 1 ? ci_cores - 1 : 1 ))
+echo "ci: $ci_cores threads: $flow_cores for the flow and $function_cores for the RTL checks, then $early_cores for the early checks and 1 for the placed design checks"
 
 # Time a command
 timed() {
@@ -48,23 +52,24 @@ collect() {
 
 # Check the RTL, bench, coverage and mutants under signoff
 # This needs only the sources, so it runs beside synthesis.
-launch function signoff run signoff/tigress_pb.toml -j "$signoff_cores" --only lock,design,bench,coverage,mutants --out build/ci/function
+launch function signoff run signoff/tigress_pb.toml -j "$function_cores" --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Synthesize and place the design
-step place timed place make --no-print-directory gplace
+step place timed place make --no-print-directory FLOW_CORES="$flow_cores" gplace
 
 # Judge constraints and taps on the placed database, and check it
-# The early checks and the placed design checks only read the database, so
-# they run side by side. Neither runs without a placed database, and both
-# then count as failed.
-if [ -f "$placed_db" ] && [ "$failed" -eq 0 ]; then
-  launch early signoff run signoff/tigress_pb.toml -j "$signoff_cores" --early "$placed_db" --out build/ci/early
-  step checks timed checks make --no-print-directory ci-flow
-  step function collect function
+# The RTL checks end well before placement does, and are collected first, so
+# that the early checks can take their threads. The early checks and the
+# placed design checks only read the database, so they run side by side.
+# Neither runs without a placed database, and both then count as failed.
+place_failed=$failed
+step function collect function
+if [ -f "$placed_db" ] && [ "$place_failed" -eq 0 ]; then
+  launch early signoff run signoff/tigress_pb.toml -j "$early_cores" --early "$placed_db" --out build/ci/early
+  step checks timed checks make --no-print-directory FLOW_CORES=1 ci-flow
   step early collect early
 else
   echo "ci: no placed database, so neither the early nor the placed design checks can run"
-  step function collect function
   failed=$((failed + 2))
   failures+=(early checks)
 fi
