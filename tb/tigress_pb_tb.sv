@@ -1551,11 +1551,97 @@ module tigress_pb_tb;
     check_on_time(later, "written across the switch");
   endtask
 
+  // Park far packets behind two held bursts while the nearest far list merges at each epoch
+  // At TICK_SHIFT 0 the controller holds stg_wr_ready low for twelve epochs once two bursts
+  // fill the staging-out engine. A far packet of one copy parks on its list first, and the
+  // headroom then shows its promise less its two words. Two far packets four epochs ahead
+  // follow in each epoch, so from the fourth epoch on the nearest list, which the walk leaves
+  // unserved, is merged with the next at every epoch change. Each link word must come out of
+  // the promise of the packet behind it, so DESC_ROOM, read before FREE_DESC, never exceeds it.
+  task automatic merges_behind_held_bursts();
+    longint start_epoch;
+    int polls;
+    int least_margin;
+    logic [31:0] room;
+    logic [31:0] free;
+    tpb_packet held[2];
+    tpb_packet parked;
+    tpb_packet items[$];
+    tpb_packet item;
+
+    set_timing(0, 0);
+    start_epoch = (current_now >> 6) + 1;
+    wait_now((start_epoch << 6) + 2);
+    $display("[%0d] staging_stall: write channel held from epoch %0d, far lists merged behind it",
+             current_now, start_epoch);
+    memory.write_ready_percent = 0;
+    foreach (held[i]) begin
+      held[i] = packet(8, 64, 1, RELEASE_ABSOLUTE, ((start_epoch + 20) << 6) + 9 * i);
+      send(held[i]);
+    end
+    parked = packet(1, 64, 1, RELEASE_ABSOLUTE, ((start_epoch + 6) << 6) + 20);
+    parked.idle_before = 24;
+    send(parked);
+    while (!parked.done) begin
+      cycles(1);
+    end
+    cycles(8);
+
+    // Expect the parked packet's promise less its two words
+    expect_register(ADDR_FREE_DESC, SPEC_IDLE_FREE_DESC - 2, '1, "FREE_DESC with one far packet parked");
+    expect_register(ADDR_DESC_ROOM, SPEC_IDLE_FREE_DESC - 3, '1, "DESC_ROOM with one far packet parked");
+
+    // Merge the nearest list at every epoch change while the bursts stay held
+    // The reads take about two epochs a pair, so they run beside the packets.
+    least_margin = 1 << 20;
+    fork
+      begin
+        for (longint epoch = start_epoch + 1; epoch <= start_epoch + 12; epoch++) begin
+          wait_now((epoch << 6) + 8);
+          for (int i = 0; i < 2; i++) begin
+            item = packet(1, 64, 1, RELEASE_ABSOLUTE, ((epoch + 4) << 6) + 30 + i);
+            items.push_back(item);
+            send(item);
+          end
+        end
+      end
+      begin
+        while (current_now < (start_epoch + 13) << 6) begin
+          read_register(ADDR_DESC_ROOM, room);
+          read_register(ADDR_FREE_DESC, free);
+          polls++;
+          if (int'(free) - int'(room) < least_margin) begin
+            least_margin = int'(free) - int'(room);
+          end
+          if (room > free) begin
+            fail($sformatf("DESC_ROOM %0d above FREE_DESC %0d with the write channel held", room, free));
+          end
+        end
+      end
+    join
+    $display("[%0d] staging_stall: %0d polls over twelve merges, FREE_DESC less DESC_ROOM %0d at least",
+             current_now, polls, least_margin);
+
+    // Open the channel and expect every packet at its release
+    memory.write_ready_percent = 100;
+    wait_now((start_epoch + 22) << 6);
+    drain();
+    check_on_time(parked, "parked behind the held bursts");
+    foreach (items[i]) begin
+      check_on_time(items[i], "merged behind the held bursts");
+    end
+    foreach (held[i]) begin
+      check_on_time(held[i], "held on the write channel");
+    end
+    check_idle_headroom("after the merges behind held bursts");
+  endtask
+
   // Far lists and controller room under a slow or full controller
   task automatic run_staging_stall();
     later_list_behind_slow_controller();
     full_memory();
     switch_during_returns();
+    merges_behind_held_bursts();
     if (memory.room_refusals != 0) begin
       $display("[%0d] staging_stall: controller held write beats for room in %0d cycles", current_now,
                memory.room_refusals);
