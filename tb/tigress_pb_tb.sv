@@ -1756,6 +1756,81 @@ module tigress_pb_tb;
     memory.keep_across_reset = 0;
   endtask
 
+  // Offer one-cell far packets at a rate, and measure what the block stages and returns
+  // A 64-byte frame at 400G line rate is 0.56 packets a cycle, and at TICK_SHIFT 2 a delay of
+  // 1,100 to 1,200 cycles makes every such packet far. Every copy must leave at its release,
+  // and where the block can't keep up, s_axis_tready must hold the line back instead.
+  task automatic short_far_packets(int gap, int packets_wanted);
+    logic [31:0] value;
+    longint late_start;
+    longint window_start;
+    longint accepted_start;
+    longint staged_start;
+    longint returned_start;
+    int late_packets;
+    real accepted_rate;
+    real staged_rate;
+    real returned_rate;
+    tpb_packet items[$];
+    tpb_packet item;
+
+    read_register(ADDR_LATE, value);
+    late_start = value;
+    source.gap_percent = gap;
+    $display("[%0d] far_short: %0d one-cell far packets with %0d%% of ingress cycles empty", current_now,
+             packets_wanted, gap);
+    for (int i = 0; i < packets_wanted; i++) begin
+      item = packet(1, random_bytes(), 1, RELEASE_DELAY, $urandom_range(1100, 1200));
+      items.push_back(item);
+      send(item);
+    end
+
+    // Measure the rates once returns flow
+    wait_now(current_now + 1600);
+    window_start = current_now;
+    accepted_start = source.packets_accepted;
+    staged_start = memory.bursts_out;
+    returned_start = memory.bursts_in;
+    wait_now(window_start + 2000);
+    accepted_rate = real'(source.packets_accepted - accepted_start) / 2000.0;
+    staged_rate = real'(memory.bursts_out - staged_start) / 2000.0;
+    returned_rate = real'(memory.bursts_in - returned_start) / 2000.0;
+    $display("[%0d] far_short: %0.4f packets accepted, %0.4f staged and %0.4f returned a cycle, %0d diverted",
+             current_now, accepted_rate, staged_rate, returned_rate, reference.far_diverted);
+    $display("FIGURE far_packets_per_cycle %0.4f", accepted_rate);
+
+    // Expect every copy at its release
+    while (source.busy()) begin
+      cycles(64);
+    end
+    wait_now(current_now + 1400);
+    drain(20000);
+    source.gap_percent = 0;
+    foreach (items[i]) begin
+      if (items[i].copy_start_now > (tick_of(items[i].release_time, tick_shift) << tick_shift)
+                                    + reference.latency + 32) begin
+        late_packets++;
+      end
+    end
+    read_register(ADDR_LATE, value);
+    $display("[%0d] far_short: %0d of %0d packets left late, LATE counted %0d", current_now,
+             late_packets, items.size(), value - late_start);
+    if (late_packets != 0 || value != late_start) begin
+      fail($sformatf("%0d one-cell far packets left late, LATE counted %0d", late_packets,
+                     value - late_start));
+    end
+  endtask
+
+  // One-cell far packets at line rate, or with +far_gap=N at N% empty ingress cycles
+  task automatic run_far_short();
+    int gap;
+    set_timing(2, 0);
+    gap = 44;
+    void'($value$plusargs("far_gap=%d", gap));
+    short_far_packets(gap, 1900);
+    check_idle_headroom("after one-cell far packets");
+  endtask
+
   // Wait for idle and compare the headroom with the free descriptors
   // Every promise has then come back, so a difference is a leak in the count.
   task automatic check_idle_headroom(string when);
@@ -2170,6 +2245,7 @@ module tigress_pb_tb;
       "tick_shift": watchdog_ns = 30000;
       "staging_stall": watchdog_ns = 30000;
       "descriptor_wait": watchdog_ns = 20000;
+      "far_short": watchdog_ns = 40000;
       default: watchdog_ns = 1000;
     endcase
     reference = new();
@@ -2207,6 +2283,7 @@ module tigress_pb_tb;
       "tick_shift": run_tick_shift();
       "staging_stall": run_staging_stall();
       "descriptor_wait": run_descriptor_wait();
+      "far_short": run_far_short();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
