@@ -406,8 +406,12 @@ A first beat of a packet of C copies is held while the descriptor headroom
 (``DESC_ROOM``) is less than its promise of 2C + 1 descriptors plus any promise
 that the staging-in engine made in the cycle before, and while a returned
 packet waits for headroom (specification, Capacity and throughput, Descriptor
-headroom). A first beat that is dropped for its copy count or its delay needs
-no headroom. Any beat is held while no usable bank has a free cell.
+headroom). A first beat is also held while seven or all eight of the ingress's
+packet records are in use. A packet takes a record when its last cell is
+written and gives it back when the enqueue unit takes the packet, which waits
+until all its link entries are written. A first beat that is dropped for its
+copy count or its delay needs no headroom and no record. Any beat is held while
+no usable bank has a free cell.
 ``s_axis_tready`` is also low while ``CTRL`` bit 0 is 0. The drops and the
 delay rules are given in the specification (Time and release, Intake rules).
 
@@ -506,10 +510,13 @@ allowed. The bursts of one epoch, and of different epochs, may come back in any
 order, because each packet is placed by its release time. A packet that
 comes back after its release time is sent late and counted in ``LATE``.
 The block takes beats into two entries and writes each into a free cell.
-``stg_rd_ready`` falls once both entries are full, which happens while no
-usable bank has a free cell, and while a returned packet waits for a descriptor
-headroom of 62 before it passes to the enqueue unit, since the next packet's
-last beat then waits too. It is also low while ``CTRL`` bit 0 is 0.
+``stg_rd_ready`` falls once both entries are full. This happens while no usable
+bank has a free cell, and while a returned packet has not yet passed to the
+enqueue unit, since the next packet's last beat waits for it. A packet passes
+once its link entries are written and the descriptor headroom is at least 62,
+and at most one packet passes in two cycles. A one-cell packet passes about
+every five cycles, so a run of one-cell bursts holds ``stg_rd_ready`` low in
+most cycles. It is also low while ``CTRL`` bit 0 is 0.
 
 APB
 ===
@@ -582,8 +589,15 @@ Registers
      - RO
      - 1,019
      - [10:0] descriptor headroom, the free descriptors less those promised
-       to packets not yet issued and to far packets not yet sent out. It
-       follows the frees a cycle after ``FREE_DESC``, and equals it in an
+       and not yet taken. A packet of C copies is promised 2C + 1 from its
+       admission, or from its hand-off by the staging-in engine. A near
+       packet's promise shrinks as its copies take descriptors and ends when
+       it has issued. A far packet on its far list has taken its two words and
+       any link word in front of it. Its promise ends when the staging-out
+       engine takes it into a burst entry, and reaches ``DESC_ROOM`` three
+       cycles later. With one far packet of one copy on its list, an otherwise
+       idle block reads 1,017 in ``FREE_DESC`` and 1,016 here. Frees reach
+       ``DESC_ROOM`` a cycle after ``FREE_DESC``, and the two are equal in an
        idle block once the last frees have reached both.
    * - 0x020
      - ``PKTS_IN``

@@ -392,11 +392,13 @@ Capacity and throughput
      - 1 to 15
      - 4-bit count, 0 drops the packet
    * - Descriptors for copies
-     - at least 768
-     - 1,024 less one placeholder per non-empty slot (256 at most)
+     - at least 763
+     - 1,024 less the five far-list placeholders and one placeholder per
+       non-empty slot (256 at most)
    * - Packets of 15 copies
-     - 51
-     - 768 / 15
+     - 49
+     - 48 stored packets leave a headroom of 763 - 720 = 43, the 49th is
+       admitted and leaves 28, and the 50th needs 31
    * - Delay
      - below 2\ :sup:`30` cycles
      - 1.01 s at 400G, 1.67 s at 100G
@@ -419,17 +421,39 @@ copy and a new placeholder, and returns the spare after the write when the slot
 was not empty. A far packet takes two descriptor words on its far list instead.
 So that the issue stage never waits for descriptors, every packet is promised
 its descriptors as it enters the pipeline, and the ingress keeps a headroom
-count: the free descriptors less those promised and not yet taken.
+count: the free descriptors less those promised and not yet taken. The issue
+stage takes its descriptors from a cache of 16, which a search of the free
+bitmap refills with up to four a cycle, one from each quarter. With few
+descriptors free, the issue stage can wait a few cycles for the search, but
+never for a descriptor that is not free.
 
 A packet of C copies is promised 2C + 1 descriptors, so a packet of 15 copies is
 promised 31. Two per copy cover the issue stage. The extra one leaves every far
-packet at least one promised descriptor beyond its two words, and a merge of
-its far list with the next takes that one for the link word that joins the two
-lists. A near packet holds its promise from admission until it has issued, and
-from then on its descriptors come back one by one as the walk, the slot close
-and the spare return free them. A far packet holds its promise while it waits
-on its far list, until the staging-out engine sends it out. When it comes back,
-the staging-in engine promises its descriptors again.
+packet at least one promised descriptor beyond its two words, which pays for a
+link word of a far-list merge. A near packet holds its promise from admission
+until it has issued, and from then on its descriptors come back one by one as
+the walk, the slot close and the spare return free them. A far packet holds its
+promise while it waits on its far list, and the staging-out engine returns it
+in the cycle in which it takes the packet into a burst entry. The packet's two
+words have been read and freed by then. The return reaches the headroom three
+cycles later. When the packet comes back, the staging-in engine promises its
+descriptors again.
+
+When the service epoch advances, the far lists move down by one epoch. The
+nearest list then holds packets whose epoch is already requested, and the list
+of the new S+3 is joined behind it. A link word joins the two only when both
+hold packets. It is written into the placeholder of the nearer list and points
+to the first packet of the other.
+When either list is empty, its placeholder moves to the later-epochs list and
+no descriptor is taken. So every link word on a far list stands in front of a
+packet that the walk reads after it, and the link word is charged to that
+packet. The staging-out engine frees the link word when it reads it, before it
+takes the packet behind it, so the packet's promise is still held while the
+link word is allocated. A merge happens at most once per epoch change, each time
+in front of a different packet, however long the staging-out engine is held.
+The ``staging_stall`` run holds the write channel for twelve epochs while the
+lists merge at ten epoch changes, and reads ``FREE_DESC`` 1,017 and
+``DESC_ROOM`` 1,016 with one far packet of one copy on its list.
 
 The headroom is 1,019 after a core reset, the 1,024 descriptors less the five
 far-list placeholders, and you can read it as ``DESC_ROOM``. It changes as
@@ -450,9 +474,9 @@ follows:
      - Plus 1, a cycle after ``FREE_DESC``
    * - A near packet has issued all its copies
      - Plus 1
-   * - The staging-out engine sends a far packet of C copies to external
-       memory
-     - Plus 2C + 1
+   * - The staging-out engine takes a far packet of C copies into a burst
+       entry
+     - Plus 2C + 1, three cycles later
    * - The staging-out engine frees a far packet's words or a link word, or
        diverts a packet to the enqueue unit
      - No change, because the words were taken out of a promise that is
@@ -470,10 +494,14 @@ both entries are full. A packet that is dropped at its first beat (copy count
 
 The staging-in engine takes returned beats whenever its two beat entries have
 room and writes them into free cells. It hands a finished packet to the enqueue
-unit only with a headroom of at least 62. Its test is registered, so the 62
-must cover its own promise and an ingress admission in the same cycle, at most
-31 each. Its hand-offs are at least two cycles apart, so that every test,
-its own and the ingress's, already counts the hand-off before. While the
+unit only with a headroom of at least 62. Its test is a flag that is loaded at
+the end of cycle t - 1 from the next value of the count, so the flag of cycle t
+is set when the headroom at the start of cycle t is at least 62. That value
+already holds the ingress admission of cycle t - 1 and the staging-in promise
+of cycle t - 2. The 62 must then cover only the engine's own promise and an
+ingress admission in cycle t, at most 31 each. The engine's hand-offs are at
+least two cycles apart, because its completion register is empty in the cycle
+after each one, so the promise of cycle t - 1 never meets the flag. While the
 engine waits, no ingress packet is admitted, so the headroom only grows until
 the hand-off, and ingress traffic can't hold returned packets off for good. The
 last cell of the next returned packet waits behind the held one, and
@@ -490,8 +518,9 @@ packets on their way are promised 3 each, 57 in all, so about 1,013 of the
 1,019 are in use or promised. The workload run measures 1.0000 cells per cycle
 in and out in this case.
 
-Packets of many copies use up the descriptors sooner (51 packets at 15 copies,
-see the table above), and the ingress then waits for descriptors to come back.
+Packets of many copies use up the descriptors sooner (49 packets at 15 copies
+with every slot non-empty, see the table above), and the ingress then waits for
+descriptors to come back.
 The release latency holds only for a last beat accepted 16 cycles before the
 due cycle, so a packet held there until after its release leaves late, and its
 copies are counted in ``LATE``. The ``descriptor_wait`` run holds such a packet
@@ -555,6 +584,22 @@ cycle out of four, when the staging-out read waits. So far traffic alone runs at
 about 0.75 cells per cycle, which is just above the 0.735 cells per cycle of
 full cells at 400G and below the rate of short packets. The staging run of the
 testbench measures it (``far_cells_per_cycle``).
+
+Short far packets are limited by the packet rate instead. The staging-out
+engine takes about 7.5 cycles for each packet that it pops from a far list,
+whether it stages or diverts it: two dependent descriptor reads of two cycles
+each, then the tick and epoch registers. The staging-in engine hands over a
+returned one-cell packet about every five cycles, because the next packet's
+last cell waits until the links of the one before are written and it has been
+handed over. So one-cell far packets run at about 0.12 packets per cycle, far
+below the 0.56 packets per cycle of 64-byte frames at 400G. Offered faster,
+they wait on the far lists until the descriptor headroom holds the ingress,
+which takes about 340 packets, or about 2,500 cycles of popping. Packets then
+reach the staging-out engine after their epoch has been requested, are
+diverted, and leave late. The ``far_short`` run offers them at 0.56 packets per
+cycle and fails. The block accepts 0.124 packets per cycle, and 1,711 of 1,900
+packets leave late. With ``+far_gap=88`` (0.12 packets per cycle offered) it
+passes. This is an open item (design review R38).
 
 Clocks and modes
 ================
@@ -1075,7 +1120,8 @@ own error.
        registers follow the calendar, there is no deadlock and every list can
        drain. It explores 815,611 states in 152 s.
      - The egress, cells, far lists, diversion and the merge write (so the
-       far part of the promise and its return by the staging-out engine), the
+       far part of the promise and its return by the staging-out engine,
+       which the ``staging_stall`` run covers instead), the
        staging-out read port, the lookahead and its jumps, ``TICK_SHIFT``
        changes, the free-list search delay, the late count, cut packets,
        throughput, and the one-cycle step of each packet stage (a packet can
@@ -1165,7 +1211,15 @@ coverage and mutants in CI keep running on every commit.
 
 The pipeline model was brought up to the new RTL in the same merge (see
 `Protocol models`_), and the ``descriptor_wait`` run joined the bench's runs
-once it passed. On the frozen RTL all eleven runs pass. The rates in and out
+once it passed. On the frozen RTL all twelve runs pass. The rates in and out
 are 1.0000 cells per cycle and the far rate is 0.7543, as on e82a413, and each
 time the bench finds the block idle, ``DESC_ROOM`` reads 1,019, equal to
 ``FREE_DESC``.
+
+A check of the descriptor headroom and the staging write channel (design
+review R37 to R43) changed no RTL, and the freeze stays at adfb186. The far-list
+merge, the staging-in flag and the write channel already behave as the
+sections above now state, and the ``staging_stall`` run gained a phase that
+holds the write channel while the far lists merge. The packet rate of short far
+packets (`Far rate`_) is below line rate, and the ``far_short`` run that shows
+it stays out of the sign-off runs until a change to the far lists is decided.
