@@ -9,7 +9,10 @@ or sign-off check that covers it. Rows R15 and R16 come from a second check of
 the revised plan. Rows R32 to R35 come from a check of the staging and
 descriptor limits, each case run as a directed testbench phase on the RTL of
 the first freeze (e82a413). The RTL revision frozen at adfb186 fixes R23, R30
-and R34 (specification, RTL freeze). Testbench runs are given by their names.
+and R34 (specification, RTL freeze). Rows R37 to R43 come from a check of the
+descriptor headroom and the staging write channel of that revision, each case
+read against the RTL and run where it matters. Testbench runs are given by
+their names.
 
 .. list-table::
    :header-rows: 1
@@ -548,3 +551,102 @@ and R34 (specification, RTL freeze). Testbench runs are given by their names.
        the ir check's own solver then gives 1.65% and 2.25% (an estimate until
        the next pass is judged).
      - Sign-off ir check
+   * - R37
+     - At ``TICK_SHIFT`` 0 the staging-out engine holds two full bursts for
+       about 700 cycles while one far packet of one copy (promise 3) sits
+       alone on the nearest far list. If its list were joined to the empty
+       next list at each of ten epoch changes, nine link words would have no
+       promise behind them, ``DESC_ROOM`` would run nine above the free
+       descriptors, and a packet of 15 copies admitted at 31 would make the
+       issue stage wait. A link word paid from the packet in front of it
+       would also outlive that packet's promise once the packet is sent out.
+     - Serious as reported, no fault in the RTL
+     - A link word is written only when both lists hold packets
+       (``shift_merge`` in ``tpb_enqueue``). With either list empty, its
+       placeholder moves to the later-epochs list and no descriptor is taken.
+       The link word points to the first packet of the joined list, which the
+       staging-out engine reads after it, so it is charged to that packet,
+       whose promise is held until it enters a burst entry. The specification
+       now states the rule and the send-out cycle (Descriptor headroom).
+     - ``staging_stall`` run, fourth phase: the write channel is held for
+       twelve epochs and the lists merge at ten epoch changes. ``FREE_DESC``
+       reads 1,017 and ``DESC_ROOM`` 1,016 with one far packet parked, and
+       ``DESC_ROOM`` never exceeds ``FREE_DESC`` (at least 3 below it).
+   * - R38
+     - One-cell far packets at 0.56 packets per cycle, the rate of 64-byte
+       frames at 400G, at ``TICK_SHIFT`` 2 with delays of 1,100 to 1,200
+       cycles. The case was reported against the staging-in engine's hand-off
+       spacing of two cycles, which would limit returns to 0.5 per cycle.
+       The RTL is slower still. The staging-out engine pops one packet in
+       about 7.5 cycles (two dependent descriptor reads, then the tick and
+       epoch registers) and the staging-in engine passes a one-cell packet
+       about every five cycles. The far lists grow until the headroom holds
+       the ingress at about 340 packets, packets reach the staging-out engine
+       after their epoch has been requested, and they leave late.
+     - Serious, open
+     - None yet. The block accepts 0.124 packets per cycle, stages none in
+       the measured window, and 1,711 of 1,900 packets leave late. A fix
+       needs a decision on the far lists: with two chained words per packet
+       the pop can't pass 0.25 packets per cycle even when pipelined, so line
+       rate needs another far-list format, or else a rule that holds the
+       ingress to the rate the lists sustain. The specification states the
+       limit (Far rate).
+     - ``far_short`` run, which fails and stays out of the CI runs; with
+       ``+far_gap=88`` (0.12 packets per cycle offered) it passes
+   * - R39
+     - The staging-in test read as a flag loaded from the count of the cycle
+       before. At a headroom of 62 the ingress admits 15 copies in cycle t-1
+       and sets the flag for t, and in t the ingress admits 15 more and the
+       staging-in engine hands over 15 copies, 93 promised against 62.
+     - Minor, no fault in the RTL
+     - The flag is loaded from the next value of the count, which already
+       holds the admission of t-1 (``si_room_q`` in ``tpb_ingress``), so in
+       the case it is clear in t. The specification now gives the equation.
+     - ``model/pipeline.m``, which loads the flag the same way, and its broken
+       copy ``pipeline_stage_in_room``
+   * - R40
+     - The capacity table gave 768 descriptors for copies and 51 packets of 15
+       copies. The five far-list placeholders leave 763, and with every slot
+       non-empty the 49th packet leaves a headroom of 28, below the 31 of the
+       next.
+     - Minor
+     - The table and the Descriptor headroom section give 763 and 49 with the
+       derivation.
+     - Figures of the specification; the ``descriptor_wait`` run covers the
+       hold at the ingress
+   * - R41
+     - A checker written from the interface could not explain an
+       ``s_axis_tready`` low caused by the packet records, which the interface
+       left out. The interface's ``DESC_ROOM`` wording gave 1,014 for a block
+       with one far packet of one copy on its list, where the block shows
+       1,016.
+     - Minor
+     - The interface now states the record hold (a first beat waits while
+       seven of the eight records are in use) and defines ``DESC_ROOM`` as the
+       free descriptors less the promises not yet taken, with the far-packet
+       case and the cycle in which its promise ends.
+     - ``staging_stall`` run, fourth phase, which reads both registers with
+       one far packet parked
+   * - R42
+     - The write channel's effects of ``stg_wr_ready`` outside the staging-out
+       engine (cell frees, ``FAR_OUT``, the open-burst state) and the load of
+       the head pointer copy were not shown to keep the R30 fix.
+     - Note, no fault
+     - Each effect leaves the engine through a register (the free and event
+       flags, the burst valid flags). The promise is returned at the burst
+       entry, not at the last beat, so the ready does not reach the headroom.
+       The head pointer copy moves at the edge that accepts the last beat,
+       together with the head pointer.
+     - The controller model checks ``stg_wr_desc`` and ``stg_wr_epoch`` against
+       each burst's packet on its first beat, with the ready toggling in the
+       ``limits`` and ``staging_stall`` runs
+   * - R43
+     - The claim that the issue stage never waits rests on an allocator that
+       the specification did not describe.
+     - Note, no fault
+     - The specification now states the descriptor cache of 16 and its refill
+       of up to four a cycle. With few descriptors free the issue stage can
+       wait a few cycles for the search, never for a descriptor that is not
+       free.
+     - ``model/pipeline.m`` leaves the search delay out (specification,
+       Protocol models)
