@@ -1551,11 +1551,97 @@ module tigress_pb_tb;
     check_on_time(later, "written across the switch");
   endtask
 
+  // Park far packets behind two held bursts while the nearest far list merges at each epoch
+  // At TICK_SHIFT 0 the controller holds stg_wr_ready low for twelve epochs once two bursts
+  // fill the staging-out engine. A far packet of one copy parks on its list first, and the
+  // headroom then shows its promise less its two words. Two far packets four epochs ahead
+  // follow in each epoch, so from the fourth epoch on the nearest list, which the walk leaves
+  // unserved, is merged with the next at every epoch change. Each link word must come out of
+  // the promise of the packet behind it, so DESC_ROOM, read before FREE_DESC, never exceeds it.
+  task automatic merges_behind_held_bursts();
+    longint start_epoch;
+    int polls;
+    int least_margin;
+    logic [31:0] room;
+    logic [31:0] free;
+    tpb_packet held[2];
+    tpb_packet parked;
+    tpb_packet items[$];
+    tpb_packet item;
+
+    set_timing(0, 0);
+    start_epoch = (current_now >> 6) + 1;
+    wait_now((start_epoch << 6) + 2);
+    $display("[%0d] staging_stall: write channel held from epoch %0d, far lists merged behind it",
+             current_now, start_epoch);
+    memory.write_ready_percent = 0;
+    foreach (held[i]) begin
+      held[i] = packet(8, 64, 1, RELEASE_ABSOLUTE, ((start_epoch + 20) << 6) + 9 * i);
+      send(held[i]);
+    end
+    parked = packet(1, 64, 1, RELEASE_ABSOLUTE, ((start_epoch + 6) << 6) + 20);
+    parked.idle_before = 24;
+    send(parked);
+    while (!parked.done) begin
+      cycles(1);
+    end
+    cycles(8);
+
+    // Expect the parked packet's promise less its two words
+    expect_register(ADDR_FREE_DESC, SPEC_IDLE_FREE_DESC - 2, '1, "FREE_DESC with one far packet parked");
+    expect_register(ADDR_DESC_ROOM, SPEC_IDLE_FREE_DESC - 3, '1, "DESC_ROOM with one far packet parked");
+
+    // Merge the nearest list at every epoch change while the bursts stay held
+    // The reads take about two epochs a pair, so they run beside the packets.
+    least_margin = 1 << 20;
+    fork
+      begin
+        for (longint epoch = start_epoch + 1; epoch <= start_epoch + 12; epoch++) begin
+          wait_now((epoch << 6) + 8);
+          for (int i = 0; i < 2; i++) begin
+            item = packet(1, 64, 1, RELEASE_ABSOLUTE, ((epoch + 4) << 6) + 30 + i);
+            items.push_back(item);
+            send(item);
+          end
+        end
+      end
+      begin
+        while (current_now < (start_epoch + 13) << 6) begin
+          read_register(ADDR_DESC_ROOM, room);
+          read_register(ADDR_FREE_DESC, free);
+          polls++;
+          if (int'(free) - int'(room) < least_margin) begin
+            least_margin = int'(free) - int'(room);
+          end
+          if (room > free) begin
+            fail($sformatf("DESC_ROOM %0d above FREE_DESC %0d with the write channel held", room, free));
+          end
+        end
+      end
+    join
+    $display("[%0d] staging_stall: %0d polls over twelve merges, FREE_DESC less DESC_ROOM %0d at least",
+             current_now, polls, least_margin);
+
+    // Open the channel and expect every packet at its release
+    memory.write_ready_percent = 100;
+    wait_now((start_epoch + 22) << 6);
+    drain();
+    check_on_time(parked, "parked behind the held bursts");
+    foreach (items[i]) begin
+      check_on_time(items[i], "merged behind the held bursts");
+    end
+    foreach (held[i]) begin
+      check_on_time(held[i], "held on the write channel");
+    end
+    check_idle_headroom("after the merges behind held bursts");
+  endtask
+
   // Far lists and controller room under a slow or full controller
   task automatic run_staging_stall();
     later_list_behind_slow_controller();
     full_memory();
     switch_during_returns();
+    merges_behind_held_bursts();
     if (memory.room_refusals != 0) begin
       $display("[%0d] staging_stall: controller held write beats for room in %0d cycles", current_now,
                memory.room_refusals);
@@ -1668,6 +1754,81 @@ module tigress_pb_tb;
                      memory.bursts_in - bursts_in));
     end
     memory.keep_across_reset = 0;
+  endtask
+
+  // Offer one-cell far packets at a rate, and measure what the block stages and returns
+  // A 64-byte frame at 400G line rate is 0.56 packets a cycle, and at TICK_SHIFT 2 a delay of
+  // 1,100 to 1,200 cycles makes every such packet far. Every copy must leave at its release,
+  // and where the block can't keep up, s_axis_tready must hold the line back instead.
+  task automatic short_far_packets(int gap, int packets_wanted);
+    logic [31:0] value;
+    longint late_start;
+    longint window_start;
+    longint accepted_start;
+    longint staged_start;
+    longint returned_start;
+    int late_packets;
+    real accepted_rate;
+    real staged_rate;
+    real returned_rate;
+    tpb_packet items[$];
+    tpb_packet item;
+
+    read_register(ADDR_LATE, value);
+    late_start = value;
+    source.gap_percent = gap;
+    $display("[%0d] far_short: %0d one-cell far packets with %0d%% of ingress cycles empty", current_now,
+             packets_wanted, gap);
+    for (int i = 0; i < packets_wanted; i++) begin
+      item = packet(1, random_bytes(), 1, RELEASE_DELAY, $urandom_range(1100, 1200));
+      items.push_back(item);
+      send(item);
+    end
+
+    // Measure the rates once returns flow
+    wait_now(current_now + 1600);
+    window_start = current_now;
+    accepted_start = source.packets_accepted;
+    staged_start = memory.bursts_out;
+    returned_start = memory.bursts_in;
+    wait_now(window_start + 2000);
+    accepted_rate = real'(source.packets_accepted - accepted_start) / 2000.0;
+    staged_rate = real'(memory.bursts_out - staged_start) / 2000.0;
+    returned_rate = real'(memory.bursts_in - returned_start) / 2000.0;
+    $display("[%0d] far_short: %0.4f packets accepted, %0.4f staged and %0.4f returned a cycle, %0d diverted",
+             current_now, accepted_rate, staged_rate, returned_rate, reference.far_diverted);
+    $display("FIGURE far_packets_per_cycle %0.4f", accepted_rate);
+
+    // Expect every copy at its release
+    while (source.busy()) begin
+      cycles(64);
+    end
+    wait_now(current_now + 1400);
+    drain(20000);
+    source.gap_percent = 0;
+    foreach (items[i]) begin
+      if (items[i].copy_start_now > (tick_of(items[i].release_time, tick_shift) << tick_shift)
+                                    + reference.latency + 32) begin
+        late_packets++;
+      end
+    end
+    read_register(ADDR_LATE, value);
+    $display("[%0d] far_short: %0d of %0d packets left late, LATE counted %0d", current_now,
+             late_packets, items.size(), value - late_start);
+    if (late_packets != 0 || value != late_start) begin
+      fail($sformatf("%0d one-cell far packets left late, LATE counted %0d", late_packets,
+                     value - late_start));
+    end
+  endtask
+
+  // One-cell far packets at line rate, or with +far_gap=N at N% empty ingress cycles
+  task automatic run_far_short();
+    int gap;
+    set_timing(2, 0);
+    gap = 44;
+    void'($value$plusargs("far_gap=%d", gap));
+    short_far_packets(gap, 1900);
+    check_idle_headroom("after one-cell far packets");
   endtask
 
   // Wait for idle and compare the headroom with the free descriptors
@@ -2084,6 +2245,7 @@ module tigress_pb_tb;
       "tick_shift": watchdog_ns = 30000;
       "staging_stall": watchdog_ns = 30000;
       "descriptor_wait": watchdog_ns = 20000;
+      "far_short": watchdog_ns = 40000;
       default: watchdog_ns = 1000;
     endcase
     reference = new();
@@ -2121,6 +2283,7 @@ module tigress_pb_tb;
       "tick_shift": run_tick_shift();
       "staging_stall": run_staging_stall();
       "descriptor_wait": run_descriptor_wait();
+      "far_short": run_far_short();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
