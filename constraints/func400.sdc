@@ -90,8 +90,6 @@ set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
-# Release the scan inputs, because scan_en is held at 0 here, so every scan flop takes D, and each scan_in port drives only the SI pin at the head of its chain.
-set_false_path -from [get_ports scan_in*]
 
 # Budget APB
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
