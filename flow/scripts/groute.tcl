@@ -1,8 +1,9 @@
 # Global route and layout pictures
 #
 # Routes the placed design (3_place) globally, or the design named by
-# GROUTE_FROM (4_cts for the map after the clock tree), and names its
-# database, reports and pictures after GROUTE_NAME (groute by default).
+# GROUTE_FROM (4_cts for the map after the clock tree, with the tree's
+# arrivals and the slack on the route's parasitics), and names its database,
+# reports and pictures after GROUTE_NAME (groute by default).
 
 set from [expr {[info exists ::env(GROUTE_FROM)] ? $::env(GROUTE_FROM) : "3_place"}]
 set name [expr {[info exists ::env(GROUTE_NAME)] ? $::env(GROUTE_NAME) : "groute"}]
@@ -41,11 +42,16 @@ if {[llength $figures] == 0} {
   utl::error FLW 970 "no layer table in the global route report"
 }
 set report [open $::env(REPORTS_DIR)/${name}_figures.txt w]
-foreach {name value} [concat [list overflow_total $total] $figures] {
-  puts "groute: $name $value"
-  puts $report "$name $value"
+foreach {figure value} [concat [list overflow_total $total] $figures] {
+  puts "groute: $figure $value"
+  puts $report "$figure $value"
 }
 close $report
+
+# Judge the tree and the slack on the global route
+if {$from eq "4_cts"} {
+  source [file join [file dirname [info script]] tree_report.tcl]
+}
 
 # Draw the layout off screen
 # The pictures come from a GUI started inside this session, since the congestion
