@@ -12,6 +12,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/clock.mk
+include scripts/views.mk
 
 .PHONY: help lint bench function early ci signoff
 
@@ -21,7 +22,8 @@ help:
 	@echo "make function   lock, design, bench and mutants under signoff"
 	@echo "make model      the Murphi models of the protocol and the pipeline"
 	@echo "make synth | floorplan | gplace | place | groute | cts | route | eco | eco-route | finish"
-	@echo "make signoff    rebuild to GDS, then signoff and the project's own checks"
+	@echo "make views      the hand-off views from the final database, under build/views"
+	@echo "make signoff    rebuild to GDS, then the views, signoff and the project's own checks"
 	@echo "make early      signoff's early checks on the placed database"
 	@echo "make routed-picture  draw the routed layout"
 	@echo "make ci         what CI runs"
