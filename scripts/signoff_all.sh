@@ -19,6 +19,9 @@ fi
 # Draw the congestion map of the design with its tree
 step congestion make --no-print-directory groute-tree FLOW_BUILD="$(realpath -m "$flow_build")"
 
+# Build the hand-off views, which signoff compares with the committed ones
+step views make --no-print-directory -j 4 views FLOW_BUILD="$(realpath -m "$flow_build")"
+
 # Judge the layout
 step signoff signoff run signoff/tigress_pb.toml --out build/signoff/tigress_pb
 

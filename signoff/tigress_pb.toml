@@ -9,6 +9,15 @@ synth = "build/flow/results/asap7/tigress_pb/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/tigress_pb/base/6_final.odb"
 gds = "build/flow/results/asap7/tigress_pb/base/6_final.gds"
 
+# Hand-off views, which make views rebuilds before each whole run
+[[rebuilt]]
+committed = "views/lef/tigress_pb.lef"
+built = "build/views/lef/tigress_pb.lef"
+
+[[rebuilt]]
+committed = "views/lib/*.lib"
+built = "build/views/lib/*.lib"
+
 # Modes
 [[mode]]
 name = "func400"
