@@ -253,31 +253,67 @@ modes hold ``test_mode`` and ``scan_en`` at 0.
 Hand-off views
 ==============
 
-The Makefile builds all views from a clean checkout.
+``make views`` builds every view from the final database into
+``build/views/``. The LEF and the Liberty files are also kept in ``views/``,
+and ``signoff`` compares those with the ones just built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 30 56
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``gds/tigress_pb.gds``
      - The final layout
    * - LEF
-     - Abstract with the pins, the M9 power pads, and obstructions on M1 to M7
-       that leave the reserved M7 stripes free
+     - ``lef/tigress_pb.lef``
+     - Abstract with every pin, the VDD and VSS pins on M9 as the database
+       has them, and obstructions on each layer that leave the reserved M7
+       stripes free
    * - Liberty
-     - Timing model of the block for each mode (``func400``, ``func100``,
-       ``shift``) at the slow and fast corners
+     - ``lib/tigress_pb_MODE_CORNER.lib``
+     - Timing model of each mode (``func400``, ``func100``, ``shift``) at SS,
+       TT and FF
    * - Netlist
-     - Final gate-level netlist with the scan chains stitched
+     - ``verilog/tigress_pb.v``
+     - Final gate-level netlist with the scan chains stitched, without taps
+       and decaps
    * - SPEF
-     - Parasitics of the final layout at maximum and minimum RC
+     - ``spef/tigress_pb_CORNER.spef``
+     - Extracted parasitics at SS, TT and FF
    * - SDC
-     - One file per mode: ``func400.sdc``, ``func100.sdc`` and ``shift.sdc``
+     - ``sdc/tigress_pb_MODE.sdc``
+     - Constraints of each mode for integration
    * - Rate-switch result
+     - ``runs/``
      - The record of the simulation of 20 rate switches under traffic
 
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+figures.
+
+Each Liberty file is timed in a session that loads only its own corner's
+libraries and SPEF. It is written from the mode's SDC without its
+``set_driving_cell`` lines, because ``write_timing_model`` would otherwise
+count the clock port's driver into every arc. The same copy leaves
+``test_mode`` free, and in ``shift`` also ``scan_en``, because OpenSTA passes
+no clock edge through an ASAP7 clock gate whose enable is held at 1. The
+``shift`` model therefore also covers the capture paths on ``scan_clk``.
+Before a model is kept, its clock-to-output arc at the worst output is
+compared with the block's own report in the same session, and must agree
+within 1% or 2 ps.
+
+Note that the arcs carry none of the SDC's derates, so your top applies its
+own, and that each clock-to-output arc is the latest arrival at its port. The
+earliest arrival, which hold at the top needs, is not in the model: time hold
+across the boundary flat, with the netlist and the SPEF.
+
+The SDC for integration is the mode's own file line for line, except that it
+does not source the sign-off installation's mean-arrival procedures. Each
+port budget instead names the register that those procedures chose as nearest
+the mean clock arrival at SS, TT and FF.
+
 The SRAM macros have typical-only timing models, so the macro arcs in the
-Liberty views and all timing figures that passes through a macro are
+Liberty views and all timing figures that pass through a macro are
 estimates.

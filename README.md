@@ -117,6 +117,8 @@ Open (signoff/pending lists each with its figure):
 - Four mutants survive the draw; runs/r03 gives the reason for each.
 - The staging-out channel gate's enable still follows `stg_wr_ready`
   (design review R30).
+- The LEF and Liberty views are not committed yet, since no routed database
+  of the current flow exists yet (`signoff/pending`, rebuilt).
 - The look-ahead global route of R20's placed design stopped with GRT-0229;
   R20's congestion map comes from the design with its tree (`make groute-tree`).
 
@@ -140,9 +142,10 @@ the mutants under `signoff`, synthesizes and places the design, runs
 | `make early` | `signoff`'s early checks on the placed database |
 | `make scan-shift`, `slvt-share`, `ir-bumps`, `skew-insertion` | the project's own layout checks; each has a `-selftest` target that shows it failing on a bad input |
 | `make routed-picture` | draws the routed layout from the final database |
+| `make views` | builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the final database under `build/views/`; `make views-copy` copies the built LEF and Liberty into `views/` for committing |
 | `make groute-tree` | routes the design with its clock tree globally and draws its congestion map |
 | `make ci` | everything CI runs |
-| `make signoff` | rebuild from the RTL to GDS, then run `signoff` and every own check (hours) |
+| `make signoff` | rebuild from the RTL to GDS and the views, then run `signoff` and every own check (hours) |
 
 Each stage saves its database under `build/flow/` and reruns only when the
 content of its inputs changes. Keep `build/` as a link to a folder outside the
@@ -157,6 +160,7 @@ checkout, for example under `/var/cache`.
 | `flow/` | the flow settings and the team's Tcl hooks |
 | `scripts/` | the project's own checks: rate switch, four-state reset, floorplan, scan shift, SLVT share, drop per bump cell, skew and insertion delay |
 | `signoff/` | the sign-off configuration, the locked limits and open items |
+| `views/` | the committed LEF and Liberty views, which `make views` rebuilds and `signoff` compares |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | the bad inputs that show each own check failing |
