@@ -18,6 +18,9 @@ if {$::env(VIEWS_PARASITICS) eq "extracted"} {
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
   write_spef $output
+  if {![file exists $output] || [catch {exec grep -m 1 -c {^\*D_NET} $output}]} {
+    views_fail "extraction wrote no net to $output; is the database routed?"
+  }
   views_note "SPEF at $corner extracted with [file tail $::env(VIEWS_RCX_RULES)] to $output"
   exit 0
 }
