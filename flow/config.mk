@@ -41,6 +41,8 @@ export ADDER_MAP_FILE =
 # Skip Yosys's generic ABC pass, so that the mapping to the libraries is the
 # only one and wide adders and compares keep the structure it chooses for speed.
 export SYNTH_ARGS = -noabc
+# Keep the last stage of each reset synchronizer apart from its copies.
+export SYNTH_CANONICALIZE_TCL = $(TEAM_SCRIPTS)/keep_reset_synchronizers.tcl
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TEAM_SCRIPTS)/outline.tcl

@@ -40,7 +40,7 @@ FLOW_ECO_REPAIRS := $(shell sed -n 's/^export ECO_[A-Z]*_REPAIR *= *//p' $(FLOW_
 FLOW_HASH = python3 $(FLOW_DIR)/scripts/stage_hash.py --config $(FLOW_DIR)/config.mk
 FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 SYNTH_HASH := $(shell $(FLOW_HASH) --sections "Sources and constraints;Macros;Corners;Synthesis" \
-  --files $(FLOW_RTL) $(FLOW_CONSTRAINTS) $(FLOW_SCRIPTS)/layer_rc.tcl --text '$(FLOW_SYNTH_DONT_USE)')
+  --files $(FLOW_RTL) $(FLOW_CONSTRAINTS) $(FLOW_SCRIPTS)/layer_rc.tcl $(FLOW_SCRIPTS)/keep_reset_synchronizers.tcl --text '$(FLOW_SYNTH_DONT_USE)')
 FLOORPLAN_HASH := $(shell $(FLOW_HASH) --sections "Floorplan;Routing layers" --previous $(SYNTH_HASH) \
   --files $(addprefix $(FLOW_SCRIPTS)/,outline.tcl scan_swap.tcl macro_place.tcl lanes.tcl lane_blockages.tcl pdn.tcl))
 GPLACE_HASH := $(shell $(FLOW_HASH) --sections "Pins;Placement" --previous $(FLOORPLAN_HASH) \

@@ -72,8 +72,8 @@ reason = "The core's granted select, synchronized into each line branch"
 [[crossing]]
 scheme = "synchroniser"
 modes = ["func400", "func100"]
-from = ["u_clock_switch.u_core_reset_sync.stage_copy[1].flop"]
-reason = "The core's reset state, from the copy of the reset synchronizer's last stage that drives the core's reset status, synchronized into each line branch and into the APB domain"
+from = ["u_clock_switch.u_core_reset_sync.stage[3]"]
+reason = "The core's reset state, from the last stage of the core reset synchronizer, synchronized into each line branch and into the APB domain"
 
 # Scan output in function
 [[crossing]]
