@@ -10,13 +10,19 @@ core-clock ports are timed against the line clock of the mode.
 Ports
 =====
 
-The budget is the external share of the period at the port, measured from the
-clock edge at the block's clock pin. Minimum delays are 0. In shift mode all
-ports are timed against ``scan_clk`` at 40%.
+The budget is the external share of the period at the port, counted from the
+mean clock arrival at the block's registers. Minimum delays are 0. In
+``func400`` and ``func100`` the scan and test pins are timed against the core
+clock at 40%, and in ``shift`` every synchronous port is timed against
+``scan_clk`` at 40%. Asynchronous inputs have no budget. Each is bounded inside
+the block by a maximum delay of 0.941 ns to its synchronizer. The column "In
+reset" gives each output while the logic behind it is in reset, for the core
+ports from the assertion of ``core_rst_n`` and for the APB outputs from the
+first ``apb_pclk`` edge of the APB reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 6 6 7 9 7 47
+   :widths: 17 6 5 7 10 7 9 39
 
    * - Name
      - Width
@@ -24,6 +30,7 @@ ports are timed against ``scan_clk`` at 40%.
      - Edge
      - Clock
      - Budget
+     - In reset
      - Meaning
    * - ``s_axis_tvalid``
      - 1
@@ -31,6 +38,7 @@ ports are timed against ``scan_clk`` at 40%.
      - West
      - core
      - 45%
+     -
      - Ingress beat valid
    * - ``s_axis_tready``
      - 1
@@ -38,6 +46,7 @@ ports are timed against ``scan_clk`` at 40%.
      - West
      - core
      - 45%
+     - 0
      - The block accepts the beat
    * - ``s_axis_tdata``
      - 512
@@ -45,6 +54,7 @@ ports are timed against ``scan_clk`` at 40%.
      - West
      - core
      - 45%
+     -
      - Cell data, byte 0 in bits 7:0
    * - ``s_axis_tkeep``
      - 64
@@ -52,13 +62,15 @@ ports are timed against ``scan_clk`` at 40%.
      - West
      - core
      - 45%
-     - Byte enables, used on the last beat only
+     -
+     - Byte enables, read on the last beat only
    * - ``s_axis_tlast``
      - 1
      - in
      - West
      - core
      - 45%
+     -
      - Last beat of a packet
    * - ``s_axis_tuser``
      - 36
@@ -66,13 +78,15 @@ ports are timed against ``scan_clk`` at 40%.
      - West
      - core
      - 45%
-     - Tag of the packet, used on the first beat only
+     -
+     - Tag of the packet, read on the first beat only
    * - ``s_axis_time``
      - 32
      - out
      - West
      - core
      - 45%
+     - not valid
      - The time base ``now``
    * - ``m_axis_tvalid``
      - 1
@@ -80,6 +94,7 @@ ports are timed against ``scan_clk`` at 40%.
      - East
      - core
      - 40%
+     - 0
      - Egress beat valid
    * - ``m_axis_tready``
      - 1
@@ -87,6 +102,7 @@ ports are timed against ``scan_clk`` at 40%.
      - East
      - core
      - 40%
+     -
      - The partner accepts the beat
    * - ``m_axis_tdata``
      - 512
@@ -94,6 +110,7 @@ ports are timed against ``scan_clk`` at 40%.
      - East
      - core
      - 40%
+     - not valid
      - Cell data
    * - ``m_axis_tkeep``
      - 64
@@ -101,6 +118,7 @@ ports are timed against ``scan_clk`` at 40%.
      - East
      - core
      - 40%
+     - not valid
      - Byte enables
    * - ``m_axis_tlast``
      - 1
@@ -108,6 +126,7 @@ ports are timed against ``scan_clk`` at 40%.
      - East
      - core
      - 40%
+     - not valid
      - Last beat of a copy
    * - ``stg_wr_valid``
      - 1
@@ -115,6 +134,7 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     - 0
      - Staging write beat valid
    * - ``stg_wr_ready``
      - 1
@@ -122,6 +142,7 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     -
      - The controller accepts the beat
    * - ``stg_wr_data``
      - 512
@@ -129,6 +150,7 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     - not valid
      - Cell data
    * - ``stg_wr_last``
      - 1
@@ -136,6 +158,7 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     - not valid
      - Last beat of a burst
    * - ``stg_wr_desc``
      - 64
@@ -143,6 +166,7 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     - not valid
      - Staging descriptor of the packet
    * - ``stg_wr_epoch``
      - 26
@@ -150,6 +174,7 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     - not valid
      - Epoch of the packet's first copy
    * - ``stg_rq_valid``
      - 1
@@ -157,6 +182,7 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     - 0
      - Epoch request valid
    * - ``stg_rq_ready``
      - 1
@@ -164,6 +190,7 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     -
      - The controller accepts the request
    * - ``stg_rq_epoch``
      - 26
@@ -171,6 +198,7 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     - not valid
      - Epoch requested
    * - ``stg_rd_valid``
      - 1
@@ -178,6 +206,7 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     -
      - Staging read beat valid
    * - ``stg_rd_ready``
      - 1
@@ -185,6 +214,7 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     - 0
      - The block accepts the beat
    * - ``stg_rd_data``
      - 512
@@ -192,6 +222,7 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     -
      - Cell data
    * - ``stg_rd_last``
      - 1
@@ -199,6 +230,7 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     -
      - Last beat of a burst
    * - ``stg_rd_desc``
      - 64
@@ -206,12 +238,14 @@ ports are timed against ``scan_clk`` at 40%.
      - North
      - core
      - 50%
+     -
      - Staging descriptor, as written
    * - ``apb_pclk``
      - 1
      - in
      - South
      - clock
+     -
      -
      - APB clock, 100 MHz
    * - ``apb_presetn``
@@ -220,6 +254,7 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - async
      -
+     -
      - APB domain reset, active low
    * - ``apb_psel``
      - 1
@@ -227,6 +262,7 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - ``apb_pclk``
      - 40%
+     -
      - APB select
    * - ``apb_penable``
      - 1
@@ -234,6 +270,7 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - ``apb_pclk``
      - 40%
+     -
      - APB access phase
    * - ``apb_pwrite``
      - 1
@@ -241,6 +278,7 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - ``apb_pclk``
      - 40%
+     -
      - Write when 1
    * - ``apb_paddr``
      - 12
@@ -248,13 +286,15 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - ``apb_pclk``
      - 40%
-     - Byte address, bits 1:0 ignored
+     -
+     - Byte address
    * - ``apb_pwdata``
      - 32
      - in
      - South
      - ``apb_pclk``
      - 40%
+     -
      - Write data
    * - ``apb_pstrb``
      - 4
@@ -262,6 +302,7 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - ``apb_pclk``
      - 40%
+     -
      - Write strobes, one per byte
    * - ``apb_prdata``
      - 32
@@ -269,6 +310,7 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - ``apb_pclk``
      - 40%
+     - 0
      - Read data
    * - ``apb_pready``
      - 1
@@ -276,6 +318,7 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - ``apb_pclk``
      - 40%
+     - 0
      - Access complete
    * - ``apb_pslverr``
      - 1
@@ -283,12 +326,14 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - ``apb_pclk``
      - 40%
+     - 0
      - Access refused
    * - ``clk_line_hi``
      - 1
      - in
      - South
      - clock
+     -
      -
      - 1.0625 GHz line clock
    * - ``clk_line_lo``
@@ -297,12 +342,14 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - clock
      -
+     -
      - 644.53125 MHz line clock
    * - ``core_rst_n``
      - 1
      - in
      - South
      - async
+     -
      -
      - Core reset, active low
    * - ``rate_sel``
@@ -311,6 +358,7 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - async
      -
+     -
      - Rate requested, 1 for 400G and 0 for 100G
    * - ``rate_ack``
      - 1
@@ -318,12 +366,14 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - core
      - 40%
+     - not valid
      - Rate at which the core runs, same coding
    * - ``rate_peer``
      - 1
      - in
      - South
      - async
+     -
      -
      - Rate at which the partners run, same coding
    * - ``scan_clk``
@@ -332,6 +382,7 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - clock
      -
+     -
      - Scan shift clock, 100 MHz
    * - ``test_mode``
      - 1
@@ -339,6 +390,7 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - ``scan_clk``
      - 40%
+     -
      - Selects ``scan_clk`` for the core and APB domains
    * - ``scan_en``
      - 1
@@ -346,6 +398,7 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - ``scan_clk``
      - 40%
+     -
      - Scan shift enable
    * - ``scan_in``
      - 16
@@ -353,6 +406,7 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - ``scan_clk``
      - 40%
+     -
      - Scan chain inputs
    * - ``scan_out``
      - 16
@@ -360,10 +414,8 @@ ports are timed against ``scan_clk`` at 40%.
      - South
      - ``scan_clk``
      - 40%
+     -
      - Scan chain outputs, tied low in the RTL and stitched after placement
-
-Asynchronous inputs have no budget. Each is bounded inside the block by a
-maximum delay of 0.941 ns to its synchronizer.
 
 Streams and channels
 ====================
@@ -374,7 +426,8 @@ until the transfer, except at a core reset, when the valid falls at once. The
 partners must do the same for their valids. The block can lower a ready in any
 cycle, also inside a packet or burst, and you must not make your valid wait for
 the block's ready. While the logic behind a port is in reset, or while the ports
-are closed for a rate switch, all readies and valids of the block are low.
+are closed for a rate switch, no ready of the block is high and no new valid is
+raised.
 
 Ingress stream
 --------------
@@ -394,38 +447,45 @@ after a beat with ``s_axis_tlast``. Its ``s_axis_tuser`` carries the tag, and
    * - 35:32
      - Copy count C (0 drops the packet)
 
-Each beat is one cell. ``s_axis_tkeep`` must be all ones on beats before the
-last and set contiguously from bit 0 on the last beat. The block ignores
-``s_axis_tkeep`` on the other beats and sends them as 64 bytes. On the last beat
-it takes the byte count as the highest set bit plus one, and a last beat with
-no bit set has an unspecified count of 1 to 64 bytes.
+Each beat is one cell. The block sends every beat but the last as 64 bytes and
+ignores ``s_axis_tkeep`` on it. On the last beat it takes the byte count as the
+index of the highest set bit of ``s_axis_tkeep`` plus one, and as one byte when
+no bit is set. Send ``s_axis_tkeep`` set contiguously from bit 0 on the last
+beat and all ones on the others.
 
-The block takes beats into a two-entry intake. When it holds the oldest beat
-back, ``s_axis_tready`` falls once the beat after it has been accepted as well.
-A first beat of a packet of C copies is held while the descriptor headroom
-(``DESC_ROOM``) is less than its promise of 2C + 1 descriptors plus any promise
-that the staging-in engine made in the cycle before, and while a returned
-packet waits for headroom (specification, Capacity and throughput, Descriptor
-headroom). A first beat is also held while seven or all eight of the ingress's
-packet records are in use. A packet takes a record when its last cell is
-written and gives it back when the enqueue unit takes the packet, which waits
-until all its link entries are written. A first beat that is dropped for its
-copy count or its delay needs no headroom and no record. Any beat is held while
-no usable bank has a free cell.
-``s_axis_tready`` is also low while ``CTRL`` bit 0 is 0. The drops and the
-delay rules are given in the specification (Time and release, Intake rules).
+The block takes beats into a two-entry intake, and ``s_axis_tready`` falls in
+the cycle after both entries are full. So when the block holds the oldest beat
+back, the ready falls once the beat after it has been accepted as well. The
+oldest beat is held in these cases:
+
+* A first beat of a packet of C copies, while the descriptor headroom
+  (``DESC_ROOM``) is less than its promise of 2C + 1 descriptors plus the
+  promise that the staging-in engine made in the cycle before, and from the
+  cycle after a returned packet starts to wait for headroom until it has been
+  handed over (specification, Descriptor headroom).
+* A first beat, while seven or all eight of the ingress's packet records are
+  in use. A packet takes a record when its last cell is written and gives it
+  back when the enqueue unit takes the packet, which waits until all its link
+  entries are written.
+* Any beat that is written, while no bank that it may use has a free cell.
+
+A first beat that is dropped for its copy count or its delay needs no headroom
+and no record. ``s_axis_tready`` is also low from the cycle after ``CTRL`` bit 0
+is cleared. The drops and the delay rules are given in the specification (Time
+and release, Intake rules).
 
 ``s_axis_time`` shows the time base ``now`` in every cycle. It counts core
-cycles from 0 after a core reset, wraps at 2\ :sup:`32` and stops while the core
-clock is stopped during a rate switch. It is not valid during a core reset.
+cycles from 0 after a core reset, wraps at 2\ :sup:`32` and stops only while
+the core clock is stopped during a rate switch. It is not valid during a core
+reset.
 
 Egress stream
 -------------
 
 Each copy of a packet is sent as a whole packet with the data that arrived.
-``m_axis_tkeep`` is all ones on all beats but the last, and on the last beat
-its low bits are set for the bytes of that beat. ``m_axis_tlast`` marks the last
-beat of each copy. While ``m_axis_tready`` is high and copies are due, the
+``m_axis_tkeep`` is all ones on every beat but the last, and on the last beat
+its bits 0 to n - 1 are set for a beat of n bytes. ``m_axis_tlast`` marks the
+last beat of each copy. While ``m_axis_tready`` is high and copies are due, the
 block sends one beat per cycle with no gap inside a copy or between copies.
 Copies leave in release-tick order, with the timing given in the specification
 (Release latency and resolution).
@@ -485,14 +545,14 @@ accepted in an earlier cycle. It may accept a request in any cycle.
 
 The controller must accept a request within a bounded time that does not depend
 on the read channel. A rate switch closes the read channel and then waits until
-the block's raised write beat and request are accepted (Tigress-PB
-specification, Rate switch), so a controller that waits for returns to make
-room or to take a request hangs the switch.
+the block's raised write beat and request are accepted (specification, Rate
+switch), so a controller that waits for returns to make room or to take a
+request hangs the switch.
 
 A ``TICK_SHIFT`` change renumbers the epochs, so the requests then restart at
-the new service epoch plus two. The change is accepted only while the block is
-idle, with nothing held in external memory, so no burst is affected. After a
-core reset the requests start at epoch 2.
+the new service epoch plus two. The change is accepted only while ``STATUS``
+bit 0 is set, with no burst outstanding, so no burst is affected. After a core
+reset the requests start at epoch 2.
 
 The controller's staging port must be reset with the core. At every assertion
 of ``core_rst_n`` it drops every burst that it holds for the block and forgets
@@ -503,32 +563,59 @@ the block would send it as new traffic.
 Staging read channel
 --------------------
 
-The controller returns each burst as it was written: the same beats in the same
-order, the same descriptor on all beats and ``stg_rd_last`` on the last beat.
-Bursts must not interleave, and cycles without a beat inside a burst are
+The controller returns each burst as it was written, with the same beats in the
+same order and ``stg_rd_last`` on the last beat. The block takes the packet's
+descriptor from the burst's last beat and ignores ``stg_rd_desc`` on the other
+beats. Bursts must not interleave, and cycles without a beat inside a burst are
 allowed. The bursts of one epoch, and of different epochs, may come back in any
-order, because each packet is placed by its release time. A packet that
-comes back after its release time is sent late and counted in ``LATE``.
+order, because each packet is placed by its release time. A packet that comes
+back after its release time is sent late and counted in ``LATE``.
+
 The block takes beats into two entries and writes each into a free cell.
-``stg_rd_ready`` falls once both entries are full. This happens while no usable
-bank has a free cell, and while a returned packet has not yet passed to the
-enqueue unit, since the next packet's last beat waits for it. A packet passes
-once its link entries are written and the descriptor headroom is at least 62,
-and at most one packet passes in two cycles. A one-cell packet passes about
-every five cycles, so a run of one-cell bursts holds ``stg_rd_ready`` low in
-most cycles. It is also low while ``CTRL`` bit 0 is 0.
+``stg_rd_ready`` falls in the cycle after both entries are full. This happens
+while no bank that the beat may use has a free cell, and while a returned
+packet has not yet passed to the enqueue unit, since the next packet's last
+beat waits for it. A packet passes once its link entries are written and the
+descriptor headroom is at least 62, and at most one packet passes in two
+cycles. A one-cell packet passes about every five cycles, so a run of one-cell
+bursts holds ``stg_rd_ready`` low in most cycles. It is also low from the cycle
+after ``CTRL`` bit 0 is cleared.
 
 APB
 ===
 
 The slave follows APB4 with wait states, byte strobes and error response. A
-write changes only the bytes whose ``apb_pstrb`` bit is set. Reads of ``ID``,
-``CTRL``, ``TIMING`` and ``STATUS`` are served in the APB domain with one wait
-state. Every other access, and every write, reaches the core through a
-handshake, and ``apb_pready`` stays low until the core has answered. While the core is in reset or its clock is switched, such
-an access waits until the core runs again, with no timeout. An access to an
-unmapped address completes with ``apb_pslverr`` and read data 0. A write to a
-read-only register changes nothing and completes without error.
+write to ``CTRL`` or ``TIMING`` changes only the bytes whose ``apb_pstrb`` bit
+is set. Reads of ``ID``, ``CTRL``, ``TIMING`` and ``STATUS``, writes to the
+read-only registers and every access to an unmapped address are served in the
+APB domain with one wait state. Every other access reaches the core through a
+handshake of two synchronizers each way, and ``apb_pready`` stays low until the
+core has answered. Such an access waits, with no timeout, while the core is in
+reset or its clock is stopped. After a reset of either domain the APB domain
+reloads its copy of the configuration through the same handshake, and accesses
+wait while it does.
+
+An access to an unmapped address completes with ``apb_pslverr`` and read data
+0. A write to a read-only register changes nothing and completes without
+error.
+
+Address bits 1:0 must be 0. An access with either bit set acts on the register
+at bits 11:2 as follows, which is an artifact of the decoder and not for use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access with bits 1:0 not 0
+     - Outcome
+   * - Read of ``ID``, ``CTRL``, ``TIMING`` or ``STATUS``
+     - Returns the register with ``apb_pslverr``
+   * - Write to ``CTRL`` or ``TIMING``
+     - Takes effect as at the aligned address, without error
+   * - Read of ``NOW``, ``FREE_CELLS``, ``FREE_DESC`` or ``DESC_ROOM``
+     - Returns the register without error
+   * - Any other access, counters included
+     - Completes with ``apb_pslverr`` and read data 0, and changes nothing
 
 Registers
 =========
@@ -552,38 +639,45 @@ Registers
      - RW
      - 0x0000_0001
      - [0] enable. 0 holds ``s_axis_tready`` and ``stg_rd_ready`` low from
-       the next beat. The egress, staging writes and requests go on.
+       the next cycle. The egress, staging writes and requests go on.
    * - 0x008
      - ``TIMING``
      - RW
      - 0x0000_0002
-     - [1:0] ``TICK_SHIFT``, [10:8] ``DUP_GAP`` in ticks (5 to 7 reserved).
-       A write while ``STATUS`` bit 0 is 0 completes with ``apb_pslverr`` and
-       changes nothing.
+     - [1:0] ``TICK_SHIFT``, [10:8] ``DUP_GAP`` in ticks. Values 5 to 7 of
+       ``DUP_GAP`` are reserved and are not checked, so never write them. A
+       write while ``STATUS`` bit 0 is 0 completes with ``apb_pslverr`` and
+       changes nothing, whatever its strobes.
    * - 0x00C
      - ``STATUS``
      - RO
-     -
-     - [0] idle (no packet on chip, in the enqueue or scheduler pipelines, or
-       outstanding in external memory), [1] ``rate_ack``, [2] rate switch in
-       progress, [3] core in reset, [4] reference-count sweep in progress.
-       While bit 3 is 1 the other bits are not valid.
+     - follows the core
+     - [0] idle, set when no cell is in use and no burst is outstanding in
+       external memory, [1] ``rate_ack``, [2] rate switch in progress, from
+       the start of a switch, and from the end of a core reset, until the
+       synchronized ``rate_peer`` equals ``rate_ack``, [3] core in reset, [4]
+       reference-count sweep in progress. While bit 3 is 1 the other bits are
+       not valid. Bits 0 to 2 and 4 pass two synchronizers and bit 0 trails
+       the cell count by a cycle. The outstanding bursts are counted modulo
+       2\ :sup:`16` (bursts written less packets returned).
    * - 0x010
      - ``NOW``
      - RO
-     - 0
-     - Time base, taken in some cycle of the access
+     - counts from 0
+     - Time base, taken in the core cycle that takes the access
    * - 0x014
      - ``FREE_CELLS``
      - RO
      - 1,024
-     - [10:0] free cells
+     - [10:0] free cells. A cell counts as used from its grant to a bank
+       until its free, and the count follows grants and frees two cycles
+       late.
    * - 0x018
      - ``FREE_DESC``
      - RO
      - 1,019
-     - [10:0] free descriptors (placeholders count as used; each of the five
-       far lists keeps one placeholder, so an idle block reads 1,019)
+     - [10:0] free descriptors. Placeholders count as used, and each of the
+       five far lists keeps one, so an idle block reads 1,019.
    * - 0x01C
      - ``DESC_ROOM``
      - RO
@@ -603,12 +697,13 @@ Registers
      - ``PKTS_IN``
      - RO, clear
      - 0
-     - Packets stored, dropped packets not counted
+     - Packets passed to the enqueue unit from the ingress, dropped and cut
+       packets not counted
    * - 0x024
      - ``PKTS_OUT``
      - RO, clear
      - 0
-     - Copies whose last beat was sent
+     - Copies whose last beat was accepted on the egress stream
    * - 0x028
      - ``DROP_COPY0``
      - RO, clear
@@ -618,17 +713,18 @@ Registers
      - ``DROP_DELAY``
      - RO, clear
      - 0
-     - Packets dropped for a delay of 2\ :sup:`30` cycles or more
+     - Packets dropped for a delay of 2\ :sup:`30` cycles or more, with a copy
+       count other than 0
    * - 0x030
      - ``DROP_OVERSIZE``
      - RO, clear
      - 0
-     - Packets dropped for more than 256 cells
+     - Packets cut for more than 256 cells
    * - 0x034
      - ``LATE``
      - RO, clear
      - 0
-     - Copies appended late
+     - Copies appended after their release time
    * - 0x038
      - ``FAR_OUT``
      - RO, clear
@@ -638,22 +734,25 @@ Registers
      - ``FAR_IN``
      - RO, clear
      - 0
-     - Bursts returned whose last beat was accepted
+     - Returned packets passed to the enqueue unit
    * - 0x040
      - ``CELLS_IN``
      - RO, clear
      - 0
-     - Cells written from the ingress stream
+     - Cells from the ingress stream granted a bank, so dropped beats are not
+       counted and the first 256 cells of a cut packet are
    * - 0x044
      - ``CELLS_OUT``
      - RO, clear
      - 0
-     - Beats sent on the egress stream
+     - Beats accepted on the egress stream
 
-The counters are 32 bits wide and wrap. A write of any value clears a counter.
-The counters, ``CTRL`` and ``TIMING`` live in the core, so a core reset clears
-the counters and an APB reset leaves all of them as they are. ``CTRL`` and
-``TIMING`` always read back the value in effect in the core.
+Offsets 0x048 to 0xFFC are unmapped. The counters are 32 bits wide and wrap. A
+write of any value, with any strobes, clears a counter. The counters, ``CTRL``
+and ``TIMING`` live in the core, so a core reset clears the counters and an APB
+reset leaves all of them as they are. ``CTRL`` and ``TIMING`` read back the
+value in effect in the core, and after a core reset alone the core takes them
+back from the APB domain.
 
 Where requests meet
 ===================
@@ -664,51 +763,85 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - Two copies in one slot
-     - Both are sent in the order of their appends, back to back. Copies of one
-       packet are appended in copy order. Between an ingress packet and a
-       returned packet that complete in the same cycle, the order is free.
+   * - An APB read of a counter and a counted event in one core cycle
+     - The read returns the count before the event, and the next read shows
+       it.
+   * - An APB clear of a counter and a counted event in one core cycle
+     - The event is counted after the clear, so the counter holds 1. No event
+       is lost or counted twice.
+   * - An APB read of ``NOW``, ``FREE_CELLS``, ``FREE_DESC`` or ``DESC_ROOM``
+       and a change of the value
+     - The read returns the value of the core cycle that takes it, with the
+       lags given under Registers.
+   * - An ingress packet, a returned packet and a diverted far packet ready
+       for the enqueue unit in one cycle
+     - The enqueue unit takes one packet at a time, the diverted packet first,
+       then the returned packet, then the ingress packet, and appends their
+       copies in that order.
+   * - Copies of several packets appended to one slot
+     - They are sent in the order of their appends, back to back. Copies of
+       one packet are appended in copy order. Seen from the ports, the cycle
+       in which a packet completes depends on bank contention, so the order of
+       copies of different packets in one slot is free.
    * - An append to a slot and the walk of that slot
      - The copy is never lost. It is sent in the same service of the slot,
        after the copies appended before it, and counted late if the packet's
        release time has passed.
+   * - Copies of one packet and the free of its cells
+     - The egress reads one copy at a time. The copy that finds C - 1 copies
+       sent is the last one and frees each cell as it reads it, after every
+       earlier copy has read that cell. Back-to-back copies of one packet take
+       the count through forwarding, so exactly one copy frees the chain.
    * - A free and an allocation of one cell
      - They cannot meet in one cycle. A cell can be allocated only after its
        free has been recorded, and never while it is in use.
    * - Frees from the egress and the staging-out engine in one cycle
      - They always name different cells, because a chain is either near or
        far. Both take effect in that cycle.
-   * - Ingress and staging-in writes in one cycle
-     - They go to different banks. When no bank is left for the staging-in
-       write, ``stg_rd_ready`` falls until one is.
+   * - Ingress and staging-in cell requests in one cycle
+     - The ingress is granted first, and the staging-in engine a different
+       bank. When no bank is left for the staging-in write, it waits, and
+       ``stg_rd_ready`` falls once both of its beat entries are full.
+   * - Ingress and staging-in writes into one bank
+     - Each writer has its own write register in the bank, written into the
+       macros in a cycle that no reader holds the bank. When both are full they
+       are written in turn, the ingress first after a core reset. No cell is
+       lost and nothing changes at the ports.
+   * - Egress and staging-out reads of one bank
+     - The egress reads first, and the staging-out read follows in a later
+       cycle.
    * - An ingress packet and a returned packet for the last descriptors
      - Both can take headroom in one cycle, because the staging-in engine hands
-       a packet over only with a headroom of 62, enough for both. While a
-       returned packet waits for headroom, no ingress packet is admitted, so
-       the returned packet goes first.
-   * - Egress and staging-out reads of one bank
-     - The egress reads first, and the staging-write beat follows in a later
-       cycle.
+       a packet over only with a headroom of 62, enough for both. From the
+       cycle after a returned packet starts to wait for headroom, no ingress
+       packet is admitted until it has been handed over, so the returned packet
+       goes first.
    * - A far burst and the request for its epoch
      - The request is raised only when no burst of that epoch is open, and no
        burst of the epoch is opened after it. Far packets of the epoch still
-       on chip go to the calendar instead.
+       on chip go to the enqueue unit instead.
    * - A returned packet and the service of its slot
      - The packet is appended like an ingress packet, and counted late if its
        release time has passed.
-   * - An APB write during a rate switch
-     - It waits until the core runs on the new clock and then takes effect.
-   * - An APB write during a core reset
-     - It waits until the core has left reset and reloaded its configuration,
-       and then takes effect.
+   * - A packet with a copy count of 0 and a delay of 2\ :sup:`30` or more
+     - Dropped and counted in ``DROP_COPY0`` only.
+   * - An APB access to the core during a rate switch
+     - It is served on whichever line clock the core runs, and waits only
+       while the core clock is stopped. A ``TIMING`` write is refused as at
+       any other time while ``STATUS`` bit 0 is 0.
+   * - An APB access to the core during a core reset
+     - It waits for the end of the reset. If the APB domain raised it before
+       it saw the core's reload request, the core takes it in the first cycle
+       after the reset, ahead of the reload. A ``CTRL`` write then takes
+       effect and the reload carries the written value. A ``TIMING`` write
+       completes with ``apb_pslverr`` and changes nothing, because the idle
+       flag is still clear in that cycle. A read returns the value after the
+       reset. An access raised after the reload request waits for the reload
+       and is then served as usual.
    * - An APB access during an APB reset
      - No access is served. An access in flight when the reset is asserted is
        abandoned, and a write that had reached the core may or may not take
        effect. The registers show the core's values after the reset.
-   * - A ``TIMING`` write while ``STATUS`` bit 0 is 0
-     - Completes with ``apb_pslverr`` and changes nothing.
-   * - A counter clear and a counted event in one cycle
-     - The order is free. The counter reads 0 or 1 afterwards.
    * - ``CTRL`` bit 0 cleared inside a packet
      - ``s_axis_tready`` falls between beats, and the rest of the packet is
        accepted once the bit is set again.
@@ -719,6 +852,10 @@ Where requests meet
      - Each ready and valid follows its own conditions once the ports reopen,
        so ``s_axis_tready`` and ``stg_rd_ready`` need not rise in the same
        cycle.
-   * - A change of ``rate_sel`` during a rate switch
-     - Not allowed. ``rate_sel`` must stay stable until ``rate_ack`` equals
-       it.
+   * - A change of ``rate_sel`` before ``rate_ack`` equals it
+     - ``rate_sel`` should stay stable until then (specification, Rate
+       switch). If it changes, the block grants the synchronized ``rate_sel``
+       of the cycle in which its ports have drained. A change back before
+       that closes and reopens the ports at the old rate with no change of
+       ``rate_ack``. A change after it starts another switch once the
+       partners have confirmed the first through ``rate_peer``.
