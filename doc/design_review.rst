@@ -2,17 +2,20 @@
 Tigress-PB design review
 ========================
 
-Each row is a fault that was shown in the plan of the block, by a concrete
-case worked through it, before design work began. The fix is part of the
-specification, and the last column names the testbench run, Murphi model, script
-or sign-off check that covers it. Rows R15 and R16 come from a second check of
-the revised plan. Rows R32 to R35 come from a check of the staging and
-descriptor limits, each case run as a directed testbench phase on the RTL of
-the first freeze (e82a413). The RTL revision frozen at adfb186 fixes R23, R30
-and R34 (specification, RTL freeze). Rows R37 to R43 come from a check of the
+Each row is a case, worked step by step through the plan or the design, that
+showed a fault or was thought to. Rows that begin with "Found" were found by the
+protocol models, the flow or sign-off during design work, and the others come
+from reviews. Rows R1 to R14 and M1 to M12 come from the review of the plan
+before design work began, and R15 and R16 from a second check of the revised
+plan. Rows R32 to R35 come from a check of the staging and descriptor limits,
+each case run as a directed testbench phase on the RTL of the first freeze
+(e82a413). The RTL revision frozen at adfb186 fixes R23, R30 and R34
+(specification, RTL freeze), and rows R37 to R43 come from a check of the
 descriptor headroom and the staging write channel of that revision, each case
-read against the RTL and run where it matters. Testbench runs are given by
-their names.
+read against the RTL and run where it matters. Each fix is part of the
+specification, and the last column names the testbench run, Murphi model,
+script or sign-off check that covers it. Testbench runs are given by their
+names.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +107,7 @@ their names.
        raised valids accepted, then valids low) and reopens them on the new
        clock. ``rate_ack`` gives the rate in effect.
      - Rate-switch script (20 switches under traffic, scoreboard at the
-       ports), and the ``rate_switch`` run
+       ports, run record R24), and the ``rate_switch`` run
    * - R9
      - With ``core_rst_n`` released through a core-domain synchronizer, a
        switch that resets with both gates closed never sees a core edge and
@@ -287,7 +290,8 @@ their names.
        The longer pipeline after the timing rounds reopened this as R23,
        whose headroom rule replaced the 62.
      - ``model/pipeline.m`` and its broken copy
-       ``tests/cases/model/pipeline_descriptor_room.patch``; ``limits`` run
+       ``tests/cases/model/pipeline_descriptor_room.patch``, and the
+       ``limits`` run
    * - R18
      - Found by the buffer model. A far packet counted as an open burst only
        from its first beat. The service epoch moves between the take and the
@@ -297,7 +301,8 @@ their names.
      - The burst counts as open from the cycle in which the staging-out engine
        takes the packet off its far list until its last beat is accepted.
      - ``model/buffer.m`` and its broken copy
-       ``tests/cases/model/buffer_burst_open_late.patch``; ``staging`` run
+       ``tests/cases/model/buffer_burst_open_late.patch``, and the
+       ``staging`` run
    * - M13
      - A far packet needs its release time, copy count, last-cell bytes, cell
        count, head and list pointer, 70 bits against a 64-bit descriptor.
@@ -316,9 +321,8 @@ their names.
        bank, and a link entry waits behind its cell's data. It adds about
        4,100 flops. The loop still misses by 185 to 445 ps after placement
        and is open.
-     - ``workload``, ``staging`` and ``rate_switch`` runs; placement timing in
-       runs/r04
-
+     - ``workload``, ``staging`` and ``rate_switch`` runs, and the placement
+       timing in run record R04
    * - R20
      - Found at the first clock tree. The insertion budget counts five levels
        below the trunk, but 21,000 registers behind 39 unit gates gave the tree
@@ -331,14 +335,14 @@ their names.
        the gated branches are as shallow as the free one (97 ps of skew, 650
        to 747 ps on the same trial). The tree is SLVT. Insertion is still far
        over 350 ps and is open.
-     - Skew and insertion script; runs/r07
+     - Skew and insertion script, and run record R07
    * - R21
      - Found by the drop check. The flow's grid analyzer does not converge on
-       this grid: with no load at all it reports 286 mV of drop, and 289 mV
+       this grid. With no load at all it reports 286 mV of drop, and 289 mV
        with the planned load.
      - Serious (for the check)
      - The drop is judged by the sign-off's ir check, which feeds the grid at
-       the bump plan's points; the project's own solver, which stood in while
+       the bump plan's points. The project's own solver, which stood in while
        the grid analyzer failed, is removed.
      - Sign-off ir check
    * - R22
@@ -348,7 +352,7 @@ their names.
      - Minor
      - Clock nets may use M4 to M7, and the trunk keeps its rule of double
        width and spacing.
-     - runs/r07
+     - Run record R07
    * - R23
      - Found by the pipeline model after the third timing round. Each copy
        now takes two descriptors at the enqueue's issue stage, and up to 19
@@ -375,8 +379,8 @@ their names.
        (specification, Descriptor headroom).
      - ``model/pipeline.m`` (815,611 states) and its broken copies
        ``tests/cases/model/pipeline_descriptor_room.patch``,
-       ``pipeline_promise_late.patch`` and ``pipeline_stage_in_room.patch``;
-       ``limits`` run (the ingress stalls with a headroom below 31, and
+       ``pipeline_promise_late.patch`` and ``pipeline_stage_in_room.patch``,
+       the ``limits`` run (the ingress stalls with a headroom below 31, and
        ``DESC_ROOM`` equals ``FREE_DESC``, 1,019, when idle), ``workload``
        run (1.0000 cells per cycle in and out) and ``descriptor_wait`` run
        (R34)
@@ -389,7 +393,7 @@ their names.
      - The flow's constraints clock the core and the APB registers with one
        scan_clk, and the clock tree hook balances the APB tree to the core's
        arrival under scan_clk with a buffer chain at the APB clock mux.
-     - runs/r09, runs/r10
+     - Run records R09 and R10
    * - R25
      - Found at R10's clock tree. Each unit gate's clones are made after
        placement repair, so the enable that drives up to 32 of them across a
@@ -399,7 +403,7 @@ their names.
      - Serious (for the flow)
      - The tree hook runs repair_design after the clones and the tree, and
        hold repair may not take setup slack.
-     - runs/r10
+     - Run record R10
    * - R26
      - Found at R10 and R11's trees. A macro clock pin hung on a leaf net
        arrived up to 200 ps after the net's buffers and slowed the registers
@@ -408,15 +412,15 @@ their names.
      - Moderate
      - Each macro has a clock buffer of its own, fed from the tree net whose
        arrival suits, corrected once by measurement.
-     - runs/r11; the skew and insertion script
+     - Run record R11, and the skew and insertion script
    * - R27
      - Found by a surviving mutant. The specification wrote the ingress
        register first when both write registers of a bank are full, while the
        RTL writes them in turn.
      - Minor
      - The specification states the alternation and its bound. No port check
-       can tell the two apart, so the mutant survives (runs/r03).
-     - runs/r03
+       can tell the two apart, so the mutant survives (run record R03).
+     - Run record R03
    * - R28
      - Found at R15's tree. A unit clock gate stands one to two tree levels
        ahead of its registers (about 155 ps at SS), and the enables that
@@ -434,7 +438,7 @@ their names.
        the port through a select on a registered read pointer, so
        stg_wr_ready reaches no gate enable (it missed by 93 ps at R18's
        tree).
-     - runs/r17, runs/r18; the bench
+     - Run records R17 and R18, and the bench
    * - R29
      - Found at R15's placement. The next slot's non-empty bit came from a
        256-way select of the calendar and reached the descriptor macros'
@@ -442,7 +446,7 @@ their names.
      - Major
      - The calendar keeps the bit in a register, loaded a cycle early from
        the slot that each move of the scheduler leads to.
-     - runs/r17; the bench
+     - Run record R17, and the bench
    * - R30
      - Found at R20's tree. The staging-out channel gate's enable still
        follows stg_wr_ready, and its clones, which lead the registers' mean
@@ -453,9 +457,9 @@ their names.
        through a registered copy of the head pointer, and the head entry
        never loads while it holds a burst, so the ports are unchanged on
        every beat and stg_wr_ready reaches only flop D pins.
-     - runs/r20 for the miss; the bench on the revised RTL (all runs pass,
-       far rate 0.7543 as before). The setup figure waits for the first full
-       pass built from adfb186.
+     - Run record R20 for the miss, and the bench on the revised RTL (all
+       runs pass, far rate 0.7543 as before). The setup figure waits for the
+       first full pass built from adfb186.
    * - R31
      - Found by sign-off's logic checks on R20's tree. The tree hook named
        each macro clock buffer and its output net alike (clock_macro_N),
@@ -463,7 +467,7 @@ their names.
      - Major
      - The routed-database change renames every net that shares a cell's
        name before the final netlist is written (18 nets).
-     - runs/r20; sign-off's structure, equiv and gatesim checks
+     - Run record R20, and sign-off's structure, equiv and gatesim checks
    * - R32
      - At ``TICK_SHIFT`` 2 and service epoch S, packet P of S+7 joins the
        later list behind packets of S+20. A slow controller leaves the later
@@ -488,20 +492,21 @@ their names.
        controller waits for returns to make room, since the switch closes
        ``stg_rd_ready`` and then waits for the raised write beat.
      - Serious (for the controller)
-     - A duty of the controller, stated in the interface (staging write and
-       request channels) and the integration notes: it accepts write beats
+     - A duty of the controller, stated in the interface (Staging write
+       channel, Staging request channel) and the integration notes (Staging
+       controller). It accepts write beats
        and requests without waiting for a request or for the read channel,
        which takes room for one beat per core cycle of the longest delay in
        use (2\ :sup:`30` beats, 64 GiB, at the delay limit). The bench's
        controller model reports every beat that it holds for room. With room
        for 192 beats the block stops at cycle 6,691 with the request of S+3
-       due and blocked and a burst of S+3 open on the write channel; with room
+       due and blocked and a burst of S+3 open on the write channel. With room
        for 160 the switch stays in its drain state with ``stg_wr_valid``
        high. A block that diverted an open burst with no accepted beat would
        need room for one burst of 256 beats only, but the frozen RTL has no
        such path.
-     - ``staging_stall`` run, second and third phases; ``+full_room=192`` and
-       ``+switch_room=160`` break the duty and fail
+     - ``staging_stall`` run, second and third phases, in which
+       ``+full_room=192`` and ``+switch_room=160`` break the duty and fail
    * - R34
      - At 100G and ``TICK_SHIFT`` 3, 68 one-cell packets of 15 copies and one
        of 3, all due in tick 190 of an epoch, arrive from its tick 0, and then
@@ -529,9 +534,10 @@ their names.
        later requests epoch 5,000 the controller returns the old bursts, which
        the block sends as live traffic.
      - Serious (for the chip)
-     - A duty of the chip and the controller: the controller's staging port
+     - A duty of the chip and the controller. The controller's staging port
        is reset with ``core_rst_n`` and drops every burst that it holds
-       (integration notes, Resets; the interface, staging request channel).
+       (integration notes, Staging controller, and the interface, Staging
+       request channel).
        The block can't tell an old burst from a new one, since both carry
        epochs and release times of the new time base. With
        ``+memory_keeps_bursts`` the controller model keeps three bursts of
@@ -539,9 +545,9 @@ their names.
        at cycle 2,450 and sends all six copies as new traffic.
      - ``core_reset`` run, first phase
    * - R36
-     - Found by the sign-off's ir check on R20: 4.17% on VDD and 6.61% on VSS,
-       against 3%, at the calendar and reference-count macros on the south
-       edge. Each narrow macro was crossed by one pair of M5 straps, so its
+     - Found by the sign-off's ir check on R20, with 4.17% on VDD and 6.61%
+       on VSS against 3%, at the calendar and reference-count macros on the
+       south edge. Each narrow macro was crossed by one pair of M5 straps, so its
        current ran along its thin M4 pins, and VSS had 48 feed points where
        VDD had 80.
      - Serious
@@ -568,9 +574,9 @@ their names.
        staging-out engine reads after it, so it is charged to that packet,
        whose promise is held until it enters a burst entry. The specification
        now states the rule and the send-out cycle (Descriptor headroom).
-     - ``staging_stall`` run, fourth phase: the write channel is held for
-       twelve epochs and the lists merge at ten epoch changes. ``FREE_DESC``
-       reads 1,017 and ``DESC_ROOM`` 1,016 with one far packet parked, and
+     - ``staging_stall`` run, fourth phase, in which the write channel is
+       held for twelve epochs and the lists merge at ten epoch changes.
+       ``FREE_DESC`` reads 1,017 and ``DESC_ROOM`` 1,016 with one far packet parked, and
        ``DESC_ROOM`` never exceeds ``FREE_DESC`` (at least 3 below it).
    * - R38
      - One-cell far packets at 0.56 packets per cycle, the rate of 64-byte
@@ -586,12 +592,12 @@ their names.
      - Serious, open
      - None yet. The block accepts 0.124 packets per cycle, stages none in
        the measured window, and 1,711 of 1,900 packets leave late. A fix
-       needs a decision on the far lists: with two chained words per packet
+       needs a decision on the far lists. With two chained words per packet
        the pop can't pass 0.25 packets per cycle even when pipelined, so line
        rate needs another far-list format, or else a rule that holds the
        ingress to the rate the lists sustain. The specification states the
        limit (Far rate).
-     - ``far_short`` run, which fails and stays out of the CI runs; with
+     - ``far_short`` run, which fails and stays out of the CI runs. With
        ``+far_gap=88`` (0.12 packets per cycle offered) it passes
    * - R39
      - The staging-in test read as a flag loaded from the count of the cycle
@@ -612,7 +618,7 @@ their names.
      - Minor
      - The table and the Descriptor headroom section give 763 and 49 with the
        derivation.
-     - Figures of the specification; the ``descriptor_wait`` run covers the
+     - Figures of the specification, and the ``descriptor_wait`` run covers the
        hold at the ingress
    * - R41
      - A checker written from the interface could not explain an
