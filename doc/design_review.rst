@@ -547,9 +547,9 @@ names.
    * - R36
      - Found by the sign-off's ir check on R20, with 4.17% on VDD and 6.61%
        on VSS against 3%, at the calendar and reference-count macros on the
-       south edge. Each narrow macro was crossed by one pair of M5 straps, so its
-       current ran along its thin M4 pins, and VSS had 48 feed points where
-       VDD had 80.
+       south edge. Each narrow macro was crossed by one pair of M5 straps,
+       so its current ran along its thin M4 pins, and VSS had 48 feed points
+       where VDD had 80.
      - Serious
      - Narrow macros get an M5 strap of each net every 1.024 um, the M8 and M9
        straps are 2 um wide, and the VSS pads sit three lane periods from the
@@ -576,8 +576,9 @@ names.
        now states the rule and the send-out cycle (Descriptor headroom).
      - ``staging_stall`` run, fourth phase, in which the write channel is
        held for twelve epochs and the lists merge at ten epoch changes.
-       ``FREE_DESC`` reads 1,017 and ``DESC_ROOM`` 1,016 with one far packet parked, and
-       ``DESC_ROOM`` never exceeds ``FREE_DESC`` (at least 3 below it).
+       ``FREE_DESC`` reads 1,017 and ``DESC_ROOM`` 1,016 with one far packet
+       parked, and ``DESC_ROOM`` never exceeds ``FREE_DESC`` (at least 3
+       below it).
    * - R38
      - One-cell far packets at 0.56 packets per cycle, the rate of 64-byte
        frames at 400G, at ``TICK_SHIFT`` 2 with delays of 1,100 to 1,200
