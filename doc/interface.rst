@@ -658,8 +658,8 @@ Registers
        synchronized ``rate_peer`` equals ``rate_ack``, [3] core in reset, [4]
        reference-count sweep in progress. While bit 3 is 1 the other bits are
        not valid. Bits 0 to 2 and 4 pass a two-stage synchronizer, and bit 0
-       trails the cell count by a cycle. The outstanding bursts are counted modulo
-       2\ :sup:`16` (bursts written less packets returned).
+       trails the cell count by a cycle. The outstanding bursts are counted
+       modulo 2\ :sup:`16` (bursts written less packets returned).
    * - 0x010
      - ``NOW``
      - RO
