@@ -231,8 +231,8 @@ the block, and must be free of glitches.
      - Not valid
      - The running rate, before any port opens
    * - APB
-     - ``ID`` and ``STATUS`` answer, with ``STATUS`` bit 3 set. Every other
-       access waits.
+     - Reads of ``ID``, ``CTRL``, ``TIMING`` and ``STATUS`` answer, with
+       ``STATUS`` bit 3 set. Every other access waits.
      - Counters read 0. ``CTRL`` and ``TIMING`` are reloaded from the APB
        domain.
 
