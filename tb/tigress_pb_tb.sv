@@ -998,22 +998,98 @@ module tigress_pb_tb;
   endtask
 
   // Start a write in core reset and check that it ends only after the reset
-  task automatic write_across_reset();
+  // The block is idle after a core reset, so a TIMING write raised in the reset takes effect
+  // like a CTRL write. The bench takes the new TIMING when the write ends, before the ports open.
+  task automatic write_across_reset(input logic [11:0] address, input logic [31:0] data,
+                                    input string name);
     reset_write_busy = 1;
     fork
       begin
         logic error;
-        apb.write(ADDR_CTRL, 32'h1, 4'hF, error);
+        apb.write(address, data, 4'hF, error);
         reset_write_busy = 0;
         if (!core_rst_n || error) begin
-          fail($sformatf("CTRL write started in core reset ended with core_rst_n %b, pslverr %b",
-                         core_rst_n, error));
+          fail($sformatf("%s write started in core reset ended with core_rst_n %b, pslverr %b",
+                         name, core_rst_n, error));
         end else begin
-          $display("[%0d] CTRL write started in core reset ended after it, %0d wait states",
-                   current_now, apb.last_wait);
+          $display("[%0d] %s write started in core reset ended after it, %0d wait states",
+                   current_now, name, apb.last_wait);
+          if (address == ADDR_TIMING) begin
+            tick_shift = int'(data[1:0]);
+            dup_gap = int'(data[10:8]);
+          end
         end
       end
     join_none
+  endtask
+
+  // Stage 2^16 one-cell packets and hold them out, then reset the core
+  // Once all are written the block holds no cell, and the outstanding bursts alone keep it
+  // from idle. The packets are released 10^6 cycles later, so none comes back in the phase,
+  // and the reset drops them.
+  task automatic outstanding_past_16_bits();
+    localparam int BURSTS = 65536;
+    longint bursts_start;
+    longint release_time;
+    logic [31:0] timing;
+    logic [31:0] status;
+    logic [31:0] free_cells;
+    logic error;
+    tpb_packet item;
+    longint report_at;
+    int closed;
+
+    wait_idle();
+    read_register(ADDR_TIMING, timing);
+    bursts_start = memory.bursts_out;
+    release_time = current_now + 1000000;
+    $display("[%0d] core_reset: %0d far packets of one cell, released at %0d", current_now, BURSTS,
+             release_time);
+    for (int i = 0; i < BURSTS; i++) begin
+      item = packet(1, 64, 1, RELEASE_ABSOLUTE, release_time);
+      item.untracked = 1;
+      send(item);
+    end
+
+    // Wait for the last burst and the free of its cell
+    report_at = 8192;
+    while (memory.bursts_out - bursts_start < BURSTS && current_now < release_time - 200000) begin
+      cycles(256);
+      if (memory.bursts_out - bursts_start >= report_at) begin
+        $display("[%0d] core_reset: %0d bursts written", current_now, memory.bursts_out - bursts_start);
+        report_at += 8192;
+      end
+    end
+    cycles(32);
+    $display("[%0d] core_reset: %0d bursts written, controller holds %0d", current_now,
+             memory.bursts_out - bursts_start, memory.stored_count());
+    if (memory.stored_count() != BURSTS) begin
+      fail($sformatf("controller holds %0d bursts, expected %0d", memory.stored_count(), BURSTS));
+    end
+    read_register(ADDR_FREE_CELLS, free_cells);
+    if (free_cells != 1024) begin
+      fail($sformatf("FREE_CELLS %0d with every packet staged", free_cells));
+    end
+
+    // Expect the block busy and a TIMING write refused
+    read_register(ADDR_STATUS, status);
+    if (status[0]) begin
+      fail($sformatf("STATUS %h shows idle with %0d bursts outstanding", status, BURSTS));
+    end
+    apb.write(ADDR_TIMING, timing ^ 32'h1, 4'hF, error);
+    if (!error) begin
+      fail($sformatf("TIMING write with %0d bursts outstanding gave no pslverr", BURSTS));
+    end
+    expect_register(ADDR_TIMING, timing, '1, "TIMING after a write refused for outstanding bursts");
+
+    // Drop the bursts with a core reset
+    enter_core_reset();
+    cycles(20);
+    source.queue.delete();
+    leave_core_reset(closed);
+    wait_idle();
+    $display("[%0d] core_reset: idle again after the reset, controller holds %0d bursts", current_now,
+             memory.stored_count());
   endtask
 
   // Core reset alone, in mid-traffic, at each rate and inside a switch
@@ -1035,7 +1111,7 @@ module tigress_pb_tb;
     #(25ns);
     hi_running = 1;
     check_in_reset();
-    write_across_reset();
+    write_across_reset(ADDR_CTRL, 32'h1, "CTRL");
     source.queue.delete();
     send(packet(3, 40, 2, RELEASE_DELAY, 90));
     queue_traffic(900, 10, 3, 60, 200, 500, 700);
@@ -1049,16 +1125,21 @@ module tigress_pb_tb;
     switch_rate(0);
     cycles(300);
     wait_mid_packet();
+
+    // Raise a TIMING write as the reset begins, before the APB domain can see the reload request
+    write_across_reset(ADDR_TIMING, 32'h201, "TIMING");
+    wait (apb_psel);
     enter_core_reset();
     cycles(30);
-    check_in_reset();
     source.queue.delete();
     send(packet(1, 9, 3, RELEASE_DELAY, 70));
     queue_traffic(700, 10, 3, 60, 200, 500, 700);
     leave_core_reset(closed);
+    wait (!reset_write_busy);
     if (rate_ack !== 0) begin
       fail("rate_ack left 100G across a core reset with rate_sel at 100G");
     end
+    expect_register(ADDR_TIMING, 32'h201, '1, "TIMING after a write across the reset");
     cycles(500);
 
     // Reset inside a switch back to 400G
@@ -1070,6 +1151,7 @@ module tigress_pb_tb;
     cycles(4);
     enter_core_reset();
     cycles(40);
+    check_in_reset();
     source.queue.delete();
     send(packet(2, 64, 1, RELEASE_DELAY, 80));
     queue_traffic(700, 10, 3, 60, 200, 500, 700);
@@ -1079,6 +1161,7 @@ module tigress_pb_tb;
     wait_now(current_now + 800);
     drain();
     stale_counts();
+    outstanding_past_16_bits();
   endtask
 
   // Hold all but 64 cells, then cycle copies of one-cell packets through the rest
@@ -2010,7 +2093,7 @@ module tigress_pb_tb;
     int cells_in;
     int copies_out;
     int cells_out;
-    logic [11:0] unmapped[4] = '{12'h04C, 12'h048, 12'h100, 12'hFFC};
+    logic [11:0] unmapped[5] = '{12'h04C, 12'h048, 12'h04B, 12'h100, 12'hFFE};
 
     // Read the reset values, the local registers with one wait state
     $display("[%0d] apb: reset values", current_now);
@@ -2074,6 +2157,22 @@ module tigress_pb_tb;
     expect_register(ADDR_ID, 32'h5450_0100, '1, "ID after a write");
     write_register(ADDR_STATUS, 32'h0);
     expect_register(ADDR_STATUS, 32'h3, 32'h1F, "STATUS after a write");
+
+    // Ignore address bits 1:0 on every register
+    $display("[%0d] apb: address bits 1:0 ignored", current_now);
+    expect_register(ADDR_ID | 12'h3, 32'h5450_0100, '1, "ID at offset 3");
+    expect_register(ADDR_STATUS | 12'h1, 32'h3, 32'h1F, "STATUS at offset 1");
+    write_register(ADDR_CTRL | 12'h2, 32'h0);
+    expect_register(ADDR_CTRL | 12'h1, 32'h0, '1, "CTRL at offset 1 after a write at offset 2");
+    write_register(ADDR_CTRL | 12'h3, 32'h1);
+    expect_register(ADDR_CTRL, 32'h1, '1, "CTRL after a write at offset 3");
+    write_register(ADDR_TIMING | 12'h1, 32'h103);
+    expect_register(ADDR_TIMING | 12'h2, 32'h103, '1, "TIMING at offset 2 after a write at offset 1");
+    write_register(ADDR_TIMING | 12'h3, 32'h2);
+    expect_register(ADDR_TIMING, 32'h2, '1, "TIMING after a write at offset 3");
+    expect_register(ADDR_FREE_CELLS | 12'h2, 32'd1024, '1, "FREE_CELLS at offset 2");
+    read_register(ADDR_PKTS_IN, data);
+    expect_register(ADDR_PKTS_IN | 12'h1, data, '1, "PKTS_IN at offset 1");
 
     // Clear CTRL.enable inside a packet
     $display("[%0d] apb: enable cleared inside a packet", current_now);
@@ -2147,6 +2246,9 @@ module tigress_pb_tb;
     expect_register(ADDR_LATE, 0, '1, "LATE");
     write_register(ADDR_PKTS_OUT, 32'h1234);
     expect_register(ADDR_PKTS_OUT, 0, '1, "PKTS_OUT after a write");
+    write_register(ADDR_CELLS_OUT | 12'h2, 32'h0);
+    expect_register(ADDR_CELLS_OUT, 0, '1, "CELLS_OUT after a write at offset 2");
+    expect_register(ADDR_CELLS_IN | 12'h3, cells_in, '1, "CELLS_IN at offset 3");
 
     // Count drops and late copies
     for (logic [11:0] address = ADDR_PKTS_IN; address <= ADDR_CELLS_OUT; address += 4) begin
@@ -2237,7 +2339,7 @@ module tigress_pb_tb;
       "release": watchdog_ns = 30000;
       "copies": watchdog_ns = 30000;
       "staging": watchdog_ns = 40000;
-      "core_reset": watchdog_ns = 30000;
+      "core_reset": watchdog_ns = 600000;
       "apb_reset": watchdog_ns = 20000;
       "rate_switch": watchdog_ns = 40000;
       "limits": watchdog_ns = 60000;

@@ -90,7 +90,7 @@ module tpb_apb_master
     logic [31:0] unused;
 
     // Mark the write while it lasts, because the core applies it before pready returns
-    timing_write_busy = address == 12'h008;
+    timing_write_busy = address[11:2] == 10'h002;
     access(1, address, data, strobe, unused, error);
     if (timing_write_busy) begin
       timing_writes++;

@@ -58,6 +58,7 @@ package tpb_bench_pkg;
     int tick_offset;
     logic [63:0] last_keep;
     int idle_before;
+    bit untracked;
     bit maybe_far;
     bit surely_far;
 

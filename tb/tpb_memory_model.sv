@@ -343,7 +343,10 @@ module tpb_memory_model
     end
     reset_seen = 0;
 
-    most_held = (beats_held() > most_held) ? beats_held() : most_held;
+    // Track the room in use only where it is limited, because the count walks every stored burst
+    if (room_beats > 0) begin
+      most_held = (beats_held() > most_held) ? beats_held() : most_held;
+    end
 
     // Report a beat held for room, then every thousand cycles that it waits
     if (room_refused && stg_wr_valid) begin

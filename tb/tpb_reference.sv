@@ -62,6 +62,12 @@ package tpb_reference_pkg;
       packet.started = 1;
       packet.start_now = now;
       delay = int'(packet.release_time - 32'(now));
+
+      // Leave a packet that a later core reset voids to the controller model's checks
+      // Tens of thousands of pending copies would slow every cycle of the reference.
+      if (packet.untracked) begin
+        return;
+      end
       if (trace) begin
         $display("trace %0d: packet %0d starts, %0d cells, %0d copies, release %0d", now, packet.id,
                  packet.cells, packet.copies, packet.release_time);
