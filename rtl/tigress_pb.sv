@@ -302,7 +302,7 @@ module tigress_pb
   logic [1:0] burst_open;
   logic [1:0][EPOCH_BITS-1:0] burst_epoch;
   logic far_returned;
-  logic [15:0] far_outstanding;
+  logic [FAR_COUNT_BITS-1:0] far_outstanding;
   stage_desc_t stg_wr_desc_fields;
   logic stg_rq_valid_core;
   logic stg_rd_ready_core;

@@ -21,7 +21,7 @@ module tpb_apb_regs (
   input  logic [10:0] cells_used,
   input  logic [10:0] desc_free,
   input  logic [10:0] desc_headroom,
-  input  logic [15:0] far_outstanding,
+  input  logic [tpb_pkg::FAR_COUNT_BITS-1:0] far_outstanding,
   input  logic        rate_ack,
   input  logic        switching,
   input  logic        sweep_busy,
@@ -402,7 +402,7 @@ module tpb_apb_regs (
       idle <= 1'b0;
       status_core <= 4'd0;
     end else begin
-      idle <= cells_used == 11'd0 && far_outstanding == 16'd0;
+      idle <= cells_used == 11'd0 && far_outstanding == '0;
       status_core <= {sweep_busy, switching, rate_ack, idle};
     end
   end

@@ -34,6 +34,11 @@ package tpb_pkg;
   localparam int MAX_DELAY_BITS = 30;
   localparam int FAR_LISTS = 5;
 
+  // Count of bursts held in external memory
+  // The write channel takes at most one burst a cycle, and a burst is back before its
+  // release, less than 2^30 cycles after its packet arrived, so fewer than 2^30 are out.
+  localparam int FAR_COUNT_BITS = MAX_DELAY_BITS;
+
   // Reset values of the configuration
   localparam logic [1:0] TICK_SHIFT_RESET = 2'd2;
   localparam logic [2:0] DUP_GAP_RESET = 3'd0;

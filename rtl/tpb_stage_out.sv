@@ -67,7 +67,7 @@ module tpb_stage_out
   input  logic request_raised,
   input  logic far_returned,
   output logic stage_busy,
-  output logic [15:0] far_outstanding,
+  output logic [FAR_COUNT_BITS-1:0] far_outstanding,
   output logic ev_far_out
 );
 
@@ -215,7 +215,7 @@ module tpb_stage_out
 
   logic so_free_valid_q;
   cell_t so_free_cell_q;
-  logic [15:0] far_outstanding_q;
+  logic [FAR_COUNT_BITS-1:0] far_outstanding_q;
   logic ev_far_out_q;
 
   logic pop_done_q;
@@ -745,7 +745,7 @@ module tpb_stage_out
       so_free_valid_q <= beat_accepted;
       ev_far_out_q <= burst_end;
       burst_end_q <= burst_end;
-      far_outstanding_q <= far_outstanding_q + 16'(burst_end_q) - 16'(far_returned);
+      far_outstanding_q <= far_outstanding_q + FAR_COUNT_BITS'(burst_end_q) - FAR_COUNT_BITS'(far_returned);
     end
   end
 
