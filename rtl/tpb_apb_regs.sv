@@ -397,9 +397,11 @@ module tpb_apb_regs (
   assign need_config = !config_loaded;
 
   // Register the status for the bus side
+  // A core reset leaves nothing on chip or outstanding, so the block starts idle. A TIMING
+  // write that waited through the reset can be taken in its first cycle, and then takes effect.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      idle <= 1'b0;
+      idle <= 1'b1;
       status_core <= 4'd0;
     end else begin
       idle <= cells_used == 11'd0 && far_outstanding == '0;
