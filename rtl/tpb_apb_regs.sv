@@ -7,7 +7,10 @@ module tpb_apb_regs (
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
+  // Address bits 1:0 are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] apb_paddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] apb_pwdata,
   input  logic [3:0]  apb_pstrb,
   output logic [31:0] apb_prdata,
@@ -90,7 +93,6 @@ module tpb_apb_regs (
 
   logic [9:0]  word;
   logic        access;
-  logic        aligned;
   logic        mapped;
   logic        local_access;
   logic [31:0] local_data;
@@ -157,8 +159,7 @@ module tpb_apb_regs (
   // Decode the bus access
   assign word = apb_paddr[11:2];
   assign access = apb_psel && apb_penable && !apb_pready;
-  assign aligned = apb_paddr[1:0] == 2'd0;
-  assign mapped = aligned && (word <= ADDR_DESC_ROOM || (word >= ADDR_COUNTER_FIRST && word <= ADDR_COUNTER_LAST));
+  assign mapped = word <= ADDR_DESC_ROOM || (word >= ADDR_COUNTER_FIRST && word <= ADDR_COUNTER_LAST);
   assign ctrl_value = {31'd0, apb_enable};
   assign timing_value = {21'd0, apb_dup_gap, 6'd0, apb_tick_shift};
   assign write_mask = {{8{apb_pstrb[3]}}, {8{apb_pstrb[2]}}, {8{apb_pstrb[1]}}, {8{apb_pstrb[0]}}};
