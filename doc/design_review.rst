@@ -12,7 +12,9 @@ each case run as a directed testbench phase on the RTL of the first freeze
 (e82a413). The RTL revision frozen at adfb186 fixes R23, R30 and R34
 (specification, RTL freeze), and rows R37 to R43 come from a check of the
 descriptor headroom and the staging write channel of that revision, each case
-read against the RTL and run where it matters. Each fix is part of the
+read against the RTL and run where it matters. Rows R44 to R46 come from a
+reading of the register block against the interface and the specification,
+and each case is a bench check that failed on adfb186. Each fix is part of the
 specification, and the last column names the testbench run, Murphi model,
 script or sign-off check that covers it. Testbench runs are given by their
 names.
@@ -221,7 +223,7 @@ names.
      - The block is idle only with no far packet outstanding, and a
        ``TIMING`` write is refused otherwise.
      - ``tick_shift`` run with a ``TIMING`` write while a far packet is
-       outstanding
+       outstanding, and the ``core_reset`` run with 65,536 (R44)
    * - M5
      - Near a distance of 2\ :sup:`31` cycles, the 26-bit epoch difference
        and the 32-bit time difference disagree.
@@ -657,3 +659,44 @@ names.
        free.
      - ``model/pipeline.m`` leaves the search delay out (specification,
        Protocol models)
+   * - R44
+     - One-cell far packets with a delay of 1 ms at 400G (1,062,500 cycles)
+       leave about 149,000 bursts outstanding, at the one burst per 7.1
+       cycles that the staging-out engine reaches. The count of outstanding
+       bursts had 16 bits, so at 65,536 bursts with no cell in use
+       ``STATUS`` bit 0 read 1 and a ``TIMING`` write was taken, the hazard
+       of M4. The bench stages 65,536 one-cell packets in 466,000 cycles
+       and reads ``STATUS`` 0x3.
+     - Serious
+     - The count has 30 bits. The write channel carries at most one burst
+       per cycle and each burst is back within 2\ :sup:`30` cycles of its
+       packet's first beat, so fewer than 2\ :sup:`30` are outstanding
+       (specification, Near horizon and TICK_SHIFT).
+     - ``core_reset`` run, last phase, which holds 65,536 bursts out with no
+       cell in use and expects ``STATUS`` bit 0 at 0 and a refused
+       ``TIMING`` write
+   * - R45
+     - A ``TIMING`` write raised as a core reset begins, before the APB
+       domain sees the core's reload request, is taken by the core in its
+       first cycle after the reset, while the idle flag still holds its
+       reset value of 0. It completed with ``apb_pslverr`` and changed
+       nothing, while a ``CTRL`` write in the same place took effect, and
+       the block holds nothing after a core reset.
+     - Minor
+     - The idle flag resets to 1, so the write takes effect and the reload
+       carries it. The specification (Core reset alone) and the interface
+       state the outcome.
+     - ``core_reset`` run, reset at 100G, which raises a ``TIMING`` write
+       with the reset and expects it to take effect
+   * - R46
+     - The interface first gave address bits 1:0 as ignored, but the decoder
+       required them to be 0 for some registers and not for others. A read
+       of ``ID`` at 0x003 returned the register with ``apb_pslverr``, a write
+       to ``CTRL`` at 0x006 took effect without error, and a read of
+       ``PKTS_IN`` at 0x021 was refused.
+     - Minor
+     - The decoder uses bits 11:2 alone, so every access ignores bits 1:0,
+       as the interface states again.
+     - ``apb`` run, which reads ``ID``, ``STATUS``, ``FREE_CELLS`` and two
+       counters, writes ``CTRL``, ``TIMING`` and a counter clear at offsets
+       1 to 3, and expects ``apb_pslverr`` at an unmapped word at offset 3

@@ -234,7 +234,8 @@ the block, and must be free of glitches.
      - Reads of ``ID``, ``CTRL``, ``TIMING`` and ``STATUS`` answer, with
        ``STATUS`` bit 3 set. Every other access waits.
      - Counters read 0. ``CTRL`` and ``TIMING`` are reloaded from the APB
-       domain.
+       domain. A write that waited through the reset takes effect, a
+       ``TIMING`` write included, because the block is idle.
 
 The ingress partner must start again at a packet boundary with release times
 from the new ``s_axis_time``, and the egress partner must drop a copy that

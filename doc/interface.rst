@@ -287,7 +287,7 @@ first ``apb_pclk`` edge of the APB reset.
      - ``apb_pclk``
      - 40%
      -
-     - Byte address
+     - Byte address, bits 1:0 ignored
    * - ``apb_pwdata``
      - 32
      - in
@@ -599,23 +599,10 @@ An access to an unmapped address completes with ``apb_pslverr`` and read data
 0. A write to a read-only register changes nothing and completes without
 error.
 
-Address bits 1:0 must be 0. An access with either bit set acts on the register
-at bits 11:2 as follows, which is an artifact of the decoder and not for use.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Access with bits 1:0 not 0
-     - Outcome
-   * - Read of ``ID``, ``CTRL``, ``TIMING`` or ``STATUS``
-     - Returns the register with ``apb_pslverr``
-   * - Write to ``CTRL`` or ``TIMING``
-     - Takes effect as at the aligned address, without error
-   * - Read of ``NOW``, ``FREE_CELLS``, ``FREE_DESC`` or ``DESC_ROOM``
-     - Returns the register without error
-   * - Any other access, counters included
-     - Completes with ``apb_pslverr`` and read data 0, and changes nothing
+The block decodes the register from bits 11:2 of ``apb_paddr`` and ignores
+bits 1:0. An access to any byte address of a register's word acts on that
+register as at its aligned address, and only ``apb_pstrb`` selects the
+bytes that a write changes.
 
 Registers
 =========
@@ -658,8 +645,9 @@ Registers
        synchronized ``rate_peer`` equals ``rate_ack``, [3] core in reset, [4]
        reference-count sweep in progress. While bit 3 is 1 the other bits are
        not valid. Bits 0 to 2 and 4 pass a two-stage synchronizer, and bit 0
-       trails the cell count by a cycle. The outstanding bursts are counted
-       modulo 2\ :sup:`16` (bursts written less packets returned).
+       trails the cell count by a cycle. The outstanding bursts (bursts
+       written less packets returned) are counted in 30 bits, which do not
+       wrap (specification, Near horizon and TICK_SHIFT).
    * - 0x010
      - ``NOW``
      - RO
@@ -832,12 +820,11 @@ Where requests meet
    * - An APB access to the core during a core reset
      - It waits for the end of the reset. If the APB domain raised it before
        it saw the core's reload request, the core takes it in the first cycle
-       after the reset, ahead of the reload. A ``CTRL`` write then takes
-       effect and the reload carries the written value. A ``TIMING`` write
-       completes with ``apb_pslverr`` and changes nothing, because the idle
-       flag is still clear in that cycle. A read returns the value after the
-       reset. An access raised after the reload request waits for the reload
-       and is then served as usual.
+       after the reset, ahead of the reload. A ``CTRL`` or ``TIMING`` write
+       then takes effect, because the block is idle after a core reset, and
+       the reload carries the written value. A read returns the value after
+       the reset. An access raised after the reload request waits for the
+       reload and is then served as usual.
    * - An APB access during an APB reset
      - No access is served. An access in flight when the reset is asserted is
        abandoned, and a write that had reached the core may or may not take

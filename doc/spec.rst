@@ -574,6 +574,22 @@ descriptors. The reset value of ``TICK_SHIFT`` is 2. ``TICK_SHIFT`` and
 ``DUP_GAP`` can be written only while the block is idle, with no packet on chip
 and none outstanding in external memory.
 
+The block is idle when no cell is in use and the count of outstanding bursts
+is 0. The count adds each burst whose last beat the controller accepts and
+subtracts each returned packet that is passed to the enqueue unit. It has 30
+bits and never wraps. The write channel carries at most one burst per cycle,
+and a burst comes back before its release, which is less than 2\ :sup:`30`
+cycles after its packet's first beat. So fewer than 2\ :sup:`30` bursts are
+outstanding at once. The staging-out engine starts a burst at most every seven
+cycles, which keeps the count below 2\ :sup:`28`, but the bound of the channel
+still holds if the far lists are made faster (design review R38). Only a
+controller that returns bursts after their release and holds 2\ :sup:`30` of
+them at once could wrap the count.
+
+A core reset leaves no cell in use and no burst outstanding, so the block is
+idle from the first cycle after the reset. A ``TIMING`` write that waited
+through the reset takes effect (see `Core reset alone`_).
+
 Far rate
 --------
 
@@ -761,10 +777,11 @@ Core reset alone
      - Not affected
      - Not affected
    * - APB
-     - ``STATUS`` and ``ID`` answer at once, with ``STATUS`` bit 3 set. Every
-       other access waits.
+     - Reads of ``ID``, ``CTRL``, ``TIMING`` and ``STATUS`` answer at once,
+       with ``STATUS`` bit 3 set. Every other access waits.
      - Counters read 0. The core reloads its configuration from the APB
-       registers.
+       registers. An access that waited is served, and a ``CTRL`` or
+       ``TIMING`` write takes effect, because the block is idle.
 
 APB reset alone
 ---------------
@@ -1176,11 +1193,11 @@ The models settled these rules, which the sections above state:
 RTL freeze
 ==========
 
-The RTL is frozen at commit adfb186, which merges two changes into the first
-freeze at e82a413 (the staging-out ring of design review R28 on top of the
-registered next-slot bit of R29). The first full pass to GDS (run R20 in
-``runs/``) is built from e82a413, and the next pass is built from adfb186. From
-the freeze on, a change to ``rtl/`` needs a reason from a report, a review row
+The RTL is frozen at commit 72bbf7d. It holds the first freeze at e82a413, the
+two changes merged at adfb186 (the staging-out ring of design review R28 on top
+of the registered next-slot bit of R29), and three fixes of the register block
+(R44 to R46). The first full pass to GDS (run R20 in ``runs/``) is built from
+e82a413, and the next pass is built from 72bbf7d. From the freeze on, a change to ``rtl/`` needs a reason from a report, a review row
 or a failing test, and its commit message names that reason. The bench,
 coverage and mutants in CI keep running on every commit.
 
@@ -1208,16 +1225,35 @@ coverage and mutants in CI keep running on every commit.
        (572 would be needed). In the ``descriptor_wait`` run a packet
        accepted 338 cycles before its release waited behind an issue stage
        with no descriptors and left 1,347 cycles late.
+   * - b76bc49
+     - The count of outstanding bursts in the staging-out engine has 30 bits
+       instead of 16 (`Near horizon and TICK_SHIFT`_).
+     - Design review R44. The 16-bit count wrapped at 65,536 bursts, and with
+       no cell in use ``STATUS`` bit 0 then read 1 and a ``TIMING`` write
+       was taken with every burst outstanding.
+   * - 2f2e361
+     - The core's idle flag resets to 1 instead of 0.
+     - Design review R45. A ``TIMING`` write raised as a core reset began was
+       taken in the first cycle after the reset, while the flag still held
+       its reset value, and completed with ``apb_pslverr``. A ``CTRL`` write
+       in the same place took effect.
+   * - 72bbf7d
+     - The APB decoder uses address bits 11:2 alone and ignores bits 1:0 on
+       every access.
+     - Design review R46. With bits 1:0 not 0, reads of ``ID``, ``CTRL``,
+       ``TIMING`` and ``STATUS`` returned data with ``apb_pslverr``, writes to
+       ``CTRL`` and ``TIMING`` took effect, reads of ``NOW`` and the free
+       counts succeeded and counter accesses were refused.
 
 The pipeline model was brought up to the new RTL in the same merge (see
 `Protocol models`_), and the ``descriptor_wait`` run joined the bench's runs
-once it passed. On the frozen RTL all twelve runs pass. The rates in and out
+once it passed. On adfb186 all twelve runs pass. The rates in and out
 are 1.0000 cells per cycle and the far rate is 0.7543, as on e82a413, and each
 time the bench finds the block idle, ``DESC_ROOM`` reads 1,019, equal to
 ``FREE_DESC``.
 
 A check of the descriptor headroom and the staging write channel (design
-review R37 to R43) changed no RTL, and the freeze stays at adfb186. The far-list
+review R37 to R43) changed no RTL, and the freeze stayed at adfb186. The far-list
 merge, the staging-in flag and the write channel already behave as the
 sections above now state, and the ``staging_stall`` run gained a phase that
 holds the write channel while the far lists merge. The packet rate of short far
