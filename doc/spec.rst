@@ -1259,3 +1259,18 @@ sections above now state, and the ``staging_stall`` run gained a phase that
 holds the write channel while the far lists merge. The packet rate of short far
 packets (`Far rate`_) is below line rate, and the ``far_short`` run that shows
 it stays out of the sign-off runs until a change to the far lists is decided.
+
+Each of the three register fixes (design review R44 to R46) came with a bench
+check that failed on adfb186. The ``core_reset`` run read ``STATUS`` as 0x3
+with 65,536 bursts outstanding and no cell in use, and its refused ``TIMING``
+write was taken. The ``TIMING`` write that it raises with the reset at 100G
+completed with ``apb_pslverr``. The ``apb`` run got ``apb_pslverr`` on reads
+of ``ID`` at 0x003 and ``PKTS_IN`` at 0x021. On 72bbf7d all twelve runs pass
+with the rates and latency above. The runs take 11.7 s of simulation, 8.6 s of
+it in the ``core_reset`` run, which stages the 65,536 packets in 466,000
+cycles. Coverage reaches 99.7% of lines and 99.3% of branches, and the benches
+catch 29 of 30 mutants and 17 of 20 in control logic, with the same four
+survivors as on adfb186. The count adds 14 flip-flops, and its adder and the
+zero test behind ``STATUS`` bit 0 grow from 16 to 30 bits, on paths between
+registers that no critical path shares. The other two fixes change a reset
+value and remove the alignment test from the decoder.
