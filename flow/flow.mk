@@ -49,7 +49,7 @@ PLACE_HASH := $(shell $(FLOW_HASH) --previous $(GPLACE_HASH) --files $(FLOW_SCRI
 GROUTE_HASH := $(shell $(FLOW_HASH) --sections "Global route" --previous $(PLACE_HASH) \
   --files $(FLOW_SCRIPTS)/groute.tcl $(FLOW_SCRIPTS)/groute_images.tcl)
 CTS_HASH := $(shell $(FLOW_HASH) --sections "Clock tree" --previous $(PLACE_HASH) \
-  --files $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_gate_split.tcl $(FLOW_SCRIPTS)/clock_finish.tcl \
+  --files $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_gate_split.tcl $(FLOW_SCRIPTS)/clock_core_tree.tcl $(FLOW_SCRIPTS)/clock_finish.tcl \
   $(FLOW_SCRIPTS)/stage_report.tcl)
 ROUTE_HASH := $(shell $(FLOW_HASH) --sections "Global route;Detailed route" --previous $(CTS_HASH) \
   --files $(FLOW_SCRIPTS)/route_layers.tcl)

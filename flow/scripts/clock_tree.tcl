@@ -161,10 +161,13 @@ foreach name $pins {
   puts "clock: $column registers of $name gathered by its buffer"
 }
 
-# Give the tree builder the core and APB clock nets only
-# The trunk and the port buffers stay as built, and each unit gate drives its
-# registers directly.
+# Build the core tree below the trunk
+source [file join [file dirname [info script]] clock_core_tree.tcl]
+
+# Give the tree builder the APB clock net only
+# The trunk, the core tree and the port buffers stay as built, and each unit
+# gate drives its registers directly.
 set apb_or [$block findInst u_clock_switch.u_apb_or.two_inputs.u_cell]
-set tree_nets [list core_clock_tree [[[$apb_or findITerm Y] getNet] getName]]
+set tree_nets [list [[[$apb_or findITerm Y] getNet] getName]]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
 puts "clock: tree nets $tree_nets"
