@@ -965,38 +965,57 @@ wire on most ports, and hold repair adds delay cells where it is not.
 Insertion delay
 ---------------
 
-Insertion delay is budgeted at SS, where it is largest, without derates.
+Insertion delay is counted at SS from the clock pin to a register's clock pin,
+through both muxes of the clock switch, and must stay within 350 ps after
+routing with 80 ps of skew between registers. The budget below holds each
+stage to what a stage of its kind takes with a sharp input slew, and keeps
+60 ps for the difference between the placement estimate and the routed,
+extracted wires, which R20 measured at up to 105 ps on the tree builder's tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 50 15 35
 
    * - Stage
-     - Delay (ps)
-   * - Clock switch (gate and OR3)
-     - 55
-   * - Trunk, 140 um
-     - 55
-   * - Tree to the unit clock gates
+     - Budget (ps)
+     - Measured, latest register (ps)
+   * - Port buffer, branch gate and OR3
+     - 75
+     - 80
+   * - Trunk to the tree's root
+     - 30
+     - 46
+   * - Tree, root to leaf
      - 120
-   * - Unit clock gate
-     - 35
-   * - Leaves
-     - 40
+     - 215
+   * - Unit gate clone
+     - 45
+     - 125
+   * - Total on the estimate
+     - 270
+     - 466
+   * - Derate (5%) and routed wires
+     - 75
+     - not measured
    * - Total, against 350 allowed
-     - 305
+     - 345
+     -
 
-The 45 ps margin covers the 5% derate (15 ps). The tree is SLVT on M5 and M6
-with a non-default rule, and logic is mapped LVT and RVT first, so SLVT stays
-under 32% of cells. The 40 ps macro lead counts against the 80 ps skew limit.
-The tree after the OR3 is shared by both line clocks and must meet hold at both
-periods.
+The measured column is the latest register of R23's trial tree T6 on the
+global route's parasitics (``make groute-tree``, the report
+``groute_tree_tree_groute.txt``), a tree of three levels of eight below one
+BUFx24 trunk stage. The tree does not meet its budget. Its root net spans
+344 um with 81 fF, so the first level takes 101 ps, and the leaf nets of 23
+sinks have slews that double the unit gate clone's delay. R23 records the
+trial trees and their figures. The shared tree after the OR3 carries both line
+clocks, so it must meet hold at both periods.
 
 Clock tree
 ----------
 
-The clock hooks of the flow (``flow/scripts/clock_tree.tcl`` and
-``clock_finish.tcl``) build the core clock in this order:
+The clock hooks of the flow (``flow/scripts/clock_tree.tcl``,
+``clock_core_tree.tcl`` and ``clock_finish.tcl``) build the core clock in this
+order:
 
 #. The three branch gates and the OR3, and the APB domain's two gates and OR2,
    are placed in one row 2 um inside the core, just north of the four clock
@@ -1005,34 +1024,30 @@ The clock hooks of the flow (``flow/scripts/clock_tree.tcl`` and
    their spread until no group has more than 16 registers or a half-perimeter
    over 20 um. Each clone (``ICGx4``, SLVT) takes the gate's clock, enable and
    test enable, stands at the middle of its group and drives it without a
-   buffer. Behind one gate, the 520 to 630 registers of a bank write register
-   or an ingress entry needed a subtree of four or five levels, which the tree
-   builder then matched by delaying every free branch, and the gates stood
-   about 155 ps ahead of the registers (R15).
-#. A trunk of ``BUFx16f`` SLVT buffers, one every 45 um at most, runs from the
-   OR3 north and then across to the mean position of the core clock's
-   registers. Most registers sit in the south band, so the trunk ends well
-   south of the macro array's center (about 70 um north of the pins). The
-   trunk nets carry a rule of double width and spacing.
-#. The three branch gates and the OR3 are ``ICGx4`` and ``OR3x4`` in SLVT,
-   and each clock port drives its few sinks through a ``BUFx12f`` of its own.
-#. The tree builder grows an SLVT tree (``BUFx4`` to ``BUFx12f``) on the core
-   clock below the trunk and on the APB clock, and on no other net, so the
-   unit gate clones are its leaves. Clock nets are routed on M4 to M7. Held
-   to M5 and M6, the tree's 3,700 leaf nets overflowed those two layers in
-   global routing, which did not settle.
+   buffer. The enable and test enable nets that the clones fan out get a
+   buffer tree built the same way.
+#. A trunk of ``BUFx24`` SLVT buffers, one every 100 um at most, runs from the
+   OR3 to the mean position of the core clock's sinks. The trunk nets carry a
+   rule of double width and spacing.
+#. The core tree below the trunk is built by the hook, not by the tree
+   builder. The registers are cut into eight equal groups by halving along the
+   longer side, each group again into eight, and each of those into eight, so
+   every register passes three buffers and each leaf drives about 20
+   registers. The unit gate clones have a tree of their own, of eight and then
+   sixteen groups, one level less. Each buffer stands at the middle of what it
+   drives, moved off any macro, and the first two levels carry the trunk's
+   wide rule. The tree builder's binary tree had put nine buffers between the
+   trunk and a register, 290 ps of the 449 ps of R23's trial tree T0.
+#. The tree builder grows only the APB clock's tree. Clock nets are routed on
+   M4 to M7.
 #. The macros' clock pins are taken off the core clock before the tree is
    built. Afterwards each macro gets a ``BUFx8`` clock buffer of its own,
    fed from the tree net whose arrival lies about 40 ps ahead of the
    registers' mean, and the choice is corrected once by measurement (design
    review R13, R26).
 #. Timing is read again with the built tree (the port budgets follow its mean
-   arrival), setup is repaired on the worst endpoint only while the RTL misses
-   its clock, and hold is repaired with a 10 ps margin, with the ``HB*`` delay
-   cells and SLVT cells free.
-
-The tree builder skips a net whose driver is one of its own buffers, so the
-trunk uses a cell that is not in the tree's buffer list.
+   arrival), setup is repaired, and hold is repaired with a 10 ps margin, with
+   the ``HB*`` delay cells and SLVT cells free.
 
 A unit clock gate is clocked ahead of its registers, so its enable has less
 time than a register's input. An enable is therefore formed from registers

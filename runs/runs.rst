@@ -200,3 +200,33 @@ measurement.
      - -
      - 117,511
      - -
+   * - R22 R20's finish, extraction apart
+     - e82a413 (RTL), decc904 (flow)
+     - GDS of R20's route again; lvs passes, routing and drc results lost
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 115,403
+     - -
+   * - R23 revised RTL, trial trees
+     - adfb186 and 0a027c4 (RTL and synthesis), 2bc8fbb (flow)
+     - clock tree and global route of the design with its tree; nine trial trees
+     - -0.1 (placed), -108.5 (pass tree), -12.4 (trial tree T4)
+     - -0.0001 (placed), -15.6 (pass tree)
+     - -61.9 (pass tree), 0.0 (T4)
+     - 4 (T4, 20 rounds)
+     - -
+     - 114,403
+     - 17,890
+   * - R24 rate switch under traffic
+     - adfb186 (RTL), run at 326c317
+     - RTL simulation (rate-switch script): 20 rate changes, narrowest core pulse 470.588 ps, 32,175 of 32,175 cells out, none lost or repeated
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

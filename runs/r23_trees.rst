@@ -1,0 +1,237 @@
+R23: the revised RTL to the clock tree, and trial trees judged at global route
+=============================================================================
+
+The revised RTL (design review R23, R30 and R34; commit adfb186) built from an
+empty build folder on a new machine, with the flow changes that R20's misses
+called for: a site of padding on each side of every cell, a buffer tree on each
+gate enable net that the clone hook fans out, dense M5 straps over the narrow
+macros and 2 um M8 and M9 straps. Nine trial trees then ran on the first
+placement, each in a copy of the build folder, and each was judged on the
+placement estimate and on a global route of the design with its tree
+(``make groute-tree``, which now reports the tree stage by stage and the slack
+on the route's parasitics). The pass itself stopped after the tree: no
+detailed route was started, since no tree came within the budget at global
+route. Four or three threads a run, up to four runs side by side.
+
+Synthesis and placement
+-----------------------
+
+Synthesis took 3 minutes and placement 16 on four threads. Two placements were
+made: the first of adfb186, on which the trial trees ran, and the second after
+the reset synchronizer's flip-flops were kept in synthesis (the rtl check's
+finding, commit 0a027c4), on which the pass tree ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R20
+     - First placement
+     - Second placement
+   * - Cells after synthesis
+     - 102,327
+     - 101,383
+     - 101,804
+   * - Flip-flops
+     - 21,286
+     - 21,286
+     - 21,287
+   * - Placed cells
+     - 103,279
+     - 103,045
+     - 103,447
+   * - Setup WNS at SS, before and after repair (ps)
+     - -58.5, -0.4
+     - -96.2, -0.0
+     - -169.1, -0.1
+   * - Hold WNS at FF before the tree (ps)
+     - -
+     - -10.2
+     - -10.2
+
+The early checks (lock, placement, constrained, exceptions, sdc) pass on the
+placed database once the functional modes bound the scan inputs again
+(commit 0c8aeb0).
+
+Trial trees
+-----------
+
+T0 is R20's tree: the trunk and the tree builder with R20's settings. T1 to
+T3 change the builder's settings. T4 to T8 replace the builder with the hook's
+own tree (``clock_core_tree.tcl``), which cuts the sinks into equal groups at
+each level. Insertion is the register clock pins' late arrival at SS from the
+clock pin, and skew is its spread; setup and hold are the stage's own after
+its repair, on the placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Settings
+     - Buffers, trunk to register
+     - Insertion, placement estimate (ps)
+     - Insertion, global route (ps)
+     - Setup, hold after the tree (ps)
+   * - T0
+     - builder, clusters of 30 within 50 um, BUFx4 to BUFx12f
+     - 9
+     - 347 to 449, skew 102
+     - not measured
+     - -20.1, 0.0
+   * - T1
+     - builder, clusters of 32 within 70 um
+     - 8
+     - 350 to 437, skew 86
+     - not measured
+     - -14.0, 0.0
+   * - T2
+     - builder, BUFx8 to BUFx24, 120 um between buffers
+     - 4
+     - mean 393 (sampled)
+     - not measured
+     - -42.3, 0.0
+   * - T3
+     - builder, BUFx24 leaves, gate clusters of 12
+     - 7
+     - 373 to 535, skew 162
+     - 402 to 795, skew 394
+     - -68.4, -22.8
+   * - T4
+     - hook, fanouts 4 4 4 4 2
+     - 5
+     - 294 to 415, skew 121
+     - 307 to 448, skew 141
+     - -12.4, 0.0
+   * - T5
+     - hook, fanouts 8 8 8
+     - 3
+     - mean 329 (sampled)
+     - not measured
+     - -25.2, -35.0
+   * - T6
+     - hook, fanouts 8 8 8, one trunk stage
+     - 3
+     - 239 to 395, skew 156
+     - 249 to 466, skew 218
+     - -25.2, -35.0
+   * - T7
+     - as T6, registers behind a buffer of their own on each leaf
+     - 4
+     - mean 325 (sampled)
+     - not measured
+     - -33.9, -28.5
+   * - T8
+     - hook, fanouts 4 4 4 4 2, gate clones of 8 registers
+     - 5
+     - see below
+     - see below
+     - see below
+
+The global route of T0 was read once from saved guides, which left many clock
+nets without wires (0 fF on the trunk), so its figures are not used, and the
+route in the same session replaced that method. T1 and T2 were judged the same
+way and are not used either.
+
+T4's stages on the global route, from the report ``groute_tree_tree_groute.txt``:
+
+.. code-block:: text
+
+   stage                        cell                   out ps   step fanout  hpwl um  wire fF
+   u_core_or.three_inputs       OR3x4_ASAP7_75t_SL       74.6   29.8      1     51.6     9.01
+   clock_trunk34339             BUFx16f_ASAP7_75t_SL    103.7   29.1      1     45.7     8.03
+   clock_trunk34340             BUFx16f_ASAP7_75t_SL    132.4   28.7      4    270.2    56.86
+   core_tree_0_852              BUFx16f_ASAP7_75t_SL    204.4   72.0      4    222.6    41.96
+   core_tree_1_798              BUFx16f_ASAP7_75t_SL    244.0   39.6     10    108.0    31.64
+   core_tree_2_771              BUFx12f_ASAP7_75t_SL    282.5   38.5      4     72.4    18.84
+   core_tree_3_767              BUFx12f_ASAP7_75t_SL    318.9   36.4      2      2.4     0.64
+   core_tree_4_765              BUFx12f_ASAP7_75t_SL    347.8   28.9     23     66.5    19.50
+   ..._gate_ring.u_cell_clone28 ICGx4_ASAP7_75t_SL      446.4   98.6      9     17.3     3.67
+   ...data_q[77]/CLK            sink                    448.1    1.7
+
+Three things set the insertion, and none is the number of levels alone:
+
+* The root net. The trunk's last buffer drives the first level across the
+  die (270 um and 57 fF for four buffers in T4, 344 um and 81 fF for eight in
+  T6), and the first level then takes 72 to 101 ps.
+* The unit gate clone. Behind a leaf net of 20 or more sinks its delay is 99
+  to 125 ps at SS, three times the budget's 35 ps, because its input slew is
+  slow. Registers straight on a leaf are 100 ps earlier, which is most of the
+  skew.
+* The builder's leaves. T0's latest register sits behind a leaf net of 152 um
+  with 12 loads, whose leaf buffer takes 106 ps; T3 has one of 205 um and
+  70 fF, whose leaf takes 406 ps.
+
+The hook's tree takes 40 to 60 ps off the builder's on both estimates, and
+no tree meets 350 ps at global route.
+
+Slack at global route
+---------------------
+
+On the route's parasitics T4 misses setup by 377 ps and T6 by 490 ps, at the
+unit gate clones' enables: the buffer trees on the enable nets, built on the
+placement, have nets of up to 105 fF whose next stage takes 443 ps once
+routed. A global route with the flow's repair after it (``SKIP_INCREMENTAL_REPAIR
+= 0``, on a copy of T4) found 429 slew misses, inserted 784 buffers in them,
+and then repaired setup:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 429 slew violations.
+   [INFO RSZ-0038] Inserted 784 buffers in 429 nets.
+   [INFO RSZ-0094] Found 1516 endpoints with setup violations.
+          0* | ... |  -34.718 | ... | 1516 | u_sched.ahead_index\[6\...
+       2269+ | ... |  -11.871 | ... |   53 | u_sched.lookahead_q\[21...
+
+So the global route's own repair takes the slack from -377 ps to within
+about 12 ps, and the route stage should run it.
+
+The pass tree
+-------------
+
+The committed configuration (commit 2bc8fbb) gives the unit gate clones a
+tree of their own with one level less (fanouts 8 and 16, against 8 8 8 for the
+registers) and a single BUFx24 trunk stage, to clock the clones earlier by
+about their own delay. On the second placement, ``make cts`` on four threads:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 1713 endpoints with setup violations.
+          0* | ... | -340.413 | ... | 1713 | u_egress.entries\[0\].u_gate_fifo.u_cell/EN
+       final | ... | -107.921 | ... |  528 | u_egress.entries\[1\].u_gate_fifo.u_cell/ENA
+   [INFO RSZ-0046] Found 7240 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6092 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   cts: cells 114403
+   cts: setup_wns_slow_ps -108.5
+   cts: hold_wns_fast_ps -61.9
+
+Clocking the clones earlier took their enables' time: the egress FIFO gate,
+whose enable follows ``m_axis_tready``, started 340 ps short and ended 108 ps
+short, and hold repair ran out of buffers at -61.9 ps. The shallower clone
+tree is therefore the wrong way to balance the clones, and the next tree keeps
+the clones at the registers' depth and speeds up the clone stage itself.
+
+PASS_TREE_GROUTE
+
+Picture
+-------
+
+.. image:: r23_floorplan.png
+   :alt: Floorplan of R23 after the clock tree, cells coloured by unit
+   :width: 600
+
+The second placement after the pass tree, drawn by
+``scripts/floorplan_picture.tcl``: the banks' cells (cyan) in the columns
+between the data macros, the ingress (green) to the west, the egress (yellow)
+to the east and north, staging (magenta) in the middle, the enqueue unit,
+scheduler, calendar and descriptor store (red) along the south, the reference
+count, free cells and arbiter (dark green), and the APB registers and clock
+switch (dark magenta) in the south-west corner.
+
+Not done
+--------
+
+No detailed route, extraction, GDS or sign-off run was made from R23, so the
+routed checks stand at R20's figures in ``signoff/pending``. The figures of
+T5, T7 and T8 are partial where the table says so. The global route of the
+pass tree is the only one on the second placement.

@@ -9,118 +9,96 @@ packets whose delay exceeds the on-chip window go to external memory and come
 back in time. The block runs at 1.0625 GHz (400G) or 644.5 MHz (100G) in ASAP7,
 with 18 SRAM macros, and the chip places eight of them.
 
-![Routed layout of tigress_pb](runs/r20_routed.png)
+![Floorplan of tigress_pb after the clock tree](runs/r23_floorplan.png)
 
-The routed design of run R20, drawn by `make routed-picture` from the final
-database: cells, macros and signal wires on M2 to M7, without the supply grid.
+The design of run R23 after the clock tree, drawn by
+`scripts/floorplan_picture.tcl`: the 18 macros, and the cells coloured by unit
+(banks cyan, ingress green, egress yellow, staging magenta, enqueue,
+scheduler, calendar and descriptor store red, reference count, free cells and
+arbiter dark green, APB registers and clock switch dark magenta).
+runs/r20_routed.png shows R20's routed layout.
+
+**The design is not signed off.** No layout of the current RTL has been
+routed yet. The last whole `signoff` run (R20, on the RTL of e82a413) ended
+SIGNOFF FAIL with 19 checks passing, and every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures come from the run and commit named in each row; runs/ has the records.
-The RTL is frozen at commit e82a413 (the specification's RTL freeze section),
-and the RTL and bench figures are from it. R20 is the first pass of the frozen
-RTL from an empty build folder; its placement repeats R19's figures exactly.
-The design is not signed off.
+Each row names the run and commit of its figure; runs/ has the records and
+runs/runs.rst the table of runs. The RTL is frozen at commit 72bbf7d (the
+specification's RTL freeze section). Rows marked R20 come from the earlier
+RTL of e82a413 and stand until the next full pass replaces them.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.4 ps (TNS -0.4 ps), -58.5 ps before the placement's repair step | R20 (as R19), e82a413 |
-| Setup at SS, `func400`, after the clock tree | met | -15.8 ps (TNS -0.98 ns, 181 endpoints), worst at the staging-out channel gate behind `stg_wr_ready` (design review R30) | R20, e82a413, flow ab47ca9 |
-| Hold at FF after the clock tree | met, hold cells counted | met (0.0 ps); 4,928 cells from hold repair, 7,066 HB cells in all | R20 |
-| Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -103.6 ps at SS in `func400` (907 endpoints), -259 ps in `func100` (one scan input); hold -96.8 ps at FF in `func400`, -144.7 ps in `func100` | R20, whole run at 4dc9e76 |
-| Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | ended: SIGNOFF FAIL, 19 checks pass; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical; macros and record failed only on stale open-item rows, since removed | R20, whole run at 4dc9e76 |
-| Placed cells | about 50,000 | 103,279 | R20, e82a413 |
-| SRAM macros | 18 | 18 | R20 |
-| Utilization at the floorplan | 48% | 48.0% (die 301.056 x 294.300 um) | R20 |
-| Global route overflow after the clock tree | 0 | 0, in 11 minutes | R20 |
-| Detailed route | no violation | 3 (one M4 shape of the clock trunk), after 16 passes in 2 h 48 min; no antenna violation | R20, flow 25f4207 |
-| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, e82a413 |
-| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, e82a413 |
-| Far rate at four banks | about 0.75 cells a cycle | 0.7543 | bench `staging`, e82a413 |
-| 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, narrowest pulse 470.588 ps, 32,175 of 32,175 cells out, none repeated | rate-switch script, e82a413 |
-| No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, e82a413 |
-| RTL coverage | 90% lines and branches | 99.49% lines, 99.02% branches | signoff coverage, e82a413 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | signoff mutants, e82a413 |
-| Core skew, insertion delay at SS | 80 ps, 350 ps | 213.0 ps, 341 to 587 ps routed (120.9 ps, 337 to 482 ps on the tree's estimate) | R20, skew and insertion script |
-| Core skew, insertion delay at FF | 80 ps, 350 ps | 186.7 ps, 230 to 442 ps routed | R20, skew and insertion script |
-| SLVT share | at most 32% | 4.76%, routed | R20, SLVT share script |
-| Static IR drop per bump cell | at most 3% per rail | 1.61% VDD, 2.44% VSS, routed | R20, drop per bump cell script |
-| Static IR drop, whole die | at most 3% per rail | 4.17% VDD, 6.61% VSS (`signoff` ir, at macros on the south edge) | R20, whole run at 4dc9e76 |
-| Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16; the self-test's two broken netlists fail | R20, scan shift script |
+| Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass; open: rtl, routing, ir, drc, slack, clocks, electrical (lvs passed on R22's GDS) | R20, whole run at 4dc9e76; R22 |
+| Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -103.6 ps at SS in `func400`, hold -96.8 ps at FF | R20, 4dc9e76 |
+| Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.1 ps (-169.1 ps before the placement's repair step) | R23, placement of 0a027c4 |
+| Setup at SS, `func400`, after the clock tree | met | -108.5 ps, at the egress FIFO gate's enable (the pass tree); -12.4 ps with trial tree T4 | R23, 2bc8fbb |
+| Core insertion delay and skew at SS | 350 ps, 80 ps | 249 to 466 ps, skew 218 ps on the global route (trial tree T6); R20 routed: 341 to 587 ps, skew 213 ps | R23; R20 skew and insertion script |
+| Placed cells | about 50,000 | 103,447 | R23, 0a027c4 |
+| SRAM macros | 18 | 18 | R23 |
+| Utilization at the floorplan | 48% | 48.0% (die 301.056 x 293.760 um, 88,438 um2 as `signoff` measures it) | R20, R23 |
+| Detailed route | no violation | 3 (one M4 shape of the clock trunk), after 16 passes in 2 h 48 min | R20, flow 25f4207 |
+| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, 72bbf7d |
+| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 72bbf7d |
+| Far rate at four banks | about 0.75 cells a cycle | 0.7543 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` and `far_short`, 72bbf7d |
+| 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, narrowest pulse 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186 |
+| No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
+| RTL coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `signoff` coverage, 72bbf7d |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `signoff` mutants, 72bbf7d |
+| SLVT share | at most 32% | 3.3% after the clock tree | R23, 2bc8fbb |
+| Static IR drop, whole die | at most 3% per rail | 4.17% VDD, 6.61% VSS (`signoff` ir, R20's grid); the grid of 6300eba is not yet judged | R20, whole run at 4dc9e76 |
+| Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 | R20, scan shift script |
 
 ## Status
 
-R20 took the frozen RTL from an empty build folder to a routed GDS, and a
-whole `signoff` run on it in `func400`, `func100` and `shift` ended (3 h 54
-min, from the project's folder at commit 4dc9e76; runs/r20 has its verdicts
-and `runs/signoff.csv` its figures). Nineteen checks pass, among them the
-bench on the final netlist, equivalence, crossings, grid, placement, power
-and all three constraint audits (sdc, constrained, exceptions). Eight are
-open, each under a row of `signoff/pending` with its figure; macros and record
-failed only on rows that an earlier, unfinished run had left, and those rows
-are removed. The design is not signed off.
-
-R21 ran the routed-database repair on a copy of R20: it buffered the slew
-misses, took setup from -80 to -26 ps and hold from -92 to -56 ps on its own
-estimate, but the detailed route of its 5,065 changed nets found 2.1 million
-violations in its first pass and was stopped, so no repaired database is
-routed (runs/r21).
-
 Closed:
 - The specification, interface, design review and integration notes (doc/),
-  with the RTL freeze at e82a413 in the specification.
-- The two Murphi models and their broken copies (`make model`, `make model-faults`).
-- The full-size RTL with four banks and 18 macros, and its self-checking bench,
-  whose first ten runs pass under `signoff` on the RTL and on the synthesized
-  and final netlists, with mutants and coverage in CI. The `staging_stall` run
-  (a slow and a full controller) passes on the RTL; `descriptor_wait` fails on
-  it and stays out of the CI runs until the RTL is fixed (design review R34).
-- The rate-switch and four-state reset scripts, each shown failing on a bad input.
+  with the RTL freeze at 72bbf7d. The revision since e82a413 admits packets by
+  descriptor headroom (design review R23, R34), shows the staging-out head
+  burst through a registered head pointer (R30), widens the outstanding-burst
+  count, takes a TIMING write at a core reset, and ignores address bits 1:0
+  (R44 to R46). An independent review of the changed rules found two serious
+  cases, of which one is not in the RTL (R37) and one is open (R38).
+- The two Murphi models, brought up to the RTL's pipeline, and their nine
+  broken copies (`make model`, `make model-faults`).
+- The full-size RTL with four banks and 18 macros, and its self-checking
+  bench, whose twelve runs pass under `signoff`, with mutants and coverage in
+  CI.
+- The rate-switch and four-state reset scripts, each shown failing on a bad
+  input.
 - The flow from the RTL to GDS in one command (`make finish`; `make signoff`
-  adds `signoff` and the own checks), each stage rerun only when its inputs'
-  content changes, wherever the checkout lies: synthesis, the designed
-  floorplan, scan swap and stitching (16 chains, split by domain), placement
-  with setup repair, the clock tree hook (trunk, unit gates cloned beside
-  their registers, macro taps ahead of the registers, the APB tree balanced
-  under scan_clk), hold repair with the `HB` cells freed, global and detailed
-  route, the routed-database repair and its detailed route as two stages, and
-  the GDS.
-- A whole `signoff` run on the routed GDS in all three modes (R20).
-- The project's own checks on the routed design of R20: scan shift (all 16
-  chains, and its self-test), SLVT share, drop per bump cell and the
-  floorplan rules pass; skew and insertion fail (below). Each has a
-  self-test that fails on a bad input.
+  adds the views, `signoff` and the own checks), each stage rerun only when
+  its inputs' content changes.
+- The hand-off views (`make views`: GDS, LEF, netlist, SPEF, SDC and Liberty
+  of each mode at SS, TT and FF, each in a session of its own corner), tried
+  on the placed and tree databases.
+- R22: with the extraction in a session of its own, R20's DEF keeps the
+  router's patches and its GDS passes `signoff`'s lvs check.
 
-Open (signoff/pending lists each with its figure):
-- Timing of the routed design (slack): setup -103.6 ps at SS in `func400`,
-  hold -96.8 ps at FF; in `func100` hold -144.7 ps at the low branch's
-  running-status synchronizer and setup -259 ps from `scan_in[0]`.
-- The routed tree (clocks and the own script): port registers up to 156 ps
-  from the mean arrival against 47 ps, skew 213 ps at SS against 80 ps,
-  insertion up to 587 ps against 350 ps; the latest registers are bank 0's
-  input and stage-in data registers.
-- The repair of the routed database does not route (runs/r21).
-- Electrical: 778 pins over the slew limit, the worst the unbuffered scan
-  enable to the staging-in gate clones.
-- Supply drop in `signoff`'s whole-die analysis: 4.17% on VDD and 6.61% on
-  VSS against 3%, at macros along the south edge.
-- Routing rules of the technology LEF (corner spacing and minimum area on M2
-  to M6) and seven rules of the kit's deck (drc); 20 M2 shapes of the
-  database missing from the GDS (drc, lvs).
-- The comparison of the netlist with the RTL (`signoff`'s rtl check) leaves
-  5,919 of 21,354 registers differing or unmatched, while the final netlist
-  equals the synthesized one and passes the bench; the cause is not yet found.
+Open (signoff/pending lists each with its figure and cause):
+- The clock tree. No tree of R23 meets 350 ps of insertion and 80 ps of skew
+  at global route. The hook's own tree took 40 to 60 ps off the tree builder's,
+  but the root net across the die and the unit gate clones behind slow leaf
+  nets stay over budget (runs/r23_trees.rst, the specification's insertion
+  delay budget).
+- Timing of a routed design of the current RTL: not yet routed. At global
+  route the gate enable nets miss setup by up to 490 ps until the route's own
+  repair buffers them; on a trial tree that repair left -11.9 ps.
+- From R20: routed slack, port-register skew (clocks), slew (electrical),
+  supply drop (ir), the LEF's routing rules and the kit's deck (routing, drc).
+- The rtl check: a fault of the command, which does not follow registers
+  that synthesis merges or recodes (pending row with a 'tool:' reason).
+- One-cell far packets at line rate are taken at 0.124 packets a cycle
+  (design review R38, bench run `far_short`, which fails and is kept out of the
+  CI runs).
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
-- The 62-descriptor reserve no longer covers every admitted packet (design
-  review R23), and after a long backlog the egress can idle while a copy is
-  due (bench seed 17).
+- After a long backlog the egress can idle while a copy is due (bench seed 17).
 - Four mutants survive the draw; runs/r03 gives the reason for each.
-- The staging-out channel gate's enable still follows `stg_wr_ready`
-  (design review R30).
-- The LEF and Liberty views are not committed yet, since no routed database
-  of the current flow exists yet (`signoff/pending`, rebuilt).
-- The look-ahead global route of R20's placed design stopped with GRT-0229;
-  R20's congestion map comes from the design with its tree (`make groute-tree`).
+- The LEF and Liberty views are not committed, since no routed database of
+  the current RTL exists (`signoff/pending`, rebuilt).
 
 ## Using the repository
 
@@ -140,10 +118,11 @@ the mutants under `signoff`, synthesizes and places the design, runs
 | `make model` | the Murphi models of the protocol and the enqueue pipeline |
 | `make synth`, `floorplan`, `gplace`, `place`, `groute`, `cts`, `route`, `eco`, `eco-route`, `finish` | the flow, one stage at a time (`groute` is the look-ahead route of the placed design; `eco` repairs the routed database and routes the change globally, `eco-route` routes it in detail and renames) |
 | `make early` | `signoff`'s early checks on the placed database |
-| `make scan-shift`, `slvt-share`, `ir-bumps`, `skew-insertion` | the project's own layout checks; each has a `-selftest` target that shows it failing on a bad input |
+| `make scan-shift`, `slvt-share`, `skew-insertion` | the project's own layout checks; each has a `-selftest` target that shows it failing on a bad input |
+| `make bumps` | writes the bump list and the sign-off configuration's power sources from the floorplan |
 | `make routed-picture` | draws the routed layout from the final database |
 | `make views` | builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the final database under `build/views/`; `make views-copy` copies the built LEF and Liberty into `views/` for committing |
-| `make groute-tree` | routes the design with its clock tree globally and draws its congestion map |
+| `make groute-tree` | routes the design with its clock tree globally, reports the tree stage by stage and the slack on the route's parasitics, and draws its congestion map |
 | `make ci` | everything CI runs |
 | `make signoff` | rebuild from the RTL to GDS and the views, then run `signoff` and every own check (hours) |
 
@@ -158,7 +137,7 @@ checkout, for example under `/var/cache`.
 | `model/` | Murphi models of the buffer protocol and the enqueue pipeline |
 | `constraints/` | SDC for `func400`, `func100`, `shift` and the flow |
 | `flow/` | the flow settings and the team's Tcl hooks |
-| `scripts/` | the project's own checks: rate switch, four-state reset, floorplan, scan shift, SLVT share, drop per bump cell, skew and insertion delay |
+| `scripts/` | the project's own checks (rate switch, four-state reset, floorplan, scan shift, SLVT share, skew and insertion delay), the bump plan, the views and the pictures |
 | `signoff/` | the sign-off configuration, the locked limits and open items |
 | `views/` | the committed LEF and Liberty views, which `make views` rebuilds and `signoff` compares |
 | `doc/` | specification, interface, design review, integration notes |
