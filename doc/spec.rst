@@ -981,19 +981,19 @@ extracted wires, which R20 measured at up to 105 ps on the tree builder's tree.
      - Measured, latest register (ps)
    * - Port buffer, branch gate and OR3
      - 75
-     - 80
+     - 75
    * - Trunk to the tree's root
      - 30
-     - 46
+     - 58
    * - Tree, root to leaf
      - 120
      - 215
    * - Unit gate clone
      - 45
-     - 125
+     - 99
    * - Total on the estimate
      - 270
-     - 466
+     - 448
    * - Derate (5%) and routed wires
      - 75
      - not measured
@@ -1001,13 +1001,13 @@ extracted wires, which R20 measured at up to 105 ps on the tree builder's tree.
      - 345
      -
 
-The measured column is the latest register of R23's trial tree T6 on the
-global route's parasitics (``make groute-tree``, the report
-``groute_tree_tree_groute.txt``), a tree of three levels of eight below one
-BUFx24 trunk stage. The tree does not meet its budget. Its root net spans
-344 um with 81 fF, so the first level takes 101 ps, and the leaf nets of 23
-sinks have slews that double the unit gate clone's delay. R23 records the
-trial trees and their figures. The shared tree after the OR3 carries both line
+The measured column is the latest register of R23's trial tree T4, the tree
+that the flow now builds, on the global route's parasitics
+(``make groute-tree``, the report ``groute_tree_tree_groute.txt``). The tree
+does not meet its budget. Its root net spans 270 um with 57 fF, so the first
+level takes 72 ps, and behind a leaf net of 23 sinks the unit gate clone's
+input slew doubles its delay. R23 records the trial trees and their figures.
+The shared tree after the OR3 carries both line
 clocks, so it must meet hold at both periods.
 
 Clock tree
@@ -1026,18 +1026,19 @@ order:
    test enable, stands at the middle of its group and drives it without a
    buffer. The enable and test enable nets that the clones fan out get a
    buffer tree built the same way.
-#. A trunk of ``BUFx24`` SLVT buffers, one every 100 um at most, runs from the
+#. A trunk of ``BUFx16f`` SLVT buffers, one every 45 um at most, runs from the
    OR3 to the mean position of the core clock's sinks. The trunk nets carry a
    rule of double width and spacing.
 #. The core tree below the trunk is built by the hook, not by the tree
-   builder. The registers are cut into eight equal groups by halving along the
-   longer side, each group again into eight, and each of those into eight, so
-   every register passes three buffers and each leaf drives about 20
-   registers. The unit gate clones have a tree of their own, of eight and then
-   sixteen groups, one level less. Each buffer stands at the middle of what it
-   drives, moved off any macro, and the first two levels carry the trunk's
-   wide rule. The tree builder's binary tree had put nine buffers between the
-   trunk and a register, 290 ps of the 449 ps of R23's trial tree T0.
+   builder. The sinks, registers and unit gate clones alike, are cut into four
+   equal groups by halving along the longer side, and each group again into
+   four, three more times, and then in two, so every sink passes five buffers
+   and each leaf drives about 23 sinks. Each buffer stands at the middle of
+   what it drives, moved off any macro, and the first two levels carry the
+   trunk's wide rule. The tree builder's binary tree had put nine buffers
+   between the trunk and a register, 290 ps of the 449 ps of R23's trial tree
+   T0. A tree that clocked the clones a level earlier than the registers, to
+   make up for their own delay, cost their enables 100 ps of setup (R23).
 #. The tree builder grows only the APB clock's tree. Clock nets are routed on
    M4 to M7.
 #. The macros' clock pins are taken off the core clock before the tree is

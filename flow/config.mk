@@ -113,18 +113,19 @@ export POST_CTS_TCL = $(TEAM_SCRIPTS)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The trunk cell is kept out of the tree builder's buffer list, because the
 # builder skips a net whose driver is one of its own buffers (CTS-0105).
-export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_SL
-export CLOCK_TRUNK_STEP = 100
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_TRUNK_STEP = 45
 # Below the trunk the hook builds the core tree itself: each level cuts its
-# sinks into this many equal groups, so every register passes the same number
-# of buffers of these cells. The tree builder's binary tree took nine buffers
-# from the trunk to a register, 290 ps at SS on the placement estimate (R23).
-# The unit gate clones get a tree of one level less, since each clone adds
-# about a buffer's delay of its own. The nets of the first levels get the
-# trunk's wide rule.
-export CLOCK_TREE_FANOUTS = 8 8 8
-export CLOCK_TREE_GATE_FANOUTS = 8 16
-export CLOCK_TREE_CELLS = BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# sinks into this many equal groups, so every register and unit gate clone
+# passes the same number of buffers of these cells. The tree builder's binary
+# tree took nine buffers from the trunk to a register, 290 ps at SS on the
+# placement estimate, and clocking the clones a level earlier than the
+# registers cost their enables 100 ps of setup (R23). The nets of the first
+# levels get the trunk's wide rule.
+export CLOCK_TREE_FANOUTS = 4 4 4 4 2
+export CLOCK_TREE_GATE_FANOUTS =
+export CLOCK_TREE_CELLS = BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL
 export CLOCK_TREE_WIDE_LEVELS = 2
 # Each unit gate is cloned so that no gate drives more than this many
 # registers, spread over no more than this half-perimeter in um, and each

@@ -208,8 +208,11 @@ about their own delay. On the second placement, ``make cts`` on four threads:
 Clocking the clones earlier took their enables' time: the egress FIFO gate,
 whose enable follows ``m_axis_tready``, started 340 ps short and ended 108 ps
 short, and hold repair ran out of buffers at -61.9 ps. The shallower clone
-tree is therefore the wrong way to balance the clones, and the next tree keeps
-the clones at the registers' depth and speeds up the clone stage itself.
+tree is therefore the wrong way to balance the clones. The commit after this
+record sets the flow back to T4's tree (fanouts 4 4 4 4 2 for every sink, a
+BUFx16f trunk stage every 45 um), the best of R23 at global route, and the next
+tree keeps the clones at the registers' depth and speeds up the clone stage
+itself.
 
 PASS_TREE_GROUTE
 

@@ -35,8 +35,8 @@ RTL of e82a413 and stand until the next full pass replaces them.
 | Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass; open: rtl, routing, ir, drc, slack, clocks, electrical (lvs passed on R22's GDS) | R20, whole run at 4dc9e76; R22 |
 | Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -103.6 ps at SS in `func400`, hold -96.8 ps at FF | R20, 4dc9e76 |
 | Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.1 ps (-169.1 ps before the placement's repair step) | R23, placement of 0a027c4 |
-| Setup at SS, `func400`, after the clock tree | met | -108.5 ps, at the egress FIFO gate's enable (the pass tree); -12.4 ps with trial tree T4 | R23, 2bc8fbb |
-| Core insertion delay and skew at SS | 350 ps, 80 ps | 249 to 466 ps, skew 218 ps on the global route (trial tree T6); R20 routed: 341 to 587 ps, skew 213 ps | R23; R20 skew and insertion script |
+| Setup at SS, `func400`, after the clock tree | met | -12.4 ps with trial tree T4 (first placement); -108.5 ps with the pass tree, which clocked the gate clones a level early | R23, 2bc8fbb |
+| Core insertion delay and skew at SS | 350 ps, 80 ps | 307 to 448 ps, skew 141 ps on the global route (trial tree T4, which the flow now builds); R20 routed: 341 to 587 ps, skew 213 ps | R23 (tree of 2bc8fbb, settings of the commit after it); R20 skew and insertion script |
 | Placed cells | about 50,000 | 103,447 | R23, 0a027c4 |
 | SRAM macros | 18 | 18 | R23 |
 | Utilization at the floorplan | 48% | 48.0% (die 301.056 x 293.760 um, 88,438 um2 as `signoff` measures it) | R20, R23 |
