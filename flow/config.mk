@@ -171,10 +171,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TEAM_SCRIPTS)/route_layers.tcl
 # leaf nets of the tree overflowed those layers and the router did not
 # settle, so only the trunk keeps its wide rule.
 export CLOCK_ROUTING_LAYERS = M4-M7
-# Repair after the global route is left out, since setup is repaired on every
-# endpoint in placement and after the tree, and each incremental round at
-# this size costs a global route.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair slew, setup and hold on the global route's parasitics. On R23's tree
+# T4 the gate enable buffer trees missed setup by 377 ps once routed globally;
+# this repair buffered 429 nets and left -6.5 ps of setup and met hold, in
+# 66 minutes.
+export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route

@@ -182,8 +182,18 @@ and then repaired setup:
           0* | ... |  -34.718 | ... | 1516 | u_sched.ahead_index\[6\...
        2269+ | ... |  -11.871 | ... |   53 | u_sched.lookahead_q\[21...
 
-So the global route's own repair takes the slack from -377 ps to within
-about 12 ps, and the route stage should run it.
+It ended in 66 minutes (35 of them in the timing repair) with 7 endpoints
+left, no antenna violation, and hold met within its 10 ps margin:
+
+.. code-block:: text
+
+       final | ... |   -6.524 | ... |    7 | u_egress.entries\[0\].u_gate_fifo.u_cell_clone1/ENA
+   [INFO RSZ-0046] Found 1757 endpoints with hold violations.
+       final | ... |    8.685 |   0.000 | u_stage_out.entries[2].data_q[396]$_DFF_P_/SI
+   [INFO ANT-0002] Found 0 net violations.
+
+So the global route's own repair takes the slack from -377 ps to -6.5 ps,
+and the flow now runs it (``SKIP_INCREMENTAL_REPAIR = 0``).
 
 The pass tree
 -------------

@@ -86,7 +86,8 @@ Open (signoff/pending lists each with its figure and cause):
   delay budget).
 - Timing of a routed design of the current RTL: not yet routed. At global
   route the gate enable nets miss setup by up to 490 ps until the route's own
-  repair buffers them; on a trial tree that repair left -11.9 ps.
+  repair buffers them; on trial tree T4 that repair, which the flow now runs,
+  left -6.5 ps of setup and met hold.
 - From R20: routed slack, port-register skew (clocks), slew (electrical),
   supply drop (ir), the LEF's routing rules and the kit's deck (routing, drc).
 - The rtl check: a fault of the command, which does not follow registers
