@@ -224,7 +224,33 @@ BUFx16f trunk stage every 45 um), the best of R23 at global route, and the next
 tree keeps the clones at the registers' depth and speeds up the clone stage
 itself.
 
-PASS_TREE_GROUTE
+On its global route (``make groute-tree``, 20 rounds, no overflow), the pass
+tree gives 244 to 447 ps at SS with 203 ps of skew, setup -297.5 ps and hold
+-60.2 ps at FF before any repair there. Its latest register shows what the
+clone stage costs with a sharp input: behind a leaf net of 15 clones over
+20 um the clone takes 38.5 ps, against 99 to 125 ps behind leaf nets of 23
+sinks in T4 and T6. The repair after the tree put two buffers (``wire*``) on
+the long single trunk stage's nets, which the hook did not plan:
+
+.. code-block:: text
+
+   stage                        cell                   out ps   step fanout  hpwl um  wire fF
+   u_core_or.three_inputs       OR3x4_ASAP7_75t_SL       79.9   35.5      1     91.1    15.75
+   clock_trunk34627             BUFx24_ASAP7_75t_SL     124.5   44.6      4    130.8    25.58
+   wire34634                    BUFx16f_ASAP7_75t_SL    154.5   30.0      5    161.0    33.21
+   wire34632                    BUFx12f_ASAP7_75t_SL    223.7   69.2      3    164.2    31.59
+   core_tree_0_652              BUFx16f_ASAP7_75t_SL    341.8  118.0     16    138.0    35.24
+   core_tree_1_640              BUFx16f_ASAP7_75t_SL    404.1   62.3     15     20.0     6.33
+   ..._gate_ingress.u_cell_clone53 ICGx4_ASAP7_75t_SL   442.6   38.5     16     18.3     5.87
+   ...in_data_q[384]/CLK        sink                    447.0    4.5
+
+.. image:: r23_congestion.png
+   :alt: Congestion map of R23's pass tree on the global route
+   :width: 600
+
+The congestion map of the same route: the macros and the channels between the
+data macros are red, since the macros block the lower layers, and the
+calendar's registers in the south-east show their placement in rings.
 
 Picture
 -------
