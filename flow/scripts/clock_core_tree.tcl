@@ -102,34 +102,9 @@ proc core_tree_registers {sinks level} {
   return [concat $gates [list [$buffer findITerm A]]]
 }
 
-# Build one level of the tree
-# The sinks are cut into as many equal groups as the level's fanout, each
-# group gets its subtree, and a buffer at the middle of the subtrees' inputs
-# drives them. The last level's buffers drive the sinks themselves.
-proc core_tree_build {sinks level} {
+# Place a buffer at the middle of its loads and connect them
+proc core_tree_driver {loads level} {
   set block [ord::get_db_block]
-  set fanouts $::core_tree_fanouts
-  set groups [list $sinks]
-  if {$level < [llength $fanouts]} {
-    set count [lindex $fanouts $level]
-    while {[llength $groups] < $count} {
-      set next {}
-      foreach group $groups {
-        lappend next {*}[core_tree_halves $group]
-      }
-      set groups $next
-    }
-    set loads {}
-    foreach group $groups {
-      if {[llength $group] > 0} {
-        lappend loads [core_tree_build $group [expr {$level + 1}]]
-      }
-    }
-  } else {
-    set loads [core_tree_registers $sinks $level]
-  }
-
-  # Place the level's buffer at the middle of its loads
   set sum_x 0.0
   set sum_y 0.0
   foreach load $loads {
@@ -154,6 +129,51 @@ proc core_tree_build {sinks level} {
     lappend ::core_tree_wide_nets [$net getName]
   }
   return [$buffer findITerm A]
+}
+
+# Build one level of the tree
+# The sinks are cut into as many equal groups as the level's fanout, each
+# group gets its subtree, and a buffer at the middle of the subtrees' inputs
+# drives them. The last level's buffers drive the sinks themselves. Each call
+# returns the inputs that its parent drives.
+proc core_tree_build {sinks level} {
+  set fanouts $::core_tree_fanouts
+  if {$level < [llength $fanouts]} {
+    set groups [list $sinks]
+    while {[llength $groups] < [lindex $fanouts $level]} {
+      set next {}
+      foreach group $groups {
+        lappend next {*}[core_tree_halves $group]
+      }
+      set groups $next
+    }
+    set loads {}
+    foreach group $groups {
+      if {[llength $group] > 0} {
+        lappend loads {*}[core_tree_build $group [expr {$level + 1}]]
+      }
+    }
+    return [list [core_tree_driver $loads $level]]
+  }
+
+  # Give the clones a leaf of their own
+  # Behind a leaf shared with about 20 registers a clone took 99 to 125 ps at
+  # SS, and 38 ps behind a short leaf of clones alone (R23).
+  if {$::core_tree_split_leaves} {
+    set gates {}
+    set registers {}
+    foreach sink $sinks {
+      if {[[$sink getInst] findITerm GCLK] ne "NULL"} {
+        lappend gates $sink
+      } else {
+        lappend registers $sink
+      }
+    }
+    if {[llength $gates] > 0 && [llength $registers] > 0} {
+      return [list [core_tree_driver $gates $level] [core_tree_driver $registers $level]]
+    }
+  }
+  return [list [core_tree_driver [core_tree_registers $sinks $level] $level]]
 }
 
 # Collect the core clock's sinks
@@ -186,6 +206,7 @@ foreach inst [$block getInsts] {
 set ::core_tree_cells $::env(CLOCK_TREE_CELLS)
 set ::core_tree_wide_levels $::env(CLOCK_TREE_WIDE_LEVELS)
 set ::core_tree_register_cell [expr {[info exists ::env(CLOCK_TREE_REGISTER_CELL)] ? $::env(CLOCK_TREE_REGISTER_CELL) : ""}]
+set ::core_tree_split_leaves [expr {[info exists ::env(CLOCK_TREE_SPLIT_LEAVES)] ? $::env(CLOCK_TREE_SPLIT_LEAVES) : 0}]
 set ::core_tree_count 0
 set ::core_tree_wide_nets {}
 set gate_sinks {}
@@ -214,8 +235,9 @@ foreach {tree_sinks fanouts} $trees {
   }
   set ::core_tree_fanouts [lrange $fanouts 1 end]
   foreach group $top_groups {
-    set input [core_tree_build $group 0]
-    $input connect $core_net
+    foreach input [core_tree_build $group 0] {
+      $input connect $core_net
+    }
   }
   puts [format "clock: %d sinks in a tree of fanouts %s, about %.1f a leaf" [llength $tree_sinks] $fanouts \
     [expr {[llength $tree_sinks] / double([tcl::mathop::* {*}$fanouts])}]]
