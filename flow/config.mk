@@ -127,6 +127,8 @@ export CLOCK_TREE_GATE_FANOUTS =
 export CLOCK_TREE_CELLS = BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
   BUFx12f_ASAP7_75t_SL
 export CLOCK_TREE_WIDE_LEVELS = 2
+# Leaves of clones alone (1) did not show a gain on R23's trial tree T11.
+export CLOCK_TREE_SPLIT_LEAVES = 0
 # Each unit gate is cloned so that no gate drives more than this many
 # registers, spread over no more than this half-perimeter in um, and each
 # drives its group without a buffer.

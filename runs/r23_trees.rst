@@ -121,11 +121,36 @@ its repair, on the placement estimate.
      - not measured
      - -33.9, -28.5
    * - T8
-     - hook, fanouts 4 4 4 4 2, gate clones of 8 registers
+     - hook, fanouts 4 4 4 4 2 for registers and 4 4 4 2 for gate clones of 8
+       registers, one BUFx24 trunk stage
      - 5
-     - see below
-     - see below
-     - see below
+     - 271 to 453, skew 182
+     - 307 to 693, skew 386
+     - -345.4, -213.5 (global route)
+   * - T9
+     - hook, fanouts 2 4 4 4 4, second placement
+     - 5
+     - 300 to 444, skew 144
+     - 309 to 600, skew 291
+     - -574.8, -119.9 (global route)
+   * - T10
+     - as T9, gate clones of 8 registers
+     - 5
+     - 305 to 451, skew 146
+     - 323 to 508, skew 185
+     - -559.9, -45.0 (global route)
+   * - T11
+     - as T4, clones on leaves of their own, second placement
+     - 5
+     - 311 to 449, skew 138
+     - 324 to 510, skew 186
+     - -452.1, -52.2 (global route)
+
+T8 to T10 ended with 36 to 39 overflows after the 20 rounds of the map's
+global route (T4 with 4), and their detours show in the global route's
+figures. T8's single trunk stage also took two buffers from the repair after
+the tree, on nets the hook had not planned. Where the slack column says
+global route, the stage's own figures were not read.
 
 The global route of T0 was read once from saved guides, which left many clock
 nets without wires (0 fF on the trunk), so its figures are not used, and the
@@ -162,7 +187,12 @@ Three things set the insertion, and none is the number of levels alone:
   70 fF, whose leaf takes 406 ps.
 
 The hook's tree takes 40 to 60 ps off the builder's on both estimates, and
-no tree meets 350 ps at global route.
+no tree meets 350 ps at global route. T11's leaves of clones alone still held
+24 clones over 82 um in the banks, where clones outnumber registers, so its
+clone took 77 ps; its trunk also took three stages on the second placement,
+where T4's took two, and the two placements differ, so T11 does not show
+whether separate leaves help. The flow keeps T4's settings, with separate
+leaves available but off.
 
 Slack at global route
 ---------------------
