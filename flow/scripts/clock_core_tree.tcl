@@ -57,6 +57,20 @@ proc core_tree_clear {x y} {
   return [list $x $y]
 }
 
+# Split sinks into unit gate clones and registers
+proc core_tree_partition {sinks} {
+  set gates {}
+  set registers {}
+  foreach sink $sinks {
+    if {[[$sink getInst] findITerm GCLK] ne "NULL"} {
+      lappend gates $sink
+    } else {
+      lappend registers $sink
+    }
+  }
+  return [list $gates $registers]
+}
+
 # Put a leaf's registers behind a buffer of their own
 # A register on a leaf would be clocked a gate delay ahead of the registers
 # behind the leaf's unit gate clones, so the registers take a buffer whose
@@ -67,43 +81,15 @@ proc core_tree_registers {sinks level} {
   if {$cell eq ""} {
     return $sinks
   }
-  set gates {}
-  set registers {}
-  foreach sink $sinks {
-    if {[[$sink getInst] findITerm GCLK] ne "NULL"} {
-      lappend gates $sink
-    } else {
-      lappend registers $sink
-    }
-  }
+  lassign [core_tree_partition $sinks] gates registers
   if {[llength $registers] == 0} {
     return $gates
   }
-  set block [ord::get_db_block]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach load $registers {
-    lassign [core_tree_point $load] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  lassign [core_tree_clear [expr {round($sum_x / [llength $registers])}] [expr {round($sum_y / [llength $registers])}]] x y
-  set index [incr ::core_tree_count]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] core_tree_${level}_$index]
-  set net [odb::dbNet_create $block core_tree_${level}_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach load $registers {
-    $load disconnect
-    $load connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return [concat $gates [list [$buffer findITerm A]]]
+  return [concat $gates [list [core_tree_driver $registers $level $cell]]]
 }
 
 # Place a buffer at the middle of its loads and connect them
-proc core_tree_driver {loads level} {
+proc core_tree_driver {loads level {cell ""}} {
   set block [ord::get_db_block]
   set sum_x 0.0
   set sum_y 0.0
@@ -113,7 +99,9 @@ proc core_tree_driver {loads level} {
     set sum_y [expr {$sum_y + $y}]
   }
   lassign [core_tree_clear [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]] x y
-  set cell [lindex $::core_tree_cells [expr {min($level, [llength $::core_tree_cells] - 1)}]]
+  if {$cell eq ""} {
+    set cell [lindex $::core_tree_cells [expr {min($level, [llength $::core_tree_cells] - 1)}]]
+  }
   set index [incr ::core_tree_count]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] core_tree_${level}_$index]
   set net [odb::dbNet_create $block core_tree_${level}_$index]
@@ -160,15 +148,7 @@ proc core_tree_build {sinks level} {
   # Behind a leaf shared with about 20 registers a clone took 99 to 125 ps at
   # SS, and 38 ps behind a short leaf of clones alone (R23).
   if {$::core_tree_split_leaves} {
-    set gates {}
-    set registers {}
-    foreach sink $sinks {
-      if {[[$sink getInst] findITerm GCLK] ne "NULL"} {
-        lappend gates $sink
-      } else {
-        lappend registers $sink
-      }
-    }
+    lassign [core_tree_partition $sinks] gates registers
     if {[llength $gates] > 0 && [llength $registers] > 0} {
       return [list [core_tree_driver $gates $level] [core_tree_driver $registers $level]]
     }
@@ -209,15 +189,7 @@ set ::core_tree_register_cell [expr {[info exists ::env(CLOCK_TREE_REGISTER_CELL
 set ::core_tree_split_leaves [expr {[info exists ::env(CLOCK_TREE_SPLIT_LEAVES)] ? $::env(CLOCK_TREE_SPLIT_LEAVES) : 0}]
 set ::core_tree_count 0
 set ::core_tree_wide_nets {}
-set gate_sinks {}
-set register_sinks {}
-foreach sink $sinks {
-  if {[[$sink getInst] findITerm GCLK] ne "NULL"} {
-    lappend gate_sinks $sink
-  } else {
-    lappend register_sinks $sink
-  }
-}
+lassign [core_tree_partition $sinks] gate_sinks register_sinks
 set gate_fanouts [expr {[info exists ::env(CLOCK_TREE_GATE_FANOUTS)] ? $::env(CLOCK_TREE_GATE_FANOUTS) : ""}]
 if {$gate_fanouts eq ""} {
   set trees [list $sinks $::env(CLOCK_TREE_FANOUTS)]
