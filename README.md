@@ -18,10 +18,12 @@ scheduler, calendar and descriptor store red, reference count, free cells and
 arbiter dark green, APB registers and clock switch dark magenta).
 runs/r20_routed.png shows R20's routed layout.
 
-**The design is not signed off.** No layout of the current RTL has been
-routed yet. The last whole `signoff` run (R20, on the RTL of e82a413) ended
-SIGNOFF FAIL with 19 checks passing, and every miss stands in
-`signoff/pending` with its figure and cause.
+**The design is not signed off.** The first full pass of the current RTL
+(R25, `make signoff` from a clean clone of 3f15eac on an empty build folder)
+has reached detailed routing; its `signoff` verdict is not yet in. The last
+whole `signoff` run (R20, on the RTL of e82a413) ended SIGNOFF FAIL with 19
+checks passing, and every miss stands in `signoff/pending` with its figure and
+cause.
 
 ## Targets and results
 
@@ -35,9 +37,10 @@ RTL of e82a413 and stand until the next full pass replaces them.
 | Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass; open: rtl, routing, ir, drc, slack, clocks, electrical (lvs passed on R22's GDS) | R20, whole run at 4dc9e76; R22 |
 | Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -103.6 ps at SS in `func400`, hold -96.8 ps at FF | R20, 4dc9e76 |
 | Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.1 ps (-169.1 ps before the placement's repair step) | R23, placement of 0a027c4 |
-| Setup at SS, `func400`, after the clock tree | met | -12.4 ps with trial tree T4 (first placement); -108.5 ps with the pass tree, which clocked the gate clones a level early | R23, 2bc8fbb |
+| Setup at SS, `func400`, after the clock tree | met | -19.1 ps on the placement estimate (tree T4) | R25, 3f15eac |
+| Setup and hold at global route, after its repair | met | setup -0.25 ps at SS (one endpoint), hold met by 8.8 ps at FF, no overflow | R25, 3f15eac |
 | Core insertion delay and skew at SS | 350 ps, 80 ps | 307 to 448 ps, skew 141 ps on the global route (trial tree T4, which the flow now builds); R20 routed: 341 to 587 ps, skew 213 ps | R23 (tree of 2bc8fbb, settings of the commit after it); R20 skew and insertion script |
-| Placed cells | about 50,000 | 103,447 | R23, 0a027c4 |
+| Placed cells | about 50,000 | 103,922 after placement, 116,924 after the tree and the global route's repair | R25, 3f15eac |
 | SRAM macros | 18 | 18 | R23 |
 | Utilization at the floorplan | 48% | 48.0% (die 301.056 x 293.760 um, 88,438 um2 as `signoff` measures it) | R20, R23 |
 | Detailed route | no violation | 3 (one M4 shape of the clock trunk), after 16 passes in 2 h 48 min | R20, flow 25f4207 |
@@ -48,7 +51,7 @@ RTL of e82a413 and stand until the next full pass replaces them.
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `signoff` coverage, 72bbf7d |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `signoff` mutants, 72bbf7d |
-| SLVT share | at most 32% | 3.3% after the clock tree | R23, 2bc8fbb |
+| SLVT share | at most 32% | 2.9% after the clock tree (flow report) | R25, 3f15eac |
 | Static IR drop, whole die | at most 3% per rail | 4.17% VDD, 6.61% VSS (`signoff` ir, R20's grid); the grid of 6300eba is not yet judged | R20, whole run at 4dc9e76 |
 | Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 | R20, scan shift script |
 
@@ -84,10 +87,10 @@ Open (signoff/pending lists each with its figure and cause):
   but the root net across the die and the unit gate clones behind slow leaf
   nets stay over budget (runs/r23_trees.rst, the specification's insertion
   delay budget).
-- Timing of a routed design of the current RTL: not yet routed. At global
-  route the gate enable nets miss setup by up to 490 ps until the route's own
-  repair buffers them; on trial tree T4 that repair, which the flow now runs,
-  left -6.5 ps of setup and met hold.
+- Timing of a routed design of the current RTL: R25's detailed route is
+  running (13,480 violations after its second pass; runs/r25_full_pass.rst).
+  At global route, after the route's own repair, setup missed by 0.25 ps on
+  one endpoint and hold was met.
 - From R20: routed slack, port-register skew (clocks), slew (electrical),
   supply drop (ir), the LEF's routing rules and the kit's deck (routing, drc).
 - The rtl check: a fault of the command, which does not follow registers
