@@ -39,9 +39,16 @@ Stages
        (u_stage_in.link_cell_q[2][7]); hold at FF met by 8.8 ps, 1.2 ps short
        of the 10 ps margin; 116,924 cells
    * - Detailed route
-     - running
-     - pin access 5,345 pins, 614 patterns; first pass 63,177 violations in
-       29 min (peak 44.2 GB), second pass 13,480 in 31 min
+     - 1 h 55 min
+     - pin access 5,345 pins, 614 patterns; 63,177 violations after the first
+       pass (29 min), 13,480 after the second (31 min), 11,081, 1,053, 302,
+       then 186 to 116 over passes 6 to 16; peak 46.2 GB; no antenna
+       violation
+   * - Routed-database change (report only) and finish
+     - 17 min
+     - extraction in a session of its own; 2,800 nets renamed, none rerouted;
+       GDS merged; 116,924 cells (18,153 um2, 52.7%), 7,230 hold cells, 3.1%
+       SLVT
 
 The macros' clock buffers came within 10 ps of the 316.2 ps lead target on
 11 of the 18 macro pins after the hook's correction pass; the banks' data
@@ -109,11 +116,118 @@ global route and the cells' pin shapes (ASAP7's pins sit on M1 and are reached
 by V1 and M2 only) are the next suspects; the global route's M2 adjustment is
 0.25.
 
+Detailed route, last pass
+-------------------------
+
+116 violations were left after the sixteenth pass, where R20 left 3: 111
+"rect only" markers (12 on M2, 72 on M4, 27 on M5) and 5 metal spacing
+markers on M4. The router took 1 h 55 min on eight threads against R20's 2 h
+48 min on twelve.
+
+Routed timing
+-------------
+
+The flow's final report, on the extracted wires read per corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route, after its repair
+     - Routed, extracted
+   * - Setup WNS at SS (ps)
+     - -0.25
+     - -185.2
+   * - Setup TNS at SS (ns)
+     - -0.0003
+     - -42.1
+   * - Hold WNS at SS and FF (ps)
+     - met by 8.8 at FF
+     - -3.3, -7.4
+
+The worst path runs from the free-cell pool's ``cell_avail[3]`` to the
+staging-in unit's ``link_data_q[0][6]``:
+
+.. code-block:: text
+
+   359.9  clock network delay at the launch register (propagated)
+   194.1  AND4x2 behind a BUFx16f on a 45.1 fF net (place29845)
+   188.6  BUFx6f behind a BUFx10 on a 47.2 fF net (place22757)
+   158.1  BUFx3 behind a BUFx16f on a 42.2 fF net (place22212)
+   291.9  clock network delay at the capture register
+  -185.2  slack (VIOLATED)
+
+Two causes add up. The capture register's clock arrives 68 ps before the
+launch register's (359.9 against 291.9 ps, 19.2 ps of it given back as
+reconvergence pessimism), so the tree's skew on extracted wires costs about
+49 ps. Three long nets of about 45 fF, each driven by a large buffer from the
+placement's repair, cost 158 to 194 ps each at the gate behind them, where
+the global route's estimate had left the path with slack; the wires that the
+router drew for those nets are slower than the global route's layer
+assignment and the flow's layer resistances predicted. The next step is to
+compare those nets' extracted resistance with the estimate's, layer by
+layer, before any repair margin is chosen.
+
+Sign-off checks on this layout
+------------------------------
+
+``signoff run signoff/tigress_pb.toml --only slack,electrical,parasitics,corners``
+with its own output folder, on the layout of this run (12 minutes):
+
+.. code-block:: text
+
+   OPEN  electrical   1 of 19 items passed, 695 s
+   PASS  parasitics   3 of 3 items passed, 695 s
+   OPEN  slack        54 of 69 items passed, 699 s
+   PASS  corners      14 of 14 items passed, 699 s
+   figures: period_ns=0.94118 setup_slack_ns=-0.20267 hold_slack_ns=-0.013877
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R20
+     - R25
+   * - Setup at SS, ``func400``
+     - -103.6 ps, 907 endpoints
+     - -185.2 ps, 931 endpoints (41.1 ns in all)
+   * - Output setup at SS, ``func400``
+     - -70.8 ps, 293 outputs
+     - -49.9 ps, 60 outputs (``stg_wr_data``)
+   * - Hold at FF, ``func400``
+     - -96.8 ps, 833 endpoints
+     - -13.9 ps, 69 endpoints (``stg_rd_data[125]`` into the staging-in
+       entries)
+   * - Setup at SS, ``func100``, ``scan_in[0]`` into an APB register's scan
+       input
+     - -259 ps
+     - -202.7 ps (one endpoint)
+   * - Slew at SS
+     - 778 pins
+     - 348 pins, worst 0.776 ns against 0.32 (bank 3's ``in_data_q[69]``
+       scan input)
+   * - Capacitance
+     - -
+     - one register output, 47.3 fF against 46.08
+
+Hold improved by 83 ps over R20 (the tree's repair and the global route's
+repair), and slew by more than half; setup is worse, for the two causes
+above. The ``func100`` scan-input path is the one that R20 missed; the scan
+input's false path was taken out of the functional modes at 0c8aeb0 so that
+the crossing keeps its bound, and the path itself is not yet repaired.
+
 Status
 ------
 
-The detailed route was running when this record was written; the stages after
-it (the routed-database change, finish, the views and the whole ``signoff``
-run) follow in the same ``make signoff``. R20's whole ``signoff`` run took
-3 h 54 min on 15 cores, so its verdict for this layout comes after the
-detailed route by about five hours.
+The whole ``signoff`` run of ``make signoff`` was stopped after the finish,
+because at R20's 3 h 54 min it could not end inside the session. The
+congestion map of the design with its tree (``make groute-tree``, 15
+overflow after 20 rounds: 3 on M2, 3 on M4, 9 on M6), the hand-off views
+(``make views``, committed in ``views/``), the routed picture and the timing
+checks above were then run on this layout. The routing, drc, lvs, rtl and
+clocks checks were started on it with their own output folders; their
+results are not in this record.
+
+.. image:: r25_routed.png
+
+.. image:: r25_congestion.png

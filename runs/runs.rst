@@ -232,11 +232,11 @@ measurement.
      - -
    * - R25 full pass of the frozen RTL (runs/r25_full_pass.rst)
      - 3f15eac (RTL 72bbf7d), empty build folder
-     - global route with its repair; detailed route running
-     - -0.25 (global route, after its repair); -19.1 (after the tree)
-     - -0.0003 (global route); -0.35 (after the tree)
-     - 8.8 (global route)
-     - 0
-     - 13,480 after the router's second pass
+     - finish (GDS), views; signoff slack, electrical, parasitics, corners
+     - -185.2 (signoff, routed, extracted); -0.25 (global route); -19.1 (after the tree)
+     - -41.1 (signoff); -0.0003 (global route)
+     - -13.9 (signoff, FF)
+     - 0 (route); 15 (groute-tree map)
+     - 116 after the router's sixteenth pass
      - 116,924
-     - 17,900 (after the tree)
+     - 18,153

@@ -16,14 +16,16 @@ The design of run R23 after the clock tree, drawn by
 (banks cyan, ingress green, egress yellow, staging magenta, enqueue,
 scheduler, calendar and descriptor store red, reference count, free cells and
 arbiter dark green, APB registers and clock switch dark magenta).
-runs/r20_routed.png shows R20's routed layout.
+runs/r25_routed.png shows R25's routed layout.
 
-**The design is not signed off.** The first full pass of the current RTL
-(R25, `make signoff` from a clean clone of 3f15eac on an empty build folder)
-has reached detailed routing; its `signoff` verdict is not yet in. The last
-whole `signoff` run (R20, on the RTL of e82a413) ended SIGNOFF FAIL with 19
-checks passing, and every miss stands in `signoff/pending` with its figure and
-cause.
+**The design is not signed off.** The current RTL has its first routed
+layout (R25: `make signoff` from a clean clone of 3f15eac on an empty build
+folder, through the GDS and the views). On it `signoff --only
+slack,electrical,parasitics,corners` gives setup -185.2 ps at SS in
+`func400`, hold -13.9 ps at FF and slew over the limit on 348 pins; its whole
+`signoff` run was not completed. The last whole run (R20, on the RTL of
+e82a413) ended SIGNOFF FAIL with 19 checks passing. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -35,7 +37,7 @@ RTL of e82a413 and stand until the next full pass replaces them.
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass; open: rtl, routing, ir, drc, slack, clocks, electrical (lvs passed on R22's GDS) | R20, whole run at 4dc9e76; R22 |
-| Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -103.6 ps at SS in `func400`, hold -96.8 ps at FF | R20, 4dc9e76 |
+| Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -185.2 ps at SS in `func400` (931 endpoints), output setup -49.9 ps, hold -13.9 ps at FF; `func100` setup -202.7 ps from `scan_in[0]` | R25, 3f15eac |
 | Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.1 ps (-169.1 ps before the placement's repair step) | R23, placement of 0a027c4 |
 | Setup at SS, `func400`, after the clock tree | met | -19.1 ps on the placement estimate (tree T4) | R25, 3f15eac |
 | Setup and hold at global route, after its repair | met | setup -0.25 ps at SS (one endpoint), hold met by 8.8 ps at FF, no overflow | R25, 3f15eac |
@@ -43,7 +45,7 @@ RTL of e82a413 and stand until the next full pass replaces them.
 | Placed cells | about 50,000 | 103,922 after placement, 116,924 after the tree and the global route's repair | R25, 3f15eac |
 | SRAM macros | 18 | 18 | R23 |
 | Utilization at the floorplan | 48% | 48.0% (die 301.056 x 293.760 um, 88,438 um2 as `signoff` measures it) | R20, R23 |
-| Detailed route | no violation | 3 (one M4 shape of the clock trunk), after 16 passes in 2 h 48 min | R20, flow 25f4207 |
+| Detailed route | no violation | 116 after 16 passes in 1 h 55 min on eight threads (111 rect-only on M2, M4, M5; 5 M4 spacing) | R25, 3f15eac |
 | One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, 72bbf7d |
 | Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 72bbf7d |
 | Far rate at four banks | about 0.75 cells a cycle | 0.7543 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` and `far_short`, 72bbf7d |
@@ -76,8 +78,8 @@ Closed:
   adds the views, `signoff` and the own checks), each stage rerun only when
   its inputs' content changes.
 - The hand-off views (`make views`: GDS, LEF, netlist, SPEF, SDC and Liberty
-  of each mode at SS, TT and FF, each in a session of its own corner), tried
-  on the placed and tree databases.
+  of each mode at SS, TT and FF, each in a session of its own corner), built
+  from R25's final database; the LEF and Liberty are committed in `views/`.
 - R22: with the extraction in a session of its own, R20's DEF keeps the
   router's patches and its GDS passes `signoff`'s lvs check.
 
@@ -87,10 +89,10 @@ Open (signoff/pending lists each with its figure and cause):
   but the root net across the die and the unit gate clones behind slow leaf
   nets stay over budget (runs/r23_trees.rst, the specification's insertion
   delay budget).
-- Timing of a routed design of the current RTL: R25's detailed route is
-  running (13,480 violations after its second pass; runs/r25_full_pass.rst).
-  At global route, after the route's own repair, setup missed by 0.25 ps on
-  one endpoint and hold was met.
+- Routed timing of R25 (runs/r25_full_pass.rst): setup -185.2 ps at SS,
+  from three long nets of about 45 fF (158 to 194 ps each) and 49 ps of tree
+  skew on the worst path, where the global route had left -0.25 ps; hold
+  -13.9 ps at FF; slew on 348 pins. No routed-database repair is routed yet.
 - From R20: routed slack, port-register skew (clocks), slew (electrical),
   supply drop (ir), the LEF's routing rules and the kit's deck (routing, drc).
 - The rtl check: a fault of the command, which does not follow registers
@@ -101,8 +103,8 @@ Open (signoff/pending lists each with its figure and cause):
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
 - After a long backlog the egress can idle while a copy is due (bench seed 17).
 - Four mutants survive the draw; runs/r03 gives the reason for each.
-- The LEF and Liberty views are not committed, since no routed database of
-  the current RTL exists (`signoff/pending`, rebuilt).
+- The whole `signoff` run of R25's layout, and its routing, drc, lvs, ir,
+  clocks and rtl checks: not yet run to the end.
 
 ## Using the repository
 
