@@ -477,6 +477,7 @@ What is not signed off
 The block is not signed off. Each open item stands as a row of
 ``signoff/pending`` with its latest figure, among them the routed timing, the
 clock tree's skew and insertion delay, the whole-die supply drop, the routing
-and layout rules, and the LEF and Liberty views, which are not yet committed.
+and layout rules. The LEF and Liberty views in ``views/`` come from run R25's
+final database, whose timing misses stand in that file.
 Read that file for the state of the block you receive, and expect the port
 timing, the drop and the views to change with the next full pass.

@@ -224,9 +224,22 @@ because at R20's 3 h 54 min it could not end inside the session. The
 congestion map of the design with its tree (``make groute-tree``, 15
 overflow after 20 rounds: 3 on M2, 3 on M4, 9 on M6), the hand-off views
 (``make views``, committed in ``views/``), the routed picture and the timing
-checks above were then run on this layout. The routing, drc, lvs, rtl and
-clocks checks were started on it with their own output folders; their
-results are not in this record.
+checks above were then run on this layout. The lvs and rtl checks ended on it,
+each with its own output folder:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 297 s
+   OPEN  rtl          4 of 6 items passed, 529 s
+           fail registers: 5239 of 21320 registers' next states differ from the RTL
+           fail macros: 173 of 2898 macro inputs differ from the RTL
+           note: 54 registers of the RTL have no partner
+           note: 28 registers of the final netlist have no partner
+
+The rtl check, tried again with this version of the command, still stops at
+the registers that synthesis merges or recodes (its pending row keeps its
+'tool:' reason). The routing, drc and clocks checks were started on the same
+layout; their results are not in this record.
 
 .. image:: r25_routed.png
 

@@ -36,7 +36,7 @@ RTL of e82a413 and stand until the next full pass replaces them.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass; open: rtl, routing, ir, drc, slack, clocks, electrical (lvs passed on R22's GDS) | R20, whole run at 4dc9e76; R22 |
+| Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass; open: rtl, routing, ir, drc, slack, clocks, electrical (lvs passed on R22's GDS and on R25's) | R20, whole run at 4dc9e76; R22 |
 | Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -185.2 ps at SS in `func400` (931 endpoints), output setup -49.9 ps, hold -13.9 ps at FF; `func100` setup -202.7 ps from `scan_in[0]` | R25, 3f15eac |
 | Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.1 ps (-169.1 ps before the placement's repair step) | R23, placement of 0a027c4 |
 | Setup at SS, `func400`, after the clock tree | met | -19.1 ps on the placement estimate (tree T4) | R25, 3f15eac |
@@ -103,8 +103,9 @@ Open (signoff/pending lists each with its figure and cause):
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
 - After a long backlog the egress can idle while a copy is due (bench seed 17).
 - Four mutants survive the draw; runs/r03 gives the reason for each.
-- The whole `signoff` run of R25's layout, and its routing, drc, lvs, ir,
-  clocks and rtl checks: not yet run to the end.
+- The whole `signoff` run of R25's layout, and its routing, drc, ir and
+  clocks checks: not yet run to the end (its lvs check passes; the rtl check
+  stays a fault of the command, tried again on R25).
 
 ## Using the repository
 
