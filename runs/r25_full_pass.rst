@@ -238,8 +238,34 @@ each with its own output folder:
 
 The rtl check, tried again with this version of the command, still stops at
 the registers that synthesis merges or recodes (its pending row keeps its
-'tool:' reason). The routing, drc and clocks checks were started on the same
-layout; their results are not in this record.
+'tool:' reason). The routing and drc checks ended too (``--only routing,drc,lvs``,
+32 minutes):
+
+.. code-block:: text
+
+   OPEN  routing      5 of 9 items passed, 1765 s
+           fail rules/Metal_Spacing/M4: 5
+           fail rules/Rect_Only/M2: 12
+           fail rules/Rect_Only/M4: 72
+           fail rules/Rect_Only/M5: 27
+   OPEN  drc          3 of 10 items passed, 1893 s
+           fail rule/M4.AUX.3: 22 (M4 may not bend)
+           fail rule/M4.W.3: 39 (width an even multiple of the minimum)
+           fail rule/M5.AUX.3: 8
+           fail rule/M5.W.3: 14
+           fail rule/M6.W.2: 537 (maximum width of M6)
+           fail rule/M6.W.3: 6
+           fail rule/M7.W.3: 2
+           note: the deck ran on 186 of the die's 930 windows
+           note: 110011 markers lie in 17 rules that stock blocks break too
+
+The routing check's 116 markers are the router's own, and almost all lie on
+clock nets with the wide rule (``core_tree_0_*``, ``core_tree_1_*`` and the
+trunk); R20's 58,000 minimum-area and corner-spacing markers are gone, as R22
+expected once the routed database is written before extraction. The deck's
+width and bend rules lie on the same wide clock nets, whose doubled width is
+an even multiple of the minimum, so that rule is the first suspect for both
+checks. The clocks check was still running at the stop.
 
 .. image:: r25_routed.png
 

@@ -103,9 +103,11 @@ Open (signoff/pending lists each with its figure and cause):
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
 - After a long backlog the egress can idle while a copy is due (bench seed 17).
 - Four mutants survive the draw; runs/r03 gives the reason for each.
-- The whole `signoff` run of R25's layout, and its routing, drc, ir and
-  clocks checks: not yet run to the end (its lvs check passes; the rtl check
-  stays a fault of the command, tried again on R25).
+- R25's routing check (the router's 116 markers, on the wide-rule clock
+  nets) and drc check (seven width and bend rules on the same nets); its
+  whole `signoff` run and its ir and clocks checks are not run to the end
+  (its lvs check passes; the rtl check stays a fault of the command, tried
+  again on R25).
 
 ## Using the repository
 
