@@ -90,6 +90,10 @@ set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# Release the scan inputs that reach APB registers
+# A scan input reaches an APB register only at its scan-data pin, which the register ignores while scan_en is held low in this mode,
+# so the core-to-APB bound below does not apply to it (R25 read -202.7 ps on scan_in[0] in 100G mode, after the core input budget).
+set_false_path -from [get_ports scan_in*] -to [get_clocks apb_pclk]
 
 # Budget APB
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]

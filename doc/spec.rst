@@ -1028,14 +1028,16 @@ order:
    buffer tree built the same way.
 #. A trunk of ``BUFx16f`` SLVT buffers, one every 45 um at most, runs from the
    OR3 to the mean position of the core clock's sinks. The trunk nets carry a
-   rule of double width and spacing.
+   rule of double spacing at the layers' own width: the kit's deck bars
+   widths that are even multiples of the minimum and bends in M4 and M5, and
+   R25's double-width rule broke both.
 #. The core tree below the trunk is built by the hook, not by the tree
    builder. The sinks, registers and unit gate clones alike, are cut into four
    equal groups by halving along the longer side, and each group again into
    four, three more times, and then in two, so every sink passes five buffers
    and each leaf drives about 23 sinks. Each buffer stands at the middle of
    what it drives, moved off any macro, and the first two levels carry the
-   trunk's wide rule. The tree builder's binary tree had put nine buffers
+   trunk's spacing rule. The tree builder's binary tree had put nine buffers
    between the trunk and a register, 290 ps of the 449 ps of R23's trial tree
    T0. A tree that clocked the clones a level earlier than the registers, to
    make up for their own delay, cost their enables 100 ps of setup (R23).
@@ -1093,7 +1095,10 @@ from the bumps above them and adds no on-die drop.
 The grid is the M1 and M2 rails, a pair of M5 straps in the middle of every
 free M7 span, and M8 and M9 straps 2 um wide at a pitch of 12.288 um for each
 net, with each M9 strap centered in a free span and via stacks between them.
-Each macro has a grid of its own down to its M4 supply pins. A macro narrower
+Each stack from M5 to M8 has six rows of cuts at most, because its M6 pad
+spans its cut array and the kit's deck allows M6 no more than 640 nm across
+its direction (M6.W.2); a stack over the whole 2 um strap broke that rule
+537 times in R25's checked windows. Each macro has a grid of its own down to its M4 supply pins. A macro narrower
 than two lane periods (the link memories, the calendar and the reference-count
 memory, 8.36 um wide) gets an M5 strap of each net every 1.024 um, because its
 current otherwise runs along its thin M4 pins to a single pair of straps. Via

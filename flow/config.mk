@@ -121,7 +121,7 @@ export CLOCK_TRUNK_STEP = 45
 # tree took nine buffers from the trunk to a register, 290 ps at SS on the
 # placement estimate, and clocking the clones a level earlier than the
 # registers cost their enables 100 ps of setup (R23). The nets of the first
-# levels get the trunk's wide rule.
+# levels get the trunk's double-spacing rule.
 export CLOCK_TREE_FANOUTS = 4 4 4 4 2
 export CLOCK_TREE_GATE_FANOUTS =
 export CLOCK_TREE_CELLS = BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
@@ -171,7 +171,7 @@ export GROUTE_CONGESTION_ITERATIONS = 20
 export PRE_GLOBAL_ROUTE_TCL = $(TEAM_SCRIPTS)/route_layers.tcl
 # Clock nets may use M4 to M7. With the clock held to M5 and M6, the 3,700
 # leaf nets of the tree overflowed those layers and the router did not
-# settle, so only the trunk keeps its wide rule.
+# settle, so only the trunk and the first tree levels keep their spacing rule.
 export CLOCK_ROUTING_LAYERS = M4-M7
 # Repair slew, setup and hold on the global route's parasitics. On R23's tree
 # T4 the gate enable buffer trees missed setup by 377 ps once routed globally;
@@ -193,17 +193,23 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # Routed-database change
 # Each repair runs on the extracted wires of the detailed route: slew and
 # capacitance first, then setup at SS, then hold at FF with the HB cells free,
-# within a share of new cells. Hold gets a 10 ps margin, since sign-off read
-# 4.6 ps worse hold at FF than this stage's own extraction did on R20, and up
+# within a share of new cells. Slew and capacitance keep a 10% margin and
+# setup 10 ps, since the new and changed nets are timed without wires until
+# they are routed. Hold gets a 10 ps margin, since sign-off read 4.6 ps (R20)
+# and 6.5 ps (R25) worse hold at FF than this stage's own extraction, and up
 # to 5% new cells, about four delay cells for each endpoint that missed.
-# All three are off: with them on (R21, on a copy of R20), the repair worked,
-# but the detailed route of its 5,065 changed nets found two million
-# violations in its first pass and did not end. Off, the stage only reports
-# the extracted slack, renames and writes the database, as for R20, so that
-# the flow rebuilds R20's results.
-export ECO_DESIGN_REPAIR = 0
-export ECO_SETUP_REPAIR = 0
-export ECO_HOLD_REPAIR = 0
+# R21 turned the repairs on, on a copy of R20, and the detailed route of its
+# 5,065 changed nets found two million violations in its first pass; that
+# stage extracted the wires in the session that wrote its database, which so
+# lost the router's 224,218 patches (R22), and the extraction now has a
+# session of its own. R25 left setup
+# -185.2 ps, hold -13.9 ps and slew on 348 pins after the route, which no
+# repair before the route can foresee, so the repairs are on again.
+export ECO_DESIGN_REPAIR = 1
+export ECO_SETUP_REPAIR = 1
+export ECO_HOLD_REPAIR = 1
+export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
 export ECO_HOLD_BUFFER_PERCENT = 5
 

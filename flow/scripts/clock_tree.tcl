@@ -120,9 +120,13 @@ for {set i 1} {$i <= $stages} {incr i} {
 # takes plain names in its net list.
 $core_net rename core_clock_tree
 
-# Route the trunk wide
-# Double width and spacing on the trunk keeps its delay low and its slew sharp.
-create_ndr -name clock_trunk -spacing *2 -width *2
+# Route the trunk with double spacing
+# Double spacing keeps its neighbours' coupling off the trunk. The wires keep
+# the layers' own width: the kit's deck bars widths that are even multiples of
+# the minimum (M4.W.3 to M7.W.3) and bends in M4 and M5 (AUX.3), and R25's
+# double-width clock nets broke both, and left the router's 111 rect-only
+# markers on M2, M4 and M5.
+create_ndr -name clock_trunk -spacing *2
 foreach net $::clock_trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }

@@ -61,10 +61,10 @@ if {$eco_repairs} {
   # transitions; this buffers nets such as the scan enable to the cloned clock
   # gates, whose pins see a slew over Liberty's limit on the routed wires.
   if {$::env(ECO_DESIGN_REPAIR)} {
-    repair_design -slew_margin 0 -cap_margin 0 -verbose
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   }
   if {$::env(ECO_SETUP_REPAIR)} {
-    repair_timing -setup -repair_tns 100 -setup_margin 0 -verbose
+    repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   }
   if {$::env(ECO_HOLD_REPAIR)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \

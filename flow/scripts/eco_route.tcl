@@ -33,13 +33,63 @@ if {[llength $unguided]} {
   error "eco: [llength $unguided] nets to route have no route guide, the first [lindex $unguided 0]"
 }
 
+# Take the wires off the nets of the pins that a failed route names
+# The router can stop with DRT-1231, a pin without an access point, on a net
+# that the repair did not touch, where a new cell now covers the old access.
+# Such a net is routed again with the others.
+proc eco_free_named_nets {block text} {
+  set freed 0
+  foreach line [split $text "\n"] {
+    if {![string match "*DRT-1231*" $line]} {
+      continue
+    }
+    foreach token [regexp -all -inline {[^\s(),:]+} $line] {
+      set nets {}
+      set iterm [$block findITerm $token]
+      if {$iterm ne "NULL"} {
+        lappend nets [$iterm getNet]
+      } elseif {[set inst [$block findInst $token]] ne "NULL"} {
+        foreach pin [$inst getITerms] {
+          lappend nets [$pin getNet]
+        }
+      } elseif {[set net [$block findNet $token]] ne "NULL"} {
+        lappend nets $net
+      }
+      foreach net $nets {
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: freed_net [$net getName]"
+        incr freed
+      }
+    }
+  }
+  return $freed
+}
+
 if {$unrouted > 0} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  detailed_route {*}$route_args
+  set tries 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    incr tries
+    set freed [eco_free_named_nets $block "$route_log\n$message"]
+    puts "eco: route_try $tries stopped ($message), freed_nets $freed"
+    if {$freed == 0 || $tries >= 4} {
+      error "eco: the detailed route of the change stopped: $message"
+    }
+    # A freed net keeps the guides of the first global route.
+  }
 }
 
 # Rename nets that share a cell's name

@@ -42,7 +42,10 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
   -offset [expr {$first_center - $core_x0}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Six rows of cuts at most in each stack from M5 to M8: the M6 and M7 pads of
+# a stack span its array, and the kit's deck allows M6 no more than 640 nm
+# across its direction (M6.W.2), where a full 2 um strap crossing gave 1.9 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Build a grid over each macro
@@ -81,5 +84,5 @@ foreach inst [$block getInsts] {
   add_pdn_stripe -grid macro_$name -layer M5 -width $pair_width -spacing $spacing -pitch $pitch \
     -offset [expr {fmod($offset, $pitch)}] -starts_with POWER
   add_pdn_connect -grid macro_$name -layers {M4 M5}
-  add_pdn_connect -grid macro_$name -layers {M5 M8} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid macro_$name -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 }
