@@ -85,15 +85,29 @@ set_output_delay {*}$core_clock -min 0 [get_ports rate_ack]
 
 # Budget scan ports
 # Time the scan and test ports on the core clock, because outside shift their chains run on it.
-set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+# Chain 0 is the APB domain's (the stitch gives each clock domain its own chains, the APB domain first by name), so its two ports go on the APB clock below.
+set scan_inputs {}
+foreach port [get_ports {scan_in* scan_en test_mode}] {
+  if {[get_name $port] ne "scan_in\[0\]"} {
+    lappend scan_inputs $port
+  }
+}
+set scan_outputs {}
+foreach port [get_ports scan_out*] {
+  if {[get_name $port] ne "scan_out\[0\]"} {
+    lappend scan_outputs $port
+  }
+}
 set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
-# Release the scan inputs that reach APB registers
-# A scan input reaches an APB register only at its scan-data pin, which the register ignores while scan_en is held low in this mode,
-# so the core-to-APB bound below does not apply to it (R25 read -202.7 ps on scan_in[0] in 100G mode, after the core input budget).
-set_false_path -from [get_ports scan_in*] -to [get_clocks apb_pclk]
+set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] $scan_outputs
+set_output_delay {*}$core_clock -min 0 $scan_outputs
+# Time the APB chain's ports on the APB clock, because its registers run on apb_pclk here.
+# On the core clock, the core-to-APB bound of 941 ps left scan_in[0] 321 ps after the 620 ps input budget of 100G mode (R25: -202.7 ps); a false path there would drop the bound, which the constrained check rejects.
+set_input_delay {*}$apb_clock -max [expr {0.40 * $apb_period}] [get_ports {scan_in[0]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$apb_clock -max [expr {0.40 * $apb_period}] [get_ports {scan_out[0]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[0]}]
 
 # Budget APB
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
