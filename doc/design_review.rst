@@ -700,3 +700,33 @@ names.
      - ``apb`` run, which reads ``ID``, ``STATUS``, ``FREE_CELLS`` and two
        counters, writes ``CTRL``, ``TIMING`` and a counter clear at offsets
        1 to 3, and expects ``apb_pslverr`` at an unmapped word at offset 3
+   * - R47
+     - Found by the sign-off's drc check on R25: 537 markers of M6.W.2, the
+       deck's 640 nm limit on M6 across its direction. Each power via stack
+       from M5 to M8 under a 2 um M8 strap spanned the strap with its cut
+       array, and so drew M6 pads 1.974 um tall (6,826 on the floorplan).
+     - Serious
+     - The stacks from M5 to M8 take six rows of cuts at most, and the
+       tallest M6 pad is 0.454 um. The grid's via resistance rises with it,
+       so the ir check judges the grid again.
+     - ``signoff`` drc, which passes on R26; ``signoff`` ir on R26
+   * - R48
+     - Found by the sign-off's drc and routing checks on R25: the clock
+       trunk's rule of double width and spacing gave wires whose widths are
+       even multiples of the minimum (M4.W.3 to M7.W.3), bends in M4 and M5
+       (AUX.3), and the router's 111 rect-only markers, all on the trunk and
+       the first two tree levels.
+     - Serious
+     - The rule keeps double spacing at the layers' own width. The router
+       then ends with no violation (R26).
+     - ``signoff`` drc and routing, which pass on R26
+   * - R49
+     - Found by the routed-database change on R26: the slew repair on the
+       extracted wires drove a 43 fF port wire with an ``HB1xp67`` delay
+       cell (843 ps of slew), and setup fell from -90.3 to -270.7 ps, because
+       the stage freed the HB cells for the hold repair before the slew and
+       setup repairs.
+     - Serious
+     - The stage bars the HB cells until the hold repair, as the placement
+       hooks do. Its repairs stay off until a routed database shows the gain.
+     - Flow stage report of the routed-database change

@@ -202,12 +202,14 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # 5,065 changed nets found two million violations in its first pass; that
 # stage extracted the wires in the session that wrote its database, which so
 # lost the router's 224,218 patches (R22), and the extraction now has a
-# session of its own. R25 left setup
-# -185.2 ps, hold -13.9 ps and slew on 348 pins after the route, which no
-# repair before the route can foresee, so the repairs are on again.
-export ECO_DESIGN_REPAIR = 1
-export ECO_SETUP_REPAIR = 1
-export ECO_HOLD_REPAIR = 1
+# session of its own. On R26 the change routed clean (1,323 nets, 47
+# minutes), but its slew repair took HB delay cells for wire buffers and setup
+# fell from -90.3 to -270.7 ps, so the stage now bars them until the hold
+# repair. The repairs stay off until that is shown on a routed database; the
+# stage then only reports, renames and writes, as for R26's layout.
+export ECO_DESIGN_REPAIR = 0
+export ECO_SETUP_REPAIR = 0
+export ECO_HOLD_REPAIR = 0
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10

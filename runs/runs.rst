@@ -240,3 +240,13 @@ measurement.
      - 116 after the router's sixteenth pass
      - 116,924
      - 18,153
+   * - R26 first closure pass (runs/r26_closure_pass.rst)
+     - 36f88f4 (RTL 72bbf7d), empty build folder; routed repair off
+     - finish (GDS); signoff slack, electrical, parasitics, corners, routing, drc, lvs, ir
+     - -88.4 (signoff, routed, extracted); +0.002 (global route); -26.4 (after the tree)
+     - -5.22 (signoff)
+     - -7.2 (signoff, FF)
+     - 0 (route)
+     - 0 after the router's eighth pass; signoff routing and drc pass
+     - 116,574
+     - 18,084

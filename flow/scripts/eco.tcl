@@ -52,11 +52,14 @@ if {$eco_repairs} {
 
   # Repair
   # The filler cells go first, so that new cells find room beside their pins.
-  # HB delay cells are free here, as after the tree.
   remove_fillers
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
+  # The HB delay cells stay barred until the hold repair, since the resizer
+  # takes them for buffers: R26's slew repair drove a 43 fF wire with an
+  # HB1xp67 (843 ps of slew, 290 ps), and setup fell from -90.3 to -270.7 ps.
+  set_dont_use [get_lib_cells */HB*]
   # Slew and capacitance first, so that timing repair starts from legal
   # transitions; this buffers nets such as the scan enable to the cloned clock
   # gates, whose pins see a slew over Liberty's limit on the routed wires.
@@ -67,6 +70,7 @@ if {$eco_repairs} {
     repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   }
   if {$::env(ECO_HOLD_REPAIR)} {
+    unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
       -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
   }

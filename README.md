@@ -18,34 +18,35 @@ scheduler, calendar and descriptor store red, reference count, free cells and
 arbiter dark green, APB registers and clock switch dark magenta).
 runs/r25_routed.png shows R25's routed layout.
 
-**The design is not signed off.** The current RTL has its first routed
-layout (R25: `make signoff` from a clean clone of 3f15eac on an empty build
-folder, through the GDS and the views). On it `signoff --only
-slack,electrical,parasitics,corners` gives setup -185.2 ps at SS in
-`func400`, hold -13.9 ps at FF and slew over the limit on 348 pins; its whole
-`signoff` run was not completed. The last whole run (R20, on the RTL of
-e82a413) ended SIGNOFF FAIL with 19 checks passing. Every miss stands in
-`signoff/pending` with its figure and cause.
+**The design is not signed off.** The best layout of the current RTL is
+R26 (runs/r26_closure_pass.rst; flow of 36f88f4 with the routed repair off,
+as committed since): the router ends with no violation, and on it
+`signoff --only` passes routing, drc, lvs, parasitics and corners, while
+slack (setup -88.4 ps at SS in `func400`, hold -7.2 ps at FF), electrical
+(slew on 174 pins) and ir (VSS 3.32% against 3%) stay open; its clocks check
+and its whole `signoff` run have not ended. The last whole run (R20, on the
+RTL of e82a413) ended SIGNOFF FAIL with 19 checks passing. Every miss stands
+in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 Each row names the run and commit of its figure; runs/ has the records and
 runs/runs.rst the table of runs. The RTL is frozen at commit 72bbf7d (the
 specification's RTL freeze section). Rows marked R20 come from the earlier
-RTL of e82a413 and stand until the next full pass replaces them.
+RTL of e82a413 and stand until a whole run replaces them.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass; open: rtl, routing, ir, drc, slack, clocks, electrical (lvs passed on R22's GDS and on R25's) | R20, whole run at 4dc9e76; R22 |
-| Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -185.2 ps at SS in `func400` (931 endpoints), output setup -49.9 ps, hold -13.9 ps at FF; `func100` setup -202.7 ps from `scan_in[0]` | R25, 3f15eac |
+| Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass; open: rtl, routing, ir, drc, slack, clocks, electrical. On R26, `--only` passes routing, drc, lvs, parasitics and corners | R20, whole run at 4dc9e76; R26, 36f88f4 (routed repair off) |
+| Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -88.4 ps at SS in `func400` (259 endpoints, 5.2 ns), output setup -35.4 ps (42 outputs), hold -7.2 ps at FF (12 endpoints); `func100` passes setup | R26, 36f88f4 (routed repair off) |
 | Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.1 ps (-169.1 ps before the placement's repair step) | R23, placement of 0a027c4 |
-| Setup at SS, `func400`, after the clock tree | met | -19.1 ps on the placement estimate (tree T4) | R25, 3f15eac |
-| Setup and hold at global route, after its repair | met | setup -0.25 ps at SS (one endpoint), hold met by 8.8 ps at FF, no overflow | R25, 3f15eac |
+| Setup at SS, `func400`, after the clock tree | met | -26.4 ps on the placement estimate (tree T4) | R26, 36f88f4 (routed repair off) |
+| Setup and hold at global route, after its repair | met | setup met (+0.002 ps) at SS, hold met by 3.3 ps at FF, no overflow | R26, 36f88f4 (routed repair off) |
 | Core insertion delay and skew at SS | 350 ps, 80 ps | 307 to 448 ps, skew 141 ps on the global route (trial tree T4, which the flow now builds); R20 routed: 341 to 587 ps, skew 213 ps | R23 (tree of 2bc8fbb, settings of the commit after it); R20 skew and insertion script |
-| Placed cells | about 50,000 | 103,922 after placement, 116,924 after the tree and the global route's repair | R25, 3f15eac |
+| Placed cells | about 50,000 | 103,843 after placement, 116,574 after the tree and the global route's repair | R26, 36f88f4 (routed repair off) |
 | SRAM macros | 18 | 18 | R23 |
 | Utilization at the floorplan | 48% | 48.0% (die 301.056 x 293.760 um, 88,438 um2 as `signoff` measures it) | R20, R23 |
-| Detailed route | no violation | 116 after 16 passes in 1 h 55 min on eight threads (111 rect-only on M2, M4, M5; 5 M4 spacing) | R25, 3f15eac |
+| Detailed route | no violation | none, after 8 passes in 1 h 43 min on eight threads; `signoff` routing passes | R26, 36f88f4 (routed repair off) |
 | One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, 72bbf7d |
 | Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 72bbf7d |
 | Far rate at four banks | about 0.75 cells a cycle | 0.7543 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` and `far_short`, 72bbf7d |
@@ -53,8 +54,8 @@ RTL of e82a413 and stand until the next full pass replaces them.
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `signoff` coverage, 72bbf7d |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `signoff` mutants, 72bbf7d |
-| SLVT share | at most 32% | 2.9% after the clock tree (flow report) | R25, 3f15eac |
-| Static IR drop, whole die | at most 3% per rail | 4.17% VDD, 6.61% VSS (`signoff` ir, R20's grid); the grid of 6300eba is not yet judged | R20, whole run at 4dc9e76 |
+| SLVT share | at most 32% | 3.1% on the final layout (flow report) | R26, 36f88f4 (routed repair off) |
+| Static IR drop, whole die | at most 3% per rail | 2.19% VDD, 3.32% VSS (`signoff` ir) | R26, 36f88f4 (routed repair off) |
 | Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 | R20, scan shift script |
 
 ## Status
@@ -82,6 +83,10 @@ Closed:
   from R25's final database; the LEF and Liberty are committed in `views/`.
 - R22: with the extraction in a session of its own, R20's DEF keeps the
   router's patches and its GDS passes `signoff`'s lvs check.
+- R26: the detailed route ends with no violation, and `signoff`'s routing,
+  drc and lvs checks pass on its layout, after the power via stacks were cut
+  to six rows (M6 pads under the 640 nm limit) and the clock rule was held to
+  double spacing at the layers' own width (runs/r26_closure_pass.rst).
 
 Open (signoff/pending lists each with its figure and cause):
 - The clock tree. No tree of R23 meets 350 ps of insertion and 80 ps of skew
@@ -89,12 +94,17 @@ Open (signoff/pending lists each with its figure and cause):
   but the root net across the die and the unit gate clones behind slow leaf
   nets stay over budget (runs/r23_trees.rst, the specification's insertion
   delay budget).
-- Routed timing of R25 (runs/r25_full_pass.rst): setup -185.2 ps at SS,
-  from three long nets of about 45 fF (158 to 194 ps each) and 49 ps of tree
-  skew on the worst path, where the global route had left -0.25 ps; hold
-  -13.9 ps at FF; slew on 348 pins. No routed-database repair is routed yet.
-- From R20: routed slack, port-register skew (clocks), slew (electrical),
-  supply drop (ir), the LEF's routing rules and the kit's deck (routing, drc).
+- Routed timing of R26 (runs/r26_closure_pass.rst): setup -88.4 ps at SS,
+  on input paths into the staging-in and ingress registers that carry the
+  hold repairs' delay cells, and output setup -35.4 ps; hold -7.2 ps at FF;
+  slew on 174 pins. The routed-database repair routed clean on R26 but took
+  HB delay cells for wire buffers (setup -270.7 ps); the stage now bars them,
+  and its repairs stay off until that is shown on a routed database.
+- Port-register skew (clocks): on R26's global route, 521 port registers
+  arrive more than 47.1 ps after the mean, along the die's edges; R26's
+  clocks check had not ended at this commit (R20: 155.9 ps).
+- Supply drop on VSS: 3.32% at the reference-count macro on the south edge,
+  16.9 um from the nearest VSS pad (VDD passes at 2.19%).
 - The rtl check: a fault of the command, which does not follow registers
   that synthesis merges or recodes (pending row with a 'tool:' reason).
 - One-cell far packets at line rate are taken at 0.124 packets a cycle
@@ -103,11 +113,8 @@ Open (signoff/pending lists each with its figure and cause):
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
 - After a long backlog the egress can idle while a copy is due (bench seed 17).
 - Four mutants survive the draw; runs/r03 gives the reason for each.
-- R25's routing check (the router's 116 markers, on the wide-rule clock
-  nets) and drc check (seven width and bend rules on the same nets); its
-  whole `signoff` run and its ir and clocks checks are not run to the end
-  (its lvs check passes; the rtl check stays a fault of the command, tried
-  again on R25).
+- The whole `signoff` run of the current RTL has not been made; release 1.0
+  waits for it. The committed views are R25's, from the layout before R26.
 
 ## Using the repository
 
@@ -116,7 +123,7 @@ You need the installed tools of this machine: OpenROAD-flow-scripts
 KLayout and the sign-off command `signoff`, which judges every result.
 `make model` also needs Rumur (`apt-get install rumur`).
 
-The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), and in 21.7 minutes on six (b69ceff). It runs the bench, coverage and
+The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), and in 40.1 minutes on four beside a detailed route (998ad5d). It runs the bench, coverage and
 the mutants under `signoff`, synthesizes and places the design, runs
 `signoff`'s early checks on the placed database, and checks the floorplan rules.
 
