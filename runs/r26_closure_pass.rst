@@ -210,9 +210,22 @@ Slew misses fell from 348 pins to 174 without the routed repair: the worst
 are a placement buffer's input (``place30110/A``) and the ingress port
 buffer ``input203``, which drives the long wire from its port.
 
-The clocks check ran its timing audits beside a second try of the routed repair and had
-not ended when this record was written, so R26's port-register skew is not
-known from ``signoff``; the placement-estimate figures above stand in.
+The clocks check ran beside a second try of the routed repair, in 62
+minutes:
+
+.. code-block:: text
+
+   OPEN  clocks       14 of 21 items passed, 3702 s
+           fail port_skew/func400/SS/clk_line_hi: 0.087712 ns (at most 0.047059), u_ingress.entries[0].data_q[391]$_DFF_P_/CLK at 0.4215, mean 0.3338; 405 of 4723 port registers over
+           fail port_skew/func400/TT/clk_line_hi: 0.077066 ns (at most 0.047059); 347 of 4723 port registers over
+           fail port_skew/func400/FF/clk_line_hi: 0.072305 ns (at most 0.047059); 318 of 4723 port registers over
+           fail port_skew/func100/SS/clk_line_lo: 0.087713 ns (at most 0.077576); 113 of 4723 port registers over
+           fail slew/func400/TT: 130.8 ps (at most 60), u_arbiter.si_rotation_q[1]$_SDFFE_PN0P_/CLK; 8 of 21301 pins over
+
+The port registers lie up to 87.7 ps from the mean (R20: 155.9 ps), and the
+worst are the ingress and staging-in registers that the global route's
+estimate already showed late. Eight register clock pins in the arbiter see
+130.8 ps of slew at TT against 60.
 
 What did not run: the whole ``signoff`` run, the views of this layout (the
 committed views are R25's), the rtl check and the own skew and insertion

@@ -23,8 +23,9 @@ R26 (runs/r26_closure_pass.rst; flow of 36f88f4 with the routed repair off,
 as committed since): the router ends with no violation, and on it
 `signoff --only` passes routing, drc, lvs, parasitics and corners, while
 slack (setup -88.4 ps at SS in `func400`, hold -7.2 ps at FF), electrical
-(slew on 174 pins) and ir (VSS 3.32% against 3%) stay open; its clocks check
-and its whole `signoff` run have not ended. The last whole run (R20, on the
+(slew on 174 pins), ir (VSS 3.32% against 3%) and clocks (port registers
+up to 87.7 ps from the mean against 47.1) stay open; its whole `signoff`
+run has not been made. The last whole run (R20, on the
 RTL of e82a413) ended SIGNOFF FAIL with 19 checks passing. Every miss stands
 in `signoff/pending` with its figure and cause.
 
@@ -100,9 +101,10 @@ Open (signoff/pending lists each with its figure and cause):
   slew on 174 pins. The routed-database repair routed clean on R26 but took
   HB delay cells for wire buffers (setup -270.7 ps); the stage now bars them,
   and its repairs stay off until that is shown on a routed database.
-- Port-register skew (clocks): on R26's global route, 521 port registers
-  arrive more than 47.1 ps after the mean, along the die's edges; R26's
-  clocks check had not ended at this commit (R20: 155.9 ps).
+- Port-register skew (clocks): R26's registers on port paths lie up to
+  87.7 ps from the mean arrival against 47.1 ps (405 of 4,723 over at SS),
+  the ingress and staging-in registers along the die's edges; eight arbiter
+  clock pins see 130.8 ps of slew at TT against 60 (R20: 155.9 ps).
 - Supply drop on VSS: 3.32% at the reference-count macro on the south edge,
   16.9 um from the nearest VSS pad (VDD passes at 2.19%).
 - The rtl check: a fault of the command, which does not follow registers
