@@ -205,8 +205,10 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # session of its own. On R26 the change routed clean (1,323 nets, 47
 # minutes), but its slew repair took HB delay cells for wire buffers and setup
 # fell from -90.3 to -270.7 ps, so the stage now bars them until the hold
-# repair. The repairs stay off until that is shown on a routed database; the
-# stage then only reports, renames and writes, as for R26's layout.
+# repair. A second try so fell to -121.8 ps: its hold repair put a delay cell
+# on a port net that also feeds the gate enables, timing the changed nets
+# without wires. The repairs stay off until a try gains on a routed database;
+# the stage then only reports, renames and writes, as for R26's layout.
 export ECO_DESIGN_REPAIR = 0
 export ECO_SETUP_REPAIR = 0
 export ECO_HOLD_REPAIR = 0

@@ -112,6 +112,44 @@ the hold repair (design review R49). That database was not kept: the
 layout of this run is the detailed route with the change in report-only
 mode, so that each figure below comes from the committed settings.
 
+A second try on the same detailed route, with the HB cells barred until the
+hold repair (design review R49), repaired 128 slew nets with 108 buffers (no
+delay cell), resized 273 cells (230 threshold swaps) and added 244 hold
+cells, rerouted 1,334 nets clean in a detailed route of its own (9,761
+violations after the first pass, none after the last), and gave:
+
+.. code-block:: text
+
+   eco: after setup_wns_slow_ps -121.8
+   eco: after hold_wns_fast_ps -25.4
+   final: setup_tns_slow_ps -15808.8
+
+The worst path now runs from ``s_axis_tvalid`` into the ingress gate
+enables (``u_gate_intake`` clones): the hold repair put an ``HB4xp67``
+(127.4 ps at SS) right behind the port buffer, on the net that also starts
+the gate enables' buffer tree. The repairs time the changed nets without
+wires (the resizer's EST-0027), so the hold repair saw setup room there that
+the routed wires do not give, and hold at FF still misses by 25.4 ps at the
+staging-in registers. The next try gives the hold repair a setup margin
+of its own. Both tries are kept out of the layout: the committed settings
+leave the repairs off, and R26's figures below are those of the route
+without them.
+
+``signoff --only slack,electrical`` on that second try's layout (its own
+output folder):
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed, 603 s
+           fail slew/func400/SS: 35 pins over; worst u_ingress.entries[1].data_q[142]$_DFF_P_/D 0.513 ns (at most 0.32)
+   OPEN  slack        61 of 69 items passed, 605 s
+           fail setup/func400/SS: -0.13156 ns, s_axis_tvalid to u_ingress.entries[1].u_gate_intake.u_cell_clone59/ENA; 342 of 47247 endpoints miss, by 15.8 ns in all
+           fail output_setup/func400/SS: -0.040714 ns; 49 of 1280 endpoints miss
+           fail hold/func400/FF: -0.019781 ns, stg_rd_data[468] to u_stage_in.entries[1].data_q[468]$_DFF_P_/D; 11 of 47229 endpoints miss
+
+The repair takes the slew misses from 174 pins to 35, but costs 43 ps of
+setup and 12.6 ps of hold against the route without it.
+
 Worst paths of the routed layout
 --------------------------------
 
