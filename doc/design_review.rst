@@ -728,5 +728,8 @@ names.
        setup repairs.
      - Serious
      - The stage bars the HB cells until the hold repair, as the placement
-       hooks do. Its repairs stay off until a routed database shows the gain.
-     - Flow stage report of the routed-database change
+       hooks do. A second try then lost setup to its hold repair (-131.6 ps
+       at sign-off), which timed the changed nets without wires, so the
+       repairs stay off until a try gains on a routed database.
+     - Flow stage report of the routed-database change; ``signoff`` slack
+       and electrical on the second try

@@ -98,9 +98,11 @@ Open (signoff/pending lists each with its figure and cause):
 - Routed timing of R26 (runs/r26_closure_pass.rst): setup -88.4 ps at SS,
   on input paths into the staging-in and ingress registers that carry the
   hold repairs' delay cells, and output setup -35.4 ps; hold -7.2 ps at FF;
-  slew on 174 pins. The routed-database repair routed clean on R26 but took
-  HB delay cells for wire buffers (setup -270.7 ps); the stage now bars them,
-  and its repairs stay off until that is shown on a routed database.
+  slew on 174 pins. The routed-database repair routed clean twice on R26 and
+  took slew misses to 35 pins, but lost setup both times (-270.7 ps with HB
+  delay cells as wire buffers, now barred; -131.6 ps when its hold repair,
+  timing the changed nets without wires, delayed a port net ahead of the
+  ingress gate enables), so its repairs stay off.
 - Port-register skew (clocks): R26's registers on port paths lie up to
   87.7 ps from the mean arrival against 47.1 ps (405 of 4,723 over at SS),
   the ingress and staging-in registers along the die's edges; eight arbiter
