@@ -269,4 +269,13 @@ What did not run: the whole ``signoff`` run, the views of this layout (the
 committed views are R25's), the rtl check and the own skew and insertion
 script.
 
+The congestion map of the design with its tree (``make groute-tree`` on
+this run's build, 10 minutes on four threads): no overflow after its rounds
+(R25: 15), with M2 at 32.2%, M3 35.6%, M4 26.8%, M5 17.3%, M6 26.2% and M7
+6.6% of their capacity. The picture below is the flow's map reduced to 800
+pixels and 128 colours by ImageMagick's ``convert``; the routed picture is
+the flow's own.
+
 .. image:: r26_routed.png
+
+.. image:: r26_congestion.png
