@@ -265,9 +265,23 @@ worst are the ingress and staging-in registers that the global route's
 estimate already showed late. Eight register clock pins in the arbiter see
 130.8 ps of slew at TT against 60.
 
+The own skew and insertion script (``scripts/skew_insertion/run.sh`` on the
+final database with its SPEF, one corner a session, 104 s):
+
+.. code-block:: text
+
+   mode     clock        corner registers  macros  ins_max  ins_min ins_mean    skew    lead  verdict
+   func400  clk_line_hi  slow       21201      20    460.5    303.0    359.6   157.5    36.9  FAIL
+   func400  clk_line_hi  fast       21201      20    331.2    207.0    249.1   124.2    24.9  FAIL
+   func100  clk_line_lo  slow       21201      20    461.4    303.9    360.4   157.5    36.9  FAIL
+   shift    scan_clk     slow       21201      20    458.4    300.9    357.5   157.5    36.9  FAIL
+
+The routed tree keeps 157.5 ps of skew at SS against 80 (R20: 213) and
+reaches 460.5 ps against 350; the macros lead the registers' mean by
+36.9 ps.
+
 What did not run: the whole ``signoff`` run, the views of this layout (the
-committed views are R25's), the rtl check and the own skew and insertion
-script.
+committed views are R25's) and the rtl check.
 
 The congestion map of the design with its tree (``make groute-tree`` on
 this run's build, 10 minutes on four threads): no overflow after its rounds

@@ -43,7 +43,7 @@ RTL of e82a413 and stand until a whole run replaces them.
 | Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.1 ps (-169.1 ps before the placement's repair step) | R23, placement of 0a027c4 |
 | Setup at SS, `func400`, after the clock tree | met | -26.4 ps on the placement estimate (tree T4) | R26, 36f88f4 (routed repair off) |
 | Setup and hold at global route, after its repair | met | setup met (+0.002 ps) at SS, hold met by 3.3 ps at FF, no overflow | R26, 36f88f4 (routed repair off) |
-| Core insertion delay and skew at SS | 350 ps, 80 ps | 307 to 448 ps, skew 141 ps on the global route (trial tree T4, which the flow now builds); R20 routed: 341 to 587 ps, skew 213 ps | R23 (tree of 2bc8fbb, settings of the commit after it); R20 skew and insertion script |
+| Core insertion delay and skew at SS | 350 ps, 80 ps | routed: 303.0 to 460.5 ps, skew 157.5 ps (FF: 207.0 to 331.2 ps, skew 124.2 ps); R20 routed: 341 to 587 ps, skew 213 ps | R26, 36f88f4 (routed repair off), skew and insertion script |
 | Placed cells | about 50,000 | 103,843 after placement, 116,574 after the tree and the global route's repair | R26, 36f88f4 (routed repair off) |
 | SRAM macros | 18 | 18 | R23 |
 | Utilization at the floorplan | 48% | 48.0% (die 301.056 x 293.760 um, 88,438 um2 as `signoff` measures it) | R20, R23 |
