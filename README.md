@@ -90,8 +90,9 @@ Closed:
   double spacing at the layers' own width (runs/r26_closure_pass.rst).
 
 Open (signoff/pending lists each with its figure and cause):
-- The clock tree. No tree of R23 meets 350 ps of insertion and 80 ps of skew
-  at global route. The hook's own tree took 40 to 60 ps off the tree builder's,
+- The clock tree. R26's routed tree gives 303.0 to 460.5 ps of insertion and
+  157.5 ps of skew at SS against 350 and 80, and no tree of R23 met them at
+  global route. The hook's own tree took 40 to 60 ps off the tree builder's,
   but the root net across the die and the unit gate clones behind slow leaf
   nets stay over budget (runs/r23_trees.rst, the specification's insertion
   delay budget).
