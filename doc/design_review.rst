@@ -733,3 +733,16 @@ names.
        repairs stay off until a try gains on a routed database.
      - Flow stage report of the routed-database change; ``signoff`` slack
        and electrical on the second try
+   * - R50
+     - Found by the sign-off's ir check on R26: VSS dropped 3.32% at the
+       reference-count macro on the south edge (176.98, 16.08 um), whose
+       nearest VSS pad stood 16.9 um away, since every VSS pad was the
+       northern one of its cell; VDD dropped 2.19%.
+     - Serious
+     - The pads of a cell stand on a diagonal that turns from column to
+       column, so each rail has a southern pad every 100 um. On R26's layout
+       the ir check then gives 2.57% on VDD and 3.12% on VSS, both at that
+       macro, with a VSS pad 8.5 um from it: the rest of the drop lies in the
+       macro's own grid, which the next layout must widen, as design review
+       M10 planned.
+     - ``signoff`` ir on R26 with the new plan

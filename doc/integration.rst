@@ -92,8 +92,12 @@ block the same way, or the block's drop must be judged again.
 
 * The bumps stand on a 50 um grid centered on the die, six by six.
 * Each 50 um cell has one VDD and one VSS bump over a 16 um square pad on M9.
-  The VDD pad is centered 15.784 um from the cell's south-west corner in x and
-  y, and the VSS pad 18.432 um (three lane periods) further in x and in y.
+  The VDD pad is centered 15.784 um east of the cell's south-west corner and
+  the VSS pad 34.216 um east of it, 18.432 um (three lane periods) apart.
+* In the even columns, counted from 0 at the west edge, the VDD pad is
+  centered 15.784 um north of the cell's south edge and the VSS pad
+  34.216 um north of it. In the odd columns the two are swapped, so each
+  rail has a pad near the south macro row every 100 um.
 * Each pad feeds the M9 strap of its own net that runs under it, at points
   every 2 um along that strap, 8 points a pad and 288 points a net.
 

@@ -1105,10 +1105,13 @@ current otherwise runs along its thin M4 pins to a single pair of straps. Via
 stacks above M5 stay out of the lane stripes.
 
 You feed the block at one VDD and one VSS bump every 50 um, each under a 16 um
-pad on M9. The VSS pad sits 18.432 um (three lane periods) from the VDD pad in
-x and y, so that each pad covers its own net's straps in the same way and both
-rails have the same number of feed points (288 each, every 2 um along each own
-strap under a pad). ``make bumps`` writes the list (scripts/bumps/bumps.csv)
+pad on M9. The VSS pad sits 18.432 um (three lane periods) east of the VDD pad,
+so that each pad covers its own net's straps in the same way and both rails
+have the same number of feed points (288 each, every 2 um along each own strap
+under a pad). The two pads of a cell stand on a diagonal, 18.432 um apart in y
+as well, which turns from column to column: in even columns the VDD pad is the
+southern one, in odd columns the VSS pad, so that each rail has a pad near the
+south macro row every 100 um (design review R50). ``make bumps`` writes the list (scripts/bumps/bumps.csv)
 and the sign-off configuration's power sources from the floorplan database.
 The drop is judged by the sign-off's ir check alone.
 

@@ -162,14 +162,14 @@ sources.VDD = [
   ["M9", 18.416, 15.664],
   ["M9", 18.416, 17.664],
   ["M9", 18.416, 19.664],
-  ["M9", 67.568, 5.664],
-  ["M9", 67.568, 7.664],
-  ["M9", 67.568, 9.664],
-  ["M9", 67.568, 11.664],
-  ["M9", 67.568, 13.664],
-  ["M9", 67.568, 15.664],
-  ["M9", 67.568, 17.664],
-  ["M9", 67.568, 19.664],
+  ["M9", 67.568, 24.096],
+  ["M9", 67.568, 26.096],
+  ["M9", 67.568, 28.096],
+  ["M9", 67.568, 30.096],
+  ["M9", 67.568, 32.096],
+  ["M9", 67.568, 34.096],
+  ["M9", 67.568, 36.096],
+  ["M9", 67.568, 38.096],
   ["M9", 116.720, 5.664],
   ["M9", 116.720, 7.664],
   ["M9", 116.720, 9.664],
@@ -178,14 +178,14 @@ sources.VDD = [
   ["M9", 116.720, 15.664],
   ["M9", 116.720, 17.664],
   ["M9", 116.720, 19.664],
-  ["M9", 165.872, 5.664],
-  ["M9", 165.872, 7.664],
-  ["M9", 165.872, 9.664],
-  ["M9", 165.872, 11.664],
-  ["M9", 165.872, 13.664],
-  ["M9", 165.872, 15.664],
-  ["M9", 165.872, 17.664],
-  ["M9", 165.872, 19.664],
+  ["M9", 165.872, 24.096],
+  ["M9", 165.872, 26.096],
+  ["M9", 165.872, 28.096],
+  ["M9", 165.872, 30.096],
+  ["M9", 165.872, 32.096],
+  ["M9", 165.872, 34.096],
+  ["M9", 165.872, 36.096],
+  ["M9", 165.872, 38.096],
   ["M9", 215.024, 5.664],
   ["M9", 215.024, 7.664],
   ["M9", 215.024, 9.664],
@@ -194,14 +194,14 @@ sources.VDD = [
   ["M9", 215.024, 15.664],
   ["M9", 215.024, 17.664],
   ["M9", 215.024, 19.664],
-  ["M9", 264.176, 5.664],
-  ["M9", 264.176, 7.664],
-  ["M9", 264.176, 9.664],
-  ["M9", 264.176, 11.664],
-  ["M9", 264.176, 13.664],
-  ["M9", 264.176, 15.664],
-  ["M9", 264.176, 17.664],
-  ["M9", 264.176, 19.664],
+  ["M9", 264.176, 24.096],
+  ["M9", 264.176, 26.096],
+  ["M9", 264.176, 28.096],
+  ["M9", 264.176, 30.096],
+  ["M9", 264.176, 32.096],
+  ["M9", 264.176, 34.096],
+  ["M9", 264.176, 36.096],
+  ["M9", 264.176, 38.096],
   ["M9", 18.416, 55.664],
   ["M9", 18.416, 57.664],
   ["M9", 18.416, 59.664],
@@ -210,14 +210,14 @@ sources.VDD = [
   ["M9", 18.416, 65.664],
   ["M9", 18.416, 67.664],
   ["M9", 18.416, 69.664],
-  ["M9", 67.568, 55.664],
-  ["M9", 67.568, 57.664],
-  ["M9", 67.568, 59.664],
-  ["M9", 67.568, 61.664],
-  ["M9", 67.568, 63.664],
-  ["M9", 67.568, 65.664],
-  ["M9", 67.568, 67.664],
-  ["M9", 67.568, 69.664],
+  ["M9", 67.568, 74.096],
+  ["M9", 67.568, 76.096],
+  ["M9", 67.568, 78.096],
+  ["M9", 67.568, 80.096],
+  ["M9", 67.568, 82.096],
+  ["M9", 67.568, 84.096],
+  ["M9", 67.568, 86.096],
+  ["M9", 67.568, 88.096],
   ["M9", 116.720, 55.664],
   ["M9", 116.720, 57.664],
   ["M9", 116.720, 59.664],
@@ -226,14 +226,14 @@ sources.VDD = [
   ["M9", 116.720, 65.664],
   ["M9", 116.720, 67.664],
   ["M9", 116.720, 69.664],
-  ["M9", 165.872, 55.664],
-  ["M9", 165.872, 57.664],
-  ["M9", 165.872, 59.664],
-  ["M9", 165.872, 61.664],
-  ["M9", 165.872, 63.664],
-  ["M9", 165.872, 65.664],
-  ["M9", 165.872, 67.664],
-  ["M9", 165.872, 69.664],
+  ["M9", 165.872, 74.096],
+  ["M9", 165.872, 76.096],
+  ["M9", 165.872, 78.096],
+  ["M9", 165.872, 80.096],
+  ["M9", 165.872, 82.096],
+  ["M9", 165.872, 84.096],
+  ["M9", 165.872, 86.096],
+  ["M9", 165.872, 88.096],
   ["M9", 215.024, 55.664],
   ["M9", 215.024, 57.664],
   ["M9", 215.024, 59.664],
@@ -242,14 +242,14 @@ sources.VDD = [
   ["M9", 215.024, 65.664],
   ["M9", 215.024, 67.664],
   ["M9", 215.024, 69.664],
-  ["M9", 264.176, 55.664],
-  ["M9", 264.176, 57.664],
-  ["M9", 264.176, 59.664],
-  ["M9", 264.176, 61.664],
-  ["M9", 264.176, 63.664],
-  ["M9", 264.176, 65.664],
-  ["M9", 264.176, 67.664],
-  ["M9", 264.176, 69.664],
+  ["M9", 264.176, 74.096],
+  ["M9", 264.176, 76.096],
+  ["M9", 264.176, 78.096],
+  ["M9", 264.176, 80.096],
+  ["M9", 264.176, 82.096],
+  ["M9", 264.176, 84.096],
+  ["M9", 264.176, 86.096],
+  ["M9", 264.176, 88.096],
   ["M9", 18.416, 105.664],
   ["M9", 18.416, 107.664],
   ["M9", 18.416, 109.664],
@@ -258,14 +258,14 @@ sources.VDD = [
   ["M9", 18.416, 115.664],
   ["M9", 18.416, 117.664],
   ["M9", 18.416, 119.664],
-  ["M9", 67.568, 105.664],
-  ["M9", 67.568, 107.664],
-  ["M9", 67.568, 109.664],
-  ["M9", 67.568, 111.664],
-  ["M9", 67.568, 113.664],
-  ["M9", 67.568, 115.664],
-  ["M9", 67.568, 117.664],
-  ["M9", 67.568, 119.664],
+  ["M9", 67.568, 124.096],
+  ["M9", 67.568, 126.096],
+  ["M9", 67.568, 128.096],
+  ["M9", 67.568, 130.096],
+  ["M9", 67.568, 132.096],
+  ["M9", 67.568, 134.096],
+  ["M9", 67.568, 136.096],
+  ["M9", 67.568, 138.096],
   ["M9", 116.720, 105.664],
   ["M9", 116.720, 107.664],
   ["M9", 116.720, 109.664],
@@ -274,14 +274,14 @@ sources.VDD = [
   ["M9", 116.720, 115.664],
   ["M9", 116.720, 117.664],
   ["M9", 116.720, 119.664],
-  ["M9", 165.872, 105.664],
-  ["M9", 165.872, 107.664],
-  ["M9", 165.872, 109.664],
-  ["M9", 165.872, 111.664],
-  ["M9", 165.872, 113.664],
-  ["M9", 165.872, 115.664],
-  ["M9", 165.872, 117.664],
-  ["M9", 165.872, 119.664],
+  ["M9", 165.872, 124.096],
+  ["M9", 165.872, 126.096],
+  ["M9", 165.872, 128.096],
+  ["M9", 165.872, 130.096],
+  ["M9", 165.872, 132.096],
+  ["M9", 165.872, 134.096],
+  ["M9", 165.872, 136.096],
+  ["M9", 165.872, 138.096],
   ["M9", 215.024, 105.664],
   ["M9", 215.024, 107.664],
   ["M9", 215.024, 109.664],
@@ -290,14 +290,14 @@ sources.VDD = [
   ["M9", 215.024, 115.664],
   ["M9", 215.024, 117.664],
   ["M9", 215.024, 119.664],
-  ["M9", 264.176, 105.664],
-  ["M9", 264.176, 107.664],
-  ["M9", 264.176, 109.664],
-  ["M9", 264.176, 111.664],
-  ["M9", 264.176, 113.664],
-  ["M9", 264.176, 115.664],
-  ["M9", 264.176, 117.664],
-  ["M9", 264.176, 119.664],
+  ["M9", 264.176, 124.096],
+  ["M9", 264.176, 126.096],
+  ["M9", 264.176, 128.096],
+  ["M9", 264.176, 130.096],
+  ["M9", 264.176, 132.096],
+  ["M9", 264.176, 134.096],
+  ["M9", 264.176, 136.096],
+  ["M9", 264.176, 138.096],
   ["M9", 18.416, 155.664],
   ["M9", 18.416, 157.664],
   ["M9", 18.416, 159.664],
@@ -306,14 +306,14 @@ sources.VDD = [
   ["M9", 18.416, 165.664],
   ["M9", 18.416, 167.664],
   ["M9", 18.416, 169.664],
-  ["M9", 67.568, 155.664],
-  ["M9", 67.568, 157.664],
-  ["M9", 67.568, 159.664],
-  ["M9", 67.568, 161.664],
-  ["M9", 67.568, 163.664],
-  ["M9", 67.568, 165.664],
-  ["M9", 67.568, 167.664],
-  ["M9", 67.568, 169.664],
+  ["M9", 67.568, 174.096],
+  ["M9", 67.568, 176.096],
+  ["M9", 67.568, 178.096],
+  ["M9", 67.568, 180.096],
+  ["M9", 67.568, 182.096],
+  ["M9", 67.568, 184.096],
+  ["M9", 67.568, 186.096],
+  ["M9", 67.568, 188.096],
   ["M9", 116.720, 155.664],
   ["M9", 116.720, 157.664],
   ["M9", 116.720, 159.664],
@@ -322,14 +322,14 @@ sources.VDD = [
   ["M9", 116.720, 165.664],
   ["M9", 116.720, 167.664],
   ["M9", 116.720, 169.664],
-  ["M9", 165.872, 155.664],
-  ["M9", 165.872, 157.664],
-  ["M9", 165.872, 159.664],
-  ["M9", 165.872, 161.664],
-  ["M9", 165.872, 163.664],
-  ["M9", 165.872, 165.664],
-  ["M9", 165.872, 167.664],
-  ["M9", 165.872, 169.664],
+  ["M9", 165.872, 174.096],
+  ["M9", 165.872, 176.096],
+  ["M9", 165.872, 178.096],
+  ["M9", 165.872, 180.096],
+  ["M9", 165.872, 182.096],
+  ["M9", 165.872, 184.096],
+  ["M9", 165.872, 186.096],
+  ["M9", 165.872, 188.096],
   ["M9", 215.024, 155.664],
   ["M9", 215.024, 157.664],
   ["M9", 215.024, 159.664],
@@ -338,14 +338,14 @@ sources.VDD = [
   ["M9", 215.024, 165.664],
   ["M9", 215.024, 167.664],
   ["M9", 215.024, 169.664],
-  ["M9", 264.176, 155.664],
-  ["M9", 264.176, 157.664],
-  ["M9", 264.176, 159.664],
-  ["M9", 264.176, 161.664],
-  ["M9", 264.176, 163.664],
-  ["M9", 264.176, 165.664],
-  ["M9", 264.176, 167.664],
-  ["M9", 264.176, 169.664],
+  ["M9", 264.176, 174.096],
+  ["M9", 264.176, 176.096],
+  ["M9", 264.176, 178.096],
+  ["M9", 264.176, 180.096],
+  ["M9", 264.176, 182.096],
+  ["M9", 264.176, 184.096],
+  ["M9", 264.176, 186.096],
+  ["M9", 264.176, 188.096],
   ["M9", 18.416, 205.664],
   ["M9", 18.416, 207.664],
   ["M9", 18.416, 209.664],
@@ -354,14 +354,14 @@ sources.VDD = [
   ["M9", 18.416, 215.664],
   ["M9", 18.416, 217.664],
   ["M9", 18.416, 219.664],
-  ["M9", 67.568, 205.664],
-  ["M9", 67.568, 207.664],
-  ["M9", 67.568, 209.664],
-  ["M9", 67.568, 211.664],
-  ["M9", 67.568, 213.664],
-  ["M9", 67.568, 215.664],
-  ["M9", 67.568, 217.664],
-  ["M9", 67.568, 219.664],
+  ["M9", 67.568, 224.096],
+  ["M9", 67.568, 226.096],
+  ["M9", 67.568, 228.096],
+  ["M9", 67.568, 230.096],
+  ["M9", 67.568, 232.096],
+  ["M9", 67.568, 234.096],
+  ["M9", 67.568, 236.096],
+  ["M9", 67.568, 238.096],
   ["M9", 116.720, 205.664],
   ["M9", 116.720, 207.664],
   ["M9", 116.720, 209.664],
@@ -370,14 +370,14 @@ sources.VDD = [
   ["M9", 116.720, 215.664],
   ["M9", 116.720, 217.664],
   ["M9", 116.720, 219.664],
-  ["M9", 165.872, 205.664],
-  ["M9", 165.872, 207.664],
-  ["M9", 165.872, 209.664],
-  ["M9", 165.872, 211.664],
-  ["M9", 165.872, 213.664],
-  ["M9", 165.872, 215.664],
-  ["M9", 165.872, 217.664],
-  ["M9", 165.872, 219.664],
+  ["M9", 165.872, 224.096],
+  ["M9", 165.872, 226.096],
+  ["M9", 165.872, 228.096],
+  ["M9", 165.872, 230.096],
+  ["M9", 165.872, 232.096],
+  ["M9", 165.872, 234.096],
+  ["M9", 165.872, 236.096],
+  ["M9", 165.872, 238.096],
   ["M9", 215.024, 205.664],
   ["M9", 215.024, 207.664],
   ["M9", 215.024, 209.664],
@@ -386,14 +386,14 @@ sources.VDD = [
   ["M9", 215.024, 215.664],
   ["M9", 215.024, 217.664],
   ["M9", 215.024, 219.664],
-  ["M9", 264.176, 205.664],
-  ["M9", 264.176, 207.664],
-  ["M9", 264.176, 209.664],
-  ["M9", 264.176, 211.664],
-  ["M9", 264.176, 213.664],
-  ["M9", 264.176, 215.664],
-  ["M9", 264.176, 217.664],
-  ["M9", 264.176, 219.664],
+  ["M9", 264.176, 224.096],
+  ["M9", 264.176, 226.096],
+  ["M9", 264.176, 228.096],
+  ["M9", 264.176, 230.096],
+  ["M9", 264.176, 232.096],
+  ["M9", 264.176, 234.096],
+  ["M9", 264.176, 236.096],
+  ["M9", 264.176, 238.096],
   ["M9", 18.416, 255.664],
   ["M9", 18.416, 257.664],
   ["M9", 18.416, 259.664],
@@ -402,14 +402,14 @@ sources.VDD = [
   ["M9", 18.416, 265.664],
   ["M9", 18.416, 267.664],
   ["M9", 18.416, 269.664],
-  ["M9", 67.568, 255.664],
-  ["M9", 67.568, 257.664],
-  ["M9", 67.568, 259.664],
-  ["M9", 67.568, 261.664],
-  ["M9", 67.568, 263.664],
-  ["M9", 67.568, 265.664],
-  ["M9", 67.568, 267.664],
-  ["M9", 67.568, 269.664],
+  ["M9", 67.568, 274.096],
+  ["M9", 67.568, 276.096],
+  ["M9", 67.568, 278.096],
+  ["M9", 67.568, 280.096],
+  ["M9", 67.568, 282.096],
+  ["M9", 67.568, 284.096],
+  ["M9", 67.568, 286.096],
+  ["M9", 67.568, 288.096],
   ["M9", 116.720, 255.664],
   ["M9", 116.720, 257.664],
   ["M9", 116.720, 259.664],
@@ -418,14 +418,14 @@ sources.VDD = [
   ["M9", 116.720, 265.664],
   ["M9", 116.720, 267.664],
   ["M9", 116.720, 269.664],
-  ["M9", 165.872, 255.664],
-  ["M9", 165.872, 257.664],
-  ["M9", 165.872, 259.664],
-  ["M9", 165.872, 261.664],
-  ["M9", 165.872, 263.664],
-  ["M9", 165.872, 265.664],
-  ["M9", 165.872, 267.664],
-  ["M9", 165.872, 269.664],
+  ["M9", 165.872, 274.096],
+  ["M9", 165.872, 276.096],
+  ["M9", 165.872, 278.096],
+  ["M9", 165.872, 280.096],
+  ["M9", 165.872, 282.096],
+  ["M9", 165.872, 284.096],
+  ["M9", 165.872, 286.096],
+  ["M9", 165.872, 288.096],
   ["M9", 215.024, 255.664],
   ["M9", 215.024, 257.664],
   ["M9", 215.024, 259.664],
@@ -434,14 +434,14 @@ sources.VDD = [
   ["M9", 215.024, 265.664],
   ["M9", 215.024, 267.664],
   ["M9", 215.024, 269.664],
-  ["M9", 264.176, 255.664],
-  ["M9", 264.176, 257.664],
-  ["M9", 264.176, 259.664],
-  ["M9", 264.176, 261.664],
-  ["M9", 264.176, 263.664],
-  ["M9", 264.176, 265.664],
-  ["M9", 264.176, 267.664],
-  ["M9", 264.176, 269.664],
+  ["M9", 264.176, 274.096],
+  ["M9", 264.176, 276.096],
+  ["M9", 264.176, 278.096],
+  ["M9", 264.176, 280.096],
+  ["M9", 264.176, 282.096],
+  ["M9", 264.176, 284.096],
+  ["M9", 264.176, 286.096],
+  ["M9", 264.176, 288.096],
 ]
 sources.VSS = [
   ["M9", 36.848, 24.096],
@@ -452,14 +452,14 @@ sources.VSS = [
   ["M9", 36.848, 34.096],
   ["M9", 36.848, 36.096],
   ["M9", 36.848, 38.096],
-  ["M9", 86.000, 24.096],
-  ["M9", 86.000, 26.096],
-  ["M9", 86.000, 28.096],
-  ["M9", 86.000, 30.096],
-  ["M9", 86.000, 32.096],
-  ["M9", 86.000, 34.096],
-  ["M9", 86.000, 36.096],
-  ["M9", 86.000, 38.096],
+  ["M9", 86.000, 5.664],
+  ["M9", 86.000, 7.664],
+  ["M9", 86.000, 9.664],
+  ["M9", 86.000, 11.664],
+  ["M9", 86.000, 13.664],
+  ["M9", 86.000, 15.664],
+  ["M9", 86.000, 17.664],
+  ["M9", 86.000, 19.664],
   ["M9", 135.152, 24.096],
   ["M9", 135.152, 26.096],
   ["M9", 135.152, 28.096],
@@ -468,14 +468,14 @@ sources.VSS = [
   ["M9", 135.152, 34.096],
   ["M9", 135.152, 36.096],
   ["M9", 135.152, 38.096],
-  ["M9", 184.304, 24.096],
-  ["M9", 184.304, 26.096],
-  ["M9", 184.304, 28.096],
-  ["M9", 184.304, 30.096],
-  ["M9", 184.304, 32.096],
-  ["M9", 184.304, 34.096],
-  ["M9", 184.304, 36.096],
-  ["M9", 184.304, 38.096],
+  ["M9", 184.304, 5.664],
+  ["M9", 184.304, 7.664],
+  ["M9", 184.304, 9.664],
+  ["M9", 184.304, 11.664],
+  ["M9", 184.304, 13.664],
+  ["M9", 184.304, 15.664],
+  ["M9", 184.304, 17.664],
+  ["M9", 184.304, 19.664],
   ["M9", 233.456, 24.096],
   ["M9", 233.456, 26.096],
   ["M9", 233.456, 28.096],
@@ -484,14 +484,14 @@ sources.VSS = [
   ["M9", 233.456, 34.096],
   ["M9", 233.456, 36.096],
   ["M9", 233.456, 38.096],
-  ["M9", 282.608, 24.096],
-  ["M9", 282.608, 26.096],
-  ["M9", 282.608, 28.096],
-  ["M9", 282.608, 30.096],
-  ["M9", 282.608, 32.096],
-  ["M9", 282.608, 34.096],
-  ["M9", 282.608, 36.096],
-  ["M9", 282.608, 38.096],
+  ["M9", 282.608, 5.664],
+  ["M9", 282.608, 7.664],
+  ["M9", 282.608, 9.664],
+  ["M9", 282.608, 11.664],
+  ["M9", 282.608, 13.664],
+  ["M9", 282.608, 15.664],
+  ["M9", 282.608, 17.664],
+  ["M9", 282.608, 19.664],
   ["M9", 36.848, 74.096],
   ["M9", 36.848, 76.096],
   ["M9", 36.848, 78.096],
@@ -500,14 +500,14 @@ sources.VSS = [
   ["M9", 36.848, 84.096],
   ["M9", 36.848, 86.096],
   ["M9", 36.848, 88.096],
-  ["M9", 86.000, 74.096],
-  ["M9", 86.000, 76.096],
-  ["M9", 86.000, 78.096],
-  ["M9", 86.000, 80.096],
-  ["M9", 86.000, 82.096],
-  ["M9", 86.000, 84.096],
-  ["M9", 86.000, 86.096],
-  ["M9", 86.000, 88.096],
+  ["M9", 86.000, 55.664],
+  ["M9", 86.000, 57.664],
+  ["M9", 86.000, 59.664],
+  ["M9", 86.000, 61.664],
+  ["M9", 86.000, 63.664],
+  ["M9", 86.000, 65.664],
+  ["M9", 86.000, 67.664],
+  ["M9", 86.000, 69.664],
   ["M9", 135.152, 74.096],
   ["M9", 135.152, 76.096],
   ["M9", 135.152, 78.096],
@@ -516,14 +516,14 @@ sources.VSS = [
   ["M9", 135.152, 84.096],
   ["M9", 135.152, 86.096],
   ["M9", 135.152, 88.096],
-  ["M9", 184.304, 74.096],
-  ["M9", 184.304, 76.096],
-  ["M9", 184.304, 78.096],
-  ["M9", 184.304, 80.096],
-  ["M9", 184.304, 82.096],
-  ["M9", 184.304, 84.096],
-  ["M9", 184.304, 86.096],
-  ["M9", 184.304, 88.096],
+  ["M9", 184.304, 55.664],
+  ["M9", 184.304, 57.664],
+  ["M9", 184.304, 59.664],
+  ["M9", 184.304, 61.664],
+  ["M9", 184.304, 63.664],
+  ["M9", 184.304, 65.664],
+  ["M9", 184.304, 67.664],
+  ["M9", 184.304, 69.664],
   ["M9", 233.456, 74.096],
   ["M9", 233.456, 76.096],
   ["M9", 233.456, 78.096],
@@ -532,14 +532,14 @@ sources.VSS = [
   ["M9", 233.456, 84.096],
   ["M9", 233.456, 86.096],
   ["M9", 233.456, 88.096],
-  ["M9", 282.608, 74.096],
-  ["M9", 282.608, 76.096],
-  ["M9", 282.608, 78.096],
-  ["M9", 282.608, 80.096],
-  ["M9", 282.608, 82.096],
-  ["M9", 282.608, 84.096],
-  ["M9", 282.608, 86.096],
-  ["M9", 282.608, 88.096],
+  ["M9", 282.608, 55.664],
+  ["M9", 282.608, 57.664],
+  ["M9", 282.608, 59.664],
+  ["M9", 282.608, 61.664],
+  ["M9", 282.608, 63.664],
+  ["M9", 282.608, 65.664],
+  ["M9", 282.608, 67.664],
+  ["M9", 282.608, 69.664],
   ["M9", 36.848, 124.096],
   ["M9", 36.848, 126.096],
   ["M9", 36.848, 128.096],
@@ -548,14 +548,14 @@ sources.VSS = [
   ["M9", 36.848, 134.096],
   ["M9", 36.848, 136.096],
   ["M9", 36.848, 138.096],
-  ["M9", 86.000, 124.096],
-  ["M9", 86.000, 126.096],
-  ["M9", 86.000, 128.096],
-  ["M9", 86.000, 130.096],
-  ["M9", 86.000, 132.096],
-  ["M9", 86.000, 134.096],
-  ["M9", 86.000, 136.096],
-  ["M9", 86.000, 138.096],
+  ["M9", 86.000, 105.664],
+  ["M9", 86.000, 107.664],
+  ["M9", 86.000, 109.664],
+  ["M9", 86.000, 111.664],
+  ["M9", 86.000, 113.664],
+  ["M9", 86.000, 115.664],
+  ["M9", 86.000, 117.664],
+  ["M9", 86.000, 119.664],
   ["M9", 135.152, 124.096],
   ["M9", 135.152, 126.096],
   ["M9", 135.152, 128.096],
@@ -564,14 +564,14 @@ sources.VSS = [
   ["M9", 135.152, 134.096],
   ["M9", 135.152, 136.096],
   ["M9", 135.152, 138.096],
-  ["M9", 184.304, 124.096],
-  ["M9", 184.304, 126.096],
-  ["M9", 184.304, 128.096],
-  ["M9", 184.304, 130.096],
-  ["M9", 184.304, 132.096],
-  ["M9", 184.304, 134.096],
-  ["M9", 184.304, 136.096],
-  ["M9", 184.304, 138.096],
+  ["M9", 184.304, 105.664],
+  ["M9", 184.304, 107.664],
+  ["M9", 184.304, 109.664],
+  ["M9", 184.304, 111.664],
+  ["M9", 184.304, 113.664],
+  ["M9", 184.304, 115.664],
+  ["M9", 184.304, 117.664],
+  ["M9", 184.304, 119.664],
   ["M9", 233.456, 124.096],
   ["M9", 233.456, 126.096],
   ["M9", 233.456, 128.096],
@@ -580,14 +580,14 @@ sources.VSS = [
   ["M9", 233.456, 134.096],
   ["M9", 233.456, 136.096],
   ["M9", 233.456, 138.096],
-  ["M9", 282.608, 124.096],
-  ["M9", 282.608, 126.096],
-  ["M9", 282.608, 128.096],
-  ["M9", 282.608, 130.096],
-  ["M9", 282.608, 132.096],
-  ["M9", 282.608, 134.096],
-  ["M9", 282.608, 136.096],
-  ["M9", 282.608, 138.096],
+  ["M9", 282.608, 105.664],
+  ["M9", 282.608, 107.664],
+  ["M9", 282.608, 109.664],
+  ["M9", 282.608, 111.664],
+  ["M9", 282.608, 113.664],
+  ["M9", 282.608, 115.664],
+  ["M9", 282.608, 117.664],
+  ["M9", 282.608, 119.664],
   ["M9", 36.848, 174.096],
   ["M9", 36.848, 176.096],
   ["M9", 36.848, 178.096],
@@ -596,14 +596,14 @@ sources.VSS = [
   ["M9", 36.848, 184.096],
   ["M9", 36.848, 186.096],
   ["M9", 36.848, 188.096],
-  ["M9", 86.000, 174.096],
-  ["M9", 86.000, 176.096],
-  ["M9", 86.000, 178.096],
-  ["M9", 86.000, 180.096],
-  ["M9", 86.000, 182.096],
-  ["M9", 86.000, 184.096],
-  ["M9", 86.000, 186.096],
-  ["M9", 86.000, 188.096],
+  ["M9", 86.000, 155.664],
+  ["M9", 86.000, 157.664],
+  ["M9", 86.000, 159.664],
+  ["M9", 86.000, 161.664],
+  ["M9", 86.000, 163.664],
+  ["M9", 86.000, 165.664],
+  ["M9", 86.000, 167.664],
+  ["M9", 86.000, 169.664],
   ["M9", 135.152, 174.096],
   ["M9", 135.152, 176.096],
   ["M9", 135.152, 178.096],
@@ -612,14 +612,14 @@ sources.VSS = [
   ["M9", 135.152, 184.096],
   ["M9", 135.152, 186.096],
   ["M9", 135.152, 188.096],
-  ["M9", 184.304, 174.096],
-  ["M9", 184.304, 176.096],
-  ["M9", 184.304, 178.096],
-  ["M9", 184.304, 180.096],
-  ["M9", 184.304, 182.096],
-  ["M9", 184.304, 184.096],
-  ["M9", 184.304, 186.096],
-  ["M9", 184.304, 188.096],
+  ["M9", 184.304, 155.664],
+  ["M9", 184.304, 157.664],
+  ["M9", 184.304, 159.664],
+  ["M9", 184.304, 161.664],
+  ["M9", 184.304, 163.664],
+  ["M9", 184.304, 165.664],
+  ["M9", 184.304, 167.664],
+  ["M9", 184.304, 169.664],
   ["M9", 233.456, 174.096],
   ["M9", 233.456, 176.096],
   ["M9", 233.456, 178.096],
@@ -628,14 +628,14 @@ sources.VSS = [
   ["M9", 233.456, 184.096],
   ["M9", 233.456, 186.096],
   ["M9", 233.456, 188.096],
-  ["M9", 282.608, 174.096],
-  ["M9", 282.608, 176.096],
-  ["M9", 282.608, 178.096],
-  ["M9", 282.608, 180.096],
-  ["M9", 282.608, 182.096],
-  ["M9", 282.608, 184.096],
-  ["M9", 282.608, 186.096],
-  ["M9", 282.608, 188.096],
+  ["M9", 282.608, 155.664],
+  ["M9", 282.608, 157.664],
+  ["M9", 282.608, 159.664],
+  ["M9", 282.608, 161.664],
+  ["M9", 282.608, 163.664],
+  ["M9", 282.608, 165.664],
+  ["M9", 282.608, 167.664],
+  ["M9", 282.608, 169.664],
   ["M9", 36.848, 224.096],
   ["M9", 36.848, 226.096],
   ["M9", 36.848, 228.096],
@@ -644,14 +644,14 @@ sources.VSS = [
   ["M9", 36.848, 234.096],
   ["M9", 36.848, 236.096],
   ["M9", 36.848, 238.096],
-  ["M9", 86.000, 224.096],
-  ["M9", 86.000, 226.096],
-  ["M9", 86.000, 228.096],
-  ["M9", 86.000, 230.096],
-  ["M9", 86.000, 232.096],
-  ["M9", 86.000, 234.096],
-  ["M9", 86.000, 236.096],
-  ["M9", 86.000, 238.096],
+  ["M9", 86.000, 205.664],
+  ["M9", 86.000, 207.664],
+  ["M9", 86.000, 209.664],
+  ["M9", 86.000, 211.664],
+  ["M9", 86.000, 213.664],
+  ["M9", 86.000, 215.664],
+  ["M9", 86.000, 217.664],
+  ["M9", 86.000, 219.664],
   ["M9", 135.152, 224.096],
   ["M9", 135.152, 226.096],
   ["M9", 135.152, 228.096],
@@ -660,14 +660,14 @@ sources.VSS = [
   ["M9", 135.152, 234.096],
   ["M9", 135.152, 236.096],
   ["M9", 135.152, 238.096],
-  ["M9", 184.304, 224.096],
-  ["M9", 184.304, 226.096],
-  ["M9", 184.304, 228.096],
-  ["M9", 184.304, 230.096],
-  ["M9", 184.304, 232.096],
-  ["M9", 184.304, 234.096],
-  ["M9", 184.304, 236.096],
-  ["M9", 184.304, 238.096],
+  ["M9", 184.304, 205.664],
+  ["M9", 184.304, 207.664],
+  ["M9", 184.304, 209.664],
+  ["M9", 184.304, 211.664],
+  ["M9", 184.304, 213.664],
+  ["M9", 184.304, 215.664],
+  ["M9", 184.304, 217.664],
+  ["M9", 184.304, 219.664],
   ["M9", 233.456, 224.096],
   ["M9", 233.456, 226.096],
   ["M9", 233.456, 228.096],
@@ -676,14 +676,14 @@ sources.VSS = [
   ["M9", 233.456, 234.096],
   ["M9", 233.456, 236.096],
   ["M9", 233.456, 238.096],
-  ["M9", 282.608, 224.096],
-  ["M9", 282.608, 226.096],
-  ["M9", 282.608, 228.096],
-  ["M9", 282.608, 230.096],
-  ["M9", 282.608, 232.096],
-  ["M9", 282.608, 234.096],
-  ["M9", 282.608, 236.096],
-  ["M9", 282.608, 238.096],
+  ["M9", 282.608, 205.664],
+  ["M9", 282.608, 207.664],
+  ["M9", 282.608, 209.664],
+  ["M9", 282.608, 211.664],
+  ["M9", 282.608, 213.664],
+  ["M9", 282.608, 215.664],
+  ["M9", 282.608, 217.664],
+  ["M9", 282.608, 219.664],
   ["M9", 36.848, 274.096],
   ["M9", 36.848, 276.096],
   ["M9", 36.848, 278.096],
@@ -692,14 +692,14 @@ sources.VSS = [
   ["M9", 36.848, 284.096],
   ["M9", 36.848, 286.096],
   ["M9", 36.848, 288.096],
-  ["M9", 86.000, 274.096],
-  ["M9", 86.000, 276.096],
-  ["M9", 86.000, 278.096],
-  ["M9", 86.000, 280.096],
-  ["M9", 86.000, 282.096],
-  ["M9", 86.000, 284.096],
-  ["M9", 86.000, 286.096],
-  ["M9", 86.000, 288.096],
+  ["M9", 86.000, 255.664],
+  ["M9", 86.000, 257.664],
+  ["M9", 86.000, 259.664],
+  ["M9", 86.000, 261.664],
+  ["M9", 86.000, 263.664],
+  ["M9", 86.000, 265.664],
+  ["M9", 86.000, 267.664],
+  ["M9", 86.000, 269.664],
   ["M9", 135.152, 274.096],
   ["M9", 135.152, 276.096],
   ["M9", 135.152, 278.096],
@@ -708,14 +708,14 @@ sources.VSS = [
   ["M9", 135.152, 284.096],
   ["M9", 135.152, 286.096],
   ["M9", 135.152, 288.096],
-  ["M9", 184.304, 274.096],
-  ["M9", 184.304, 276.096],
-  ["M9", 184.304, 278.096],
-  ["M9", 184.304, 280.096],
-  ["M9", 184.304, 282.096],
-  ["M9", 184.304, 284.096],
-  ["M9", 184.304, 286.096],
-  ["M9", 184.304, 288.096],
+  ["M9", 184.304, 255.664],
+  ["M9", 184.304, 257.664],
+  ["M9", 184.304, 259.664],
+  ["M9", 184.304, 261.664],
+  ["M9", 184.304, 263.664],
+  ["M9", 184.304, 265.664],
+  ["M9", 184.304, 267.664],
+  ["M9", 184.304, 269.664],
   ["M9", 233.456, 274.096],
   ["M9", 233.456, 276.096],
   ["M9", 233.456, 278.096],
@@ -724,12 +724,12 @@ sources.VSS = [
   ["M9", 233.456, 284.096],
   ["M9", 233.456, 286.096],
   ["M9", 233.456, 288.096],
-  ["M9", 282.608, 274.096],
-  ["M9", 282.608, 276.096],
-  ["M9", 282.608, 278.096],
-  ["M9", 282.608, 280.096],
-  ["M9", 282.608, 282.096],
-  ["M9", 282.608, 284.096],
-  ["M9", 282.608, 286.096],
-  ["M9", 282.608, 288.096],
+  ["M9", 282.608, 255.664],
+  ["M9", 282.608, 257.664],
+  ["M9", 282.608, 259.664],
+  ["M9", 282.608, 261.664],
+  ["M9", 282.608, 263.664],
+  ["M9", 282.608, 265.664],
+  ["M9", 282.608, 267.664],
+  ["M9", 282.608, 269.664],
 ]

@@ -56,7 +56,7 @@ RTL of e82a413 and stand until a whole run replaces them.
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `signoff` coverage, 72bbf7d |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `signoff` mutants, 72bbf7d |
 | SLVT share | at most 32% | 3.1% on the final layout (flow report) | R26, 36f88f4 (routed repair off) |
-| Static IR drop, whole die | at most 3% per rail | 2.19% VDD, 3.32% VSS (`signoff` ir) | R26, 36f88f4 (routed repair off) |
+| Static IR drop, whole die | at most 3% per rail | 2.57% VDD, 3.12% VSS (`signoff` ir, bump plan of design review R50; 2.19% and 3.32% with the earlier plan) | R26, 36f88f4 (routed repair off) |
 | Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 | R20, scan shift script |
 
 ## Status
@@ -81,7 +81,7 @@ Closed:
   its inputs' content changes.
 - The hand-off views (`make views`: GDS, LEF, netlist, SPEF, SDC and Liberty
   of each mode at SS, TT and FF, each in a session of its own corner), built
-  from R25's final database; the LEF and Liberty are committed in `views/`.
+  from R26's final database; the LEF and Liberty are committed in `views/`.
 - R22: with the extraction in a session of its own, R20's DEF keeps the
   router's patches and its GDS passes `signoff`'s lvs check.
 - R26: the detailed route ends with no violation, and `signoff`'s routing,
@@ -108,8 +108,9 @@ Open (signoff/pending lists each with its figure and cause):
   87.7 ps from the mean arrival against 47.1 ps (405 of 4,723 over at SS),
   the ingress and staging-in registers along the die's edges; eight arbiter
   clock pins see 130.8 ps of slew at TT against 60 (R20: 155.9 ps).
-- Supply drop on VSS: 3.32% at the reference-count macro on the south edge,
-  16.9 um from the nearest VSS pad (VDD passes at 2.19%).
+- Supply drop on VSS: 3.12% at the reference-count macro on the south edge
+  with the bump plan of design review R50 (VDD passes at 2.57%); a VSS pad
+  stands 8.5 um from it, so the rest lies in the macro's own grid.
 - The rtl check: a fault of the command, which does not follow registers
   that synthesis merges or recodes (pending row with a 'tool:' reason).
 - One-cell far packets at line rate are taken at 0.124 packets a cycle
@@ -119,7 +120,7 @@ Open (signoff/pending lists each with its figure and cause):
 - After a long backlog the egress can idle while a copy is due (bench seed 17).
 - Four mutants survive the draw; runs/r03 gives the reason for each.
 - The whole `signoff` run of the current RTL has not been made; release 1.0
-  waits for it. The committed views are R25's, from the layout before R26.
+  waits for it.
 
 ## Using the repository
 
