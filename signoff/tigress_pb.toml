@@ -142,6 +142,11 @@ reason = "Bits 63:50 of the staging descriptor are zero and not read back (Tigre
 
 [[allow]]
 what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "The block decodes a register from address bits 11:2, and an access to any byte address of a word acts on that word (Tigress-PB interface, APB)"
+
+[[allow]]
+what = "unread_input"
 names = ["s_axis_tkeep[0]"]
 reason = "The last beat's byte count is the highest set keep bit plus one, and a beat with no bit set counts as one byte, so bit 0 never changes the count (Tigress-PB interface, Ingress stream)"
 
