@@ -153,7 +153,3 @@ set_false_path -hold -from [get_clocks clk_line_hi] -to [get_clocks clk_line_lo]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_line_lo] -to [get_clocks clk_line_hi]
 set_false_path -hold -from [get_clocks clk_line_lo] -to [get_clocks clk_line_hi] ;# asynchronous, so no hold check
 
-# Release the low branch's running-status synchronizer from hold
-# enable_lo changes only in a rate switch, on the last edge of the low branch before its gate closes or before the gate first opens.
-# The synchronizer takes an input of any phase, as in 400G mode where this path crosses clocks, so capturing the new value one core edge early is an outcome that it already allows.
-set_false_path -hold -from [get_pins {u_clock_switch.enable_lo$_DFF_PN0_/CLK}] -to [get_pins {u_clock_switch.u_running_sync_lo.stage\[0\]$_DFF_PN0_/D}]

@@ -746,3 +746,22 @@ names.
        macro's own grid, which the next layout must widen, as design review
        M10 planned.
      - ``signoff`` ir on R26 with the new plan
+   * - R51
+     - Found by the sign-off's exceptions check, which asks the project to
+       prove the hold false path in ``func100`` from ``enable_lo`` into the
+       first stage of the low branch's running-status synchronizer. Its
+       reason held that the synchronizer takes an input of any phase, so a
+       capture one core edge early would do no harm. The rate-switch script
+       with that stage taking the fall of ``enable_lo`` one edge early fails
+       (3 of 7 checks, packets corrupted after the switches to 400G): the
+       low branch's running flag then falls one core edge before the high
+       branch's rises, both flags are low for that edge, and the core reset
+       synchronizer, whose release is their OR, shifts in a zero.
+     - Serious
+     - The false path is removed, so the sign-off's hold check in ``func100``
+       now shows the miss on R26's layout. The path needs hold repair in the
+       flow, whose constraints time it only in ``func400``, where it crosses
+       clocks: the next layout gives it a minimum delay in the flow's
+       constraints. The early copy stands as a bad input of the rate-switch
+       script (tests/cases/rate_switch/running_sync_lo_early.patch).
+     - ``signoff`` slack in ``func100``; rate-switch script with the patch

@@ -250,3 +250,13 @@ measurement.
      - 0 after the router's eighth pass; signoff routing and drc pass
      - 116,574
      - 18,084
+   * - R26 whole sign-off run (runs/r26_whole_signoff.rst)
+     - eb4514d (flow of 36f88f4)
+     - whole ``signoff`` run on R26's layout and views: SIGNOFF FAIL, 22 checks pass
+     - -88.4 (signoff)
+     - -5.22 (signoff)
+     - -7.2 (signoff, FF); -100.5 in ``func100`` after design review R51
+     - -
+     - 0; signoff drc, routing and lvs pass
+     - 116,574
+     - 18,084

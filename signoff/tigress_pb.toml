@@ -84,14 +84,6 @@ modes = ["func400", "func100"]
 from = ["u_clock_switch.u_core_reset_sync.stage[3]"]
 reason = "The core's reset state, from the last stage of the core reset synchronizer, synchronized into each line branch and into the APB domain"
 
-# Scan output in function
-[[crossing]]
-scheme = "other"
-modes = ["func400", "func100"]
-from = ["u_apb_regs.apb_prdata[31]"]
-to = ["scan_out"]
-reason = "The last flop of an APB scan chain drives its scan_out port, which carries data only in shift mode; in function the port is not read, and its output budget against the core clock is that of every output"
-
 # APB handshake
 [[crossing]]
 scheme = "synchroniser"

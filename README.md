@@ -16,18 +16,22 @@ The design of run R23 after the clock tree, drawn by
 (banks cyan, ingress green, egress yellow, staging magenta, enqueue,
 scheduler, calendar and descriptor store red, reference count, free cells and
 arbiter dark green, APB registers and clock switch dark magenta).
-runs/r25_routed.png shows R25's routed layout.
+runs/r26_routed.png shows R26's routed layout.
 
 **The design is not signed off.** The best layout of the current RTL is
 R26 (runs/r26_closure_pass.rst; flow of 36f88f4 with the routed repair off,
-as committed since): the router ends with no violation, and on it
-`signoff --only` passes routing, drc, lvs, parasitics and corners, while
-slack (setup -88.4 ps at SS in `func400`, hold -7.2 ps at FF), electrical
-(slew on 174 pins), ir (VSS 3.32% against 3%) and clocks (port registers
-up to 87.7 ps from the mean against 47.1) stay open; its whole `signoff`
-run has not been made. The last whole run (R20, on the
-RTL of e82a413) ended SIGNOFF FAIL with 19 checks passing. Every miss stands
-in `signoff/pending` with its figure and cause.
+as committed since). Its whole `signoff` run (runs/r26_whole_signoff.rst, at
+eb4514d) passed 22 checks, among them routing, drc, lvs, sdc, constrained,
+exceptions, equiv, bench, coverage and mutants. Two checks failed outside the
+pending list and are settled since: gatesim, whose `core_reset` run from a
+random start meets the known weakness `release_catch_up` (now a pending row),
+and crossings, on a stale entry (removed). Slack (setup -88.4 ps at SS in
+`func400`; hold -7.2 ps at FF, and -100.5 ps in `func100` at the running-status
+synchronizer once its unsafe false path was removed, design review R51),
+electrical (slew on 174 pins), ir (VSS 3.12% against 3%), clocks (port
+registers up to 87.7 ps from the mean against 47.1) and rtl (a fault of the
+command) stay open. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 ## Targets and results
 
@@ -38,8 +42,8 @@ RTL of e82a413 and stand until a whole run replaces them.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass; open: rtl, routing, ir, drc, slack, clocks, electrical. On R26, `--only` passes routing, drc, lvs, parasitics and corners | R20, whole run at 4dc9e76; R26, 36f88f4 (routed repair off) |
-| Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -88.4 ps at SS in `func400` (259 endpoints, 5.2 ns), output setup -35.4 ps (42 outputs), hold -7.2 ps at FF (12 endpoints); `func100` passes setup | R26, 36f88f4 (routed repair off) |
+| Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; failed: gatesim (now pending), crossings (stale entry, removed); open: rtl, ir, slack, clocks, electrical | R26, whole run at eb4514d (flow of 36f88f4) |
+| Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -88.4 ps at SS in `func400` (259 endpoints, 5.2 ns), output setup -35.4 ps (42 outputs), hold -7.2 ps at FF (12 endpoints); in `func100` setup passes and hold misses by 100.5 ps at FF at the running-status synchronizer (design review R51) | R26, whole run at eb4514d; `func100` hold by `signoff --only slack` after R51 |
 | Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.1 ps (-169.1 ps before the placement's repair step) | R23, placement of 0a027c4 |
 | Setup at SS, `func400`, after the clock tree | met | -26.4 ps on the placement estimate (tree T4) | R26, 36f88f4 (routed repair off) |
 | Setup and hold at global route, after its repair | met | setup met (+0.002 ps) at SS, hold met by 3.3 ps at FF, no overflow | R26, 36f88f4 (routed repair off) |
@@ -117,10 +121,17 @@ Open (signoff/pending lists each with its figure and cause):
   (design review R38, bench run `far_short`, which fails and is kept out of the
   CI runs).
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
-- After a long backlog the egress can idle while a copy is due (bench seed 17).
+- After a long backlog the egress can idle while a copy is due (bench seed 17,
+  and `core_reset` from gatesim's second random start).
 - Four mutants survive the draw; runs/r03 gives the reason for each.
-- The whole `signoff` run of the current RTL has not been made; release 1.0
-  waits for it.
+- The running-status synchronizer of the low branch misses hold by
+  100.5 ps at FF in `func100` (design review R51). A false path hid it, and
+  the rate-switch script shows that a capture one edge early corrupts
+  traffic (tests/cases/rate_switch/running_sync_lo_early.patch). The next
+  layout gives the path a minimum delay in the flow's constraints.
+- The `core_reset` bench run fails on both netlists from one random start
+  (gatesim), at the backlog weakness above.
+- Release 1.0 waits for one `make signoff` run from a clean checkout.
 
 ## Using the repository
 
