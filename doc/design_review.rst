@@ -742,9 +742,11 @@ names.
      - The pads of a cell stand on a diagonal that turns from column to
        column, so each rail has a southern pad every 100 um. On R26's layout
        the ir check then gives 2.57% on VDD and 3.12% on VSS, both at that
-       macro, with a VSS pad 8.5 um from it: the rest of the drop lies in the
-       macro's own grid, which the next layout must widen, as design review
-       M10 planned.
+       macro, with a VSS pad 8.5 um from it. The rest lies in the macro's
+       own grid: its current rises to M8 through only two via stacks
+       (2.5 and 2.7 mA from M5 to M6 in ir/VSS.current.csv), so the next
+       layout needs more stacks or metal there, as design review M10
+       planned.
      - ``signoff`` ir on R26 with the new plan
    * - R51
      - Found by the sign-off's exceptions check, which asks the project to
