@@ -260,3 +260,13 @@ measurement.
      - 0; signoff drc, routing and lvs pass
      - 116,574
      - 18,084
+   * - Release 1.0 (runs/release_1_0.rst)
+     - 41f114e (flow of 36f88f4, RTL 72bbf7d), clean clone, empty build folder
+     - ``make signoff``: layout, views, whole ``signoff`` run (SIGNOFF FAIL on the record check only; 23 checks pass) and own checks
+     - -88.4 (signoff)
+     - -5.22 (signoff)
+     - -7.2 (signoff, FF); -100.5 in ``func100``
+     - 0 (groute-tree map)
+     - 0; signoff drc, routing and lvs pass
+     - 116,574
+     - 18,084

@@ -18,20 +18,21 @@ scheduler, calendar and descriptor store red, reference count, free cells and
 arbiter dark green, APB registers and clock switch dark magenta).
 runs/r26_routed.png shows R26's routed layout.
 
-**The design is not signed off.** The best layout of the current RTL is
-R26 (runs/r26_closure_pass.rst; flow of 36f88f4 with the routed repair off,
-as committed since). Its whole `signoff` run (runs/r26_whole_signoff.rst, at
-eb4514d) passed 22 checks, among them routing, drc, lvs, sdc, constrained,
-exceptions, equiv, bench, coverage and mutants. Two checks failed outside the
-pending list and are settled since: gatesim, whose `core_reset` run from a
-random start meets the known weakness `release_catch_up` (now a pending row),
-and crossings, on a stale entry (removed). Slack (setup -88.4 ps at SS in
-`func400`; hold -7.2 ps at FF, and -100.5 ps in `func100` at the running-status
-synchronizer once its unsafe false path was removed, design review R51),
-electrical (slew on 174 pins), ir (VSS 3.12% against 3%), clocks (port
-registers up to 87.7 ps from the mean against 47.1) and rtl (a fault of the
-command) stay open. Every miss stands in `signoff/pending` with its figure and
-cause.
+**The design is not signed off.** Release 1.0 (runs/release_1_0.rst) is one
+`make signoff` from a clean checkout of commit 41f114e on an empty build
+folder: it rebuilt R26's layout from the RTL (runs/r26_closure_pass.rst), the
+hand-off views and the verdict. `signoff` passed 23 checks, among them drc,
+lvs, routing, sdc, constrained, exceptions, equiv, bench, coverage and
+mutants, and ended SIGNOFF FAIL on the record check alone, whose exception
+counts dated from before design review R51 removed one false path (renewed
+since by `signoff run --only exceptions --record`). Slack (setup -88.4 ps at
+SS in `func400`; hold -7.2 ps at FF, and -100.5 ps in `func100` at the
+running-status synchronizer), electrical (slew on 174 pins), ir (VSS 3.12%
+against 3%), clocks (port registers up to 87.7 ps from the mean against
+47.1), gatesim (`core_reset` from one random start) and rtl (a fault of the
+command) stay open, each on its row in `signoff/pending` with its figure and
+cause. Trials on R26's placement and layout (R27 to R29) found cures for the
+port registers, the gate enables and the drop, which the next full pass takes.
 
 ## Targets and results
 
@@ -42,8 +43,8 @@ RTL of e82a413 and stand until a whole run replaces them.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; failed: gatesim (now pending), crossings (stale entry, removed); open: rtl, ir, slack, clocks, electrical | R26, whole run at eb4514d (flow of 36f88f4) |
-| Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -88.4 ps at SS in `func400` (259 endpoints, 5.2 ns), output setup -35.4 ps (42 outputs), hold -7.2 ps at FF (12 endpoints); in `func100` setup passes and hold misses by 100.5 ps at FF at the running-status synchronizer (design review R51) | R26, whole run at eb4514d; `func100` hold by `signoff --only slack` after R51 |
+| Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; failed: record (exception counts recorded before R51, renewed since); open: gatesim, rtl, ir, slack, clocks, electrical | release 1.0, `make signoff` at 41f114e (R26's layout) |
+| Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -88.4 ps at SS in `func400` (259 endpoints, 5.2 ns), output setup -35.4 ps (42 outputs), hold -7.2 ps at FF (12 endpoints); in `func100` setup passes and hold misses by 100.5 ps at FF at the running-status synchronizer (design review R51) | release 1.0, `make signoff` at 41f114e (R26's layout); the same in R26's whole run at eb4514d |
 | Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.1 ps (-169.1 ps before the placement's repair step) | R23, placement of 0a027c4 |
 | Setup at SS, `func400`, after the clock tree | met | -26.4 ps on the placement estimate (tree T4) | R26, 36f88f4 (routed repair off) |
 | Setup and hold at global route, after its repair | met | setup met (+0.002 ps) at SS, hold met by 3.3 ps at FF, no overflow | R26, 36f88f4 (routed repair off) |
@@ -55,13 +56,13 @@ RTL of e82a413 and stand until a whole run replaces them.
 | One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, 72bbf7d |
 | Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 72bbf7d |
 | Far rate at four banks | about 0.75 cells a cycle | 0.7543 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` and `far_short`, 72bbf7d |
-| 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, narrowest pulse 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186 |
+| 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, no pulse under 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186; again in release 1.0 at 41f114e |
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `signoff` coverage, 72bbf7d |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `signoff` mutants, 72bbf7d |
-| SLVT share | at most 32% | 3.1% on the final layout (flow report) | R26, 36f88f4 (routed repair off) |
-| Static IR drop, whole die | at most 3% per rail | 2.57% VDD, 3.12% VSS (`signoff` ir, bump plan of design review R50; 2.19% and 3.32% with the earlier plan) | R26, 36f88f4 (routed repair off) |
-| Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 | R20, scan shift script |
+| SLVT share | at most 32% | 3.11% on the final layout (SLVT share script) | release 1.0 at 41f114e |
+| Static IR drop, whole die | at most 3% per rail | 2.57% VDD, 3.12% VSS (`signoff` ir, bump plan of design review R50; 2.19% and 3.32% with the earlier plan) | release 1.0 at 41f114e (R26's layout) |
+| Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 (21,265 scan flops, 2,895 cycles) | release 1.0 at 41f114e, scan shift script |
 
 ## Status
 
@@ -131,7 +132,6 @@ Open (signoff/pending lists each with its figure and cause):
   layout gives the path a minimum delay in the flow's constraints.
 - The `core_reset` bench run fails on both netlists from one random start
   (gatesim), at the backlog weakness above.
-- Release 1.0 waits for one `make signoff` run from a clean checkout.
 
 ## Using the repository
 
