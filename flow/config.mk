@@ -127,6 +127,18 @@ export CLOCK_TREE_GATE_FANOUTS =
 export CLOCK_TREE_CELLS = BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
   BUFx12f_ASAP7_75t_SL
 export CLOCK_TREE_WIDE_LEVELS = 2
+# With CLOCK_TREE_WEIGHTED each level's groups hold equal numbers of
+# registers, a unit gate clone counting for the registers behind it, and a
+# leaf that would span more than CLOCK_TREE_LEAF_SPAN um is cut into leaves
+# of their own under the same parent. CLOCK_TREE_REGISTER_CELL puts the
+# registers of a leaf behind a buffer in place of the clones' gate delay.
+# Together (1, 20 and BUFx4) they took R26's port registers over 47.1 ps
+# from the mean from 580 to 108 at global route, but setup there from met to
+# -22.5 ps at the egress gate enables (R27), so they stay off until that path
+# is cured.
+export CLOCK_TREE_WEIGHTED = 0
+export CLOCK_TREE_LEAF_SPAN = 0
+export CLOCK_TREE_REGISTER_CELL =
 # Leaves of clones alone (1) did not show a gain on R23's trial tree T11.
 export CLOCK_TREE_SPLIT_LEAVES = 0
 # Each unit gate is cloned so that no gate drives more than this many
@@ -178,6 +190,11 @@ export CLOCK_ROUTING_LAYERS = M4-M7
 # this repair buffered 429 nets and left -6.5 ps of setup and met hold, in
 # 66 minutes.
 export SKIP_INCREMENTAL_REPAIR = 0
+# A margin in percent under Liberty's slew and capacitance limits for this
+# repair, set in the route's layer hook: R26's extracted wires put 174 pins
+# over the slew limit at SS that the repair had met on its estimate. R27 took
+# 20 (344 buffers on 222 nets); it stays at 0 with the tree settings above.
+export GROUTE_SLEW_MARGIN = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route

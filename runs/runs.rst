@@ -260,6 +260,16 @@ measurement.
      - 0; signoff drc, routing and lvs pass
      - 116,574
      - 18,084
+   * - R27 tree for the port registers (runs/r27_tree_trial.rst)
+     - 24c2b6e with the tree settings on (R26's placement)
+     - global route with its repair
+     - -22.5 (global route); -61.4 (after the tree)
+     - -0.86 (global route)
+     - met by 10.0 (global route)
+     - 0 (route)
+     - -
+     - -
+     - -
    * - Release 1.0 (runs/release_1_0.rst)
      - 41f114e (flow of 36f88f4, RTL 72bbf7d), clean clone, empty build folder
      - ``make signoff``: layout, views, whole ``signoff`` run (SIGNOFF FAIL on the record check only; 23 checks pass) and own checks

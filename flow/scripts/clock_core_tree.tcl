@@ -20,7 +20,34 @@ proc core_tree_halves {sinks} {
     lappend sorted [lindex $pair 1]
   }
   set half [expr {[llength $sorted] / 2}]
+  if {$::core_tree_weighted && [llength $sorted] > 1} {
+    set total 0
+    foreach sink $sorted {
+      incr total [core_tree_weight $sink]
+    }
+    set sum 0
+    set half 0
+    foreach sink $sorted {
+      incr sum [core_tree_weight $sink]
+      incr half
+      if {2 * $sum >= $total} {
+        break
+      }
+    }
+    set half [expr {min(max($half, 1), [llength $sorted] - 1)}]
+  }
   return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+# Count the registers that a sink stands for
+# A unit gate clone counts its registers, so that a leaf of clones spans no
+# more of the die than a leaf of registers.
+proc core_tree_weight {sink} {
+  set gated [[$sink getInst] findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    return 1
+  }
+  return [expr {max(1, [llength [[$gated getNet] getITerms]] - 1)}]
 }
 
 # Read the location of a sink pin or of a tree buffer's input
@@ -153,7 +180,29 @@ proc core_tree_build {sinks level} {
       return [list [core_tree_driver $gates $level] [core_tree_driver $registers $level]]
     }
   }
+  # Cut a leaf that spans more than the cap into leaves of their own
+  # Equal groups span a few um where registers crowd and up to 80 um at the
+  # die's edges, where the leaf net then arrived 50 ps late (R26).
+  if {$::core_tree_leaf_span > 0 && [llength $sinks] > 1 && [core_tree_span $sinks] > $::core_tree_leaf_span} {
+    set inputs {}
+    foreach half [core_tree_halves $sinks] {
+      lappend inputs {*}[core_tree_build $half $level]
+    }
+    return $inputs
+  }
   return [list [core_tree_driver [core_tree_registers $sinks $level] $level]]
+}
+
+# Half-perimeter of a group of sinks, in database units
+proc core_tree_span {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [core_tree_point $sink] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 # Collect the core clock's sinks
@@ -186,6 +235,8 @@ foreach inst [$block getInsts] {
 set ::core_tree_cells $::env(CLOCK_TREE_CELLS)
 set ::core_tree_wide_levels $::env(CLOCK_TREE_WIDE_LEVELS)
 set ::core_tree_register_cell [expr {[info exists ::env(CLOCK_TREE_REGISTER_CELL)] ? $::env(CLOCK_TREE_REGISTER_CELL) : ""}]
+set ::core_tree_leaf_span [expr {[info exists ::env(CLOCK_TREE_LEAF_SPAN)] ? round($::env(CLOCK_TREE_LEAF_SPAN) * $dbu) : 0}]
+set ::core_tree_weighted [expr {[info exists ::env(CLOCK_TREE_WEIGHTED)] ? $::env(CLOCK_TREE_WEIGHTED) : 0}]
 set ::core_tree_split_leaves [expr {[info exists ::env(CLOCK_TREE_SPLIT_LEAVES)] ? $::env(CLOCK_TREE_SPLIT_LEAVES) : 0}]
 set ::core_tree_count 0
 set ::core_tree_wide_nets {}

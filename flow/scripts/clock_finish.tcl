@@ -197,6 +197,67 @@ foreach pass {first correction} {
   }
 }
 
+# Report the port registers against the mean arrival
+# signoff's clocks check keeps every register on a port path within 5% of the
+# period of the registers' mean arrival, since the port budgets count from that
+# mean; the tree's weighted groups and leaf span cap are set for it.
+proc clock_port_registers {} {
+  set found [dict create]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_name $port]
+    if {![string match scan_* $name] && ![string match apb_* $name] && $name ne "test_mode"} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    set name [get_name $port]
+    if {![string match scan_* $name] && ![string match apb_* $name]} {
+      lappend outputs $port
+    }
+  }
+  # A path's other end is a register pin, or a port where a path runs through
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} {
+      dict set found [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 100] {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port]} {
+      dict set found [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
+  return [dict keys $found]
+}
+
+set port_pins {}
+foreach pin [clock_register_pins $root_net 1] {
+  set port_pins_all([file dirname $pin]) $pin
+}
+foreach name [clock_port_registers] {
+  if {[info exists port_pins_all($name)]} {
+    lappend port_pins $port_pins_all($name)
+  }
+}
+array unset port_pins_all
+sta::worst_slack_cmd max
+set port_late {}
+foreach pin $port_pins {
+  lappend port_late [expr {[clock_pin_arrival $pin clk_line_hi] - $core_mean}]
+}
+set port_over 0
+foreach late $port_late {
+  if {abs($late) > 0.05 * [get_property [get_clocks clk_line_hi] period] * 1e-12} {
+    incr port_over
+  }
+}
+puts [format "clock: %d port registers below the tree, from %.1f to %.1f ps from the mean at SS, %d over 5%% of the period" \
+  [llength $port_pins] [expr {[tcl::mathfunc::min {*}$port_late] * 1e12}] \
+  [expr {[tcl::mathfunc::max {*}$port_late] * 1e12}] $port_over]
+
 # Balance the APB registers against the core under scan_clk
 # In the shift mode scan_clk clocks the core and the APB registers alike, and
 # the captures between the two are timed. The APB tree is far shallower than

@@ -8,3 +8,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(GROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Leave slew and capacitance margin for the extracted wires
+# The global route's repair reads these settings when it runs.
+if {[info exists ::env(GROUTE_SLEW_MARGIN)] && $::env(GROUTE_SLEW_MARGIN) > 0} {
+  set ::env(SLEW_MARGIN) $::env(GROUTE_SLEW_MARGIN)
+  set ::env(CAP_MARGIN) $::env(GROUTE_SLEW_MARGIN)
+}
