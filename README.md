@@ -112,7 +112,11 @@ Open (signoff/pending lists each with its figure and cause):
 - Port-register skew (clocks): R26's registers on port paths lie up to
   87.7 ps from the mean arrival against 47.1 ps (405 of 4,723 over at SS),
   the ingress and staging-in registers along the die's edges; eight arbiter
-  clock pins see 130.8 ps of slew at TT against 60 (R20: 155.9 ps).
+  clock pins see 130.8 ps of slew at TT against 60 (R20: 155.9 ps). Tree
+  settings that weigh the groups by their registers and cap the leaves' span
+  took the port registers over the limit from 580 to 108 at global route, but
+  cost setup at the egress gate enables, so they stay off (R27,
+  runs/r27_tree_trial.rst).
 - Supply drop on VSS: 3.12% at the reference-count macro on the south edge
   with the bump plan of design review R50 (VDD passes at 2.57%); a VSS pad
   stands 8.5 um from it, so the rest lies in the macro's own grid.
