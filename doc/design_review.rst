@@ -761,9 +761,11 @@ names.
        synchronizer, whose release is their OR, shifts in a zero.
      - Serious
      - The false path is removed, so the sign-off's hold check in ``func100``
-       now shows the miss on R26's layout. The path needs hold repair in the
-       flow, whose constraints time it only in ``func400``, where it crosses
-       clocks: the next layout gives it a minimum delay in the flow's
-       constraints. The early copy stands as a bad input of the rate-switch
-       script (tests/cases/rate_switch/running_sync_lo_early.patch).
+       now shows the miss on R26's layout. The flow's constraints time the
+       path only as in ``func400``, where it crosses clocks, so no hold
+       repair pads it. The tree stage now puts three delay cells ahead of the
+       synchronizer for the next layout (two met hold by 8.8 ps at FF on
+       R26's tree with the placement estimate). The early copy stands as a
+       bad input of the rate-switch script
+       (tests/cases/rate_switch/running_sync_lo_early.patch).
      - ``signoff`` slack in ``func100``; rate-switch script with the patch

@@ -159,6 +159,13 @@ export CLOCK_MACRO_LEAD = 40
 export CLOCK_MACRO_REACH = 60
 export CLOCK_MACRO_CELL = BUFx8_ASAP7_75t_SL
 export CLOCK_MACRO_BUFFER_DELAY = 20
+# Delay cells ahead of the low branch's running-status synchronizer, whose
+# hold in func100 missed by 100.5 ps at FF on R26 (design review R51). On
+# R26's tree two of them met it by 8.8 ps at FF on the placement estimate,
+# which read that path 13 ps better than the routed check did; each adds
+# about 50 ps at FF and 120 ps at SS, against a crossing bound of 941 ps.
+export CLOCK_RUNNING_PAD_CELL = HB4xp67_ASAP7_75t_R
+export CLOCK_RUNNING_PAD_COUNT = 3
 # A chain of these buffers at the APB clock mux brings the APB registers'
 # arrival under scan_clk to the core's; the step is the first guess of one
 # buffer's delay at SS, in ps, and the chain is then sized by measurement.

@@ -300,6 +300,28 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "clock: $chain buffers balance the APB registers"
 
+# Pad the low branch's running-status path for hold
+# In func100 enable_lo leaves the low branch's root and the synchronizer takes
+# it from the core tree at the same edge, so the path needs about the tree's
+# delay at FF. These constraints time it only as a crossing, as in func400, so
+# no hold repair sees it (design review R51). The cells keep their place and
+# size through the later repairs.
+set pad_sink [$block findInst {u_clock_switch.u_running_sync_lo.stage\[0\]$_DFF_PN0_}]
+if {$pad_sink eq "NULL"} {
+  utl::error FLW 986 "the low branch's running-status synchronizer was not found"
+}
+lassign [$pad_sink getLocation] pad_x pad_y
+for {set i 0} {$i < $::env(CLOCK_RUNNING_PAD_COUNT)} {incr i} {
+  set pad_net [[$pad_sink findITerm D] getNet]
+  set location [list [expr {$pad_x / double($dbu) - 1.0 - $i}] [expr {$pad_y / double($dbu)}]]
+  set pad [insert_buffer -buffer_cell $::env(CLOCK_RUNNING_PAD_CELL) -net [$pad_net getName] \
+    -load_pins [list [get_pins "[$pad_sink getName]/D"]] -location $location \
+    -buffer_name clock_running_pad -net_name clock_running_pad]
+  [$block findInst [get_full_name $pad]] setPlacementStatus PLACED
+  set_dont_touch $pad
+}
+puts "clock: $::env(CLOCK_RUNNING_PAD_COUNT) $::env(CLOCK_RUNNING_PAD_CELL) ahead of the low branch's running-status synchronizer"
+
 # Take the budgets from the finished tree
 source $::env(TEAM_SDC_FILE)
 estimate_parasitics -placement

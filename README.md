@@ -132,8 +132,8 @@ Open (signoff/pending lists each with its figure and cause):
 - The running-status synchronizer of the low branch misses hold by
   100.5 ps at FF in `func100` (design review R51). A false path hid it, and
   the rate-switch script shows that a capture one edge early corrupts
-  traffic (tests/cases/rate_switch/running_sync_lo_early.patch). The next
-  layout gives the path a minimum delay in the flow's constraints.
+  traffic (tests/cases/rate_switch/running_sync_lo_early.patch). The tree
+  stage now pads the path with three delay cells for the next layout.
 - The `core_reset` bench run fails on both netlists from one random start
   (gatesim), at the backlog weakness above.
 
