@@ -149,6 +149,11 @@ export CLOCK_GATE_SPAN = 20
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 # A buffer of this cell drives each group of gate enable and scan enable pins.
 export CLOCK_GATE_ENABLE_CELL = BUFx6f_ASAP7_75t_L
+# The first level of those buffers groups pins over this half-perimeter in um
+# (empty: CLOCK_GATE_SPAN). On R26's placement 60 took the enable buffers
+# from 1,954 to 797 and the worst gate enable slack after the tree's repair
+# from -52.3 to -44.8 ps.
+export CLOCK_GATE_ENABLE_SPAN =
 export CLOCK_SWITCH_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_SWITCH_OR_CELL = OR3x4_ASAP7_75t_SL
 export CLOCK_PORT_CELL = BUFx12f_ASAP7_75t_SL

@@ -103,8 +103,13 @@ puts "clock: $clones unit gate clones added"
 # clone across the whole unit; R20's scan enable to 62 staging-in clones had
 # 0.61 ns of slew when routed. Each net gets a buffer tree built like the
 # clones: groups of gate pins, then groups of those buffers within twice the
-# span, and so on up to the net's driver.
+# span, and so on up to the net's driver. The first groups may span more than
+# the clones' groups (CLOCK_GATE_ENABLE_SPAN), which takes levels off the path.
 set enable_cell $::env(CLOCK_GATE_ENABLE_CELL)
+set enable_span $span
+if {[info exists ::env(CLOCK_GATE_ENABLE_SPAN)] && $::env(CLOCK_GATE_ENABLE_SPAN) ne "" && $::env(CLOCK_GATE_ENABLE_SPAN) > 0} {
+  set enable_span [expr {round($::env(CLOCK_GATE_ENABLE_SPAN) * $dbu)}]
+}
 set fanned_nets [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $gate_master || [string match u_clock_switch.* [$inst getName]]} {
@@ -119,7 +124,7 @@ foreach inst [$block getInsts] {
 }
 set enable_buffers 0
 dict for {net_name loads} $fanned_nets {
-  set level_span $span
+  set level_span $enable_span
   while {[llength $loads] > 1} {
     set next {}
     foreach group [split_sinks $loads $limit $level_span] {
