@@ -89,6 +89,9 @@ export PRE_GLOBAL_PLACE_TCL = $(TEAM_SCRIPTS)/place_dont_use.tcl
 export POST_GLOBAL_PLACE_TCL = $(TEAM_SCRIPTS)/supply_connect.tcl
 export PRE_RESIZE_TCL = $(TEAM_SCRIPTS)/place_dont_use.tcl
 export POST_DETAIL_PLACE_TCL = $(TEAM_SCRIPTS)/place_repair.tcl
+# The placement's repair may first seat each input port buffer at its pin
+# (PLACE_INPUT_BUFFERS_AT_PINS = 1), so that it drives the wire inward.
+export PLACE_INPUT_BUFFERS_AT_PINS = 0
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
@@ -154,6 +157,8 @@ export CLOCK_GATE_ENABLE_CELL = BUFx6f_ASAP7_75t_L
 # from 1,954 to 797 and the worst gate enable slack after the tree's repair
 # from -52.3 to -44.8 ps.
 export CLOCK_GATE_ENABLE_SPAN =
+# With 1, each enable tree's top buffer stands at the net's driver.
+export CLOCK_GATE_ENABLE_AT_DRIVER = 0
 export CLOCK_SWITCH_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_SWITCH_OR_CELL = OR3x4_ASAP7_75t_SL
 export CLOCK_PORT_CELL = BUFx12f_ASAP7_75t_SL
@@ -164,13 +169,21 @@ export CLOCK_MACRO_LEAD = 40
 export CLOCK_MACRO_REACH = 60
 export CLOCK_MACRO_CELL = BUFx8_ASAP7_75t_SL
 export CLOCK_MACRO_BUFFER_DELAY = 20
+# With CLOCK_GATE_DELAY_CELL set, a unit gate clone whose enable still
+# misses setup after the tree's setup repair gets buffers of that cell ahead
+# of its clock pin, one for each CLOCK_GATE_DELAY_STEP ps of the miss, at
+# most CLOCK_GATE_DELAY_MAX, within its registers' own setup slack.
+export CLOCK_GATE_DELAY_CELL =
+export CLOCK_GATE_DELAY_STEP = 18
+export CLOCK_GATE_DELAY_MAX = 3
 # Delay cells ahead of the low branch's running-status synchronizer, whose
 # hold in func100 missed by 100.5 ps at FF on R26 (design review R51). On
 # R26's tree two of them met it by 8.8 ps at FF on the placement estimate,
 # which read that path 13 ps better than the routed check did; each adds
 # about 50 ps at FF and 120 ps at SS, against a crossing bound of 941 ps.
+# The next full pass takes three; none keeps R26's layout.
 export CLOCK_RUNNING_PAD_CELL = HB4xp67_ASAP7_75t_R
-export CLOCK_RUNNING_PAD_COUNT = 3
+export CLOCK_RUNNING_PAD_COUNT = 0
 # A chain of these buffers at the APB clock mux brings the APB registers'
 # arrival under scan_clk to the core's; the step is the first guess of one
 # buffer's delay at SS, in ps, and the chain is then sized by measurement.

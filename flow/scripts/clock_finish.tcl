@@ -343,6 +343,71 @@ estimate_parasitics -placement
 if {$::env(CTS_SETUP_REPAIR)} {
   repair_timing -setup -repair_tns $::env(CTS_SETUP_TNS_PERCENT) -setup_margin 0 -verbose
 }
+# Delay the clocks of gates whose enables still miss setup
+# With CLOCK_GATE_DELAY_CELL set, each unit gate clone whose enable misses
+# setup after the repair gets buffers ahead of its clock pin, one for each
+# CLOCK_GATE_DELAY_STEP ps of the miss, up to CLOCK_GATE_DELAY_MAX and no more
+# than its registers' own setup slack leaves room for. The egress FIFO's
+# clones take m_axis_tready in their enables and were clocked 100 ps before
+# the registers' mean on R26's placement with the tree settings of R27.
+if {[info exists ::env(CLOCK_GATE_DELAY_CELL)] && $::env(CLOCK_GATE_DELAY_CELL) ne ""} {
+  set delay_step [expr {$::env(CLOCK_GATE_DELAY_STEP)}]
+  set delay_most $::env(CLOCK_GATE_DELAY_MAX)
+  set delayed_gates 0
+  set delay_buffers 0
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clock_switch.* [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach inst $gates {
+    set name [$inst getName]
+    set ena_slack [get_property [get_pins $name/ENA] slack_max]
+    if {$ena_slack eq "" || $ena_slack >= 0} {
+      continue
+    }
+    # Room left by the paths that the gate's registers start
+    set room 1e30
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$output getMTerm] getName]"] slack_max]
+          if {$slack ne "" && $slack < $room} {
+            set room $slack
+          }
+        }
+      }
+    }
+    set count [expr {min($delay_most, int(ceil(-$ena_slack / $delay_step)), int(floor(($room - $delay_step) / $delay_step)))}]
+    if {$count <= 0} {
+      continue
+    }
+    lassign [$inst getLocation] gate_x gate_y
+    for {set i 0} {$i < $count} {incr i} {
+      set clock_net [[$inst findITerm CLK] getNet]
+      set buffer [insert_buffer -buffer_cell $::env(CLOCK_GATE_DELAY_CELL) -net [$clock_net getName] \
+        -load_pins [list [get_pins $name/CLK]] \
+        -location [list [expr {$gate_x / double($dbu) - 1.0}] [expr {$gate_y / double($dbu)}]] \
+        -buffer_name clock_gate_delay -net_name clock_gate_delay]
+      set buffer_inst [$block findInst [get_full_name $buffer]]
+      $buffer_inst setPlacementStatus PLACED
+      incr delay_buffers
+    }
+    incr delayed_gates
+  }
+  foreach net [$block getNets] {
+    if {[string match clock_gate_delay* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock: $delay_buffers buffers delay the clocks of $delayed_gates gates whose enables missed setup"
+  report_worst_slack -max
+}
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT) -verbose} message]} {
   utl::warn FLW 982 "hold repair stopped early: $message"

@@ -122,12 +122,43 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Place a tree's top buffer at the net's driver (CLOCK_GATE_ENABLE_AT_DRIVER),
+# since from the centroid of the clones the path to the clones nearest the
+# driver ran there and back: on R26's placement with the tree settings of R27,
+# an egress FIFO enable went 100 um north to its top buffer and back, and its
+# gate missed setup by 46.5 ps after the tree's repair.
+proc enable_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        return [list $x $y]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        return [list $x $y]
+      }
+    }
+  }
+  return {}
+}
+set enable_at_driver [expr {[info exists ::env(CLOCK_GATE_ENABLE_AT_DRIVER)] && $::env(CLOCK_GATE_ENABLE_AT_DRIVER) eq "1"}]
+set core_area [$block getCoreArea]
 set enable_buffers 0
 dict for {net_name loads} $fanned_nets {
   set level_span $enable_span
   while {[llength $loads] > 1} {
     set next {}
-    foreach group [split_sinks $loads $limit $level_span] {
+    set groups [split_sinks $loads $limit $level_span]
+    set driver_location {}
+    if {$enable_at_driver && [llength $groups] == 1} {
+      set driver_location [enable_driver_location [$block findNet $net_name]]
+    }
+    foreach group $groups {
       if {[llength $group] == 1} {
         lappend next [lindex $group 0]
         continue
@@ -143,6 +174,13 @@ dict for {net_name loads} $fanned_nets {
       }
       set location [list [expr {double($sum_x) / [llength $group] / $dbu}] \
         [expr {double($sum_y) / [llength $group] / $dbu}]]
+      if {[llength $driver_location] == 2} {
+        # Keep the buffer inside the core, where legalization can seat it
+        lassign $driver_location driver_x driver_y
+        set driver_x [expr {max([$core_area xMin], min([$core_area xMax], $driver_x))}]
+        set driver_y [expr {max([$core_area yMin], min([$core_area yMax], $driver_y))}]
+        set location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]]
+      }
       set buffer [insert_buffer -buffer_cell $enable_cell -net $net_name -load_pins $load_pins \
         -location $location -buffer_name clock_gate_enable -net_name clock_gate_enable]
       set buffer_inst [$block findInst [get_full_name $buffer]]
