@@ -70,6 +70,12 @@ export POST_PDN_TCL = $(TEAM_SCRIPTS)/lane_blockages.tcl
 # M8 and M9 straps are as wide as the layers allow, since they carry no signal
 # and the sign-off drop is measured from the bumps through them.
 export PDN_STRAP_WIDTH = 2.0
+# M8 carries each net every PDN_M8_PERIODS lane periods (empty: two) at
+# PDN_M8_WIDTH um (empty: the strap width). With one period at 2 um on R26's
+# routed layout, signoff's ir check gave VDD 1.51% and VSS 1.80%, against
+# 2.57% and 3.12% with two (R29); the next full pass takes one.
+export PDN_M8_PERIODS =
+export PDN_M8_WIDTH =
 export PDN_PAIR_WIDTH = 0.216
 export PDN_PAIR_OFFSET = 0.5
 

@@ -36,8 +36,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $pair_width -spacing [expr {2 * $pair_offset - $pair_width}] \
   -pitch $period -offset [expr {$first_center - $pair_offset - $core_x0}] -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [expr {$period / 2}] -starts_with POWER
+# M8 may carry each net every lane period (PDN_M8_PERIODS = 1) at a width of its
+# own, so that a macro's M5 straps meet a strap of each net, and a via stack to
+# it, twice as often.
+set m8_width [expr {[info exists ::env(PDN_M8_WIDTH)] && $::env(PDN_M8_WIDTH) ne "" ? $::env(PDN_M8_WIDTH) : $strap_width}]
+set m8_pitch [expr {[info exists ::env(PDN_M8_PERIODS)] && $::env(PDN_M8_PERIODS) ne "" ? $::env(PDN_M8_PERIODS) * $period : $strap_pitch}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch \
+  -offset [expr {$m8_pitch / 4}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset [expr {$first_center - $core_x0}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
