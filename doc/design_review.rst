@@ -763,9 +763,10 @@ names.
      - The false path is removed, so the sign-off's hold check in ``func100``
        now shows the miss on R26's layout. The flow's constraints time the
        path only as in ``func400``, where it crosses clocks, so no hold
-       repair pads it. The tree stage now puts three delay cells ahead of the
-       synchronizer for the next layout (two met hold by 8.8 ps at FF on
-       R26's tree with the placement estimate). The early copy stands as a
+       repair pads it. The tree stage can put delay cells ahead of the synchronizer
+       (``CLOCK_RUNNING_PAD_COUNT``): two met hold by 8.8 ps at FF on
+       R26's tree with the placement estimate, and the next full pass
+       takes three; the committed count of none keeps R26's layout. The early copy stands as a
        bad input of the rate-switch script
        (tests/cases/rate_switch/running_sync_lo_early.patch).
      - ``signoff`` slack in ``func100``; rate-switch script with the patch

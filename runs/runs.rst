@@ -280,3 +280,23 @@ measurement.
      - 0; signoff drc, routing and lvs pass
      - 116,574
      - 18,084
+   * - R28 gate enable trials (runs/r28_enable_trials.rst)
+     - next-pass settings on 41f114e's flow (R26's placement)
+     - trials A to D after the tree; D through the global route with its repair
+     - -0.020 (D, global route); -30.1 (D, after the tree)
+     - -2.98 (D, after the tree)
+     - -2.1 (D, global route)
+     - 0 (D, route)
+     - -
+     - 114,916 (D, after the tree)
+     - 17,899 (D, after the tree)
+   * - R29 grid trial (runs/r29_grid_trial.rst)
+     - 41f114e, grid rebuilt on R26's routed database
+     - ``signoff --only ir``: VDD 1.51%, VSS 1.80% (control 2.57%, 3.12%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

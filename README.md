@@ -115,11 +115,21 @@ Open (signoff/pending lists each with its figure and cause):
   clock pins see 130.8 ps of slew at TT against 60 (R20: 155.9 ps). Tree
   settings that weigh the groups by their registers and cap the leaves' span
   took the port registers over the limit from 580 to 108 at global route, but
-  cost setup at the egress gate enables, so they stay off (R27,
-  runs/r27_tree_trial.rst).
+  cost setup at the egress gate enables (R27, runs/r27_tree_trial.rst).
+  With the input port buffers seated at their pins, each enable tree's top
+  buffer at its driver and clock delay buffers on gates whose enables still
+  missed, setup at global route came back to -0.020 ps with 121 port
+  registers over at that stage and hold -2.1 ps at FF (R28,
+  runs/r28_enable_trials.rst). These settings are off in the committed flow,
+  whose floorplan, placement and tree were rebuilt bit for bit as R26's with
+  them off (md5 of 2_floorplan.odb, 3_place.odb and 4_cts.odb); the next full
+  pass turns them on.
 - Supply drop on VSS: 3.12% at the reference-count macro on the south edge
   with the bump plan of design review R50 (VDD passes at 2.57%); a VSS pad
-  stands 8.5 um from it, so the rest lies in the macro's own grid.
+  stands 8.5 um from it, so the rest lies in the macro's own grid. With M8
+  carrying each rail every lane period, the grid rebuilt on R26's layout
+  passed signoff's ir check at VDD 1.51% and VSS 1.80% (R29,
+  runs/r29_grid_trial.rst); that grid is not yet routed.
 - The rtl check: a fault of the command, which does not follow registers
   that synthesis merges or recodes (pending row with a 'tool:' reason).
 - One-cell far packets at line rate are taken at 0.124 packets a cycle
@@ -133,7 +143,9 @@ Open (signoff/pending lists each with its figure and cause):
   100.5 ps at FF in `func100` (design review R51). A false path hid it, and
   the rate-switch script shows that a capture one edge early corrupts
   traffic (tests/cases/rate_switch/running_sync_lo_early.patch). The tree
-  stage now pads the path with three delay cells for the next layout.
+  stage can pad the path with delay cells (`CLOCK_RUNNING_PAD_COUNT`), which
+  the next full pass sets to three; the committed count of none keeps R26's
+  layout.
 - The `core_reset` bench run fails on both netlists from one random start
   (gatesim), at the backlog weakness above.
 
