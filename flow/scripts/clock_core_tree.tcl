@@ -1,8 +1,7 @@
 # Core clock distribution
 
-# Split sink pins into equal halves at the median of the longer side
-proc core_tree_halves {sinks} {
-  set keyed {}
+# Locations of a group of sinks, as a list of x and a list of y
+proc core_tree_points {sinks} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -10,6 +9,13 @@ proc core_tree_halves {sinks} {
     lappend xs $x
     lappend ys $y
   }
+  return [list $xs $ys]
+}
+
+# Split sink pins into equal halves at the median of the longer side
+proc core_tree_halves {sinks} {
+  set keyed {}
+  lassign [core_tree_points $sinks] xs ys
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   foreach sink $sinks x $xs y $ys {
@@ -195,13 +201,7 @@ proc core_tree_build {sinks level} {
 
 # Half-perimeter of a group of sinks, in database units
 proc core_tree_span {sinks} {
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lassign [core_tree_point $sink] x y
-    lappend xs $x
-    lappend ys $y
-  }
+  lassign [core_tree_points $sinks] xs ys
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
