@@ -62,7 +62,13 @@ excepted endpoints against 1,981. Commit 24c2b6e removed one hold false path
 from ``func100`` (design review R51) after that run, and its own
 ``--only slack --record`` renewed only the slack figures. ``signoff run
 --only exceptions --record`` on this run's build then renewed those two
-figures, and runs/signoff.csv holds them.
+figures, and runs/signoff.csv holds them:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 2445 s
+   N/A   record       3 figures were written to runs/signoff.csv, not compared
+   figures: exceptions=78 excepted_endpoints=1980 max_delays_ns=0.941
 
 The rtl check's pending row has a 'tool:' reason; it was tried again here
 with signoff 1.6d and gave the same figures (5,438 of 21,317 registers, 173

@@ -7,8 +7,8 @@ tigress_pb,bench_release_jitter_cycles,0
 tigress_pb,cell_area_um2,18084.4
 tigress_pb,core_area_um2,85885.5
 tigress_pb,die_area_um2,88438.2
-tigress_pb,excepted_endpoints,1981
-tigress_pb,exceptions,79
+tigress_pb,excepted_endpoints,1980
+tigress_pb,exceptions,78
 tigress_pb,hold_slack_ns,-0.100491
 tigress_pb,max_delays_ns,0.941
 tigress_pb,period_ns,0.941176
