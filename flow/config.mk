@@ -73,8 +73,8 @@ export PDN_STRAP_WIDTH = 2.0
 # M8 carries each net every PDN_M8_PERIODS lane periods (empty: two) at
 # PDN_M8_WIDTH um (empty: the strap width). With one period at 2 um on R26's
 # routed layout, signoff's ir check gave VDD 1.51% and VSS 1.80%, against
-# 2.57% and 3.12% with two (R29); the next full pass takes one.
-export PDN_M8_PERIODS =
+# 2.57% and 3.12% with two (R29); R30 took one.
+export PDN_M8_PERIODS = 1
 export PDN_M8_WIDTH =
 export PDN_PAIR_WIDTH = 0.216
 export PDN_PAIR_OFFSET = 0.5
@@ -97,7 +97,7 @@ export PRE_RESIZE_TCL = $(TEAM_SCRIPTS)/place_dont_use.tcl
 export POST_DETAIL_PLACE_TCL = $(TEAM_SCRIPTS)/place_repair.tcl
 # The placement's repair may first seat each input port buffer at its pin
 # (PLACE_INPUT_BUFFERS_AT_PINS = 1), so that it drives the wire inward.
-export PLACE_INPUT_BUFFERS_AT_PINS = 0
+export PLACE_INPUT_BUFFERS_AT_PINS = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
@@ -143,11 +143,13 @@ export CLOCK_TREE_WIDE_LEVELS = 2
 # registers of a leaf behind a buffer in place of the clones' gate delay.
 # Together (1, 20 and BUFx4) they took R26's port registers over 47.1 ps
 # from the mean from 580 to 108 at global route, but setup there from met to
-# -22.5 ps at the egress gate enables (R27), so they stay off until that path
-# is cured.
-export CLOCK_TREE_WEIGHTED = 0
-export CLOCK_TREE_LEAF_SPAN = 0
-export CLOCK_TREE_REGISTER_CELL =
+# -22.5 ps at the egress gate enables (R27), which the enable settings
+# below cured at global route (R28). On R30's routed wires the tree gave
+# 336.2 to 544.8 ps at SS and 208.6 ps of skew (R26: 303.0 to 460.5 and
+# 157.5): equal register counts left the levels' loads unequal.
+export CLOCK_TREE_WEIGHTED = 1
+export CLOCK_TREE_LEAF_SPAN = 20
+export CLOCK_TREE_REGISTER_CELL = BUFx4_ASAP7_75t_SL
 # Leaves of clones alone (1) did not show a gain on R23's trial tree T11.
 export CLOCK_TREE_SPLIT_LEAVES = 0
 # Each unit gate is cloned so that no gate drives more than this many
@@ -157,14 +159,14 @@ export CLOCK_GATE_SINKS = 16
 export CLOCK_GATE_SPAN = 20
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 # A buffer of this cell drives each group of gate enable and scan enable pins.
-export CLOCK_GATE_ENABLE_CELL = BUFx6f_ASAP7_75t_L
+export CLOCK_GATE_ENABLE_CELL = BUFx6f_ASAP7_75t_SL
 # The first level of those buffers groups pins over this half-perimeter in um
 # (empty: CLOCK_GATE_SPAN). On R26's placement 60 took the enable buffers
 # from 1,954 to 797 and the worst gate enable slack after the tree's repair
 # from -52.3 to -44.8 ps.
-export CLOCK_GATE_ENABLE_SPAN =
+export CLOCK_GATE_ENABLE_SPAN = 60
 # With 1, each enable tree's top buffer stands at the net's driver.
-export CLOCK_GATE_ENABLE_AT_DRIVER = 0
+export CLOCK_GATE_ENABLE_AT_DRIVER = 1
 export CLOCK_SWITCH_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_SWITCH_OR_CELL = OR3x4_ASAP7_75t_SL
 export CLOCK_PORT_CELL = BUFx12f_ASAP7_75t_SL
@@ -179,7 +181,7 @@ export CLOCK_MACRO_BUFFER_DELAY = 20
 # misses setup after the tree's setup repair gets buffers of that cell ahead
 # of its clock pin, one for each CLOCK_GATE_DELAY_STEP ps of the miss, at
 # most CLOCK_GATE_DELAY_MAX, within its registers' own setup slack.
-export CLOCK_GATE_DELAY_CELL =
+export CLOCK_GATE_DELAY_CELL = BUFx4_ASAP7_75t_SL
 export CLOCK_GATE_DELAY_STEP = 18
 export CLOCK_GATE_DELAY_MAX = 3
 # Delay cells ahead of the low branch's running-status synchronizer, whose
@@ -187,9 +189,9 @@ export CLOCK_GATE_DELAY_MAX = 3
 # R26's tree two of them met it by 8.8 ps at FF on the placement estimate,
 # which read that path 13 ps better than the routed check did; each adds
 # about 50 ps at FF and 120 ps at SS, against a crossing bound of 941 ps.
-# The next full pass takes three; none keeps R26's layout.
+# R30 took three.
 export CLOCK_RUNNING_PAD_CELL = HB4xp67_ASAP7_75t_R
-export CLOCK_RUNNING_PAD_COUNT = 0
+export CLOCK_RUNNING_PAD_COUNT = 3
 # A chain of these buffers at the APB clock mux brings the APB registers'
 # arrival under scan_clk to the core's; the step is the first guess of one
 # buffer's delay at SS, in ps, and the chain is then sized by measurement.
@@ -224,8 +226,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # A margin in percent under Liberty's slew and capacitance limits for this
 # repair, set in the route's layer hook: R26's extracted wires put 174 pins
 # over the slew limit at SS that the repair had met on its estimate. R27 took
-# 20 (344 buffers on 222 nets); it stays at 0 with the tree settings above.
-export GROUTE_SLEW_MARGIN = 0
+# 20 (344 buffers on 222 nets), and so did R30 (413 buffers on 252 nets).
+export GROUTE_SLEW_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route
@@ -255,15 +257,25 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # fell from -90.3 to -270.7 ps, so the stage now bars them until the hold
 # repair. A second try so fell to -121.8 ps: its hold repair put a delay cell
 # on a port net that also feeds the gate enables, timing the changed nets
-# without wires. The repairs stay off until a try gains on a routed database;
-# the stage then only reports, renames and writes, as for R26's layout.
+# without wires. On R30 the hold repair kept a setup margin of its own, and
+# the three repairs together changed 1,072 nets, whose detailed route stopped
+# once on a pin without access (DRT-1231) and then left 423 violations from
+# its fourth to its sixteenth pass (runs/r30_full_pass.rst). The repairs stay
+# off until a try routes clean and gains on a routed database; the stage
+# then only reports, renames and writes, as for R26's and R30's layouts.
 export ECO_DESIGN_REPAIR = 0
 export ECO_SETUP_REPAIR = 0
 export ECO_HOLD_REPAIR = 0
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
+# Setup slack that the hold repair leaves on the paths that it delays.
+export ECO_HOLD_SETUP_MARGIN = 20
 export ECO_HOLD_BUFFER_PERCENT = 5
 
 # Finish
 export USE_FILL = 0
+# After the fill step, connect the supply pins that the global connections
+# skipped on do-not-touch cells (R30's three running-status pad cells), and
+# fail on any supply pin still open.
+export POST_DENSITY_FILL_TCL = $(TEAM_SCRIPTS)/supply_final.tcl

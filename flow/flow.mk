@@ -58,7 +58,7 @@ ECO_HASH := $(shell $(FLOW_HASH) --sections "Routed-database change" --previous 
 ECO_ROUTE_HASH := $(shell $(FLOW_HASH) --previous $(ECO_HASH) --files $(FLOW_SCRIPTS)/eco_route.tcl \
   $(FLOW_SCRIPTS)/eco_timing.tcl $(FLOW_SCRIPTS)/eco_report.tcl)
 FINISH_HASH := $(shell $(FLOW_HASH) --sections "Finish" --previous $(ECO_ROUTE_HASH) \
-  --files $(FLOW_SCRIPTS)/stage_report.tcl $(FLOW_PROJECT)/scripts/layout_picture.tcl)
+  --files $(FLOW_SCRIPTS)/stage_report.tcl $(FLOW_SCRIPTS)/supply_final.tcl $(FLOW_PROJECT)/scripts/layout_picture.tcl)
 
 .PHONY: synth floorplan gplace place groute groute-tree cts route eco eco-route finish ci-flow flow-clean
 

@@ -71,7 +71,12 @@ if {$eco_repairs} {
   }
   if {$::env(ECO_HOLD_REPAIR)} {
     unset_dont_use [get_lib_cells */HB*]
+    # The hold repair keeps ECO_HOLD_SETUP_MARGIN ps of setup slack on the
+    # paths that it delays, since it times the nets that it splits without
+    # wires: on R26 it put a delay cell on a port net ahead of the ingress gate
+    # enables, and setup fell from -90.3 to -121.8 ps once routed.
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+      -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
       -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
   }
 
