@@ -300,3 +300,23 @@ measurement.
      - -
      - -
      - -
+   * - R30 full pass with the settings of R27 to R29 (runs/r30_full_pass.rst)
+     - flow of da5779e (RTL 72bbf7d), empty build folder; routed repair off
+     - finish (GDS); signoff pieces listed in the record
+     - -286.7 (routed, the change's extraction); -2.5 (global route); -9.5 (after the tree)
+     - -11.33 (flow's final report)
+     - -26.1 (flow's final report, FF); -21.9 (global route)
+     - 0 (route and groute-tree map)
+     - 0 after the router's eighth pass
+     - 116,961
+     - 18,126
+   * - R30's routed repair (runs/r30_full_pass.rst)
+     - the same, with the three routed repairs on, on a copy of R30's build
+     - routed-database change and its detailed route; not kept
+     - -117.4 (the change's extraction)
+     - -
+     - -11.7 (FF)
+     - -
+     - 423 after the sixteenth pass of the change's route
+     - 117,283
+     - 18,160

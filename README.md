@@ -9,14 +9,14 @@ packets whose delay exceeds the on-chip window go to external memory and come
 back in time. The block runs at 1.0625 GHz (400G) or 644.5 MHz (100G) in ASAP7,
 with 18 SRAM macros, and the chip places eight of them.
 
-![Floorplan of tigress_pb after the clock tree](runs/r23_floorplan.png)
+![Floorplan of tigress_pb after routing](runs/r30_floorplan.png)
 
-The design of run R23 after the clock tree, drawn by
-`scripts/floorplan_picture.tcl`: the 18 macros, and the cells coloured by unit
-(banks cyan, ingress green, egress yellow, staging magenta, enqueue,
-scheduler, calendar and descriptor store red, reference count, free cells and
-arbiter dark green, APB registers and clock switch dark magenta).
-runs/r26_routed.png shows R26's routed layout.
+The routed design of run R30, drawn by `scripts/floorplan_picture.tcl`: the
+18 macros, and the cells coloured by unit (banks cyan, ingress green, egress
+yellow, staging magenta, enqueue, scheduler, calendar and descriptor store
+red, reference count, free cells and arbiter dark green, APB registers and
+clock switch dark magenta). runs/r30_routed.png and runs/r26_routed.png show
+the routed layouts of R30 and R26.
 
 **The design is not signed off.** Release 1.0 (runs/release_1_0.rst) is one
 `make signoff` from a clean checkout of commit 41f114e on an empty build
@@ -31,8 +31,17 @@ running-status synchronizer), electrical (slew on 174 pins), ir (VSS 3.12%
 against 3%), clocks (port registers up to 87.7 ps from the mean against
 47.1), gatesim (`core_reset` from one random start) and rtl (a fault of the
 command) stay open, each on its row in `signoff/pending` with its figure and
-cause. Trials on R26's placement and layout (R27 to R29) found cures for the
-port registers, the gate enables and the drop, which the next full pass takes.
+cause.
+
+The committed flow (commit da5779e and later) builds R30's layout
+(runs/r30_full_pass.rst), the full pass that took the settings of the trials
+R27 to R29 together. On it `signoff` passes lvs and, for the first time, ir
+(VDD 1.51%, VSS 1.67%), and the running-status synchronizer meets hold in
+`func100`; but setup at SS is -236.5 ps, hold at FF -27.0 ps and the routed
+tree spreads 336.2 to 544.8 ps (208.6 ps of skew), all worse than R26's, so
+R26's layout stays the best for timing and release 1.0 its release. R30's
+routed repair gained 169 ps of setup but left 423 routing violations and was
+not kept.
 
 ## Targets and results
 
@@ -45,14 +54,16 @@ RTL of e82a413 and stand until a whole run replaces them.
 |---|---|---|---|
 | Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; failed: record (exception counts recorded before R51, renewed since); open: gatesim, rtl, ir, slack, clocks, electrical | release 1.0, `make signoff` at 41f114e (R26's layout) |
 | Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -88.4 ps at SS in `func400` (259 endpoints, 5.2 ns), output setup -35.4 ps (42 outputs), hold -7.2 ps at FF (12 endpoints); in `func100` setup passes and hold misses by 100.5 ps at FF at the running-status synchronizer (design review R51) | release 1.0, `make signoff` at 41f114e (R26's layout); the same in R26's whole run at eb4514d |
+| Setup and hold, routed, extracted, on the committed flow's layout | met | `signoff --only slack`: setup -236.5 ps at SS in `func400` (234 endpoints, 4.9 ns), output setup -26.5 ps (42 outputs), hold -27.0 ps at FF (128 endpoints); the running-status synchronizer meets hold in `func100` by 3.9 ps at FF | R30, flow of da5779e (routed repair off) |
 | Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.1 ps (-169.1 ps before the placement's repair step) | R23, placement of 0a027c4 |
 | Setup at SS, `func400`, after the clock tree | met | -26.4 ps on the placement estimate (tree T4) | R26, 36f88f4 (routed repair off) |
 | Setup and hold at global route, after its repair | met | setup met (+0.002 ps) at SS, hold met by 3.3 ps at FF, no overflow | R26, 36f88f4 (routed repair off) |
-| Core insertion delay and skew at SS | 350 ps, 80 ps | routed: 303.0 to 460.5 ps, skew 157.5 ps (FF: 207.0 to 331.2 ps, skew 124.2 ps); R20 routed: 341 to 587 ps, skew 213 ps | R26, 36f88f4 (routed repair off), skew and insertion script |
+| Core insertion delay and skew at SS | 350 ps, 80 ps | routed: 303.0 to 460.5 ps, skew 157.5 ps (FF: 207.0 to 331.2 ps, skew 124.2 ps); R30 routed: 336.2 to 544.8 ps, skew 208.6 ps; R20 routed: 341 to 587 ps, skew 213 ps | R26, 36f88f4 (routed repair off); R30, flow of da5779e; skew and insertion script |
 | Placed cells | about 50,000 | 103,843 after placement, 116,574 after the tree and the global route's repair | R26, 36f88f4 (routed repair off) |
 | SRAM macros | 18 | 18 | R23 |
 | Utilization at the floorplan | 48% | 48.0% (die 301.056 x 293.760 um, 88,438 um2 as `signoff` measures it) | R20, R23 |
 | Detailed route | no violation | none, after 8 passes in 1 h 43 min on eight threads; `signoff` routing passes | R26, 36f88f4 (routed repair off) |
+| Detailed route of the committed flow | no violation | none, after 8 passes in 1 h 53 min on eight threads | R30, flow of da5779e (routed repair off) |
 | One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, 72bbf7d |
 | Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 72bbf7d |
 | Far rate at four banks | about 0.75 cells a cycle | 0.7543 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` and `far_short`, 72bbf7d |
@@ -61,7 +72,7 @@ RTL of e82a413 and stand until a whole run replaces them.
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `signoff` coverage, 72bbf7d |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `signoff` mutants, 72bbf7d |
 | SLVT share | at most 32% | 3.11% on the final layout (SLVT share script) | release 1.0 at 41f114e |
-| Static IR drop, whole die | at most 3% per rail | 2.57% VDD, 3.12% VSS (`signoff` ir, bump plan of design review R50; 2.19% and 3.32% with the earlier plan) | release 1.0 at 41f114e (R26's layout) |
+| Static IR drop, whole die | at most 3% per rail | 1.51% VDD, 1.67% VSS (`signoff --only ir`, both at the reference-count macro; M8 straps of each rail every lane period); R26's layout: 2.57% VDD, 3.12% VSS | R30, flow of da5779e; release 1.0 at 41f114e |
 | Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 (21,265 scan flops, 2,895 cycles) | release 1.0 at 41f114e, scan shift script |
 
 ## Status
@@ -93,6 +104,8 @@ Closed:
   drc and lvs checks pass on its layout, after the power via stacks were cut
   to six rows (M6 pads under the 640 nm limit) and the clock rule was held to
   double spacing at the layers' own width (runs/r26_closure_pass.rst).
+- R30: the committed flow's layout routes with no violation, and `signoff`'s
+  routing, lvs and ir checks pass on it (runs/r30_full_pass.rst).
 
 Open (signoff/pending lists each with its figure and cause):
 - The clock tree. R26's routed tree gives 303.0 to 460.5 ps of insertion and
@@ -100,7 +113,10 @@ Open (signoff/pending lists each with its figure and cause):
   global route. The hook's own tree took 40 to 60 ps off the tree builder's,
   but the root net across the die and the unit gate clones behind slow leaf
   nets stay over budget (runs/r23_trees.rst, the specification's insertion
-  delay budget).
+  delay budget). R30's tree, weighed by registers with leaves cut at 20 um,
+  is worse on routed wires (336.2 to 544.8 ps, 208.6 ps of skew): equal
+  register counts leave each level's loads unequal, and the root net still
+  spans 281 um from one buffer (runs/r30_full_pass.rst).
 - Routed timing of R26 (runs/r26_closure_pass.rst): setup -88.4 ps at SS,
   on input paths into the staging-in and ingress registers that carry the
   hold repairs' delay cells, and output setup -35.4 ps; hold -7.2 ps at FF;
@@ -108,7 +124,13 @@ Open (signoff/pending lists each with its figure and cause):
   took slew misses to 35 pins, but lost setup both times (-270.7 ps with HB
   delay cells as wire buffers, now barred; -131.6 ps when its hold repair,
   timing the changed nets without wires, delayed a port net ahead of the
-  ingress gate enables), so its repairs stay off.
+  ingress gate enables), so its repairs stay off. R30 (runs/r30_full_pass.rst)
+  misses setup by 236.5 ps at SS and hold by 27.0 ps at FF, behind hold delay
+  cells of the tree's and the global route's repairs that drive long routed
+  wires (120 pins over the slew limit, 6 over the capacitance limit). Its
+  routed repair, with a setup margin for the hold repair, took setup on its
+  own extraction to -117.4 ps, but its detailed route stalled at 423
+  violations, so the repairs stay off.
 - Port-register skew (clocks): R26's registers on port paths lie up to
   87.7 ps from the mean arrival against 47.1 ps (405 of 4,723 over at SS),
   the ingress and staging-in registers along the die's edges; eight arbiter
@@ -120,16 +142,17 @@ Open (signoff/pending lists each with its figure and cause):
   buffer at its driver and clock delay buffers on gates whose enables still
   missed, setup at global route came back to -0.020 ps with 121 port
   registers over at that stage and hold -2.1 ps at FF (R28,
-  runs/r28_enable_trials.rst). These settings are off in the committed flow,
-  whose floorplan, placement and tree were rebuilt bit for bit as R26's with
-  them off (md5 of 2_floorplan.odb, 3_place.odb and 4_cts.odb); the next full
-  pass turns them on.
-- Supply drop on VSS: 3.12% at the reference-count macro on the south edge
-  with the bump plan of design review R50 (VDD passes at 2.57%); a VSS pad
-  stands 8.5 um from it, so the rest lies in the macro's own grid. With M8
-  carrying each rail every lane period, the grid rebuilt on R26's layout
-  passed signoff's ir check at VDD 1.51% and VSS 1.80% (R29,
-  runs/r29_grid_trial.rst); that grid is not yet routed.
+  runs/r28_enable_trials.rst). On R30's routed layout, with all of them on,
+  signoff's clocks check found 1,215 port registers over 47.1 ps (worst
+  87.6 ps) and 1,219 clock pins over 60 ps of slew at TT (worst 85.2 ps):
+  worse than R26, so the global route's estimate misjudged that tree. The
+  committed flow has these settings on since R30, and builds R30's layout;
+  release 1.0 (41f114e) builds R26's with them off. The next pass should
+  take R26's tree again with R30's grid and pads.
+- Supply drop on R26's layout (release 1.0): VSS 3.12% at the
+  reference-count macro on the south edge. The committed flow's grid, with
+  M8 carrying each rail every lane period, passes signoff's ir check on
+  R30's routed layout (VDD 1.51%, VSS 1.67%), and its pending row is gone.
 - The rtl check: a fault of the command, which does not follow registers
   that synthesis merges or recodes (pending row with a 'tool:' reason).
 - One-cell far packets at line rate are taken at 0.124 packets a cycle
@@ -143,9 +166,11 @@ Open (signoff/pending lists each with its figure and cause):
   100.5 ps at FF in `func100` (design review R51). A false path hid it, and
   the rate-switch script shows that a capture one edge early corrupts
   traffic (tests/cases/rate_switch/running_sync_lo_early.patch). The tree
-  stage can pad the path with delay cells (`CLOCK_RUNNING_PAD_COUNT`), which
-  the next full pass sets to three; the committed count of none keeps R26's
-  layout.
+  stage pads the path with delay cells (`CLOCK_RUNNING_PAD_COUNT`); with
+  three, R30 meets that hold by 3.9 ps at FF (`signoff --only slack`). The
+  pads are do-not-touch, so the global connections skip their supply pins
+  (ODB-0383); the finish stage connects them and fails on any supply pin
+  still open.
 - The `core_reset` bench run fails on both netlists from one random start
   (gatesim), at the backlog weakness above.
 
@@ -156,7 +181,7 @@ You need the installed tools of this machine: OpenROAD-flow-scripts
 KLayout and the sign-off command `signoff`, which judges every result.
 `make model` also needs Rumur (`apt-get install rumur`).
 
-The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), and in 14.7 minutes on 15 (cfbbd4e). It runs the bench, coverage and
+The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), and in 18.2 minutes on 15 beside four `signoff` checks (da5779e). It runs the bench, coverage and
 the mutants under `signoff`, synthesizes and places the design, runs
 `signoff`'s early checks on the placed database, and checks the floorplan rules.
 
