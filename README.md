@@ -31,7 +31,8 @@ running-status synchronizer), electrical (slew on 174 pins), ir (VSS 3.12%
 against 3%), clocks (port registers up to 87.7 ps from the mean against
 47.1), gatesim (`core_reset` from one random start) and rtl (a fault of the
 command) stay open, each on its row in `signoff/pending` with its figure and
-cause.
+cause (the ir row is gone, since the committed flow's layout R30 passes that
+check).
 
 The committed flow (commit da5779e and later) builds R30's layout
 (runs/r30_full_pass.rst), the full pass that took the settings of the trials
