@@ -276,16 +276,18 @@ wider spread above, the tree settings of R27 lose against R26's tree on
 every clock figure; the next pass should take R26's tree again and keep this
 run's grid, pads and enable cures.
 
-The routing check, beside the others:
+The routing and drc checks, in one run beside the others:
 
 .. code-block:: text
 
    PASS  routing      6 of 6 items passed, 1574 s
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  drc          3 of 3 items passed, 3120 s
+           note: the deck ran on 186 of the die's 930 windows; --seed draws others
+           note: 93777 markers lie in 15 rules that stock blocks break too, and are not judged
 
-The drc check ran beside the routing check, on three threads, and had
-finished 93 of its 186 windows when this record was written; it has no
-verdict here. What did not run on this layout: the whole ``signoff`` run, its views, the
+The grid's M8 strap of each rail every lane period, first routed here, so
+breaks no rule that the drc check judges (in the windows it drew). What did not run on this layout: the whole ``signoff`` run, its views, the
 rtl, gatesim and record checks, and the own scan-shift, SLVT-share and
 rate-switch scripts. The own skew and insertion script ran before the finish
 stage was rerun; that rerun changed only the three cells' supply

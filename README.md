@@ -36,7 +36,7 @@ check).
 
 The committed flow (commit da5779e and later) builds R30's layout
 (runs/r30_full_pass.rst), the full pass that took the settings of the trials
-R27 to R29 together. On it `signoff` passes lvs and, for the first time, ir
+R27 to R29 together. On it `signoff` passes drc, routing, lvs and, for the first time, ir
 (VDD 1.51%, VSS 1.67%), and the running-status synchronizer meets hold in
 `func100`; but setup at SS is -236.5 ps, hold at FF -27.0 ps and the routed
 tree spreads 336.2 to 544.8 ps (208.6 ps of skew), all worse than R26's, so
@@ -106,7 +106,7 @@ Closed:
   to six rows (M6 pads under the 640 nm limit) and the clock rule was held to
   double spacing at the layers' own width (runs/r26_closure_pass.rst).
 - R30: the committed flow's layout routes with no violation, and `signoff`'s
-  routing, lvs and ir checks pass on it (runs/r30_full_pass.rst).
+  routing, drc, lvs and ir checks pass on it (runs/r30_full_pass.rst).
 
 Open (signoff/pending lists each with its figure and cause):
 - The clock tree. R26's routed tree gives 303.0 to 460.5 ps of insertion and
