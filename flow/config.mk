@@ -146,10 +146,11 @@ export CLOCK_TREE_WIDE_LEVELS = 2
 # -22.5 ps at the egress gate enables (R27), which the enable settings
 # below cured at global route (R28). On R30's routed wires the tree gave
 # 336.2 to 544.8 ps at SS and 208.6 ps of skew (R26: 303.0 to 460.5 and
-# 157.5): equal register counts left the levels' loads unequal.
-export CLOCK_TREE_WEIGHTED = 1
-export CLOCK_TREE_LEAF_SPAN = 20
-export CLOCK_TREE_REGISTER_CELL = BUFx4_ASAP7_75t_SL
+# 157.5): equal register counts left the levels' loads unequal. R31 takes
+# R26's tree again (0, 0 and none).
+export CLOCK_TREE_WEIGHTED = 0
+export CLOCK_TREE_LEAF_SPAN = 0
+export CLOCK_TREE_REGISTER_CELL =
 # Leaves of clones alone (1) did not show a gain on R23's trial tree T11.
 export CLOCK_TREE_SPLIT_LEAVES = 0
 # Each unit gate is cloned so that no gate drives more than this many
@@ -214,6 +215,9 @@ export CTS_HOLD_BUFFER_PERCENT = 5
 export GROUTE_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.10
 export GROUTE_CONGESTION_ITERATIONS = 20
 export PRE_GLOBAL_ROUTE_TCL = $(TEAM_SCRIPTS)/route_layers.tcl
+# After the route's own repairs, slew and capacitance are repaired once more,
+# so that no hold delay cell is left driving a long wire (R30's worst path).
+export POST_GLOBAL_ROUTE_TCL = $(TEAM_SCRIPTS)/groute_repair.tcl
 # Clock nets may use M4 to M7. With the clock held to M5 and M6, the 3,700
 # leaf nets of the tree overflowed those layers and the router did not
 # settle, so only the trunk and the first tree levels keep their spacing rule.

@@ -52,7 +52,7 @@ CTS_HASH := $(shell $(FLOW_HASH) --sections "Clock tree" --previous $(PLACE_HASH
   --files $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_gate_split.tcl $(FLOW_SCRIPTS)/clock_core_tree.tcl $(FLOW_SCRIPTS)/clock_finish.tcl \
   $(FLOW_SCRIPTS)/stage_report.tcl)
 ROUTE_HASH := $(shell $(FLOW_HASH) --sections "Global route;Detailed route" --previous $(CTS_HASH) \
-  --files $(FLOW_SCRIPTS)/route_layers.tcl)
+  --files $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/groute_repair.tcl)
 ECO_HASH := $(shell $(FLOW_HASH) --sections "Routed-database change" --previous $(ROUTE_HASH) \
   --files $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_timing.tcl $(FLOW_SCRIPTS)/eco_report.tcl)
 ECO_ROUTE_HASH := $(shell $(FLOW_HASH) --previous $(ECO_HASH) --files $(FLOW_SCRIPTS)/eco_route.tcl \
