@@ -185,6 +185,20 @@ export CLOCK_MACRO_BUFFER_DELAY = 20
 export CLOCK_GATE_DELAY_CELL = BUFx4_ASAP7_75t_SL
 export CLOCK_GATE_DELAY_STEP = 18
 export CLOCK_GATE_DELAY_MAX = 3
+# With CLOCK_LEAF_BALANCE_CELL set, each leaf buffer of the core tree whose
+# registers arrive earlier than the given percentile of the leaves gets a
+# chain of these buffers ahead of it, one for each step in ps that it is
+# early, at most the given number. On R31's placement (trial R32) BUFx4,
+# the 90th percentile, 20 ps and 8 took the leaves' spread on the placement
+# estimate from 317.4-436.7 to 376.2-436.7 ps with 1,121 buffers, but on the
+# global route's parasitics the skew fell only from 137.2 to 124.2 ps while
+# the insertion rose from 325.7-462.9 to 364.8-489.0 ps and setup before
+# the route's repair from -219.4 ps (TNS -37.3 ns) to -241.5 ps (TNS
+# -96.0 ns), so it stays off.
+export CLOCK_LEAF_BALANCE_CELL =
+export CLOCK_LEAF_BALANCE_PERCENTILE = 90
+export CLOCK_LEAF_BALANCE_STEP = 20
+export CLOCK_LEAF_BALANCE_MAX = 8
 # Delay cells ahead of the low branch's running-status synchronizer, whose
 # hold in func100 missed by 100.5 ps at FF on R26 (design review R51). On
 # R26's tree two of them met it by 8.8 ps at FF on the placement estimate,

@@ -96,6 +96,101 @@ proc clock_mean_arrival {pins clock} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Balance the leaves of the core tree
+# The hook builds the tree by levels, not by arrivals: on R30's routed tree
+# the latest branch's levels drove 27 to 38 fF each over up to 196 um and the
+# earliest's 1 to 29 fF, so its leaves spread by about 180 ps at SS
+# (runs/r30_full_pass.rst), and R26's by about 150. With
+# CLOCK_LEAF_BALANCE_CELL set, each leaf buffer of the core tree whose
+# registers arrive earlier than the CLOCK_LEAF_BALANCE_PERCENTILE of the
+# leaves gets a chain of buffers of that cell ahead of its input, one for each
+# CLOCK_LEAF_BALANCE_STEP ps that it is early, at most CLOCK_LEAF_BALANCE_MAX;
+# a second round, measured again, fills what the first left. The latest
+# leaves keep their arrival, so the insertion delay does not grow.
+proc clock_leaf_means {leaves} {
+  set means {}
+  foreach leaf $leaves {
+    set pins [clock_register_pins [[$leaf findITerm Y] getNet] 1]
+    set count [llength $pins]
+    if {$count == 0} {
+      lappend means ""
+      continue
+    }
+    set sample {}
+    foreach i {0 1 2 3} {
+      lappend sample [lindex $pins [expr {($i * $count) / 4}]]
+    }
+    lappend means [clock_mean_arrival [lsort -unique $sample] clk_line_hi]
+  }
+  return $means
+}
+proc clock_leaf_spread {label means} {
+  set known [lsort -real [lsearch -all -inline -not -exact $means ""]]
+  set n [llength $known]
+  puts [format "clock: leaves %s: %d, arrival at SS min %.1f, 10%% %.1f, median %.1f, 90%% %.1f, max %.1f ps" \
+    $label $n [expr {1e12 * [lindex $known 0]}] [expr {1e12 * [lindex $known [expr {$n / 10}]]}] \
+    [expr {1e12 * [lindex $known [expr {$n / 2}]]}] [expr {1e12 * [lindex $known [expr {(9 * $n) / 10}]]}] \
+    [expr {1e12 * [lindex $known end]}]]
+  return $known
+}
+if {[info exists ::env(CLOCK_LEAF_BALANCE_CELL)] && $::env(CLOCK_LEAF_BALANCE_CELL) ne ""} {
+  set leaf_level [expr {[llength $::env(CLOCK_TREE_FANOUTS)] - 1}]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match "core_tree_${leaf_level}_*" [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  if {[llength $leaves] == 0} {
+    utl::error FLW 980 "no leaf buffer core_tree_${leaf_level}_* found to balance"
+  }
+  sta::worst_slack_cmd max
+  set means [clock_leaf_means $leaves]
+  set known [clock_leaf_spread before $means]
+  set leaf_target [lindex $known [expr {min([llength $known] - 1, \
+    int([llength $known] * $::env(CLOCK_LEAF_BALANCE_PERCENTILE) / 100.0))}]]
+  set leaf_step [expr {$::env(CLOCK_LEAF_BALANCE_STEP) * 1e-12}]
+  set leaf_most $::env(CLOCK_LEAF_BALANCE_MAX)
+  set leaf_chains [dict create]
+  set leaf_buffers 0
+  foreach round {first second} {
+    set balanced 0
+    foreach leaf $leaves mean $means {
+      if {$mean eq ""} {
+        continue
+      }
+      set have [expr {[dict exists $leaf_chains [$leaf getName]] ? [dict get $leaf_chains [$leaf getName]] : 0}]
+      set count [expr {min($leaf_most - $have, int(floor(($leaf_target - $mean) / $leaf_step + 0.5)))}]
+      if {$count <= 0} {
+        continue
+      }
+      lassign [$leaf getLocation] leaf_x leaf_y
+      for {set i 0} {$i < $count} {incr i} {
+        set input_net [[$leaf findITerm A] getNet]
+        set buffer [insert_buffer -buffer_cell $::env(CLOCK_LEAF_BALANCE_CELL) -net [$input_net getName] \
+          -load_pins [list [get_pins [$leaf getName]/A]] \
+          -location [list [expr {$leaf_x / double($dbu) - 1.0 - $have - $i}] [expr {$leaf_y / double($dbu)}]] \
+          -buffer_name clock_leaf_delay -net_name clock_leaf_delay]
+        [$block findInst [get_full_name $buffer]] setPlacementStatus PLACED
+        incr leaf_buffers
+      }
+      dict set leaf_chains [$leaf getName] [expr {$have + $count}]
+      incr balanced
+    }
+    foreach net [$block getNets] {
+      if {[string match clock_leaf_delay* [$net getName]]} {
+        $net setSigType CLOCK
+      }
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set means [clock_leaf_means $leaves]
+    clock_leaf_spread "after the $round round ($balanced leaves delayed)" $means
+  }
+  puts [format "clock: %d balance buffers on %d leaves, target %.1f ps at SS" $leaf_buffers \
+    [dict size $leaf_chains] [expr {1e12 * $leaf_target}]]
+}
+
 # Sample the core registers' arrival
 # Every arrival here is the late one at SS, for the registers and the macros
 # alike.
