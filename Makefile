@@ -21,7 +21,7 @@ help:
 	@echo "make bench      the bench on the RTL under signoff"
 	@echo "make function   lock, design, bench and mutants under signoff"
 	@echo "make model      the Murphi models of the protocol and the pipeline"
-	@echo "make synth | floorplan | gplace | place | groute | cts | route | eco | eco-route | finish"
+	@echo "make synth | floorplan | gplace | place | groute | cts | grt | route | eco | eco-route | finish"
 	@echo "make views      the hand-off views from the final database, under build/views"
 	@echo "make signoff    rebuild to GDS, then the views, signoff and the project's own checks"
 	@echo "make early      signoff's early checks on the placed database"

@@ -51,8 +51,9 @@ GROUTE_HASH := $(shell $(FLOW_HASH) --sections "Global route" --previous $(PLACE
 CTS_HASH := $(shell $(FLOW_HASH) --sections "Clock tree" --previous $(PLACE_HASH) \
   --files $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_gate_split.tcl $(FLOW_SCRIPTS)/clock_core_tree.tcl $(FLOW_SCRIPTS)/clock_finish.tcl \
   $(FLOW_SCRIPTS)/stage_report.tcl)
-ROUTE_HASH := $(shell $(FLOW_HASH) --sections "Global route;Detailed route" --previous $(CTS_HASH) \
+GRT_HASH := $(shell $(FLOW_HASH) --sections "Global route" --previous $(CTS_HASH) \
   --files $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/groute_repair.tcl)
+ROUTE_HASH := $(shell $(FLOW_HASH) --sections "Detailed route" --previous $(GRT_HASH))
 ECO_HASH := $(shell $(FLOW_HASH) --sections "Routed-database change" --previous $(ROUTE_HASH) \
   --files $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_timing.tcl $(FLOW_SCRIPTS)/eco_report.tcl)
 ECO_ROUTE_HASH := $(shell $(FLOW_HASH) --previous $(ECO_HASH) --files $(FLOW_SCRIPTS)/eco_route.tcl \
@@ -60,7 +61,7 @@ ECO_ROUTE_HASH := $(shell $(FLOW_HASH) --previous $(ECO_HASH) --files $(FLOW_SCR
 FINISH_HASH := $(shell $(FLOW_HASH) --sections "Finish" --previous $(ECO_ROUTE_HASH) \
   --files $(FLOW_SCRIPTS)/stage_report.tcl $(FLOW_SCRIPTS)/supply_final.tcl $(FLOW_PROJECT)/scripts/layout_picture.tcl)
 
-.PHONY: synth floorplan gplace place groute groute-tree cts route eco eco-route finish ci-flow flow-clean
+.PHONY: synth floorplan gplace place groute groute-tree cts grt route eco eco-route finish ci-flow flow-clean
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -68,6 +69,7 @@ gplace: $(FLOW_STAMPS)/gplace.$(GPLACE_HASH)
 place: $(FLOW_STAMPS)/place.$(PLACE_HASH)
 groute: $(FLOW_STAMPS)/groute.$(GROUTE_HASH)
 cts: $(FLOW_STAMPS)/cts.$(CTS_HASH)
+grt: $(FLOW_STAMPS)/grt.$(GRT_HASH)
 route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 eco: $(FLOW_STAMPS)/eco.$(ECO_HASH)
 eco-route: $(FLOW_STAMPS)/eco_route.$(ECO_ROUTE_HASH)
@@ -124,17 +126,26 @@ groute-tree: | $(FLOW_STAMPS)/cts.$(CTS_HASH)
 # Build the clock tree and repair after it
 $(FLOW_STAMPS)/cts.$(CTS_HASH): | $(FLOW_STAMPS)/place.$(PLACE_HASH)
 	@echo "flow: clock tree, inputs $(CTS_HASH)"
-	@rm -f $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/finish.*
+	@rm -f $(FLOW_STAMPS)/cts.* $(FLOW_STAMPS)/grt.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/finish.*
 	$(FLOW_ORFS) do-4_1_cts do-4_cts
 	$(FLOW_RUN) RUN_LOG_NAME_STEM=4_2_cts_report RUN_SCRIPT=$(FLOW_SCRIPTS)/stage_report.tcl \
 	  REPORT_STAGE=cts REPORT_DB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_PARASITICS=placement
 	@touch $@
 
-# Route globally, then in detail, and fill
-$(FLOW_STAMPS)/route.$(ROUTE_HASH): | $(FLOW_STAMPS)/cts.$(CTS_HASH)
-	@echo "flow: routing, inputs $(ROUTE_HASH)"
+# Route globally and repair on the route's parasitics
+# A stage of its own, so that a detailed route that is stopped starts again
+# from the global route's database.
+$(FLOW_STAMPS)/grt.$(GRT_HASH): | $(FLOW_STAMPS)/cts.$(CTS_HASH)
+	@echo "flow: global route, inputs $(GRT_HASH)"
+	@rm -f $(FLOW_STAMPS)/grt.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/eco_route.* $(FLOW_STAMPS)/finish.*
+	$(FLOW_ORFS) do-5_1_grt
+	@touch $@
+
+# Route in detail, and fill
+$(FLOW_STAMPS)/route.$(ROUTE_HASH): | $(FLOW_STAMPS)/grt.$(GRT_HASH)
+	@echo "flow: detailed route, inputs $(ROUTE_HASH)"
 	@rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/eco_route.* $(FLOW_STAMPS)/finish.*
-	$(FLOW_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_base.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_base.sdc
 	@touch $@
