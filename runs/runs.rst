@@ -320,3 +320,23 @@ measurement.
      - 423 after the sixteenth pass of the change's route
      - 117,283
      - 18,160
+   * - R31 full pass with R26's tree and the global route's slew hook (runs/r31_full_pass.rst)
+     - flow of d8a7dab (RTL 72bbf7d), empty build folder on a new machine
+     - global route; detailed route stopped in its first pass
+     - -64.6 (global route, after the hook); -147.9 (a fresh global route of its database, probe); -5.0 (after the tree)
+     - -0.03 (after the tree); -4.0 (fresh global route, probe)
+     - met (after the tree); -1.5 (global route, after the hook); -4.5 (fresh global route, probe)
+     - 0 (route and groute-tree map)
+     - -
+     - 113,953 after the tree
+     - 17,765 after the tree
+   * - R32 leaf balancing trial (runs/r32_leaf_balance_trial.rst)
+     - flow of 41b49bd with CLOCK_LEAF_BALANCE_CELL set, on a copy of R31's build
+     - tree stage and ``make groute-tree``; not kept
+     - -7.7 (after the tree); -241.5 (global route, before its repair)
+     - -0.03 (after the tree); -96.0 (global route, before its repair)
+     - met (after the tree); -27.3 (global route, before its repair)
+     - 0 (groute-tree map)
+     - -
+     - 115,432
+     - 17,918
