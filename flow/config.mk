@@ -290,6 +290,12 @@ export ECO_HOLD_MARGIN = 10
 # Setup slack that the hold repair leaves on the paths that it delays.
 export ECO_HOLD_SETUP_MARGIN = 20
 export ECO_HOLD_BUFFER_PERCENT = 5
+# Rounds of the change's detailed route: each round after the first takes the
+# wires off the signal nets that the last round's markers name and routes
+# them again, for R30's stall at 423 markers. The change's legalization now
+# also keeps the flow's site of padding beside each new cell. Neither has run
+# on a routed database yet.
+export ECO_ROUTE_ROUNDS = 3
 
 # Finish
 export USE_FILL = 0

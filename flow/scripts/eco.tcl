@@ -96,6 +96,11 @@ if {$eco_repairs} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  # The new cells keep the flow's site of padding on each side, which keeps
+  # an M2 track free between neighbours' pins (R20's first router pass found
+  # 17,478 M2 end-of-line and 5,884 M2 short markers at cells edge to edge).
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -68,6 +68,35 @@ proc eco_free_named_nets {block text} {
   return $freed
 }
 
+# Count the markers of a router's report and the nets that they name
+# Each marker has three lines: its type, its sources (net:NAME, inst:NAME or
+# obs) and its box. A line of any other form stops the stage.
+proc eco_markers {path} {
+  set file [open $path]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  set count 0
+  set nets [dict create]
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[string match "srcs:*" $line]} {
+      foreach token [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {[string match net:* $token]} {
+          dict set nets [string range $token 4 end] 1
+        }
+      }
+    } elseif {![string match "bbox = *" $line] && ![string match "comment:*" $line]} {
+      error "eco: unparsed line in $path: $line"
+    }
+  }
+  return [dict create count $count nets [dict keys $nets]]
+}
+
 if {$unrouted > 0} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
@@ -89,6 +118,40 @@ if {$unrouted > 0} {
       error "eco: the detailed route of the change stopped: $message"
     }
     # A freed net keeps the guides of the first global route.
+  }
+
+  # Route again the nets that the router's markers name
+  # R30's change left 423 violations from the router's fourth pass to its
+  # sixteenth, on the rails and on nets that the change did not touch, where
+  # the router only repairs around each marker and keeps the wires of the
+  # nets that it did not route. Each further round takes the wires off every
+  # signal net that a marker names and routes those nets again, up to
+  # ECO_ROUTE_ROUNDS rounds in all.
+  set rounds [expr {[env_var_exists_and_non_empty ECO_ROUTE_ROUNDS] ? $::env(ECO_ROUTE_ROUNDS) : 1}]
+  for {set round 1} {1} {incr round} {
+    set markers [eco_markers $::env(REPORTS_DIR)/5_eco_drc.rpt]
+    puts "eco: route_round $round markers [dict get $markers count]"
+    if {[dict get $markers count] == 0 || $round >= $rounds} {
+      break
+    }
+    file copy -force $::env(REPORTS_DIR)/5_eco_drc.rpt $::env(REPORTS_DIR)/5_eco_drc_round$round.rpt
+    set freed 0
+    foreach name [dict get $markers nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+    puts "eco: route_round $round freed_nets $freed"
+    if {$freed == 0} {
+      break
+    }
+    detailed_route {*}$route_args
+  }
+  if {[dict get $markers count] > 0} {
+    utl::warn FLW 986 "eco: the detailed route of the change left [dict get $markers count] violations"
   }
 }
 
