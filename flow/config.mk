@@ -153,6 +153,14 @@ export CLOCK_TREE_LEAF_SPAN = 0
 export CLOCK_TREE_REGISTER_CELL =
 # Leaves of clones alone (1) did not show a gain on R23's trial tree T11.
 export CLOCK_TREE_SPLIT_LEAVES = 0
+# With CLOCK_TREE_UPSIZE_CELL set, each tree buffer from the given level down
+# whose net spans more than the given half-perimeter in um takes that cell.
+# In trial R33 (BUFx16f, level 2, 40 um: 29 buffers) the latest branch's
+# steps on the global route's parasitics moved by 0.6 to 5 ps, since its
+# long nets are slow by their wires, not by their drivers; it is off.
+export CLOCK_TREE_UPSIZE_CELL =
+export CLOCK_TREE_UPSIZE_LEVEL = 2
+export CLOCK_TREE_UPSIZE_SPAN = 40
 # Each unit gate is cloned so that no gate drives more than this many
 # registers, spread over no more than this half-perimeter in um, and each
 # drives its group without a buffer.
@@ -178,6 +186,10 @@ export CLOCK_MACRO_LEAD = 40
 export CLOCK_MACRO_REACH = 60
 export CLOCK_MACRO_CELL = BUFx8_ASAP7_75t_SL
 export CLOCK_MACRO_BUFFER_DELAY = 20
+# With CLOCK_MACRO_TAP_CELL set, the macro buffers that share a tree net hang
+# on one buffer of that cell beside the net's driver. Trial R33 (with the
+# upsizing below) did not narrow the tree on the global route, so it is off.
+export CLOCK_MACRO_TAP_CELL =
 # With CLOCK_GATE_DELAY_CELL set, a unit gate clone whose enable still
 # misses setup after the tree's setup repair gets buffers of that cell ahead
 # of its clock pin, one for each CLOCK_GATE_DELAY_STEP ps of the miss, at

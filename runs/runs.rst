@@ -340,3 +340,13 @@ measurement.
      - -
      - 115,432
      - 17,918
+   * - R33 macro tap and upsizing trial (runs/r33_tree_trial.rst)
+     - flow of dbe8fcb with CLOCK_MACRO_TAP_CELL and CLOCK_TREE_UPSIZE_CELL set (the settings added with its record), on a copy of R31's build
+     - tree stage and ``make groute-tree``; not kept
+     - -5.5 (after the tree); -245.0 (global route, before its repair)
+     - -0.03 (after the tree); -42.0 (global route, before its repair)
+     - met (after the tree); -29.7 (global route, before its repair)
+     - 0 (groute-tree map)
+     - -
+     - 114,083
+     - 17,782

@@ -265,6 +265,38 @@ foreach {tree_sinks fanouts} $trees {
   puts [format "clock: %d sinks in a tree of fanouts %s, about %.1f a leaf" [llength $tree_sinks] $fanouts \
     [expr {[llength $tree_sinks] / double([tcl::mathop::* {*}$fanouts])}]]
 }
+# Upsize the buffers that drive long nets
+# With CLOCK_TREE_UPSIZE_CELL set, each tree buffer from level
+# CLOCK_TREE_UPSIZE_LEVEL down whose net spans more than
+# CLOCK_TREE_UPSIZE_SPAN um (half-perimeter of its pins) takes that cell.
+# Equal groups span a few um where registers crowd and 40 to 180 um where
+# they are sparse: on R31's global route the latest register's branch drove
+# 106.5, 42.4 and 68.3 um from its third level down with BUFx12f buffers
+# (60.3, 43.2 and 43.7 ps), the earliest's 19.4, 6.8 and 11.2 um.
+if {[info exists ::env(CLOCK_TREE_UPSIZE_CELL)] && $::env(CLOCK_TREE_UPSIZE_CELL) ne ""} {
+  set upsize_master [[ord::get_db] findMaster $::env(CLOCK_TREE_UPSIZE_CELL)]
+  set upsize_span [expr {$::env(CLOCK_TREE_UPSIZE_SPAN) * $dbu}]
+  set upsized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^core_tree_([0-9]+)_} [$inst getName] -> level] || $level < $::env(CLOCK_TREE_UPSIZE_LEVEL)} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [core_tree_point $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $upsize_span && [[$inst getMaster] getName] ne $::env(CLOCK_TREE_UPSIZE_CELL)} {
+      $inst swapMaster $upsize_master
+      incr upsized
+    }
+  }
+  puts "clock: $upsized tree buffers upsized to $::env(CLOCK_TREE_UPSIZE_CELL) for nets over $::env(CLOCK_TREE_UPSIZE_SPAN) um"
+}
 foreach net $::core_tree_wide_nets {
   assign_ndr -ndr clock_trunk -net $net
 }

@@ -262,6 +262,69 @@ foreach entry $::macro_clock_pins {
   $iterm connect [lindex [dict get $macro_buffers $inst_name] 1]
 }
 
+# Feed the macro buffers of each tap net through one buffer of their own
+# With CLOCK_MACRO_TAP_CELL set, the macro buffers that share a tree net hang
+# on one buffer of that cell beside the net's driver, so that the tree net
+# takes one pin in place of their wires. On R31's global route four macro
+# buffers loaded the second-level net of the latest register's branch (183.6
+# um and 35.1 fF, where the earliest branch's took 45.8 um and 11.5 fF).
+# Each pass takes the last pass's tap buffers away first.
+proc clock_macro_isolate {block macro_buffers} {
+  if {![info exists ::env(CLOCK_MACRO_TAP_CELL)] || $::env(CLOCK_MACRO_TAP_CELL) eq ""} {
+    return
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match clock_macro_tap_* [$inst getName]]} {
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+  }
+  set groups [dict create]
+  dict for {inst_name entry} $macro_buffers {
+    set buffer [lindex $entry 0]
+    dict lappend groups [[[$buffer findITerm A] getNet] getName] $buffer
+  }
+  set master [[ord::get_db] findMaster $::env(CLOCK_MACRO_TAP_CELL)]
+  set index 0
+  dict for {net_name buffers} $groups {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 979 "no driver on the macro tap net $net_name"
+    }
+    lassign [$driver getLocation] x y
+    set tap [odb::dbInst_create $block $master clock_macro_tap_$index]
+    set tap_net [odb::dbNet_create $block clock_macro_tap_$index]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tap_net
+    foreach buffer $buffers {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $tap_net
+    }
+    $tap setLocation [expr {$x + $dbu}] $y
+    $tap setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock: $index buffers feed the macro buffers of their tap nets"
+}
+
 # Tap, then correct once for the buffer and its wire
 # A second choice asks for a tree net earlier by what the first choice lost
 # between the tree net and the macro pin.
@@ -281,6 +344,7 @@ foreach pass {first correction} {
     [$buffer findITerm A] connect $tap
     dict set chosen $inst_name $arrival
   }
+  clock_macro_isolate $block $macro_buffers
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   dict for {inst_name entry} $macro_buffers {

@@ -34,15 +34,29 @@ command) stay open, each on its row in `signoff/pending` with its figure and
 cause (the ir row is gone, since the committed flow's layout R30 passes that
 check).
 
-The committed flow (commit da5779e and later) builds R30's layout
-(runs/r30_full_pass.rst), the full pass that took the settings of the trials
-R27 to R29 together. On it `signoff` passes drc, routing, lvs and, for the first time, ir
-(VDD 1.51%, VSS 1.67%), and the running-status synchronizer meets hold in
-`func100`; but setup at SS is -236.5 ps, hold at FF -27.0 ps and the routed
-tree spreads 336.2 to 544.8 ps (208.6 ps of skew), all worse than R26's, so
-R26's layout stays the best for timing and release 1.0 its release. R30's
-routed repair gained 169 ps of setup but left 423 routing violations and was
-not kept.
+Commit da5779e builds R30's layout (runs/r30_full_pass.rst), the full pass
+that took the settings of the trials R27 to R29 together. On it `signoff`
+passes drc, routing, lvs and, for the first time, ir (VDD 1.51%, VSS
+1.67%), and the running-status synchronizer meets hold in `func100`; but
+setup at SS is -236.5 ps, hold at FF -27.0 ps and the routed tree spreads
+336.2 to 544.8 ps (208.6 ps of skew), all worse than R26's, so R26's layout
+stays the best for timing and release 1.0 its release. R30's routed repair
+gained 169 ps of setup but left 423 routing violations and was not kept.
+
+Since commit d8a7dab the flow takes R26's tree again, keeps R30's grid, pads
+and enable cures, and repairs slew after the global route's hold repair;
+since f590b21 it also repairs setup there, keeping every buffer. Its pass
+R31 (runs/r31_full_pass.rst, on a new machine that ran each stage about
+twice as long as before) reached the global route: the tree spans 325.7 to
+462.9 ps with 137.2 ps of skew on the route's parasitics (R30: 371.5 to
+548.1 ps, 176.6 ps), and a probe found its setup misses there on long
+resistive repair nets and tree skew, which a setup repair that keeps the
+hold cells met. Its detailed route was stopped in the first pass, so no
+layout of the current flow is routed or signed off.
+Two trials of the tree stage on R31's placement, judged at the global route,
+did not narrow it: delay chains ahead of the early leaves (R32,
+runs/r32_leaf_balance_trial.rst) and macro tap buffers with upsized long
+nets (R33, runs/r33_tree_trial.rst); both settings stay off.
 
 ## Targets and results
 
@@ -58,8 +72,8 @@ RTL of e82a413 and stand until a whole run replaces them.
 | Setup and hold, routed, extracted, on the committed flow's layout | met | `signoff --only slack`: setup -236.5 ps at SS in `func400` (234 endpoints, 4.9 ns), output setup -26.5 ps (42 outputs), hold -27.0 ps at FF (128 endpoints); the running-status synchronizer meets hold in `func100` by 3.9 ps at FF | R30, flow of da5779e (routed repair off) |
 | Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.1 ps (-169.1 ps before the placement's repair step) | R23, placement of 0a027c4 |
 | Setup at SS, `func400`, after the clock tree | met | -26.4 ps on the placement estimate (tree T4) | R26, 36f88f4 (routed repair off) |
-| Setup and hold at global route, after its repair | met | setup met (+0.002 ps) at SS, hold met by 3.3 ps at FF, no overflow | R26, 36f88f4 (routed repair off) |
-| Core insertion delay and skew at SS | 350 ps, 80 ps | routed: 303.0 to 460.5 ps, skew 157.5 ps (FF: 207.0 to 331.2 ps, skew 124.2 ps); R30 routed: 336.2 to 544.8 ps, skew 208.6 ps; R20 routed: 341 to 587 ps, skew 213 ps | R26, 36f88f4 (routed repair off); R30, flow of da5779e; skew and insertion script |
+| Setup and hold at global route, after its repair | met | setup met (+0.002 ps) at SS, hold met by 3.3 ps at FF, no overflow; R31: setup -64.6 ps at SS, hold -1.5 ps, no overflow (after the slew hook; a fresh route of its database: -147.9 ps, met by a setup repair in a probe) | R26, 36f88f4 (routed repair off); R31, flow of d8a7dab |
+| Core insertion delay and skew at SS | 350 ps, 80 ps | routed: 303.0 to 460.5 ps, skew 157.5 ps (FF: 207.0 to 331.2 ps, skew 124.2 ps); R30 routed: 336.2 to 544.8 ps, skew 208.6 ps; R31 at global route: 325.7 to 462.9 ps, skew 137.2 ps; R20 routed: 341 to 587 ps, skew 213 ps | R26, 36f88f4 (routed repair off); R30, flow of da5779e; skew and insertion script; R31, flow of d8a7dab, `make groute-tree` |
 | Placed cells | about 50,000 | 103,843 after placement, 116,574 after the tree and the global route's repair | R26, 36f88f4 (routed repair off) |
 | SRAM macros | 18 | 18 | R23 |
 | Utilization at the floorplan | 48% | 48.0% (die 301.056 x 293.760 um, 88,438 um2 as `signoff` measures it) | R20, R23 |
@@ -117,7 +131,19 @@ Open (signoff/pending lists each with its figure and cause):
   delay budget). R30's tree, weighed by registers with leaves cut at 20 um,
   is worse on routed wires (336.2 to 544.8 ps, 208.6 ps of skew): equal
   register counts leave each level's loads unequal, and the root net still
-  spans 281 um from one buffer (runs/r30_full_pass.rst).
+  spans 281 um from one buffer (runs/r30_full_pass.rst). R31 took R26's
+  tree again: 325.7 to 462.9 ps and 137.2 ps of skew on the global route's
+  parasitics, where from the third level down the latest branch drives 42
+  to 184 um a level and the earliest 7 to 46 um, and four macro clock
+  buffers load the latest branch's second level. Delay chains ahead of the
+  early leaves, balanced on the placement estimate (trial R32,
+  runs/r32_leaf_balance_trial.rst), took the skew there only to 124.2 ps and
+  the latest register to 489.0 ps, and stay off.
+  Macro tap buffers and BUFx16f on the long nets (trial R33,
+  runs/r33_tree_trial.rst) gave 334.5 to 473.0 ps and 138.5 ps: the long
+  nets are slow by their wires, and the root net's route alone moved the
+  latest register by 35 ps between global routes of one placement, so the
+  next tree change must shorten and widen the upper levels' wires.
 - Routed timing of R26 (runs/r26_closure_pass.rst): setup -88.4 ps at SS,
   on input paths into the staging-in and ingress registers that carry the
   hold repairs' delay cells, and output setup -35.4 ps; hold -7.2 ps at FF;
@@ -131,7 +157,14 @@ Open (signoff/pending lists each with its figure and cause):
   wires (120 pins over the slew limit, 6 over the capacitance limit). Its
   routed repair, with a setup margin for the hold repair, took setup on its
   own extraction to -117.4 ps, but its detailed route stalled at 423
-  violations, so the repairs stay off.
+  violations, so the repairs stay off. On R31's global route the misses
+  lay on repair buffers that drive long, resistive nets and on tree skew,
+  not on hold cells, and a setup repair that keeps every buffer met setup
+  there with hold unchanged (a probe, runs/r31_full_pass.rst); the global
+  route's hook now runs it, not yet in a flow stage. For R30's stall, the
+  routed change's detailed route now routes the nets that its markers name
+  again, in up to three rounds, and its legalization pads the new cells
+  (commit 71ab29c; not yet run, since the repairs stay off).
 - Port-register skew (clocks): R26's registers on port paths lie up to
   87.7 ps from the mean arrival against 47.1 ps (405 of 4,723 over at SS),
   the ingress and staging-in registers along the die's edges; eight arbiter
@@ -148,8 +181,9 @@ Open (signoff/pending lists each with its figure and cause):
   87.6 ps) and 1,219 clock pins over 60 ps of slew at TT (worst 85.2 ps):
   worse than R26, so the global route's estimate misjudged that tree. The
   committed flow has these settings on since R30, and builds R30's layout;
-  release 1.0 (41f114e) builds R26's with them off. The next pass should
-  take R26's tree again with R30's grid and pads.
+  release 1.0 (41f114e) builds R26's with them off. Since d8a7dab the flow
+  takes R26's tree again with R30's grid and pads (R31: 812 port registers
+  over at SS on the tree stage's placement estimate, R30's tree 87).
 - Supply drop on R26's layout (release 1.0): VSS 3.12% at the
   reference-count macro on the south edge. The committed flow's grid, with
   M8 carrying each rail every lane period, passes signoff's ir check on
@@ -182,7 +216,7 @@ You need the installed tools of this machine: OpenROAD-flow-scripts
 KLayout and the sign-off command `signoff`, which judges every result.
 `make model` also needs Rumur (`apt-get install rumur`).
 
-The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), and in 18.2 minutes on 15 beside four `signoff` checks (da5779e). It runs the bench, coverage and
+The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), in 18.2 minutes on 15 beside four `signoff` checks (da5779e), and in 36.3 minutes on 15 beside a flow run on eight (d8a7dab, on the new machine). It runs the bench, coverage and
 the mutants under `signoff`, synthesizes and places the design, runs
 `signoff`'s early checks on the placed database, and checks the floorplan rules.
 
@@ -191,7 +225,7 @@ the mutants under `signoff`, synthesizes and places the design, runs
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | the bench on the RTL under `signoff` |
 | `make model` | the Murphi models of the protocol and the enqueue pipeline |
-| `make synth`, `floorplan`, `gplace`, `place`, `groute`, `cts`, `route`, `eco`, `eco-route`, `finish` | the flow, one stage at a time (`groute` is the look-ahead route of the placed design; `eco` repairs the routed database and routes the change globally, `eco-route` routes it in detail and renames) |
+| `make synth`, `floorplan`, `gplace`, `place`, `groute`, `cts`, `grt`, `route`, `eco`, `eco-route`, `finish` | the flow, one stage at a time (`groute` is the look-ahead route of the placed design; `grt` the global route of the design with its tree and its repairs, `route` the detailed route; `eco` repairs the routed database and routes the change globally, `eco-route` routes it in detail and renames) |
 | `make early` | `signoff`'s early checks on the placed database |
 | `make scan-shift`, `slvt-share`, `skew-insertion` | the project's own layout checks; each has a `-selftest` target that shows it failing on a bad input |
 | `make bumps` | writes the bump list and the sign-off configuration's power sources from the floorplan |
