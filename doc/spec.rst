@@ -974,39 +974,54 @@ extracted wires, which R20 measured at up to 105 ps on the tree builder's tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 15 35
+   :widths: 40 12 24 24
 
    * - Stage
      - Budget (ps)
-     - Measured, latest register (ps)
+     - R23's tree T4, latest register (ps)
+     - R31, latest register (ps)
    * - Port buffer, branch gate and OR3
      - 75
      - 75
+     - 71.8
    * - Trunk to the tree's root
      - 30
      - 58
+     - 82.0
    * - Tree, root to leaf
      - 120
      - 215
+     - 260.7
    * - Unit gate clone
      - 45
      - 99
-   * - Total on the estimate
+     - 48.5
+   * - Total on the global route's parasitics
      - 270
      - 448
+     - 462.9
    * - Derate (5%) and routed wires
      - 75
+     - not measured
      - not measured
    * - Total, against 350 allowed
      - 345
      -
+     -
 
-The measured column is the latest register of R23's trial tree T4, the tree
-that the flow now builds, on the global route's parasitics
-(``make groute-tree``, the report ``groute_tree_tree_groute.txt``). The tree
-does not meet its budget. Its root net spans 270 um with 57 fF, so the first
-level takes 72 ps, and behind a leaf net of 23 sinks the unit gate clone's
-input slew doubles its delay. R23 records the trial trees and their figures.
+The measured columns are the latest register on the global route's
+parasitics (``make groute-tree``, the report ``groute_tree_tree_groute.txt``)
+of R23's trial tree T4 and of R31's tree, the tree that the flow now builds
+(runs/r31_full_pass.rst; the clone's row there counts its wire to the
+register). Neither meets the budget. R23's root net spanned 270 um with
+57 fF, so the first level took 72 ps, and behind a leaf net of 23 sinks the
+unit gate clone's input slew doubled its delay. In R31 the root net spans
+277.5 um with 57 fF and its first level took 68.7 ps, but 81.7 and 103.5 ps
+on other global routes of the same placement (trials R32 and R33), and
+from the third level down the latest branch drives 42 to 107 um of wire a
+level where the earliest drives 7 to 19 um; upsizing those drivers gained
+under 6 ps a level (R33), since the wires' resistance sets their delay.
+R23 records the trial trees and their figures.
 The shared tree after the OR3 carries both line
 clocks, so it must meet hold at both periods.
 
