@@ -189,7 +189,10 @@ Open (signoff/pending lists each with its figure and cause):
   M8 carrying each rail every lane period, passes signoff's ir check on
   R30's routed layout (VDD 1.51%, VSS 1.67%), and its pending row is gone.
 - The rtl check: a fault of the command, which does not follow registers
-  that synthesis merges or recodes (pending row with a 'tool:' reason).
+  that synthesis merges or recodes (pending row with a 'tool:' reason). It
+  was not tried again on R31, which has no final database; a try on its
+  tree stage's database stopped where the tree hooks give a cell and a net
+  one name, which the routed-database stage renames.
 - One-cell far packets at line rate are taken at 0.124 packets a cycle
   (design review R38, bench run `far_short`, which fails and is kept out of the
   CI runs).
