@@ -52,7 +52,10 @@ twice as long as before) reached the global route: the tree spans 325.7 to
 548.1 ps, 176.6 ps), and a probe found its setup misses there on long
 resistive repair nets and tree skew, which a setup repair that keeps the
 hold cells met. Its detailed route was stopped in the first pass, so no
-layout of the current flow is routed or signed off.
+layout of the current flow is routed or signed off. The global route now
+keeps a stage of its own (`make grt`), so that a detailed route that is
+stopped starts again from its database.
+
 Two trials of the tree stage on R31's placement, judged at the global route,
 did not narrow it: delay chains ahead of the early leaves (R32,
 runs/r32_leaf_balance_trial.rst) and macro tap buffers with upsized long
