@@ -96,6 +96,26 @@ proc clock_mean_arrival {pins clock} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Put a chain of buffers ahead of one input pin
+# COUNT buffers of CELL go in ahead of PIN of INST, each on the net that
+# feeds the pin, so the last one inserted stands nearest the pin. The first
+# stands OFFSET um west of the cell and each next one STEP um further west;
+# the detailed placement at the end of this stage legalizes them. The
+# buffers and their nets are named after NAME.
+proc clock_delay_chain {inst pin cell count offset step name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set net [[$inst findITerm $pin] getNet]
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] \
+      -load_pins [list [get_pins [$inst getName]/$pin]] \
+      -location [list [expr {$x / double($dbu) - $offset - $step * $i}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name $name]
+    [$block findInst [get_full_name $buffer]] setPlacementStatus PLACED
+  }
+}
+
 # Balance the leaves of the core tree
 # The hook builds the tree by levels, not by arrivals: on R30's routed tree
 # the latest branch's levels drove 27 to 38 fF each over up to 196 um and the
@@ -164,16 +184,8 @@ if {[info exists ::env(CLOCK_LEAF_BALANCE_CELL)] && $::env(CLOCK_LEAF_BALANCE_CE
       if {$count <= 0} {
         continue
       }
-      lassign [$leaf getLocation] leaf_x leaf_y
-      for {set i 0} {$i < $count} {incr i} {
-        set input_net [[$leaf findITerm A] getNet]
-        set buffer [insert_buffer -buffer_cell $::env(CLOCK_LEAF_BALANCE_CELL) -net [$input_net getName] \
-          -load_pins [list [get_pins [$leaf getName]/A]] \
-          -location [list [expr {$leaf_x / double($dbu) - 1.0 - $have - $i}] [expr {$leaf_y / double($dbu)}]] \
-          -buffer_name clock_leaf_delay -net_name clock_leaf_delay]
-        [$block findInst [get_full_name $buffer]] setPlacementStatus PLACED
-        incr leaf_buffers
-      }
+      clock_delay_chain $leaf A $::env(CLOCK_LEAF_BALANCE_CELL) $count [expr {1.0 + $have}] 1 clock_leaf_delay
+      incr leaf_buffers $count
       dict set leaf_chains [$leaf getName] [expr {$have + $count}]
       incr balanced
     }
@@ -545,17 +557,8 @@ if {[info exists ::env(CLOCK_GATE_DELAY_CELL)] && $::env(CLOCK_GATE_DELAY_CELL) 
     if {$count <= 0} {
       continue
     }
-    lassign [$inst getLocation] gate_x gate_y
-    for {set i 0} {$i < $count} {incr i} {
-      set clock_net [[$inst findITerm CLK] getNet]
-      set buffer [insert_buffer -buffer_cell $::env(CLOCK_GATE_DELAY_CELL) -net [$clock_net getName] \
-        -load_pins [list [get_pins $name/CLK]] \
-        -location [list [expr {$gate_x / double($dbu) - 1.0}] [expr {$gate_y / double($dbu)}]] \
-        -buffer_name clock_gate_delay -net_name clock_gate_delay]
-      set buffer_inst [$block findInst [get_full_name $buffer]]
-      $buffer_inst setPlacementStatus PLACED
-      incr delay_buffers
-    }
+    clock_delay_chain $inst CLK $::env(CLOCK_GATE_DELAY_CELL) $count 1.0 0 clock_gate_delay
+    incr delay_buffers $count
     incr delayed_gates
   }
   foreach net [$block getNets] {
