@@ -23,9 +23,11 @@ at the low branch's running-status synchronizer, its enable cures and its
 supply hook stay. The routed repairs stay off.
 
 This machine was new to the project this session, and ran every stage about
-twice as long as R30's (the tree stage 39 min against 18, the global route
-88 min against 43, the router's first pass about an hour against 29
-minutes). The detailed route was stopped in its first pass, after 38
+twice as long as R30's (the tree stage 39 min against 18 and the global
+route 88 min against 43, with a CI run and then the trials R32 and R33 on
+the other cores; the router's first pass, with the trial R32's global
+route beside it for about its first half hour, was 60% done after 38
+minutes, where R30's whole first pass took 29). The detailed route was stopped in its first pass, after 38
 minutes at 60% of it with 28,748 violations and 36 GB, since it could not
 end, with the checks that it needs, inside the session; the run's figures
 end at the global route. The flow now keeps the global route and its
