@@ -118,7 +118,12 @@ to fifth levels drive 106 to 184 um of wire each, the earliest's 7 to
 buffers (fanout 8). Setup and hold on this report, before the global
 route's repairs: setup -219.4 ps at SS (TNS -37.3 ns), hold -26.1 ps at FF.
 The congestion map of this route has no overflow, with M2 at 32.5%, M3
-35.7%, M4 27.1%, M5 16.9%, M6 26.0% and M7 7.5% of their capacity.
+35.7%, M4 27.1%, M5 16.9%, M6 26.0% and M7 7.5% of their capacity; the
+macros, which block M1 to M4, show full. The map is the flow's
+(``make groute-tree``), reduced to 800 pixels and 128 colours by
+ImageMagick's ``convert``:
+
+.. image:: r31_congestion.png
 
 The trial R32 (runs/r32_leaf_balance_trial.rst) put delay chains ahead of
 the early leaves on this build's placement, and lost on the global route.
