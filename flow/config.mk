@@ -237,8 +237,13 @@ export CTS_HOLD_BUFFER_PERCENT = 5
 # them is what its map shows. Over the macros, which block M1 to M4, M6 is the
 # only horizontal layer, and the bank buses overflowed it there with a quarter
 # of every layer held back (R10). The upper layers carry long straight runs
-# with few pins, so they keep back less than the pin layers.
-export GROUTE_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.10
+# with few pins, so they keep back less than the pin layers. M2, where the
+# cells' pins are reached, keeps back half: R20's global route used 29% of
+# M2, and its detailed route's first pass found 62,000 violations, most of
+# them M2 end-of-line keep-outs (17,478) and shorts where pins are reached;
+# R30's and R31's first passes (58,244 violations, and 28,748 at 60%) ran
+# with M2 at 32.7% and 32.5%, while M4 to M7 stayed under 28%.
+export GROUTE_ADJUSTMENTS = M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.10 M7 0.10
 export GROUTE_CONGESTION_ITERATIONS = 20
 export PRE_GLOBAL_ROUTE_TCL = $(TEAM_SCRIPTS)/route_layers.tcl
 # After the route's own repairs, slew and capacitance are repaired once more,
