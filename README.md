@@ -192,10 +192,12 @@ Open (signoff/pending lists each with its figure and cause):
   M8 carrying each rail every lane period, passes signoff's ir check on
   R30's routed layout (VDD 1.51%, VSS 1.67%), and its pending row is gone.
 - The rtl check: a fault of the command, which does not follow registers
-  that synthesis merges or recodes (pending row with a 'tool:' reason). It
-  was not tried again on R31, which has no final database; a try on its
-  tree stage's database stopped where the tree hooks give a cell and a net
-  one name, which the routed-database stage renames.
+  that synthesis merges or recodes (pending row with a 'tool:' reason).
+  Tried again with signoff 1.6d on R31's placed database, before any tree
+  hook: the same 5,438 of 21,317 registers and 173 macro inputs differ as
+  on R26's final netlist, so the differences come before the tree and the
+  route. A try on R31's tree stage's database stopped where the tree hooks
+  give a cell and a net one name, which the routed-database stage renames.
 - One-cell far packets at line rate are taken at 0.124 packets a cycle
   (design review R38, bench run `far_short`, which fails and is kept out of the
   CI runs).
