@@ -245,6 +245,14 @@ export CTS_HOLD_BUFFER_PERCENT = 5
 # with M2 at 32.7% and 32.5%, while M4 to M7 stayed under 28%.
 export GROUTE_ADJUSTMENTS = M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.10 M7 0.10
 export GROUTE_CONGESTION_ITERATIONS = 20
+# The route assigns layers by resistance on the nets that time worst
+# (global_route -resistance_aware), in the stage after the tree and in its
+# incremental routes. A probe routed R31's global route database again, with
+# the layer settings of R31: without it setup read -147.9 ps at SS (137
+# endpoints, TNS -4.0 ns) and hold -4.5 ps at FF; with it -25.0 ps (36
+# endpoints, TNS -0.25 ns) and -0.7 ps. The misses there lay on repair
+# buffers that drive long nets on the resistive lower layers.
+export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TEAM_SCRIPTS)/route_layers.tcl
 # After the route's own repairs, slew and capacitance are repaired once more,
 # so that no hold delay cell is left driving a long wire (R30's worst path).

@@ -18,6 +18,12 @@ proc groute_repair_figures {label} {
     $label [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] $slew $cap]
 }
 
+# Route with the flow's resistance-aware layer assignment, when it is on
+set groute_repair_res {}
+if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
+  set groute_repair_res -resistance_aware
+}
+
 estimate_parasitics -global_routing
 groute_repair_figures before
 set_dont_use [get_lib_cells */HB*]
@@ -25,7 +31,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 unset_dont_use [get_lib_cells */HB*]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+global_route -end_incremental {*}$groute_repair_res -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
 estimate_parasitics -global_routing
 groute_repair_figures "after the slew repair"
 
@@ -42,7 +48,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
   -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+global_route -end_incremental {*}$groute_repair_res -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
 estimate_parasitics -global_routing
 groute_repair_figures after
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
