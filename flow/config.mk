@@ -242,7 +242,11 @@ export CTS_HOLD_BUFFER_PERCENT = 5
 # M2, and its detailed route's first pass found 62,000 violations, most of
 # them M2 end-of-line keep-outs (17,478) and shorts where pins are reached;
 # R30's and R31's first passes (58,244 violations, and 28,748 at 60%) ran
-# with M2 at 32.7% and 32.5%, while M4 to M7 stayed under 28%.
+# with M2 at 32.7% and 32.5%, while M4 to M7 stayed under 28%. Without
+# the resistance-aware layer assignment below, this setting cost setup: a
+# fresh route of R31's global route database read -289.6 ps at SS with it
+# (519 endpoints) against -147.9 ps (137) with a quarter held back; with that
+# assignment it read -10.0 ps (12 endpoints) against -25.0 ps (36).
 export GROUTE_ADJUSTMENTS = M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.10 M7 0.10
 export GROUTE_CONGESTION_ITERATIONS = 20
 # The route assigns layers by resistance on the nets that time worst

@@ -350,3 +350,13 @@ measurement.
      - -
      - 114,083
      - 17,782
+   * - R34 full pass with resistance-aware layer assignment and less M2 in the global route (runs/r34_full_pass.rst)
+     - flow of f1e7edc (RTL 72bbf7d), R31's build folder from its placement
+     - global route; detailed route running at this record's commit
+     - +0.4 (global route, after its repairs and the hook); -5.0 (after the tree)
+     - -0.03 (after the tree); 0 (global route)
+     - met (after the tree); +1.4 (global route)
+     - 0 (route)
+     - -
+     - 113,953 after the tree
+     - 17,765 after the tree
