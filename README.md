@@ -56,6 +56,15 @@ layout of the current flow is routed or signed off. The global route now
 keeps a stage of its own (`make grt`), so that a detailed route that is
 stopped starts again from its database.
 
+Since f1e7edc the global route assigns layers by resistance on the nets
+that time worst, and since 8919ad0 it keeps back half of M2, where the
+cells' pins are reached. Probes that routed R31's global route database
+again read setup at SS -147.9 ps with R31's settings and -10.0 ps with
+both (runs/r34_full_pass.rst). The pass R34 with both, from R31's placement
+and tree, met setup (+0.4 ps at SS) and hold (+1.4 ps at FF) at its global
+route with 689 hold cells (R31: 1,283), with no overflow; its detailed
+route had not ended at commit e6e6b5b, whose figures these are.
+
 Two trials of the tree stage on R31's placement, judged at the global route,
 did not narrow it: delay chains ahead of the early leaves (R32,
 runs/r32_leaf_balance_trial.rst) and macro tap buffers with upsized long
@@ -75,7 +84,7 @@ RTL of e82a413 and stand until a whole run replaces them.
 | Setup and hold, routed, extracted, on the committed flow's layout | met | `signoff --only slack`: setup -236.5 ps at SS in `func400` (234 endpoints, 4.9 ns), output setup -26.5 ps (42 outputs), hold -27.0 ps at FF (128 endpoints); the running-status synchronizer meets hold in `func100` by 3.9 ps at FF | R30, flow of da5779e (routed repair off) |
 | Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.1 ps (-169.1 ps before the placement's repair step) | R23, placement of 0a027c4 |
 | Setup at SS, `func400`, after the clock tree | met | -26.4 ps on the placement estimate (tree T4) | R26, 36f88f4 (routed repair off) |
-| Setup and hold at global route, after its repair | met | setup met (+0.002 ps) at SS, hold met by 3.3 ps at FF, no overflow; R31: setup -64.6 ps at SS, hold -1.5 ps, no overflow (after the slew hook; a fresh route of its database: -147.9 ps, met by a setup repair in a probe) | R26, 36f88f4 (routed repair off); R31, flow of d8a7dab |
+| Setup and hold at global route, after its repair | met | setup met (+0.002 ps) at SS, hold met by 3.3 ps at FF, no overflow; R34: setup +0.4 ps at SS, hold +1.4 ps at FF, no overflow, 689 hold cells (flow of f1e7edc); R31: setup -64.6 ps at SS, hold -1.5 ps, no overflow (after the slew hook; a fresh route of its database: -147.9 ps, met by a setup repair in a probe) | R26, 36f88f4 (routed repair off); R31, flow of d8a7dab |
 | Core insertion delay and skew at SS | 350 ps, 80 ps | routed: 303.0 to 460.5 ps, skew 157.5 ps (FF: 207.0 to 331.2 ps, skew 124.2 ps); R30 routed: 336.2 to 544.8 ps, skew 208.6 ps; R31 at global route: 325.7 to 462.9 ps, skew 137.2 ps; R20 routed: 341 to 587 ps, skew 213 ps | R26, 36f88f4 (routed repair off); R30, flow of da5779e; skew and insertion script; R31, flow of d8a7dab, `make groute-tree` |
 | Placed cells | about 50,000 | 103,843 after placement, 116,574 after the tree and the global route's repair | R26, 36f88f4 (routed repair off) |
 | SRAM macros | 18 | 18 | R23 |
