@@ -20,9 +20,15 @@ foreach {layer adjustment} $::env(GROUTE_ADJUSTMENTS) {
 
 # Route and keep the congestion report
 # The route may end with overflow, since its map is what this stage is for.
+# After the tree it assigns layers by resistance when the flow's route
+# does (ENABLE_RESISTANCE_AWARE), so that its tree report is the route's.
+set resistance_aware {}
+if {$from eq "4_cts" && [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
+  set resistance_aware -resistance_aware
+}
 tee -file $::env(REPORTS_DIR)/$name.txt [list global_route \
   -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion.rpt \
-  -congestion_iterations $::env(GROUTE_CONGESTION_ITERATIONS) -allow_congestion -verbose]
+  -congestion_iterations $::env(GROUTE_CONGESTION_ITERATIONS) -allow_congestion -verbose {*}$resistance_aware]
 orfs_write_db $::env(RESULTS_DIR)/5_1_$name.odb
 write_guides $::env(RESULTS_DIR)/5_1_$name.guide
 
