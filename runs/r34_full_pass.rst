@@ -112,6 +112,41 @@ hook's slew repair (HB cells barred as wire buffers) is there to take:
                                     1214.0  u_ingress.entries[1].data_q[386]/D
                                     -11.5  slack (VIOLATED)
 
+On the route with both settings the latest and the earliest register,
+stage by stage at SS (the shared stages up to the root net end at 149.5 ps
+on both):
+
+.. code-block:: text
+
+   stage                          cell      out ps  step fanout hpwl um wire fF
+   latest:
+   core_tree_0_639                BUFx16f    213.1  63.6     4   154.0   27.55
+   core_tree_1_638                BUFx16f    254.4  41.3     8   183.6   30.49
+   core_tree_2_637                BUFx12f    305.8  51.4     4   106.5   18.61
+   core_tree_3_630                BUFx12f    332.9  27.2     2    37.5    6.17
+   core_tree_4_628                BUFx12f    361.1  28.2    23    83.6   21.70
+   u_ingress entries[0] clone     ICGx4      448.6  87.4     5     7.7    1.84
+   (register u_ingress.entries[0].data_q[406])       449.1
+   earliest:
+   core_tree_0_213                BUFx16f    206.2  56.7     4   143.9   25.66
+   core_tree_1_106                BUFx16f    243.0  36.9     4    45.8   10.23
+   core_tree_2_92                 BUFx12f    268.8  25.8     4    19.4    4.82
+   core_tree_3_85                 BUFx12f    289.0  20.2     2     6.2    1.34
+   core_tree_4_83                 BUFx12f    309.9  20.8    23    14.8    6.08
+   (register u_enqueue.work_word_q[0][25])           311.0
+
+The first level now differs by 7 ps (R31's route: 5 ps, and up to 35 ps
+between routes). Of the 138.1 ps between the two, 87.4 ps is the unit gate
+clone that the latest register sits behind, whose clock comes over a leaf
+net of 23 sinks and 83.6 um, while the earliest register sits straight on
+a leaf of 14.8 um; 25.6 ps more is the third level, 106.5 um against
+19.4 um. The tree settings that R27 tried and R30 built (groups weighed by
+registers, leaves cut at 20 um, a buffer ahead of the registers that sit
+straight on a leaf) aim at both; R30's tree lost mostly at its first level
+on its global route's parasitics (a step of 145.1 ps against 92.7 behind
+the root net), where the
+resistance-aware assignment now reads 7 ps apart.
+
 A fifth probe (``runs/r34_probe_wide.tcl``, four threads) put a rule of
 double width and double spacing on the trunk, the root net and the tree's
 first two levels of R31's tree stage database (24 nets) and routed it with
