@@ -58,9 +58,13 @@ Stages
        incremental route (2 buffers), and its setup repair left +0.4 ps
        with hold +1.4 ps, no slew or capacitance miss (10 min)
    * - Detailed route
-     - (running)
-     - started on eight threads once the global route stage had ended;
-       this record gains its figures when it ends
+     - running at this record's commit (started at 05:51)
+     - 46,066 violations after the first pass (59.5 min; R30: 58,244 in
+       29 min on the earlier machine; R31 was stopped at 60% of its first
+       pass with 28,748, where this route had 23,136), 8,208 after the
+       second (69.6 min; R30: 11,878); peak 45.4 GB on eight threads. The
+       tree trial below was paused and then stopped to keep the route out
+       of swap
 
 Probes on R31's global route database
 -------------------------------------
@@ -177,3 +181,16 @@ scratch configuration, gave the figures of R26's final netlist:
 So the differences come before the tree and the route, with synthesis, as
 the pending row's earlier tries on the synthesized netlist showed; the row
 keeps its 'tool:' reason.
+
+A trial tree beside the route
+-----------------------------
+
+A trial of the tree settings that R27 tried and R30 built (groups weighed
+by registers, leaves cut at 20 um, a BUFx4 ahead of the registers that sit
+straight on a leaf), to be judged by ``make groute-tree`` with the
+resistance-aware assignment, was started on four threads in a copy of the
+build at its placement. Its tree stage reached its setup repair (-38.3 ps
+at the egress gate clones' enables, the miss that R28's enable settings met
+at global route), and was then paused and stopped after 40 minutes, when
+the detailed route's memory reached 44 GB of the machine's 48. It decided
+nothing, and stands as the next tree trial.

@@ -62,8 +62,10 @@ cells' pins are reached. Probes that routed R31's global route database
 again read setup at SS -147.9 ps with R31's settings and -10.0 ps with
 both (runs/r34_full_pass.rst). The pass R34 with both, from R31's placement
 and tree, met setup (+0.4 ps at SS) and hold (+1.4 ps at FF) at its global
-route with 689 hold cells (R31: 1,283), with no overflow; its detailed
-route had not ended at commit e6e6b5b, whose figures these are.
+route with 689 hold cells (R31: 1,283), with no overflow. Its detailed
+route's first pass left 46,066 violations (R30: 58,244) and its second
+8,208 (R30: 11,878); the route was still running when this README was
+written, so R34 has no routed figure and no `signoff` check yet.
 
 Two trials of the tree stage on R31's placement, judged at the global route,
 did not narrow it: delay chains ahead of the early leaves (R32,
@@ -200,6 +202,12 @@ Open (signoff/pending lists each with its figure and cause):
   reference-count macro on the south edge. The committed flow's grid, with
   M8 carrying each rail every lane period, passes signoff's ir check on
   R30's routed layout (VDD 1.51%, VSS 1.67%), and its pending row is gone.
+- Run time: on this machine a full pass does not fit in one session with
+  the sign-off checks it needs. R34's global route stage took 1 h 42 min
+  and its detailed route's first two passes 2 h 9 min; holding back half
+  of M2 in the global route cut the first pass's violations from R30's
+  58,244 to 46,066 (runs/r34_full_pass.rst). Each stage starts again from
+  the last stage's database (`make grt` keeps the global route's).
 - The rtl check: a fault of the command, which does not follow registers
   that synthesis merges or recodes (pending row with a 'tool:' reason).
   Tried again with signoff 1.6d on R31's placed database, before any tree
