@@ -100,3 +100,13 @@ max = 0                               # the release latency is fixed
 [[goal]]
 figure = "die_area_um2"
 max = 88700.0
+
+[[goal]]
+figure = "die_width_um"
+min = 301.055
+max = 301.057
+
+[[goal]]
+figure = "die_height_um"
+min = 294.299
+max = 294.301
