@@ -486,7 +486,8 @@ Each copy of a packet is sent as a whole packet with the data that arrived.
 ``m_axis_tkeep`` is all ones on every beat but the last, and on the last beat
 its bits 0 to n - 1 are set for a beat of n bytes. ``m_axis_tlast`` marks the
 last beat of each copy. While ``m_axis_tready`` is high and copies are due, the
-block sends one beat per cycle with no gap inside a copy or between copies.
+block sends one beat per cycle with no gap inside a copy or between copies,
+except while the egress reader walks a cut packet's discard.
 Copies leave in release-tick order, with the timing given in the specification
 (Release latency and resolution).
 
@@ -518,8 +519,12 @@ must keep each beat it accepts until it returns the burst.
    * - 63:50
      - Zero
 
-``stg_wr_epoch`` is bits 31:6 of the first copy's release tick,
-ceil(R / 2\ :sup:`TICK_SHIFT`), taken as a 32-bit number.
+``stg_wr_epoch`` is bits 31:6 of the first copy's release tick and
+``stg_rq_epoch`` bits 31:6 of the requested tick, both on the block's tick
+count, which runs in 32 bits from the last core reset or ``TICK_SHIFT`` change.
+At ``TICK_SHIFT`` 1 to 3 the tick count keeps counting when ``s_axis_time``
+wraps, and from then on it differs from ceil(R / 2\ :sup:`TICK_SHIFT`). Treat
+epochs as names and return the bursts whose epoch equals the one requested.
 
 The controller must accept every beat without waiting for a request or for the
 read channel, so its memory must have room for every beat that can be
@@ -569,7 +574,7 @@ descriptor from the burst's last beat and ignores ``stg_rd_desc`` on the other
 beats. Bursts must not interleave, and cycles without a beat inside a burst are
 allowed. The bursts of one epoch, and of different epochs, may come back in any
 order, because each packet is placed by its release time. A packet that comes
-back after its release time is sent late and counted in ``LATE``.
+back after its release time is sent late, and copy i is counted in ``LATE`` when its own release time, R + i * ``DUP_GAP`` * 2\ :sup:`TICK_SHIFT`, has passed as the enqueue unit issues it.
 
 The block takes beats into two entries and writes each into a free cell.
 ``stg_rd_ready`` falls in the cycle after both entries are full. This happens
@@ -626,7 +631,8 @@ Registers
      - RW
      - 0x0000_0001
      - [0] enable. 0 holds ``s_axis_tready`` and ``stg_rd_ready`` low from
-       the next cycle. The egress, staging writes and requests go on.
+       the next cycle. The egress, staging writes and requests go on. Other
+       bits read 0, and writes to them are ignored.
    * - 0x008
      - ``TIMING``
      - RW
@@ -634,7 +640,8 @@ Registers
      - [1:0] ``TICK_SHIFT``, [10:8] ``DUP_GAP`` in ticks. Values 5 to 7 of
        ``DUP_GAP`` are reserved and are not checked, so never write them. A
        write while ``STATUS`` bit 0 is 0 completes with ``apb_pslverr`` and
-       changes nothing, whatever its strobes.
+       changes nothing, whatever its strobes. Other bits read 0, and writes to
+       them are ignored.
    * - 0x00C
      - ``STATUS``
      - RO
@@ -712,7 +719,7 @@ Registers
      - ``LATE``
      - RO, clear
      - 0
-     - Copies appended after their release time
+     - Copies, each counted in ``LATE`` when its own release time, R + i * ``DUP_GAP`` * 2\ :sup:`TICK_SHIFT`, has passed as the enqueue unit issues it
    * - 0x038
      - ``FAR_OUT``
      - RO, clear
@@ -734,6 +741,10 @@ Registers
      - RO, clear
      - 0
      - Beats accepted on the egress stream
+
+A counter counts in the cycle in which the step named in its row takes place,
+which can trail the transfer at the ports by many cycles under load. Only the
+totals at rest are exact.
 
 Offsets 0x048 to 0xFFC are unmapped. The counters are 32 bits wide and wrap. A
 write of any value, with any strobes, clears a counter. The counters, ``CTRL``
@@ -773,8 +784,7 @@ Where requests meet
        copies of different packets in one slot is free.
    * - An append to a slot and the walk of that slot
      - The copy is never lost. It is sent in the same service of the slot,
-       after the copies appended before it, and counted late if the packet's
-       release time has passed.
+       after the copies appended before it. Copy i is counted in ``LATE`` when its own release time, R + i * ``DUP_GAP`` * 2\ :sup:`TICK_SHIFT`, has passed as the enqueue unit issues it.
    * - Copies of one packet and the free of its cells
      - The egress reads one copy at a time. The copy that finds C - 1 copies
        sent is the last one and frees each cell as it reads it, after every
@@ -809,8 +819,7 @@ Where requests meet
        burst of the epoch is opened after it. Far packets of the epoch still
        on chip go to the enqueue unit instead.
    * - A returned packet and the service of its slot
-     - The packet is appended like an ingress packet, and counted late if its
-       release time has passed.
+     - The packet is appended like an ingress packet. Copy i is counted in ``LATE`` when its own release time, R + i * ``DUP_GAP`` * 2\ :sup:`TICK_SHIFT`, has passed as the enqueue unit issues it.
    * - A packet with a copy count of 0 and a delay of 2\ :sup:`30` or more
      - Dropped and counted in ``DROP_COPY0`` only.
    * - An APB access to the core during a rate switch

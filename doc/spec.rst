@@ -295,15 +295,14 @@ Late copies and the slot in service
 The slot in service stays open until its tick has ended and its walk has
 reached the live tail. A copy whose release tick is at or behind the slot in
 service is appended to the slot in service and sent in that service after the
-copies already in it. It is counted late (``LATE``) if the packet's release time
-has passed when it is appended.
+copies already in it. Copy i is counted in ``LATE`` when its own release time, R + i * ``DUP_GAP`` * 2\ :sup:`TICK_SHIFT`, has passed as the enqueue unit issues it.
 
 The append follows the packet's last beat by up to |append_cycles| cycles when no
 reader holds a bank that the packet's link entries need. So, with the egress
 idle, a first copy whose release tick begins before the cycle of the last beat
 is always counted late, and a copy whose release time is more than
 |append_cycles| cycles after that cycle is counted late only under bank
-contention.
+contention. Under bank contention the append has no bound.
 
 Intake rules
 ------------
@@ -328,7 +327,9 @@ which its first beat is accepted, as a signed 32-bit number.
    * - More than 256 cells
      - The first 256 cells are freed through one discard descriptor in the slot
        in service, the rest is accepted and dropped, and ``DROP_OVERSIZE``
-       counts the packet
+       counts the packet. The egress reader walks the discard at a cell a
+       cycle, so copies due behind it wait up to 256 cycles while the egress
+       idles.
 
 Copies and the reference count
 ==============================
@@ -571,11 +572,11 @@ Against 1,024 cells, the largest usable ``TICK_SHIFT`` is 2 at 400G and 3 at
 cells per cycle, 1,123 cells). At ``TICK_SHIFT`` 2 and one-cell packets every
 cycle, the 764 copies and up to 192 placeholders take 956 of the 1,024
 descriptors. The reset value of ``TICK_SHIFT`` is 2. ``TICK_SHIFT`` and
-``DUP_GAP`` can be written only while the block is idle, with no packet on chip
-and none outstanding in external memory.
+``DUP_GAP`` can be written only while the block is idle.
 
 The block is idle when no cell is in use and the count of outstanding bursts
-is 0. The count adds each burst whose last beat the controller accepts and
+is 0. A first beat that waits in the intake without a cell does not count, and
+its packet follows the new values. The count adds each burst whose last beat the controller accepts and
 subtracts each returned packet that is passed to the enqueue unit. It has 30
 bits and never wraps. The write channel carries at most one burst per cycle,
 and a burst comes back before its release, which is less than 2\ :sup:`30`
@@ -696,7 +697,9 @@ which the core runs, and ``rate_peer`` the rate at which the stream and staging
 partners run, in the same coding. When the synchronized ``rate_sel`` changes,
 ``tpb_rate_ctrl`` switches in four steps.
 
-#. It closes the ports. All readies fall at once, and no new valid is raised.
+#. It closes the ports. ``stg_rd_ready`` falls within three core cycles of the
+   change of ``rate_sel``, and ``s_axis_tready`` a cycle later. No new valid is
+   raised.
    A valid that is already high stays high until its transfer. The ports close
    between beats, also inside a packet or burst, and the partner keeps the rest
    until they reopen.
@@ -705,7 +708,7 @@ partners run, in the same coding. When the synchronized ``rate_sel`` changes,
 #. Once the core runs on the new clock, it changes ``rate_ack``, with the ports
    still closed.
 #. Once the synchronized ``rate_peer`` equals ``rate_ack``, it reopens the
-   ports.
+   ports, within four core cycles of the change of ``rate_peer``.
 
 No transfer can happen while the core clock is stopped or while the partners
 run at the other rate. Copies that fall due while the ports are closed leave when
