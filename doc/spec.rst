@@ -7,9 +7,8 @@ Tigress-PB specification
 .. |release_latency| replace:: 4
 .. |sweep_cycles| replace:: 64
 .. |append_cycles| replace:: 12
-.. |cell_area| replace:: 8,500
-.. |core_area| replace:: 74,100
-.. |core_side| replace:: 272
+.. |cell_area| replace:: 14,134
+.. |core_area| replace:: 86,046
 
 Tigress-PB (``tigress_pb``) holds the packets of one 400G port for a programmed
 delay and sends each one at its release time, as many times as its copy count
@@ -805,13 +804,21 @@ Floorplan
 Outline
 -------
 
-The macros take 27,070 um\ :sup:`2`: eight data macros of 33.25 x 84 um, four
+The macros take 27,072 um\ :sup:`2`: eight data macros of 33.25 x 84 um, four
 link macros of 8.36 x 42 um, four descriptor macros of 16.72 x 42 um, the
-calendar of 8.36 x 33.6 um and the reference-count macro of 8.36 x 28 um. About
-50,000 cells, a fifth of them scan flops, take |cell_area| um\ :sup:`2`. At
-48% utilization the core is (27,070 + |cell_area|) / 0.48 = |core_area|
-um\ :sup:`2`, a square of |core_side| um, which meets the aspect limit of 1 to
-1.3. The outline is fixed at RTL freeze from the synthesized cell area.
+calendar of 8.36 x 33.6 um and the reference-count macro of 8.36 x 28 um. The
+synthesized netlist of the frozen RTL has about 101,700 cells, a fifth of them
+scan flops, which take |cell_area| um\ :sup:`2`.
+
+The outline is fixed at RTL freeze, and every later synthesis keeps it. The
+die is 301.056 x 294.300 um, and the core lies 2.16 um inside it, from
+(2.160, 2.160) to (298.890, 292.140) um, which is |core_area| um\ :sup:`2`.
+The die width is 49 periods of the 6.144 um lane stripes, so the reserved
+stripes sit alike at both edges, and the core's east edge falls on the last
+whole site. The core height is a whole number of 0.27 um rows (1,074), sized at
+RTL freeze for 48% utilization. The
+aspect is 1.023, within the limit of 1 to 1.3. With |cell_area| um\ :sup:`2`
+of cells the starting utilization is 47.9%.
 
 Placement
 ---------
@@ -1105,7 +1112,7 @@ Power and IR drop
    * - Total
      - 144
 
-Over |core_area| um\ :sup:`2` this is about 2 W/mm\ :sup:`2` and 206 mA at
+Over |core_area| um\ :sup:`2` this is about 1.7 W/mm\ :sup:`2` and 206 mA at
 0.7 V. Each rail may drop 3% of 0.7 V, which is 21 mV, measured from the
 bumps. The block takes the whole 3%, because the chip feeds the pads straight
 from the bumps above them and adds no on-die drop.

@@ -45,6 +45,11 @@ export SYNTH_ARGS = -noabc
 export SYNTH_CANONICALIZE_TCL = $(TEAM_SCRIPTS)/keep_reset_synchronizers.tcl
 
 # Floorplan
+# The outline was fixed at RTL freeze, from the synthesized cell area at 48%
+# utilization, and every later synthesis keeps it. The core's east edge lies on
+# the last whole site of 0.054 um.
+export DIE_AREA = 0 0 301.056 294.300
+export CORE_AREA = 2.160 2.160 298.890 292.140
 export PRE_FLOORPLAN_TCL = $(TEAM_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(TEAM_SCRIPTS)/scan_swap.tcl
 export FLOORPLAN_UTILIZATION = 0.48

@@ -88,6 +88,38 @@ if {$aspect > 1.3} {
   pass [format "die %.1f x %.1f um, aspect %.3f" $width $height $aspect]
 }
 
+# Compare the outline with the frozen one
+# The die and core in the settings were fixed at RTL freeze, and the placed
+# database must keep them to the database unit.
+set frozen_die [setting DIE_AREA]
+set frozen_core [setting CORE_AREA]
+if {[llength $frozen_die] == 4 && [llength $frozen_core] == 4} {
+  set dbu [$block getDbUnitsPerMicron]
+  set placed_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set placed_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set die_ok 1
+  set core_ok 1
+  foreach placed $placed_die wanted $frozen_die {
+    if {$placed != round($wanted * $dbu)} {
+      set die_ok 0
+    }
+  }
+  foreach placed $placed_core wanted $frozen_core {
+    if {$placed != round($wanted * $dbu)} {
+      set core_ok 0
+    }
+  }
+  set placed_text [format "die %.3f x %.3f um, core from (%.3f, %.3f) to (%.3f, %.3f)" \
+    [um [$die dx]] [um [$die dy]] [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+  if {$die_ok && $core_ok} {
+    pass "$placed_text, as frozen"
+  } else {
+    fail "$placed_text, where the frozen outline is die \{$frozen_die\} and core \{$frozen_core\}"
+  }
+} elseif {$frozen_die != "" && $frozen_core != ""} {
+  fail "frozen outline settings DIE_AREA and CORE_AREA must hold four numbers each"
+}
+
 # Check the starting utilization
 set macro_area 0.0
 set macros {}
