@@ -284,6 +284,17 @@ module tigress_pb_tb;
     end
   end
 
+  // Check every idle egress cycle while a phase asks for the strict idle check
+  bit strict_idle;
+
+  always begin
+    @(posedge partner_clock);
+    #(partner_period_ns * 0.7ns);
+    if (strict_idle && core_rst_n && !m_axis_tvalid) begin
+      reference.settled_idle(longint'(s_axis_time));
+    end
+  end
+
   // Stop a hung run
   initial begin
     #(1ns);
@@ -730,6 +741,112 @@ module tigress_pb_tb;
     end
   endtask
 
+  // Offer a copy due ahead of a stream of late appends
+  // Each round sends 30 one-cell packets already 20 cycles late, one every other cycle, so that
+  // appends to the slot in service never stop, then a one-cell packet released 120 cycles on.
+  // The late copies may go first, but once the later copy is due the egress must not idle, and
+  // only the late packets count in LATE. The counts assume TICK_SHIFT 2.
+  task automatic late_stream_before_due(int rounds);
+    tpb_packet item;
+    tpb_packet ahead[$];
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    int on_time;
+    int behind_late;
+    $display("[%0d] release: copies due behind a stream of late appends", current_now);
+    read_register(ADDR_LATE, late_before);
+    strict_idle = 1;
+    for (int round = 0; round < rounds; round++) begin
+      for (int i = 0; i < 30; i++) begin
+        item = packet(1, 64, 1, RELEASE_DELAY, -20);
+        item.idle_before = 1;
+        send(item);
+      end
+      item = packet(1, 64, 1, RELEASE_DELAY, 120);
+      item.idle_before = 1;
+      send(item);
+      ahead.push_back(item);
+    end
+    drain(20000, 200);
+    strict_idle = 0;
+
+    // Count the copies that left at their latency
+    foreach (ahead[i]) begin
+      if (ahead[i].copy_start_now == (tick_of(ahead[i].release_time, tick_shift) << tick_shift)
+                                     + SPEC_RELEASE_LATENCY) begin
+        on_time++;
+      end else begin
+        behind_late++;
+      end
+    end
+    $display("[%0d] release: %0d of %0d copies due ahead left at L, %0d behind late copies",
+             current_now, on_time, ahead.size(), behind_late);
+    read_register(ADDR_LATE, late_after);
+    if (late_after - late_before != 32'(30 * rounds)) begin
+      fail($sformatf("LATE rose by %0d over %0d late packets", late_after - late_before,
+                     30 * rounds));
+    end
+  endtask
+
+  // Offer copies due ahead of late packets mixed with far ones
+  // Every third packet of a round is 5 cycles late and the others go to external memory, spaced
+  // so that the far lists keep up. The packet that ends each round is due 300 to 340 cycles on.
+  // The counts assume TICK_SHIFT 3.
+  task automatic late_among_far(int rounds);
+    tpb_packet item;
+    longint last_far;
+    $display("[%0d] release: copies due behind late and far packets", current_now);
+    strict_idle = 1;
+    for (int round = 0; round < rounds; round++) begin
+      for (int i = 0; i < 12; i++) begin
+        item = packet(1, 64, 1, RELEASE_DELAY, (i % 3 == 2) ? -5 : $urandom_range(1800, 1900));
+        item.idle_before = $urandom_range(0, 12);
+        send(item);
+      end
+      item = packet(1, 64, 1, RELEASE_DELAY, $urandom_range(300, 340));
+      send(item);
+    end
+    drain(20000, 400);
+    strict_idle = 0;
+    last_far = current_now + 1900;
+    wait_now(last_far);
+    drain(20000, 400);
+  endtask
+
+  // Drain a backlog of sparse slots once the egress is let go
+  // Forty packets of one to six cells and one or two copies fall due one to three slots apart
+  // from 60 cycles on, so the last ones arrive late. The egress is held for 150 ticks from the
+  // first release while more packets arrive, and it must then send a beat in every cycle until
+  // no copy is due. The counts assume TICK_SHIFT 0.
+  task automatic backlog_catch_up();
+    longint release_time;
+    tpb_packet item;
+    $display("[%0d] release: catch-up after a backlog of sparse slots", current_now);
+    wait_now(current_now + 1);
+    release_time = current_now + 60;
+    for (int i = 0; i < 40; i++) begin
+      send(packet($urandom_range(1, 6), random_bytes(), $urandom_range(1, 2), RELEASE_ABSOLUTE,
+                  release_time));
+      release_time += $urandom_range(1, 3);
+    end
+    wait_now(current_now + 59);
+    egress_exempt = 1;
+    sink.paused = 1;
+    for (int i = 0; i < 20; i++) begin
+      item = packet($urandom_range(1, 6), random_bytes(), 1, RELEASE_DELAY, $urandom_range(100, 180));
+      item.idle_before = $urandom_range(0, 8);
+      send(item);
+    end
+    cycles(150);
+    sink.paused = 0;
+    egress_exempt = 0;
+    strict_idle = 1;
+    drain(20000, 0);
+    strict_idle = 0;
+    $display("[%0d] release: backlog drained", current_now);
+    drain(20000, 600);
+  endtask
+
   // Release latency with an idle egress
   task automatic run_release();
     hold_finish = 1;
@@ -764,6 +881,11 @@ module tigress_pb_tb;
     reversed_pairs(2);
     late_behind_backlog(8);
     slots_after_backlog();
+    backlog_catch_up();
+    set_timing(2, 0);
+    late_stream_before_due(40);
+    set_timing(3, 1);
+    late_among_far(20);
     if (reference.latency_misses != 0) begin
       fail($sformatf("%0d of %0d uncontended releases missed L = %0d, latency %0d to %0d",
                      reference.latency_misses, reference.uncontended, reference.latency,

@@ -16,6 +16,7 @@ package tpb_reference_pkg;
     bit started;
     longint start_now;
     int idle_waited;
+    bit idle_reported;
   endclass
 
   class tpb_reference;
@@ -212,6 +213,27 @@ package tpb_reference_pkg;
         foreach (pending[i]) begin
           pending[i].idle_waited = -(1 << 30);
         end
+      end
+    endfunction
+
+    // Fail an idle egress cycle while a copy that was appended in time is due
+    // Unlike the check above, this one allows no slack, so a phase turns it on only where no
+    // other rule lets the egress wait.
+    function void settled_idle(longint now);
+      foreach (pending[i]) begin
+        tpb_copy copy;
+        copy = pending[i];
+        if (!copy.packet.done || copy.packet.held || copy.idle_reported
+            || copy.due < copy.packet.done_now + append_margin || now < copy.due + latency) begin
+          continue;
+        end
+        if (copy.packet.staged && (!copy.packet.returned
+                                   || copy.due < copy.packet.returned_now + append_margin)) begin
+          continue;
+        end
+        fail($sformatf("egress idle at %0d while packet %0d copy %0d due at %0d waits", now,
+                       copy.packet.id, copy.index, copy.due));
+        copy.idle_reported = 1;
       end
     endfunction
 
