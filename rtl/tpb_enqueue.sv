@@ -55,9 +55,14 @@ module tpb_enqueue
   output logic [15:0] lookup_index,
   input  logic lookup_nonempty,
   input  desc_ptr_t lookup_tail,
+  input  logic service_nonempty,
+  input  desc_ptr_t service_tail,
 
   // Scheduler
   output logic append_to_service,
+  input  logic service_hold,
+  output logic fill_valid,
+  output desc_ptr_t fill_ptr,
   output logic issue_ahead,
   output logic [SLOT_BITS-1:0] issue_slot,
   output logic commit_valid,
@@ -116,12 +121,6 @@ module tpb_enqueue
   logic [5:0] release_gap_q;
   logic [TIME_BITS-1:0] previous_now_q;
   logic [TIME_BITS-1:0] service_tick_q;
-  logic [WINDOW_BITS-1:0] service_before_q;
-  logic [WINDOW_BITS-1:0] service_one_q;
-  logic [WINDOW_BITS-1:0] service_two_q;
-  logic service_moved_one;
-  logic service_moved_two;
-  logic service_known;
   logic [EPOCH_BITS-1:0] service_epoch_q;
   logic [EPOCH_BITS-1:0] list_target_q;
   logic [SLOT_BITS-1:0] service_slot;
@@ -201,16 +200,14 @@ module tpb_enqueue
 
   logic [EPOCH_BITS-1:0] load_epoch_gap;
   logic load_near;
-  logic [TIME_BITS-1:0] service_one_full_q;
-  logic [TIME_BITS-1:0] service_two_full_q;
   logic [2:0][TIME_BITS-1:0] flag_tick;
   (* keep *) logic [2:0][COMPARE_GROUPS-1:0] group_below;
   (* keep *) logic [2:0][COMPARE_GROUPS-1:0] group_equal;
   logic [2:0] tick_below;
   logic [2:0] tick_behind;
-  logic [2:0] load_flags;
-  logic [2:0] next_flags;
-  logic [2:0] hold_flags;
+  logic load_flags;
+  logic next_flags;
+  logic hold_flags;
 
   // Issue stage
   logic p4_valid_q;
@@ -224,16 +221,15 @@ module tpb_enqueue
   logic [7:0] p4_cells_q;
   logic p4_discard_q;
   logic p4_far_q;
-  logic [2:0] load_flags_q;
-  logic [2:0] next_flags_q;
-  logic [2:0] hold_flags_q;
+  logic load_flags_q;
+  logic next_flags_q;
+  logic hold_flags_q;
   logic [1:0] flag_source_q;
-  logic [2:0] p4_flags;
+  logic p4_flags;
   logic p4_behind;
   logic [3:0] p4_left_q;
   logic p4_ready;
   logic p4_fire;
-  logic issue_may_fire;
   logic p4_last;
   logic p4_done;
   logic p4_take;
@@ -245,12 +241,12 @@ module tpb_enqueue
   /* verilator lint_on UNUSEDSIGNAL */
   logic late_sign;
   logic to_service;
-  logic maybe_service;
 
   // Lookup stage
   logic p5_valid_q;
   logic p5_far_q;
   logic p5_near_q;
+  logic p5_service_q;
   logic [SLOT_BITS-1:0] p5_slot_q;
   logic [15:0] p5_group_q;
   logic [15:0] p5_index_q;
@@ -278,11 +274,17 @@ module tpb_enqueue
   logic p6_valid_q;
   logic p6_far_q;
   logic p6_near_q;
+  logic p6_service_q;
   logic p6_write_far_q;
   logic p6_phase_q;
   logic [SLOT_BITS-1:0] p6_slot_q;
   logic p6_nonempty_q;
   desc_ptr_t p6_tail_q;
+  logic p6_held;
+  logic [SLOT_BITS-1:0] p6_slot;
+  logic p6_nonempty;
+  desc_ptr_t p6_tail;
+  desc_ptr_t p6_fill;
   logic [2:0] p6_list_q;
   logic [TIME_BITS-1:0] p6_release_q;
   cell_t p6_head_q;
@@ -487,24 +489,13 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     previous_now_q <= now;
     service_tick_q <= service_tick;
-    service_one_full_q <= service_tick + 32'd1;
-    service_two_full_q <= service_tick + 32'd2;
     service_epoch_q <= service_epoch;
-    service_before_q <= service_tick_q[WINDOW_BITS-1:0];
-    service_one_q <= service_tick_q[WINDOW_BITS-1:0] + 10'd1;
-    service_two_q <= service_tick_q[WINDOW_BITS-1:0] + 10'd2;
   end
-
-  // Measure how far the service tick moved in the last two cycles
-  assign service_moved_one = service_tick[WINDOW_BITS-1:0] == service_one_q;
-  assign service_moved_two = service_tick[WINDOW_BITS-1:0] == service_two_q;
-  assign service_known = service_moved_one || service_moved_two
-                         || (service_tick[WINDOW_BITS-1:0] == service_before_q);
 
   assign service_slot = service_tick[SLOT_BITS-1:0];
 
   // Stall the issue, lookup and write stages
-  assign write_go = write_ready && !shift_select;
+  assign write_go = write_ready && !shift_select && !p6_held;
   assign p6_fire = p6_valid_q && write_go;
   assign p6_done = p6_fire && p6_last_q;
   assign p6_free = !p6_valid_q || p6_done;
@@ -776,9 +767,8 @@ module tpb_enqueue
   assign load_near = p3_discard_q || $signed(load_epoch_gap) < 26'sd3;
 
   // Compare the copy of the next cycle with the service tick
-  // The flags tell whether the tick is at or behind, one ahead or two ahead.
-  // The two ticks ahead are equalities with registered sums, and the sign of
-  // the difference is a compare of the low 31 bits. The compare is split into
+  // The flags tell whether the tick is at or behind. The sign of the
+  // difference is a compare of the low 31 bits. The compare is split into
   // kept groups of four bits, so that synthesis keeps it a shallow tree.
   assign flag_tick[0] = p3_tick_q;
   assign flag_tick[1] = p4_tick_plus_q;
@@ -801,9 +791,9 @@ module tpb_enqueue
     end
   end
 
-  assign load_flags = {p3_tick_q == service_two_full_q, p3_tick_q == service_one_full_q, tick_behind[0]};
-  assign next_flags = {p4_tick_plus_q == service_two_full_q, p4_tick_plus_q == service_one_full_q, tick_behind[1]};
-  assign hold_flags = {p4_tick_q == service_two_full_q, p4_tick_q == service_one_full_q, tick_behind[2]};
+  assign load_flags = tick_behind[0];
+  assign next_flags = tick_behind[1];
+  assign hold_flags = tick_behind[2];
 
   // Count a copy late when its release time has passed as it issues
   // now advances by one every cycle, so release - now is release + ~previous_now_q.
@@ -845,7 +835,7 @@ module tpb_enqueue
     endcase
   end
 
-  assign p4_behind = p4_flags[0];
+  assign p4_behind = p4_flags;
 
   // Send a copy at or behind the slot in service to that slot
   // The flags compare the copy with the service tick of two cycles ago, which
@@ -853,13 +843,6 @@ module tpb_enqueue
   // 512 ticks of the live tick, and ten bits decide the target.
   assign to_service = p4_discard_q || p4_behind
                       || !window_negative(service_tick[WINDOW_BITS-1:0], p4_tick_q[WINDOW_BITS-1:0]);
-
-  // Hold the slot in service open for a copy that may issue to it
-  // Equalities with the live tick decide this unless the tick jumped, and then
-  // the close waits a cycle.
-  assign maybe_service = p4_discard_q || p4_behind || !service_known
-                         || (p4_flags[1] && (service_moved_one || service_moved_two))
-                         || (p4_flags[2] && service_moved_two);
 
   // Issue one copy a cycle with its two descriptors in hand
   always_ff @(posedge clk) begin
@@ -917,15 +900,16 @@ module tpb_enqueue
   assign commit_valid = p4_fire && !p4_far_q && !p4_discard_q && !p4_behind;
   assign commit_slot = p4_tick_q[SLOT_BITS-1:0];
 
-  // Hold the slot in service open for every copy issued to it
-  // The issue term leaves out write_ready, so that the descriptor store's flop
-  // stays off the scheduler's close. A copy held back by a full write buffer
-  // then keeps the slot open for the cycle or two until the buffer drains.
-  assign issue_may_fire = p4_ready && !shift_select && (pipe_open_q || p6_last_q);
-
-  assign append_to_service = (issue_may_fire && !p4_far_q && maybe_service)
-                             || (p5_near_q && (p5_slot_q == service_slot))
-                             || (p6_near_q && (p6_slot_q == service_slot));
+  // Hold the slot in service open for the appends that must reach it
+  // A copy bound to the slot in service takes the slot, tail and non-empty bit
+  // in service as it is written, so only its write holds the close, and the
+  // scheduler can hold that write back for a cycle to close first. A copy bound
+  // to its own slot holds the close once that slot is in service. The terms
+  // leave out write_ready, so that the descriptor store's flop stays off the
+  // scheduler's close.
+  assign append_to_service = (p6_near_q && p6_service_q && !service_hold)
+                             || (p5_near_q && !p5_service_q && (p5_slot_q == service_slot))
+                             || (p6_near_q && !p6_service_q && (p6_slot_q == service_slot));
 
   // Register the issued copy
   always_ff @(posedge clk) begin
@@ -939,6 +923,7 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     if (p4_fire) begin
       p5_far_q <= p4_far_q;
+      p5_service_q <= to_service && !p4_far_q;
       p5_slot_q <= to_service ? service_slot : p4_tick_q[SLOT_BITS-1:0];
       for (int i = 0; i < 16; i++) begin
         p5_group_q[i] <= to_service ? (service_slot[SLOT_BITS-1:4] == 4'(i)) : (p4_tick_q[SLOT_BITS-1:4] == 4'(i));
@@ -967,7 +952,7 @@ module tpb_enqueue
   assign lookup_slot = p5_slot_q;
   assign lookup_group = p5_group_q;
   assign lookup_index = p5_index_q;
-  assign lookup_forward = p6_near_q && (p6_slot_q == p5_slot_q);
+  assign lookup_forward = p6_near_q && (p6_slot == p5_slot_q);
 
   // Choose the far list by epoch offset
   // The epochs sit in the high bits of a kept sum, whose low bits only carry
@@ -998,6 +983,7 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     if (p6_free && p5_valid_q) begin
       p6_far_q <= p5_far_q;
+      p6_service_q <= p5_service_q;
       p6_slot_q <= p5_slot_q;
       p6_nonempty_q <= lookup_forward || lookup_nonempty;
       p6_tail_q <= lookup_forward ? p6_new_tail : lookup_tail;
@@ -1014,8 +1000,17 @@ module tpb_enqueue
     end
   end
 
+  // Bind a copy for the slot in service to the slot in service of its write
+  // The scheduler holds such a write back in a cycle in which it closes the
+  // slot, so the copy goes to the next slot in service instead.
+  assign p6_held = p6_near_q && p6_service_q && service_hold;
+  assign p6_slot = p6_service_q ? service_slot : p6_slot_q;
+  assign p6_nonempty = p6_service_q ? service_nonempty : p6_nonempty_q;
+  assign p6_tail = p6_service_q ? service_tail : p6_tail_q;
+  assign p6_fill = p6_nonempty ? p6_tail : p6_first_q;
+
   // Link a new placeholder behind the copy
-  assign p6_new_tail = p6_nonempty_q ? p6_first_q : p6_second_q;
+  assign p6_new_tail = p6_nonempty ? p6_first_q : p6_second_q;
 
   // Build the descriptor words
   always_comb begin
@@ -1062,14 +1057,14 @@ module tpb_enqueue
 
   // Drive the descriptor write
   // The word is chosen from flops alone, and write_ready only gates the valid.
-  assign write_valid = write_ready && (shift_select || p6_valid_q);
+  assign write_valid = write_ready && (shift_select || (p6_valid_q && !p6_held));
 
   always_comb begin
     if (shift_select) begin
       write_ptr = far_tail_q[0];
       write_data = link_word;
     end else if (!p6_write_far_q) begin
-      write_ptr = p6_nonempty_q ? p6_tail_q : p6_first_q;
+      write_ptr = p6_fill;
       write_data = near_word;
     end else if (!p6_phase_q) begin
       write_ptr = p6_first_q;
@@ -1083,10 +1078,14 @@ module tpb_enqueue
   // Append to the calendar
   assign append_valid = p6_near_q && write_go;
   assign append_pending = p6_near_q;
-  assign append_slot = p6_slot_q;
+  assign append_slot = p6_slot;
   assign append_tail = p6_new_tail;
-  assign append_head_valid = !p6_nonempty_q;
+  assign append_head_valid = !p6_nonempty;
   assign append_head = p6_first_q;
+
+  // Show the scheduler the descriptor each append to the slot in service fills
+  assign fill_valid = append_valid && (p6_service_q || (p6_slot_q == service_slot));
+  assign fill_ptr = p6_fill;
 
   // Count the late copies
   always_ff @(posedge clk) begin
@@ -1395,7 +1394,7 @@ module tpb_enqueue
 
   // Register the returned descriptors before they reach the bitmap
   // The spare descriptor of a copy appended to a non-empty slot goes back too.
-  assign return_valid = p6_near_q && write_go && p6_nonempty_q;
+  assign return_valid = p6_near_q && write_go && p6_nonempty;
 
   // Take the returns without a reset term, since the late scheduler returns
   // reach these flops straight. Every source is low while the core is in reset.

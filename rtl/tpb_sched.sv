@@ -42,6 +42,9 @@ module tpb_sched
 
   // Enqueue unit
   input  logic append_to_service,
+  output logic service_hold,
+  input  logic fill_valid,
+  input  desc_ptr_t fill_ptr,
   input  logic append_valid,
   input  logic [SLOT_BITS-1:0] append_slot,
   input  logic issue_ahead,
@@ -153,6 +156,11 @@ module tpb_sched
   logic at_tail;
   logic close_ready;
   logic close;
+  desc_ptr_t last_fill_q;
+  logic last_fill_valid_q;
+  logic stay_at_tail;
+  logic reach_tail;
+  logic hold_q;
   logic credit;
   logic read1_valid;
 
@@ -514,6 +522,39 @@ module tpb_sched
   assign at_tail = flight_q ? read1_tail_hit : idle_at_tail;
   assign close_ready = tick_ended && !append_to_service;
   assign close = close_ready && at_tail;
+
+  // Hold back an append to the slot in service for a close
+  // A copy bound to the slot in service is written to the slot in service of
+  // its write cycle. The walk reaches the tail either at rest or with the read
+  // of the descriptor that the last append filled, and a stream of late copies
+  // would otherwise append in every such cycle and keep the slot open while
+  // later slots fall due. So in a cycle in which the walk will be at the tail
+  // of an ended tick, the append waits and the slot closes. The hold is never
+  // set twice in a row, so that the append always gets the next cycle.
+  assign stay_at_tail = at_tail && !fill_valid;
+  assign reach_tail = read1_valid && !at_tail && last_fill_valid_q && (walk_ptr == last_fill_q) && !fill_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= 1'b0;
+      last_fill_valid_q <= 1'b0;
+    end else begin
+      hold_q <= (stay_at_tail || reach_tail) && !close && !realign && open_ended && !hold_q;
+      if (close || realign) begin
+        last_fill_valid_q <= 1'b0;
+      end else if (fill_valid) begin
+        last_fill_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      last_fill_q <= fill_ptr;
+    end
+  end
+
+  assign service_hold = hold_q;
 
   // Offer every read to the descriptor store
   // A read at the tail is always the head of the next slot, the slot after
