@@ -247,6 +247,7 @@ module tigress_pb
   logic [15:0] jump_group;
   logic [15:0] jump_index;
   logic [7:0] lookahead_group;
+  logic [NUM_SLOTS/8-1:0] group_summary;
   logic service_nonempty;
   desc_ptr_t service_tail;
   logic ahead_nonempty;
@@ -740,6 +741,7 @@ module tigress_pb
     .lookahead_index(lookahead_index),
     .lookahead_select(lookahead_select),
     .lookahead_group(lookahead_group),
+    .group_summary(group_summary),
     .read_slot(calendar_read_slot),
     .read_head(calendar_read_head),
     .head_write_valid(head_write_valid),
@@ -817,6 +819,7 @@ module tigress_pb
     .lookahead_index(lookahead_index),
     .lookahead_select(lookahead_select),
     .lookahead_group(lookahead_group),
+    .group_summary(group_summary),
     .walk_free_valid(walk_free_valid),
     .walk_free_ptr(walk_free_ptr),
     .close_free_valid(close_free_valid),

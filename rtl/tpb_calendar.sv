@@ -43,6 +43,7 @@ module tpb_calendar
   input  logic [SLOT_BITS-4:0] lookahead_index,
   input  logic [NUM_SLOTS/8-1:0] lookahead_select,
   output logic [7:0] lookahead_group,
+  output logic [NUM_SLOTS/8-1:0] group_summary,
 
   // Head read, one cycle
   input  logic [SLOT_BITS-1:0] read_slot,
@@ -283,6 +284,21 @@ module tpb_calendar
     end
     if (append_pending && (append_slot[SLOT_BITS-1:3] == lookahead_index)) begin
       lookahead_group[append_slot[2:0]] = 1'b1;
+    end
+  end
+
+  // Summarize each group of eight slots for the lookahead's long steps
+  // The slots of copies in the lookup and write stages count as non-empty, as
+  // in the group above.
+  always_comb begin
+    for (int g = 0; g < NUM_SLOTS / 8; g++) begin
+      group_summary[g] = |nonempty_q[8 * g +: 8];
+    end
+    if (lookup_valid) begin
+      group_summary[lookup_slot[SLOT_BITS-1:3]] = 1'b1;
+    end
+    if (append_pending) begin
+      group_summary[append_slot[SLOT_BITS-1:3]] = 1'b1;
     end
   end
 

@@ -52,6 +52,7 @@ module tpb_sched
   output logic [SLOT_BITS-4:0] lookahead_index,
   output logic [NUM_SLOTS/8-1:0] lookahead_select,
   input  logic [7:0] lookahead_group,
+  input  logic [NUM_SLOTS/8-1:0] group_summary,
   output logic walk_free_valid,
   output desc_ptr_t walk_free_ptr,
   output logic close_free_valid,
@@ -206,6 +207,28 @@ module tpb_sched
   logic [8:0] room_reach;
   logic [8:0] step_reach;
   logic [8:0] step_select;
+  logic [7:0] chain_bit [2:7];
+  logic [7:2] chain_select;
+  logic chain_blocked;
+  logic chain;
+  logic [SLOT_BITS-1:0] chain_slot;
+  logic [TIME_BITS-1:0] chain_tick;
+  logic [SLOT_BITS-1:0] chain_distance;
+  logic [15:0] chain_index;
+  logic [GROUPS-1:0] group_turned;
+  logic [GROUPS-2:0] groups_empty;
+  logic [SLOT_BITS+1:0] long_room;
+  logic [SLOT_BITS+1:0] long_limit;
+  logic [SLOT_BITS-2:0] long_reach;
+  logic [GROUPS-1:1] long_fits;
+  logic [GROUPS-1:1] long_pick;
+  logic [SLOT_BITS-4:0] long_groups;
+  logic [SLOT_BITS-3:0] long_end;
+  logic long_step;
+  logic long_within;
+  logic [TIME_BITS-1:0] long_tick;
+  logic [SLOT_BITS-1:0] long_distance;
+  logic [GROUPS-1:0] long_select;
   logic [SLOT_BITS:0] low_candidate [9];
   logic [SLOT_BITS:0] gap_candidate [9];
   logic [8:0] append_within;
@@ -584,12 +607,12 @@ module tpb_sched
   // A lookahead that does not reach past the target already names the slot
   // after it, so the late distance compares stay off the read address.
   assign read_lookahead = !realign && advanced_past_one;
-  assign read_lookahead_closing = !jump && advanced_past_two;
+  assign read_lookahead_closing = jump ? chain : advanced_past_two;
 
   // Read the advanced lookahead unless the close or a realignment names a slot
   // The slot is formed for a close and for an open slot apart, because the
   // close follows the tail match on the read data and selects last.
-  assign read_slot_closing = jump ? jump_slot + 8'd1 : ahead_slot + 8'd1;
+  assign read_slot_closing = jump ? (chain ? chain_slot : jump_slot + 8'd1) : ahead_slot + 8'd1;
   assign read_slot_open = realign ? ahead_slot : advanced_low[SLOT_BITS-1:0];
   assign read_slot_closed = (jump || ((lookahead_distance_q == 8'd1) && !step_reach[1])) ? read_slot_closing : advanced_low[SLOT_BITS-1:0];
   assign calendar_read_slot = close ? read_slot_closed : read_slot_open;
@@ -844,6 +867,40 @@ module tpb_sched
   assign step_reach = run_reach & room_reach;
   assign step_select = step_reach & ~(step_reach >> 1);
 
+  // Find the next non-empty slot in the group of a jump target
+  // The lookahead stops at the slot that a jump takes, so on its own it would
+  // find the slot after it only a cycle after the jump, and a jump could
+  // follow a jump only every other close. A slot k past the target is taken
+  // when it is non-empty, the slots between are empty, it stays in the group
+  // and the room allows k. Then the close of the jump reads its head and the
+  // lookahead moves there, so the next close can jump again. A copy waiting
+  // to issue into the group cancels this, since its slot could fill behind.
+  always_comb begin
+    for (int k = 2; k <= 7; k++) begin
+      chain_bit[k] = 8'((16'(1) << k) << lookahead_offset);
+      chain_select[k] = span_fits[k + 1] && room_reach[k]
+                        && ((lookahead_group & chain_bit[k]) != '0)
+                        && ((lookahead_group & span_mask[k] & ~span_mask[1]) == '0);
+    end
+  end
+
+  assign chain_blocked = (issue_ahead && (issue_slot[SLOT_BITS-1:3] == lookahead_q[SLOT_BITS-1:3]))
+                         || (lookahead_q[SLOT_BITS-1:0] != jump_slot);
+  assign chain = (chain_select != '0) && !chain_blocked;
+
+  always_comb begin
+    chain_slot = '0;
+    chain_distance = '0;
+    chain_index = '0;
+    for (int k = 2; k <= 7; k++) begin
+      chain_slot = chain_slot | (low_candidate[k][SLOT_BITS-1:0] & {SLOT_BITS{chain_select[k]}});
+      chain_distance = chain_distance | (SLOT_BITS'(k) & {SLOT_BITS{chain_select[k]}});
+      chain_index = chain_index | (index_candidate[k] & {16{chain_select[k]}});
+    end
+  end
+
+  assign chain_tick = {lookahead_q[TIME_BITS-1:SLOT_BITS], chain_slot};
+
   // Form the advanced lookahead and its distance for every step
   // Every result that the step feeds, down to the compares and the decrement
   // at a close, is formed for each step from registers, so the late step only
@@ -897,6 +954,48 @@ module tpb_sched
     advanced_low[SLOT_BITS:3] = advanced_cross ? group_after : {1'b0, lookahead_q[SLOT_BITS-1:3]};
   end
 
+  // Step over whole empty groups when the step leaves its group
+  // The step reaches at most the first slot of the next group. When it does,
+  // the groups after it are looked up in the calendar's group summary, turned
+  // so that bit 0 is the next group, and the lookahead takes the first slot of
+  // the furthest group that the room and the 255 slots allow with only empty
+  // groups before it. After a backlog this crosses the empty slots in a cycle
+  // or two instead of one group a cycle. Such a step reads no head, since the
+  // read address follows the short step, so the lookahead offers no jump in
+  // the next cycle.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_turned[g] = group_summary[(SLOT_BITS-3)'(32'(lookahead_index_q) + 32'(g) + 1)];
+    end
+    for (int g = 0; g < GROUPS - 1; g++) begin
+      groups_empty[g] = (group_turned & GROUPS'((64'(1) << (g + 1)) - 64'd1)) == '0;
+    end
+  end
+
+  assign long_room = lag_small ? (tick_room[SLOT_BITS+1] ? '0 : tick_room) : 10'd511;
+  assign long_limit = (long_room < 10'(8'd255 - lookahead_distance_q)) ? long_room : 10'(8'd255 - lookahead_distance_q);
+  assign long_reach = 7'((long_limit + 10'(lookahead_offset)) >> 3);
+
+  always_comb begin
+    for (int j = 1; j < GROUPS; j++) begin
+      long_fits[j] = groups_empty[j - 1] && (32'(long_reach) > 32'(j));
+    end
+    long_pick = long_fits & ~(long_fits >> 1);
+    long_groups = '0;
+    for (int j = 1; j < GROUPS; j++) begin
+      if (long_pick[j]) begin
+        long_groups = long_groups | (SLOT_BITS-3)'(j);
+      end
+    end
+  end
+
+  assign long_step = advanced_cross && (long_fits != '0) && !realign;
+  assign long_end = 6'(lookahead_index_q) + 6'(long_groups) + 6'd1;
+  assign long_tick = {long_end[SLOT_BITS-3] ? lookahead_high_next : lookahead_q[TIME_BITS-1:SLOT_BITS], long_end[SLOT_BITS-4:0], 3'd0};
+  assign long_distance = lookahead_distance_q + (8'd8 - 8'(lookahead_offset)) + {long_groups, 3'd0};
+  assign long_select = GROUPS'(1) << long_end[SLOT_BITS-4:0];
+  assign long_within = long_step && (append_distance < long_distance);
+
   // Form the next group number ahead
   // A step of at most eight slots enters at most the next group, so the
   // crossing only selects the group part of the advanced lookahead.
@@ -908,29 +1007,29 @@ module tpb_sched
 
   // Pull the lookahead back to a slot that an append fills
   assign append_distance = append_slot - service_slot;
-  assign lookahead_clamp = append_valid && (append_distance != 8'd0) && advanced_within;
+  assign lookahead_clamp = append_valid && (append_distance != 8'd0) && (advanced_within || long_within);
   assign service_high_next = service_tick_q[TIME_BITS-1:SLOT_BITS] + 24'd1;
   assign lookahead_appended = {(append_slot < service_slot) ? service_high_next : service_tick_q[TIME_BITS-1:SLOT_BITS], append_slot};
-  assign lookahead_kept = lookahead_clamp ? lookahead_appended : lookahead_advanced;
+  assign lookahead_kept = lookahead_clamp ? lookahead_appended : (long_step ? long_tick : lookahead_advanced);
 
   // Restart from the slot after the target when the lookahead reaches no further
   // A realignment and a jump restart it as well, at the new tick after the
   // slot in service. The result is formed for an open slot, a move to the
   // next slot and a jump apart. The jump picks the move first, so the close,
   // which arrives last and drives every bit, passes a single mux.
-  assign ahead_restart = lookahead_clamp ? (append_distance == 8'd1) : advanced_one;
+  assign ahead_restart = lookahead_clamp ? (append_distance == 8'd1) : (advanced_one && !long_step);
   assign lookahead_stay = realign ? realign_ahead_q : lookahead_kept;
   assign lookahead_moved_ahead = realign ? realign_ahead_q : (ahead_restart ? ahead_plus_one : lookahead_kept);
-  assign lookahead_moved_jump = realign ? realign_ahead_q : read_plus_one;
+  assign lookahead_moved_jump = realign ? realign_ahead_q : (chain ? chain_tick : read_plus_one);
   assign lookahead_moved = jump ? lookahead_moved_jump : lookahead_moved_ahead;
   assign lookahead_next = close ? lookahead_moved : lookahead_stay;
 
   // Track the distance of the next lookahead from the next slot in service
-  assign kept_distance = lookahead_clamp ? append_distance : advanced_gap[SLOT_BITS-1:0];
-  assign closing_distance = lookahead_clamp ? append_distance - 8'd1 : advanced_gap_less[SLOT_BITS-1:0];
+  assign kept_distance = lookahead_clamp ? append_distance : (long_step ? long_distance : advanced_gap[SLOT_BITS-1:0]);
+  assign closing_distance = lookahead_clamp ? append_distance - 8'd1 : (long_step ? long_distance - 8'd1 : advanced_gap_less[SLOT_BITS-1:0]);
   assign distance_stay = realign ? 8'd1 : kept_distance;
   assign distance_moved_ahead = ahead_restart ? 8'd1 : closing_distance;
-  assign distance_moved = (jump || realign) ? 8'd1 : distance_moved_ahead;
+  assign distance_moved = realign ? 8'd1 : (jump ? (chain ? chain_distance : 8'd1) : distance_moved_ahead);
   assign lookahead_distance_next = close ? distance_moved : distance_stay;
 
   // Keep the lookahead group decoded
@@ -941,12 +1040,12 @@ module tpb_sched
   // next one, so the late step only rotates the code.
   assign advanced_select = advanced_cross ? {lookahead_select_q[GROUPS-2:0], lookahead_select_q[GROUPS-1]} : lookahead_select_q;
   assign appended_select = GROUPS'(1) << append_slot[SLOT_BITS-1:3];
-  assign kept_select = lookahead_clamp ? appended_select : advanced_select;
+  assign kept_select = lookahead_clamp ? appended_select : (long_step ? long_select : advanced_select);
 
   assign realigned_select = GROUPS'(1) << realign_ahead_q[SLOT_BITS-1:3];
   assign select_stay = realign ? realigned_select : kept_select;
   assign select_moved_ahead = realign ? realigned_select : (ahead_restart ? GROUPS'(1) << ahead_plus_one[SLOT_BITS-1:3] : kept_select);
-  assign select_moved_jump = realign ? realigned_select : GROUPS'(1) << read_plus_one[SLOT_BITS-1:3];
+  assign select_moved_jump = realign ? realigned_select : (chain ? lookahead_select_q : GROUPS'(1) << read_plus_one[SLOT_BITS-1:3]);
   assign select_moved = jump ? select_moved_jump : select_moved_ahead;
   assign lookahead_select_next = close ? select_moved : select_stay;
 
@@ -983,7 +1082,7 @@ module tpb_sched
     end else begin
       lookahead_q <= lookahead_next;
       lookahead_distance_q <= lookahead_distance_next;
-      lookahead_read_valid_q <= !realign && !realign_ready && (close ? read_lookahead_closing : read_lookahead);
+      lookahead_read_valid_q <= !realign && !realign_ready && !long_step && (close ? read_lookahead_closing : read_lookahead);
       lookahead_back_q <= lookahead_clamp;
     end
   end
@@ -992,8 +1091,18 @@ module tpb_sched
   // A close without a jump moves the slot in service on by one. Ahead of a
   // realignment the register takes the new slot instead, for the calendar.
   always_ff @(posedge clk) begin
-    lookahead_read_q <= realign_ready ? realign_base_q : lookahead_advanced;
-    lookahead_read_gap_q <= close ? advanced_gap_closing : advanced_gap;
+    if (realign_ready) begin
+      lookahead_read_q <= realign_base_q;
+    end else if (close && jump && chain) begin
+      lookahead_read_q <= chain_tick;
+    end else begin
+      lookahead_read_q <= lookahead_advanced;
+    end
+    if (close && jump && chain) begin
+      lookahead_read_gap_q <= 9'(chain_distance);
+    end else begin
+      lookahead_read_gap_q <= close ? advanced_gap_closing : advanced_gap;
+    end
   end
 
   // Decode the jump slot for the calendar lookups
@@ -1030,6 +1139,9 @@ module tpb_sched
     if (realign_ready) begin
       jump_group_next = 16'(1) << realign_base_q[SLOT_BITS-1:4];
       jump_index_next = 16'(1) << realign_base_q[3:0];
+    end else if (close && jump && chain) begin
+      jump_group_next = group16_stay;
+      jump_index_next = chain_index;
     end else begin
       jump_group_next = group16_crossed ? group16_moved : group16_stay;
       jump_index_next = advanced_index;
