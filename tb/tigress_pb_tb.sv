@@ -814,25 +814,26 @@ module tigress_pb_tb;
   endtask
 
   // Drain a backlog of sparse slots once the egress is let go
-  // Forty packets of one to six cells and one or two copies fall due one to three slots apart
-  // from 60 cycles on, so the last ones arrive late. The egress is held for 150 ticks from the
-  // first release while more packets arrive, and it must then send a beat in every cycle until
-  // no copy is due. The counts assume TICK_SHIFT 0.
-  task automatic backlog_catch_up();
+  // Forty packets of up to cells_max cells and copies_max copies fall due one to three slots
+  // apart from 60 cycles on, so the last ones arrive late. The egress is held for 150 ticks from
+  // the first release while the other packets arrive, and it must then send a beat in every
+  // cycle until no copy is due. The counts assume TICK_SHIFT 0.
+  task automatic backlog_catch_up(int cells_max, int copies_max, int others);
     longint release_time;
     tpb_packet item;
-    $display("[%0d] release: catch-up after a backlog of sparse slots", current_now);
+    $display("[%0d] release: catch-up after a backlog of sparse slots, up to %0d cells and %0d copies",
+             current_now, cells_max, copies_max);
     wait_now(current_now + 1);
     release_time = current_now + 60;
     for (int i = 0; i < 40; i++) begin
-      send(packet($urandom_range(1, 6), random_bytes(), $urandom_range(1, 2), RELEASE_ABSOLUTE,
-                  release_time));
+      send(packet($urandom_range(1, cells_max), random_bytes(), $urandom_range(1, copies_max),
+                  RELEASE_ABSOLUTE, release_time));
       release_time += $urandom_range(1, 3);
     end
     wait_now(current_now + 59);
     egress_exempt = 1;
     sink.paused = 1;
-    for (int i = 0; i < 20; i++) begin
+    for (int i = 0; i < others; i++) begin
       item = packet($urandom_range(1, 6), random_bytes(), 1, RELEASE_DELAY, $urandom_range(100, 180));
       item.idle_before = $urandom_range(0, 8);
       send(item);
@@ -881,7 +882,8 @@ module tigress_pb_tb;
     reversed_pairs(2);
     late_behind_backlog(8);
     slots_after_backlog();
-    backlog_catch_up();
+    backlog_catch_up(6, 2, 20);
+    backlog_catch_up(1, 1, 0);
     set_timing(2, 0);
     late_stream_before_due(40);
     set_timing(3, 1);
