@@ -247,6 +247,7 @@ module tigress_pb
   logic [15:0] jump_group;
   logic [15:0] jump_index;
   logic [7:0] lookahead_group;
+  logic [7:0] lookahead_next_group;
   logic [NUM_SLOTS/8-1:0] group_summary;
   logic service_nonempty;
   desc_ptr_t service_tail;
@@ -741,6 +742,7 @@ module tigress_pb
     .lookahead_index(lookahead_index),
     .lookahead_select(lookahead_select),
     .lookahead_group(lookahead_group),
+    .lookahead_next_group(lookahead_next_group),
     .group_summary(group_summary),
     .read_slot(calendar_read_slot),
     .read_head(calendar_read_head),
@@ -819,6 +821,7 @@ module tigress_pb
     .lookahead_index(lookahead_index),
     .lookahead_select(lookahead_select),
     .lookahead_group(lookahead_group),
+    .lookahead_next_group(lookahead_next_group),
     .group_summary(group_summary),
     .walk_free_valid(walk_free_valid),
     .walk_free_ptr(walk_free_ptr),

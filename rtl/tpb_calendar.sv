@@ -43,6 +43,7 @@ module tpb_calendar
   input  logic [SLOT_BITS-4:0] lookahead_index,
   input  logic [NUM_SLOTS/8-1:0] lookahead_select,
   output logic [7:0] lookahead_group,
+  output logic [7:0] lookahead_next_group,
   output logic [NUM_SLOTS/8-1:0] group_summary,
 
   // Head read, one cycle
@@ -284,6 +285,20 @@ module tpb_calendar
     end
     if (append_pending && (append_slot[SLOT_BITS-1:3] == lookahead_index)) begin
       lookahead_group[append_slot[2:0]] = 1'b1;
+    end
+  end
+
+  // Look up the group after the lookahead's group the same way
+  always_comb begin
+    lookahead_next_group = '0;
+    for (int g = 0; g < NUM_SLOTS / 8; g++) begin
+      lookahead_next_group = lookahead_next_group | (nonempty_q[8 * ((g + 1) % (NUM_SLOTS / 8)) +: 8] & {8{lookahead_select[g]}});
+    end
+    if (lookup_valid && (lookup_slot[SLOT_BITS-1:3] == lookahead_index + 5'd1)) begin
+      lookahead_next_group[lookup_slot[2:0]] = 1'b1;
+    end
+    if (append_pending && (append_slot[SLOT_BITS-1:3] == lookahead_index + 5'd1)) begin
+      lookahead_next_group[append_slot[2:0]] = 1'b1;
     end
   end
 

@@ -52,6 +52,7 @@ module tpb_sched
   output logic [SLOT_BITS-4:0] lookahead_index,
   output logic [NUM_SLOTS/8-1:0] lookahead_select,
   input  logic [7:0] lookahead_group,
+  input  logic [7:0] lookahead_next_group,
   input  logic [NUM_SLOTS/8-1:0] group_summary,
   output logic walk_free_valid,
   output desc_ptr_t walk_free_ptr,
@@ -207,10 +208,17 @@ module tpb_sched
   logic [8:0] room_reach;
   logic [8:0] step_reach;
   logic [8:0] step_select;
-  logic [7:0] chain_bit [2:7];
-  logic [7:2] chain_select;
+  logic [15:0] chain_groups;
+  logic [15:0] chain_bit [2:8];
+  logic [15:0] chain_between [2:8];
+  logic [8:2] chain_select;
   logic chain_blocked;
+  logic chain_ready;
   logic chain;
+  logic chain_cross;
+  logic chain_wrap;
+  logic chain_cross16;
+  logic [GROUPS-1:0] chain_group_select;
   logic [SLOT_BITS-1:0] chain_slot;
   logic [TIME_BITS-1:0] chain_tick;
   logic [SLOT_BITS-1:0] chain_distance;
@@ -607,12 +615,12 @@ module tpb_sched
   // A lookahead that does not reach past the target already names the slot
   // after it, so the late distance compares stay off the read address.
   assign read_lookahead = !realign && advanced_past_one;
-  assign read_lookahead_closing = jump ? chain : advanced_past_two;
+  assign read_lookahead_closing = chain || (!jump && advanced_past_two);
 
   // Read the advanced lookahead unless the close or a realignment names a slot
   // The slot is formed for a close and for an open slot apart, because the
   // close follows the tail match on the read data and selects last.
-  assign read_slot_closing = jump ? (chain ? chain_slot : jump_slot + 8'd1) : ahead_slot + 8'd1;
+  assign read_slot_closing = chain ? chain_slot : (jump ? jump_slot + 8'd1 : ahead_slot + 8'd1);
   assign read_slot_open = realign ? ahead_slot : advanced_low[SLOT_BITS-1:0];
   assign read_slot_closed = (jump || ((lookahead_distance_q == 8'd1) && !step_reach[1])) ? read_slot_closing : advanced_low[SLOT_BITS-1:0];
   assign calendar_read_slot = close ? read_slot_closed : read_slot_open;
@@ -867,39 +875,50 @@ module tpb_sched
   assign step_reach = run_reach & room_reach;
   assign step_select = step_reach & ~(step_reach >> 1);
 
-  // Find the next non-empty slot in the group of a jump target
-  // The lookahead stops at the slot that a jump takes, so on its own it would
-  // find the slot after it only a cycle after the jump, and a jump could
-  // follow a jump only every other close. A slot k past the target is taken
-  // when it is non-empty, the slots between are empty, it stays in the group
-  // and the room allows k. Then the close of the jump reads its head and the
-  // lookahead moves there, so the next close can jump again. A copy waiting
-  // to issue into the group cancels this, since its slot could fill behind.
+  // Find the next non-empty slot after the slot that a close moves to
+  // The lookahead stops at the slot that the close takes, the jump target or
+  // the slot after the slot in service, so on its own it would find the slot
+  // after it only a cycle later, and a slot one to seven slots on would cost
+  // a close onto an empty slot. A slot k past the lookahead, in its group or
+  // the next, is taken when it is non-empty, the slots between are empty and
+  // the room allows k. Then the close reads its head and the lookahead moves
+  // there, so the next close can jump to it. A copy waiting to issue into
+  // either group cancels this, since its slot could fill behind.
+  assign chain_groups = {lookahead_next_group, lookahead_group};
+
   always_comb begin
-    for (int k = 2; k <= 7; k++) begin
-      chain_bit[k] = 8'((16'(1) << k) << lookahead_offset);
-      chain_select[k] = span_fits[k + 1] && room_reach[k]
-                        && ((lookahead_group & chain_bit[k]) != '0)
-                        && ((lookahead_group & span_mask[k] & ~span_mask[1]) == '0);
+    for (int k = 2; k <= 8; k++) begin
+      chain_bit[k] = (16'(1) << k) << lookahead_offset;
+      chain_between[k] = (((16'(1) << k) - 16'd2) << lookahead_offset);
+      chain_select[k] = room_reach[k] && ((chain_groups & chain_bit[k]) != '0)
+                        && ((chain_groups & chain_between[k]) == '0);
     end
   end
 
-  assign chain_blocked = (issue_ahead && (issue_slot[SLOT_BITS-1:3] == lookahead_q[SLOT_BITS-1:3]))
-                         || (lookahead_q[SLOT_BITS-1:0] != jump_slot);
-  assign chain = (chain_select != '0) && !chain_blocked;
+  assign chain_blocked = issue_ahead && ((issue_slot[SLOT_BITS-1:3] == lookahead_q[SLOT_BITS-1:3])
+                                         || (issue_slot[SLOT_BITS-1:3] == group_after[SLOT_BITS-1:3]));
+  assign chain_ready = jump ? (lookahead_q[SLOT_BITS-1:0] == jump_slot) : ((lookahead_distance_q == 8'd1) && !step_reach[1]);
+  assign chain = (chain_select != '0) && chain_ready && !chain_blocked && !realign;
 
   always_comb begin
     chain_slot = '0;
     chain_distance = '0;
     chain_index = '0;
-    for (int k = 2; k <= 7; k++) begin
+    chain_cross = 1'b0;
+    chain_wrap = 1'b0;
+    chain_cross16 = 1'b0;
+    for (int k = 2; k <= 8; k++) begin
       chain_slot = chain_slot | (low_candidate[k][SLOT_BITS-1:0] & {SLOT_BITS{chain_select[k]}});
       chain_distance = chain_distance | (SLOT_BITS'(k) & {SLOT_BITS{chain_select[k]}});
       chain_index = chain_index | (index_candidate[k] & {16{chain_select[k]}});
+      chain_cross = chain_cross | (group_cross[k] && chain_select[k]);
+      chain_wrap = chain_wrap | (low_candidate[k][SLOT_BITS] && chain_select[k]);
+      chain_cross16 = chain_cross16 | (group16_cross[k] && chain_select[k]);
     end
   end
 
-  assign chain_tick = {lookahead_q[TIME_BITS-1:SLOT_BITS], chain_slot};
+  assign chain_tick = {chain_wrap ? lookahead_high_next : lookahead_q[TIME_BITS-1:SLOT_BITS], chain_slot};
+  assign chain_group_select = chain_cross ? {lookahead_select_q[GROUPS-2:0], lookahead_select_q[GROUPS-1]} : lookahead_select_q;
 
   // Form the advanced lookahead and its distance for every step
   // Every result that the step feeds, down to the compares and the decrement
@@ -1019,7 +1038,7 @@ module tpb_sched
   // which arrives last and drives every bit, passes a single mux.
   assign ahead_restart = lookahead_clamp ? (append_distance == 8'd1) : (advanced_one && !long_step);
   assign lookahead_stay = realign ? realign_ahead_q : lookahead_kept;
-  assign lookahead_moved_ahead = realign ? realign_ahead_q : (ahead_restart ? ahead_plus_one : lookahead_kept);
+  assign lookahead_moved_ahead = realign ? realign_ahead_q : (chain ? chain_tick : (ahead_restart ? ahead_plus_one : lookahead_kept));
   assign lookahead_moved_jump = realign ? realign_ahead_q : (chain ? chain_tick : read_plus_one);
   assign lookahead_moved = jump ? lookahead_moved_jump : lookahead_moved_ahead;
   assign lookahead_next = close ? lookahead_moved : lookahead_stay;
@@ -1028,7 +1047,7 @@ module tpb_sched
   assign kept_distance = lookahead_clamp ? append_distance : (long_step ? long_distance : advanced_gap[SLOT_BITS-1:0]);
   assign closing_distance = lookahead_clamp ? append_distance - 8'd1 : (long_step ? long_distance - 8'd1 : advanced_gap_less[SLOT_BITS-1:0]);
   assign distance_stay = realign ? 8'd1 : kept_distance;
-  assign distance_moved_ahead = ahead_restart ? 8'd1 : closing_distance;
+  assign distance_moved_ahead = chain ? chain_distance : (ahead_restart ? 8'd1 : closing_distance);
   assign distance_moved = realign ? 8'd1 : (jump ? (chain ? chain_distance : 8'd1) : distance_moved_ahead);
   assign lookahead_distance_next = close ? distance_moved : distance_stay;
 
@@ -1044,8 +1063,8 @@ module tpb_sched
 
   assign realigned_select = GROUPS'(1) << realign_ahead_q[SLOT_BITS-1:3];
   assign select_stay = realign ? realigned_select : kept_select;
-  assign select_moved_ahead = realign ? realigned_select : (ahead_restart ? GROUPS'(1) << ahead_plus_one[SLOT_BITS-1:3] : kept_select);
-  assign select_moved_jump = realign ? realigned_select : (chain ? lookahead_select_q : GROUPS'(1) << read_plus_one[SLOT_BITS-1:3]);
+  assign select_moved_ahead = realign ? realigned_select : (chain ? chain_group_select : (ahead_restart ? GROUPS'(1) << ahead_plus_one[SLOT_BITS-1:3] : kept_select));
+  assign select_moved_jump = realign ? realigned_select : (chain ? chain_group_select : GROUPS'(1) << read_plus_one[SLOT_BITS-1:3]);
   assign select_moved = jump ? select_moved_jump : select_moved_ahead;
   assign lookahead_select_next = close ? select_moved : select_stay;
 
@@ -1093,12 +1112,12 @@ module tpb_sched
   always_ff @(posedge clk) begin
     if (realign_ready) begin
       lookahead_read_q <= realign_base_q;
-    end else if (close && jump && chain) begin
+    end else if (close && chain) begin
       lookahead_read_q <= chain_tick;
     end else begin
       lookahead_read_q <= lookahead_advanced;
     end
-    if (close && jump && chain) begin
+    if (close && chain) begin
       lookahead_read_gap_q <= 9'(chain_distance);
     end else begin
       lookahead_read_gap_q <= close ? advanced_gap_closing : advanced_gap;
@@ -1139,8 +1158,8 @@ module tpb_sched
     if (realign_ready) begin
       jump_group_next = 16'(1) << realign_base_q[SLOT_BITS-1:4];
       jump_index_next = 16'(1) << realign_base_q[3:0];
-    end else if (close && jump && chain) begin
-      jump_group_next = group16_stay;
+    end else if (close && chain) begin
+      jump_group_next = chain_cross16 ? group16_moved : group16_stay;
       jump_index_next = chain_index;
     end else begin
       jump_group_next = group16_crossed ? group16_moved : group16_stay;
