@@ -286,15 +286,22 @@ and L + 2\ :sup:`TICK_SHIFT` - 1 cycles after its release time.
 
 Due copies leave in slot order, and within a slot in list order. The egress
 sends one beat per cycle while ``m_axis_tready`` is high, across copy and packet
-boundaries.
+boundaries. After a backlog the scheduler crosses empty slots a group of eight
+or more at a step, using one non-empty bit per group, and each close reads the
+head of the next non-empty slot up to eight slots on, so the egress goes on
+sending one beat per cycle until the backlog has drained.
 
 Late copies and the slot in service
 -----------------------------------
 
 The slot in service stays open until its tick has ended and its walk has
 reached the live tail. A copy whose release tick is at or behind the slot in
-service is appended to the slot in service and sent in that service after the
-copies already in it. Copy i is counted in ``LATE`` when its own release time, R + i * ``DUP_GAP`` * 2\ :sup:`TICK_SHIFT`, has passed as the enqueue unit issues it.
+service is appended to the slot that is in service when its descriptor is
+written, after the copies already in it, and is sent in that service. Such
+copies in the enqueue pipeline do not keep the slot open. When the walk is
+about to reach the tail of an ended tick, the scheduler holds the write back
+for one cycle, the slot closes, and the copy goes to the next slot in service.
+The hold is never given in two cycles in a row. Copy i is counted in ``LATE`` when its own release time, R + i * ``DUP_GAP`` * 2\ :sup:`TICK_SHIFT`, has passed as the enqueue unit issues it.
 
 The append follows the packet's last beat by up to |append_cycles| cycles when no
 reader holds a bank that the packet's link entries need. So, with the egress
@@ -346,7 +353,8 @@ Slot tails and non-empty bits are flip-flops, so an append never reads the
 calendar, whose read port serves only the scheduler. Descriptor writes pass a
 four-entry buffer that writes to a macro the walk is not reading and forwards to
 the walk. A slot closes, frees its placeholder and clears its non-empty bit only
-in a cycle in which no append to it is in the enqueue pipeline.
+in a cycle in which no copy is written to it and no copy bound to that slot's
+own tick is in the enqueue unit's lookup or write stage.
 
 Near and far packets
 ====================
