@@ -164,6 +164,11 @@ package tpb_bench_pkg;
     return (value + (longint'(1) << shift) - 1) >>> shift;
   endfunction
 
+  // Round a time that may lie before cycle 0 up to a tick
+  function automatic longint tick_at(longint time_value, int shift);
+    return (time_value + (longint'(1) << shift) - 1) >>> shift;
+  endfunction
+
   function automatic logic [25:0] epoch_of(logic [31:0] release_time, int shift);
     return 26'(tick_of(release_time, shift) >> 6);
   endfunction

@@ -54,6 +54,14 @@ package tpb_reference_pkg;
 
     int arrival;
 
+    // Take the release tick from the delay at the first beat, a signed 32-bit count
+    // A release 2^31 cycles behind the first beat then stays behind it.
+    function longint release_tick(tpb_packet packet);
+      int delay;
+      delay = int'(packet.release_time - 32'(packet.start_now));
+      return tick_at(packet.start_now + longint'(delay), tick_shift);
+    endfunction
+
     // Register a packet whose first beat was accepted
     function void packet_started(tpb_packet packet, longint now);
       int delay;
@@ -88,7 +96,7 @@ package tpb_reference_pkg;
       // Expect one copy per count, each a gap of ticks after the last
       packets_accepted++;
       packet.arrival = arrival++;
-      tick = tick_of(packet.release_time, tick_shift);
+      tick = release_tick(packet);
       for (int i = 0; i < packet.copies; i++) begin
         copy = new();
         copy.packet = packet;
@@ -114,8 +122,8 @@ package tpb_reference_pkg;
       // and which the bench cannot see. The oldest copy still due bounds it, less a margin, and a
       // packet that may have gone far is not held to arrival order within its tick.
       service_low = service_tick(now) - service_margin;
-      packet.maybe_far = (tick_of(packet.release_time, tick_shift) >> 6) >= (service_low >> 6) + 3;
-      packet.surely_far = (tick_of(packet.release_time, tick_shift) >> 6)
+      packet.maybe_far = (release_tick(packet) >> 6) >= (service_low >> 6) + 3;
+      packet.surely_far = (release_tick(packet) >> 6)
                           >= (((now + 16) >> tick_shift) >> 6) + 3;
 
       // Hold the idle check while a discard walks its chain behind the copies due ahead of it
