@@ -79,6 +79,7 @@ module tpb_ingress
   logic [INTAKE_DEPTH-1:0][5:0] a_bytes_q;
   logic [INTAKE_DEPTH-1:0][35:0] a_user_q;
   logic [INTAKE_DEPTH-1:0] a_far_q;
+  logic [INTAKE_DEPTH-1:0] a_fold_q;
   logic a_write_q;
   logic a_read_q;
   logic [INTAKE_DEPTH-1:0] a_load;
@@ -88,6 +89,7 @@ module tpb_ingress
   logic [5:0] oldest_bytes;
   logic [35:0] oldest_user;
   logic oldest_far;
+  logic oldest_fold;
   logic [DELAY_GROUPS-1:0] intake_below;
   logic [DELAY_GROUPS-1:0] intake_equal;
   logic [1:0] intake_high;
@@ -299,6 +301,9 @@ module tpb_ingress
     logic [DELAY_GROUPS-1:0] equal_q;
     logic far_plain_q;
     logic far_borrow_q;
+    logic fold_plain_q;
+    logic fold_borrow_q;
+    logic borrow;
 
     assign a_load[i] = take & (a_write_q == 1'(i));
 
@@ -318,13 +323,17 @@ module tpb_ingress
       equal_q <= intake_equal;
       far_plain_q <= intake_high == 2'b01;
       far_borrow_q <= intake_high == 2'b10;
+      fold_plain_q <= intake_high == 2'b10;
+      fold_borrow_q <= intake_high == 2'b11;
     end
 
     assign a_data_q[i] = data_q;
     assign a_last_q[i] = last_q;
     assign a_bytes_q[i] = highest_set(keep_q);
     assign a_user_q[i] = user_q;
-    assign a_far_q[i] = group_below(below_q, equal_q) ? far_borrow_q : far_plain_q;
+    assign borrow = group_below(below_q, equal_q);
+    assign a_far_q[i] = borrow ? far_borrow_q : far_plain_q;
+    assign a_fold_q[i] = borrow ? fold_borrow_q : fold_plain_q;
   end
 
   assign oldest_data = a_data_q[a_read_q];
@@ -332,6 +341,7 @@ module tpb_ingress
   assign oldest_bytes = a_bytes_q[a_read_q];
   assign oldest_user = a_user_q[a_read_q];
   assign oldest_far = a_far_q[a_read_q];
+  assign oldest_fold = a_fold_q[a_read_q];
 
   // Load the write register
   always_ff @(posedge clk) begin
@@ -370,9 +380,13 @@ module tpb_ingress
     b_data_q <= oldest_data;
   end
 
+  // Move a release more than 2^30 cycles back forward by 2^29 cycles
+  // The enqueue unit measures the distance again some cycles after the first
+  // beat, and a delay near -2^31 would by then have passed -2^31 and read as
+  // far ahead. The moved release is still behind for every copy.
   always_ff @(posedge clk) begin
     if (b_free & head_first) begin
-      pkt_release_q <= oldest_user[TIME_BITS-1:0];
+      pkt_release_q <= {oldest_user[TIME_BITS-1:29] + {2'b00, oldest_fold}, oldest_user[28:0]};
       pkt_copies_q <= oldest_user[35:32];
     end
   end

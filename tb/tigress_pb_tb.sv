@@ -1562,6 +1562,8 @@ module tigress_pb_tb;
     drain();
     check_idle_headroom("after the limits");
 
+    delays_near_half_range();
+
     // Leave one packet a cycle short of the delay limit
     far_edge = packet(2, 64, 1, RELEASE_DELAY, (1 << 30) - 1);
     far_edge.idle_before = 20;
@@ -1571,6 +1573,48 @@ module tigress_pb_tb;
       fail("the packet released 2^30 - 1 cycles ahead has left");
     end
     drain();
+  endtask
+
+  // Send packets whose delay lies within a long packet of -2^31
+  // The enqueue unit sees each packet some cycles after its first beat, by when R - now has
+  // passed -2^31. Each copy must still be appended to the slot in service, leave at once and be
+  // counted late, and nothing may be written to the controller.
+  task automatic delays_near_half_range();
+    longint bursts_start;
+    logic [31:0] late_count;
+    tpb_packet items[3];
+    set_timing(1, 0);
+    $display("[%0d] limits: delays of -2^31, -2^31 + 3 and -2^31 + 100 at TICK_SHIFT 1", current_now);
+    write_register(ADDR_LATE, 32'h0);
+    bursts_start = memory.bursts_out;
+    items[0] = packet(1, 64, 1, RELEASE_DELAY, -(longint'(1) << 31));
+    items[1] = packet(1, 64, 3, RELEASE_DELAY, -(longint'(1) << 31) + 3);
+    items[2] = packet(200, 64, 2, RELEASE_DELAY, -(longint'(1) << 31) + 100);
+    foreach (items[i]) begin
+      items[i].idle_before = 20;
+      send(items[i]);
+    end
+    drain();
+    foreach (items[i]) begin
+      $display("[%0d] limits: packet %0d, first beat at %0d, last beat at %0d, left at %0d",
+               current_now, items[i].id, items[i].start_now, items[i].done_now,
+               items[i].copy_start_now);
+      if (items[i].copy_start_now < 0 || items[i].copy_start_now > items[i].done_now + 24) begin
+        fail($sformatf("packet %0d with a delay of %0d did not leave within 24 cycles of its last beat",
+                       items[i].id, int'(items[i].release_time - 32'(items[i].start_now))));
+      end
+    end
+    read_register(ADDR_LATE, late_count);
+    $display("[%0d] limits: LATE %0d, %0d bursts written", current_now, late_count,
+             memory.bursts_out - bursts_start);
+    if (late_count != 6) begin
+      fail($sformatf("LATE counted %0d of the 6 copies released 2^31 cycles back", late_count));
+    end
+    if (memory.bursts_out != bursts_start) begin
+      fail($sformatf("%0d packets released 2^31 cycles back were written to the controller",
+                     memory.bursts_out - bursts_start));
+    end
+    set_timing(2, 0);
   endtask
 
   // Strand a packet of S + 7 on the later list behind packets of S + 20, under a slow controller
