@@ -661,8 +661,7 @@ module tigress_pb_tb;
   // Each one-cell packet is released a tick before the last, already passed but ahead of the slot
   // in service, so it lands in an empty slot that the lookahead has passed. A copy that issues as
   // a slot closes must hold the jump over its slot, else it leaves a lap of 256 ticks late. The
-  // idle check is held for each round, because late appends keep the slot in service open while
-  // the egress waits between them, and it resumes well inside the lap. The counts assume
+  // egress must not idle while a copy that was appended in time is due. The counts assume
   // TICK_SHIFT 0.
   task automatic late_behind_backlog(int rounds);
     longint backlog_release;
@@ -672,7 +671,7 @@ module tigress_pb_tb;
     $display("[%0d] release: late copies behind a backlog", current_now);
     for (int round = 0; round < rounds; round++) begin
       wait_now(current_now + 1);
-      egress_exempt = 1;
+      strict_idle = 1;
 
       // Queue a backlog of one release, ending in short packets so that its walk ends late
       cells = 16 * (5 + round % 3) + 6;
@@ -694,9 +693,9 @@ module tigress_pb_tb;
       while (!item.done) begin
         cycles(1);
       end
-      egress_exempt = 0;
-      reference.quiet(current_now + 128);
       drain(20000, 100);
+      strict_idle = 0;
+      $display("[%0d] release: late round %0d drained", current_now, round);
     end
   endtask
 
@@ -848,6 +847,51 @@ module tigress_pb_tb;
     drain(20000, 600);
   endtask
 
+  // Drain a backlog of one-cell copies spread over long gaps
+  // One-cell packets of one copy fall due from 24 cycles on, every other one 9 or more slots
+  // after the last and the others one or two slots after it, so the walk crosses one or more
+  // groups of eight slots between most copies. The egress is held until the last is due, and it
+  // must then send a beat in every cycle until no copy is due. Every span stays within 128 ticks,
+  // so that no packet goes far. The counts assume TICK_SHIFT 0.
+  task automatic spread_catch_up(int rounds);
+    longint release_time;
+    longint first_release;
+    int count;
+    int long_gap;
+    $display("[%0d] release: catch-up over one-cell copies 9 or more slots apart", current_now);
+    for (int round = 0; round < rounds; round++) begin
+      wait_now(current_now + 1);
+      long_gap = (round % 2 == 0) ? 11 : 19;
+      count = (round % 2 == 0) ? 16 : 10;
+
+      // Queue the copies, the long gaps first in odd rounds
+      first_release = current_now + 24;
+      release_time = first_release;
+      for (int i = 0; i < count; i++) begin
+        send(packet(1, random_bytes(), 1, RELEASE_ABSOLUTE, release_time));
+        if ((i + round) % 2 == 0) begin
+          release_time += $urandom_range(9, long_gap);
+        end else begin
+          release_time += $urandom_range(1, 2);
+        end
+      end
+
+      // Hold the egress from the first release until every copy is due
+      wait_now(first_release - 1);
+      egress_exempt = 1;
+      sink.paused = 1;
+      wait_now(release_time + 8);
+      sink.paused = 0;
+      egress_exempt = 0;
+      strict_idle = 1;
+      drain(20000, 0);
+      strict_idle = 0;
+      $display("[%0d] release: spread round %0d drained, %0d copies over %0d ticks", current_now,
+               round, count, release_time - first_release);
+    end
+    drain(20000, 600);
+  endtask
+
   // Release latency with an idle egress
   task automatic run_release();
     hold_finish = 1;
@@ -884,6 +928,7 @@ module tigress_pb_tb;
     slots_after_backlog();
     backlog_catch_up(6, 2, 20);
     backlog_catch_up(1, 1, 0);
+    spread_catch_up(8);
     set_timing(2, 0);
     late_stream_before_due(40);
     set_timing(3, 1);
