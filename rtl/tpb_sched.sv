@@ -163,6 +163,7 @@ module tpb_sched
   logic stay_at_tail;
   logic reach_tail;
   logic hold_q;
+  logic hold_next;
   logic credit;
   logic read1_valid;
 
@@ -560,17 +561,21 @@ module tpb_sched
   // of the descriptor that the last append filled, and a stream of late copies
   // would otherwise append in every such cycle and keep the slot open while
   // later slots fall due. So in a cycle in which the walk will be at the tail
-  // of an ended tick, the append waits and the slot closes. The hold is never
-  // set twice in a row, so that the append always gets the next cycle.
+  // of an ended tick, the append waits and the slot closes. A close onto an
+  // ended tick that reads a head is such a cycle too, because a slot of one
+  // copy puts the walk at its tail at once, and an append written then would
+  // cost the egress a cycle. The hold is set again only after a cycle in which it let the slot
+  // close, so the append waits at most until the walk reaches the tick.
   assign stay_at_tail = at_tail && !fill_valid;
   assign reach_tail = read1_valid && !at_tail && last_fill_valid_q && (walk_ptr == last_fill_q) && !fill_valid;
+  assign hold_next = ((stay_at_tail || reach_tail) && !close && open_ended) || (close && head_read_valid && ended_moved);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_q <= 1'b0;
       last_fill_valid_q <= 1'b0;
     end else begin
-      hold_q <= (stay_at_tail || reach_tail) && !close && !realign && open_ended && !hold_q;
+      hold_q <= hold_next && !realign && (close || !hold_q);
       if (close || realign) begin
         last_fill_valid_q <= 1'b0;
       end else if (fill_valid) begin
