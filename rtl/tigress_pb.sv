@@ -249,6 +249,7 @@ module tigress_pb
   logic [7:0] lookahead_group;
   logic [7:0] lookahead_next_group;
   logic [NUM_SLOTS/8-1:0] group_summary;
+  logic [NUM_SLOTS/8-1:0][2:0] group_offset;
   logic service_nonempty;
   desc_ptr_t service_tail;
   logic ahead_nonempty;
@@ -744,6 +745,7 @@ module tigress_pb
     .lookahead_group(lookahead_group),
     .lookahead_next_group(lookahead_next_group),
     .group_summary(group_summary),
+    .group_offset(group_offset),
     .read_slot(calendar_read_slot),
     .read_head(calendar_read_head),
     .head_write_valid(head_write_valid),
@@ -823,6 +825,7 @@ module tigress_pb
     .lookahead_group(lookahead_group),
     .lookahead_next_group(lookahead_next_group),
     .group_summary(group_summary),
+    .group_offset(group_offset),
     .walk_free_valid(walk_free_valid),
     .walk_free_ptr(walk_free_ptr),
     .close_free_valid(close_free_valid),

@@ -45,6 +45,7 @@ module tpb_calendar
   output logic [7:0] lookahead_group,
   output logic [7:0] lookahead_next_group,
   output logic [NUM_SLOTS/8-1:0] group_summary,
+  output logic [NUM_SLOTS/8-1:0][2:0] group_offset,
 
   // Head read, one cycle
   input  logic [SLOT_BITS-1:0] read_slot,
@@ -314,6 +315,26 @@ module tpb_calendar
     end
     if (append_pending) begin
       group_summary[append_slot[SLOT_BITS-1:3]] = 1'b1;
+    end
+  end
+
+  // Find the first non-empty slot of each group for the lookahead's long leads
+  // A group that holds the slot of a copy in the lookup or write stage shows
+  // its first slot instead, which lies at or before that copy's slot.
+  always_comb begin
+    for (int g = 0; g < NUM_SLOTS / 8; g++) begin
+      group_offset[g] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (nonempty_q[8 * g + i]) begin
+          group_offset[g] = 3'(i);
+        end
+      end
+      if (lookup_valid && (lookup_slot[SLOT_BITS-1:3] == 5'(g))) begin
+        group_offset[g] = 3'd0;
+      end
+      if (append_pending && (append_slot[SLOT_BITS-1:3] == 5'(g))) begin
+        group_offset[g] = 3'd0;
+      end
     end
   end
 

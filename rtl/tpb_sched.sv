@@ -54,6 +54,7 @@ module tpb_sched
   input  logic [7:0] lookahead_group,
   input  logic [7:0] lookahead_next_group,
   input  logic [NUM_SLOTS/8-1:0] group_summary,
+  input  logic [NUM_SLOTS/8-1:0][2:0] group_offset,
   output logic walk_free_valid,
   output desc_ptr_t walk_free_ptr,
   output logic close_free_valid,
@@ -225,6 +226,28 @@ module tpb_sched
   logic [SLOT_BITS-1:0] chain_distance;
   logic [15:0] chain_index;
   logic [GROUPS-1:0] group_turned;
+  logic [2:0] first_turned [GROUPS];
+  logic [GROUPS-2:0] far_found;
+  logic [GROUPS-2:0] far_fits;
+  logic [GROUPS-2:0] far_issue_reach;
+  logic [SLOT_BITS-4:0] issue_offset;
+  logic window_empty;
+  logic far_blocked;
+  logic far;
+  logic far_wrap;
+  logic [SLOT_BITS-4:0] far_group;
+  logic [2:0] far_first;
+  logic [SLOT_BITS-1:0] far_base;
+  logic [SLOT_BITS-1:0] far_slot;
+  logic [SLOT_BITS-1:0] far_distance;
+  logic [TIME_BITS-1:0] far_tick;
+  logic lead;
+  logic [SLOT_BITS-1:0] lead_slot;
+  logic [TIME_BITS-1:0] lead_tick;
+  logic [SLOT_BITS-1:0] lead_distance;
+  logic [GROUPS-1:0] lead_select;
+  logic [15:0] lead_group16;
+  logic [15:0] lead_index16;
   logic [GROUPS-2:0] groups_empty;
   logic [SLOT_BITS+1:0] long_room;
   logic [SLOT_BITS+1:0] long_limit;
@@ -620,12 +643,12 @@ module tpb_sched
   // A lookahead that does not reach past the target already names the slot
   // after it, so the late distance compares stay off the read address.
   assign read_lookahead = !realign && advanced_past_one;
-  assign read_lookahead_closing = chain || (!jump && advanced_past_two);
+  assign read_lookahead_closing = lead || (!jump && advanced_past_two);
 
   // Read the advanced lookahead unless the close or a realignment names a slot
   // The slot is formed for a close and for an open slot apart, because the
   // close follows the tail match on the read data and selects last.
-  assign read_slot_closing = chain ? chain_slot : (jump ? jump_slot + 8'd1 : ahead_slot + 8'd1);
+  assign read_slot_closing = lead ? lead_slot : (jump ? jump_slot + 8'd1 : ahead_slot + 8'd1);
   assign read_slot_open = realign ? ahead_slot : advanced_low[SLOT_BITS-1:0];
   assign read_slot_closed = (jump || ((lookahead_distance_q == 8'd1) && !step_reach[1])) ? read_slot_closing : advanced_low[SLOT_BITS-1:0];
   assign calendar_read_slot = close ? read_slot_closed : read_slot_open;
@@ -1020,6 +1043,62 @@ module tpb_sched
   assign long_select = GROUPS'(1) << long_end[SLOT_BITS-4:0];
   assign long_within = long_step && (append_distance < long_distance);
 
+  // Find the next non-empty slot beyond the chain's reach
+  // When the eight slots after the lookahead are empty, a close that could
+  // chain instead leads to the first non-empty slot of the first non-empty
+  // group after them, from the turned group summary and each group's first
+  // slot. The whole group must lie within the room and the 255 slots, and a
+  // copy waiting to issue into a group up to it cancels the lead, since its
+  // slot could fill behind. Every input is a register or the calendar's
+  // flops, so the close only selects the result, as for the chain.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      first_turned[g] = group_offset[(SLOT_BITS-3)'(32'(lookahead_index_q) + 32'(g) + 1)];
+    end
+    far_found[0] = group_turned[0];
+    for (int j = 1; j < GROUPS - 1; j++) begin
+      far_found[j] = groups_empty[j - 1] && group_turned[j];
+    end
+  end
+
+  assign issue_offset = issue_slot[SLOT_BITS-1:3] - lookahead_index_q - 5'd1;
+
+  always_comb begin
+    for (int j = 0; j < GROUPS - 1; j++) begin
+      far_fits[j] = far_found[j] && (32'(long_reach) > j + 1);
+      far_issue_reach[j] = 32'(issue_offset) <= j;
+    end
+  end
+
+  always_comb begin
+    far_group = '0;
+    far_first = '0;
+    far_base = '0;
+    far_wrap = 1'b0;
+    for (int j = 0; j < GROUPS - 1; j++) begin
+      far_group = far_group | ((SLOT_BITS-3)'(32'(lookahead_index_q) + j + 1) & {(SLOT_BITS-3){far_fits[j]}});
+      far_first = far_first | (first_turned[j] & {3{far_fits[j]}});
+      far_base = far_base | (SLOT_BITS'(8 * (j + 1)) & {SLOT_BITS{far_fits[j]}});
+      far_wrap = far_wrap | ((32'(lookahead_index_q) + j + 1 >= GROUPS) && far_fits[j]);
+    end
+  end
+
+  assign window_empty = room_reach[8] && ((chain_groups & (16'h01fe << lookahead_offset)) == '0);
+  assign far_blocked = chain_blocked || (issue_ahead && ((far_fits & far_issue_reach) != '0));
+  assign far = (far_fits != '0) && window_empty && chain_ready && !far_blocked && !realign;
+  assign far_slot = {far_group, far_first};
+  assign far_distance = far_base + 8'(far_first) - 8'(lookahead_offset);
+  assign far_tick = {far_wrap ? lookahead_high_next : lookahead_q[TIME_BITS-1:SLOT_BITS], far_slot};
+
+  // Choose the slot that a close leads to, by the chain or beyond it
+  assign lead = chain || far;
+  assign lead_slot = chain ? chain_slot : far_slot;
+  assign lead_tick = chain ? chain_tick : far_tick;
+  assign lead_distance = chain ? chain_distance : far_distance;
+  assign lead_select = chain ? chain_group_select : GROUPS'(1) << far_group;
+  assign lead_group16 = chain ? (chain_cross16 ? group16_moved : group16_stay) : 16'(1) << far_slot[SLOT_BITS-1:4];
+  assign lead_index16 = chain ? chain_index : 16'(1) << far_slot[3:0];
+
   // Form the next group number ahead
   // A step of at most eight slots enters at most the next group, so the
   // crossing only selects the group part of the advanced lookahead.
@@ -1043,8 +1122,8 @@ module tpb_sched
   // which arrives last and drives every bit, passes a single mux.
   assign ahead_restart = lookahead_clamp ? (append_distance == 8'd1) : (advanced_one && !long_step);
   assign lookahead_stay = realign ? realign_ahead_q : lookahead_kept;
-  assign lookahead_moved_ahead = realign ? realign_ahead_q : (chain ? chain_tick : (ahead_restart ? ahead_plus_one : lookahead_kept));
-  assign lookahead_moved_jump = realign ? realign_ahead_q : (chain ? chain_tick : read_plus_one);
+  assign lookahead_moved_ahead = realign ? realign_ahead_q : (lead ? lead_tick : (ahead_restart ? ahead_plus_one : lookahead_kept));
+  assign lookahead_moved_jump = realign ? realign_ahead_q : (lead ? lead_tick : read_plus_one);
   assign lookahead_moved = jump ? lookahead_moved_jump : lookahead_moved_ahead;
   assign lookahead_next = close ? lookahead_moved : lookahead_stay;
 
@@ -1052,8 +1131,8 @@ module tpb_sched
   assign kept_distance = lookahead_clamp ? append_distance : (long_step ? long_distance : advanced_gap[SLOT_BITS-1:0]);
   assign closing_distance = lookahead_clamp ? append_distance - 8'd1 : (long_step ? long_distance - 8'd1 : advanced_gap_less[SLOT_BITS-1:0]);
   assign distance_stay = realign ? 8'd1 : kept_distance;
-  assign distance_moved_ahead = chain ? chain_distance : (ahead_restart ? 8'd1 : closing_distance);
-  assign distance_moved = realign ? 8'd1 : (jump ? (chain ? chain_distance : 8'd1) : distance_moved_ahead);
+  assign distance_moved_ahead = lead ? lead_distance : (ahead_restart ? 8'd1 : closing_distance);
+  assign distance_moved = realign ? 8'd1 : (jump ? (lead ? lead_distance : 8'd1) : distance_moved_ahead);
   assign lookahead_distance_next = close ? distance_moved : distance_stay;
 
   // Keep the lookahead group decoded
@@ -1068,8 +1147,8 @@ module tpb_sched
 
   assign realigned_select = GROUPS'(1) << realign_ahead_q[SLOT_BITS-1:3];
   assign select_stay = realign ? realigned_select : kept_select;
-  assign select_moved_ahead = realign ? realigned_select : (chain ? chain_group_select : (ahead_restart ? GROUPS'(1) << ahead_plus_one[SLOT_BITS-1:3] : kept_select));
-  assign select_moved_jump = realign ? realigned_select : (chain ? chain_group_select : GROUPS'(1) << read_plus_one[SLOT_BITS-1:3]);
+  assign select_moved_ahead = realign ? realigned_select : (lead ? lead_select : (ahead_restart ? GROUPS'(1) << ahead_plus_one[SLOT_BITS-1:3] : kept_select));
+  assign select_moved_jump = realign ? realigned_select : (lead ? lead_select : GROUPS'(1) << read_plus_one[SLOT_BITS-1:3]);
   assign select_moved = jump ? select_moved_jump : select_moved_ahead;
   assign lookahead_select_next = close ? select_moved : select_stay;
 
@@ -1117,13 +1196,13 @@ module tpb_sched
   always_ff @(posedge clk) begin
     if (realign_ready) begin
       lookahead_read_q <= realign_base_q;
-    end else if (close && chain) begin
-      lookahead_read_q <= chain_tick;
+    end else if (close && lead) begin
+      lookahead_read_q <= lead_tick;
     end else begin
       lookahead_read_q <= lookahead_advanced;
     end
-    if (close && chain) begin
-      lookahead_read_gap_q <= 9'(chain_distance);
+    if (close && lead) begin
+      lookahead_read_gap_q <= 9'(lead_distance);
     end else begin
       lookahead_read_gap_q <= close ? advanced_gap_closing : advanced_gap;
     end
@@ -1163,9 +1242,9 @@ module tpb_sched
     if (realign_ready) begin
       jump_group_next = 16'(1) << realign_base_q[SLOT_BITS-1:4];
       jump_index_next = 16'(1) << realign_base_q[3:0];
-    end else if (close && chain) begin
-      jump_group_next = chain_cross16 ? group16_moved : group16_stay;
-      jump_index_next = chain_index;
+    end else if (close && lead) begin
+      jump_group_next = lead_group16;
+      jump_index_next = lead_index16;
     end else begin
       jump_group_next = group16_crossed ? group16_moved : group16_stay;
       jump_index_next = advanced_index;
