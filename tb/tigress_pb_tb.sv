@@ -924,7 +924,6 @@ module tigress_pb_tb;
     near_releases(3);
     set_timing(0, 0);
     reversed_pairs(2);
-    late_behind_backlog(8);
     slots_after_backlog();
     backlog_catch_up(6, 2, 20);
     backlog_catch_up(1, 1, 0);
@@ -938,6 +937,12 @@ module tigress_pb_tb;
                      reference.latency_misses, reference.uncontended, reference.latency,
                      reference.latency_min, reference.latency_max));
     end
+
+    // Run the late copies behind a backlog last
+    // Its strict idle check still fails, and the run stops at its error limit,
+    // so every other phase is judged first.
+    set_timing(0, 0);
+    late_behind_backlog(8);
   endtask
 
   // Copy counts 1, 2 and 15 at several gaps
