@@ -598,7 +598,12 @@ module tpb_sched
   assign read1_jump_valid = close_ready && credit && jump_nonempty;
   assign read1_jump_ptr = jump_head;
   assign head_read_valid = close_ready && next_nonempty && credit;
-  assign read1_walk_valid = (flight_q || idle_valid) && credit;
+
+  // Request no walk read while the walk rests at the tail
+  // Port 1 takes the head read there, so a raised walk read would only keep
+  // the stage-out read off its macro. A slot held open by an append waiting
+  // on a descriptor write would then never let that write drain.
+  assign read1_walk_valid = (flight_q || !idle_at_tail) && credit;
   assign read1_walk_ptr = walk_ptr;
   assign read1_tail = service_tail;
   assign read1_valid = at_tail ? head_read_valid : read1_walk_valid;

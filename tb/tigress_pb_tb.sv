@@ -1917,6 +1917,122 @@ module tigress_pb_tb;
     wait_idle();
     expect_register(ADDR_FREE_DESC, SPEC_IDLE_FREE_DESC, '1, "FREE_DESC after the full slot");
     switch_rate(1);
+    diverted_short_packets(2);
+    mixed_short_packets(5, 3000);
+  endtask
+
+  // Offer 100 one-cell packets of four copies, all released 300 cycles after the first
+  // At TICK_SHIFT 0 most of them are far on arrival, and their epoch is requested before the
+  // staging-out engine reaches them, so it diverts them to the enqueue unit while the later
+  // ones arrive near or late. Diverted and late packets are appended behind their release, so
+  // the order and idle-egress checks are held for these packets, and the phase judges instead
+  // that the ingress takes every packet and that every copy leaves once. Before the walk at
+  // rest stopped requesting reads, the second round stopped for good with 15 packets not taken.
+  task automatic diverted_short_packets(int rounds);
+    longint start;
+    longint release_time;
+    int taken;
+    tpb_packet items[$];
+    tpb_packet item;
+
+    set_timing(0, 1);
+    for (int round = 0; round < rounds; round++) begin
+      wait_idle();
+      drive_point();
+      order_exempt = 1;
+      start = current_now;
+      release_time = start + 300;
+      $display("[%0d] descriptor_wait: 100 one-cell packets of four copies released at %0d",
+               current_now, release_time);
+      items.delete();
+      for (int i = 0; i < 100; i++) begin
+        item = packet(1, 64, 4, RELEASE_ABSOLUTE, release_time);
+        items.push_back(item);
+        send(item);
+      end
+
+      // Expect every packet taken
+      while (source.busy() && current_now < start + 2000) begin
+        cycles(1);
+      end
+      taken = 0;
+      foreach (items[i]) begin
+        taken += items[i].done;
+      end
+      if (taken != 100) begin
+        fail($sformatf("ingress took %0d of 100 packets by %0d", taken, current_now));
+      end
+
+      // Expect every copy out
+      drain(4000);
+      order_exempt = 0;
+      foreach (items[i]) begin
+        if (items[i].copy_start_now < 0) begin
+          fail($sformatf("packet %0d released at %0d never left", items[i].id, release_time));
+          break;
+        end
+      end
+      $display("[%0d] descriptor_wait: round %0d ended, %0d packets taken",
+               current_now, round, taken);
+    end
+    check_idle_headroom("after the diverted packets");
+  endtask
+
+  // Offer back-to-back one-cell packets, near and far, with a few late, negative and dropped
+  // At TICK_SHIFT 3 a quarter of the packets are far, 1,600 to 3,000 cycles ahead, and the
+  // rest near, 20 to 500 cycles ahead. The far lists fill faster than the staging-out engine
+  // pops them, so the ingress is held by the headroom and far packets divert. As above, order
+  // and idle egress are not judged, only that every packet is taken and every copy leaves.
+  // Before the walk at rest stopped requesting reads, most rounds of 3,000 packets stopped.
+  task automatic mixed_short_packets(int rounds, int count);
+    int choice;
+    int copies;
+    longint delay;
+    longint start;
+    tpb_packet item;
+
+    set_timing(3, 0);
+    for (int round = 0; round < rounds; round++) begin
+      wait_idle();
+      order_exempt = 1;
+      start = current_now;
+      $display("[%0d] descriptor_wait: %0d one-cell packets, a quarter far, round %0d", current_now,
+               count, round);
+
+      // Draw 2% late, 2% negative, 2% dropped and a quarter far
+      for (int i = 0; i < count; i++) begin
+        choice = $urandom_range(99);
+        copies = 1;
+        if (choice < 2) begin
+          delay = $urandom_range(0, 8);
+        end else if (choice < 4) begin
+          delay = -longint'($urandom_range(1, 400));
+        end else if (choice < 6) begin
+          delay = $urandom_range(20, 500);
+          copies = 0;
+        end else if (choice < 31) begin
+          delay = $urandom_range(1600, 3000);
+        end else begin
+          delay = $urandom_range(20, 500);
+        end
+        item = packet(1, $urandom_range(4, 64), copies, RELEASE_DELAY, delay);
+        send(item);
+      end
+
+      // Expect every packet taken, then every copy out
+      while (source.busy() && current_now < start + 4 * count) begin
+        cycles(1);
+      end
+      if (source.busy()) begin
+        fail($sformatf("ingress stopped with %0d packets queued", source.queue.size()));
+      end
+      wait_now(current_now + 3200);
+      drain(8000);
+      order_exempt = 0;
+      $display("[%0d] descriptor_wait: round %0d ended, %0d copies sent so far", current_now, round,
+               reference.copies_sent);
+    end
+    check_idle_headroom("after the mixed packets");
   endtask
 
   // Stage far packets, reset the core alone, and run until their epoch is requested again
@@ -2470,7 +2586,7 @@ module tigress_pb_tb;
       "apb": watchdog_ns = 40000;
       "tick_shift": watchdog_ns = 30000;
       "staging_stall": watchdog_ns = 30000;
-      "descriptor_wait": watchdog_ns = 20000;
+      "descriptor_wait": watchdog_ns = 70000;
       "far_short": watchdog_ns = 40000;
       default: watchdog_ns = 1000;
     endcase
