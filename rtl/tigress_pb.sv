@@ -98,6 +98,7 @@ module tigress_pb
   logic [1:0] cfg_tick_shift;
   logic [2:0] cfg_dup_gap;
   logic config_loaded;
+  logic tick_shift_taken;
   logic ports_open;
   logic ports_open_stage_in;
   logic switching;
@@ -434,6 +435,7 @@ module tigress_pb
     .stage_busy(stage_busy),
     .sweep_busy(sweep_busy),
     .config_loaded(config_loaded),
+    .tick_shift_taken(tick_shift_taken),
     .core_select(core_select),
     .rate_ack(rate_ack),
     .ports_open(ports_open),
@@ -781,6 +783,7 @@ module tigress_pb
     .clk(core_clock),
     .rst_n(rst_sched_n),
     .cfg_tick_shift(cfg_tick_shift),
+    .tick_shift_taken(tick_shift_taken),
     .ports_open(ports_open),
     .now(now),
     .now_ingress(now_ingress),

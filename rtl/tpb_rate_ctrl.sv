@@ -11,6 +11,7 @@ module tpb_rate_ctrl (
   input  logic stage_busy,
   input  logic sweep_busy,
   input  logic config_loaded,
+  input  logic tick_shift_taken,
   output logic core_select,
   output logic rate_ack,
   output logic ports_open,
@@ -34,6 +35,8 @@ module tpb_rate_ctrl (
   logic peer_match;
   logic ports_quiet;
   logic [1:0] quiet_count;
+  logic schedule_loaded;
+  logic schedule_loaded_next;
 
   // Synchronize the rate pins
   tpb_sync u_rate_sel_sync (
@@ -132,6 +135,21 @@ module tpb_rate_ctrl (
     end
   end
 
+  // Hold the ports after a reset until the scheduler runs on the reload
+  // The scheduler takes a reloaded TICK_SHIFT only through a realignment,
+  // which waits while a request is raised. Opening on config_loaded alone let
+  // the first request go out in the old numbering. Later TICK_SHIFT writes
+  // find the flag set and realign with the ports open, as before.
+  assign schedule_loaded_next = schedule_loaded || (config_loaded && tick_shift_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      schedule_loaded <= 1'b0;
+    end else begin
+      schedule_loaded <= schedule_loaded_next;
+    end
+  end
+
   // Open the ports only at the partners' rate
   // Both copies carry keep. With keep on one alone, synthesis merged the
   // other into it, and the stage-in copy drove every port.
@@ -139,7 +157,7 @@ module tpb_rate_ctrl (
     if (!rst_n) begin
       ports_open <= 1'b0;
     end else begin
-      ports_open <= state_next == STATE_OPEN && peer_match && !sweep_busy && config_loaded;
+      ports_open <= state_next == STATE_OPEN && peer_match && !sweep_busy && schedule_loaded_next;
     end
   end
 
@@ -150,7 +168,7 @@ module tpb_rate_ctrl (
     if (!rst_n) begin
       ports_open_stage_in <= 1'b0;
     end else begin
-      ports_open_stage_in <= state_next == STATE_OPEN && peer_match && !sweep_busy && config_loaded;
+      ports_open_stage_in <= state_next == STATE_OPEN && peer_match && !sweep_busy && schedule_loaded_next;
     end
   end
 

@@ -6,6 +6,7 @@ module tpb_sched
   input  logic clk,
   input  logic rst_n,
   input  logic [1:0] cfg_tick_shift,
+  output logic tick_shift_taken,
   input  logic ports_open,
 
   // Time base, with a registered copy for each consumer
@@ -332,6 +333,7 @@ module tpb_sched
   logic request_raise;
   logic request_accept;
   logic request_blocked;
+  logic requested_q;
 
   // Count cycles in two halves
   // Each half adds one on its own, and the upper half steps when the lower one
@@ -443,6 +445,9 @@ module tpb_sched
       end
     end
   end
+
+  // Report the tick shift in use for the reopening of the ports after a reset
+  assign tick_shift_taken = tick_shift_q == cfg_tick_shift;
 
   assign now = now_q;
   assign now_ingress = now_ingress_q;
@@ -1239,10 +1244,22 @@ module tpb_sched
     request_ahead_q <= request_q + 26'd1;
   end
 
+  // Keep epoch 2 for the first request after a reset
+  // The realignment that takes the reloaded TICK_SHIFT can number the service
+  // epoch past 0 when the reload comes late, and the requests must still
+  // start at epoch 2. Any later realignment restarts them at its own epoch.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requested_q <= 1'b0;
+    end else if (request_accept) begin
+      requested_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= 26'd2;
-    end else if (realign) begin
+    end else if (realign && requested_q) begin
       request_q <= realign_request_q;
     end else if (request_accept) begin
       request_q <= request_ahead_q;

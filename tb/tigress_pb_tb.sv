@@ -89,6 +89,7 @@ module tigress_pb_tb;
   int confirm_delay = 6;
   int switches_done;
   bit reset_write_busy;
+  bit reset_read_busy;
 
   // Generate the clocks
   initial begin
@@ -1286,6 +1287,58 @@ module tigress_pb_tb;
     drain();
     stale_counts();
     outstanding_past_16_bits();
+    resets_under_read();
+  endtask
+
+  // Reset the core under a waiting APB read, at TICK_SHIFT 0 and 1
+  // The read of PKTS_OUT waits through the reset and is served ahead of the configuration
+  // reload, so the reload can come after the sweep. The requests after each reset must start at
+  // epoch 2 and rise by one (the controller model checks both) and must have caught up with
+  // the service epoch plus two by the middle of the next epoch. Before the ports waited for
+  // the scheduler to take the reloaded TICK_SHIFT, epoch 2 was requested twice at TICK_SHIFT
+  // 1, and the requests started at epoch 3 at TICK_SHIFT 0.
+  task automatic resets_under_read();
+    int lengths[5] = '{5, 20, 40, 70, 100};
+    int closed;
+    longint epoch;
+    tpb_packet item;
+
+    for (int shift = 0; shift < 2; shift++) begin
+      set_timing(shift, 0);
+      foreach (lengths[k]) begin
+        drain();
+        $display("[%0d] core_reset: %0d ns reset under a read of PKTS_OUT, TICK_SHIFT %0d", current_now,
+                 lengths[k], shift);
+        reset_read_busy = 1;
+        fork
+          begin
+            logic [31:0] value;
+            read_register(ADDR_PKTS_OUT, value);
+            reset_read_busy = 0;
+          end
+        join_none
+        wait (apb_psel);
+        #($urandom_range(0, 30) * 1ns);
+        enter_core_reset();
+        #(lengths[k] * 1ns);
+        source.queue.delete();
+        leave_core_reset(closed);
+        wait (!reset_read_busy);
+
+        // Send a packet through the new time base
+        item = packet(2, 64, 1, RELEASE_DELAY, 150);
+        send(item);
+
+        // Check the requests against the service epoch in the middle of an epoch
+        epoch = ((current_now >> shift) >> 6) + 1;
+        wait_now(((epoch << 6) + 32) << shift);
+        if (!memory.requested_any || memory.last_requested != 26'(epoch + 2)) begin
+          fail($sformatf("epoch %0d requested last at now %0d after the reset, expected %0d",
+                         memory.last_requested, current_now, epoch + 2));
+        end
+        drain();
+      end
+    end
   endtask
 
   // Hold all but 64 cells, then cycle copies of one-cell packets through the rest

@@ -49,6 +49,7 @@ module tpb_memory_model
   int request_waited;
 
   bit requested_any;
+  bit restarted;
   logic [25:0] last_requested;
   int timing_writes_seen;
 
@@ -211,6 +212,10 @@ module tpb_memory_model
     if (requested_any && epoch != last_requested + 26'd1) begin
       fail($sformatf("request for epoch %0d follows the request for %0d", epoch, last_requested));
     end
+    if (restarted && epoch != 26'd2) begin
+      fail($sformatf("first request after a core reset is for epoch %0d, not 2", epoch));
+    end
+    restarted = 0;
 
     any_open = (open_burst != null) || write_fire;
     hit = any_open && open_beats() == request_offset;
@@ -336,6 +341,7 @@ module tpb_memory_model
       sending = null;
       read_fire = 0;
       requested_any = 0;
+      restarted = 1;
       write_held = 0;
       request_held = 0;
       request_waited = 0;
