@@ -6,6 +6,7 @@ module tpb_sched
   input  logic clk,
   input  logic rst_n,
   input  logic [1:0] cfg_tick_shift,
+  output logic tick_shift_taken,
   input  logic ports_open,
 
   // Time base, with a registered copy for each consumer
@@ -356,6 +357,7 @@ module tpb_sched
   logic request_raise;
   logic request_accept;
   logic request_blocked;
+  logic requested_q;
 
   // Count cycles in two halves
   // Each half adds one on its own, and the upper half steps when the lower one
@@ -467,6 +469,9 @@ module tpb_sched
       end
     end
   end
+
+  // Report the tick shift in use for the reopening of the ports after a reset
+  assign tick_shift_taken = tick_shift_q == cfg_tick_shift;
 
   assign now = now_q;
   assign now_ingress = now_ingress_q;
@@ -626,7 +631,12 @@ module tpb_sched
   assign read1_jump_valid = close_ready && credit && jump_nonempty;
   assign read1_jump_ptr = jump_head;
   assign head_read_valid = close_ready && next_nonempty && credit;
-  assign read1_walk_valid = (flight_q || idle_valid) && credit;
+
+  // Request no walk read while the walk rests at the tail
+  // Port 1 takes the head read there, so a raised walk read would only keep
+  // the stage-out read off its macro. A slot held open by an append waiting
+  // on a descriptor write would then never let that write drain.
+  assign read1_walk_valid = (flight_q || !idle_at_tail) && credit;
   assign read1_walk_ptr = walk_ptr;
   assign read1_tail = service_tail;
   assign read1_valid = at_tail ? head_read_valid : read1_walk_valid;
@@ -1318,10 +1328,22 @@ module tpb_sched
     request_ahead_q <= request_q + 26'd1;
   end
 
+  // Keep epoch 2 for the first request after a reset
+  // The realignment that takes the reloaded TICK_SHIFT can number the service
+  // epoch past 0 when the reload comes late, and the requests must still
+  // start at epoch 2. Any later realignment restarts them at its own epoch.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requested_q <= 1'b0;
+    end else if (request_accept) begin
+      requested_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_q <= 26'd2;
-    end else if (realign) begin
+    end else if (realign && requested_q) begin
       request_q <= realign_request_q;
     end else if (request_accept) begin
       request_q <= request_ahead_q;
