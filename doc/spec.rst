@@ -288,8 +288,15 @@ Due copies leave in slot order, and within a slot in list order. The egress
 sends one beat per cycle while ``m_axis_tready`` is high, across copy and packet
 boundaries. After a backlog the scheduler crosses empty slots a group of eight
 or more at a step, using one non-empty bit per group, and each close reads the
-head of the next non-empty slot up to eight slots on, so the egress goes on
-sending one beat per cycle until the backlog has drained.
+head of the next non-empty slot up to eight slots on, or of the first
+non-empty slot of the next non-empty group, so the egress goes on sending one
+beat per cycle until the backlog has drained. A copy bound to the slot in
+service can wait at the enqueue unit's write stage meanwhile, at most until the
+walk reaches the live tick. One pattern still breaks the rule: while late
+copies keep issuing into empty slots between the slot in service and the next
+due slot, the slot in service moves one empty slot per cycle, and the egress
+idled 5 to 7 cycles across about 35 empty slots in the ``release`` run's late
+copies behind a backlog.
 
 Late copies and the slot in service
 -----------------------------------
@@ -352,7 +359,8 @@ append fills the placeholder and links a new one in a single descriptor write.
 Slot tails and non-empty bits are flip-flops, so an append never reads the
 calendar, whose read port serves only the scheduler. Descriptor writes pass a
 four-entry buffer that writes to a macro the walk is not reading and forwards to
-the walk. A slot closes, frees its placeholder and clears its non-empty bit only
+the walk. A walk that rests at the live tail of the slot in service requests no
+descriptor read, so it holds neither a buffered write nor a staging-out read. A slot closes, frees its placeholder and clears its non-empty bit only
 in a cycle in which no copy is written to it and no copy bound to that slot's
 own tick is in the enqueue unit's lookup or write stage.
 
@@ -757,8 +765,10 @@ Core reset alone
    * - ``s_axis_tready``
      - Low from the assertion. The beats already accepted of a packet are
        lost.
-     - Stays low until the sweep and the configuration reload have ended. The
-       next accepted beat is taken as a first beat.
+     - Stays low until the sweep and the configuration reload have ended and
+       the scheduler runs on the reloaded ``TICK_SHIFT``, which takes up to
+       four more core cycles when it is not 2. The next accepted beat is taken
+       as a first beat.
    * - ``s_axis_time``
      - Not valid
      - Counts from 0
@@ -770,7 +780,8 @@ Core reset alone
      - Nothing held before the reset is written
    * - ``stg_rq_valid``
      - Low from the assertion. An unaccepted request is withdrawn.
-     - Requests follow the new time base
+     - Requests follow the new time base, from epoch 2 and one epoch at a
+       time, each once
    * - ``stg_rd_ready``
      - Low from the assertion. A returned burst may be cut.
      - Opens with the other ports
