@@ -277,7 +277,8 @@ The release resolution is one tick. All descriptors in a slot are due in the
 first cycle of its tick, whatever its release time within the tick.
 
 The release latency L is |release_latency| cycles. When the egress is idle, no
-earlier descriptor is waiting, and the packet's last beat was accepted at least
+earlier descriptor is waiting, no reader holds a bank that the packet's link
+entries need, and the packet's last beat was accepted at least
 16 cycles before the due cycle, the first beat of a copy due in cycle n is valid
 on ``m_axis`` in the cycle in which ``s_axis_time`` shows n + L. L is the
 same at both rates and all values of ``TICK_SHIFT``, and is at most 10. The emulator's
@@ -304,11 +305,16 @@ Late copies and the slot in service
 The slot in service stays open until its tick has ended and its walk has
 reached the live tail. A copy whose release tick is at or behind the slot in
 service is appended to the slot that is in service when its descriptor is
-written, after the copies already in it, and is sent in that service. Such
-copies in the enqueue pipeline do not keep the slot open. When the walk is
-about to reach the tail of an ended tick, the scheduler holds the write back
-for one cycle, the slot closes, and the copy goes to the next slot in service.
-The hold is never given in two cycles in a row. Copy i is counted in ``LATE`` when its own release time, R + i * ``DUP_GAP`` * 2\ :sup:`TICK_SHIFT`, has passed as the enqueue unit issues it.
+written, after the copies already in it, and is sent in that service. The
+write takes the tail and non-empty bit of that slot as they are in the cycle of
+the write, so such copies in the enqueue pipeline do not keep the slot open. In
+a cycle in which the walk will be at the live tail of an ended tick (it rests
+there, it reads the descriptor that the last such append filled, or a close
+onto an ended tick reads a head), the scheduler holds the write back for one
+cycle, so the slot closes first and the copy goes to the next slot in service.
+The hold is given again only after a hold in which the slot closed, so a held
+copy is written at the latest in the cycle after a hold that did not close the
+slot. Copy i is counted in ``LATE`` when its own release time, R + i * ``DUP_GAP`` * 2\ :sup:`TICK_SHIFT`, has passed as the enqueue unit issues it.
 
 The append follows the packet's last beat by up to |append_cycles| cycles when no
 reader holds a bank that the packet's link entries need. So, with the egress
@@ -341,8 +347,8 @@ which its first beat is accepted, as a signed 32-bit number.
      - The first 256 cells are freed through one discard descriptor in the slot
        in service, the rest is accepted and dropped, and ``DROP_OVERSIZE``
        counts the packet. The egress reader walks the discard at a cell a
-       cycle, so copies due behind it wait up to 256 cycles while the egress
-       idles.
+       cycle, so copies due behind it wait up to 256 cycles for each such
+       discard ahead of them while the egress idles.
 
 Copies and the reference count
 ==============================
@@ -361,8 +367,9 @@ calendar, whose read port serves only the scheduler. Descriptor writes pass a
 four-entry buffer that writes to a macro the walk is not reading and forwards to
 the walk. A walk that rests at the live tail of the slot in service requests no
 descriptor read, so it holds neither a buffered write nor a staging-out read. A slot closes, frees its placeholder and clears its non-empty bit only
-in a cycle in which no copy is written to it and no copy bound to that slot's
-own tick is in the enqueue unit's lookup or write stage.
+in a cycle in which no copy is written to it and no copy that was ahead of the
+slot in service at its issue, and so is bound to this slot, is in the enqueue
+unit's lookup or write stage.
 
 Near and far packets
 ====================
@@ -765,9 +772,10 @@ Core reset alone
    * - ``s_axis_tready``
      - Low from the assertion. The beats already accepted of a packet are
        lost.
-     - Stays low until the sweep and the configuration reload have ended and
-       the scheduler runs on the reloaded ``TICK_SHIFT``, which takes up to
-       four more core cycles when it is not 2. The next accepted beat is taken
+     - Stays low until the sweep and the configuration reload have ended, the
+       scheduler runs on the reloaded ``TICK_SHIFT`` (up to four more core
+       cycles when it is not 2) and the synchronized ``rate_peer`` equals
+       ``rate_ack``. The next accepted beat is taken
        as a first beat.
    * - ``s_axis_time``
      - Not valid
