@@ -14,7 +14,11 @@ each case run as a directed testbench phase on the RTL of the first freeze
 descriptor headroom and the staging write channel of that revision, each case
 read against the RTL and run where it matters. Rows R44 to R46 come from a
 reading of the register block against the interface and the specification,
-and each case is a bench check that failed on adfb186. Each fix is part of the
+and each case is a bench check that failed on adfb186. Rows R52 to R58 come
+from tests at the block's ports judged against the requirements and the
+specification, each now a bench phase that failed on 72bbf7d, and rows R59 to
+R69 from a review of the rules changed for them, worked through the
+requirements and the plan alone. Each fix is part of the
 specification, and the last column names the testbench run, Murphi model,
 script or sign-off check that covers it. Testbench runs are given by their
 names.
@@ -770,3 +774,179 @@ names.
        bad input of the rate-switch script
        (tests/cases/rate_switch/running_sync_lo_early.patch).
      - ``signoff`` slack in ``func100``; rate-switch script with the patch
+   * - R52
+     - Diverted one-cell packets of four copies at ``TICK_SHIFT`` 0 (100 a
+       round, released 300 cycles on) stopped the block for good in the
+       second round: the descriptor store's write buffer held four writes for
+       macro 0; the staging-out engine's extension read of that macro yielded
+       to the walk's request, which port 1 never takes while the walk rests
+       on the tail; the ungranted port-2 request marked the macro busy, so
+       the buffer could not drain; and the enqueue unit's late copy waited on
+       the write and held the slot in service open.
+     - Serious
+     - A walk at rest on the live tail requests no descriptor read. The close
+       no longer waits for late copies (R54). The port-2 grant still yields
+       to reads that port 1 does not take, and the busy test still counts an
+       ungranted port-2 request; both are bounded by the walk (a staging-out
+       read waited 142 cycles in the ``limits`` run) and are left because the
+       exact grant would put the tail match onto the macro's address pins.
+     - ``descriptor_wait`` run, phases of diverted and of mixed one-cell
+       packets; the pipeline model
+   * - R53
+     - 16 one-cell packets of four copies released 400 cycles on, then one
+       packet released 40 cycles after its first beat: its copy left 26
+       cycles after its due cycle and was counted late, since the enqueue
+       unit issued one copy a cycle in packet order.
+     - Serious
+     - Open. A sorted waiting list of 16 packets ahead of the issue stage met
+       the rule but added about 1,800 flip-flops (about 13% of the cell area)
+       against a frozen outline that allows 0.5 points of utilization; a
+       smaller design is the next work.
+     - ``copies`` run, phase of copies behind a burst (fails until mended)
+   * - R54
+     - A stream of late one-cell packets at ``TICK_SHIFT`` 2 kept the slot in
+       service open for ticks past its own, since every late copy held the
+       close from the issue stage to the write stage; 38 of 40 copies due
+       behind it left late, by up to 36 cycles, with the egress idle.
+     - Serious
+     - A late copy is bound to the slot that is in service when its
+       descriptor is written, and the scheduler holds that write for a cycle
+       when the walk will be at the live tail of an ended tick, so the slot
+       closes first (specification, Late copies and the slot in service).
+     - ``release`` run, phases of copies due behind late appends and behind
+       late and far packets, with the strict idle check
+   * - R55
+     - After a backlog the slot in service crossed empty slots at most eight
+       a step, with close and jump taking turns, so the egress idled about a
+       cycle for each empty slot between two non-empty ones (a copy due at
+       984 waited at 1,208).
+     - Serious
+     - The lookahead steps over whole empty groups, and each close leads to
+       the next non-empty slot up to eight on or to the first non-empty slot
+       of the next non-empty group. One pattern still idles the egress: late
+       copies issued into the empty slots that the walk must cross
+       (``release_catch_up`` in signoff/pending).
+     - ``release`` run, catch-up phases with the strict idle check;
+       ``late_backlog`` run (fails)
+   * - R56
+     - A one-cell packet with a delay of -2\ :sup:`31` at ``TICK_SHIFT`` 1
+       was written to the staging channel as far, since the enqueue unit
+       measured R - now again cycles later and the difference crossed +2\
+       :sup:`31`.
+     - Moderate
+     - The ingress moves a release that lies between 2\ :sup:`30` and 2\
+       :sup:`31` cycles behind the first beat 2\ :sup:`29` cycles later, so
+       every later measure sees it behind.
+     - ``limits`` run, delays near -2\ :sup:`31` with one cell, three copies
+       and 200 cells
+   * - R57
+     - After a core reset under a waiting APB read, with ``TICK_SHIFT`` 1
+       reloaded, epoch 2 was requested twice, and with ``TICK_SHIFT`` 0 the
+       first request was epoch 3: the ports opened on the reload, while the
+       scheduler took the reloaded value only through a realignment.
+     - Moderate
+     - The ports open after a core reset only once the scheduler runs on the
+       reloaded ``TICK_SHIFT``, and the scheduler keeps epoch 2 as its next
+       request through that realignment.
+     - ``core_reset`` run, resets under a waiting read at ``TICK_SHIFT`` 0
+       and 1; the controller model fails a first request other than epoch 2
+   * - R58
+     - The outline was sized from each synthesis, so after the RTL changes of
+       adfb186 and 72bbf7d the die drifted from the frozen 301.056 x 294.300
+       um to 301.056 x 293.760 um, and no check failed.
+     - Moderate
+     - The flow settings fix the die and core, and the floorplan check
+       compares the placed die and core with them.
+     - floorplan check in CI, with the bad settings case holding the drifted
+       outline
+   * - R59
+     - A copy bound to the slot in service waits at the write stage while a
+       copy bound to its own slot, behind it in the lookup stage, holds that
+       slot's close once it comes into service: if the first copy waited for
+       the walk to reach the live tick, the two would wait on each other.
+     - Serious
+     - No fault in the RTL: a hold that did not let the slot close is not
+       repeated, so the first copy is written in the next cycle and the
+       second follows. The specification now states the hold exactly.
+     - ``release`` run, strict idle phases
+   * - R60
+     - At ``TICK_SHIFT`` 0 every cycle ends a tick, so with late one-cell
+       packets back to back the hold may fall on every other cycle and halve
+       the rate at which late copies are written (0.5 a cycle, against 0.56
+       for 64-byte frames at line rate).
+     - Serious
+     - Under test (see the ``descriptor_wait`` and ``workload`` runs).
+     - To be decided by a bench phase
+   * - R61
+     - A close that crosses to a slot further on (chain, long step or lead)
+       may pass a slot whose first copy is written in the same cycle, since
+       its non-empty bit rises a cycle later; the copy would wait a lap of
+       256 slots.
+     - Serious
+     - Under test. The group summary and the lead count the slots of copies
+       in the lookup and write stages as non-empty, and the crossing stops
+       short of a copy waiting to issue into its groups.
+     - To be decided by a bench phase
+   * - R62
+     - After a hold the write of a late copy must take the tail of the new
+       slot in service, not the one that its lookup read, or it would fill a
+       freed placeholder.
+     - Serious
+     - No fault in the RTL: the write takes the tail and non-empty bit of the
+       slot in service in its own cycle. The specification now says so.
+     - ``release`` run, strict idle phases; the pipeline model
+   * - R63
+     - The specification's close rule named copies bound to the slot's own
+       tick, which read as if a stream of copies of the slot's own tick could
+       hold it open for good.
+     - Moderate
+     - The rule now names copies that were ahead of the slot in service at
+       their issue. Copies at the slot's tick at issue are bound to the slot
+       in service and hold nothing.
+     - ``release`` run, late stream phase
+   * - R64
+     - The interface promised copies in release-tick order and no idle egress
+       cycle but for a discard, where late copies leave in the service of the
+       slot they join and one pattern still idles the egress.
+     - Moderate
+     - The interface now gives slot order, the late copies' service and the
+       exception.
+     - ``release`` run; ``late_backlog`` run
+   * - R65
+     - The epochs are placed on the block's own tick count, which the
+       specification does not define: after a ``TICK_SHIFT`` change at a time
+       that is not a multiple of the new tick, the due cycles and the epoch
+       numbers depend on where that count starts.
+     - Moderate
+     - Open: the specification must define the tick count and its start after
+       a change, as checked against the scheduler.
+     - none yet
+   * - R66
+     - The wait behind a cut packet's discard was given as 256 cycles, where
+       a copy waits that long for each discard ahead of it.
+     - Minor
+     - The intake rule now gives the wait per discard.
+     - ``limits`` run, cut packets
+   * - R67
+     - The ports after a core reset were given as opening after the sweep,
+       the reload and the scheduler's realignment, without the rate match
+       that ``STATUS`` bit 2 shows.
+     - Minor
+     - The table now adds the match of the synchronized ``rate_peer`` with
+       ``rate_ack``.
+     - ``core_reset`` run
+   * - R68
+     - The release latency was promised without the condition of no bank
+       contention, under which the append has no bound.
+     - Minor
+     - The condition is stated.
+     - ``release`` run
+   * - R69
+     - A ``TIMING`` write taken at idle leaves about two cycles in which an
+       accepted first beat is placed with the new ``TICK_SHIFT`` before the
+       scheduler has realigned, and a request raised but not yet accepted at
+       the change completes under the old numbering.
+     - Moderate
+     - Open: the ports do not close around a ``TIMING`` write as they do
+       after a core reset.
+     - none yet
