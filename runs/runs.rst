@@ -360,3 +360,13 @@ measurement.
      - -
      - 113,953 after the tree
      - 17,765 after the tree
+   * - R36 placement of the RTL revision's scheduler mends (runs/r36_revision_placement.rst)
+     - 1ec1ded (RTL after 72bbf7d: 700f0a9, aa4426d, c6811cc)
+     - placement; not kept
+     - -138.0 (after the placement's repair); -444.6 (before it)
+     - -14.0
+     - -10.3 (FF, before the tree)
+     - -
+     - -
+     - 107,882
+     - 16,462
