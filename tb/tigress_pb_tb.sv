@@ -2397,6 +2397,9 @@ module tigress_pb_tb;
     // Hold the longest near delay at full rate
     set_timing(2, 0);
     longest_near_delay();
+
+    // Take late one-cell packets at the line rate of 64-byte frames
+    late_rates(44);
   endtask
 
   // Fill the store at the longest near delay, then drain it back to back at full rate
@@ -2478,6 +2481,107 @@ module tigress_pb_tb;
     end
     source.queue.delete();
     drain();
+  endtask
+
+  // Offer one-cell packets that are already due when they issue
+  // Each packet of one copy is released before its first beat, or 0 to 8 cycles after it, which
+  // is less than the path to the issue stage, so its copy binds to the slot in service. The
+  // ingress must take the packets at the offered rate, with gap percent of its cycles empty
+  // (44 gives the 0.56 packets a cycle of 64-byte frames at 400G). Every copy must leave once,
+  // and LATE must count every copy released before its first beat and none beyond the packets.
+  task automatic late_at_rate(int shift, bit short_delays, int gap);
+    logic [31:0] value;
+    longint late_start;
+    longint window_start;
+    longint accepted_start;
+    longint stalls_start;
+    longint stalls;
+    int count;
+    int due_at_start;
+    int window;
+    real accepted_rate;
+    real out_rate;
+    longint beats_start;
+    string delays;
+    tpb_packet items[$];
+    tpb_packet item;
+
+    window = 800;
+    count = (gap == 0) ? 1100 : 620;
+    read_register(ADDR_LATE, value);
+    late_start = value;
+    delays = short_delays ? "0 to 8" : "-40 to -1";
+    $display("[%0d] %s: %0d late one-cell packets at TICK_SHIFT %0d, delays %s, %0d%% of ingress cycles empty",
+             current_now, test_name, count, shift, delays, gap);
+
+    // Queue the packets
+    for (int i = 0; i < count; i++) begin
+      if (short_delays) begin
+        item = packet(1, random_bytes(), 1, RELEASE_DELAY, $urandom_range(0, 8));
+      end else begin
+        item = packet(1, random_bytes(), 1, RELEASE_DELAY, -longint'($urandom_range(1, 40)));
+      end
+      items.push_back(item);
+      send(item);
+    end
+    source.gap_percent = gap;
+
+    // Measure the intake and the egress once the stream is steady
+    wait_now(current_now + 150);
+    window_start = current_now;
+    accepted_start = source.packets_accepted;
+    stalls_start = source.stall_cycles;
+    beats_start = sink.beats;
+    wait_now(window_start + window);
+    accepted_rate = real'(source.packets_accepted - accepted_start) / real'(window);
+    out_rate = real'(sink.beats - beats_start) / real'(window);
+    stalls = source.stall_cycles - stalls_start;
+    $display("[%0d] %s: %0.4f packets in and %0.4f cells out a cycle, s_axis_tready low in %0d of %0d cycles with a beat offered",
+             current_now, test_name, accepted_rate, out_rate, stalls, window);
+    if (source.queue.size() == 0) begin
+      fail("the late packets ran out before the window closed");
+    end
+    if (stalls * 1000 > window) begin
+      fail($sformatf("late one-cell packets at TICK_SHIFT %0d with %0d%% gaps held s_axis_tready low in %0d of %0d cycles (%0.4f packets a cycle)",
+                     shift, gap, stalls, window, accepted_rate));
+    end
+
+    // Expect every copy, and LATE for each one released before its first beat
+    drain(20000, 100);
+    source.gap_percent = 0;
+    foreach (items[i]) begin
+      if (items[i].copy_start_now < 0) begin
+        fail($sformatf("late packet %0d never left", items[i].id));
+      end
+      if (items[i].release_time == 32'(items[i].start_now) || int'(items[i].release_time - 32'(items[i].start_now)) < 0) begin
+        due_at_start++;
+      end
+    end
+    read_register(ADDR_LATE, value);
+    $display("[%0d] %s: LATE counted %0d of %0d packets, %0d released by their first beat",
+             current_now, test_name, value - late_start, count, due_at_start);
+    if (longint'(value) - late_start < due_at_start || longint'(value) - late_start > count) begin
+      fail($sformatf("LATE counted %0d of %0d late packets, %0d of them released by their first beat",
+                     value - late_start, count, due_at_start));
+    end
+  endtask
+
+  // Late one-cell packets at every TICK_SHIFT, both kinds of delay
+  task automatic late_rates(int gap);
+    for (int shift = 0; shift < 4; shift++) begin
+      set_timing(shift, 0);
+      late_at_rate(shift, 0, gap);
+      late_at_rate(shift, 1, gap);
+    end
+  endtask
+
+  // Late one-cell packets at one a cycle
+  // This run fails and stays out of the bench's runs. Under this load the slot in service trails
+  // the tick and moves through the slots that late copies fill, one close a cycle. Each close
+  // onto an ended tick that reads a head sets the hold again, so the write to the slot in service
+  // waits for several cycles in a row and s_axis_tready falls.
+  task automatic run_late_rate();
+    late_rates(0);
   endtask
 
   // Register map
@@ -2748,6 +2852,7 @@ module tigress_pb_tb;
       "descriptor_wait": watchdog_ns = 70000;
       "far_short": watchdog_ns = 40000;
       "late_backlog": watchdog_ns = 40000;
+      "late_rate": watchdog_ns = 40000;
       default: watchdog_ns = 1000;
     endcase
     reference = new();
@@ -2787,6 +2892,7 @@ module tigress_pb_tb;
       "descriptor_wait": run_descriptor_wait();
       "far_short": run_far_short();
       "late_backlog": run_late_backlog();
+      "late_rate": run_late_rate();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
