@@ -902,6 +902,164 @@ module tigress_pb_tb;
     drain(20000, 600);
   endtask
 
+  // Check that every copy of a round left within the backlog ahead of it
+  // A copy is ready at its due cycle, once its packet can be appended and once the egress is let
+  // go. From then on it may wait only for the cells of copies that leave before it, so a copy
+  // that misses its slot and waits a lap of 256 ticks fails here.
+  function automatic int judge_backlog_waits(tpb_packet items[$], longint let_go, int slack,
+                                             string where);
+    longint ready;
+    longint due;
+    longint ahead;
+    longint excess;
+    int worst;
+    string note;
+    foreach (items[i]) begin
+      if (items[i].copy_starts.size() != items[i].copies) begin
+        fail($sformatf("%s: packet %0d sent %0d of %0d copies", where, items[i].id,
+                       items[i].copy_starts.size(), items[i].copies));
+        continue;
+      end
+      for (int c = 0; c < items[i].copies; c++) begin
+        due = (tick_of(items[i].release_time, tick_shift) + c * dup_gap) << tick_shift;
+        ready = due + SPEC_RELEASE_LATENCY;
+        if (items[i].done_now + SPEC_APPEND_CYCLES + SPEC_RELEASE_LATENCY > ready) begin
+          ready = items[i].done_now + SPEC_APPEND_CYCLES + SPEC_RELEASE_LATENCY;
+        end
+        if (let_go > ready) begin
+          ready = let_go;
+        end
+
+        // Count the cells that left ahead of this copy
+        ahead = 0;
+        foreach (items[j]) begin
+          foreach (items[j].copy_starts[k]) begin
+            if (items[j].copy_starts[k] < items[i].copy_starts[c]) begin
+              ahead += items[j].cells;
+            end
+          end
+        end
+        excess = items[i].copy_starts[c] - ready - ahead;
+        if (excess > worst) begin
+          worst = int'(excess);
+        end
+        if (excess > slack) begin
+          note = "";
+          if (items[i].copy_starts[c] - due >= (256 << tick_shift) - 64) begin
+            note = ", about a lap late";
+          end
+          fail($sformatf("%s: packet %0d copy %0d due at %0d left at %0d, %0d cycles after it was ready at %0d with %0d cells ahead%s",
+                         where, items[i].id, c, due, items[i].copy_starts[c],
+                         items[i].copy_starts[c] - ready, ready, ahead, note));
+        end
+        if (c > 0 && items[i].copy_starts[c] <= items[i].copy_starts[c - 1]) begin
+          fail($sformatf("%s: packet %0d copy %0d left before copy %0d", where, items[i].id, c, c - 1));
+        end
+      end
+    end
+    return worst;
+  endfunction
+
+  // Append late copies into slots that the catch-up after a backlog crosses
+  // A backlog holds the slot in service while the egress is held, and one-cell copies fall due
+  // in every gap-th slot after it until the egress is let go. Once the backlog has left, the
+  // closes cross one gap a cycle by a chain, a long step or a lead. Late packets, already
+  // released, arrive one a cycle as well, each into the gap a few gaps past the last one, and the
+  // offset of their first beat moves their lookups and writes across the closes. With DUP_GAP 2
+  // each late packet has three copies two slots apart. Every copy must leave within the cells
+  // ahead of it, and none a lap late. The counts assume TICK_SHIFT 0 or 2, and every slot stays
+  // within 128 ticks, so that none goes far.
+  task automatic late_into_crossing(int rounds);
+    int gaps[13] = '{2, 3, 4, 5, 6, 7, 8, 9, 11, 14, 17, 20, 25};
+    int gap;
+    int backlog;
+    int filled;
+    int offset;
+    int ahead;
+    int copies;
+    int worst;
+    int round_worst;
+    longint release_time;
+    longint first_tick;
+    longint let_go;
+    longint send_at;
+    longint late_tick;
+    tpb_packet item;
+    tpb_packet items[$];
+    copies = (dup_gap == 0) ? 1 : 3;
+    $display("[%0d] %s: late copies into the slots crossed after a backlog, TICK_SHIFT %0d, DUP_GAP %0d",
+             current_now, test_name, tick_shift, dup_gap);
+    for (int round = 0; round < rounds; round++) begin
+      wait_now(current_now + 1);
+      items.delete();
+      gap = gaps[round % 13];
+      backlog = 4 + 12 * (round % 4);
+      filled = (108 / gap < 24) ? 108 / gap : 24;
+      ahead = (round / 13) % 4;
+      offset = backlog + ahead + (round * 3) % 9 - 3;
+
+      // Queue the backlog of one release and the copies in every gap-th slot after it
+      release_time = current_now + 40 + backlog;
+      first_tick = tick_of(32'(release_time), tick_shift);
+      for (int cells = 0; cells < backlog; cells += 8) begin
+        item = packet((backlog - cells < 8) ? backlog - cells : 8, 64, 1, RELEASE_ABSOLUTE, release_time);
+        items.push_back(item);
+        send(item);
+      end
+      for (int k = 0; k < filled; k++) begin
+        item = packet(1, 64, 1, RELEASE_ABSOLUTE, (first_tick + 1 + k * gap) << tick_shift);
+        items.push_back(item);
+        send(item);
+      end
+      let_go = ((first_tick + 1 + (filled - 1) * gap) << tick_shift) + 8;
+
+      // Hold the egress from the backlog's release until every filled slot is due
+      wait_now(release_time - 1);
+      egress_exempt = 1;
+      sink.paused = 1;
+      send_at = let_go - 12 + offset;
+      wait_now((send_at < let_go) ? send_at : let_go);
+      if (send_at >= let_go) begin
+        sink.paused = 0;
+        egress_exempt = 0;
+        wait_now(send_at);
+      end
+
+      // Offer a late packet a cycle, each inside a gap a few gaps past the last one offered
+      for (int j = 0; j + ahead < filled - 1; j++) begin
+        late_tick = first_tick + 1 + (j + ahead) * gap + 1 + (round + j) % ((gap > 2) ? gap - 1 : 1);
+        item = packet(1, 64, copies, RELEASE_ABSOLUTE, late_tick << tick_shift);
+        items.push_back(item);
+        send(item);
+      end
+      wait_now(let_go);
+      sink.paused = 0;
+      egress_exempt = 0;
+      drain(20000, 100);
+      round_worst = judge_backlog_waits(items, let_go, 16, "late into crossing");
+      worst = (round_worst > worst) ? round_worst : worst;
+      $display("[%0d] %s: round %0d, gap %0d, backlog %0d, %0d filled slots, offset %0d, longest extra wait %0d cycles",
+               current_now, test_name, round, gap, backlog, filled, offset, round_worst);
+    end
+    $display("[%0d] %s: late copies into crossed slots, longest extra wait %0d cycles", current_now,
+             test_name, worst);
+  endtask
+
+  // Late copies into crossed slots at TICK_SHIFT 0 and 2, one copy and three
+  // This run fails and stays out of the bench's runs. No copy misses its slot, but the egress
+  // idles while the slot in service moves through slots that late copies fill, because each close
+  // onto an ended tick that reads a head sets the hold on the write to the slot in service again.
+  task automatic run_late_crossing();
+    set_timing(0, 0);
+    late_into_crossing(52);
+    set_timing(0, 2);
+    late_into_crossing(26);
+    set_timing(2, 0);
+    late_into_crossing(26);
+    set_timing(2, 2);
+    late_into_crossing(26);
+  endtask
+
   // Release latency with an idle egress
   task automatic run_release();
     hold_finish = 1;
@@ -2853,6 +3011,7 @@ module tigress_pb_tb;
       "far_short": watchdog_ns = 40000;
       "late_backlog": watchdog_ns = 40000;
       "late_rate": watchdog_ns = 40000;
+      "late_crossing": watchdog_ns = 80000;
       default: watchdog_ns = 1000;
     endcase
     reference = new();
@@ -2893,6 +3052,7 @@ module tigress_pb_tb;
       "far_short": run_far_short();
       "late_backlog": run_late_backlog();
       "late_rate": run_late_rate();
+      "late_crossing": run_late_crossing();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -13,6 +13,9 @@ package tpb_bench_pkg;
   localparam int SPEC_RELEASE_LATENCY = 4;
   localparam int SPEC_RELEASE_SETTLE = 16;
 
+  // Append bound after the last beat without bank contention (Tigress-PB specification, Late copies and the slot in service)
+  localparam int SPEC_APPEND_CYCLES = 12;
+
   // Promise of a packet of 15 copies and the idle count with the five far placeholders
   localparam int SPEC_MAX_PROMISE = 31;
   localparam int SPEC_IDLE_FREE_DESC = 1019;
@@ -70,6 +73,7 @@ package tpb_bench_pkg;
     longint start_now;
     longint done_now;
     longint copy_start_now = -1;
+    longint copy_starts[$];
     bit discard;
     bit held;
     bit staged;

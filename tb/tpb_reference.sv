@@ -291,6 +291,7 @@ package tpb_reference_pkg;
       if (trace) begin
         $display("trace %0d: packet %0d copy %0d leaves, due %0d", now, id, copy.index, copy.due);
       end
+      copy.packet.copy_starts.push_back(now);
       if (copy.index == 0) begin
         copy.packet.copy_start_now = now;
         if (copy.packet.surely_far && !copy.packet.staged) begin
