@@ -870,23 +870,33 @@ names.
        second follows. The specification now states the hold exactly.
      - ``release`` run, strict idle phases
    * - R60
-     - At ``TICK_SHIFT`` 0 every cycle ends a tick, so with late one-cell
-       packets back to back the hold may fall on every other cycle and halve
-       the rate at which late copies are written (0.5 a cycle, against 0.56
-       for 64-byte frames at line rate).
+     - At TICK_SHIFT 0 every cycle ends a tick, so with late one-cell packets
+       back to back the hold may fall on every other cycle and halve the rate
+       at which late copies are written (0.5 a cycle, against 0.56 for
+       64-byte frames at line rate).
      - Serious
-     - Under test (see the ``descriptor_wait`` and ``workload`` runs).
-     - To be decided by a bench phase
+     - Half of it holds. At 0.56 packets a cycle the intake stays open at
+       every TICK_SHIFT. At one packet a cycle with negative delays the slot
+       in service trails the tick, each close onto an ended tick that reads a
+       head gives the hold again, so a late copy's write waits for runs of 2
+       to 9 cycles, the issue stage stalls and s_axis_tready falls: 0.76 to
+       0.97 packets a cycle are taken, and the egress idles meanwhile. Open
+       (signoff/pending, late_intake_rate).
+     - tick_shift run, late one-cell packets at 0.56 a cycle; late_rate run
+       at one a cycle (fails, outside the twelve)
    * - R61
      - A close that crosses to a slot further on (chain, long step or lead)
        may pass a slot whose first copy is written in the same cycle, since
        its non-empty bit rises a cycle later; the copy would wait a lap of
        256 slots.
      - Serious
-     - Under test. The group summary and the lead count the slots of copies
-       in the lookup and write stages as non-empty, and the crossing stops
-       short of a copy waiting to issue into its groups.
-     - To be decided by a bench phase
+     - No fault found: the calendar shows the slots of copies in the lookup
+       and write stages in the group bits that the crossing reads, and the
+       crossing stops short of a copy waiting to issue. In 130 rounds, 2,018
+       closes met a copy bound to its own slot ahead of the slot in service
+       and none passed it. The run fails on idle cycles of R60's cause
+       instead.
+     - late_crossing run (fails on R60's idle cycles, outside the twelve)
    * - R62
      - After a hold the write of a late copy must take the tail of the new
        slot in service, not the one that its lookup read, or it would fill a

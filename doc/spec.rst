@@ -297,7 +297,9 @@ walk reaches the live tick. One pattern still breaks the rule: while late
 copies keep issuing into empty slots between the slot in service and the next
 due slot, the slot in service moves one empty slot per cycle, and the egress
 idled 5 to 7 cycles across about 35 empty slots in the ``release`` run's late
-copies behind a backlog.
+copies behind a backlog. The repeated hold of the same late copies (see
+`Capacity and throughput`_) also idles the egress, 2 cycles in 6 behind late
+packets of three copies two ticks apart.
 
 Late copies and the slot in service
 -----------------------------------
@@ -431,7 +433,11 @@ headroom (see `Descriptor headroom`_), on any beat while no bank it may use has
 a free cell, and while ``CTRL`` bit 0 is 0.
 
 The block sustains one cell in and one cell out per cycle for near traffic,
-one-cell packets included. A full 400G line of 65-byte frames (85 bytes on the
+one-cell packets included, with one exception. Late one-cell packets at one a
+cycle keep the slot in service behind the tick, the hold of late appends is
+then given after each close, and the enqueue unit takes only 0.76 to 0.97 of
+them a cycle, so ``s_axis_tready`` falls (the ``late_rate`` bench run). At the
+0.56 packets a cycle of 64-byte frames at line rate the intake stays open. A full 400G line of 65-byte frames (85 bytes on the
 wire) needs 588 million packets of two cells per second, which is 1.11 cells per
 cycle. This exceeds the one cell per cycle that the block is specified for, so
 such traffic is held back by ``s_axis_tready``.
