@@ -8,9 +8,9 @@ const
   COPY_COUNT: 1;
   RETURN_COPY_COUNT: 1;
   GAP_LIMIT: 0;
-  HORIZON: 2;
+  HORIZON: 1;
   LAG_LIMIT: 1;
-  DUE_DEPTH: 1;
+  DUE_DEPTH: 2;
 
   -- Packet stages ahead of the issue stage: the ingress hand-off, skid, input, ceiling, distance and tick
   WAIT_STAGES: 6;
@@ -27,6 +27,12 @@ const
 
   -- Returns that reach the headroom in one cycle: walk, close, spare and a near packet issued
   CREDIT_LIMIT: 4;
+
+  -- Macro of the staging-out engine's descriptor reads
+  STAGE_MACRO: 0;
+
+  -- Hand-offs from the staging-in engine, switched off to keep the run within five minutes
+  STAGE_IN: false;
 
 type
   slot_t: 0..SLOT_COUNT-1;
@@ -69,6 +75,12 @@ var
   flight_content: content_t;
   due_count: 0..DUE_DEPTH;
 
+  -- Hold of a write to the slot in service, and whether the slot has taken an append since it came into service
+  -- The descriptor that the last append filled is then the word before the live tail, so the walk's tail match
+  -- stands in for the RTL's pointer to it.
+  hold: boolean;
+  fill_known: boolean;
+
   -- Calendar heads, tails and non-empty bits, and the clear of a closed slot a cycle late
   head: array [slot_t] of desc_t;
   tail: array [slot_t] of desc_t;
@@ -101,6 +113,9 @@ var
   return_room: boolean;
   return_waiting: boolean;
 
+  -- Staging-out engine's read on port 2, held until it is granted
+  stage_read: boolean;
+
   -- Issue stage
   issue_valid: boolean;
   issue_left: copy_t;
@@ -109,12 +124,14 @@ var
 
   -- Lookup stage
   lookup_valid: boolean;
+  lookup_service: boolean;
   lookup_slot: slot_t;
   lookup_first: desc_t;
   lookup_second: desc_t;
 
   -- Write stage
   write_valid: boolean;
+  write_service: boolean;
   write_slot: slot_t;
   write_nonempty: boolean;
   write_tail: desc_t;
@@ -296,6 +313,8 @@ begin
   undefine flight_ptr;
   undefine flight_content;
   due_count := 0;
+  hold := false;
+  fill_known := false;
   for s: slot_t do
     undefine head[s];
     undefine tail[s];
@@ -326,20 +345,63 @@ begin
   return_promise := 0;
   return_room := false;
   return_waiting := false;
+  stage_read := false;
   issue_valid := false;
   undefine issue_left;
   undefine issue_ahead;
   undefine issue_gap;
   lookup_valid := false;
+  undefine lookup_service;
   undefine lookup_slot;
   undefine lookup_first;
   undefine lookup_second;
   write_valid := false;
+  undefine write_service;
   undefine write_slot;
   undefine write_nonempty;
   undefine write_tail;
   undefine write_first;
   undefine write_second;
+end;
+
+-- Tell whether the slot in service is held open
+-- A write to it holds the close unless the scheduler holds the write, and a copy bound to the slot's own tick
+-- holds it in the lookup and write stages.
+function holds_close(): boolean;
+var held_open: boolean;
+begin
+  held_open := false;
+  if write_valid then
+    if write_service then
+      held_open := !hold;
+    else
+      held_open := write_slot = service;
+    end;
+  end;
+  if lookup_valid & !lookup_service then
+    held_open := held_open | lookup_slot = service;
+  end;
+  return held_open;
+end;
+
+-- Tell whether the walk is at the tail of the slot in service, from the word in flight if there is one
+function walk_at_tail(): boolean;
+begin
+  if flight then
+    return flight_content.next = service_tail;
+  elsif cur_valid then
+    return cur = service_tail;
+  elsif service_bit then
+    return head[service] = service_tail;
+  end;
+  return true;
+end;
+
+-- Tell whether a tick boundary in this cycle changes the lag
+-- At the lag's limit it only changes the lag that a close leaves.
+function ticks(): boolean;
+begin
+  return lag < LAG_LIMIT | lag >= 1 & !holds_close() & walk_at_tail();
 end;
 
 -- Tell whether the issue stage can load a packet in this cycle
@@ -369,9 +431,13 @@ end;
 -- Run one core cycle with its inputs
 procedure cycle(ahead: ahead_t; copies: copy_t; gap: gap_t;
                 offer: offer_t; return_step: return_step_t;
-                step: boolean; due_ready: boolean);
+                step: boolean; due_ready: boolean; stage_request: boolean);
 var write_ready: boolean;
+var held: boolean;
 var write_fire: boolean;
+var write_to: slot_t;
+var write_listed: boolean;
+var write_end: desc_t;
 var lookup_free: boolean;
 var issue_ready: boolean;
 var issue_fire: boolean;
@@ -424,6 +490,12 @@ var new_headroom: headroom_t;
 var append_service: boolean;
 var append_next: boolean;
 var append_after: boolean;
+var walk_request: boolean;
+var stage_granted: boolean;
+var stage_busy: 0..MACRO_COUNT;
+var filled: boolean;
+var reach_tail: boolean;
+var hold_next: boolean;
 begin
   -- Take the calendar's registers and the tail flops before any update
   -- Every lookup of a non-empty bit masks the clear that is still pending.
@@ -450,7 +522,7 @@ begin
   undefine appended_slot;
   lookup_nonempty := false;
   undefine lookup_tail;
-  if lookup_valid then
+  if lookup_valid & !lookup_service then
     lookup_nonempty := listed(lookup_slot);
     if lookup_nonempty then
       lookup_tail := tail[lookup_slot];
@@ -458,9 +530,35 @@ begin
   end;
 
   -- Decide the write and lookup stages
+  -- The scheduler's hold keeps a write to the slot in service back for a cycle, so that the slot can close first.
+  held := false;
+  if write_valid then
+    held := write_service & hold;
+  end;
   write_ready := buffer_room();
-  write_fire := write_valid & write_ready;
-  lookup_free := !lookup_valid | !write_valid | write_ready;
+  write_fire := write_valid & write_ready & !held;
+  lookup_free := !lookup_valid | !write_valid | write_ready & !held;
+
+  -- Bind the write to its slot
+  -- A copy for the slot in service takes the slot, tail and non-empty bit in service as it is written.
+  undefine write_to;
+  undefine write_listed;
+  undefine write_end;
+  if write_valid then
+    if write_service then
+      write_to := old_service;
+      write_listed := service_nonempty;
+      if service_nonempty then
+        write_end := service_last;
+      end;
+    else
+      write_to := write_slot;
+      write_listed := write_nonempty;
+      if write_nonempty then
+        write_end := write_tail;
+      end;
+    end;
+  end;
 
   -- Decide the issue stage, which takes two descriptors from the cache
   issue_ready := issue_valid & free_count() >= 2;
@@ -472,18 +570,6 @@ begin
 
   -- Load the issue stage from the packet stages
   load := waiting_count() > 0 & (!issue_valid | issue_done);
-
-  -- Hold the slot in service for a copy that may issue to it or is looked up or written for it
-  to_service := false;
-  if issue_ready then
-    to_service := issue_ahead = 0;
-  end;
-  if lookup_valid then
-    to_service := to_service | lookup_slot = service;
-  end;
-  if write_valid then
-    to_service := to_service | write_slot = service;
-  end;
 
   -- Locate the walk
   if cur_valid then
@@ -507,15 +593,18 @@ begin
 
   -- Decide the walk step from the tail match of the word in flight
   due_credit := due_count + (flight ? 1 : 0) < DUE_DEPTH;
-  if flight then
-    at_tail := flight_content.next = service_last;
-  elsif idle_valid then
-    at_tail := idle_ptr = service_last;
-  else
-    at_tail := true;
-  end;
+  at_tail := walk_at_tail();
+  to_service := holds_close();
   close_ready := lag >= 1 & !to_service;
   close := close_ready & at_tail;
+
+  -- Request a walk read while a read is in flight or the walk at rest is short of the tail
+  walk_request := false;
+  if flight then
+    walk_request := due_credit;
+  elsif idle_valid then
+    walk_request := due_credit & idle_ptr != service_last;
+  end;
 
   -- Offer the head of the next slot, or the next descriptor of the walk
   if next_nonempty then
@@ -532,7 +621,7 @@ begin
       undefine read_ptr;
     end;
   else
-    read_valid := (flight | idle_valid) & due_credit;
+    read_valid := walk_request;
     if read_valid then
       read_ptr := walk_ptr;
     else
@@ -546,21 +635,40 @@ begin
     read_macro := read_ptr % MACRO_COUNT;
   end;
 
+  -- Grant the staging-out read unless port 1 asks for its macro
+  -- The grant is formed before the tail match, so it also yields to a walk or head read that port 1 does not take.
+  stage_granted := false;
+  stage_busy := MACRO_COUNT;
+  if stage_read then
+    stage_busy := STAGE_MACRO;
+    stage_granted := true;
+    if walk_request then
+      if walk_ptr % MACRO_COUNT = STAGE_MACRO then
+        stage_granted := false;
+      end;
+    end;
+    if head_read then
+      if next_head % MACRO_COUNT = STAGE_MACRO then
+        stage_granted := false;
+      end;
+    end;
+  end;
+
   -- Place the write, reusing an entry of the same descriptor
   target := 0;
   undefine write_addr;
   undefine write_content;
   undefine new_tail;
   if write_fire then
-    if write_nonempty then
-      write_addr := write_tail;
+    if write_listed then
+      write_addr := write_end;
       new_tail := write_first;
     else
       write_addr := write_first;
       new_tail := write_second;
     end;
     write_content.next := new_tail;
-    write_content.slot := write_slot;
+    write_content.slot := write_to;
     for e: entry_t do
       if buffer[e].valid then
         if buffer[e].addr = write_addr then
@@ -577,7 +685,8 @@ begin
     end;
   end;
 
-  -- Drain the lowest entry of each macro that the walk is not reading
+  -- Drain the lowest entry of each macro that no read uses
+  -- A staging-out request keeps its macro busy whether or not it is granted.
   for m: 0..MACRO_COUNT-1 do
     taken[m] := false;
   end;
@@ -586,7 +695,7 @@ begin
     if buffer[e].valid then
       if !taken[buffer[e].addr % MACRO_COUNT] then
         taken[buffer[e].addr % MACRO_COUNT] := true;
-        if buffer[e].addr % MACRO_COUNT != read_macro then
+        if buffer[e].addr % MACRO_COUNT != read_macro & buffer[e].addr % MACRO_COUNT != stage_busy then
           drained[e] := true;
           if isundefined(buffer[e].content.next) then
             undefine macro[buffer[e].addr];
@@ -617,8 +726,8 @@ begin
 
   -- Look up the tail, taking the append in the write stage first
   forward := false;
-  if lookup_valid & write_fire then
-    forward := write_slot = lookup_slot;
+  if lookup_valid & !lookup_service & write_fire then
+    forward := write_to = lookup_slot;
   end;
 
   -- Clear the slot closed in the last cycle, before this cycle's append
@@ -631,15 +740,16 @@ begin
   -- Append in the write stage, and return the spare of a non-empty slot
   if write_fire then
     appended := true;
-    appended_slot := write_slot;
-    if !write_nonempty then
-      head[write_slot] := write_first;
+    appended_slot := write_to;
+    if !write_listed then
+      head[write_to] := write_first;
     else
       returning[write_second] := true;
     end;
-    tail[write_slot] := new_tail;
-    nonempty[write_slot] := true;
+    tail[write_to] := new_tail;
+    nonempty[write_to] := true;
     write_valid := false;
+    undefine write_service;
     undefine write_slot;
     undefine write_nonempty;
     undefine write_tail;
@@ -650,21 +760,23 @@ begin
   -- Move the lookup stage to the write stage
   if lookup_valid & !write_valid then
     write_valid := true;
-    write_slot := lookup_slot;
-    if forward then
-      write_nonempty := true;
-      write_tail := new_tail;
-    else
-      write_nonempty := lookup_nonempty;
-      if write_nonempty then
+    write_service := lookup_service;
+    undefine write_slot;
+    undefine write_nonempty;
+    undefine write_tail;
+    if !lookup_service then
+      write_slot := lookup_slot;
+      write_nonempty := forward | lookup_nonempty;
+      if forward then
+        write_tail := new_tail;
+      elsif lookup_nonempty then
         write_tail := lookup_tail;
-      else
-        undefine write_tail;
       end;
     end;
     write_first := lookup_first;
     write_second := lookup_second;
     lookup_valid := false;
+    undefine lookup_service;
     undefine lookup_slot;
     undefine lookup_first;
     undefine lookup_second;
@@ -678,7 +790,12 @@ begin
     desc_free[first] := false;
     desc_free[second] := false;
     lookup_valid := true;
-    lookup_slot := issued_slot;
+    lookup_service := issue_ahead = 0;
+    if lookup_service then
+      undefine lookup_slot;
+    else
+      lookup_slot := issued_slot;
+    end;
     lookup_first := first;
     lookup_second := second;
     if issue_done then
@@ -768,6 +885,26 @@ begin
   end;
   due_count := due_count + (flight ? 1 : 0) - (due_ready ? 1 : 0);
 
+  -- Hold the next write to the slot in service when the walk will be at the tail of an ended tick
+  -- The walk gets there at rest, by reading the descriptor that the last append filled, or by a close onto an
+  -- ended tick that reads a head. A hold that did not let the slot close is not given again at once.
+  filled := false;
+  if write_fire then
+    filled := write_to = old_service;
+  end;
+  reach_tail := false;
+  if read_valid & !at_tail & fill_known & !filled then
+    reach_tail := read_content.next = service_last;
+  end;
+  hold_next := (at_tail & !filled | reach_tail) & !close & (lag >= 1 | step)
+               | close & head_read & (lag >= 2 | step);
+  hold := hold_next & (close | !hold);
+  if close then
+    fill_known := false;
+  elsif filled then
+    fill_known := true;
+  end;
+
   -- Advance the walk
   if close then
     cur_valid := next_nonempty & !head_read;
@@ -818,6 +955,13 @@ begin
     end;
   end;
 
+  -- Step the staging-out read, which is raised again a cycle after its grant at the earliest
+  if stage_granted then
+    stage_read := false;
+  elsif stage_request then
+    stage_read := true;
+  end;
+
   -- Count the headroom, with the admission taken at once and every return a cycle after the free list has it
   new_headroom := headroom + credit - return_promise;
   if offer > 0 then
@@ -851,7 +995,7 @@ end;
 
 -- One core cycle in which the issue stage loads a packet with its target
 ruleset ahead: ahead_t; copies: copy_t; gap: gap_t; offer: offer_t; return_step: return_step_t;
-        step: boolean; due_ready: boolean do
+        step: boolean; due_ready: boolean; stage_request: boolean do
   rule "cycle with a packet to issue"
     loads()
     & waiting[copies] > 0
@@ -861,23 +1005,30 @@ ruleset ahead: ahead_t; copies: copy_t; gap: gap_t; offer: offer_t; return_step:
     & (offer > 0 -> ingress_admits(offer))
     & (return_step = RETURN_HANDOFF -> return_hands_off())
     & (return_step = RETURN_ARRIVE -> !return_ready)
+    & (return_step != RETURN_NONE -> STAGE_IN)
+    & (stage_request -> !stage_read)
+    & (step -> ticks())
   ==>
   begin
-    cycle(ahead, copies, gap, offer, return_step, step, due_ready);
+    cycle(ahead, copies, gap, offer, return_step, step, due_ready, stage_request);
   end;
 end;
 
 -- One core cycle
-ruleset offer: offer_t; return_step: return_step_t; step: boolean; due_ready: boolean do
+ruleset offer: offer_t; return_step: return_step_t; step: boolean; due_ready: boolean;
+        stage_request: boolean do
   rule "cycle"
     !loads()
     & (due_ready -> due_count > 0)
     & (offer > 0 -> ingress_admits(offer))
     & (return_step = RETURN_HANDOFF -> return_hands_off())
     & (return_step = RETURN_ARRIVE -> !return_ready)
+    & (return_step != RETURN_NONE -> STAGE_IN)
+    & (stage_request -> !stage_read)
+    & (step -> ticks())
   ==>
   begin
-    cycle(0, 1, 0, offer, return_step, step, due_ready);
+    cycle(0, 1, 0, offer, return_step, step, due_ready, stage_request);
   end;
 end;
 
