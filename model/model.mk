@@ -10,6 +10,10 @@ MODEL_FAULTS := \
   buffer_request_open_burst \
   buffer_burst_open_late \
   pipeline_close_during_append \
+  pipeline_close_during_lookup \
+  pipeline_close_during_service_write \
+  pipeline_bind_at_issue \
+  pipeline_resting_read \
   pipeline_descriptor_room \
   pipeline_lookup_forward \
   pipeline_promise_late \
@@ -19,12 +23,19 @@ MODEL_FAULTS := \
 buffer_request_open_burst_EXPECT := every packet in external memory is still to be requested
 buffer_burst_open_late_EXPECT := every packet in external memory is still to be requested
 pipeline_close_during_append_EXPECT := every descriptor is free or on exactly one list
+pipeline_close_during_lookup_EXPECT := every descriptor is free or on exactly one list
+pipeline_close_during_service_write_EXPECT := every descriptor is free or on exactly one list
+pipeline_bind_at_issue_EXPECT := every descriptor is free or on exactly one list
+pipeline_resting_read_EXPECT := every list drains
 pipeline_descriptor_room_EXPECT := the free descriptors cover every promise
 pipeline_lookup_forward_EXPECT := every descriptor is free or on exactly one list
 pipeline_promise_late_EXPECT := the free descriptors cover every promise
 pipeline_stage_in_room_EXPECT := the free descriptors cover every promise
 pipeline_next_bit_append_EXPECT := the registered next-slot bit follows the calendar
 pipeline_next_bit_clear_EXPECT := the registered next-slot bit follows the calendar
+
+# A liveness error is only known once every state is explored, so that copy runs on all threads
+pipeline_resting_read_THREADS := $(MODEL_THREADS)
 
 .PHONY: model model-faults model-force
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/faults/%.m $(MODEL_BUILD)/faults/%.c $(MODEL_BUILD)/%.bin $(MODEL_BUILD)/faults/%.bin
@@ -52,7 +63,7 @@ $(MODEL_BUILD)/faults/%.m: tests/cases/model/%.patch
 # Run broken copies on one thread so that the trace is a shortest one
 $(MODEL_BUILD)/faults/%.c: $(MODEL_BUILD)/faults/%.m
 	@echo "model: generating $@"
-	@rumur --quiet --threads 1 --output $@ $<
+	@rumur --quiet --threads $(or $($*_THREADS),1) --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	@echo "model: compiling $@"
@@ -86,7 +97,7 @@ $(MODEL_BUILD)/faults/%.result: $(MODEL_BUILD)/faults/%.bin model-force
 	  echo "model: $* FAIL, past $(MODEL_TIMEOUT) s"; \
 	  exit 1; \
 	fi; \
-	if [ $$status -eq 0 ] || ! grep -A2 "error trace for the error" $(MODEL_BUILD)/faults/$*.log | grep -q "$($*_EXPECT)"; then \
+	if [ $$status -eq 0 ] || ! grep -A2 -e "error trace for the error" -e "violated:" $(MODEL_BUILD)/faults/$*.log | grep -q "$($*_EXPECT)"; then \
 	  echo "model: $* FAIL, did not stop on its error"; \
 	  exit 1; \
 	fi; \
