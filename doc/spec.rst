@@ -1178,8 +1178,8 @@ Protocol models
 
 Two Murphi models check the buffer protocol at the smallest size at which
 requests collide. ``make model`` runs both, each within five minutes, and
-``make model-faults`` runs nine broken copies, each of which must stop on its
-own error.
+``make model-faults`` runs thirteen broken copies, each of which must stop on
+its own error.
 
 .. list-table::
    :header-rows: 1
@@ -1199,34 +1199,45 @@ own error.
        ``DUP_GAP``, drops, resets, the rate switch, the later-epochs list.
    * - ``model/pipeline.m``
      - 3 slots, 6 descriptors on 2 macros, a two-entry write buffer, a
-       one-entry due queue, packets of one copy from the ingress and from the
-       staging-in engine up to 2 ticks ahead, and ticks that may end in any
-       cycle, cycle by cycle. The six packet stages before the issue stage
-       are a count of admitted packets. The issue stage takes two descriptors
-       a copy, the lookup stage reads the tail flops with the write stage's
-       tail forwarded, and the write stage writes the descriptor and the tail
-       flops. The walk has its read in flight, the tail match on the read
-       word, the head read at the close and the due-queue credit. The write
-       buffer merges writes to one descriptor, drains per macro and forwards
-       to the walk. The calendar clears a closed slot a cycle late, and keeps
-       the next slot's non-empty bit and the entry of the slot in service in
-       registers. Admission follows the headroom rule with the RTL's register
-       timing, at a promise of 3 and a staging-in room of 6. Every descriptor
-       is free, being returned, held by a stage or on exactly one list, the
-       walk stays in its slot, no descriptor is freed twice or read after its
-       free, the free descriptors cover every promise, the headroom never
-       exceeds the free descriptors less the promises, the calendar's
-       registers follow the calendar, there is no deadlock and every list can
-       drain. It explores 815,611 states in 152 s.
+       two-entry due queue, packets of one copy from the ingress up to one
+       tick ahead, and ticks that may end in any cycle, cycle by cycle. The
+       six packet stages before the issue stage are a count of admitted
+       packets. The issue stage takes two descriptors a copy and binds a copy
+       at or behind the slot in service to that slot. The lookup stage reads
+       the tail flops with the write stage's tail forwarded, and the write
+       stage writes the descriptor and the tail flops, taking the slot, tail
+       and non-empty bit in service as it writes a copy bound to the slot in
+       service. The scheduler holds such a write for a cycle in which the walk
+       will be at the tail of an ended tick.
+       The walk has its read in flight, the tail match on the read word, the
+       head read at the close, the due-queue credit and no read request at
+       rest. The staging-out engine raises a descriptor read on one macro in
+       any cycle, holds it until port 2 grants it, and yields to every walk
+       or head request on that macro. The write buffer merges writes to one
+       descriptor, drains per macro into a macro that no read uses and no
+       staging-out read requests, and forwards to the walk. The calendar
+       clears a closed slot a cycle late, and keeps the next slot's non-empty
+       bit and the entry of the slot in service in registers. Admission
+       follows the headroom rule with the RTL's register timing, at a promise
+       of 3. Every descriptor is free, being returned, held by a stage or on
+       exactly one list, the walk stays in its slot, no descriptor is freed
+       twice or read after its free, the free descriptors cover every promise,
+       the headroom never exceeds the free descriptors less the promises, the
+       calendar's registers follow the calendar, there is no deadlock and
+       every list can drain. It explores 741,907 states in 108 s.
      - The egress, cells, far lists, diversion and the merge write (so the
        far part of the promise and its return by the staging-out engine,
-       which the ``staging_stall`` run covers instead), the
-       staging-out read port, the lookahead and its jumps, ``TICK_SHIFT``
-       changes, the free-list search delay, the late count, cut packets,
-       throughput, and the one-cycle step of each packet stage (a packet can
-       reach the issue stage in the cycle after it is admitted). Packets of
-       two copies, and with them ``DUP_GAP``, were taken out to keep the run
-       within five minutes.
+       which the ``staging_stall`` run covers instead), the staging-out
+       read's data and its second macro, the lookahead and its jumps,
+       ``TICK_SHIFT`` changes, the free-list search delay, the late count,
+       cut packets, throughput, and the one-cycle step of each packet stage
+       (a packet can reach the issue stage in the cycle after it is
+       admitted). To keep the run within five minutes, packets of two copies
+       (and with them ``DUP_GAP``) and copies two ticks ahead are left out,
+       and the staging-in engine's hand-offs are switched off. The broken
+       copies of the staging-in rules switch the hand-offs on, and the one of
+       the next-slot bit's append takes copies two ticks ahead, so those
+       rules are shown to fail when broken but are not checked whole.
 
 The models settled these rules, which the sections above state:
 
@@ -1239,11 +1250,28 @@ The models settled these rules, which the sections above state:
   is raised, so a stream of bursts cannot hold the request off.
 * Each far cell is freed when the controller accepts its beat. This is safe
   because no request for the epoch is raised while the burst is open.
-* A copy's target slot is fixed when it is issued. The slot in service closes
-  only while no copy for it is in the lookup or write stage and none with its
-  two descriptors is in the issue stage. Without the write stage's term, a
-  copy is appended to a slot that has just closed
-  (``pipeline_close_during_append``).
+* A copy bound to its own slot's tick holds the close of that slot while it
+  is in the lookup or write stage. Without the write stage's term
+  (``pipeline_close_during_append``) or the lookup stage's term
+  (``pipeline_close_during_lookup``), a copy is appended to a slot that has
+  just closed.
+* A copy at or behind the slot in service is appended to the slot that is in
+  service when its descriptor is written, so it need not hold the close
+  before its write. If it kept the tail looked up at issue instead, it would
+  be appended to a slot that closed meanwhile (``pipeline_bind_at_issue``).
+  Its write holds the close unless the scheduler holds the write, and a
+  close that ignores the write frees the placeholder that the write fills
+  (``pipeline_close_during_service_write``).
+* The scheduler's hold of such a write is not needed for safety or to drain
+  the lists at the model's size. A hold repeated in every cycle that did not
+  close the slot still drains every list, so the rule that the hold is not
+  repeated only bounds how long the append waits.
+* A walk at rest on the live tail requests no descriptor read. With the
+  request, a staging-out read on the tail's macro yields for good, keeps the
+  write buffer from draining into that macro, and the copy bound to the slot
+  that waits on the full buffer holds the close, so the walk never leaves the
+  tail and the lists never drain (``pipeline_resting_read``). The loop needs
+  a due queue of two, so that the walk can request with a read in flight.
 * The lookup stage takes the tail from the write stage when both hold copies
   for one slot. Without this, the second copy is linked behind a stale tail
   (``pipeline_lookup_forward``).
@@ -1259,8 +1287,8 @@ The models settled these rules, which the sections above state:
   promises among the free descriptors, fails at the model's size (6 free) as
   well (``pipeline_descriptor_room``), as its 62 did at full size (design
   review R23).
-* An issue stage that waits for descriptors does not hold the close, so a
-  shortage of descriptors could delay appends but not deadlock the block.
+* The issue stage does not hold the close, so a shortage of descriptors can
+  delay appends but not deadlock the block.
 * The calendar clears a closed slot a cycle late, and every lookup of a
   non-empty bit masks a clear that is still pending. The registered next-slot
   bit (design review R29) must take an append to the next slot in the same
