@@ -383,7 +383,7 @@ names.
        issue stage, the slot lists keep the 956 descriptors that
        ``TICK_SHIFT`` 2 needs. ``DESC_ROOM`` shows the headroom
        (specification, Descriptor headroom).
-     - ``model/pipeline.m`` (815,611 states) and its broken copies
+     - ``model/pipeline.m`` (741,907 states, with the staging-in hand-offs on only in its broken copies) and its broken copies
        ``tests/cases/model/pipeline_descriptor_room.patch``,
        ``pipeline_promise_late.patch`` and ``pipeline_stage_in_room.patch``,
        the ``limits`` run (the ingress stalls with a headroom below 31, and
