@@ -978,6 +978,54 @@ module tigress_pb_tb;
       send(item);
       drain();
     end
+    copies_behind_burst(0, 1, 40, 16);
+    copies_behind_burst(0, 4, 40, 16);
+    copies_behind_burst(2, 3, 40, 16);
+    copies_behind_burst(1, 2, 16, 8);
+  endtask
+
+  // Follow a burst of copies for one later tick with a packet due sooner
+  // One-cell packets of four copies are released 400 cycles on, and a packet released 16 or 40
+  // cycles after its first beat comes right behind them. Its append must not wait for their
+  // copies, so with the egress idle its first copy leaves at due + L and none is late. Eight
+  // packets fill the issue stage and the waiting entries, and the shorter delay then leaves the
+  // append no cycle to wait.
+  task automatic copies_behind_burst(int gap, int last_copies, int delay, int burst);
+    longint burst_release;
+    longint due;
+    logic [31:0] late_count;
+    tpb_packet last;
+    set_timing(2, gap);
+    $display("[%0d] copies: %0d copies due %0d cycles on behind %0d copies due 400 cycles on, DUP_GAP %0d",
+             current_now, last_copies, delay, 4 * burst, gap);
+    write_register(ADDR_LATE, 32'h0);
+    wait_now(current_now + 1);
+    burst_release = current_now + 400;
+    for (int i = 0; i < burst; i++) begin
+      send(packet(1, 64, 4, RELEASE_ABSOLUTE, burst_release));
+    end
+    last = packet(1, 64, last_copies, RELEASE_DELAY, delay);
+    send(last);
+    while (!last.done) begin
+      cycles(1);
+    end
+    due = tick_of(last.release_time, tick_shift) << tick_shift;
+    while (last.copy_start_now < 0 && current_now < due + 200) begin
+      cycles(1);
+    end
+    $display("[%0d] copies: last beat at %0d, due at %0d, first copy left at %0d", current_now,
+             last.done_now, due, last.copy_start_now);
+    if (last.copy_start_now != due + SPEC_RELEASE_LATENCY) begin
+      fail($sformatf("packet %0d due at %0d behind %0d later copies left at %0d, expected %0d",
+                     last.id, due, 4 * burst, last.copy_start_now, due + SPEC_RELEASE_LATENCY));
+    end
+    wait_now(burst_release + 16);
+    drain();
+    read_register(ADDR_LATE, late_count);
+    $display("[%0d] copies: LATE %0d", current_now, late_count);
+    if (late_count != 0) begin
+      fail($sformatf("%0d copies counted late behind a burst of later copies", late_count));
+    end
   endtask
 
   // Far traffic through the memory controller model
