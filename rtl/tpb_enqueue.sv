@@ -110,6 +110,12 @@ module tpb_enqueue
   localparam int COMPARE_GROUPS = 8;
   localparam int PREFIX_LEVELS = 5;
   localparam int KEPT_SUMS = 3;
+  localparam int WAIT_DEPTH = 8;
+  localparam int WAIT_INDEX_BITS = 3;
+  localparam int WAIT_TICK_BITS = 14;
+  localparam int WAIT_TIME_BITS = 18;
+  localparam int TICK_SPLIT = 12;
+  localparam int TIME_SPLIT = 16;
 
   // Configuration and time copies
   logic [1:0] tick_shift_q;
@@ -142,6 +148,7 @@ module tpb_enqueue
   logic input_discard;
   logic [3:0] chain_full_q;
   logic [4:0] valid_next;
+  logic p3_leave;
 
   logic p0_valid_q;
   cell_t p0_head_q;
@@ -233,6 +240,54 @@ module tpb_enqueue
   logic p4_last;
   logic p4_done;
   logic p4_take;
+  logic p4_yield;
+  logic [TIME_BITS-1:0] first_tick_wide;
+  logic [TIME_BITS-1:0] first_release_wide;
+  logic [TIME_BITS-TICK_SPLIT-1:0] tick_high_up_q;
+  logic [TIME_BITS-TICK_SPLIT-1:0] tick_high_down_q;
+  logic [TIME_BITS-TIME_SPLIT-1:0] time_high_up_q;
+  logic [TIME_BITS-TIME_SPLIT-1:0] time_high_down_q;
+  logic waiting_flags;
+  logic waiting_flags_q;
+
+  // Waiting packets
+  logic [WAIT_INDEX_BITS-1:0] wait_head_q;
+  logic [WAIT_INDEX_BITS:0] wait_count_q;
+  logic [WAIT_INDEX_BITS-1:0] wait_head_next;
+  logic [WAIT_INDEX_BITS:0] wait_count_next;
+  logic [WAIT_DEPTH-1:0] wait_valid_q;
+  logic [WAIT_DEPTH-1:0] wait_valid_next;
+  logic [WAIT_DEPTH-1:0] head_select_q;
+  logic [WAIT_DEPTH-1:0] front_select_q;
+  logic [WAIT_DEPTH-1:0] back_select_q;
+  logic wait_empty_q;
+  logic wait_room_q;
+  logic wait_space_q;
+  cell_t wait_head_cell_q [WAIT_DEPTH];
+  logic [3:0] wait_copies_q [WAIT_DEPTH];
+  logic [3:0] wait_left_q [WAIT_DEPTH];
+  logic [WAIT_TICK_BITS-1:0] wait_tick_q [WAIT_DEPTH];
+  logic [WAIT_TIME_BITS-1:0] wait_release_q [WAIT_DEPTH];
+  cell_t first_head;
+  logic [3:0] first_copies;
+  logic [3:0] first_left;
+  logic [WAIT_TICK_BITS-1:0] first_tick;
+  logic [WAIT_TIME_BITS-1:0] first_release;
+  logic [WAIT_TICK_BITS-1:0] p3_last_q;
+  logic p3_distant_q;
+  logic distant;
+  logic [5:0] copy_span;
+  logic [WAIT_TICK_BITS-1:0] rest_tick;
+  logic [WAIT_DEPTH-1:0] new_before;
+  logic new_ahead;
+  logic new_before_rest;
+  logic new_bypass;
+  logic new_storable;
+  logic new_jump;
+  logic rest_open;
+  logic take_new;
+  logic take_wait;
+  logic store_new;
 
   logic [HALF_BITS:0] late_low;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -395,6 +450,36 @@ module tpb_enqueue
     return difference[WINDOW_BITS-1];
   endfunction
 
+  // Tell whether tick a comes before tick b among the waiting packets
+  // Their ticks lie within 2^12 of the slot in service, so fourteen low bits decide.
+  function automatic logic tick_less(input logic [WAIT_TICK_BITS-1:0] a, input logic [WAIT_TICK_BITS-1:0] b);
+    logic [WAIT_TICK_BITS-1:0] difference;
+    difference = a - b;
+    return difference[WAIT_TICK_BITS-1];
+  endfunction
+
+  // Widen the low bits of a waiting tick or time around a base
+  // The value lies within 2^split of the base, so its high part is the base's
+  // or a neighbour, and the two low bits above the split tell which.
+  function automatic logic [TIME_BITS-1:0] widen(input logic [TIME_BITS-1:0] low, input int split,
+                                                 input logic [TIME_BITS-1:0] base,
+                                                 input logic [TIME_BITS-1:0] up,
+                                                 input logic [TIME_BITS-1:0] down);
+    logic [TIME_BITS-1:0] mask;
+    logic [1:0] phase;
+    logic [TIME_BITS-1:0] high;
+    mask = (TIME_BITS'(1) << split) - 1;
+    phase = 2'(low >> split);
+    if (phase == 2'(base >> split)) begin
+      high = base >> split;
+    end else if (phase == up[1:0]) begin
+      high = up;
+    end else begin
+      high = down;
+    end
+    return (high << split) | (low & mask);
+  endfunction
+
   // Add through a parallel prefix of carries
   // Synthesis maps + and - to a ripple chain, which is over 600 ps at 32 bits
   // after placement, so the time and epoch arithmetic uses this instead.
@@ -531,20 +616,41 @@ module tpb_enqueue
     end
   end
 
-  // Move the packet stages
-  // A packet stage moves when a stage at or after it is empty or the issue
-  // stage finishes a packet. chain_full_q keeps the first condition in flops,
-  // so the late term passes one gate on its way to every stage.
+  // Choose the packet that issues next
+  // Waiting packets issue in arrival order, and a rest handed back goes to the
+  // front. A packet whose last copy is due before every copy still waiting goes
+  // ahead of them all, at once or at the next copy of the issue stage, so a
+  // packet due soon never waits for copies due later. Its copies then share no
+  // slot with those it passes, and the order within each slot holds. Every
+  // order term comes from flops, and the fire only selects.
   assign p4_last = p4_far_q || (p4_left_q == 4'd0);
+  assign rest_open = p4_valid_q && !p4_last && !p4_behind;
+  assign new_jump = p3_valid_q && (new_bypass || new_ahead);
+
   assign p4_done = p4_fire && p4_last;
-  assign p4_take = !p4_valid_q || p4_done;
-  assign p3_take = !chain_full_q[3] || p4_done;
-  assign p2_take = !chain_full_q[2] || p4_done;
-  assign p1_take = !chain_full_q[1] || p4_done;
-  assign p0_load = !chain_full_q[0] || p4_done;
+  assign p4_yield = p4_fire && rest_open && p3_valid_q && (new_bypass || (new_ahead && new_before_rest)) && wait_room_q;
+  assign p4_take = !p4_valid_q || p4_done || p4_yield;
+  assign take_new = p4_take && new_jump;
+  assign take_wait = p4_take && !take_new && !wait_empty_q;
+
+  // Park a new packet that cannot go ahead
+  // One entry stays free for a rest, and a packet about to go ahead waits in
+  // the tick stage for the next copy instead.
+  assign store_new = p3_valid_q && new_storable && !take_new && !p4_yield && wait_space_q
+                     && !(new_ahead && (!rest_open || new_before_rest));
+
+  // Move the packet stages
+  // A packet stage moves when a stage from it to the tick stage is empty or the
+  // tick stage's packet leaves, for the issue stage or a waiting entry.
+  // chain_full_q keeps the first condition in flops.
+  assign p3_leave = take_new || store_new;
+  assign p3_take = !chain_full_q[3] || p3_leave;
+  assign p2_take = !chain_full_q[2] || p3_leave;
+  assign p1_take = !chain_full_q[1] || p3_leave;
+  assign p0_load = !chain_full_q[0] || p3_leave;
 
   // Track which stages will hold a packet
-  assign valid_next[4] = p4_take ? p3_valid_q : p4_valid_q;
+  assign valid_next[4] = p4_take ? (take_new || take_wait) : p4_valid_q;
   assign valid_next[3] = p3_take ? p2_valid_q : p3_valid_q;
   assign valid_next[2] = p2_take ? p1_valid_q : p2_valid_q;
   assign valid_next[1] = p1_take ? p0_valid_q : p1_valid_q;
@@ -554,10 +660,10 @@ module tpb_enqueue
     if (!rst_n) begin
       chain_full_q <= '0;
     end else begin
-      chain_full_q[3] <= valid_next[3] && valid_next[4];
-      chain_full_q[2] <= valid_next[2] && valid_next[3] && valid_next[4];
-      chain_full_q[1] <= valid_next[1] && valid_next[2] && valid_next[3] && valid_next[4];
-      chain_full_q[0] <= &valid_next;
+      chain_full_q[3] <= valid_next[3];
+      chain_full_q[2] <= valid_next[2] && valid_next[3];
+      chain_full_q[1] <= valid_next[1] && valid_next[2] && valid_next[3];
+      chain_full_q[0] <= &valid_next[3:0];
     end
   end
 
@@ -757,14 +863,40 @@ module tpb_enqueue
       p3_last_bytes_q <= p2_last_bytes_q;
       p3_cells_q <= p2_cells_q;
       p3_discard_q <= p2_discard_q;
+      p3_last_q <= kept_sum[1][WAIT_TICK_BITS-1:0] + WAIT_TICK_BITS'(copy_span);
+      p3_distant_q <= distant;
     end
   end
+
+  // Mark a packet due 128 cycles or more after its tick stage
+  // Only such a packet may wait in an entry. One due sooner stays in the
+  // packet stages, which hold the ingress back as before, so that the waiting
+  // entries never make a packet late that arrived in order.
+  always_comb begin
+    case (tick_shift_q)
+      2'd0: distant = |p2_ahead_q[TIME_BITS-2:7];
+      2'd1: distant = |p2_ahead_q[TIME_BITS-2:6];
+      2'd2: distant = |p2_ahead_q[TIME_BITS-2:5];
+      default: distant = |p2_ahead_q[TIME_BITS-2:4];
+    endcase
+    distant = distant && !p2_ahead_q[TIME_BITS-1];
+  end
+
+  // Span the copies of the distance stage's packet
+  assign copy_span = (p2_copies_q == 4'd0) ? 6'd0 : 6'(p2_copies_q - 4'd1) * 6'(tick_gap_q);
 
   // Decide near or far by the first copy's epoch
   // The service epoch of the previous cycle can only be behind, so a packet
   // found near here is near at its append too.
   assign load_epoch_gap = EPOCH_BITS'(prefix_difference(TIME_BITS'(p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS]), TIME_BITS'(service_epoch_q)));
   assign load_near = p3_discard_q || $signed(load_epoch_gap) < 26'sd3;
+
+  // Sort the tick stage's packet
+  // Discards and far packets take no slot in order, so they go ahead at once.
+  // A packet at or behind the slot in service never waits in an entry, whose
+  // ticks must stay near the slot in service, and neither does one due soon.
+  assign new_bypass = p3_discard_q || !load_near;
+  assign new_storable = !new_bypass && !load_flags && p3_distant_q;
 
   // Compare the copy of the next cycle with the service tick
   // The flags tell whether the tick is at or behind. The sign of the
@@ -831,7 +963,8 @@ module tpb_enqueue
     case (flag_source_q)
       2'd0: p4_flags = load_flags_q;
       2'd1: p4_flags = next_flags_q;
-      default: p4_flags = hold_flags_q;
+      2'd2: p4_flags = hold_flags_q;
+      default: p4_flags = waiting_flags_q;
     endcase
   end
 
@@ -853,8 +986,26 @@ module tpb_enqueue
     end
   end
 
+  // Widen the tick and time of the first waiting packet
+  // The neighbours of the bases are registered with the bases, so a packet
+  // taken from its entry passes only small compares and a mux on its way in.
   always_ff @(posedge clk) begin
-    if (p4_take) begin
+    tick_high_up_q <= service_tick[TIME_BITS-1:TICK_SPLIT] + 1'b1;
+    tick_high_down_q <= service_tick[TIME_BITS-1:TICK_SPLIT] - 1'b1;
+    time_high_up_q <= now[TIME_BITS-1:TIME_SPLIT] + 1'b1;
+    time_high_down_q <= now[TIME_BITS-1:TIME_SPLIT] - 1'b1;
+  end
+
+  assign first_tick_wide = widen(TIME_BITS'(first_tick), TICK_SPLIT, service_tick_q,
+                                 TIME_BITS'(tick_high_up_q), TIME_BITS'(tick_high_down_q));
+  assign first_release_wide = widen(TIME_BITS'(first_release), TIME_SPLIT, previous_now_q,
+                                    TIME_BITS'(time_high_up_q), TIME_BITS'(time_high_down_q));
+
+  // Flag the first waiting packet at or behind the slot in service
+  assign waiting_flags = !tick_less(service_tick_q[WAIT_TICK_BITS-1:0], first_tick);
+
+  always_ff @(posedge clk) begin
+    if (take_new) begin
       p4_tick_q <= p3_tick_q;
       p4_tick_plus_q <= prefix_sum(p3_tick_q, tick_gap, 1'b0);
       p4_release_q <= p3_release_q;
@@ -870,6 +1021,16 @@ module tpb_enqueue
       end else begin
         p4_left_q <= p3_copies_q - 4'd1;
       end
+    end else if (take_wait) begin
+      p4_tick_q <= first_tick_wide;
+      p4_tick_plus_q <= prefix_sum(first_tick_wide, tick_gap, 1'b0);
+      p4_release_q <= first_release_wide;
+      p4_release_plus_q <= prefix_sum(first_release_wide, release_gap, 1'b0);
+      p4_head_q <= first_head;
+      p4_copies_q <= first_copies;
+      p4_discard_q <= 1'b0;
+      p4_far_q <= 1'b0;
+      p4_left_q <= first_left;
     end else if (p4_fire) begin
       p4_tick_q <= p4_tick_plus_q;
       p4_tick_plus_q <= prefix_sum(p4_tick_plus_q, tick_gap, 1'b0);
@@ -883,12 +1044,110 @@ module tpb_enqueue
     load_flags_q <= load_flags;
     next_flags_q <= next_flags;
     hold_flags_q <= hold_flags;
-    if (p4_take) begin
+    waiting_flags_q <= waiting_flags;
+    if (take_new) begin
       flag_source_q <= 2'd0;
+    end else if (take_wait) begin
+      flag_source_q <= 2'd3;
     end else if (p4_fire) begin
       flag_source_q <= 2'd1;
     end else begin
       flag_source_q <= 2'd2;
+    end
+  end
+
+  // Compare the last copy of the new packet with every copy still waiting
+  // The entries hold the next tick of each waiting packet, so the new packet
+  // goes ahead only when its last tick comes strictly before all of them.
+  assign rest_tick = p4_tick_plus_q[WAIT_TICK_BITS-1:0];
+  assign new_before_rest = tick_less(p3_last_q, rest_tick);
+
+  always_comb begin
+    for (int i = 0; i < WAIT_DEPTH; i++) begin
+      new_before[i] = !wait_valid_q[i] || tick_less(p3_last_q, wait_tick_q[i]);
+    end
+  end
+
+  assign new_ahead = &new_before;
+
+  // Read the first waiting packet
+  always_comb begin
+    first_head = '0;
+    first_copies = '0;
+    first_left = '0;
+    first_tick = '0;
+    first_release = '0;
+    for (int i = 0; i < WAIT_DEPTH; i++) begin
+      first_head = first_head | (wait_head_cell_q[i] & {CELL_BITS{head_select_q[i]}});
+      first_copies = first_copies | (wait_copies_q[i] & {4{head_select_q[i]}});
+      first_left = first_left | (wait_left_q[i] & {4{head_select_q[i]}});
+      first_tick = first_tick | (wait_tick_q[i] & {WAIT_TICK_BITS{head_select_q[i]}});
+      first_release = first_release | (wait_release_q[i] & {WAIT_TIME_BITS{head_select_q[i]}});
+    end
+  end
+
+  // Move the ring of waiting packets
+  assign wait_head_next = take_wait ? wait_head_q + 1'b1 : (p4_yield ? wait_head_q - 1'b1 : wait_head_q);
+  assign wait_count_next = wait_count_q + (WAIT_INDEX_BITS+1)'(p4_yield) + (WAIT_INDEX_BITS+1)'(store_new)
+                           - (WAIT_INDEX_BITS+1)'(take_wait);
+
+  always_comb begin
+    wait_valid_next = wait_valid_q;
+    if (take_wait) begin
+      wait_valid_next = wait_valid_next & ~head_select_q;
+    end
+    if (p4_yield) begin
+      wait_valid_next = wait_valid_next | front_select_q;
+    end
+    if (store_new) begin
+      wait_valid_next = wait_valid_next | back_select_q;
+    end
+  end
+
+  // Decode the entries of the next cycle
+  // The back entry is kept only while two are free, so it never meets the front.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_head_q <= '0;
+      wait_count_q <= '0;
+      wait_valid_q <= '0;
+      head_select_q <= WAIT_DEPTH'(1);
+      front_select_q <= WAIT_DEPTH'(1) << (WAIT_DEPTH - 1);
+      back_select_q <= WAIT_DEPTH'(1);
+      wait_empty_q <= 1'b1;
+      wait_room_q <= 1'b1;
+      wait_space_q <= 1'b1;
+    end else begin
+      wait_head_q <= wait_head_next;
+      wait_count_q <= wait_count_next;
+      wait_valid_q <= wait_valid_next;
+      head_select_q <= WAIT_DEPTH'(1) << wait_head_next;
+      front_select_q <= (wait_count_next < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH)) ? WAIT_DEPTH'(1) << WAIT_INDEX_BITS'(wait_head_next - 1'b1) : '0;
+      back_select_q <= (wait_count_next < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1))
+                       ? WAIT_DEPTH'(1) << WAIT_INDEX_BITS'(wait_head_next + wait_count_next[WAIT_INDEX_BITS-1:0]) : '0;
+      wait_empty_q <= wait_count_next == '0;
+      wait_room_q <= wait_count_next < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH);
+      wait_space_q <= wait_count_next < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1);
+    end
+  end
+
+  // Keep the back entry on the tick stage's packet and the front one on the rest
+  // Both selects are flops, so the fire reaches only the ring pointers.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WAIT_DEPTH; i++) begin
+      if (back_select_q[i]) begin
+        wait_head_cell_q[i] <= p3_head_q;
+        wait_copies_q[i] <= p3_copies_q;
+        wait_left_q[i] <= p3_copies_q - 4'd1;
+        wait_tick_q[i] <= p3_tick_q[WAIT_TICK_BITS-1:0];
+        wait_release_q[i] <= p3_release_q[WAIT_TIME_BITS-1:0];
+      end else if (front_select_q[i]) begin
+        wait_head_cell_q[i] <= p4_head_q;
+        wait_copies_q[i] <= p4_copies_q;
+        wait_left_q[i] <= p4_left_q - 4'd1;
+        wait_tick_q[i] <= rest_tick;
+        wait_release_q[i] <= p4_release_plus_q[WAIT_TIME_BITS-1:0];
+      end
     end
   end
 
