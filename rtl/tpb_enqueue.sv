@@ -112,10 +112,8 @@ module tpb_enqueue
   localparam int KEPT_SUMS = 3;
   localparam int WAIT_DEPTH = 8;
   localparam int WAIT_INDEX_BITS = 3;
-  localparam int WAIT_TICK_BITS = 14;
-  localparam int WAIT_TIME_BITS = 18;
-  localparam int TICK_SPLIT = 12;
-  localparam int TIME_SPLIT = 16;
+  localparam int WAIT_TICK_BITS = 12;
+  localparam int TICK_SPLIT = 10;
 
   // Configuration and time copies
   logic [1:0] tick_shift_q;
@@ -221,7 +219,7 @@ module tpb_enqueue
   logic [TIME_BITS-1:0] p4_tick_q;
   logic [TIME_BITS-1:0] p4_tick_plus_q;
   logic [TIME_BITS-1:0] p4_release_q;
-  logic [TIME_BITS-1:0] p4_release_plus_q;
+  logic [2:0] p4_offset_q;
   cell_t p4_head_q;
   logic [3:0] p4_copies_q;
   logic [5:0] p4_last_bytes_q;
@@ -242,11 +240,8 @@ module tpb_enqueue
   logic p4_take;
   logic p4_yield;
   logic [TIME_BITS-1:0] first_tick_wide;
-  logic [TIME_BITS-1:0] first_release_wide;
-  logic [TIME_BITS-TICK_SPLIT-1:0] tick_high_up_q;
-  logic [TIME_BITS-TICK_SPLIT-1:0] tick_high_down_q;
-  logic [TIME_BITS-TIME_SPLIT-1:0] time_high_up_q;
-  logic [TIME_BITS-TIME_SPLIT-1:0] time_high_down_q;
+  logic [TIME_BITS-TICK_SPLIT-1:0] tick_high_up;
+  logic [TIME_BITS-TICK_SPLIT-1:0] tick_high_down;
   logic waiting_flags;
   logic waiting_flags_q;
 
@@ -255,11 +250,15 @@ module tpb_enqueue
   logic [WAIT_INDEX_BITS:0] wait_count_q;
   logic [WAIT_INDEX_BITS-1:0] wait_head_next;
   logic [WAIT_INDEX_BITS:0] wait_count_next;
-  logic [WAIT_DEPTH-1:0] wait_valid_q;
-  logic [WAIT_DEPTH-1:0] wait_valid_next;
-  logic [WAIT_DEPTH-1:0] head_select_q;
-  logic [WAIT_DEPTH-1:0] front_select_q;
-  logic [WAIT_DEPTH-1:0] back_select_q;
+  logic [WAIT_DEPTH-1:0] wait_valid;
+  cell_t park_head;
+  logic [3:0] park_copies;
+  logic [3:0] park_left;
+  logic [WAIT_TICK_BITS-1:0] park_tick;
+  logic [2:0] park_offset;
+  logic [WAIT_DEPTH-1:0] head_select;
+  logic [WAIT_DEPTH-1:0] front_select;
+  logic [WAIT_DEPTH-1:0] back_select;
   logic wait_empty_q;
   logic wait_room_q;
   logic wait_space_q;
@@ -267,12 +266,13 @@ module tpb_enqueue
   logic [3:0] wait_copies_q [WAIT_DEPTH];
   logic [3:0] wait_left_q [WAIT_DEPTH];
   logic [WAIT_TICK_BITS-1:0] wait_tick_q [WAIT_DEPTH];
-  logic [WAIT_TIME_BITS-1:0] wait_release_q [WAIT_DEPTH];
+  logic [2:0] wait_offset_q [WAIT_DEPTH];
   cell_t first_head;
   logic [3:0] first_copies;
   logic [3:0] first_left;
   logic [WAIT_TICK_BITS-1:0] first_tick;
-  logic [WAIT_TIME_BITS-1:0] first_release;
+  logic [2:0] first_offset;
+  logic [2:0] new_offset;
   logic [WAIT_TICK_BITS-1:0] p3_last_q;
   logic p3_distant_q;
   logic distant;
@@ -451,33 +451,29 @@ module tpb_enqueue
   endfunction
 
   // Tell whether tick a comes before tick b among the waiting packets
-  // Their ticks lie within 2^12 of the slot in service, so fourteen low bits decide.
+  // Their ticks lie within 2^10 of the slot in service, so twelve low bits decide.
   function automatic logic tick_less(input logic [WAIT_TICK_BITS-1:0] a, input logic [WAIT_TICK_BITS-1:0] b);
     logic [WAIT_TICK_BITS-1:0] difference;
     difference = a - b;
     return difference[WAIT_TICK_BITS-1];
   endfunction
 
-  // Widen the low bits of a waiting tick or time around a base
-  // The value lies within 2^split of the base, so its high part is the base's
-  // or a neighbour, and the two low bits above the split tell which.
-  function automatic logic [TIME_BITS-1:0] widen(input logic [TIME_BITS-1:0] low, input int split,
-                                                 input logic [TIME_BITS-1:0] base,
-                                                 input logic [TIME_BITS-1:0] up,
-                                                 input logic [TIME_BITS-1:0] down);
-    logic [TIME_BITS-1:0] mask;
-    logic [1:0] phase;
-    logic [TIME_BITS-1:0] high;
-    mask = (TIME_BITS'(1) << split) - 1;
-    phase = 2'(low >> split);
-    if (phase == 2'(base >> split)) begin
-      high = base >> split;
-    end else if (phase == up[1:0]) begin
+  // Widen the low bits of a waiting tick around the service tick
+  // The tick lies within 2^10 of it, so its high part is the service tick's or
+  // a neighbour, and the two low bits above the ten tell which.
+  function automatic logic [TIME_BITS-1:0] widen(input logic [WAIT_TICK_BITS-1:0] low,
+                                                 input logic [TIME_BITS-TICK_SPLIT-1:0] base,
+                                                 input logic [TIME_BITS-TICK_SPLIT-1:0] up,
+                                                 input logic [TIME_BITS-TICK_SPLIT-1:0] down);
+    logic [TIME_BITS-TICK_SPLIT-1:0] high;
+    if (low[WAIT_TICK_BITS-1:TICK_SPLIT] == base[1:0]) begin
+      high = base;
+    end else if (low[WAIT_TICK_BITS-1:TICK_SPLIT] == up[1:0]) begin
       high = up;
     end else begin
       high = down;
     end
-    return (high << split) | (low & mask);
+    return {high, low[TICK_SPLIT-1:0]};
   endfunction
 
   // Add through a parallel prefix of carries
@@ -978,6 +974,7 @@ module tpb_enqueue
                       || !window_negative(service_tick[WINDOW_BITS-1:0], p4_tick_q[WINDOW_BITS-1:0]);
 
   // Issue one copy a cycle with its two descriptors in hand
+  // The next copy's release time is summed from flops as the copy issues.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p4_valid_q <= 1'b0;
@@ -986,20 +983,18 @@ module tpb_enqueue
     end
   end
 
-  // Widen the tick and time of the first waiting packet
-  // The neighbours of the bases are registered with the bases, so a packet
-  // taken from its entry passes only small compares and a mux on its way in.
-  always_ff @(posedge clk) begin
-    tick_high_up_q <= service_tick[TIME_BITS-1:TICK_SPLIT] + 1'b1;
-    tick_high_down_q <= service_tick[TIME_BITS-1:TICK_SPLIT] - 1'b1;
-    time_high_up_q <= now[TIME_BITS-1:TIME_SPLIT] + 1'b1;
-    time_high_down_q <= now[TIME_BITS-1:TIME_SPLIT] - 1'b1;
-  end
+  // Widen the tick of the first waiting packet
+  // The neighbours of the service tick are summed from its flops beside the
+  // entry read, so a packet taken from its entry passes only small compares
+  // and a mux on its way in.
+  assign tick_high_up = (TIME_BITS-TICK_SPLIT)'(prefix_sum(TIME_BITS'(service_tick_q[TIME_BITS-1:TICK_SPLIT]), TIME_BITS'(1), 1'b0));
+  assign tick_high_down = (TIME_BITS-TICK_SPLIT)'(prefix_sum(TIME_BITS'(service_tick_q[TIME_BITS-1:TICK_SPLIT]), '1, 1'b0));
+  assign first_tick_wide = widen(first_tick, service_tick_q[TIME_BITS-1:TICK_SPLIT], tick_high_up, tick_high_down);
 
-  assign first_tick_wide = widen(TIME_BITS'(first_tick), TICK_SPLIT, service_tick_q,
-                                 TIME_BITS'(tick_high_up_q), TIME_BITS'(tick_high_down_q));
-  assign first_release_wide = widen(TIME_BITS'(first_release), TIME_SPLIT, previous_now_q,
-                                    TIME_BITS'(time_high_up_q), TIME_BITS'(time_high_down_q));
+  // Keep the release time as its distance below the start of the copy's tick
+  // Every copy of a packet lies the same 0 to 7 cycles before its tick, so an
+  // entry keeps three bits instead of a time.
+  assign new_offset = 3'(-p3_release_q[2:0]) & tick_mask[2:0];
 
   // Flag the first waiting packet at or behind the slot in service
   assign waiting_flags = !tick_less(service_tick_q[WAIT_TICK_BITS-1:0], first_tick);
@@ -1009,7 +1004,7 @@ module tpb_enqueue
       p4_tick_q <= p3_tick_q;
       p4_tick_plus_q <= prefix_sum(p3_tick_q, tick_gap, 1'b0);
       p4_release_q <= p3_release_q;
-      p4_release_plus_q <= prefix_sum(p3_release_q, release_gap, 1'b0);
+      p4_offset_q <= new_offset;
       p4_head_q <= p3_head_q;
       p4_copies_q <= p3_copies_q;
       p4_last_bytes_q <= p3_last_bytes_q;
@@ -1024,8 +1019,8 @@ module tpb_enqueue
     end else if (take_wait) begin
       p4_tick_q <= first_tick_wide;
       p4_tick_plus_q <= prefix_sum(first_tick_wide, tick_gap, 1'b0);
-      p4_release_q <= first_release_wide;
-      p4_release_plus_q <= prefix_sum(first_release_wide, release_gap, 1'b0);
+      p4_release_q <= prefix_sum(first_tick_wide << tick_shift_q, ~TIME_BITS'(first_offset), 1'b1);
+      p4_offset_q <= first_offset;
       p4_head_q <= first_head;
       p4_copies_q <= first_copies;
       p4_discard_q <= 1'b0;
@@ -1034,8 +1029,7 @@ module tpb_enqueue
     end else if (p4_fire) begin
       p4_tick_q <= p4_tick_plus_q;
       p4_tick_plus_q <= prefix_sum(p4_tick_plus_q, tick_gap, 1'b0);
-      p4_release_q <= p4_release_plus_q;
-      p4_release_plus_q <= prefix_sum(p4_release_plus_q, release_gap, 1'b0);
+      p4_release_q <= prefix_sum(p4_release_q, release_gap, 1'b0);
       p4_left_q <= p4_left_q - 4'd1;
     end
   end
@@ -1064,7 +1058,7 @@ module tpb_enqueue
 
   always_comb begin
     for (int i = 0; i < WAIT_DEPTH; i++) begin
-      new_before[i] = !wait_valid_q[i] || tick_less(p3_last_q, wait_tick_q[i]);
+      new_before[i] = !wait_valid[i] || tick_less(p3_last_q, wait_tick_q[i]);
     end
   end
 
@@ -1076,13 +1070,13 @@ module tpb_enqueue
     first_copies = '0;
     first_left = '0;
     first_tick = '0;
-    first_release = '0;
+    first_offset = '0;
     for (int i = 0; i < WAIT_DEPTH; i++) begin
-      first_head = first_head | (wait_head_cell_q[i] & {CELL_BITS{head_select_q[i]}});
-      first_copies = first_copies | (wait_copies_q[i] & {4{head_select_q[i]}});
-      first_left = first_left | (wait_left_q[i] & {4{head_select_q[i]}});
-      first_tick = first_tick | (wait_tick_q[i] & {WAIT_TICK_BITS{head_select_q[i]}});
-      first_release = first_release | (wait_release_q[i] & {WAIT_TIME_BITS{head_select_q[i]}});
+      first_head = first_head | (wait_head_cell_q[i] & {CELL_BITS{head_select[i]}});
+      first_copies = first_copies | (wait_copies_q[i] & {4{head_select[i]}});
+      first_left = first_left | (wait_left_q[i] & {4{head_select[i]}});
+      first_tick = first_tick | (wait_tick_q[i] & {WAIT_TICK_BITS{head_select[i]}});
+      first_offset = first_offset | (wait_offset_q[i] & {3{head_select[i]}});
     end
   end
 
@@ -1091,62 +1085,64 @@ module tpb_enqueue
   assign wait_count_next = wait_count_q + (WAIT_INDEX_BITS+1)'(p4_yield) + (WAIT_INDEX_BITS+1)'(store_new)
                            - (WAIT_INDEX_BITS+1)'(take_wait);
 
+  // Mark the entries between the first and the back
   always_comb begin
-    wait_valid_next = wait_valid_q;
-    if (take_wait) begin
-      wait_valid_next = wait_valid_next & ~head_select_q;
-    end
-    if (p4_yield) begin
-      wait_valid_next = wait_valid_next | front_select_q;
-    end
-    if (store_new) begin
-      wait_valid_next = wait_valid_next | back_select_q;
+    for (int i = 0; i < WAIT_DEPTH; i++) begin
+      wait_valid[i] = {1'b0, WAIT_INDEX_BITS'(WAIT_INDEX_BITS'(i) - wait_head_q)} < wait_count_q;
     end
   end
 
-  // Decode the entries of the next cycle
+  // Decode the first, front and back entries
   // The back entry is kept only while two are free, so it never meets the front.
+  assign head_select = WAIT_DEPTH'(1) << wait_head_q;
+  assign front_select = wait_room_q ? WAIT_DEPTH'(1) << WAIT_INDEX_BITS'(wait_head_q - 1'b1) : '0;
+  assign back_select = wait_space_q ? WAIT_DEPTH'(1) << WAIT_INDEX_BITS'(wait_head_q + wait_count_q[WAIT_INDEX_BITS-1:0]) : '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_head_q <= '0;
       wait_count_q <= '0;
-      wait_valid_q <= '0;
-      head_select_q <= WAIT_DEPTH'(1);
-      front_select_q <= WAIT_DEPTH'(1) << (WAIT_DEPTH - 1);
-      back_select_q <= WAIT_DEPTH'(1);
       wait_empty_q <= 1'b1;
       wait_room_q <= 1'b1;
       wait_space_q <= 1'b1;
     end else begin
       wait_head_q <= wait_head_next;
       wait_count_q <= wait_count_next;
-      wait_valid_q <= wait_valid_next;
-      head_select_q <= WAIT_DEPTH'(1) << wait_head_next;
-      front_select_q <= (wait_count_next < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH)) ? WAIT_DEPTH'(1) << WAIT_INDEX_BITS'(wait_head_next - 1'b1) : '0;
-      back_select_q <= (wait_count_next < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1))
-                       ? WAIT_DEPTH'(1) << WAIT_INDEX_BITS'(wait_head_next + wait_count_next[WAIT_INDEX_BITS-1:0]) : '0;
       wait_empty_q <= wait_count_next == '0;
       wait_room_q <= wait_count_next < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH);
       wait_space_q <= wait_count_next < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1);
     end
   end
 
-  // Keep the back entry on the tick stage's packet and the front one on the rest
-  // Both selects are flops, so the fire reaches only the ring pointers.
+  // Choose what the free ends of the ring take
+  // A rest goes back only in a cycle that parks no new packet, so both free
+  // ends take the same word, and only the one that the pointers move to keeps it.
+  always_comb begin
+    if (p4_yield) begin
+      park_head = p4_head_q;
+      park_copies = p4_copies_q;
+      park_left = p4_left_q - 4'd1;
+      park_tick = rest_tick;
+      park_offset = p4_offset_q;
+    end else begin
+      park_head = p3_head_q;
+      park_copies = p3_copies_q;
+      park_left = p3_copies_q - 4'd1;
+      park_tick = p3_tick_q[WAIT_TICK_BITS-1:0];
+      park_offset = new_offset;
+    end
+  end
+
+  // Write the free ends of the ring
+  // Their selects are decoded from flops, so the fire reaches only the shared word.
   always_ff @(posedge clk) begin
     for (int i = 0; i < WAIT_DEPTH; i++) begin
-      if (back_select_q[i]) begin
-        wait_head_cell_q[i] <= p3_head_q;
-        wait_copies_q[i] <= p3_copies_q;
-        wait_left_q[i] <= p3_copies_q - 4'd1;
-        wait_tick_q[i] <= p3_tick_q[WAIT_TICK_BITS-1:0];
-        wait_release_q[i] <= p3_release_q[WAIT_TIME_BITS-1:0];
-      end else if (front_select_q[i]) begin
-        wait_head_cell_q[i] <= p4_head_q;
-        wait_copies_q[i] <= p4_copies_q;
-        wait_left_q[i] <= p4_left_q - 4'd1;
-        wait_tick_q[i] <= rest_tick;
-        wait_release_q[i] <= p4_release_plus_q[WAIT_TIME_BITS-1:0];
+      if (back_select[i] || front_select[i]) begin
+        wait_head_cell_q[i] <= park_head;
+        wait_copies_q[i] <= park_copies;
+        wait_left_q[i] <= park_left;
+        wait_tick_q[i] <= park_tick;
+        wait_offset_q[i] <= park_offset;
       end
     end
   end
