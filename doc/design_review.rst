@@ -798,11 +798,13 @@ names.
        cycles after its due cycle and was counted late, since the enqueue
        unit issued one copy a cycle in packet order.
      - Serious
-     - Open. A sorted waiting list of 16 packets ahead of the issue stage met
-       the rule but added about 1,800 flip-flops (about 13% of the cell area)
-       against a frozen outline that allows 0.5 points of utilization; a
-       smaller design is the next work.
-     - ``copies`` run, phase of copies behind a burst (fails until mended)
+     - Packets due 128 cycles or more on wait in a ring of eight, and a
+       packet whose last copy's tick comes before the next copy of every
+       waiting packet is issued ahead of them (+282 um2 of cells; a sorted
+       list of 16 met the rule at about 1,800 um2). A packet whose ticks
+       overlap a waiting packet's, or one behind more than eight, still waits
+       a cycle for each copy ahead of it.
+     - ``copies`` run, copies behind a burst (four cases)
    * - R54
      - A stream of late one-cell packets at ``TICK_SHIFT`` 2 kept the slot in
        service open for ticks past its own, since every late copy held the

@@ -777,8 +777,10 @@ Where requests meet
    * - An ingress packet, a returned packet and a diverted far packet ready
        for the enqueue unit in one cycle
      - The enqueue unit takes one packet at a time, the diverted packet first,
-       then the returned packet, then the ingress packet, and appends their
-       copies in that order.
+       then the returned packet, then the ingress packet. Within a slot their
+       copies are appended in that order. A packet may be appended ahead of
+       earlier packets in other slots (specification, Late copies and the slot
+       in service).
    * - Copies of several packets appended to one slot
      - They are sent in the order of their appends, back to back. Copies of
        one packet are appended in copy order. Seen from the ports, the cycle

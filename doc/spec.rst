@@ -323,7 +323,14 @@ reader holds a bank that the packet's link entries need. So, with the egress
 idle, a first copy whose release tick begins before the cycle of the last beat
 is always counted late, and a copy whose release time is more than
 |append_cycles| cycles after that cycle is counted late only under bank
-contention. Under bank contention the append has no bound.
+contention. Under bank contention the append has no bound. The bound also
+needs the packet to go ahead of the copies that wait in the enqueue unit. A
+packet due 128 cycles or more after the enqueue unit's tick stage waits in a
+ring of eight entries, in arrival order, and a later packet is issued ahead of
+every waiting packet when its last copy's tick comes before the next copy of
+each of them, so it shares no slot with them. A packet whose ticks overlap
+those of a waiting packet, or one behind more than eight waiting packets, waits
+a cycle for each copy ahead of it.
 
 Intake rules
 ------------
