@@ -18,6 +18,28 @@ red, reference count, free cells and arbiter dark green, APB registers and
 clock switch dark magenta). runs/r30_routed.png and runs/r26_routed.png show
 the routed layouts of R30 and R26.
 
+**The RTL is under revision, and the revision is not laid out.** Tests at
+the block's ports found six defects in the frozen RTL of 72bbf7d (design
+review R52 to R57): diverted one-cell packets that stopped the block for good,
+an append that waited behind every copy of the packets ahead of it, late
+appends that held the slot in service open while the egress idled, an egress
+that idled after a backlog, a delay of -2^31 taken as far, and epoch 2
+requested twice or not at all after a core reset. Each is mended in `rtl/`
+with a bench phase that fails on 72bbf7d, and the pipeline model follows the
+new rules (`make model`, 13 broken copies). A review of the changed rules
+(R59 to R69) left three limits open: late one-cell packets at one a cycle are
+taken at 0.76 to 0.97 a cycle (bench run `late_rate`), two patterns of late
+copies still idle the egress while copies are due (`late_backlog`,
+`late_crossing`), and the tick count after a `TICK_SHIFT` change is not yet
+specified. Those three runs fail and stay out of `design.json`'s twelve, each
+on its pending row. The first placement of the revision (R36,
+runs/r36_revision_placement.rst) missed setup at SS by 138.0 ps in the
+scheduler's new catch-up logic, so that logic is being restructured from
+registers before the revision is frozen and laid out once. Every layout
+below is built from 72bbf7d. The outline is now fixed in the flow settings at
+the frozen 301.056 x 294.300 um, where the committed LEF in `views/`, built
+from R26, still has 293.760 um.
+
 **The design is not signed off.** Release 1.0 (runs/release_1_0.rst) is one
 `make signoff` from a clean checkout of commit 41f114e on an empty build
 folder: it rebuilt R26's layout from the RTL (runs/r26_closure_pass.rst), the
@@ -75,9 +97,11 @@ nets (R33, runs/r33_tree_trial.rst); both settings stay off.
 ## Targets and results
 
 Each row names the run and commit of its figure; runs/ has the records and
-runs/runs.rst the table of runs. The RTL is frozen at commit 72bbf7d (the
-specification's RTL freeze section). Rows marked R20 come from the earlier
-RTL of e82a413 and stand until a whole run replaces them.
+runs/runs.rst the table of runs. The layout rows come from the RTL frozen at
+72bbf7d; the bench, coverage and mutant rows from the revised RTL of this
+README's commit, whose changes the specification's RTL freeze section lists.
+Rows marked R20 come from the earlier RTL of e82a413 and stand until a whole
+run replaces them.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -90,7 +114,7 @@ RTL of e82a413 and stand until a whole run replaces them.
 | Core insertion delay and skew at SS | 350 ps, 80 ps | routed: 303.0 to 460.5 ps, skew 157.5 ps (FF: 207.0 to 331.2 ps, skew 124.2 ps); R30 routed: 336.2 to 544.8 ps, skew 208.6 ps; R31 at global route: 325.7 to 462.9 ps, skew 137.2 ps; R20 routed: 341 to 587 ps, skew 213 ps | R26, 36f88f4 (routed repair off); R30, flow of da5779e; skew and insertion script; R31, flow of d8a7dab, `make groute-tree` |
 | Placed cells | about 50,000 | 103,843 after placement, 116,574 after the tree and the global route's repair | R26, 36f88f4 (routed repair off) |
 | SRAM macros | 18 | 18 | R23 |
-| Utilization at the floorplan | 48% | 48.0% (die 301.056 x 293.760 um, 88,438 um2 as `signoff` measures it) | R20, R23 |
+| Utilization at the floorplan | 48% | 48.0% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um), 14,224 um2 of synthesized cells; 47.9% with 72bbf7d's 14,134 um2 | R36, 1ec1ded; CI's synthesis at 202f691 |
 | Detailed route | no violation | none, after 8 passes in 1 h 43 min on eight threads; `signoff` routing passes | R26, 36f88f4 (routed repair off) |
 | Detailed route of the committed flow | no violation | none, after 8 passes in 1 h 53 min on eight threads | R30, flow of da5779e (routed repair off) |
 | One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, 72bbf7d |
@@ -113,7 +137,18 @@ Closed:
   burst through a registered head pointer (R30), widens the outstanding-burst
   count, takes a TIMING write at a core reset, and ignores address bits 1:0
   (R44 to R46). An independent review of the changed rules found two serious
-  cases, of which one is not in the RTL (R37) and one is open (R38).
+  cases, of which one is not in the RTL (R37) and one is open (R38). The
+  documents close nine gaps that a reading of the interface left (which
+  release time `LATE` judges, the discard's wait, the ports' bounds at a rate
+  switch, reserved register bits, when counters count, the idle rule of a
+  `TIMING` write, the append under contention, epochs as names).
+- The outline, fixed in the flow settings at the frozen die and core, which
+  the floorplan check in CI compares with the placed design (design review
+  R58); the locked limits bound the die's width and height.
+- The pending rows of `slack`, `electrical` and `clocks` are keyed on the
+  items that fail in release 1.0's whole run, each with its figure, so a new
+  miss of those checks fails a run. R30's output hold miss in `shift` and its
+  capacitance misses have no row: they would fail a whole run on that layout.
 - The two Murphi models, brought up to the RTL's pipeline, and their nine
   broken copies (`make model`, `make model-faults`).
 - The full-size RTL with four banks and 18 macros, and its self-checking
@@ -219,8 +254,18 @@ Open (signoff/pending lists each with its figure and cause):
   (design review R38, bench run `far_short`, which fails and is kept out of the
   CI runs).
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
-- After a long backlog the egress can idle while a copy is due (bench seed 17,
-  and `core_reset` from gatesim's second random start).
+- The RTL revision after 72bbf7d (design review R52 to R69) is not frozen or
+  laid out. Its scheduler misses setup after placement (R36: -138.0 ps at SS
+  in the long step's arithmetic), and the restructure of that logic from
+  registers is the next work, then one full pass and a whole `signoff` run.
+  Late one-cell packets at one a cycle are taken at 0.76 to 0.97 a cycle
+  (`late_intake_rate`, bench run `late_rate`), and late copies issued into
+  the slots that a catch-up crosses still idle the egress (`release_catch_up`,
+  bench runs `late_backlog` and `late_crossing`); the three runs fail and stay
+  out of the twelve. The tick count after a `TICK_SHIFT` change (R65) and a
+  `TIMING` write's window at idle (R69) are not yet specified or mended. The
+  port-2 grant of the descriptor store still yields to reads that port 1 does
+  not take (bounded by the walk, R52).
 - Four mutants survive the draw; runs/r03 gives the reason for each.
 - The running-status synchronizer of the low branch misses hold by
   100.5 ps at FF in `func100` (design review R51). A false path hid it, and
@@ -231,8 +276,9 @@ Open (signoff/pending lists each with its figure and cause):
   pads are do-not-touch, so the global connections skip their supply pins
   (ODB-0383); the finish stage connects them and fails on any supply pin
   still open.
-- The `core_reset` bench run fails on both netlists from one random start
-  (gatesim), at the backlog weakness above.
+- The `core_reset` bench run failed on both netlists from one random start
+  (gatesim) in release 1.0, at the backlog weakness that the revision mends;
+  no gate-level run of the revision exists yet.
 
 ## Using the repository
 
