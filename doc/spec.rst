@@ -1362,6 +1362,44 @@ coverage and mutants in CI keep running on every commit.
        ``CTRL`` and ``TIMING`` took effect, reads of ``NOW`` and the free
        counts succeeded and counter accesses were refused.
 
+The revision after 72bbf7d is not frozen. Its first placement (run R36) missed
+setup at SS by 138.0 ps in the scheduler's catch-up logic, which must be formed
+from registers before the revision is frozen and laid out once. Every layout in
+``runs/`` up to R34 is built from 72bbf7d.
+
+.. list-table:: Changes to the RTL since 72bbf7d, not yet frozen
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Commit
+     - Change
+     - Reason
+   * - 700f0a9, f180762
+     - A copy at or behind the slot in service is bound to the slot in
+       service of its write, and the scheduler holds that write for a
+       cycle so that an ended slot closes first.
+     - Design review R54, ``release`` run.
+   * - aa4426d, c6811cc, 7acc1bc
+     - The lookahead steps over empty groups of eight slots, and each
+       close leads to the next non-empty slot up to eight on or to the
+       first non-empty slot of the next non-empty group.
+     - Design review R55, ``release`` run catch-up phases.
+   * - c92d889
+     - A walk at rest on the live tail requests no descriptor read.
+     - Design review R52, ``descriptor_wait`` run.
+   * - 6808916
+     - After a core reset the ports open only once the scheduler runs on
+       the reloaded ``TICK_SHIFT``, and the first request is epoch 2.
+     - Design review R57, ``core_reset`` run.
+   * - 6953577
+     - The ingress moves a release between 2\ :sup:`30` and 2\ :sup:`31`
+       cycles behind the first beat 2\ :sup:`29` cycles later.
+     - Design review R56, ``limits`` run.
+   * - c4a3e45, a8bd11c
+     - Packets due 128 cycles or more on wait in a ring of eight, and a
+       packet due before every waiting copy is issued ahead of them.
+     - Design review R53, ``copies`` run.
+
 The pipeline model was brought up to the new RTL in the same merge (see
 `Protocol models`_), and the ``descriptor_wait`` run joined the bench's runs
 once it passed. On adfb186 all twelve runs pass. The rates in and out
