@@ -59,6 +59,11 @@ module tpb_calendar
 
   desc_ptr_t tail_q [NUM_SLOTS];
   logic [NUM_SLOTS-1:0] nonempty_q;
+  logic [NUM_SLOTS-1:0] nonempty_next;
+  logic [NUM_SLOTS/8-1:0] summary_q;
+  logic [NUM_SLOTS/8-1:0] summary_next;
+  logic [NUM_SLOTS/8-1:0][2:0] offset_q;
+  logic [NUM_SLOTS/8-1:0][2:0] offset_next;
   logic clear_valid_q;
   logic [SLOT_BITS-1:0] clear_slot_q;
   logic lookup_cleared;
@@ -126,16 +131,47 @@ module tpb_calendar
   end
 
   // Keep the non-empty bits
+  always_comb begin
+    nonempty_next = nonempty_q;
+    if (clear_valid_q) begin
+      nonempty_next[clear_slot_q] = 1'b0;
+    end
+    if (append_valid) begin
+      nonempty_next[append_slot] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nonempty_q <= '0;
     end else begin
-      if (clear_valid_q) begin
-        nonempty_q[clear_slot_q] <= 1'b0;
+      nonempty_q <= nonempty_next;
+    end
+  end
+
+  // Keep each group's summary and first non-empty slot in registers
+  // Both feed the scheduler's search past empty groups, whose result selects
+  // the calendar's read address, so they are loaded from the next bits
+  // instead of being formed from the bits.
+  always_comb begin
+    for (int g = 0; g < NUM_SLOTS / 8; g++) begin
+      summary_next[g] = |nonempty_next[8 * g +: 8];
+      offset_next[g] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (nonempty_next[8 * g + i]) begin
+          offset_next[g] = 3'(i);
+        end
       end
-      if (append_valid) begin
-        nonempty_q[append_slot] <= 1'b1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      summary_q <= '0;
+      offset_q <= '0;
+    end else begin
+      summary_q <= summary_next;
+      offset_q <= offset_next;
     end
   end
 
@@ -307,9 +343,7 @@ module tpb_calendar
   // The slots of copies in the lookup and write stages count as non-empty, as
   // in the group above.
   always_comb begin
-    for (int g = 0; g < NUM_SLOTS / 8; g++) begin
-      group_summary[g] = |nonempty_q[8 * g +: 8];
-    end
+    group_summary = summary_q;
     if (lookup_valid) begin
       group_summary[lookup_slot[SLOT_BITS-1:3]] = 1'b1;
     end
@@ -323,12 +357,7 @@ module tpb_calendar
   // its first slot instead, which lies at or before that copy's slot.
   always_comb begin
     for (int g = 0; g < NUM_SLOTS / 8; g++) begin
-      group_offset[g] = 3'd0;
-      for (int i = 7; i >= 0; i--) begin
-        if (nonempty_q[8 * g + i]) begin
-          group_offset[g] = 3'(i);
-        end
-      end
+      group_offset[g] = offset_q[g];
       if (lookup_valid && (lookup_slot[SLOT_BITS-1:3] == 5'(g))) begin
         group_offset[g] = 3'd0;
       end
