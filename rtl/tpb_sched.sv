@@ -226,19 +226,45 @@ module tpb_sched
   logic [TIME_BITS-1:0] chain_tick;
   logic [SLOT_BITS-1:0] chain_distance;
   logic [15:0] chain_index;
-  logic [GROUPS-1:0] group_turned;
-  logic [2:0] first_turned [GROUPS];
-  logic [GROUPS-2:0] far_found;
-  logic [GROUPS-2:0] far_fits;
-  logic [GROUPS-2:0] far_issue_reach;
-  logic [SLOT_BITS-4:0] issue_offset;
+  logic limit_within_q;
+  logic within_open;
+  logic within_moved;
+  logic [GROUPS-1:0] limit_clear;
+  logic [GROUPS-1:0] limit_begun;
+  logic [GROUPS-1:0] limit_back;
+  logic [GROUPS-1:0] limit_begun_back;
+  logic far_found;
+  logic [2:0] limit_offset;
+  logic [GROUPS-1:0] tick_group_q;
+  logic [GROUPS-1:0] before_service_q;
+  logic [GROUPS-1:0] service_group_select;
+  logic [GROUPS-1:0] read_group_select;
+  logic [GROUPS-1:0] realign_group_select;
+  logic [GROUPS-1:0] read_before_select;
+  logic [GROUPS-1:0] realign_before_select;
+  logic [GROUPS-1:0] before_moved_select;
+  logic [GROUPS-1:0] limit_end;
+  logic limit_here;
+  logic reach_open;
+  logic [GROUPS-1:0] group_stop;
+  logic [GROUPS-1:0] scan_start;
+  logic [GROUPS-1:0] scan_clear;
+  logic [GROUPS-1:0] scan_begun;
+  logic [GROUPS-1:0] clear_back;
+  logic [GROUPS-1:0] begun_back;
+  logic [GROUPS-1:0] groups_clear;
+  logic [GROUPS-1:0] groups_reached;
+  logic [GROUPS-1:0] first_stop;
+  logic [GROUPS-1:0] group_wraps;
+  logic [GROUPS-1:0] far_select;
+  logic [GROUPS-1:0] issue_select;
+  logic [15:0] far_group16;
   logic window_empty;
   logic far_blocked;
   logic far;
   logic far_wrap;
   logic [SLOT_BITS-4:0] far_group;
   logic [2:0] far_first;
-  logic [SLOT_BITS-1:0] far_base;
   logic [SLOT_BITS-1:0] far_slot;
   logic [SLOT_BITS-1:0] far_distance;
   logic [TIME_BITS-1:0] far_tick;
@@ -249,18 +275,13 @@ module tpb_sched
   logic [GROUPS-1:0] lead_select;
   logic [15:0] lead_group16;
   logic [15:0] lead_index16;
-  logic [GROUPS-2:0] groups_empty;
-  logic [SLOT_BITS+1:0] long_room;
-  logic [SLOT_BITS+1:0] long_limit;
-  logic [SLOT_BITS-2:0] long_reach;
-  logic [GROUPS-1:1] long_fits;
-  logic [GROUPS-1:1] long_pick;
-  logic [SLOT_BITS-4:0] long_groups;
-  logic [SLOT_BITS-3:0] long_end;
+  logic [SLOT_BITS-4:0] long_group;
+  logic long_wrap;
   logic long_step;
   logic long_within;
   logic [TIME_BITS-1:0] long_tick;
   logic [SLOT_BITS-1:0] long_distance;
+  logic [SLOT_BITS-1:0] long_closing;
   logic [GROUPS-1:0] long_select;
   logic [SLOT_BITS:0] low_candidate [9];
   logic [SLOT_BITS:0] gap_candidate [9];
@@ -763,19 +784,27 @@ module tpb_sched
   assign small_moved = jump ? (jump_low[SLOT_BITS+2] ? high_one : (jump_low[SLOT_BITS+1] ? high_full : high_zero))
                             : (ahead_low[SLOT_BITS+2] ? high_one : high_zero);
 
+  // Flag a lag below 256 for the bound of the long step
+  assign within_open = small_open && !lag_open[SLOT_BITS];
+  assign within_moved = small_moved && !lag_moved[SLOT_BITS];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_ended_q <= 1'b0;
       lag_small_q <= 1'b1;
+      limit_within_q <= 1'b1;
     end else if (realign) begin
       tick_ended_q <= 1'b0;
       lag_small_q <= 1'b1;
+      limit_within_q <= 1'b1;
     end else if (close) begin
       tick_ended_q <= ended_moved;
       lag_small_q <= small_moved;
+      limit_within_q <= within_moved;
     end else begin
       tick_ended_q <= open_ended;
       lag_small_q <= small_open;
+      limit_within_q <= within_open;
     end
   end
 
@@ -1013,100 +1042,161 @@ module tpb_sched
 
   // Step over whole empty groups when the step leaves its group
   // The step reaches at most the first slot of the next group. When it does,
-  // the groups after it are looked up in the calendar's group summary, turned
-  // so that bit 0 is the next group, and the lookahead takes the first slot of
-  // the furthest group that the room and the 255 slots allow with only empty
-  // groups before it. After a backlog this crosses the empty slots in a cycle
-  // or two instead of one group a cycle. Such a step reads no head, since the
-  // read address follows the short step, so the lookahead offers no jump in
-  // the next cycle.
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_turned[g] = group_summary[(SLOT_BITS-3)'(32'(lookahead_index_q) + 32'(g) + 1)];
-    end
-    for (int g = 0; g < GROUPS - 1; g++) begin
-      groups_empty[g] = (group_turned & GROUPS'((64'(1) << (g + 1)) - 64'd1)) == '0;
-    end
-  end
+  // the lookahead takes the first slot of the first group after it that is
+  // non-empty in the calendar's group summary, or of the last group that
+  // starts within the room and the 255 slots, whichever comes first. After a
+  // backlog this crosses the empty slots in a cycle or two instead of one
+  // group a cycle. Such a step reads no head, since the read address follows
+  // the short step, so the lookahead offers no jump in the next cycle. The
+  // search runs on absolute group numbers, so no rotation or sum of the
+  // lookahead enters it, and the bound's group stops it like a non-empty
+  // group.
 
-  assign long_room = lag_small ? (tick_room[SLOT_BITS+1] ? '0 : tick_room) : 10'd511;
-  assign long_limit = (long_room < 10'(8'd255 - lookahead_distance_q)) ? long_room : 10'(8'd255 - lookahead_distance_q);
-  assign long_reach = 7'((long_limit + 10'(lookahead_offset)) >> 3);
+  // Find the bound without a sum
+  // The slot in service plus its lag is always the tick, so a lag below 256
+  // puts the bound at the tick's slot. The group selects of the tick and of
+  // the slot before the slot in service are kept in registers, which move
+  // with the tick and the slot in service.
+  assign service_group_select = GROUPS'(1) << service_slot[SLOT_BITS-1:3];
+  assign read_group_select = GROUPS'(1) << jump_slot[SLOT_BITS-1:3];
+  assign realign_group_select = GROUPS'(1) << realign_tick_q[SLOT_BITS-1:3];
+  assign read_before_select = (jump_slot[2:0] == 3'd0) ? {read_group_select[0], read_group_select[GROUPS-1:1]} : read_group_select;
+  assign realign_before_select = (realign_tick_q[2:0] == 3'd0) ? {realign_group_select[0], realign_group_select[GROUPS-1:1]} : realign_group_select;
+  assign before_moved_select = jump ? read_before_select : service_group_select;
 
-  always_comb begin
-    for (int j = 1; j < GROUPS; j++) begin
-      long_fits[j] = groups_empty[j - 1] && (32'(long_reach) > 32'(j));
-    end
-    long_pick = long_fits & ~(long_fits >> 1);
-    long_groups = '0;
-    for (int j = 1; j < GROUPS; j++) begin
-      if (long_pick[j]) begin
-        long_groups = long_groups | (SLOT_BITS-3)'(j);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_group_q <= GROUPS'(1);
+      before_service_q <= GROUPS'(1) << (GROUPS - 1);
+    end else begin
+      if (realign) begin
+        tick_group_q <= realign_group_select;
+      end else if (tick_step && (&tick_q[2:0])) begin
+        tick_group_q <= {tick_group_q[GROUPS-2:0], tick_group_q[GROUPS-1]};
+      end
+      if (realign) begin
+        before_service_q <= realign_before_select;
+      end else if (close) begin
+        before_service_q <= before_moved_select;
       end
     end
   end
 
-  assign long_step = advanced_cross && (long_fits != '0) && !realign;
-  assign long_end = 6'(lookahead_index_q) + 6'(long_groups) + 6'd1;
-  assign long_tick = {long_end[SLOT_BITS-3] ? lookahead_high_next : lookahead_q[TIME_BITS-1:SLOT_BITS], long_end[SLOT_BITS-4:0], 3'd0};
-  assign long_distance = lookahead_distance_q + (8'd8 - 8'(lookahead_offset)) + {long_groups, 3'd0};
-  assign long_select = GROUPS'(1) << long_end[SLOT_BITS-4:0];
-  assign long_within = long_step && (append_distance < long_distance);
+  assign limit_offset = limit_within_q ? tick_q[2:0] : service_slot[2:0] - 3'd1;
+  assign limit_end = limit_within_q ? tick_group_q : before_service_q;
+  assign group_stop = group_summary | limit_end;
+
+  assign scan_start = {lookahead_select_q[GROUPS-2:0], lookahead_select_q[GROUPS-1]};
+
+  // Mark the groups from the start up to each group that are all empty
+  always_comb begin
+    scan_clear = ~group_stop;
+    scan_begun = scan_start;
+    for (int level = 0; level < PREFIX_LEVELS; level++) begin
+      clear_back = GROUPS'({scan_clear, scan_clear} >> (GROUPS - (1 << level)));
+      begun_back = GROUPS'({scan_begun, scan_begun} >> (GROUPS - (1 << level)));
+      scan_clear = scan_clear & (scan_begun | clear_back);
+      scan_begun = scan_begun | begun_back;
+    end
+  end
+
+  assign groups_clear = scan_clear;
+  assign groups_reached = scan_start | {groups_clear[GROUPS-2:0], groups_clear[GROUPS-1]};
+  assign first_stop = group_stop & groups_reached;
+
+  // Allow no step past the bound
+  // A bound inside the lookahead's own group at or after the lookahead, or a
+  // lookahead ahead of the tick, leaves no group start to step to. A bound
+  // inside that group but behind the lookahead lies a lap on, so every other
+  // group and that group's first slot are within reach.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_wraps[g] = 32'(lookahead_index_q) >= g;
+    end
+  end
+
+  assign limit_here = (limit_end & lookahead_select_q) != '0;
+  assign reach_open = (!lag_small || !tick_room[SLOT_BITS+1]) && !(limit_here && (limit_offset >= lookahead_offset));
+
+  // Decide the long step and the lead apart from the scan
+  // The first stop lies past the group after the lookahead exactly when that
+  // group is no stop. It is a non-empty group before the bound exactly when
+  // such a group lies between the lookahead and the bound, and that range
+  // comes from registers alone.
+  always_comb begin
+    limit_clear = ~limit_end;
+    limit_begun = scan_start;
+    for (int level = 0; level < PREFIX_LEVELS; level++) begin
+      limit_back = GROUPS'({limit_clear, limit_clear} >> (GROUPS - (1 << level)));
+      limit_begun_back = GROUPS'({limit_begun, limit_begun} >> (GROUPS - (1 << level)));
+      limit_clear = limit_clear & (limit_begun | limit_back);
+      limit_begun = limit_begun | limit_begun_back;
+    end
+  end
+
+  assign far_found = (group_summary & limit_clear) != '0;
+  assign long_select = first_stop & ~scan_start;
+  assign long_step = advanced_cross && ((group_stop & scan_start) == '0) && reach_open && !realign;
+
+  always_comb begin
+    long_group = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (long_select[g]) begin
+        long_group = long_group | (SLOT_BITS-3)'(g);
+      end
+    end
+  end
+
+  assign long_wrap = (long_select & group_wraps) != '0;
+  assign long_tick = {long_wrap ? lookahead_high_next : lookahead_q[TIME_BITS-1:SLOT_BITS], long_group, 3'd0};
+  assign long_distance = {long_group, 3'd0} - service_slot;
+  assign long_closing = {long_group, 3'd0} - ahead_slot;
+
+  // Test an append against the groups that the long step passes
+  // The short step covers the slots up to the next group's first slot, and
+  // the long step every slot of the clear groups after it.
+  assign long_within = long_step && ((appended_select & groups_clear) != '0);
 
   // Find the next non-empty slot beyond the chain's reach
   // When the eight slots after the lookahead are empty, a close that could
-  // chain instead leads to the first non-empty slot of the first non-empty
-  // group after them, from the turned group summary and each group's first
-  // slot. The whole group must lie within the room and the 255 slots, and a
-  // copy waiting to issue into a group up to it cancels the lead, since its
-  // slot could fill behind. Every input is a register or the calendar's
-  // flops, so the close only selects the result, as for the chain.
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      first_turned[g] = group_offset[(SLOT_BITS-3)'(32'(lookahead_index_q) + 32'(g) + 1)];
-    end
-    far_found[0] = group_turned[0];
-    for (int j = 1; j < GROUPS - 1; j++) begin
-      far_found[j] = groups_empty[j - 1] && group_turned[j];
-    end
-  end
-
-  assign issue_offset = issue_slot[SLOT_BITS-1:3] - lookahead_index_q - 5'd1;
-
-  always_comb begin
-    for (int j = 0; j < GROUPS - 1; j++) begin
-      far_fits[j] = far_found[j] && (32'(long_reach) > j + 1);
-      far_issue_reach[j] = 32'(issue_offset) <= j;
-    end
-  end
+  // chain instead leads to the first non-empty slot of the first stop of the
+  // scan, when that is a non-empty group that ends before the bound. A copy
+  // waiting to issue into a group up to it cancels the lead, since its slot
+  // could fill behind. Every input is a register or the calendar's flops, so
+  // the close only selects the result, as for the chain.
+  assign far_select = first_stop & group_summary & ~limit_end;
 
   always_comb begin
     far_group = '0;
     far_first = '0;
-    far_base = '0;
-    far_wrap = 1'b0;
-    for (int j = 0; j < GROUPS - 1; j++) begin
-      far_group = far_group | ((SLOT_BITS-3)'(32'(lookahead_index_q) + j + 1) & {(SLOT_BITS-3){far_fits[j]}});
-      far_first = far_first | (first_turned[j] & {3{far_fits[j]}});
-      far_base = far_base | (SLOT_BITS'(8 * (j + 1)) & {SLOT_BITS{far_fits[j]}});
-      far_wrap = far_wrap | ((32'(lookahead_index_q) + j + 1 >= GROUPS) && far_fits[j]);
+    for (int g = 0; g < GROUPS; g++) begin
+      far_group = far_group | ((SLOT_BITS-3)'(g) & {(SLOT_BITS-3){far_select[g]}});
+      far_first = far_first | (group_offset[g] & {3{far_select[g]}});
     end
   end
 
+  assign issue_select = GROUPS'(1) << issue_slot[SLOT_BITS-1:3];
   assign window_empty = room_reach[8] && ((chain_groups & (16'h01fe << lookahead_offset)) == '0);
-  assign far_blocked = chain_blocked || (issue_ahead && ((far_fits & far_issue_reach) != '0));
-  assign far = (far_fits != '0) && window_empty && chain_ready && !far_blocked && !realign;
+  assign far_blocked = chain_blocked || (issue_ahead && ((issue_select & groups_reached) != '0));
+  assign far = far_found && reach_open && window_empty && chain_ready && !far_blocked && !realign;
   assign far_slot = {far_group, far_first};
-  assign far_distance = far_base + 8'(far_first) - 8'(lookahead_offset);
+  assign far_wrap = (far_select & group_wraps) != '0;
+  assign far_distance = far_slot - lookahead_q[SLOT_BITS-1:0];
   assign far_tick = {far_wrap ? lookahead_high_next : lookahead_q[TIME_BITS-1:SLOT_BITS], far_slot};
+
+  always_comb begin
+    for (int m = 0; m < 16; m++) begin
+      far_group16[m] = far_select[2 * m] || far_select[2 * m + 1];
+    end
+  end
 
   // Choose the slot that a close leads to, by the chain or beyond it
   assign lead = chain || far;
   assign lead_slot = chain ? chain_slot : far_slot;
   assign lead_tick = chain ? chain_tick : far_tick;
   assign lead_distance = chain ? chain_distance : far_distance;
-  assign lead_select = chain ? chain_group_select : GROUPS'(1) << far_group;
-  assign lead_group16 = chain ? (chain_cross16 ? group16_moved : group16_stay) : 16'(1) << far_slot[SLOT_BITS-1:4];
+  assign lead_select = chain ? chain_group_select : far_select;
+  assign lead_group16 = chain ? (chain_cross16 ? group16_moved : group16_stay) : far_group16;
   assign lead_index16 = chain ? chain_index : 16'(1) << far_slot[3:0];
 
   // Form the next group number ahead
@@ -1139,7 +1229,7 @@ module tpb_sched
 
   // Track the distance of the next lookahead from the next slot in service
   assign kept_distance = lookahead_clamp ? append_distance : (long_step ? long_distance : advanced_gap[SLOT_BITS-1:0]);
-  assign closing_distance = lookahead_clamp ? append_distance - 8'd1 : (long_step ? long_distance - 8'd1 : advanced_gap_less[SLOT_BITS-1:0]);
+  assign closing_distance = lookahead_clamp ? append_distance - 8'd1 : (long_step ? long_closing : advanced_gap_less[SLOT_BITS-1:0]);
   assign distance_stay = realign ? 8'd1 : kept_distance;
   assign distance_moved_ahead = lead ? lead_distance : (ahead_restart ? 8'd1 : closing_distance);
   assign distance_moved = realign ? 8'd1 : (jump ? (lead ? lead_distance : 8'd1) : distance_moved_ahead);
