@@ -62,8 +62,6 @@ module tpb_calendar
   logic [NUM_SLOTS-1:0] nonempty_next;
   logic [NUM_SLOTS/8-1:0] summary_q;
   logic [NUM_SLOTS/8-1:0] summary_next;
-  logic [NUM_SLOTS/8-1:0][2:0] offset_q;
-  logic [NUM_SLOTS/8-1:0][2:0] offset_next;
   logic clear_valid_q;
   logic [SLOT_BITS-1:0] clear_slot_q;
   logic lookup_cleared;
@@ -149,29 +147,21 @@ module tpb_calendar
     end
   end
 
-  // Keep each group's summary and first non-empty slot in registers
-  // Both feed the scheduler's search past empty groups, whose result selects
-  // the calendar's read address, so they are loaded from the next bits
+  // Keep each group's summary in a register
+  // The summary starts the scheduler's search past empty groups, whose result
+  // selects the calendar's read address, so it is loaded from the next bits
   // instead of being formed from the bits.
   always_comb begin
     for (int g = 0; g < NUM_SLOTS / 8; g++) begin
       summary_next[g] = |nonempty_next[8 * g +: 8];
-      offset_next[g] = 3'd0;
-      for (int i = 7; i >= 0; i--) begin
-        if (nonempty_next[8 * g + i]) begin
-          offset_next[g] = 3'(i);
-        end
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       summary_q <= '0;
-      offset_q <= '0;
     end else begin
       summary_q <= summary_next;
-      offset_q <= offset_next;
     end
   end
 
@@ -357,7 +347,12 @@ module tpb_calendar
   // its first slot instead, which lies at or before that copy's slot.
   always_comb begin
     for (int g = 0; g < NUM_SLOTS / 8; g++) begin
-      group_offset[g] = offset_q[g];
+      group_offset[g] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (nonempty_q[8 * g + i]) begin
+          group_offset[g] = 3'(i);
+        end
+      end
       if (lookup_valid && (lookup_slot[SLOT_BITS-1:3] == 5'(g))) begin
         group_offset[g] = 3'd0;
       end
