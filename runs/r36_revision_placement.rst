@@ -73,7 +73,40 @@ R30.
 Fix that followed
 -----------------
 
-The long step, the chain and the lead are formed from registers a cycle
-ahead, so that the close and the step only select, before the revision is
-laid out. Until then no layout of the revision exists: R26, R30 and R34 are
-built from 72bbf7d.
+Commits 3e7d1dc, b89f174 and e4f3ef4 search past empty groups on absolute
+group numbers: the bound that the long step may not pass is held as a
+one-hot group select in registers, and a scan from the group after the
+lookahead stops at the first non-empty group or at the bound, so no
+rotation, sum, encoder or decoder stays between the registers and the
+lookahead select or the calendar read address. The release run's log is the
+same to the cycle. Placement of b89f174 (R37, the same command, in a build
+folder of its own, 21:10 to 22:00 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R36
+     - R37
+   * - Setup at SS before the placement's repair
+     - -444.6 ps
+     - -336.9 ps (worst start point in the staging-in engine)
+   * - Setup at SS after it
+     - -138.0 ps, TNS -14.0 ns
+     - -31.7 ps, TNS -3.07 ns
+   * - Hold at FF before the tree
+     - -10.3 ps
+     - -10.1 ps
+   * - Placed cells, area
+     - 107,882, 16,462 um\ :sup:`2`
+     - 112,015, 16,923 um\ :sup:`2`
+
+R37 still has 36 scheduler and calendar endpoints worse than -20 ps. The
+worst runs from ``lookahead_select[13]`` through the calendar's lookahead
+group, the step's reach, ``advanced_cross`` and the long step's select into
+``lookahead_q[18]`` (915.4 ps against 883.7 ps). The next step forms each
+step's crossing target from registers a cycle ahead, so that the late
+crossing passes one mux. e4f3ef4, which drops 96 first-slot registers, was
+synthesized (14,544 um\ :sup:`2` with the enqueue unit of that time) but not
+placed. No layout of the revision exists: R26, R30 and R34 are built from
+72bbf7d.

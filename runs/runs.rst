@@ -370,3 +370,13 @@ measurement.
      - -
      - 107,882
      - 16,462
+   * - R37 placement of the scheduler's scan on absolute group numbers (runs/r36_revision_placement.rst)
+     - b89f174 (R36's RTL with 3e7d1dc, b89f174)
+     - placement; not kept
+     - -31.7 (after the placement's repair); -336.9 (before it)
+     - -3.07
+     - -10.1 (FF, before the tree)
+     - -
+     - -
+     - 112,015
+     - 16,923

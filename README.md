@@ -34,8 +34,9 @@ copies still idle the egress while copies are due (`late_backlog`,
 specified. Those three runs fail and stay out of `design.json`'s twelve, each
 on its pending row. The first placement of the revision (R36,
 runs/r36_revision_placement.rst) missed setup at SS by 138.0 ps in the
-scheduler's new catch-up logic, so that logic is being restructured from
-registers before the revision is frozen and laid out once. Every layout
+scheduler's new catch-up logic; with that logic's search formed from
+registers, R37 misses by 31.7 ps, and one more step is needed before the
+revision is frozen and laid out once. Every layout
 below is built from 72bbf7d. The outline is now fixed in the flow settings at
 the frozen 301.056 x 294.300 um, where the committed LEF in `views/`, built
 from R26, still has 293.760 um.
@@ -256,8 +257,10 @@ Open (signoff/pending lists each with its figure and cause):
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
 - The RTL revision after 72bbf7d (design review R52 to R69) is not frozen or
   laid out. Its scheduler misses setup after placement (R36: -138.0 ps at SS
-  in the long step's arithmetic), and the restructure of that logic from
-  registers is the next work, then one full pass and a whole `signoff` run.
+  in the long step's arithmetic; R37, with the search formed from registers:
+  -31.7 ps, TNS -3.07 ns, on 36 scheduler and calendar endpoints), and a
+  crossing target formed a cycle ahead is the next work, then one full pass
+  and a whole `signoff` run.
   Late one-cell packets at one a cycle are taken at 0.76 to 0.97 a cycle
   (`late_intake_rate`, bench run `late_rate`), and late copies issued into
   the slots that a catch-up crosses still idle the egress (`release_catch_up`,
