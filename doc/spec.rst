@@ -1395,6 +1395,10 @@ from registers before the revision is frozen and laid out once. Every layout in
      - The ingress moves a release between 2\ :sup:`30` and 2\ :sup:`31`
        cycles behind the first beat 2\ :sup:`29` cycles later.
      - Design review R56, ``limits`` run.
+   * - 3e7d1dc, b89f174, e4f3ef4
+     - The search past empty groups runs on absolute group numbers from
+       registers, with the same behaviour.
+     - Run R36: setup at SS -138.0 ps after placement in the long step.
    * - c4a3e45, a8bd11c
      - Packets due 128 cycles or more on wait in a ring of eight, and a
        packet due before every waiting copy is issued ahead of them.
