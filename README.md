@@ -118,13 +118,13 @@ run replaces them.
 | Utilization at the floorplan | 48% | 48.0% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um), 14,224 um2 of synthesized cells; 47.9% with 72bbf7d's 14,134 um2 | R36, 1ec1ded; CI's synthesis at 202f691 |
 | Detailed route | no violation | none, after 8 passes in 1 h 43 min on eight threads; `signoff` routing passes | R26, 36f88f4 (routed repair off) |
 | Detailed route of the committed flow | no violation | none, after 8 passes in 1 h 53 min on eight threads | R30, flow of da5779e (routed repair off) |
-| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000 | bench `workload`, 72bbf7d |
-| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 72bbf7d |
-| Far rate at four banks | about 0.75 cells a cycle | 0.7543 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` and `far_short`, 72bbf7d |
+| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000; late one-cell packets at one a cycle are taken at 0.76 to 0.97 (open) | bench `workload` and `late_rate`, c87b47e |
+| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, c87b47e |
+| Far rate at four banks | about 0.75 cells a cycle | 0.7543 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` and `far_short`, c87b47e |
 | 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, no pulse under 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186; again in release 1.0 at 41f114e |
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
-| RTL coverage | 90% lines and branches | 99.7% lines, 99.3% branches | `signoff` coverage, 72bbf7d |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `signoff` mutants, 72bbf7d |
+| RTL coverage | 90% lines and branches | 99.7% lines, 99.4% branches | `signoff` coverage, c87b47e |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 | `signoff` mutants, c87b47e |
 | SLVT share | at most 32% | 3.11% on the final layout (SLVT share script) | release 1.0 at 41f114e |
 | Static IR drop, whole die | at most 3% per rail | 1.51% VDD, 1.67% VSS (`signoff --only ir`, both at the reference-count macro; M8 straps of each rail every lane period); R26's layout: 2.57% VDD, 3.12% VSS | R30, flow of da5779e; release 1.0 at 41f114e |
 | Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 (21,265 scan flops, 2,895 cycles) | release 1.0 at 41f114e, scan shift script |
@@ -269,7 +269,7 @@ Open (signoff/pending lists each with its figure and cause):
   `TIMING` write's window at idle (R69) are not yet specified or mended. The
   port-2 grant of the descriptor store still yields to reads that port 1 does
   not take (bounded by the walk, R52).
-- Four mutants survive the draw; runs/r03 gives the reason for each.
+- Eight mutants survive the draw of c87b47e, five of them in the revision's new logic (signoff/pending, mutant_survivors).
 - The running-status synchronizer of the low branch misses hold by
   100.5 ps at FF in `func100` (design review R51). A false path hid it, and
   the rate-switch script shows that a capture one edge early corrupts
