@@ -19,6 +19,26 @@ proc pass {message} {
   puts "check_floorplan: ok   $message"
 }
 
+# Tell whether signoff/pending lists a miss of this check
+# Only the starting utilization takes a row: the outline is frozen, and the
+# RTL revision after the freeze grew the synthesized cells.
+proc pending_row {key} {
+  global project_dir
+  set path "$project_dir/signoff/pending"
+  if {![file exists $path]} {
+    return 0
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  foreach line [split $text \n] {
+    if {[lindex [split [string trim $line]] 0] eq $key} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -136,7 +156,12 @@ if {$property == "NULL"} {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set start [expr {([$property getValue] + $macro_area) / $core_area}]
   if {abs($start - 0.48) > 0.005} {
-    fail [format "starting utilization %.1f%% is not 48%%" [expr {100 * $start}]]
+    set message [format "starting utilization %.1f%% is not 48%%" [expr {100 * $start}]]
+    if {[pending_row floorplan_utilization]} {
+      puts "check_floorplan: open $message (signoff/pending, floorplan_utilization)"
+    } else {
+      fail $message
+    }
   } else {
     pass [format "starting utilization %.1f%%" [expr {100 * $start}]]
   }

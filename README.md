@@ -115,7 +115,7 @@ run replaces them.
 | Core insertion delay and skew at SS | 350 ps, 80 ps | routed: 303.0 to 460.5 ps, skew 157.5 ps (FF: 207.0 to 331.2 ps, skew 124.2 ps); R30 routed: 336.2 to 544.8 ps, skew 208.6 ps; R31 at global route: 325.7 to 462.9 ps, skew 137.2 ps; R20 routed: 341 to 587 ps, skew 213 ps | R26, 36f88f4 (routed repair off); R30, flow of da5779e; skew and insertion script; R31, flow of d8a7dab, `make groute-tree` |
 | Placed cells | about 50,000 | 103,843 after placement, 116,574 after the tree and the global route's repair | R26, 36f88f4 (routed repair off) |
 | SRAM macros | 18 | 18 | R23 |
-| Utilization at the floorplan | 48% | 48.0% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um), 14,224 um2 of synthesized cells; 47.9% with 72bbf7d's 14,134 um2 | R36, 1ec1ded; CI's synthesis at 202f691 |
+| Utilization at the floorplan | 48% | 48.8% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um), open: the RTL revision grew the synthesized cells; 47.9% with 72bbf7d's 14,134 um2 | CI's synthesis at c87b47e; CI's synthesis at 202f691 |
 | Detailed route | no violation | none, after 8 passes in 1 h 43 min on eight threads; `signoff` routing passes | R26, 36f88f4 (routed repair off) |
 | Detailed route of the committed flow | no violation | none, after 8 passes in 1 h 53 min on eight threads | R30, flow of da5779e (routed repair off) |
 | One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000; late one-cell packets at one a cycle are taken at 0.76 to 0.97 (open) | bench `workload` and `late_rate`, c87b47e |
@@ -268,7 +268,9 @@ Open (signoff/pending lists each with its figure and cause):
   out of the twelve. The tick count after a `TICK_SHIFT` change (R65) and a
   `TIMING` write's window at idle (R69) are not yet specified or mended. The
   port-2 grant of the descriptor store still yields to reads that port 1 does
-  not take (bounded by the walk, R52).
+  not take (bounded by the walk, R52). The revision's new logic raised the
+  starting utilization on the frozen outline to 48.8% against 48%
+  (`floorplan_utilization`, which the floorplan check reports as open).
 - Eight mutants survive the draw of c87b47e, five of them in the revision's new logic (signoff/pending, mutant_survivors).
 - The running-status synchronizer of the low branch misses hold by
   100.5 ps at FF in `func100` (design review R51). A false path hid it, and
