@@ -930,9 +930,13 @@ names.
        that is not a multiple of the new tick, the due cycles and the epoch
        numbers depend on where that count starts.
      - Moderate
-     - Open: the specification must define the tick count and its start after
-       a change, as checked against the scheduler.
-     - none yet
+     - The specification now defines the count (Time and release): now /
+       2\ :sup:`TICK_SHIFT` when a core reset ends and when the scheduler
+       takes a new ``TICK_SHIFT``, stepping where a tick begins and running
+       on where now wraps. This is the scheduler's realignment, which loads
+       the count from now.
+     - ``release`` run, single releases after each ``TICK_SHIFT`` change,
+       which the reference times from now to the cycle
    * - R66
      - The wait behind a cut packet's discard was given as 256 cycles, where
        a copy waits that long for each discard ahead of it.

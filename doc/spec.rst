@@ -270,6 +270,16 @@ count C, copy i (0 to C-1) has the release tick
 with ``DUP_GAP`` from 0 to 4 ticks. Copy i is due in cycle T\ :sub:`i` *
 2\ :sup:`TICK_SHIFT`. The copies of one packet span at most 56 ticks.
 
+The scheduler counts ticks in 32 bits, and slots and epochs are taken from
+this count. The count is now / 2\ :sup:`TICK_SHIFT`, rounded down, when a
+core reset ends and again when the scheduler takes a new ``TICK_SHIFT``, and
+it steps by one in each cycle in which now becomes a multiple of 2\
+:sup:`TICK_SHIFT`. It does not wrap with now, so the epochs keep rising. The
+enqueue unit places T\ :sub:`i` on the count by the difference of ceil(R /
+2\ :sup:`TICK_SHIFT`) and now / 2\ :sup:`TICK_SHIFT`, so copy 0 is due in
+the first cycle at or after R in which a tick begins, and copy i is due i *
+``DUP_GAP`` ticks later.
+
 Release latency and resolution
 ------------------------------
 
