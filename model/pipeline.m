@@ -9,7 +9,7 @@ const
   RETURN_COPY_COUNT: 1;
   GAP_LIMIT: 0;
   HORIZON: 1;
-  LAG_LIMIT: 1;
+  LAG_LIMIT: 3;
   DUE_DEPTH: 2;
 
   -- Packet stages ahead of the issue stage: the ingress hand-off, skid, input, ceiling, distance and tick
@@ -41,6 +41,7 @@ type
   entry_t: 1..BUFFER_COUNT;
   entry_count_t: 0..BUFFER_COUNT;
   ahead_t: 0..HORIZON;
+  offset_t: 0..SLOT_COUNT-1;
   copy_t: 1..COPY_COUNT;
   offer_t: 0..COPY_COUNT;
   gap_t: 0..GAP_LIMIT;
@@ -63,7 +64,9 @@ type
   end;
 
 var
-  -- Ticks by which the time base is past the tick of the slot in service, counted up to the limit
+  -- Ticks by which the live tick is past the tick of the slot in service
+  -- The time base waits at the limit until the slot in service closes, so a lag of SLOT_COUNT stands for a slot
+  -- in service that trails the live tick by the whole wheel or more.
   lag: 0..LAG_LIMIT;
 
   -- Scheduler walk
@@ -74,12 +77,6 @@ var
   flight_ptr: desc_t;
   flight_content: content_t;
   due_count: 0..DUE_DEPTH;
-
-  -- Hold of a write to the slot in service, and whether the slot has taken an append since it came into service
-  -- The descriptor that the last append filled is then the word before the live tail, so the walk's tail match
-  -- stands in for the RTL's pointer to it.
-  hold: boolean;
-  fill_known: boolean;
 
   -- Calendar heads, tails and non-empty bits, and the clear of a closed slot a cycle late
   head: array [slot_t] of desc_t;
@@ -116,7 +113,7 @@ var
   -- Staging-out engine's read on port 2, held until it is granted
   stage_read: boolean;
 
-  -- Issue stage
+  -- Issue stage, with the next copy's release tick counted from the live tick and 0 for a copy already due
   issue_valid: boolean;
   issue_left: copy_t;
   issue_ahead: ahead_t;
@@ -124,14 +121,12 @@ var
 
   -- Lookup stage
   lookup_valid: boolean;
-  lookup_service: boolean;
   lookup_slot: slot_t;
   lookup_first: desc_t;
   lookup_second: desc_t;
 
   -- Write stage
   write_valid: boolean;
-  write_service: boolean;
   write_slot: slot_t;
   write_nonempty: boolean;
   write_tail: desc_t;
@@ -313,8 +308,6 @@ begin
   undefine flight_ptr;
   undefine flight_content;
   due_count := 0;
-  hold := false;
-  fill_known := false;
   for s: slot_t do
     undefine head[s];
     undefine tail[s];
@@ -351,12 +344,10 @@ begin
   undefine issue_ahead;
   undefine issue_gap;
   lookup_valid := false;
-  undefine lookup_service;
   undefine lookup_slot;
   undefine lookup_first;
   undefine lookup_second;
   write_valid := false;
-  undefine write_service;
   undefine write_slot;
   undefine write_nonempty;
   undefine write_tail;
@@ -364,24 +355,48 @@ begin
   undefine write_second;
 end;
 
--- Tell whether the slot in service is held open
--- A write to it holds the close unless the scheduler holds the write, and a copy bound to the slot's own tick
--- holds it in the lookup and write stages.
+-- Tell whether a copy bound to the slot in service holds its close from the lookup or write stage
 function holds_close(): boolean;
 var held_open: boolean;
 begin
   held_open := false;
   if write_valid then
-    if write_service then
-      held_open := !hold;
-    else
-      held_open := write_slot = service;
-    end;
+    held_open := write_slot = service;
   end;
-  if lookup_valid & !lookup_service then
+  if lookup_valid then
     held_open := held_open | lookup_slot = service;
   end;
   return held_open;
+end;
+
+-- Tell whether a copy bound to the slot after the slot in service holds a jump over it
+function holds_jump(): boolean;
+var held_open: boolean;
+begin
+  held_open := false;
+  if write_valid then
+    held_open := write_slot = (service + 1) % SLOT_COUNT;
+  end;
+  if lookup_valid then
+    held_open := held_open | lookup_slot = (service + 1) % SLOT_COUNT;
+  end;
+  return held_open;
+end;
+
+-- Tell whether a copy in the lookup or write stage is bound to a slot
+function bound_to(s: slot_t): boolean;
+begin
+  if write_valid then
+    if write_slot = s then
+      return true;
+    end;
+  end;
+  if lookup_valid then
+    if lookup_slot = s then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 -- Tell whether the walk is at the tail of the slot in service, from the word in flight if there is one
@@ -433,7 +448,6 @@ procedure cycle(ahead: ahead_t; copies: copy_t; gap: gap_t;
                 offer: offer_t; return_step: return_step_t;
                 step: boolean; due_ready: boolean; stage_request: boolean);
 var write_ready: boolean;
-var held: boolean;
 var write_fire: boolean;
 var write_to: slot_t;
 var write_listed: boolean;
@@ -442,7 +456,7 @@ var lookup_free: boolean;
 var issue_ready: boolean;
 var issue_fire: boolean;
 var issue_done: boolean;
-var to_service: boolean;
+var bound: offset_t;
 var idle_valid: boolean;
 var idle_ptr: desc_t;
 var walk_ptr: desc_t;
@@ -450,11 +464,14 @@ var due_credit: boolean;
 var at_tail: boolean;
 var close_ready: boolean;
 var close: boolean;
+var jump: boolean;
 var next_slot: slot_t;
 var after_slot: slot_t;
+var land_slot: slot_t;
 var next_nonempty: boolean;
 var after_nonempty: boolean;
-var next_tail: desc_t;
+var land_nonempty: boolean;
+var land_tail: desc_t;
 var next_head: desc_t;
 var head_read: boolean;
 var read_valid: boolean;
@@ -481,21 +498,19 @@ var appended_slot: slot_t;
 var kept: boolean;
 var first: desc_t;
 var second: desc_t;
-var issued_slot: slot_t;
 var clearing: boolean;
 var cleared_slot: slot_t;
 var old_return_ready: boolean;
 var old_return_room: boolean;
 var new_headroom: headroom_t;
+var new_lag: 0..LAG_LIMIT;
 var append_service: boolean;
 var append_next: boolean;
 var append_after: boolean;
+var append_land: boolean;
 var walk_request: boolean;
 var stage_granted: boolean;
 var stage_busy: 0..MACRO_COUNT;
-var filled: boolean;
-var reach_tail: boolean;
-var hold_next: boolean;
 begin
   -- Take the calendar's registers and the tail flops before any update
   -- Every lookup of a non-empty bit masks the clear that is still pending.
@@ -509,10 +524,6 @@ begin
   after_slot := (service + 2) % SLOT_COUNT;
   next_nonempty := ahead_bit & listed(next_slot);
   after_nonempty := listed(after_slot);
-  undefine next_tail;
-  if listed(next_slot) then
-    next_tail := tail[next_slot];
-  end;
   clearing := clear_valid;
   undefine cleared_slot;
   if clearing then
@@ -522,7 +533,7 @@ begin
   undefine appended_slot;
   lookup_nonempty := false;
   undefine lookup_tail;
-  if lookup_valid & !lookup_service then
+  if lookup_valid then
     lookup_nonempty := listed(lookup_slot);
     if lookup_nonempty then
       lookup_tail := tail[lookup_slot];
@@ -530,33 +541,26 @@ begin
   end;
 
   -- Decide the write and lookup stages
-  -- The scheduler's hold keeps a write to the slot in service back for a cycle, so that the slot can close first.
-  held := false;
-  if write_valid then
-    held := write_service & hold;
-  end;
   write_ready := buffer_room();
-  write_fire := write_valid & write_ready & !held;
-  lookup_free := !lookup_valid | !write_valid | write_ready & !held;
-
-  -- Bind the write to its slot
-  -- A copy for the slot in service takes the slot, tail and non-empty bit in service as it is written.
+  write_fire := write_valid & write_ready;
+  lookup_free := !lookup_valid | !write_valid | write_ready;
   undefine write_to;
   undefine write_listed;
   undefine write_end;
   if write_valid then
-    if write_service then
-      write_to := old_service;
-      write_listed := service_nonempty;
-      if service_nonempty then
-        write_end := service_last;
-      end;
+    write_to := write_slot;
+    write_listed := write_nonempty;
+    if write_nonempty then
+      write_end := write_tail;
+    end;
+  end;
+
+  -- Check that the write appends behind the last copy of its slot
+  if write_fire then
+    if write_listed then
+      assert listed(write_to) & tail[write_to] = write_end "copies keep their order within a slot";
     else
-      write_to := write_slot;
-      write_listed := write_nonempty;
-      if write_nonempty then
-        write_end := write_tail;
-      end;
+      assert !listed(write_to) "copies keep their order within a slot";
     end;
   end;
 
@@ -566,6 +570,20 @@ begin
   issue_done := false;
   if issue_fire then
     issue_done := issue_left = 1;
+  end;
+
+  -- Bind the issued copy to a slot, counted from the slot in service
+  -- A copy already due goes to the live tick's slot. Once the slot in service trails by the whole wheel, the live
+  -- tick's slot is the slot in service itself, which can close in this cycle, so the copy takes the slot before it.
+  undefine bound;
+  if issue_fire then
+    if issue_ahead > 0 then
+      bound := lag + issue_ahead;
+    elsif lag >= SLOT_COUNT then
+      bound := SLOT_COUNT - 1;
+    else
+      bound := lag;
+    end;
   end;
 
   -- Load the issue stage from the packet stages
@@ -591,12 +609,33 @@ begin
     undefine walk_ptr;
   end;
 
-  -- Decide the walk step from the tail match of the word in flight
+  -- Decide the close and the jump over an empty slot whose tick has ended
   due_credit := due_count + (flight ? 1 : 0) < DUE_DEPTH;
   at_tail := walk_at_tail();
-  to_service := holds_close();
-  close_ready := lag >= 1 & !to_service;
+  close_ready := lag >= 1 & !holds_close();
   close := close_ready & at_tail;
+  jump := lag >= 2 & !next_nonempty & !holds_jump();
+  if jump then
+    land_slot := after_slot;
+    land_nonempty := after_nonempty;
+  else
+    land_slot := next_slot;
+    land_nonempty := next_nonempty;
+  end;
+  undefine land_tail;
+  if land_nonempty then
+    land_tail := tail[land_slot];
+  end;
+
+  -- Check that no copy is bound to a slot that this cycle closes or jumps
+  if close then
+    assert !bound_to(old_service) & !(jump & bound_to(next_slot))
+      "no copy is bound to a slot that has closed or been jumped";
+  end;
+  if issue_fire then
+    assert !(close & bound = 0) & !(close & jump & bound = 1)
+      "no copy is bound to a slot that has closed or been jumped";
+  end;
 
   -- Request a walk read while a read is in flight or the walk at rest is short of the tail
   walk_request := false;
@@ -606,13 +645,13 @@ begin
     walk_request := due_credit & idle_ptr != service_last;
   end;
 
-  -- Offer the head of the next slot, or the next descriptor of the walk
-  if next_nonempty then
-    next_head := head[next_slot];
+  -- Offer the head of the landing slot, or the next descriptor of the walk
+  if land_nonempty then
+    next_head := head[land_slot];
   else
     undefine next_head;
   end;
-  head_read := close_ready & next_nonempty & due_credit;
+  head_read := close_ready & land_nonempty & due_credit;
   if at_tail then
     read_valid := head_read;
     if read_valid then
@@ -726,7 +765,7 @@ begin
 
   -- Look up the tail, taking the append in the write stage first
   forward := false;
-  if lookup_valid & !lookup_service & write_fire then
+  if lookup_valid & write_fire then
     forward := write_to = lookup_slot;
   end;
 
@@ -749,7 +788,6 @@ begin
     tail[write_to] := new_tail;
     nonempty[write_to] := true;
     write_valid := false;
-    undefine write_service;
     undefine write_slot;
     undefine write_nonempty;
     undefine write_tail;
@@ -760,23 +798,17 @@ begin
   -- Move the lookup stage to the write stage
   if lookup_valid & !write_valid then
     write_valid := true;
-    write_service := lookup_service;
-    undefine write_slot;
-    undefine write_nonempty;
+    write_slot := lookup_slot;
+    write_nonempty := forward | lookup_nonempty;
     undefine write_tail;
-    if !lookup_service then
-      write_slot := lookup_slot;
-      write_nonempty := forward | lookup_nonempty;
-      if forward then
-        write_tail := new_tail;
-      elsif lookup_nonempty then
-        write_tail := lookup_tail;
-      end;
+    if forward then
+      write_tail := new_tail;
+    elsif lookup_nonempty then
+      write_tail := lookup_tail;
     end;
     write_first := lookup_first;
     write_second := lookup_second;
     lookup_valid := false;
-    undefine lookup_service;
     undefine lookup_slot;
     undefine lookup_first;
     undefine lookup_second;
@@ -784,18 +816,12 @@ begin
 
   -- Issue one copy with two descriptors from the cache
   if issue_fire then
-    issued_slot := (service + issue_ahead) % SLOT_COUNT;
     first := lowest_free(DESC_COUNT);
     second := lowest_free(first);
     desc_free[first] := false;
     desc_free[second] := false;
     lookup_valid := true;
-    lookup_service := issue_ahead = 0;
-    if lookup_service then
-      undefine lookup_slot;
-    else
-      lookup_slot := issued_slot;
-    end;
+    lookup_slot := (old_service + bound) % SLOT_COUNT;
     lookup_first := first;
     lookup_second := second;
     if issue_done then
@@ -809,13 +835,35 @@ begin
     end;
   end;
 
+  -- Count time, and let the lag reach its limit at most
+  new_lag := lag;
+  if close then
+    new_lag := new_lag - (jump ? 2 : 1);
+  end;
+  if step & new_lag < LAG_LIMIT then
+    new_lag := new_lag + 1;
+  end;
+
+  -- Move the packet in the issue stage a tick nearer
+  if step & issue_valid then
+    if issue_ahead > 0 then
+      issue_ahead := issue_ahead - 1;
+    end;
+  end;
+
   -- Move a packet into the issue stage
+  -- Its tick may be at most the farthest slot ahead, or the epoch rule would have made it far.
   if load then
     waiting[copies] := waiting[copies] - 1;
     issue_valid := true;
     issue_left := copies;
     issue_ahead := ahead;
-    issue_gap := gap;
+    if new_lag + ahead + (copies - 1) * gap > SLOT_COUNT - 1 then
+      issue_ahead := 0;
+      issue_gap := 0;
+    else
+      issue_gap := gap;
+    end;
   end;
 
   -- Admit a packet at its first beat, and take one from the staging-in engine
@@ -834,14 +882,9 @@ begin
       returning[service_last] := true;
     end;
     if appended then
-      kept := appended_slot = service;
+      kept := appended_slot = old_service;
     end;
-    service := next_slot;
-    if issue_valid then
-      if issue_ahead > 0 then
-        issue_ahead := issue_ahead - 1;
-      end;
-    end;
+    service := land_slot;
   end;
   clear_valid := close & !kept;
   if clear_valid then
@@ -851,7 +894,8 @@ begin
   end;
 
   -- Load the registers of the new slot in service and of the slot after it
-  -- An append in this cycle to either slot is taken as it is written.
+  -- An append in this cycle to either slot is taken as it is written. After a jump the slot after the new one
+  -- is the slot just closed, which only a kept append leaves listed.
   append_service := false;
   append_next := false;
   append_after := false;
@@ -861,12 +905,18 @@ begin
     append_after := appended_slot = after_slot;
   end;
   if close then
-    service_bit := append_next | next_nonempty;
-    ahead_bit := append_after | after_nonempty;
-    if append_next then
+    if jump then
+      append_land := append_after;
+      ahead_bit := kept;
+    else
+      append_land := append_next;
+      ahead_bit := append_after | after_nonempty;
+    end;
+    service_bit := append_land | land_nonempty;
+    if append_land then
       service_tail := new_tail;
-    elsif next_nonempty then
-      service_tail := next_tail;
+    elsif land_nonempty then
+      service_tail := land_tail;
     else
       undefine service_tail;
     end;
@@ -885,29 +935,9 @@ begin
   end;
   due_count := due_count + (flight ? 1 : 0) - (due_ready ? 1 : 0);
 
-  -- Hold the next write to the slot in service when the walk will be at the tail of an ended tick
-  -- The walk gets there at rest, by reading the descriptor that the last append filled, or by a close onto an
-  -- ended tick that reads a head. A hold that did not let the slot close is not given again at once.
-  filled := false;
-  if write_fire then
-    filled := write_to = old_service;
-  end;
-  reach_tail := false;
-  if read_valid & !at_tail & fill_known & !filled then
-    reach_tail := read_content.next = service_last;
-  end;
-  hold_next := (at_tail & !filled | reach_tail) & !close & (lag >= 1 | step)
-               | close & head_read & (lag >= 2 | step);
-  hold := hold_next & (close | !hold);
-  if close then
-    fill_known := false;
-  elsif filled then
-    fill_known := true;
-  end;
-
   -- Advance the walk
   if close then
-    cur_valid := next_nonempty & !head_read;
+    cur_valid := land_nonempty & !head_read;
     if cur_valid then
       cur := next_head;
     else
@@ -984,13 +1014,7 @@ begin
     return_ready := true;
   end;
 
-  -- Count time, and let the lag reach its limit at most
-  if close then
-    lag := lag - 1;
-  end;
-  if step & lag < LAG_LIMIT then
-    lag := lag + 1;
-  end;
+  lag := new_lag;
 end;
 
 -- One core cycle in which the issue stage loads a packet with its target
