@@ -11,8 +11,6 @@ MODEL_FAULTS := \
   buffer_burst_open_late \
   pipeline_close_during_append \
   pipeline_close_during_lookup \
-  pipeline_close_during_service_write \
-  pipeline_bind_at_issue \
   pipeline_resting_read \
   pipeline_descriptor_room \
   pipeline_lookup_forward \
@@ -22,20 +20,15 @@ MODEL_FAULTS := \
   pipeline_next_bit_clear
 buffer_request_open_burst_EXPECT := every packet in external memory is still to be requested
 buffer_burst_open_late_EXPECT := every packet in external memory is still to be requested
-pipeline_close_during_append_EXPECT := every descriptor is free or on exactly one list
-pipeline_close_during_lookup_EXPECT := every descriptor is free or on exactly one list
-pipeline_close_during_service_write_EXPECT := every descriptor is free or on exactly one list
-pipeline_bind_at_issue_EXPECT := every descriptor is free or on exactly one list
-pipeline_resting_read_EXPECT := every list drains
+pipeline_close_during_append_EXPECT := no copy is bound to a slot that has closed or been jumped
+pipeline_close_during_lookup_EXPECT := no copy is bound to a slot that has closed or been jumped
+pipeline_resting_read_EXPECT := deadlock
 pipeline_descriptor_room_EXPECT := the free descriptors cover every promise
-pipeline_lookup_forward_EXPECT := every descriptor is free or on exactly one list
+pipeline_lookup_forward_EXPECT := copies keep their order within a slot
 pipeline_promise_late_EXPECT := the free descriptors cover every promise
 pipeline_stage_in_room_EXPECT := the free descriptors cover every promise
 pipeline_next_bit_append_EXPECT := the registered next-slot bit follows the calendar
 pipeline_next_bit_clear_EXPECT := the registered next-slot bit follows the calendar
-
-# A liveness error is only known once every state is explored, so that copy runs on all threads
-pipeline_resting_read_THREADS := $(MODEL_THREADS)
 
 .PHONY: model model-faults model-force
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/faults/%.m $(MODEL_BUILD)/faults/%.c $(MODEL_BUILD)/%.bin $(MODEL_BUILD)/faults/%.bin

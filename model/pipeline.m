@@ -635,6 +635,7 @@ begin
   if issue_fire then
     assert !(close & bound = 0) & !(close & jump & bound = 1)
       "no copy is bound to a slot that has closed or been jumped";
+    assert bound <= lag + issue_ahead "no copy is bound past its own tick and the live tick";
   end;
 
   -- Request a walk read while a read is in flight or the walk at rest is short of the tail
