@@ -11,6 +11,10 @@ MODEL_FAULTS := \
   buffer_burst_open_late \
   pipeline_close_during_append \
   pipeline_close_during_lookup \
+  pipeline_jump_past_copy \
+  pipeline_late_bind_stale \
+  pipeline_late_bind_registered \
+  pipeline_late_bind_wheel \
   pipeline_resting_read \
   pipeline_descriptor_room \
   pipeline_lookup_forward \
@@ -22,6 +26,10 @@ buffer_request_open_burst_EXPECT := every packet in external memory is still to 
 buffer_burst_open_late_EXPECT := every packet in external memory is still to be requested
 pipeline_close_during_append_EXPECT := no copy is bound to a slot that has closed or been jumped
 pipeline_close_during_lookup_EXPECT := no copy is bound to a slot that has closed or been jumped
+pipeline_jump_past_copy_EXPECT := no copy is bound to a slot that has closed or been jumped
+pipeline_late_bind_stale_EXPECT := no copy is bound to a slot that has closed or been jumped
+pipeline_late_bind_registered_EXPECT := no copy is bound to a slot that has closed or been jumped
+pipeline_late_bind_wheel_EXPECT := no copy is bound to a slot that has closed or been jumped
 pipeline_resting_read_EXPECT := deadlock
 pipeline_descriptor_room_EXPECT := the free descriptors cover every promise
 pipeline_lookup_forward_EXPECT := copies keep their order within a slot
