@@ -56,7 +56,8 @@ $(MODEL_BUILD)/%.c: model/%.m
 	@rumur --quiet --threads $(MODEL_THREADS) --output $@ $<
 
 # Make each broken copy from its model and its patch
-$(MODEL_BUILD)/faults/%.m: tests/cases/model/%.patch
+# A copy is made again when either model changes, not only its patch.
+$(MODEL_BUILD)/faults/%.m: tests/cases/model/%.patch $(MODEL_NAMES:%=model/%.m)
 	@mkdir -p $(@D)
 	@echo "model: patching model/$(firstword $(subst _, ,$*)).m with $<"
 	@patch --quiet -o $$(realpath $(@D))/$(@F) model/$(firstword $(subst _, ,$*)).m < $<
