@@ -2606,6 +2606,177 @@ module tigress_pb_tb;
 
     // Take late one-cell packets at the line rate of 64-byte frames
     late_rates(44);
+
+    // Offer a packet in each cycle around TIMING writes, at both rates
+    timing_write_window();
+  endtask
+
+  // Offer one packet at each offset from psel of a TIMING write that changes TICK_SHIFT
+  // Each trial starts idle. The packet has two one-cell copies, DUP_GAP 1 and a release R that
+  // is a multiple of 8, so copy 0 is due at R at every TICK_SHIFT and copy 1 one tick later.
+  // A write that is taken must have found the block idle, so the packet must follow the new
+  // value, and a refused write must have met the packet. Either way copy 0 must leave at R + L
+  // and copy 1 at R + 2^TICK_SHIFT + L, or a cycle after copy 0. The requests must stay in
+  // order with one restart for each write (the controller model checks it) and be at the
+  // service epoch plus two after each trial. With hold_request set the controller holds the
+  // request raised before the write until the write has ended.
+  task automatic timing_write_trials(int first, int last, bit hold_request, string rate);
+    int taken;
+    int refused;
+    int low_least[2];
+    int low_most[2];
+    string held;
+    low_least = '{1 << 30, 1 << 30};
+    low_most = '{-1, -1};
+    held = "";
+    if (hold_request) begin
+      held = ", request held";
+    end
+    $display("[%0d] tick_shift: TIMING write trials at %s, offsets %0d to %0d%s", current_now, rate,
+             first, last, held);
+    for (int offset = first; offset <= last; offset++) begin
+      int from;
+      int to;
+      int used;
+      int low_run;
+      int low_longest;
+      string outcome;
+      longint write_end;
+      longint expected[2];
+      longint epoch;
+      longint epoch_start;
+      logic [31:0] value;
+      logic error;
+      bit write_done;
+      tpb_packet item;
+
+      from = tick_shift;
+      to = (from + 1 + offset % 3) % 4;
+      low_run = 0;
+      low_longest = 0;
+      item = packet(1, random_bytes(), 2, RELEASE_ABSOLUTE, 0);
+      write_done = 0;
+
+      // Hold the next request, and start the write once it is raised
+      if (hold_request) begin
+        memory.request_offset = 0;
+        memory.request_wait_limit = 1 << 20;
+        wait (stg_rq_valid === 1'b1);
+        drive_point();
+      end
+
+      // Write TIMING, offer the packet and watch s_axis_tready
+      fork
+        begin
+          apb.write(ADDR_TIMING, {21'h0, 3'd1, 6'h0, 2'(to)}, 4'hF, error);
+          write_end = current_now;
+          if (!error) begin
+            tick_shift = to;
+            if (item.started) begin
+              reference.measure_again(item, to);
+            end
+          end
+          memory.request_offset = -1;
+          write_done = 1;
+        end
+        begin
+          wait (apb_psel === 1'b1);
+          item.value = ((current_now + 127) >> 3) << 3;
+          cycles(offset);
+          send(item);
+        end
+        begin
+          int after;
+          after = 0;
+          wait (apb_psel === 1'b1);
+          while (after < 24) begin
+            @(posedge partner_clock);
+            #(partner_period_ns * 0.7ns);
+            low_run = s_axis_tready ? 0 : low_run + 1;
+            low_longest = (low_run > low_longest) ? low_run : low_longest;
+            after = write_done ? after + 1 : 0;
+          end
+        end
+      join
+
+      // Expect the TIMING value that the response gives
+      outcome = "taken";
+      if (error) begin
+        outcome = "refused";
+      end
+      read_register(ADDR_TIMING, value);
+      used = error ? from : to;
+      if (value != {21'h0, 3'd1, 6'h0, 2'(used)}) begin
+        fail($sformatf("TIMING reads %h after a write of TICK_SHIFT %0d from %0d with pslverr %b",
+                       value, to, from, error));
+      end
+      if (error) begin
+        refused++;
+        if (!item.started || item.start_now > write_end) begin
+          fail($sformatf("TIMING write refused at %0d, but the packet offered %0d cycles after psel came later",
+                         write_end, offset));
+        end
+      end else begin
+        taken++;
+      end
+      low_least[int'(error)] = (low_longest < low_least[int'(error)]) ? low_longest : low_least[int'(error)];
+      low_most[int'(error)] = (low_longest > low_most[int'(error)]) ? low_longest : low_most[int'(error)];
+
+      // Expect both copies on the tick count of the TICK_SHIFT in use
+      while (item.copy_starts.size() < 2 && current_now < longint'(item.value) + 400) begin
+        cycles(1);
+      end
+      expected[0] = longint'(item.value) + SPEC_RELEASE_LATENCY;
+      expected[1] = longint'(item.value) + (longint'(1) << used) + SPEC_RELEASE_LATENCY;
+      expected[1] = (expected[1] > expected[0] + 1) ? expected[1] : expected[0] + 1;
+      if (item.copy_starts.size() != 2 || item.copy_starts[0] != expected[0]
+          || item.copy_starts[1] != expected[1]) begin
+        fail($sformatf("offset %0d, TICK_SHIFT %0d to %0d (%s): packet %0d accepted at %0d, release %0d, copies left at %p, expected %0d and %0d",
+                       offset, from, to, outcome, item.id, item.start_now,
+                       item.value, item.copy_starts, expected[0], expected[1]));
+      end
+      $display("[%0d] tick_shift: offset %0d, TICK_SHIFT %0d to %0d %s at %0d, packet accepted at %0d, s_axis_tready low for %0d cycles",
+               current_now, offset, from, to, outcome, write_end,
+               item.start_now, low_longest);
+
+      // Expect the request of the service epoch plus two, clear of an epoch boundary
+      epoch = (current_now >> tick_shift) >> 6;
+      epoch_start = (epoch << 6) << tick_shift;
+      if (current_now < epoch_start + 16) begin
+        wait_now(epoch_start + 16);
+      end
+      if (memory.last_requested != 26'(epoch + 2)) begin
+        fail($sformatf("epoch %0d requested last at %0d, expected %0d at TICK_SHIFT %0d",
+                       memory.last_requested, current_now, epoch + 2, tick_shift));
+      end
+      cycles(8);
+    end
+
+    $display("[%0d] tick_shift: %0d TIMING writes taken, s_axis_tready low for %0d to %0d cycles",
+             current_now, taken, low_least[0], low_most[0]);
+    $display("[%0d] tick_shift: %0d TIMING writes refused, s_axis_tready low for %0d to %0d cycles",
+             current_now, refused, low_least[1], low_most[1]);
+    if (taken == 0 || refused == 0) begin
+      fail($sformatf("the trials at %s took %0d and refused %0d TIMING writes, so they missed the window",
+                     rate, taken, refused));
+    end
+  endtask
+
+  // Run the TIMING write trials at 400G, with a held request, and at 100G
+  task automatic timing_write_window();
+    logic [31:0] late_start;
+    logic [31:0] late_end;
+    set_timing(2, 1);
+    read_register(ADDR_LATE, late_start);
+    timing_write_trials(0, 48, 0, "400G");
+    timing_write_trials(16, 40, 1, "400G");
+    switch_rate(0);
+    timing_write_trials(0, 40, 0, "100G");
+    switch_rate(1);
+    read_register(ADDR_LATE, late_end);
+    if (late_end != late_start) begin
+      fail($sformatf("LATE counted %0d copies in the TIMING write trials", late_end - late_start));
+    end
   endtask
 
   // Fill the store at the longest near delay, then drain it back to back at full rate
@@ -3053,7 +3224,7 @@ module tigress_pb_tb;
       "rate_switch": watchdog_ns = 40000;
       "limits": watchdog_ns = 60000;
       "apb": watchdog_ns = 40000;
-      "tick_shift": watchdog_ns = 30000;
+      "tick_shift": watchdog_ns = 80000;
       "staging_stall": watchdog_ns = 30000;
       "descriptor_wait": watchdog_ns = 70000;
       "far_short": watchdog_ns = 40000;

@@ -50,6 +50,7 @@ module tpb_memory_model
 
   bit requested_any;
   bit restarted;
+  bit renumber_allowed;
   logic [25:0] last_requested;
   int timing_writes_seen;
 
@@ -210,7 +211,11 @@ module tpb_memory_model
     request_now[longint'(epoch)] = current_now;
     request_waited = 0;
     if (requested_any && epoch != last_requested + 26'd1) begin
-      fail($sformatf("request for epoch %0d follows the request for %0d", epoch, last_requested));
+      if (renumber_allowed) begin
+        renumber_allowed = 0;
+      end else begin
+        fail($sformatf("request for epoch %0d follows the request for %0d", epoch, last_requested));
+      end
     end
     if (restarted && epoch != 26'd2) begin
       fail($sformatf("first request after a core reset is for epoch %0d, not 2", epoch));
@@ -363,10 +368,11 @@ module tpb_memory_model
       end
     end
 
-    // Start a new request sequence after a TIMING write
-    if (timing_write_busy || timing_writes != timing_writes_seen) begin
-      timing_writes_seen = timing_writes;
-      requested_any = 0;
+    // Allow the sequence one restart for each TIMING write begun
+    // A new TICK_SHIFT renumbers the epochs once. Any other break in the sequence is an error.
+    if (timing_writes + int'(timing_write_busy) != timing_writes_seen) begin
+      timing_writes_seen = timing_writes + int'(timing_write_busy);
+      renumber_allowed = 1;
     end
 
     // Check that raised beats and requests hold until taken

@@ -145,6 +145,22 @@ package tpb_reference_pkg;
       end
     endfunction
 
+    // Expect a packet's copies on the tick count of another TICK_SHIFT
+    // A TIMING write can be taken after the bench registered the packet's first beat, and the
+    // packet then follows the new value.
+    function void measure_again(tpb_packet packet, int shift);
+      int delay;
+      longint tick;
+      delay = int'(packet.release_time - 32'(packet.start_now));
+      tick = tick_at(packet.start_now + longint'(delay), shift);
+      foreach (pending[i]) begin
+        if (pending[i].packet == packet) begin
+          pending[i].tick = tick + pending[i].index * dup_gap;
+          pending[i].due = pending[i].tick << shift;
+        end
+      end
+    endfunction
+
     // Forget a packet that a core reset cut
     function void packet_cut(tpb_packet packet);
       packet.cut = 1;
