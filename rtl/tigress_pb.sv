@@ -99,7 +99,10 @@ module tigress_pb
   logic [2:0] cfg_dup_gap;
   logic config_loaded;
   logic tick_shift_taken;
+  logic [1:0] tick_shift;
+  logic intake_hold;
   logic ports_open;
+  logic ports_open_ingress;
   logic ports_open_stage_in;
   logic switching;
   logic egress_busy;
@@ -437,9 +440,11 @@ module tigress_pb
     .sweep_busy(sweep_busy),
     .config_loaded(config_loaded),
     .tick_shift_taken(tick_shift_taken),
+    .intake_hold(intake_hold),
     .core_select(core_select),
     .rate_ack(rate_ack),
     .ports_open(ports_open),
+    .ports_open_ingress(ports_open_ingress),
     .ports_open_stage_in(ports_open_stage_in),
     .switching(switching)
   );
@@ -482,7 +487,8 @@ module tigress_pb
     .cfg_enable(cfg_enable),
     .cfg_tick_shift(cfg_tick_shift),
     .cfg_dup_gap(cfg_dup_gap),
-    .config_loaded(config_loaded)
+    .config_loaded(config_loaded),
+    .intake_hold(intake_hold)
   );
 
   // Ingress writer
@@ -498,7 +504,7 @@ module tigress_pb
     .s_axis_tuser(s_axis_tuser),
     .now(now_ingress),
     .cfg_enable(cfg_enable),
-    .ports_open(ports_open),
+    .ports_open(ports_open_ingress),
     .desc_credit(desc_credit),
     .si_promise(si_promise),
     .si_waiting(si_waiting),
@@ -639,7 +645,7 @@ module tigress_pb
   tpb_enqueue u_enqueue (
     .clk(core_clock),
     .rst_n(rst_enqueue_n),
-    .cfg_tick_shift(cfg_tick_shift),
+    .tick_shift(tick_shift),
     .cfg_dup_gap(cfg_dup_gap),
     .now(now_enqueue),
     .current_tick(current_tick),
@@ -786,6 +792,7 @@ module tigress_pb
     .rst_n(rst_sched_n),
     .cfg_tick_shift(cfg_tick_shift),
     .tick_shift_taken(tick_shift_taken),
+    .tick_shift(tick_shift),
     .ports_open(ports_open),
     .now(now),
     .now_ingress(now_ingress),

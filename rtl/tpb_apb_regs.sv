@@ -41,7 +41,8 @@ module tpb_apb_regs (
   output logic        cfg_enable,
   output logic [1:0]  cfg_tick_shift,
   output logic [2:0]  cfg_dup_gap,
-  output logic        config_loaded
+  output logic        config_loaded,
+  output logic        intake_hold
 );
 
   import tpb_pkg::*;
@@ -59,6 +60,9 @@ module tpb_apb_regs (
   localparam logic [9:0] ADDR_COUNTER_LAST = 10'h011;
   localparam int NUM_COUNTERS = 10;
   localparam logic [31:0] ID_VALUE = 32'h5450_0100;
+
+  // Cycles that a TIMING write waits with the intake closed
+  localparam logic [2:0] TIMING_WAIT = 3'd6;
 
   // Requests across the crossing
   localparam logic [1:0] KIND_READ = 2'd0;
@@ -109,6 +113,9 @@ module tpb_apb_regs (
   logic        response_error;
   logic        need_config;
   logic        take_request;
+  logic        request_open;
+  logic        timing_write;
+  logic [2:0]  timing_wait_q;
   logic        idle;
   logic [3:0]  status_core;
   logic [31:0] read_value;
@@ -294,7 +301,26 @@ module tpb_apb_regs (
   );
 
   // Take a request once, and never while the bus side is in reset
-  assign take_request = request_core && !acknowledge && apb_alive_core;
+  assign request_open = request_core && !acknowledge && apb_alive_core;
+  assign take_request = request_open && (!timing_write || timing_wait_q == TIMING_WAIT);
+
+  // Close the intake ahead of a TIMING write
+  // The write waits until a first beat taken in the last cycle before the
+  // close holds a cell and shows in the idle flag. The intake closes a cycle
+  // after the hold starts, and the flag trails an accepted beat by five
+  // cycles. A write taken then finds no packet anywhere in the block.
+  assign timing_write = request_kind == KIND_WRITE && request_address == ADDR_TIMING[4:0];
+  assign intake_hold = request_open && timing_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timing_wait_q <= 3'd0;
+    end else if (!intake_hold) begin
+      timing_wait_q <= 3'd0;
+    end else if (timing_wait_q != TIMING_WAIT) begin
+      timing_wait_q <= timing_wait_q + 3'd1;
+    end
+  end
 
   // Pick the value read
   assign counter_index = 4'(request_address - ADDR_COUNTER_FIRST[4:0]);
@@ -324,7 +350,7 @@ module tpb_apb_regs (
     end
   end
 
-  assign timing_refused = request_kind == KIND_WRITE && request_address == ADDR_TIMING[4:0] && !idle;
+  assign timing_refused = timing_write && !idle;
 
   // Answer the request on the core side
   always_ff @(posedge clk) begin

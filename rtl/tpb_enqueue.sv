@@ -5,7 +5,7 @@ module tpb_enqueue
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic [1:0] cfg_tick_shift,
+  input  logic [1:0] tick_shift,
   input  logic [2:0] cfg_dup_gap,
 
   // Time base
@@ -530,12 +530,15 @@ module tpb_enqueue
   endfunction
 
   // Register the configuration
+  // TICK_SHIFT comes from the scheduler, which takes a written value only as
+  // it renumbers its tick count, so a packet is measured on the count it is
+  // placed on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_shift_q <= TICK_SHIFT_RESET;
       dup_gap_q <= DUP_GAP_RESET;
     end else begin
-      tick_shift_q <= cfg_tick_shift;
+      tick_shift_q <= tick_shift;
       dup_gap_q <= cfg_dup_gap;
     end
   end

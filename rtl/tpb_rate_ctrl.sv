@@ -12,9 +12,11 @@ module tpb_rate_ctrl (
   input  logic sweep_busy,
   input  logic config_loaded,
   input  logic tick_shift_taken,
+  input  logic intake_hold,
   output logic core_select,
   output logic rate_ack,
   output logic ports_open,
+  output logic ports_open_ingress,
   output logic ports_open_stage_in,
   output logic switching
 );
@@ -37,6 +39,8 @@ module tpb_rate_ctrl (
   logic [1:0] quiet_count;
   logic schedule_loaded;
   logic schedule_loaded_next;
+  logic ports_ready;
+  logic intake_ready;
 
   // Synchronize the rate pins
   tpb_sync u_rate_sel_sync (
@@ -139,7 +143,7 @@ module tpb_rate_ctrl (
   // The scheduler takes a reloaded TICK_SHIFT only through a realignment,
   // which waits while a request is raised. Opening on config_loaded alone let
   // the first request go out in the old numbering. Later TICK_SHIFT writes
-  // find the flag set and realign with the ports open, as before.
+  // find the flag set, and only the intake and the staging read close for them.
   assign schedule_loaded_next = schedule_loaded || (config_loaded && tick_shift_taken);
 
   always_ff @(posedge clk) begin
@@ -151,13 +155,30 @@ module tpb_rate_ctrl (
   end
 
   // Open the ports only at the partners' rate
-  // Both copies carry keep. With keep on one alone, synthesis merged the
+  // Every copy carries keep. With keep on one alone, synthesis merged the
   // other into it, and the stage-in copy drove every port.
+  assign ports_ready = state_next == STATE_OPEN && peer_match && !sweep_busy && schedule_loaded_next;
+
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       ports_open <= 1'b0;
     end else begin
-      ports_open <= state_next == STATE_OPEN && peer_match && !sweep_busy && schedule_loaded_next;
+      ports_open <= ports_ready;
+    end
+  end
+
+  // Close the intake and the staging read around a TIMING write
+  // They close while the write waits for the idle test and stay closed until
+  // the scheduler runs on the written TICK_SHIFT, so that a packet is never
+  // placed on the old tick count and then renumbered. The egress, the staging
+  // writes and the requests go on.
+  assign intake_ready = ports_ready && tick_shift_taken && !intake_hold;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ports_open_ingress <= 1'b0;
+    end else begin
+      ports_open_ingress <= intake_ready;
     end
   end
 
@@ -168,7 +189,7 @@ module tpb_rate_ctrl (
     if (!rst_n) begin
       ports_open_stage_in <= 1'b0;
     end else begin
-      ports_open_stage_in <= state_next == STATE_OPEN && peer_match && !sweep_busy && schedule_loaded_next;
+      ports_open_stage_in <= intake_ready;
     end
   end
 

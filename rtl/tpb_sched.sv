@@ -7,6 +7,7 @@ module tpb_sched
   input  logic rst_n,
   input  logic [1:0] cfg_tick_shift,
   output logic tick_shift_taken,
+  output logic [1:0] tick_shift,
   input  logic ports_open,
 
   // Time base, with a registered copy for each consumer
@@ -491,8 +492,12 @@ module tpb_sched
     end
   end
 
-  // Report the tick shift in use for the reopening of the ports after a reset
+  // Report the tick shift in use for the reopening of the ports
   assign tick_shift_taken = tick_shift_q == cfg_tick_shift;
+
+  // Give the enqueue unit the tick shift of the next cycle
+  // Its register then changes in the same cycle as the tick count.
+  assign tick_shift = tick_shift_next;
 
   assign now = now_q;
   assign now_ingress = now_ingress_q;
