@@ -963,6 +963,12 @@ names.
        scheduler has realigned, and a request raised but not yet accepted at
        the change completes under the old numbering.
      - Moderate
-     - Open: the ports do not close around a ``TIMING`` write as they do
-       after a core reset.
-     - none yet
+     - The core holds a ``TIMING`` write 6 cycles with the intake and the
+       staging read closed, which makes the idle test exact, and keeps them
+       closed until the scheduler has realigned to a new ``TICK_SHIFT``.
+       The enqueue unit measures with the scheduler's ``TICK_SHIFT``, so a
+       packet is placed on the count it is served on. The realignment still
+       waits for a raised request, which keeps the old numbering.
+     - ``tick_shift`` run, a packet at every offset around ``TIMING`` writes
+       at both rates and with a request held (failed before on a packet 161
+       cycles late)

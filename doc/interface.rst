@@ -557,7 +557,8 @@ switch), so a controller that waits for returns to make room or to take a
 request hangs the switch.
 
 A ``TICK_SHIFT`` change renumbers the epochs, so the requests then restart at
-the new service epoch plus two. The change is accepted only while ``STATUS``
+the new service epoch plus two. A request raised before the change is accepted
+in the old numbering first. The change is accepted only while ``STATUS``
 bit 0 is set, with no burst outstanding, so no burst is affected. After a core
 reset the requests start at epoch 2.
 
@@ -641,7 +642,9 @@ Registers
      - 0x0000_0002
      - [1:0] ``TICK_SHIFT``, [10:8] ``DUP_GAP`` in ticks. Values 5 to 7 of
        ``DUP_GAP`` are reserved and are not checked, so never write them. A
-       write while ``STATUS`` bit 0 is 0 completes with ``apb_pslverr`` and
+       write closes ``s_axis_tready`` and ``stg_rd_ready`` for 7 to 12 core
+       cycles (specification, Near horizon and TICK_SHIFT). A write that
+       finds the block not idle then completes with ``apb_pslverr`` and
        changes nothing, whatever its strobes. Other bits read 0, and writes to
        them are ignored.
    * - 0x00C

@@ -620,8 +620,20 @@ descriptors. The reset value of ``TICK_SHIFT`` is 2. ``TICK_SHIFT`` and
 ``DUP_GAP`` can be written only while the block is idle.
 
 The block is idle when no cell is in use and the count of outstanding bursts
-is 0. A first beat that waits in the intake without a cell does not count, and
-its packet follows the new values. The count adds each burst whose last beat the controller accepts and
+is 0. A ``TIMING`` write waits 6 core cycles in the core with
+``s_axis_tready`` and ``stg_rd_ready`` low, so that a first beat accepted
+before the close holds a cell by then, and is then taken or refused on that
+test. A taken write that changes ``TICK_SHIFT`` keeps both low until the
+scheduler has realigned to it, which renumbers the tick count (see `Time and
+release`_) and waits for a request that is raised but not yet accepted. So
+``s_axis_tready`` is low for 7 cycles around a refused write or one that keeps
+``TICK_SHIFT``, and for 10 to 12 cycles around one that changes it at either
+rate, longer while the controller holds a raised request. The egress, staging
+writes and requests go on meanwhile. The request raised before the
+realignment keeps the old numbering, and the next one is (now / 2\
+:sup:`TICK_SHIFT`) / 64 + 2 at the realignment, so the requested epochs
+restart once at each change of ``TICK_SHIFT`` and fall when it grows. The
+count of outstanding bursts adds each burst whose last beat the controller accepts and
 subtracts each returned packet that is passed to the enqueue unit. It has 30
 bits and never wraps. The write channel carries at most one burst per cycle,
 and a burst comes back before its release, which is less than 2\ :sup:`30`
@@ -1415,6 +1427,11 @@ from registers before the revision is frozen and laid out once. Every layout in
      - Packets due 128 cycles or more on wait in a ring of eight, and a
        packet due before every waiting copy is issued ahead of them.
      - Design review R53, ``copies`` run.
+   * - 42f218d
+     - A ``TIMING`` write waits 6 cycles with the intake closed and keeps it
+       closed until the scheduler runs on the written ``TICK_SHIFT``, which
+       the enqueue unit now takes from the scheduler.
+     - Design review R69, ``tick_shift`` run.
 
 The pipeline model was brought up to the new RTL in the same merge (see
 `Protocol models`_), and the ``descriptor_wait`` run joined the bench's runs
