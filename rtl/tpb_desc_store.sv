@@ -61,6 +61,12 @@ module tpb_desc_store
   logic [DESC_MACROS-1:0] head_use;
   logic [DESC_MACROS-1:0] walk_use;
   logic [DESC_MACROS-1:0] read1_use;
+  logic head_select_q;
+  logic head_jump_q;
+  logic grant_walk_q;
+  logic grant_jump_q;
+  logic grant_ahead_q;
+  logic grant_head;
   logic [DESC_MACROS-1:0] read2_target;
   logic [DESC_MACROS-1:0] macro_busy;
   logic [DESC_MACROS-1:0] macro_drain;
@@ -71,9 +77,6 @@ module tpb_desc_store
   logic [DESC_MACROS-1:0] ahead_target;
   (* keep *) logic [DESC_MACROS-1:0] enable_other;
   (* keep *) logic [DESC_MACROS-1:0] enable_if_ahead;
-  (* keep *) logic [DESC_MACROS-1:0] grant_other;
-  (* keep *) logic grant_if_ahead;
-  (* keep *) logic grant_no_ahead;
   logic [DESC_MACROS-1:0] macro_enable;
   logic [DESC_MACROS-1:0] macro_write;
   logic [7:0] other_address [DESC_MACROS];
@@ -142,17 +145,27 @@ module tpb_desc_store
     end
   end
 
-  // Grant port 2 unless port 1 can read the same macro
-  // The grant leaves out the tail match and the jump, which arrive late, so it
-  // also yields to a head or walk read that port 1 does not take. It is formed
-  // with and without the read of the next slot's head, whose valid follows
-  // the calendar lookup and only selects.
-  assign grant_other = read2_target & ~(jump_use | walk_use);
-  assign grant_if_ahead = |(grant_other & ~ahead_target);
-  assign grant_no_ahead = |grant_other;
-  assign read2_grant = read1_ahead_valid ? grant_if_ahead : grant_no_ahead;
+  // Grant port 2 unless port 1 read the same macro
+  // The grant is registered for each port 1 read, and the head select and
+  // the jump, which follow the tail match, pick among them only after the
+  // register. So the grant is told a cycle after the request, in the cycle in
+  // which the data arrives. The address select below gives port 2 every
+  // macro that port 1 does not read, so no request is refused for a read
+  // that port 1 does not take.
+  always_ff @(posedge clk) begin
+    head_select_q <= read1_head_select;
+    head_jump_q <= read1_head_jump;
+    grant_walk_q <= |(read2_target & ~walk_use);
+    grant_jump_q <= |(read2_target & ~jump_use);
+    grant_ahead_q <= |(read2_target & ~ahead_use);
+  end
+
+  assign grant_head = head_jump_q ? grant_jump_q : grant_ahead_q;
+  assign read2_grant = head_select_q ? grant_head : grant_walk_q;
 
   // Drain into every macro that no reader uses
+  // A port 2 request is granted on every macro that port 1 does not read, so
+  // macro_busy holds a drain back only for a read that is made.
   always_comb begin
     for (int m = 0; m < DESC_MACROS; m++) begin
       macro_drain[m] = !macro_busy[m] && !read1_use[m];

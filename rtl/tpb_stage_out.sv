@@ -99,7 +99,6 @@ module tpb_stage_out
   } burst_t;
 
   state_t state_q;
-  logic read_granted_q;
   logic wait_far;
   logic wait_extension;
   desc_ptr_t desc_ptr_q;
@@ -234,16 +233,12 @@ module tpb_stage_out
   assign far_pop_ready = (state_q == IDLE) && (!burst_valid_q[burst_head_q] || walk_ending || far_pop_nearest);
 
   // Read the far descriptor, then its extension
-  // The grant goes straight into a register, and a read state with the grant
-  // registered is the cycle in which its data arrives. So the descriptor
-  // store's late grant reaches no other logic here.
-  always_ff @(posedge clk) begin
-    read_granted_q <= read2_grant;
-  end
-
-  assign wait_far = (state_q == READ_FAR) && read_granted_q;
-  assign wait_extension = (state_q == READ_EXTENSION) && read_granted_q;
-  assign read2_valid = ((state_q == READ_FAR) || (state_q == READ_EXTENSION)) && !read_granted_q;
+  // The descriptor store tells the grant from its registers a cycle after the
+  // request, so a read state with the grant is the cycle in which its data
+  // arrives.
+  assign wait_far = (state_q == READ_FAR) && read2_grant;
+  assign wait_extension = (state_q == READ_EXTENSION) && read2_grant;
+  assign read2_valid = ((state_q == READ_FAR) || (state_q == READ_EXTENSION)) && !read2_grant;
   assign read2_ptr = desc_ptr_q;
 
   // Return each descriptor once read
@@ -340,7 +335,7 @@ module tpb_stage_out
           end
         end
         READ_FAR: begin
-          if (read_granted_q) begin
+          if (read2_grant) begin
             if (far_word.copies == 4'd0) begin
               state_q <= IDLE;
             end else begin
@@ -349,7 +344,7 @@ module tpb_stage_out
           end
         end
         READ_EXTENSION: begin
-          if (read_granted_q) begin
+          if (read2_grant) begin
             state_q <= TICK;
           end
         end
