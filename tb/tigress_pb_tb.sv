@@ -2284,6 +2284,7 @@ module tigress_pb_tb;
     switch_rate(1);
     diverted_short_packets(2);
     mixed_short_packets(5, 3000);
+    far_reads_during_walk(3);
   endtask
 
   // Offer 100 one-cell packets of four copies, all released 300 cycles after the first
@@ -2398,6 +2399,94 @@ module tigress_pb_tb;
                reference.copies_sent);
     end
     check_idle_headroom("after the mixed packets");
+  endtask
+
+  // Offer far and near packets while the walk crosses a slot of 600 one-cell copies
+  // At TICK_SHIFT 3 the walk reads a descriptor in nearly every cycle for 600 cycles, and the
+  // head read of the next slot, which port 1 takes only at the tail, stays on offer all the
+  // while. The staging-out engine's reads of the far words must not wait for that read, and
+  // the descriptor writes of the packets arriving meanwhile must not wait for a staging-out
+  // read that has not been granted. The near packets come at half a cell a cycle with
+  // headroom and free cells to spare, so the ingress may stall only for a few cycles at a
+  // time. Before the grant followed the read that port 1 takes, the write buffer filled with
+  // writes for the macro that the staging-out engine waited on, and the ingress stalled for
+  // 237 to 491 cycles in a row, until the walk reached the tail.
+  task automatic far_reads_during_walk(int rounds);
+    localparam int STALL_LIMIT = 16;
+    longint base_tick;
+    longint start;
+    longint stall_start;
+    longint last_release;
+    int staged;
+    int slowest_stage;
+    tpb_packet far_items[$];
+    tpb_packet item;
+
+    set_timing(3, 0);
+    for (int round = 0; round < rounds; round++) begin
+      wait_idle();
+      drive_point();
+
+      // Fill one slot with 40 packets of 15 copies and the next slot with one copy
+      base_tick = ((((current_now + 1000) >> 3) >> 6) + 1) << 6;
+      $display("[%0d] descriptor_wait: 600 copies due in tick %0d, one copy in tick %0d", current_now,
+               base_tick, base_tick + 1);
+      for (int i = 0; i < 40; i++) begin
+        send(packet(1, 64, 15, RELEASE_ABSOLUTE, base_tick << 3));
+      end
+      send(packet(1, 64, 1, RELEASE_ABSOLUTE, (base_tick + 1) << 3));
+      wait_now((base_tick << 3) + 40);
+
+      // Offer far and near packets during the walk
+      source.gap_percent = 50;
+      source.longest_stall = 0;
+      stall_start = source.stall_cycles;
+      start = current_now;
+      far_items.delete();
+      for (int i = 0; i < 160; i++) begin
+        if (i % 16 == 0) begin
+          item = packet(2, 64, 1, RELEASE_DELAY, 3000 + i);
+          far_items.push_back(item);
+        end else begin
+          item = packet(1, 64, 1, RELEASE_DELAY, 700 + 2 * i);
+        end
+        send(item);
+      end
+      while (source.busy() && current_now < start + 2000) begin
+        cycles(1);
+      end
+      source.gap_percent = 0;
+      staged = 0;
+      slowest_stage = 0;
+      foreach (far_items[i]) begin
+        if (far_items[i].staged) begin
+          staged++;
+          if (far_items[i].staged_now - far_items[i].done_now > slowest_stage) begin
+            slowest_stage = far_items[i].staged_now - far_items[i].done_now;
+          end
+        end
+      end
+      $display("[%0d] descriptor_wait: 160 packets in by %0d, ingress stalled %0d cycles, longest %0d, %0d of 10 far packets staged, slowest %0d cycles after its last beat",
+               current_now, current_now - start, source.stall_cycles - stall_start,
+               source.longest_stall, staged, slowest_stage);
+      if (source.longest_stall > STALL_LIMIT) begin
+        fail($sformatf("ingress stalled %0d cycles in a row at half a cell a cycle during a walk",
+                       source.longest_stall));
+      end
+
+      // Expect every copy out, the far ones once returned
+      last_release = 0;
+      foreach (far_items[i]) begin
+        if (longint'(far_items[i].release_time) > last_release) begin
+          last_release = far_items[i].release_time;
+        end
+      end
+      wait_now(last_release + 64);
+      drain(8000);
+      $display("[%0d] descriptor_wait: far reads round %0d ended, %0d copies sent so far", current_now,
+               round, reference.copies_sent);
+    end
+    check_idle_headroom("after the far reads during a walk");
   endtask
 
   // Stage far packets, reset the core alone, and run until their epoch is requested again
@@ -3226,7 +3315,7 @@ module tigress_pb_tb;
       "apb": watchdog_ns = 40000;
       "tick_shift": watchdog_ns = 80000;
       "staging_stall": watchdog_ns = 30000;
-      "descriptor_wait": watchdog_ns = 70000;
+      "descriptor_wait": watchdog_ns = 85000;
       "far_short": watchdog_ns = 40000;
       "late_backlog": watchdog_ns = 40000;
       "late_rate": watchdog_ns = 40000;
