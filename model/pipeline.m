@@ -675,22 +675,14 @@ begin
     read_macro := read_ptr % MACRO_COUNT;
   end;
 
-  -- Grant the staging-out read unless port 1 asks for its macro
-  -- The grant is formed before the tail match, so it also yields to a walk or head read that port 1 does not take.
+  -- Grant the staging-out read unless port 1 reads its macro
+  -- A walk or head read that port 1 offers but does not take holds neither the grant nor a drain.
   stage_granted := false;
   stage_busy := MACRO_COUNT;
   if stage_read then
-    stage_busy := STAGE_MACRO;
-    stage_granted := true;
-    if walk_request then
-      if walk_ptr % MACRO_COUNT = STAGE_MACRO then
-        stage_granted := false;
-      end;
-    end;
-    if head_read then
-      if next_head % MACRO_COUNT = STAGE_MACRO then
-        stage_granted := false;
-      end;
+    stage_granted := read_macro != STAGE_MACRO;
+    if stage_granted then
+      stage_busy := STAGE_MACRO;
     end;
   end;
 
