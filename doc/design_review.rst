@@ -784,14 +784,16 @@ names.
        the buffer could not drain; and the enqueue unit's late copy waited on
        the write and held the slot in service open.
      - Serious
-     - A walk at rest on the live tail requests no descriptor read. The close
-       no longer waits for late copies (R54). The port-2 grant still yields
-       to reads that port 1 does not take, and the busy test still counts an
-       ungranted port-2 request; both are bounded by the walk (a staging-out
-       read waited 142 cycles in the ``limits`` run) and are left because the
-       exact grant would put the tail match onto the macro's address pins.
+     - A walk at rest on the live tail requests no descriptor read. Port 2
+       is granted every macro that port 1 does not read in the cycle, so a
+       read offered but not taken holds neither the staging-out read nor a
+       drain. The grant reaches the staging-out engine from registers a cycle
+       after the request, which keeps the tail match off the macro pins. The
+       longest staging-out wait in the bench fell from 143 to 5 cycles. Late
+       copies no longer wait for the slot in service (see R54).
      - ``descriptor_wait`` run, phases of diverted and of mixed one-cell
-       packets; the pipeline model
+       packets and of far reads during a long walk (the ingress stalled 428
+       cycles in a row before the grant was mended); the pipeline model
    * - R53
      - 16 one-cell packets of four copies released 400 cycles on, then one
        packet released 40 cycles after its first beat: its copy left 26

@@ -382,10 +382,17 @@ no port opens until the sweep has ended.
 Each slot list is a FIFO that ends in an allocated, unfilled placeholder. An
 append fills the placeholder and links a new one in a single descriptor write.
 Slot tails and non-empty bits are flip-flops, so an append never reads the
-calendar, whose read port serves only the scheduler. Descriptor writes pass a
-four-entry buffer that writes to a macro the walk is not reading and forwards to
-the walk. A walk that rests at the live tail of the slot in service requests no
-descriptor read, so it holds neither a buffered write nor a staging-out read. A slot closes, frees its placeholder and clears its non-empty bit only
+calendar, whose read port serves only the scheduler. The descriptor macros
+have two read ports in effect. Port 1 serves the scheduler's walk and head
+reads. Port 2 serves the staging-out engine's reads and is granted in every
+cycle in which port 1 does not read the same macro, and the engine is told the
+grant a cycle after its request. Descriptor writes pass a four-entry buffer that
+writes to a macro that neither port reads in the cycle and forwards to the walk.
+A read that the scheduler offers but port 1 does not take holds neither a
+staging-out read nor a buffered write, and a walk that rests at the live tail of
+the slot in service requests no descriptor read. In the bench a staging-out read
+waited at most 5 cycles and the buffer held ``write_ready`` low at most 2 cycles
+in a row. A slot closes, frees its placeholder and clears its non-empty bit only
 in a cycle in which no copy is written to it and no copy that was ahead of the
 slot in service at its issue, and so is bound to this slot, is in the enqueue
 unit's lookup or write stage.
@@ -1427,6 +1434,11 @@ from registers before the revision is frozen and laid out once. Every layout in
      - Packets due 128 cycles or more on wait in a ring of eight, and a
        packet due before every waiting copy is issued ahead of them.
      - Design review R53, ``copies`` run.
+   * - 6aa5d99
+     - The staging-out read is granted every descriptor macro that the walk
+       does not read, and a buffered write drains into every macro that
+       neither port reads.
+     - Design review R52, ``descriptor_wait`` run.
    * - 42f218d
      - A ``TIMING`` write waits 6 cycles with the intake closed and keeps it
        closed until the scheduler runs on the written ``TICK_SHIFT``, which
