@@ -237,12 +237,15 @@ module tpb_sched
   logic far_found;
   logic [2:0] limit_offset;
   logic [GROUPS-1:0] tick_group_q;
-  logic [GROUPS-1:0] before_service_q;
+  logic [GROUPS-1:0] tick_group_next;
+  logic [GROUPS-1:0] limit_end_q;
+  logic [GROUPS-1:0] limit_end_open;
+  logic [GROUPS-1:0] limit_end_moved;
+  logic [GROUPS-1:0] before_service_select;
   logic [GROUPS-1:0] service_group_select;
   logic [GROUPS-1:0] read_group_select;
   logic [GROUPS-1:0] realign_group_select;
   logic [GROUPS-1:0] read_before_select;
-  logic [GROUPS-1:0] realign_before_select;
   logic [GROUPS-1:0] before_moved_select;
   logic [GROUPS-1:0] limit_end;
   logic limit_here;
@@ -1059,36 +1062,36 @@ module tpb_sched
 
   // Find the bound without a sum
   // The slot in service plus its lag is always the tick, so a lag below 256
-  // puts the bound at the tick's slot. The group selects of the tick and of
-  // the slot before the slot in service are kept in registers, which move
-  // with the tick and the slot in service.
+  // puts the bound at the tick's slot, and else at the slot before the slot
+  // in service. The bound's group select is loaded a cycle ahead from the
+  // next tick group and the next lag flag, so the scan starts from a flop
+  // instead of a 32-bit mux behind the flag's buffer tree. The close selects
+  // last, as for the flag.
   assign service_group_select = GROUPS'(1) << service_slot[SLOT_BITS-1:3];
   assign read_group_select = GROUPS'(1) << jump_slot[SLOT_BITS-1:3];
   assign realign_group_select = GROUPS'(1) << realign_tick_q[SLOT_BITS-1:3];
   assign read_before_select = (jump_slot[2:0] == 3'd0) ? {read_group_select[0], read_group_select[GROUPS-1:1]} : read_group_select;
-  assign realign_before_select = (realign_tick_q[2:0] == 3'd0) ? {realign_group_select[0], realign_group_select[GROUPS-1:1]} : realign_group_select;
+  assign before_service_select = (service_slot[2:0] == 3'd0) ? {service_group_select[0], service_group_select[GROUPS-1:1]} : service_group_select;
   assign before_moved_select = jump ? read_before_select : service_group_select;
+  assign tick_group_next = (tick_step && (&tick_q[2:0])) ? {tick_group_q[GROUPS-2:0], tick_group_q[GROUPS-1]} : tick_group_q;
+  assign limit_end_open = within_open ? tick_group_next : before_service_select;
+  assign limit_end_moved = within_moved ? tick_group_next : before_moved_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_group_q <= GROUPS'(1);
-      before_service_q <= GROUPS'(1) << (GROUPS - 1);
+      limit_end_q <= GROUPS'(1);
+    end else if (realign) begin
+      tick_group_q <= realign_group_select;
+      limit_end_q <= realign_group_select;
     end else begin
-      if (realign) begin
-        tick_group_q <= realign_group_select;
-      end else if (tick_step && (&tick_q[2:0])) begin
-        tick_group_q <= {tick_group_q[GROUPS-2:0], tick_group_q[GROUPS-1]};
-      end
-      if (realign) begin
-        before_service_q <= realign_before_select;
-      end else if (close) begin
-        before_service_q <= before_moved_select;
-      end
+      tick_group_q <= tick_group_next;
+      limit_end_q <= close ? limit_end_moved : limit_end_open;
     end
   end
 
   assign limit_offset = limit_within_q ? tick_q[2:0] : service_slot[2:0] - 3'd1;
-  assign limit_end = limit_within_q ? tick_group_q : before_service_q;
+  assign limit_end = limit_end_q;
   assign group_stop = group_summary | limit_end;
 
   assign scan_start = {lookahead_select_q[GROUPS-2:0], lookahead_select_q[GROUPS-1]};
