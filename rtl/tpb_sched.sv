@@ -175,7 +175,6 @@ module tpb_sched
   logic [SLOT_BITS-1:0] room_distance_q;
   logic [GROUPS-1:0] lookahead_select_q;
   logic [GROUPS-1:0] lookahead_select_next;
-  logic [GROUPS-1:0] advanced_select;
   logic [GROUPS-1:0] appended_select;
   logic [GROUPS-1:0] kept_select;
   logic [GROUPS-1:0] realigned_select;
@@ -281,8 +280,8 @@ module tpb_sched
   logic [15:0] lead_index16;
   logic [SLOT_BITS-4:0] long_group;
   logic long_wrap;
+  logic long_open;
   logic long_step;
-  logic long_within;
   logic [TIME_BITS-1:0] long_tick;
   logic [SLOT_BITS-1:0] long_distance;
   logic [SLOT_BITS-1:0] long_closing;
@@ -328,6 +327,30 @@ module tpb_sched
   logic [SLOT_BITS-1:0] lookahead_distance_q;
   logic [SLOT_BITS-1:0] lookahead_distance_next;
   logic [SLOT_BITS-1:0] kept_distance;
+  logic [SLOT_BITS:0] cross_gap;
+  logic [SLOT_BITS:0] cross_gap_less;
+  logic cross_one;
+  logic cross_append_within;
+  logic [TIME_BITS-1:0] cross_tick;
+  logic [SLOT_BITS-1:0] cross_distance;
+  logic [SLOT_BITS-1:0] cross_closing;
+  logic [GROUPS-1:0] cross_select;
+  logic append_open;
+  logic clamp_cross;
+  logic clamp_stay;
+  logic restart_cross;
+  logic restart_stay;
+  logic ahead_restart;
+  logic pick_stay;
+  logic pick_cross;
+  logic pick_stay_ahead;
+  logic pick_cross_ahead;
+  logic pick_append_ahead;
+  logic [TIME_BITS-1:0] stay_tick;
+  logic [TIME_BITS-1:0] lookahead_ahead;
+  logic [SLOT_BITS-1:0] closing_distance;
+  logic [GROUPS-1:0] restart_select;
+  logic [GROUPS-1:0] ahead_select;
   logic [TIME_BITS-1:0] lookahead_advanced;
   logic [SLOT_BITS:0] advanced_low;
   logic [SLOT_BITS:3] group_after;
@@ -342,8 +365,6 @@ module tpb_sched
   logic advanced_past_one;
   logic advanced_past_two;
   logic advanced_cross;
-  logic ahead_restart;
-  logic [SLOT_BITS-1:0] closing_distance;
   logic [SLOT_BITS-1:0] append_distance;
   logic lookahead_clamp;
   logic [TIME_BITS-1:0] lookahead_kept;
@@ -1144,7 +1165,8 @@ module tpb_sched
 
   assign far_found = (group_summary & limit_clear) != '0;
   assign long_select = first_stop & ~scan_start;
-  assign long_step = advanced_cross && ((group_stop & scan_start) == '0) && reach_open && !realign;
+  assign long_open = ((group_stop & scan_start) == '0) && reach_open && !realign;
+  assign long_step = advanced_cross && long_open;
 
   always_comb begin
     long_group = '0;
@@ -1159,11 +1181,6 @@ module tpb_sched
   assign long_tick = {long_wrap ? lookahead_high_next : lookahead_q[TIME_BITS-1:SLOT_BITS], long_group, 3'd0};
   assign long_distance = {long_group, 3'd0} - service_slot;
   assign long_closing = {long_group, 3'd0} - ahead_slot;
-
-  // Test an append against the groups that the long step passes
-  // The short step covers the slots up to the next group's first slot, and
-  // the long step every slot of the clear groups after it.
-  assign long_within = long_step && ((appended_select & groups_clear) != '0);
 
   // Find the next non-empty slot beyond the chain's reach
   // When the eight slots after the lookahead are empty, a close that could
@@ -1218,28 +1235,85 @@ module tpb_sched
 
   // Pull the lookahead back to a slot that an append fills
   assign append_distance = append_slot - service_slot;
-  assign lookahead_clamp = append_valid && (append_distance != 8'd0) && (advanced_within || long_within);
+  assign append_open = append_valid && (append_distance != 8'd0);
   assign service_high_next = service_tick_q[TIME_BITS-1:SLOT_BITS] + 24'd1;
   assign lookahead_appended = {(append_slot < service_slot) ? service_high_next : service_tick_q[TIME_BITS-1:SLOT_BITS], append_slot};
-  assign lookahead_kept = lookahead_clamp ? lookahead_appended : (long_step ? long_tick : lookahead_advanced);
+  assign appended_select = GROUPS'(1) << append_slot[SLOT_BITS-1:3];
+
+  // Form the results of a step that enters the next group
+  // Such a step always ends on the next group's first slot, or on the long
+  // step's target, so its tick, distance, select, append test and restart
+  // follow from registers alone. advanced_cross, which follows the calendar's
+  // group lookup, then only picks them. The short step covers the slots up to
+  // the next group's first slot, and the long step every slot of the clear
+  // groups after it.
+  always_comb begin
+    cross_gap = '0;
+    cross_gap_less = '0;
+    cross_one = 1'b0;
+    cross_append_within = 1'b0;
+    for (int k = 0; k <= 8; k++) begin
+      cross_gap = cross_gap | (gap_candidate[k] & {(SLOT_BITS+1){group_first[k]}});
+      cross_gap_less = cross_gap_less | (gap_less[k] & {(SLOT_BITS+1){group_first[k]}});
+      cross_one = cross_one | (gap_one[k] && group_first[k]);
+      cross_append_within = cross_append_within | (append_within[k] && group_first[k]);
+    end
+  end
+
+  assign cross_tick = long_open ? long_tick : {group_after[SLOT_BITS] ? lookahead_high_next : lookahead_q[TIME_BITS-1:SLOT_BITS], group_after[SLOT_BITS-1:3], 3'd0};
+  assign cross_distance = long_open ? long_distance : cross_gap[SLOT_BITS-1:0];
+  assign cross_closing = long_open ? long_closing : cross_gap_less[SLOT_BITS-1:0];
+  assign cross_select = long_open ? long_select : {lookahead_select_q[GROUPS-2:0], lookahead_select_q[GROUPS-1]};
+
+  assign clamp_cross = append_open && (cross_append_within || (long_open && ((appended_select & groups_clear) != '0)));
+  assign clamp_stay = append_open && advanced_within;
+  assign lookahead_clamp = advanced_cross ? clamp_cross : clamp_stay;
 
   // Restart from the slot after the target when the lookahead reaches no further
+  assign restart_cross = clamp_cross ? (append_distance == 8'd1) : (cross_one && !long_open);
+  assign restart_stay = clamp_stay ? (append_distance == 8'd1) : advanced_one;
+  assign ahead_restart = advanced_cross ? restart_cross : restart_stay;
+
+  // Pick the result of the step
+  // Exactly one pick is set for the open slot and one for a move to the next
+  // slot. Each follows the late step bits through a gate or two, and every
+  // result bit is an AND-OR of the picks with results formed ahead.
+  assign pick_stay = !advanced_cross && !clamp_stay;
+  assign pick_cross = advanced_cross && !clamp_cross;
+  assign pick_stay_ahead = pick_stay && !restart_stay;
+  assign pick_cross_ahead = pick_cross && !restart_cross;
+  assign pick_append_ahead = lookahead_clamp && !ahead_restart;
+
+  assign stay_tick = {lookahead_q[TIME_BITS-1:3], advanced_low[2:0]};
+  assign lookahead_kept = (stay_tick & {TIME_BITS{pick_stay}})
+                          | (cross_tick & {TIME_BITS{pick_cross}})
+                          | (lookahead_appended & {TIME_BITS{lookahead_clamp}});
+  assign lookahead_ahead = (stay_tick & {TIME_BITS{pick_stay_ahead}})
+                           | (cross_tick & {TIME_BITS{pick_cross_ahead}})
+                           | (lookahead_appended & {TIME_BITS{pick_append_ahead}})
+                           | (ahead_plus_one & {TIME_BITS{ahead_restart}});
+
+  // Move the lookahead
   // A realignment and a jump restart it as well, at the new tick after the
   // slot in service. The result is formed for an open slot, a move to the
   // next slot and a jump apart. The jump picks the move first, so the close,
   // which arrives last and drives every bit, passes a single mux.
-  assign ahead_restart = lookahead_clamp ? (append_distance == 8'd1) : (advanced_one && !long_step);
   assign lookahead_stay = realign ? realign_ahead_q : lookahead_kept;
-  assign lookahead_moved_ahead = realign ? realign_ahead_q : (lead ? lead_tick : (ahead_restart ? ahead_plus_one : lookahead_kept));
+  assign lookahead_moved_ahead = realign ? realign_ahead_q : (lead ? lead_tick : lookahead_ahead);
   assign lookahead_moved_jump = realign ? realign_ahead_q : (lead ? lead_tick : read_plus_one);
   assign lookahead_moved = jump ? lookahead_moved_jump : lookahead_moved_ahead;
   assign lookahead_next = close ? lookahead_moved : lookahead_stay;
 
   // Track the distance of the next lookahead from the next slot in service
-  assign kept_distance = lookahead_clamp ? append_distance : (long_step ? long_distance : advanced_gap[SLOT_BITS-1:0]);
-  assign closing_distance = lookahead_clamp ? append_distance - 8'd1 : (long_step ? long_closing : advanced_gap_less[SLOT_BITS-1:0]);
+  assign kept_distance = (advanced_gap[SLOT_BITS-1:0] & {SLOT_BITS{pick_stay}})
+                         | (cross_distance & {SLOT_BITS{pick_cross}})
+                         | (append_distance & {SLOT_BITS{lookahead_clamp}});
+  assign closing_distance = (advanced_gap_less[SLOT_BITS-1:0] & {SLOT_BITS{pick_stay_ahead}})
+                            | (cross_closing & {SLOT_BITS{pick_cross_ahead}})
+                            | ((append_distance - 8'd1) & {SLOT_BITS{pick_append_ahead}})
+                            | SLOT_BITS'(ahead_restart);
   assign distance_stay = realign ? 8'd1 : kept_distance;
-  assign distance_moved_ahead = lead ? lead_distance : (ahead_restart ? 8'd1 : closing_distance);
+  assign distance_moved_ahead = lead ? lead_distance : closing_distance;
   assign distance_moved = realign ? 8'd1 : (jump ? (lead ? lead_distance : 8'd1) : distance_moved_ahead);
   assign lookahead_distance_next = close ? distance_moved : distance_stay;
 
@@ -1247,15 +1321,19 @@ module tpb_sched
   // The group lookup in the calendar selects one of 32 groups by this one-hot
   // copy, because the binary index would drive every mux input through a
   // buffer tree at the start of the lookahead step. Each candidate is decoded
-  // apart, and the advanced lookahead either stays in its group or enters the
-  // next one, so the late step only rotates the code.
-  assign advanced_select = advanced_cross ? {lookahead_select_q[GROUPS-2:0], lookahead_select_q[GROUPS-1]} : lookahead_select_q;
-  assign appended_select = GROUPS'(1) << append_slot[SLOT_BITS-1:3];
-  assign kept_select = lookahead_clamp ? appended_select : (long_step ? long_select : advanced_select);
+  // apart, so the step only picks the code.
+  assign restart_select = GROUPS'(1) << ahead_plus_one[SLOT_BITS-1:3];
+  assign kept_select = (lookahead_select_q & {GROUPS{pick_stay}})
+                       | (cross_select & {GROUPS{pick_cross}})
+                       | (appended_select & {GROUPS{lookahead_clamp}});
+  assign ahead_select = (lookahead_select_q & {GROUPS{pick_stay_ahead}})
+                        | (cross_select & {GROUPS{pick_cross_ahead}})
+                        | (appended_select & {GROUPS{pick_append_ahead}})
+                        | (restart_select & {GROUPS{ahead_restart}});
 
   assign realigned_select = GROUPS'(1) << realign_ahead_q[SLOT_BITS-1:3];
   assign select_stay = realign ? realigned_select : kept_select;
-  assign select_moved_ahead = realign ? realigned_select : (lead ? lead_select : (ahead_restart ? GROUPS'(1) << ahead_plus_one[SLOT_BITS-1:3] : kept_select));
+  assign select_moved_ahead = realign ? realigned_select : (lead ? lead_select : ahead_select);
   assign select_moved_jump = realign ? realigned_select : (lead ? lead_select : GROUPS'(1) << read_plus_one[SLOT_BITS-1:3]);
   assign select_moved = jump ? select_moved_jump : select_moved_ahead;
   assign lookahead_select_next = close ? select_moved : select_stay;
