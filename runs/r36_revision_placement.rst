@@ -110,3 +110,67 @@ crossing passes one mux. e4f3ef4, which drops 96 first-slot registers, was
 synthesized (14,544 um\ :sup:`2` with the enqueue unit of that time) but not
 placed. No layout of the revision exists: R26, R30 and R34 are built from
 72bbf7d.
+
+R38 and R39: the waiting ring, and the crossing formed from registers
+---------------------------------------------------------------------
+
+R38 placed main at ae3130c, which adds the enqueue unit's ring of waiting
+packets (c4a3e45, a8bd11c) and e4f3ef4 to R37's scheduler, with the same
+command on 2026-12-24 (22:55 to 23:35 UTC). Setup at SS after the repair fell
+to -100.0 ps, with 200 endpoints violated: 143 in the scheduler, 51 in the
+enqueue unit and 6 in the calendar. Three paths led:
+
+.. code-block:: text
+
+   u_sched.jump_index[7] -> 6 placement buffers -> u_calendar.ahead_nonempty_q   -100.0 ps
+   u_enqueue.p4_tick_q[3] -> issue_blocks -> jump -> u_sched.ahead_index[7]       -97.1 ps
+   u_sched.limit_within_q -> 32-bit bound mux -> scan -> lookahead_select[5]     -93.6 ps
+   u_enqueue.wait_head_q[2] -> ring select -> AND carry chain -> p4_tick_plus_q   -89.6 ps
+
+R39 is R38 with commits 47d7930 and 3f3db62 (merged at dc76899). The long
+step's bound is loaded a cycle ahead as a one-hot group select, from the next
+tick group, the next lag flag and the group before the next slot in service,
+with the close choosing last, so the scan starts from a flop. A crossing step
+always ends at the next group's first slot or at the long step's target, so
+its tick, distance, select, append test and restart are formed from registers
+and the late ``advanced_cross`` only picks among the step within the group,
+the crossing target and the appended slot. A lockstep bench that ran
+ae3130c's scheduler beside the new one on the same inputs found no output
+that differed in any cycle of the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R38 (ae3130c)
+     - R39 (ae3130c with 47d7930, 3f3db62)
+   * - Synthesized cells, area
+     - 109,335, 14,889.4 um\ :sup:`2`
+     - 109,085, 14,901.6 um\ :sup:`2`
+   * - Setup at SS before the placement's repair
+     - -300.4 ps, 2,186 endpoints
+     - -233.5 ps, 2,111 endpoints
+   * - Setup at SS after it
+     - -100.0 ps, TNS -35.06 ns
+     - 0.0 ps, TNS 0.0
+   * - Scheduler and calendar endpoints below 0 and below -20 ps
+     - 317 and 258
+     - 0 and 0
+   * - Placed cells, area, utilization
+     - 115,022, 17,262.8 um\ :sup:`2`, 51.5%
+     - 113,686, 17,157.5 um\ :sup:`2`, 51.4%
+   * - SLVT share
+     - 2.9%
+     - 2.4%
+   * - Hold at FF before the tree
+     - -10.1 ps
+     - -10.1 ps
+
+R39's worst scheduler path runs from ``u_enqueue.lookup_slot[5]`` through the
+calendar's lookahead group and summary and the step into
+``u_sched.lookahead_q[27]`` at +1.3 ps, and 184 scheduler and calendar
+endpoints lie within 20 ps of zero, so the tree and the route can still cost
+them. R39 placed the enqueue unit of ae3130c; its ring paths met after the
+repair once the scheduler no longer took the repair's effort, and later
+changes to the enqueue unit, the register block, the descriptor store and the
+staging-out engine were not in it.

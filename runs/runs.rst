@@ -380,3 +380,23 @@ measurement.
      - -
      - 112,015
      - 16,923
+   * - R38 placement of ae3130c, with the enqueue unit's waiting ring (runs/r36_revision_placement.rst)
+     - ae3130c
+     - placement; not kept
+     - -100.0 (after the placement's repair); -300.4 (before it)
+     - -35.06
+     - -10.1 (FF, before the tree)
+     - -
+     - -
+     - 115,022
+     - 17,263
+   * - R39 placement of the crossing formed from registers (runs/r36_revision_placement.rst)
+     - ae3130c with 47d7930, 3f3db62 (merged at dc76899)
+     - placement; not kept
+     - 0.0 (after the placement's repair); -233.5 (before it)
+     - 0.0
+     - -10.1 (FF, before the tree)
+     - -
+     - -
+     - 113,686
+     - 17,158
