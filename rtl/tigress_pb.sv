@@ -237,9 +237,8 @@ module tigress_pb
   logic lookup_nonempty;
   desc_ptr_t lookup_tail;
   logic append_to_service;
-  logic service_hold;
-  logic fill_valid;
-  desc_ptr_t fill_ptr;
+  logic [TIME_BITS-1:0] write_tick;
+  logic [SLOT_BITS-1:0] late_slot;
   logic issue_ahead;
   logic [SLOT_BITS-1:0] issue_slot;
   logic commit_valid;
@@ -685,12 +684,9 @@ module tigress_pb
     .lookup_index(lookup_index),
     .lookup_nonempty(lookup_nonempty),
     .lookup_tail(lookup_tail),
-    .service_nonempty(service_nonempty),
-    .service_tail(service_tail),
+    .write_tick(write_tick),
+    .late_slot(late_slot),
     .append_to_service(append_to_service),
-    .service_hold(service_hold),
-    .fill_valid(fill_valid),
-    .fill_ptr(fill_ptr),
     .issue_ahead(issue_ahead),
     .issue_slot(issue_slot),
     .commit_valid(commit_valid),
@@ -823,9 +819,8 @@ module tigress_pb
     .close_valid(close_valid),
     .close_slot(close_slot),
     .append_to_service(append_to_service),
-    .service_hold(service_hold),
-    .fill_valid(fill_valid),
-    .fill_ptr(fill_ptr),
+    .write_tick(write_tick),
+    .late_slot(late_slot),
     .append_valid(commit_valid),
     .append_slot(commit_slot),
     .issue_ahead(issue_ahead),

@@ -11,7 +11,10 @@ module tpb_enqueue
   // Time base
   input  logic [TIME_BITS-1:0] now,
   input  logic [TIME_BITS-1:0] current_tick,
+  // Bits 9:8 of the slot in service are not needed
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TIME_BITS-1:0] service_tick,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [EPOCH_BITS-1:0] service_epoch,
 
   // Packets from the ingress
@@ -55,14 +58,11 @@ module tpb_enqueue
   output logic [15:0] lookup_index,
   input  logic lookup_nonempty,
   input  desc_ptr_t lookup_tail,
-  input  logic service_nonempty,
-  input  desc_ptr_t service_tail,
 
   // Scheduler
+  input  logic [TIME_BITS-1:0] write_tick,
+  input  logic [SLOT_BITS-1:0] late_slot,
   output logic append_to_service,
-  input  logic service_hold,
-  output logic fill_valid,
-  output desc_ptr_t fill_ptr,
   output logic issue_ahead,
   output logic [SLOT_BITS-1:0] issue_slot,
   output logic commit_valid,
@@ -105,7 +105,6 @@ module tpb_enqueue
   localparam int WORD_BITS = 32;
   localparam int QUARTER_WORDS = QUARTER_BITS / WORD_BITS;
   localparam int FREE_SOURCES = 4;
-  localparam int WINDOW_BITS = 10;
   localparam int HALF_BITS = TIME_BITS / 2;
   localparam int COMPARE_GROUPS = 8;
   localparam int PREFIX_LEVELS = 5;
@@ -124,7 +123,7 @@ module tpb_enqueue
   logic [2:0] tick_gap_q;
   logic [5:0] release_gap_q;
   logic [TIME_BITS-1:0] previous_now_q;
-  logic [TIME_BITS-1:0] service_tick_q;
+  logic [TIME_BITS-1:TICK_SPLIT] service_high_q;
   logic [EPOCH_BITS-1:0] service_epoch_q;
   logic [EPOCH_BITS-1:0] list_target_q;
   logic [SLOT_BITS-1:0] service_slot;
@@ -205,14 +204,12 @@ module tpb_enqueue
 
   logic [EPOCH_BITS-1:0] load_epoch_gap;
   logic load_near;
-  logic [2:0][TIME_BITS-1:0] flag_tick;
-  (* keep *) logic [2:0][COMPARE_GROUPS-1:0] group_below;
-  (* keep *) logic [2:0][COMPARE_GROUPS-1:0] group_equal;
-  logic [2:0] tick_below;
-  logic [2:0] tick_behind;
-  logic load_flags;
-  logic next_flags;
-  logic hold_flags;
+  logic [3:0][TIME_BITS-1:0] flag_tick;
+  (* keep *) logic [3:0][COMPARE_GROUPS-1:0] group_below;
+  (* keep *) logic [3:0][COMPARE_GROUPS-1:0] group_equal;
+  logic [3:0] tick_below;
+  logic [3:0] tick_begun;
+  logic begun_next;
 
   // Issue stage
   logic p4_valid_q;
@@ -226,12 +223,8 @@ module tpb_enqueue
   logic [7:0] p4_cells_q;
   logic p4_discard_q;
   logic p4_far_q;
-  logic load_flags_q;
-  logic next_flags_q;
-  logic hold_flags_q;
-  logic [1:0] flag_source_q;
-  logic p4_flags;
-  logic p4_behind;
+  logic p4_begun_q;
+  logic [SLOT_BITS-1:0] issue_target;
   logic [3:0] p4_left_q;
   logic p4_ready;
   logic p4_fire;
@@ -242,8 +235,6 @@ module tpb_enqueue
   logic [TIME_BITS-1:0] first_tick_wide;
   logic [TIME_BITS-TICK_SPLIT-1:0] tick_high_up;
   logic [TIME_BITS-TICK_SPLIT-1:0] tick_high_down;
-  logic waiting_flags;
-  logic waiting_flags_q;
 
   // Waiting packets
   logic [WAIT_INDEX_BITS-1:0] wait_head_q;
@@ -295,13 +286,11 @@ module tpb_enqueue
   (* keep *) logic [HALF_BITS-1:0] late_propagate [5];
   /* verilator lint_on UNUSEDSIGNAL */
   logic late_sign;
-  logic to_service;
 
   // Lookup stage
   logic p5_valid_q;
   logic p5_far_q;
   logic p5_near_q;
-  logic p5_service_q;
   logic [SLOT_BITS-1:0] p5_slot_q;
   logic [15:0] p5_group_q;
   logic [15:0] p5_index_q;
@@ -329,17 +318,11 @@ module tpb_enqueue
   logic p6_valid_q;
   logic p6_far_q;
   logic p6_near_q;
-  logic p6_service_q;
   logic p6_write_far_q;
   logic p6_phase_q;
   logic [SLOT_BITS-1:0] p6_slot_q;
   logic p6_nonempty_q;
   desc_ptr_t p6_tail_q;
-  logic p6_held;
-  logic [SLOT_BITS-1:0] p6_slot;
-  logic p6_nonempty;
-  desc_ptr_t p6_tail;
-  desc_ptr_t p6_fill;
   logic [2:0] p6_list_q;
   logic [TIME_BITS-1:0] p6_release_q;
   cell_t p6_head_q;
@@ -442,13 +425,6 @@ module tpb_enqueue
   logic [10:0] desc_free_next;
   logic near_done_q;
   logic [5:0] desc_credit_q;
-
-  // Tell whether a - b is negative in ten-bit serial arithmetic
-  function automatic logic window_negative(input logic [WINDOW_BITS-1:0] a, input logic [WINDOW_BITS-1:0] b);
-    logic [WINDOW_BITS-1:0] difference;
-    difference = a - b;
-    return difference[WINDOW_BITS-1];
-  endfunction
 
   // Tell whether tick a comes before tick b among the waiting packets
   // Their ticks lie within 2^10 of the slot in service, so twelve low bits decide.
@@ -572,14 +548,14 @@ module tpb_enqueue
 
   always_ff @(posedge clk) begin
     previous_now_q <= now;
-    service_tick_q <= service_tick;
+    service_high_q <= service_tick[TIME_BITS-1:TICK_SPLIT];
     service_epoch_q <= service_epoch;
   end
 
   assign service_slot = service_tick[SLOT_BITS-1:0];
 
   // Stall the issue, lookup and write stages
-  assign write_go = write_ready && !shift_select && !p6_held;
+  assign write_go = write_ready && !shift_select;
   assign p6_fire = p6_valid_q && write_go;
   assign p6_done = p6_fire && p6_last_q;
   assign p6_free = !p6_valid_q || p6_done;
@@ -623,7 +599,7 @@ module tpb_enqueue
   // slot with those it passes, and the order within each slot holds. Every
   // order term comes from flops, and the fire only selects.
   assign p4_last = p4_far_q || (p4_left_q == 4'd0);
-  assign rest_open = p4_valid_q && !p4_last && !p4_behind;
+  assign rest_open = p4_valid_q && !p4_last && !p4_begun_q;
   assign new_jump = p3_valid_q && (new_bypass || new_ahead);
 
   assign p4_done = p4_fire && p4_last;
@@ -892,39 +868,38 @@ module tpb_enqueue
 
   // Sort the tick stage's packet
   // Discards and far packets take no slot in order, so they go ahead at once.
-  // A packet at or behind the slot in service never waits in an entry, whose
+  // A packet whose tick begins by its write never waits in an entry, whose
   // ticks must stay near the slot in service, and neither does one due soon.
   assign new_bypass = p3_discard_q || !load_near;
-  assign new_storable = !new_bypass && !load_flags && p3_distant_q;
+  assign new_storable = !new_bypass && !tick_begun[0] && p3_distant_q;
 
-  // Compare the copy of the next cycle with the service tick
-  // The flags tell whether the tick is at or behind. The sign of the
-  // difference is a compare of the low 31 bits. The compare is split into
-  // kept groups of four bits, so that synthesis keeps it a shallow tree.
+  // Compare each copy that can issue next with the tick of its write
+  // A copy that issues in the next cycle is written two cycles after that when
+  // nothing stalls, and write_tick already holds that cycle's tick. A flag
+  // tells whether the copy's tick has begun by then. The sign of the
+  // difference is a compare of the low 31 bits, split into kept groups of four
+  // bits, so that synthesis keeps it a shallow tree.
   assign flag_tick[0] = p3_tick_q;
-  assign flag_tick[1] = p4_tick_plus_q;
-  assign flag_tick[2] = p4_tick_q;
+  assign flag_tick[1] = first_tick_wide;
+  assign flag_tick[2] = p4_tick_plus_q;
+  assign flag_tick[3] = p4_tick_q;
 
   always_comb begin
-    for (int f = 0; f < 3; f++) begin
+    for (int f = 0; f < 4; f++) begin
       for (int g = 0; g < COMPARE_GROUPS; g++) begin
-        group_below[f][g] = flag_tick[f][4*g +: 4] < service_tick_q[4*g +: 4];
-        group_equal[f][g] = flag_tick[f][4*g +: 4] == service_tick_q[4*g +: 4];
+        group_below[f][g] = flag_tick[f][4*g +: 4] < write_tick[4*g +: 4];
+        group_equal[f][g] = flag_tick[f][4*g +: 4] == write_tick[4*g +: 4];
       end
-      group_below[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] < service_tick_q[TIME_BITS-2 -: 3];
-      group_equal[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] == service_tick_q[TIME_BITS-2 -: 3];
+      group_below[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] < write_tick[TIME_BITS-2 -: 3];
+      group_equal[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] == write_tick[TIME_BITS-2 -: 3];
       tick_below[f] = 1'b0;
       for (int g = 0; g < COMPARE_GROUPS; g++) begin
         tick_below[f] = group_below[f][g] || (group_equal[f][g] && tick_below[f]);
       end
-      tick_behind[f] = (flag_tick[f][TIME_BITS-1] ^ service_tick_q[TIME_BITS-1] ^ tick_below[f])
-                       || ((flag_tick[f][TIME_BITS-1] == service_tick_q[TIME_BITS-1]) && (&group_equal[f]));
+      tick_begun[f] = (flag_tick[f][TIME_BITS-1] ^ write_tick[TIME_BITS-1] ^ tick_below[f])
+                      || ((flag_tick[f][TIME_BITS-1] == write_tick[TIME_BITS-1]) && (&group_equal[f]));
     end
   end
-
-  assign load_flags = tick_behind[0];
-  assign next_flags = tick_behind[1];
-  assign hold_flags = tick_behind[2];
 
   // Count a copy late when its release time has passed as it issues
   // now advances by one every cycle, so release - now is release + ~previous_now_q.
@@ -955,26 +930,24 @@ module tpb_enqueue
 
   assign late_sign = p5_release_q[TIME_BITS-1] ^ p5_late_time_q[HALF_BITS-1] ^ late_generate[4][0];
 
-  // Pick the flags of the copy now in the issue stage
-  // All three sets are registered and only the choice follows the stall, so
-  // the late stall signal never reaches the subtractors.
+  // Register the flag of the copy that the issue stage holds next
+  // The stall only selects among the four compares, so the issue stage finds
+  // the flag in a flop. A discard always takes the late slot.
   always_comb begin
-    case (flag_source_q)
-      2'd0: p4_flags = load_flags_q;
-      2'd1: p4_flags = next_flags_q;
-      2'd2: p4_flags = hold_flags_q;
-      default: p4_flags = waiting_flags_q;
-    endcase
+    if (take_new) begin
+      begun_next = p3_discard_q || tick_begun[0];
+    end else if (take_wait) begin
+      begun_next = tick_begun[1];
+    end else if (p4_fire) begin
+      begun_next = tick_begun[2];
+    end else begin
+      begun_next = tick_begun[3];
+    end
   end
 
-  assign p4_behind = p4_flags;
-
-  // Send a copy at or behind the slot in service to that slot
-  // The flags compare the copy with the service tick of two cycles ago, which
-  // moves at most 255 ticks a cycle. A copy not behind it is therefore within
-  // 512 ticks of the live tick, and ten bits decide the target.
-  assign to_service = p4_discard_q || p4_behind
-                      || !window_negative(service_tick[WINDOW_BITS-1:0], p4_tick_q[WINDOW_BITS-1:0]);
+  always_ff @(posedge clk) begin
+    p4_begun_q <= begun_next;
+  end
 
   // Issue one copy a cycle with its two descriptors in hand
   // The next copy's release time is summed from flops as the copy issues.
@@ -990,17 +963,14 @@ module tpb_enqueue
   // The neighbours of the service tick are summed from its flops beside the
   // entry read, so a packet taken from its entry passes only small compares
   // and a mux on its way in.
-  assign tick_high_up = (TIME_BITS-TICK_SPLIT)'(prefix_sum(TIME_BITS'(service_tick_q[TIME_BITS-1:TICK_SPLIT]), TIME_BITS'(1), 1'b0));
-  assign tick_high_down = (TIME_BITS-TICK_SPLIT)'(prefix_sum(TIME_BITS'(service_tick_q[TIME_BITS-1:TICK_SPLIT]), '1, 1'b0));
-  assign first_tick_wide = widen(first_tick, service_tick_q[TIME_BITS-1:TICK_SPLIT], tick_high_up, tick_high_down);
+  assign tick_high_up = (TIME_BITS-TICK_SPLIT)'(prefix_sum(TIME_BITS'(service_high_q), TIME_BITS'(1), 1'b0));
+  assign tick_high_down = (TIME_BITS-TICK_SPLIT)'(prefix_sum(TIME_BITS'(service_high_q), '1, 1'b0));
+  assign first_tick_wide = widen(first_tick, service_high_q, tick_high_up, tick_high_down);
 
   // Keep the release time as its distance below the start of the copy's tick
   // Every copy of a packet lies the same 0 to 7 cycles before its tick, so an
   // entry keeps three bits instead of a time.
   assign new_offset = 3'(-p3_release_q[2:0]) & tick_mask[2:0];
-
-  // Flag the first waiting packet at or behind the slot in service
-  assign waiting_flags = !tick_less(service_tick_q[WAIT_TICK_BITS-1:0], first_tick);
 
   always_ff @(posedge clk) begin
     if (take_new) begin
@@ -1034,22 +1004,6 @@ module tpb_enqueue
       p4_tick_plus_q <= prefix_sum(p4_tick_plus_q, tick_gap, 1'b0);
       p4_release_q <= prefix_sum(p4_release_q, release_gap, 1'b0);
       p4_left_q <= p4_left_q - 4'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    load_flags_q <= load_flags;
-    next_flags_q <= next_flags;
-    hold_flags_q <= hold_flags;
-    waiting_flags_q <= waiting_flags;
-    if (take_new) begin
-      flag_source_q <= 2'd0;
-    end else if (take_wait) begin
-      flag_source_q <= 2'd3;
-    end else if (p4_fire) begin
-      flag_source_q <= 2'd1;
-    end else begin
-      flag_source_q <= 2'd2;
     end
   end
 
@@ -1150,24 +1104,27 @@ module tpb_enqueue
     end
   end
 
-  // Show the scheduler the copy waiting to issue and the copy issued
-  // A copy that turns out to be at the slot in service still shows as ahead,
-  // which only holds back a jump in a cycle whose close it already blocks.
-  assign issue_ahead = p4_valid_q && !p4_far_q && !p4_discard_q && !p4_behind;
-  assign issue_slot = p4_tick_q[SLOT_BITS-1:0];
-  assign commit_valid = p4_fire && !p4_far_q && !p4_discard_q && !p4_behind;
-  assign commit_slot = p4_tick_q[SLOT_BITS-1:0];
+  // Bind each copy to its slot as it issues
+  // A copy whose tick has begun by its write, and every discard, goes to the
+  // scheduler's late slot: the slot of the write tick, or the slot before the
+  // slot in service when the write tick is 256 slots or more ahead of it. Any
+  // other copy goes to its own tick's slot. Either lies at or ahead of the
+  // slot in service and within 255 slots of it, so the scheduler treats both
+  // alike, and no copy is written to a slot whose tick has already ended
+  // unless its write stalls.
+  assign issue_target = p4_begun_q ? late_slot : p4_tick_q[SLOT_BITS-1:0];
 
-  // Hold the slot in service open for the appends that must reach it
-  // A copy bound to the slot in service takes the slot, tail and non-empty bit
-  // in service as it is written, so only its write holds the close, and the
-  // scheduler can hold that write back for a cycle to close first. A copy bound
-  // to its own slot holds the close once that slot is in service. The terms
-  // leave out write_ready, so that the descriptor store's flop stays off the
-  // scheduler's close.
-  assign append_to_service = (p6_near_q && p6_service_q && !service_hold)
-                             || (p5_near_q && !p5_service_q && (p5_slot_q == service_slot))
-                             || (p6_near_q && !p6_service_q && (p6_slot_q == service_slot));
+  // Show the scheduler the copy waiting to issue and the copy issued
+  assign issue_ahead = p4_valid_q && !p4_far_q;
+  assign issue_slot = issue_target;
+  assign commit_valid = p4_fire && !p4_far_q;
+  assign commit_slot = issue_target;
+
+  // Hold the slot in service open for the copies bound to it
+  // The terms leave out write_ready, so that the descriptor store's flop stays
+  // off the scheduler's close.
+  assign append_to_service = (p5_near_q && (p5_slot_q == service_slot))
+                             || (p6_near_q && (p6_slot_q == service_slot));
 
   // Register the issued copy
   always_ff @(posedge clk) begin
@@ -1181,11 +1138,10 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     if (p4_fire) begin
       p5_far_q <= p4_far_q;
-      p5_service_q <= to_service && !p4_far_q;
-      p5_slot_q <= to_service ? service_slot : p4_tick_q[SLOT_BITS-1:0];
+      p5_slot_q <= issue_target;
       for (int i = 0; i < 16; i++) begin
-        p5_group_q[i] <= to_service ? (service_slot[SLOT_BITS-1:4] == 4'(i)) : (p4_tick_q[SLOT_BITS-1:4] == 4'(i));
-        p5_index_q[i] <= to_service ? (service_slot[3:0] == 4'(i)) : (p4_tick_q[3:0] == 4'(i));
+        p5_group_q[i] <= issue_target[SLOT_BITS-1:4] == 4'(i);
+        p5_index_q[i] <= issue_target[3:0] == 4'(i);
       end
       p5_epoch_q <= p4_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
       p5_release_q <= p4_release_q;
@@ -1210,7 +1166,7 @@ module tpb_enqueue
   assign lookup_slot = p5_slot_q;
   assign lookup_group = p5_group_q;
   assign lookup_index = p5_index_q;
-  assign lookup_forward = p6_near_q && (p6_slot == p5_slot_q);
+  assign lookup_forward = p6_near_q && (p6_slot_q == p5_slot_q);
 
   // Choose the far list by epoch offset
   // The epochs sit in the high bits of a kept sum, whose low bits only carry
@@ -1241,7 +1197,6 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     if (p6_free && p5_valid_q) begin
       p6_far_q <= p5_far_q;
-      p6_service_q <= p5_service_q;
       p6_slot_q <= p5_slot_q;
       p6_nonempty_q <= lookup_forward || lookup_nonempty;
       p6_tail_q <= lookup_forward ? p6_new_tail : lookup_tail;
@@ -1258,17 +1213,8 @@ module tpb_enqueue
     end
   end
 
-  // Bind a copy for the slot in service to the slot in service of its write
-  // The scheduler holds such a write back in a cycle in which it closes the
-  // slot, so the copy goes to the next slot in service instead.
-  assign p6_held = p6_near_q && p6_service_q && service_hold;
-  assign p6_slot = p6_service_q ? service_slot : p6_slot_q;
-  assign p6_nonempty = p6_service_q ? service_nonempty : p6_nonempty_q;
-  assign p6_tail = p6_service_q ? service_tail : p6_tail_q;
-  assign p6_fill = p6_nonempty ? p6_tail : p6_first_q;
-
   // Link a new placeholder behind the copy
-  assign p6_new_tail = p6_nonempty ? p6_first_q : p6_second_q;
+  assign p6_new_tail = p6_nonempty_q ? p6_first_q : p6_second_q;
 
   // Build the descriptor words
   always_comb begin
@@ -1315,14 +1261,14 @@ module tpb_enqueue
 
   // Drive the descriptor write
   // The word is chosen from flops alone, and write_ready only gates the valid.
-  assign write_valid = write_ready && (shift_select || (p6_valid_q && !p6_held));
+  assign write_valid = write_ready && (shift_select || p6_valid_q);
 
   always_comb begin
     if (shift_select) begin
       write_ptr = far_tail_q[0];
       write_data = link_word;
     end else if (!p6_write_far_q) begin
-      write_ptr = p6_fill;
+      write_ptr = p6_nonempty_q ? p6_tail_q : p6_first_q;
       write_data = near_word;
     end else if (!p6_phase_q) begin
       write_ptr = p6_first_q;
@@ -1336,14 +1282,10 @@ module tpb_enqueue
   // Append to the calendar
   assign append_valid = p6_near_q && write_go;
   assign append_pending = p6_near_q;
-  assign append_slot = p6_slot;
+  assign append_slot = p6_slot_q;
   assign append_tail = p6_new_tail;
-  assign append_head_valid = !p6_nonempty;
+  assign append_head_valid = !p6_nonempty_q;
   assign append_head = p6_first_q;
-
-  // Show the scheduler the descriptor each append to the slot in service fills
-  assign fill_valid = append_valid && (p6_service_q || (p6_slot_q == service_slot));
-  assign fill_ptr = p6_fill;
 
   // Count the late copies
   always_ff @(posedge clk) begin
@@ -1652,7 +1594,7 @@ module tpb_enqueue
 
   // Register the returned descriptors before they reach the bitmap
   // The spare descriptor of a copy appended to a non-empty slot goes back too.
-  assign return_valid = p6_near_q && write_go && p6_nonempty;
+  assign return_valid = p6_near_q && write_go && p6_nonempty_q;
 
   // Take the returns without a reset term, since the late scheduler returns
   // reach these flops straight. Every source is low while the core is in reset.

@@ -44,9 +44,8 @@ module tpb_sched
 
   // Enqueue unit
   input  logic append_to_service,
-  output logic service_hold,
-  input  logic fill_valid,
-  input  desc_ptr_t fill_ptr,
+  output logic [TIME_BITS-1:0] write_tick,
+  output logic [SLOT_BITS-1:0] late_slot,
   input  logic append_valid,
   input  logic [SLOT_BITS-1:0] append_slot,
   input  logic issue_ahead,
@@ -161,12 +160,18 @@ module tpb_sched
   logic at_tail;
   logic close_ready;
   logic close;
-  desc_ptr_t last_fill_q;
-  logic last_fill_valid_q;
-  logic stay_at_tail;
-  logic reach_tail;
-  logic hold_q;
-  logic hold_next;
+  logic [SLOT_BITS-1:0] service_before_q;
+  logic [SLOT_BITS-1:0] service_before_moved;
+  logic [TIME_BITS-1:0] write_count;
+  logic [TIME_BITS-1:0] write_tick_q;
+  logic write_step_one;
+  logic write_step_two;
+  logic write_fits_open;
+  logic write_fits_ahead;
+  logic write_fits_jump;
+  logic write_within_open;
+  logic write_within_moved;
+  logic [SLOT_BITS-1:0] late_slot_q;
   logic credit;
   logic read1_valid;
 
@@ -633,42 +638,61 @@ module tpb_sched
   assign close_ready = tick_ended && !append_to_service;
   assign close = close_ready && at_tail;
 
-  // Hold back an append to the slot in service for a close
-  // A copy bound to the slot in service is written to the slot in service of
-  // its write cycle. The walk reaches the tail either at rest or with the read
-  // of the descriptor that the last append filled, and a stream of late copies
-  // would otherwise append in every such cycle and keep the slot open while
-  // later slots fall due. So in a cycle in which the walk will be at the tail
-  // of an ended tick, the append waits and the slot closes. A close onto an
-  // ended tick that reads a head is such a cycle too, because a slot of one
-  // copy puts the walk at its tail at once, and an append written then would
-  // cost the egress a cycle. The hold is set again only after a cycle in which it let the slot
-  // close, so the append waits at most until the walk reaches the tick.
-  assign stay_at_tail = at_tail && !fill_valid;
-  assign reach_tail = read1_valid && !at_tail && last_fill_valid_q && (walk_ptr == last_fill_q) && !fill_valid;
-  assign hold_next = ((stay_at_tail || reach_tail) && !close && open_ended) || (close && head_read_valid && ended_moved);
+  // Keep the slot before the slot in service
+  // Each move forms its own value from registers, so the close only selects.
+  assign service_before_moved = realign ? realign_tick_q[SLOT_BITS-1:0] - 8'd1
+                                        : (jump ? jump_slot - 8'd1 : service_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_q <= 1'b0;
-      last_fill_valid_q <= 1'b0;
-    end else begin
-      hold_q <= hold_next && !realign && (close || !hold_q);
-      if (close || realign) begin
-        last_fill_valid_q <= 1'b0;
-      end else if (fill_valid) begin
-        last_fill_valid_q <= 1'b1;
-      end
+      service_before_q <= 8'd255;
+    end else if (close || realign) begin
+      service_before_q <= service_before_moved;
     end
   end
+
+  // Keep the tick of the cycle three cycles on
+  // A copy that issues in a cycle is written two cycles later when nothing
+  // stalls, so the enqueue unit compares each copy that can issue next with
+  // this tick a cycle ahead. Ticks count now shifted by TICK_SHIFT.
+  assign write_count = {(now_low_q >= 16'hfffc) ? now_high_q + 16'd1 : now_high_q, now_low_q + 16'd4};
 
   always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      last_fill_q <= fill_ptr;
+    write_tick_q <= write_count >> tick_shift_next;
+  end
+
+  assign write_tick = write_tick_q;
+
+  // Test whether the write tick of the next cycle lies within 255 slots
+  // It is the tick of the next cycle plus the steps at the end of that cycle
+  // and the one after, so the lag of each candidate is tested against that sum.
+  assign write_step_one = &((now_low_q[2:0] + 3'd1) | ~tick_mask_next);
+  assign write_step_two = &((now_low_q[2:0] + 3'd2) | ~tick_mask_next);
+  assign write_fits_open = !(((write_step_one || write_step_two) && (lag_open[SLOT_BITS-1:0] == 8'hff))
+                             || (write_step_one && write_step_two && (lag_open[SLOT_BITS-1:0] == 8'hfe)));
+  assign write_fits_ahead = !(((write_step_one || write_step_two) && (lag_ahead[SLOT_BITS-1:0] == 8'hff))
+                              || (write_step_one && write_step_two && (lag_ahead[SLOT_BITS-1:0] == 8'hfe)));
+  assign write_fits_jump = !(((write_step_one || write_step_two) && (lag_jump[SLOT_BITS-1:0] == 8'hff))
+                             || (write_step_one && write_step_two && (lag_jump[SLOT_BITS-1:0] == 8'hfe)));
+  assign write_within_open = within_open && write_fits_open;
+  assign write_within_moved = within_moved && (jump ? write_fits_jump : write_fits_ahead);
+
+  // Offer the enqueue unit the slot for copies whose tick has begun by their write
+  // It is the slot of the write tick, or the slot before the slot in service
+  // when the write tick lies 256 slots or more ahead of it, so that the copy
+  // lands at most 255 slots ahead of the slot in service. The slot is kept in
+  // a register, because it reaches the jump, chain and lead through issue_slot.
+  always_ff @(posedge clk) begin
+    if (realign) begin
+      late_slot_q <= realign_tick_q[SLOT_BITS-1:0];
+    end else if (close) begin
+      late_slot_q <= write_within_moved ? write_tick_q[SLOT_BITS-1:0] : service_before_moved;
+    end else begin
+      late_slot_q <= write_within_open ? write_tick_q[SLOT_BITS-1:0] : service_before_q;
     end
   end
 
-  assign service_hold = hold_q;
+  assign late_slot = late_slot_q;
 
   // Offer every read to the descriptor store
   // A read at the tail is always the head of the next slot, the slot after

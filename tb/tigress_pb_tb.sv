@@ -660,12 +660,10 @@ module tigress_pb_tb;
 
   // Send late copies in falling release order while a backlog holds the slot in service
   // Each one-cell packet is released a tick before the last, already passed but ahead of the slot
-  // in service, so it lands in an empty slot that the lookahead has passed. A copy that issues as
-  // a slot closes must hold the jump over its slot, else it leaves a lap of 256 ticks late. The
-  // egress must not idle while a copy that was appended in time is due. The counts assume
-  // TICK_SHIFT 0. The release run holds the idle check for each round, and the late_backlog run
-  // applies it strictly, which still fails on one idle cycle in six of its eight rounds.
-  task automatic late_behind_backlog(int rounds, bit strict);
+  // in service. A copy that issues as a slot closes must hold the jump over its slot, else it
+  // leaves a lap of 256 ticks late. The egress must not idle in any cycle while a copy that was
+  // appended in time is due. The counts assume TICK_SHIFT 0.
+  task automatic late_behind_backlog(int rounds);
     longint backlog_release;
     longint late_release;
     int cells;
@@ -673,11 +671,7 @@ module tigress_pb_tb;
     $display("[%0d] release: late copies behind a backlog", current_now);
     for (int round = 0; round < rounds; round++) begin
       wait_now(current_now + 1);
-      if (strict) begin
-        strict_idle = 1;
-      end else begin
-        egress_exempt = 1;
-      end
+      strict_idle = 1;
 
       // Queue a backlog of one release, ending in short packets so that its walk ends late
       cells = 16 * (5 + round % 3) + 6;
@@ -698,10 +692,6 @@ module tigress_pb_tb;
       end
       while (!item.done) begin
         cycles(1);
-      end
-      if (!strict) begin
-        egress_exempt = 0;
-        reference.quiet(current_now + 128);
       end
       drain(20000, 100);
       strict_idle = 0;
@@ -1107,13 +1097,7 @@ module tigress_pb_tb;
     end
 
     set_timing(0, 0);
-    late_behind_backlog(8, 0);
-  endtask
-
-  // Late copies behind a backlog with the strict idle check
-  task automatic run_late_backlog();
-    set_timing(0, 0);
-    late_behind_backlog(8, 1);
+    late_behind_backlog(8);
   endtask
 
   // Copy counts 1, 2 and 15 at several gaps
@@ -3317,7 +3301,6 @@ module tigress_pb_tb;
       "staging_stall": watchdog_ns = 30000;
       "descriptor_wait": watchdog_ns = 85000;
       "far_short": watchdog_ns = 40000;
-      "late_backlog": watchdog_ns = 40000;
       "late_rate": watchdog_ns = 40000;
       "late_crossing": watchdog_ns = 80000;
       default: watchdog_ns = 1000;
@@ -3358,7 +3341,6 @@ module tigress_pb_tb;
       "staging_stall": run_staging_stall();
       "descriptor_wait": run_descriptor_wait();
       "far_short": run_far_short();
-      "late_backlog": run_late_backlog();
       "late_rate": run_late_rate();
       "late_crossing": run_late_crossing();
       default: fail($sformatf("no run named %s", test_name));
