@@ -1036,9 +1036,11 @@ module tigress_pb_tb;
   endtask
 
   // Late copies into crossed slots at TICK_SHIFT 0 and 2, one copy and three
-  // This run fails and stays out of the bench's runs. No copy misses its slot, but the egress
-  // idles while the slot in service moves through slots that late copies fill, because each close
-  // onto an ended tick that reads a head sets the hold on the write to the slot in service again.
+  // This run fails and stays out of the bench's runs. No copy misses its slot, but at TICK_SHIFT 2
+  // the late copies of a round all go to the slots of the ticks of their writes. While one of them
+  // waits to issue into the lookahead's group or the next, no close chains or leads, so the slot in
+  // service reaches the last empty slots before them by single steps, and in two of the 130 rounds
+  // the egress idles for three cycles.
   task automatic run_late_crossing();
     set_timing(0, 0);
     late_into_crossing(52);
@@ -2935,7 +2937,7 @@ module tigress_pb_tb;
 
   // Offer one-cell packets that are already due when they issue
   // Each packet of one copy is released before its first beat, or 0 to 8 cycles after it, which
-  // is less than the path to the issue stage, so its copy binds to the slot in service. The
+  // is less than the path to the issue stage, so its tick has begun when it issues. The
   // ingress must take the packets at the offered rate, with gap percent of its cycles empty
   // (44 gives the 0.56 packets a cycle of 64-byte frames at 400G). Every copy must leave once,
   // and LATE must count every copy released before its first beat and none beyond the packets.
@@ -3026,10 +3028,11 @@ module tigress_pb_tb;
   endtask
 
   // Late one-cell packets at one a cycle
-  // This run fails and stays out of the bench's runs. Under this load the slot in service trails
-  // the tick and moves through the slots that late copies fill, one close a cycle. Each close
-  // onto an ended tick that reads a head sets the hold again, so the write to the slot in service
-  // waits for several cycles in a row and s_axis_tready falls.
+  // This run fails from TICK_SHIFT 1 on and stays out of the bench's runs. Every copy of a tick
+  // goes to one slot, and the walk reads each descriptor in the cycle after its write. When the
+  // descriptor cache hands out placeholders in one macro several times in a row, their writes
+  // queue for that macro while the walk keeps reading it, the descriptor write buffer fills and
+  // s_axis_tready falls for a cycle or two.
   task automatic run_late_rate();
     late_rates(0);
   endtask
