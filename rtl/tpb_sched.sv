@@ -162,10 +162,13 @@ module tpb_sched
   logic close;
   logic [SLOT_BITS-1:0] service_before_q;
   logic [SLOT_BITS-1:0] service_before_moved;
-  logic [TIME_BITS-1:0] write_count;
+  logic [TIME_BITS-1:0] write_base;
+  logic [2:0] write_ahead;
+  logic [HALF_BITS:0] write_low;
   logic [TIME_BITS-1:0] write_tick_q;
   logic write_step_one;
   logic write_step_two;
+  logic write_step_three;
   logic write_fits_open;
   logic write_fits_ahead;
   logic write_fits_jump;
@@ -651,14 +654,22 @@ module tpb_sched
     end
   end
 
+  // Find the tick steps at the end of each of the next three cycles
+  assign write_step_one = &((now_low_q[2:0] + 3'd1) | ~tick_mask_next);
+  assign write_step_two = &((now_low_q[2:0] + 3'd2) | ~tick_mask_next);
+  assign write_step_three = &((now_low_q[2:0] + 3'd3) | ~tick_mask_next);
+
   // Keep the tick of the cycle three cycles on
   // A copy that issues in a cycle is written two cycles later when nothing
   // stalls, so the enqueue unit compares each copy that can issue next with
-  // this tick a cycle ahead. Ticks count now shifted by TICK_SHIFT.
-  assign write_count = {(now_low_q >= 16'hfffc) ? now_high_q + 16'd1 : now_high_q, now_low_q + 16'd4};
+  // this tick a cycle ahead. It is the tick of the next cycle plus the steps
+  // that follow, added in two halves like the tick count.
+  assign write_base = realign ? realign_tick_q : tick_q;
+  assign write_ahead = 3'(tick_step && !realign) + 3'(write_step_one) + 3'(write_step_two) + 3'(write_step_three);
+  assign write_low = {1'b0, write_base[HALF_BITS-1:0]} + (HALF_BITS+1)'(write_ahead);
 
   always_ff @(posedge clk) begin
-    write_tick_q <= write_count >> tick_shift_next;
+    write_tick_q <= {write_base[TIME_BITS-1:HALF_BITS] + HALF_BITS'(write_low[HALF_BITS]), write_low[HALF_BITS-1:0]};
   end
 
   assign write_tick = write_tick_q;
@@ -666,8 +677,6 @@ module tpb_sched
   // Test whether the write tick of the next cycle lies within 255 slots
   // It is the tick of the next cycle plus the steps at the end of that cycle
   // and the one after, so the lag of each candidate is tested against that sum.
-  assign write_step_one = &((now_low_q[2:0] + 3'd1) | ~tick_mask_next);
-  assign write_step_two = &((now_low_q[2:0] + 3'd2) | ~tick_mask_next);
   assign write_fits_open = !(((write_step_one || write_step_two) && (lag_open[SLOT_BITS-1:0] == 8'hff))
                              || (write_step_one && write_step_two && (lag_open[SLOT_BITS-1:0] == 8'hfe)));
   assign write_fits_ahead = !(((write_step_one || write_step_two) && (lag_ahead[SLOT_BITS-1:0] == 8'hff))
