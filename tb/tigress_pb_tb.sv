@@ -660,12 +660,10 @@ module tigress_pb_tb;
 
   // Send late copies in falling release order while a backlog holds the slot in service
   // Each one-cell packet is released a tick before the last, already passed but ahead of the slot
-  // in service, so it lands in an empty slot that the lookahead has passed. A copy that issues as
-  // a slot closes must hold the jump over its slot, else it leaves a lap of 256 ticks late. The
-  // egress must not idle while a copy that was appended in time is due. The counts assume
-  // TICK_SHIFT 0. The release run holds the idle check for each round, and the late_backlog run
-  // applies it strictly, which still fails on one idle cycle in six of its eight rounds.
-  task automatic late_behind_backlog(int rounds, bit strict);
+  // in service. A copy that issues as a slot closes must hold the jump over its slot, else it
+  // leaves a lap of 256 ticks late. The egress must not idle in any cycle while a copy that was
+  // appended in time is due. The counts assume TICK_SHIFT 0.
+  task automatic late_behind_backlog(int rounds);
     longint backlog_release;
     longint late_release;
     int cells;
@@ -673,11 +671,7 @@ module tigress_pb_tb;
     $display("[%0d] release: late copies behind a backlog", current_now);
     for (int round = 0; round < rounds; round++) begin
       wait_now(current_now + 1);
-      if (strict) begin
-        strict_idle = 1;
-      end else begin
-        egress_exempt = 1;
-      end
+      strict_idle = 1;
 
       // Queue a backlog of one release, ending in short packets so that its walk ends late
       cells = 16 * (5 + round % 3) + 6;
@@ -698,10 +692,6 @@ module tigress_pb_tb;
       end
       while (!item.done) begin
         cycles(1);
-      end
-      if (!strict) begin
-        egress_exempt = 0;
-        reference.quiet(current_now + 128);
       end
       drain(20000, 100);
       strict_idle = 0;
@@ -1046,9 +1036,11 @@ module tigress_pb_tb;
   endtask
 
   // Late copies into crossed slots at TICK_SHIFT 0 and 2, one copy and three
-  // This run fails and stays out of the bench's runs. No copy misses its slot, but the egress
-  // idles while the slot in service moves through slots that late copies fill, because each close
-  // onto an ended tick that reads a head sets the hold on the write to the slot in service again.
+  // This run fails and stays out of the bench's runs. No copy misses its slot, but at TICK_SHIFT 2
+  // the late copies of a round all go to the slots of the ticks of their writes. While one of them
+  // waits to issue into the lookahead's group or the next, no close chains or leads, so the slot in
+  // service reaches the last empty slots before them by single steps, and in two of the 130 rounds
+  // the egress idles for three cycles.
   task automatic run_late_crossing();
     set_timing(0, 0);
     late_into_crossing(52);
@@ -1107,13 +1099,7 @@ module tigress_pb_tb;
     end
 
     set_timing(0, 0);
-    late_behind_backlog(8, 0);
-  endtask
-
-  // Late copies behind a backlog with the strict idle check
-  task automatic run_late_backlog();
-    set_timing(0, 0);
-    late_behind_backlog(8, 1);
+    late_behind_backlog(8);
   endtask
 
   // Copy counts 1, 2 and 15 at several gaps
@@ -2951,7 +2937,7 @@ module tigress_pb_tb;
 
   // Offer one-cell packets that are already due when they issue
   // Each packet of one copy is released before its first beat, or 0 to 8 cycles after it, which
-  // is less than the path to the issue stage, so its copy binds to the slot in service. The
+  // is less than the path to the issue stage, so its tick has begun when it issues. The
   // ingress must take the packets at the offered rate, with gap percent of its cycles empty
   // (44 gives the 0.56 packets a cycle of 64-byte frames at 400G). Every copy must leave once,
   // and LATE must count every copy released before its first beat and none beyond the packets.
@@ -3042,10 +3028,11 @@ module tigress_pb_tb;
   endtask
 
   // Late one-cell packets at one a cycle
-  // This run fails and stays out of the bench's runs. Under this load the slot in service trails
-  // the tick and moves through the slots that late copies fill, one close a cycle. Each close
-  // onto an ended tick that reads a head sets the hold again, so the write to the slot in service
-  // waits for several cycles in a row and s_axis_tready falls.
+  // This run fails from TICK_SHIFT 1 on and stays out of the bench's runs. Every copy of a tick
+  // goes to one slot, and the walk reads each descriptor in the cycle after its write. When the
+  // descriptor cache hands out placeholders in one macro several times in a row, their writes
+  // queue for that macro while the walk keeps reading it, the descriptor write buffer fills and
+  // s_axis_tready falls for a cycle or two.
   task automatic run_late_rate();
     late_rates(0);
   endtask
@@ -3317,7 +3304,6 @@ module tigress_pb_tb;
       "staging_stall": watchdog_ns = 30000;
       "descriptor_wait": watchdog_ns = 85000;
       "far_short": watchdog_ns = 40000;
-      "late_backlog": watchdog_ns = 40000;
       "late_rate": watchdog_ns = 40000;
       "late_crossing": watchdog_ns = 80000;
       default: watchdog_ns = 1000;
@@ -3358,7 +3344,6 @@ module tigress_pb_tb;
       "staging_stall": run_staging_stall();
       "descriptor_wait": run_descriptor_wait();
       "far_short": run_far_short();
-      "late_backlog": run_late_backlog();
       "late_rate": run_late_rate();
       "late_crossing": run_late_crossing();
       default: fail($sformatf("no run named %s", test_name));
