@@ -301,32 +301,41 @@ boundaries. After a backlog the scheduler crosses empty slots a group of eight
 or more at a step, using one non-empty bit per group, and each close reads the
 head of the next non-empty slot up to eight slots on, or of the first
 non-empty slot of the next non-empty group, so the egress goes on sending one
-beat per cycle until the backlog has drained. A copy bound to the slot in
-service can wait at the enqueue unit's write stage meanwhile, at most until the
-walk reaches the live tick. One pattern still breaks the rule: while late
-copies keep issuing into empty slots between the slot in service and the next
-due slot, the slot in service moves one empty slot per cycle, and the egress
-idled 5 to 7 cycles across about 35 empty slots in the ``release`` run's late
-copies behind a backlog. The repeated hold of the same late copies (see
-`Capacity and throughput`_) also idles the egress, 2 cycles in 6 behind late
-packets of three copies two ticks apart.
+beat per cycle until the backlog has drained. One pattern still breaks the
+rule: while a late copy waits to issue into the lookahead's group or the next,
+no close chains or leads, so the slot in service crosses the last empty slots
+before it one slot a step. In the ``late_crossing`` run, late copies issued
+into the slots that a catch-up crosses idled the egress 3 cycles in 2 of 130
+rounds.
 
 Late copies and the slot in service
 -----------------------------------
 
-The slot in service stays open until its tick has ended and its walk has
-reached the live tail. A copy whose release tick is at or behind the slot in
-service is appended to the slot that is in service when its descriptor is
-written, after the copies already in it, and is sent in that service. The
-write takes the tail and non-empty bit of that slot as they are in the cycle of
-the write, so such copies in the enqueue pipeline do not keep the slot open. In
-a cycle in which the walk will be at the live tail of an ended tick (it rests
-there, it reads the descriptor that the last such append filled, or a close
-onto an ended tick reads a head), the scheduler holds the write back for one
-cycle, so the slot closes first and the copy goes to the next slot in service.
-The hold is given again only after a hold in which the slot closed, so a held
-copy is written at the latest in the cycle after a hold that did not close the
-slot. Copy i is counted in ``LATE`` when its own release time, R + i * ``DUP_GAP`` * 2\ :sup:`TICK_SHIFT`, has passed as the enqueue unit issues it.
+Every copy is bound to a calendar slot when the enqueue unit issues it. The
+scheduler keeps the write tick, the tick of the cycle in which a copy issued
+now is written when nothing stalls (two cycles after the issue). A copy whose
+release tick has begun by the write tick, and every discard, is appended to
+the slot of the write tick, after the copies already in it. When the write
+tick lies 256 slots or more ahead of the slot in service, such a copy goes to
+the slot before the slot in service, 255 slots ahead of it, instead. Every
+other copy goes to the slot of its own release tick. The slot in service never
+passes the tick, so every copy's slot lies at or ahead of the slot in service
+and within 255 slots of it. Copies of one packet issue in copy order and their
+slots never move back, so they leave in copy order.
+
+A late copy therefore leaves after every copy in the slots up to its write
+tick, including copies due after it, and behind a backlog it can wait for up
+to 255 slots of them. Copy i is counted in ``LATE`` when its own release time,
+R + i * ``DUP_GAP`` * 2\ :sup:`TICK_SHIFT`, has passed as the enqueue unit
+issues it.
+
+The slot in service closes once its tick has ended, its walk has reached the
+live tail, and no copy bound to it is in the enqueue unit's lookup or write
+stage. With no stalled descriptor write, no such copy remains when the tick
+ends, so the slot closes in the first cycle after its tick when the walk rests
+at the tail, or in the second when a copy was written in the tick's last
+cycle. Beyond that only the walk of copies still waiting in the slot, or a
+descriptor write that waits for the buffer, keeps it open.
 
 The append follows the packet's last beat by up to |append_cycles| cycles when no
 reader holds a bank that the packet's link entries need. So, with the egress
@@ -360,11 +369,11 @@ which its first beat is accepted, as a signed 32-bit number.
      - All beats are accepted and dropped, and ``DROP_DELAY`` counts the
        packet
    * - Negative delay
-     - Copies whose release tick is at or behind the slot in service are
-       appended to it and counted late
+     - Copies whose release tick has begun by the write tick are appended to
+       its slot (see `Late copies and the slot in service`_) and counted late
    * - More than 256 cells
      - The first 256 cells are freed through one discard descriptor in the slot
-       in service, the rest is accepted and dropped, and ``DROP_OVERSIZE``
+       of the write tick, the rest is accepted and dropped, and ``DROP_OVERSIZE``
        counts the packet. The egress reader walks the discard at a cell a
        cycle, so copies due behind it wait up to 256 cycles for each such
        discard ahead of them while the egress idles.
@@ -393,9 +402,8 @@ staging-out read nor a buffered write, and a walk that rests at the live tail of
 the slot in service requests no descriptor read. In the bench a staging-out read
 waited at most 5 cycles and the buffer held ``write_ready`` low at most 2 cycles
 in a row. A slot closes, frees its placeholder and clears its non-empty bit only
-in a cycle in which no copy is written to it and no copy that was ahead of the
-slot in service at its issue, and so is bound to this slot, is in the enqueue
-unit's lookup or write stage.
+in a cycle in which no copy bound to it is in the enqueue unit's lookup or write
+stage.
 
 Near and far packets
 ====================
@@ -458,10 +466,11 @@ a free cell, and while ``CTRL`` bit 0 is 0.
 
 The block sustains one cell in and one cell out per cycle for near traffic,
 one-cell packets included, with one exception. Late one-cell packets at one a
-cycle keep the slot in service behind the tick, the hold of late appends is
-then given after each close, and the enqueue unit takes only 0.76 to 0.97 of
-them a cycle, so ``s_axis_tready`` falls (the ``late_rate`` bench run). At the
-0.56 packets a cycle of 64-byte frames at line rate the intake stays open. A full 400G line of 65-byte frames (85 bytes on the
+cycle are taken at 1.0 a cycle at ``TICK_SHIFT`` 0 and 3 but at 0.98 to 0.99 at
+1 and 2 (the ``late_rate`` bench run), because the descriptor cache can hand out
+placeholders in one macro several times in a row while the walk reads that
+macro, and the four-entry write buffer fills. At the 0.56 packets a cycle of
+64-byte frames at line rate the intake stays open. A full 400G line of 65-byte frames (85 bytes on the
 wire) needs 588 million packets of two cells per second, which is 1.11 cells per
 cycle. This exceeds the one cell per cycle that the block is specified for, so
 such traffic is held back by ``s_axis_tready``.
@@ -1405,11 +1414,13 @@ from registers before the revision is frozen and laid out once. Every layout in
    * - Commit
      - Change
      - Reason
-   * - 700f0a9, f180762
-     - A copy at or behind the slot in service is bound to the slot in
-       service of its write, and the scheduler holds that write for a
-       cycle so that an ended slot closes first.
-     - Design review R54, ``release`` run.
+   * - 700f0a9, f180762, ded427b
+     - Every copy is bound to a slot at its issue, a copy whose tick has
+       begun by the write tick to that tick's slot, and the slot in service
+       closes without waiting for late copies. The first two commits bound
+       such copies at their write with a one-cycle hold, which ded427b
+       removed.
+     - Design review R54 and R60, ``release`` run.
    * - aa4426d, c6811cc, 7acc1bc
      - The lookahead steps over empty groups of eight slots, and each
        close leads to the next non-empty slot up to eight on or to the
@@ -1426,10 +1437,13 @@ from registers before the revision is frozen and laid out once. Every layout in
      - The ingress moves a release between 2\ :sup:`30` and 2\ :sup:`31`
        cycles behind the first beat 2\ :sup:`29` cycles later.
      - Design review R56, ``limits`` run.
-   * - 3e7d1dc, b89f174, e4f3ef4
+   * - 3e7d1dc, b89f174, e4f3ef4, 47d7930, 3f3db62
      - The search past empty groups runs on absolute group numbers from
-       registers, with the same behaviour.
-     - Run R36: setup at SS -138.0 ps after placement in the long step.
+       registers, the long step's bound is loaded a cycle ahead, and the
+       crossing step's results are formed from registers, with the same
+       behaviour.
+     - Runs R36 and R38: setup at SS -138.0 and -100.0 ps after placement
+       in the long step and its bound (R39: met).
    * - c4a3e45, a8bd11c
      - Packets due 128 cycles or more on wait in a ring of eight, and a
        packet due before every waiting copy is issued ahead of them.
