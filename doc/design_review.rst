@@ -813,10 +813,12 @@ names.
        close from the issue stage to the write stage; 38 of 40 copies due
        behind it left late, by up to 36 cycles, with the egress idle.
      - Serious
-     - A late copy is bound to the slot that is in service when its
-       descriptor is written, and the scheduler holds that write for a cycle
-       when the walk will be at the live tail of an ended tick, so the slot
-       closes first (specification, Late copies and the slot in service).
+     - Every copy is bound to a slot at its issue. A copy whose tick has
+       begun by the write tick goes to that tick's slot, so the slot in
+       service closes without waiting for late copies (specification, Late
+       copies and the slot in service). A first mend bound late copies at
+       their write with a one-cycle hold of the write, which R60 showed
+       too slow, and is replaced.
      - ``release`` run, phases of copies due behind late appends and behind
        late and far packets, with the strict idle check
    * - R55
@@ -827,11 +829,13 @@ names.
      - Serious
      - The lookahead steps over whole empty groups, and each close leads to
        the next non-empty slot up to eight on or to the first non-empty slot
-       of the next non-empty group. One pattern still idles the egress: late
-       copies issued into the empty slots that the walk must cross
-       (``release_catch_up`` in signoff/pending).
-     - ``release`` run, catch-up phases with the strict idle check;
-       ``late_backlog`` run (fails)
+       of the next non-empty group. Late copies no longer enter the slots
+       that the walk crosses (R54). One pattern still idles the egress: while
+       a late copy waits to issue into the lookahead's group or the next, no
+       close chains or leads (``release_catch_up`` in signoff/pending).
+     - ``release`` run, catch-up phases and late copies behind a backlog with
+       the strict idle check (198 idle cycles before the binding at issue);
+       ``late_crossing`` run (fails on 2 of 130 rounds)
    * - R56
      - A one-cell packet with a delay of -2\ :sup:`31` at ``TICK_SHIFT`` 1
        was written to the staging channel as far, since the enqueue unit
@@ -879,13 +883,12 @@ names.
        at which late copies are written (0.5 a cycle, against 0.56 for
        64-byte frames at line rate).
      - Serious
-     - Half of it holds. At 0.56 packets a cycle the intake stays open at
-       every TICK_SHIFT. At one packet a cycle with negative delays the slot
-       in service trails the tick, each close onto an ended tick that reads a
-       head gives the hold again, so a late copy's write waits for runs of 2
-       to 9 cycles, the issue stage stalls and s_axis_tready falls: 0.76 to
-       0.97 packets a cycle are taken, and the egress idles meanwhile. Open
-       (signoff/pending, late_intake_rate).
+     - Half of it held: at one packet a cycle 0.76 to 0.97 were taken. The
+       hold is gone with the binding at issue (R54), and 1.0 packets a cycle
+       are taken at ``TICK_SHIFT`` 0 and 3. At 1 and 2, 0.98 to 0.99 are
+       taken, because the descriptor cache can give placeholders in one
+       macro several times in a row while the walk reads it, and the write
+       buffer fills. Open (signoff/pending, late_intake_rate).
      - tick_shift run, late one-cell packets at 0.56 a cycle; late_rate run
        at one a cycle (fails, outside the twelve)
    * - R61
