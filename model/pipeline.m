@@ -113,6 +113,12 @@ var
   -- Staging-out engine's read on port 2, held until it is granted
   stage_read: boolean;
 
+  -- Tick end of this cycle, drawn in the last cycle for the copy that issued then
+  -- The RTL knows its tick ends ahead because they follow now, and binds a copy to the tick of its write. The
+  -- model lets a tick end in any cycle, so an issue draws the end of the next cycle as well and keeps it here.
+  -- It stays undefined when no copy depends on it.
+  step_fixed: boolean;
+
   -- Issue stage, with the next copy's release tick counted from the live tick and 0 for a copy already due
   issue_valid: boolean;
   issue_left: copy_t;
@@ -339,6 +345,7 @@ begin
   return_room := false;
   return_waiting := false;
   stage_read := false;
+  undefine step_fixed;
   issue_valid := false;
   undefine issue_left;
   undefine issue_ahead;
@@ -419,6 +426,20 @@ begin
   return lag < LAG_LIMIT | lag >= 1 & !holds_close() & walk_at_tail();
 end;
 
+-- Tell whether the issue stage issues a copy in this cycle
+function issues(): boolean;
+begin
+  return issue_valid & free_count() >= 2 & (!lookup_valid | !write_valid | buffer_room());
+end;
+
+-- Tell whether an issue in this cycle binds its copy with the tick end of the next cycle
+-- A write tick the whole wheel ahead binds to the slot before the slot in service whatever the next cycle does.
+-- Below that the lag stays short of its limit in the next cycle, so the drawn end is always allowed.
+function needs_step_after(step: boolean): boolean;
+begin
+  return issue_valid & lag + (step ? 1 : 0) < SLOT_COUNT;
+end;
+
 -- Tell whether the issue stage can load a packet in this cycle
 function loads(): boolean;
 begin
@@ -446,7 +467,7 @@ end;
 -- Run one core cycle with its inputs
 procedure cycle(ahead: ahead_t; copies: copy_t; gap: gap_t;
                 offer: offer_t; return_step: return_step_t;
-                step: boolean; due_ready: boolean; stage_request: boolean);
+                step: boolean; step_after: boolean; due_ready: boolean; stage_request: boolean);
 var write_ready: boolean;
 var write_fire: boolean;
 var write_to: slot_t;
@@ -457,6 +478,9 @@ var issue_ready: boolean;
 var issue_fire: boolean;
 var issue_done: boolean;
 var bound: offset_t;
+var write_ends: 0..2;
+var write_lag: 0..LAG_LIMIT + 2;
+var fix_after: boolean;
 var idle_valid: boolean;
 var idle_ptr: desc_t;
 var walk_ptr: desc_t;
@@ -572,17 +596,23 @@ begin
     issue_done := issue_left = 1;
   end;
 
+  -- Find the write tick, two cycles on, as ticks past the slot in service
+  write_ends := (step ? 1 : 0) + (step_after ? 1 : 0);
+  write_lag := lag + write_ends;
+  fix_after := issue_fire & needs_step_after(step);
+
   -- Bind the issued copy to a slot, counted from the slot in service
-  -- A copy already due goes to the live tick's slot. Once the slot in service trails by the whole wheel, the live
-  -- tick's slot is the slot in service itself, which can close in this cycle, so the copy takes the slot before it.
+  -- A copy whose tick has begun by the write tick goes to the write tick's slot, any other to its own. Once the
+  -- write tick is the whole wheel ahead, its slot can be the slot in service, so the copy takes the slot before.
+  -- A write that stalls falls in a later tick than the one bound, and the copy holds that slot open meanwhile.
   undefine bound;
   if issue_fire then
-    if issue_ahead > 0 then
+    if issue_ahead > write_ends then
       bound := lag + issue_ahead;
-    elsif lag >= SLOT_COUNT then
+    elsif write_lag >= SLOT_COUNT then
       bound := SLOT_COUNT - 1;
     else
-      bound := lag;
+      bound := write_lag;
     end;
   end;
 
@@ -635,7 +665,8 @@ begin
   if issue_fire then
     assert !(close & bound = 0) & !(close & jump & bound = 1)
       "no copy is bound to a slot that has closed or been jumped";
-    assert bound <= lag + issue_ahead "no copy is bound past its own tick and the live tick";
+    assert bound <= lag + issue_ahead | bound <= lag + (step ? 1 : 0) + (step_after ? 1 : 0)
+      "no copy is bound past its own tick and the tick of its write";
   end;
 
   -- Request a walk read while a read is in flight or the walk at rest is short of the tail
@@ -985,6 +1016,13 @@ begin
     stage_read := true;
   end;
 
+  -- Keep the next cycle's tick end that the issued copy was bound with
+  if fix_after then
+    step_fixed := step_after;
+  else
+    undefine step_fixed;
+  end;
+
   -- Count the headroom, with the admission taken at once and every return a cycle after the free list has it
   new_headroom := headroom + credit - return_promise;
   if offer > 0 then
@@ -1012,40 +1050,46 @@ end;
 
 -- One core cycle in which the issue stage loads a packet with its target
 ruleset ahead: ahead_t; copies: copy_t; gap: gap_t; offer: offer_t; return_step: return_step_t;
-        step: boolean; due_ready: boolean; stage_request: boolean do
+        step: boolean; step_after: boolean; due_ready: boolean; stage_request: boolean do
   rule "cycle with a packet to issue"
-    loads()
-    & waiting[copies] > 0
+    (return_step != RETURN_NONE -> STAGE_IN)
     & (copies = 1 -> gap = 0)
     & ahead + (copies - 1) * gap <= HORIZON
-    & (due_ready -> due_count > 0)
-    & (offer > 0 -> ingress_admits(offer))
-    & (return_step = RETURN_HANDOFF -> return_hands_off())
-    & (return_step = RETURN_ARRIVE -> !return_ready)
-    & (return_step != RETURN_NONE -> STAGE_IN)
     & (stage_request -> !stage_read)
+    & (due_ready -> due_count > 0)
+    & (!isundefined(step_fixed) -> step = step_fixed)
+    & (step_after -> needs_step_after(step))
+    & waiting[copies] > 0
+    & loads()
+    & (return_step = RETURN_ARRIVE -> !return_ready)
+    & (return_step = RETURN_HANDOFF -> return_hands_off())
+    & (offer > 0 -> ingress_admits(offer))
     & (step -> ticks())
+    & (step_after -> issues())
   ==>
   begin
-    cycle(ahead, copies, gap, offer, return_step, step, due_ready, stage_request);
+    cycle(ahead, copies, gap, offer, return_step, step, step_after, due_ready, stage_request);
   end;
 end;
 
 -- One core cycle
-ruleset offer: offer_t; return_step: return_step_t; step: boolean; due_ready: boolean;
-        stage_request: boolean do
+ruleset offer: offer_t; return_step: return_step_t; step: boolean; step_after: boolean;
+        due_ready: boolean; stage_request: boolean do
   rule "cycle"
-    !loads()
-    & (due_ready -> due_count > 0)
-    & (offer > 0 -> ingress_admits(offer))
-    & (return_step = RETURN_HANDOFF -> return_hands_off())
-    & (return_step = RETURN_ARRIVE -> !return_ready)
-    & (return_step != RETURN_NONE -> STAGE_IN)
+    (return_step != RETURN_NONE -> STAGE_IN)
     & (stage_request -> !stage_read)
+    & (due_ready -> due_count > 0)
+    & (!isundefined(step_fixed) -> step = step_fixed)
+    & (step_after -> needs_step_after(step))
+    & !loads()
+    & (return_step = RETURN_ARRIVE -> !return_ready)
+    & (return_step = RETURN_HANDOFF -> return_hands_off())
+    & (offer > 0 -> ingress_admits(offer))
     & (step -> ticks())
+    & (step_after -> issues())
   ==>
   begin
-    cycle(0, 1, 0, offer, return_step, step, due_ready, stage_request);
+    cycle(0, 1, 0, offer, return_step, step, step_after, due_ready, stage_request);
   end;
 end;
 
