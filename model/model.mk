@@ -15,6 +15,8 @@ MODEL_FAULTS := \
   pipeline_late_bind_stale \
   pipeline_late_bind_registered \
   pipeline_late_bind_wheel \
+  pipeline_write_tick_live \
+  pipeline_write_tick_ahead \
   pipeline_resting_read \
   pipeline_descriptor_room \
   pipeline_lookup_forward \
@@ -30,6 +32,8 @@ pipeline_jump_past_copy_EXPECT := no copy is bound to a slot that has closed or 
 pipeline_late_bind_stale_EXPECT := no copy is bound to a slot that has closed or been jumped
 pipeline_late_bind_registered_EXPECT := no copy is bound to a slot that has closed or been jumped
 pipeline_late_bind_wheel_EXPECT := no copy is bound to a slot that has closed or been jumped
+pipeline_write_tick_live_EXPECT := no copy is bound to a slot that has closed or been jumped
+pipeline_write_tick_ahead_EXPECT := no copy is bound past its own tick and the tick of its write
 pipeline_resting_read_EXPECT := deadlock
 pipeline_descriptor_room_EXPECT := the free descriptors cover every promise
 pipeline_lookup_forward_EXPECT := copies keep their order within a slot
