@@ -1225,7 +1225,7 @@ Protocol models
 
 Two Murphi models check the buffer protocol at the smallest size at which
 requests collide. ``make model`` runs both, each within five minutes, and
-``make model-faults`` runs thirteen broken copies, each of which must stop on
+``make model-faults`` runs seventeen broken copies, each of which must stop on
 its own error.
 
 .. list-table::
@@ -1247,44 +1247,55 @@ its own error.
    * - ``model/pipeline.m``
      - 3 slots, 6 descriptors on 2 macros, a two-entry write buffer, a
        two-entry due queue, packets of one copy from the ingress up to one
-       tick ahead, and ticks that may end in any cycle, cycle by cycle. The
-       six packet stages before the issue stage are a count of admitted
-       packets. The issue stage takes two descriptors a copy and binds a copy
-       at or behind the slot in service to that slot. The lookup stage reads
-       the tail flops with the write stage's tail forwarded, and the write
-       stage writes the descriptor and the tail flops, taking the slot, tail
-       and non-empty bit in service as it writes a copy bound to the slot in
-       service. The scheduler holds such a write for a cycle in which the walk
-       will be at the tail of an ended tick.
+       tick ahead, and ticks that may end in any cycle, cycle by cycle. A lag
+       of 3 on the 3 slots stands for a slot in service a whole wheel behind
+       the tick. The six packet stages before the issue stage are a count of
+       admitted packets. The issue stage takes two descriptors a copy and
+       binds it to a slot: a copy whose tick has begun by the write tick (the
+       tick two cycles on) to the write tick's slot, or to the slot before the
+       slot in service when the write tick is a whole wheel ahead, and every
+       other copy to its own tick's slot. Each issue also draws the tick end
+       of the next cycle and keeps it for that cycle, as the RTL predicts the
+       write tick from its fixed tick schedule. A write that the buffer holds
+       back comes in a later tick. A bound copy holds its slot's close and a
+       jump over its slot while it is in the lookup or write stage. The lookup
+       stage reads the tail flops with the write stage's tail forwarded, and
+       the write stage writes the descriptor and the tail flops. A close may
+       jump one empty slot whose tick has ended.
        The walk has its read in flight, the tail match on the read word, the
        head read at the close, the due-queue credit and no read request at
        rest. The staging-out engine raises a descriptor read on one macro in
-       any cycle, holds it until port 2 grants it, and yields to every walk
-       or head request on that macro. The write buffer merges writes to one
-       descriptor, drains per macro into a macro that no read uses and no
-       staging-out read requests, and forwards to the walk. The calendar
-       clears a closed slot a cycle late, and keeps the next slot's non-empty
-       bit and the entry of the slot in service in registers. Admission
-       follows the headroom rule with the RTL's register timing, at a promise
-       of 3. Every descriptor is free, being returned, held by a stage or on
-       exactly one list, the walk stays in its slot, no descriptor is freed
-       twice or read after its free, the free descriptors cover every promise,
-       the headroom never exceeds the free descriptors less the promises, the
-       calendar's registers follow the calendar, there is no deadlock and
-       every list can drain. It explores 741,907 states in 108 s.
+       any cycle and holds it until port 2 grants it, which it does unless
+       port 1 reads that macro. The write buffer merges writes to one
+       descriptor, drains per macro into a macro that neither port reads, and
+       forwards to the walk. The calendar clears a closed slot a cycle late,
+       and keeps the next slot's non-empty bit and the entry of the slot in
+       service in registers. Admission follows the headroom rule with the
+       RTL's register timing, at a promise of 3. Every descriptor is free,
+       being returned, held by a stage or on exactly one list, the walk stays
+       in its slot, no descriptor is freed twice or read after its free, the
+       free descriptors cover every promise, the headroom never exceeds the
+       free descriptors less the promises, the calendar's registers follow the
+       calendar, every write appends behind the last copy of its slot, no copy
+       is bound to a slot that has closed or been jumped, no copy is bound
+       past its own tick and the tick of its write, there is no deadlock and
+       every list can drain. It explores 1,025,512 states in about 150 s.
      - The egress, cells, far lists, diversion and the merge write (so the
        far part of the promise and its return by the staging-out engine,
        which the ``staging_stall`` run covers instead), the staging-out
-       read's data and its second macro, the lookahead and its jumps,
-       ``TICK_SHIFT`` changes, the free-list search delay, the late count,
-       cut packets, throughput, and the one-cycle step of each packet stage
-       (a packet can reach the issue stage in the cycle after it is
-       admitted). To keep the run within five minutes, packets of two copies
-       (and with them ``DUP_GAP``) and copies two ticks ahead are left out,
-       and the staging-in engine's hand-offs are switched off. The broken
-       copies of the staging-in rules switch the hand-offs on, and the one of
-       the next-slot bit's append takes copies two ticks ahead, so those
-       rules are shown to fail when broken but are not checked whole.
+       read's data and its second macro, jumps and lookahead steps of more
+       than one slot and a jump across the whole wheel, time running more than
+       a wheel ahead of the slot in service, discards (which bind as late
+       copies do), ``TICK_SHIFT`` changes (taken only while the block is
+       idle), the free-list search delay, the late count, cut packets,
+       throughput, and the one-cycle step of each packet stage (a packet can
+       reach the issue stage in the cycle after it is admitted). To keep the
+       run within five minutes, packets of two copies (and with them
+       ``DUP_GAP``) and copies two ticks ahead are left out (with them it
+       passes in 266 s), and the staging-in engine's hand-offs are switched
+       off. The broken copies of the staging-in rules switch the hand-offs on,
+       and the one of the next-slot bit's append takes copies two ticks ahead,
+       so those rules are shown to fail when broken but are not checked whole.
 
 The models settled these rules, which the sections above state:
 
@@ -1297,31 +1308,34 @@ The models settled these rules, which the sections above state:
   is raised, so a stream of bursts cannot hold the request off.
 * Each far cell is freed when the controller accepts its beat. This is safe
   because no request for the epoch is raised while the burst is open.
-* A copy bound to its own slot's tick holds the close of that slot while it
-  is in the lookup or write stage. Without the write stage's term
-  (``pipeline_close_during_append``) or the lookup stage's term
-  (``pipeline_close_during_lookup``), a copy is appended to a slot that has
-  just closed.
-* A copy at or behind the slot in service is appended to the slot that is in
-  service when its descriptor is written, so it need not hold the close
-  before its write. If it kept the tail looked up at issue instead, it would
-  be appended to a slot that closed meanwhile (``pipeline_bind_at_issue``).
-  Its write holds the close unless the scheduler holds the write, and a
-  close that ignores the write frees the placeholder that the write fills
-  (``pipeline_close_during_service_write``).
-* The scheduler's hold of such a write is not needed for safety or to drain
-  the lists at the model's size. A hold repeated in every cycle that did not
-  close the slot still drains every list, so the rule that the hold is not
-  repeated only bounds how long the append waits.
-* A walk at rest on the live tail requests no descriptor read. With the
-  request, a staging-out read on the tail's macro yields for good, keeps the
-  write buffer from draining into that macro, and the copy bound to the slot
-  that waits on the full buffer holds the close, so the walk never leaves the
-  tail and the lists never drain (``pipeline_resting_read``). The loop needs
-  a due queue of two, so that the walk can request with a read in flight.
+* A copy holds the close of its slot while it is in the lookup or write stage.
+  Without the write stage's term (``pipeline_close_during_append``) or the
+  lookup stage's term (``pipeline_close_during_lookup``), a copy is appended
+  to a slot that has just closed. At the model's size both faults are reached
+  through a copy bound to the slot before the slot in service, which comes
+  into service after one or two closes. A copy whose write does not stall is
+  bound at or ahead of the live tick, so it holds no close below the whole
+  wheel.
+* A late copy must be bound by the tick of its write or later. Bound by the
+  tick of one or two cycles before its issue, it is bound to the slot in
+  service in the cycle in which that slot closes
+  (``pipeline_late_bind_registered``, ``pipeline_late_bind_stale``). The
+  write tick must not count a tick end that the write does not see
+  (``pipeline_write_tick_ahead``), and the whole-wheel test must be made on
+  the write tick (``pipeline_write_tick_live``); without it, the copy lands
+  on the slot in service as it closes (``pipeline_late_bind_wheel``).
+* A jump must not pass a slot that a copy in the lookup or write stage is
+  bound to (``pipeline_jump_past_copy``). The issue stage holds neither the
+  close nor a jump.
+* A walk at rest on the live tail requests no descriptor read, and the
+  staging-out read yields only to a read that port 1 makes. With both rules
+  broken, a staging-out read on the tail's macro waits for good, keeps the
+  write buffer from draining into that macro, and the list never drains
+  (``pipeline_resting_read``, a deadlock in 27 cycles). The loop needs a due
+  queue of two, so that the walk can request with a read in flight.
 * The lookup stage takes the tail from the write stage when both hold copies
-  for one slot. Without this, the second copy is linked behind a stale tail
-  (``pipeline_lookup_forward``).
+  for one slot. Without this, the second copy is linked behind a stale tail,
+  out of order (``pipeline_lookup_forward``).
 * The issue stage never waits for descriptors while the free descriptors cover
   every promise. The ingress sees a staging-in promise a cycle late, so its
   test adds that promise, and without it the promises outrun the free
