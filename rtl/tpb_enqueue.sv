@@ -1115,10 +1115,16 @@ module tpb_enqueue
   assign issue_target = p4_begun_q ? late_slot : p4_tick_q[SLOT_BITS-1:0];
 
   // Show the scheduler the copy waiting to issue and the copy issued
-  assign issue_ahead = p4_valid_q && !p4_far_q;
-  assign issue_slot = issue_target;
-  assign commit_valid = p4_fire && !p4_far_q;
-  assign commit_slot = issue_target;
+  // A copy bound to the late slot is left out. That slot is the tick of the
+  // write, and every slot that the scheduler moves to or steps the lookahead
+  // to in the issue cycle lies at or before it, so the copy can neither be
+  // passed nor pull the lookahead back. From the lookup stage on, the
+  // calendar shows its slot as non-empty like any other. This keeps the late
+  // slot's select off the jump and the lookahead step.
+  assign issue_ahead = p4_valid_q && !p4_far_q && !p4_begun_q;
+  assign issue_slot = p4_tick_q[SLOT_BITS-1:0];
+  assign commit_valid = p4_fire && !p4_far_q && !p4_begun_q;
+  assign commit_slot = p4_tick_q[SLOT_BITS-1:0];
 
   // Hold the slot in service open for the copies bound to it
   // The terms leave out write_ready, so that the descriptor store's flop stays
