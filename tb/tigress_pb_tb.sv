@@ -1036,12 +1036,7 @@ module tigress_pb_tb;
   endtask
 
   // Late copies into crossed slots at TICK_SHIFT 0 and 2, one copy and three
-  // This run fails and stays out of the bench's runs. No copy misses its slot, but at TICK_SHIFT 2
-  // the late copies of a round all go to the slots of the ticks of their writes. While one of them
-  // waits to issue into the lookahead's group or the next, no close chains or leads, so the slot in
-  // service reaches the last empty slots before them by single steps, and in two of the 130 rounds
-  // the egress idles for three cycles.
-  task automatic run_late_crossing();
+  task automatic late_crossing_phases();
     set_timing(0, 0);
     late_into_crossing(52);
     set_timing(0, 2);
@@ -1126,6 +1121,7 @@ module tigress_pb_tb;
     copies_behind_burst(0, 4, 40, 16);
     copies_behind_burst(2, 3, 40, 16);
     copies_behind_burst(1, 2, 16, 8);
+    late_crossing_phases();
   endtask
 
   // Follow a burst of copies for one later tick with a packet due sooner
@@ -3293,7 +3289,7 @@ module tigress_pb_tb;
     case (test_name)
       "workload": watchdog_ns = 14000;
       "release": watchdog_ns = 30000;
-      "copies": watchdog_ns = 30000;
+      "copies": watchdog_ns = 90000;
       "staging": watchdog_ns = 40000;
       "core_reset": watchdog_ns = 600000;
       "apb_reset": watchdog_ns = 20000;
@@ -3305,7 +3301,6 @@ module tigress_pb_tb;
       "descriptor_wait": watchdog_ns = 85000;
       "far_short": watchdog_ns = 40000;
       "late_rate": watchdog_ns = 40000;
-      "late_crossing": watchdog_ns = 80000;
       default: watchdog_ns = 1000;
     endcase
     reference = new();
@@ -3345,7 +3340,6 @@ module tigress_pb_tb;
       "descriptor_wait": run_descriptor_wait();
       "far_short": run_far_short();
       "late_rate": run_late_rate();
-      "late_crossing": run_late_crossing();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
