@@ -747,6 +747,8 @@ module tpb_enqueue
   // Synthesis flattens the prefix of prefix_sum and, finding slack on its own
   // delay model, rebuilds it as a ripple of majority gates that misses the
   // cycle after placement. Keeping the nets of every level holds the tree.
+  // Each level joins the upper half of every block to the top of its lower
+  // half, which has the depth of a full prefix with about half its nodes.
   assign kept_a[0] = p1_ceiling_q;
   assign kept_b[0] = ~p1_floor_q;
   assign kept_carry_in[0] = 1'b1;
@@ -764,16 +766,18 @@ module tpb_enqueue
       kept_generate[n][0][0] = (kept_a[n][0] & kept_b[n][0]) | ((kept_a[n][0] ^ kept_b[n][0]) & kept_carry_in[n]);
       for (int level = 1; level <= PREFIX_LEVELS; level++) begin
         for (int i = 0; i < TIME_BITS - 1; i++) begin
-          if (i >= (1 << (level - 1))) begin
+          if ((i & (1 << (level - 1))) != 0) begin
             kept_generate[n][level][i] = kept_generate[n][level - 1][i]
-                                         | (kept_propagate[n][level - 1][i] & kept_generate[n][level - 1][i - (1 << (level - 1))]);
+                                         | (kept_propagate[n][level - 1][i] & kept_generate[n][level - 1][((i >> (level - 1)) << (level - 1)) - 1]);
           end else begin
             kept_generate[n][level][i] = kept_generate[n][level - 1][i];
           end
           // Drop a propagate that reaches bit 0, whose generate holds the carry in
           if (level < PREFIX_LEVELS) begin
-            if (i >= (1 << level)) begin
-              kept_propagate[n][level][i] = kept_propagate[n][level - 1][i] & kept_propagate[n][level - 1][i - (1 << (level - 1))];
+            if ((i & (1 << (level - 1))) == 0) begin
+              kept_propagate[n][level][i] = kept_propagate[n][level - 1][i];
+            end else if (i >= (1 << level)) begin
+              kept_propagate[n][level][i] = kept_propagate[n][level - 1][i] & kept_propagate[n][level - 1][((i >> (level - 1)) << (level - 1)) - 1];
             end else begin
               kept_propagate[n][level][i] = 1'b0;
             end
