@@ -412,6 +412,11 @@ module tpb_enqueue
   logic [3:0] cache_write_q;
   logic [4:0] cache_count_q;
   logic [4:0] cache_count_next;
+  logic [4:0] cache_count_pushed;
+  logic [4:0] cache_count_less_one;
+  logic [4:0] cache_count_less_two;
+  logic cache_one_next;
+  logic cache_two_next;
   logic cache_ready_q;
   desc_ptr_t cache_first;
   desc_ptr_t cache_second;
@@ -1423,7 +1428,7 @@ module tpb_enqueue
   // pop flag is left to the current cycle.
   assign merge_armed_next = shift_pending_next && !far_stages_next
                             && far_nonempty_next[0] && far_nonempty_next[1]
-                            && (cache_count_next >= 5'd1);
+                            && cache_one_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1578,11 +1583,33 @@ module tpb_enqueue
 
   assign cache_count_next = cache_count_q + 5'(push_count) - 5'(take_count);
 
+  // Compare the count for each take before the late take count picks one
+  assign cache_count_pushed = cache_count_q + 5'(push_count);
+  assign cache_count_less_one = cache_count_pushed - 5'd1;
+  assign cache_count_less_two = cache_count_pushed - 5'd2;
+
+  always_comb begin
+    case (take_count)
+      2'd0: begin
+        cache_one_next = cache_count_pushed >= 5'd1;
+        cache_two_next = cache_count_pushed >= 5'd2;
+      end
+      2'd1: begin
+        cache_one_next = cache_count_less_one >= 5'd1;
+        cache_two_next = cache_count_less_one >= 5'd2;
+      end
+      default: begin
+        cache_one_next = cache_count_less_two >= 5'd1;
+        cache_two_next = cache_count_less_two >= 5'd2;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cache_ready_q <= 1'b0;
     end else begin
-      cache_ready_q <= cache_count_next >= 5'd2;
+      cache_ready_q <= cache_two_next;
     end
   end
 
