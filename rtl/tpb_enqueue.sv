@@ -113,6 +113,8 @@ module tpb_enqueue
   localparam int WAIT_INDEX_BITS = 3;
   localparam int WAIT_TICK_BITS = 12;
   localparam int TICK_SPLIT = 10;
+  localparam int ORDER_COMPARES = WAIT_DEPTH + 1;
+  localparam int ORDER_GROUPS = 3;
 
   // Configuration and time copies
   logic [1:0] tick_shift_q;
@@ -270,6 +272,10 @@ module tpb_enqueue
   logic [5:0] copy_span;
   logic [WAIT_TICK_BITS-1:0] rest_tick;
   logic [WAIT_DEPTH-1:0] new_before;
+  logic [WAIT_TICK_BITS-1:0] order_later [ORDER_COMPARES];
+  (* keep *) logic [ORDER_GROUPS-1:0] order_below [ORDER_COMPARES];
+  (* keep *) logic [ORDER_GROUPS-1:0] order_equal [ORDER_COMPARES];
+  logic [ORDER_COMPARES-1:0] order_before;
   logic new_ahead;
   logic new_before_rest;
   logic new_bypass;
@@ -1019,12 +1025,32 @@ module tpb_enqueue
   // Compare the last copy of the new packet with every copy still waiting
   // The entries hold the next tick of each waiting packet, so the new packet
   // goes ahead only when its last tick comes strictly before all of them.
+  // The order is the sign of the twelve-bit difference, from kept groups of
+  // the low eleven bits, since synthesis otherwise builds each as a ripple.
   assign rest_tick = p4_tick_plus_q[WAIT_TICK_BITS-1:0];
-  assign new_before_rest = tick_less(p3_last_q, rest_tick);
+
+  always_comb begin
+    for (int n = 0; n < WAIT_DEPTH; n++) begin
+      order_later[n] = wait_tick_q[n];
+    end
+    order_later[WAIT_DEPTH] = rest_tick;
+    for (int n = 0; n < ORDER_COMPARES; n++) begin
+      order_below[n][0] = p3_last_q[3:0] < order_later[n][3:0];
+      order_equal[n][0] = p3_last_q[3:0] == order_later[n][3:0];
+      order_below[n][1] = p3_last_q[7:4] < order_later[n][7:4];
+      order_equal[n][1] = p3_last_q[7:4] == order_later[n][7:4];
+      order_below[n][2] = p3_last_q[10:8] < order_later[n][10:8];
+      order_equal[n][2] = p3_last_q[10:8] == order_later[n][10:8];
+      order_before[n] = p3_last_q[WAIT_TICK_BITS-1] ^ order_later[n][WAIT_TICK_BITS-1]
+                        ^ (order_below[n][2] || (order_equal[n][2] && (order_below[n][1] || (order_equal[n][1] && order_below[n][0]))));
+    end
+  end
+
+  assign new_before_rest = order_before[WAIT_DEPTH];
 
   always_comb begin
     for (int i = 0; i < WAIT_DEPTH; i++) begin
-      new_before[i] = !wait_valid[i] || tick_less(p3_last_q, wait_tick_q[i]);
+      new_before[i] = !wait_valid[i] || order_before[i];
     end
   end
 
