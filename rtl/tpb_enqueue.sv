@@ -204,11 +204,26 @@ module tpb_enqueue
   logic p3_discard_q;
   logic p3_take;
 
-  logic [EPOCH_BITS-1:0] load_epoch_gap;
+  logic [EPOCH_BITS-1:0] load_epoch;
   logic load_near;
+  (* keep *) logic [COMPARE_GROUPS-2:0] near_below;
+  (* keep *) logic [COMPARE_GROUPS-2:0] near_equal;
+  (* keep *) logic [EPOCH_BITS-3:0] near_step;
+  logic [3:0] near_below_pair;
+  logic [3:1] near_equal_pair;
+  logic [1:0] near_below_quad;
+  logic near_equal_high;
+  logic near_sign;
+  logic near_same;
+  logic near_next;
+  logic [2:0] near_low_gap;
   logic [3:0][TIME_BITS-1:0] flag_tick;
   (* keep *) logic [3:0][COMPARE_GROUPS-1:0] group_below;
   (* keep *) logic [3:0][COMPARE_GROUPS-1:0] group_equal;
+  (* keep *) logic [3:0][3:0] pair_below;
+  (* keep *) logic [3:0][3:0] pair_equal;
+  logic [3:0][1:0] quad_below;
+  logic [3:0][1:0] quad_equal;
   logic [3:0] tick_below;
   logic [3:0] tick_begun;
   logic begun_next;
@@ -487,11 +502,6 @@ module tpb_enqueue
       carry_propagate = propagate_step;
     end
     return half_sum ^ {carry_generate[TIME_BITS-2:0], carry_in};
-  endfunction
-
-  // Subtract through the same prefix
-  function automatic logic [TIME_BITS-1:0] prefix_difference(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
-    return prefix_sum(a, ~b, 1'b1);
   endfunction
 
   // Keep only the lowest set bit of a bitmap word
@@ -878,8 +888,51 @@ module tpb_enqueue
   // Decide near or far by the first copy's epoch
   // The service epoch of the previous cycle can only be behind, so a packet
   // found near here is near at its append too.
-  assign load_epoch_gap = EPOCH_BITS'(prefix_difference(TIME_BITS'(p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS]), TIME_BITS'(service_epoch_q)));
-  assign load_near = p3_discard_q || $signed(load_epoch_gap) < 26'sd3;
+  // The packet is near when its epoch less the service epoch is below 3 as a
+  // signed 26-bit number, that is negative or 0 to 2. The sign comes from
+  // kept group compares in a tree, and 0 to 2 from the high 24 bits being
+  // equal or one apart, the latter tested without a carry.
+  assign load_epoch = p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
+
+  always_comb begin
+    near_below[0] = load_epoch[1:0] < service_epoch_q[1:0];
+    near_equal[0] = load_epoch[1:0] == service_epoch_q[1:0];
+    for (int g = 1; g < COMPARE_GROUPS - 2; g++) begin
+      near_below[g] = load_epoch[4*g-2 +: 4] < service_epoch_q[4*g-2 +: 4];
+      near_equal[g] = load_epoch[4*g-2 +: 4] == service_epoch_q[4*g-2 +: 4];
+    end
+    near_below[COMPARE_GROUPS-2] = load_epoch[EPOCH_BITS-2 -: 3] < service_epoch_q[EPOCH_BITS-2 -: 3];
+    near_equal[COMPARE_GROUPS-2] = load_epoch[EPOCH_BITS-2 -: 3] == service_epoch_q[EPOCH_BITS-2 -: 3];
+    for (int j = 0; j < 3; j++) begin
+      near_below_pair[j] = near_below[2*j+1] || (near_equal[2*j+1] && near_below[2*j]);
+    end
+    for (int j = 1; j < 3; j++) begin
+      near_equal_pair[j] = near_equal[2*j+1] && near_equal[2*j];
+    end
+    near_below_pair[3] = near_below[COMPARE_GROUPS-2];
+    near_equal_pair[3] = near_equal[COMPARE_GROUPS-2];
+    for (int j = 0; j < 2; j++) begin
+      near_below_quad[j] = near_below_pair[2*j+1] || (near_equal_pair[2*j+1] && near_below_pair[2*j]);
+    end
+    near_equal_high = near_equal_pair[3] && near_equal_pair[2];
+    near_sign = load_epoch[EPOCH_BITS-1] ^ service_epoch_q[EPOCH_BITS-1]
+                ^ (near_below_quad[1] || (near_equal_high && near_below_quad[0]));
+  end
+
+  // Test the high bits for one apart as high + ~service == 0, bit by bit
+  always_comb begin
+    near_step[0] = load_epoch[2] ^ service_epoch_q[2];
+    for (int i = 1; i < EPOCH_BITS - 2; i++) begin
+      near_step[i] = (load_epoch[i+2] ^ !service_epoch_q[i+2]) == (load_epoch[i+1] || !service_epoch_q[i+1]);
+    end
+  end
+
+  assign near_same = (&near_equal[COMPARE_GROUPS-2:1]) && (load_epoch[EPOCH_BITS-1] == service_epoch_q[EPOCH_BITS-1]);
+  assign near_next = &near_step;
+  assign near_low_gap = {1'b0, load_epoch[1:0]} - {1'b0, service_epoch_q[1:0]};
+  assign load_near = p3_discard_q || near_sign
+                     || (near_same && !near_low_gap[2] && (near_low_gap[1:0] != 2'd3))
+                     || (near_next && near_low_gap[2] && (near_low_gap[1] ^ near_low_gap[0]));
 
   // Sort the tick stage's packet
   // Discards and far packets take no slot in order, so they go ahead at once.
@@ -891,9 +944,10 @@ module tpb_enqueue
   // Compare each copy that can issue next with the tick of its write
   // A copy that issues in the next cycle is written two cycles after that when
   // nothing stalls, and write_tick already holds that cycle's tick. A flag
-  // tells whether the copy's tick has begun by then. The sign of the
-  // difference is a compare of the low 31 bits, split into kept groups of four
-  // bits, so that synthesis keeps it a shallow tree.
+  // tells whether the copy's tick has begun by then, and the tick stage's flag
+  // also keeps its packet out of the entries. The sign of the difference is a
+  // compare of the low 31 bits, from kept groups of four bits joined in kept
+  // pairs, so that synthesis keeps it a shallow tree for the stage moves.
   assign flag_tick[0] = p3_tick_q;
   assign flag_tick[1] = first_tick_wide;
   assign flag_tick[2] = p4_tick_plus_q;
@@ -907,12 +961,17 @@ module tpb_enqueue
       end
       group_below[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] < write_tick[TIME_BITS-2 -: 3];
       group_equal[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] == write_tick[TIME_BITS-2 -: 3];
-      tick_below[f] = 1'b0;
-      for (int g = 0; g < COMPARE_GROUPS; g++) begin
-        tick_below[f] = group_below[f][g] || (group_equal[f][g] && tick_below[f]);
+      for (int j = 0; j < 4; j++) begin
+        pair_below[f][j] = group_below[f][2*j+1] || (group_equal[f][2*j+1] && group_below[f][2*j]);
+        pair_equal[f][j] = group_equal[f][2*j+1] && group_equal[f][2*j];
       end
+      for (int j = 0; j < 2; j++) begin
+        quad_below[f][j] = pair_below[f][2*j+1] || (pair_equal[f][2*j+1] && pair_below[f][2*j]);
+        quad_equal[f][j] = pair_equal[f][2*j+1] && pair_equal[f][2*j];
+      end
+      tick_below[f] = quad_below[f][1] || (quad_equal[f][1] && quad_below[f][0]);
       tick_begun[f] = (flag_tick[f][TIME_BITS-1] ^ write_tick[TIME_BITS-1] ^ tick_below[f])
-                      || ((flag_tick[f][TIME_BITS-1] == write_tick[TIME_BITS-1]) && (&group_equal[f]));
+                      || ((flag_tick[f][TIME_BITS-1] == write_tick[TIME_BITS-1]) && quad_equal[f][1] && quad_equal[f][0]);
     end
   end
 
