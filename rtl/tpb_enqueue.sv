@@ -258,6 +258,10 @@ module tpb_enqueue
   logic [WAIT_INDEX_BITS:0] wait_count_q;
   logic [WAIT_INDEX_BITS-1:0] wait_head_next;
   logic [WAIT_INDEX_BITS:0] wait_count_next;
+  logic [WAIT_INDEX_BITS:0] wait_count_up;
+  logic [WAIT_INDEX_BITS:0] wait_count_down;
+  logic wait_grow;
+  logic wait_shrink;
   logic [WAIT_DEPTH-1:0] wait_valid;
   cell_t park_head;
   logic [3:0] park_copies;
@@ -1133,8 +1137,15 @@ module tpb_enqueue
 
   // Move the ring of waiting packets
   assign wait_head_next = take_wait ? wait_head_q + 1'b1 : (p4_yield ? wait_head_q - 1'b1 : wait_head_q);
-  assign wait_count_next = wait_count_q + (WAIT_INDEX_BITS+1)'(p4_yield) + (WAIT_INDEX_BITS+1)'(store_new)
-                           - (WAIT_INDEX_BITS+1)'(take_wait);
+
+  // Step the count by one at most
+  // A yield always takes the new packet, so it never meets a take from the
+  // ring or a park, and each count flag is compared before the late step.
+  assign wait_grow = (p4_yield || store_new) && !take_wait;
+  assign wait_shrink = take_wait && !store_new;
+  assign wait_count_up = wait_count_q + 1'b1;
+  assign wait_count_down = wait_count_q - 1'b1;
+  assign wait_count_next = wait_shrink ? wait_count_down : (wait_grow ? wait_count_up : wait_count_q);
 
   // Mark the entries between the first and the back
   always_comb begin
@@ -1159,9 +1170,19 @@ module tpb_enqueue
     end else begin
       wait_head_q <= wait_head_next;
       wait_count_q <= wait_count_next;
-      wait_empty_q <= wait_count_next == '0;
-      wait_room_q <= wait_count_next < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH);
-      wait_space_q <= wait_count_next < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1);
+      if (wait_shrink) begin
+        wait_empty_q <= wait_count_down == '0;
+        wait_room_q <= wait_count_down < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH);
+        wait_space_q <= wait_count_down < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1);
+      end else if (wait_grow) begin
+        wait_empty_q <= wait_count_up == '0;
+        wait_room_q <= wait_count_up < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH);
+        wait_space_q <= wait_count_up < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1);
+      end else begin
+        wait_empty_q <= wait_count_q == '0;
+        wait_room_q <= wait_count_q < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH);
+        wait_space_q <= wait_count_q < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1);
+      end
     end
   end
 
