@@ -109,10 +109,14 @@ module tpb_enqueue
   localparam int COMPARE_GROUPS = 8;
   localparam int PREFIX_LEVELS = 5;
   localparam int KEPT_SUMS = 3;
+  localparam int STEP_SUMS = 7;
+  localparam int STEP_LOW = 6;
+  localparam int STEP_BLOCKS = 7;
   localparam int WAIT_DEPTH = 8;
   localparam int WAIT_INDEX_BITS = 3;
   localparam int WAIT_TICK_BITS = 12;
   localparam int TICK_SPLIT = 10;
+  localparam int HIGH_BITS = TIME_BITS - TICK_SPLIT;
   localparam int ORDER_COMPARES = WAIT_DEPTH + 1;
   localparam int ORDER_GROUPS = 3;
 
@@ -120,12 +124,10 @@ module tpb_enqueue
   logic [1:0] tick_shift_q;
   logic [2:0] dup_gap_q;
   logic [TIME_BITS-1:0] tick_mask;
-  logic [TIME_BITS-1:0] tick_gap;
-  logic [TIME_BITS-1:0] release_gap;
   logic [2:0] tick_gap_q;
   logic [5:0] release_gap_q;
   logic [TIME_BITS-1:0] previous_now_q;
-  logic [TIME_BITS-1:TICK_SPLIT] service_high_q;
+  logic [HIGH_BITS-1:0] service_high_q;
   logic [EPOCH_BITS-1:0] service_epoch_q;
   logic [EPOCH_BITS-1:0] list_target_q;
   logic [SLOT_BITS-1:0] service_slot;
@@ -193,6 +195,15 @@ module tpb_enqueue
   (* keep *) logic [KEPT_SUMS-1:0][PREFIX_LEVELS-1:0][TIME_BITS-2:0] kept_propagate;
   logic [KEPT_SUMS-1:0][TIME_BITS-1:0] kept_sum;
 
+  // Kept small steps
+  logic [TIME_BITS-1:0] step_base [STEP_SUMS];
+  logic [STEP_LOW-1:0] step_add [STEP_SUMS];
+  logic [STEP_LOW:0] step_low [STEP_SUMS];
+  (* keep *) logic [STEP_BLOCKS-1:0] step_block_ones [STEP_SUMS];
+  (* keep *) logic [STEP_BLOCKS-1:0] step_below_ones [STEP_SUMS];
+  (* keep *) logic [TIME_BITS-1:STEP_LOW] step_ones_to [STEP_SUMS];
+  logic [TIME_BITS-1:0] step_sum [STEP_SUMS];
+
   // Tick stage
   logic p3_valid_q;
   logic [TIME_BITS-1:0] p3_tick_q;
@@ -249,9 +260,37 @@ module tpb_enqueue
   logic p4_done;
   logic p4_take;
   logic p4_yield;
+  logic take_any;
+  logic take_idle;
+  logic take_after_fire;
+  logic yield_ready;
+  logic [TIME_BITS-1:0] take_tick;
+  logic [TIME_BITS-1:0] take_tick_plus;
+  logic [TIME_BITS-1:0] take_release;
+  logic [2:0] take_offset;
+  cell_t take_head;
+  logic [3:0] take_copies;
+  logic [3:0] take_left;
+  logic [5:0] take_last_bytes;
+  logic [7:0] take_cells;
+
+  // Widening of the first waiting tick
+  logic [HIGH_BITS-1:0] high_up;
+  logic [HIGH_BITS-1:0] high_up_two;
+  logic [HIGH_BITS-1:0] high_down;
+  logic [HIGH_BITS-1:0] high_down_two;
+  logic first_base;
+  logic first_up;
+  logic [TICK_SPLIT-1:0] first_low_plus;
+  logic [TICK_SPLIT+2:0] first_low_shifted;
+  logic [TICK_SPLIT+2:0] first_low_release;
+  logic first_carry;
+  logic first_borrow;
+  logic [HIGH_BITS-1:0] first_high;
+  logic [HIGH_BITS-1:0] first_high_plus;
+  logic [HIGH_BITS-1:0] first_high_release;
   logic [TIME_BITS-1:0] first_tick_wide;
-  logic [TIME_BITS-TICK_SPLIT-1:0] tick_high_up;
-  logic [TIME_BITS-TICK_SPLIT-1:0] tick_high_down;
+  logic [TIME_BITS-1:0] first_release;
 
   // Waiting packets
   logic [WAIT_INDEX_BITS-1:0] wait_head_q;
@@ -464,24 +503,6 @@ module tpb_enqueue
     return difference[WAIT_TICK_BITS-1];
   endfunction
 
-  // Widen the low bits of a waiting tick around the service tick
-  // The tick lies within 2^10 of it, so its high part is the service tick's or
-  // a neighbour, and the two low bits above the ten tell which.
-  function automatic logic [TIME_BITS-1:0] widen(input logic [WAIT_TICK_BITS-1:0] low,
-                                                 input logic [TIME_BITS-TICK_SPLIT-1:0] base,
-                                                 input logic [TIME_BITS-TICK_SPLIT-1:0] up,
-                                                 input logic [TIME_BITS-TICK_SPLIT-1:0] down);
-    logic [TIME_BITS-TICK_SPLIT-1:0] high;
-    if (low[WAIT_TICK_BITS-1:TICK_SPLIT] == base[1:0]) begin
-      high = base;
-    end else if (low[WAIT_TICK_BITS-1:TICK_SPLIT] == up[1:0]) begin
-      high = up;
-    end else begin
-      high = down;
-    end
-    return {high, low[TICK_SPLIT-1:0]};
-  endfunction
-
   // Add through a parallel prefix of carries
   // Synthesis maps + and - to a ripple chain, which is over 600 ps at 32 bits
   // after placement, so the time and epoch arithmetic uses this instead.
@@ -559,15 +580,12 @@ module tpb_enqueue
     release_gap_q <= 6'(dup_gap_q) << tick_shift_q;
   end
 
-  assign tick_gap = TIME_BITS'(tick_gap_q);
-  assign release_gap = TIME_BITS'(release_gap_q);
-
   // Keep copies of the time base
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_target_q <= 26'd3;
     end else begin
-      list_target_q <= service_epoch_q + 26'd3;
+      list_target_q <= list_target_now;
     end
   end
 
@@ -626,24 +644,33 @@ module tpb_enqueue
   assign p4_last = p4_far_q || (p4_left_q == 4'd0);
   assign rest_open = p4_valid_q && !p4_last && !p4_begun_q;
   assign new_jump = p3_valid_q && (new_bypass || new_ahead);
+  assign yield_ready = rest_open && p3_valid_q && (new_bypass || (new_ahead && new_before_rest)) && wait_room_q;
 
   assign p4_done = p4_fire && p4_last;
-  assign p4_yield = p4_fire && rest_open && p3_valid_q && (new_bypass || (new_ahead && new_before_rest)) && wait_room_q;
+  assign p4_yield = p4_fire && yield_ready;
   assign p4_take = !p4_valid_q || p4_done || p4_yield;
   assign take_new = p4_take && new_jump;
   assign take_wait = p4_take && !take_new && !wait_empty_q;
 
+  // Tell whether the issue stage takes a packet, with and without a fire
+  assign take_any = new_jump || !wait_empty_q;
+  assign take_idle = !p4_valid_q && take_any;
+  assign take_after_fire = (p4_last || yield_ready) && take_any;
+
   // Park a new packet that cannot go ahead
   // One entry stays free for a rest, and a packet about to go ahead waits in
-  // the tick stage for the next copy instead.
-  assign store_new = p3_valid_q && new_storable && !take_new && !p4_yield && wait_space_q
+  // the tick stage for the next copy instead. A packet that may be parked
+  // never goes ahead in the same cycle and never meets a yield, so the
+  // fire does not reach this term.
+  assign store_new = p3_valid_q && new_storable && wait_space_q
                      && !(new_ahead && (!rest_open || new_before_rest));
 
   // Move the packet stages
   // A packet stage moves when a stage from it to the tick stage is empty or the
   // tick stage's packet leaves, for the issue stage or a waiting entry.
-  // chain_full_q keeps the first condition in flops.
-  assign p3_leave = take_new || store_new;
+  // chain_full_q keeps the first condition in flops, and the fire enters last.
+  assign p3_leave = store_new || (new_jump && !p4_valid_q)
+                    || (p4_fire && new_jump && (p4_last || yield_ready));
   assign p3_take = !chain_full_q[3] || p3_leave;
   assign p2_take = !chain_full_q[2] || p3_leave;
   assign p1_take = !chain_full_q[1] || p3_leave;
@@ -810,6 +837,52 @@ module tpb_enqueue
         end
       end
       kept_sum[n] = kept_a[n] ^ kept_b[n] ^ {kept_generate[n][PREFIX_LEVELS], kept_carry_in[n]};
+    end
+  end
+
+  // Add the small steps through kept blocks of ones
+  // Each sum adds at most six bits, so the carry out of the low six bits
+  // ripples on through the high bits while they are ones. The runs of ones
+  // are kept in blocks of four, so that synthesis neither rebuilds them as
+  // one long chain nor lets the late issue fire into them.
+  assign step_base[0] = p3_tick_q;
+  assign step_add[0] = STEP_LOW'(tick_gap_q);
+  assign step_base[1] = p4_tick_plus_q;
+  assign step_add[1] = STEP_LOW'(tick_gap_q);
+  assign step_base[2] = p4_release_q;
+  assign step_add[2] = release_gap_q;
+  assign step_base[3] = TIME_BITS'(service_high_q[HIGH_BITS-1:1]);
+  assign step_add[3] = STEP_LOW'(1);
+  assign step_base[4] = TIME_BITS'(~service_high_q[HIGH_BITS-1:1]);
+  assign step_add[4] = STEP_LOW'(1);
+  assign step_base[5] = TIME_BITS'(service_epoch_q);
+  assign step_add[5] = STEP_LOW'(3);
+  assign step_base[6] = TIME_BITS'(list_base_q);
+  assign step_add[6] = STEP_LOW'(1);
+
+  always_comb begin
+    for (int n = 0; n < STEP_SUMS; n++) begin
+      step_low[n] = {1'b0, step_base[n][STEP_LOW-1:0]} + {1'b0, step_add[n]};
+      for (int j = 0; j < STEP_BLOCKS; j++) begin
+        step_block_ones[n][j] = 1'b1;
+        for (int i = STEP_LOW + 4 * j; (i < STEP_LOW + 4 * j + 4) && (i < TIME_BITS); i++) begin
+          step_block_ones[n][j] = step_block_ones[n][j] & step_base[n][i];
+        end
+      end
+      step_below_ones[n] = '1;
+      for (int j = 1; j < STEP_BLOCKS; j++) begin
+        for (int k = 0; k < j; k++) begin
+          step_below_ones[n][j] = step_below_ones[n][j] & step_block_ones[n][k];
+        end
+      end
+      for (int j = 0; j < STEP_BLOCKS; j++) begin
+        step_ones_to[n][STEP_LOW + 4 * j] = step_below_ones[n][j];
+        for (int i = STEP_LOW + 4 * j + 1; (i < STEP_LOW + 4 * j + 4) && (i < TIME_BITS); i++) begin
+          step_ones_to[n][i] = step_ones_to[n][i - 1] & step_base[n][i - 1];
+        end
+      end
+      step_sum[n] = {step_base[n][TIME_BITS-1:STEP_LOW] ^ (step_ones_to[n][TIME_BITS-1:STEP_LOW] & {(TIME_BITS-STEP_LOW){step_low[n][STEP_LOW]}}),
+                     step_low[n][STEP_LOW-1:0]};
     end
   end
 
@@ -1037,50 +1110,105 @@ module tpb_enqueue
     end
   end
 
-  // Widen the tick of the first waiting packet
-  // The neighbours of the service tick are summed from its flops beside the
-  // entry read, so a packet taken from its entry passes only small compares
-  // and a mux on its way in.
-  assign tick_high_up = (TIME_BITS-TICK_SPLIT)'(prefix_sum(TIME_BITS'(service_high_q), TIME_BITS'(1), 1'b0));
-  assign tick_high_down = (TIME_BITS-TICK_SPLIT)'(prefix_sum(TIME_BITS'(service_high_q), '1, 1'b0));
-  assign first_tick_wide = widen(first_tick, service_high_q, tick_high_up, tick_high_down);
+  // Prepare the neighbours of the service tick's high part
+  // The high part plus and minus two are steps of its bits above the lowest,
+  // and plus and minus one take one of them or the high part itself by that
+  // bit, so that the first waiting packet's sums only select among them.
+  assign high_up_two = {step_sum[3][HIGH_BITS-2:0], service_high_q[0]};
+  assign high_down_two = {~step_sum[4][HIGH_BITS-2:0], service_high_q[0]};
+  assign high_up = service_high_q[0] ? {high_up_two[HIGH_BITS-1:1], 1'b0} : {service_high_q[HIGH_BITS-1:1], 1'b1};
+  assign high_down = service_high_q[0] ? {service_high_q[HIGH_BITS-1:1], 1'b0} : {high_down_two[HIGH_BITS-1:1], 1'b1};
+
+  // Widen the first waiting packet's tick and sums around the service tick
+  // The tick lies within 2^10 of the service tick, so its high part is the
+  // service tick's or a neighbour, and the two bits above the ten tell which.
+  // The low ten bits carry at most one into the high part of the next tick
+  // and borrow at most one from that of the release time.
+  assign first_base = first_tick[WAIT_TICK_BITS-1:TICK_SPLIT] == service_high_q[1:0];
+  assign first_up = first_tick[WAIT_TICK_BITS-1:TICK_SPLIT] == 2'(service_high_q[1:0] + 2'd1);
+  assign first_low_plus = first_tick[TICK_SPLIT-1:0] + TICK_SPLIT'(tick_gap_q);
+  assign first_low_shifted = (TICK_SPLIT+3)'(first_tick[TICK_SPLIT-1:0]) << tick_shift_q;
+  assign first_low_release = first_low_shifted - (TICK_SPLIT+3)'(first_offset);
+
+  // Find the carry and the borrow from the low bits alone
+  // The step and the offset are under eight, so only low bits of three or
+  // less decide them, and the wide sums above stay off the select.
+  assign first_carry = (&first_tick[TICK_SPLIT-1:3]) && ((4'(first_tick[2:0]) + 4'(tick_gap_q)) >= 4'd8);
+  assign first_borrow = (first_tick[TICK_SPLIT-1:3] == '0) && ((6'(first_tick[2:0]) << tick_shift_q) < 6'(first_offset));
+
+  always_comb begin
+    if (first_base) begin
+      first_high = service_high_q;
+      first_high_plus = first_carry ? high_up : service_high_q;
+      first_high_release = first_borrow ? high_down : service_high_q;
+    end else if (first_up) begin
+      first_high = high_up;
+      first_high_plus = first_carry ? high_up_two : high_up;
+      first_high_release = first_borrow ? service_high_q : high_up;
+    end else begin
+      first_high = high_down;
+      first_high_plus = first_carry ? service_high_q : high_down;
+      first_high_release = first_borrow ? high_down_two : high_down;
+    end
+  end
+
+  assign first_tick_wide = {first_high, first_tick[TICK_SPLIT-1:0]};
+  assign first_release = ({first_high_release, TICK_SPLIT'(0)} << tick_shift_q)
+                         | TIME_BITS'(first_low_release & {tick_mask[2:0], {TICK_SPLIT{1'b1}}});
 
   // Keep the release time as its distance below the start of the copy's tick
   // Every copy of a packet lies the same 0 to 7 cycles before its tick, so an
   // entry keeps three bits instead of a time.
   assign new_offset = 3'(-p3_release_q[2:0]) & tick_mask[2:0];
 
-  always_ff @(posedge clk) begin
-    if (take_new) begin
-      p4_tick_q <= p3_tick_q;
-      p4_tick_plus_q <= prefix_sum(p3_tick_q, tick_gap, 1'b0);
-      p4_release_q <= p3_release_q;
-      p4_offset_q <= new_offset;
-      p4_head_q <= p3_head_q;
-      p4_copies_q <= p3_copies_q;
-      p4_last_bytes_q <= p3_last_bytes_q;
-      p4_cells_q <= p3_cells_q;
-      p4_discard_q <= p3_discard_q;
-      p4_far_q <= !load_near;
+  // Choose what a taken packet loads
+  // The new packet and the first waiting one are chosen apart from the fire,
+  // which then only picks between the taken packet and the next copy.
+  always_comb begin
+    if (new_jump) begin
+      take_tick = p3_tick_q;
+      take_tick_plus = step_sum[0];
+      take_release = p3_release_q;
+      take_offset = new_offset;
+      take_head = p3_head_q;
+      take_copies = p3_copies_q;
+      take_last_bytes = p3_last_bytes_q;
+      take_cells = p3_cells_q;
       if (p3_discard_q || (p3_copies_q == 4'd0)) begin
-        p4_left_q <= 4'd0;
+        take_left = 4'd0;
       end else begin
-        p4_left_q <= p3_copies_q - 4'd1;
+        take_left = p3_copies_q - 4'd1;
       end
-    end else if (take_wait) begin
-      p4_tick_q <= first_tick_wide;
-      p4_tick_plus_q <= prefix_sum(first_tick_wide, tick_gap, 1'b0);
-      p4_release_q <= prefix_sum(first_tick_wide << tick_shift_q, ~TIME_BITS'(first_offset), 1'b1);
-      p4_offset_q <= first_offset;
-      p4_head_q <= first_head;
-      p4_copies_q <= first_copies;
-      p4_discard_q <= 1'b0;
-      p4_far_q <= 1'b0;
-      p4_left_q <= first_left;
+    end else begin
+      take_tick = first_tick_wide;
+      take_tick_plus = {first_high_plus, first_low_plus};
+      take_release = first_release;
+      take_offset = first_offset;
+      take_head = first_head;
+      take_copies = first_copies;
+      take_last_bytes = p4_last_bytes_q;
+      take_cells = p4_cells_q;
+      take_left = first_left;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p4_fire ? take_after_fire : take_idle) begin
+      p4_tick_q <= take_tick;
+      p4_tick_plus_q <= take_tick_plus;
+      p4_release_q <= take_release;
+      p4_offset_q <= take_offset;
+      p4_head_q <= take_head;
+      p4_copies_q <= take_copies;
+      p4_last_bytes_q <= take_last_bytes;
+      p4_cells_q <= take_cells;
+      p4_discard_q <= new_jump && p3_discard_q;
+      p4_far_q <= new_jump && !load_near;
+      p4_left_q <= take_left;
     end else if (p4_fire) begin
       p4_tick_q <= p4_tick_plus_q;
-      p4_tick_plus_q <= prefix_sum(p4_tick_plus_q, tick_gap, 1'b0);
-      p4_release_q <= prefix_sum(p4_release_q, release_gap, 1'b0);
+      p4_tick_plus_q <= step_sum[1];
+      p4_release_q <= step_sum[2];
       p4_left_q <= p4_left_q - 4'd1;
     end
   end
@@ -1458,11 +1586,11 @@ module tpb_enqueue
   end
 
   // Jump the base with every list empty, because a TICK_SHIFT change renumbers the epochs
-  assign list_base_shifted = (|far_nonempty_q) ? EPOCH_BITS'(prefix_sum(TIME_BITS'(list_base_q), 32'd1, 1'b0)) : list_target_q;
+  assign list_base_shifted = (|far_nonempty_q) ? EPOCH_BITS'(step_sum[6]) : list_target_q;
   assign list_base_next = shift_now ? list_base_shifted : list_base_q;
 
   // Compare both bases with the target before the late shift picks one
-  assign list_target_now = EPOCH_BITS'(prefix_sum(TIME_BITS'(service_epoch_q), 32'd3, 1'b0));
+  assign list_target_now = EPOCH_BITS'(step_sum[5]);
   assign shift_pending_next = shift_now ? (list_base_shifted != list_target_now) : (list_base_q != list_target_now);
 
   // Find the earliest non-empty far list of the next cycle
