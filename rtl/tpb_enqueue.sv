@@ -109,21 +109,25 @@ module tpb_enqueue
   localparam int COMPARE_GROUPS = 8;
   localparam int PREFIX_LEVELS = 5;
   localparam int KEPT_SUMS = 3;
+  localparam int STEP_SUMS = 7;
+  localparam int STEP_LOW = 6;
+  localparam int STEP_BLOCKS = 7;
   localparam int WAIT_DEPTH = 8;
   localparam int WAIT_INDEX_BITS = 3;
   localparam int WAIT_TICK_BITS = 12;
   localparam int TICK_SPLIT = 10;
+  localparam int HIGH_BITS = TIME_BITS - TICK_SPLIT;
+  localparam int ORDER_COMPARES = WAIT_DEPTH + 1;
+  localparam int ORDER_GROUPS = 3;
 
   // Configuration and time copies
   logic [1:0] tick_shift_q;
   logic [2:0] dup_gap_q;
   logic [TIME_BITS-1:0] tick_mask;
-  logic [TIME_BITS-1:0] tick_gap;
-  logic [TIME_BITS-1:0] release_gap;
   logic [2:0] tick_gap_q;
   logic [5:0] release_gap_q;
   logic [TIME_BITS-1:0] previous_now_q;
-  logic [TIME_BITS-1:TICK_SPLIT] service_high_q;
+  logic [HIGH_BITS-1:0] service_high_q;
   logic [EPOCH_BITS-1:0] service_epoch_q;
   logic [EPOCH_BITS-1:0] list_target_q;
   logic [SLOT_BITS-1:0] service_slot;
@@ -191,6 +195,15 @@ module tpb_enqueue
   (* keep *) logic [KEPT_SUMS-1:0][PREFIX_LEVELS-1:0][TIME_BITS-2:0] kept_propagate;
   logic [KEPT_SUMS-1:0][TIME_BITS-1:0] kept_sum;
 
+  // Kept small steps
+  logic [TIME_BITS-1:0] step_base [STEP_SUMS];
+  logic [STEP_LOW-1:0] step_add [STEP_SUMS];
+  logic [STEP_LOW:0] step_low [STEP_SUMS];
+  (* keep *) logic [STEP_BLOCKS-1:0] step_block_ones [STEP_SUMS];
+  (* keep *) logic [STEP_BLOCKS-1:0] step_below_ones [STEP_SUMS];
+  (* keep *) logic [TIME_BITS-1:STEP_LOW] step_ones_to [STEP_SUMS];
+  logic [TIME_BITS-1:0] step_sum [STEP_SUMS];
+
   // Tick stage
   logic p3_valid_q;
   logic [TIME_BITS-1:0] p3_tick_q;
@@ -202,11 +215,26 @@ module tpb_enqueue
   logic p3_discard_q;
   logic p3_take;
 
-  logic [EPOCH_BITS-1:0] load_epoch_gap;
+  logic [EPOCH_BITS-1:0] load_epoch;
   logic load_near;
+  (* keep *) logic [COMPARE_GROUPS-2:0] near_below;
+  (* keep *) logic [COMPARE_GROUPS-2:0] near_equal;
+  (* keep *) logic [EPOCH_BITS-3:0] near_step;
+  logic [3:0] near_below_pair;
+  logic [3:1] near_equal_pair;
+  logic [1:0] near_below_quad;
+  logic near_equal_high;
+  logic near_sign;
+  logic near_same;
+  logic near_next;
+  logic [2:0] near_low_gap;
   logic [3:0][TIME_BITS-1:0] flag_tick;
   (* keep *) logic [3:0][COMPARE_GROUPS-1:0] group_below;
   (* keep *) logic [3:0][COMPARE_GROUPS-1:0] group_equal;
+  (* keep *) logic [3:0][3:0] pair_below;
+  (* keep *) logic [3:0][3:0] pair_equal;
+  logic [3:0][1:0] quad_below;
+  logic [3:0][1:0] quad_equal;
   logic [3:0] tick_below;
   logic [3:0] tick_begun;
   logic begun_next;
@@ -232,15 +260,47 @@ module tpb_enqueue
   logic p4_done;
   logic p4_take;
   logic p4_yield;
+  logic take_any;
+  logic take_idle;
+  logic take_after_fire;
+  logic yield_ready;
+  logic [TIME_BITS-1:0] take_tick;
+  logic [TIME_BITS-1:0] take_tick_plus;
+  logic [TIME_BITS-1:0] take_release;
+  logic [2:0] take_offset;
+  cell_t take_head;
+  logic [3:0] take_copies;
+  logic [3:0] take_left;
+  logic [5:0] take_last_bytes;
+  logic [7:0] take_cells;
+
+  // Widening of the first waiting tick
+  logic [HIGH_BITS-1:0] high_up;
+  logic [HIGH_BITS-1:0] high_up_two;
+  logic [HIGH_BITS-1:0] high_down;
+  logic [HIGH_BITS-1:0] high_down_two;
+  logic first_base;
+  logic first_up;
+  logic [TICK_SPLIT-1:0] first_low_plus;
+  logic [TICK_SPLIT+2:0] first_low_shifted;
+  logic [TICK_SPLIT+2:0] first_low_release;
+  logic first_carry;
+  logic first_borrow;
+  logic [HIGH_BITS-1:0] first_high;
+  logic [HIGH_BITS-1:0] first_high_plus;
+  logic [HIGH_BITS-1:0] first_high_release;
   logic [TIME_BITS-1:0] first_tick_wide;
-  logic [TIME_BITS-TICK_SPLIT-1:0] tick_high_up;
-  logic [TIME_BITS-TICK_SPLIT-1:0] tick_high_down;
+  logic [TIME_BITS-1:0] first_release;
 
   // Waiting packets
   logic [WAIT_INDEX_BITS-1:0] wait_head_q;
   logic [WAIT_INDEX_BITS:0] wait_count_q;
   logic [WAIT_INDEX_BITS-1:0] wait_head_next;
   logic [WAIT_INDEX_BITS:0] wait_count_next;
+  logic [WAIT_INDEX_BITS:0] wait_count_up;
+  logic [WAIT_INDEX_BITS:0] wait_count_down;
+  logic wait_grow;
+  logic wait_shrink;
   logic [WAIT_DEPTH-1:0] wait_valid;
   cell_t park_head;
   logic [3:0] park_copies;
@@ -270,6 +330,10 @@ module tpb_enqueue
   logic [5:0] copy_span;
   logic [WAIT_TICK_BITS-1:0] rest_tick;
   logic [WAIT_DEPTH-1:0] new_before;
+  logic [WAIT_TICK_BITS-1:0] order_later [ORDER_COMPARES];
+  (* keep *) logic [ORDER_GROUPS-1:0] order_below [ORDER_COMPARES];
+  (* keep *) logic [ORDER_GROUPS-1:0] order_equal [ORDER_COMPARES];
+  logic [ORDER_COMPARES-1:0] order_before;
   logic new_ahead;
   logic new_before_rest;
   logic new_bypass;
@@ -412,6 +476,11 @@ module tpb_enqueue
   logic [3:0] cache_write_q;
   logic [4:0] cache_count_q;
   logic [4:0] cache_count_next;
+  logic [4:0] cache_count_pushed;
+  logic [4:0] cache_count_less_one;
+  logic [4:0] cache_count_less_two;
+  logic cache_one_next;
+  logic cache_two_next;
   logic cache_ready_q;
   desc_ptr_t cache_first;
   desc_ptr_t cache_second;
@@ -432,24 +501,6 @@ module tpb_enqueue
     logic [WAIT_TICK_BITS-1:0] difference;
     difference = a - b;
     return difference[WAIT_TICK_BITS-1];
-  endfunction
-
-  // Widen the low bits of a waiting tick around the service tick
-  // The tick lies within 2^10 of it, so its high part is the service tick's or
-  // a neighbour, and the two low bits above the ten tell which.
-  function automatic logic [TIME_BITS-1:0] widen(input logic [WAIT_TICK_BITS-1:0] low,
-                                                 input logic [TIME_BITS-TICK_SPLIT-1:0] base,
-                                                 input logic [TIME_BITS-TICK_SPLIT-1:0] up,
-                                                 input logic [TIME_BITS-TICK_SPLIT-1:0] down);
-    logic [TIME_BITS-TICK_SPLIT-1:0] high;
-    if (low[WAIT_TICK_BITS-1:TICK_SPLIT] == base[1:0]) begin
-      high = base;
-    end else if (low[WAIT_TICK_BITS-1:TICK_SPLIT] == up[1:0]) begin
-      high = up;
-    end else begin
-      high = down;
-    end
-    return {high, low[TICK_SPLIT-1:0]};
   endfunction
 
   // Add through a parallel prefix of carries
@@ -476,11 +527,6 @@ module tpb_enqueue
       carry_propagate = propagate_step;
     end
     return half_sum ^ {carry_generate[TIME_BITS-2:0], carry_in};
-  endfunction
-
-  // Subtract through the same prefix
-  function automatic logic [TIME_BITS-1:0] prefix_difference(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
-    return prefix_sum(a, ~b, 1'b1);
   endfunction
 
   // Keep only the lowest set bit of a bitmap word
@@ -534,15 +580,12 @@ module tpb_enqueue
     release_gap_q <= 6'(dup_gap_q) << tick_shift_q;
   end
 
-  assign tick_gap = TIME_BITS'(tick_gap_q);
-  assign release_gap = TIME_BITS'(release_gap_q);
-
   // Keep copies of the time base
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_target_q <= 26'd3;
     end else begin
-      list_target_q <= service_epoch_q + 26'd3;
+      list_target_q <= list_target_now;
     end
   end
 
@@ -601,24 +644,33 @@ module tpb_enqueue
   assign p4_last = p4_far_q || (p4_left_q == 4'd0);
   assign rest_open = p4_valid_q && !p4_last && !p4_begun_q;
   assign new_jump = p3_valid_q && (new_bypass || new_ahead);
+  assign yield_ready = rest_open && p3_valid_q && (new_bypass || (new_ahead && new_before_rest)) && wait_room_q;
 
   assign p4_done = p4_fire && p4_last;
-  assign p4_yield = p4_fire && rest_open && p3_valid_q && (new_bypass || (new_ahead && new_before_rest)) && wait_room_q;
+  assign p4_yield = p4_fire && yield_ready;
   assign p4_take = !p4_valid_q || p4_done || p4_yield;
   assign take_new = p4_take && new_jump;
   assign take_wait = p4_take && !take_new && !wait_empty_q;
 
+  // Tell whether the issue stage takes a packet, with and without a fire
+  assign take_any = new_jump || !wait_empty_q;
+  assign take_idle = !p4_valid_q && take_any;
+  assign take_after_fire = (p4_last || yield_ready) && take_any;
+
   // Park a new packet that cannot go ahead
   // One entry stays free for a rest, and a packet about to go ahead waits in
-  // the tick stage for the next copy instead.
-  assign store_new = p3_valid_q && new_storable && !take_new && !p4_yield && wait_space_q
+  // the tick stage for the next copy instead. A packet that may be parked
+  // never goes ahead in the same cycle and never meets a yield, so the
+  // fire does not reach this term.
+  assign store_new = p3_valid_q && new_storable && wait_space_q
                      && !(new_ahead && (!rest_open || new_before_rest));
 
   // Move the packet stages
   // A packet stage moves when a stage from it to the tick stage is empty or the
   // tick stage's packet leaves, for the issue stage or a waiting entry.
-  // chain_full_q keeps the first condition in flops.
-  assign p3_leave = take_new || store_new;
+  // chain_full_q keeps the first condition in flops, and the fire enters last.
+  assign p3_leave = store_new || (new_jump && !p4_valid_q)
+                    || (p4_fire && new_jump && (p4_last || yield_ready));
   assign p3_take = !chain_full_q[3] || p3_leave;
   assign p2_take = !chain_full_q[2] || p3_leave;
   assign p1_take = !chain_full_q[1] || p3_leave;
@@ -747,6 +799,8 @@ module tpb_enqueue
   // Synthesis flattens the prefix of prefix_sum and, finding slack on its own
   // delay model, rebuilds it as a ripple of majority gates that misses the
   // cycle after placement. Keeping the nets of every level holds the tree.
+  // Each level joins the upper half of every block to the top of its lower
+  // half, which has the depth of a full prefix with about half its nodes.
   assign kept_a[0] = p1_ceiling_q;
   assign kept_b[0] = ~p1_floor_q;
   assign kept_carry_in[0] = 1'b1;
@@ -764,16 +818,18 @@ module tpb_enqueue
       kept_generate[n][0][0] = (kept_a[n][0] & kept_b[n][0]) | ((kept_a[n][0] ^ kept_b[n][0]) & kept_carry_in[n]);
       for (int level = 1; level <= PREFIX_LEVELS; level++) begin
         for (int i = 0; i < TIME_BITS - 1; i++) begin
-          if (i >= (1 << (level - 1))) begin
+          if ((i & (1 << (level - 1))) != 0) begin
             kept_generate[n][level][i] = kept_generate[n][level - 1][i]
-                                         | (kept_propagate[n][level - 1][i] & kept_generate[n][level - 1][i - (1 << (level - 1))]);
+                                         | (kept_propagate[n][level - 1][i] & kept_generate[n][level - 1][((i >> (level - 1)) << (level - 1)) - 1]);
           end else begin
             kept_generate[n][level][i] = kept_generate[n][level - 1][i];
           end
           // Drop a propagate that reaches bit 0, whose generate holds the carry in
           if (level < PREFIX_LEVELS) begin
-            if (i >= (1 << level)) begin
-              kept_propagate[n][level][i] = kept_propagate[n][level - 1][i] & kept_propagate[n][level - 1][i - (1 << (level - 1))];
+            if ((i & (1 << (level - 1))) == 0) begin
+              kept_propagate[n][level][i] = kept_propagate[n][level - 1][i];
+            end else if (i >= (1 << level)) begin
+              kept_propagate[n][level][i] = kept_propagate[n][level - 1][i] & kept_propagate[n][level - 1][((i >> (level - 1)) << (level - 1)) - 1];
             end else begin
               kept_propagate[n][level][i] = 1'b0;
             end
@@ -781,6 +837,52 @@ module tpb_enqueue
         end
       end
       kept_sum[n] = kept_a[n] ^ kept_b[n] ^ {kept_generate[n][PREFIX_LEVELS], kept_carry_in[n]};
+    end
+  end
+
+  // Add the small steps through kept blocks of ones
+  // Each sum adds at most six bits, so the carry out of the low six bits
+  // ripples on through the high bits while they are ones. The runs of ones
+  // are kept in blocks of four, so that synthesis neither rebuilds them as
+  // one long chain nor lets the late issue fire into them.
+  assign step_base[0] = p3_tick_q;
+  assign step_add[0] = STEP_LOW'(tick_gap_q);
+  assign step_base[1] = p4_tick_plus_q;
+  assign step_add[1] = STEP_LOW'(tick_gap_q);
+  assign step_base[2] = p4_release_q;
+  assign step_add[2] = release_gap_q;
+  assign step_base[3] = TIME_BITS'(service_high_q[HIGH_BITS-1:1]);
+  assign step_add[3] = STEP_LOW'(1);
+  assign step_base[4] = TIME_BITS'(~service_high_q[HIGH_BITS-1:1]);
+  assign step_add[4] = STEP_LOW'(1);
+  assign step_base[5] = TIME_BITS'(service_epoch_q);
+  assign step_add[5] = STEP_LOW'(3);
+  assign step_base[6] = TIME_BITS'(list_base_q);
+  assign step_add[6] = STEP_LOW'(1);
+
+  always_comb begin
+    for (int n = 0; n < STEP_SUMS; n++) begin
+      step_low[n] = {1'b0, step_base[n][STEP_LOW-1:0]} + {1'b0, step_add[n]};
+      for (int j = 0; j < STEP_BLOCKS; j++) begin
+        step_block_ones[n][j] = 1'b1;
+        for (int i = STEP_LOW + 4 * j; (i < STEP_LOW + 4 * j + 4) && (i < TIME_BITS); i++) begin
+          step_block_ones[n][j] = step_block_ones[n][j] & step_base[n][i];
+        end
+      end
+      step_below_ones[n] = '1;
+      for (int j = 1; j < STEP_BLOCKS; j++) begin
+        for (int k = 0; k < j; k++) begin
+          step_below_ones[n][j] = step_below_ones[n][j] & step_block_ones[n][k];
+        end
+      end
+      for (int j = 0; j < STEP_BLOCKS; j++) begin
+        step_ones_to[n][STEP_LOW + 4 * j] = step_below_ones[n][j];
+        for (int i = STEP_LOW + 4 * j + 1; (i < STEP_LOW + 4 * j + 4) && (i < TIME_BITS); i++) begin
+          step_ones_to[n][i] = step_ones_to[n][i - 1] & step_base[n][i - 1];
+        end
+      end
+      step_sum[n] = {step_base[n][TIME_BITS-1:STEP_LOW] ^ (step_ones_to[n][TIME_BITS-1:STEP_LOW] & {(TIME_BITS-STEP_LOW){step_low[n][STEP_LOW]}}),
+                     step_low[n][STEP_LOW-1:0]};
     end
   end
 
@@ -863,8 +965,51 @@ module tpb_enqueue
   // Decide near or far by the first copy's epoch
   // The service epoch of the previous cycle can only be behind, so a packet
   // found near here is near at its append too.
-  assign load_epoch_gap = EPOCH_BITS'(prefix_difference(TIME_BITS'(p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS]), TIME_BITS'(service_epoch_q)));
-  assign load_near = p3_discard_q || $signed(load_epoch_gap) < 26'sd3;
+  // The packet is near when its epoch less the service epoch is below 3 as a
+  // signed 26-bit number, that is negative or 0 to 2. The sign comes from
+  // kept group compares in a tree, and 0 to 2 from the high 24 bits being
+  // equal or one apart, the latter tested without a carry.
+  assign load_epoch = p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
+
+  always_comb begin
+    near_below[0] = load_epoch[1:0] < service_epoch_q[1:0];
+    near_equal[0] = load_epoch[1:0] == service_epoch_q[1:0];
+    for (int g = 1; g < COMPARE_GROUPS - 2; g++) begin
+      near_below[g] = load_epoch[4*g-2 +: 4] < service_epoch_q[4*g-2 +: 4];
+      near_equal[g] = load_epoch[4*g-2 +: 4] == service_epoch_q[4*g-2 +: 4];
+    end
+    near_below[COMPARE_GROUPS-2] = load_epoch[EPOCH_BITS-2 -: 3] < service_epoch_q[EPOCH_BITS-2 -: 3];
+    near_equal[COMPARE_GROUPS-2] = load_epoch[EPOCH_BITS-2 -: 3] == service_epoch_q[EPOCH_BITS-2 -: 3];
+    for (int j = 0; j < 3; j++) begin
+      near_below_pair[j] = near_below[2*j+1] || (near_equal[2*j+1] && near_below[2*j]);
+    end
+    for (int j = 1; j < 3; j++) begin
+      near_equal_pair[j] = near_equal[2*j+1] && near_equal[2*j];
+    end
+    near_below_pair[3] = near_below[COMPARE_GROUPS-2];
+    near_equal_pair[3] = near_equal[COMPARE_GROUPS-2];
+    for (int j = 0; j < 2; j++) begin
+      near_below_quad[j] = near_below_pair[2*j+1] || (near_equal_pair[2*j+1] && near_below_pair[2*j]);
+    end
+    near_equal_high = near_equal_pair[3] && near_equal_pair[2];
+    near_sign = load_epoch[EPOCH_BITS-1] ^ service_epoch_q[EPOCH_BITS-1]
+                ^ (near_below_quad[1] || (near_equal_high && near_below_quad[0]));
+  end
+
+  // Test the high bits for one apart as high + ~service == 0, bit by bit
+  always_comb begin
+    near_step[0] = load_epoch[2] ^ service_epoch_q[2];
+    for (int i = 1; i < EPOCH_BITS - 2; i++) begin
+      near_step[i] = (load_epoch[i+2] ^ !service_epoch_q[i+2]) == (load_epoch[i+1] || !service_epoch_q[i+1]);
+    end
+  end
+
+  assign near_same = (&near_equal[COMPARE_GROUPS-2:1]) && (load_epoch[EPOCH_BITS-1] == service_epoch_q[EPOCH_BITS-1]);
+  assign near_next = &near_step;
+  assign near_low_gap = {1'b0, load_epoch[1:0]} - {1'b0, service_epoch_q[1:0]};
+  assign load_near = p3_discard_q || near_sign
+                     || (near_same && !near_low_gap[2] && (near_low_gap[1:0] != 2'd3))
+                     || (near_next && near_low_gap[2] && (near_low_gap[1] ^ near_low_gap[0]));
 
   // Sort the tick stage's packet
   // Discards and far packets take no slot in order, so they go ahead at once.
@@ -876,9 +1021,10 @@ module tpb_enqueue
   // Compare each copy that can issue next with the tick of its write
   // A copy that issues in the next cycle is written two cycles after that when
   // nothing stalls, and write_tick already holds that cycle's tick. A flag
-  // tells whether the copy's tick has begun by then. The sign of the
-  // difference is a compare of the low 31 bits, split into kept groups of four
-  // bits, so that synthesis keeps it a shallow tree.
+  // tells whether the copy's tick has begun by then, and the tick stage's flag
+  // also keeps its packet out of the entries. The sign of the difference is a
+  // compare of the low 31 bits, from kept groups of four bits joined in kept
+  // pairs, so that synthesis keeps it a shallow tree for the stage moves.
   assign flag_tick[0] = p3_tick_q;
   assign flag_tick[1] = first_tick_wide;
   assign flag_tick[2] = p4_tick_plus_q;
@@ -892,12 +1038,17 @@ module tpb_enqueue
       end
       group_below[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] < write_tick[TIME_BITS-2 -: 3];
       group_equal[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] == write_tick[TIME_BITS-2 -: 3];
-      tick_below[f] = 1'b0;
-      for (int g = 0; g < COMPARE_GROUPS; g++) begin
-        tick_below[f] = group_below[f][g] || (group_equal[f][g] && tick_below[f]);
+      for (int j = 0; j < 4; j++) begin
+        pair_below[f][j] = group_below[f][2*j+1] || (group_equal[f][2*j+1] && group_below[f][2*j]);
+        pair_equal[f][j] = group_equal[f][2*j+1] && group_equal[f][2*j];
       end
+      for (int j = 0; j < 2; j++) begin
+        quad_below[f][j] = pair_below[f][2*j+1] || (pair_equal[f][2*j+1] && pair_below[f][2*j]);
+        quad_equal[f][j] = pair_equal[f][2*j+1] && pair_equal[f][2*j];
+      end
+      tick_below[f] = quad_below[f][1] || (quad_equal[f][1] && quad_below[f][0]);
       tick_begun[f] = (flag_tick[f][TIME_BITS-1] ^ write_tick[TIME_BITS-1] ^ tick_below[f])
-                      || ((flag_tick[f][TIME_BITS-1] == write_tick[TIME_BITS-1]) && (&group_equal[f]));
+                      || ((flag_tick[f][TIME_BITS-1] == write_tick[TIME_BITS-1]) && quad_equal[f][1] && quad_equal[f][0]);
     end
   end
 
@@ -959,50 +1110,105 @@ module tpb_enqueue
     end
   end
 
-  // Widen the tick of the first waiting packet
-  // The neighbours of the service tick are summed from its flops beside the
-  // entry read, so a packet taken from its entry passes only small compares
-  // and a mux on its way in.
-  assign tick_high_up = (TIME_BITS-TICK_SPLIT)'(prefix_sum(TIME_BITS'(service_high_q), TIME_BITS'(1), 1'b0));
-  assign tick_high_down = (TIME_BITS-TICK_SPLIT)'(prefix_sum(TIME_BITS'(service_high_q), '1, 1'b0));
-  assign first_tick_wide = widen(first_tick, service_high_q, tick_high_up, tick_high_down);
+  // Prepare the neighbours of the service tick's high part
+  // The high part plus and minus two are steps of its bits above the lowest,
+  // and plus and minus one take one of them or the high part itself by that
+  // bit, so that the first waiting packet's sums only select among them.
+  assign high_up_two = {step_sum[3][HIGH_BITS-2:0], service_high_q[0]};
+  assign high_down_two = {~step_sum[4][HIGH_BITS-2:0], service_high_q[0]};
+  assign high_up = service_high_q[0] ? {high_up_two[HIGH_BITS-1:1], 1'b0} : {service_high_q[HIGH_BITS-1:1], 1'b1};
+  assign high_down = service_high_q[0] ? {service_high_q[HIGH_BITS-1:1], 1'b0} : {high_down_two[HIGH_BITS-1:1], 1'b1};
+
+  // Widen the first waiting packet's tick and sums around the service tick
+  // The tick lies within 2^10 of the service tick, so its high part is the
+  // service tick's or a neighbour, and the two bits above the ten tell which.
+  // The low ten bits carry at most one into the high part of the next tick
+  // and borrow at most one from that of the release time.
+  assign first_base = first_tick[WAIT_TICK_BITS-1:TICK_SPLIT] == service_high_q[1:0];
+  assign first_up = first_tick[WAIT_TICK_BITS-1:TICK_SPLIT] == 2'(service_high_q[1:0] + 2'd1);
+  assign first_low_plus = first_tick[TICK_SPLIT-1:0] + TICK_SPLIT'(tick_gap_q);
+  assign first_low_shifted = (TICK_SPLIT+3)'(first_tick[TICK_SPLIT-1:0]) << tick_shift_q;
+  assign first_low_release = first_low_shifted - (TICK_SPLIT+3)'(first_offset);
+
+  // Find the carry and the borrow from the low bits alone
+  // The step and the offset are under eight, so only low bits of three or
+  // less decide them, and the wide sums above stay off the select.
+  assign first_carry = (&first_tick[TICK_SPLIT-1:3]) && ((4'(first_tick[2:0]) + 4'(tick_gap_q)) >= 4'd8);
+  assign first_borrow = (first_tick[TICK_SPLIT-1:3] == '0) && ((6'(first_tick[2:0]) << tick_shift_q) < 6'(first_offset));
+
+  always_comb begin
+    if (first_base) begin
+      first_high = service_high_q;
+      first_high_plus = first_carry ? high_up : service_high_q;
+      first_high_release = first_borrow ? high_down : service_high_q;
+    end else if (first_up) begin
+      first_high = high_up;
+      first_high_plus = first_carry ? high_up_two : high_up;
+      first_high_release = first_borrow ? service_high_q : high_up;
+    end else begin
+      first_high = high_down;
+      first_high_plus = first_carry ? service_high_q : high_down;
+      first_high_release = first_borrow ? high_down_two : high_down;
+    end
+  end
+
+  assign first_tick_wide = {first_high, first_tick[TICK_SPLIT-1:0]};
+  assign first_release = ({first_high_release, TICK_SPLIT'(0)} << tick_shift_q)
+                         | TIME_BITS'(first_low_release & {tick_mask[2:0], {TICK_SPLIT{1'b1}}});
 
   // Keep the release time as its distance below the start of the copy's tick
   // Every copy of a packet lies the same 0 to 7 cycles before its tick, so an
   // entry keeps three bits instead of a time.
   assign new_offset = 3'(-p3_release_q[2:0]) & tick_mask[2:0];
 
-  always_ff @(posedge clk) begin
-    if (take_new) begin
-      p4_tick_q <= p3_tick_q;
-      p4_tick_plus_q <= prefix_sum(p3_tick_q, tick_gap, 1'b0);
-      p4_release_q <= p3_release_q;
-      p4_offset_q <= new_offset;
-      p4_head_q <= p3_head_q;
-      p4_copies_q <= p3_copies_q;
-      p4_last_bytes_q <= p3_last_bytes_q;
-      p4_cells_q <= p3_cells_q;
-      p4_discard_q <= p3_discard_q;
-      p4_far_q <= !load_near;
+  // Choose what a taken packet loads
+  // The new packet and the first waiting one are chosen apart from the fire,
+  // which then only picks between the taken packet and the next copy.
+  always_comb begin
+    if (new_jump) begin
+      take_tick = p3_tick_q;
+      take_tick_plus = step_sum[0];
+      take_release = p3_release_q;
+      take_offset = new_offset;
+      take_head = p3_head_q;
+      take_copies = p3_copies_q;
+      take_last_bytes = p3_last_bytes_q;
+      take_cells = p3_cells_q;
       if (p3_discard_q || (p3_copies_q == 4'd0)) begin
-        p4_left_q <= 4'd0;
+        take_left = 4'd0;
       end else begin
-        p4_left_q <= p3_copies_q - 4'd1;
+        take_left = p3_copies_q - 4'd1;
       end
-    end else if (take_wait) begin
-      p4_tick_q <= first_tick_wide;
-      p4_tick_plus_q <= prefix_sum(first_tick_wide, tick_gap, 1'b0);
-      p4_release_q <= prefix_sum(first_tick_wide << tick_shift_q, ~TIME_BITS'(first_offset), 1'b1);
-      p4_offset_q <= first_offset;
-      p4_head_q <= first_head;
-      p4_copies_q <= first_copies;
-      p4_discard_q <= 1'b0;
-      p4_far_q <= 1'b0;
-      p4_left_q <= first_left;
+    end else begin
+      take_tick = first_tick_wide;
+      take_tick_plus = {first_high_plus, first_low_plus};
+      take_release = first_release;
+      take_offset = first_offset;
+      take_head = first_head;
+      take_copies = first_copies;
+      take_last_bytes = p4_last_bytes_q;
+      take_cells = p4_cells_q;
+      take_left = first_left;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p4_fire ? take_after_fire : take_idle) begin
+      p4_tick_q <= take_tick;
+      p4_tick_plus_q <= take_tick_plus;
+      p4_release_q <= take_release;
+      p4_offset_q <= take_offset;
+      p4_head_q <= take_head;
+      p4_copies_q <= take_copies;
+      p4_last_bytes_q <= take_last_bytes;
+      p4_cells_q <= take_cells;
+      p4_discard_q <= new_jump && p3_discard_q;
+      p4_far_q <= new_jump && !load_near;
+      p4_left_q <= take_left;
     end else if (p4_fire) begin
       p4_tick_q <= p4_tick_plus_q;
-      p4_tick_plus_q <= prefix_sum(p4_tick_plus_q, tick_gap, 1'b0);
-      p4_release_q <= prefix_sum(p4_release_q, release_gap, 1'b0);
+      p4_tick_plus_q <= step_sum[1];
+      p4_release_q <= step_sum[2];
       p4_left_q <= p4_left_q - 4'd1;
     end
   end
@@ -1010,12 +1216,32 @@ module tpb_enqueue
   // Compare the last copy of the new packet with every copy still waiting
   // The entries hold the next tick of each waiting packet, so the new packet
   // goes ahead only when its last tick comes strictly before all of them.
+  // The order is the sign of the twelve-bit difference, from kept groups of
+  // the low eleven bits, since synthesis otherwise builds each as a ripple.
   assign rest_tick = p4_tick_plus_q[WAIT_TICK_BITS-1:0];
-  assign new_before_rest = tick_less(p3_last_q, rest_tick);
+
+  always_comb begin
+    for (int n = 0; n < WAIT_DEPTH; n++) begin
+      order_later[n] = wait_tick_q[n];
+    end
+    order_later[WAIT_DEPTH] = rest_tick;
+    for (int n = 0; n < ORDER_COMPARES; n++) begin
+      order_below[n][0] = p3_last_q[3:0] < order_later[n][3:0];
+      order_equal[n][0] = p3_last_q[3:0] == order_later[n][3:0];
+      order_below[n][1] = p3_last_q[7:4] < order_later[n][7:4];
+      order_equal[n][1] = p3_last_q[7:4] == order_later[n][7:4];
+      order_below[n][2] = p3_last_q[10:8] < order_later[n][10:8];
+      order_equal[n][2] = p3_last_q[10:8] == order_later[n][10:8];
+      order_before[n] = p3_last_q[WAIT_TICK_BITS-1] ^ order_later[n][WAIT_TICK_BITS-1]
+                        ^ (order_below[n][2] || (order_equal[n][2] && (order_below[n][1] || (order_equal[n][1] && order_below[n][0]))));
+    end
+  end
+
+  assign new_before_rest = order_before[WAIT_DEPTH];
 
   always_comb begin
     for (int i = 0; i < WAIT_DEPTH; i++) begin
-      new_before[i] = !wait_valid[i] || tick_less(p3_last_q, wait_tick_q[i]);
+      new_before[i] = !wait_valid[i] || order_before[i];
     end
   end
 
@@ -1039,8 +1265,15 @@ module tpb_enqueue
 
   // Move the ring of waiting packets
   assign wait_head_next = take_wait ? wait_head_q + 1'b1 : (p4_yield ? wait_head_q - 1'b1 : wait_head_q);
-  assign wait_count_next = wait_count_q + (WAIT_INDEX_BITS+1)'(p4_yield) + (WAIT_INDEX_BITS+1)'(store_new)
-                           - (WAIT_INDEX_BITS+1)'(take_wait);
+
+  // Step the count by one at most
+  // A yield always takes the new packet, so it never meets a take from the
+  // ring or a park, and each count flag is compared before the late step.
+  assign wait_grow = (p4_yield || store_new) && !take_wait;
+  assign wait_shrink = take_wait && !store_new;
+  assign wait_count_up = wait_count_q + 1'b1;
+  assign wait_count_down = wait_count_q - 1'b1;
+  assign wait_count_next = wait_shrink ? wait_count_down : (wait_grow ? wait_count_up : wait_count_q);
 
   // Mark the entries between the first and the back
   always_comb begin
@@ -1065,9 +1298,19 @@ module tpb_enqueue
     end else begin
       wait_head_q <= wait_head_next;
       wait_count_q <= wait_count_next;
-      wait_empty_q <= wait_count_next == '0;
-      wait_room_q <= wait_count_next < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH);
-      wait_space_q <= wait_count_next < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1);
+      if (wait_shrink) begin
+        wait_empty_q <= wait_count_down == '0;
+        wait_room_q <= wait_count_down < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH);
+        wait_space_q <= wait_count_down < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1);
+      end else if (wait_grow) begin
+        wait_empty_q <= wait_count_up == '0;
+        wait_room_q <= wait_count_up < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH);
+        wait_space_q <= wait_count_up < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1);
+      end else begin
+        wait_empty_q <= wait_count_q == '0;
+        wait_room_q <= wait_count_q < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH);
+        wait_space_q <= wait_count_q < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1);
+      end
     end
   end
 
@@ -1349,11 +1592,11 @@ module tpb_enqueue
   end
 
   // Jump the base with every list empty, because a TICK_SHIFT change renumbers the epochs
-  assign list_base_shifted = (|far_nonempty_q) ? EPOCH_BITS'(prefix_sum(TIME_BITS'(list_base_q), 32'd1, 1'b0)) : list_target_q;
+  assign list_base_shifted = (|far_nonempty_q) ? EPOCH_BITS'(step_sum[6]) : list_target_q;
   assign list_base_next = shift_now ? list_base_shifted : list_base_q;
 
   // Compare both bases with the target before the late shift picks one
-  assign list_target_now = EPOCH_BITS'(prefix_sum(TIME_BITS'(service_epoch_q), 32'd3, 1'b0));
+  assign list_target_now = EPOCH_BITS'(step_sum[5]);
   assign shift_pending_next = shift_now ? (list_base_shifted != list_target_now) : (list_base_q != list_target_now);
 
   // Find the earliest non-empty far list of the next cycle
@@ -1425,7 +1668,7 @@ module tpb_enqueue
   // pop flag is left to the current cycle.
   assign merge_armed_next = shift_pending_next && !far_stages_next
                             && far_nonempty_next[0] && far_nonempty_next[1]
-                            && (cache_count_next >= 5'd1);
+                            && cache_one_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1580,11 +1823,33 @@ module tpb_enqueue
 
   assign cache_count_next = cache_count_q + 5'(push_count) - 5'(take_count);
 
+  // Compare the count for each take before the late take count picks one
+  assign cache_count_pushed = cache_count_q + 5'(push_count);
+  assign cache_count_less_one = cache_count_pushed - 5'd1;
+  assign cache_count_less_two = cache_count_pushed - 5'd2;
+
+  always_comb begin
+    case (take_count)
+      2'd0: begin
+        cache_one_next = cache_count_pushed >= 5'd1;
+        cache_two_next = cache_count_pushed >= 5'd2;
+      end
+      2'd1: begin
+        cache_one_next = cache_count_less_one >= 5'd1;
+        cache_two_next = cache_count_less_one >= 5'd2;
+      end
+      default: begin
+        cache_one_next = cache_count_less_two >= 5'd1;
+        cache_two_next = cache_count_less_two >= 5'd2;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cache_ready_q <= 1'b0;
     end else begin
-      cache_ready_q <= cache_count_next >= 5'd2;
+      cache_ready_q <= cache_two_next;
     end
   end
 
