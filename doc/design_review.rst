@@ -830,12 +830,13 @@ names.
      - The lookahead steps over whole empty groups, and each close leads to
        the next non-empty slot up to eight on or to the first non-empty slot
        of the next non-empty group. Late copies no longer enter the slots
-       that the walk crosses (R54). One pattern still idles the egress: while
-       a late copy waits to issue into the lookahead's group or the next, no
-       close chains or leads (``release_catch_up`` in signoff/pending).
+       that the walk crosses (R54), and a late copy waiting to issue no
+       longer stops a chain or a lead, since its slot lies at or beyond every
+       slot that the crossing reaches in its issue cycle.
      - ``release`` run, catch-up phases and late copies behind a backlog with
        the strict idle check (198 idle cycles before the binding at issue);
-       ``late_crossing`` run (fails on 2 of 130 rounds)
+       ``copies`` run, late copies into crossed slots (3 idle cycles in 2 of
+       130 rounds while a waiting late copy stopped the chains)
    * - R56
      - A one-cell packet with a delay of -2\ :sup:`31` at ``TICK_SHIFT`` 1
        was written to the staging channel as far, since the enqueue unit
@@ -884,11 +885,10 @@ names.
        64-byte frames at line rate).
      - Serious
      - Half of it held: at one packet a cycle 0.76 to 0.97 were taken. The
-       hold is gone with the binding at issue (R54), and 1.0 packets a cycle
-       are taken at ``TICK_SHIFT`` 0 and 3. At 1 and 2, 0.98 to 0.99 are
-       taken, because the descriptor cache can give placeholders in one
-       macro several times in a row while the walk reads it, and the write
-       buffer fills. Open (signoff/pending, late_intake_rate).
+       hold is gone with the binding at issue (R54), and 0.96 to 0.99
+       packets a cycle are taken at ``TICK_SHIFT`` 0 to 3, because the
+       descriptor cache can give placeholders in one macro several times in
+       a row while the walk reads it, and the write buffer fills. Open (signoff/pending, late_intake_rate).
      - tick_shift run, late one-cell packets at 0.56 a cycle; late_rate run
        at one a cycle (fails, outside the twelve)
    * - R61
@@ -901,9 +901,12 @@ names.
        and write stages in the group bits that the crossing reads, and the
        crossing stops short of a copy waiting to issue. In 130 rounds, 2,018
        closes met a copy bound to its own slot ahead of the slot in service
-       and none passed it. The run fails on idle cycles of R60's cause
-       instead.
-     - late_crossing run (fails on R60's idle cycles, outside the twelve)
+       and none passed it. Copies bound to the late slot are left out of
+       the issue stage's test, since no crossing of their issue cycle
+       reaches past their slot, and the calendar shows them from the lookup
+       stage on.
+     - ``copies`` run, late copies into crossed slots at ``TICK_SHIFT`` 0
+       and 2 with one and three copies
    * - R62
      - After a hold the write of a late copy must take the tail of the new
        slot in service, not the one that its lookup read, or it would fill a

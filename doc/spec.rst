@@ -301,12 +301,9 @@ boundaries. After a backlog the scheduler crosses empty slots a group of eight
 or more at a step, using one non-empty bit per group, and each close reads the
 head of the next non-empty slot up to eight slots on, or of the first
 non-empty slot of the next non-empty group, so the egress goes on sending one
-beat per cycle until the backlog has drained. One pattern still breaks the
-rule: while a late copy waits to issue into the lookahead's group or the next,
-no close chains or leads, so the slot in service crosses the last empty slots
-before it one slot a step. In the ``late_crossing`` run, late copies issued
-into the slots that a catch-up crosses idled the egress 3 cycles in 2 of 130
-rounds.
+beat per cycle until the backlog has drained. A copy waiting to issue holds
+back a crossing over its own slot, but a late copy does not, because its slot
+lies at or beyond every slot that the crossing can reach in its issue cycle.
 
 Late copies and the slot in service
 -----------------------------------
@@ -466,8 +463,8 @@ a free cell, and while ``CTRL`` bit 0 is 0.
 
 The block sustains one cell in and one cell out per cycle for near traffic,
 one-cell packets included, with one exception. Late one-cell packets at one a
-cycle are taken at 1.0 a cycle at ``TICK_SHIFT`` 0 and 3 but at 0.98 to 0.99 at
-1 and 2 (the ``late_rate`` bench run), because the descriptor cache can hand out
+cycle are taken at 0.96 to 0.99 a cycle at ``TICK_SHIFT`` 0 to 3 (the
+``late_rate`` bench run), because the descriptor cache can hand out
 placeholders in one macro several times in a row while the walk reads that
 macro, and the four-entry write buffer fills. At the 0.56 packets a cycle of
 64-byte frames at line rate the intake stays open. A full 400G line of 65-byte frames (85 bytes on the
