@@ -1361,13 +1361,15 @@ The models settled these rules, which the sections above state:
 RTL freeze
 ==========
 
-The RTL is frozen at commit 72bbf7d. It holds the first freeze at e82a413, the
+The RTL is frozen at commit 81e6770. It holds the first freeze at e82a413, the
 two changes merged at adfb186 (the staging-out ring of design review R28 on top
-of the registered next-slot bit of R29), and three fixes of the register block
-(R44 to R46). The first full pass to GDS (run R20 in ``runs/``) is built from
-e82a413, and the next pass is built from 72bbf7d. From the freeze on, a change to ``rtl/`` needs a reason from a report, a review row
-or a failing test, and its commit message names that reason. The bench,
-coverage and mutants in CI keep running on every commit.
+of the registered next-slot bit of R29), three fixes of the register block
+(R44 to R46) frozen at 72bbf7d, and the revision after 72bbf7d listed below.
+The first full pass to GDS (run R20 in ``runs/``) is built from e82a413, the
+passes R25 to R34 from 72bbf7d, and R40 from 81e6770. From the freeze on, a
+change to ``rtl/`` needs a reason from a report, a review row or a failing
+test, and its commit message names that reason. The bench, coverage and
+mutants in CI keep running on every commit.
 
 .. list-table:: Changes to the RTL since e82a413
    :header-rows: 1
@@ -1413,12 +1415,12 @@ coverage and mutants in CI keep running on every commit.
        ``CTRL`` and ``TIMING`` took effect, reads of ``NOW`` and the free
        counts succeeded and counter accesses were refused.
 
-The revision after 72bbf7d is not frozen. Its first placement (run R36) missed
-setup at SS by 138.0 ps in the scheduler's catch-up logic, which must be formed
-from registers before the revision is frozen and laid out once. Every layout in
-``runs/`` up to R34 is built from 72bbf7d.
+The revision after 72bbf7d mends the defects that tests at the block's ports
+found (design review R52 to R57, R60, R61 and R69) and closes the timing that
+its first placements missed (runs R36 to R39), and is laid out once, from
+81e6770.
 
-.. list-table:: Changes to the RTL since 72bbf7d, not yet frozen
+.. list-table:: Changes to the RTL from 72bbf7d to 81e6770
    :header-rows: 1
    :widths: 10 45 45
 
@@ -1448,6 +1450,16 @@ from registers before the revision is frozen and laid out once. Every layout in
      - The ingress moves a release between 2\ :sup:`30` and 2\ :sup:`31`
        cycles behind the first beat 2\ :sup:`29` cycles later.
      - Design review R56, ``limits`` run.
+   * - 54a3c5b
+     - Copies bound to the late slot are left out of the scheduler's issue
+       and commit inputs.
+     - Placement of e78a1f9: setup at SS -140.9 ps from the late slot's
+       select into the lookahead. The late copies into crossed slots of the
+       ``copies`` run pass with it.
+   * - 54f3eb0 to 1d4a98e
+     - The enqueue unit's ring and early stages load from sums and compares
+       formed before the late selects, with the same outputs in every cycle.
+     - Run R38: setup at SS -89.6 ps after placement in the ring's loads.
    * - 3e7d1dc, b89f174, e4f3ef4, 47d7930, 3f3db62
      - The search past empty groups runs on absolute group numbers from
        registers, the long step's bound is loaded a cycle ahead, and the
