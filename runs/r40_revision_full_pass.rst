@@ -1,0 +1,64 @@
+R40: the full pass of the frozen revision
+=========================================
+
+The RTL frozen at 81e6770 with the flow of the same commit (the flow is
+f1e7edc's, with the outline fixed in the settings since ae3130c), built by
+``make grt FLOW_CORES=8`` in the main build folder, on eight threads, the
+pinned count, from synthesis on (every stage's inputs changed with the RTL).
+The global route is the last stage that this session can finish, and its
+database is kept (``make grt``), so the detailed route starts from it. The
+pass started at 02:53 UTC on 2026-12-25.
+
+The revision since 72bbf7d is listed in the specification's RTL freeze
+section. For the layout it brings the scheduler's catch-up search, formed
+from registers (R39), the enqueue unit's waiting ring, restructured for
+timing, and the binding of late copies at issue, which removed the hold.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Figures
+   * - Synthesis and floorplan
+     - 6 min
+     - 109,682 cells of 14,952 um\ :sup:`2` and 18 macros of 27,072
+       um\ :sup:`2`; die 301.056 x 294.300 um, core 296.730 x 289.980 um,
+       starting utilization 48.8% (the floorplan_utilization row)
+   * - Placement and its repair
+     - 40 min
+     - 114,222 cells of 17,228.5 um\ :sup:`2` (51.5%), 3.0% SLVT; setup
+       at SS -366.4 ps on 1,953 endpoints before the repair, -21.7 ps (TNS
+       -1.38 ns) after it; hold at FF -10.1 ps before the tree
+   * - Clock tree and its repair
+     - running when this record was written
+     -
+
+.. code-block:: text
+
+   outline: die 301.056 x 294.300 um, core 296.730 x 289.980 um, aspect 1.023, utilization 48.8% (planned 48%)
+   [INFO RSZ-0094] Found 1953 endpoints with setup violations.
+          0* | ... | -366.406 |  -186244.6 | ... | 1953 | u_stage_in.link_data_q\[0\]\[2\]$_SDFFE_PP0P_/D
+       final | ... |  -23.556 |  -116841.9 | ... |  224 | u_desc_store.entry_valid_q\[1\]$_SDFF_PN0_/D
+   place: setup_wns_slow_ps -21.7
+   place: setup_tns_slow_ps -1376.3
+   place: hold_wns_fast_ps -10.1
+
+After the repair the misses are spread thin: the scheduler's bound and
+lookahead registers (``limit_end``, ``lookahead_select``, ``lookahead_q``,
+54 endpoints to -21.7 ps, from the calendar's pending-slot bits and the
+descriptor macro's read data), the enqueue unit's cell bitmap and issue
+loads, the free-cell search, the staging-out copy pointers and the staging-in
+input registers. The repair spent its first iterations on the staging-in input
+paths, as in R38. The tree's and the global route's setup repairs come next.
+
+.. image:: r40_placed.png
+
+The placed design (``scripts/floorplan_picture.tcl``), coloured by unit as in
+the README's picture.
+
+Not yet run: the detailed route, the routed-database change, the views and
+every routed ``signoff`` check.
