@@ -18,28 +18,31 @@ red, reference count, free cells and arbiter dark green, APB registers and
 clock switch dark magenta). runs/r30_routed.png and runs/r26_routed.png show
 the routed layouts of R30 and R26.
 
-**The RTL is under revision, and the revision is not laid out.** Tests at
-the block's ports found six defects in the frozen RTL of 72bbf7d (design
+**The RTL is frozen again at 81e6770, and its layout (R40) is under way.**
+Tests at the block's ports found six defects in the RTL of 72bbf7d (design
 review R52 to R57): diverted one-cell packets that stopped the block for good,
 an append that waited behind every copy of the packets ahead of it, late
 appends that held the slot in service open while the egress idled, an egress
 that idled after a backlog, a delay of -2^31 taken as far, and epoch 2
 requested twice or not at all after a core reset. Each is mended in `rtl/`
-with a bench phase that fails on 72bbf7d, and the pipeline model follows the
-new rules (`make model`, 13 broken copies). A review of the changed rules
-(R59 to R69) left three limits open: late one-cell packets at one a cycle are
-taken at 0.76 to 0.97 a cycle (bench run `late_rate`), two patterns of late
-copies still idle the egress while copies are due (`late_backlog`,
-`late_crossing`), and the tick count after a `TICK_SHIFT` change is not yet
-specified. Those three runs fail and stay out of `design.json`'s twelve, each
-on its pending row. The first placement of the revision (R36,
-runs/r36_revision_placement.rst) missed setup at SS by 138.0 ps in the
-scheduler's new catch-up logic; with that logic's search formed from
-registers, R37 misses by 31.7 ps, and one more step is needed before the
-revision is frozen and laid out once. Every layout
-below is built from 72bbf7d. The outline is now fixed in the flow settings at
-the frozen 301.056 x 294.300 um, where the committed LEF in `views/`, built
-from R26, still has 293.760 um.
+with a bench phase that fails on 72bbf7d. Every copy is now bound to a slot
+as it issues, a late copy to the slot of the tick of its write, so the slot
+in service closes without waiting for late copies. The descriptor store
+grants the staging-out read every macro that the walk does not read, and the
+intake closes around a `TIMING` write until the scheduler runs on the new
+`TICK_SHIFT` (R69). The pipeline model follows these rules (`make model`,
+1,025,512 states, 17 broken copies). Late one-cell packets at one a cycle
+are still taken at 0.96 to 0.99 a cycle (`late_rate`, which fails and stays
+out of `design.json`'s twelve runs; pending row late_intake_rate). The
+revision's first placements missed setup at SS in the scheduler's catch-up
+logic and the enqueue unit's waiting ring (R36 to R38,
+runs/r36_revision_placement.rst); with both formed from registers, the
+frozen RTL's placement in R40 reads -21.7 ps after its repair
+(runs/r40_revision_full_pass.rst). R40's tree and global route were running
+when this README was written, and its detailed route, views and `signoff`
+run are still to come. Every routed layout below is built from 72bbf7d, and
+the committed LEF in `views/`, built from R26, still has a die of 293.760 um
+where the frozen outline has 294.300 um.
 
 **The design is not signed off.** Release 1.0 (runs/release_1_0.rst) is one
 `make signoff` from a clean checkout of commit 41f114e on an empty build
@@ -99,7 +102,7 @@ nets (R33, runs/r33_tree_trial.rst); both settings stay off.
 
 Each row names the run and commit of its figure; runs/ has the records and
 runs/runs.rst the table of runs. The layout rows come from the RTL frozen at
-72bbf7d; the bench, coverage and mutant rows from the revised RTL of this
+72bbf7d; the bench, coverage and mutant rows from the RTL frozen at 81e6770, in CI's run of this
 README's commit, whose changes the specification's RTL freeze section lists.
 Rows marked R20 come from the earlier RTL of e82a413 and stand until a whole
 run replaces them.
@@ -109,22 +112,22 @@ run replaces them.
 | Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; failed: record (exception counts recorded before R51, renewed since); open: gatesim, rtl, ir, slack, clocks, electrical | release 1.0, `make signoff` at 41f114e (R26's layout) |
 | Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -88.4 ps at SS in `func400` (259 endpoints, 5.2 ns), output setup -35.4 ps (42 outputs), hold -7.2 ps at FF (12 endpoints); in `func100` setup passes and hold misses by 100.5 ps at FF at the running-status synchronizer (design review R51) | release 1.0, `make signoff` at 41f114e (R26's layout); the same in R26's whole run at eb4514d |
 | Setup and hold, routed, extracted, on the committed flow's layout | met | `signoff --only slack`: setup -236.5 ps at SS in `func400` (234 endpoints, 4.9 ns), output setup -26.5 ps (42 outputs), hold -27.0 ps at FF (128 endpoints); the running-status synchronizer meets hold in `func100` by 3.9 ps at FF | R30, flow of da5779e (routed repair off) |
-| Setup at SS, `func400`, after placement | WNS -47 ps or better | -0.1 ps (-169.1 ps before the placement's repair step) | R23, placement of 0a027c4 |
+| Setup at SS, `func400`, after placement | WNS -47 ps or better | -21.7 ps (-366.4 ps before the placement's repair step); with 72bbf7d, -0.1 ps (R23) | R40 at 81e6770; R23, placement of 0a027c4 |
 | Setup at SS, `func400`, after the clock tree | met | -26.4 ps on the placement estimate (tree T4) | R26, 36f88f4 (routed repair off) |
 | Setup and hold at global route, after its repair | met | setup met (+0.002 ps) at SS, hold met by 3.3 ps at FF, no overflow; R34: setup +0.4 ps at SS, hold +1.4 ps at FF, no overflow, 689 hold cells (flow of f1e7edc); R31: setup -64.6 ps at SS, hold -1.5 ps, no overflow (after the slew hook; a fresh route of its database: -147.9 ps, met by a setup repair in a probe) | R26, 36f88f4 (routed repair off); R31, flow of d8a7dab |
 | Core insertion delay and skew at SS | 350 ps, 80 ps | routed: 303.0 to 460.5 ps, skew 157.5 ps (FF: 207.0 to 331.2 ps, skew 124.2 ps); R30 routed: 336.2 to 544.8 ps, skew 208.6 ps; R31 at global route: 325.7 to 462.9 ps, skew 137.2 ps; R20 routed: 341 to 587 ps, skew 213 ps | R26, 36f88f4 (routed repair off); R30, flow of da5779e; skew and insertion script; R31, flow of d8a7dab, `make groute-tree` |
 | Placed cells | about 50,000 | 103,843 after placement, 116,574 after the tree and the global route's repair | R26, 36f88f4 (routed repair off) |
 | SRAM macros | 18 | 18 | R23 |
-| Utilization at the floorplan | 48% | 48.8% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um), open: the RTL revision grew the synthesized cells; 47.9% with 72bbf7d's 14,134 um2 | CI's synthesis at c87b47e; CI's synthesis at 202f691 |
+| Utilization at the floorplan | 48% | 48.8% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um; 14,952 um2 of cells), open: the RTL revision grew the synthesized cells; 47.9% with 72bbf7d's 14,134 um2 | R40 at 81e6770; CI's synthesis at 202f691 |
 | Detailed route | no violation | none, after 8 passes in 1 h 43 min on eight threads; `signoff` routing passes | R26, 36f88f4 (routed repair off) |
 | Detailed route of the committed flow | no violation | none, after 8 passes in 1 h 53 min on eight threads | R30, flow of da5779e (routed repair off) |
-| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000; late one-cell packets at one a cycle are taken at 0.76 to 0.97 (open) | bench `workload` and `late_rate`, c87b47e |
-| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, c87b47e |
-| Far rate at four banks | about 0.75 cells a cycle | 0.7543 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` and `far_short`, c87b47e |
+| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000; late one-cell packets at one a cycle are taken at 0.96 to 0.99 (open) | bench `workload` and `late_rate`, 81e6770 |
+| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 81e6770 |
+| Far rate at four banks | about 0.75 cells a cycle | 0.7547 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` and `far_short`, 81e6770 |
 | 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, no pulse under 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186; again in release 1.0 at 41f114e |
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
-| RTL coverage | 90% lines and branches | 99.7% lines, 99.4% branches | `signoff` coverage, c87b47e |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 | `signoff` mutants, c87b47e |
+| RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches | `signoff` coverage, 81e6770 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff` mutants, 81e6770 |
 | SLVT share | at most 32% | 3.11% on the final layout (SLVT share script) | release 1.0 at 41f114e |
 | Static IR drop, whole die | at most 3% per rail | 1.51% VDD, 1.67% VSS (`signoff --only ir`, both at the reference-count macro; M8 straps of each rail every lane period); R26's layout: 2.57% VDD, 3.12% VSS | R30, flow of da5779e; release 1.0 at 41f114e |
 | Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 (21,265 scan flops, 2,895 cycles) | release 1.0 at 41f114e, scan shift script |
@@ -255,23 +258,19 @@ Open (signoff/pending lists each with its figure and cause):
   (design review R38, bench run `far_short`, which fails and is kept out of the
   CI runs).
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
-- The RTL revision after 72bbf7d (design review R52 to R69) is not frozen or
-  laid out. Its scheduler misses setup after placement (R36: -138.0 ps at SS
-  in the long step's arithmetic; R37, with the search formed from registers:
-  -31.7 ps, TNS -3.07 ns, on 36 scheduler and calendar endpoints), and a
-  crossing target formed a cycle ahead is the next work, then one full pass
-  and a whole `signoff` run.
-  Late one-cell packets at one a cycle are taken at 0.76 to 0.97 a cycle
-  (`late_intake_rate`, bench run `late_rate`), and late copies issued into
-  the slots that a catch-up crosses still idle the egress (`release_catch_up`,
-  bench runs `late_backlog` and `late_crossing`); the three runs fail and stay
-  out of the twelve. The tick count after a `TICK_SHIFT` change (R65) and a
-  `TIMING` write's window at idle (R69) are not yet specified or mended. The
-  port-2 grant of the descriptor store still yields to reads that port 1 does
-  not take (bounded by the walk, R52). The revision's new logic raised the
-  starting utilization on the frozen outline to 48.8% against 48%
-  (`floorplan_utilization`, which the floorplan check reports as open).
-- Eight mutants survive the draw of c87b47e, five of them in the revision's new logic (signoff/pending, mutant_survivors).
+- The layout of the frozen revision (R40, runs/r40_revision_full_pass.rst):
+  its placement reads -21.7 ps at SS after the repair, and its tree, global
+  route, detailed route, views and whole `signoff` run are still to come.
+  Until then every routed figure above comes from 72bbf7d, and the issue of
+  the six defects stays open.
+- Late one-cell packets at one a cycle are taken at 0.96 to 0.99 a cycle
+  (`late_intake_rate`, bench run `late_rate`, outside the twelve): the
+  descriptor cache can give placeholders in one macro several times in a row
+  while the walk reads that macro, and the write buffer fills. The
+  revision's logic raised the starting utilization on the frozen outline to
+  48.8% against 48% (`floorplan_utilization`, which the floorplan check
+  reports as open).
+- Nine mutants survive the draw of 81e6770 (signoff/pending, mutant_survivors).
 - The running-status synchronizer of the low branch misses hold by
   100.5 ps at FF in `func100` (design review R51). A false path hid it, and
   the rate-switch script shows that a capture one edge early corrupts
@@ -292,7 +291,7 @@ You need the installed tools of this machine: OpenROAD-flow-scripts
 KLayout and the sign-off command `signoff`, which judges every result.
 `make model` also needs Rumur (`apt-get install rumur`).
 
-The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), in 18.2 minutes on 15 beside four `signoff` checks (da5779e), in 36.3 minutes on 15 beside a flow run on eight (d8a7dab, on a new machine), and in 33.2 minutes on 15 there (f3527e3). It runs the bench, coverage and
+The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), in 18.2 minutes on 15 beside four `signoff` checks (da5779e), in 36.3 minutes on 15 beside a flow run on eight (d8a7dab, on a new machine), in 33.2 minutes on 15 there (f3527e3), and in 18.6 minutes on 15 beside a flow run on eight (4a85a32). It runs the bench, coverage and
 the mutants under `signoff`, synthesizes and places the design, runs
 `signoff`'s early checks on the placed database, and checks the floorplan rules.
 
