@@ -136,7 +136,7 @@ run replaces them.
 
 Closed:
 - The specification, interface, design review and integration notes (doc/),
-  with the RTL freeze at 72bbf7d. The revision since e82a413 admits packets by
+  with the RTL freeze at 81e6770. The revision from e82a413 to 72bbf7d admits packets by
   descriptor headroom (design review R23, R34), shows the staging-out head
   burst through a registered head pointer (R30), widens the outstanding-burst
   count, takes a TIMING write at a core reset, and ignores address bits 1:0
@@ -146,6 +146,12 @@ Closed:
   release time `LATE` judges, the discard's wait, the ports' bounds at a rate
   switch, reserved register bits, when counters count, the idle rule of a
   `TIMING` write, the append under contention, epochs as names).
+- The RTL and bench of the revision from 72bbf7d to 81e6770 (design review
+  R52 to R69): each of the six defects that tests at the ports found has a
+  bench phase that failed before its mend and passes, the late copies behind
+  a backlog and into crossed slots pass the strict idle checks, the tick
+  count is defined (R65) and the intake closes around a `TIMING` write
+  (R69). Its layout is open (R40).
 - The outline, fixed in the flow settings at the frozen die and core, which
   the floorplan check in CI compares with the placed design (design review
   R58); the locked limits bound the die's width and height.
@@ -153,8 +159,8 @@ Closed:
   items that fail in release 1.0's whole run, each with its figure, so a new
   miss of those checks fails a run. R30's output hold miss in `shift` and its
   capacitance misses have no row: they would fail a whole run on that layout.
-- The two Murphi models, brought up to the RTL's pipeline, and their nine
-  broken copies (`make model`, `make model-faults`).
+- The two Murphi models, brought up to the frozen RTL's pipeline, and their
+  seventeen broken copies (`make model`, `make model-faults`).
 - The full-size RTL with four banks and 18 macros, and its self-checking
   bench, whose twelve runs pass under `signoff`, with mutants and coverage in
   CI.
