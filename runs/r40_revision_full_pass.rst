@@ -34,6 +34,11 @@ Stages
        at SS -366.4 ps on 1,953 endpoints before the repair, -21.7 ps (TNS
        -1.38 ns) after it; hold at FF -10.1 ps before the tree
    * - Clock tree and its repair
+     - 25 min
+     - 125,428 cells of 18,930.4 um\ :sup:`2` (53.5%), 7,305 hold cells
+       (R34: 6,313), 6.5% SLVT; setup at SS -93.7 ps (TNS -16.3 ns, 200
+       endpoints listed), hold at SS and FF met
+   * - Global route and its repairs
      - running when this record was written
      -
 
@@ -47,13 +52,30 @@ Stages
    place: setup_tns_slow_ps -1376.3
    place: hold_wns_fast_ps -10.1
 
-After the repair the misses are spread thin: the scheduler's bound and
+After the placement's repair the misses are spread thin: the scheduler's bound and
 lookahead registers (``limit_end``, ``lookahead_select``, ``lookahead_q``,
 54 endpoints to -21.7 ps, from the calendar's pending-slot bits and the
 descriptor macro's read data), the enqueue unit's cell bitmap and issue
 loads, the free-cell search, the staging-out copy pointers and the staging-in
 input registers. The repair spent its first iterations on the staging-in input
-paths, as in R38. The tree's and the global route's setup repairs come next.
+paths, as in R38.
+
+After the tree the worst paths run from the free-cell bitmap into the
+staging-in registers. They are 93.7 ps short because of the tree: the
+launching register sits 434.4 ps behind the root and the capturing one 312.8
+ps, where the logic itself takes 875 ps of the 941 ps. The descriptor macros'
+address pins and the scheduler's lookahead registers follow, 20 to 60 ps
+short. The global route's hook repairs setup after its hold and slew
+repairs, which took R34 from -30.2 ps to +0.4 ps:
+
+.. code-block:: text
+
+   cts: cells 125428
+   cts: hold_delay_cells 7305
+   cts: setup_wns_slow_ps -93.7
+   cts: setup_tns_slow_ps -16346.8
+   cts: hold_wns_fast_ps 0.0
+   u_free_cells.cell_avail[3] (clock 434.4 ps) -> ... -> u_stage_in.done_head_q[1] (clock 312.8 ps)  -93.7 ps
 
 .. image:: r40_placed.png
 

@@ -402,10 +402,10 @@ measurement.
      - 17,158
    * - R40 full pass of the frozen revision (runs/r40_revision_full_pass.rst)
      - 81e6770
-     - clock tree, running when recorded
-     - -21.7 (after the placement's repair); -366.4 (before it)
-     - -1.38
-     - -10.1 (FF, before the tree)
+     - global route, running when recorded
+     - -21.7 (after the placement's repair); -93.7 (tree)
+     - -1.38 (placed); -16.3 (tree)
+     - -10.1 (FF, before the tree); 0.0 (tree)
      - -
      - -
      - 114,222
