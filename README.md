@@ -38,7 +38,9 @@ revision's first placements missed setup at SS in the scheduler's catch-up
 logic and the enqueue unit's waiting ring (R36 to R38,
 runs/r36_revision_placement.rst); with both formed from registers, the
 frozen RTL's placement in R40 reads -21.7 ps after its repair
-(runs/r40_revision_full_pass.rst). R40's tree and global route were running
+(runs/r40_revision_full_pass.rst), and its tree -93.7 ps, behind 122 ps of
+tree skew between the free-cell bitmap and the staging-in registers, with
+hold met. R40's global route, whose hook repairs setup again, was running
 when this README was written, and its detailed route, views and `signoff`
 run are still to come. Every routed layout below is built from 72bbf7d, and
 the committed LEF in `views/`, built from R26, still has a die of 293.760 um
@@ -265,8 +267,9 @@ Open (signoff/pending lists each with its figure and cause):
   CI runs).
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
 - The layout of the frozen revision (R40, runs/r40_revision_full_pass.rst):
-  its placement reads -21.7 ps at SS after the repair, and its tree, global
-  route, detailed route, views and whole `signoff` run are still to come.
+  its placement reads -21.7 ps at SS after the repair and its tree -93.7 ps
+  with hold met, and its global route, detailed route, views and whole
+  `signoff` run are still to come.
   Until then every routed figure above comes from 72bbf7d, and the issue of
   the six defects stays open.
 - Late one-cell packets at one a cycle are taken at 0.96 to 0.99 a cycle
