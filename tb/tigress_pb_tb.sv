@@ -1121,7 +1121,44 @@ module tigress_pb_tb;
     copies_behind_burst(0, 4, 40, 16);
     copies_behind_burst(2, 3, 40, 16);
     copies_behind_burst(1, 2, 16, 8);
+    copies_high_heads();
     late_crossing_phases();
+  endtask
+
+  // Send two-cell copies back to back from cells high in each bank
+  // Held packets take the first 40 cells or so of every bank, so that the heads that follow sit
+  // past index 32. Copies of a two-cell packet in one slot start two cycles apart, so each copy
+  // reads the count that the one before writes in that cycle and must take it by forwarding. A
+  // wrong count either frees a chain early, which the scoreboard sees in the data, or never
+  // frees it, which FREE_CELLS shows once the block is idle. The counts assume TICK_SHIFT 1.
+  task automatic copies_high_heads();
+    logic [31:0] free_cells;
+    tpb_packet item;
+    $display("[%0d] copies: two-cell copies back to back from heads past index 32", current_now);
+    set_timing(1, 0);
+
+    // Hold about 40 cells of every bank
+    for (int i = 0; i < 10; i++) begin
+      send(packet(16, 64, 1, RELEASE_DELAY, 340));
+    end
+
+    // Send packets of two cells and two to six copies, released together
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        item = packet(2, random_bytes(), 2 + (i + round) % 5, RELEASE_DELAY, 120);
+        send(item);
+      end
+      drain();
+    end
+    wait_now(current_now + 360);
+    drain();
+    wait_idle();
+    read_register(ADDR_FREE_CELLS, free_cells);
+    $display("[%0d] copies: FREE_CELLS %0d at rest", current_now, free_cells[10:0]);
+    if (free_cells[10:0] != 11'd1024) begin
+      fail($sformatf("FREE_CELLS reads %0d at rest after back-to-back copies, expected 1024",
+                     free_cells[10:0]));
+    end
   endtask
 
   // Follow a burst of copies for one later tick with a packet due sooner
