@@ -892,6 +892,58 @@ module tigress_pb_tb;
     drain(20000, 600);
   endtask
 
+  // Drain a backlog of sparse slots while later copies wait to issue
+  // Packets of 1 to cells_max cells fall due 1 to gap_max slots apart from 24 cycles on, and the
+  // egress is held until the last is due. Packets of fifteen copies released 100 cycles after
+  // the let-go arrive just before it, so the enqueue unit issues a copy in most cycles of the
+  // catch-up. Their slots lie past every slot that the catch-up crosses, so they must not hold a
+  // crossing back, and the egress must send a beat in every cycle until no copy is due. The
+  // counts assume TICK_SHIFT 0.
+  task automatic sparse_catch_up(int rounds, int cells_max, int gap_max);
+    longint release_time;
+    longint first_release;
+    longint let_go;
+    int count;
+    $display("[%0d] release: catch-up over slots up to %0d apart while copies issue", current_now,
+             gap_max);
+    for (int round = 0; round < rounds; round++) begin
+      wait_now(current_now + 1 + round % 7);
+      count = 12 + round % 5;
+
+      // Queue the sparse copies
+      first_release = current_now + 24;
+      release_time = first_release;
+      for (int i = 0; i < count; i++) begin
+        send(packet($urandom_range(1, cells_max), random_bytes(), 1, RELEASE_ABSOLUTE,
+                    release_time));
+        release_time += $urandom_range(1, gap_max);
+      end
+      let_go = release_time + 8;
+
+      // Hold the egress from the first release until every copy is due
+      wait_now(first_release - 1);
+      egress_exempt = 1;
+      sink.paused = 1;
+
+      // Offer copies to issue through the catch-up
+      wait_now(let_go - 14);
+      for (int i = 0; i < 4; i++) begin
+        send(packet(1, random_bytes(), 15, RELEASE_ABSOLUTE, let_go + 100 + 8 * i));
+      end
+      wait_now(let_go);
+      sink.paused = 0;
+      egress_exempt = 0;
+      strict_idle = 1;
+      drain(20000, 0);
+      strict_idle = 0;
+      $display("[%0d] release: sparse round %0d drained, %0d copies over %0d ticks", current_now,
+               round, count, release_time - first_release);
+
+      // Let the issued copies leave before the next round
+      drain(20000, 140);
+    end
+  endtask
+
   // Check that every copy of a round left within the backlog ahead of it
   // A copy is ready at its due cycle, once its packet can be appended and once the egress is let
   // go. From then on it may wait only for the cells of copies that leave before it, so a copy
@@ -1083,6 +1135,7 @@ module tigress_pb_tb;
     backlog_catch_up(6, 2, 20);
     backlog_catch_up(1, 1, 0);
     spread_catch_up(8);
+    sparse_catch_up(12, 2, 16);
     set_timing(2, 0);
     late_stream_before_due(40);
     set_timing(3, 1);
