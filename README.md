@@ -129,7 +129,7 @@ run replaces them.
 | 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, no pulse under 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186; again in release 1.0 at 41f114e |
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches | `signoff` coverage, 81e6770 |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `signoff` mutants, 81e6770 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | `signoff` mutants, 81e6770 with the bench of this README's commit |
 | SLVT share | at most 32% | 3.11% on the final layout (SLVT share script) | release 1.0 at 41f114e |
 | Static IR drop, whole die | at most 3% per rail | 1.51% VDD, 1.67% VSS (`signoff --only ir`, both at the reference-count macro; M8 straps of each rail every lane period); R26's layout: 2.57% VDD, 3.12% VSS | R30, flow of da5779e; release 1.0 at 41f114e |
 | Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 (21,265 scan flops, 2,895 cycles) | release 1.0 at 41f114e, scan shift script |
@@ -279,7 +279,8 @@ Open (signoff/pending lists each with its figure and cause):
   revision's logic raised the starting utilization on the frozen outline to
   48.8% against 48% (`floorplan_utilization`, which the floorplan check
   reports as open).
-- Nine mutants survive the draw of 81e6770 (signoff/pending, mutant_survivors).
+- Seven mutants survive the draw of 81e6770 (signoff/pending, mutant_survivors); two of them (107, 108) are reached only after 2^28 cycles or more, and 2, 7 and 96 guard hazards that no phase has reached yet.
+- A bench draft of far packets at `TICK_SHIFT` 0 with delays of 200 to 320 cycles, above the rated far rate, idled the egress and sent far copies out of order. It was put down to traffic that the reference does not model and dropped, but a far packet that waits in the issue stage for a far-list shift could also hold back the near packets behind it; this is not yet decided.
 - The running-status synchronizer of the low branch misses hold by
   100.5 ps at FF in `func100` (design review R51). A false path hid it, and
   the rate-switch script shows that a capture one edge early corrupts
