@@ -912,26 +912,30 @@ names.
        slot in service, not the one that its lookup read, or it would fill a
        freed placeholder.
      - Serious
-     - No fault in the RTL: the write takes the tail and non-empty bit of the
-       slot in service in its own cycle. The specification now says so.
+     - No fault in the RTL then: the write took the tail and non-empty bit
+       of the slot in service in its own cycle. The binding at issue (R54)
+       removed both the hold and the binding at the write.
      - ``release`` run, strict idle phases; the pipeline model
    * - R63
      - The specification's close rule named copies bound to the slot's own
        tick, which read as if a stream of copies of the slot's own tick could
        hold it open for good.
      - Moderate
-     - The rule now names copies that were ahead of the slot in service at
-       their issue. Copies at the slot's tick at issue are bound to the slot
-       in service and hold nothing.
+     - The rule now names the copies bound to the slot that are in the
+       lookup or write stage. Since the binding at issue (R54) a copy whose
+       tick has begun goes to the write tick's slot, so a stream of such
+       copies holds each slot at most until its own writes are done.
      - ``release`` run, late stream phase
    * - R64
      - The interface promised copies in release-tick order and no idle egress
        cycle but for a discard, where late copies leave in the service of the
        slot they join and one pattern still idles the egress.
      - Moderate
-     - The interface now gives slot order, the late copies' service and the
-       exception.
-     - ``release`` run; ``late_backlog`` run
+     - The interface now gives slot order and the late copies' service. The
+       idle pattern is gone with the binding at issue (R54, R61), so the
+       discard is the only exception again.
+     - ``release`` run, late copies behind a backlog; ``copies`` run, late
+       copies into crossed slots
    * - R65
      - The epochs are placed on the block's own tick count, which the
        specification does not define: after a ``TICK_SHIFT`` change at a time

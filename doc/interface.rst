@@ -487,8 +487,7 @@ Each copy of a packet is sent as a whole packet with the data that arrived.
 its bits 0 to n - 1 are set for a beat of n bytes. ``m_axis_tlast`` marks the
 last beat of each copy. While ``m_axis_tready`` is high and copies are due, the
 block sends one beat per cycle with no gap inside a copy or between copies,
-except while the egress reader walks a cut packet's discard and in the one
-pattern that the specification lists under Release latency and resolution.
+except while the egress reader walks a cut packet's discard.
 Copies leave in slot order, and a late copy leaves in the service of the slot
 that it was appended to, with the timing given in the specification (Release
 latency and resolution, Late copies and the slot in service).
