@@ -874,10 +874,10 @@ names.
        slot's close once it comes into service: if the first copy waited for
        the walk to reach the live tick, the two would wait on each other.
      - Serious
-     - No fault in the RTL: a hold that did not let the slot close is not
-       repeated, so the first copy is written in the next cycle and the
-       second follows. The specification now states the hold exactly.
-     - ``release`` run, strict idle phases
+     - No fault in the RTL then: a hold that did not let the slot close was
+       not repeated. Since the binding at issue (R54) no copy waits for the
+       walk, and the pipeline model finds no deadlock.
+     - ``release`` run, strict idle phases; the pipeline model
    * - R60
      - At TICK_SHIFT 0 every cycle ends a tick, so with late one-cell packets
        back to back the hold may fall on every other cycle and halve the rate
