@@ -103,9 +103,10 @@ nets (R33, runs/r33_tree_trial.rst); both settings stay off.
 ## Targets and results
 
 Each row names the run and commit of its figure; runs/ has the records and
-runs/runs.rst the table of runs. The layout rows come from the RTL frozen at
-72bbf7d; the bench, coverage and mutant rows from the RTL frozen at 81e6770, in CI's run of this
-README's commit, whose changes the specification's RTL freeze section lists.
+runs/runs.rst the table of runs. The routed layout rows come from the RTL
+frozen at 72bbf7d; the placement row, the utilization and the bench,
+coverage and mutant rows come from the RTL frozen at 81e6770, whose changes
+the specification's RTL freeze section lists, in R40 and in CI's runs.
 Rows marked R20 come from the earlier RTL of e82a413 and stand until a whole
 run replaces them.
 
@@ -128,8 +129,8 @@ run replaces them.
 | Far rate at four banks | about 0.75 cells a cycle | 0.7547 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` and `far_short`, 81e6770 |
 | 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, no pulse under 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186; again in release 1.0 at 41f114e |
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
-| RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches | `signoff` coverage, 81e6770 |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | `signoff` mutants, 81e6770 with the bench of this README's commit |
+| RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches | `signoff` coverage, 81e6770 (CI's runs at 4a85a32 and df6db99) |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | `signoff` mutants, 81e6770 with the bench of df6db99 (CI's run) |
 | SLVT share | at most 32% | 3.11% on the final layout (SLVT share script) | release 1.0 at 41f114e |
 | Static IR drop, whole die | at most 3% per rail | 1.51% VDD, 1.67% VSS (`signoff --only ir`, both at the reference-count macro; M8 straps of each rail every lane period); R26's layout: 2.57% VDD, 3.12% VSS | R30, flow of da5779e; release 1.0 at 41f114e |
 | Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 (21,265 scan flops, 2,895 cycles) | release 1.0 at 41f114e, scan shift script |
@@ -301,7 +302,7 @@ You need the installed tools of this machine: OpenROAD-flow-scripts
 KLayout and the sign-off command `signoff`, which judges every result.
 `make model` also needs Rumur (`apt-get install rumur`).
 
-The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), in 18.2 minutes on 15 beside four `signoff` checks (da5779e), in 36.3 minutes on 15 beside a flow run on eight (d8a7dab, on a new machine), in 33.2 minutes on 15 there (f3527e3), and in 18.6 minutes on 15 beside a flow run on eight (4a85a32). It runs the bench, coverage and
+The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), in 18.2 minutes on 15 beside four `signoff` checks (da5779e), in 36.3 minutes on 15 beside a flow run on eight (d8a7dab, on a new machine), in 33.2 minutes on 15 there (f3527e3), in 18.6 minutes on 15 beside a flow run on eight (4a85a32), and in 16.1 minutes there (df6db99). It runs the bench, coverage and
 the mutants under `signoff`, synthesizes and places the design, runs
 `signoff`'s early checks on the placed database, and checks the floorplan rules.
 
