@@ -642,7 +642,8 @@ Registers
      - [1:0] ``TICK_SHIFT``, [10:8] ``DUP_GAP`` in ticks. Values 5 to 7 of
        ``DUP_GAP`` are reserved and are not checked, so never write them. A
        write closes ``s_axis_tready`` and ``stg_rd_ready`` for 7 to 12 core
-       cycles (specification, Near horizon and TICK_SHIFT). A write that
+       cycles, longer while the controller holds a raised request
+       (specification, Near horizon and TICK_SHIFT). A write that
        finds the block not idle then completes with ``apb_pslverr`` and
        changes nothing, whatever its strobes. Other bits read 0, and writes to
        them are ignored.
