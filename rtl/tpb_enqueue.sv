@@ -471,6 +471,8 @@ module tpb_enqueue
   logic push_enable;
   logic [2:0] push_count;
   logic [3:0] push_offset [QUARTERS];
+  logic [5:0] push_turn_q;
+  logic [1:0] push_start;
   desc_ptr_t cache_q [CACHE_DEPTH];
   logic [CACHE_DEPTH-1:0] cache_read_q;
   logic [3:0] cache_write_q;
@@ -538,6 +540,24 @@ module tpb_enqueue
     end
     return word & ~below;
   endfunction
+
+  // Keep descriptor ptr at bit {ptr[1:0], ptr[9:2]} of the free bitmap
+  // Each quarter of the bitmap then holds one descriptor macro.
+  function automatic logic [DESC_BITS-1:0] bitmap_index(input desc_ptr_t pointer);
+    return {pointer[1:0], pointer[DESC_BITS-1:2]};
+  endfunction
+
+  // Take the far list placeholders out of the reset bitmap
+  function automatic logic [NUM_DESC-1:0] reset_bitmap();
+    logic [NUM_DESC-1:0] bitmap;
+    bitmap = '1;
+    for (int k = 0; k < FAR_LISTS; k++) begin
+      bitmap[bitmap_index(DESC_BITS'(k))] = 1'b0;
+    end
+    return bitmap;
+  endfunction
+
+  localparam logic [NUM_DESC-1:0] BITMAP_RESET = reset_bitmap();
 
   // Encode a one-hot word
   function automatic logic [4:0] one_hot_index(input logic [WORD_BITS-1:0] word);
@@ -1778,16 +1798,36 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUARTERS; q++) begin
       if (extract[q]) begin
-        found_ptr_q[q] <= {2'(q), work_index_q[q], one_hot_index(lowest_free[q])};
+        found_ptr_q[q] <= {work_index_q[q], one_hot_index(lowest_free[q]), 2'(q)};
       end
     end
   end
 
-  // Push the found descriptors into the cache
+  // Push the found descriptors into the cache in macro order
+  // A push then brings at most one descriptor of each macro, so successive
+  // placeholders lie in different macros, and the walk's read of each late
+  // copy in the cycle after its write does not keep the next write from
+  // draining. The first macro steps every 16 pushes, so that the copies, which
+  // take the placeholders, do not gather in two macros.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_turn_q <= '0;
+    end else if (push_enable) begin
+      push_turn_q <= push_turn_q + 6'd1;
+    end
+  end
+
+  assign push_start = push_turn_q[5:4];
+
   always_comb begin
     push_count = '0;
     for (int q = 0; q < QUARTERS; q++) begin
-      push_offset[q] = 4'(push_count);
+      push_offset[q] = '0;
+      for (int p = 0; p < QUARTERS; p++) begin
+        if (found_valid_q[p] && ((2'(p) - push_start) < (2'(q) - push_start))) begin
+          push_offset[q] = push_offset[q] + 4'd1;
+        end
+      end
       push_count = push_count + 3'(found_valid_q[q]);
     end
     if (!push_enable) begin
@@ -1890,7 +1930,7 @@ module tpb_enqueue
     end
     for (int f = 0; f < FREE_SOURCES; f++) begin
       if (free_valid_q[f]) begin
-        bitmap_next[free_ptr_q[f]] = 1'b1;
+        bitmap_next[bitmap_index(free_ptr_q[f])] = 1'b1;
       end
     end
   end
@@ -1898,7 +1938,7 @@ module tpb_enqueue
   // Start with the far list placeholders taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bitmap_q <= {{(NUM_DESC - FAR_LISTS){1'b1}}, {FAR_LISTS{1'b0}}};
+      bitmap_q <= BITMAP_RESET;
     end else begin
       bitmap_q <= bitmap_next;
     end
