@@ -2766,7 +2766,12 @@ module tigress_pb_tb;
     longest_near_delay();
 
     // Take late one-cell packets at the line rate of 64-byte frames
-    late_rates(44);
+    late_rates(44, 800);
+
+    // Take late one-cell packets at one a cycle
+    // The walk reads each of them in the cycle after its write, so placeholders handed out in
+    // one macro would fill the descriptor write buffer and hold s_axis_tready low.
+    late_rates(0, 8000);
 
     // Offer a packet in each cycle around TIMING writes, at both rates
     timing_write_window();
@@ -3025,9 +3030,10 @@ module tigress_pb_tb;
   // Each packet of one copy is released before its first beat, or 0 to 8 cycles after it, which
   // is less than the path to the issue stage, so its tick has begun when it issues. The
   // ingress must take the packets at the offered rate, with gap percent of its cycles empty
-  // (44 gives the 0.56 packets a cycle of 64-byte frames at 400G). Every copy must leave once,
-  // and LATE must count every copy released before its first beat and none beyond the packets.
-  task automatic late_at_rate(int shift, bit short_delays, int gap);
+  // (44 gives the 0.56 packets a cycle of 64-byte frames at 400G), over a window of the given
+  // length. Every copy must leave once, and LATE must count every copy released before its
+  // first beat and none beyond the packets.
+  task automatic late_at_rate(int shift, bit short_delays, int gap, int window);
     logic [31:0] value;
     longint late_start;
     longint window_start;
@@ -3036,7 +3042,6 @@ module tigress_pb_tb;
     longint stalls;
     int count;
     int due_at_start;
-    int window;
     real accepted_rate;
     real out_rate;
     longint beats_start;
@@ -3044,8 +3049,7 @@ module tigress_pb_tb;
     tpb_packet items[$];
     tpb_packet item;
 
-    window = 800;
-    count = (gap == 0) ? 1100 : 620;
+    count = (window + 300) * (100 - gap) / 100 + 4;
     read_register(ADDR_LATE, value);
     late_start = value;
     delays = short_delays ? "0 to 8" : "-40 to -1";
@@ -3105,22 +3109,12 @@ module tigress_pb_tb;
   endtask
 
   // Late one-cell packets at every TICK_SHIFT, both kinds of delay
-  task automatic late_rates(int gap);
+  task automatic late_rates(int gap, int window);
     for (int shift = 0; shift < 4; shift++) begin
       set_timing(shift, 0);
-      late_at_rate(shift, 0, gap);
-      late_at_rate(shift, 1, gap);
+      late_at_rate(shift, 0, gap, window);
+      late_at_rate(shift, 1, gap, window);
     end
-  endtask
-
-  // Late one-cell packets at one a cycle
-  // This run fails from TICK_SHIFT 1 on and stays out of the bench's runs. Every copy of a tick
-  // goes to one slot, and the walk reads each descriptor in the cycle after its write. When the
-  // descriptor cache hands out placeholders in one macro several times in a row, their writes
-  // queue for that macro while the walk keeps reading it, the descriptor write buffer fills and
-  // s_axis_tready falls for a cycle or two.
-  task automatic run_late_rate();
-    late_rates(0);
   endtask
 
   // Register map
@@ -3386,11 +3380,10 @@ module tigress_pb_tb;
       "rate_switch": watchdog_ns = 40000;
       "limits": watchdog_ns = 60000;
       "apb": watchdog_ns = 40000;
-      "tick_shift": watchdog_ns = 80000;
+      "tick_shift": watchdog_ns = 160000;
       "staging_stall": watchdog_ns = 30000;
       "descriptor_wait": watchdog_ns = 85000;
       "far_short": watchdog_ns = 40000;
-      "late_rate": watchdog_ns = 40000;
       default: watchdog_ns = 1000;
     endcase
     reference = new();
@@ -3429,7 +3422,6 @@ module tigress_pb_tb;
       "staging_stall": run_staging_stall();
       "descriptor_wait": run_descriptor_wait();
       "far_short": run_far_short();
-      "late_rate": run_late_rate();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
