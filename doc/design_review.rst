@@ -885,12 +885,12 @@ names.
        64-byte frames at line rate).
      - Serious
      - Half of it held: at one packet a cycle 0.76 to 0.97 were taken. The
-       hold is gone with the binding at issue (R54), and 0.96 to 0.99
-       packets a cycle are taken at ``TICK_SHIFT`` 0 to 3, because the
-       descriptor cache can give placeholders in one macro several times in
-       a row while the walk reads it, and the write buffer fills. Open (signoff/pending, late_intake_rate).
-     - tick_shift run, late one-cell packets at 0.56 a cycle; late_rate run
-       at one a cycle (fails, outside the twelve)
+       hold is gone with the binding at issue (R54). The descriptor cache
+       is refilled in macro order, so successive placeholders lie in
+       different macros and their writes drain while the walk reads one
+       macro, and one packet a cycle is taken at every ``TICK_SHIFT``.
+     - tick_shift run, late one-cell packets at 0.56 a cycle and at one a
+       cycle for 8,000 cycles at each ``TICK_SHIFT``
    * - R61
      - A close that crosses to a slot further on (chain, long step or lead)
        may pass a slot whose first copy is written in the same cycle, since

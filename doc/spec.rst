@@ -396,9 +396,8 @@ grant a cycle after its request. Descriptor writes pass a four-entry buffer that
 writes to a macro that neither port reads in the cycle and forwards to the walk.
 A read that the scheduler offers but port 1 does not take holds neither a
 staging-out read nor a buffered write, and a walk that rests at the live tail of
-the slot in service requests no descriptor read. In the bench a staging-out read
-waited at most 5 cycles and the buffer held ``write_ready`` low at most 2 cycles
-in a row. A slot closes, frees its placeholder and clears its non-empty bit only
+the slot in service requests no descriptor read. In the bench's descriptor_wait run
+the buffer held ``write_ready`` low at most 4 cycles in a row. A slot closes, frees its placeholder and clears its non-empty bit only
 in a cycle in which no copy bound to it is in the enqueue unit's lookup or write
 stage.
 
@@ -461,13 +460,8 @@ The ingress holds ``s_axis_tready`` low while a first beat waits for descriptor
 headroom (see `Descriptor headroom`_), on any beat while no bank it may use has
 a free cell, and while ``CTRL`` bit 0 is 0.
 
-The block sustains one cell in and one cell out per cycle for near traffic,
-one-cell packets included, with one exception. Late one-cell packets at one a
-cycle are taken at 0.96 to 0.99 a cycle at ``TICK_SHIFT`` 0 to 3 (the
-``late_rate`` bench run), because the descriptor cache can hand out
-placeholders in one macro several times in a row while the walk reads that
-macro, and the four-entry write buffer fills. At the 0.56 packets a cycle of
-64-byte frames at line rate the intake stays open. A full 400G line of 65-byte frames (85 bytes on the
+The block sustains one cell in and one cell out per cycle for near and late
+traffic, one-cell packets included. A full 400G line of 65-byte frames (85 bytes on the
 wire) needs 588 million packets of two cells per second, which is 1.11 cells per
 cycle. This exceeds the one cell per cycle that the block is specified for, so
 such traffic is held back by ``s_axis_tready``.
@@ -482,7 +476,10 @@ So that the issue stage never waits for descriptors, every packet is promised
 its descriptors as it enters the pipeline, and the ingress keeps a headroom
 count: the free descriptors less those promised and not yet taken. The issue
 stage takes its descriptors from a cache of 16, which a search of the free
-bitmap refills with up to four a cycle, one from each quarter. With few
+bitmap refills with up to four a cycle, one from each descriptor macro. The
+refill pushes them in macro order, from a first macro that steps every 16
+pushes, so that successive placeholders lie in different macros and their
+writes drain while the walk reads one macro. With few
 descriptors free, the issue stage can wait a few cycles for the search, but
 never for a descriptor that is not free.
 
