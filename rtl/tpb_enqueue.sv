@@ -112,13 +112,15 @@ module tpb_enqueue
   localparam int STEP_SUMS = 7;
   localparam int STEP_LOW = 6;
   localparam int STEP_BLOCKS = 7;
-  localparam int WAIT_DEPTH = 8;
-  localparam int WAIT_INDEX_BITS = 3;
+  localparam int WAIT_DEPTH = 32;
   localparam int WAIT_TICK_BITS = 12;
   localparam int TICK_SPLIT = 10;
   localparam int HIGH_BITS = TIME_BITS - TICK_SPLIT;
-  localparam int ORDER_COMPARES = WAIT_DEPTH + 1;
+  localparam int ORDER_COMPARES = 3 * WAIT_DEPTH + 6;
   localparam int ORDER_GROUPS = 3;
+  localparam int SOON_CYCLES = 16;
+  localparam int CLOSE_CYCLES = 64;
+  localparam int DISTANT_CYCLES = 128;
 
   // Configuration and time copies
   logic [1:0] tick_shift_q;
@@ -293,53 +295,70 @@ module tpb_enqueue
   logic [TIME_BITS-1:0] first_release;
 
   // Waiting packets
-  logic [WAIT_INDEX_BITS-1:0] wait_head_q;
-  logic [WAIT_INDEX_BITS:0] wait_count_q;
-  logic [WAIT_INDEX_BITS-1:0] wait_head_next;
-  logic [WAIT_INDEX_BITS:0] wait_count_next;
-  logic [WAIT_INDEX_BITS:0] wait_count_up;
-  logic [WAIT_INDEX_BITS:0] wait_count_down;
-  logic wait_grow;
-  logic wait_shrink;
-  logic [WAIT_DEPTH-1:0] wait_valid;
-  cell_t park_head;
-  logic [3:0] park_copies;
-  logic [3:0] park_left;
-  logic [WAIT_TICK_BITS-1:0] park_tick;
-  logic [2:0] park_offset;
-  logic [WAIT_DEPTH-1:0] head_select;
-  logic [WAIT_DEPTH-1:0] front_select;
-  logic [WAIT_DEPTH-1:0] back_select;
-  logic wait_empty_q;
-  logic wait_room_q;
-  logic wait_space_q;
-  cell_t wait_head_cell_q [WAIT_DEPTH];
-  logic [3:0] wait_copies_q [WAIT_DEPTH];
-  logic [3:0] wait_left_q [WAIT_DEPTH];
-  logic [WAIT_TICK_BITS-1:0] wait_tick_q [WAIT_DEPTH];
-  logic [2:0] wait_offset_q [WAIT_DEPTH];
+  typedef struct packed {
+    cell_t head;
+    logic [3:0] copies;
+    logic [3:0] left;
+    logic [WAIT_TICK_BITS-1:0] tick;
+    logic [WAIT_TICK_BITS-1:0] key;
+    logic [WAIT_TICK_BITS-1:0] age;
+    logic [2:0] offset;
+  } wait_entry_t;
+
+  logic [WAIT_TICK_BITS-1:0] arrival_q;
+  logic [WAIT_TICK_BITS-1:0] p3_age_q;
+  logic [WAIT_TICK_BITS-1:0] p4_age_q;
+  logic [WAIT_TICK_BITS-1:0] take_age;
+
+  wait_entry_t wait_q [WAIT_DEPTH];
+  logic [WAIT_DEPTH-1:0] wait_valid_q;
+  logic [WAIT_DEPTH-1:0] wait_valid_next;
+  logic wait_empty;
+  logic wait_room;
+  logic wait_space;
+  logic wait_insert;
+  logic wait_remove;
+  logic [WAIT_DEPTH:0] insert_after;
+  wait_entry_t park_entry;
   cell_t first_head;
   logic [3:0] first_copies;
   logic [3:0] first_left;
   logic [WAIT_TICK_BITS-1:0] first_tick;
   logic [2:0] first_offset;
   logic [2:0] new_offset;
-  logic [WAIT_TICK_BITS-1:0] p3_last_q;
   logic p3_distant_q;
   logic distant;
-  logic [5:0] copy_span;
+  logic [WAIT_TICK_BITS-1:0] new_tick;
   logic [WAIT_TICK_BITS-1:0] rest_tick;
-  logic [WAIT_DEPTH-1:0] new_before;
-  logic [WAIT_TICK_BITS-1:0] order_later [ORDER_COMPARES];
+  logic [WAIT_TICK_BITS-1:0] rest_key;
+  logic [WAIT_TICK_BITS-1:0] soon_tick_q;
+  logic [WAIT_TICK_BITS-1:0] close_tick_q;
+  logic [WAIT_TICK_BITS-1:0] distant_tick_q;
+  logic [WAIT_TICK_BITS-1:0] order_left [ORDER_COMPARES];
+  logic [WAIT_TICK_BITS-1:0] order_right [ORDER_COMPARES];
   (* keep *) logic [ORDER_GROUPS-1:0] order_below [ORDER_COMPARES];
   (* keep *) logic [ORDER_GROUPS-1:0] order_equal [ORDER_COMPARES];
   logic [ORDER_COMPARES-1:0] order_before;
-  logic new_ahead;
+  logic [ORDER_COMPARES-1:0] order_same;
+  logic [WAIT_DEPTH-1:0] wait_up_to_new;
+  logic [WAIT_DEPTH-1:0] wait_before_rest;
+  logic front_older;
   logic new_before_rest;
+  logic new_soon;
+  logic new_close;
+  logic front_soon;
+  logic rest_soon;
+  logic rest_distant;
+  logic new_urgent;
+  logic new_first;
   logic new_bypass;
   logic new_storable;
   logic new_jump;
+  logic new_takes;
   logic rest_open;
+  logic yield_new;
+  logic yield_front;
+  logic park_wanted;
   logic take_new;
   logic take_wait;
   logic store_new;
@@ -655,35 +674,51 @@ module tpb_enqueue
   end
 
   // Choose the packet that issues next
-  // Waiting packets issue in arrival order, and a rest handed back goes to the
-  // front. A packet whose last copy is due before every copy still waiting goes
-  // ahead of them all, at once or at the next copy of the issue stage, so a
-  // packet due soon never waits for copies due later. Its copies then share no
-  // slot with those it passes, and the order within each slot holds. Every
-  // order term comes from flops, and the fire only selects.
+  // Packets issue by the tick of their next copy, earliest first, and on equal
+  // ticks in arrival order. A tick due within SOON_CYCLES counts as due now,
+  // so that nothing passes a packet once its copies are about to be late. A
+  // new packet goes ahead of every waiting one when its tick is strictly the
+  // earliest, and ahead of the rest of the packet in issue only when it is
+  // due within CLOSE_CYCLES and the rest DISTANT_CYCLES or more ahead. One
+  // due later waits for at most 14 copies, and the packets of a burst then
+  // finish one by one instead of holding an entry each. A rest due sooner is
+  // not handed back, so packets due soon after their beat still hold the
+  // ingress back through the packet stages. Every order term comes from
+  // flops, and the fire only selects.
   assign p4_last = p4_far_q || (p4_left_q == 4'd0);
-  assign rest_open = p4_valid_q && !p4_last && !p4_begun_q;
-  assign new_jump = p3_valid_q && (new_bypass || new_ahead);
-  assign yield_ready = rest_open && p3_valid_q && (new_bypass || (new_ahead && new_before_rest)) && wait_room_q;
+  assign rest_open = p4_valid_q && !p4_last && !p4_begun_q && !rest_soon;
+  assign new_urgent = tick_begun[0] || new_soon;
+  assign new_first = wait_empty || (!front_soon && (new_urgent || !wait_up_to_new[0]));
+  assign new_jump = p3_valid_q && (new_bypass || new_first);
+  assign yield_new = rest_open && rest_distant && new_jump
+                     && (new_bypass || new_urgent || (new_close && new_before_rest)) && wait_room;
+
+  // Park a new packet that cannot issue at the next fire
+  // One entry stays free for a rest. A packet that may be parked never goes
+  // ahead in the same cycle, so the fire does not reach this term.
+  assign new_takes = new_jump && (!p4_valid_q || p4_last || yield_new);
+  assign park_wanted = p3_valid_q && new_storable && wait_space && !new_takes;
+
+  // Hand the rest back for an earlier waiting packet
+  // Only a waiting packet that is older or due soon takes over, so packets of
+  // one release do not take turns copy by copy and hold their entries, and
+  // every slot still gets its copies in arrival order. The entries take one
+  // packet a cycle, so the park then waits a cycle.
+  assign yield_front = rest_open && !wait_empty && wait_before_rest[0] && !new_jump
+                       && (front_older || front_soon);
+  assign yield_ready = yield_new || yield_front;
+  assign store_new = park_wanted && !yield_front;
 
   assign p4_done = p4_fire && p4_last;
   assign p4_yield = p4_fire && yield_ready;
   assign p4_take = !p4_valid_q || p4_done || p4_yield;
   assign take_new = p4_take && new_jump;
-  assign take_wait = p4_take && !take_new && !wait_empty_q;
+  assign take_wait = p4_take && !take_new && !wait_empty;
 
   // Tell whether the issue stage takes a packet, with and without a fire
-  assign take_any = new_jump || !wait_empty_q;
+  assign take_any = new_jump || !wait_empty;
   assign take_idle = !p4_valid_q && take_any;
   assign take_after_fire = (p4_last || yield_ready) && take_any;
-
-  // Park a new packet that cannot go ahead
-  // One entry stays free for a rest, and a packet about to go ahead waits in
-  // the tick stage for the next copy instead. A packet that may be parked
-  // never goes ahead in the same cycle and never meets a yield, so the
-  // fire does not reach this term.
-  assign store_new = p3_valid_q && new_storable && wait_space_q
-                     && !(new_ahead && (!rest_open || new_before_rest));
 
   // Move the packet stages
   // A packet stage moves when a stage from it to the tick stage is empty or the
@@ -960,8 +995,19 @@ module tpb_enqueue
       p3_last_bytes_q <= p2_last_bytes_q;
       p3_cells_q <= p2_cells_q;
       p3_discard_q <= p2_discard_q;
-      p3_last_q <= kept_sum[1][WAIT_TICK_BITS-1:0] + WAIT_TICK_BITS'(copy_span);
+      p3_age_q <= arrival_q;
       p3_distant_q <= distant;
+    end
+  end
+
+  // Number the packets as they reach the tick stage
+  // Two packets with copies in one tick arrive within 2^11 packets of each
+  // other, so twelve bits order them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_q <= '0;
+    end else if (p3_take && p2_valid_q) begin
+      arrival_q <= arrival_q + 1'b1;
     end
   end
 
@@ -978,9 +1024,6 @@ module tpb_enqueue
     endcase
     distant = distant && !p2_ahead_q[TIME_BITS-1];
   end
-
-  // Span the copies of the distance stage's packet
-  assign copy_span = (p2_copies_q == 4'd0) ? 6'd0 : 6'(p2_copies_q - 4'd1) * 6'(tick_gap_q);
 
   // Decide near or far by the first copy's epoch
   // The service epoch of the previous cycle can only be behind, so a packet
@@ -1194,6 +1237,7 @@ module tpb_enqueue
       take_copies = p3_copies_q;
       take_last_bytes = p3_last_bytes_q;
       take_cells = p3_cells_q;
+      take_age = p3_age_q;
       if (p3_discard_q || (p3_copies_q == 4'd0)) begin
         take_left = 4'd0;
       end else begin
@@ -1208,6 +1252,7 @@ module tpb_enqueue
       take_copies = first_copies;
       take_last_bytes = p4_last_bytes_q;
       take_cells = p4_cells_q;
+      take_age = wait_q[0].age;
       take_left = first_left;
     end
   end
@@ -1225,6 +1270,7 @@ module tpb_enqueue
       p4_discard_q <= new_jump && p3_discard_q;
       p4_far_q <= new_jump && !load_near;
       p4_left_q <= take_left;
+      p4_age_q <= take_age;
     end else if (p4_fire) begin
       p4_tick_q <= p4_tick_plus_q;
       p4_tick_plus_q <= step_sum[1];
@@ -1233,136 +1279,152 @@ module tpb_enqueue
     end
   end
 
-  // Compare the last copy of the new packet with every copy still waiting
-  // The entries hold the next tick of each waiting packet, so the new packet
-  // goes ahead only when its last tick comes strictly before all of them.
-  // The order is the sign of the twelve-bit difference, from kept groups of
-  // the low eleven bits, since synthesis otherwise builds each as a ripple.
+  // Mark the ticks due soon, close and distant
+  // The bounds trail the write tick by a cycle, which only makes them earlier.
+  always_ff @(posedge clk) begin
+    soon_tick_q <= write_tick[WAIT_TICK_BITS-1:0] + WAIT_TICK_BITS'(SOON_CYCLES >> tick_shift_q);
+    close_tick_q <= write_tick[WAIT_TICK_BITS-1:0] + WAIT_TICK_BITS'(CLOSE_CYCLES >> tick_shift_q);
+    distant_tick_q <= write_tick[WAIT_TICK_BITS-1:0] + WAIT_TICK_BITS'(DISTANT_CYCLES >> tick_shift_q);
+  end
+
+  // Compare the waiting ticks with the new packet, the rest and the bounds
+  // Every waiting, new and rest tick that is compared lies within 2^10 of the
+  // slot in service, so the sign of the twelve-bit difference orders them, and
+  // the waiting packets' numbers with that of the packet in issue likewise. It
+  // comes from kept groups of the low eleven bits, since synthesis otherwise
+  // builds each compare as a ripple.
+  assign new_tick = p3_tick_q[WAIT_TICK_BITS-1:0];
   assign rest_tick = p4_tick_plus_q[WAIT_TICK_BITS-1:0];
+  assign rest_key = p4_tick_q[WAIT_TICK_BITS-1:0];
 
   always_comb begin
     for (int n = 0; n < WAIT_DEPTH; n++) begin
-      order_later[n] = wait_tick_q[n];
+      order_left[n] = wait_q[n].key;
+      order_right[n] = new_tick;
+      order_left[WAIT_DEPTH + n] = wait_q[n].key;
+      order_right[WAIT_DEPTH + n] = rest_key;
     end
-    order_later[WAIT_DEPTH] = rest_tick;
+    order_left[2 * WAIT_DEPTH] = new_tick;
+    order_right[2 * WAIT_DEPTH] = rest_tick;
+    order_left[2 * WAIT_DEPTH + 1] = soon_tick_q;
+    order_right[2 * WAIT_DEPTH + 1] = new_tick;
+    order_left[2 * WAIT_DEPTH + 2] = soon_tick_q;
+    order_right[2 * WAIT_DEPTH + 2] = first_tick;
+    order_left[2 * WAIT_DEPTH + 3] = soon_tick_q;
+    order_right[2 * WAIT_DEPTH + 3] = rest_tick;
+    for (int n = 0; n < WAIT_DEPTH; n++) begin
+      order_left[2 * WAIT_DEPTH + 4 + n] = wait_q[n].age;
+      order_right[2 * WAIT_DEPTH + 4 + n] = p4_age_q;
+    end
+    order_left[3 * WAIT_DEPTH + 4] = close_tick_q;
+    order_right[3 * WAIT_DEPTH + 4] = new_tick;
+    order_left[3 * WAIT_DEPTH + 5] = distant_tick_q;
+    order_right[3 * WAIT_DEPTH + 5] = rest_tick;
     for (int n = 0; n < ORDER_COMPARES; n++) begin
-      order_below[n][0] = p3_last_q[3:0] < order_later[n][3:0];
-      order_equal[n][0] = p3_last_q[3:0] == order_later[n][3:0];
-      order_below[n][1] = p3_last_q[7:4] < order_later[n][7:4];
-      order_equal[n][1] = p3_last_q[7:4] == order_later[n][7:4];
-      order_below[n][2] = p3_last_q[10:8] < order_later[n][10:8];
-      order_equal[n][2] = p3_last_q[10:8] == order_later[n][10:8];
-      order_before[n] = p3_last_q[WAIT_TICK_BITS-1] ^ order_later[n][WAIT_TICK_BITS-1]
+      order_below[n][0] = order_left[n][3:0] < order_right[n][3:0];
+      order_equal[n][0] = order_left[n][3:0] == order_right[n][3:0];
+      order_below[n][1] = order_left[n][7:4] < order_right[n][7:4];
+      order_equal[n][1] = order_left[n][7:4] == order_right[n][7:4];
+      order_below[n][2] = order_left[n][10:8] < order_right[n][10:8];
+      order_equal[n][2] = order_left[n][10:8] == order_right[n][10:8];
+      order_before[n] = order_left[n][WAIT_TICK_BITS-1] ^ order_right[n][WAIT_TICK_BITS-1]
                         ^ (order_below[n][2] || (order_equal[n][2] && (order_below[n][1] || (order_equal[n][1] && order_below[n][0]))));
+      order_same[n] = (order_left[n][WAIT_TICK_BITS-1] == order_right[n][WAIT_TICK_BITS-1]) && (&order_equal[n]);
     end
   end
 
-  assign new_before_rest = order_before[WAIT_DEPTH];
-
+  // Place a park after the entries of its tick and a rest among them by age
   always_comb begin
     for (int i = 0; i < WAIT_DEPTH; i++) begin
-      new_before[i] = !wait_valid[i] || order_before[i];
+      wait_up_to_new[i] = wait_valid_q[i] && (order_before[i] || order_same[i]);
+      wait_before_rest[i] = wait_valid_q[i] && (order_before[WAIT_DEPTH + i]
+                                                || (order_same[WAIT_DEPTH + i] && order_before[2 * WAIT_DEPTH + 4 + i]));
     end
   end
 
-  assign new_ahead = &new_before;
+  assign front_older = order_before[2 * WAIT_DEPTH + 4];
+  assign new_close = !order_before[3 * WAIT_DEPTH + 4];
+  assign rest_distant = order_before[3 * WAIT_DEPTH + 5];
+
+  assign new_before_rest = order_before[2 * WAIT_DEPTH];
+  assign new_soon = !order_before[2 * WAIT_DEPTH + 1];
+  assign front_soon = !order_before[2 * WAIT_DEPTH + 2];
+  assign rest_soon = !order_before[2 * WAIT_DEPTH + 3];
 
   // Read the first waiting packet
+  assign first_head = wait_q[0].head;
+  assign first_copies = wait_q[0].copies;
+  assign first_left = wait_q[0].left;
+  assign first_tick = wait_q[0].tick;
+  assign first_offset = wait_q[0].offset;
+
+  // Keep the waiting packets sorted
+  // A parked packet is sorted by its first tick and a rest by the tick of the
+  // copy it issued last, so that a packet passed by one due close resumes
+  // ahead of younger packets of its own ticks and keeps their order in each
+  // slot. The front leaves for the issue stage, and a park or a rest goes in
+  // at its place, so the entries take at most one packet and give at most one
+  // a cycle.
+  assign wait_empty = !wait_valid_q[0];
+  assign wait_room = !wait_valid_q[WAIT_DEPTH-1];
+  assign wait_space = !wait_valid_q[WAIT_DEPTH-2];
+  assign wait_insert = p4_yield || store_new;
+  assign wait_remove = take_wait;
+  assign insert_after = {1'b0, p4_yield ? wait_before_rest : wait_up_to_new};
+
   always_comb begin
-    first_head = '0;
-    first_copies = '0;
-    first_left = '0;
-    first_tick = '0;
-    first_offset = '0;
-    for (int i = 0; i < WAIT_DEPTH; i++) begin
-      first_head = first_head | (wait_head_cell_q[i] & {CELL_BITS{head_select[i]}});
-      first_copies = first_copies | (wait_copies_q[i] & {4{head_select[i]}});
-      first_left = first_left | (wait_left_q[i] & {4{head_select[i]}});
-      first_tick = first_tick | (wait_tick_q[i] & {WAIT_TICK_BITS{head_select[i]}});
-      first_offset = first_offset | (wait_offset_q[i] & {3{head_select[i]}});
+    wait_valid_next = wait_valid_q;
+    if (wait_remove && !wait_insert) begin
+      wait_valid_next = wait_valid_q >> 1;
+    end else if (wait_insert && !wait_remove) begin
+      wait_valid_next = {wait_valid_q[WAIT_DEPTH-2:0], 1'b1};
     end
   end
-
-  // Move the ring of waiting packets
-  assign wait_head_next = take_wait ? wait_head_q + 1'b1 : (p4_yield ? wait_head_q - 1'b1 : wait_head_q);
-
-  // Step the count by one at most
-  // A yield always takes the new packet, so it never meets a take from the
-  // ring or a park, and each count flag is compared before the late step.
-  assign wait_grow = (p4_yield || store_new) && !take_wait;
-  assign wait_shrink = take_wait && !store_new;
-  assign wait_count_up = wait_count_q + 1'b1;
-  assign wait_count_down = wait_count_q - 1'b1;
-  assign wait_count_next = wait_shrink ? wait_count_down : (wait_grow ? wait_count_up : wait_count_q);
-
-  // Mark the entries between the first and the back
-  always_comb begin
-    for (int i = 0; i < WAIT_DEPTH; i++) begin
-      wait_valid[i] = {1'b0, WAIT_INDEX_BITS'(WAIT_INDEX_BITS'(i) - wait_head_q)} < wait_count_q;
-    end
-  end
-
-  // Decode the first, front and back entries
-  // The back entry is kept only while two are free, so it never meets the front.
-  assign head_select = WAIT_DEPTH'(1) << wait_head_q;
-  assign front_select = wait_room_q ? WAIT_DEPTH'(1) << WAIT_INDEX_BITS'(wait_head_q - 1'b1) : '0;
-  assign back_select = wait_space_q ? WAIT_DEPTH'(1) << WAIT_INDEX_BITS'(wait_head_q + wait_count_q[WAIT_INDEX_BITS-1:0]) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_head_q <= '0;
-      wait_count_q <= '0;
-      wait_empty_q <= 1'b1;
-      wait_room_q <= 1'b1;
-      wait_space_q <= 1'b1;
+      wait_valid_q <= '0;
     end else begin
-      wait_head_q <= wait_head_next;
-      wait_count_q <= wait_count_next;
-      if (wait_shrink) begin
-        wait_empty_q <= wait_count_down == '0;
-        wait_room_q <= wait_count_down < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH);
-        wait_space_q <= wait_count_down < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1);
-      end else if (wait_grow) begin
-        wait_empty_q <= wait_count_up == '0;
-        wait_room_q <= wait_count_up < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH);
-        wait_space_q <= wait_count_up < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1);
-      end else begin
-        wait_empty_q <= wait_count_q == '0;
-        wait_room_q <= wait_count_q < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH);
-        wait_space_q <= wait_count_q < (WAIT_INDEX_BITS+1)'(WAIT_DEPTH - 1);
-      end
+      wait_valid_q <= wait_valid_next;
     end
   end
 
-  // Choose what the free ends of the ring take
-  // A rest goes back only in a cycle that parks no new packet, so both free
-  // ends take the same word, and only the one that the pointers move to keeps it.
+  // Choose what the entries take
+  // A rest goes back only in a cycle that parks no new packet.
   always_comb begin
     if (p4_yield) begin
-      park_head = p4_head_q;
-      park_copies = p4_copies_q;
-      park_left = p4_left_q - 4'd1;
-      park_tick = rest_tick;
-      park_offset = p4_offset_q;
+      park_entry.head = p4_head_q;
+      park_entry.copies = p4_copies_q;
+      park_entry.left = p4_left_q - 4'd1;
+      park_entry.tick = rest_tick;
+      park_entry.key = rest_key;
+      park_entry.age = p4_age_q;
+      park_entry.offset = p4_offset_q;
     end else begin
-      park_head = p3_head_q;
-      park_copies = p3_copies_q;
-      park_left = p3_copies_q - 4'd1;
-      park_tick = p3_tick_q[WAIT_TICK_BITS-1:0];
-      park_offset = new_offset;
+      park_entry.head = p3_head_q;
+      park_entry.copies = p3_copies_q;
+      park_entry.left = p3_copies_q - 4'd1;
+      park_entry.tick = new_tick;
+      park_entry.key = new_tick;
+      park_entry.age = p3_age_q;
+      park_entry.offset = new_offset;
     end
   end
 
-  // Write the free ends of the ring
-  // Their selects are decoded from flops, so the fire reaches only the shared word.
+  // Shift the entries
+  // An entry takes the one behind it when the front leaves and the new packet
+  // does not go in ahead of it, the new packet at its place, and the one in
+  // front of it when the new packet goes in ahead of it alone.
   always_ff @(posedge clk) begin
     for (int i = 0; i < WAIT_DEPTH; i++) begin
-      if (back_select[i] || front_select[i]) begin
-        wait_head_cell_q[i] <= park_head;
-        wait_copies_q[i] <= park_copies;
-        wait_left_q[i] <= park_left;
-        wait_tick_q[i] <= park_tick;
-        wait_offset_q[i] <= park_offset;
+      if (wait_remove && (!wait_insert || insert_after[i + 1])) begin
+        if (i < WAIT_DEPTH - 1) begin
+          wait_q[i] <= wait_q[i + 1];
+        end
+      end else if (wait_insert && (wait_remove ? insert_after[i] : (!insert_after[i] && (i == 0 || insert_after[i - 1])))) begin
+        wait_q[i] <= park_entry;
+      end else if (wait_insert && !wait_remove && !insert_after[i] && (i > 0)) begin
+        wait_q[i] <= wait_q[i - 1];
       end
     end
   end

@@ -1174,6 +1174,11 @@ module tigress_pb_tb;
     copies_behind_burst(0, 4, 40, 16);
     copies_behind_burst(2, 3, 40, 16);
     copies_behind_burst(1, 2, 16, 8);
+    copies_behind_burst(0, 1, 40, 16, 15);
+    copies_behind_burst(0, 1, 40, 30, 15, 500);
+    copies_behind_burst(2, 3, 16, 40, 3, 500);
+    late_stream_past_rest(0);
+    late_stream_past_rest(1);
     copies_high_heads();
     late_crossing_phases();
   endtask
@@ -1215,24 +1220,26 @@ module tigress_pb_tb;
   endtask
 
   // Follow a burst of copies for one later tick with a packet due sooner
-  // One-cell packets of four copies are released 400 cycles on, and a packet released 16 or 40
-  // cycles after its first beat comes right behind them. Its append must not wait for their
-  // copies, so with the egress idle its first copy leaves at due + L and none is late. Eight
-  // packets fill the issue stage and the waiting entries, and the shorter delay then leaves the
-  // append no cycle to wait.
-  task automatic copies_behind_burst(int gap, int last_copies, int delay, int burst);
+  // One-cell packets of four copies, or of the given count, are released 400 cycles on, and a
+  // packet released 16 or 40 cycles after its first beat comes right behind them. Its append must
+  // not wait for their copies, so with the egress idle its first copy leaves at due + L and none
+  // is late. The shorter delay leaves the append no cycle to wait. Thirty packets of 15 copies
+  // come close to the descriptor headroom, so that burst is released later to leave its own
+  // copies time to issue.
+  task automatic copies_behind_burst(int gap, int last_copies, int delay, int burst,
+                                     int burst_copies = 4, int burst_delay = 400);
     longint burst_release;
     longint due;
     logic [31:0] late_count;
     tpb_packet last;
     set_timing(2, gap);
-    $display("[%0d] copies: %0d copies due %0d cycles on behind %0d copies due 400 cycles on, DUP_GAP %0d",
-             current_now, last_copies, delay, 4 * burst, gap);
+    $display("[%0d] copies: %0d copies due %0d cycles on behind %0d copies due %0d cycles on, DUP_GAP %0d",
+             current_now, last_copies, delay, burst_copies * burst, burst_delay, gap);
     write_register(ADDR_LATE, 32'h0);
     wait_now(current_now + 1);
-    burst_release = current_now + 400;
+    burst_release = current_now + burst_delay;
     for (int i = 0; i < burst; i++) begin
-      send(packet(1, 64, 4, RELEASE_ABSOLUTE, burst_release));
+      send(packet(1, 64, burst_copies, RELEASE_ABSOLUTE, burst_release));
     end
     last = packet(1, 64, last_copies, RELEASE_DELAY, delay);
     send(last);
@@ -1247,7 +1254,8 @@ module tigress_pb_tb;
              last.done_now, due, last.copy_start_now);
     if (last.copy_start_now != due + SPEC_RELEASE_LATENCY) begin
       fail($sformatf("packet %0d due at %0d behind %0d later copies left at %0d, expected %0d",
-                     last.id, due, 4 * burst, last.copy_start_now, due + SPEC_RELEASE_LATENCY));
+                     last.id, due, burst_copies * burst, last.copy_start_now,
+                     due + SPEC_RELEASE_LATENCY));
     end
     wait_now(burst_release + 16);
     drain();
@@ -1255,6 +1263,61 @@ module tigress_pb_tb;
     $display("[%0d] copies: LATE %0d", current_now, late_count);
     if (late_count != 0) begin
       fail($sformatf("%0d copies counted late behind a burst of later copies", late_count));
+    end
+  endtask
+
+  // Follow a packet that has begun to issue with a stream of late packets
+  // At TICK_SHIFT 0 a packet of seven copies, due 55 cycles after its beat, follows a burst of
+  // later copies and goes ahead of it. One-cell packets released 40 cycles before their beat then
+  // come one a cycle for 70 cycles, each of them due sooner. However they are ordered against the
+  // rest of the seven, the rest must not be held back past its release, so LATE counts the stream
+  // alone and the seven copies leave soon after the first.
+  task automatic late_stream_past_rest(int gap);
+    longint burst_release;
+    longint due;
+    logic [31:0] late_count;
+    int stream;
+    tpb_packet held;
+    tpb_packet item;
+    set_timing(0, gap);
+    stream = 70;
+    $display("[%0d] copies: seven copies due 55 cycles on, then %0d late packets, DUP_GAP %0d",
+             current_now, stream, gap);
+    write_register(ADDR_LATE, 32'h0);
+    wait_now(current_now + 1);
+    burst_release = current_now + 600;
+    for (int i = 0; i < 4; i++) begin
+      send(packet(1, 64, 15, RELEASE_ABSOLUTE, burst_release));
+    end
+    held = packet(1, 64, 7, RELEASE_DELAY, 55);
+    send(held);
+    for (int i = 0; i < stream; i++) begin
+      item = packet(1, 64, 1, RELEASE_DELAY, -40);
+      item.idle_before = (i == 0) ? 3 : 0;
+      send(item);
+    end
+    while (!item.done) begin
+      cycles(1);
+    end
+    due = tick_of(held.release_time, tick_shift) << tick_shift;
+    while (held.copy_starts.size() < 7 && current_now < due + 400) begin
+      cycles(1);
+    end
+    $display("[%0d] copies: beat at %0d, due at %0d, copies left at %0d to %0d", current_now,
+             held.done_now, due, held.copy_start_now,
+             (held.copy_starts.size() == 0) ? -1 : held.copy_starts[held.copy_starts.size() - 1]);
+    wait_now(burst_release + 16);
+    drain();
+    read_register(ADDR_LATE, late_count);
+    $display("[%0d] copies: LATE %0d for %0d late packets", current_now, late_count, stream);
+    if (late_count != stream) begin
+      fail($sformatf("LATE counts %0d, expected the %0d late packets alone", late_count, stream));
+    end
+    if (held.copy_starts.size() != 7) begin
+      fail($sformatf("packet %0d sent %0d of its 7 copies", held.id, held.copy_starts.size()));
+    end else if (held.copy_starts[6] > due + SPEC_RELEASE_LATENCY + 6 + stream / 4) begin
+      fail($sformatf("packet %0d due at %0d sent its last copy at %0d", held.id, due,
+                     held.copy_starts[6]));
     end
   endtask
 
@@ -2401,7 +2464,8 @@ module tigress_pb_tb;
         fail($sformatf("ingress took %0d of 100 packets by %0d", taken, current_now));
       end
 
-      // Expect every copy out
+      // Expect every copy out once the release has come
+      wait_now(release_time + 16);
       drain(4000);
       order_exempt = 0;
       foreach (items[i]) begin
