@@ -225,6 +225,7 @@ module tpb_sched
   logic [8:2] chain_select;
   logic chain_blocked;
   logic chain_ready;
+  logic far_ready;
   logic chain;
   logic chain_cross;
   logic chain_wrap;
@@ -242,9 +243,17 @@ module tpb_sched
   logic [GROUPS-1:0] limit_back;
   logic [GROUPS-1:0] limit_begun_back;
   logic far_found;
+  logic [2:0] bound_first;
+  logic bound_lead;
+  logic bound_found;
   logic [2:0] limit_offset;
   logic [GROUPS-1:0] tick_group_q;
   logic [GROUPS-1:0] tick_group_next;
+  logic [GROUPS-1:0] tick_group_after;
+  logic [GROUPS-1:0] realign_group_after;
+  logic [2:0] tick_offset_next;
+  logic bound_within_open;
+  logic bound_within_moved;
   logic [GROUPS-1:0] limit_end_q;
   logic [GROUPS-1:0] limit_end_open;
   logic [GROUPS-1:0] limit_end_moved;
@@ -743,7 +752,8 @@ module tpb_sched
   // close follows the tail match on the read data and selects last.
   assign read_slot_closing = lead ? lead_slot : (jump ? jump_slot + 8'd1 : ahead_slot + 8'd1);
   assign read_slot_open = realign ? ahead_slot : advanced_low[SLOT_BITS-1:0];
-  assign read_slot_closed = (jump || ((lookahead_distance_q == 8'd1) && !step_reach[1])) ? read_slot_closing : advanced_low[SLOT_BITS-1:0];
+  assign read_slot_closed = (jump || ((lookahead_distance_q == 8'd1) && (!step_reach[1] || chain))) ? read_slot_closing
+                                                                                                  : advanced_low[SLOT_BITS-1:0];
   assign calendar_read_slot = close ? read_slot_closed : read_slot_open;
 
   // Close the slot in service
@@ -854,19 +864,15 @@ module tpb_sched
     if (!rst_n) begin
       tick_ended_q <= 1'b0;
       lag_small_q <= 1'b1;
-      limit_within_q <= 1'b1;
     end else if (realign) begin
       tick_ended_q <= 1'b0;
       lag_small_q <= 1'b1;
-      limit_within_q <= 1'b1;
     end else if (close) begin
       tick_ended_q <= ended_moved;
       lag_small_q <= small_moved;
-      limit_within_q <= within_moved;
     end else begin
       tick_ended_q <= open_ended;
       lag_small_q <= small_open;
-      limit_within_q <= within_open;
     end
   end
 
@@ -1012,7 +1018,10 @@ module tpb_sched
   // the next, is taken when it is non-empty, the slots between are empty and
   // the room allows k. Then the close reads its head and the lookahead moves
   // there, so the next close can jump to it. A copy waiting to issue into
-  // either group cancels this, since its slot could fill behind.
+  // either group cancels this, since its slot could fill behind. The chain is
+  // also taken from an empty slot after the slot in service that the
+  // lookahead could step past, because the close moves onto that slot anyway
+  // and the step would reach the slot after it only at the next close.
   assign chain_groups = {lookahead_next_group, lookahead_group};
 
   always_comb begin
@@ -1026,7 +1035,8 @@ module tpb_sched
 
   assign chain_blocked = issue_ahead && ((issue_slot[SLOT_BITS-1:3] == lookahead_q[SLOT_BITS-1:3])
                                          || (issue_slot[SLOT_BITS-1:3] == group_after[SLOT_BITS-1:3]));
-  assign chain_ready = jump ? (lookahead_q[SLOT_BITS-1:0] == jump_slot) : ((lookahead_distance_q == 8'd1) && !step_reach[1]);
+  assign chain_ready = jump ? (lookahead_q[SLOT_BITS-1:0] == jump_slot) : (lookahead_distance_q == 8'd1);
+  assign far_ready = jump ? (lookahead_q[SLOT_BITS-1:0] == jump_slot) : ((lookahead_distance_q == 8'd1) && !step_reach[1]);
   assign chain = (chain_select != '0) && chain_ready && !chain_blocked && !realign;
 
   always_comb begin
@@ -1109,18 +1119,21 @@ module tpb_sched
   // starts within the room and the 255 slots, whichever comes first. After a
   // backlog this crosses the empty slots in a cycle or two instead of one
   // group a cycle. Such a step reads no head, since the read address follows
-  // the short step, so the lookahead offers no jump in the next cycle. The
-  // search runs on absolute group numbers, so no rotation or sum of the
-  // lookahead enters it, and the bound's group stops it like a non-empty
-  // group.
+  // the short step, so the lookahead offers no jump in the next cycle, unless
+  // a close leads and reads the lead's head instead. The search runs on
+  // absolute group numbers, so no rotation or sum of the lookahead enters it,
+  // and the bound's group stops it like a non-empty group.
 
   // Find the bound without a sum
   // The slot in service plus its lag is always the tick, so a lag below 256
-  // puts the bound at the tick's slot, and else at the slot before the slot
-  // in service. The bound's group select is loaded a cycle ahead from the
-  // next tick group and the next lag flag, so the scan starts from a flop
-  // instead of a 32-bit mux behind the flag's buffer tree. The close selects
-  // last, as for the flag.
+  // at the next cycle puts the bound at the slot of the tick of the next
+  // cycle, as for the room, and else at the slot before the slot in service.
+  // No copy issued from then on is bound to a slot before the tick of its
+  // write, so the slots up to the bound can only fill from the enqueue
+  // stages, which the group summary shows. The bound's group select is loaded
+  // a cycle ahead from the tick group two cycles on and the lag flag, so the
+  // scan starts from a flop instead of a 32-bit mux behind the flag's buffer
+  // tree. The close selects last, as for the flag.
   assign service_group_select = GROUPS'(1) << service_slot[SLOT_BITS-1:3];
   assign read_group_select = GROUPS'(1) << jump_slot[SLOT_BITS-1:3];
   assign realign_group_select = GROUPS'(1) << realign_tick_q[SLOT_BITS-1:3];
@@ -1128,23 +1141,33 @@ module tpb_sched
   assign before_service_select = (service_slot[2:0] == 3'd0) ? {service_group_select[0], service_group_select[GROUPS-1:1]} : service_group_select;
   assign before_moved_select = jump ? read_before_select : service_group_select;
   assign tick_group_next = (tick_step && (&tick_q[2:0])) ? {tick_group_q[GROUPS-2:0], tick_group_q[GROUPS-1]} : tick_group_q;
-  assign limit_end_open = within_open ? tick_group_next : before_service_select;
-  assign limit_end_moved = within_moved ? tick_group_next : before_moved_select;
+  assign tick_offset_next = tick_q[2:0] + 3'(tick_step);
+  assign tick_group_after = (write_step_one && (&tick_offset_next)) ? {tick_group_next[GROUPS-2:0], tick_group_next[GROUPS-1]}
+                                                                    : tick_group_next;
+  assign realign_group_after = (write_step_one && (&realign_tick_q[2:0])) ? {realign_group_select[GROUPS-2:0], realign_group_select[GROUPS-1]}
+                                                                          : realign_group_select;
+  assign bound_within_open = within_open && !(write_step_one && (lag_open[SLOT_BITS-1:0] == 8'hff));
+  assign bound_within_moved = within_moved && !(write_step_one && (lag_moved[SLOT_BITS-1:0] == 8'hff));
+  assign limit_end_open = bound_within_open ? tick_group_after : before_service_select;
+  assign limit_end_moved = bound_within_moved ? tick_group_after : before_moved_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_group_q <= GROUPS'(1);
       limit_end_q <= GROUPS'(1);
+      limit_within_q <= 1'b1;
     end else if (realign) begin
       tick_group_q <= realign_group_select;
-      limit_end_q <= realign_group_select;
+      limit_end_q <= realign_group_after;
+      limit_within_q <= 1'b1;
     end else begin
       tick_group_q <= tick_group_next;
       limit_end_q <= close ? limit_end_moved : limit_end_open;
+      limit_within_q <= close ? bound_within_moved : bound_within_open;
     end
   end
 
-  assign limit_offset = limit_within_q ? tick_q[2:0] : service_slot[2:0] - 3'd1;
+  assign limit_offset = limit_within_q ? tick_offset_next : service_slot[2:0] - 3'd1;
   assign limit_end = limit_end_q;
   assign group_stop = group_summary | limit_end;
 
@@ -1218,11 +1241,25 @@ module tpb_sched
   // Find the next non-empty slot beyond the chain's reach
   // When the eight slots after the lookahead are empty, a close that could
   // chain instead leads to the first non-empty slot of the first stop of the
-  // scan, when that is a non-empty group that ends before the bound. A copy
+  // scan, when that is a non-empty group before the bound, or the bound's own
+  // group with its first non-empty slot at or before the bound. A copy
   // waiting to issue into a group up to it cancels the lead, since its slot
   // could fill behind. Every input is a register or the calendar's flops, so
   // the close only selects the result, as for the chain.
-  assign far_select = first_stop & group_summary & ~limit_end;
+
+  // Test the bound's own group apart from the scan
+  // The bound group's first slot is picked by the register that marks the
+  // group, so the test runs beside the scan and only masks its result.
+  always_comb begin
+    bound_first = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      bound_first = bound_first | (group_offset[g] & {3{limit_end[g]}});
+    end
+  end
+
+  assign bound_lead = (bound_first <= limit_offset) && !limit_here;
+  assign bound_found = bound_lead && ((group_summary & limit_end) != '0);
+  assign far_select = first_stop & group_summary & (~limit_end | {GROUPS{bound_lead}});
 
   always_comb begin
     far_group = '0;
@@ -1236,7 +1273,7 @@ module tpb_sched
   assign issue_select = GROUPS'(1) << issue_slot[SLOT_BITS-1:3];
   assign window_empty = room_reach[8] && ((chain_groups & (16'h01fe << lookahead_offset)) == '0);
   assign far_blocked = chain_blocked || (issue_ahead && ((issue_select & groups_reached) != '0));
-  assign far = far_found && reach_open && window_empty && chain_ready && !far_blocked && !realign;
+  assign far = (far_found || bound_found) && reach_open && window_empty && far_ready && !far_blocked && !realign;
   assign far_slot = {far_group, far_first};
   assign far_wrap = (far_select & group_wraps) != '0;
   assign far_distance = far_slot - lookahead_q[SLOT_BITS-1:0];
@@ -1404,7 +1441,8 @@ module tpb_sched
     end else begin
       lookahead_q <= lookahead_next;
       lookahead_distance_q <= lookahead_distance_next;
-      lookahead_read_valid_q <= !realign && !realign_ready && !long_step && (close ? read_lookahead_closing : read_lookahead);
+      lookahead_read_valid_q <= !realign && !realign_ready && (close ? (lead || (!long_step && read_lookahead_closing))
+                                                                       : (!long_step && read_lookahead));
       lookahead_back_q <= lookahead_clamp;
     end
   end

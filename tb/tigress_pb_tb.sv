@@ -740,6 +740,85 @@ module tigress_pb_tb;
     end
   endtask
 
+  // Follow a long copy with short copies that end a few slots before the live tick's slot
+  // One copy of many cells is due first, seven one-cell copies two slots apart behind it, and a
+  // last one-cell copy gap slots after the seventh. The long copy is sized so that, as the short
+  // copies leave, the live tick lies in the group of the last copy's slot and at or past it. The
+  // egress must send every copy back to back, so the last one leaves right behind the seventh.
+  // The rounds run at the TICK_SHIFT in use, for gaps of 9 to 15 slots and four offsets of the
+  // last slot within its group.
+  task automatic short_copies_into_tick_group();
+    longint first_tick;
+    longint last_tick;
+    longint leave;
+    longint span;
+    int cells;
+    int rounds;
+    tpb_packet first;
+    tpb_packet last;
+    $display("[%0d] release: short copies ending 9 to 15 slots before the live tick's slot, TICK_SHIFT %0d",
+             current_now, tick_shift);
+    strict_idle = 1;
+    for (int gap = 9; gap <= 15; gap++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        wait_now(current_now + 1);
+
+        // Place the last copy's slot at the offset in its group
+        first_tick = (current_now >> tick_shift) + 8;
+        first_tick += (offset - (first_tick + 13 + gap) % 8 + 8) % 8;
+        last_tick = first_tick + 13 + gap;
+
+        // Size the long copy so that the live tick reaches the last slot's group as the seventh leaves
+        cells = 0;
+        for (int n = 13 << tick_shift; n <= 256 && cells == 0; n++) begin
+          leave = (first_tick << tick_shift) + SPEC_RELEASE_LATENCY + n + 7;
+          if ((last_tick << tick_shift) + SPEC_RELEASE_LATENCY < leave
+              && ((leave >> tick_shift) >> 3) == (last_tick >> 3)) begin
+            cells = n;
+          end
+        end
+        if (cells == 0) begin
+          continue;
+        end
+        rounds++;
+
+        // Move the round on by whole groups until every packet can arrive in time
+        while ((first_tick << tick_shift) < current_now + cells + 60) begin
+          first_tick += 8;
+          last_tick += 8;
+        end
+
+        // Queue the copies
+        first = packet(cells, 64, 1, RELEASE_ABSOLUTE, first_tick << tick_shift);
+        send(first);
+        for (int i = 0; i < 7; i++) begin
+          send(packet(1, 64, 1, RELEASE_ABSOLUTE, (first_tick + 1 + 2 * i) << tick_shift));
+        end
+        last = packet(1, 64, 1, RELEASE_ABSOLUTE, last_tick << tick_shift);
+        send(last);
+        wait_now(first_tick << tick_shift);
+        drain(4000, 100);
+
+        // Check that the copies left back to back from the long copy's due cycle
+        span = last.copy_start_now - first.copy_start_now;
+        if (first.copy_start_now != (first_tick << tick_shift) + SPEC_RELEASE_LATENCY) begin
+          fail($sformatf("long copy of %0d cells due at %0d left at %0d", cells,
+                         first_tick << tick_shift, first.copy_start_now));
+        end
+        if (span != cells + 7) begin
+          fail($sformatf("last copy in slot %0d, %0d slots after the seventh, left %0d cycles after the long copy of %0d cells, not %0d",
+                         last_tick % 256, gap, span, cells, cells + 7));
+        end
+        $display("[%0d] release: gap %0d, last slot %0d, long copy of %0d cells, last copy %0d cycles behind it",
+                 current_now, gap, last_tick % 256, cells, span);
+      end
+    end
+    strict_idle = 0;
+    if (rounds == 0) begin
+      fail("no round of short copies fit the live tick's group");
+    end
+  endtask
+
   // Offer a copy due ahead of a stream of late appends
   // Each round sends 30 one-cell packets already 20 cycles late, one every other cycle, so that
   // appends to the slot in service never stop, then a one-cell packet released 120 cycles on.
@@ -1125,18 +1204,22 @@ module tigress_pb_tb;
 
     $display("[%0d] release: reversed order in one tick at TICK_SHIFT 1", current_now);
     reversed_pairs(3);
+    short_copies_into_tick_group();
     set_timing(3, 0);
     $display("[%0d] release: reversed order in one tick at TICK_SHIFT 3", current_now);
     reversed_pairs(6);
     near_releases(3);
+    short_copies_into_tick_group();
     set_timing(0, 0);
     reversed_pairs(2);
     slots_after_backlog();
+    short_copies_into_tick_group();
     backlog_catch_up(6, 2, 20);
     backlog_catch_up(1, 1, 0);
     spread_catch_up(8);
     sparse_catch_up(12, 2, 16);
     set_timing(2, 0);
+    short_copies_into_tick_group();
     late_stream_before_due(40);
     set_timing(3, 1);
     late_among_far(20);
@@ -3436,7 +3519,7 @@ module tigress_pb_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     case (test_name)
       "workload": watchdog_ns = 14000;
-      "release": watchdog_ns = 30000;
+      "release": watchdog_ns = 120000;
       "copies": watchdog_ns = 90000;
       "staging": watchdog_ns = 40000;
       "core_reset": watchdog_ns = 600000;
