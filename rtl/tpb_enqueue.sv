@@ -1083,11 +1083,12 @@ module tpb_enqueue
 
   // Compare each copy that can issue next with the tick of its write
   // A copy that issues in the next cycle is written two cycles after that when
-  // nothing stalls, and write_tick already holds that cycle's tick. A flag
-  // tells whether the copy's tick has begun by then, and the tick stage's flag
-  // also keeps its packet out of the entries. The sign of the difference is a
-  // compare of the low 31 bits, from kept groups of four bits joined in kept
-  // pairs, so that synthesis keeps it a shallow tree for the stage moves.
+  // nothing stalls, and write_tick already holds the tick of the cycle after
+  // the write. A flag tells whether the copy's tick has begun by then, and the
+  // tick stage's flag also keeps its packet out of the entries. The sign of
+  // the difference is a compare of the low 31 bits, from kept groups of four
+  // bits joined in kept pairs, so that synthesis keeps it a shallow tree for
+  // the stage moves.
   assign flag_tick[0] = p3_tick_q;
   assign flag_tick[1] = first_tick_wide;
   assign flag_tick[2] = p4_tick_plus_q;

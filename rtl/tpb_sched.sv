@@ -169,6 +169,10 @@ module tpb_sched
   logic write_step_one;
   logic write_step_two;
   logic write_step_three;
+  logic write_step_four;
+  logic write_steps_any;
+  logic write_steps_two;
+  logic write_steps_all;
   logic write_fits_open;
   logic write_fits_ahead;
   logic write_fits_jump;
@@ -663,18 +667,23 @@ module tpb_sched
     end
   end
 
-  // Find the tick steps at the end of each of the next three cycles
+  // Find the tick steps at the end of each of the next four cycles
   assign write_step_one = &((now_low_q[2:0] + 3'd1) | ~tick_mask_next);
   assign write_step_two = &((now_low_q[2:0] + 3'd2) | ~tick_mask_next);
   assign write_step_three = &((now_low_q[2:0] + 3'd3) | ~tick_mask_next);
+  assign write_step_four = &((now_low_q[2:0] + 3'd4) | ~tick_mask_next);
 
-  // Keep the tick of the cycle three cycles on
+  // Keep the tick of the cycle four cycles on
   // A copy that issues in a cycle is written two cycles later when nothing
-  // stalls, so the enqueue unit compares each copy that can issue next with
-  // this tick a cycle ahead. It is the tick of the next cycle plus the steps
-  // that follow, added in two halves like the tick count.
+  // stalls, or three behind a far packet's second word. Its write tick is the
+  // tick three cycles after the issue, so a late copy is written within the
+  // tick of its slot even behind a far packet, and it never holds the close
+  // of a slot whose tick has ended. The enqueue unit compares each copy that
+  // can issue next with this tick a cycle ahead. It is the tick of the next
+  // cycle plus the steps that follow, added in two halves like the tick count.
   assign write_base = realign ? realign_tick_q : tick_q;
-  assign write_ahead = 3'(tick_step && !realign) + 3'(write_step_one) + 3'(write_step_two) + 3'(write_step_three);
+  assign write_ahead = 3'(tick_step && !realign) + 3'(write_step_one) + 3'(write_step_two) + 3'(write_step_three)
+                       + 3'(write_step_four);
   assign write_low = {1'b0, write_base[HALF_BITS-1:0]} + (HALF_BITS+1)'(write_ahead);
 
   always_ff @(posedge clk) begin
@@ -685,13 +694,20 @@ module tpb_sched
 
   // Test whether the write tick of the next cycle lies within 255 slots
   // It is the tick of the next cycle plus the steps at the end of that cycle
-  // and the one after, so the lag of each candidate is tested against that sum.
-  assign write_fits_open = !(((write_step_one || write_step_two) && (lag_open[SLOT_BITS-1:0] == 8'hff))
-                             || (write_step_one && write_step_two && (lag_open[SLOT_BITS-1:0] == 8'hfe)));
-  assign write_fits_ahead = !(((write_step_one || write_step_two) && (lag_ahead[SLOT_BITS-1:0] == 8'hff))
-                              || (write_step_one && write_step_two && (lag_ahead[SLOT_BITS-1:0] == 8'hfe)));
-  assign write_fits_jump = !(((write_step_one || write_step_two) && (lag_jump[SLOT_BITS-1:0] == 8'hff))
-                             || (write_step_one && write_step_two && (lag_jump[SLOT_BITS-1:0] == 8'hfe)));
+  // and the two after, so the lag of each candidate is tested against that sum.
+  assign write_steps_any = write_step_one || write_step_two || write_step_three;
+  assign write_steps_two = (write_step_one && write_step_two) || (write_step_one && write_step_three)
+                           || (write_step_two && write_step_three);
+  assign write_steps_all = write_step_one && write_step_two && write_step_three;
+  assign write_fits_open = !((write_steps_any && (lag_open[SLOT_BITS-1:0] == 8'hff))
+                             || (write_steps_two && (lag_open[SLOT_BITS-1:0] == 8'hfe))
+                             || (write_steps_all && (lag_open[SLOT_BITS-1:0] == 8'hfd)));
+  assign write_fits_ahead = !((write_steps_any && (lag_ahead[SLOT_BITS-1:0] == 8'hff))
+                              || (write_steps_two && (lag_ahead[SLOT_BITS-1:0] == 8'hfe))
+                              || (write_steps_all && (lag_ahead[SLOT_BITS-1:0] == 8'hfd)));
+  assign write_fits_jump = !((write_steps_any && (lag_jump[SLOT_BITS-1:0] == 8'hff))
+                             || (write_steps_two && (lag_jump[SLOT_BITS-1:0] == 8'hfe))
+                             || (write_steps_all && (lag_jump[SLOT_BITS-1:0] == 8'hfd)));
   assign write_within_open = within_open && write_fits_open;
   assign write_within_moved = within_moved && (jump ? write_fits_jump : write_fits_ahead);
 

@@ -819,6 +819,117 @@ module tigress_pb_tb;
     end
   endtask
 
+  // Offer a late packet behind far ones in the last cycles before a copy falls due
+  // A one-cell packet P is due 200 cycles on. One or two far one-cell packets, then a one-cell
+  // packet L whose release has passed, arrive one a cycle, L 14 to 18 cycles before P is due.
+  // L may leave first, but the egress must not idle while P is due: P leaves L cycles after its
+  // release, or a cycle later right behind L. Only the L packets count in LATE. The far packets
+  // share a release after the last round, so they come back after the rounds.
+  task automatic late_behind_far_at_due();
+    longint due;
+    longint far_release;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    int rounds;
+    tpb_packet first;
+    tpb_packet late;
+    tpb_packet far_items[$];
+    $display("[%0d] release: a late packet behind far ones just before a copy is due, TICK_SHIFT %0d",
+             current_now, tick_shift);
+    read_register(ADDR_LATE, late_before);
+    far_release = ((((current_now + 10 * 230) >> tick_shift) + 256 + 8) << tick_shift);
+    strict_idle = 1;
+    for (int far_count = 1; far_count <= 2; far_count++) begin
+      for (int ahead = 14; ahead <= 18; ahead++) begin
+        wait_now(current_now + 1);
+        due = (((current_now + 200) >> tick_shift) + 1) << tick_shift;
+        first = packet(1, 64, 1, RELEASE_ABSOLUTE, due);
+        send(first);
+
+        // Send the far packets and L on consecutive cycles, L at the chosen distance before P is due
+        wait_now(due - ahead - far_count - 1);
+        for (int i = 0; i < far_count; i++) begin
+          far_items.push_back(packet(1, 64, 1, RELEASE_ABSOLUTE, far_release));
+          send(far_items[$]);
+        end
+        late = packet(1, 64, 1, RELEASE_DELAY, -20);
+        send(late);
+        while ((first.copy_start_now < 0 || late.copy_start_now < 0) && current_now < due + 100) begin
+          cycles(1);
+        end
+        rounds++;
+
+        // Check that P left on time, or right behind L when L left at P's time
+        if (late.start_now != due - ahead) begin
+          fail($sformatf("late packet %0d accepted at %0d, %0d cycles before the copy due at %0d, not %0d",
+                         late.id, late.start_now, due - late.start_now, due, ahead));
+        end
+        if (late.copy_start_now >= 0 && late.copy_start_now < first.copy_start_now) begin
+          if (late.copy_start_now > due + SPEC_RELEASE_LATENCY
+              || first.copy_start_now != ((late.copy_start_now < due + SPEC_RELEASE_LATENCY)
+                                          ? due + SPEC_RELEASE_LATENCY : late.copy_start_now + 1)) begin
+            fail($sformatf("copy due at %0d left at %0d behind late packet %0d at %0d, not at %0d or right behind it",
+                           due, first.copy_start_now, late.id, late.copy_start_now,
+                           due + SPEC_RELEASE_LATENCY));
+          end
+        end else if (first.copy_start_now != due + SPEC_RELEASE_LATENCY) begin
+          fail($sformatf("copy due at %0d left at %0d, ahead of late packet %0d at %0d, not at %0d",
+                         due, first.copy_start_now, late.id, late.copy_start_now,
+                         due + SPEC_RELEASE_LATENCY));
+        end
+        $display("[%0d] release: %0d far, late packet %0d cycles ahead of the due cycle %0d, copy due left at %0d, late copy at %0d",
+                 current_now, far_count, ahead, due, first.copy_start_now, late.copy_start_now);
+      end
+    end
+
+    // Let the far packets come back and leave
+    wait_now(far_release);
+    drain(4000, 100);
+    strict_idle = 0;
+    foreach (far_items[i]) begin
+      if (far_items[i].copy_start_now < 0) begin
+        fail($sformatf("far packet %0d due at %0d never left", far_items[i].id, far_release));
+      end
+    end
+    read_register(ADDR_LATE, late_after);
+    if (late_after - late_before != 32'(rounds)) begin
+      fail($sformatf("LATE rose by %0d over %0d late packets", late_after - late_before, rounds));
+    end
+  endtask
+
+  // Mix late and far packets into near traffic that falls due in most slots
+  // Packets of one or two cells arrive at about 0.7 a cycle with delays of 24 to 150 cycles, one
+  // in six already released and one in twelve far. At TICK_SHIFT 0 copies then fall due in most
+  // slots, the slot in service trails the tick while late copies join it, and the far packets
+  // come back among them. The egress must not idle while a copy appended in time is due.
+  task automatic mixed_late_and_far(int count);
+    int choice;
+    tpb_packet item;
+    $display("[%0d] release: late and far packets among near ones, TICK_SHIFT %0d", current_now,
+             tick_shift);
+    strict_idle = 1;
+    for (int i = 0; i < count; i++) begin
+      choice = $urandom_range(11);
+      if (choice < 2) begin
+        item = packet(1, random_bytes(), 1, RELEASE_DELAY, -$urandom_range(1, 40));
+      end else if (choice == 2) begin
+        item = packet($urandom_range(1, 2), random_bytes(), 1, RELEASE_DELAY,
+                      $urandom_range(260, 330) << tick_shift);
+      end else begin
+        item = packet($urandom_range(1, 2), random_bytes(), 1, RELEASE_DELAY, $urandom_range(24, 150));
+      end
+      item.idle_before = $urandom_range(0, 1);
+      send(item);
+    end
+    while (source.busy()) begin
+      cycles(1);
+    end
+    wait_now(current_now + (340 << tick_shift));
+    drain(20000, 400);
+    strict_idle = 0;
+    $display("[%0d] release: mixed traffic drained", current_now);
+  endtask
+
   // Offer a copy due ahead of a stream of late appends
   // Each round sends 30 one-cell packets already 20 cycles late, one every other cycle, so that
   // appends to the slot in service never stop, then a one-cell packet released 120 cycles on.
@@ -1205,21 +1316,25 @@ module tigress_pb_tb;
     $display("[%0d] release: reversed order in one tick at TICK_SHIFT 1", current_now);
     reversed_pairs(3);
     short_copies_into_tick_group();
+    late_behind_far_at_due();
     set_timing(3, 0);
     $display("[%0d] release: reversed order in one tick at TICK_SHIFT 3", current_now);
     reversed_pairs(6);
     near_releases(3);
     short_copies_into_tick_group();
+    late_behind_far_at_due();
     set_timing(0, 0);
     reversed_pairs(2);
     slots_after_backlog();
     short_copies_into_tick_group();
+    late_behind_far_at_due();
     backlog_catch_up(6, 2, 20);
     backlog_catch_up(1, 1, 0);
     spread_catch_up(8);
     sparse_catch_up(12, 2, 16);
     set_timing(2, 0);
     short_copies_into_tick_group();
+    late_behind_far_at_due();
     late_stream_before_due(40);
     set_timing(3, 1);
     late_among_far(20);
@@ -1231,6 +1346,7 @@ module tigress_pb_tb;
 
     set_timing(0, 0);
     late_behind_backlog(8);
+    mixed_late_and_far(1500);
   endtask
 
   // Copy counts 1, 2 and 15 at several gaps
