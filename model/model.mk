@@ -12,6 +12,7 @@ MODEL_FAULTS := \
   pipeline_close_during_append \
   pipeline_close_during_lookup \
   pipeline_jump_past_copy \
+  pipeline_jump_ahead_of_tick \
   pipeline_late_bind_stale \
   pipeline_late_bind_registered \
   pipeline_late_bind_wheel \
@@ -29,6 +30,7 @@ buffer_burst_open_late_EXPECT := every packet in external memory is still to be 
 pipeline_close_during_append_EXPECT := no copy is bound to a slot that has closed or been jumped
 pipeline_close_during_lookup_EXPECT := no copy is bound to a slot that has closed or been jumped
 pipeline_jump_past_copy_EXPECT := no copy is bound to a slot that has closed or been jumped
+pipeline_jump_ahead_of_tick_EXPECT := the slot in service never passes the tick of the next cycle
 pipeline_late_bind_stale_EXPECT := no copy is bound to a slot that has closed or been jumped
 pipeline_late_bind_registered_EXPECT := no copy is bound to a slot that has closed or been jumped
 pipeline_late_bind_wheel_EXPECT := no copy is bound to a slot that has closed or been jumped

@@ -113,11 +113,12 @@ var
   -- Staging-out engine's read on port 2, held until it is granted
   stage_read: boolean;
 
-  -- Tick end of this cycle, drawn in the last cycle for the copy that issued then
-  -- The RTL knows its tick ends ahead because they follow now, and binds a copy to the tick of its write. The
-  -- model lets a tick end in any cycle, so an issue draws the end of the next cycle as well and keeps it here.
-  -- It stays undefined when no copy depends on it.
+  -- Tick ends of this cycle and the next, drawn in earlier cycles for the copies that issued then
+  -- The RTL knows its tick ends ahead because they follow now, and binds a copy to the tick three cycles after
+  -- its issue. The model lets a tick end in any cycle, so an issue draws the ends of the next two cycles as well
+  -- and keeps them here. Each stays undefined when no copy depends on it.
   step_fixed: boolean;
+  step_fixed_later: boolean;
 
   -- Issue stage, with the next copy's release tick counted from the live tick and 0 for a copy already due
   issue_valid: boolean;
@@ -346,6 +347,7 @@ begin
   return_waiting := false;
   stage_read := false;
   undefine step_fixed;
+  undefine step_fixed_later;
   issue_valid := false;
   undefine issue_left;
   undefine issue_ahead;
@@ -433,11 +435,23 @@ begin
 end;
 
 -- Tell whether an issue in this cycle binds its copy with the tick end of the next cycle
--- A write tick the whole wheel ahead binds to the slot before the slot in service whatever the next cycle does.
+-- A write tick the whole wheel ahead binds to the slot before the slot in service whatever the next cycles do.
 -- Below that the lag stays short of its limit in the next cycle, so the drawn end is always allowed.
 function needs_step_after(step: boolean): boolean;
 begin
   return issue_valid & lag + (step ? 1 : 0) < SLOT_COUNT;
+end;
+
+-- Tell whether an issue in this cycle binds its copy with the tick end of the cycle after the next
+function needs_step_later(step: boolean; step_after: boolean): boolean;
+begin
+  return issue_valid & lag + (step ? 1 : 0) + (step_after ? 1 : 0) < SLOT_COUNT;
+end;
+
+-- Tell whether the tick end of the next cycle is drawn in this one
+function draws_after(): boolean;
+begin
+  return issues() | !isundefined(step_fixed_later);
 end;
 
 -- Tell whether the issue stage can load a packet in this cycle
@@ -467,7 +481,7 @@ end;
 -- Run one core cycle with its inputs
 procedure cycle(ahead: ahead_t; copies: copy_t; gap: gap_t;
                 offer: offer_t; return_step: return_step_t;
-                step: boolean; step_after: boolean; due_ready: boolean; stage_request: boolean);
+                step: boolean; step_after: boolean; step_later: boolean; due_ready: boolean; stage_request: boolean);
 var write_ready: boolean;
 var write_fire: boolean;
 var write_to: slot_t;
@@ -478,9 +492,10 @@ var issue_ready: boolean;
 var issue_fire: boolean;
 var issue_done: boolean;
 var bound: offset_t;
-var write_ends: 0..2;
-var write_lag: 0..LAG_LIMIT + 2;
+var write_ends: 0..3;
+var write_lag: 0..LAG_LIMIT + 3;
 var fix_after: boolean;
+var fix_later: boolean;
 var idle_valid: boolean;
 var idle_ptr: desc_t;
 var walk_ptr: desc_t;
@@ -528,6 +543,7 @@ var old_return_ready: boolean;
 var old_return_room: boolean;
 var new_headroom: headroom_t;
 var new_lag: 0..LAG_LIMIT;
+var lag_left: -1..LAG_LIMIT;
 var append_service: boolean;
 var append_next: boolean;
 var append_after: boolean;
@@ -596,10 +612,11 @@ begin
     issue_done := issue_left = 1;
   end;
 
-  -- Find the write tick, two cycles on, as ticks past the slot in service
-  write_ends := (step ? 1 : 0) + (step_after ? 1 : 0);
+  -- Find the write tick, three cycles on, as ticks past the slot in service
+  write_ends := (step ? 1 : 0) + (step_after ? 1 : 0) + (step_later ? 1 : 0);
   write_lag := lag + write_ends;
-  fix_after := issue_fire & needs_step_after(step);
+  fix_after := issue_fire & needs_step_after(step) | !isundefined(step_fixed_later);
+  fix_later := issue_fire & needs_step_later(step, step_after);
 
   -- Bind the issued copy to a slot, counted from the slot in service
   -- A copy whose tick has begun by the write tick goes to the write tick's slot, any other to its own. Once the
@@ -639,12 +656,12 @@ begin
     undefine walk_ptr;
   end;
 
-  -- Decide the close and the jump over an empty slot whose tick has ended
+  -- Decide the close and the jump over an empty slot onto the slot of the next cycle's tick at the latest
   due_credit := due_count + (flight ? 1 : 0) < DUE_DEPTH;
   at_tail := walk_at_tail();
   close_ready := lag >= 1 & !holds_close();
   close := close_ready & at_tail;
-  jump := lag >= 2 & !next_nonempty & !holds_jump();
+  jump := lag + (step ? 1 : 0) >= 2 & !next_nonempty & !holds_jump();
   if jump then
     land_slot := after_slot;
     land_nonempty := after_nonempty;
@@ -665,7 +682,7 @@ begin
   if issue_fire then
     assert !(close & bound = 0) & !(close & jump & bound = 1)
       "no copy is bound to a slot that has closed or been jumped";
-    assert bound <= lag + issue_ahead | bound <= lag + (step ? 1 : 0) + (step_after ? 1 : 0)
+    assert bound <= lag + issue_ahead | bound <= lag + (step ? 1 : 0) + (step_after ? 1 : 0) + (step_later ? 1 : 0)
       "no copy is bound past its own tick and the tick of its write";
   end;
 
@@ -860,13 +877,13 @@ begin
   end;
 
   -- Count time, and let the lag reach its limit at most
-  new_lag := lag;
+  -- A jump can land on the slot of the tick that begins with this cycle's step, so the close counts first.
+  lag_left := lag;
   if close then
-    new_lag := new_lag - (jump ? 2 : 1);
+    lag_left := lag_left - (jump ? 2 : 1);
   end;
-  if step & new_lag < LAG_LIMIT then
-    new_lag := new_lag + 1;
-  end;
+  assert lag_left + (step ? 1 : 0) >= 0 "the slot in service never passes the tick of the next cycle";
+  new_lag := lag_left + ((step & lag_left < LAG_LIMIT) ? 1 : 0);
 
   -- Move the packet in the issue stage a tick nearer
   if step & issue_valid then
@@ -1016,11 +1033,16 @@ begin
     stage_read := true;
   end;
 
-  -- Keep the next cycle's tick end that the issued copy was bound with
+  -- Keep the next two cycles' tick ends that issued copies were bound with
   if fix_after then
     step_fixed := step_after;
   else
     undefine step_fixed;
+  end;
+  if fix_later then
+    step_fixed_later := step_later;
+  else
+    undefine step_fixed_later;
   end;
 
   -- Count the headroom, with the admission taken at once and every return a cycle after the free list has it
@@ -1050,7 +1072,7 @@ end;
 
 -- One core cycle in which the issue stage loads a packet with its target
 ruleset ahead: ahead_t; copies: copy_t; gap: gap_t; offer: offer_t; return_step: return_step_t;
-        step: boolean; step_after: boolean; due_ready: boolean; stage_request: boolean do
+        step: boolean; step_after: boolean; step_later: boolean; due_ready: boolean; stage_request: boolean do
   rule "cycle with a packet to issue"
     (return_step != RETURN_NONE -> STAGE_IN)
     & (copies = 1 -> gap = 0)
@@ -1058,38 +1080,44 @@ ruleset ahead: ahead_t; copies: copy_t; gap: gap_t; offer: offer_t; return_step:
     & (stage_request -> !stage_read)
     & (due_ready -> due_count > 0)
     & (!isundefined(step_fixed) -> step = step_fixed)
-    & (step_after -> needs_step_after(step))
+    & (!isundefined(step_fixed_later) -> step_after = step_fixed_later)
+    & (step_after -> needs_step_after(step) | !isundefined(step_fixed_later))
+    & (step_later -> needs_step_later(step, step_after))
     & waiting[copies] > 0
     & loads()
     & (return_step = RETURN_ARRIVE -> !return_ready)
     & (return_step = RETURN_HANDOFF -> return_hands_off())
     & (offer > 0 -> ingress_admits(offer))
     & (step -> ticks())
-    & (step_after -> issues())
+    & (step_after -> draws_after())
+    & (step_later -> issues())
   ==>
   begin
-    cycle(ahead, copies, gap, offer, return_step, step, step_after, due_ready, stage_request);
+    cycle(ahead, copies, gap, offer, return_step, step, step_after, step_later, due_ready, stage_request);
   end;
 end;
 
 -- One core cycle
-ruleset offer: offer_t; return_step: return_step_t; step: boolean; step_after: boolean;
+ruleset offer: offer_t; return_step: return_step_t; step: boolean; step_after: boolean; step_later: boolean;
         due_ready: boolean; stage_request: boolean do
   rule "cycle"
     (return_step != RETURN_NONE -> STAGE_IN)
     & (stage_request -> !stage_read)
     & (due_ready -> due_count > 0)
     & (!isundefined(step_fixed) -> step = step_fixed)
-    & (step_after -> needs_step_after(step))
+    & (!isundefined(step_fixed_later) -> step_after = step_fixed_later)
+    & (step_after -> needs_step_after(step) | !isundefined(step_fixed_later))
+    & (step_later -> needs_step_later(step, step_after))
     & !loads()
     & (return_step = RETURN_ARRIVE -> !return_ready)
     & (return_step = RETURN_HANDOFF -> return_hands_off())
     & (offer > 0 -> ingress_admits(offer))
     & (step -> ticks())
-    & (step_after -> issues())
+    & (step_after -> draws_after())
+    & (step_later -> issues())
   ==>
   begin
-    cycle(0, 1, 0, offer, return_step, step, step_after, due_ready, stage_request);
+    cycle(0, 1, 0, offer, return_step, step, step_after, step_later, due_ready, stage_request);
   end;
 end;
 
