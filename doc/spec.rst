@@ -298,10 +298,12 @@ and L + 2\ :sup:`TICK_SHIFT` - 1 cycles after its release time.
 Due copies leave in slot order, and within a slot in list order. The egress
 sends one beat per cycle while ``m_axis_tready`` is high, across copy and packet
 boundaries. After a backlog the scheduler crosses empty slots a group of eight
-or more at a step, using one non-empty bit per group, and each close reads the
+or more at a step, using one non-empty bit per group. Each close reads the
 head of the next non-empty slot up to eight slots on, or of the first
-non-empty slot of the next non-empty group, so the egress goes on sending one
-beat per cycle until the backlog has drained. A copy waiting to issue holds
+non-empty slot of the next non-empty group, when that slot lies at or before
+the slot of the next cycle's tick (the bound, which may lie in the same
+group). A close onto an empty slot chains on to the next one. So the egress
+goes on sending one beat per cycle until the backlog has drained. A copy waiting to issue holds
 back a crossing over its own slot, but a late copy does not, because its slot
 lies at or beyond every slot that the crossing can reach in its issue cycle.
 
@@ -309,8 +311,8 @@ Late copies and the slot in service
 -----------------------------------
 
 Every copy is bound to a calendar slot when the enqueue unit issues it. The
-scheduler keeps the write tick, the tick of the cycle in which a copy issued
-now is written when nothing stalls (two cycles after the issue). A copy whose
+scheduler keeps the write tick, the tick three cycles after the issue, which
+is one cycle after the copy's write when nothing stalls. A copy whose
 release tick has begun by the write tick, and every discard, is appended to
 the slot of the write tick, after the copies already in it. When the write
 tick lies 256 slots or more ahead of the slot in service, such a copy goes to
@@ -328,10 +330,11 @@ issues it.
 
 The slot in service closes once its tick has ended, its walk has reached the
 live tail, and no copy bound to it is in the enqueue unit's lookup or write
-stage. With no stalled descriptor write, no such copy remains when the tick
-ends, so the slot closes in the first cycle after its tick when the walk rests
-at the tail, or in the second when a copy was written in the tick's last
-cycle. Beyond that only the walk of copies still waiting in the slot, or a
+stage. A bound copy is written by the last cycle of its slot's tick, also
+when a far packet's second descriptor word holds it in the lookup stage for a
+cycle. With no stalled descriptor write the slot therefore closes in the first
+cycle after its tick when the walk rests at the tail, or in the second when a
+copy was written in the tick's last cycle. Beyond that only the walk of copies still waiting in the slot, or a
 descriptor write that waits for the buffer, keeps it open.
 
 The append follows the packet's last beat by up to |append_cycles| cycles when no
@@ -1219,7 +1222,7 @@ Protocol models
 
 Two Murphi models check the buffer protocol at the smallest size at which
 requests collide. ``make model`` runs both, each within five minutes, and
-``make model-faults`` runs seventeen broken copies, each of which must stop on
+``make model-faults`` runs eighteen broken copies, each of which must stop on
 its own error.
 
 .. list-table::
@@ -1246,16 +1249,17 @@ its own error.
        the tick. The six packet stages before the issue stage are a count of
        admitted packets. The issue stage takes two descriptors a copy and
        binds it to a slot: a copy whose tick has begun by the write tick (the
-       tick two cycles on) to the write tick's slot, or to the slot before the
+       tick three cycles on) to the write tick's slot, or to the slot before the
        slot in service when the write tick is a whole wheel ahead, and every
-       other copy to its own tick's slot. Each issue also draws the tick end
-       of the next cycle and keeps it for that cycle, as the RTL predicts the
-       write tick from its fixed tick schedule. A write that the buffer holds
+       other copy to its own tick's slot. Each issue also draws the tick ends
+       of the next two cycles and keeps them for those cycles, as the RTL
+       predicts the write tick from its fixed tick schedule. A write that the buffer holds
        back comes in a later tick. A bound copy holds its slot's close and a
        jump over its slot while it is in the lookup or write stage. The lookup
        stage reads the tail flops with the write stage's tail forwarded, and
        the write stage writes the descriptor and the tail flops. A close may
-       jump one empty slot whose tick has ended.
+       jump one empty slot, onto the slot of the next cycle's tick at the
+       latest.
        The walk has its read in flight, the tail match on the read word, the
        head read at the close, the due-queue credit and no read request at
        rest. The staging-out engine raises a descriptor read on one macro in
@@ -1272,8 +1276,10 @@ its own error.
        free descriptors less the promises, the calendar's registers follow the
        calendar, every write appends behind the last copy of its slot, no copy
        is bound to a slot that has closed or been jumped, no copy is bound
-       past its own tick and the tick of its write, there is no deadlock and
-       every list can drain. It explores 1,025,512 states in about 150 s.
+       past its own tick and the write tick, the slot in service never passes
+       the tick of the next cycle, there is no deadlock and every list can
+       drain. It explores 1,119,256 states in 279 s on a machine that was
+       also running a layout (about 8 cores busy).
      - The egress, cells, far lists, diversion and the merge write (so the
        far part of the promise and its return by the staging-out engine,
        which the ``staging_stall`` run covers instead), the staging-out
@@ -1314,12 +1320,14 @@ The models settled these rules, which the sections above state:
   tick of one or two cycles before its issue, it is bound to the slot in
   service in the cycle in which that slot closes
   (``pipeline_late_bind_registered``, ``pipeline_late_bind_stale``). The
-  write tick must not count a tick end that the write does not see
+  write tick must not count a tick end after the third cycle from the issue
   (``pipeline_write_tick_ahead``), and the whole-wheel test must be made on
   the write tick (``pipeline_write_tick_live``); without it, the copy lands
   on the slot in service as it closes (``pipeline_late_bind_wheel``).
 * A jump must not pass a slot that a copy in the lookup or write stage is
-  bound to (``pipeline_jump_past_copy``). The issue stage holds neither the
+  bound to (``pipeline_jump_past_copy``), nor land past the slot of the next
+  cycle's tick (``pipeline_jump_ahead_of_tick``), where a copy issued in the
+  cycle can still be bound to the slot that it passes. The issue stage holds neither the
   close nor a jump.
 * A walk at rest on the live tail requests no descriptor read, and the
   staging-out read yields only to a read that port 1 makes. With both rules
