@@ -897,6 +897,72 @@ module tigress_pb_tb;
     end
   endtask
 
+  // Leave the first slots of a group empty behind a busy end of the group before it
+  // One-cell copies fall due one a slot for 16 slots, so the slot in service trails the tick by
+  // a slot. The last two slots before the empty run hold two or three copies each, which lets the
+  // tick run a few slots ahead. The run of empty slots starts at offset tail + 1 of its group and
+  // ends at offset first of the next group, where one-cell copies go on one a slot. The lookahead
+  // must step past the next group's empty first slots, so that no close lands on them while a copy
+  // is due, and the egress must send every copy back to back.
+  task automatic copies_past_group_start();
+    longint base;
+    longint due;
+    longint last_due;
+    int rounds;
+    tpb_packet resumed;
+    tpb_packet ending;
+    $display("[%0d] release: copies past the empty first slots of a group, TICK_SHIFT %0d",
+             current_now, tick_shift);
+    strict_idle = 1;
+    for (int tail = 3; tail <= 6; tail++) begin
+      for (int first = 1; first <= 4; first++) begin
+        for (int extra = 1; extra <= 3; extra++) begin
+          wait_now(current_now + 1);
+          base = (((current_now >> tick_shift) + 110) | 7) + 1;
+
+          // Queue the run-in, the busy end of the group and the copies after the gap
+          wait_now((base - 16 - 70) << tick_shift);
+          for (longint slot = base - 16; slot <= base + tail; slot++) begin
+            int count;
+            count = (slot >= base + tail - 1) ? extra + 1 : 1;
+            if (slot == base + tail) begin
+              count--;
+            end
+            for (int i = 0; i < count; i++) begin
+              send(packet(1, 64, 1, RELEASE_ABSOLUTE, slot << tick_shift));
+            end
+          end
+          ending = packet(1, 64, 1, RELEASE_ABSOLUTE, (base + tail) << tick_shift);
+          send(ending);
+          resumed = packet(1, 64, 1, RELEASE_ABSOLUTE, (base + 8 + first) << tick_shift);
+          send(resumed);
+          for (longint slot = base + 9 + first; slot < base + 16 + first; slot++) begin
+            send(packet(1, 64, 1, RELEASE_ABSOLUTE, slot << tick_shift));
+          end
+          wait_now((base + 16 + first) << tick_shift);
+          drain(4000, 100);
+          rounds++;
+
+          // Check that the first copy after the gap left on time or right behind the busy end
+          due = (base + 8 + first) << tick_shift;
+          last_due = due + SPEC_RELEASE_LATENCY;
+          if (ending.copy_start_now + 1 > last_due) begin
+            last_due = ending.copy_start_now + 1;
+          end
+          if (resumed.copy_start_now != last_due) begin
+            fail($sformatf("copy due at %0d in slot %0d left at %0d, not at %0d, %0d slots after a busy slot at offset %0d",
+                           due, (base + 8 + first) % 256, resumed.copy_start_now, last_due,
+                           8 + first - tail, tail));
+          end
+          $display("[%0d] release: busy end at offset %0d with %0d copies, gap to offset %0d of the next group, copy after it left at %0d",
+                   current_now, tail, extra + 1, first, resumed.copy_start_now);
+        end
+      end
+    end
+    strict_idle = 0;
+    $display("[%0d] release: %0d rounds past the empty first slots of a group", current_now, rounds);
+  endtask
+
   // Mix late and far packets into near traffic that falls due in most slots
   // Packets of one or two cells arrive at about 0.7 a cycle with delays of 24 to 150 cycles, one
   // in six already released and one in twelve far. At TICK_SHIFT 0 copies then fall due in most
@@ -1346,6 +1412,7 @@ module tigress_pb_tb;
 
     set_timing(0, 0);
     late_behind_backlog(8);
+    copies_past_group_start();
     mixed_late_and_far(1500);
   endtask
 
