@@ -217,8 +217,7 @@ module tpb_sched
   logic jump;
   logic [TIME_BITS-1:0] target_tick;
   logic [2:0] lookahead_offset;
-  logic [7:0] span_mask [1:8];
-  logic [8:1] span_fits;
+  logic [15:0] span_mask [1:8];
   logic [8:0] run_reach;
   logic [8:0] room_reach;
   logic [8:0] step_reach;
@@ -348,15 +347,13 @@ module tpb_sched
   logic [SLOT_BITS-1:0] lookahead_distance_q;
   logic [SLOT_BITS-1:0] lookahead_distance_next;
   logic [SLOT_BITS-1:0] kept_distance;
-  logic [SLOT_BITS:0] cross_gap;
-  logic [SLOT_BITS:0] cross_gap_less;
-  logic cross_one;
   logic cross_append_within;
   logic [TIME_BITS-1:0] cross_tick;
   logic [SLOT_BITS-1:0] cross_distance;
   logic [SLOT_BITS-1:0] cross_closing;
   logic [GROUPS-1:0] cross_select;
   logic append_open;
+  logic clamp_long;
   logic clamp_cross;
   logic clamp_stay;
   logic restart_cross;
@@ -1004,12 +1001,15 @@ module tpb_sched
   // Bit k of each code says that a step of k slots is allowed. The group bits
   // arrive late, so the step is their code ANDed with the limits from
   // registers, and its one-hot edge selects among sums formed ahead.
-  // The run of k slots is masked out of the group by a mask decoded from the
-  // offset, instead of shifting the group, so the group bits pass one AND-OR.
+  // The run of k slots is masked out of the group and the next one by a mask
+  // decoded from the offset, instead of shifting the groups, so the group
+  // bits pass one AND-OR of at most eight bits, as in the chain's test.
+  // A step that enters the next group therefore lands on its first non-empty
+  // slot within the room, not on its first slot, so the head read and the
+  // jump that follow never stop on an empty slot before a due one.
   always_comb begin
     for (int k = 1; k <= 8; k++) begin
-      span_mask[k] = 8'((16'(1) << k) - 16'd1) << lookahead_offset;
-      span_fits[k] = 4'(lookahead_offset) + 4'(k) <= 4'd8;
+      span_mask[k] = ((16'(1) << k) - 16'd1) << lookahead_offset;
     end
   end
 
@@ -1017,7 +1017,7 @@ module tpb_sched
     run_reach[0] = 1'b1;
     room_reach[0] = 1'b1;
     for (int k = 1; k <= 8; k++) begin
-      run_reach[k] = span_fits[k] && ((lookahead_group & span_mask[k]) == '0);
+      run_reach[k] = (chain_groups & span_mask[k]) == '0;
       room_reach[k] = (!lag_small || (tick_step ? room_fits[k-1] : room_fits[k]))
                       && ((8'd255 - lookahead_distance_q) >= 8'(k));
     end
@@ -1129,8 +1129,8 @@ module tpb_sched
   end
 
   // Step over whole empty groups when the step leaves its group
-  // The step reaches at most the first slot of the next group. When it does,
-  // the lookahead takes the first slot of the first group after it that is
+  // When the step enters the next group and that group is no stop, the
+  // lookahead takes the first slot of the first group after it that is
   // non-empty in the calendar's group summary, or of the last group that
   // starts within the room and the 255 slots, whichever comes first. After a
   // backlog this crosses the empty slots in a cycle or two instead of one
@@ -1327,36 +1327,36 @@ module tpb_sched
   assign appended_select = GROUPS'(1) << append_slot[SLOT_BITS-1:3];
 
   // Form the results of a step that enters the next group
-  // Such a step always ends on the next group's first slot, or on the long
-  // step's target, so its tick, distance, select, append test and restart
-  // follow from registers alone. advanced_cross, which follows the calendar's
-  // group lookup, then only picks them. The short step covers the slots up to
-  // the next group's first slot, and the long step every slot of the clear
-  // groups after it.
+  // A long step ends on its target's first slot, so its tick, distance,
+  // select and append test follow from registers alone, and advanced_cross,
+  // which follows the calendar's group lookup, only picks them. The long step
+  // covers the slots up to the next group's first slot and every slot of the
+  // clear groups after it. A short step ends on its own slot in the next
+  // group and takes the step's selected sums, as a step within the group
+  // does, with the group part from group_after.
   always_comb begin
-    cross_gap = '0;
-    cross_gap_less = '0;
-    cross_one = 1'b0;
     cross_append_within = 1'b0;
     for (int k = 0; k <= 8; k++) begin
-      cross_gap = cross_gap | (gap_candidate[k] & {(SLOT_BITS+1){group_first[k]}});
-      cross_gap_less = cross_gap_less | (gap_less[k] & {(SLOT_BITS+1){group_first[k]}});
-      cross_one = cross_one | (gap_one[k] && group_first[k]);
       cross_append_within = cross_append_within | (append_within[k] && group_first[k]);
     end
   end
 
-  assign cross_tick = long_open ? long_tick : {group_after[SLOT_BITS] ? lookahead_high_next : lookahead_q[TIME_BITS-1:SLOT_BITS], group_after[SLOT_BITS-1:3], 3'd0};
-  assign cross_distance = long_open ? long_distance : cross_gap[SLOT_BITS-1:0];
-  assign cross_closing = long_open ? long_closing : cross_gap_less[SLOT_BITS-1:0];
+  assign cross_tick = long_open ? long_tick : {group_after[SLOT_BITS] ? lookahead_high_next : lookahead_q[TIME_BITS-1:SLOT_BITS], group_after[SLOT_BITS-1:3], advanced_low[2:0]};
+  assign cross_distance = long_open ? long_distance : advanced_gap[SLOT_BITS-1:0];
+  assign cross_closing = long_open ? long_closing : advanced_gap_less[SLOT_BITS-1:0];
   assign cross_select = long_open ? long_select : {lookahead_select_q[GROUPS-2:0], lookahead_select_q[GROUPS-1]};
 
-  assign clamp_cross = append_open && (cross_append_within || (long_open && ((appended_select & groups_clear) != '0)));
+  // Select the append test by the long step
+  // A short step into the next group shares the in-group step's test, so the
+  // late append test passes one select, and only the select waits for the
+  // long step's early term.
+  assign clamp_long = append_open && (cross_append_within || ((appended_select & groups_clear) != '0));
   assign clamp_stay = append_open && advanced_within;
-  assign lookahead_clamp = advanced_cross ? clamp_cross : clamp_stay;
+  assign clamp_cross = long_open ? clamp_long : clamp_stay;
+  assign lookahead_clamp = long_step ? clamp_long : clamp_stay;
 
   // Restart from the slot after the target when the lookahead reaches no further
-  assign restart_cross = clamp_cross ? (append_distance == 8'd1) : (cross_one && !long_open);
+  assign restart_cross = clamp_cross ? (append_distance == 8'd1) : (advanced_one && !long_open);
   assign restart_stay = clamp_stay ? (append_distance == 8'd1) : advanced_one;
   assign ahead_restart = advanced_cross ? restart_cross : restart_stay;
 
