@@ -1346,14 +1346,14 @@ module tpb_sched
   assign cross_closing = long_open ? long_closing : advanced_gap_less[SLOT_BITS-1:0];
   assign cross_select = long_open ? long_select : {lookahead_select_q[GROUPS-2:0], lookahead_select_q[GROUPS-1]};
 
-  // Select the append test by the long step
-  // A short step into the next group shares the in-group step's test, so the
-  // late append test passes one select, and only the select waits for the
-  // long step's early term.
+  // Join the append tests of the short and long steps
+  // A short step into the next group shares the in-group step's test. Under a
+  // long step the reach covers only the clear next group, so the in-group
+  // test implies the long one, and the late test enters through one OR.
   assign clamp_long = append_open && (cross_append_within || ((appended_select & groups_clear) != '0));
   assign clamp_stay = append_open && advanced_within;
-  assign clamp_cross = long_open ? clamp_long : clamp_stay;
-  assign lookahead_clamp = long_step ? clamp_long : clamp_stay;
+  assign clamp_cross = clamp_stay || (long_open && clamp_long);
+  assign lookahead_clamp = clamp_stay || (long_step && clamp_long);
 
   // Restart from the slot after the target when the lookahead reaches no further
   assign restart_cross = clamp_cross ? (append_distance == 8'd1) : (advanced_one && !long_open);
