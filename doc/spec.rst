@@ -298,7 +298,9 @@ and L + 2\ :sup:`TICK_SHIFT` - 1 cycles after its release time.
 Due copies leave in slot order, and within a slot in list order. The egress
 sends one beat per cycle while ``m_axis_tready`` is high, across copy and packet
 boundaries. After a backlog the scheduler crosses empty slots a group of eight
-or more at a step, using one non-empty bit per group. Each close reads the
+or more at a step, using one non-empty bit per group, and a shorter step of up
+to eight slots may pass into the next group, onto its first non-empty slot
+within the bound below. Each close reads the
 head of the next non-empty slot up to eight slots on, or of the first
 non-empty slot of the next non-empty group, when that slot lies at or before
 the slot of the next cycle's tick (the bound, which may lie in the same
