@@ -18,7 +18,9 @@ and each case is a bench check that failed on adfb186. Rows R52 to R58 come
 from tests at the block's ports judged against the requirements and the
 specification, each now a bench phase that failed on 72bbf7d, and rows R59 to
 R69 from a review of the rules changed for them, worked through the
-requirements and the plan alone. Each fix is part of the
+requirements and the plan alone. Rows R70 to R72 come from tests at the
+block's ports on the revision frozen at 81e6770, each now a bench phase that
+failed on it. Each fix is part of the
 specification, and the last column names the testbench run, Murphi model,
 script or sign-off check that covers it. Testbench runs are given by their
 names.
@@ -984,3 +986,35 @@ names.
      - ``tick_shift`` run, a packet at every offset around ``TIMING`` writes
        at both rates and with a request held (failed before on a packet 161
        cycles late)
+   * - R71
+     - A long copy, seven one-cell copies two slots apart and a last copy 9
+       to 15 slots on, in the group of the live tick: the egress idled a
+       cycle before the last copy at every ``TICK_SHIFT``, since a close led
+       only into groups that ended before the live tick's group, so the slot
+       in service stepped onto the empty slots one at a time. With late
+       packets among copies due in every slot at ``TICK_SHIFT`` 0 the same
+       gap came in ordinary traffic.
+     - Moderate
+     - The bound of the lead, the chain and the lookahead's room is the slot
+       of the next cycle's tick, a close may lead into the bound's own group,
+       and the chain also leaves from an empty slot after the slot in
+       service. A lookahead step of up to eight slots now passes into the
+       next group onto its first non-empty slot within the bound, which a
+       mixed-traffic seed showed stopping at the group's empty first slot.
+     - ``release`` run, short copies into the tick's group (101 of 105
+       rounds failed before) and copies past a group's empty first slots;
+       mixed late and far traffic at ``TICK_SHIFT`` 0
+   * - R72
+     - A late one-cell packet accepted 15 to 17 cycles before a near copy
+       fell due, behind one or two far packets: it was bound to the slot in
+       service in the last cycles of that slot's tick, and a far packet's
+       second descriptor word held it a cycle in the lookup stage, so the
+       slot closed only after its write and walk, with the egress idle at
+       due + 4.
+     - Moderate
+     - The write tick is the tick three cycles after the issue, one cycle
+       after an unstalled write, so a bound copy is written by the last cycle
+       of its tick also behind a far packet. The pipeline model draws the
+       tick ends of the next two cycles.
+     - ``release`` run, late behind far at due (8 of 40 rounds failed
+       before) and mixed late and far traffic; the pipeline model
