@@ -5,8 +5,7 @@ The RTL frozen at 81e6770 with the flow of the same commit (the flow is
 f1e7edc's, with the outline fixed in the settings since ae3130c), built by
 ``make grt FLOW_CORES=8`` in the main build folder, on eight threads, the
 pinned count, from synthesis on (every stage's inputs changed with the RTL).
-The global route is the last stage that this session can finish, and its
-database is kept (``make grt``), so the detailed route starts from it. The
+The
 pass started at 02:53 UTC on 2026-12-25.
 
 The revision since 72bbf7d is listed in the specification's RTL freeze
@@ -39,8 +38,13 @@ Stages
        (R34: 6,313), 6.5% SLVT; setup at SS -93.7 ps (TNS -16.3 ns, 200
        endpoints listed), hold at SS and FF met
    * - Global route and its repairs
-     - running when this record was written
-     -
+     - 3 h 31 min
+     - no overflow (M2 39.0%, M3 40.6% used), 1,962,799 um of wire, routed
+       in 15.5 min; the flow's slew repair 734 buffers on 415 nets; its
+       setup and hold repair took 2 h 51 min from -82.1 ps at SS (1,387
+       endpoints) to +0.007 ps with 1,205 cells resized and 266 buffers,
+       and 647 hold buffers; the hook's repairs left setup at 0.0 ps and
+       hold at +2.1 ps, no slew or capacitance miss
 
 .. code-block:: text
 
@@ -82,5 +86,28 @@ repairs, which took R34 from -30.2 ps to +0.4 ps:
 The placed design (``scripts/floorplan_picture.tcl``), coloured by unit as in
 the README's picture.
 
-Not yet run: the detailed route, the routed-database change, the views and
-every routed ``signoff`` check.
+The global route ran in a second session, from the tree stage's saved
+database. Its repair spent most of its 2 h 51 min between -35 and -13 ps on
+the scheduler's lookahead registers (``lookahead_q``, ``lookahead_select``,
+``lookahead_read_q``, ``late_slot``), which start from the calendar's
+pending-slot bits and the descriptor macro's read data:
+
+.. code-block:: text
+
+   repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+   [INFO RSZ-0094] Found 1387 endpoints with setup violations.
+          0* | ... |  -82.066 | ... | 1387 | u_stage_out.distance_q\[31\]$_DFF_P_/D
+       final | ... |    0.007 | ... |    0 | u_enqueue.p4_tick_plus_q\[2\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 647 hold buffers.
+   Took 10291 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+   groute_repair: after setup_wns_ps 0.0 hold_wns_ps 2.1 slew_violations 0 cap_violations 0
+
+The database was written, but the stage's stamp was not: the first start of
+the stage, stopped at its congestion iterations, moved the second start's log
+away as it exited, so the flow's last step found no log to move and failed.
+Tests at the ports then found more defects in the RTL of 81e6770 (design
+review R70 to R72), so its layout stops at the global route, and the layout
+of the next freeze starts from synthesis (R41).
+
+Not run: the detailed route, the routed-database change, the views and every
+routed ``signoff`` check.

@@ -402,11 +402,11 @@ measurement.
      - 17,158
    * - R40 full pass of the frozen revision (runs/r40_revision_full_pass.rst)
      - 81e6770
-     - global route, running when recorded
-     - -21.7 (after the placement's repair); -93.7 (tree)
+     - global route (stopped there: the RTL changed)
+     - 0.0 (global route, after the hook); -21.7 (after the placement's repair); -93.7 (tree)
      - -1.38 (placed); -16.3 (tree)
-     - -10.1 (FF, before the tree); 0.0 (tree)
-     - -
+     - +2.1 (global route); -10.1 (FF, before the tree); 0.0 (tree)
+     - 0 (global route)
      - -
      - 114,222
      - 17,229
