@@ -1443,6 +1443,9 @@ module tigress_pb_tb;
     copies_behind_burst(0, 1, 40, 16, 15);
     copies_behind_burst(0, 1, 40, 30, 15, 500);
     copies_behind_burst(2, 3, 16, 40, 3, 500);
+    copies_behind_burst(0, 1, 16, 1, 15, 50);
+    copies_behind_burst(0, 1, 40, 6, 15, 120);
+    copies_past_full_store();
     late_stream_past_rest(0);
     late_stream_past_rest(1);
     copies_high_heads();
@@ -1529,6 +1532,74 @@ module tigress_pb_tb;
     $display("[%0d] copies: LATE %0d", current_now, late_count);
     if (late_count != 0) begin
       fail($sformatf("%0d copies counted late behind a burst of later copies", late_count));
+    end
+  endtask
+
+  // Send packets due soon while more packets wait than the enqueue unit holds
+  // A hundred one-cell packets of three copies, released 900 cycles on, take 300 cycles to
+  // issue. A packet of one copy, released 24 cycles after it is offered, follows them at once
+  // and then every 25 cycles. Each one whose last beat is accepted 16 cycles or more before its
+  // due cycle must leave at due + L, so the intake must hold a packet back rather than accept it
+  // behind the waiting packets. Most of the trailing packets must meet that condition, and LATE
+  // may count only those that don't.
+  task automatic copies_past_full_store();
+    longint burst_release;
+    longint due;
+    logic [31:0] late_count;
+    int timely;
+    tpb_packet trailing[$];
+    tpb_packet last_burst;
+    tpb_packet item;
+    set_timing(2, 0);
+    $display("[%0d] copies: packets due 24 cycles on behind 300 copies of 100 packets", current_now);
+    write_register(ADDR_LATE, 32'h0);
+    wait_now(current_now + 1);
+    burst_release = current_now + 900;
+    for (int i = 0; i < 100; i++) begin
+      last_burst = packet(1, 64, 3, RELEASE_ABSOLUTE, burst_release);
+      send(last_burst);
+    end
+    for (int i = 0; i < 12; i++) begin
+      item = packet(1, 64, 1, RELEASE_DELAY, 24);
+      item.idle_before = (i == 0) ? 0 : 25;
+      trailing.push_back(item);
+      send(item);
+    end
+    while (!item.done || item.copy_start_now < 0) begin
+      cycles(1);
+      if (current_now > burst_release) begin
+        break;
+      end
+    end
+
+    // Judge each trailing packet against its accepted last beat
+    $display("[%0d] copies: last beat of the 100 at %0d", current_now, last_burst.done_now);
+    timely = 0;
+    foreach (trailing[i]) begin
+      due = tick_of(trailing[i].release_time, tick_shift) << tick_shift;
+      $display("[%0d] copies: packet %0d last beat at %0d, due at %0d, first copy left at %0d",
+               current_now, trailing[i].id, trailing[i].done_now, due, trailing[i].copy_start_now);
+      if (trailing[i].done_now + SPEC_RELEASE_SETTLE <= due) begin
+        timely++;
+        if (trailing[i].copy_start_now != due + SPEC_RELEASE_LATENCY) begin
+          fail($sformatf("packet %0d due at %0d behind 100 waiting packets left at %0d, expected %0d",
+                         trailing[i].id, due, trailing[i].copy_start_now,
+                         due + SPEC_RELEASE_LATENCY));
+        end
+      end
+    end
+    if (timely < 8) begin
+      fail($sformatf("only %0d of 12 packets were accepted 16 cycles before their due cycle",
+                     timely));
+    end
+    wait_now(burst_release + 16);
+    drain();
+    read_register(ADDR_LATE, late_count);
+    $display("[%0d] copies: LATE %0d, %0d of 12 trailing packets accepted in time", current_now,
+             late_count, timely);
+    if (late_count > 12 - timely) begin
+      fail($sformatf("%0d copies counted late, but only %0d packets were accepted too late",
+                     late_count, 12 - timely));
     end
   endtask
 
