@@ -221,6 +221,9 @@ module tigress_pb
   logic [4:0] so_release;
   logic [4:0] si_promise;
   logic si_waiting;
+  logic packet_room;
+  logic place_take;
+  logic place_return;
   logic si_room;
 
   // Calendar
@@ -509,6 +512,9 @@ module tigress_pb
     .si_waiting(si_waiting),
     .si_room(si_room),
     .desc_headroom(desc_headroom),
+    .packet_room(packet_room),
+    .place_take(place_take),
+    .place_return(place_return),
     .in_wr_valid(in_wr_valid),
     .in_wr_avoid(in_wr_avoid),
     .in_wr_data(in_wr_data),
@@ -658,6 +664,9 @@ module tigress_pb
     .in_pkt_last_bytes(in_pkt_last_bytes),
     .in_pkt_cells(in_pkt_cells),
     .in_pkt_discard(in_pkt_discard),
+    .place_take(place_take),
+    .place_return(place_return),
+    .packet_room(packet_room),
     .si_pkt_valid(si_pkt_valid),
     .si_pkt_ready(si_pkt_ready),
     .si_pkt_head(si_pkt_head),

@@ -26,6 +26,9 @@ module tpb_enqueue
   input  logic [5:0] in_pkt_last_bytes,
   input  logic [7:0] in_pkt_cells,
   input  logic in_pkt_discard,
+  input  logic place_take,
+  input  logic place_return,
+  output logic packet_room,
 
   // Packets from the stage-in
   input  logic si_pkt_valid,
@@ -116,11 +119,10 @@ module tpb_enqueue
   localparam int WAIT_TICK_BITS = 12;
   localparam int TICK_SPLIT = 10;
   localparam int HIGH_BITS = TIME_BITS - TICK_SPLIT;
-  localparam int ORDER_COMPARES = 3 * WAIT_DEPTH + 6;
+  localparam int ORDER_COMPARES = 3 * WAIT_DEPTH + 3;
   localparam int ORDER_GROUPS = 3;
   localparam int SOON_CYCLES = 16;
-  localparam int CLOSE_CYCLES = 64;
-  localparam int DISTANT_CYCLES = 128;
+  localparam int PACKET_PLACES = 32;
 
   // Configuration and time copies
   logic [1:0] tick_shift_q;
@@ -152,6 +154,14 @@ module tpb_enqueue
   logic [3:0] chain_full_q;
   logic [4:0] valid_next;
   logic p3_leave;
+
+  // Packet places
+  logic take_q;
+  logic return_q;
+  logic input_counted;
+  logic [5:0] packets_q;
+  logic [5:0] packets_up;
+  logic packet_room_q;
 
   logic p0_valid_q;
   cell_t p0_head_q;
@@ -261,11 +271,11 @@ module tpb_enqueue
   logic p4_last;
   logic p4_done;
   logic p4_take;
-  logic p4_yield;
-  logic take_any;
-  logic take_idle;
-  logic take_after_fire;
-  logic yield_ready;
+  logic rest_valid;
+  logic rest_free;
+  logic stage_empties;
+  logic take_new;
+  logic take_wait;
   logic [TIME_BITS-1:0] take_tick;
   logic [TIME_BITS-1:0] take_tick_plus;
   logic [TIME_BITS-1:0] take_release;
@@ -300,7 +310,6 @@ module tpb_enqueue
     logic [3:0] copies;
     logic [3:0] left;
     logic [WAIT_TICK_BITS-1:0] tick;
-    logic [WAIT_TICK_BITS-1:0] key;
     logic [WAIT_TICK_BITS-1:0] age;
     logic [2:0] offset;
   } wait_entry_t;
@@ -313,27 +322,34 @@ module tpb_enqueue
   wait_entry_t wait_q [WAIT_DEPTH];
   logic [WAIT_DEPTH-1:0] wait_valid_q;
   logic [WAIT_DEPTH-1:0] wait_valid_next;
+  logic [WAIT_DEPTH+2:0] valid_wide;
   logic wait_empty;
-  logic wait_room;
-  logic wait_space;
-  logic wait_insert;
-  logic wait_remove;
-  logic [WAIT_DEPTH:0] insert_after;
-  wait_entry_t park_entry;
+  logic insert_new;
+  logic insert_rest;
+  logic rest_ahead;
+  logic new_ahead;
+  logic [WAIT_DEPTH+1:0] up_to_new_wide;
+  logic [WAIT_DEPTH+1:0] before_rest_wide;
+  logic [WAIT_DEPTH-1:0] ahead_of_new;
+  logic [WAIT_DEPTH-1:0] ahead_of_rest;
+  logic [WAIT_DEPTH-1:0] new_at;
+  logic [WAIT_DEPTH-1:0] rest_at;
+  logic [WAIT_DEPTH-1:0] new_passed;
+  logic [WAIT_DEPTH-1:0] rest_passed;
+  logic [WAIT_DEPTH-1:0] from_next;
+  logic [WAIT_DEPTH-1:0] from_previous;
+  logic [WAIT_DEPTH-1:0] from_second;
+  wait_entry_t new_entry;
+  wait_entry_t rest_entry;
   cell_t first_head;
   logic [3:0] first_copies;
   logic [3:0] first_left;
   logic [WAIT_TICK_BITS-1:0] first_tick;
   logic [2:0] first_offset;
   logic [2:0] new_offset;
-  logic p3_distant_q;
-  logic distant;
   logic [WAIT_TICK_BITS-1:0] new_tick;
   logic [WAIT_TICK_BITS-1:0] rest_tick;
-  logic [WAIT_TICK_BITS-1:0] rest_key;
   logic [WAIT_TICK_BITS-1:0] soon_tick_q;
-  logic [WAIT_TICK_BITS-1:0] close_tick_q;
-  logic [WAIT_TICK_BITS-1:0] distant_tick_q;
   logic [WAIT_TICK_BITS-1:0] order_left [ORDER_COMPARES];
   logic [WAIT_TICK_BITS-1:0] order_right [ORDER_COMPARES];
   (* keep *) logic [ORDER_GROUPS-1:0] order_below [ORDER_COMPARES];
@@ -342,26 +358,18 @@ module tpb_enqueue
   logic [ORDER_COMPARES-1:0] order_same;
   logic [WAIT_DEPTH-1:0] wait_up_to_new;
   logic [WAIT_DEPTH-1:0] wait_before_rest;
-  logic front_older;
   logic new_before_rest;
-  logic new_soon;
-  logic new_close;
   logic front_soon;
   logic rest_soon;
-  logic rest_distant;
-  logic new_urgent;
-  logic new_first;
   logic new_bypass;
   logic new_storable;
-  logic new_jump;
-  logic new_takes;
-  logic rest_open;
-  logic yield_new;
-  logic yield_front;
-  logic park_wanted;
-  logic take_new;
-  logic take_wait;
-  logic store_new;
+  logic new_over_rest;
+  logic new_over_front;
+  logic rest_over_front;
+  logic keep_rest;
+  logic new_with_rest;
+  logic new_alone;
+  logic new_chosen;
 
   logic [HALF_BITS:0] late_low;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -674,65 +682,54 @@ module tpb_enqueue
   end
 
   // Choose the packet that issues next
-  // Packets issue by the tick of their next copy, earliest first, and on equal
-  // ticks in arrival order. A tick due within SOON_CYCLES counts as due now,
-  // so that nothing passes a packet once its copies are about to be late. A
-  // new packet goes ahead of every waiting one when its tick is strictly the
-  // earliest, and ahead of the rest of the packet in issue only when it is
-  // due within CLOSE_CYCLES and the rest DISTANT_CYCLES or more ahead. One
-  // due later waits for at most 14 copies, and the packets of a burst then
-  // finish one by one instead of holding an entry each. A rest due sooner is
-  // not handed back, so packets due soon after their beat still hold the
-  // ingress back through the packet stages. Every order term comes from
-  // flops, and the fire only selects.
+  // Every packet that has not finished issuing is ordered by the tick of its
+  // next copy and, on equal ticks, by arrival, and the issue stage takes the
+  // first of the rest of its own packet, the new packet and the first waiting
+  // packet. Copies of one slot then issue in arrival order, since an older
+  // packet with a copy in the slot always comes first. A new packet whose tick
+  // has begun counts as due SOON_CYCLES after the write tick, so that a stream
+  // of late packets cannot pass a packet about to be due. Every order term
+  // comes from flops, and the fire only selects.
   assign p4_last = p4_far_q || (p4_left_q == 4'd0);
-  assign rest_open = p4_valid_q && !p4_last && !p4_begun_q && !rest_soon;
-  assign new_urgent = tick_begun[0] || new_soon;
-  assign new_first = wait_empty || (!front_soon && (new_urgent || !wait_up_to_new[0]));
-  assign new_jump = p3_valid_q && (new_bypass || new_first);
-  assign yield_new = rest_open && rest_distant && new_jump
-                     && (new_bypass || new_urgent || (new_close && new_before_rest)) && wait_room;
+  assign new_over_rest = new_bypass || (tick_begun[0] ? !rest_soon : new_before_rest);
+  assign new_over_front = new_bypass || (tick_begun[0] ? !front_soon : !wait_up_to_new[0]);
+  assign rest_over_front = !wait_before_rest[0];
 
-  // Park a new packet that cannot issue at the next fire
-  // One entry stays free for a rest. A packet that may be parked never goes
-  // ahead in the same cycle, so the fire does not reach this term.
-  assign new_takes = new_jump && (!p4_valid_q || p4_last || yield_new);
-  assign park_wanted = p3_valid_q && new_storable && wait_space && !new_takes;
+  // Order the candidates with and without a rest
+  assign keep_rest = (!p3_valid_q || !new_over_rest) && rest_over_front;
+  assign new_with_rest = p3_valid_q && new_over_rest && new_over_front;
+  assign new_alone = p3_valid_q && new_over_front;
 
-  // Hand the rest back for an earlier waiting packet
-  // Only a waiting packet that is older or due soon takes over, so packets of
-  // one release do not take turns copy by copy and hold their entries, and
-  // every slot still gets its copies in arrival order. The entries take one
-  // packet a cycle, so the park then waits a cycle.
-  assign yield_front = rest_open && !wait_empty && wait_before_rest[0] && !new_jump
-                       && (front_older || front_soon);
-  assign yield_ready = yield_new || yield_front;
-  assign store_new = park_wanted && !yield_front;
-
+  // Select by the fire
+  // A rest whose next copy has begun by its write is kept, because its tick
+  // may lie too far back for the twelve bits of an entry. That copy goes to
+  // the late slot, so it takes no place in the order.
   assign p4_done = p4_fire && p4_last;
-  assign p4_yield = p4_fire && yield_ready;
-  assign p4_take = !p4_valid_q || p4_done || p4_yield;
-  assign take_new = p4_take && new_jump;
-  assign take_wait = p4_take && !take_new && !wait_empty;
+  assign rest_valid = p4_fire && !p4_last;
+  assign rest_free = !tick_begun[2];
+  assign stage_empties = !p4_valid_q || p4_done;
+  assign take_new = stage_empties ? new_alone : (rest_valid && rest_free && new_with_rest);
+  assign take_wait = stage_empties ? (!wait_empty && !new_alone)
+                                   : (rest_valid && rest_free && !keep_rest && !new_with_rest);
+  assign p4_take = take_new || take_wait;
 
-  // Tell whether the issue stage takes a packet, with and without a fire
-  assign take_any = new_jump || !wait_empty;
-  assign take_idle = !p4_valid_q && take_any;
-  assign take_after_fire = (p4_last || yield_ready) && take_any;
+  // Store every packet that does not issue next
+  // A late, far or discarded new packet waits in the tick stage instead.
+  assign insert_rest = rest_valid && rest_free && !keep_rest;
+  assign insert_new = new_storable && !take_new;
 
   // Move the packet stages
   // A packet stage moves when a stage from it to the tick stage is empty or the
   // tick stage's packet leaves, for the issue stage or a waiting entry.
   // chain_full_q keeps the first condition in flops, and the fire enters last.
-  assign p3_leave = store_new || (new_jump && !p4_valid_q)
-                    || (p4_fire && new_jump && (p4_last || yield_ready));
+  assign p3_leave = take_new || insert_new;
   assign p3_take = !chain_full_q[3] || p3_leave;
   assign p2_take = !chain_full_q[2] || p3_leave;
   assign p1_take = !chain_full_q[1] || p3_leave;
   assign p0_load = !chain_full_q[0] || p3_leave;
 
   // Track which stages will hold a packet
-  assign valid_next[4] = p4_take ? (take_new || take_wait) : p4_valid_q;
+  assign valid_next[4] = p4_take || (p4_valid_q && !p4_done);
   assign valid_next[3] = p3_take ? p2_valid_q : p3_valid_q;
   assign valid_next[2] = p2_take ? p1_valid_q : p2_valid_q;
   assign valid_next[1] = p1_take ? p0_valid_q : p1_valid_q;
@@ -751,11 +748,13 @@ module tpb_enqueue
 
   // Take one packet, diverted first, then stage-in, then ingress
   // The skid register keeps the readies in flops, and a packet that arrives
-  // while the input stage stalls waits there.
-  assign so_div_ready = !skid_valid_q;
-  assign si_pkt_ready = !skid_valid_q && !so_div_valid;
+  // while the input stage stalls waits there. A diverted or returned packet
+  // also waits for a spare place, and an ingress packet, which took its place
+  // at admission, waits behind it.
+  assign so_div_ready = !skid_valid_q && packet_room_q;
+  assign si_pkt_ready = !skid_valid_q && !so_div_valid && packet_room_q;
   assign in_pkt_ready = !skid_valid_q && !so_div_valid && !si_pkt_valid;
-  assign input_valid = !skid_valid_q && (so_div_valid || si_pkt_valid || in_pkt_valid);
+  assign input_valid = (so_div_valid && so_div_ready) || (si_pkt_valid && si_pkt_ready) || (in_pkt_valid && in_pkt_ready);
 
   always_comb begin
     if (so_div_valid) begin
@@ -826,6 +825,32 @@ module tpb_enqueue
       end
     end
   end
+
+  // Count the packets that hold a place
+  // An ingress packet takes a place with its first beat, a diverted or
+  // returned packet at the input, and each gives it back as its last copy
+  // issues or as the ingress drops it. With no more places than entries,
+  // every packet that cannot issue finds an entry. The flag leaves room for
+  // the two first beats still on their way to the count, the one that it lets
+  // in and one input in its own cycle.
+  assign input_counted = (so_div_valid && so_div_ready) || (si_pkt_valid && si_pkt_ready);
+  assign packets_up = packets_q + 6'(take_q) + 6'(input_counted) - 6'(return_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q <= 1'b0;
+      return_q <= 1'b0;
+      packets_q <= '0;
+      packet_room_q <= 1'b0;
+    end else begin
+      take_q <= place_take;
+      return_q <= place_return;
+      packets_q <= p4_done ? packets_up - 6'd1 : packets_up;
+      packet_room_q <= p4_done ? (packets_up <= 6'(PACKET_PLACES - 3)) : (packets_up <= 6'(PACKET_PLACES - 4));
+    end
+  end
+
+  assign packet_room = packet_room_q;
 
   // Round the release time up to a tick, with the tick it counts from
   always_ff @(posedge clk) begin
@@ -996,7 +1021,6 @@ module tpb_enqueue
       p3_cells_q <= p2_cells_q;
       p3_discard_q <= p2_discard_q;
       p3_age_q <= arrival_q;
-      p3_distant_q <= distant;
     end
   end
 
@@ -1009,20 +1033,6 @@ module tpb_enqueue
     end else if (p3_take && p2_valid_q) begin
       arrival_q <= arrival_q + 1'b1;
     end
-  end
-
-  // Mark a packet due 128 cycles or more after its tick stage
-  // Only such a packet may wait in an entry. One due sooner stays in the
-  // packet stages, which hold the ingress back as before, so that the waiting
-  // entries never make a packet late that arrived in order.
-  always_comb begin
-    case (tick_shift_q)
-      2'd0: distant = |p2_ahead_q[TIME_BITS-2:7];
-      2'd1: distant = |p2_ahead_q[TIME_BITS-2:6];
-      2'd2: distant = |p2_ahead_q[TIME_BITS-2:5];
-      default: distant = |p2_ahead_q[TIME_BITS-2:4];
-    endcase
-    distant = distant && !p2_ahead_q[TIME_BITS-1];
   end
 
   // Decide near or far by the first copy's epoch
@@ -1077,9 +1087,9 @@ module tpb_enqueue
   // Sort the tick stage's packet
   // Discards and far packets take no slot in order, so they go ahead at once.
   // A packet whose tick begins by its write never waits in an entry, whose
-  // ticks must stay near the slot in service, and neither does one due soon.
+  // ticks must stay near the slot in service.
   assign new_bypass = p3_discard_q || !load_near;
-  assign new_storable = !new_bypass && !tick_begun[0] && p3_distant_q;
+  assign new_storable = p3_valid_q && !new_bypass && !tick_begun[0];
 
   // Compare each copy that can issue next with the tick of its write
   // A copy that issues in the next cycle is written two cycles after that when
@@ -1228,8 +1238,10 @@ module tpb_enqueue
   // Choose what a taken packet loads
   // The new packet and the first waiting one are chosen apart from the fire,
   // which then only picks between the taken packet and the next copy.
+  assign new_chosen = (!p4_valid_q || p4_last) ? new_alone : new_with_rest;
+
   always_comb begin
-    if (new_jump) begin
+    if (new_chosen) begin
       take_tick = p3_tick_q;
       take_tick_plus = step_sum[0];
       take_release = p3_release_q;
@@ -1259,7 +1271,7 @@ module tpb_enqueue
   end
 
   always_ff @(posedge clk) begin
-    if (p4_fire ? take_after_fire : take_idle) begin
+    if (p4_take) begin
       p4_tick_q <= take_tick;
       p4_tick_plus_q <= take_tick_plus;
       p4_release_q <= take_release;
@@ -1268,8 +1280,8 @@ module tpb_enqueue
       p4_copies_q <= take_copies;
       p4_last_bytes_q <= take_last_bytes;
       p4_cells_q <= take_cells;
-      p4_discard_q <= new_jump && p3_discard_q;
-      p4_far_q <= new_jump && !load_near;
+      p4_discard_q <= new_chosen && p3_discard_q;
+      p4_far_q <= new_chosen && !load_near;
       p4_left_q <= take_left;
       p4_age_q <= take_age;
     end else if (p4_fire) begin
@@ -1280,15 +1292,13 @@ module tpb_enqueue
     end
   end
 
-  // Mark the ticks due soon, close and distant
-  // The bounds trail the write tick by a cycle, which only makes them earlier.
+  // Mark the ticks due soon
+  // The bound trails the write tick by a cycle, which only makes it earlier.
   always_ff @(posedge clk) begin
     soon_tick_q <= write_tick[WAIT_TICK_BITS-1:0] + WAIT_TICK_BITS'(SOON_CYCLES >> tick_shift_q);
-    close_tick_q <= write_tick[WAIT_TICK_BITS-1:0] + WAIT_TICK_BITS'(CLOSE_CYCLES >> tick_shift_q);
-    distant_tick_q <= write_tick[WAIT_TICK_BITS-1:0] + WAIT_TICK_BITS'(DISTANT_CYCLES >> tick_shift_q);
   end
 
-  // Compare the waiting ticks with the new packet, the rest and the bounds
+  // Compare the waiting ticks with the new packet, the rest and the bound
   // Every waiting, new and rest tick that is compared lies within 2^10 of the
   // slot in service, so the sign of the twelve-bit difference orders them, and
   // the waiting packets' numbers with that of the packet in issue likewise. It
@@ -1296,31 +1306,22 @@ module tpb_enqueue
   // builds each compare as a ripple.
   assign new_tick = p3_tick_q[WAIT_TICK_BITS-1:0];
   assign rest_tick = p4_tick_plus_q[WAIT_TICK_BITS-1:0];
-  assign rest_key = p4_tick_q[WAIT_TICK_BITS-1:0];
 
   always_comb begin
     for (int n = 0; n < WAIT_DEPTH; n++) begin
-      order_left[n] = wait_q[n].key;
+      order_left[n] = wait_q[n].tick;
       order_right[n] = new_tick;
-      order_left[WAIT_DEPTH + n] = wait_q[n].key;
-      order_right[WAIT_DEPTH + n] = rest_key;
+      order_left[WAIT_DEPTH + n] = wait_q[n].tick;
+      order_right[WAIT_DEPTH + n] = rest_tick;
+      order_left[2 * WAIT_DEPTH + n] = wait_q[n].age;
+      order_right[2 * WAIT_DEPTH + n] = p4_age_q;
     end
-    order_left[2 * WAIT_DEPTH] = new_tick;
-    order_right[2 * WAIT_DEPTH] = rest_tick;
-    order_left[2 * WAIT_DEPTH + 1] = soon_tick_q;
-    order_right[2 * WAIT_DEPTH + 1] = new_tick;
-    order_left[2 * WAIT_DEPTH + 2] = soon_tick_q;
-    order_right[2 * WAIT_DEPTH + 2] = first_tick;
-    order_left[2 * WAIT_DEPTH + 3] = soon_tick_q;
-    order_right[2 * WAIT_DEPTH + 3] = rest_tick;
-    for (int n = 0; n < WAIT_DEPTH; n++) begin
-      order_left[2 * WAIT_DEPTH + 4 + n] = wait_q[n].age;
-      order_right[2 * WAIT_DEPTH + 4 + n] = p4_age_q;
-    end
-    order_left[3 * WAIT_DEPTH + 4] = close_tick_q;
-    order_right[3 * WAIT_DEPTH + 4] = new_tick;
-    order_left[3 * WAIT_DEPTH + 5] = distant_tick_q;
-    order_right[3 * WAIT_DEPTH + 5] = rest_tick;
+    order_left[3 * WAIT_DEPTH] = new_tick;
+    order_right[3 * WAIT_DEPTH] = rest_tick;
+    order_left[3 * WAIT_DEPTH + 1] = soon_tick_q;
+    order_right[3 * WAIT_DEPTH + 1] = first_tick;
+    order_left[3 * WAIT_DEPTH + 2] = soon_tick_q;
+    order_right[3 * WAIT_DEPTH + 2] = rest_tick;
     for (int n = 0; n < ORDER_COMPARES; n++) begin
       order_below[n][0] = order_left[n][3:0] < order_right[n][3:0];
       order_equal[n][0] = order_left[n][3:0] == order_right[n][3:0];
@@ -1334,23 +1335,20 @@ module tpb_enqueue
     end
   end
 
-  // Place a park after the entries of its tick and a rest among them by age
+  // Find the entries that go ahead of the new packet and of the rest
+  // A waiting packet is older than the new one, so it goes ahead on an equal
+  // tick, and ahead of the rest when it is older on an equal tick.
   always_comb begin
     for (int i = 0; i < WAIT_DEPTH; i++) begin
       wait_up_to_new[i] = wait_valid_q[i] && (order_before[i] || order_same[i]);
       wait_before_rest[i] = wait_valid_q[i] && (order_before[WAIT_DEPTH + i]
-                                                || (order_same[WAIT_DEPTH + i] && order_before[2 * WAIT_DEPTH + 4 + i]));
+                                                || (order_same[WAIT_DEPTH + i] && order_before[2 * WAIT_DEPTH + i]));
     end
   end
 
-  assign front_older = order_before[2 * WAIT_DEPTH + 4];
-  assign new_close = !order_before[3 * WAIT_DEPTH + 4];
-  assign rest_distant = order_before[3 * WAIT_DEPTH + 5];
-
-  assign new_before_rest = order_before[2 * WAIT_DEPTH];
-  assign new_soon = !order_before[2 * WAIT_DEPTH + 1];
-  assign front_soon = !order_before[2 * WAIT_DEPTH + 2];
-  assign rest_soon = !order_before[2 * WAIT_DEPTH + 3];
+  assign new_before_rest = order_before[3 * WAIT_DEPTH];
+  assign front_soon = wait_valid_q[0] && !order_before[3 * WAIT_DEPTH + 1];
+  assign rest_soon = !order_before[3 * WAIT_DEPTH + 2];
 
   // Read the first waiting packet
   assign first_head = wait_q[0].head;
@@ -1359,26 +1357,87 @@ module tpb_enqueue
   assign first_tick = wait_q[0].tick;
   assign first_offset = wait_q[0].offset;
 
-  // Keep the waiting packets sorted
-  // A parked packet is sorted by its first tick and a rest by the tick of the
-  // copy it issued last, so that a packet passed by one due close resumes
-  // ahead of younger packets of its own ticks and keeps their order in each
-  // slot. The front leaves for the issue stage, and a park or a rest goes in
-  // at its place, so the entries take at most one packet and give at most one
-  // a cycle.
-  assign wait_empty = !wait_valid_q[0];
-  assign wait_room = !wait_valid_q[WAIT_DEPTH-1];
-  assign wait_space = !wait_valid_q[WAIT_DEPTH-2];
-  assign wait_insert = p4_yield || store_new;
-  assign wait_remove = take_wait;
-  assign insert_after = {1'b0, p4_yield ? wait_before_rest : wait_up_to_new};
-
+  // Build the entries of the new packet and the rest
   always_comb begin
-    wait_valid_next = wait_valid_q;
-    if (wait_remove && !wait_insert) begin
-      wait_valid_next = wait_valid_q >> 1;
-    end else if (wait_insert && !wait_remove) begin
-      wait_valid_next = {wait_valid_q[WAIT_DEPTH-2:0], 1'b1};
+    new_entry.head = p3_head_q;
+    new_entry.copies = p3_copies_q;
+    new_entry.left = p3_copies_q - 4'd1;
+    new_entry.tick = new_tick;
+    new_entry.age = p3_age_q;
+    new_entry.offset = new_offset;
+    rest_entry.head = p4_head_q;
+    rest_entry.copies = p4_copies_q;
+    rest_entry.left = p4_left_q - 4'd1;
+    rest_entry.tick = rest_tick;
+    rest_entry.age = p4_age_q;
+    rest_entry.offset = p4_offset_q;
+  end
+
+  // Keep the waiting packets sorted
+  // In one cycle the front can leave and both the new packet and the rest can
+  // go in. Each inserted packet lands after the entries that go ahead of it,
+  // less the front when it leaves, plus the other inserted packet when that
+  // one goes first, so every entry moves by one of -1, 0, +1 and +2.
+  assign wait_empty = !wait_valid_q[0];
+  assign rest_ahead = insert_rest && !new_before_rest;
+  assign new_ahead = insert_new && new_before_rest;
+  assign up_to_new_wide = {1'b0, wait_up_to_new, 1'b1};
+  assign before_rest_wide = {1'b0, wait_before_rest, 1'b1};
+  assign valid_wide = {1'b0, wait_valid_q, 2'b11};
+
+  // Mark the places that stay ahead of each inserted packet
+  // Bit j + 1 of a wide vector stands for entry j, and bit 0 for the place
+  // before the front.
+  always_comb begin
+    for (int j = 0; j < WAIT_DEPTH; j++) begin
+      case ({take_wait, rest_ahead})
+        2'b00: ahead_of_new[j] = up_to_new_wide[j + 1];
+        2'b01: ahead_of_new[j] = up_to_new_wide[j];
+        2'b10: ahead_of_new[j] = up_to_new_wide[j + 2];
+        default: ahead_of_new[j] = up_to_new_wide[j + 1];
+      endcase
+      case ({take_wait, new_ahead})
+        2'b00: ahead_of_rest[j] = before_rest_wide[j + 1];
+        2'b01: ahead_of_rest[j] = before_rest_wide[j];
+        2'b10: ahead_of_rest[j] = before_rest_wide[j + 2];
+        default: ahead_of_rest[j] = before_rest_wide[j + 1];
+      endcase
+    end
+  end
+
+  // Find where each place of the next cycle takes its packet from
+  always_comb begin
+    for (int j = 0; j < WAIT_DEPTH; j++) begin
+      if (j == 0) begin
+        new_at[j] = insert_new && !ahead_of_new[j];
+        rest_at[j] = insert_rest && !ahead_of_rest[j];
+        new_passed[j] = 1'b0;
+        rest_passed[j] = 1'b0;
+      end else begin
+        new_at[j] = insert_new && ahead_of_new[j - 1] && !ahead_of_new[j];
+        rest_at[j] = insert_rest && ahead_of_rest[j - 1] && !ahead_of_rest[j];
+        new_passed[j] = insert_new && !ahead_of_new[j - 1];
+        rest_passed[j] = insert_rest && !ahead_of_rest[j - 1];
+      end
+      from_next[j] = take_wait && !new_passed[j] && !rest_passed[j];
+      from_previous[j] = take_wait ? (new_passed[j] && rest_passed[j]) : (new_passed[j] ^ rest_passed[j]);
+      from_second[j] = !take_wait && new_passed[j] && rest_passed[j];
+    end
+  end
+
+  // Count the entries
+  always_comb begin
+    for (int j = 0; j < WAIT_DEPTH; j++) begin
+      case ({take_wait, insert_new, insert_rest})
+        3'b000: wait_valid_next[j] = valid_wide[j + 2];
+        3'b001: wait_valid_next[j] = valid_wide[j + 1];
+        3'b010: wait_valid_next[j] = valid_wide[j + 1];
+        3'b011: wait_valid_next[j] = valid_wide[j];
+        3'b100: wait_valid_next[j] = valid_wide[j + 3];
+        3'b101: wait_valid_next[j] = valid_wide[j + 2];
+        3'b110: wait_valid_next[j] = valid_wide[j + 2];
+        default: wait_valid_next[j] = valid_wide[j + 1];
+      endcase
     end
   end
 
@@ -1390,42 +1449,25 @@ module tpb_enqueue
     end
   end
 
-  // Choose what the entries take
-  // A rest goes back only in a cycle that parks no new packet.
-  always_comb begin
-    if (p4_yield) begin
-      park_entry.head = p4_head_q;
-      park_entry.copies = p4_copies_q;
-      park_entry.left = p4_left_q - 4'd1;
-      park_entry.tick = rest_tick;
-      park_entry.key = rest_key;
-      park_entry.age = p4_age_q;
-      park_entry.offset = p4_offset_q;
-    end else begin
-      park_entry.head = p3_head_q;
-      park_entry.copies = p3_copies_q;
-      park_entry.left = p3_copies_q - 4'd1;
-      park_entry.tick = new_tick;
-      park_entry.key = new_tick;
-      park_entry.age = p3_age_q;
-      park_entry.offset = new_offset;
-    end
-  end
-
-  // Shift the entries
-  // An entry takes the one behind it when the front leaves and the new packet
-  // does not go in ahead of it, the new packet at its place, and the one in
-  // front of it when the new packet goes in ahead of it alone.
+  // Move the entries
   always_ff @(posedge clk) begin
-    for (int i = 0; i < WAIT_DEPTH; i++) begin
-      if (wait_remove && (!wait_insert || insert_after[i + 1])) begin
-        if (i < WAIT_DEPTH - 1) begin
-          wait_q[i] <= wait_q[i + 1];
+    for (int j = 0; j < WAIT_DEPTH; j++) begin
+      if (new_at[j]) begin
+        wait_q[j] <= new_entry;
+      end else if (rest_at[j]) begin
+        wait_q[j] <= rest_entry;
+      end else if (from_next[j]) begin
+        if (j < WAIT_DEPTH - 1) begin
+          wait_q[j] <= wait_q[j + 1];
         end
-      end else if (wait_insert && (wait_remove ? insert_after[i] : (!insert_after[i] && (i == 0 || insert_after[i - 1])))) begin
-        wait_q[i] <= park_entry;
-      end else if (wait_insert && !wait_remove && !insert_after[i] && (i > 0)) begin
-        wait_q[i] <= wait_q[i - 1];
+      end else if (from_previous[j]) begin
+        if (j > 0) begin
+          wait_q[j] <= wait_q[j - 1];
+        end
+      end else if (from_second[j]) begin
+        if (j > 1) begin
+          wait_q[j] <= wait_q[j - 2];
+        end
       end
     end
   end

@@ -26,6 +26,11 @@ module tpb_ingress
   output logic si_room,
   output logic [10:0] desc_headroom,
 
+  // Packet places in the enqueue unit
+  input  logic packet_room,
+  output logic place_take,
+  output logic place_return,
+
   // Cell writes
   output logic in_wr_valid,
   output logic [NUM_BANKS-1:0] in_wr_avoid,
@@ -95,6 +100,8 @@ module tpb_ingress
   logic [1:0] intake_high;
   logic [1:0] a_valid_next;
   logic take;
+  logic taken_open_q;
+  logic open_next;
 
   // Packet classification
   logic in_packet_q;
@@ -181,6 +188,14 @@ module tpb_ingress
   assign s_axis_tready = ready_q;
   assign take = s_axis_tvalid & ready_q;
 
+  // Take a place in the enqueue unit with every first beat
+  // A first beat is accepted only while a place is spare, so that no packet
+  // waits for one behind the intake. A packet dropped by its tag gives its
+  // place back.
+  assign place_take = take & !taken_open_q;
+  assign place_return = consume & head_drop_tag;
+  assign open_next = take ? !s_axis_tlast : taken_open_q;
+
   // Classify the oldest beat
   assign head_first = !in_packet_q;
   assign head_drop_tag = head_first & ((oldest_user[35:32] == 4'd0) | oldest_far);
@@ -257,12 +272,14 @@ module tpb_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_valid_q <= '0;
+      taken_open_q <= 1'b0;
       ready_q <= 1'b0;
       a_write_q <= 1'b0;
       a_read_q <= 1'b0;
     end else begin
       a_valid_q <= a_valid_next;
-      ready_q <= !a_valid_next[1] & ports_open & cfg_enable;
+      taken_open_q <= open_next;
+      ready_q <= !a_valid_next[1] & ports_open & cfg_enable & (open_next | packet_room);
       if (take) begin
         a_write_q <= !a_write_q;
       end
