@@ -1448,6 +1448,8 @@ module tigress_pb_tb;
     copies_past_full_store();
     late_stream_past_rest(0);
     late_stream_past_rest(1);
+    interleaved_copies(1);
+    interleaved_copies(2);
     copies_high_heads();
     late_crossing_phases();
   endtask
@@ -1600,6 +1602,37 @@ module tigress_pb_tb;
     if (late_count > 12 - timely) begin
       fail($sformatf("%0d copies counted late, but only %0d packets were accepted too late",
                      late_count, 12 - timely));
+    end
+  endtask
+
+  // Interleave the copies of overlapping packets under the strict idle check
+  // One-cell packets of two to five copies arrive about every four cycles with delays of 40 to
+  // 160 cycles, so that the copies of many packets share slots and the issue stage moves between
+  // packets copy by copy. The reference holds each slot to arrival order, the egress must not
+  // idle while a copy appended in time is due, and no copy may be counted late.
+  task automatic interleaved_copies(int gap);
+    logic [31:0] late_count;
+    tpb_packet item;
+    set_timing(1, gap);
+    $display("[%0d] copies: interleaved copies of 60 packets, DUP_GAP %0d", current_now, gap);
+    write_register(ADDR_LATE, 32'h0);
+    wait_now(current_now + 1);
+    strict_idle = 1;
+    for (int i = 0; i < 60; i++) begin
+      item = packet(1, random_bytes(), $urandom_range(2, 5), RELEASE_DELAY, $urandom_range(40, 160));
+      item.idle_before = $urandom_range(2, 4);
+      send(item);
+    end
+    while (source.busy()) begin
+      cycles(1);
+    end
+    wait_now(current_now + 200 + (10 * gap << tick_shift));
+    drain();
+    strict_idle = 0;
+    read_register(ADDR_LATE, late_count);
+    $display("[%0d] copies: LATE %0d after interleaved copies", current_now, late_count);
+    if (late_count != 0) begin
+      fail($sformatf("%0d interleaved copies counted late", late_count));
     end
   endtask
 
