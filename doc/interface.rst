@@ -467,6 +467,9 @@ oldest beat is held in these cases:
   in use. A packet takes a record when its last cell is written and gives it
   back when the enqueue unit takes the packet, which waits until all its link
   entries are written.
+* A first beat, while 28 or more of the enqueue unit's 32 packet places are
+  taken. A packet takes a place when its first beat is accepted and gives it
+  back when its last copy is issued or the packet is dropped.
 * Any beat that is written, while no bank that it may use has a free cell.
 
 A first beat that is dropped for its copy count or its delay needs no headroom
@@ -582,9 +585,9 @@ The block takes beats into two entries and writes each into a free cell.
 ``stg_rd_ready`` falls in the cycle after both entries are full. This happens
 while no bank that the beat may use has a free cell, and while a returned
 packet has not yet passed to the enqueue unit, since the next packet's last
-beat waits for it. A packet passes once its link entries are written and the
-descriptor headroom is at least 62, and at most one packet passes in two
-cycles. A one-cell packet passes about every five cycles, so a run of one-cell
+beat waits for it. A packet passes once its link entries are written, the
+descriptor headroom is at least 62 and the enqueue unit has a packet place
+spare, and at most one packet passes in two cycles. A one-cell packet passes about every five cycles, so a run of one-cell
 bursts holds ``stg_rd_ready`` low in most cycles. It is also low from the cycle
 after ``CTRL`` bit 0 is cleared.
 
@@ -786,7 +789,11 @@ Where requests meet
        in service).
    * - Copies of several packets appended to one slot
      - They are sent in the order of their appends, back to back. Copies of
-       one packet are appended in copy order. Seen from the ports, the cycle
+       one packet are appended in copy order, and copies of packets that
+       wait in the enqueue unit together in arrival order, except copies
+       whose tick had begun by the write tick, which follow in issue order
+       (specification, Late copies and the slot in service). Seen from the
+       ports, the cycle
        in which a packet completes depends on bank contention, so the order of
        copies of different packets in one slot is free.
    * - An append to a slot and the walk of that slot

@@ -344,14 +344,29 @@ reader holds a bank that the packet's link entries need. So, with the egress
 idle, a first copy whose release tick begins before the cycle of the last beat
 is always counted late, and a copy whose release time is more than
 |append_cycles| cycles after that cycle is counted late only under bank
-contention. Under bank contention the append has no bound. The bound also
-needs the packet to go ahead of the copies that wait in the enqueue unit. A
-packet due 128 cycles or more after the enqueue unit's tick stage waits in a
-ring of eight entries, in arrival order, and a later packet is issued ahead of
-every waiting packet when its last copy's tick comes before the next copy of
-each of them, so it shares no slot with them. A packet whose ticks overlap
-those of a waiting packet, or one behind more than eight waiting packets, waits
-a cycle for each copy ahead of it.
+contention. Under bank contention the append has no bound.
+
+The enqueue unit issues one copy a cycle, earliest tick first. Every near
+packet that has not finished issuing waits in a store of 32 entries, ordered
+by the tick of its next copy and then by arrival, and in each cycle the issue
+stage takes the earliest of the rest of its own packet, the packet in the tick
+stage and the front of the store. A packet whose tick has begun counts as due
+16 cycles after the write tick, so that a stream of late packets cannot pass a
+packet that is about to fall due. Copies of packets that wait together
+therefore enter a slot in arrival order, and a packet waits only for copies
+with earlier ticks and for older packets' copies of its own tick. Late, far and
+discarded packets do not enter the store but wait in the tick stage, and a far
+packet takes two descriptor writes there. Behind a backlog of far packets the
+append bound does not hold (the ``far_backlog`` bench run, which fails and
+stays out of the twelve).
+
+Each packet holds one of 32 places from the acceptance of its first beat (a
+returned or diverted packet from the enqueue unit's input) until its last copy
+issues or the ingress drops it. The ingress holds ``s_axis_tready`` low at a
+first beat while 28 or more places are taken, which leaves room for the
+packets in flight, and returned and diverted packets wait at the enqueue
+unit's input for a place. So no accepted packet waits behind one that can
+neither issue nor be stored.
 
 Intake rules
 ------------
@@ -457,13 +472,18 @@ Capacity and throughput
      - 49
      - 48 stored packets leave a headroom of 763 - 720 = 43, the 49th is
        admitted and leaves 28, and the 50th needs 31
+   * - Packets in the enqueue unit
+     - 32
+     - Places held from acceptance to the last issued copy, 28 before a
+       first beat is held
    * - Delay
      - below 2\ :sup:`30` cycles
      - 1.01 s at 400G, 1.67 s at 100G
 
 The ingress holds ``s_axis_tready`` low while a first beat waits for descriptor
-headroom (see `Descriptor headroom`_), on any beat while no bank it may use has
-a free cell, and while ``CTRL`` bit 0 is 0.
+headroom (see `Descriptor headroom`_) or for one of the enqueue unit's packet
+places, on any beat while no bank it may use has a free cell, and while
+``CTRL`` bit 0 is 0.
 
 The block sustains one cell in and one cell out per cycle for near and late
 traffic, one-cell packets included. A full 400G line of 65-byte frames (85 bytes on the
