@@ -807,7 +807,7 @@ names.
        waiting packet is issued ahead of them (+282 um2 of cells; a sorted
        list of 16 met the rule at about 1,800 um2). A packet whose ticks
        overlap a waiting packet's, or one behind more than eight, still waits
-       a cycle for each copy ahead of it.
+       a cycle for each copy ahead of it (R70 replaces the ring).
      - ``copies`` run, copies behind a burst (four cases)
    * - R54
      - A stream of late one-cell packets at ``TICK_SHIFT`` 2 kept the slot in
@@ -986,6 +986,26 @@ names.
      - ``tick_shift`` run, a packet at every offset around ``TIMING`` writes
        at both rates and with a request held (failed before on a packet 161
        cycles late)
+   * - R70
+     - 16 one-cell packets of 15 copies released 400 cycles on, then one
+       packet released 40 cycles after its first beat: its copy left 85
+       cycles after its due cycle, since only packets due 128 cycles or more
+       on were parked, in a ring of eight, and the others held the packet
+       stages. A packet passed while it issued could be held for as long as
+       later packets went ahead of it.
+     - Serious
+     - Every near packet waits in a store of 32 ordered by the tick of its
+       next copy and then by arrival, and each cycle the earliest copy
+       issues, so a packet waits only for earlier ticks and for older
+       packets' copies of its own tick. A packet holds one of 32 places from
+       its first beat to its last issued copy, and the ingress holds a first
+       beat while 28 are taken. Far packets do not enter the store and take
+       two descriptor writes each, so behind a backlog of them the bound
+       still fails (``far_backlog`` run, open).
+     - ``copies`` run, copies behind a burst (15-copy packets ahead: 85
+       cycles late before), packets due soon behind 15-copy packets due
+       later, late streams past a resting packet, interleaved copies at
+       ``DUP_GAP`` 1 and 2
    * - R71
      - A long copy, seven one-cell copies two slots apart and a last copy 9
        to 15 slots on, in the group of the live tick: the egress idled a
