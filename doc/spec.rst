@@ -1388,12 +1388,13 @@ The models settled these rules, which the sections above state:
 RTL freeze
 ==========
 
-The RTL is frozen at commit 81e6770. It holds the first freeze at e82a413, the
+The RTL is frozen at commit 5887ec6. It holds the first freeze at e82a413, the
 two changes merged at adfb186 (the staging-out ring of design review R28 on top
 of the registered next-slot bit of R29), three fixes of the register block
-(R44 to R46) frozen at 72bbf7d, and the revision after 72bbf7d listed below.
-The first full pass to GDS (run R20 in ``runs/``) is built from e82a413, the
-passes R25 to R34 from 72bbf7d, and R40 from 81e6770. From the freeze on, a
+(R44 to R46) frozen at 72bbf7d, and the revisions after 72bbf7d and after
+81e6770 listed below. The first full pass to GDS (run R20 in ``runs/``) is
+built from e82a413, the passes R25 to R34 from 72bbf7d, R40 from 81e6770 and
+R41 from 5887ec6. From the freeze on, a
 change to ``rtl/`` needs a reason from a report, a review row or a failing
 test, and its commit message names that reason. The bench, coverage and
 mutants in CI keep running on every commit.
@@ -1508,6 +1509,36 @@ its first placements missed (runs R36 to R39), and is laid out once, from
        closed until the scheduler runs on the written ``TICK_SHIFT``, which
        the enqueue unit now takes from the scheduler.
      - Design review R69, ``tick_shift`` run.
+
+The revision after 81e6770 mends the defects that tests at the block's ports
+found on it (design review R60 and R70 to R72), each with a bench phase that
+failed on 81e6770, and is laid out from 5887ec6 (R41). The pipeline model
+follows its write tick and jump rules.
+
+.. list-table:: Changes to the RTL from 81e6770 to 5887ec6
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Commit
+     - Change
+     - Reason
+   * - ea81d80
+     - The descriptor cache is refilled in macro order, from a first macro
+       that steps every 16 pushes.
+     - Design review R60, ``tick_shift`` run, late one-cell packets at one a
+       cycle (0.97 to 0.99 before).
+   * - 6e51ff1, 5887ec6
+     - Every near packet waits in a store of 32 ordered by the tick of its
+       next copy, the earliest copy issues, and each packet holds one of 32
+       places from its first beat to its last issued copy.
+     - Design review R70, ``copies`` run.
+   * - f9729a1, 4d8ee2d, e4e2b2a
+     - The lead, the chain and the lookahead's step reach the slot of the
+       next cycle's tick, across a group boundary.
+     - Design review R71, ``release`` run.
+   * - 7a9df65
+     - The write tick is the tick three cycles after the issue.
+     - Design review R72, ``release`` run.
 
 The pipeline model was brought up to the new RTL in the same merge (see
 `Protocol models`_), and the ``descriptor_wait`` run joined the bench's runs
