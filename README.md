@@ -18,33 +18,37 @@ red, reference count, free cells and arbiter dark green, APB registers and
 clock switch dark magenta). runs/r30_routed.png and runs/r26_routed.png show
 the routed layouts of R30 and R26.
 
-**The RTL is frozen again at 81e6770, and its layout (R40) is under way.**
-Tests at the block's ports found six defects in the RTL of 72bbf7d (design
-review R52 to R57): diverted one-cell packets that stopped the block for good,
-an append that waited behind every copy of the packets ahead of it, late
-appends that held the slot in service open while the egress idled, an egress
-that idled after a backlog, a delay of -2^31 taken as far, and epoch 2
-requested twice or not at all after a core reset. Each is mended in `rtl/`
-with a bench phase that fails on 72bbf7d. Every copy is now bound to a slot
-as it issues, a late copy to the slot of the tick of its write, so the slot
-in service closes without waiting for late copies. The descriptor store
-grants the staging-out read every macro that the walk does not read, and the
-intake closes around a `TIMING` write until the scheduler runs on the new
-`TICK_SHIFT` (R69). The pipeline model follows these rules (`make model`,
-1,025,512 states, 17 broken copies). Late one-cell packets at one a cycle
-are still taken at 0.96 to 0.99 a cycle (`late_rate`, which fails and stays
-out of `design.json`'s twelve runs; pending row late_intake_rate). The
-revision's first placements missed setup at SS in the scheduler's catch-up
-logic and the enqueue unit's waiting ring (R36 to R38,
-runs/r36_revision_placement.rst); with both formed from registers, the
-frozen RTL's placement in R40 reads -21.7 ps after its repair
-(runs/r40_revision_full_pass.rst), and its tree -93.7 ps, behind 122 ps of
-tree skew between the free-cell bitmap and the staging-in registers, with
-hold met. R40's global route, whose hook repairs setup again, was running
-when this README was written, and its detailed route, views and `signoff`
-run are still to come. Every routed layout below is built from 72bbf7d, and
-the committed LEF in `views/`, built from R26, still has a die of 293.760 um
-where the frozen outline has 294.300 um.
+**The RTL is frozen again at 5887ec6, and its layout (R41) has started.**
+Tests at the block's ports on the previous freeze, 81e6770, found four more
+defects (design review R60, R70 to R72): late one-cell packets taken at 0.97
+to 0.99 a cycle, an append that waited behind the copies of more than eight
+waiting packets, an egress that idled a cycle before a slot in the live
+tick's group, and a late copy that held the slot in service while the next
+slot's copies were due. Each is mended in `rtl/` with a bench phase that
+fails on 81e6770. The descriptor cache is refilled in macro order; every
+near packet waits in a store of 32 ordered by the tick of its next copy, the
+earliest copy issues, and each packet holds one of 32 places from its first
+beat, so the ingress holds a first beat while 28 are taken; the close's lead
+and the lookahead's step reach the slot of the next cycle's tick across group
+boundaries; and a late copy is bound to the tick three cycles after its
+issue. The pipeline model follows the new write tick and jump rules (`make
+model`, 1,119,256 states, 18 broken copies). Behind a backlog of far packets
+a packet due soon still misses the append bound (`far_backlog`, which fails
+and stays out of `design.json`'s twelve runs). The store and the places grew
+the synthesized cells to 16,748 um2 (124,849 cells), so the frozen outline
+starts at 50.9% against 48% (R41).
+
+R40, the layout of 81e6770 (runs/r40_revision_full_pass.rst), reached its
+global route: placement -21.7 ps at SS after the repair, the tree -93.7 ps
+behind 122 ps of tree skew, and the global route's repairs met setup (0.0
+ps) and hold (+2.1 ps) with no overflow, after 3 h 31 min, most of it on the
+scheduler's lookahead registers. It stops there, since the RTL changed.
+R41 (runs/r41_revision_pass.rst) runs the same flow from 5887ec6; its
+placement and tree were running when this README was written, and its global
+route, detailed route, views and `signoff` run are still to come. Every
+routed layout below is built from 72bbf7d, and the committed LEF in `views/`,
+built from R26, still has a die of 293.760 um where the frozen outline has
+294.300 um.
 
 **The design is not signed off.** Release 1.0 (runs/release_1_0.rst) is one
 `make signoff` from a clean checkout of commit 41f114e on an empty build
@@ -104,9 +108,10 @@ nets (R33, runs/r33_tree_trial.rst); both settings stay off.
 
 Each row names the run and commit of its figure; runs/ has the records and
 runs/runs.rst the table of runs. The routed layout rows come from the RTL
-frozen at 72bbf7d; the placement row, the utilization and the bench,
-coverage and mutant rows come from the RTL frozen at 81e6770, whose changes
-the specification's RTL freeze section lists, in R40 and in CI's runs.
+frozen at 72bbf7d; the utilization and the bench, coverage and mutant rows
+come from the RTL frozen at 5887ec6, whose changes the specification's RTL
+freeze section lists, in R41 and in CI's runs, and the placement row from
+81e6770 (R40).
 Rows marked R20 come from the earlier RTL of e82a413 and stand until a whole
 run replaces them.
 
@@ -121,12 +126,12 @@ run replaces them.
 | Core insertion delay and skew at SS | 350 ps, 80 ps | routed: 303.0 to 460.5 ps, skew 157.5 ps (FF: 207.0 to 331.2 ps, skew 124.2 ps); R30 routed: 336.2 to 544.8 ps, skew 208.6 ps; R31 at global route: 325.7 to 462.9 ps, skew 137.2 ps; R20 routed: 341 to 587 ps, skew 213 ps | R26, 36f88f4 (routed repair off); R30, flow of da5779e; skew and insertion script; R31, flow of d8a7dab, `make groute-tree` |
 | Placed cells | about 50,000 | 103,843 after placement, 116,574 after the tree and the global route's repair | R26, 36f88f4 (routed repair off) |
 | SRAM macros | 18 | 18 | R23 |
-| Utilization at the floorplan | 48% | 48.8% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um; 14,952 um2 of cells), open: the RTL revision grew the synthesized cells; 47.9% with 72bbf7d's 14,134 um2 | R40 at 81e6770; CI's synthesis at 202f691 |
+| Utilization at the floorplan | 48% | 50.9% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um; 16,748 um2 of cells), open: the RTL revisions grew the synthesized cells; 48.8% at 81e6770 (14,952 um2), 47.9% with 72bbf7d's 14,134 um2 | R41 at 5887ec6; R40 at 81e6770; CI's synthesis at 202f691 |
 | Detailed route | no violation | none, after 8 passes in 1 h 43 min on eight threads; `signoff` routing passes | R26, 36f88f4 (routed repair off) |
 | Detailed route of the committed flow | no violation | none, after 8 passes in 1 h 53 min on eight threads | R30, flow of da5779e (routed repair off) |
-| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000; late one-cell packets at one a cycle are taken at 0.96 to 0.99 (open) | bench `workload` and `late_rate`, 81e6770 |
-| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 81e6770 |
-| Far rate at four banks | about 0.75 cells a cycle | 0.7547 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` and `far_short`, 81e6770 |
+| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000; late one-cell packets at one a cycle 1.0000 at every `TICK_SHIFT` (0 of 8,000 cycles with `s_axis_tready` low) | bench `workload` and `tick_shift`, 5887ec6 |
+| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 5887ec6 |
+| Far rate at four banks | about 0.75 cells a cycle | 0.753 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` at 5887ec6; `far_short` at 81e6770 |
 | 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, no pulse under 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186; again in release 1.0 at 41f114e |
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches | `signoff` coverage, 81e6770 (CI's runs at 4a85a32 and df6db99) |
@@ -139,7 +144,7 @@ run replaces them.
 
 Closed:
 - The specification, interface, design review and integration notes (doc/),
-  with the RTL freeze at 81e6770. The revision from e82a413 to 72bbf7d admits packets by
+  with the RTL freeze at 5887ec6. The revision from e82a413 to 72bbf7d admits packets by
   descriptor headroom (design review R23, R34), shows the staging-out head
   burst through a registered head pointer (R30), widens the outstanding-burst
   count, takes a TIMING write at a core reset, and ignores address bits 1:0
@@ -154,7 +159,9 @@ Closed:
   bench phase that failed before its mend and passes, the late copies behind
   a backlog and into crossed slots pass the strict idle checks, the tick
   count is defined (R65) and the intake closes around a `TIMING` write
-  (R69). Its layout is open (R40).
+  (R69). The revision from 81e6770 to 5887ec6 (design review R60, R70 to
+  R72) mends the four defects that tests at the ports found on 81e6770, each
+  with a bench phase that failed on it. Its layout is open (R41).
 - The outline, fixed in the flow settings at the frozen die and core, which
   the floorplan check in CI compares with the placed design (design review
   R58); the locked limits bound the die's width and height.
@@ -163,7 +170,7 @@ Closed:
   miss of those checks fails a run. R30's output hold miss in `shift` and its
   capacitance misses have no row: they would fail a whole run on that layout.
 - The two Murphi models, brought up to the frozen RTL's pipeline, and their
-  seventeen broken copies (`make model`, `make model-faults`).
+  eighteen broken copies (`make model`, `make model-faults`).
 - The full-size RTL with four banks and 18 macros, and its self-checking
   bench, whose twelve runs pass under `signoff`, with mutants and coverage in
   CI.
@@ -267,19 +274,26 @@ Open (signoff/pending lists each with its figure and cause):
   (design review R38, bench run `far_short`, which fails and is kept out of the
   CI runs).
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
-- The layout of the frozen revision (R40, runs/r40_revision_full_pass.rst):
-  its placement reads -21.7 ps at SS after the repair and its tree -93.7 ps
-  with hold met, and its global route, detailed route, views and whole
-  `signoff` run are still to come.
-  Until then every routed figure above comes from 72bbf7d, and the issue of
-  the six defects stays open.
-- Late one-cell packets at one a cycle are taken at 0.96 to 0.99 a cycle
-  (`late_intake_rate`, bench run `late_rate`, outside the twelve): the
-  descriptor cache can give placeholders in one macro several times in a row
-  while the walk reads that macro, and the write buffer fills. The
-  revision's logic raised the starting utilization on the frozen outline to
-  48.8% against 48% (`floorplan_utilization`, which the floorplan check
-  reports as open).
+- The layout of the frozen revision (R41, runs/r41_revision_pass.rst): its
+  placement and tree ran in this session, and its global route, detailed
+  route, views and whole `signoff` run are still to come. R40, the layout of
+  81e6770, met setup and hold at its global route and stops there. Until R41
+  is routed every routed figure above comes from 72bbf7d, and the issues of
+  the port defects stay open.
+- The revisions' logic raised the starting utilization on the frozen outline
+  to 50.9% against 48% (`floorplan_utilization`, which the floorplan check
+  reports as open): the waiting store of 32 packets and the packet places
+  added about 1,650 um2 of cells to 81e6770's 14,952 um2. Its timing on the
+  layout is not yet known; the store's insert path was judged at about 22
+  gate levels.
+- Behind a backlog of far packets a packet due soon misses the append bound
+  by 9 cycles (`far_backlog`, which fails and stays out of the twelve): each
+  far packet takes two descriptor writes at the issue stage.
+- The twelve runs pass at the bench's seed 1; of other seeds tried, staging
+  fails at seed 9, where a returned packet's copy is held back while the
+  egress idles (`bench_other_seeds`), cause not traced.
+  A long lookahead step still lands on its target group's first slot when
+  the group's first non-empty slot lies further in; no phase checks it.
 - Seven mutants survive the draw of 81e6770 (signoff/pending, mutant_survivors); two of them (107, 108) are reached only after 2^28 cycles or more, and 2, 7 and 96 guard hazards that no phase has reached yet.
 - A bench draft of far packets at `TICK_SHIFT` 0 with delays of 200 to 320 cycles, above the rated far rate, idled the egress and sent far copies out of order. It was put down to traffic that the reference does not model and dropped, but a far packet that waits in the issue stage for a far-list shift could also hold back the near packets behind it; this is not yet decided.
 - The running-status synchronizer of the low branch misses hold by
