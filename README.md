@@ -131,7 +131,7 @@ run replaces them.
 | Detailed route of the committed flow | no violation | none, after 8 passes in 1 h 53 min on eight threads | R30, flow of da5779e (routed repair off) |
 | One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000; late one-cell packets at one a cycle 1.0000 at every `TICK_SHIFT` (0 of 8,000 cycles with `s_axis_tready` low) | bench `workload` and `tick_shift`, 5887ec6 |
 | Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 5887ec6 |
-| Far rate at four banks | about 0.75 cells a cycle | 0.753 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` at 5887ec6; `far_short` at 81e6770 |
+| Far rate at four banks | about 0.75 cells a cycle | 0.754 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` at 5887ec6; `far_short` at 81e6770 |
 | 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, no pulse under 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186; again in release 1.0 at 41f114e |
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches | `signoff` coverage, 81e6770 (CI's runs at 4a85a32 and df6db99) |
