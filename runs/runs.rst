@@ -410,3 +410,13 @@ measurement.
      - -
      - 114,222
      - 17,229
+   * - R41 pass of the RTL frozen at 5887ec6 (runs/r41_revision_pass.rst)
+     - 5887ec6
+     - placement's repair, stopped
+     - -99.8 (placement's repair, stopped); -369.2 (before it)
+     - -201.7 (endpoints, stopped)
+     - -
+     - -
+     - -
+     - 124,849 (synthesis)
+     - 16,748 (synthesis)

@@ -43,9 +43,13 @@ global route: placement -21.7 ps at SS after the repair, the tree -93.7 ps
 behind 122 ps of tree skew, and the global route's repairs met setup (0.0
 ps) and hold (+2.1 ps) with no overflow, after 3 h 31 min, most of it on the
 scheduler's lookahead registers. It stops there, since the RTL changed.
-R41 (runs/r41_revision_pass.rst) runs the same flow from 5887ec6; its
-placement and tree were running when this README was written, and its global
-route, detailed route, views and `signoff` run are still to come. Every
+R41 (runs/r41_revision_pass.rst) ran the same flow from 5887ec6 and was
+stopped in the placement's repair: setup at SS read -369.2 ps on 3,198
+endpoints before it (R40: -366.4 ps on 1,953) and -99.8 ps when stopped, on
+the scheduler's lookahead registers and the calendar's read address, behind
+the lookahead step across a group boundary and the lead into the bound's
+group, and on the enqueue unit's store entries, behind its two inserts a
+cycle. Those paths need forming from registers before the layout goes on. Every
 routed layout below is built from 72bbf7d, and the committed LEF in `views/`,
 built from R26, still has a die of 293.760 um where the frozen outline has
 294.300 um.
@@ -275,17 +279,17 @@ Open (signoff/pending lists each with its figure and cause):
   CI runs).
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
 - The layout of the frozen revision (R41, runs/r41_revision_pass.rst): its
-  placement and tree ran in this session, and its global route, detailed
-  route, views and whole `signoff` run are still to come. R40, the layout of
+  placement's repair stood at -99.8 ps at SS when stopped, from -369.2 ps, on
+  the scheduler's lookahead and the enqueue unit's store, which need RTL
+  timing work (formed from registers, the same behaviour in lockstep
+  benches) before the tree, routes, views and whole `signoff` run. R40, the layout of
   81e6770, met setup and hold at its global route and stops there. Until R41
   is routed every routed figure above comes from 72bbf7d, and the issues of
   the port defects stay open.
 - The revisions' logic raised the starting utilization on the frozen outline
   to 50.9% against 48% (`floorplan_utilization`, which the floorplan check
   reports as open): the waiting store of 32 packets and the packet places
-  added about 1,650 um2 of cells to 81e6770's 14,952 um2. Its timing on the
-  layout is not yet known; the store's insert path was judged at about 22
-  gate levels.
+  added about 1,800 um2 of cells to 81e6770's 14,952 um2.
 - Behind a backlog of far packets a packet due soon misses the append bound
   by 9 cycles (`far_backlog`, which fails and stays out of the twelve): each
   far packet takes two descriptor writes at the issue stage.
