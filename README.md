@@ -288,8 +288,9 @@ Open (signoff/pending lists each with its figure and cause):
   the port defects stay open.
 - The revisions' logic raised the starting utilization on the frozen outline
   to 50.9% against 48% (`floorplan_utilization`, which the floorplan check
-  reports as open): the waiting store of 32 packets and the packet places
-  added about 1,800 um2 of cells to 81e6770's 14,952 um2.
+  reports as open): the revision from 81e6770, whose largest part is the
+  waiting store of 32 packets, added about 1,800 um2 of cells to 81e6770's
+  14,952 um2.
 - Behind a backlog of far packets a packet due soon misses the append bound
   by 9 cycles (`far_backlog`, which fails and stays out of the twelve): each
   far packet takes two descriptor writes at the issue stage.
