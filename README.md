@@ -138,8 +138,8 @@ run replaces them.
 | Far rate at four banks | about 0.75 cells a cycle | 0.754 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` at 5887ec6; `far_short` at 81e6770 |
 | 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, no pulse under 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186; again in release 1.0 at 41f114e |
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
-| RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches | `signoff` coverage, 81e6770 (CI's runs at 4a85a32 and df6db99) |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | `signoff` mutants, 81e6770 with the bench of df6db99 (CI's run) |
+| RTL coverage | 90% lines and branches | 99.6% lines, 98.5% branches | `signoff` coverage, 5887ec6 (CI's dry run at b0d3a6e) |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `signoff` mutants, 5887ec6 (CI's dry run at b0d3a6e) |
 | SLVT share | at most 32% | 3.11% on the final layout (SLVT share script) | release 1.0 at 41f114e |
 | Static IR drop, whole die | at most 3% per rail | 1.51% VDD, 1.67% VSS (`signoff --only ir`, both at the reference-count macro; M8 straps of each rail every lane period); R26's layout: 2.57% VDD, 3.12% VSS | R30, flow of da5779e; release 1.0 at 41f114e |
 | Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 (21,265 scan flops, 2,895 cycles) | release 1.0 at 41f114e, scan shift script |
@@ -299,7 +299,7 @@ Open (signoff/pending lists each with its figure and cause):
   egress idles (`bench_other_seeds`), cause not traced.
   A long lookahead step still lands on its target group's first slot when
   the group's first non-empty slot lies further in; no phase checks it.
-- Seven mutants survive the draw of 81e6770 (signoff/pending, mutant_survivors); two of them (107, 108) are reached only after 2^28 cycles or more, and 2, 7 and 96 guard hazards that no phase has reached yet.
+- Six mutants survive the draw of 5887ec6 (signoff/pending, mutant_survivors); 7 and 99 lie on the scheduler's step into the next group, and 95 on an arm of the enqueue store's select that the bench never takes.
 - A bench draft of far packets at `TICK_SHIFT` 0 with delays of 200 to 320 cycles, above the rated far rate, idled the egress and sent far copies out of order. It was put down to traffic that the reference does not model and dropped, but a far packet that waits in the issue stage for a far-list shift could also hold back the near packets behind it; this is not yet decided.
 - The running-status synchronizer of the low branch misses hold by
   100.5 ps at FF in `func100` (design review R51). A false path hid it, and
