@@ -18,7 +18,7 @@ red, reference count, free cells and arbiter dark green, APB registers and
 clock switch dark magenta). runs/r30_routed.png and runs/r26_routed.png show
 the routed layouts of R30 and R26.
 
-**The RTL is frozen again at 5887ec6, and its layout (R41) has started.**
+**The RTL is frozen again at 5887ec6; its layout (R41) stopped in the placement's repair, which needs RTL timing work first.**
 Tests at the block's ports on the previous freeze, 81e6770, found four more
 defects (design review R60, R70 to R72): late one-cell packets taken at 0.97
 to 0.99 a cycle, an append that waited behind the copies of more than eight
