@@ -284,8 +284,8 @@ Open (signoff/pending lists each with its figure and cause):
   timing work (formed from registers, the same behaviour in lockstep
   benches) before the tree, routes, views and whole `signoff` run. R40, the layout of
   81e6770, met setup and hold at its global route and stops there. Until R41
-  is routed every routed figure above comes from 72bbf7d, and the issues of
-  the port defects stay open.
+  is routed every routed figure above comes from 72bbf7d, and the port
+  defects' mends are not laid out or signed off.
 - The revisions' logic raised the starting utilization on the frozen outline
   to 50.9% against 48% (`floorplan_utilization`, which the floorplan check
   reports as open): the revision from 81e6770, whose largest part is the
