@@ -228,12 +228,14 @@ module tigress_pb
 
   // Calendar
   logic append_valid;
-  logic append_pending;
+  logic [NUM_SLOTS/8-1:0] append_pending_group;
+  logic [7:0] append_pending_offset;
   logic [SLOT_BITS-1:0] append_slot;
   desc_ptr_t append_tail;
   logic append_head_valid;
   desc_ptr_t append_head;
-  logic lookup_valid;
+  logic [NUM_SLOTS/8-1:0] lookup_pending_group;
+  logic [7:0] lookup_pending_offset;
   logic [SLOT_BITS-1:0] lookup_slot;
   logic [15:0] lookup_group;
   logic [15:0] lookup_index;
@@ -241,12 +243,12 @@ module tigress_pb
   desc_ptr_t lookup_tail;
   logic append_to_service;
   logic [TIME_BITS-1:0] write_tick;
+  logic [TIME_BITS-1:0] write_tick_next;
   logic [SLOT_BITS-1:0] late_slot;
   logic issue_ahead;
   logic [SLOT_BITS-1:0] issue_slot;
   logic commit_valid;
   logic [SLOT_BITS-1:0] commit_slot;
-  logic [SLOT_BITS-4:0] lookahead_index;
   logic [NUM_SLOTS/8-1:0] lookahead_select;
   logic [15:0] ahead_group;
   logic [15:0] ahead_index;
@@ -682,18 +684,21 @@ module tigress_pb
     .so_div_last_bytes(so_div_last_bytes),
     .so_div_cells(so_div_cells),
     .append_valid(append_valid),
-    .append_pending(append_pending),
+    .append_pending_group(append_pending_group),
+    .append_pending_offset(append_pending_offset),
     .append_slot(append_slot),
     .append_tail(append_tail),
     .append_head_valid(append_head_valid),
     .append_head(append_head),
-    .lookup_valid(lookup_valid),
+    .lookup_pending_group(lookup_pending_group),
+    .lookup_pending_offset(lookup_pending_offset),
     .lookup_slot(lookup_slot),
     .lookup_group(lookup_group),
     .lookup_index(lookup_index),
     .lookup_nonempty(lookup_nonempty),
     .lookup_tail(lookup_tail),
     .write_tick(write_tick),
+    .write_tick_next(write_tick_next),
     .late_slot(late_slot),
     .append_to_service(append_to_service),
     .issue_ahead(issue_ahead),
@@ -727,14 +732,16 @@ module tigress_pb
     .clk(core_clock),
     .rst_n(rst_calendar_n),
     .append_valid(append_valid),
-    .append_pending(append_pending),
+    .append_pending_group(append_pending_group),
+    .append_pending_offset(append_pending_offset),
     .append_slot(append_slot),
     .append_tail(append_tail),
     .append_head_valid(append_head_valid),
     .append_head(append_head),
     .close_valid(close_valid),
     .close_slot(close_slot),
-    .lookup_valid(lookup_valid),
+    .lookup_pending_group(lookup_pending_group),
+    .lookup_pending_offset(lookup_pending_offset),
     .lookup_slot(lookup_slot),
     .lookup_group(lookup_group),
     .lookup_index(lookup_index),
@@ -753,7 +760,6 @@ module tigress_pb
     .service_jump(service_jump),
     .ahead_nonempty(ahead_nonempty),
     .jump_nonempty(jump_nonempty),
-    .lookahead_index(lookahead_index),
     .lookahead_select(lookahead_select),
     .lookahead_group(lookahead_group),
     .lookahead_next_group(lookahead_next_group),
@@ -829,12 +835,12 @@ module tigress_pb
     .close_slot(close_slot),
     .append_to_service(append_to_service),
     .write_tick(write_tick),
+    .write_tick_next(write_tick_next),
     .late_slot(late_slot),
     .append_valid(commit_valid),
     .append_slot(commit_slot),
     .issue_ahead(issue_ahead),
     .issue_slot(issue_slot),
-    .lookahead_index(lookahead_index),
     .lookahead_select(lookahead_select),
     .lookahead_group(lookahead_group),
     .lookahead_next_group(lookahead_next_group),

@@ -8,7 +8,8 @@ module tpb_calendar
 
   // Append from the enqueue unit
   input  logic append_valid,
-  input  logic append_pending,
+  input  logic [NUM_SLOTS/8-1:0] append_pending_group,
+  input  logic [7:0] append_pending_offset,
   input  logic [SLOT_BITS-1:0] append_slot,
   input  desc_ptr_t append_tail,
   input  logic append_head_valid,
@@ -19,7 +20,8 @@ module tpb_calendar
   input  logic [SLOT_BITS-1:0] close_slot,
 
   // Lookup for the enqueue unit
-  input  logic lookup_valid,
+  input  logic [NUM_SLOTS/8-1:0] lookup_pending_group,
+  input  logic [7:0] lookup_pending_offset,
   input  logic [SLOT_BITS-1:0] lookup_slot,
   input  logic [15:0] lookup_group,
   input  logic [15:0] lookup_index,
@@ -40,7 +42,6 @@ module tpb_calendar
   input  logic service_jump,
   output logic ahead_nonempty,
   output logic jump_nonempty,
-  input  logic [SLOT_BITS-4:0] lookahead_index,
   input  logic [NUM_SLOTS/8-1:0] lookahead_select,
   output logic [7:0] lookahead_group,
   output logic [7:0] lookahead_next_group,
@@ -62,6 +63,12 @@ module tpb_calendar
   logic [NUM_SLOTS-1:0] nonempty_next;
   logic [NUM_SLOTS/8-1:0] summary_q;
   logic [NUM_SLOTS/8-1:0] summary_next;
+  logic [NUM_SLOTS/8-1:0] pending_group;
+  logic [NUM_SLOTS/8-1:0] lookahead_select_after;
+  logic lookup_here;
+  logic append_here;
+  logic lookup_after;
+  logic append_after;
   logic clear_valid_q;
   logic [SLOT_BITS-1:0] clear_slot_q;
   logic lookup_cleared;
@@ -301,18 +308,22 @@ module tpb_calendar
   // Their non-empty bits are set only at the append, and a lookahead that ran
   // past such a slot would let the scheduler jump over it. A slot whose clear
   // is pending still shows as non-empty, which only holds the lookahead back
-  // for a cycle.
+  // for a cycle. The enqueue unit gives the group of each near copy in its
+  // lookup and write stages decoded, and zero when the stage holds none, and
+  // each copy's slot within its group, all from flops.
+  assign pending_group = lookup_pending_group | append_pending_group;
+  assign lookup_here = (lookup_pending_group & lookahead_select) != '0;
+  assign append_here = (append_pending_group & lookahead_select) != '0;
+  assign lookahead_select_after = {lookahead_select[NUM_SLOTS/8-2:0], lookahead_select[NUM_SLOTS/8-1]};
+  assign lookup_after = (lookup_pending_group & lookahead_select_after) != '0;
+  assign append_after = (append_pending_group & lookahead_select_after) != '0;
+
   always_comb begin
     lookahead_group = '0;
     for (int g = 0; g < NUM_SLOTS / 8; g++) begin
       lookahead_group = lookahead_group | (nonempty_q[8 * g +: 8] & {8{lookahead_select[g]}});
     end
-    if (lookup_valid && (lookup_slot[SLOT_BITS-1:3] == lookahead_index)) begin
-      lookahead_group[lookup_slot[2:0]] = 1'b1;
-    end
-    if (append_pending && (append_slot[SLOT_BITS-1:3] == lookahead_index)) begin
-      lookahead_group[append_slot[2:0]] = 1'b1;
-    end
+    lookahead_group = lookahead_group | (lookup_pending_offset & {8{lookup_here}}) | (append_pending_offset & {8{append_here}});
   end
 
   // Look up the group after the lookahead's group the same way
@@ -321,26 +332,14 @@ module tpb_calendar
     for (int g = 0; g < NUM_SLOTS / 8; g++) begin
       lookahead_next_group = lookahead_next_group | (nonempty_q[8 * ((g + 1) % (NUM_SLOTS / 8)) +: 8] & {8{lookahead_select[g]}});
     end
-    if (lookup_valid && (lookup_slot[SLOT_BITS-1:3] == lookahead_index + 5'd1)) begin
-      lookahead_next_group[lookup_slot[2:0]] = 1'b1;
-    end
-    if (append_pending && (append_slot[SLOT_BITS-1:3] == lookahead_index + 5'd1)) begin
-      lookahead_next_group[append_slot[2:0]] = 1'b1;
-    end
+    lookahead_next_group = lookahead_next_group | (lookup_pending_offset & {8{lookup_after}})
+                           | (append_pending_offset & {8{append_after}});
   end
 
   // Summarize each group of eight slots for the lookahead's long steps
   // The slots of copies in the lookup and write stages count as non-empty, as
   // in the group above.
-  always_comb begin
-    group_summary = summary_q;
-    if (lookup_valid) begin
-      group_summary[lookup_slot[SLOT_BITS-1:3]] = 1'b1;
-    end
-    if (append_pending) begin
-      group_summary[append_slot[SLOT_BITS-1:3]] = 1'b1;
-    end
-  end
+  assign group_summary = summary_q | pending_group;
 
   // Find the first non-empty slot of each group for the lookahead's long leads
   // A group that holds the slot of a copy in the lookup or write stage shows
@@ -353,10 +352,7 @@ module tpb_calendar
           group_offset[g] = 3'(i);
         end
       end
-      if (lookup_valid && (lookup_slot[SLOT_BITS-1:3] == 5'(g))) begin
-        group_offset[g] = 3'd0;
-      end
-      if (append_pending && (append_slot[SLOT_BITS-1:3] == 5'(g))) begin
+      if (pending_group[g]) begin
         group_offset[g] = 3'd0;
       end
     end

@@ -50,12 +50,14 @@ module tpb_enqueue
 
   // Calendar
   output logic append_valid,
-  output logic append_pending,
+  output logic [NUM_SLOTS/8-1:0] append_pending_group,
+  output logic [7:0] append_pending_offset,
   output logic [SLOT_BITS-1:0] append_slot,
   output desc_ptr_t append_tail,
   output logic append_head_valid,
   output desc_ptr_t append_head,
-  output logic lookup_valid,
+  output logic [NUM_SLOTS/8-1:0] lookup_pending_group,
+  output logic [7:0] lookup_pending_offset,
   output logic [SLOT_BITS-1:0] lookup_slot,
   output logic [15:0] lookup_group,
   output logic [15:0] lookup_index,
@@ -64,6 +66,7 @@ module tpb_enqueue
 
   // Scheduler
   input  logic [TIME_BITS-1:0] write_tick,
+  input  logic [TIME_BITS-1:0] write_tick_next,
   input  logic [SLOT_BITS-1:0] late_slot,
   output logic append_to_service,
   output logic issue_ahead,
@@ -123,6 +126,8 @@ module tpb_enqueue
   localparam int ORDER_GROUPS = 3;
   localparam int SOON_CYCLES = 16;
   localparam int PACKET_PLACES = 32;
+  localparam int FLAGS = 8;
+  localparam int SLOT_GROUPS = NUM_SLOTS / 8;
 
   // Configuration and time copies
   logic [1:0] tick_shift_q;
@@ -227,29 +232,40 @@ module tpb_enqueue
   logic p3_discard_q;
   logic p3_take;
 
-  logic [EPOCH_BITS-1:0] load_epoch;
+  logic [1:0][EPOCH_BITS-1:0] near_epoch;
+  logic near_q;
   logic load_near;
-  (* keep *) logic [COMPARE_GROUPS-2:0] near_below;
-  (* keep *) logic [COMPARE_GROUPS-2:0] near_equal;
-  (* keep *) logic [EPOCH_BITS-3:0] near_step;
-  logic [3:0] near_below_pair;
-  logic [3:1] near_equal_pair;
-  logic [1:0] near_below_quad;
-  logic near_equal_high;
-  logic near_sign;
-  logic near_same;
-  logic near_next;
-  logic [2:0] near_low_gap;
-  logic [3:0][TIME_BITS-1:0] flag_tick;
-  (* keep *) logic [3:0][COMPARE_GROUPS-1:0] group_below;
-  (* keep *) logic [3:0][COMPARE_GROUPS-1:0] group_equal;
-  (* keep *) logic [3:0][3:0] pair_below;
-  (* keep *) logic [3:0][3:0] pair_equal;
-  logic [3:0][1:0] quad_below;
-  logic [3:0][1:0] quad_equal;
-  logic [3:0] tick_below;
-  logic [3:0] tick_begun;
+  (* keep *) logic [1:0][COMPARE_GROUPS-2:0] near_below;
+  (* keep *) logic [1:0][COMPARE_GROUPS-2:0] near_equal;
+  (* keep *) logic [1:0][EPOCH_BITS-3:0] near_step;
+  logic [1:0][3:0] near_below_pair;
+  logic [1:0][3:1] near_equal_pair;
+  logic [1:0][1:0] near_below_quad;
+  logic [1:0] near_equal_high;
+  logic [1:0] near_sign;
+  logic [1:0] near_same;
+  logic [1:0] near_next;
+  logic [1:0][2:0] near_low_gap;
+  logic [1:0] near_found;
+  logic [FLAGS-1:0][TIME_BITS-1:0] flag_tick;
+  logic [FLAGS-1:0][TIME_BITS-1:0] flag_write;
+  (* keep *) logic [FLAGS-1:0][COMPARE_GROUPS-1:0] group_below;
+  (* keep *) logic [FLAGS-1:0][COMPARE_GROUPS-1:0] group_equal;
+  (* keep *) logic [FLAGS-1:0][3:0] pair_below;
+  (* keep *) logic [FLAGS-1:0][3:0] pair_equal;
+  logic [FLAGS-1:0][1:0] quad_below;
+  logic [FLAGS-1:0][1:0] quad_equal;
+  logic [FLAGS-1:0] tick_below;
+  logic [FLAGS-1:0] tick_begun;
+  logic new_begun_q;
+  logic rest_begun_q;
   logic begun_next;
+  logic p4_far_next;
+  logic issue_ahead_q;
+  logic [SLOT_GROUPS-1:0] lookup_pending_group_q;
+  logic [7:0] lookup_pending_offset_q;
+  logic [SLOT_GROUPS-1:0] append_pending_group_q;
+  logic [7:0] append_pending_offset_q;
 
   // Issue stage
   logic p4_valid_q;
@@ -691,8 +707,8 @@ module tpb_enqueue
   // of late packets cannot pass a packet about to be due. Every order term
   // comes from flops, and the fire only selects.
   assign p4_last = p4_far_q || (p4_left_q == 4'd0);
-  assign new_over_rest = new_bypass || (tick_begun[0] ? !rest_soon : new_before_rest);
-  assign new_over_front = new_bypass || (tick_begun[0] ? !front_soon : !wait_up_to_new[0]);
+  assign new_over_rest = new_bypass || (new_begun_q ? !rest_soon : new_before_rest);
+  assign new_over_front = new_bypass || (new_begun_q ? !front_soon : !wait_up_to_new[0]);
   assign rest_over_front = !wait_before_rest[0];
 
   // Order the candidates with and without a rest
@@ -706,7 +722,7 @@ module tpb_enqueue
   // the late slot, so it takes no place in the order.
   assign p4_done = p4_fire && p4_last;
   assign rest_valid = p4_fire && !p4_last;
-  assign rest_free = !tick_begun[2];
+  assign rest_free = !rest_begun_q;
   assign stage_empties = !p4_valid_q || p4_done;
   assign take_new = stage_empties ? new_alone : (rest_valid && rest_free && new_with_rest);
   assign take_wait = stage_empties ? (!wait_empty && !new_alone)
@@ -1042,54 +1058,66 @@ module tpb_enqueue
   // signed 26-bit number, that is negative or 0 to 2. The sign comes from
   // kept group compares in a tree, and 0 to 2 from the high 24 bits being
   // equal or one apart, the latter tested without a carry.
-  assign load_epoch = p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
+  // The flag is registered a cycle ahead for the packet that the tick stage
+  // holds next: the sum that it loads when it takes a packet, else its own
+  // tick, each against this cycle's service epoch, which is the registered
+  // epoch of the next cycle. So the sorting and the store's moves start from
+  // a flop instead of a 26-bit compare.
+  assign near_epoch[0] = kept_sum[1][TIME_BITS-1:EPOCH_TICKS_BITS];
+  assign near_epoch[1] = p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
 
   always_comb begin
-    near_below[0] = load_epoch[1:0] < service_epoch_q[1:0];
-    near_equal[0] = load_epoch[1:0] == service_epoch_q[1:0];
-    for (int g = 1; g < COMPARE_GROUPS - 2; g++) begin
-      near_below[g] = load_epoch[4*g-2 +: 4] < service_epoch_q[4*g-2 +: 4];
-      near_equal[g] = load_epoch[4*g-2 +: 4] == service_epoch_q[4*g-2 +: 4];
+    for (int c = 0; c < 2; c++) begin
+      near_below[c][0] = near_epoch[c][1:0] < service_epoch[1:0];
+      near_equal[c][0] = near_epoch[c][1:0] == service_epoch[1:0];
+      for (int g = 1; g < COMPARE_GROUPS - 2; g++) begin
+        near_below[c][g] = near_epoch[c][4*g-2 +: 4] < service_epoch[4*g-2 +: 4];
+        near_equal[c][g] = near_epoch[c][4*g-2 +: 4] == service_epoch[4*g-2 +: 4];
+      end
+      near_below[c][COMPARE_GROUPS-2] = near_epoch[c][EPOCH_BITS-2 -: 3] < service_epoch[EPOCH_BITS-2 -: 3];
+      near_equal[c][COMPARE_GROUPS-2] = near_epoch[c][EPOCH_BITS-2 -: 3] == service_epoch[EPOCH_BITS-2 -: 3];
+      for (int j = 0; j < 3; j++) begin
+        near_below_pair[c][j] = near_below[c][2*j+1] || (near_equal[c][2*j+1] && near_below[c][2*j]);
+      end
+      for (int j = 1; j < 3; j++) begin
+        near_equal_pair[c][j] = near_equal[c][2*j+1] && near_equal[c][2*j];
+      end
+      near_below_pair[c][3] = near_below[c][COMPARE_GROUPS-2];
+      near_equal_pair[c][3] = near_equal[c][COMPARE_GROUPS-2];
+      for (int j = 0; j < 2; j++) begin
+        near_below_quad[c][j] = near_below_pair[c][2*j+1] || (near_equal_pair[c][2*j+1] && near_below_pair[c][2*j]);
+      end
+      near_equal_high[c] = near_equal_pair[c][3] && near_equal_pair[c][2];
+      near_sign[c] = near_epoch[c][EPOCH_BITS-1] ^ service_epoch[EPOCH_BITS-1]
+                     ^ (near_below_quad[c][1] || (near_equal_high[c] && near_below_quad[c][0]));
+
+      // Test the high bits for one apart as high + ~service == 0, bit by bit
+      near_step[c][0] = near_epoch[c][2] ^ service_epoch[2];
+      for (int i = 1; i < EPOCH_BITS - 2; i++) begin
+        near_step[c][i] = (near_epoch[c][i+2] ^ !service_epoch[i+2]) == (near_epoch[c][i+1] || !service_epoch[i+1]);
+      end
+
+      near_same[c] = (&near_equal[c][COMPARE_GROUPS-2:1]) && (near_epoch[c][EPOCH_BITS-1] == service_epoch[EPOCH_BITS-1]);
+      near_next[c] = &near_step[c];
+      near_low_gap[c] = {1'b0, near_epoch[c][1:0]} - {1'b0, service_epoch[1:0]};
+      near_found[c] = near_sign[c]
+                      || (near_same[c] && !near_low_gap[c][2] && (near_low_gap[c][1:0] != 2'd3))
+                      || (near_next[c] && near_low_gap[c][2] && (near_low_gap[c][1] ^ near_low_gap[c][0]));
     end
-    near_below[COMPARE_GROUPS-2] = load_epoch[EPOCH_BITS-2 -: 3] < service_epoch_q[EPOCH_BITS-2 -: 3];
-    near_equal[COMPARE_GROUPS-2] = load_epoch[EPOCH_BITS-2 -: 3] == service_epoch_q[EPOCH_BITS-2 -: 3];
-    for (int j = 0; j < 3; j++) begin
-      near_below_pair[j] = near_below[2*j+1] || (near_equal[2*j+1] && near_below[2*j]);
-    end
-    for (int j = 1; j < 3; j++) begin
-      near_equal_pair[j] = near_equal[2*j+1] && near_equal[2*j];
-    end
-    near_below_pair[3] = near_below[COMPARE_GROUPS-2];
-    near_equal_pair[3] = near_equal[COMPARE_GROUPS-2];
-    for (int j = 0; j < 2; j++) begin
-      near_below_quad[j] = near_below_pair[2*j+1] || (near_equal_pair[2*j+1] && near_below_pair[2*j]);
-    end
-    near_equal_high = near_equal_pair[3] && near_equal_pair[2];
-    near_sign = load_epoch[EPOCH_BITS-1] ^ service_epoch_q[EPOCH_BITS-1]
-                ^ (near_below_quad[1] || (near_equal_high && near_below_quad[0]));
   end
 
-  // Test the high bits for one apart as high + ~service == 0, bit by bit
-  always_comb begin
-    near_step[0] = load_epoch[2] ^ service_epoch_q[2];
-    for (int i = 1; i < EPOCH_BITS - 2; i++) begin
-      near_step[i] = (load_epoch[i+2] ^ !service_epoch_q[i+2]) == (load_epoch[i+1] || !service_epoch_q[i+1]);
-    end
+  always_ff @(posedge clk) begin
+    near_q <= p3_take ? near_found[0] : near_found[1];
   end
 
-  assign near_same = (&near_equal[COMPARE_GROUPS-2:1]) && (load_epoch[EPOCH_BITS-1] == service_epoch_q[EPOCH_BITS-1]);
-  assign near_next = &near_step;
-  assign near_low_gap = {1'b0, load_epoch[1:0]} - {1'b0, service_epoch_q[1:0]};
-  assign load_near = p3_discard_q || near_sign
-                     || (near_same && !near_low_gap[2] && (near_low_gap[1:0] != 2'd3))
-                     || (near_next && near_low_gap[2] && (near_low_gap[1] ^ near_low_gap[0]));
+  assign load_near = p3_discard_q || near_q;
 
   // Sort the tick stage's packet
   // Discards and far packets take no slot in order, so they go ahead at once.
   // A packet whose tick begins by its write never waits in an entry, whose
   // ticks must stay near the slot in service.
   assign new_bypass = p3_discard_q || !load_near;
-  assign new_storable = p3_valid_q && !new_bypass && !tick_begun[0];
+  assign new_storable = p3_valid_q && !new_bypass && !new_begun_q;
 
   // Compare each copy that can issue next with the tick of its write
   // A copy that issues in the next cycle is written two cycles after that when
@@ -1099,19 +1127,35 @@ module tpb_enqueue
   // the difference is a compare of the low 31 bits, from kept groups of four
   // bits joined in kept pairs, so that synthesis keeps it a shallow tree for
   // the stage moves.
-  assign flag_tick[0] = p3_tick_q;
-  assign flag_tick[1] = first_tick_wide;
-  assign flag_tick[2] = p4_tick_plus_q;
-  assign flag_tick[3] = p4_tick_q;
+  // The flags of the tick stage's packet and of the rest's next copy steer
+  // the sorting and the store's moves, so they are registered a cycle ahead:
+  // each candidate tick that the stage may hold in the next cycle is compared
+  // with the next cycle's write tick, and the moves of this cycle only pick
+  // one. The first waiting packet and the copy in issue feed only the issue
+  // stage's flag, which is registered as it is.
+  assign flag_tick[0] = first_tick_wide;
+  assign flag_tick[1] = p4_tick_q;
+  assign flag_tick[2] = kept_sum[1];
+  assign flag_tick[3] = p3_tick_q;
+  assign flag_tick[4] = step_sum[0];
+  assign flag_tick[5] = {first_high_plus, first_low_plus};
+  assign flag_tick[6] = step_sum[1];
+  assign flag_tick[7] = p4_tick_plus_q;
 
   always_comb begin
-    for (int f = 0; f < 4; f++) begin
+    for (int f = 0; f < FLAGS; f++) begin
+      flag_write[f] = (f < 2) ? write_tick : write_tick_next;
+    end
+  end
+
+  always_comb begin
+    for (int f = 0; f < FLAGS; f++) begin
       for (int g = 0; g < COMPARE_GROUPS; g++) begin
-        group_below[f][g] = flag_tick[f][4*g +: 4] < write_tick[4*g +: 4];
-        group_equal[f][g] = flag_tick[f][4*g +: 4] == write_tick[4*g +: 4];
+        group_below[f][g] = flag_tick[f][4*g +: 4] < flag_write[f][4*g +: 4];
+        group_equal[f][g] = flag_tick[f][4*g +: 4] == flag_write[f][4*g +: 4];
       end
-      group_below[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] < write_tick[TIME_BITS-2 -: 3];
-      group_equal[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] == write_tick[TIME_BITS-2 -: 3];
+      group_below[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] < flag_write[f][TIME_BITS-2 -: 3];
+      group_equal[f][COMPARE_GROUPS-1] = flag_tick[f][TIME_BITS-2 -: 3] == flag_write[f][TIME_BITS-2 -: 3];
       for (int j = 0; j < 4; j++) begin
         pair_below[f][j] = group_below[f][2*j+1] || (group_equal[f][2*j+1] && group_below[f][2*j]);
         pair_equal[f][j] = group_equal[f][2*j+1] && group_equal[f][2*j];
@@ -1121,8 +1165,21 @@ module tpb_enqueue
         quad_equal[f][j] = pair_equal[f][2*j+1] && pair_equal[f][2*j];
       end
       tick_below[f] = quad_below[f][1] || (quad_equal[f][1] && quad_below[f][0]);
-      tick_begun[f] = (flag_tick[f][TIME_BITS-1] ^ write_tick[TIME_BITS-1] ^ tick_below[f])
-                      || ((flag_tick[f][TIME_BITS-1] == write_tick[TIME_BITS-1]) && quad_equal[f][1] && quad_equal[f][0]);
+      tick_begun[f] = (flag_tick[f][TIME_BITS-1] ^ flag_write[f][TIME_BITS-1] ^ tick_below[f])
+                      || ((flag_tick[f][TIME_BITS-1] == flag_write[f][TIME_BITS-1]) && quad_equal[f][1] && quad_equal[f][0]);
+    end
+  end
+
+  // Register the flags of the next cycle's tick stage and rest
+  // The picks follow the loads of p3_tick_q and p4_tick_plus_q.
+  always_ff @(posedge clk) begin
+    new_begun_q <= p3_take ? tick_begun[2] : tick_begun[3];
+    if (p4_take) begin
+      rest_begun_q <= new_chosen ? tick_begun[4] : tick_begun[5];
+    end else if (p4_fire) begin
+      rest_begun_q <= tick_begun[6];
+    end else begin
+      rest_begun_q <= tick_begun[7];
     end
   end
 
@@ -1160,18 +1217,31 @@ module tpb_enqueue
   // the flag in a flop. A discard always takes the late slot.
   always_comb begin
     if (take_new) begin
-      begun_next = p3_discard_q || tick_begun[0];
+      begun_next = p3_discard_q || new_begun_q;
     end else if (take_wait) begin
-      begun_next = tick_begun[1];
+      begun_next = tick_begun[0];
     end else if (p4_fire) begin
-      begun_next = tick_begun[2];
+      begun_next = rest_begun_q;
     end else begin
-      begun_next = tick_begun[3];
+      begun_next = tick_begun[1];
     end
   end
 
   always_ff @(posedge clk) begin
     p4_begun_q <= begun_next;
+  end
+
+  // Keep the scheduler's flag of a copy waiting to issue in a flop of its own
+  // It follows the issue stage's valid, far and late flags into the next
+  // cycle, because it reaches the scheduler's jump, chain and lead.
+  assign p4_far_next = p4_take ? (new_chosen && !load_near) : p4_far_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_ahead_q <= 1'b0;
+    end else begin
+      issue_ahead_q <= valid_next[4] && !p4_far_next && !begun_next;
+    end
   end
 
   // Issue one copy a cycle with its two descriptors in hand
@@ -1489,7 +1559,7 @@ module tpb_enqueue
   // passed nor pull the lookahead back. From the lookup stage on, the
   // calendar shows its slot as non-empty like any other. This keeps the late
   // slot's select off the jump and the lookahead step.
-  assign issue_ahead = p4_valid_q && !p4_far_q && !p4_begun_q;
+  assign issue_ahead = issue_ahead_q;
   assign issue_slot = p4_tick_q[SLOT_BITS-1:0];
   assign commit_valid = p4_fire && !p4_far_q && !p4_begun_q;
   assign commit_slot = p4_tick_q[SLOT_BITS-1:0];
@@ -1536,11 +1606,45 @@ module tpb_enqueue
   // The target slot is chosen as the copy issues and registered with its
   // decoded halves, so the lookup and the scheduler's lookahead start from
   // flops.
-  assign lookup_valid = p5_near_q;
   assign lookup_slot = p5_slot_q;
   assign lookup_group = p5_group_q;
   assign lookup_index = p5_index_q;
   assign lookup_forward = p6_near_q && (p6_slot_q == p5_slot_q);
+
+  // Show the calendar the groups of the near copies in the lookup and write stages
+  // The scheduler's lookahead and the group summary count their slots as
+  // non-empty. Each stage's group of eight slots is kept decoded, and is zero
+  // unless the stage holds a near copy, so the calendar takes it from flops
+  // instead of from a compare behind the stage's valid flag, whose fan-out
+  // would start the lookahead's step late. They follow p5_slot_q and
+  // p6_slot_q with the near flags.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_pending_group_q <= '0;
+      append_pending_group_q <= '0;
+    end else begin
+      if (p4_fire) begin
+        lookup_pending_group_q <= p4_far_q ? '0 : SLOT_GROUPS'(1) << issue_target[SLOT_BITS-1:3];
+      end else if (p5_free) begin
+        lookup_pending_group_q <= '0;
+      end
+      if (p6_free) begin
+        append_pending_group_q <= lookup_pending_group_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p4_fire) begin
+      lookup_pending_offset_q <= 8'(1) << issue_target[2:0];
+    end
+    if (p6_free && p5_valid_q) begin
+      append_pending_offset_q <= lookup_pending_offset_q;
+    end
+  end
+
+  assign lookup_pending_group = lookup_pending_group_q;
+  assign lookup_pending_offset = lookup_pending_offset_q;
 
   // Choose the far list by epoch offset
   // The epochs sit in the high bits of a kept sum, whose low bits only carry
@@ -1655,7 +1759,8 @@ module tpb_enqueue
 
   // Append to the calendar
   assign append_valid = p6_near_q && write_go;
-  assign append_pending = p6_near_q;
+  assign append_pending_group = append_pending_group_q;
+  assign append_pending_offset = append_pending_offset_q;
   assign append_slot = p6_slot_q;
   assign append_tail = p6_new_tail;
   assign append_head_valid = !p6_nonempty_q;
@@ -2098,5 +2203,27 @@ module tpb_enqueue
   end
 
   assign desc_credit = desc_credit_q;
+
+  // Check each flag registered a cycle ahead against its definition
+  // Each holds in every cycle after reset, so the registers change only the
+  // timing. The bench runs these checks.
+  function automatic logic tick_not_after(input logic [TIME_BITS-1:0] tick, input logic [TIME_BITS-1:0] bound);
+    logic [TIME_BITS-1:0] difference;
+    difference = tick - bound;
+    return difference[TIME_BITS-1] || (tick == bound);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!p3_valid_q || (near_q == ($signed(EPOCH_BITS'(p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch_q)) < 3)));
+      assert (new_begun_q == tick_not_after(p3_tick_q, write_tick));
+      assert (rest_begun_q == tick_not_after(p4_tick_plus_q, write_tick));
+      assert (issue_ahead_q == (p4_valid_q && !p4_far_q && !p4_begun_q));
+      assert (lookup_pending_group_q == (p5_near_q ? SLOT_GROUPS'(1) << p5_slot_q[SLOT_BITS-1:3] : '0));
+      assert (!p5_near_q || (lookup_pending_offset_q == 8'(1) << p5_slot_q[2:0]));
+      assert (append_pending_group_q == (p6_near_q ? SLOT_GROUPS'(1) << p6_slot_q[SLOT_BITS-1:3] : '0));
+      assert (!p6_near_q || (append_pending_offset_q == 8'(1) << p6_slot_q[2:0]));
+    end
+  end
 
 endmodule

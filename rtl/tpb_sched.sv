@@ -45,12 +45,12 @@ module tpb_sched
   // Enqueue unit
   input  logic append_to_service,
   output logic [TIME_BITS-1:0] write_tick,
+  output logic [TIME_BITS-1:0] write_tick_next,
   output logic [SLOT_BITS-1:0] late_slot,
   input  logic append_valid,
   input  logic [SLOT_BITS-1:0] append_slot,
   input  logic issue_ahead,
   input  logic [SLOT_BITS-1:0] issue_slot,
-  output logic [SLOT_BITS-4:0] lookahead_index,
   output logic [NUM_SLOTS/8-1:0] lookahead_select,
   input  logic [7:0] lookahead_group,
   input  logic [7:0] lookahead_next_group,
@@ -162,14 +162,16 @@ module tpb_sched
   logic close;
   logic [SLOT_BITS-1:0] service_before_q;
   logic [SLOT_BITS-1:0] service_before_moved;
-  logic [TIME_BITS-1:0] write_base;
-  logic [2:0] write_ahead;
-  logic [HALF_BITS:0] write_low;
+  logic [1:0][2:0] write_mask;
+  logic [1:0][TIME_BITS-1:0] write_base;
+  logic [1:0][2:0] write_ahead;
+  logic [1:0][HALF_BITS:0] write_low;
+  logic [1:0][TIME_BITS-1:0] write_sum;
+  logic [2:0] write_ahead_check;
   logic [TIME_BITS-1:0] write_tick_q;
   logic write_step_one;
   logic write_step_two;
   logic write_step_three;
-  logic write_step_four;
   logic write_steps_any;
   logic write_steps_two;
   logic write_steps_all;
@@ -281,6 +283,12 @@ module tpb_sched
   logic [GROUPS-1:0] group_wraps;
   logic [GROUPS-1:0] far_select;
   logic [GROUPS-1:0] issue_select;
+  logic [SLOT_BITS-4:0] scan_start_index;
+  logic [SLOT_BITS-4:0] issue_group;
+  logic [GROUPS-1:0] from_scan_start;
+  logic [GROUPS-1:0] from_issue_group;
+  logic [GROUPS-1:0] before_issue_group;
+  logic issue_reached;
   logic [15:0] far_group16;
   logic window_empty;
   logic far_blocked;
@@ -664,11 +672,10 @@ module tpb_sched
     end
   end
 
-  // Find the tick steps at the end of each of the next four cycles
+  // Find the tick steps at the end of each of the next three cycles
   assign write_step_one = &((now_low_q[2:0] + 3'd1) | ~tick_mask_next);
   assign write_step_two = &((now_low_q[2:0] + 3'd2) | ~tick_mask_next);
   assign write_step_three = &((now_low_q[2:0] + 3'd3) | ~tick_mask_next);
-  assign write_step_four = &((now_low_q[2:0] + 3'd4) | ~tick_mask_next);
 
   // Keep the tick of the cycle four cycles on
   // A copy that issues in a cycle is written two cycles later when nothing
@@ -678,15 +685,34 @@ module tpb_sched
   // of a slot whose tick has ended. The enqueue unit compares each copy that
   // can issue next with this tick a cycle ahead. It is the tick of the next
   // cycle plus the steps that follow, added in two halves like the tick count.
-  assign write_base = realign ? realign_tick_q : tick_q;
-  assign write_ahead = 3'(tick_step && !realign) + 3'(write_step_one) + 3'(write_step_two) + 3'(write_step_three)
-                       + 3'(write_step_four);
-  assign write_low = {1'b0, write_base[HALF_BITS-1:0]} + (HALF_BITS+1)'(write_ahead);
-
-  always_ff @(posedge clk) begin
-    write_tick_q <= {write_base[TIME_BITS-1:HALF_BITS] + HALF_BITS'(write_low[HALF_BITS]), write_low[HALF_BITS-1:0]};
+  // The sums without and with a realignment each come from registers, so
+  // that the realignment only picks one. The enqueue unit's compares start
+  // from this pick.
+  always_comb begin
+    for (int o = 0; o < 2; o++) begin
+      case ((o == 1) ? realign_shift_q : tick_shift_q)
+        2'd0: write_mask[o] = 3'h0;
+        2'd1: write_mask[o] = 3'h1;
+        2'd2: write_mask[o] = 3'h3;
+        default: write_mask[o] = 3'h7;
+      endcase
+      write_base[o] = (o == 1) ? realign_tick_q : tick_q;
+      write_ahead[o] = 3'(tick_step && (o == 0));
+      for (int k = 1; k <= 4; k++) begin
+        write_ahead[o] = write_ahead[o] + 3'(&((now_low_q[2:0] + 3'(k)) | ~write_mask[o]));
+      end
+      write_low[o] = {1'b0, write_base[o][HALF_BITS-1:0]} + (HALF_BITS+1)'(write_ahead[o]);
+      write_sum[o] = {write_base[o][TIME_BITS-1:HALF_BITS] + HALF_BITS'(write_low[o][HALF_BITS]), write_low[o][HALF_BITS-1:0]};
+    end
   end
 
+  assign write_tick_next = realign ? write_sum[1] : write_sum[0];
+
+  always_ff @(posedge clk) begin
+    write_tick_q <= write_tick_next;
+  end
+
+  // The enqueue unit registers its compares with the next cycle's write tick
   assign write_tick = write_tick_q;
 
   // Test whether the write tick of the next cycle lies within 255 slots
@@ -979,7 +1005,6 @@ module tpb_sched
   // The lookahead stays within 255 slots of the slot in service, so that no slot
   // number it passes is reused, and never passes the tick of the next cycle.
   // Its distance from the slot in service is kept in its own register.
-  assign lookahead_index = lookahead_index_q;
   assign lookahead_select = lookahead_select_q;
   assign lookahead_offset = lookahead_q[2:0];
 
@@ -1287,8 +1312,26 @@ module tpb_sched
   end
 
   assign issue_select = GROUPS'(1) << issue_slot[SLOT_BITS-1:3];
+
+  // Find whether the scan reaches the group of the copy waiting to issue
+  // It does when that group is the scan's start or every group from the start
+  // up to the one before it is clear. That range comes from registers, so
+  // only the stops pass one AND-OR, beside the scan instead of behind it.
+  assign scan_start_index = lookahead_index_q + 5'd1;
+  assign issue_group = issue_slot[SLOT_BITS-1:3];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      from_scan_start[g] = 5'(g) >= scan_start_index;
+      from_issue_group[g] = 5'(g) >= issue_group;
+    end
+  end
+
+  assign before_issue_group = (issue_group >= scan_start_index) ? (from_scan_start & ~from_issue_group)
+                                                                : (from_scan_start | ~from_issue_group);
+  assign issue_reached = (issue_group == scan_start_index) || ((group_stop & before_issue_group) == '0);
   assign window_empty = room_reach[8] && ((chain_groups & (16'h01fe << lookahead_offset)) == '0);
-  assign far_blocked = chain_blocked || (issue_ahead && ((issue_select & groups_reached) != '0));
+  assign far_blocked = chain_blocked || (issue_ahead && issue_reached);
   assign far = (far_found || bound_found) && reach_open && window_empty && far_ready && !far_blocked && !realign;
   assign far_slot = {far_group, far_first};
   assign far_wrap = (far_select & group_wraps) != '0;
@@ -1625,5 +1668,22 @@ module tpb_sched
 
   assign stg_rq_valid = request_valid_q;
   assign stg_rq_epoch = request_q;
+
+  // Check three terms against their definitions in every cycle after reset
+  // The scan's reach of the issue's group equals the group test on the scan,
+  // the picked write tick equals the sum on the picked base, and the
+  // lookahead's group select decodes its group number, by which alone the
+  // calendar finds the lookahead's groups and the copies pending in them.
+  // The bench runs these checks.
+  assign write_ahead_check = 3'(tick_step && !realign) + 3'(write_step_one) + 3'(write_step_two) + 3'(write_step_three)
+                             + 3'(&((now_low_q[2:0] + 3'd4) | ~tick_mask_next));
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (issue_reached == ((issue_select & groups_reached) != '0));
+      assert (write_tick_next == (realign ? realign_tick_q : tick_q) + TIME_BITS'(write_ahead_check));
+      assert (lookahead_select_q == GROUPS'(1) << lookahead_index_q);
+    end
+  end
 
 endmodule
