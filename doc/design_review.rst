@@ -20,7 +20,7 @@ specification, each now a bench phase that failed on 72bbf7d, and rows R59 to
 R69 from a review of the rules changed for them, worked through the
 requirements and the plan alone. Rows R70 to R72 come from tests at the
 block's ports on the revision frozen at 81e6770, each now a bench phase that
-failed on it. Each fix is part of the
+failed on it, and row R73 from R41's placement. Each fix is part of the
 specification, and the last column names the testbench run, Murphi model,
 script or sign-off check that covers it. Testbench runs are given by their
 names.
@@ -1038,3 +1038,18 @@ names.
        tick ends of the next two cycles.
      - ``release`` run, late behind far at due (8 of 40 rounds failed
        before) and mixed late and far traffic; the pipeline model
+   * - R73
+     - Found at R41's placement. The revision frozen at 5887ec6 put the
+       store of waiting packets behind the near compare and the write-tick
+       compares, and the calendar's view of pending copies behind the write
+       stage's flag, ahead of the lookahead's step and lead. Setup at SS read
+       -369.2 ps on 3,198 endpoints before the placement's repair and
+       -75.3 ps after it (-99.9 ns in all).
+     - Moderate
+     - The flags are registered a cycle ahead from the ticks that the stages
+       may load, the pending copies' groups are kept decoded in flops, and
+       the scan's reach of the issue's group and the write tick are formed
+       from registers (specification, RTL freeze). No behaviour changes, and
+       an assertion checks each term against the one it replaces.
+     - The assertions in ``tpb_enqueue``, ``tpb_sched`` and every bench
+       run; R42's placement

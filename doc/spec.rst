@@ -1388,13 +1388,13 @@ The models settled these rules, which the sections above state:
 RTL freeze
 ==========
 
-The RTL is frozen at commit 5887ec6. It holds the first freeze at e82a413, the
+The RTL is frozen at commit 16f0395. It holds the first freeze at e82a413, the
 two changes merged at adfb186 (the staging-out ring of design review R28 on top
 of the registered next-slot bit of R29), three fixes of the register block
-(R44 to R46) frozen at 72bbf7d, and the revisions after 72bbf7d and after
-81e6770 listed below. The first full pass to GDS (run R20 in ``runs/``) is
-built from e82a413, the passes R25 to R34 from 72bbf7d, R40 from 81e6770 and
-R41 from 5887ec6. From the freeze on, a
+(R44 to R46) frozen at 72bbf7d, and the revisions after 72bbf7d, after
+81e6770 and after 5887ec6 listed below. The first full pass to GDS (run R20 in
+``runs/``) is built from e82a413, the passes R25 to R34 from 72bbf7d, R40 from
+81e6770, R41 from 5887ec6 and R42 from 16f0395. From the freeze on, a
 change to ``rtl/`` needs a reason from a report, a review row or a failing
 test, and its commit message names that reason. The bench, coverage and
 mutants in CI keep running on every commit.
@@ -1569,3 +1569,43 @@ survivors as on adfb186. The count adds 14 flip-flops, and its adder and the
 zero test behind ``STATUS`` bit 0 grow from 16 to 30 bits, on paths between
 registers that no critical path shares. The other two fixes change a reset
 value and remove the alignment test from the decoder.
+
+The revision after 5887ec6 changes no behaviour, at the ports or inside the
+units (design review R73). R41's placement of 5887ec6 read -369.2 ps of setup
+at SS on 3,198 endpoints before its repair and -75.3 ps after it, with
+-99.9 ns in all, on paths that the store of waiting packets and the
+lookahead's new step had lengthened. Each term below is registered a cycle
+ahead or formed from registers, and an assertion beside it checks in every
+cycle after reset that it equals the term that it replaces. Every bench run
+evaluates these assertions.
+
+.. list-table:: Changes to the RTL from 5887ec6 to 16f0395
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Commit
+     - Change
+     - Reason
+   * - 16f0395
+     - The enqueue unit registers the near flag and the write-tick flags of
+       the tick stage's packet and of the rest's next copy a cycle ahead,
+       from each tick that the stages may load, against the service epoch
+       and the scheduler's next write tick. The stage moves only pick one.
+     - R41's placement: the 26-bit near compare and the 31-bit write-tick
+       compares fed the store's 1,440 entry flops (-323 ps).
+   * - 16f0395
+     - The enqueue unit keeps the groups of the near copies in its lookup and
+       write stages decoded in flops. The calendar finds the pending slots
+       in the lookahead's two groups and the group summary through the
+       lookahead's group select. The flag of a copy waiting to issue has a
+       flop of its own.
+     - R41's placement: the write stage's flag fanned out through the
+       calendar's view into the lookahead's step (-367 ps).
+   * - 16f0395
+     - The scheduler tests whether its scan reaches the issue's group by
+       masking the stops with a range formed from registers, and it sums the
+       write tick with and without a realignment before the realignment
+       picks one.
+     - A global placement of the first two changes: the scan's prefix and
+       the realignment's adder led the scheduler's and the write-tick flags'
+       paths.
