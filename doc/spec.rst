@@ -915,9 +915,9 @@ stripes sit alike at both edges, and the core's east edge falls on the last
 whole site. The core height is a whole number of 0.27 um rows (1,074), sized at
 RTL freeze for 48% utilization. The
 aspect is 1.023, within the limit of 1 to 1.3. With |cell_area| um\ :sup:`2`
-of cells the starting utilization is 47.9%. The RTL revision after 72bbf7d
-(see `RTL freeze`_) takes about 14,920 um\ :sup:`2`, which starts at 48.8%,
-outside the 0.5 points that the floorplan check allows.
+of cells the starting utilization is 47.9%. The RTL revisions after 72bbf7d
+(see `RTL freeze`_) take 16,982 um\ :sup:`2` at 16f0395, which starts at
+51.2%, outside the 0.5 points that the floorplan check allows.
 
 Placement
 ---------
