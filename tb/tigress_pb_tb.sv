@@ -1200,6 +1200,61 @@ module tigress_pb_tb;
     end
   endtask
 
+  // Step onto a due slot in the cycle before the close that jumps to it
+  // A busy slot of 16 one-cell copies paces the egress with its walk, a later slot holds a pair
+  // of copies, and one copy lies step + 1 slots past the pair. The pair moves by a slot a round,
+  // so that in one round the live tick reaches the last copy's slot just as the pair's walk
+  // ends. The close onto the pair cannot lead there, so the lookahead must step over the empty
+  // slots in the pair's first walk cycle and offer the jump at once. The egress must send the
+  // copies back to back, so the last one leaves right behind the pair or at its own release.
+  // The counts assume TICK_SHIFT 0.
+  task automatic step_onto_due_slot();
+    localparam int BUSY = 16;
+    longint busy_tick;
+    longint pair_tick;
+    longint last_tick;
+    longint expected;
+    int rounds;
+    tpb_packet pair_second;
+    tpb_packet last;
+    $display("[%0d] release: a step of 1 to 8 slots onto a due slot before the close", current_now);
+    strict_idle = 1;
+    for (int step = 1; step <= 8; step++) begin
+      for (int offset = -3; offset <= 5; offset++) begin
+        wait_now(current_now + 1);
+        busy_tick = (current_now >> tick_shift) + 60;
+        pair_tick = busy_tick + BUSY - step + offset;
+        last_tick = pair_tick + step + 1;
+
+        // Queue the busy slot, the pair and the last copy
+        for (int i = 0; i < BUSY; i++) begin
+          send(packet(1, 64, 1, RELEASE_ABSOLUTE, busy_tick << tick_shift));
+        end
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, pair_tick << tick_shift));
+        pair_second = packet(1, 64, 1, RELEASE_ABSOLUTE, pair_tick << tick_shift);
+        send(pair_second);
+        last = packet(1, 64, 1, RELEASE_ABSOLUTE, last_tick << tick_shift);
+        send(last);
+        wait_now(last_tick << tick_shift);
+        drain(4000, 100);
+        rounds++;
+
+        // Check that the last copy left at its release or right behind the pair
+        expected = (last_tick << tick_shift) + SPEC_RELEASE_LATENCY;
+        if (pair_second.copy_start_now + 1 > expected) begin
+          expected = pair_second.copy_start_now + 1;
+        end
+        if (last.copy_start_now != expected) begin
+          fail($sformatf("copy due at %0d, %0d slots past a pair that left at %0d, left at %0d, not at %0d",
+                         last_tick << tick_shift, step + 1, pair_second.copy_start_now,
+                         last.copy_start_now, expected));
+        end
+      end
+    end
+    strict_idle = 0;
+    $display("[%0d] release: %0d rounds of steps onto a due slot", current_now, rounds);
+  endtask
+
   // Check that every copy of a round left within the backlog ahead of it
   // A copy is ready at its due cycle, once its packet can be appended and once the egress is let
   // go. From then on it may wait only for the cells of copies that leave before it, so a copy
@@ -1398,6 +1453,7 @@ module tigress_pb_tb;
     backlog_catch_up(1, 1, 0);
     spread_catch_up(8);
     sparse_catch_up(12, 2, 16);
+    step_onto_due_slot();
     set_timing(2, 0);
     short_copies_into_tick_group();
     late_behind_far_at_due();
