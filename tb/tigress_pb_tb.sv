@@ -699,6 +699,59 @@ module tigress_pb_tb;
     end
   endtask
 
+  // Catch up one slot a cycle while late copies join the slot before the slot in service
+  // One-cell copies fall due in 32 consecutive slots, and the egress is held for 300 ticks, so
+  // the slot in service trails the tick by more than 255 slots. Late one-cell packets, released
+  // 400 cycles back so that they stay near, then arrive one a cycle, and each copy is bound to
+  // the slot before the slot in service as the closes move it on. Such a copy in the lookup or
+  // write stage must not hold a close, so once the egress is let go the 32 copies must leave
+  // back to back. The counts assume TICK_SHIFT 0.
+  task automatic catch_up_beside_late_stream();
+    localparam int SLOTS = 32;
+    longint base_tick;
+    longint let_go;
+    longint span;
+    tpb_packet first;
+    tpb_packet last;
+    $display("[%0d] release: catch-up one slot a cycle beside late copies a lap ahead", current_now);
+    wait_now(current_now + 1);
+    base_tick = (current_now >> tick_shift) + 60;
+    let_go = (base_tick + 300) << tick_shift;
+
+    // Queue one copy in each slot
+    first = packet(1, 64, 1, RELEASE_ABSOLUTE, base_tick << tick_shift);
+    send(first);
+    for (int i = 1; i < SLOTS - 1; i++) begin
+      send(packet(1, 64, 1, RELEASE_ABSOLUTE, (base_tick + i) << tick_shift));
+    end
+    last = packet(1, 64, 1, RELEASE_ABSOLUTE, (base_tick + SLOTS - 1) << tick_shift);
+    send(last);
+
+    // Hold the egress, and start the late packets a little before the let-go
+    wait_now((base_tick << tick_shift) - 1);
+    egress_exempt = 1;
+    sink.paused = 1;
+    wait_now(let_go - 16);
+    for (int i = 0; i < SLOTS + 32; i++) begin
+      send(packet(1, 64, 1, RELEASE_DELAY, -400));
+    end
+    wait_now(let_go);
+    sink.paused = 0;
+    egress_exempt = 0;
+    strict_idle = 1;
+    drain(20000, 0);
+    strict_idle = 0;
+
+    // Check that the copies left back to back
+    span = last.copy_start_now - first.copy_start_now;
+    $display("[%0d] release: %0d copies left over %0d cycles from %0d beside late copies", current_now,
+             SLOTS, span + 1, first.copy_start_now);
+    if (span != SLOTS - 1) begin
+      fail($sformatf("%0d copies in consecutive slots took %0d cycles beside late copies a lap ahead",
+                     SLOTS, span + 1));
+    end
+  endtask
+
   // Follow a backlog with two copies in one slot and one copy 2 to 9 ticks later
   // All one-cell copies are due before the backlog has left, so the egress must send them on
   // consecutive cycles (Egress stream). The pair's slot ends a block of eight, so the distances
@@ -1468,6 +1521,7 @@ module tigress_pb_tb;
 
     set_timing(0, 0);
     late_behind_backlog(8);
+    catch_up_beside_late_stream();
     copies_past_group_start();
     mixed_late_and_far(1500);
   endtask
