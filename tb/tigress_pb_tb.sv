@@ -699,6 +699,59 @@ module tigress_pb_tb;
     end
   endtask
 
+  // Catch up one slot a cycle while late copies join the slot before the slot in service
+  // One-cell copies fall due in 32 consecutive slots, and the egress is held for 300 ticks, so
+  // the slot in service trails the tick by more than 255 slots. Late one-cell packets, released
+  // 400 cycles back so that they stay near, then arrive one a cycle, and each copy is bound to
+  // the slot before the slot in service as the closes move it on. Such a copy in the lookup or
+  // write stage must not hold a close, so once the egress is let go the 32 copies must leave
+  // back to back. The counts assume TICK_SHIFT 0.
+  task automatic catch_up_beside_late_stream();
+    localparam int SLOTS = 32;
+    longint base_tick;
+    longint let_go;
+    longint span;
+    tpb_packet first;
+    tpb_packet last;
+    $display("[%0d] release: catch-up one slot a cycle beside late copies a lap ahead", current_now);
+    wait_now(current_now + 1);
+    base_tick = (current_now >> tick_shift) + 60;
+    let_go = (base_tick + 300) << tick_shift;
+
+    // Queue one copy in each slot
+    first = packet(1, 64, 1, RELEASE_ABSOLUTE, base_tick << tick_shift);
+    send(first);
+    for (int i = 1; i < SLOTS - 1; i++) begin
+      send(packet(1, 64, 1, RELEASE_ABSOLUTE, (base_tick + i) << tick_shift));
+    end
+    last = packet(1, 64, 1, RELEASE_ABSOLUTE, (base_tick + SLOTS - 1) << tick_shift);
+    send(last);
+
+    // Hold the egress, and start the late packets a little before the let-go
+    wait_now((base_tick << tick_shift) - 1);
+    egress_exempt = 1;
+    sink.paused = 1;
+    wait_now(let_go - 16);
+    for (int i = 0; i < SLOTS + 32; i++) begin
+      send(packet(1, 64, 1, RELEASE_DELAY, -400));
+    end
+    wait_now(let_go);
+    sink.paused = 0;
+    egress_exempt = 0;
+    strict_idle = 1;
+    drain(20000, 0);
+    strict_idle = 0;
+
+    // Check that the copies left back to back
+    span = last.copy_start_now - first.copy_start_now;
+    $display("[%0d] release: %0d copies left over %0d cycles from %0d beside late copies", current_now,
+             SLOTS, span + 1, first.copy_start_now);
+    if (span != SLOTS - 1) begin
+      fail($sformatf("%0d copies in consecutive slots took %0d cycles beside late copies a lap ahead",
+                     SLOTS, span + 1));
+    end
+  endtask
+
   // Follow a backlog with two copies in one slot and one copy 2 to 9 ticks later
   // All one-cell copies are due before the backlog has left, so the egress must send them on
   // consecutive cycles (Egress stream). The pair's slot ends a block of eight, so the distances
@@ -1200,6 +1253,61 @@ module tigress_pb_tb;
     end
   endtask
 
+  // Step onto a due slot in the cycle before the close that jumps to it
+  // A busy slot of 16 one-cell copies paces the egress with its walk, a later slot holds a pair
+  // of copies, and one copy lies step + 1 slots past the pair. The pair moves by a slot a round,
+  // so that in one round the live tick reaches the last copy's slot just as the pair's walk
+  // ends. The close onto the pair cannot lead there, so the lookahead must step over the empty
+  // slots in the pair's first walk cycle and offer the jump at once. The egress must send the
+  // copies back to back, so the last one leaves right behind the pair or at its own release.
+  // The counts assume TICK_SHIFT 0.
+  task automatic step_onto_due_slot();
+    localparam int BUSY = 16;
+    longint busy_tick;
+    longint pair_tick;
+    longint last_tick;
+    longint expected;
+    int rounds;
+    tpb_packet pair_second;
+    tpb_packet last;
+    $display("[%0d] release: a step of 1 to 8 slots onto a due slot before the close", current_now);
+    strict_idle = 1;
+    for (int step = 1; step <= 8; step++) begin
+      for (int offset = -3; offset <= 5; offset++) begin
+        wait_now(current_now + 1);
+        busy_tick = (current_now >> tick_shift) + 60;
+        pair_tick = busy_tick + BUSY - step + offset;
+        last_tick = pair_tick + step + 1;
+
+        // Queue the busy slot, the pair and the last copy
+        for (int i = 0; i < BUSY; i++) begin
+          send(packet(1, 64, 1, RELEASE_ABSOLUTE, busy_tick << tick_shift));
+        end
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, pair_tick << tick_shift));
+        pair_second = packet(1, 64, 1, RELEASE_ABSOLUTE, pair_tick << tick_shift);
+        send(pair_second);
+        last = packet(1, 64, 1, RELEASE_ABSOLUTE, last_tick << tick_shift);
+        send(last);
+        wait_now(last_tick << tick_shift);
+        drain(4000, 100);
+        rounds++;
+
+        // Check that the last copy left at its release or right behind the pair
+        expected = (last_tick << tick_shift) + SPEC_RELEASE_LATENCY;
+        if (pair_second.copy_start_now + 1 > expected) begin
+          expected = pair_second.copy_start_now + 1;
+        end
+        if (last.copy_start_now != expected) begin
+          fail($sformatf("copy due at %0d, %0d slots past a pair that left at %0d, left at %0d, not at %0d",
+                         last_tick << tick_shift, step + 1, pair_second.copy_start_now,
+                         last.copy_start_now, expected));
+        end
+      end
+    end
+    strict_idle = 0;
+    $display("[%0d] release: %0d rounds of steps onto a due slot", current_now, rounds);
+  endtask
+
   // Check that every copy of a round left within the backlog ahead of it
   // A copy is ready at its due cycle, once its packet can be appended and once the egress is let
   // go. From then on it may wait only for the cells of copies that leave before it, so a copy
@@ -1398,6 +1506,7 @@ module tigress_pb_tb;
     backlog_catch_up(1, 1, 0);
     spread_catch_up(8);
     sparse_catch_up(12, 2, 16);
+    step_onto_due_slot();
     set_timing(2, 0);
     short_copies_into_tick_group();
     late_behind_far_at_due();
@@ -1412,6 +1521,7 @@ module tigress_pb_tb;
 
     set_timing(0, 0);
     late_behind_backlog(8);
+    catch_up_beside_late_stream();
     copies_past_group_start();
     mixed_late_and_far(1500);
   endtask
