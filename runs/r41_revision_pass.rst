@@ -5,7 +5,12 @@ The RTL frozen at 5887ec6 with the flow of R40 (f1e7edc's, with the outline
 fixed in the settings since ae3130c), built by ``make cts FLOW_CORES=8`` in
 the main build folder, on eight threads, the pinned count, from synthesis on,
 since every stage's inputs changed with the RTL. The pass started at 11:51 UTC
-on 2026-12-25 and was stopped in the placement's repair.
+on 2026-12-25 and was stopped in the placement's repair. At 13:32 the same
+day the placement ran again from the kept global placement (``make place
+FLOW_CORES=8``, the stamps of the earlier stages still matching) and ended,
+and the tree stage, started at 14:00, was stopped at 14:08, when a trial
+global placement of the timing revision had shown its gain and R42
+(runs/r42_revision_pass.rst) was started from 16f0395.
 
 The revision since 81e6770 is listed in the specification's RTL freeze
 section. For the layout it brings the enqueue unit's store of 32 waiting
@@ -36,6 +41,15 @@ Stages
      - setup at SS -369.2 ps on 3,198 endpoints before the repair (R40:
        -366.4 ps on 1,953), -99.8 ps when stopped, TNS at the endpoints
        -201.7 ns (R40 at its end: -21.7 ps, -1.38 ns)
+   * - Placement, again from the global placement
+     - 27 min (repair 25 min)
+     - the repair from -369.2 ps to -78.0 ps on 2,774 endpoints; after
+       legalization setup at SS -75.3 ps with -99.9 ns in all, hold at FF
+       -10.1 ps before the tree, 130,491 cells of 19,237 um\ :sup:`2`
+       (53.8%)
+   * - Clock tree
+     - stopped after 8 min
+     - -
 
 .. code-block:: text
 
@@ -69,8 +83,11 @@ unit as in the README's picture. The enqueue unit, scheduler, calendar and
 descriptor store (red) fill the lower half of the core around the descriptor
 and calendar macros.
 
-Not run: the placement's end and its report, the tree, the global and
-detailed routes, the views and every routed ``signoff`` check. The next
-freeze needs the scheduler's lookahead and the enqueue unit's insert formed
-from registers, with the same behaviour in lockstep benches, before the
-layout goes on.
+The placement's second run ended at -75.3 ps and -99.9 ns, against R40's
+-21.7 ps and -1.38 ns, so the global route's repair would have started about
+seventy times as far behind as R40's, which took 2 h 51 min. The timing
+revision 16f0395 forms the two places' late terms from registers with the
+same behaviour, and R42 lays it out instead.
+
+Not run: the tree, the global and detailed routes, the views and every
+routed ``signoff`` check.
