@@ -412,11 +412,21 @@ measurement.
      - 17,229
    * - R41 pass of the RTL frozen at 5887ec6 (runs/r41_revision_pass.rst)
      - 5887ec6
-     - placement's repair, stopped
-     - -99.8 (placement's repair, stopped); -369.2 (before it)
-     - -201.7 (endpoints, stopped)
+     - placement (the tree stopped: the RTL changed)
+     - -75.3 (after the placement's repair); -369.2 (before it)
+     - -99.9 (placed)
+     - -10.1 (FF, before the tree)
      - -
      - -
+     - 130,491
+     - 19,237
+   * - R42 pass of the RTL frozen at 16f0395 (runs/r42_revision_pass.rst)
+     - 16f0395
+     - placement
+     - -53.2 (after the placement's repair); -255.6 (before it)
+     - -37.8 (placed)
+     - -10.1 (FF, before the tree)
      - -
-     - 124,849 (synthesis)
-     - 16,748 (synthesis)
+     - -
+     - 133,599
+     - 19,617
