@@ -1449,6 +1449,7 @@ module tigress_pb_tb;
     late_stream_past_rest(1);
     interleaved_copies(1);
     interleaved_copies(2);
+    copies_taken_after_tick(4);
     copies_high_heads();
     late_crossing_phases();
   endtask
@@ -1688,6 +1689,41 @@ module tigress_pb_tb;
       fail($sformatf("packet %0d due at %0d sent its last copy at %0d", held.id, due,
                      held.copy_starts[6]));
     end
+  endtask
+
+  // Take waiting packets from the store after their tick has begun
+  // At TICK_SHIFT 0 and DUP_GAP 0, twelve one-cell packets of eight copies share one release and
+  // arrive one a cycle, the first 20 to 29 cycles before it. The enqueue unit issues a copy a
+  // cycle, so most packets wait in the store past the release and are taken from it after the
+  // release tick's slot has closed. Every copy of such a packet, the one right after the taken
+  // copy included, has begun by its write and must join the slot of its write tick. So every copy
+  // must leave within the copies ahead of it, and none a lap of 256 ticks late.
+  task automatic copies_taken_after_tick(int rounds);
+    longint release_time;
+    int worst;
+    int round_worst;
+    tpb_packet item;
+    tpb_packet items[$];
+    set_timing(0, 0);
+    $display("[%0d] copies: packets taken from the store after their tick", current_now);
+    for (int round = 0; round < rounds; round++) begin
+      wait_now(current_now + 1);
+      items.delete();
+      release_time = current_now + 20 + 3 * round;
+      for (int i = 0; i < 12; i++) begin
+        item = packet(1, 64, 8, RELEASE_ABSOLUTE, release_time);
+        items.push_back(item);
+        send(item);
+      end
+      wait_now(release_time);
+      drain(4000, 0);
+      round_worst = judge_backlog_waits(items, 0, 16, "copies taken after their tick");
+      worst = (round_worst > worst) ? round_worst : worst;
+      $display("[%0d] copies: round %0d, release %0d cycles after the first offer, longest extra wait %0d cycles",
+               current_now, round, 20 + 3 * round, round_worst);
+    end
+    $display("[%0d] copies: packets taken after their tick, longest extra wait %0d cycles", current_now,
+             worst);
   endtask
 
   // Far traffic through the memory controller model
