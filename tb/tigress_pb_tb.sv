@@ -1200,6 +1200,53 @@ module tigress_pb_tb;
     end
   endtask
 
+  // Lead the close of a held slot into group 9 while copies wait to issue into group 10
+  // On a lap of 256 one-cycle ticks, twelve one-cell copies fall due in slot 62, one in slot 63 and
+  // one in slot 75, the fourth slot of group 9. The egress is held from slot 62 until 68 to 72
+  // cycles into the lap, so that slot 62 closes once slot 75 is due, and two packets of fifteen
+  // copies for slot 87 in group 10 issue through that close. Group 9 stops the scan of the group
+  // summaries before the issue's group, so the close must lead past the empty group 8 to slot 75,
+  // and the egress must send a beat in every cycle until no copy is due.
+  task automatic lead_past_waiting_issue();
+    int offsets[3] = '{68, 70, 72};
+    longint base;
+    longint let_go;
+    set_timing(0, 0);
+    $display("[%0d] release: lead into group 9 while copies wait to issue into group 10", current_now);
+    foreach (offsets[round]) begin
+      wait_now(current_now + 1);
+      base = ((current_now + 200) / 256 + 1) * 256;
+      let_go = base + offsets[round];
+
+      // Queue the held slot, the slot after it and the copy in group 9
+      wait_now(base + 2);
+      for (int i = 0; i < 12; i++) begin
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 62));
+      end
+      send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 63));
+      send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 75));
+
+      // Offer the copies for group 10 so that they issue through the close of slot 62
+      wait_now(let_go - 27);
+      send(packet(1, 64, 15, RELEASE_ABSOLUTE, base + 87));
+      send(packet(1, 64, 15, RELEASE_ABSOLUTE, base + 87));
+
+      // Hold the egress from slot 62 until the let-go
+      wait_now(base + 61);
+      egress_exempt = 1;
+      sink.paused = 1;
+      wait_now(let_go);
+      sink.paused = 0;
+      egress_exempt = 0;
+      strict_idle = 1;
+      drain(4000, 0);
+      strict_idle = 0;
+      $display("[%0d] release: lead round %0d drained, let go %0d cycles into the lap", current_now,
+               round, offsets[round]);
+      drain(4000, 300);
+    end
+  endtask
+
   // Check that every copy of a round left within the backlog ahead of it
   // A copy is ready at its due cycle, once its packet can be appended and once the egress is let
   // go. From then on it may wait only for the cells of copies that leave before it, so a copy
@@ -1397,6 +1444,7 @@ module tigress_pb_tb;
     backlog_catch_up(6, 2, 20);
     backlog_catch_up(1, 1, 0);
     spread_catch_up(8);
+    lead_past_waiting_issue();
     sparse_catch_up(12, 2, 16);
     set_timing(2, 0);
     short_copies_into_tick_group();
