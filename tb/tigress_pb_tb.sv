@@ -1308,6 +1308,53 @@ module tigress_pb_tb;
     $display("[%0d] release: %0d rounds of steps onto a due slot", current_now, rounds);
   endtask
 
+  // Lead the close of a held slot into group 9 while copies wait to issue into group 10
+  // On a lap of 256 one-cycle ticks, twelve one-cell copies fall due in slot 62, one in slot 63 and
+  // one in slot 75, the fourth slot of group 9. The egress is held from slot 62 until 68 to 72
+  // cycles into the lap, so that slot 62 closes once slot 75 is due, and two packets of fifteen
+  // copies for slot 87 in group 10 issue through that close. Group 9 stops the scan of the group
+  // summaries before the issue's group, so the close must lead past the empty group 8 to slot 75,
+  // and the egress must send a beat in every cycle until no copy is due.
+  task automatic lead_past_waiting_issue();
+    int offsets[3] = '{68, 70, 72};
+    longint base;
+    longint let_go;
+    set_timing(0, 0);
+    $display("[%0d] release: lead into group 9 while copies wait to issue into group 10", current_now);
+    foreach (offsets[round]) begin
+      wait_now(current_now + 1);
+      base = ((current_now + 200) / 256 + 1) * 256;
+      let_go = base + offsets[round];
+
+      // Queue the held slot, the slot after it and the copy in group 9
+      wait_now(base + 2);
+      for (int i = 0; i < 12; i++) begin
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 62));
+      end
+      send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 63));
+      send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 75));
+
+      // Offer the copies for group 10 so that they issue through the close of slot 62
+      wait_now(let_go - 27);
+      send(packet(1, 64, 15, RELEASE_ABSOLUTE, base + 87));
+      send(packet(1, 64, 15, RELEASE_ABSOLUTE, base + 87));
+
+      // Hold the egress from slot 62 until the let-go
+      wait_now(base + 61);
+      egress_exempt = 1;
+      sink.paused = 1;
+      wait_now(let_go);
+      sink.paused = 0;
+      egress_exempt = 0;
+      strict_idle = 1;
+      drain(4000, 0);
+      strict_idle = 0;
+      $display("[%0d] release: lead round %0d drained, let go %0d cycles into the lap", current_now,
+               round, offsets[round]);
+      drain(4000, 300);
+    end
+  endtask
+
   // Check that every copy of a round left within the backlog ahead of it
   // A copy is ready at its due cycle, once its packet can be appended and once the egress is let
   // go. From then on it may wait only for the cells of copies that leave before it, so a copy
@@ -1505,6 +1552,7 @@ module tigress_pb_tb;
     backlog_catch_up(6, 2, 20);
     backlog_catch_up(1, 1, 0);
     spread_catch_up(8);
+    lead_past_waiting_issue();
     sparse_catch_up(12, 2, 16);
     step_onto_due_slot();
     set_timing(2, 0);
@@ -1559,6 +1607,7 @@ module tigress_pb_tb;
     late_stream_past_rest(1);
     interleaved_copies(1);
     interleaved_copies(2);
+    copies_taken_after_tick(4);
     copies_high_heads();
     late_crossing_phases();
   endtask
@@ -1798,6 +1847,41 @@ module tigress_pb_tb;
       fail($sformatf("packet %0d due at %0d sent its last copy at %0d", held.id, due,
                      held.copy_starts[6]));
     end
+  endtask
+
+  // Take waiting packets from the store after their tick has begun
+  // At TICK_SHIFT 0 and DUP_GAP 0, twelve one-cell packets of eight copies share one release and
+  // arrive one a cycle, the first 20 to 29 cycles before it. The enqueue unit issues a copy a
+  // cycle, so most packets wait in the store past the release and are taken from it after the
+  // release tick's slot has closed. Every copy of such a packet, the one right after the taken
+  // copy included, has begun by its write and must join the slot of its write tick. So every copy
+  // must leave within the copies ahead of it, and none a lap of 256 ticks late.
+  task automatic copies_taken_after_tick(int rounds);
+    longint release_time;
+    int worst;
+    int round_worst;
+    tpb_packet item;
+    tpb_packet items[$];
+    set_timing(0, 0);
+    $display("[%0d] copies: packets taken from the store after their tick", current_now);
+    for (int round = 0; round < rounds; round++) begin
+      wait_now(current_now + 1);
+      items.delete();
+      release_time = current_now + 20 + 3 * round;
+      for (int i = 0; i < 12; i++) begin
+        item = packet(1, 64, 8, RELEASE_ABSOLUTE, release_time);
+        items.push_back(item);
+        send(item);
+      end
+      wait_now(release_time);
+      drain(4000, 0);
+      round_worst = judge_backlog_waits(items, 0, 16, "copies taken after their tick");
+      worst = (round_worst > worst) ? round_worst : worst;
+      $display("[%0d] copies: round %0d, release %0d cycles after the first offer, longest extra wait %0d cycles",
+               current_now, round, 20 + 3 * round, round_worst);
+    end
+    $display("[%0d] copies: packets taken after their tick, longest extra wait %0d cycles", current_now,
+             worst);
   endtask
 
   // Far traffic through the memory controller model
