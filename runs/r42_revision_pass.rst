@@ -54,7 +54,12 @@ Each registered or rearranged term has an immediate assertion beside it
 that compares it with the term it replaces in every cycle after reset. The
 twelve bench runs pass with them on 16f0395 (``make bench``, and ``make
 function``: coverage 99.6% of lines and 98.6% of branches, 26 of 30
-mutants and 16 of 20 in control logic, 24.9 s of simulation). Each
+mutants and 16 of 20 in control logic, 24.9 s of simulation). The new draw
+left five survivors on the lines of the revision and of the scheduler's
+step; four bench phases answer them, and at 355c8d2 ``make function`` reads
+99.6% and 98.5%, 29 of 30 and 18 of 20, in 22.7 s of simulation (the
+pending row mutant_survivors). The assertions do not count there, since the
+mutation check simulates the RTL without them. Each
 assertion was seen to fail once: a scratch copy of the RTL took one fault at
 a time from a plusarg, and the release, copies and tick_shift runs of a
 bench built on it stopped at the assertion named below, while the copy
