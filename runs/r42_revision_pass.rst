@@ -109,6 +109,18 @@ Stages
        setup at SS -53.2 ps with -37.8 ns in all (R41: -75.3 ps, -99.9 ns),
        hold at FF -10.1 ps before the tree, 133,599 cells of 19,617
        um\ :sup:`2` (54.3%)
+   * - Clock tree and its repairs
+     - 1 h 35 min
+     - setup at SS -68.2 ps with -72.2 ns in all after the tree's setup
+       repair (from -167.0 ps on 3,062 endpoints to -67.8 ps on 2,374);
+       the hold repair stopped at its buffer limit (RSZ-0060) with 8,434
+       endpoints found and hold at FF -41.9 ps (-0.9 ns), the worst the
+       high branch's running-status synchronizer and short scan paths
+       (R40's tree met hold); 145,014 cells of 21,343 um\ :sup:`2` (56.3%),
+       7,465 hold cells, 7.1% SLVT
+   * - Global route and its repairs
+     - started at 17:02
+     - -
 
 .. code-block:: text
 
@@ -135,3 +147,8 @@ The placed design (``scripts/floorplan_picture.tcl``), coloured by unit as in
 the README's picture: the enqueue unit, scheduler, calendar and descriptor
 store (red) fill the lower 40% of the core around the descriptor and
 calendar macros, as in R41.
+
+Not run yet: the global route and its repairs (started at 17:02 and still
+running when this record was written), the detailed route, the views and
+every routed ``signoff`` check. Each starts from the last kept stage's
+database in the same build folder.

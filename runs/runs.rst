@@ -422,11 +422,11 @@ measurement.
      - 19,237
    * - R42 pass of the RTL frozen at 16f0395 (runs/r42_revision_pass.rst)
      - 16f0395
-     - placement
-     - -53.2 (after the placement's repair); -255.6 (before it)
-     - -37.8 (placed)
-     - -10.1 (FF, before the tree)
+     - clock tree (global route running)
+     - -68.2 (tree); -53.2 (after the placement's repair); -255.6 (before it)
+     - -72.2 (tree); -37.8 (placed)
+     - -41.9 (FF, tree, hold repair at its buffer limit)
      - -
      - -
-     - 133,599
-     - 19,617
+     - 145,014
+     - 21,343

@@ -18,41 +18,44 @@ red, reference count, free cells and arbiter dark green, APB registers and
 clock switch dark magenta). runs/r30_routed.png and runs/r26_routed.png show
 the routed layouts of R30 and R26.
 
-**The RTL is frozen again at 5887ec6; its layout (R41) stopped in the placement's repair, which needs RTL timing work first.**
+**The RTL is frozen at 16f0395, a timing revision of 5887ec6 with the same behaviour; its layout (R42) has its placement and clock tree, and its global route was running when this README was written.**
 Tests at the block's ports on the previous freeze, 81e6770, found four more
 defects (design review R60, R70 to R72): late one-cell packets taken at 0.97
 to 0.99 a cycle, an append that waited behind the copies of more than eight
 waiting packets, an egress that idled a cycle before a slot in the live
 tick's group, and a late copy that held the slot in service while the next
-slot's copies were due. Each is mended in `rtl/` with a bench phase that
-fails on 81e6770. The descriptor cache is refilled in macro order; every
-near packet waits in a store of 32 ordered by the tick of its next copy, the
-earliest copy issues, and each packet holds one of 32 places from its first
-beat, so the ingress holds a first beat while 28 are taken; the close's lead
-and the lookahead's step reach the slot of the next cycle's tick across group
-boundaries; and a late copy is bound to the tick three cycles after its
-issue. The pipeline model follows the new write tick and jump rules (`make
-model`, 1,119,256 states, 18 broken copies). Behind a backlog of far packets
-a packet due soon still misses the append bound (`far_backlog`, which fails
-and stays out of `design.json`'s twelve runs). The store and the places grew
-the synthesized cells to 16,748 um2 (124,849 cells), so the frozen outline
-starts at 50.9% against 48% (R41).
+slot's copies were due. Each is mended in `rtl/` at 5887ec6 with a bench
+phase that fails on 81e6770. The descriptor cache is refilled in macro
+order; every near packet waits in a store of 32 ordered by the tick of its
+next copy, the earliest copy issues, and each packet holds one of 32 places
+from its first beat, so the ingress holds a first beat while 28 are taken;
+the close's lead and the lookahead's step reach the slot of the next cycle's
+tick across group boundaries; and a late copy is bound to the tick three
+cycles after its issue. The pipeline model follows the new write tick and
+jump rules (`make model`, 1,119,256 states, 18 broken copies). Behind a
+backlog of far packets a packet due soon still misses the append bound
+(`far_backlog`, which fails and stays out of `design.json`'s twelve runs).
 
-R40, the layout of 81e6770 (runs/r40_revision_full_pass.rst), reached its
-global route: placement -21.7 ps at SS after the repair, the tree -93.7 ps
-behind 122 ps of tree skew, and the global route's repairs met setup (0.0
-ps) and hold (+2.1 ps) with no overflow, after 3 h 31 min, most of it on the
-scheduler's lookahead registers. It stops there, since the RTL changed.
-R41 (runs/r41_revision_pass.rst) ran the same flow from 5887ec6 and was
-stopped in the placement's repair: setup at SS read -369.2 ps on 3,198
-endpoints before it (R40: -366.4 ps on 1,953) and -99.8 ps when stopped, on
-the scheduler's lookahead registers and the calendar's read address, behind
-the lookahead step across a group boundary and the lead into the bound's
-group, and on the enqueue unit's store entries, behind its two inserts a
-cycle. Those paths need forming from registers before the layout goes on. Every
-routed layout below is built from 72bbf7d, and the committed LEF in `views/`,
-built from R26, still has a die of 293.760 um where the frozen outline has
-294.300 um.
+R41, the layout of 5887ec6 (runs/r41_revision_pass.rst), ended its placement
+at -75.3 ps of setup at SS with -99.9 ns in all, on the scheduler's
+lookahead and the enqueue unit's store of waiting packets. The timing
+revision 16f0395 (design review R73) registers the store's near and
+write-tick flags a cycle ahead, keeps the enqueue unit's pending copies'
+groups decoded in flops for the calendar's view, and forms the scan's reach
+of the issue's group and the write tick from registers. Assertions beside
+each term check in every bench run that it equals the term it replaces, and
+each was seen to fail on a scratch fault. The cells grew to 16,982 um2
+(127,091), so the frozen outline starts at 51.2% against 48%. R42
+(runs/r42_revision_pass.rst) lays out 16f0395: its placement ended at
+-53.2 ps of setup at SS with -37.8 ns in all, from -255.6 ps before the
+repair, and its clock tree stage at -68.2 ps (-72.2 ns) with hold at FF
+-41.9 ps (-0.9 ns) and 7,465 hold cells, after 1 h 35 min, when the hold
+repair reached its buffer limit. R40, the layout
+of 81e6770 (runs/r40_revision_full_pass.rst), met setup (0.0 ps) and hold
+(+2.1 ps) at its global route after 3 h 31 min and stops there. Every
+routed layout below is built from 72bbf7d, and the committed LEF in
+`views/`, built from R26, still has a die of 293.760 um where the frozen
+outline has 294.300 um.
 
 **The design is not signed off.** Release 1.0 (runs/release_1_0.rst) is one
 `make signoff` from a clean checkout of commit 41f114e on an empty build
@@ -112,10 +115,9 @@ nets (R33, runs/r33_tree_trial.rst); both settings stay off.
 
 Each row names the run and commit of its figure; runs/ has the records and
 runs/runs.rst the table of runs. The routed layout rows come from the RTL
-frozen at 72bbf7d; the utilization and the bench, coverage and mutant rows
-come from the RTL frozen at 5887ec6, whose changes the specification's RTL
-freeze section lists, in R41 and in CI's runs, and the placement row from
-81e6770 (R40).
+frozen at 72bbf7d; the utilization, placement, bench, coverage and mutant
+rows come from the RTL frozen at 16f0395, whose changes the specification's
+RTL freeze section lists, in R42 and in its `make function` runs.
 Rows marked R20 come from the earlier RTL of e82a413 and stand until a whole
 run replaces them.
 
@@ -124,22 +126,22 @@ run replaces them.
 | Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; failed: record (exception counts recorded before R51, renewed since); open: gatesim, rtl, ir, slack, clocks, electrical | release 1.0, `make signoff` at 41f114e (R26's layout) |
 | Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -88.4 ps at SS in `func400` (259 endpoints, 5.2 ns), output setup -35.4 ps (42 outputs), hold -7.2 ps at FF (12 endpoints); in `func100` setup passes and hold misses by 100.5 ps at FF at the running-status synchronizer (design review R51) | release 1.0, `make signoff` at 41f114e (R26's layout); the same in R26's whole run at eb4514d |
 | Setup and hold, routed, extracted, on the committed flow's layout | met | `signoff --only slack`: setup -236.5 ps at SS in `func400` (234 endpoints, 4.9 ns), output setup -26.5 ps (42 outputs), hold -27.0 ps at FF (128 endpoints); the running-status synchronizer meets hold in `func100` by 3.9 ps at FF | R30, flow of da5779e (routed repair off) |
-| Setup at SS, `func400`, after placement | WNS -47 ps or better | -21.7 ps (-366.4 ps before the placement's repair step); with 72bbf7d, -0.1 ps (R23) | R40 at 81e6770; R23, placement of 0a027c4 |
-| Setup at SS, `func400`, after the clock tree | met | -26.4 ps on the placement estimate (tree T4) | R26, 36f88f4 (routed repair off) |
+| Setup at SS, `func400`, after placement | WNS -47 ps or better | -53.2 ps, -37.8 ns in all (-255.6 ps before the placement's repair step), open; 5887ec6: -75.3 ps, -99.9 ns (R41); 81e6770: -21.7 ps (R40); 72bbf7d: -0.1 ps (R23) | R42 at 16f0395; R41; R40; R23, placement of 0a027c4 |
+| Setup at SS, `func400`, after the clock tree | met | -68.2 ps on the placement estimate, -72.2 ns in all, open; hold at FF -41.9 ps (the tree's hold repair stopped at its buffer limit); R26: -26.4 ps (tree T4) | R42 at 16f0395; R26, 36f88f4 (routed repair off) |
 | Setup and hold at global route, after its repair | met | setup met (+0.002 ps) at SS, hold met by 3.3 ps at FF, no overflow; R34: setup +0.4 ps at SS, hold +1.4 ps at FF, no overflow, 689 hold cells (flow of f1e7edc); R31: setup -64.6 ps at SS, hold -1.5 ps, no overflow (after the slew hook; a fresh route of its database: -147.9 ps, met by a setup repair in a probe) | R26, 36f88f4 (routed repair off); R31, flow of d8a7dab |
 | Core insertion delay and skew at SS | 350 ps, 80 ps | routed: 303.0 to 460.5 ps, skew 157.5 ps (FF: 207.0 to 331.2 ps, skew 124.2 ps); R30 routed: 336.2 to 544.8 ps, skew 208.6 ps; R31 at global route: 325.7 to 462.9 ps, skew 137.2 ps; R20 routed: 341 to 587 ps, skew 213 ps | R26, 36f88f4 (routed repair off); R30, flow of da5779e; skew and insertion script; R31, flow of d8a7dab, `make groute-tree` |
 | Placed cells | about 50,000 | 103,843 after placement, 116,574 after the tree and the global route's repair | R26, 36f88f4 (routed repair off) |
 | SRAM macros | 18 | 18 | R23 |
-| Utilization at the floorplan | 48% | 50.9% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um; 16,748 um2 of cells), open: the RTL revisions grew the synthesized cells; 48.8% at 81e6770 (14,952 um2), 47.9% with 72bbf7d's 14,134 um2 | R41 at 5887ec6; R40 at 81e6770; CI's synthesis at 202f691 |
+| Utilization at the floorplan | 48% | 51.2% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um; 16,982 um2 of cells), open: the RTL revisions grew the synthesized cells; 50.9% at 5887ec6 (16,748 um2), 48.8% at 81e6770 (14,952 um2), 47.9% with 72bbf7d's 14,134 um2 | R42 at 16f0395; R41 at 5887ec6; R40 at 81e6770; CI's synthesis at 202f691 |
 | Detailed route | no violation | none, after 8 passes in 1 h 43 min on eight threads; `signoff` routing passes | R26, 36f88f4 (routed repair off) |
 | Detailed route of the committed flow | no violation | none, after 8 passes in 1 h 53 min on eight threads | R30, flow of da5779e (routed repair off) |
-| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000; late one-cell packets at one a cycle 1.0000 at every `TICK_SHIFT` (0 of 8,000 cycles with `s_axis_tready` low) | bench `workload` and `tick_shift`, 5887ec6 |
-| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 5887ec6 |
-| Far rate at four banks | about 0.75 cells a cycle | 0.754 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` at 5887ec6; `far_short` at 81e6770 |
+| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000; late one-cell packets at one a cycle 1.0000 at every `TICK_SHIFT` (0 of 8,000 cycles with `s_axis_tready` low) | bench `workload` and `tick_shift`, 16f0395 |
+| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 16f0395 |
+| Far rate at four banks | about 0.75 cells a cycle | 0.754 (packets of several cells); one-cell packets 0.124 a cycle, open | bench `staging` at 16f0395; `far_short` at 81e6770 |
 | 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, no pulse under 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186; again in release 1.0 at 41f114e |
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
-| RTL coverage | 90% lines and branches | 99.6% lines, 98.5% branches | `signoff` coverage, 5887ec6 (CI's dry run at b0d3a6e) |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `signoff` mutants, 5887ec6 (CI's dry run at b0d3a6e) |
+| RTL coverage | 90% lines and branches | 99.6% lines, 98.5% branches | `signoff` coverage, 16f0395 (`make function` at 355c8d2) |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff` mutants, 16f0395 (`make function` at 355c8d2) |
 | SLVT share | at most 32% | 3.11% on the final layout (SLVT share script) | release 1.0 at 41f114e |
 | Static IR drop, whole die | at most 3% per rail | 1.51% VDD, 1.67% VSS (`signoff --only ir`, both at the reference-count macro; M8 straps of each rail every lane period); R26's layout: 2.57% VDD, 3.12% VSS | R30, flow of da5779e; release 1.0 at 41f114e |
 | Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 (21,265 scan flops, 2,895 cycles) | release 1.0 at 41f114e, scan shift script |
@@ -148,7 +150,7 @@ run replaces them.
 
 Closed:
 - The specification, interface, design review and integration notes (doc/),
-  with the RTL freeze at 5887ec6. The revision from e82a413 to 72bbf7d admits packets by
+  with the RTL freeze at 16f0395. The revision from e82a413 to 72bbf7d admits packets by
   descriptor headroom (design review R23, R34), shows the staging-out head
   burst through a registered head pointer (R30), widens the outstanding-burst
   count, takes a TIMING write at a core reset, and ignores address bits 1:0
@@ -165,7 +167,9 @@ Closed:
   count is defined (R65) and the intake closes around a `TIMING` write
   (R69). The revision from 81e6770 to 5887ec6 (design review R60, R70 to
   R72) mends the four defects that tests at the ports found on 81e6770, each
-  with a bench phase that failed on it. Its layout is open (R41).
+  with a bench phase that failed on it. The timing revision from 5887ec6 to
+  16f0395 (design review R73) keeps the behaviour, with an assertion on each
+  changed term. Its layout is open (R42).
 - The outline, fixed in the flow settings at the frozen die and core, which
   the floorplan check in CI compares with the placed design (design review
   R58); the locked limits bound the die's width and height.
@@ -278,28 +282,38 @@ Open (signoff/pending lists each with its figure and cause):
   (design review R38, bench run `far_short`, which fails and is kept out of the
   CI runs).
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
-- The layout of the frozen revision (R41, runs/r41_revision_pass.rst): its
-  placement's repair stood at -99.8 ps at SS when stopped, from -369.2 ps, on
-  the scheduler's lookahead and the enqueue unit's store, which need RTL
-  timing work (formed from registers, the same behaviour in lockstep
-  benches) before the tree, routes, views and whole `signoff` run. R40, the layout of
-  81e6770, met setup and hold at its global route and stops there. Until R41
-  is routed every routed figure above comes from 72bbf7d, and the port
-  defects' mends are not laid out or signed off.
+- The layout of the frozen revision (R42, runs/r42_revision_pass.rst):
+  placement -53.2 ps at SS (-37.8 ns), clock tree -68.2 ps (-72.2 ns) with
+  hold at FF -41.9 ps; the global route and its repairs, the detailed route,
+  the views and the whole `signoff` run are still to come. R41, the layout of 5887ec6, ended its placement at
+  -75.3 ps and stops there; R40, the layout of 81e6770, met setup and hold
+  at its global route and stops there. Until R42 is routed every routed
+  figure above comes from 72bbf7d, and the port defects' mends are not laid
+  out or signed off.
 - The revisions' logic raised the starting utilization on the frozen outline
-  to 50.9% against 48% (`floorplan_utilization`, which the floorplan check
+  to 51.2% against 48% (`floorplan_utilization`, which the floorplan check
   reports as open): the revision from 81e6770, whose largest part is the
   waiting store of 32 packets, added about 1,800 um2 of cells to 81e6770's
-  14,952 um2.
+  14,952 um2, and the timing revision 234 um2 more.
 - Behind a backlog of far packets a packet due soon misses the append bound
   by 9 cycles (`far_backlog`, which fails and stays out of the twelve): each
   far packet takes two descriptor writes at the issue stage.
 - The twelve runs pass at the bench's seed 1; of other seeds tried, staging
-  fails at seed 9, where a returned packet's copy is held back while the
-  egress idles (`bench_other_seeds`), cause not traced.
-  A long lookahead step still lands on its target group's first slot when
-  the group's first non-empty slot lies further in; no phase checks it.
-- Six mutants survive the draw of 5887ec6 (signoff/pending, mutant_survivors); 7 and 99 lie on the scheduler's step into the next group, and 95 on an arm of the enqueue store's select that the bench never takes.
+  fails at seed 9 (`bench_other_seeds`): a returned packet waits for its
+  link entries in a bank that the egress, the staging-out reads and the
+  ingress hold in every cycle, so its copy issues late and leaves at its late
+  slot's tick plus L, which the specification allows under bank contention,
+  while the bench's reference expects it within 30 cycles of its return.
+  A lookahead step still lands on its target group's empty first slot when
+  the group's first non-empty slot lies further in, and a copy waiting to
+  issue into the next group cancels the chain: in scratch builds of the
+  release run's lead phase the egress then idled one or two cycles while a
+  copy was due (`step_into_group_idle`); no phase of the bench checks it.
+- Three mutants survive the draw of 16f0395 (signoff/pending,
+  mutant_survivors): 18 and 92, as on earlier freezes, and 95, which is
+  equivalent by the store's select terms. The hold that a copy in the
+  lookup stage puts on the close of the slot in service is reached by no
+  run.
 - A bench draft of far packets at `TICK_SHIFT` 0 with delays of 200 to 320 cycles, above the rated far rate, idled the egress and sent far copies out of order. It was put down to traffic that the reference does not model and dropped, but a far packet that waits in the issue stage for a far-list shift could also hold back the near packets behind it; this is not yet decided.
 - The running-status synchronizer of the low branch misses hold by
   100.5 ps at FF in `func100` (design review R51). A false path hid it, and
@@ -321,7 +335,7 @@ You need the installed tools of this machine: OpenROAD-flow-scripts
 KLayout and the sign-off command `signoff`, which judges every result.
 `make model` also needs Rumur (`apt-get install rumur`).
 
-The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), in 18.2 minutes on 15 beside four `signoff` checks (da5779e), in 36.3 minutes on 15 beside a flow run on eight (d8a7dab, on a new machine), in 33.2 minutes on 15 there (f3527e3), in 18.6 minutes on 15 beside a flow run on eight (4a85a32), in 16.1 minutes there (df6db99), and in 23.6 minutes on 15 (b0d3a6e, the freeze at 5887ec6; the commits after it change only documents, run records and the texts of pending rows). It runs the bench, coverage and
+The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), in 18.2 minutes on 15 beside four `signoff` checks (da5779e), in 36.3 minutes on 15 beside a flow run on eight (d8a7dab, on a new machine), in 33.2 minutes on 15 there (f3527e3), in 18.6 minutes on 15 beside a flow run on eight (4a85a32), in 16.1 minutes there (df6db99), in 23.6 minutes on 15 (b0d3a6e, the freeze at 5887ec6), and in 53.1 minutes on six beside a flow run on eight (b22777d, the freeze at 16f0395; the commits after it add four bench phases, which `make function` ran, and change documents, run records and the texts of pending rows). It runs the bench, coverage and
 the mutants under `signoff`, synthesizes and places the design, runs
 `signoff`'s early checks on the placed database, and checks the floorplan rules.
 
