@@ -59,11 +59,13 @@ left five survivors on the lines of the revision and of the scheduler's
 step; four bench phases answer them, and at 355c8d2 ``make function`` reads
 99.6% and 98.5%, 29 of 30 and 18 of 20, in 22.7 s of simulation (the
 pending row mutant_survivors). The assertions do not count there, since the
-mutation check simulates the RTL without them. Each
-assertion was seen to fail once: a scratch copy of the RTL took one fault at
-a time from a plusarg, and the release, copies and tick_shift runs of a
-bench built on it stopped at the assertion named below, while the copy
-without a fault passed all three.
+mutation check simulates the RTL without them. Seven of
+the eleven assertions were each seen to fail: a scratch copy of the RTL took
+one fault at a time from a plusarg, and the release, copies and tick_shift
+runs of a bench built on it stopped at the assertion named below, while the
+copy without a fault passed all three. The assertions on the write stage's
+pending group, on the two stages' slot offsets and on the lookahead's group
+select were not given a fault of their own.
 
 .. list-table::
    :header-rows: 1

@@ -44,7 +44,7 @@ write-tick flags a cycle ahead, keeps the enqueue unit's pending copies'
 groups decoded in flops for the calendar's view, and forms the scan's reach
 of the issue's group and the write tick from registers. Assertions beside
 each term check in every bench run that it equals the term it replaces, and
-each was seen to fail on a scratch fault. The cells grew to 16,982 um2
+seven of the eleven were each seen to fail on a scratch fault. The cells grew to 16,982 um2
 (127,091), so the frozen outline starts at 51.2% against 48%. R42
 (runs/r42_revision_pass.rst) lays out 16f0395: its placement ended at
 -53.2 ps of setup at SS with -37.8 ns in all, from -255.6 ps before the
