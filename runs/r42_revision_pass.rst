@@ -121,8 +121,13 @@ Stages
        (R40's tree met hold); 145,014 cells of 21,343 um\ :sup:`2` (56.3%),
        7,465 hold cells, 7.1% SLVT
    * - Global route and its repairs
-     - started at 17:02
-     - -
+     - stopped after 1 h 55 min, in the setup repair
+     - no overflow (M2 43.8%, M3 42.5% used), 2,192,367 um of wire; the
+       flow's slew repair 877 buffers on 557 nets; its setup repair from
+       -75.3 ps on 2,307 endpoints (-65.6 ns at the endpoints; R40: -82.1
+       ps on 1,387, -28.5 ns) stood between -58.8 and -145.0 ps after 1,200
+       moves (-43.8 to -95.2 ns), at about 17 moves a minute against R40's
+       20
 
 .. code-block:: text
 
@@ -150,7 +155,21 @@ the README's picture: the enqueue unit, scheduler, calendar and descriptor
 store (red) fill the lower 40% of the core around the descriptor and
 calendar macros, as in R41.
 
-Not run yet: the global route and its repairs (started at 17:02 and still
-running when this record was written), the detailed route, the views and
-every routed ``signoff`` check. Each starts from the last kept stage's
-database in the same build folder.
+The global route's repair moved slowly: its endpoint total fell from -65.6
+to -43.8 ns in its first thousand moves and rose again to -95.2 ns when a
+move reached the store's entries, and at R40's pace it would need four to
+five hours where R40's took 2 h 51 min. It was stopped with the session, so
+the global route starts again from the tree stage's saved database, whose
+stamp is kept.
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 2192367 um
+   [INFO RSZ-0094] Found 2307 endpoints with setup violations.
+          0* | ... |  -75.333 | -153135.5 |  -65610.2 | 2307 | u_sched.lookahead_dista...
+       1010* | ... |  -58.825 | -142776.7 |  -43785.1 | 2307 | u_enqueue.p1_...
+       1200* | ... | -144.997 | -146670.4 |  -95219.0 | 2307 | u_enqueue.wait_q\[0\]\[247\]...
+
+Not run yet: the global route's end, the detailed route, the views and every
+routed ``signoff`` check. Each starts from the last kept stage's database in
+the same build folder.

@@ -18,7 +18,7 @@ red, reference count, free cells and arbiter dark green, APB registers and
 clock switch dark magenta). runs/r30_routed.png and runs/r26_routed.png show
 the routed layouts of R30 and R26.
 
-**The RTL is frozen at 16f0395, a timing revision of 5887ec6 with the same behaviour; its layout (R42) has its placement and clock tree, and its global route was running when this README was written.**
+**The RTL is frozen at 16f0395, a timing revision of 5887ec6 with the same behaviour; its layout (R42) has its placement and clock tree; its global route was stopped in its setup repair.**
 Tests at the block's ports on the previous freeze, 81e6770, found four more
 defects (design review R60, R70 to R72): late one-cell packets taken at 0.97
 to 0.99 a cycle, an append that waited behind the copies of more than eight
@@ -50,7 +50,10 @@ seven of the eleven were each seen to fail on a scratch fault. The cells grew to
 -53.2 ps of setup at SS with -37.8 ns in all, from -255.6 ps before the
 repair, and its clock tree stage at -68.2 ps (-72.2 ns) with hold at FF
 -41.9 ps (-0.9 ns) and 7,465 hold cells, after 1 h 35 min, when the hold
-repair reached its buffer limit. R40, the layout
+repair reached its buffer limit. Its global route had no overflow, and its
+setup repair, from -75.3 ps on 2,307 endpoints (-65.6 ns), was stopped with
+the session after 1,200 moves at about R40's pace, which would take four to
+five hours. R40, the layout
 of 81e6770 (runs/r40_revision_full_pass.rst), met setup (0.0 ps) and hold
 (+2.1 ps) at its global route after 3 h 31 min and stops there. Every
 routed layout below is built from 72bbf7d, and the committed LEF in
@@ -284,8 +287,10 @@ Open (signoff/pending lists each with its figure and cause):
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
 - The layout of the frozen revision (R42, runs/r42_revision_pass.rst):
   placement -53.2 ps at SS (-37.8 ns), clock tree -68.2 ps (-72.2 ns) with
-  hold at FF -41.9 ps; the global route and its repairs, the detailed route,
-  the views and the whole `signoff` run are still to come. R41, the layout of 5887ec6, ended its placement at
+  hold at FF -41.9 ps; the global route (stopped in its setup repair, which
+  starts from -75.3 ps and -65.6 ns against R40's -82.1 ps and -28.5 ns),
+  the detailed route, the views and the whole `signoff` run are still to
+  come. R41, the layout of 5887ec6, ended its placement at
   -75.3 ps and stops there; R40, the layout of 81e6770, met setup and hold
   at its global route and stops there. Until R42 is routed every routed
   figure above comes from 72bbf7d, and the port defects' mends are not laid
