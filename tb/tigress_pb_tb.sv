@@ -872,6 +872,159 @@ module tigress_pb_tb;
     end
   endtask
 
+  // Follow a long copy with six short copies and a last one twelve slots on, at TICK_SHIFT 1
+  // A copy of 40 cells is due in slot 107, one-cell copies in every other slot from 108 to 118
+  // and the last one-cell copy in slot 130. While the short copies leave, the live tick enters
+  // group 16, so the closes after slot 118 must reach slot 130 across the empty group 15 without
+  // an idle egress cycle. The round starts a whole number of laps after cycle 16,086.
+  task automatic short_copies_past_empty_group();
+    longint base;
+    longint expected;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    tpb_packet long_copy;
+    tpb_packet short_copies[$];
+    tpb_packet last;
+    $display("[%0d] release: six short copies, then one twelve slots on in the live tick's group, TICK_SHIFT %0d",
+             current_now, tick_shift);
+    wait_now(current_now + 1);
+    read_register(ADDR_LATE, late_before);
+    base = current_now + 100 + ((16086 - current_now - 100) % 512 + 512) % 512;
+
+    // Queue the long copy, the short copies and the last copy
+    long_copy = packet(40, 64, 1, RELEASE_ABSOLUTE, base);
+    send(long_copy);
+    for (int i = 0; i < 6; i++) begin
+      short_copies.push_back(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 2 + 4 * i));
+      send(short_copies[$]);
+    end
+    last = packet(1, 64, 1, RELEASE_ABSOLUTE, base + 46);
+    send(last);
+    wait_now(base);
+    strict_idle = 1;
+    drain(4000, 100);
+    strict_idle = 0;
+
+    // Check that every copy left back to back from the long copy's due cycle
+    expected = base + SPEC_RELEASE_LATENCY;
+    if (long_copy.copy_start_now != expected) begin
+      fail($sformatf("copy of 40 cells due at %0d left at %0d, not at %0d", base,
+                     long_copy.copy_start_now, expected));
+    end
+    expected += 40;
+    foreach (short_copies[i]) begin
+      if (short_copies[i].copy_start_now != expected + i) begin
+        fail($sformatf("short copy %0d due at %0d left at %0d, not at %0d", i, base + 2 + 4 * i,
+                       short_copies[i].copy_start_now, expected + i));
+      end
+    end
+    expected += 6;
+    if (last.copy_start_now != expected) begin
+      fail($sformatf("copy due at %0d in slot %0d left at %0d, not at %0d right behind the short copies",
+                     base + 46, ((base + 46) >> 1) % 256, last.copy_start_now, expected));
+    end
+    read_register(ADDR_LATE, late_after);
+    if (late_after != late_before) begin
+      fail($sformatf("LATE rose by %0d for copies appended ahead of their release", late_after - late_before));
+    end
+    $display("[%0d] release: long copy at %0d, short copies from %0d, last copy due at %0d left at %0d",
+             current_now, long_copy.copy_start_now, short_copies[0].copy_start_now, base + 46,
+             last.copy_start_now);
+  endtask
+
+  // Follow a long copy with 3 to 7 short copies and a last one 9 to 15 slots on
+  // The short copies lie one or two slots apart, and the long copy is sized so that the last short
+  // copy leaves from 8 cycles before to 4 cycles after the last copy is due. Every copy
+  // must leave at its release or right behind the copy before it, with no idle egress cycle while
+  // a copy is due and no copy counted late.
+  task automatic random_short_copies(int rounds);
+    longint first_tick;
+    longint tick;
+    longint last_tick;
+    longint expected;
+    int count;
+    int gap;
+    int cells;
+    int missed;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    longint due[$];
+    tpb_packet items[$];
+    $display("[%0d] release: %0d rounds of short copies before a slot of the live tick's group, TICK_SHIFT %0d",
+             current_now, rounds, tick_shift);
+    read_register(ADDR_LATE, late_before);
+    strict_idle = 1;
+    for (int round = 0; round < rounds; round++) begin
+      wait_now(current_now + 1);
+      items.delete();
+      due.delete();
+      count = $urandom_range(3, 7);
+      gap = $urandom_range(9, 15);
+
+      // Place the short copies and the last one
+      first_tick = (current_now >> tick_shift) + 8;
+      tick = first_tick;
+      for (int i = 0; i < count; i++) begin
+        tick += $urandom_range(1, 2);
+        due.push_back(tick);
+      end
+      last_tick = tick + gap;
+
+      // Size the long copy so that the last short copy leaves a few cycles before or after the last copy is due
+      cells = ((last_tick - first_tick) << tick_shift) + $urandom_range(0, 12) - 8 - count + 1;
+      if (cells < 1 || cells > 256) begin
+        continue;
+      end
+
+      // Move the round on by whole groups until every packet can arrive in time
+      while ((first_tick << tick_shift) < current_now + cells + 60) begin
+        first_tick += 8;
+        last_tick += 8;
+        foreach (due[i]) begin
+          due[i] += 8;
+        end
+      end
+
+      // Queue the copies
+      items.push_back(packet(cells, 64, 1, RELEASE_ABSOLUTE, first_tick << tick_shift));
+      send(items[$]);
+      foreach (due[i]) begin
+        items.push_back(packet(1, 64, 1, RELEASE_ABSOLUTE, due[i] << tick_shift));
+        send(items[$]);
+      end
+      due.push_front(first_tick);
+      due.push_back(last_tick);
+      items.push_back(packet(1, 64, 1, RELEASE_ABSOLUTE, last_tick << tick_shift));
+      send(items[$]);
+      wait_now(first_tick << tick_shift);
+      drain(4000, 100);
+
+      // Check that every copy left at its release or right behind the copy before it
+      expected = 0;
+      foreach (items[i]) begin
+        if (expected < (due[i] << tick_shift) + SPEC_RELEASE_LATENCY) begin
+          expected = (due[i] << tick_shift) + SPEC_RELEASE_LATENCY;
+        end
+        if (items[i].copy_start_now != expected) begin
+          missed++;
+          fail($sformatf("round %0d: copy %0d of %0d due at %0d in slot %0d left at %0d, not at %0d",
+                         round, i, count + 2, due[i] << tick_shift, due[i] % 256,
+                         items[i].copy_start_now, expected));
+        end
+        expected += items[i].cells;
+      end
+      $display("[%0d] release: round %0d, long copy of %0d cells, %0d short copies, last slot %0d, %0d slots on, left at %0d",
+               current_now, round, cells, count, last_tick % 256, gap, items[$].copy_start_now);
+    end
+    strict_idle = 0;
+    read_register(ADDR_LATE, late_after);
+    if (late_after != late_before) begin
+      fail($sformatf("LATE rose by %0d for copies appended ahead of their release", late_after - late_before));
+    end
+    $display("[%0d] release: %0d rounds of short copies, %0d copies off their cycle", current_now,
+             rounds, missed);
+  endtask
+
   // Offer a late packet behind far ones in the last cycles before a copy falls due
   // A one-cell packet P is due 200 cycles on. One or two far one-cell packets, then a one-cell
   // packet L whose release has passed, arrive one a cycle, L 14 to 18 cycles before P is due.
@@ -1537,17 +1690,21 @@ module tigress_pb_tb;
     $display("[%0d] release: reversed order in one tick at TICK_SHIFT 1", current_now);
     reversed_pairs(3);
     short_copies_into_tick_group();
+    short_copies_past_empty_group();
+    random_short_copies(56);
     late_behind_far_at_due();
     set_timing(3, 0);
     $display("[%0d] release: reversed order in one tick at TICK_SHIFT 3", current_now);
     reversed_pairs(6);
     near_releases(3);
     short_copies_into_tick_group();
+    random_short_copies(56);
     late_behind_far_at_due();
     set_timing(0, 0);
     reversed_pairs(2);
     slots_after_backlog();
     short_copies_into_tick_group();
+    random_short_copies(56);
     late_behind_far_at_due();
     backlog_catch_up(6, 2, 20);
     backlog_catch_up(1, 1, 0);
@@ -1557,6 +1714,7 @@ module tigress_pb_tb;
     step_onto_due_slot();
     set_timing(2, 0);
     short_copies_into_tick_group();
+    random_short_copies(56);
     late_behind_far_at_due();
     late_stream_before_due(40);
     set_timing(3, 1);
@@ -4006,7 +4164,7 @@ module tigress_pb_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     case (test_name)
       "workload": watchdog_ns = 14000;
-      "release": watchdog_ns = 120000;
+      "release": watchdog_ns = 160000;
       "copies": watchdog_ns = 90000;
       "staging": watchdog_ns = 40000;
       "core_reset": watchdog_ns = 600000;
