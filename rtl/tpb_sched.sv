@@ -230,7 +230,6 @@ module tpb_sched
   logic [8:2] chain_select;
   logic chain_blocked;
   logic chain_ready;
-  logic far_ready;
   logic chain;
   logic chain_cross;
   logic chain_wrap;
@@ -791,7 +790,7 @@ module tpb_sched
   // close follows the tail match on the read data and selects last.
   assign read_slot_closing = lead ? lead_slot : (jump ? jump_slot + 8'd1 : ahead_slot + 8'd1);
   assign read_slot_open = realign ? ahead_slot : advanced_low[SLOT_BITS-1:0];
-  assign read_slot_closed = (jump || ((lookahead_distance_q == 8'd1) && (!step_reach[1] || chain))) ? read_slot_closing
+  assign read_slot_closed = (jump || ((lookahead_distance_q == 8'd1) && (!step_reach[1] || lead))) ? read_slot_closing
                                                                                                   : advanced_low[SLOT_BITS-1:0];
   assign calendar_read_slot = close ? read_slot_closed : read_slot_open;
 
@@ -1077,7 +1076,6 @@ module tpb_sched
   assign chain_blocked = issue_ahead && ((issue_slot[SLOT_BITS-1:3] == lookahead_q[SLOT_BITS-1:3])
                                          || (issue_slot[SLOT_BITS-1:3] == group_after[SLOT_BITS-1:3]));
   assign chain_ready = jump ? (lookahead_q[SLOT_BITS-1:0] == jump_slot) : (lookahead_distance_q == 8'd1);
-  assign far_ready = jump ? (lookahead_q[SLOT_BITS-1:0] == jump_slot) : ((lookahead_distance_q == 8'd1) && !step_reach[1]);
   assign chain = (chain_select != '0) && chain_ready && !chain_blocked && !realign;
 
   always_comb begin
@@ -1332,7 +1330,7 @@ module tpb_sched
   assign issue_reached = (issue_group == scan_start_index) || ((group_stop & before_issue_group) == '0);
   assign window_empty = room_reach[8] && ((chain_groups & (16'h01fe << lookahead_offset)) == '0);
   assign far_blocked = chain_blocked || (issue_ahead && issue_reached);
-  assign far = (far_found || bound_found) && reach_open && window_empty && far_ready && !far_blocked && !realign;
+  assign far = (far_found || bound_found) && reach_open && window_empty && chain_ready && !far_blocked && !realign;
   assign far_slot = {far_group, far_first};
   assign far_wrap = (far_select & group_wraps) != '0;
   assign far_distance = far_slot - lookahead_q[SLOT_BITS-1:0];
