@@ -1508,6 +1508,54 @@ module tigress_pb_tb;
     end
   endtask
 
+  // Chain the close within group 9 while copies wait to issue into group 10
+  // As in the lead phase, twelve one-cell copies fall due in slot 62 and one in slot 63 of a lap
+  // of one-cycle ticks, and two packets of fifteen copies for slot 87 issue through the close of
+  // slot 62. The copy in group 9 lies in slot 76 to 79, and the egress is let go 61 to 68 cycles
+  // into the lap, so that the close onto group 9's empty first slot must chain to that copy
+  // within its group. The egress must send a beat in every cycle until no copy is due.
+  task automatic chain_past_waiting_issue();
+    longint base;
+    longint let_go;
+    int rounds;
+    set_timing(0, 0);
+    $display("[%0d] release: chain within group 9 while copies wait to issue into group 10", current_now);
+    for (int slot = 76; slot <= 79; slot++) begin
+      for (int offset = 61; offset <= 68; offset++) begin
+        wait_now(current_now + 1);
+        base = ((current_now + 200) / 256 + 1) * 256;
+        let_go = base + offset;
+
+        // Queue the held slot, the slot after it and the copy in group 9
+        wait_now(base + 2);
+        for (int i = 0; i < 12; i++) begin
+          send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 62));
+        end
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 63));
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + slot));
+
+        // Offer the copies for group 10 so that they issue through the close of slot 62
+        wait_now(let_go - 27);
+        send(packet(1, 64, 15, RELEASE_ABSOLUTE, base + 87));
+        send(packet(1, 64, 15, RELEASE_ABSOLUTE, base + 87));
+
+        // Hold the egress from slot 62 until the let-go
+        wait_now(base + 61);
+        egress_exempt = 1;
+        sink.paused = 1;
+        wait_now(let_go);
+        sink.paused = 0;
+        egress_exempt = 0;
+        strict_idle = 1;
+        drain(4000, 0);
+        strict_idle = 0;
+        drain(4000, 300);
+        rounds++;
+      end
+    end
+    $display("[%0d] release: %0d rounds of a chain within group 9", current_now, rounds);
+  endtask
+
   // Check that every copy of a round left within the backlog ahead of it
   // A copy is ready at its due cycle, once its packet can be appended and once the egress is let
   // go. From then on it may wait only for the cells of copies that leave before it, so a copy
@@ -1710,6 +1758,7 @@ module tigress_pb_tb;
     backlog_catch_up(1, 1, 0);
     spread_catch_up(8);
     lead_past_waiting_issue();
+    chain_past_waiting_issue();
     sparse_catch_up(12, 2, 16);
     step_onto_due_slot();
     set_timing(2, 0);
@@ -4164,7 +4213,7 @@ module tigress_pb_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     case (test_name)
       "workload": watchdog_ns = 14000;
-      "release": watchdog_ns = 160000;
+      "release": watchdog_ns = 180000;
       "copies": watchdog_ns = 90000;
       "staging": watchdog_ns = 40000;
       "core_reset": watchdog_ns = 600000;
