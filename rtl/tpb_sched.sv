@@ -228,6 +228,9 @@ module tpb_sched
   logic [15:0] chain_bit [2:8];
   logic [15:0] chain_between [2:8];
   logic [8:2] chain_select;
+  logic issue_here;
+  logic issue_next;
+  logic [8:2] chain_open;
   logic chain_blocked;
   logic chain_ready;
   logic chain;
@@ -1058,25 +1061,33 @@ module tpb_sched
   // the next, is taken when it is non-empty, the slots between are empty and
   // the room allows k. Then the close reads its head and the lookahead moves
   // there, so the next close can jump to it. A copy waiting to issue into
-  // either group cancels this, since its slot could fill behind. The chain is
-  // also taken from an empty slot after the slot in service that the
-  // lookahead could step past, because the close moves onto that slot anyway
-  // and the step would reach the slot after it only at the next close.
+  // the lookahead's group cancels this, since its slot could fill behind, and
+  // so does one waiting to issue into the next group when the chain enters
+  // that group. The chain is also taken from an empty slot after the slot in
+  // service that the lookahead could step past, because the close moves onto
+  // that slot anyway and the step would reach the slot after it only at the
+  // next close.
   assign chain_groups = {lookahead_next_group, lookahead_group};
+
+  // Test the copy waiting to issue against both groups
+  // Both tests and each step's crossing come from registers, so they join the
+  // room in front of the group bits.
+  assign issue_here = issue_ahead && (issue_slot[SLOT_BITS-1:3] == lookahead_q[SLOT_BITS-1:3]);
+  assign issue_next = issue_ahead && (issue_slot[SLOT_BITS-1:3] == group_after[SLOT_BITS-1:3]);
 
   always_comb begin
     for (int k = 2; k <= 8; k++) begin
+      chain_open[k] = room_reach[k] && !issue_here && !(issue_next && group_cross[k]);
       chain_bit[k] = (16'(1) << k) << lookahead_offset;
       chain_between[k] = (((16'(1) << k) - 16'd2) << lookahead_offset);
-      chain_select[k] = room_reach[k] && ((chain_groups & chain_bit[k]) != '0)
+      chain_select[k] = chain_open[k] && ((chain_groups & chain_bit[k]) != '0)
                         && ((chain_groups & chain_between[k]) == '0);
     end
   end
 
-  assign chain_blocked = issue_ahead && ((issue_slot[SLOT_BITS-1:3] == lookahead_q[SLOT_BITS-1:3])
-                                         || (issue_slot[SLOT_BITS-1:3] == group_after[SLOT_BITS-1:3]));
+  assign chain_blocked = issue_here || issue_next;
   assign chain_ready = jump ? (lookahead_q[SLOT_BITS-1:0] == jump_slot) : (lookahead_distance_q == 8'd1);
-  assign chain = (chain_select != '0) && chain_ready && !chain_blocked && !realign;
+  assign chain = (chain_select != '0) && chain_ready && !realign;
 
   always_comb begin
     chain_slot = '0;
