@@ -2091,6 +2091,171 @@ module tigress_pb_tb;
              worst);
   endtask
 
+  // Stream near packets past returned packets that wait for a place
+  // At TICK_SHIFT 2, 16 far packets of epoch E/256 + 2 come back as epoch E/256 begins, while 27
+  // packets of 15 copies due later hold their places and keep the returned ones waiting for a
+  // place behind them. A one-cell packet offered every 9 cycles from E - 11, due 60 cycles on,
+  // took its place at admission and must pass the returned packets at the enqueue unit's input,
+  // so each one whose last beat came 16 cycles before its due cycle leaves at due + L.
+  task automatic stream_past_waiting_returns();
+    longint epoch_start;
+    longint due;
+    int settled;
+    int on_time;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    tpb_packet item;
+    tpb_packet far_items[$];
+    tpb_packet held[$];
+    tpb_packet stream[$];
+
+    set_timing(2, 0);
+    epoch_start = (((current_now + 560) >> 8) + 1) << 8;
+    $display("[%0d] staging: near stream past returned packets waiting for a place, epoch start %0d",
+             current_now, epoch_start);
+    read_register(ADDR_LATE, late_before);
+    strict_idle = 1;
+
+    // Stage the far packets of epoch E/256 + 2
+    wait_now(epoch_start - 553);
+    for (int i = 0; i < 16; i++) begin
+      item = packet(1, 64, 1, RELEASE_ABSOLUTE, epoch_start + 542 + (160 * i) / 15);
+      far_items.push_back(item);
+      send(item);
+    end
+
+    // Take 27 places for the copies' whole issue, then start the stream
+    wait_now(epoch_start - 47);
+    for (int i = 0; i < 27; i++) begin
+      item = packet(1, 64, 15, RELEASE_ABSOLUTE, epoch_start + 450);
+      held.push_back(item);
+      send(item);
+    end
+    for (int i = 0; i < 24; i++) begin
+      item = packet(1, 64, 1, RELEASE_DELAY, 60);
+      item.idle_before = 8;
+      stream.push_back(item);
+      send(item);
+    end
+    while (stream[$].copy_start_now < 0 && current_now < epoch_start + 600) begin
+      cycles(1);
+    end
+
+    // Check each settled packet of the stream at due + L
+    foreach (stream[i]) begin
+      due = tick_of(stream[i].release_time, tick_shift) << tick_shift;
+      if (!stream[i].done || due < stream[i].done_now + SPEC_RELEASE_SETTLE) begin
+        continue;
+      end
+      settled++;
+      if (stream[i].copy_start_now != due + SPEC_RELEASE_LATENCY) begin
+        fail($sformatf("packet %0d, last beat at %0d, due at %0d, left at %0d, not at %0d",
+                       stream[i].id, stream[i].done_now, due, stream[i].copy_start_now,
+                       due + SPEC_RELEASE_LATENCY));
+      end else begin
+        on_time++;
+      end
+    end
+    $display("[%0d] staging: %0d of %0d stream packets settled, %0d left at due + L, %0d bursts back",
+             current_now, settled, stream.size(), on_time, memory.bursts_in);
+    if (settled < 16) begin
+      fail($sformatf("only %0d of %0d stream packets were admitted 16 cycles before their due cycle",
+                     settled, stream.size()));
+    end
+    read_register(ADDR_LATE, late_after);
+    if (late_after != late_before) begin
+      fail($sformatf("LATE rose by %0d for a stream of packets admitted before their release",
+                     late_after - late_before));
+    end
+
+    // Let the held and returned packets leave
+    wait_now(epoch_start + 720);
+    drain();
+    strict_idle = 0;
+    foreach (far_items[i]) begin
+      if (!far_items[i].staged || far_items[i].copy_start_now < 0) begin
+        fail($sformatf("far packet %0d was not staged or never left", far_items[i].id));
+      end
+    end
+  endtask
+
+  // Write a late copy bound behind a far packet as the far lists merge
+  // At TICK_SHIFT 0, 60 far packets due in epochs E/64 + 2 and E/64 + 3 leave both nearest
+  // lists full at the epoch change E, so the lists merge once the far packet F accepted at
+  // E - 11 has written its two words. The late packet L right behind F is bound to the slot of
+  // its write tick, which the merge write must not push past. Packet P, due at E + 6, must then
+  // leave at its due cycle plus L, or right behind L's copy, with no idle egress cycle.
+  task automatic late_copy_at_merge();
+    longint epoch_start;
+    longint due;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    tpb_packet first;
+    tpb_packet late;
+    tpb_packet far_one;
+    tpb_packet item;
+    tpb_packet far_items[$];
+
+    set_timing(0, 0);
+    epoch_start = (((current_now + 260) >> 6) + 1) << 6;
+    $display("[%0d] staging: late copy behind a far packet at the far lists' merge, epoch start %0d",
+             current_now, epoch_start);
+    read_register(ADDR_LATE, late_before);
+    strict_idle = 1;
+
+    // Fill the two nearest far lists
+    wait_now(epoch_start - 246);
+    for (int i = 0; i < 60; i++) begin
+      item = packet(1, 64, 1, RELEASE_ABSOLUTE, epoch_start + 132 + (122 * i) / 59);
+      far_items.push_back(item);
+      send(item);
+    end
+
+    // Send P, then F and L back to back just before the epoch change
+    due = epoch_start + 6;
+    wait_now(epoch_start - 84);
+    first = packet(1, 64, 1, RELEASE_ABSOLUTE, due);
+    send(first);
+    wait_now(epoch_start - 12);
+    far_one = packet(1, 64, 1, RELEASE_DELAY, 3000);
+    send(far_one);
+    late = packet(1, 64, 1, RELEASE_ABSOLUTE, epoch_start - 53);
+    send(late);
+    while ((first.copy_start_now < 0 || late.copy_start_now < 0) && current_now < due + 100) begin
+      cycles(1);
+    end
+    $display("[%0d] staging: P due at %0d left at %0d, L accepted at %0d left at %0d",
+             current_now, due, first.copy_start_now, late.start_now, late.copy_start_now);
+
+    // Check that P left on time, or right behind L when L left at P's time
+    if (late.copy_start_now >= 0 && late.copy_start_now < first.copy_start_now) begin
+      if (late.copy_start_now > due + SPEC_RELEASE_LATENCY
+          || first.copy_start_now != ((late.copy_start_now < due + SPEC_RELEASE_LATENCY)
+                                      ? due + SPEC_RELEASE_LATENCY : late.copy_start_now + 1)) begin
+        fail($sformatf("copy due at %0d left at %0d behind late packet %0d at %0d, not at %0d or right behind it",
+                       due, first.copy_start_now, late.id, late.copy_start_now,
+                       due + SPEC_RELEASE_LATENCY));
+      end
+    end else if (first.copy_start_now != due + SPEC_RELEASE_LATENCY) begin
+      fail($sformatf("copy due at %0d left at %0d, ahead of late packet %0d at %0d, not at %0d",
+                     due, first.copy_start_now, late.id, late.copy_start_now,
+                     due + SPEC_RELEASE_LATENCY));
+    end
+
+    // Let the far packets come back and leave
+    wait_now(far_one.start_now + 3000);
+    drain(4000, 100);
+    strict_idle = 0;
+    far_items.push_back(far_one);
+    foreach (far_items[i]) begin
+      check_on_time(far_items[i], "staged across the merge");
+    end
+    read_register(ADDR_LATE, late_after);
+    if (late_after - late_before != 32'd1) begin
+      fail($sformatf("LATE rose by %0d with one late packet", late_after - late_before));
+    end
+  endtask
+
   // Far traffic through the memory controller model
   task automatic run_staging();
     longint window_start;
@@ -2110,6 +2275,7 @@ module tigress_pb_tb;
     longint start_epoch;
     logic [31:0] value;
 
+    stream_past_waiting_returns();
     set_timing(0, 0);
 
     // Offer far traffic at the specification's far rate and measure it once returns flow
@@ -2239,6 +2405,7 @@ module tigress_pb_tb;
     drain();
     wait_now(later_one.done_now + 22 * 64);
     drain();
+    late_copy_at_merge();
 
     // Check the order of the two bursts
     if (!near_one.staged || !later_one.staged) begin
