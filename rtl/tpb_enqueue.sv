@@ -765,22 +765,24 @@ module tpb_enqueue
   // Take one packet, diverted first, then stage-in, then ingress
   // The skid register keeps the readies in flops, and a packet that arrives
   // while the input stage stalls waits there. A diverted or returned packet
-  // also waits for a spare place, and an ingress packet, which took its place
-  // at admission, waits behind it.
+  // also waits for a spare place. An ingress packet took its place at
+  // admission, so it passes one that waits for a place and yields only to one
+  // that is taken.
   assign so_div_ready = !skid_valid_q && packet_room_q;
   assign si_pkt_ready = !skid_valid_q && !so_div_valid && packet_room_q;
-  assign in_pkt_ready = !skid_valid_q && !so_div_valid && !si_pkt_valid;
+  assign in_pkt_ready = !skid_valid_q && !(packet_room_q && (so_div_valid || si_pkt_valid));
   assign input_valid = (so_div_valid && so_div_ready) || (si_pkt_valid && si_pkt_ready) || (in_pkt_valid && in_pkt_ready);
 
+  // Select the packet taken
   always_comb begin
-    if (so_div_valid) begin
+    if (so_div_valid && packet_room_q) begin
       input_head = so_div_head;
       input_release = so_div_release;
       input_copies = so_div_copies;
       input_last_bytes = so_div_last_bytes;
       input_cells = so_div_cells;
       input_discard = 1'b0;
-    end else if (si_pkt_valid) begin
+    end else if (si_pkt_valid && packet_room_q) begin
       input_head = si_pkt_head;
       input_release = si_pkt_release;
       input_copies = si_pkt_copies;
