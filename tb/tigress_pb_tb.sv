@@ -2184,7 +2184,9 @@ module tigress_pb_tb;
   // lists full at the epoch change E, so the lists merge once the far packet F accepted at
   // E - 11 has written its two words. The late packet L right behind F is bound to the slot of
   // its write tick, which the merge write must not push past. Packet P, due at E + 6, must then
-  // leave at its due cycle plus L, or right behind L's copy, with no idle egress cycle.
+  // leave at its due cycle plus L, or right behind L's copy, with no idle egress cycle. The
+  // second round holds the write channel until E + 16, so that the lists are sure to hold
+  // packets at E whatever the staging-out engine's pace.
   task automatic late_copy_at_merge();
     longint epoch_start;
     longint due;
@@ -2197,62 +2199,74 @@ module tigress_pb_tb;
     tpb_packet far_items[$];
 
     set_timing(0, 0);
-    epoch_start = (((current_now + 260) >> 6) + 1) << 6;
-    $display("[%0d] staging: late copy behind a far packet at the far lists' merge, epoch start %0d",
-             current_now, epoch_start);
     read_register(ADDR_LATE, late_before);
     strict_idle = 1;
+    for (int round = 0; round < 2; round++) begin
+      epoch_start = (((current_now + 260) >> 6) + 1) << 6;
+      $display("[%0d] staging: late copy behind a far packet at the far lists' merge, epoch start %0d, write channel %s",
+               current_now, epoch_start, (round == 0) ? "open" : "held");
 
-    // Fill the two nearest far lists
-    wait_now(epoch_start - 246);
-    for (int i = 0; i < 60; i++) begin
-      item = packet(1, 64, 1, RELEASE_ABSOLUTE, epoch_start + 132 + (122 * i) / 59);
-      far_items.push_back(item);
-      send(item);
-    end
+      // Fill the two nearest far lists
+      wait_now(epoch_start - 246);
+      if (round == 1) begin
+        memory.write_ready_percent = 0;
+      end
+      for (int i = 0; i < 60; i++) begin
+        item = packet(1, 64, 1, RELEASE_ABSOLUTE, epoch_start + 132 + (122 * i) / 59);
+        far_items.push_back(item);
+        send(item);
+      end
 
-    // Send P, then F and L back to back just before the epoch change
-    due = epoch_start + 6;
-    wait_now(epoch_start - 84);
-    first = packet(1, 64, 1, RELEASE_ABSOLUTE, due);
-    send(first);
-    wait_now(epoch_start - 12);
-    far_one = packet(1, 64, 1, RELEASE_DELAY, 3000);
-    send(far_one);
-    late = packet(1, 64, 1, RELEASE_ABSOLUTE, epoch_start - 53);
-    send(late);
-    while ((first.copy_start_now < 0 || late.copy_start_now < 0) && current_now < due + 100) begin
-      cycles(1);
-    end
-    $display("[%0d] staging: P due at %0d left at %0d, L accepted at %0d left at %0d",
-             current_now, due, first.copy_start_now, late.start_now, late.copy_start_now);
+      // Send P, then F and L back to back just before the epoch change
+      due = epoch_start + 6;
+      wait_now(epoch_start - 84);
+      first = packet(1, 64, 1, RELEASE_ABSOLUTE, due);
+      send(first);
+      wait_now(epoch_start - 12);
+      far_one = packet(1, 64, 1, RELEASE_DELAY, 3000);
+      far_items.push_back(far_one);
+      send(far_one);
+      late = packet(1, 64, 1, RELEASE_ABSOLUTE, epoch_start - 53);
+      send(late);
+      wait_now(epoch_start + 16);
+      memory.write_ready_percent = 100;
+      while ((first.copy_start_now < 0 || late.copy_start_now < 0) && current_now < due + 100) begin
+        cycles(1);
+      end
+      $display("[%0d] staging: P due at %0d left at %0d, L accepted at %0d left at %0d, %0d bursts out",
+               current_now, due, first.copy_start_now, late.start_now, late.copy_start_now,
+               memory.bursts_out);
 
-    // Check that P left on time, or right behind L when L left at P's time
-    if (late.copy_start_now >= 0 && late.copy_start_now < first.copy_start_now) begin
-      if (late.copy_start_now > due + SPEC_RELEASE_LATENCY
-          || first.copy_start_now != ((late.copy_start_now < due + SPEC_RELEASE_LATENCY)
-                                      ? due + SPEC_RELEASE_LATENCY : late.copy_start_now + 1)) begin
-        fail($sformatf("copy due at %0d left at %0d behind late packet %0d at %0d, not at %0d or right behind it",
+      // Check that P left on time, or right behind L when L left at P's time
+      if (late.copy_start_now >= 0 && late.copy_start_now < first.copy_start_now) begin
+        if (late.copy_start_now > due + SPEC_RELEASE_LATENCY
+            || first.copy_start_now != ((late.copy_start_now < due + SPEC_RELEASE_LATENCY)
+                                        ? due + SPEC_RELEASE_LATENCY : late.copy_start_now + 1)) begin
+          fail($sformatf("copy due at %0d left at %0d behind late packet %0d at %0d, not at %0d or right behind it",
+                         due, first.copy_start_now, late.id, late.copy_start_now,
+                         due + SPEC_RELEASE_LATENCY));
+        end
+      end else if (first.copy_start_now != due + SPEC_RELEASE_LATENCY) begin
+        fail($sformatf("copy due at %0d left at %0d, ahead of late packet %0d at %0d, not at %0d",
                        due, first.copy_start_now, late.id, late.copy_start_now,
                        due + SPEC_RELEASE_LATENCY));
       end
-    end else if (first.copy_start_now != due + SPEC_RELEASE_LATENCY) begin
-      fail($sformatf("copy due at %0d left at %0d, ahead of late packet %0d at %0d, not at %0d",
-                     due, first.copy_start_now, late.id, late.copy_start_now,
-                     due + SPEC_RELEASE_LATENCY));
+
+      // Let the round's far packets of E/64 + 2 and E/64 + 3 leave before the next round
+      wait_now(epoch_start + 300);
+      drain(4000, 0);
     end
 
     // Let the far packets come back and leave
     wait_now(far_one.start_now + 3000);
     drain(4000, 100);
     strict_idle = 0;
-    far_items.push_back(far_one);
     foreach (far_items[i]) begin
       check_on_time(far_items[i], "staged across the merge");
     end
     read_register(ADDR_LATE, late_after);
-    if (late_after - late_before != 32'd1) begin
-      fail($sformatf("LATE rose by %0d with one late packet", late_after - late_before));
+    if (late_after - late_before != 32'd2) begin
+      fail($sformatf("LATE rose by %0d with two late packets", late_after - late_before));
     end
   endtask
 
