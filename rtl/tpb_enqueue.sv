@@ -494,6 +494,7 @@ module tpb_enqueue
   logic shift_merge;
   logic shift_ready;
   logic shift_select;
+  logic merge_hold;
   logic merge_armed_next;
   logic merge_armed_q;
   logic shift_now;
@@ -667,7 +668,7 @@ module tpb_enqueue
   assign p6_free = !p6_valid_q || p6_done;
   assign p5_free = pipe_open_q || (write_go && p6_last_q);
   assign p4_ready = p4_valid_q && cache_ready_q && !(p4_far_q && shift_pending_q);
-  assign p4_fire = p4_ready && !shift_select && p5_free;
+  assign p4_fire = p4_ready && !merge_hold && p5_free;
 
   // Keep the write and lookup stages' state for the stalls in flops
   assign p5_valid_next = p5_free ? p4_fire : p5_valid_q;
@@ -1910,7 +1911,15 @@ module tpb_enqueue
     end
   end
 
-  assign shift_select = merge_armed_q && !pop_busy_q;
+  // Hold the issue stage while the merge waits for an empty write stage
+  // A copy in the write stage may have used its spare cycle behind a far
+  // packet's second word, so a merge write in front of it would push it past
+  // its slot's tick. The merge waits for it instead, and with the issue held
+  // the lookup and write stages empty within two writes. An armed merge has
+  // no far packet behind it, so p6_valid_q stands for a near copy and the
+  // lookahead's own p6_near_q takes no load.
+  assign merge_hold = merge_armed_q && !pop_busy_q;
+  assign shift_select = merge_hold && !p6_valid_q;
   assign shift_write = shift_select && write_ready;
   assign shift_now = shift_ready && (!shift_merge || shift_write);
 
@@ -2225,6 +2234,13 @@ module tpb_enqueue
       assert (!p5_near_q || (lookup_pending_offset_q == 8'(1) << p5_slot_q[2:0]));
       assert (append_pending_group_q == (p6_near_q ? SLOT_GROUPS'(1) << p6_slot_q[SLOT_BITS-1:3] : '0));
       assert (!p6_near_q || (append_pending_offset_q == 8'(1) << p6_slot_q[2:0]));
+    end
+  end
+
+  // Check that an armed merge has no far packet in the lookup or write stage
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!merge_armed_q || !far_stages_q);
     end
   end
 
