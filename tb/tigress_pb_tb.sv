@@ -2186,7 +2186,9 @@ module tigress_pb_tb;
   // its write tick, which the merge write must not push past. Packet P, due at E + 6, must then
   // leave at its due cycle plus L, or right behind L's copy, with no idle egress cycle. The
   // second round holds the write channel until E + 16, so that the lists are sure to hold
-  // packets at E whatever the staging-out engine's pace.
+  // packets at E whatever the staging-out engine's pace. It offers only 8 far packets, 4 of
+  // each epoch, because the engine diverts a packet of a requested epoch about every 8 cycles
+  // once the channel opens, and 30 of them would leave after their due cycles.
   task automatic late_copy_at_merge();
     longint epoch_start;
     longint due;
@@ -2211,8 +2213,9 @@ module tigress_pb_tb;
       if (round == 1) begin
         memory.write_ready_percent = 0;
       end
-      for (int i = 0; i < 60; i++) begin
-        item = packet(1, 64, 1, RELEASE_ABSOLUTE, epoch_start + 132 + (122 * i) / 59);
+      for (int i = 0; i < ((round == 0) ? 60 : 8); i++) begin
+        item = packet(1, 64, 1, RELEASE_ABSOLUTE,
+                      epoch_start + ((round == 0) ? 132 + (122 * i) / 59 : 132 + 17 * i));
         far_items.push_back(item);
         send(item);
       end
