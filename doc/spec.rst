@@ -304,9 +304,13 @@ within the bound below. Each close reads the
 head of the next non-empty slot up to eight slots on, or of the first
 non-empty slot of the next non-empty group, when that slot lies at or before
 the slot of the next cycle's tick (the bound, which may lie in the same
-group). A close onto an empty slot chains on to the next one. So the egress
-goes on sending one beat per cycle until the backlog has drained. A copy waiting to issue holds
-back a crossing over its own slot, but a late copy does not, because its slot
+group), also when the slot that the close moves onto is empty. A close onto
+an empty slot chains on to the next one. So the egress
+goes on sending one beat per cycle until the backlog has drained. A group
+step lands on the first slot of its target group even when that slot is
+empty, which costs no cycle, because the next close reads the head of the
+group's first non-empty slot from there. A copy waiting to issue holds
+back a crossing over its own slot's group of eight, but a late copy does not, because its slot
 lies at or beyond every slot that the crossing can reach in its issue cycle.
 
 Late copies and the slot in service
@@ -334,7 +338,9 @@ The slot in service closes once its tick has ended, its walk has reached the
 live tail, and no copy bound to it is in the enqueue unit's lookup or write
 stage. A bound copy is written by the last cycle of its slot's tick, also
 when a far packet's second descriptor word holds it in the lookup stage for a
-cycle. With no stalled descriptor write the slot therefore closes in the first
+cycle and when the far lists are merged at an epoch change: the merge write
+waits for an empty write stage, and the issue stage is held from the cycle in
+which the merge is armed until it is written, one to three cycles. With no stalled descriptor write the slot therefore closes in the first
 cycle after its tick when the walk rests at the tail, or in the second when a
 copy was written in the tick's last cycle. Beyond that only the walk of copies still waiting in the slot, or a
 descriptor write that waits for the buffer, keeps it open.
@@ -364,9 +370,11 @@ Each packet holds one of 32 places from the acceptance of its first beat (a
 returned or diverted packet from the enqueue unit's input) until its last copy
 issues or the ingress drops it. The ingress holds ``s_axis_tready`` low at a
 first beat while 28 or more places are taken, which leaves room for the
-packets in flight, and returned and diverted packets wait at the enqueue
-unit's input for a place. So no accepted packet waits behind one that can
-neither issue nor be stored.
+packets in flight. Returned and diverted packets wait at the enqueue
+unit's input for a place, while ingress packets, which hold theirs already,
+pass them: the input takes a diverted packet first and then a returned one
+while a place is free, and an ingress packet otherwise. So no accepted packet
+waits behind one that can neither issue nor be stored.
 
 Intake rules
 ------------

@@ -309,11 +309,6 @@ Open (signoff/pending lists each with its figure and cause):
   ingress hold in every cycle, so its copy issues late and leaves at its late
   slot's tick plus L, which the specification allows under bank contention,
   while the bench's reference expects it within 30 cycles of its return.
-  A lookahead step still lands on its target group's empty first slot when
-  the group's first non-empty slot lies further in, and a copy waiting to
-  issue into the next group cancels the chain: in scratch builds of the
-  release run's lead phase the egress then idled one or two cycles while a
-  copy was due (`step_into_group_idle`); no phase of the bench checks it.
 - Three mutants survive the draw of 16f0395 (signoff/pending,
   mutant_survivors): 18 and 92, as on earlier freezes, and 95, which is
   equivalent by the store's select terms. The hold that a copy in the
