@@ -1810,6 +1810,10 @@ module tigress_pb_tb;
     copies_behind_burst(2, 3, 16, 40, 3, 500);
     copies_behind_burst(0, 1, 16, 1, 15, 50);
     copies_behind_burst(0, 1, 40, 6, 15, 120);
+    near_behind_late_packets(2);
+    near_behind_late_packets(0);
+    near_behind_late_packets(3);
+    near_behind_far_packets();
     late_stream_past_rest(0);
     late_stream_past_rest(1);
     interleaved_copies(1);
@@ -1899,6 +1903,97 @@ module tigress_pb_tb;
     $display("[%0d] copies: LATE %0d", current_now, late_count);
     if (late_count != 0) begin
       fail($sformatf("%0d copies counted late behind a burst of later copies", late_count));
+    end
+  endtask
+
+  // Follow late packets of 15 copies with a packet due later
+  // Eight one-cell packets of 15 copies, released 20 cycles before their first beat, arrive one a
+  // cycle, and a one-cell packet released 100 cycles after its beat follows at once. The 120 late
+  // copies take 120 issue cycles, but the last packet counts as due before them once its tick
+  // lies within 16 cycles of the write tick. So it must leave at due + L, ahead of the late copies
+  // issued after its tick, and LATE must count the 120 late copies alone.
+  task automatic near_behind_late_packets(int shift);
+    longint due;
+    logic [31:0] late_count;
+    tpb_packet last;
+    set_timing(shift, 0);
+    $display("[%0d] copies: a packet due 100 cycles on behind 120 late copies", current_now);
+    write_register(ADDR_LATE, 32'h0);
+    wait_now(current_now + 1);
+    for (int i = 0; i < 8; i++) begin
+      send(packet(1, 64, 15, RELEASE_DELAY, -20));
+    end
+    last = packet(1, 64, 1, RELEASE_DELAY, 100);
+    send(last);
+    while (!last.done) begin
+      cycles(1);
+    end
+    due = tick_of(last.release_time, tick_shift) << tick_shift;
+    while (last.copy_start_now < 0 && current_now < due + 300) begin
+      cycles(1);
+    end
+    $display("[%0d] copies: last beat at %0d, due at %0d, copy left at %0d", current_now,
+             last.done_now, due, last.copy_start_now);
+    if (last.copy_start_now != due + SPEC_RELEASE_LATENCY) begin
+      fail($sformatf("packet %0d due at %0d behind 120 late copies left at %0d, expected %0d",
+                     last.id, due, last.copy_start_now, due + SPEC_RELEASE_LATENCY));
+    end
+    drain();
+    read_register(ADDR_LATE, late_count);
+    $display("[%0d] copies: LATE %0d for 120 late copies", current_now, late_count);
+    if (late_count != 120) begin
+      fail($sformatf("LATE counts %0d, expected the 120 late copies alone", late_count));
+    end
+  endtask
+
+  // Follow far packets with a packet due soon
+  // Twenty-four one-cell packets of three copies, released 900 cycles after their first beat,
+  // are far at TICK_SHIFT 2, and each takes two descriptor writes at the issue stage. A packet of
+  // one copy, released 24 cycles after it is offered, follows them at once. Its last beat comes
+  // 16 cycles or more before its due cycle, so it must leave at due + L, the egress must not idle
+  // while it is due, and LATE must stay 0.
+  task automatic near_behind_far_packets();
+    longint due;
+    longint far_due;
+    logic [31:0] late_count;
+    tpb_packet far_item;
+    tpb_packet last;
+    set_timing(2, 0);
+    $display("[%0d] copies: a packet due 24 cycles on behind 24 far packets", current_now);
+    write_register(ADDR_LATE, 32'h0);
+    wait_now(current_now + 1);
+    for (int i = 0; i < 24; i++) begin
+      far_item = packet(1, 64, 3, RELEASE_DELAY, 900);
+      send(far_item);
+    end
+    last = packet(1, 64, 1, RELEASE_DELAY, 24);
+    send(last);
+    strict_idle = 1;
+    while (!last.done) begin
+      cycles(1);
+    end
+    due = tick_of(last.release_time, tick_shift) << tick_shift;
+    if (last.done_now + SPEC_RELEASE_SETTLE > due) begin
+      fail($sformatf("packet %0d due at %0d had its last beat accepted at %0d, too late for the case",
+                     last.id, due, last.done_now));
+    end
+    while (last.copy_start_now < 0 && current_now < due + 200) begin
+      cycles(1);
+    end
+    strict_idle = 0;
+    $display("[%0d] copies: last beat at %0d, due at %0d, copy left at %0d", current_now,
+             last.done_now, due, last.copy_start_now);
+    if (last.copy_start_now != due + SPEC_RELEASE_LATENCY) begin
+      fail($sformatf("packet %0d due at %0d behind 24 far packets left at %0d, expected %0d",
+                     last.id, due, last.copy_start_now, due + SPEC_RELEASE_LATENCY));
+    end
+    far_due = tick_of(far_item.release_time, tick_shift) << tick_shift;
+    wait_now(far_due + 16);
+    drain();
+    read_register(ADDR_LATE, late_count);
+    $display("[%0d] copies: LATE %0d behind far packets", current_now, late_count);
+    if (late_count != 0) begin
+      fail($sformatf("%0d copies counted late behind far packets", late_count));
     end
   endtask
 
