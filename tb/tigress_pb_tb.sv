@@ -1814,6 +1814,7 @@ module tigress_pb_tb;
     near_behind_late_packets(0);
     near_behind_late_packets(3);
     near_behind_far_packets();
+    far_packet_turned_near();
     late_stream_past_rest(0);
     late_stream_past_rest(1);
     interleaved_copies(1);
@@ -1943,6 +1944,64 @@ module tigress_pb_tb;
     $display("[%0d] copies: LATE %0d for 120 late copies", current_now, late_count);
     if (late_count != 120) begin
       fail($sformatf("LATE counts %0d, expected the 120 late copies alone", late_count));
+    end
+  endtask
+
+  // Let a far packet wait behind late packets until its epoch is near
+  // At TICK_SHIFT 0, ten one-cell packets of 15 copies, released 20 cycles before their first
+  // beat, start in the first cycles of an epoch, and a one-cell packet of three copies due 16
+  // cycles into the third epoch after it follows at once. It is far when it arrives, and it
+  // waits for about 150 issue cycles of late copies, by which time its epoch is near. It must be
+  // sent as a near packet, never written to the controller, with its copies at due + L and the
+  // two cycles after, and LATE must count the 150 late copies alone.
+  task automatic far_packet_turned_near();
+    longint due;
+    longint epoch_start;
+    logic [31:0] late_count;
+    logic [31:0] far_out_before;
+    logic [31:0] far_out_after;
+    tpb_packet last;
+    set_timing(0, 0);
+    $display("[%0d] copies: a far packet behind 150 late copies until its epoch is near", current_now);
+    write_register(ADDR_LATE, 32'h0);
+    read_register(ADDR_FAR_OUT, far_out_before);
+    wait_now(((current_now >> 6) + 1) << 6);
+    epoch_start = current_now;
+    due = epoch_start + 3 * 64 + 16;
+    for (int i = 0; i < 10; i++) begin
+      send(packet(1, 64, 15, RELEASE_DELAY, -20));
+    end
+    last = packet(1, 64, 3, RELEASE_ABSOLUTE, due);
+    send(last);
+    strict_idle = 1;
+    while (last.copy_starts.size() < 3 && current_now < due + 200) begin
+      cycles(1);
+    end
+    strict_idle = 0;
+    $display("[%0d] copies: first beat at %0d, due at %0d, copies left at %0d to %0d", current_now,
+             last.start_now, due, last.copy_start_now,
+             (last.copy_starts.size() == 0) ? -1 : last.copy_starts[last.copy_starts.size() - 1]);
+    if (last.copy_starts.size() != 3) begin
+      fail($sformatf("packet %0d sent %0d of its 3 copies", last.id, last.copy_starts.size()));
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (last.copy_starts[i] != due + SPEC_RELEASE_LATENCY + i) begin
+          fail($sformatf("packet %0d copy %0d due at %0d left at %0d, expected %0d", last.id, i,
+                         due, last.copy_starts[i], due + SPEC_RELEASE_LATENCY + i));
+        end
+      end
+    end
+    drain();
+    read_register(ADDR_LATE, late_count);
+    read_register(ADDR_FAR_OUT, far_out_after);
+    $display("[%0d] copies: LATE %0d for 150 late copies, FAR_OUT %0d to %0d", current_now,
+             late_count, far_out_before, far_out_after);
+    if (late_count != 150) begin
+      fail($sformatf("LATE counts %0d, expected the 150 late copies alone", late_count));
+    end
+    if (far_out_after != far_out_before) begin
+      fail($sformatf("FAR_OUT rose by %0d for a packet that was near when it issued",
+                     far_out_after - far_out_before));
     end
   endtask
 
