@@ -115,18 +115,20 @@ module tpb_enqueue
   localparam int COMPARE_GROUPS = 8;
   localparam int PREFIX_LEVELS = 5;
   localparam int KEPT_SUMS = 3;
-  localparam int STEP_SUMS = 7;
+  localparam int STEP_SUMS = 9;
   localparam int STEP_LOW = 6;
   localparam int STEP_BLOCKS = 7;
   localparam int WAIT_DEPTH = 32;
   localparam int WAIT_TICK_BITS = 12;
   localparam int TICK_SPLIT = 10;
   localparam int HIGH_BITS = TIME_BITS - TICK_SPLIT;
-  localparam int ORDER_COMPARES = 3 * WAIT_DEPTH + 3;
+  localparam int ORDER_COMPARES = 3 * WAIT_DEPTH + 4;
   localparam int ORDER_GROUPS = 3;
   localparam int SOON_CYCLES = 16;
   localparam int PACKET_PLACES = 32;
-  localparam int FLAGS = 8;
+  localparam int FLAGS = 11;
+  localparam int NEAR_COMPARES = 4;
+  localparam int QUEUE_DEPTH = 32;
   localparam int SLOT_GROUPS = NUM_SLOTS / 8;
 
   // Configuration and time copies
@@ -142,13 +144,6 @@ module tpb_enqueue
   logic [SLOT_BITS-1:0] service_slot;
 
   // Input stage
-  logic skid_valid_q;
-  cell_t skid_head_q;
-  logic [TIME_BITS-1:0] skid_release_q;
-  logic [3:0] skid_copies_q;
-  logic [5:0] skid_last_bytes_q;
-  logic [7:0] skid_cells_q;
-  logic skid_discard_q;
   logic input_valid;
   cell_t input_head;
   logic [TIME_BITS-1:0] input_release;
@@ -156,9 +151,7 @@ module tpb_enqueue
   logic [5:0] input_last_bytes;
   logic [7:0] input_cells;
   logic input_discard;
-  logic [3:0] chain_full_q;
   logic [4:0] valid_next;
-  logic p3_leave;
 
   // Packet places
   logic take_q;
@@ -175,7 +168,6 @@ module tpb_enqueue
   logic [5:0] p0_last_bytes_q;
   logic [7:0] p0_cells_q;
   logic p0_discard_q;
-  logic p0_load;
 
   // Ceiling stage
   logic p1_valid_q;
@@ -188,7 +180,6 @@ module tpb_enqueue
   logic [5:0] p1_last_bytes_q;
   logic [7:0] p1_cells_q;
   logic p1_discard_q;
-  logic p1_take;
 
   // Distance stage
   logic p2_valid_q;
@@ -200,7 +191,6 @@ module tpb_enqueue
   logic [5:0] p2_last_bytes_q;
   logic [7:0] p2_cells_q;
   logic p2_discard_q;
-  logic p2_take;
   logic [TIME_BITS-1:0] release_distance;
   logic [TIME_BITS-1:0] ahead_ticks;
 
@@ -230,23 +220,22 @@ module tpb_enqueue
   logic [5:0] p3_last_bytes_q;
   logic [7:0] p3_cells_q;
   logic p3_discard_q;
-  logic p3_take;
 
-  logic [1:0][EPOCH_BITS-1:0] near_epoch;
+  logic [NEAR_COMPARES-1:0][EPOCH_BITS-1:0] near_epoch;
   logic near_q;
   logic load_near;
-  (* keep *) logic [1:0][COMPARE_GROUPS-2:0] near_below;
-  (* keep *) logic [1:0][COMPARE_GROUPS-2:0] near_equal;
-  (* keep *) logic [1:0][EPOCH_BITS-3:0] near_step;
-  logic [1:0][3:0] near_below_pair;
-  logic [1:0][3:1] near_equal_pair;
-  logic [1:0][1:0] near_below_quad;
-  logic [1:0] near_equal_high;
-  logic [1:0] near_sign;
-  logic [1:0] near_same;
-  logic [1:0] near_next;
-  logic [1:0][2:0] near_low_gap;
-  logic [1:0] near_found;
+  (* keep *) logic [NEAR_COMPARES-1:0][COMPARE_GROUPS-2:0] near_below;
+  (* keep *) logic [NEAR_COMPARES-1:0][COMPARE_GROUPS-2:0] near_equal;
+  (* keep *) logic [NEAR_COMPARES-1:0][EPOCH_BITS-3:0] near_step;
+  logic [NEAR_COMPARES-1:0][3:0] near_below_pair;
+  logic [NEAR_COMPARES-1:0][3:1] near_equal_pair;
+  logic [NEAR_COMPARES-1:0][1:0] near_below_quad;
+  logic [NEAR_COMPARES-1:0] near_equal_high;
+  logic [NEAR_COMPARES-1:0] near_sign;
+  logic [NEAR_COMPARES-1:0] near_same;
+  logic [NEAR_COMPARES-1:0] near_next;
+  logic [NEAR_COMPARES-1:0][2:0] near_low_gap;
+  logic [NEAR_COMPARES-1:0] near_found;
   logic [FLAGS-1:0][TIME_BITS-1:0] flag_tick;
   logic [FLAGS-1:0][TIME_BITS-1:0] flag_write;
   (* keep *) logic [FLAGS-1:0][COMPARE_GROUPS-1:0] group_below;
@@ -377,15 +366,53 @@ module tpb_enqueue
   logic new_before_rest;
   logic front_soon;
   logic rest_soon;
-  logic new_bypass;
+  logic new_soon;
+  logic new_unsorted;
   logic new_storable;
+  logic new_candidate;
   logic new_over_rest;
   logic new_over_front;
   logic rest_over_front;
+  logic rest_open;
   logic keep_rest;
   logic new_with_rest;
   logic new_alone;
   logic new_chosen;
+
+  // Queue of late, far and discarded packets
+  typedef struct packed {
+    cell_t head;
+    logic [3:0] copies;
+    logic [TIME_BITS-1:0] tick;
+    logic [2:0] offset;
+    logic [WAIT_TICK_BITS-1:0] age;
+    logic [5:0] last_bytes;
+    logic [7:0] cells;
+    logic discard;
+  } queue_entry_t;
+
+  queue_entry_t queue_q [QUEUE_DEPTH];
+  queue_entry_t queue_entry;
+  queue_entry_t queue_front;
+  logic [TIME_BITS-1:0] queue_second_tick;
+  logic [QUEUE_DEPTH-1:0] queue_read_q;
+  logic [QUEUE_DEPTH-1:0] queue_write_q;
+  logic [5:0] queue_count_q;
+  logic [5:0] queue_count_next;
+  logic queue_any_q;
+  logic queue_one_q;
+  logic queue_near_q;
+  logic queue_begun_q;
+  logic queue_far;
+  logic queue_first;
+  logic queue_over_rest;
+  logic queue_chosen;
+  logic queue_to_front;
+  logic take_queue;
+  logic push_new;
+  logic [TIME_BITS-1:0] queue_tick_less;
+  logic [TIME_BITS-1:0] queue_release;
+  logic [3:0] queue_left;
 
   logic [HALF_BITS:0] late_low;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -699,79 +726,70 @@ module tpb_enqueue
   end
 
   // Choose the packet that issues next
-  // Every packet that has not finished issuing is ordered by the tick of its
-  // next copy and, on equal ticks, by arrival, and the issue stage takes the
-  // first of the rest of its own packet, the new packet and the first waiting
-  // packet. Copies of one slot then issue in arrival order, since an older
-  // packet with a copy in the slot always comes first. A new packet whose tick
-  // has begun counts as due SOON_CYCLES after the write tick, so that a stream
-  // of late packets cannot pass a packet about to be due. Every order term
-  // comes from flops, and the fire only selects.
+  // Every near packet that has not finished issuing is ordered by the tick of
+  // its next copy and, on equal ticks, by arrival, and the issue stage takes
+  // the first of the rest of its own packet, the new packet and the first
+  // waiting packet. Copies of one slot then issue in arrival order, since an
+  // older packet with a copy in the slot always comes first. Late, far and
+  // discarded packets take no place in that order. They wait in a queue of
+  // their own in arrival order, and each counts as due SOON_CYCLES after the
+  // write tick, so that it goes ahead of every near packet not yet due soon
+  // but cannot pass one about to be due. The new packet stands for the queue
+  // while the queue is empty. Every order term comes from flops, and the fire
+  // only selects.
   assign p4_last = p4_far_q || (p4_left_q == 4'd0);
-  assign new_over_rest = new_bypass || (new_begun_q ? !rest_soon : new_before_rest);
-  assign new_over_front = new_bypass || (new_begun_q ? !front_soon : !wait_up_to_new[0]);
+  assign new_over_rest = new_unsorted ? !rest_soon : new_before_rest;
+  assign new_over_front = new_unsorted ? !front_soon : !wait_up_to_new[0];
   assign rest_over_front = !wait_before_rest[0];
 
   // Order the candidates with and without a rest
-  assign keep_rest = (!p3_valid_q || !new_over_rest) && rest_over_front;
-  assign new_with_rest = p3_valid_q && new_over_rest && new_over_front;
-  assign new_alone = p3_valid_q && new_over_front;
+  assign new_candidate = p3_valid_q && (!new_unsorted || !queue_any_q);
+  assign keep_rest = (!new_candidate || !new_over_rest) && rest_over_front;
+  assign new_with_rest = new_candidate && new_over_rest && new_over_front;
+  assign new_alone = new_candidate && new_over_front;
+
+  // Put the queue's front ahead of the near candidates not due soon
+  assign queue_first = queue_any_q && !front_soon && !(new_storable && new_soon);
+  assign queue_over_rest = queue_first && !rest_soon;
 
   // Select by the fire
   // A rest whose next copy has begun by its write is kept, because its tick
   // may lie too far back for the twelve bits of an entry. That copy goes to
-  // the late slot, so it takes no place in the order.
+  // the late slot, so it takes no place in the order. Such a rest has at most
+  // 14 copies left, so a near packet that falls due soon meanwhile still
+  // issues before its tick begins.
   assign p4_done = p4_fire && p4_last;
   assign rest_valid = p4_fire && !p4_last;
   assign rest_free = !rest_begun_q;
+  assign rest_open = rest_valid && rest_free;
   assign stage_empties = !p4_valid_q || p4_done;
-  assign take_new = stage_empties ? new_alone : (rest_valid && rest_free && new_with_rest);
-  assign take_wait = stage_empties ? (!wait_empty && !new_alone)
-                                   : (rest_valid && rest_free && !keep_rest && !new_with_rest);
-  assign p4_take = take_new || take_wait;
+  assign take_queue = stage_empties ? queue_first : (rest_open && queue_over_rest);
+  assign take_new = stage_empties ? (new_alone && !queue_first) : (rest_open && new_with_rest && !queue_over_rest);
+  assign take_wait = stage_empties ? (!wait_empty && !new_alone && !queue_first)
+                                   : (rest_open && !keep_rest && !new_with_rest && !queue_over_rest);
+  assign p4_take = take_new || take_wait || take_queue;
 
-  // Store every packet that does not issue next
-  // A late, far or discarded new packet waits in the tick stage instead.
-  assign insert_rest = rest_valid && rest_free && !keep_rest;
+  // Store or queue every packet that does not issue next
+  assign insert_rest = rest_open && (!keep_rest || queue_over_rest);
   assign insert_new = new_storable && !take_new;
+  assign push_new = p3_valid_q && new_unsorted && !take_new;
 
-  // Move the packet stages
-  // A packet stage moves when a stage from it to the tick stage is empty or the
-  // tick stage's packet leaves, for the issue stage or a waiting entry.
-  // chain_full_q keeps the first condition in flops, and the fire enters last.
-  assign p3_leave = take_new || insert_new;
-  assign p3_take = !chain_full_q[3] || p3_leave;
-  assign p2_take = !chain_full_q[2] || p3_leave;
-  assign p1_take = !chain_full_q[1] || p3_leave;
-  assign p0_load = !chain_full_q[0] || p3_leave;
-
-  // Track which stages will hold a packet
+  // Move the packet stages in every cycle
+  // The tick stage's packet always leaves, for the issue stage, the store or
+  // the queue, so no stage behind it ever holds.
   assign valid_next[4] = p4_take || (p4_valid_q && !p4_done);
-  assign valid_next[3] = p3_take ? p2_valid_q : p3_valid_q;
-  assign valid_next[2] = p2_take ? p1_valid_q : p2_valid_q;
-  assign valid_next[1] = p1_take ? p0_valid_q : p1_valid_q;
-  assign valid_next[0] = p0_load ? (skid_valid_q || input_valid) : p0_valid_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      chain_full_q <= '0;
-    end else begin
-      chain_full_q[3] <= valid_next[3];
-      chain_full_q[2] <= valid_next[2] && valid_next[3];
-      chain_full_q[1] <= valid_next[1] && valid_next[2] && valid_next[3];
-      chain_full_q[0] <= &valid_next[3:0];
-    end
-  end
+  assign valid_next[3] = p2_valid_q;
+  assign valid_next[2] = p1_valid_q;
+  assign valid_next[1] = p0_valid_q;
+  assign valid_next[0] = input_valid;
 
   // Take one packet, diverted first, then stage-in, then ingress
-  // The skid register keeps the readies in flops, and a packet that arrives
-  // while the input stage stalls waits there. A diverted or returned packet
-  // also waits for a spare place. An ingress packet took its place at
-  // admission, so it passes one that waits for a place and yields only to one
-  // that is taken.
-  assign so_div_ready = !skid_valid_q && packet_room_q;
-  assign si_pkt_ready = !skid_valid_q && !so_div_valid && packet_room_q;
-  assign in_pkt_ready = !skid_valid_q && !(packet_room_q && (so_div_valid || si_pkt_valid));
+  // A diverted or returned packet also waits for a spare place. An ingress
+  // packet took its place at admission, so it passes one that waits for a
+  // place and yields only to one that is taken.
+  assign so_div_ready = packet_room_q;
+  assign si_pkt_ready = !so_div_valid && packet_room_q;
+  assign in_pkt_ready = !(packet_room_q && (so_div_valid || si_pkt_valid));
   assign input_valid = (so_div_valid && so_div_ready) || (si_pkt_valid && si_pkt_ready) || (in_pkt_valid && in_pkt_ready);
 
   // Select the packet taken
@@ -803,46 +821,18 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p0_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
     end else begin
       p0_valid_q <= valid_next[0];
-      if (p0_load) begin
-        skid_valid_q <= 1'b0;
-      end else if (input_valid) begin
-        skid_valid_q <= 1'b1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!skid_valid_q) begin
-      skid_head_q <= input_head;
-      skid_release_q <= input_release;
-      skid_copies_q <= input_copies;
-      skid_last_bytes_q <= input_last_bytes;
-      skid_cells_q <= input_cells;
-      skid_discard_q <= input_discard;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (p0_load) begin
-      if (skid_valid_q) begin
-        p0_head_q <= skid_head_q;
-        p0_release_q <= skid_release_q;
-        p0_copies_q <= skid_copies_q;
-        p0_last_bytes_q <= skid_last_bytes_q;
-        p0_cells_q <= skid_cells_q;
-        p0_discard_q <= skid_discard_q;
-      end else begin
-        p0_head_q <= input_head;
-        p0_release_q <= input_release;
-        p0_copies_q <= input_copies;
-        p0_last_bytes_q <= input_last_bytes;
-        p0_cells_q <= input_cells;
-        p0_discard_q <= input_discard;
-      end
-    end
+    p0_head_q <= input_head;
+    p0_release_q <= input_release;
+    p0_copies_q <= input_copies;
+    p0_last_bytes_q <= input_last_bytes;
+    p0_cells_q <= input_cells;
+    p0_discard_q <= input_discard;
   end
 
   // Count the packets that hold a place
@@ -881,17 +871,15 @@ module tpb_enqueue
   end
 
   always_ff @(posedge clk) begin
-    if (p1_take) begin
-      p1_ceiling_q <= prefix_sum(p0_release_q >> tick_shift_q, TIME_BITS'(|(p0_release_q & tick_mask)), 1'b0);
-      p1_floor_q <= now >> tick_shift_q;
-      p1_base_q <= current_tick;
-      p1_head_q <= p0_head_q;
-      p1_release_q <= p0_release_q;
-      p1_copies_q <= p0_copies_q;
-      p1_last_bytes_q <= p0_last_bytes_q;
-      p1_cells_q <= p0_cells_q;
-      p1_discard_q <= p0_discard_q;
-    end
+    p1_ceiling_q <= prefix_sum(p0_release_q >> tick_shift_q, TIME_BITS'(|(p0_release_q & tick_mask)), 1'b0);
+    p1_floor_q <= now >> tick_shift_q;
+    p1_base_q <= current_tick;
+    p1_head_q <= p0_head_q;
+    p1_release_q <= p0_release_q;
+    p1_copies_q <= p0_copies_q;
+    p1_last_bytes_q <= p0_last_bytes_q;
+    p1_cells_q <= p0_cells_q;
+    p1_discard_q <= p0_discard_q;
   end
 
   // Add the stage sums through kept carry prefixes
@@ -958,6 +946,10 @@ module tpb_enqueue
   assign step_add[5] = STEP_LOW'(3);
   assign step_base[6] = TIME_BITS'(list_base_q);
   assign step_add[6] = STEP_LOW'(1);
+  assign step_base[7] = queue_front.tick;
+  assign step_add[7] = STEP_LOW'(tick_gap_q);
+  assign step_base[8] = ~queue_front.tick;
+  assign step_add[8] = STEP_LOW'(1);
 
   always_comb begin
     for (int n = 0; n < STEP_SUMS; n++) begin
@@ -1009,16 +1001,14 @@ module tpb_enqueue
   end
 
   always_ff @(posedge clk) begin
-    if (p2_take) begin
-      p2_ahead_q <= ahead_ticks;
-      p2_base_q <= p1_base_q;
-      p2_head_q <= p1_head_q;
-      p2_release_q <= p1_release_q;
-      p2_copies_q <= p1_copies_q;
-      p2_last_bytes_q <= p1_last_bytes_q;
-      p2_cells_q <= p1_cells_q;
-      p2_discard_q <= p1_discard_q;
-    end
+    p2_ahead_q <= ahead_ticks;
+    p2_base_q <= p1_base_q;
+    p2_head_q <= p1_head_q;
+    p2_release_q <= p1_release_q;
+    p2_copies_q <= p1_copies_q;
+    p2_last_bytes_q <= p1_last_bytes_q;
+    p2_cells_q <= p1_cells_q;
+    p2_discard_q <= p1_discard_q;
   end
 
   // Add the ticks ahead to their base
@@ -1031,16 +1021,14 @@ module tpb_enqueue
   end
 
   always_ff @(posedge clk) begin
-    if (p3_take) begin
-      p3_tick_q <= kept_sum[1];
-      p3_head_q <= p2_head_q;
-      p3_release_q <= p2_release_q;
-      p3_copies_q <= p2_copies_q;
-      p3_last_bytes_q <= p2_last_bytes_q;
-      p3_cells_q <= p2_cells_q;
-      p3_discard_q <= p2_discard_q;
-      p3_age_q <= arrival_q;
-    end
+    p3_tick_q <= kept_sum[1];
+    p3_head_q <= p2_head_q;
+    p3_release_q <= p2_release_q;
+    p3_copies_q <= p2_copies_q;
+    p3_last_bytes_q <= p2_last_bytes_q;
+    p3_cells_q <= p2_cells_q;
+    p3_discard_q <= p2_discard_q;
+    p3_age_q <= arrival_q;
   end
 
   // Number the packets as they reach the tick stage
@@ -1049,7 +1037,7 @@ module tpb_enqueue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_q <= '0;
-    end else if (p3_take && p2_valid_q) begin
+    end else if (p2_valid_q) begin
       arrival_q <= arrival_q + 1'b1;
     end
   end
@@ -1062,15 +1050,19 @@ module tpb_enqueue
   // kept group compares in a tree, and 0 to 2 from the high 24 bits being
   // equal or one apart, the latter tested without a carry.
   // The flag is registered a cycle ahead for the packet that the tick stage
-  // holds next: the sum that it loads when it takes a packet, else its own
-  // tick, each against this cycle's service epoch, which is the registered
-  // epoch of the next cycle. So the sorting and the store's moves start from
-  // a flop instead of a 26-bit compare.
+  // holds next, the sum that it loads, against this cycle's service epoch,
+  // which is the registered epoch of the next cycle. So the sorting and the
+  // store's moves start from a flop instead of a 26-bit compare. The queue's
+  // front keeps a flag of its own in the same way, from its own tick, the
+  // tick behind it or the tick stage's, because a far packet that waits there
+  // becomes near as the service epoch advances.
   assign near_epoch[0] = kept_sum[1][TIME_BITS-1:EPOCH_TICKS_BITS];
   assign near_epoch[1] = p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
+  assign near_epoch[2] = queue_front.tick[TIME_BITS-1:EPOCH_TICKS_BITS];
+  assign near_epoch[3] = queue_second_tick[TIME_BITS-1:EPOCH_TICKS_BITS];
 
   always_comb begin
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < NEAR_COMPARES; c++) begin
       near_below[c][0] = near_epoch[c][1:0] < service_epoch[1:0];
       near_equal[c][0] = near_epoch[c][1:0] == service_epoch[1:0];
       for (int g = 1; g < COMPARE_GROUPS - 2; g++) begin
@@ -1110,17 +1102,17 @@ module tpb_enqueue
   end
 
   always_ff @(posedge clk) begin
-    near_q <= p3_take ? near_found[0] : near_found[1];
+    near_q <= near_found[0];
   end
 
   assign load_near = p3_discard_q || near_q;
 
   // Sort the tick stage's packet
-  // Discards and far packets take no slot in order, so they go ahead at once.
-  // A packet whose tick begins by its write never waits in an entry, whose
-  // ticks must stay near the slot in service.
-  assign new_bypass = p3_discard_q || !load_near;
-  assign new_storable = p3_valid_q && !new_bypass && !new_begun_q;
+  // Discards and far packets take no slot in order. A packet whose tick
+  // begins by its write never waits in an entry, whose ticks must stay near
+  // the slot in service. These go to the queue instead.
+  assign new_unsorted = p3_discard_q || !near_q || new_begun_q;
+  assign new_storable = p3_valid_q && !new_unsorted;
 
   // Compare each copy that can issue next with the tick of its write
   // A copy that issues in the next cycle is written two cycles after that when
@@ -1135,7 +1127,9 @@ module tpb_enqueue
   // each candidate tick that the stage may hold in the next cycle is compared
   // with the next cycle's write tick, and the moves of this cycle only pick
   // one. The first waiting packet and the copy in issue feed only the issue
-  // stage's flag, which is registered as it is.
+  // stage's flag, which is registered as it is. The queue's front flag is
+  // picked by the queue's moves from the front, the entry behind it and the
+  // tick stage's packet.
   assign flag_tick[0] = first_tick_wide;
   assign flag_tick[1] = p4_tick_q;
   assign flag_tick[2] = kept_sum[1];
@@ -1144,6 +1138,9 @@ module tpb_enqueue
   assign flag_tick[5] = {first_high_plus, first_low_plus};
   assign flag_tick[6] = step_sum[1];
   assign flag_tick[7] = p4_tick_plus_q;
+  assign flag_tick[8] = queue_front.tick;
+  assign flag_tick[9] = queue_second_tick;
+  assign flag_tick[10] = step_sum[7];
 
   always_comb begin
     for (int f = 0; f < FLAGS; f++) begin
@@ -1176,9 +1173,15 @@ module tpb_enqueue
   // Register the flags of the next cycle's tick stage and rest
   // The picks follow the loads of p3_tick_q and p4_tick_plus_q.
   always_ff @(posedge clk) begin
-    new_begun_q <= p3_take ? tick_begun[2] : tick_begun[3];
+    new_begun_q <= tick_begun[2];
     if (p4_take) begin
-      rest_begun_q <= new_chosen ? tick_begun[4] : tick_begun[5];
+      if (new_chosen) begin
+        rest_begun_q <= tick_begun[4];
+      end else if (queue_chosen) begin
+        rest_begun_q <= tick_begun[10];
+      end else begin
+        rest_begun_q <= tick_begun[5];
+      end
     end else if (p4_fire) begin
       rest_begun_q <= tick_begun[6];
     end else begin
@@ -1216,11 +1219,13 @@ module tpb_enqueue
   assign late_sign = p5_release_q[TIME_BITS-1] ^ p5_late_time_q[HALF_BITS-1] ^ late_generate[4][0];
 
   // Register the flag of the copy that the issue stage holds next
-  // The stall only selects among the four compares, so the issue stage finds
+  // The stall only selects among the five compares, so the issue stage finds
   // the flag in a flop. A discard always takes the late slot.
   always_comb begin
     if (take_new) begin
       begun_next = p3_discard_q || new_begun_q;
+    end else if (take_queue) begin
+      begun_next = queue_front.discard || queue_begun_q;
     end else if (take_wait) begin
       begun_next = tick_begun[0];
     end else if (p4_fire) begin
@@ -1237,7 +1242,7 @@ module tpb_enqueue
   // Keep the scheduler's flag of a copy waiting to issue in a flop of its own
   // It follows the issue stage's valid, far and late flags into the next
   // cycle, because it reaches the scheduler's jump, chain and lead.
-  assign p4_far_next = p4_take ? (new_chosen && !load_near) : p4_far_q;
+  assign p4_far_next = p4_take ? ((new_chosen && !load_near) || (queue_chosen && queue_far)) : p4_far_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1309,9 +1314,11 @@ module tpb_enqueue
   assign new_offset = 3'(-p3_release_q[2:0]) & tick_mask[2:0];
 
   // Choose what a taken packet loads
-  // The new packet and the first waiting one are chosen apart from the fire,
-  // which then only picks between the taken packet and the next copy.
-  assign new_chosen = (!p4_valid_q || p4_last) ? new_alone : new_with_rest;
+  // The new packet, the queue's front and the first waiting one are chosen
+  // apart from the fire, which then only picks between the taken packet and
+  // the next copy.
+  assign queue_chosen = (!p4_valid_q || p4_last) ? queue_first : queue_over_rest;
+  assign new_chosen = (!p4_valid_q || p4_last) ? (new_alone && !queue_first) : (new_with_rest && !queue_over_rest);
 
   always_comb begin
     if (new_chosen) begin
@@ -1329,6 +1336,17 @@ module tpb_enqueue
       end else begin
         take_left = p3_copies_q - 4'd1;
       end
+    end else if (queue_chosen) begin
+      take_tick = queue_front.tick;
+      take_tick_plus = step_sum[7];
+      take_release = queue_release;
+      take_offset = queue_front.offset;
+      take_head = queue_front.head;
+      take_copies = queue_front.copies;
+      take_last_bytes = queue_front.last_bytes;
+      take_cells = queue_front.cells;
+      take_age = queue_front.age;
+      take_left = queue_left;
     end else begin
       take_tick = first_tick_wide;
       take_tick_plus = {first_high_plus, first_low_plus};
@@ -1353,8 +1371,8 @@ module tpb_enqueue
       p4_copies_q <= take_copies;
       p4_last_bytes_q <= take_last_bytes;
       p4_cells_q <= take_cells;
-      p4_discard_q <= new_chosen && p3_discard_q;
-      p4_far_q <= new_chosen && !load_near;
+      p4_discard_q <= (new_chosen && p3_discard_q) || (queue_chosen && queue_front.discard);
+      p4_far_q <= (new_chosen && !load_near) || (queue_chosen && queue_far);
       p4_left_q <= take_left;
       p4_age_q <= take_age;
     end else if (p4_fire) begin
@@ -1395,6 +1413,8 @@ module tpb_enqueue
     order_right[3 * WAIT_DEPTH + 1] = first_tick;
     order_left[3 * WAIT_DEPTH + 2] = soon_tick_q;
     order_right[3 * WAIT_DEPTH + 2] = rest_tick;
+    order_left[3 * WAIT_DEPTH + 3] = soon_tick_q;
+    order_right[3 * WAIT_DEPTH + 3] = new_tick;
     for (int n = 0; n < ORDER_COMPARES; n++) begin
       order_below[n][0] = order_left[n][3:0] < order_right[n][3:0];
       order_equal[n][0] = order_left[n][3:0] == order_right[n][3:0];
@@ -1422,6 +1442,7 @@ module tpb_enqueue
   assign new_before_rest = order_before[3 * WAIT_DEPTH];
   assign front_soon = wait_valid_q[0] && !order_before[3 * WAIT_DEPTH + 1];
   assign rest_soon = !order_before[3 * WAIT_DEPTH + 2];
+  assign new_soon = !order_before[3 * WAIT_DEPTH + 3];
 
   // Read the first waiting packet
   assign first_head = wait_q[0].head;
@@ -1544,6 +1565,104 @@ module tpb_enqueue
       end
     end
   end
+
+  // Queue the late, far and discarded packets in arrival order
+  // Each packet holds one of PACKET_PLACES places until its last copy issues,
+  // so the queue needs no more entries than places and never overflows. It is
+  // a ring with one-hot pointers, so the fire only moves the read pointer.
+  always_comb begin
+    queue_entry.head = p3_head_q;
+    queue_entry.copies = p3_copies_q;
+    queue_entry.tick = p3_tick_q;
+    queue_entry.offset = new_offset;
+    queue_entry.age = p3_age_q;
+    queue_entry.last_bytes = p3_last_bytes_q;
+    queue_entry.cells = p3_cells_q;
+    queue_entry.discard = p3_discard_q;
+  end
+
+  assign queue_count_next = queue_count_q + 6'(push_new) - 6'(take_queue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_read_q <= QUEUE_DEPTH'(1);
+      queue_write_q <= QUEUE_DEPTH'(1);
+      queue_count_q <= '0;
+      queue_any_q <= 1'b0;
+      queue_one_q <= 1'b0;
+    end else begin
+      if (take_queue) begin
+        queue_read_q <= {queue_read_q[QUEUE_DEPTH-2:0], queue_read_q[QUEUE_DEPTH-1]};
+      end
+      if (push_new) begin
+        queue_write_q <= {queue_write_q[QUEUE_DEPTH-2:0], queue_write_q[QUEUE_DEPTH-1]};
+      end
+      queue_count_q <= queue_count_next;
+      queue_any_q <= queue_count_next != 6'd0;
+      queue_one_q <= queue_count_next == 6'd1;
+    end
+  end
+
+  // Write the tick stage's packet at the write pointer whenever there is one
+  // Only a push moves the pointer, so a packet that issues at once is written
+  // over later, and the late fire stays off the entries' enables. The entry
+  // at the pointer is always free, because a full queue holds every place
+  // and leaves the tick stage empty.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (p3_valid_q && queue_write_q[e]) begin
+        queue_q[e] <= queue_entry;
+      end
+    end
+  end
+
+  // Read the front and the tick behind it through the one-hot pointer
+  always_comb begin
+    queue_front = '0;
+    queue_second_tick = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      queue_front = queue_front | (queue_q[e] & {$bits(queue_entry_t){queue_read_q[e]}});
+      queue_second_tick = queue_second_tick | (queue_q[(e + 1) % QUEUE_DEPTH].tick & {TIME_BITS{queue_read_q[e]}});
+    end
+  end
+
+  // Register the front's near and write-tick flags a cycle ahead
+  // The next front is the tick stage's packet when it enters an empty queue
+  // or one whose only entry leaves, else the entry behind the front when the
+  // front leaves, else the front.
+  assign queue_to_front = push_new && (!queue_any_q || (queue_one_q && take_queue));
+
+  always_ff @(posedge clk) begin
+    if (queue_to_front) begin
+      queue_near_q <= near_found[1];
+      queue_begun_q <= tick_begun[3];
+    end else if (take_queue) begin
+      queue_near_q <= near_found[3];
+      queue_begun_q <= tick_begun[9];
+    end else begin
+      queue_near_q <= near_found[2];
+      queue_begun_q <= tick_begun[8];
+    end
+  end
+
+  // Treat a far packet that has become near as near
+  assign queue_far = !queue_near_q && !queue_front.discard;
+
+  always_comb begin
+    if (queue_front.discard || (queue_front.copies == 4'd0)) begin
+      queue_left = 4'd0;
+    end else begin
+      queue_left = queue_front.copies - 4'd1;
+    end
+  end
+
+  // Rebuild the release time from the tick
+  // The low bits of the tick count follow now / 2^TICK_SHIFT, so the release
+  // time lies the offset before the start of its tick, in the tick before
+  // when the offset is not 0.
+  assign queue_tick_less = ~step_sum[8];
+  assign queue_release = (queue_front.offset == 3'd0) ? (queue_front.tick << tick_shift_q)
+                         : ((queue_tick_less << tick_shift_q) | TIME_BITS'(3'(-queue_front.offset) & tick_mask[2:0]));
 
   // Bind each copy to its slot as it issues
   // A copy whose tick has begun by its write, and every discard, goes to the
@@ -2228,6 +2347,13 @@ module tpb_enqueue
     if (rst_n) begin
       assert (!p3_valid_q || (near_q == ($signed(EPOCH_BITS'(p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch_q)) < 3)));
       assert (new_begun_q == tick_not_after(p3_tick_q, write_tick));
+      assert (!queue_any_q || (queue_near_q == ($signed(EPOCH_BITS'(queue_front.tick[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch_q)) < 3)));
+      assert (!queue_any_q || (queue_begun_q == tick_not_after(queue_front.tick, write_tick)));
+      assert (queue_any_q == (queue_count_q != 6'd0));
+      assert (queue_one_q == (queue_count_q == 6'd1));
+      assert (!(p3_valid_q && (queue_count_q == 6'(QUEUE_DEPTH))));
+      assert (!(take_queue && !queue_any_q));
+      assert (!push_new || ((TIME_BITS'(p3_tick_q << tick_shift_q) - TIME_BITS'(new_offset)) == p3_release_q));
       assert (rest_begun_q == tick_not_after(p4_tick_plus_q, write_tick));
       assert (issue_ahead_q == (p4_valid_q && !p4_far_q && !p4_begun_q));
       assert (lookup_pending_group_q == (p5_near_q ? SLOT_GROUPS'(1) << p5_slot_q[SLOT_BITS-1:3] : '0));
