@@ -1813,6 +1813,8 @@ module tigress_pb_tb;
     near_behind_late_packets(2);
     near_behind_late_packets(0);
     near_behind_late_packets(3);
+    near_behind_late_rest(2);
+    near_behind_late_rest(0);
     near_behind_far_packets();
     far_packet_turned_near();
     late_stream_past_rest(0);
@@ -1944,6 +1946,44 @@ module tigress_pb_tb;
     $display("[%0d] copies: LATE %0d for 120 late copies", current_now, late_count);
     if (late_count != 120) begin
       fail($sformatf("LATE counts %0d, expected the 120 late copies alone", late_count));
+    end
+  endtask
+
+  // Follow a late packet of 15 copies with a packet due 16 cycles after its beat
+  // The late packet's copies issue one a cycle, and the one-cell packet right behind it is due
+  // within 16 cycles of the write tick as soon as it reaches the enqueue unit. Its release lies
+  // more than 12 cycles after its last beat, so it must not wait for the late copies, and LATE
+  // must count the 15 late copies alone. The first beat of its copy may follow late copies of
+  // earlier slots, but must leave within 16 cycles of its due cycle.
+  task automatic near_behind_late_rest(int shift);
+    longint due;
+    logic [31:0] late_count;
+    tpb_packet last;
+    set_timing(shift, 0);
+    $display("[%0d] copies: a packet due 16 cycles after its beat behind 15 late copies", current_now);
+    write_register(ADDR_LATE, 32'h0);
+    wait_now(current_now + 1);
+    send(packet(1, 64, 15, RELEASE_DELAY, -20));
+    last = packet(1, 64, 1, RELEASE_DELAY, 16);
+    send(last);
+    while (!last.done) begin
+      cycles(1);
+    end
+    due = tick_of(last.release_time, tick_shift) << tick_shift;
+    while (last.copy_start_now < 0 && current_now < due + 200) begin
+      cycles(1);
+    end
+    $display("[%0d] copies: last beat at %0d, due at %0d, copy left at %0d", current_now,
+             last.done_now, due, last.copy_start_now);
+    if (last.copy_start_now < 0 || last.copy_start_now > due + 16) begin
+      fail($sformatf("packet %0d due at %0d behind 15 late copies left at %0d", last.id, due,
+                     last.copy_start_now));
+    end
+    drain();
+    read_register(ADDR_LATE, late_count);
+    $display("[%0d] copies: LATE %0d for 15 late copies", current_now, late_count);
+    if (late_count != 15) begin
+      fail($sformatf("LATE counts %0d, expected the 15 late copies alone", late_count));
     end
   endtask
 
