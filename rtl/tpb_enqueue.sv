@@ -393,8 +393,21 @@ module tpb_enqueue
 
   queue_entry_t queue_q [QUEUE_DEPTH];
   queue_entry_t queue_entry;
+  queue_entry_t ring_front;
   queue_entry_t queue_front;
   logic [TIME_BITS-1:0] queue_second_tick;
+  logic ring_pop;
+  logic loose_any;
+  logic soon_near;
+  logic rest_preempted;
+  logic p4_loose_q;
+  logic hold_valid_q;
+  cell_t hold_head_q;
+  logic [3:0] hold_copies_q;
+  logic [3:0] hold_left_q;
+  logic [TIME_BITS-1:0] hold_tick_q;
+  logic [2:0] hold_offset_q;
+  logic [WAIT_TICK_BITS-1:0] hold_age_q;
   logic [QUEUE_DEPTH-1:0] queue_read_q;
   logic [QUEUE_DEPTH-1:0] queue_write_q;
   logic [5:0] queue_count_q;
@@ -403,6 +416,7 @@ module tpb_enqueue
   logic queue_one_q;
   logic queue_near_q;
   logic queue_begun_q;
+  logic queue_begun;
   logic queue_far;
   logic queue_first;
   logic queue_over_rest;
@@ -743,30 +757,40 @@ module tpb_enqueue
   assign rest_over_front = !wait_before_rest[0];
 
   // Order the candidates with and without a rest
-  assign new_candidate = p3_valid_q && (!new_unsorted || !queue_any_q);
+  assign loose_any = hold_valid_q || queue_any_q;
+  assign new_candidate = p3_valid_q && (!new_unsorted || !loose_any);
   assign keep_rest = (!new_candidate || !new_over_rest) && rest_over_front;
   assign new_with_rest = new_candidate && new_over_rest && new_over_front;
   assign new_alone = new_candidate && new_over_front;
 
   // Put the queue's front ahead of the near candidates not due soon
-  assign queue_first = queue_any_q && !front_soon && !(new_storable && new_soon);
+  assign soon_near = front_soon || (new_storable && new_soon);
+  assign queue_first = loose_any && !soon_near;
   assign queue_over_rest = queue_first && !rest_soon;
 
   // Select by the fire
-  // A rest whose next copy has begun by its write is kept, because its tick
-  // may lie too far back for the twelve bits of an entry. That copy goes to
-  // the late slot, so it takes no place in the order. Such a rest has at most
-  // 14 copies left, so a near packet that falls due soon meanwhile still
-  // issues before its tick begins.
+  // A rest whose next copy has begun by its write cannot wait in an entry,
+  // because its tick may lie too far back for the twelve bits of an entry.
+  // That copy goes to the late slot, so it takes no place in the order, and
+  // the rest stays in the issue stage. When the packet came from the queue or
+  // stood for it and a near packet due soon waits, the rest moves to the hold
+  // register instead, which stands at the front of the queue, and the better
+  // of the new packet and the first waiting one issues. A rest of a waiting
+  // packet whose tick began while it waited stays, since it comes first by
+  // its own tick.
   assign p4_done = p4_fire && p4_last;
   assign rest_valid = p4_fire && !p4_last;
   assign rest_free = !rest_begun_q;
   assign rest_open = rest_valid && rest_free;
+  assign rest_preempted = rest_valid && !rest_free && p4_loose_q && soon_near;
   assign stage_empties = !p4_valid_q || p4_done;
   assign take_queue = stage_empties ? queue_first : (rest_open && queue_over_rest);
-  assign take_new = stage_empties ? (new_alone && !queue_first) : (rest_open && new_with_rest && !queue_over_rest);
+  assign take_new = stage_empties ? (new_alone && !queue_first)
+                                  : ((rest_open && new_with_rest && !queue_over_rest)
+                                     || (rest_preempted && new_storable && !wait_up_to_new[0]));
   assign take_wait = stage_empties ? (!wait_empty && !new_alone && !queue_first)
-                                   : (rest_open && !keep_rest && !new_with_rest && !queue_over_rest);
+                                   : ((rest_open && !keep_rest && !new_with_rest && !queue_over_rest)
+                                      || (rest_preempted && !(new_storable && !wait_up_to_new[0])));
   assign p4_take = take_new || take_wait || take_queue;
 
   // Store or queue every packet that does not issue next
@@ -1058,7 +1082,7 @@ module tpb_enqueue
   // becomes near as the service epoch advances.
   assign near_epoch[0] = kept_sum[1][TIME_BITS-1:EPOCH_TICKS_BITS];
   assign near_epoch[1] = p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
-  assign near_epoch[2] = queue_front.tick[TIME_BITS-1:EPOCH_TICKS_BITS];
+  assign near_epoch[2] = ring_front.tick[TIME_BITS-1:EPOCH_TICKS_BITS];
   assign near_epoch[3] = queue_second_tick[TIME_BITS-1:EPOCH_TICKS_BITS];
 
   always_comb begin
@@ -1138,7 +1162,7 @@ module tpb_enqueue
   assign flag_tick[5] = {first_high_plus, first_low_plus};
   assign flag_tick[6] = step_sum[1];
   assign flag_tick[7] = p4_tick_plus_q;
-  assign flag_tick[8] = queue_front.tick;
+  assign flag_tick[8] = ring_front.tick;
   assign flag_tick[9] = queue_second_tick;
   assign flag_tick[10] = step_sum[7];
 
@@ -1225,7 +1249,7 @@ module tpb_enqueue
     if (take_new) begin
       begun_next = p3_discard_q || new_begun_q;
     end else if (take_queue) begin
-      begun_next = queue_front.discard || queue_begun_q;
+      begun_next = queue_front.discard || queue_begun;
     end else if (take_wait) begin
       begun_next = tick_begun[0];
     end else if (p4_fire) begin
@@ -1317,8 +1341,18 @@ module tpb_enqueue
   // The new packet, the queue's front and the first waiting one are chosen
   // apart from the fire, which then only picks between the taken packet and
   // the next copy.
-  assign queue_chosen = (!p4_valid_q || p4_last) ? queue_first : queue_over_rest;
-  assign new_chosen = (!p4_valid_q || p4_last) ? (new_alone && !queue_first) : (new_with_rest && !queue_over_rest);
+  always_comb begin
+    if (!p4_valid_q || p4_last) begin
+      queue_chosen = queue_first;
+      new_chosen = new_alone && !queue_first;
+    end else if (rest_free) begin
+      queue_chosen = queue_over_rest;
+      new_chosen = new_with_rest && !queue_over_rest;
+    end else begin
+      queue_chosen = 1'b0;
+      new_chosen = new_storable && !wait_up_to_new[0];
+    end
+  end
 
   always_comb begin
     if (new_chosen) begin
@@ -1375,6 +1409,7 @@ module tpb_enqueue
       p4_far_q <= (new_chosen && !load_near) || (queue_chosen && queue_far);
       p4_left_q <= take_left;
       p4_age_q <= take_age;
+      p4_loose_q <= queue_chosen || (new_chosen && new_unsorted);
     end else if (p4_fire) begin
       p4_tick_q <= p4_tick_plus_q;
       p4_tick_plus_q <= step_sum[1];
@@ -1581,7 +1616,8 @@ module tpb_enqueue
     queue_entry.discard = p3_discard_q;
   end
 
-  assign queue_count_next = queue_count_q + 6'(push_new) - 6'(take_queue);
+  assign ring_pop = take_queue && !hold_valid_q;
+  assign queue_count_next = queue_count_q + 6'(push_new) - 6'(ring_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1591,7 +1627,7 @@ module tpb_enqueue
       queue_any_q <= 1'b0;
       queue_one_q <= 1'b0;
     end else begin
-      if (take_queue) begin
+      if (ring_pop) begin
         queue_read_q <= {queue_read_q[QUEUE_DEPTH-2:0], queue_read_q[QUEUE_DEPTH-1]};
       end
       if (push_new) begin
@@ -1618,10 +1654,10 @@ module tpb_enqueue
 
   // Read the front and the tick behind it through the one-hot pointer
   always_comb begin
-    queue_front = '0;
+    ring_front = '0;
     queue_second_tick = '0;
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      queue_front = queue_front | (queue_q[e] & {$bits(queue_entry_t){queue_read_q[e]}});
+      ring_front = ring_front | (queue_q[e] & {$bits(queue_entry_t){queue_read_q[e]}});
       queue_second_tick = queue_second_tick | (queue_q[(e + 1) % QUEUE_DEPTH].tick & {TIME_BITS{queue_read_q[e]}});
     end
   end
@@ -1630,13 +1666,13 @@ module tpb_enqueue
   // The next front is the tick stage's packet when it enters an empty queue
   // or one whose only entry leaves, else the entry behind the front when the
   // front leaves, else the front.
-  assign queue_to_front = push_new && (!queue_any_q || (queue_one_q && take_queue));
+  assign queue_to_front = push_new && (!queue_any_q || (queue_one_q && ring_pop));
 
   always_ff @(posedge clk) begin
     if (queue_to_front) begin
       queue_near_q <= near_found[1];
       queue_begun_q <= tick_begun[3];
-    end else if (take_queue) begin
+    end else if (ring_pop) begin
       queue_near_q <= near_found[3];
       queue_begun_q <= tick_begun[9];
     end else begin
@@ -1645,16 +1681,55 @@ module tpb_enqueue
     end
   end
 
-  // Treat a far packet that has become near as near
-  assign queue_far = !queue_near_q && !queue_front.discard;
-
-  always_comb begin
-    if (queue_front.discard || (queue_front.copies == 4'd0)) begin
-      queue_left = 4'd0;
-    end else begin
-      queue_left = queue_front.copies - 4'd1;
+  // Hold a rest that a near packet due soon has moved out of the issue stage
+  // It is older than every queued packet, so it goes first. Its next copy
+  // has begun and stays begun, and a late packet is near. The register loads
+  // the issue stage's rest in every cycle while it is free, so the fire only
+  // sets the valid flag.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid_q <= 1'b0;
+    end else if (rest_preempted) begin
+      hold_valid_q <= 1'b1;
+    end else if (take_queue) begin
+      hold_valid_q <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!hold_valid_q) begin
+      hold_head_q <= p4_head_q;
+      hold_copies_q <= p4_copies_q;
+      hold_left_q <= p4_left_q - 4'd1;
+      hold_tick_q <= p4_tick_plus_q;
+      hold_offset_q <= p4_offset_q;
+      hold_age_q <= p4_age_q;
+    end
+  end
+
+  // Take the held rest ahead of the ring's front
+  always_comb begin
+    if (hold_valid_q) begin
+      queue_front = '0;
+      queue_front.head = hold_head_q;
+      queue_front.copies = hold_copies_q;
+      queue_front.tick = hold_tick_q;
+      queue_front.offset = hold_offset_q;
+      queue_front.age = hold_age_q;
+      queue_left = hold_left_q;
+    end else begin
+      queue_front = ring_front;
+      if (ring_front.discard || (ring_front.copies == 4'd0)) begin
+        queue_left = 4'd0;
+      end else begin
+        queue_left = ring_front.copies - 4'd1;
+      end
+    end
+  end
+
+  // Treat a far packet that has become near as near
+  assign queue_far = !hold_valid_q && !queue_near_q && !queue_front.discard;
+  assign queue_begun = hold_valid_q || queue_begun_q;
 
   // Rebuild the release time from the tick
   // The low bits of the tick count follow now / 2^TICK_SHIFT, so the release
@@ -2347,12 +2422,15 @@ module tpb_enqueue
     if (rst_n) begin
       assert (!p3_valid_q || (near_q == ($signed(EPOCH_BITS'(p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch_q)) < 3)));
       assert (new_begun_q == tick_not_after(p3_tick_q, write_tick));
-      assert (!queue_any_q || (queue_near_q == ($signed(EPOCH_BITS'(queue_front.tick[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch_q)) < 3)));
-      assert (!queue_any_q || (queue_begun_q == tick_not_after(queue_front.tick, write_tick)));
+      assert (!queue_any_q || (queue_near_q == ($signed(EPOCH_BITS'(ring_front.tick[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch_q)) < 3)));
+      assert (!queue_any_q || (queue_begun_q == tick_not_after(ring_front.tick, write_tick)));
+      assert (!hold_valid_q || tick_not_after(hold_tick_q, write_tick));
+      assert (!(rest_preempted && hold_valid_q));
+      assert (!(rest_preempted && !p4_take));
       assert (queue_any_q == (queue_count_q != 6'd0));
       assert (queue_one_q == (queue_count_q == 6'd1));
       assert (!(p3_valid_q && (queue_count_q == 6'(QUEUE_DEPTH))));
-      assert (!(take_queue && !queue_any_q));
+      assert (!(take_queue && !loose_any));
       assert (!push_new || ((TIME_BITS'(p3_tick_q << tick_shift_q) - TIME_BITS'(new_offset)) == p3_release_q));
       assert (rest_begun_q == tick_not_after(p4_tick_plus_q, write_tick));
       assert (issue_ahead_q == (p4_valid_q && !p4_far_q && !p4_begun_q));
