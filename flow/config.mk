@@ -233,7 +233,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_A
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export CTS_SETUP_REPAIR = 1
 export CTS_SETUP_TNS_PERCENT = 100
-export CTS_HOLD_BUFFER_PERCENT = 5
+# The tree's hold repair may add delay cells up to this share of the cells.
+# R42's tree (16f0395) reached the limit at 5% (RSZ-0060) after 7,550 cells,
+# 4,733 of them on scan inputs, with hold at FF still at -41.9 ps on 93
+# endpoints.
+export CTS_HOLD_BUFFER_PERCENT = 7
 
 # Global route
 # The look-ahead route after placement (make groute) and the route after the
