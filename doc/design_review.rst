@@ -1053,3 +1053,58 @@ names.
        an assertion checks each term against the one it replaces.
      - The assertions in ``tpb_enqueue``, ``tpb_sched`` and every bench
        run; R42's placement
+   * - R74
+     - 16 far packets returned while 27 packets of 15 copies held 27 places,
+       and one-cell packets offered every 9 cycles: an ingress packet due 55
+       cycles after its last beat waited at the enqueue unit's input while a
+       returned packet waited for a place, and the egress idled while its copy
+       was due.
+     - Moderate
+     - A returned or diverted packet is taken only while a place is free, and
+       an ingress packet, which holds its place from its first beat, passes
+       it meanwhile.
+     - ``staging`` run, stream past waiting returns (10 of 24 packets late
+       before)
+   * - R75
+     - 8 late one-cell packets of 15 copies and then a packet released 100
+       cycles after its last beat: it issued after all 120 late copies and
+       was counted late. Behind 24 far packets of 3 copies a packet due 24
+       cycles after its offer waited two cycles for each far packet, and the
+       egress idled while it was due. Behind one late packet of 15 copies a
+       packet released 16 cycles after its last beat left at due + 17.
+     - Serious
+     - Late, far and discarded packets wait in a queue of 32 in arrival
+       order, so the packet stages never stall. The queue's front counts as
+       due 16 cycles after the write tick, a near packet at or before that
+       bound goes first, and a late rest from the queue moves aside for it.
+       A far packet that becomes near while it waits is issued as near.
+     - ``copies`` run, near packets behind late packets at ``TICK_SHIFT`` 0,
+       2 and 3, behind far packets and behind a late rest (each failed
+       before), a far packet that turns near while it waits; ``far_backlog``
+       run (passes now)
+   * - R76
+     - 60 far packets over both nearest far lists, a far packet and then a
+       late packet bound to the slot of its write tick just before an epoch
+       change: the far lists' merge write took the write stage with the late
+       copy in it, so the copy was written after its slot's tick and the slot
+       in service stayed open while the next copy was due.
+     - Moderate
+     - The merge write waits for an empty write stage, and the issue stage
+       is held from the cycle in which the merge is armed.
+     - ``staging`` run, late copy at the merge, with the write channel held
+       so that the merge comes with copies in flight (the egress idled
+       before)
+   * - R77
+     - A long copy, six one-cell copies two slots apart and a last copy
+       twelve slots on: the close stepped onto empty slots one at a time and
+       the egress idled a cycle before the last copy. A lead was refused
+       when the slot after the slot in service was empty, and a copy waiting
+       to issue into the next group also cancelled a chain that stayed inside
+       the lookahead's group.
+     - Moderate
+     - A close leads from an empty next slot, and a copy waiting to issue
+       holds back only a crossing over its own slot's group. A group step
+       still lands on its target group's first slot, which costs no cycle.
+     - ``release`` run, short copies past an empty group, random series of
+       short copies at each ``TICK_SHIFT`` (up to 5 of 56 rounds failed
+       before), a chain past a waiting issue (14 idle cycles before)

@@ -783,15 +783,19 @@ Where requests meet
    * - An ingress packet, a returned packet and a diverted far packet ready
        for the enqueue unit in one cycle
      - The enqueue unit takes one packet at a time, the diverted packet first,
-       then the returned packet, then the ingress packet. Within a slot their
-       copies are appended in that order. A packet may be appended ahead of
+       then the returned packet, then the ingress packet. A diverted or
+       returned packet is taken only while a place is free, and the ingress
+       packet, which holds its place already, passes it meanwhile. Within a
+       slot their copies are appended in the order taken. A packet may be appended ahead of
        earlier packets in other slots (specification, Late copies and the slot
        in service).
    * - Copies of several packets appended to one slot
      - They are sent in the order of their appends, back to back. Copies of
        one packet are appended in copy order, and copies of packets that
        wait in the enqueue unit together in arrival order, except copies
-       whose tick had begun by the write tick, which follow in issue order
+       whose tick had begun by the write tick, which follow in issue order,
+       and the first copy of a far packet that became near while it waited
+       to issue, which may go ahead of an older packet's later copy
        (specification, Late copies and the slot in service). Seen from the
        ports, the cycle
        in which a packet completes depends on bank contention, so the order of

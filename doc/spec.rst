@@ -346,7 +346,10 @@ copy was written in the tick's last cycle. Beyond that only the walk of copies s
 descriptor write that waits for the buffer, keeps it open.
 
 The append follows the packet's last beat by up to |append_cycles| cycles when no
-reader holds a bank that the packet's link entries need. So, with the egress
+reader holds a bank that the packet's link entries need and no earlier copy
+or queued packet goes ahead of it in the issue order below, and otherwise by
+the time until its tick lies 16 cycles ahead of the write tick at the latest.
+So, with the egress
 idle, a first copy whose release tick begins before the cycle of the last beat
 is always counted late, and a copy whose release time is more than
 |append_cycles| cycles after that cycle is counted late only under bank
@@ -360,11 +363,26 @@ stage and the front of the store. A packet whose tick has begun counts as due
 16 cycles after the write tick, so that a stream of late packets cannot pass a
 packet that is about to fall due. Copies of packets that wait together
 therefore enter a slot in arrival order, and a packet waits only for copies
-with earlier ticks and for older packets' copies of its own tick. Late, far and
-discarded packets do not enter the store but wait in the tick stage, and a far
-packet takes two descriptor writes there. Behind a backlog of far packets the
-append bound does not hold (the ``far_backlog`` bench run, which fails and
-stays out of the twelve).
+with earlier ticks and for older packets' copies of its own tick.
+
+Late, far and discarded packets take no place in that order. The tick stage
+hands each one that the issue stage does not take at once to a queue of 32
+entries in arrival order, so the packet stages behind it never stall. The
+queue's front counts as due 16 cycles after the write tick: it goes ahead of
+every near packet whose next tick lies later, and a near packet at or before
+that bound goes first. A late rest from the queue moves aside for such a
+packet and waits at the queue's front, while the rest of a near packet whose
+tick began while it waited keeps the issue stage for its at most 14 more
+copies. A far packet takes two descriptor writes, one cycle more than a near
+copy, and a far packet whose first copy became near while it waited is issued
+as near. The queue cannot overflow, since each of its packets holds one of
+the 32 places.
+
+So a near packet that arrives while the queue is busy is appended once its
+tick lies within 16 cycles of the write tick, at the latest, and still before
+that tick begins. Behind late, far and discarded packets it therefore leaves
+at its due cycle plus L, and it is counted late only under the conditions
+above.
 
 Each packet holds one of 32 places from the acceptance of its first beat (a
 returned or diverted packet from the enqueue unit's input) until its last copy
@@ -374,7 +392,7 @@ packets in flight. Returned and diverted packets wait at the enqueue
 unit's input for a place, while ingress packets, which hold theirs already,
 pass them: the input takes a diverted packet first and then a returned one
 while a place is free, and an ingress packet otherwise. So no accepted packet
-waits behind one that can neither issue nor be stored.
+waits behind one that can neither issue nor wait in the store or the queue.
 
 Intake rules
 ------------
@@ -1396,13 +1414,13 @@ The models settled these rules, which the sections above state:
 RTL freeze
 ==========
 
-The RTL is frozen at commit 16f0395. It holds the first freeze at e82a413, the
+The RTL is frozen at commit 3728160. It holds the first freeze at e82a413, the
 two changes merged at adfb186 (the staging-out ring of design review R28 on top
 of the registered next-slot bit of R29), three fixes of the register block
 (R44 to R46) frozen at 72bbf7d, and the revisions after 72bbf7d, after
-81e6770 and after 5887ec6 listed below. The first full pass to GDS (run R20 in
+81e6770, after 5887ec6 and after 16f0395 listed below. The first full pass to GDS (run R20 in
 ``runs/``) is built from e82a413, the passes R25 to R34 from 72bbf7d, R40 from
-81e6770, R41 from 5887ec6 and R42 from 16f0395. From the freeze on, a
+81e6770, R41 from 5887ec6, R42 from 16f0395 and R43 from 3728160. From the freeze on, a
 change to ``rtl/`` needs a reason from a report, a review row or a failing
 test, and its commit message names that reason. The bench, coverage and
 mutants in CI keep running on every commit.
@@ -1617,3 +1635,38 @@ evaluates these assertions.
      - A global placement of the first two changes: the scan's prefix and
        the realignment's adder led the scheduler's and the write-tick flags'
        paths.
+
+The revision after 16f0395 mends the defects that tests at the block's ports
+found on it (design review R74 to R77), each with a bench phase that failed on
+16f0395, and is laid out once, from 3728160 (R43). The pipeline model was not
+brought up to it: its packet stages still count the skid register, and it
+has no store or queue.
+
+.. list-table:: Changes to the RTL from 16f0395 to 3728160
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Commit
+     - Change
+     - Reason
+   * - 0ed1a34, f60c63e
+     - A close leads from an empty slot after the slot in service, and a
+       copy waiting to issue cancels a chain only when the chain enters that
+       copy's group.
+     - Design review R77, ``release`` run.
+   * - 80a6e98
+     - An ingress packet passes a returned or diverted packet that waits for
+       a place, and the input select follows the packet taken.
+     - Design review R74, ``staging`` run.
+   * - edd3a73
+     - The far lists' merge write waits for an empty write stage, with the
+       issue stage held from the cycle in which the merge is armed.
+     - Design review R76, ``staging`` run.
+   * - 6b3b6af, 3728160
+     - Late, far and discarded packets wait in a queue of 32 in arrival
+       order, whose front goes ahead of near packets not due within 16
+       cycles of the write tick. The packet stages no longer stall, so the
+       skid register is gone. A late rest from the queue moves aside for a
+       near packet due soon. The queue front's near and write-tick flags are
+       registered a cycle ahead, with an assertion beside each.
+     - Design review R75, ``copies`` run and ``far_backlog`` run.

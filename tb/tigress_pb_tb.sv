@@ -1816,6 +1816,7 @@ module tigress_pb_tb;
     near_behind_late_rest(2);
     near_behind_late_rest(0);
     near_behind_far_packets();
+    copies_past_full_store();
     far_packet_turned_near();
     late_stream_past_rest(0);
     late_stream_past_rest(1);

@@ -18,47 +18,33 @@ red, reference count, free cells and arbiter dark green, APB registers and
 clock switch dark magenta). runs/r30_routed.png and runs/r26_routed.png show
 the routed layouts of R30 and R26.
 
-**The RTL is frozen at 16f0395, a timing revision of 5887ec6 with the same behaviour; its layout (R42) has its placement and clock tree; its global route was stopped in its setup repair.**
-Tests at the block's ports on the previous freeze, 81e6770, found four more
-defects (design review R60, R70 to R72): late one-cell packets taken at 0.97
-to 0.99 a cycle, an append that waited behind the copies of more than eight
-waiting packets, an egress that idled a cycle before a slot in the live
-tick's group, and a late copy that held the slot in service while the next
-slot's copies were due. Each is mended in `rtl/` at 5887ec6 with a bench
-phase that fails on 81e6770. The descriptor cache is refilled in macro
-order; every near packet waits in a store of 32 ordered by the tick of its
-next copy, the earliest copy issues, and each packet holds one of 32 places
-from its first beat, so the ingress holds a first beat while 28 are taken;
-the close's lead and the lookahead's step reach the slot of the next cycle's
-tick across group boundaries; and a late copy is bound to the tick three
-cycles after its issue. The pipeline model follows the new write tick and
-jump rules (`make model`, 1,119,256 states, 18 broken copies). Behind a
-backlog of far packets a packet due soon still misses the append bound
-(`far_backlog`, which fails and stays out of `design.json`'s twelve runs).
+**The RTL is frozen at 3728160, which mends the four defects that tests at the block's ports found on 16f0395; its layout (R43) has started.**
+Each defect has a bench phase that fails on 16f0395 (design review R74 to
+R77). Late, far and discarded packets now wait in a queue of 32 in arrival
+order, so the packet stages behind them never stall, and the queue's front
+goes ahead of near packets not due within 16 cycles of the write tick; a
+late rest from the queue moves aside for a near packet due soon. An ingress
+packet passes a returned or diverted packet that waits for a place. The far
+lists' merge write waits for an empty write stage, so a bound copy is
+written within its slot's tick. A close leads from an empty next slot, and a
+copy waiting to issue holds back only a crossing into its own group. The
+`far_backlog` case, which failed on every earlier freeze, now passes as a
+phase of the `copies` run. The queue takes about 2,500 flops: the
+synthesized cells grew from 16,982 to 18,870 um2, so the frozen outline
+starts at 53.4% against 48%. The pipeline model was not brought up to the
+queue (see the specification's RTL freeze section).
 
-R41, the layout of 5887ec6 (runs/r41_revision_pass.rst), ended its placement
-at -75.3 ps of setup at SS with -99.9 ns in all, on the scheduler's
-lookahead and the enqueue unit's store of waiting packets. The timing
-revision 16f0395 (design review R73) registers the store's near and
-write-tick flags a cycle ahead, keeps the enqueue unit's pending copies'
-groups decoded in flops for the calendar's view, and forms the scan's reach
-of the issue's group and the write tick from registers. Assertions beside
-each term check in every bench run that it equals the term it replaces, and
-seven of the eleven were each seen to fail on a scratch fault. The cells grew to 16,982 um2
-(127,091), so the frozen outline starts at 51.2% against 48%. R42
-(runs/r42_revision_pass.rst) lays out 16f0395: its placement ended at
--53.2 ps of setup at SS with -37.8 ns in all, from -255.6 ps before the
-repair, and its clock tree stage at -68.2 ps (-72.2 ns) with hold at FF
--41.9 ps (-0.9 ns) and 7,465 hold cells, after 1 h 35 min, when the hold
-repair reached its buffer limit. Its global route had no overflow, and its
-setup repair, from -75.3 ps on 2,307 endpoints (-65.6 ns), was stopped with
-the session after 1,200 moves at about R40's pace, which would take four to
-five hours. R40, the layout
-of 81e6770 (runs/r40_revision_full_pass.rst), met setup (0.0 ps) and hold
-(+2.1 ps) at its global route after 3 h 31 min and stops there. Every
-routed layout below is built from 72bbf7d, and the committed LEF in
-`views/`, built from R26, still has a die of 293.760 um where the frozen
-outline has 294.300 um.
+R42 (runs/r42_revision_pass.rst) laid out 16f0395, the timing revision of
+5887ec6: its placement ended at -53.2 ps of setup at SS with -37.8 ns in
+all, its clock tree stage at -68.2 ps (-72.2 ns) with hold at FF -41.9 ps
+when the hold repair reached its buffer limit, and its global route, with
+no overflow, was stopped twice in its setup repair, the second time after
+1 h 46 min and 1,990 moves at -52.2 ps (-27.6 ns at the endpoints), once the
+revision had replaced its RTL. R41 (5887ec6) ended its placement at
+-75.3 ps; R40 (81e6770) met setup (0.0 ps) and hold (+2.1 ps) at its global
+route. Every routed layout below is built from 72bbf7d, and the committed
+LEF in `views/`, built from R26, still has a die of 293.760 um where the
+frozen outline has 294.300 um.
 
 **The design is not signed off.** Release 1.0 (runs/release_1_0.rst) is one
 `make signoff` from a clean checkout of commit 41f114e on an empty build
