@@ -170,6 +170,20 @@ stamp is kept.
        1010* | ... |  -58.825 | -142776.7 |  -43785.1 | 2307 | u_enqueue.p1_...
        1200* | ... | -144.997 | -146670.4 |  -95219.0 | 2307 | u_enqueue.wait_q\[0\]\[247\]...
 
-Not run yet: the global route's end, the detailed route, the views and every
-routed ``signoff`` check. Each starts from the last kept stage's database in
-the same build folder.
+A second session started the global route again from the tree stage's
+database, on eight threads. The route took 22 minutes with no overflow, the
+slew repair 18 minutes (877 buffers on 557 nets, as before), and the setup
+repair ran 1 h 46 min from -75.3 ps on 2,307 endpoints to -52.2 ps, with the
+endpoint total down from -65.6 to -27.6 ns after 1,990 moves (about 19 a
+minute). It was stopped there, because the revision after 16f0395 (design
+review R74 to R77) replaced the RTL, and R43 lays that revision out from
+synthesis.
+
+.. code-block:: text
+
+          0* | ... |  -75.333 | -153135.5 |  -65610.2 | 2307 | u_sched.lookahead_dista...
+       1610* | ... |  -56.175 | -141308.6 |  -34223.6 | 2307 | u_desc_store.entry_data_q\[0\]\[44\]...
+       1990* | ... |  -52.168 | -140638.0 |  -27577.8 | 2307 | u_enqueue.p4_release_q\[12\]...
+
+Not run: the global route's end, the detailed route, the views and every
+routed ``signoff`` check.

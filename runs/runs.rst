@@ -422,7 +422,7 @@ measurement.
      - 19,237
    * - R42 pass of the RTL frozen at 16f0395 (runs/r42_revision_pass.rst)
      - 16f0395
-     - clock tree (global route stopped in its repair)
+     - clock tree (global route stopped twice in its setup repair, the second time at -52.2 after 1,990 moves: the RTL changed)
      - -68.2 (tree); -53.2 (after the placement's repair); -255.6 (before it)
      - -72.2 (tree); -37.8 (placed)
      - -41.9 (FF, tree, hold repair at its buffer limit)

@@ -267,6 +267,9 @@ Open (signoff/pending lists each with its figure and cause):
   on R26's final netlist, so the differences come before the tree and the
   route. A try on R31's tree stage's database stopped where the tree hooks
   give a cell and a net one name, which the routed-database stage renames.
+  A try on R42's placed database of 16f0395 found 5,533 of 21,594 registers
+  and 250 macro inputs differing, with the store's entries, which synthesis
+  names by number, among the registers without a partner.
 - One-cell far packets at line rate are taken at 0.124 packets a cycle
   (design review R38, bench run `far_short`, which fails and is kept out of the
   CI runs).
@@ -282,13 +285,11 @@ Open (signoff/pending lists each with its figure and cause):
   figure above comes from 72bbf7d, and the port defects' mends are not laid
   out or signed off.
 - The revisions' logic raised the starting utilization on the frozen outline
-  to 51.2% against 48% (`floorplan_utilization`, which the floorplan check
+  to 53.4% against 48% (`floorplan_utilization`, which the floorplan check
   reports as open): the revision from 81e6770, whose largest part is the
   waiting store of 32 packets, added about 1,800 um2 of cells to 81e6770's
-  14,952 um2, and the timing revision 234 um2 more.
-- Behind a backlog of far packets a packet due soon misses the append bound
-  by 9 cycles (`far_backlog`, which fails and stays out of the twelve): each
-  far packet takes two descriptor writes at the issue stage.
+  14,952 um2, the timing revision 234 um2 more, and the queue of late, far
+  and discarded packets of 3728160 another 1,888 um2.
 - The twelve runs pass at the bench's seed 1; of other seeds tried, staging
   fails at seed 9 (`bench_other_seeds`): a returned packet waits for its
   link entries in a bank that the egress, the staging-out reads and the
