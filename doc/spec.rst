@@ -1414,13 +1414,13 @@ The models settled these rules, which the sections above state:
 RTL freeze
 ==========
 
-The RTL is frozen at commit 3728160. It holds the first freeze at e82a413, the
+The RTL is frozen at commit c3351cd. It holds the first freeze at e82a413, the
 two changes merged at adfb186 (the staging-out ring of design review R28 on top
 of the registered next-slot bit of R29), three fixes of the register block
 (R44 to R46) frozen at 72bbf7d, and the revisions after 72bbf7d, after
 81e6770, after 5887ec6 and after 16f0395 listed below. The first full pass to GDS (run R20 in
 ``runs/``) is built from e82a413, the passes R25 to R34 from 72bbf7d, R40 from
-81e6770, R41 from 5887ec6, R42 from 16f0395 and R43 from 3728160. From the freeze on, a
+81e6770, R41 from 5887ec6, R42 from 16f0395, the trial R43 from 3728160 and R44 from c3351cd. From the freeze on, a
 change to ``rtl/`` needs a reason from a report, a review row or a failing
 test, and its commit message names that reason. The bench, coverage and
 mutants in CI keep running on every commit.
@@ -1638,11 +1638,11 @@ evaluates these assertions.
 
 The revision after 16f0395 mends the defects that tests at the block's ports
 found on it (design review R74 to R77), each with a bench phase that failed on
-16f0395, and is laid out once, from 3728160 (R43). The pipeline model was not
+16f0395, and is laid out once, from c3351cd (R44). The pipeline model was not
 brought up to it: its packet stages still count the skid register, and it
 has no store or queue.
 
-.. list-table:: Changes to the RTL from 16f0395 to 3728160
+.. list-table:: Changes to the RTL from 16f0395 to c3351cd
    :header-rows: 1
    :widths: 10 45 45
 
@@ -1670,3 +1670,11 @@ has no store or queue.
        near packet due soon. The queue front's near and write-tick flags are
        registered a cycle ahead, with an assertion beside each.
      - Design review R75, ``copies`` run and ``far_backlog`` run.
+   * - c3351cd
+     - The queue's front, its copies left and its rebuilt release time are
+       kept in registers loaded with the next front, and the next front's
+       flags are compared from registers, with an assertion beside each
+       term. The behaviour is the same.
+     - The trial R43 of 3728160: setup at SS -376.6 ps at its global
+       placement and -83.3 ps after the tree's repair, from the queue's
+       one-hot front read through the release rebuild into the issue stage.

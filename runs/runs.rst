@@ -430,3 +430,13 @@ measurement.
      - -
      - 145,014
      - 21,343
+   * - R43 trial pass of the revision at 3728160 (runs/r43_revision_trial.rst)
+     - 3728160
+     - clock tree (stopped there: the timing revision c3351cd)
+     - -83.4 (tree); -71.7 (after the placement's repair); -376.6 (before it)
+     - -118.2 (tree); -91.4 (placed)
+     - 0.0 (FF, tree, 7,952 hold cells); -10.1 (FF, before the tree)
+     - -
+     - -
+     - 160,131
+     - 23,590

@@ -1,0 +1,77 @@
+R43: a trial pass of the revision at 3728160
+============================================
+
+The RTL at 3728160 mends the four defects that tests at the block's ports
+found on 16f0395 (design review R74 to R77), with the flow of R42 and the
+tree's hold repair allowed 7% of the cells instead of 5%. It was built stage
+by stage (``make place``, ``make cts``, each with ``FLOW_CORES=8``) in a
+build folder of its own, from synthesis on, on 2026-12-25 from 22:28 UTC.
+Its global placement showed a new worst path from the queue of late, far and
+discarded packets, and the timing revision c3351cd moves it into registers,
+so the layout of the freeze is R44 and R43 stops at its tree.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Figures
+   * - Synthesis and floorplan
+     - 7 min
+     - 140,208 cells of 18,870 um\ :sup:`2` (R42: 127,091 of 16,982) and 18
+       macros; 25,380 flops (R42: 22,936); starting utilization 53.4% on the
+       frozen outline
+   * - Global placement
+     - 11 min
+     - the timing-driven placement's repair added 2,768 um\ :sup:`2`
+       (+10.7%); setup at SS -376.6 ps on the placement estimate with ideal
+       clocks, -557.7 ns in all (R42: -257.6 ps)
+   * - Placement
+     - 26 min
+     - the repair from -376.6 ps on 3,318 endpoints to -70.5 ps on 2,402;
+       after legalization setup at SS -71.7 ps with -91.4 ns in all (R42:
+       -53.2 ps, -37.8 ns), hold at FF -10.1 ps before the tree; 148,302
+       cells of 21,817 um\ :sup:`2` (56.8%)
+   * - Clock tree and its repairs
+     - 54 min (R42: 1 h 35 min)
+     - the setup repair from -196.5 ps on 3,393 endpoints to -83.3 ps on
+       2,877 (-120.1 ns at the endpoints), the worst into the issue stage's
+       release time ``p4_release_q`` (R42: -67.8 ps on 2,374); the hold
+       repair met hold at FF within its 7% limit (R42: stopped at 5% with
+       -41.9 ps); setup at SS -83.4 ps with -118.2 ns in all, 160,131 cells
+       of 23,590 um\ :sup:`2` (58.9%), 7,952 hold cells, 6.0% SLVT
+
+The global placement's three worst paths ran from the queue's read pointer
+through the one-hot read of its front entry, the rebuild of the release time
+from the front's tick and the issue stage's take select:
+
+.. code-block:: text
+
+   u_enqueue.queue_read_q[21]/QN              59.7
+   place53983/Y (BUFx10, fanout 34)          232.9
+   _197541_/Y (AND5, front read)             516.2
+   _198228_/Y (OA21, tick - 1)               977.7
+   _198303_/Y (AOI21, take select)          1251.9
+   u_enqueue.p4_release_q[12]/D             1252.5   required 876.1   slack -376.4
+
+After the placement's repair the worst paths were the scheduler's
+(``lookahead_select`` into ``room_distance_q``, -71.7 ps, and ``limit_end``,
+``cur_q`` and ``lookahead_q``) and 148 of the store's entry flops, but the
+tree's setup repair stopped with the queue's path into ``p4_release_q`` at
+its worst again, since the tree's skew adds to it. c3351cd keeps the front
+entry, its copies left and its rebuilt release time in registers loaded
+with the next front, so the take starts from flops (specification, RTL
+freeze).
+
+.. image:: r43_placement.png
+
+The placed design (``scripts/floorplan_picture.tcl``), coloured by unit as
+in the README's picture. The enqueue unit, scheduler, calendar and
+descriptor store (red) fill the lower 40% of the core and reach up the west
+edge beside the ingress.
+
+Not run: the global route, the detailed route and every routed check. R43
+is not the freeze's layout.
