@@ -596,7 +596,12 @@ A first beat of C copies is admitted only while the headroom is at least
 which reaches the count a cycle late. It is also held while the staging-in
 engine waits for headroom and while the ingress has no packet record to spare.
 The beat then waits in the two-entry intake, and ``s_axis_tready`` falls once
-both entries are full. A packet that is dropped at its first beat (copy count
+both entries are full. Packet records complete in arrival order once their
+link entries are written, and a link entry waits while a reader holds its
+bank. The egress holds a bank for C cycles when it sends the C copies of a
+one-cell packet in a row, and for 2C when the next packet's cell lies in the
+same bank, so the ingress can be held for about that long, less the cycles
+in which it fills its spare records. A packet that is dropped at its first beat (copy count
 0, or a delay of 2\ :sup:`30` cycles or more) needs no headroom.
 
 The staging-in engine takes returned beats whenever its two beat entries have
@@ -942,8 +947,8 @@ whole site. The core height is a whole number of 0.27 um rows (1,074), sized at
 RTL freeze for 48% utilization. The
 aspect is 1.023, within the limit of 1 to 1.3. With |cell_area| um\ :sup:`2`
 of cells the starting utilization is 47.9%. The RTL revisions after 72bbf7d
-(see `RTL freeze`_) take 16,982 um\ :sup:`2` at 16f0395, which starts at
-51.2%, outside the 0.5 points that the floorplan check allows.
+(see `RTL freeze`_) take 18,697 um\ :sup:`2` at c3351cd, which starts at
+53.2%, outside the 0.5 points that the floorplan check allows.
 
 Placement
 ---------

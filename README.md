@@ -18,7 +18,7 @@ red, reference count, free cells and arbiter dark green, APB registers and
 clock switch dark magenta). runs/r30_routed.png and runs/r26_routed.png show
 the routed layouts of R30 and R26.
 
-**The RTL is frozen at 3728160, which mends the four defects that tests at the block's ports found on 16f0395; its layout (R43) has started.**
+**The RTL is frozen at c3351cd, which mends the four defects that tests at the block's ports found on 16f0395; its layout (R44) has its placement.**
 Each defect has a bench phase that fails on 16f0395 (design review R74 to
 R77). Late, far and discarded packets now wait in a queue of 32 in arrival
 order, so the packet stages behind them never stall, and the queue's front
@@ -29,9 +29,12 @@ lists' merge write waits for an empty write stage, so a bound copy is
 written within its slot's tick. A close leads from an empty next slot, and a
 copy waiting to issue holds back only a crossing into its own group. The
 `far_backlog` case, which failed on every earlier freeze, now passes as a
-phase of the `copies` run. The queue takes about 2,500 flops: the
-synthesized cells grew from 16,982 to 18,870 um2, so the frozen outline
-starts at 53.4% against 48%. The pipeline model was not brought up to the
+phase of the `copies` run. The trial pass R43 of 3728160
+(runs/r43_revision_trial.rst) found the queue's one-hot front read on the
+worst path (-376.6 ps at its global placement, -83.4 ps after its tree), and
+c3351cd keeps the front in registers. The queue takes about 2,500 flops: the
+synthesized cells grew from 16,982 to 18,697 um2, so the frozen outline
+starts at 53.2% against 48%. The pipeline model was not brought up to the
 queue (see the specification's RTL freeze section).
 
 R42 (runs/r42_revision_pass.rst) laid out 16f0395, the timing revision of
@@ -285,11 +288,11 @@ Open (signoff/pending lists each with its figure and cause):
   figure above comes from 72bbf7d, and the port defects' mends are not laid
   out or signed off.
 - The revisions' logic raised the starting utilization on the frozen outline
-  to 53.4% against 48% (`floorplan_utilization`, which the floorplan check
+  to 53.2% against 48% (`floorplan_utilization`, which the floorplan check
   reports as open): the revision from 81e6770, whose largest part is the
   waiting store of 32 packets, added about 1,800 um2 of cells to 81e6770's
   14,952 um2, the timing revision 234 um2 more, and the queue of late, far
-  and discarded packets of 3728160 another 1,888 um2.
+  and discarded packets 1,715 um2 at c3351cd.
 - The twelve runs pass at the bench's seed 1; of other seeds tried, staging
   fails at seed 9 (`bench_other_seeds`): a returned packet waits for its
   link entries in a bank that the egress, the staging-out reads and the
