@@ -248,10 +248,14 @@ in its register at most until the second cycle in which no reader holds its
 bank. The grants come from registers alone, and of a link just read only its
 one-hot next-bank field reaches the macro pins.
 
-A bank's link macro is read together with its data macros. In a cycle when no
-reader holds the bank, it writes one entry from the bank's link write queue. A
-link entry waits while both write registers of its bank are full, so a cell's
-data always reaches the macros before its link.
+A bank's link macro is read together with its data macros. Each bank has two
+link write queues of four entries, one for the ingress and one for the
+staging-in engine. In a cycle when no reader holds the bank, it writes one
+entry, from the two queues in turn when both hold entries. A link entry waits
+while both write registers of its bank are full, so a cell's data always
+reaches the macros before its link. With the egress, the staging-out engine,
+the ingress and the staging-in engine each at about a cell a cycle, a bank
+can take 20 cycles to drain a full link queue.
 
 Time and release
 ================
