@@ -288,7 +288,6 @@ module tpb_enqueue
   cell_t take_head;
   logic [3:0] take_copies;
   logic [3:0] take_left;
-  logic [3:0] new_left;
   logic [5:0] take_last_bytes;
   logic [7:0] take_cells;
 
@@ -394,22 +393,9 @@ module tpb_enqueue
 
   queue_entry_t queue_q [QUEUE_DEPTH];
   queue_entry_t queue_entry;
+  queue_entry_t ring_front;
   queue_entry_t queue_front;
-  queue_entry_t front_q;
-  logic [3:0] front_left_q;
-  logic [TIME_BITS-1:0] front_release_q;
-  /* verilator lint_off UNUSEDSIGNAL */
-  queue_entry_t ring_second;
-  /* verilator lint_on UNUSEDSIGNAL */
-  queue_entry_t second_entry;
-  logic [3:0] second_left;
-  logic [TIME_BITS-1:0] second_tick_q;
-  logic [2:0] second_offset_q;
-  logic [TIME_BITS-1:0] second_tick_less;
-  logic [TIME_BITS-1:0] second_release;
-  logic second_from_new;
-  logic [TIME_BITS-1:0] third_tick;
-  logic [2:0] third_offset;
+  logic [TIME_BITS-1:0] queue_second_tick;
   logic ring_pop;
   logic loose_any;
   logic soon_near;
@@ -420,19 +406,14 @@ module tpb_enqueue
   logic [3:0] hold_copies_q;
   logic [3:0] hold_left_q;
   logic [TIME_BITS-1:0] hold_tick_q;
-  logic [TIME_BITS-1:0] hold_release_q;
   logic [2:0] hold_offset_q;
   logic [WAIT_TICK_BITS-1:0] hold_age_q;
   logic [QUEUE_DEPTH-1:0] queue_read_q;
   logic [QUEUE_DEPTH-1:0] queue_write_q;
   logic [5:0] queue_count_q;
-  logic [5:0] queue_count_up;
-  logic [5:0] queue_count_down;
-  logic queue_push_only;
-  logic queue_pop_only;
+  logic [5:0] queue_count_next;
   logic queue_any_q;
   logic queue_one_q;
-  logic queue_two_q;
   logic queue_near_q;
   logic queue_begun_q;
   logic queue_begun;
@@ -443,6 +424,7 @@ module tpb_enqueue
   logic queue_to_front;
   logic take_queue;
   logic push_new;
+  logic [TIME_BITS-1:0] queue_tick_less;
   logic [TIME_BITS-1:0] queue_release;
   logic [3:0] queue_left;
 
@@ -990,7 +972,7 @@ module tpb_enqueue
   assign step_add[6] = STEP_LOW'(1);
   assign step_base[7] = queue_front.tick;
   assign step_add[7] = STEP_LOW'(tick_gap_q);
-  assign step_base[8] = ~second_tick_q;
+  assign step_base[8] = ~queue_front.tick;
   assign step_add[8] = STEP_LOW'(1);
 
   always_comb begin
@@ -1100,8 +1082,8 @@ module tpb_enqueue
   // becomes near as the service epoch advances.
   assign near_epoch[0] = kept_sum[1][TIME_BITS-1:EPOCH_TICKS_BITS];
   assign near_epoch[1] = p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
-  assign near_epoch[2] = front_q.tick[TIME_BITS-1:EPOCH_TICKS_BITS];
-  assign near_epoch[3] = second_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
+  assign near_epoch[2] = ring_front.tick[TIME_BITS-1:EPOCH_TICKS_BITS];
+  assign near_epoch[3] = queue_second_tick[TIME_BITS-1:EPOCH_TICKS_BITS];
 
   always_comb begin
     for (int c = 0; c < NEAR_COMPARES; c++) begin
@@ -1180,8 +1162,8 @@ module tpb_enqueue
   assign flag_tick[5] = {first_high_plus, first_low_plus};
   assign flag_tick[6] = step_sum[1];
   assign flag_tick[7] = p4_tick_plus_q;
-  assign flag_tick[8] = front_q.tick;
-  assign flag_tick[9] = second_tick_q;
+  assign flag_tick[8] = ring_front.tick;
+  assign flag_tick[9] = queue_second_tick;
   assign flag_tick[10] = step_sum[7];
 
   always_comb begin
@@ -1355,9 +1337,6 @@ module tpb_enqueue
   // entry keeps three bits instead of a time.
   assign new_offset = 3'(-p3_release_q[2:0]) & tick_mask[2:0];
 
-  // Count the copies left after the first
-  assign new_left = (p3_discard_q || (p3_copies_q == 4'd0)) ? 4'd0 : p3_copies_q - 4'd1;
-
   // Choose what a taken packet loads
   // The new packet, the queue's front and the first waiting one are chosen
   // apart from the fire, which then only picks between the taken packet and
@@ -1386,7 +1365,11 @@ module tpb_enqueue
       take_last_bytes = p3_last_bytes_q;
       take_cells = p3_cells_q;
       take_age = p3_age_q;
-      take_left = new_left;
+      if (p3_discard_q || (p3_copies_q == 4'd0)) begin
+        take_left = 4'd0;
+      end else begin
+        take_left = p3_copies_q - 4'd1;
+      end
     end else if (queue_chosen) begin
       take_tick = queue_front.tick;
       take_tick_plus = step_sum[7];
@@ -1634,14 +1617,7 @@ module tpb_enqueue
   end
 
   assign ring_pop = take_queue && !hold_valid_q;
-
-  // Count the entries
-  // Each move's count and flags are formed from registers, so the push and
-  // the pop only pick one.
-  assign queue_push_only = push_new && !ring_pop;
-  assign queue_pop_only = ring_pop && !push_new;
-  assign queue_count_up = queue_count_q + 6'd1;
-  assign queue_count_down = queue_count_q - 6'd1;
+  assign queue_count_next = queue_count_q + 6'(push_new) - 6'(ring_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1650,7 +1626,6 @@ module tpb_enqueue
       queue_count_q <= '0;
       queue_any_q <= 1'b0;
       queue_one_q <= 1'b0;
-      queue_two_q <= 1'b0;
     end else begin
       if (ring_pop) begin
         queue_read_q <= {queue_read_q[QUEUE_DEPTH-2:0], queue_read_q[QUEUE_DEPTH-1]};
@@ -1658,17 +1633,9 @@ module tpb_enqueue
       if (push_new) begin
         queue_write_q <= {queue_write_q[QUEUE_DEPTH-2:0], queue_write_q[QUEUE_DEPTH-1]};
       end
-      if (queue_push_only) begin
-        queue_count_q <= queue_count_up;
-        queue_any_q <= 1'b1;
-        queue_one_q <= !queue_any_q;
-        queue_two_q <= queue_one_q;
-      end else if (queue_pop_only) begin
-        queue_count_q <= queue_count_down;
-        queue_any_q <= !queue_one_q;
-        queue_one_q <= queue_two_q;
-        queue_two_q <= queue_count_q == 6'd3;
-      end
+      queue_count_q <= queue_count_next;
+      queue_any_q <= queue_count_next != 6'd0;
+      queue_one_q <= queue_count_next == 6'd1;
     end
   end
 
@@ -1685,74 +1652,22 @@ module tpb_enqueue
     end
   end
 
-  // Read the two entries behind the front through the one-hot pointer
-  // The front and the tick and offset of the entry behind it are kept in
-  // registers, so the reads reach only their loads and never the take.
+  // Read the front and the tick behind it through the one-hot pointer
   always_comb begin
-    ring_second = '0;
-    third_tick = '0;
-    third_offset = '0;
+    ring_front = '0;
+    queue_second_tick = '0;
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      ring_second = ring_second | (queue_q[(e + 1) % QUEUE_DEPTH] & {$bits(queue_entry_t){queue_read_q[e]}});
-      third_tick = third_tick | (queue_q[(e + 2) % QUEUE_DEPTH].tick & {TIME_BITS{queue_read_q[e]}});
-      third_offset = third_offset | (queue_q[(e + 2) % QUEUE_DEPTH].offset & {3{queue_read_q[e]}});
-    end
-  end
-
-  // Keep the tick and offset of the entry behind the front
-  // The next one is the tick stage's packet when it lands right behind the
-  // next front, else the entry two behind the front when the front leaves,
-  // else the same entry.
-  assign second_from_new = push_new && (ring_pop ? queue_two_q : queue_one_q);
-
-  always_ff @(posedge clk) begin
-    if (second_from_new) begin
-      second_tick_q <= p3_tick_q;
-      second_offset_q <= new_offset;
-    end else if (ring_pop) begin
-      second_tick_q <= third_tick;
-      second_offset_q <= third_offset;
-    end
-  end
-
-  // Build the entry behind the front with its copies left
-  always_comb begin
-    second_entry = ring_second;
-    second_entry.tick = second_tick_q;
-    second_entry.offset = second_offset_q;
-  end
-
-  assign second_left = (ring_second.discard || (ring_second.copies == 4'd0)) ? 4'd0 : ring_second.copies - 4'd1;
-
-  // Rebuild its release time from the tick
-  // The low bits of the tick count follow now / 2^TICK_SHIFT, so the release
-  // time lies the offset before the start of its tick, in the tick before
-  // when the offset is not 0.
-  assign second_tick_less = ~step_sum[8];
-  assign second_release = (second_offset_q == 3'd0) ? (second_tick_q << tick_shift_q)
-                          : ((second_tick_less << tick_shift_q) | TIME_BITS'(3'(-second_offset_q) & tick_mask[2:0]));
-
-  // Keep the front in registers, loaded with the next front
-  // The next front is the tick stage's packet when it enters an empty queue
-  // or one whose only entry leaves, else the entry behind the front when the
-  // front leaves, else the front. The tick stage's release time is the one
-  // rebuilt from its tick, as an assertion checks at every push.
-  assign queue_to_front = push_new && (!queue_any_q || (queue_one_q && ring_pop));
-
-  always_ff @(posedge clk) begin
-    if (queue_to_front) begin
-      front_q <= queue_entry;
-      front_left_q <= new_left;
-      front_release_q <= p3_release_q;
-    end else if (ring_pop) begin
-      front_q <= second_entry;
-      front_left_q <= second_left;
-      front_release_q <= second_release;
+      ring_front = ring_front | (queue_q[e] & {$bits(queue_entry_t){queue_read_q[e]}});
+      queue_second_tick = queue_second_tick | (queue_q[(e + 1) % QUEUE_DEPTH].tick & {TIME_BITS{queue_read_q[e]}});
     end
   end
 
   // Register the front's near and write-tick flags a cycle ahead
-  // The picks follow the loads of the front.
+  // The next front is the tick stage's packet when it enters an empty queue
+  // or one whose only entry leaves, else the entry behind the front when the
+  // front leaves, else the front.
+  assign queue_to_front = push_new && (!queue_any_q || (queue_one_q && ring_pop));
+
   always_ff @(posedge clk) begin
     if (queue_to_front) begin
       queue_near_q <= near_found[1];
@@ -1770,8 +1685,7 @@ module tpb_enqueue
   // It is older than every queued packet, so it goes first. Its next copy
   // has begun and stays begun, and a late packet is near. The register loads
   // the issue stage's rest in every cycle while it is free, so the fire only
-  // sets the valid flag. The rest's next release time is the sum that the
-  // issue stage would load, which equals the one rebuilt from its tick.
+  // sets the valid flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid_q <= 1'b0;
@@ -1788,13 +1702,12 @@ module tpb_enqueue
       hold_copies_q <= p4_copies_q;
       hold_left_q <= p4_left_q - 4'd1;
       hold_tick_q <= p4_tick_plus_q;
-      hold_release_q <= step_sum[2];
       hold_offset_q <= p4_offset_q;
       hold_age_q <= p4_age_q;
     end
   end
 
-  // Take the held rest ahead of the front
+  // Take the held rest ahead of the ring's front
   always_comb begin
     if (hold_valid_q) begin
       queue_front = '0;
@@ -1804,17 +1717,27 @@ module tpb_enqueue
       queue_front.offset = hold_offset_q;
       queue_front.age = hold_age_q;
       queue_left = hold_left_q;
-      queue_release = hold_release_q;
     end else begin
-      queue_front = front_q;
-      queue_left = front_left_q;
-      queue_release = front_release_q;
+      queue_front = ring_front;
+      if (ring_front.discard || (ring_front.copies == 4'd0)) begin
+        queue_left = 4'd0;
+      end else begin
+        queue_left = ring_front.copies - 4'd1;
+      end
     end
   end
 
   // Treat a far packet that has become near as near
   assign queue_far = !hold_valid_q && !queue_near_q && !queue_front.discard;
   assign queue_begun = hold_valid_q || queue_begun_q;
+
+  // Rebuild the release time from the tick
+  // The low bits of the tick count follow now / 2^TICK_SHIFT, so the release
+  // time lies the offset before the start of its tick, in the tick before
+  // when the offset is not 0.
+  assign queue_tick_less = ~step_sum[8];
+  assign queue_release = (queue_front.offset == 3'd0) ? (queue_front.tick << tick_shift_q)
+                         : ((queue_tick_less << tick_shift_q) | TIME_BITS'(3'(-queue_front.offset) & tick_mask[2:0]));
 
   // Bind each copy to its slot as it issues
   // A copy whose tick has begun by its write, and every discard, goes to the
@@ -2495,26 +2418,17 @@ module tpb_enqueue
     return difference[TIME_BITS-1] || (tick == bound);
   endfunction
 
-  function automatic logic [TIME_BITS-1:0] release_of(input logic [TIME_BITS-1:0] tick, input logic [2:0] offset, input logic [1:0] shift);
-    logic [TIME_BITS-1:0] tick_before;
-    tick_before = tick - 1;
-    if (offset == 3'd0) begin
-      return tick << shift;
-    end
-    return (tick_before << shift) | TIME_BITS'(3'(-offset) & 3'((1 << shift) - 1));
-  endfunction
-
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!p3_valid_q || (near_q == ($signed(EPOCH_BITS'(p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch_q)) < 3)));
       assert (new_begun_q == tick_not_after(p3_tick_q, write_tick));
+      assert (!queue_any_q || (queue_near_q == ($signed(EPOCH_BITS'(ring_front.tick[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch_q)) < 3)));
+      assert (!queue_any_q || (queue_begun_q == tick_not_after(ring_front.tick, write_tick)));
       assert (!hold_valid_q || tick_not_after(hold_tick_q, write_tick));
-      assert (!hold_valid_q || (hold_release_q == release_of(hold_tick_q, hold_offset_q, tick_shift_q)));
       assert (!(rest_preempted && hold_valid_q));
       assert (!(rest_preempted && !p4_take));
       assert (queue_any_q == (queue_count_q != 6'd0));
       assert (queue_one_q == (queue_count_q == 6'd1));
-      assert (queue_two_q == (queue_count_q == 6'd2));
       assert (!(p3_valid_q && (queue_count_q == 6'(QUEUE_DEPTH))));
       assert (!(take_queue && !loose_any));
       assert (!push_new || ((TIME_BITS'(p3_tick_q << tick_shift_q) - TIME_BITS'(new_offset)) == p3_release_q));
@@ -2524,31 +2438,6 @@ module tpb_enqueue
       assert (!p5_near_q || (lookup_pending_offset_q == 8'(1) << p5_slot_q[2:0]));
       assert (append_pending_group_q == (p6_near_q ? SLOT_GROUPS'(1) << p6_slot_q[SLOT_BITS-1:3] : '0));
       assert (!p6_near_q || (append_pending_offset_q == 8'(1) << p6_slot_q[2:0]));
-    end
-  end
-
-  // Check the queue's registers against a read of the ring
-  // The reads here are the ones that the registers replace. They feed only
-  // the assertions, so synthesis keeps no copy of them.
-  always_ff @(posedge clk) begin
-    queue_entry_t read_front;
-    queue_entry_t read_second;
-    logic [3:0] read_left;
-    read_front = '0;
-    read_second = '0;
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      read_front = read_front | (queue_q[e] & {$bits(queue_entry_t){queue_read_q[e]}});
-      read_second = read_second | (queue_q[(e + 1) % QUEUE_DEPTH] & {$bits(queue_entry_t){queue_read_q[e]}});
-    end
-    read_left = (read_front.discard || (read_front.copies == 4'd0)) ? 4'd0 : read_front.copies - 4'd1;
-    if (rst_n) begin
-      assert (!queue_any_q || (front_q == read_front));
-      assert (!queue_any_q || (front_left_q == read_left));
-      assert (!queue_any_q || (front_release_q == release_of(read_front.tick, read_front.offset, tick_shift_q)));
-      assert (!queue_any_q || (queue_near_q == ($signed(EPOCH_BITS'(read_front.tick[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch_q)) < 3)));
-      assert (!queue_any_q || (queue_begun_q == tick_not_after(read_front.tick, write_tick)));
-      assert (!queue_any_q || queue_one_q || (second_tick_q == read_second.tick));
-      assert (!queue_any_q || queue_one_q || (second_offset_q == read_second.offset));
     end
   end
 
