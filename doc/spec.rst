@@ -951,8 +951,8 @@ whole site. The core height is a whole number of 0.27 um rows (1,074), sized at
 RTL freeze for 48% utilization. The
 aspect is 1.023, within the limit of 1 to 1.3. With |cell_area| um\ :sup:`2`
 of cells the starting utilization is 47.9%. The RTL revisions after 72bbf7d
-(see `RTL freeze`_) take 18,697 um\ :sup:`2` at c3351cd, which starts at
-53.2%, outside the 0.5 points that the floorplan check allows.
+(see `RTL freeze`_) take 18,870 um\ :sup:`2` at 3728160, which starts at
+53.4%, outside the 0.5 points that the floorplan check allows.
 
 Placement
 ---------
@@ -1423,13 +1423,13 @@ The models settled these rules, which the sections above state:
 RTL freeze
 ==========
 
-The RTL is frozen at commit c3351cd. It holds the first freeze at e82a413, the
+The RTL is frozen at commit 3728160. It holds the first freeze at e82a413, the
 two changes merged at adfb186 (the staging-out ring of design review R28 on top
 of the registered next-slot bit of R29), three fixes of the register block
 (R44 to R46) frozen at 72bbf7d, and the revisions after 72bbf7d, after
 81e6770, after 5887ec6 and after 16f0395 listed below. The first full pass to GDS (run R20 in
 ``runs/``) is built from e82a413, the passes R25 to R34 from 72bbf7d, R40 from
-81e6770, R41 from 5887ec6, R42 from 16f0395, the trial R43 from 3728160 and R44 from c3351cd. From the freeze on, a
+81e6770, R41 from 5887ec6, R42 from 16f0395 and R43 from 3728160. From the freeze on, a
 change to ``rtl/`` needs a reason from a report, a review row or a failing
 test, and its commit message names that reason. The bench, coverage and
 mutants in CI keep running on every commit.
@@ -1647,11 +1647,11 @@ evaluates these assertions.
 
 The revision after 16f0395 mends the defects that tests at the block's ports
 found on it (design review R74 to R77), each with a bench phase that failed on
-16f0395, and is laid out once, from c3351cd (R44). The pipeline model was not
+16f0395, and is laid out once, from 3728160 (R43). The pipeline model was not
 brought up to it: its packet stages still count the skid register, and it
 has no store or queue.
 
-.. list-table:: Changes to the RTL from 16f0395 to c3351cd
+.. list-table:: Changes to the RTL from 16f0395 to 3728160
    :header-rows: 1
    :widths: 10 45 45
 
@@ -1679,11 +1679,3 @@ has no store or queue.
        near packet due soon. The queue front's near and write-tick flags are
        registered a cycle ahead, with an assertion beside each.
      - Design review R75, ``copies`` run and ``far_backlog`` run.
-   * - c3351cd
-     - The queue's front, its copies left and its rebuilt release time are
-       kept in registers loaded with the next front, and the next front's
-       flags are compared from registers, with an assertion beside each
-       term. The behaviour is the same.
-     - The trial R43 of 3728160: setup at SS -376.6 ps at its global
-       placement and -83.3 ps after the tree's repair, from the queue's
-       one-hot front read through the release rebuild into the issue stage.

@@ -430,9 +430,9 @@ measurement.
      - -
      - 145,014
      - 21,343
-   * - R43 trial pass of the revision at 3728160 (runs/r43_revision_trial.rst)
+   * - R43 pass of the RTL frozen at 3728160 (runs/r43_revision_pass.rst)
      - 3728160
-     - clock tree (stopped there: the timing revision c3351cd)
+     - clock tree
      - -83.4 (tree); -71.7 (after the placement's repair); -376.6 (before it)
      - -118.2 (tree); -91.4 (placed)
      - 0.0 (FF, tree, 7,952 hold cells); -10.1 (FF, before the tree)

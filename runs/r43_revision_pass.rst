@@ -1,14 +1,12 @@
-R43: a trial pass of the revision at 3728160
-============================================
+R43: the pass of the RTL frozen at 3728160
+==========================================
 
 The RTL at 3728160 mends the four defects that tests at the block's ports
 found on 16f0395 (design review R74 to R77), with the flow of R42 and the
 tree's hold repair allowed 7% of the cells instead of 5%. It was built stage
-by stage (``make place``, ``make cts``, each with ``FLOW_CORES=8``) in a
-build folder of its own, from synthesis on, on 2026-12-25 from 22:28 UTC.
-Its global placement showed a new worst path from the queue of late, far and
-discarded packets, and the timing revision c3351cd moves it into registers,
-so the layout of the freeze is R44 and R43 stops at its tree.
+by stage (``make place``, ``make cts``, each with ``FLOW_CORES=8``, the
+pinned count) in a build folder of its own, from synthesis on, on
+2026-12-25 from 22:28 UTC.
 
 Figures
 -------
@@ -61,10 +59,31 @@ After the placement's repair the worst paths were the scheduler's
 (``lookahead_select`` into ``room_distance_q``, -71.7 ps, and ``limit_end``,
 ``cur_q`` and ``lookahead_q``) and 148 of the store's entry flops, but the
 tree's setup repair stopped with the queue's path into ``p4_release_q`` at
-its worst again, since the tree's skew adds to it. c3351cd keeps the front
-entry, its copies left and its rebuilt release time in registers loaded
-with the next front, so the take starts from flops (specification, RTL
-freeze).
+its worst again, since the tree's skew adds to it.
+
+The registered front tried
+--------------------------
+
+Commit c3351cd kept the front entry, its copies left and its rebuilt
+release time in registers loaded with the next front, so that the take
+started from flops, with the same behaviour and an assertion on each term.
+Its pass, R44, synthesized 138,078 cells of 18,697 um\ :sup:`2` (53.2%), but
+its placement's repair started from -444.3 ps on 3,728 endpoints and stood at
+-168.6 ps after 2,190 moves, where R43's had reached -86 ps: the next
+front's load follows the issue stage's fire, which starts at the far-list
+merge's hold, and the same path reaches the store's entries.
+
+.. code-block:: text
+
+   u_enqueue.merge_armed_q/QN        59.4
+   _133094_/Y (OR3x4, the fire)     461.6
+   place38120/Y (BUFx3, fanout 31) 1071.7
+   u_enqueue.front_q[75]/D         1332.8   required 889.1   slack -443.7
+   u_enqueue.wait_q[1][480]/D      1316.5   required 889.1   slack -427.4
+
+So e7d11fb takes c3351cd back, the freeze stays at 3728160, and R43 is its
+layout. A front load that the fire only selects, with the pop registered,
+was not tried in a layout.
 
 .. image:: r43_placement.png
 
@@ -73,5 +92,5 @@ in the README's picture. The enqueue unit, scheduler, calendar and
 descriptor store (red) fill the lower 40% of the core and reach up the west
 edge beside the ingress.
 
-Not run: the global route, the detailed route and every routed check. R43
-is not the freeze's layout.
+Not run yet: the global route, the detailed route, the views and every
+routed ``signoff`` check. Each starts from the tree stage's kept database.

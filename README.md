@@ -18,7 +18,7 @@ red, reference count, free cells and arbiter dark green, APB registers and
 clock switch dark magenta). runs/r30_routed.png and runs/r26_routed.png show
 the routed layouts of R30 and R26.
 
-**The RTL is frozen at c3351cd, which mends the four defects that tests at the block's ports found on 16f0395; its layout (R44) has its placement.**
+**The RTL is frozen at 3728160, which mends the four defects that tests at the block's ports found on 16f0395; its layout (R43) has its placement and clock tree.**
 Each defect has a bench phase that fails on 16f0395 (design review R74 to
 R77). Late, far and discarded packets now wait in a queue of 32 in arrival
 order, so the packet stages behind them never stall, and the queue's front
@@ -29,12 +29,15 @@ lists' merge write waits for an empty write stage, so a bound copy is
 written within its slot's tick. A close leads from an empty next slot, and a
 copy waiting to issue holds back only a crossing into its own group. The
 `far_backlog` case, which failed on every earlier freeze, now passes as a
-phase of the `copies` run. The trial pass R43 of 3728160
-(runs/r43_revision_trial.rst) found the queue's one-hot front read on the
-worst path (-376.6 ps at its global placement, -83.4 ps after its tree), and
-c3351cd keeps the front in registers. The queue takes about 2,500 flops: the
-synthesized cells grew from 16,982 to 18,697 um2, so the frozen outline
-starts at 53.2% against 48%. The pipeline model was not brought up to the
+phase of the `copies` run. The queue takes about 2,500 flops: the
+synthesized cells grew from 16,982 to 18,870 um2, so the frozen outline
+starts at 53.4% against 48%. R43 (runs/r43_revision_pass.rst) lays out
+3728160: its placement ended at -71.7 ps of setup at SS with -91.4 ns in
+all, from -376.6 ps before the repair on the queue's one-hot front read, and
+its tree stage at -83.4 ps (-118.2 ns) with hold at FF met and 7,952 delay
+cells, after 54 minutes. A timing revision that kept the queue's front in
+registers (c3351cd) placed worse, since the front's load then followed the
+issue stage's fire, and was taken back (e7d11fb). The pipeline model was not brought up to the
 queue (see the specification's RTL freeze section).
 
 R42 (runs/r42_revision_pass.rst) laid out 16f0395, the timing revision of
@@ -108,8 +111,9 @@ nets (R33, runs/r33_tree_trial.rst); both settings stay off.
 Each row names the run and commit of its figure; runs/ has the records and
 runs/runs.rst the table of runs. The routed layout rows come from the RTL
 frozen at 72bbf7d; the utilization, placement, bench, coverage and mutant
-rows come from the RTL frozen at c3351cd, whose changes the specification's
-RTL freeze section lists, in R44 and in its `make function` run.
+rows come from the RTL frozen at 3728160, whose changes the specification's
+RTL freeze section lists, in R43 and in the `make function` run of CI's dry
+run at e7d11fb.
 Rows marked R20 come from the earlier RTL of e82a413 and stand until a whole
 run replaces them.
 
@@ -118,22 +122,22 @@ run replaces them.
 | Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; failed: record (exception counts recorded before R51, renewed since); open: gatesim, rtl, ir, slack, clocks, electrical | release 1.0, `make signoff` at 41f114e (R26's layout) |
 | Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -88.4 ps at SS in `func400` (259 endpoints, 5.2 ns), output setup -35.4 ps (42 outputs), hold -7.2 ps at FF (12 endpoints); in `func100` setup passes and hold misses by 100.5 ps at FF at the running-status synchronizer (design review R51) | release 1.0, `make signoff` at 41f114e (R26's layout); the same in R26's whole run at eb4514d |
 | Setup and hold, routed, extracted, on the committed flow's layout | met | `signoff --only slack`: setup -236.5 ps at SS in `func400` (234 endpoints, 4.9 ns), output setup -26.5 ps (42 outputs), hold -27.0 ps at FF (128 endpoints); the running-status synchronizer meets hold in `func100` by 3.9 ps at FF | R30, flow of da5779e (routed repair off) |
-| Setup at SS, `func400`, after placement | WNS -47 ps or better | -53.2 ps, -37.8 ns in all (-255.6 ps before the placement's repair step), open; 5887ec6: -75.3 ps, -99.9 ns (R41); 81e6770: -21.7 ps (R40); 72bbf7d: -0.1 ps (R23) | R42 at 16f0395; R41; R40; R23, placement of 0a027c4 |
-| Setup at SS, `func400`, after the clock tree | met | R44 not yet run; the trial R43 of 3728160: -83.4 ps on the placement estimate, -118.2 ns in all, hold at FF met with 7,952 delay cells; 16f0395: -68.2 ps, -72.2 ns, hold at FF -41.9 ps (R42, the hold repair stopped at its buffer limit); R26: -26.4 ps (tree T4) | R43 at 3728160; R42 at 16f0395; R26, 36f88f4 (routed repair off) |
+| Setup at SS, `func400`, after placement | WNS -47 ps or better | -71.7 ps, -91.4 ns in all (-376.6 ps before the placement's repair step), open; 16f0395: -53.2 ps, -37.8 ns (R42); 5887ec6: -75.3 ps, -99.9 ns (R41); 81e6770: -21.7 ps (R40); 72bbf7d: -0.1 ps (R23) | R43 at 3728160; R42; R41; R40; R23, placement of 0a027c4 |
+| Setup at SS, `func400`, after the clock tree | met | -83.4 ps on the placement estimate, -118.2 ns in all, open; hold at FF met with 7,952 delay cells; 16f0395: -68.2 ps, -72.2 ns, hold at FF -41.9 ps (R42, the hold repair stopped at its buffer limit); R26: -26.4 ps (tree T4) | R43 at 3728160; R42 at 16f0395; R26, 36f88f4 (routed repair off) |
 | Setup and hold at global route, after its repair | met | setup met (+0.002 ps) at SS, hold met by 3.3 ps at FF, no overflow; R34: setup +0.4 ps at SS, hold +1.4 ps at FF, no overflow, 689 hold cells (flow of f1e7edc); R31: setup -64.6 ps at SS, hold -1.5 ps, no overflow (after the slew hook; a fresh route of its database: -147.9 ps, met by a setup repair in a probe) | R26, 36f88f4 (routed repair off); R31, flow of d8a7dab |
 | Core insertion delay and skew at SS | 350 ps, 80 ps | routed: 303.0 to 460.5 ps, skew 157.5 ps (FF: 207.0 to 331.2 ps, skew 124.2 ps); R30 routed: 336.2 to 544.8 ps, skew 208.6 ps; R31 at global route: 325.7 to 462.9 ps, skew 137.2 ps; R20 routed: 341 to 587 ps, skew 213 ps | R26, 36f88f4 (routed repair off); R30, flow of da5779e; skew and insertion script; R31, flow of d8a7dab, `make groute-tree` |
 | Placed cells | about 50,000 | 103,843 after placement, 116,574 after the tree and the global route's repair | R26, 36f88f4 (routed repair off) |
 | SRAM macros | 18 | 18 | R23 |
-| Utilization at the floorplan | 48% | 53.2% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um; 18,697 um2 of cells), open: the RTL revisions grew the synthesized cells; 51.2% at 16f0395 (16,982 um2), 50.9% at 5887ec6 (16,748 um2), 48.8% at 81e6770 (14,952 um2), 47.9% with 72bbf7d's 14,134 um2 | R44 at c3351cd; R42; R41; R40; CI's synthesis at 202f691 |
+| Utilization at the floorplan | 48% | 53.4% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um; 18,870 um2 of cells), open: the RTL revisions grew the synthesized cells; 51.2% at 16f0395 (16,982 um2), 50.9% at 5887ec6 (16,748 um2), 48.8% at 81e6770 (14,952 um2), 47.9% with 72bbf7d's 14,134 um2 | R43 at 3728160; R42; R41; R40; CI's synthesis at 202f691 |
 | Detailed route | no violation | none, after 8 passes in 1 h 43 min on eight threads; `signoff` routing passes | R26, 36f88f4 (routed repair off) |
 | Detailed route of the committed flow | no violation | none, after 8 passes in 1 h 53 min on eight threads | R30, flow of da5779e (routed repair off) |
-| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000; late one-cell packets at one a cycle 1.0000 at every `TICK_SHIFT` (0 of 8,000 cycles with `s_axis_tready` low) | bench `workload` and `tick_shift`, c3351cd |
-| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, c3351cd |
-| Far rate at four banks | about 0.75 cells a cycle | 0.729 (packets of several cells; 0.754 before the staging run gained its phases for the input order and the merge write, whose second round holds the write channel; whether the drop comes from those phases or from the merge's hold on the issue stage was not traced); one-cell packets 0.124 a cycle, open | bench `staging` at c3351cd; `far_short` at 81e6770 |
+| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000; late one-cell packets at one a cycle 1.0000 at every `TICK_SHIFT` (0 of 8,000 cycles with `s_axis_tready` low) | bench `workload` and `tick_shift`, 3728160 |
+| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 3728160 |
+| Far rate at four banks | about 0.75 cells a cycle | 0.729 (packets of several cells; 0.754 before the staging run gained its phases for the input order and the merge write, whose second round holds the write channel; whether the drop comes from those phases or from the merge's hold on the issue stage was not traced); one-cell packets 0.124 a cycle, open | bench `staging` at 3728160; `far_short` at 81e6770 |
 | 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, no pulse under 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186; again in release 1.0 at 41f114e |
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
-| RTL coverage | 90% lines and branches | 99.7% lines, 98.7% branches | `signoff` coverage, `make function` at c3351cd |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff` mutants, `make function` at c3351cd |
+| RTL coverage | 90% lines and branches | 99.7% lines, 98.7% branches | `signoff` coverage, 3728160 (CI's dry run at e7d11fb) |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff` mutants, 3728160 (CI's dry run at e7d11fb) |
 | SLVT share | at most 32% | 3.11% on the final layout (SLVT share script) | release 1.0 at 41f114e |
 | Static IR drop, whole die | at most 3% per rail | 1.51% VDD, 1.67% VSS (`signoff --only ir`, both at the reference-count macro; M8 straps of each rail every lane period); R26's layout: 2.57% VDD, 3.12% VSS | R30, flow of da5779e; release 1.0 at 41f114e |
 | Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 (21,265 scan flops, 2,895 cycles) | release 1.0 at 41f114e, scan shift script |
@@ -142,7 +146,7 @@ run replaces them.
 
 Closed:
 - The specification, interface, design review and integration notes (doc/),
-  with the RTL freeze at c3351cd. The revision from e82a413 to 72bbf7d admits packets by
+  with the RTL freeze at 3728160. The revision from e82a413 to 72bbf7d admits packets by
   descriptor headroom (design review R23, R34), shows the staging-out head
   burst through a registered head pointer (R30), widens the outstanding-burst
   count, takes a TIMING write at a core reset, and ignores address bits 1:0
@@ -161,10 +165,9 @@ Closed:
   R72) mends the four defects that tests at the ports found on 81e6770, each
   with a bench phase that failed on it. The timing revision from 5887ec6 to
   16f0395 (design review R73) keeps the behaviour, with an assertion on each
-  changed term. The revision from 16f0395 to c3351cd (design review R74 to
+  changed term. The revision from 16f0395 to 3728160 (design review R74 to
   R77) mends the four defects that tests at the ports found on 16f0395,
-  each with a bench phase that failed on it, and keeps its queue's front in
-  registers. Its layout is open (R44).
+  each with a bench phase that failed on it. Its layout is open (R43).
 - The outline, fixed in the flow settings at the frozen die and core, which
   the floorplan check in CI compares with the placed design (design review
   R58); the locked limits bound the die's width and height.
@@ -175,7 +178,7 @@ Closed:
 - The two Murphi models and their eighteen broken copies (`make model`,
   `make model-faults`), brought up to the write tick and jump rules of
   5887ec6; the pipeline model has no store of waiting packets and no queue,
-  and still counts the skid register that c3351cd removed.
+  and still counts the skid register that 3728160 removed.
 - The full-size RTL with four banks and 18 macros, and its self-checking
   bench, whose twelve runs pass under `signoff`, with mutants and coverage in
   CI.
@@ -282,20 +285,22 @@ Open (signoff/pending lists each with its figure and cause):
   (design review R38, bench run `far_short`, which fails and is kept out of the
   CI runs).
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
-- The layout of the frozen revision (R44, runs/r44_revision_pass.rst) has
-  its placement; the clock tree, the global route, the detailed route, the
-  views and the whole `signoff` run are still to come. The layouts of the
-  earlier revisions stop short of the detailed route: R43 (3728160) at its
-  tree, R42 (16f0395) in its global route's setup repair, R41 (5887ec6) at
-  its placement and R40 (81e6770) at its global route. Until R44 is routed
+- The layout of the frozen revision (R43, runs/r43_revision_pass.rst) has
+  its placement and clock tree, at -83.4 ps of setup at SS with -118.2 ns
+  in all; the global route, the detailed route, the views and the whole
+  `signoff` run are still to come, and at R42's pace the global route's
+  setup repair alone would take five hours or more. The layouts of the
+  earlier revisions stop short of the detailed route: R42 (16f0395) in its
+  global route's setup repair, R41 (5887ec6) at its placement and R40
+  (81e6770) at its global route. Until R43 is routed
   every routed figure above comes from 72bbf7d, and the port defects' mends
   are not laid out or signed off.
 - The revisions' logic raised the starting utilization on the frozen outline
-  to 53.2% against 48% (`floorplan_utilization`, which the floorplan check
+  to 53.4% against 48% (`floorplan_utilization`, which the floorplan check
   reports as open): the revision from 81e6770, whose largest part is the
   waiting store of 32 packets, added about 1,800 um2 of cells to 81e6770's
   14,952 um2, the timing revision 234 um2 more, and the queue of late, far
-  and discarded packets 1,715 um2 at c3351cd.
+  and discarded packets 1,888 um2 at 3728160.
 - The twelve runs pass at the bench's seed 1. Of other seeds tried on the
   revision (`bench_other_seeds`), staging fails at seeds 13 and 70, where a
   returned packet waits about 20 cycles for its link entries in a bank that
@@ -303,7 +308,7 @@ Open (signoff/pending lists each with its figure and cause):
   contention while the bench's reference does not, and descriptor_wait at seeds 3, 9 and 10, on its bound of 16
   cycles for an ingress stall during a walk, which the egress's hold of one
   bank for 15 or 30 cycles exceeds, as it does with 16f0395's RTL.
-- Three mutants survive the draw of c3351cd (signoff/pending,
+- Three mutants survive the draw of 3728160 (signoff/pending,
   mutant_survivors): 18 and 92, as on earlier freezes, and 96, which is
   equivalent by the store's select terms. The hold that a copy in the
   lookup stage puts on the close of the slot in service is reached by no
