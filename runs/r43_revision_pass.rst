@@ -61,6 +61,23 @@ After the placement's repair the worst paths were the scheduler's
 tree's setup repair stopped with the queue's path into ``p4_release_q`` at
 its worst again, since the tree's skew adds to it.
 
+A probe of the tree stage's database (worst slack per pair of start and end
+register groups, placement parasitics and the built tree, SS) finds the
+misses spread over the enqueue unit's store and queue and the scheduler's
+lookahead, each within 25 ps of the worst:
+
+.. code-block:: text
+
+   -83.4    83 u_enqueue.queue_read_q -> u_enqueue.p4_release_q
+   -82.1     6 u_stage_out.distance_base_q -> u_enqueue.near_q
+   -82.0    11 u_sched.lookahead_select -> u_sched.lookahead_distance_q
+   -82.0  2213 u_enqueue.p3_tick_q -> u_enqueue.wait_q
+   -81.1    25 stg_rq_ready -> u_sched.stg_rq_epoch
+   -80.4  1007 u_enqueue.p4_age_q -> u_enqueue.wait_q
+   -77.6    90 u_desc_store.g_macro.u_sram.u_macro -> u_sched.limit_end
+   -71.5   351 u_enqueue.p4_left_q -> u_enqueue.wait_q
+   -70.7  1332 u_enqueue.p3_discard_q -> u_enqueue.wait_q
+
 The registered front tried
 --------------------------
 
@@ -68,8 +85,9 @@ Commit c3351cd kept the front entry, its copies left and its rebuilt
 release time in registers loaded with the next front, so that the take
 started from flops, with the same behaviour and an assertion on each term.
 Its pass, R44, synthesized 138,078 cells of 18,697 um\ :sup:`2` (53.2%), but
-its placement's repair started from -444.3 ps on 3,728 endpoints and stood at
--168.6 ps after 2,190 moves, where R43's had reached -86 ps: the next
+its placement's repair started from -444.3 ps on 3,728 endpoints and ended
+at -155.4 ps on 3,433, and the placement at -154.6 ps with -322.3 ns in all
+(R43: -71.7 ps, -91.4 ns; 145,114 cells of 21,544 um\ :sup:`2`): the next
 front's load follows the issue stage's fire, which starts at the far-list
 merge's hold, and the same path reaches the store's entries.
 

@@ -440,3 +440,13 @@ measurement.
      - -
      - 160,131
      - 23,590
+   * - R44 pass of c3351cd, a registered queue front (runs/r43_revision_pass.rst)
+     - c3351cd
+     - placement (stopped there: c3351cd was taken back)
+     - -154.6 (after the placement's repair); -444.3 (before it)
+     - -322.3 (placed)
+     - -10.0 (FF, before the tree)
+     - -
+     - -
+     - 145,114
+     - 21,544
