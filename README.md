@@ -137,7 +137,7 @@ run replaces them.
 | 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, no pulse under 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186; again in release 1.0 at 41f114e |
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
 | RTL coverage | 90% lines and branches | 99.7% lines, 98.6% branches | `signoff` coverage, 3728160 (`make function` at 7676090) |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff` mutants, 3728160 (`make function` at 7676090) |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (CI's dry run at e7d11fb: 29 of 30, 17 of 20, its equivalence proof of survivor 105 having stopped) | `signoff` mutants, 3728160 (`make function` at 7676090) |
 | SLVT share | at most 32% | 3.11% on the final layout (SLVT share script) | release 1.0 at 41f114e |
 | Static IR drop, whole die | at most 3% per rail | 1.51% VDD, 1.67% VSS (`signoff --only ir`, both at the reference-count macro; M8 straps of each rail every lane period); R26's layout: 2.57% VDD, 3.12% VSS | R30, flow of da5779e; release 1.0 at 41f114e |
 | Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 (21,265 scan flops, 2,895 cycles) | release 1.0 at 41f114e, scan shift script |
@@ -334,7 +334,7 @@ You need the installed tools of this machine: OpenROAD-flow-scripts
 KLayout and the sign-off command `signoff`, which judges every result.
 `make model` also needs Rumur (`apt-get install rumur`).
 
-The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), in 18.2 minutes on 15 beside four `signoff` checks (da5779e), in 36.3 minutes on 15 beside a flow run on eight (d8a7dab, on a new machine), in 33.2 minutes on 15 there (f3527e3), in 18.6 minutes on 15 beside a flow run on eight (4a85a32), in 16.1 minutes there (df6db99), in 23.6 minutes on 15 (b0d3a6e, the freeze at 5887ec6), in 53.1 minutes on six beside a flow run on eight (b22777d, the freeze at 16f0395), and in 47.1 minutes on six beside the same flow run (b7556af, with the four new bench phases). A dry run at e7d11fb, the freeze at 3728160, on six threads beside a probe, passed its place step in 20 minutes and was still in its RTL checks after 53 minutes when this stop landed; its result is not known here. It runs the bench, coverage and
+The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), in 18.2 minutes on 15 beside four `signoff` checks (da5779e), in 36.3 minutes on 15 beside a flow run on eight (d8a7dab, on a new machine), in 33.2 minutes on 15 there (f3527e3), in 18.6 minutes on 15 beside a flow run on eight (4a85a32), in 16.1 minutes there (df6db99), in 23.6 minutes on 15 (b0d3a6e, the freeze at 5887ec6), in 53.1 minutes on six beside a flow run on eight (b22777d, the freeze at 16f0395), and in 47.1 minutes on six beside the same flow run (b7556af, with the four new bench phases). A dry run at e7d11fb, the freeze at 3728160, on six threads beside a probe, passed its place step in 20 minutes and passed its RTL checks after 62 minutes (coverage 99.7% and 98.7%, mutants 29 of 30 and 17 of 20), and was in its early and placed design checks when this stop landed. It runs the bench, coverage and
 the mutants under `signoff`, synthesizes and places the design, runs
 `signoff`'s early checks on the placed database, and checks the floorplan rules.
 
