@@ -334,7 +334,7 @@ You need the installed tools of this machine: OpenROAD-flow-scripts
 KLayout and the sign-off command `signoff`, which judges every result.
 `make model` also needs Rumur (`apt-get install rumur`).
 
-The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), in 18.2 minutes on 15 beside four `signoff` checks (da5779e), in 36.3 minutes on 15 beside a flow run on eight (d8a7dab, on a new machine), in 33.2 minutes on 15 there (f3527e3), in 18.6 minutes on 15 beside a flow run on eight (4a85a32), in 16.1 minutes there (df6db99), in 23.6 minutes on 15 (b0d3a6e, the freeze at 5887ec6), in 53.1 minutes on six beside a flow run on eight (b22777d, the freeze at 16f0395), and in 47.1 minutes on six beside the same flow run (b7556af, with the four new bench phases). A dry run at e7d11fb, the freeze at 3728160, on six threads beside a probe, passed its place step in 20 minutes and passed its RTL checks after 62 minutes (coverage 99.7% and 98.7%, mutants 29 of 30 and 17 of 20), and was in its early and placed design checks when this stop landed. It runs the bench, coverage and
+The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), in 18.2 minutes on 15 beside four `signoff` checks (da5779e), in 36.3 minutes on 15 beside a flow run on eight (d8a7dab, on a new machine), in 33.2 minutes on 15 there (f3527e3), in 18.6 minutes on 15 beside a flow run on eight (4a85a32), in 16.1 minutes there (df6db99), in 23.6 minutes on 15 (b0d3a6e, the freeze at 5887ec6), in 53.1 minutes on six beside a flow run on eight (b22777d, the freeze at 16f0395), and in 47.1 minutes on six beside the same flow run (b7556af, with the four new bench phases). A dry run at e7d11fb, the freeze at 3728160, on six threads beside a probe, passed in 67.4 minutes (coverage 99.7% and 98.7%, mutants 29 of 30 and 17 of 20); the commits after it change only documents and run records. It runs the bench, coverage and
 the mutants under `signoff`, synthesizes and places the design, runs
 `signoff`'s early checks on the placed database, and checks the floorplan rules.
 
