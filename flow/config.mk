@@ -284,6 +284,11 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # over the slew limit at SS that the repair had met on its estimate. R27 took
 # 20 (344 buffers on 222 nets), and so did R30 (413 buffers on 252 nets).
 export GROUTE_SLEW_MARGIN = 20
+# The global route's setup repairs take this share of the failing endpoints,
+# worst first, in place of the placement's 100. Over all of them R42's repair
+# made 19 moves a minute on 2,307 endpoints and was stopped after 1 h 46 min
+# at -52.2 ps, and R40's took 2 h 51 min.
+export GROUTE_TNS_END_PERCENT = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route

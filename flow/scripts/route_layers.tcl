@@ -15,3 +15,8 @@ if {[info exists ::env(GROUTE_SLEW_MARGIN)] && $::env(GROUTE_SLEW_MARGIN) > 0} {
   set ::env(SLEW_MARGIN) $::env(GROUTE_SLEW_MARGIN)
   set ::env(CAP_MARGIN) $::env(GROUTE_SLEW_MARGIN)
 }
+
+# Repair setup on the worst endpoints only
+if {[info exists ::env(GROUTE_TNS_END_PERCENT)] && $::env(GROUTE_TNS_END_PERCENT) ne ""} {
+  set ::env(TNS_END_PERCENT) $::env(GROUTE_TNS_END_PERCENT)
+}
