@@ -1556,6 +1556,61 @@ module tigress_pb_tb;
     $display("[%0d] release: %0d rounds of a chain within group 9", current_now, rounds);
   endtask
 
+  // Chain into the group of copies waiting to issue, short of their slot
+  // The egress is held from slot 62 of a lap of one-cycle ticks, and one-cell copies fall due in
+  // every other slot from 63 to 99, two in slot 101 and one each in slots 102, 104 and 106, so the
+  // slot in service catches up to a slot or two behind the tick. Three packets of fifteen copies
+  // for slot 111 wait to issue while the close onto slot 102 chains to slot 104, into their group
+  // but short of their slot. The egress must send a beat in every cycle until no copy is due.
+  task automatic chain_short_of_waiting_issue();
+    longint base;
+    longint let_go;
+    int rounds;
+    set_timing(0, 0);
+    $display("[%0d] release: chain into group 13 while copies wait to issue into its slot 111", current_now);
+    for (int offset = 61; offset <= 65; offset += 2) begin
+      for (int lead = 24; lead <= 40; lead += 8) begin
+        wait_now(current_now + 1);
+        base = ((current_now + 200) / 256 + 1) * 256;
+        let_go = base + offset;
+
+        // Queue the held slot and the copies that the catch-up crosses
+        wait_now(base + 2);
+        for (int i = 0; i < 12; i++) begin
+          send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 62));
+        end
+        for (int slot = 63; slot < 100; slot += 2) begin
+          send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + slot));
+        end
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 101));
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 101));
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 102));
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 104));
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 106));
+
+        // Hold the egress from slot 62 until the let-go
+        wait_now(base + 61);
+        egress_exempt = 1;
+        sink.paused = 1;
+        wait_now(let_go);
+        sink.paused = 0;
+        egress_exempt = 0;
+        strict_idle = 1;
+
+        // Offer the copies for slot 111 so that they issue through the close of slot 101
+        wait_now(base + 111 - lead);
+        for (int i = 0; i < 3; i++) begin
+          send(packet(1, 64, 15, RELEASE_ABSOLUTE, base + 111));
+        end
+        drain(4000, 0);
+        strict_idle = 0;
+        drain(4000, 300);
+        rounds++;
+      end
+    end
+    $display("[%0d] release: %0d rounds of a chain short of copies waiting to issue", current_now, rounds);
+  endtask
+
   // Check that every copy of a round left within the backlog ahead of it
   // A copy is ready at its due cycle, once its packet can be appended and once the egress is let
   // go. From then on it may wait only for the cells of copies that leave before it, so a copy
@@ -1759,6 +1814,7 @@ module tigress_pb_tb;
     spread_catch_up(8);
     lead_past_waiting_issue();
     chain_past_waiting_issue();
+    chain_short_of_waiting_issue();
     sparse_catch_up(12, 2, 16);
     step_onto_due_slot();
     set_timing(2, 0);
