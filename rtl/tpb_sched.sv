@@ -230,6 +230,8 @@ module tpb_sched
   logic [8:2] chain_select;
   logic issue_here;
   logic issue_next;
+  logic [SLOT_BITS-1:0] issue_before;
+  logic [8:2] issue_passed;
   logic [8:2] chain_open;
   logic chain_blocked;
   logic chain_ready;
@@ -1060,24 +1062,28 @@ module tpb_sched
   // a close onto an empty slot. A slot k past the lookahead, in its group or
   // the next, is taken when it is non-empty, the slots between are empty and
   // the room allows k. Then the close reads its head and the lookahead moves
-  // there, so the next close can jump to it. A copy waiting to issue into
-  // the lookahead's group cancels this, since its slot could fill behind, and
-  // so does one waiting to issue into the next group when the chain enters
-  // that group. The chain is also taken from an empty slot after the slot in
-  // service that the lookahead could step past, because the close moves onto
-  // that slot anyway and the step would reach the slot after it only at the
-  // next close.
+  // there, so the next close can jump to it. A copy waiting to issue into one
+  // of the slots between cancels this, since that slot could fill behind. A
+  // copy bound for the lookahead's slot or the chain's slot does not, because
+  // the close moves onto the one and reads the head of the other, and the
+  // copy holds either slot open in service until it is written. The chain is
+  // also taken from an empty slot after the slot in service that the
+  // lookahead could step past, because the close moves onto that slot anyway
+  // and the step would reach the slot after it only at the next close.
   assign chain_groups = {lookahead_next_group, lookahead_group};
 
-  // Test the copy waiting to issue against both groups
-  // Both tests and each step's crossing come from registers, so they join the
-  // room in front of the group bits.
+  // Test the copy waiting to issue against the slots that each chain passes
+  // The copy's distance past the lookahead, less one, comes from registers,
+  // and each chain compares it with a constant, so the test joins the room in
+  // front of the group bits. The group tests serve the lead beyond the chain.
   assign issue_here = issue_ahead && (issue_slot[SLOT_BITS-1:3] == lookahead_q[SLOT_BITS-1:3]);
   assign issue_next = issue_ahead && (issue_slot[SLOT_BITS-1:3] == group_after[SLOT_BITS-1:3]);
+  assign issue_before = issue_slot + ~lookahead_q[SLOT_BITS-1:0];
 
   always_comb begin
     for (int k = 2; k <= 8; k++) begin
-      chain_open[k] = room_reach[k] && !issue_here && !(issue_next && group_cross[k]);
+      issue_passed[k] = issue_ahead && (issue_before < SLOT_BITS'(k - 1));
+      chain_open[k] = room_reach[k] && !issue_passed[k];
       chain_bit[k] = (16'(1) << k) << lookahead_offset;
       chain_between[k] = (((16'(1) << k) - 16'd2) << lookahead_offset);
       chain_select[k] = chain_open[k] && ((chain_groups & chain_bit[k]) != '0)
