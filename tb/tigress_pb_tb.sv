@@ -1611,6 +1611,55 @@ module tigress_pb_tb;
     $display("[%0d] release: %0d rounds of a chain short of copies waiting to issue", current_now, rounds);
   endtask
 
+  // Lead the close of a held slot into group 9, short of copies waiting to issue into that group
+  // Twelve one-cell copies fall due in slot 62 of a lap of one-cycle ticks, one in slot 63 and one
+  // in slot 72, 73 or 74 of group 9. The egress is held from slot 62 until 62 to 66 cycles into the
+  // lap, so that slot 62 closes once group 9's copy is due, and two packets of fifteen copies for
+  // slot 79 issue through that close. The close onto slot 63 must lead past the empty group 8 into
+  // group 9, short of their slot, and the egress must send a beat in every cycle until no copy is
+  // due.
+  task automatic lead_short_of_waiting_issue();
+    longint base;
+    longint let_go;
+    int rounds;
+    set_timing(0, 0);
+    $display("[%0d] release: lead into group 9 while copies wait to issue into its slot 79", current_now);
+    for (int slot = 72; slot <= 74; slot++) begin
+      for (int offset = 62; offset <= 66; offset += 2) begin
+        wait_now(current_now + 1);
+        base = ((current_now + 200) / 256 + 1) * 256;
+        let_go = base + offset;
+
+        // Queue the held slot, the slot after it and the copy in group 9
+        wait_now(base + 2);
+        for (int i = 0; i < 12; i++) begin
+          send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 62));
+        end
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + 63));
+        send(packet(1, 64, 1, RELEASE_ABSOLUTE, base + slot));
+
+        // Offer the copies for slot 79 so that they issue through the close of slot 62
+        wait_now(let_go - 27);
+        send(packet(1, 64, 15, RELEASE_ABSOLUTE, base + 79));
+        send(packet(1, 64, 15, RELEASE_ABSOLUTE, base + 79));
+
+        // Hold the egress from slot 62 until the let-go
+        wait_now(base + 61);
+        egress_exempt = 1;
+        sink.paused = 1;
+        wait_now(let_go);
+        sink.paused = 0;
+        egress_exempt = 0;
+        strict_idle = 1;
+        drain(4000, 0);
+        strict_idle = 0;
+        drain(4000, 300);
+        rounds++;
+      end
+    end
+    $display("[%0d] release: %0d rounds of a lead short of copies waiting to issue", current_now, rounds);
+  endtask
+
   // Check that every copy of a round left within the backlog ahead of it
   // A copy is ready at its due cycle, once its packet can be appended and once the egress is let
   // go. From then on it may wait only for the cells of copies that leave before it, so a copy
@@ -1815,6 +1864,7 @@ module tigress_pb_tb;
     lead_past_waiting_issue();
     chain_past_waiting_issue();
     chain_short_of_waiting_issue();
+    lead_short_of_waiting_issue();
     sparse_catch_up(12, 2, 16);
     step_onto_due_slot();
     set_timing(2, 0);
