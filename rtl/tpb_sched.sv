@@ -228,12 +228,9 @@ module tpb_sched
   logic [15:0] chain_bit [2:8];
   logic [15:0] chain_between [2:8];
   logic [8:2] chain_select;
-  logic issue_here;
-  logic issue_next;
   logic [SLOT_BITS-1:0] issue_before;
   logic [8:2] issue_passed;
   logic [8:2] chain_open;
-  logic chain_blocked;
   logic chain_ready;
   logic chain;
   logic chain_cross;
@@ -293,6 +290,8 @@ module tpb_sched
   logic [GROUPS-1:0] from_issue_group;
   logic [GROUPS-1:0] before_issue_group;
   logic issue_reached;
+  logic issue_window;
+  logic issue_at_stop;
   logic [15:0] far_group16;
   logic window_empty;
   logic far_blocked;
@@ -1075,9 +1074,7 @@ module tpb_sched
   // Test the copy waiting to issue against the slots that each chain passes
   // The copy's distance past the lookahead, less one, comes from registers,
   // and each chain compares it with a constant, so the test joins the room in
-  // front of the group bits. The group tests serve the lead beyond the chain.
-  assign issue_here = issue_ahead && (issue_slot[SLOT_BITS-1:3] == lookahead_q[SLOT_BITS-1:3]);
-  assign issue_next = issue_ahead && (issue_slot[SLOT_BITS-1:3] == group_after[SLOT_BITS-1:3]);
+  // front of the group bits.
   assign issue_before = issue_slot + ~lookahead_q[SLOT_BITS-1:0];
 
   always_comb begin
@@ -1091,7 +1088,6 @@ module tpb_sched
     end
   end
 
-  assign chain_blocked = issue_here || issue_next;
   assign chain_ready = jump ? (lookahead_q[SLOT_BITS-1:0] == jump_slot) : (lookahead_distance_q == 8'd1);
   assign chain = (chain_select != '0) && chain_ready && !realign;
 
@@ -1298,10 +1294,11 @@ module tpb_sched
   // When the eight slots after the lookahead are empty, a close that could
   // chain instead leads to the first non-empty slot of the first stop of the
   // scan, when that is a non-empty group before the bound, or the bound's own
-  // group with its first non-empty slot at or before the bound. A copy
-  // waiting to issue into a group up to it cancels the lead, since its slot
-  // could fill behind. Every input is a register or the calendar's flops, so
-  // the close only selects the result, as for the chain.
+  // group with its first non-empty slot at or before the bound. As for the
+  // chain, a copy waiting to issue into one of the slots between cancels the
+  // lead, and a copy bound for the lookahead's slot, the lead's slot or a
+  // later slot does not. Every input is a register or the calendar's flops,
+  // so the close only selects the result, as for the chain.
 
   // Test the bound's own group apart from the scan
   // The bound group's first slot is picked by the register that marks the
@@ -1345,8 +1342,23 @@ module tpb_sched
   assign before_issue_group = (issue_group >= scan_start_index) ? (from_scan_start & ~from_issue_group)
                                                                 : (from_scan_start | ~from_issue_group);
   assign issue_reached = (issue_group == scan_start_index) || ((group_stop & before_issue_group) == '0);
+
+  // Find whether the copy waiting to issue lies at or past the lead's slot
+  // The lead is taken only when its group is the first stop, so a copy in
+  // that group at or after the group's first non-empty slot lies at or past
+  // the lead's slot. The test takes the stop and offset of the copy's group
+  // from registers and flops, beside the scan. A copy in the eight slots
+  // after the lookahead always lies between.
+  always_comb begin
+    issue_at_stop = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      issue_at_stop = issue_at_stop | (issue_select[g] && group_stop[g] && (issue_slot[2:0] >= group_offset[g]));
+    end
+  end
+
+  assign issue_window = issue_before[SLOT_BITS-1:3] == '0;
   assign window_empty = room_reach[8] && ((chain_groups & (16'h01fe << lookahead_offset)) == '0);
-  assign far_blocked = chain_blocked || (issue_ahead && issue_reached);
+  assign far_blocked = issue_ahead && (issue_window || (issue_reached && !issue_at_stop));
   assign far = (far_found || bound_found) && reach_open && window_empty && chain_ready && !far_blocked && !realign;
   assign far_slot = {far_group, far_first};
   assign far_wrap = (far_select & group_wraps) != '0;
@@ -1684,12 +1696,13 @@ module tpb_sched
   assign stg_rq_valid = request_valid_q;
   assign stg_rq_epoch = request_q;
 
-  // Check three terms against their definitions in every cycle after reset
+  // Check four terms against their definitions in every cycle after reset
   // The scan's reach of the issue's group equals the group test on the scan,
-  // the picked write tick equals the sum on the picked base, and the
-  // lookahead's group select decodes its group number, by which alone the
-  // calendar finds the lookahead's groups and the copies pending in them.
-  // The bench runs these checks.
+  // the picked write tick equals the sum on the picked base, the lookahead's
+  // group select decodes its group number, by which alone the calendar finds
+  // the lookahead's groups and the copies pending in them, and a close leads
+  // past no slot that a copy waiting to issue is bound for. The bench runs
+  // these checks.
   assign write_ahead_check = 3'(tick_step && !realign) + 3'(write_step_one) + 3'(write_step_two) + 3'(write_step_three)
                              + 3'(&((now_low_q[2:0] + 3'd4) | ~tick_mask_next));
 
@@ -1698,6 +1711,7 @@ module tpb_sched
       assert (issue_reached == ((issue_select & groups_reached) != '0));
       assert (write_tick_next == (realign ? realign_tick_q : tick_q) + TIME_BITS'(write_ahead_check));
       assert (lookahead_select_q == GROUPS'(1) << lookahead_index_q);
+      assert (!(close && lead && issue_ahead) || (issue_before >= lead_distance - 8'd1));
     end
   end
 
