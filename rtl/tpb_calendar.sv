@@ -64,6 +64,7 @@ module tpb_calendar
   logic [NUM_SLOTS/8-1:0] summary_q;
   logic [NUM_SLOTS/8-1:0] summary_next;
   logic [NUM_SLOTS/8-1:0] pending_group;
+  logic [NUM_SLOTS/8-1:0][7:0] group_slots;
   logic [NUM_SLOTS/8-1:0] lookahead_select_after;
   logic lookup_here;
   logic append_here;
@@ -342,18 +343,17 @@ module tpb_calendar
   assign group_summary = summary_q | pending_group;
 
   // Find the first non-empty slot of each group for the lookahead's long leads
-  // A group that holds the slot of a copy in the lookup or write stage shows
-  // its first slot instead, which lies at or before that copy's slot.
+  // The slots of copies in the lookup and write stages count as non-empty, as
+  // in the groups above.
   always_comb begin
     for (int g = 0; g < NUM_SLOTS / 8; g++) begin
+      group_slots[g] = nonempty_q[8 * g +: 8] | (lookup_pending_offset & {8{lookup_pending_group[g]}})
+                       | (append_pending_offset & {8{append_pending_group[g]}});
       group_offset[g] = 3'd0;
       for (int i = 7; i >= 0; i--) begin
-        if (nonempty_q[8 * g + i]) begin
+        if (group_slots[g][i]) begin
           group_offset[g] = 3'(i);
         end
-      end
-      if (pending_group[g]) begin
-        group_offset[g] = 3'd0;
       end
     end
   end
