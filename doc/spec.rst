@@ -314,12 +314,11 @@ goes on sending one beat per cycle until the backlog has drained. A group
 step lands on the first slot of its target group even when that slot is
 empty, which costs no cycle, because the next close reads the head of the
 group's first non-empty slot from there. A copy waiting to issue holds
-back a chain only when its slot lies between the slot that the close moves
-onto and the chain's slot, and a lead beyond the chain's reach only when its
-slot lies in the lookahead's group or a group up to the lead's. A copy bound
-for the slot that the close moves onto or for the chain's slot holds that
-slot open while it is written, so it costs no cycle. A late copy holds back
-neither, because its slot lies at or beyond every slot that the close can
+back a close's lead, within eight slots or beyond, only when its slot lies
+between the slot that the close moves onto and the slot whose head the
+close reads. A copy bound for either of these slots holds that slot open
+while it is written, so it costs no cycle. A late copy never holds back a
+lead, because its slot lies at or beyond every slot that the close can
 reach in its issue cycle.
 
 Late copies and the slot in service
