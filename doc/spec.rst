@@ -383,8 +383,12 @@ packet and waits at the queue's front, while the rest of a near packet whose
 tick began while it waited keeps the issue stage for its at most 14 more
 copies. A far packet takes two descriptor writes, one cycle more than a near
 copy, and a far packet whose first copy became near while it waited is issued
-as near. The queue cannot overflow, since each of its packets holds one of
-the 32 places.
+as near. A packet from the queue does not issue while a far packet is in the
+lookup stage, which costs it no cycle, because it would wait there behind the
+far packet's second write. When it waits in the issue stage for that, or for
+a far packet's second write or the far lists' shift, it also moves aside for a
+near packet due soon. The queue cannot overflow, since each of its packets
+holds one of the 32 places.
 
 So a near packet that arrives while the queue is busy is appended once its
 tick lies within 16 cycles of the write tick, at the latest, and still before

@@ -126,8 +126,8 @@ module tpb_enqueue
   localparam int ORDER_GROUPS = 3;
   localparam int SOON_CYCLES = 16;
   localparam int PACKET_PLACES = 32;
-  localparam int FLAGS = 11;
-  localparam int NEAR_COMPARES = 4;
+  localparam int FLAGS = 12;
+  localparam int NEAR_COMPARES = 5;
   localparam int QUEUE_DEPTH = 32;
   localparam int SLOT_GROUPS = NUM_SLOTS / 8;
 
@@ -399,7 +399,8 @@ module tpb_enqueue
   logic ring_pop;
   logic loose_any;
   logic soon_near;
-  logic rest_preempted;
+  logic loose_stalled;
+  logic loose_preempted;
   logic p4_loose_q;
   logic hold_valid_q;
   cell_t hold_head_q;
@@ -408,6 +409,12 @@ module tpb_enqueue
   logic [TIME_BITS-1:0] hold_tick_q;
   logic [2:0] hold_offset_q;
   logic [WAIT_TICK_BITS-1:0] hold_age_q;
+  logic [5:0] hold_last_bytes_q;
+  logic [7:0] hold_cells_q;
+  logic hold_discard_q;
+  logic hold_near_q;
+  logic hold_begun_q;
+  logic [TIME_BITS-1:0] hold_tick_next;
   logic [QUEUE_DEPTH-1:0] queue_read_q;
   logic [QUEUE_DEPTH-1:0] queue_write_q;
   logic [5:0] queue_count_q;
@@ -708,7 +715,13 @@ module tpb_enqueue
   assign p6_done = p6_fire && p6_last_q;
   assign p6_free = !p6_valid_q || p6_done;
   assign p5_free = pipe_open_q || (write_go && p6_last_q);
-  assign p4_ready = p4_valid_q && cache_ready_q && !(p4_far_q && shift_pending_q);
+
+  // Hold a packet from the queue while a far packet is in the lookup stage
+  // Issued now, it would wait behind that packet's second word, and a near
+  // packet due soon that reaches the issue stage next would wait a cycle
+  // more. Held, it issues a cycle later and is written in the same cycle,
+  // and it can move aside for the near packet.
+  assign p4_ready = p4_valid_q && cache_ready_q && !(p4_far_q && shift_pending_q) && !(p4_loose_q && p5_valid_q && p5_far_q);
   assign p4_fire = p4_ready && !merge_hold && p5_free;
 
   // Keep the write and lookup stages' state for the stalls in flops
@@ -777,20 +790,25 @@ module tpb_enqueue
   // register instead, which stands at the front of the queue, and the better
   // of the new packet and the first waiting one issues. A rest of a waiting
   // packet whose tick began while it waited stays, since it comes first by
-  // its own tick.
+  // its own tick. A packet from the queue that cannot issue in this cycle,
+  // behind a far packet in the lookup stage or the far lists' shift, moves
+  // to the hold register in the same way. Its stall comes from flops, so the
+  // move needs no fire.
   assign p4_done = p4_fire && p4_last;
   assign rest_valid = p4_fire && !p4_last;
   assign rest_free = !rest_begun_q;
   assign rest_open = rest_valid && rest_free;
-  assign rest_preempted = rest_valid && !rest_free && p4_loose_q && soon_near;
+  assign loose_stalled = p4_valid_q && p4_loose_q
+                         && ((p5_valid_q && p5_far_q) || (!pipe_open_q && !p6_last_q) || (p4_far_q && shift_pending_q));
+  assign loose_preempted = p4_loose_q && soon_near && ((rest_valid && !rest_free) || loose_stalled);
   assign stage_empties = !p4_valid_q || p4_done;
   assign take_queue = stage_empties ? queue_first : (rest_open && queue_over_rest);
   assign take_new = stage_empties ? (new_alone && !queue_first)
                                   : ((rest_open && new_with_rest && !queue_over_rest)
-                                     || (rest_preempted && new_storable && !wait_up_to_new[0]));
+                                     || (loose_preempted && new_storable && !wait_up_to_new[0]));
   assign take_wait = stage_empties ? (!wait_empty && !new_alone && !queue_first)
                                    : ((rest_open && !keep_rest && !new_with_rest && !queue_over_rest)
-                                      || (rest_preempted && !(new_storable && !wait_up_to_new[0])));
+                                      || (loose_preempted && !(new_storable && !wait_up_to_new[0])));
   assign p4_take = take_new || take_wait || take_queue;
 
   // Store or queue every packet that does not issue next
@@ -1079,11 +1097,13 @@ module tpb_enqueue
   // store's moves start from a flop instead of a 26-bit compare. The queue's
   // front keeps a flag of its own in the same way, from its own tick, the
   // tick behind it or the tick stage's, because a far packet that waits there
-  // becomes near as the service epoch advances.
+  // becomes near as the service epoch advances. The hold register does the
+  // same from the tick that it holds next.
   assign near_epoch[0] = kept_sum[1][TIME_BITS-1:EPOCH_TICKS_BITS];
   assign near_epoch[1] = p3_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS];
   assign near_epoch[2] = ring_front.tick[TIME_BITS-1:EPOCH_TICKS_BITS];
   assign near_epoch[3] = queue_second_tick[TIME_BITS-1:EPOCH_TICKS_BITS];
+  assign near_epoch[4] = hold_tick_next[TIME_BITS-1:EPOCH_TICKS_BITS];
 
   always_comb begin
     for (int c = 0; c < NEAR_COMPARES; c++) begin
@@ -1153,7 +1173,7 @@ module tpb_enqueue
   // one. The first waiting packet and the copy in issue feed only the issue
   // stage's flag, which is registered as it is. The queue's front flag is
   // picked by the queue's moves from the front, the entry behind it and the
-  // tick stage's packet.
+  // tick stage's packet, and the hold register's from the tick it holds next.
   assign flag_tick[0] = first_tick_wide;
   assign flag_tick[1] = p4_tick_q;
   assign flag_tick[2] = kept_sum[1];
@@ -1165,6 +1185,7 @@ module tpb_enqueue
   assign flag_tick[8] = ring_front.tick;
   assign flag_tick[9] = queue_second_tick;
   assign flag_tick[10] = step_sum[7];
+  assign flag_tick[11] = hold_tick_next;
 
   always_comb begin
     for (int f = 0; f < FLAGS; f++) begin
@@ -1342,7 +1363,7 @@ module tpb_enqueue
   // apart from the fire, which then only picks between the taken packet and
   // the next copy.
   always_comb begin
-    if (!p4_valid_q || p4_last) begin
+    if (!p4_valid_q || p4_last || loose_stalled) begin
       queue_chosen = queue_first;
       new_chosen = new_alone && !queue_first;
     end else if (rest_free) begin
@@ -1681,33 +1702,45 @@ module tpb_enqueue
     end
   end
 
-  // Hold a rest that a near packet due soon has moved out of the issue stage
-  // It is older than every queued packet, so it goes first. Its next copy
-  // has begun and stays begun, and a late packet is near. The register loads
-  // the issue stage's rest in every cycle while it is free, so the fire only
-  // sets the valid flag.
+  // Hold a packet that a near packet due soon has moved out of the issue stage
+  // It is older than every queued packet, so it goes first. The register
+  // loads the issue stage's rest in every cycle while it is free, or its
+  // current copy while it is stalled, so the move only sets the valid flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid_q <= 1'b0;
-    end else if (rest_preempted) begin
+    end else if (loose_preempted) begin
       hold_valid_q <= 1'b1;
     end else if (take_queue) begin
       hold_valid_q <= 1'b0;
     end
   end
 
+  assign hold_tick_next = hold_valid_q ? hold_tick_q : (loose_stalled ? p4_tick_q : p4_tick_plus_q);
+
   always_ff @(posedge clk) begin
     if (!hold_valid_q) begin
       hold_head_q <= p4_head_q;
       hold_copies_q <= p4_copies_q;
-      hold_left_q <= p4_left_q - 4'd1;
-      hold_tick_q <= p4_tick_plus_q;
+      hold_left_q <= loose_stalled ? p4_left_q : p4_left_q - 4'd1;
+      hold_tick_q <= hold_tick_next;
       hold_offset_q <= p4_offset_q;
       hold_age_q <= p4_age_q;
+      hold_last_bytes_q <= p4_last_bytes_q;
+      hold_cells_q <= p4_cells_q;
+      hold_discard_q <= p4_discard_q;
     end
   end
 
-  // Take the held rest ahead of the ring's front
+  // Register the held packet's near and write-tick flags a cycle ahead
+  // A held far packet can become near, and a held copy can begin, while it
+  // waits, so both follow its tick like the front's.
+  always_ff @(posedge clk) begin
+    hold_near_q <= near_found[4];
+    hold_begun_q <= tick_begun[11];
+  end
+
+  // Take the held packet ahead of the ring's front
   always_comb begin
     if (hold_valid_q) begin
       queue_front = '0;
@@ -1716,6 +1749,9 @@ module tpb_enqueue
       queue_front.tick = hold_tick_q;
       queue_front.offset = hold_offset_q;
       queue_front.age = hold_age_q;
+      queue_front.last_bytes = hold_last_bytes_q;
+      queue_front.cells = hold_cells_q;
+      queue_front.discard = hold_discard_q;
       queue_left = hold_left_q;
     end else begin
       queue_front = ring_front;
@@ -1728,8 +1764,8 @@ module tpb_enqueue
   end
 
   // Treat a far packet that has become near as near
-  assign queue_far = !hold_valid_q && !queue_near_q && !queue_front.discard;
-  assign queue_begun = hold_valid_q || queue_begun_q;
+  assign queue_far = !queue_front.discard && !(hold_valid_q ? hold_near_q : queue_near_q);
+  assign queue_begun = hold_valid_q ? hold_begun_q : queue_begun_q;
 
   // Rebuild the release time from the tick
   // The low bits of the tick count follow now / 2^TICK_SHIFT, so the release
@@ -2424,9 +2460,11 @@ module tpb_enqueue
       assert (new_begun_q == tick_not_after(p3_tick_q, write_tick));
       assert (!queue_any_q || (queue_near_q == ($signed(EPOCH_BITS'(ring_front.tick[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch_q)) < 3)));
       assert (!queue_any_q || (queue_begun_q == tick_not_after(ring_front.tick, write_tick)));
-      assert (!hold_valid_q || tick_not_after(hold_tick_q, write_tick));
-      assert (!(rest_preempted && hold_valid_q));
-      assert (!(rest_preempted && !p4_take));
+      assert (!hold_valid_q || (hold_near_q == ($signed(EPOCH_BITS'(hold_tick_q[TIME_BITS-1:EPOCH_TICKS_BITS] - service_epoch_q)) < 3)));
+      assert (!hold_valid_q || (hold_begun_q == tick_not_after(hold_tick_q, write_tick)));
+      assert (!(loose_preempted && hold_valid_q));
+      assert (!(loose_preempted && !p4_take));
+      assert (!(loose_stalled && p4_fire));
       assert (queue_any_q == (queue_count_q != 6'd0));
       assert (queue_one_q == (queue_count_q == 6'd1));
       assert (!(p3_valid_q && (queue_count_q == 6'(QUEUE_DEPTH))));
