@@ -1922,6 +1922,7 @@ module tigress_pb_tb;
     near_behind_late_rest(2);
     near_behind_late_rest(0);
     near_behind_far_packets();
+    near_behind_issuing_far_packets();
     copies_past_full_store();
     far_packet_turned_near();
     late_stream_past_rest(0);
@@ -2201,6 +2202,59 @@ module tigress_pb_tb;
     if (late_count != 0) begin
       fail($sformatf("%0d copies counted late behind far packets", late_count));
     end
+  endtask
+
+  // Follow far packets that are still issuing with a packet due soon
+  // A hundred one-cell packets of three copies, released 900 cycles after they are offered, are
+  // far at TICK_SHIFT 0. The intake takes them about one every two cycles, and each holds the
+  // write stage for two descriptor words, so they are still issuing from the queue when a packet
+  // of one copy, released 16 cycles after it is offered, reaches the enqueue unit right behind
+  // them. Its last beat comes 16 cycles before its due cycle, so it must leave at due + L, the
+  // egress must not idle while it is due, and LATE must stay 0 until the far packets fall due.
+  // Their own copies may be counted late, because they return together.
+  task automatic near_behind_issuing_far_packets();
+    longint due;
+    longint far_due;
+    logic [31:0] late_count;
+    tpb_packet far_item;
+    tpb_packet last;
+    set_timing(0, 0);
+    $display("[%0d] copies: a packet due 16 cycles on behind 100 issuing far packets", current_now);
+    write_register(ADDR_LATE, 32'h0);
+    wait_now(current_now + 1);
+    for (int i = 0; i < 100; i++) begin
+      far_item = packet(1, 64, 3, RELEASE_DELAY, 900);
+      send(far_item);
+    end
+    last = packet(1, 64, 1, RELEASE_DELAY, 16);
+    send(last);
+    strict_idle = 1;
+    while (!last.done) begin
+      cycles(1);
+    end
+    due = tick_of(last.release_time, tick_shift) << tick_shift;
+    if (last.done_now + SPEC_RELEASE_SETTLE > due) begin
+      fail($sformatf("packet %0d due at %0d had its last beat accepted at %0d, too late for the case",
+                     last.id, due, last.done_now));
+    end
+    while (last.copy_start_now < 0 && current_now < due + 200) begin
+      cycles(1);
+    end
+    strict_idle = 0;
+    $display("[%0d] copies: last beat at %0d, due at %0d, copy left at %0d", current_now,
+             last.done_now, due, last.copy_start_now);
+    if (last.copy_start_now != due + SPEC_RELEASE_LATENCY) begin
+      fail($sformatf("packet %0d due at %0d behind 100 issuing far packets left at %0d, expected %0d",
+                     last.id, due, last.copy_start_now, due + SPEC_RELEASE_LATENCY));
+    end
+    read_register(ADDR_LATE, late_count);
+    $display("[%0d] copies: LATE %0d before the far packets fall due", current_now, late_count);
+    if (late_count != 0) begin
+      fail($sformatf("%0d copies counted late before the far packets fell due", late_count));
+    end
+    far_due = tick_of(far_item.release_time, tick_shift) << tick_shift;
+    wait_now(far_due + 16);
+    drain();
   endtask
 
   // Send packets due soon behind a hundred waiting packets
