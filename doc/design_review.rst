@@ -1108,3 +1108,22 @@ names.
      - ``release`` run, short copies past an empty group, random series of
        short copies at each ``TICK_SHIFT`` (up to 5 of 56 rounds failed
        before), a chain past a waiting issue (14 idle cycles before)
+   * - R79
+     - 60 one-cell far packets of one copy, released 370 to 500 cycles after
+       their offer, some of them diverted shortly before their release: a
+       close did not lead into the next group while a diverted copy waited
+       to issue into that group, although the copy's slot lay beyond the
+       lead's slot, and the egress idled a cycle while a copy was due. A near
+       packet waiting to issue held the close in the same way, within the
+       lookahead's group too, and a lead into a group whose first slot was
+       empty landed on that empty slot while copies for the group were in
+       the lookup or write stage.
+     - Moderate
+     - A copy waiting to issue holds back a chain or a lead only when its
+       slot lies strictly between the lookahead and the slot that the close
+       reads. A group's first non-empty slot counts the slots of the copies
+       in the lookup and write stages.
+     - ``release`` run, a chain short of copies waiting to issue (18 idle
+       cycles in 9 rounds before) and a lead short of copies waiting to issue
+       (8 idle cycles in 9 rounds before); an assertion that no close leads
+       past the slot of a copy waiting to issue
