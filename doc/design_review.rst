@@ -1108,6 +1108,21 @@ names.
      - ``release`` run, short copies past an empty group, random series of
        short copies at each ``TICK_SHIFT`` (up to 5 of 56 rounds failed
        before), a chain past a waiting issue (14 idle cycles before)
+   * - R78
+     - 100 one-cell far packets of 3 copies offered back to back at
+       ``TICK_SHIFT`` 0, and right behind them a one-copy packet due 16
+       cycles after its last beat: it left at due + 6. A packet from the
+       queue that could not issue, behind a far packet's second write or the
+       far lists' shift, kept the issue stage, and one that issued while a
+       far packet was in the lookup stage waited there behind that packet's
+       second write, so the near packet due soon lost two cycles.
+     - Moderate
+     - A packet from the queue does not issue while a far packet is in the
+       lookup stage, which costs it no cycle, and while it waits in the
+       issue stage it moves to the hold register for a near packet due
+       soon, as a late rest does.
+     - ``copies`` run, a packet due soon behind issuing far packets (due + 6
+       before)
    * - R79
      - 60 one-cell far packets of one copy, released 370 to 500 cycles after
        their offer, some of them diverted shortly before their release: a

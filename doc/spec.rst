@@ -959,8 +959,8 @@ whole site. The core height is a whole number of 0.27 um rows (1,074), sized at
 RTL freeze for 48% utilization. The
 aspect is 1.023, within the limit of 1 to 1.3. With |cell_area| um\ :sup:`2`
 of cells the starting utilization is 47.9%. The RTL revisions after 72bbf7d
-(see `RTL freeze`_) take 18,870 um\ :sup:`2` at 3728160, which starts at
-53.4%, outside the 0.5 points that the floorplan check allows.
+(see `RTL freeze`_) take 18,785 um\ :sup:`2` at c247615, which starts at
+53.3%, outside the 0.5 points that the floorplan check allows.
 
 Placement
 ---------
@@ -1431,13 +1431,14 @@ The models settled these rules, which the sections above state:
 RTL freeze
 ==========
 
-The RTL is frozen at commit 3728160. It holds the first freeze at e82a413, the
+The RTL is frozen at commit c247615. It holds the first freeze at e82a413, the
 two changes merged at adfb186 (the staging-out ring of design review R28 on top
 of the registered next-slot bit of R29), three fixes of the register block
 (R44 to R46) frozen at 72bbf7d, and the revisions after 72bbf7d, after
-81e6770, after 5887ec6 and after 16f0395 listed below. The first full pass to GDS (run R20 in
-``runs/``) is built from e82a413, the passes R25 to R34 from 72bbf7d, R40 from
-81e6770, R41 from 5887ec6, R42 from 16f0395 and R43 from 3728160. From the freeze on, a
+81e6770, after 5887ec6, after 16f0395 and after 3728160 listed below. The
+first full pass to GDS (run R20 in ``runs/``) is built from e82a413, the
+passes R25 to R34 from 72bbf7d, R40 from 81e6770, R41 from 5887ec6, R42 from
+16f0395, R43 from 3728160 and R45 from c247615. From the freeze on, a
 change to ``rtl/`` needs a reason from a report, a review row or a failing
 test, and its commit message names that reason. The bench, coverage and
 mutants in CI keep running on every commit.
@@ -1687,3 +1688,28 @@ has no store or queue.
        near packet due soon. The queue front's near and write-tick flags are
        registered a cycle ahead, with an assertion beside each.
      - Design review R75, ``copies`` run and ``far_backlog`` run.
+
+.. list-table:: Changes to the RTL from 3728160 to c247615
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Commit
+     - Change
+     - Reason
+   * - a473d25, 11d128f
+     - A copy waiting to issue cancels a chain or a lead only when its slot
+       lies strictly between the lookahead and the slot whose head the close
+       reads. Each test is formed from registers and the calendar's flops,
+       beside the scan, and an assertion checks that no close leads past the
+       slot of a copy waiting to issue.
+     - Design review R79, ``release`` run.
+   * - 705c1b4
+     - A group's first non-empty slot, which a lead beyond the chain takes,
+       counts the slots of the copies in the lookup and write stages.
+     - Design review R79, ``release`` run.
+   * - c247615
+     - A packet from the queue does not issue while a far packet is in the
+       lookup stage, and while it waits in the issue stage for that, for a
+       far packet's second write or for the far lists' shift, it moves to
+       the hold register for a near packet due soon.
+     - Design review R78, ``copies`` run.
