@@ -2257,6 +2257,74 @@ module tigress_pb_tb;
     drain();
   endtask
 
+  // Follow issuing far packets with a packet that the intake holds back until it is nearly due
+  // As near_behind_issuing_far_packets, but the packet of one copy is offered after IDLE empty
+  // cycles, while the far packets hold 28 or more places, so the intake holds its only beat back
+  // and accepts it 13 to 16 cycles before its due cycle. Its release time then lies more than
+  // SPEC_APPEND_CYCLES after its last beat, and nothing is due soon ahead of it, so it must issue
+  // within SPEC_APPEND_CYCLES of that beat, stay out of LATE, and leave by its due cycle plus
+  // L + 2, from the slot of its write tick at the latest. The egress must not idle while it waits.
+  task automatic late_behind_issuing_far_packets(int idle);
+    longint due;
+    longint lead;
+    longint far_due;
+    logic [31:0] late_count;
+    tpb_packet far_item;
+    tpb_packet last;
+    set_timing(0, 0);
+    $display("[%0d] copies: a packet offered after %0d idle cycles behind 100 issuing far packets",
+             current_now, idle);
+    write_register(ADDR_LATE, 32'h0);
+    wait_now(current_now + 1);
+    for (int i = 0; i < 100; i++) begin
+      far_item = packet(1, 64, 3, RELEASE_DELAY, 900);
+      send(far_item);
+    end
+    last = packet(1, 64, 1, RELEASE_DELAY, 16);
+    last.idle_before = idle;
+    send(last);
+    while (!last.done) begin
+      cycles(1);
+    end
+    due = tick_of(last.release_time, tick_shift) << tick_shift;
+    lead = due - last.done_now;
+    while (last.copy_start_now < 0 && current_now < due + 200) begin
+      cycles(1);
+    end
+    read_register(ADDR_LATE, late_count);
+    $display("[%0d] copies: last beat at due - %0d, copy left at due + %0d, LATE %0d", current_now,
+             lead, last.copy_start_now - due, late_count);
+    if (lead <= SPEC_APPEND_CYCLES) begin
+      fail($sformatf("packet %0d due at %0d had its last beat accepted at %0d, too late for the case",
+                     last.id, due, last.done_now));
+    end
+    if (last.copy_start_now < 0 || last.copy_start_now > due + SPEC_RELEASE_LATENCY + 2) begin
+      fail($sformatf("packet %0d due at %0d, last beat at %0d, behind 100 issuing far packets left at %0d",
+                     last.id, due, last.done_now, last.copy_start_now));
+    end
+    if (late_count != 0) begin
+      fail($sformatf("packet %0d with its last beat %0d cycles before its due cycle counted late",
+                     last.id, lead));
+    end
+    far_due = tick_of(far_item.release_time, tick_shift) << tick_shift;
+    wait_now(far_due + 16);
+    drain();
+  endtask
+
+  // Follow issuing far packets with packets held back at the intake
+  // Run one variant with +idle=N, else IDLE 1 to 3, which from this run's start give last beats
+  // 13, 15 and 16 cycles before the due cycle.
+  task automatic run_late_behind_far();
+    int idle;
+    if ($value$plusargs("idle=%d", idle)) begin
+      late_behind_issuing_far_packets(idle);
+    end else begin
+      for (int i = 1; i <= 3; i++) begin
+        late_behind_issuing_far_packets(i);
+      end
+    end
+  endtask
+
   // Send packets due soon behind a hundred waiting packets
   // A hundred one-cell packets of three copies, released 900 cycles on, are far at TICK_SHIFT
   // 2 and take two descriptor writes each at the issue stage. A packet of one copy, released
@@ -4765,6 +4833,7 @@ module tigress_pb_tb;
       "descriptor_wait": watchdog_ns = 85000;
       "far_short": watchdog_ns = 40000;
       "far_backlog": watchdog_ns = 40000;
+      "late_behind_far": watchdog_ns = 60000;
       default: watchdog_ns = 1000;
     endcase
     reference = new();
@@ -4804,6 +4873,7 @@ module tigress_pb_tb;
       "descriptor_wait": run_descriptor_wait();
       "far_short": run_far_short();
       "far_backlog": run_far_backlog();
+      "late_behind_far": run_late_behind_far();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
