@@ -18,27 +18,34 @@ red, reference count, free cells and arbiter dark green, APB registers and
 clock switch dark magenta). runs/r30_routed.png and runs/r26_routed.png show
 the routed layouts of R30 and R26.
 
-**The RTL is frozen at 3728160, which mends the four defects that tests at the block's ports found on 16f0395; its layout (R43) has its placement and clock tree.**
-Each defect has a bench phase that fails on 16f0395 (design review R74 to
-R77). Late, far and discarded packets now wait in a queue of 32 in arrival
-order, so the packet stages behind them never stall, and the queue's front
-goes ahead of near packets not due within 16 cycles of the write tick; a
-late rest from the queue moves aside for a near packet due soon. An ingress
-packet passes a returned or diverted packet that waits for a place. The far
-lists' merge write waits for an empty write stage, so a bound copy is
-written within its slot's tick. A close leads from an empty next slot, and a
-copy waiting to issue holds back only a crossing into its own group. The
-`far_backlog` case, which failed on every earlier freeze, now passes as a
-phase of the `copies` run. The queue takes about 2,500 flops: the
-synthesized cells grew from 16,982 to 18,870 um2, so the frozen outline
-starts at 53.4% against 48%. R43 (runs/r43_revision_pass.rst) lays out
-3728160: its placement ended at -71.7 ps of setup at SS with -91.4 ns in
-all, from -376.6 ps before the repair on the queue's one-hot front read, and
-its tree stage at -83.4 ps (-118.2 ns) with hold at FF met and 7,952 delay
-cells, after 54 minutes. A timing revision that kept the queue's front in
-registers (c3351cd) placed worse, since the front's load then followed the
-issue stage's fire, and was taken back (e7d11fb). The pipeline model was not brought up to the
+**The RTL is frozen at c247615, which mends the two cases that tests at the block's ports found on 3728160; its layout (R45) is not finished, so no layout carries the mends since 72bbf7d.**
+Each case has a bench phase that failed before its mend (design review R78
+and R79). A packet from the queue of late, far and discarded packets no
+longer issues while a far packet is in the lookup stage, and while it waits
+in the issue stage it moves aside for a near packet due soon, so a near
+packet right behind issuing far packets leaves at due + 4. A copy waiting to
+issue holds back a close's chain or lead only when its slot lies strictly
+between the lookahead and the slot whose head the close reads, and a
+group's first non-empty slot counts the copies in the lookup and write
+stages, so the egress no longer idles before a copy beyond a waiting issue.
+The revision of 3728160 before it (design review R74 to R77) keeps the
+packet stages from stalling behind late, far and discarded packets, lets an
+ingress packet pass a returned packet that waits for a place, holds the far
+lists' merge write for an empty write stage, and lets a close lead from an
+empty next slot. The descriptor store's deadlock was mended before it
+(c92d889, 6aa5d99). R45 (runs/r45_revision_pass.rst)
+lays out c247615 on the frozen outline: synthesis 18,785 um2 (53.3%),
+placement -71.0 ps of setup at SS with -82.4 ns in all, from -461.2 ps
+before the repair, and its tree stage -73.1 ps (-90.6 ns) with hold at FF
+met and 7,579 delay cells, after 1 h 36 min. Its global route was running
+when this README was written; the detailed route, the views and `signoff`
+are still to come. A bench run added after the freeze, `late_behind_far`,
+fails on c247615 (see Open below). The pipeline model was not brought up to the
 queue (see the specification's RTL freeze section).
+
+R43 (runs/r43_revision_pass.rst) laid out 3728160 to its clock tree
+(-83.4 ps of setup at SS, hold at FF met); its build folder was lost with
+the machine, and R45 replaces it.
 
 R42 (runs/r42_revision_pass.rst) laid out 16f0395, the timing revision of
 5887ec6: its placement ended at -53.2 ps of setup at SS with -37.8 ns in
@@ -111,9 +118,9 @@ nets (R33, runs/r33_tree_trial.rst); both settings stay off.
 Each row names the run and commit of its figure; runs/ has the records and
 runs/runs.rst the table of runs. The routed layout rows come from the RTL
 frozen at 72bbf7d; the utilization, placement, bench, coverage and mutant
-rows come from the RTL frozen at 3728160, whose changes the specification's
-RTL freeze section lists, in R43 and in `make function` at 7676090, whose
-RTL is 3728160's (the `copies` run's far backlog phase came after it).
+rows come from the RTL frozen at c247615, whose changes the specification's
+RTL freeze section lists, in R45 and in CI's dry run at 529c75c, whose RTL
+is c247615's.
 Rows marked R20 come from the earlier RTL of e82a413 and stand until a whole
 run replaces them.
 
@@ -122,22 +129,22 @@ run replaces them.
 | Whole `signoff` run in `func400`, `func100`, `shift` | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; failed: record (exception counts recorded before R51, renewed since); open: gatesim, rtl, ir, slack, clocks, electrical | release 1.0, `make signoff` at 41f114e (R26's layout) |
 | Setup and hold at SS and FF, routed, extracted | met | `signoff`: setup -88.4 ps at SS in `func400` (259 endpoints, 5.2 ns), output setup -35.4 ps (42 outputs), hold -7.2 ps at FF (12 endpoints); in `func100` setup passes and hold misses by 100.5 ps at FF at the running-status synchronizer (design review R51) | release 1.0, `make signoff` at 41f114e (R26's layout); the same in R26's whole run at eb4514d |
 | Setup and hold, routed, extracted, on the committed flow's layout | met | `signoff --only slack`: setup -236.5 ps at SS in `func400` (234 endpoints, 4.9 ns), output setup -26.5 ps (42 outputs), hold -27.0 ps at FF (128 endpoints); the running-status synchronizer meets hold in `func100` by 3.9 ps at FF | R30, flow of da5779e (routed repair off) |
-| Setup at SS, `func400`, after placement | WNS -47 ps or better | -71.7 ps, -91.4 ns in all (-376.6 ps before the placement's repair step), open; 16f0395: -53.2 ps, -37.8 ns (R42); 5887ec6: -75.3 ps, -99.9 ns (R41); 81e6770: -21.7 ps (R40); 72bbf7d: -0.1 ps (R23) | R43 at 3728160; R42; R41; R40; R23, placement of 0a027c4 |
-| Setup at SS, `func400`, after the clock tree | met | -83.4 ps on the placement estimate, -118.2 ns in all, open; hold at FF met with 7,952 delay cells; 16f0395: -68.2 ps, -72.2 ns, hold at FF -41.9 ps (R42, the hold repair stopped at its buffer limit); R26: -26.4 ps (tree T4) | R43 at 3728160; R42 at 16f0395; R26, 36f88f4 (routed repair off) |
+| Setup at SS, `func400`, after placement | WNS -47 ps or better | -71.0 ps, -82.4 ns in all (-461.2 ps before the placement's repair step), open; 3728160: -71.7 ps, -91.4 ns (R43); 16f0395: -53.2 ps, -37.8 ns (R42); 5887ec6: -75.3 ps, -99.9 ns (R41); 81e6770: -21.7 ps (R40); 72bbf7d: -0.1 ps (R23) | R45 at c247615; R43; R42; R41; R40; R23, placement of 0a027c4 |
+| Setup at SS, `func400`, after the clock tree | met | -73.1 ps on the placement estimate, -90.6 ns in all, open; hold at FF met with 7,579 delay cells; 3728160: -83.4 ps, -118.2 ns (R43); 16f0395: -68.2 ps, -72.2 ns, hold at FF -41.9 ps (R42, the hold repair stopped at its buffer limit); R26: -26.4 ps (tree T4) | R45 at c247615; R43 at 3728160; R42 at 16f0395; R26, 36f88f4 (routed repair off) |
 | Setup and hold at global route, after its repair | met | setup met (+0.002 ps) at SS, hold met by 3.3 ps at FF, no overflow; R34: setup +0.4 ps at SS, hold +1.4 ps at FF, no overflow, 689 hold cells (flow of f1e7edc); R31: setup -64.6 ps at SS, hold -1.5 ps, no overflow (after the slew hook; a fresh route of its database: -147.9 ps, met by a setup repair in a probe) | R26, 36f88f4 (routed repair off); R31, flow of d8a7dab |
 | Core insertion delay and skew at SS | 350 ps, 80 ps | routed: 303.0 to 460.5 ps, skew 157.5 ps (FF: 207.0 to 331.2 ps, skew 124.2 ps); R30 routed: 336.2 to 544.8 ps, skew 208.6 ps; R31 at global route: 325.7 to 462.9 ps, skew 137.2 ps; R20 routed: 341 to 587 ps, skew 213 ps | R26, 36f88f4 (routed repair off); R30, flow of da5779e; skew and insertion script; R31, flow of d8a7dab, `make groute-tree` |
 | Placed cells | about 50,000 | 103,843 after placement, 116,574 after the tree and the global route's repair | R26, 36f88f4 (routed repair off) |
 | SRAM macros | 18 | 18 | R23 |
-| Utilization at the floorplan | 48% | 53.4% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um; 18,870 um2 of cells), open: the RTL revisions grew the synthesized cells; 51.2% at 16f0395 (16,982 um2), 50.9% at 5887ec6 (16,748 um2), 48.8% at 81e6770 (14,952 um2), 47.9% with 72bbf7d's 14,134 um2 | R43 at 3728160; R42; R41; R40; CI's synthesis at 202f691 |
+| Utilization at the floorplan | 48% | 53.3% on the frozen outline (die 301.056 x 294.300 um, core 296.730 x 289.980 um; 18,785 um2 of cells), open: the RTL revisions grew the synthesized cells; 53.4% at 3728160 (18,870 um2), 51.2% at 16f0395 (16,982 um2), 50.9% at 5887ec6 (16,748 um2), 48.8% at 81e6770 (14,952 um2), 47.9% with 72bbf7d's 14,134 um2 | R45 at c247615; R43; R42; R41; R40; CI's synthesis at 202f691 |
 | Detailed route | no violation | none, after 8 passes in 1 h 43 min on eight threads; `signoff` routing passes | R26, 36f88f4 (routed repair off) |
 | Detailed route of the committed flow | no violation | none, after 8 passes in 1 h 53 min on eight threads | R30, flow of da5779e (routed repair off) |
-| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000; late one-cell packets at one a cycle 1.0000 at every `TICK_SHIFT` (0 of 8,000 cycles with `s_axis_tready` low) | bench `workload` and `tick_shift`, 3728160 |
-| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, 3728160 |
-| Far rate at four banks | about 0.75 cells a cycle | 0.729 (packets of several cells; 0.754 before the staging run gained its phases for the input order and the merge write, whose second round holds the write channel; whether the drop comes from those phases or from the merge's hold on the issue stage was not traced); one-cell packets 0.124 a cycle, open | bench `staging` at 3728160; `far_short` at 81e6770 |
+| One cell in, one out per cycle | 0.999 each | 1.0000, 1.0000; late one-cell packets at one a cycle 1.0000 at every `TICK_SHIFT` (0 of 8,000 cycles with `s_axis_tready` low) | bench `workload` and `tick_shift`, c247615 (CI's dry run at 529c75c) |
+| Release to first egress beat | at most 10 cycles, fixed | 4 cycles, jitter 0 | bench `release`, c247615 (CI's dry run at 529c75c) |
+| Far rate at four banks | about 0.75 cells a cycle | 0.729 (packets of several cells; 0.754 before the staging run gained its phases for the input order and the merge write, whose second round holds the write channel; whether the drop comes from those phases or from the merge's hold on the issue stage was not traced); one-cell packets 0.124 a cycle, open | bench `staging` at c247615 (CI's dry run at 529c75c); `far_short` at 81e6770 |
 | 20 rate switches under traffic | no pulse under 470.588 ps, no cell lost or repeated | 20 switches, no pulse under 470.588 ps, 32,175 of 32,175 cells out, none repeated | R24, RTL adfb186; again in release 1.0 at 41f114e |
 | No control output unknown after reset | none | none, both rates (12 checks) | four-state reset script, 72bbf7d |
-| RTL coverage | 90% lines and branches | 99.7% lines, 98.6% branches | `signoff` coverage, 3728160 (`make function` at 7676090) |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (CI's dry run at e7d11fb: 29 of 30, 17 of 20, its equivalence proof of survivor 105 having stopped) | `signoff` mutants, 3728160 (`make function` at 7676090) |
+| RTL coverage | 90% lines and branches | 99.7% lines, 98.7% branches | `signoff` coverage, c247615 (CI's dry run at 529c75c) |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20; survivors 4 and 97 sit in the scheduler's cancel terms that c247615 changed, which by reasoning cannot act (signoff/pending, mutant_survivors); 3728160: 29 of 30, 18 of 20 | `signoff` mutants, c247615 (CI's dry run at 529c75c); 3728160 (`make function` at 7676090) |
 | SLVT share | at most 32% | 3.11% on the final layout (SLVT share script) | release 1.0 at 41f114e |
 | Static IR drop, whole die | at most 3% per rail | 1.51% VDD, 1.67% VSS (`signoff --only ir`, both at the reference-count macro; M8 straps of each rail every lane period); R26's layout: 2.57% VDD, 3.12% VSS | R30, flow of da5779e; release 1.0 at 41f114e |
 | Scan chains flushed on the routed netlist | 16 of 16 | 16 of 16 (21,265 scan flops, 2,895 cycles) | release 1.0 at 41f114e, scan shift script |
@@ -146,7 +153,7 @@ run replaces them.
 
 Closed:
 - The specification, interface, design review and integration notes (doc/),
-  with the RTL freeze at 3728160. The revision from e82a413 to 72bbf7d admits packets by
+  with the RTL freeze at c247615. The revision from e82a413 to 72bbf7d admits packets by
   descriptor headroom (design review R23, R34), shows the staging-out head
   burst through a registered head pointer (R30), widens the outstanding-burst
   count, takes a TIMING write at a core reset, and ignores address bits 1:0
@@ -167,7 +174,10 @@ Closed:
   16f0395 (design review R73) keeps the behaviour, with an assertion on each
   changed term. The revision from 16f0395 to 3728160 (design review R74 to
   R77) mends the four defects that tests at the ports found on 16f0395,
-  each with a bench phase that failed on it. Its layout is open (R43).
+  each with a bench phase that failed on it. The revision from 3728160 to
+  c247615 (design review R78, R79) mends the two cases that tests at the
+  ports found on 3728160, each with a bench phase that failed before its
+  mend. Its layout is open (R45).
 - The outline, fixed in the flow settings at the frozen die and core, which
   the floorplan check in CI compares with the placed design (design review
   R58); the locked limits bound the die's width and height.
@@ -285,18 +295,33 @@ Open (signoff/pending lists each with its figure and cause):
   (design review R38, bench run `far_short`, which fails and is kept out of the
   CI runs).
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
-- The layout of the frozen revision (R43, runs/r43_revision_pass.rst) has
-  its placement and clock tree, at -83.4 ps of setup at SS with -118.2 ns
-  in all; the global route, the detailed route, the views and the whole
-  `signoff` run are still to come, and at R42's pace the global route's
-  setup repair alone would take five hours or more. The layouts of the
-  earlier revisions stop short of the detailed route: R42 (16f0395) in its
-  global route's setup repair, R41 (5887ec6) at its placement and R40
-  (81e6770) at its global route. Until R43 is routed
-  every routed figure above comes from 72bbf7d, and the port defects' mends
-  are not laid out or signed off.
+- The layout of the frozen revision (R45, runs/r45_revision_pass.rst) is
+  not finished: its placement ends at -71.0 ps of setup at SS and its tree
+  stage at -73.1 ps with hold at FF met; its global route, whose setup
+  repairs now take the worst tenth of the failing endpoints, was running
+  when this README was written, and the detailed route (about three hours
+  or more at this size), the views and the whole `signoff` run are still to
+  come. The layouts of the earlier revisions
+  stop short of the detailed route: R43 (3728160) after its clock tree, R42
+  (16f0395) in its global route's setup repair, R41 (5887ec6) at its
+  placement and R40 (81e6770) at its global route. So every routed figure
+  above comes from 72bbf7d, the port defects' mends since then (among them
+  the descriptor store's deadlock, c92d889 and 6aa5d99) are not laid out or
+  signed off, and the committed views in `views/` are R26's, whose LEF has
+  a die of 293.760 um where the frozen outline has 294.300 um.
+- A packet whose last beat comes 13 to 15 cycles before its due cycle, behind
+  far packets issuing from the queue, is filed as late at the tick stage,
+  joins the back of the queue and leaves about 50 cycles after its due cycle
+  while the egress idles (`late_behind_far`, a bench run that fails on
+  c247615 and is kept out of the CI runs). This breaks the specification's
+  append bound of 12 cycles after the last beat; it was found after the
+  freeze and is not mended.
+- A near packet due soon still waits behind a packet from the queue that the
+  descriptor cache, the far lists' merge hold or the write stage's ready
+  holds in the issue stage (`near_behind_stalled_queue`); no bench phase
+  measures it.
 - The revisions' logic raised the starting utilization on the frozen outline
-  to 53.4% against 48% (`floorplan_utilization`, which the floorplan check
+  to 53.3% against 48% (`floorplan_utilization`, which the floorplan check
   reports as open): the revision from 81e6770, whose largest part is the
   waiting store of 32 packets, added about 1,800 um2 of cells to 81e6770's
   14,952 um2, the timing revision 234 um2 more, and the queue of late, far
@@ -308,9 +333,11 @@ Open (signoff/pending lists each with its figure and cause):
   contention while the bench's reference does not, and descriptor_wait at seeds 3, 9 and 10, on its bound of 16
   cycles for an ingress stall during a walk, which the egress's hold of one
   bank for 15 or 30 cycles exceeds, as it does with 16f0395's RTL.
-- Three mutants survive the draw of 3728160 (signoff/pending,
-  mutant_survivors): 18 and 92, as on earlier freezes, and 96, which is
-  equivalent by the store's select terms. The hold that a copy in the
+- Five mutants survive the draw of c247615 (signoff/pending,
+  mutant_survivors): 18 and 92, as on earlier freezes, 96, which is
+  equivalent by the store's select terms, and 4 and 97 in the scheduler's
+  cancel terms for a copy waiting to issue, which by reasoning cannot act
+  while the bound holds; no phase answers them. The hold that a copy in the
   lookup stage puts on the close of the slot in service is reached by no
   run.
 - A bench draft of far packets at `TICK_SHIFT` 0 with delays of 200 to 320 cycles, above the rated far rate, idled the egress and sent far copies out of order. It was put down to traffic that the reference does not model and dropped, but a far packet that waits in the issue stage for a far-list shift could also hold back the near packets behind it; this is not yet decided.
@@ -334,7 +361,7 @@ You need the installed tools of this machine: OpenROAD-flow-scripts
 KLayout and the sign-off command `signoff`, which judges every result.
 `make model` also needs Rumur (`apt-get install rumur`).
 
-The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), in 18.2 minutes on 15 beside four `signoff` checks (da5779e), in 36.3 minutes on 15 beside a flow run on eight (d8a7dab, on a new machine), in 33.2 minutes on 15 there (f3527e3), in 18.6 minutes on 15 beside a flow run on eight (4a85a32), in 16.1 minutes there (df6db99), in 23.6 minutes on 15 (b0d3a6e, the freeze at 5887ec6), in 53.1 minutes on six beside a flow run on eight (b22777d, the freeze at 16f0395), and in 47.1 minutes on six beside the same flow run (b7556af, with the four new bench phases). A dry run at e7d11fb, the freeze at 3728160, on six threads beside a probe, passed in 67.4 minutes (coverage 99.7% and 98.7%, mutants 29 of 30 and 17 of 20); the commits after it change only documents and run records. It runs the bench, coverage and
+The test command, which CI runs, is `make ci`. From a clean clone with an empty HOME it passed in 16.6 minutes on 15 threads (commit ef11236), in 21.7 minutes on six (b69ceff), in 40.1 minutes on four beside a detailed route (998ad5d), in 17.2 minutes on eight (8d3cd87), in 14.7 minutes on 15 (cfbbd4e), in 18.2 minutes on 15 beside four `signoff` checks (da5779e), in 36.3 minutes on 15 beside a flow run on eight (d8a7dab, on a new machine), in 33.2 minutes on 15 there (f3527e3), in 18.6 minutes on 15 beside a flow run on eight (4a85a32), in 16.1 minutes there (df6db99), in 23.6 minutes on 15 (b0d3a6e, the freeze at 5887ec6), in 53.1 minutes on six beside a flow run on eight (b22777d, the freeze at 16f0395), and in 47.1 minutes on six beside the same flow run (b7556af, with the four new bench phases). A dry run at e7d11fb, the freeze at 3728160, on six threads beside a probe, passed in 67.4 minutes (coverage 99.7% and 98.7%, mutants 29 of 30 and 17 of 20); the commits after it change only documents and run records. A dry run at 529c75c, the freeze at c247615, on six threads beside a layout on eight, passed in 88.2 minutes (coverage 99.7% and 98.7%, mutants 28 of 30 and 17 of 20); the commits after it add the bench run `late_behind_far`, which is not among CI's runs, and change documents and run records. It runs the bench, coverage and
 the mutants under `signoff`, synthesizes and places the design, runs
 `signoff`'s early checks on the placed database, and checks the floorplan rules.
 
