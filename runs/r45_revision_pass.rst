@@ -46,10 +46,13 @@ Figures
        -73.1 ps with -90.6 ns in all, 158,275 cells of 23,463
        um\ :sup:`2` (58.7%), 7,579 hold cells, 7.6% SLVT
    * - Global route and its repairs
-     - running when this record was written (from 11:11 UTC)
-     - the route's first pass left overflow, and it was in its extra
-       iterations to remove it (13 of at most 30 after 20 minutes); no
-       figure yet
+     - route 26 min; the repairs were running when this record was
+       written (from 11:37 UTC)
+     - after extra iterations to remove the first pass's overflow, no
+       overflow; 2,366,213 um of wire (R42: 2,192,367); M2 46.3% and M3
+       47.6% used (R42: 43.8% and 42.5%), M4 37.8%, M6 38.7%; the flow's
+       slew and capacitance repair was half through the nets after
+       6 min; no slack figure yet
 
 The global placement's worst path now starts at the issue stage's far flag
 and runs through the stall terms that c247615 adds to the issue stage's
@@ -100,8 +103,10 @@ release time, R43's worst, is 7 ps behind the worst.
 
 The global route stage (``make grt``) starts from the tree stage's kept
 database, with its setup repairs held to the worst tenth of the failing
-endpoints (``GROUTE_TNS_END_PERCENT``). Whether that cap ends the stage in
-time and what slack it leaves are not yet known. Not run yet: the detailed
+endpoints (``GROUTE_TNS_END_PERCENT``). Its route ended with no overflow,
+but with M2 and M3 about three points fuller than R42's, which the
+detailed route will feel. Whether the repair cap ends the stage in time and
+what slack it leaves are not yet known. Not run yet: the detailed
 route, the finish, the views and every routed ``signoff`` check. Each starts
 from the last stage's kept database.
 

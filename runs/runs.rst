@@ -452,7 +452,7 @@ measurement.
      - 21,544
    * - R45 pass of the RTL frozen at c247615 (runs/r45_revision_pass.rst)
      - c247615
-     - clock tree (global route running at this row's commit)
+     - clock tree (global route: no overflow; its repairs running at this row's commit)
      - -73.1 (tree); -71.0 (after the placement's repair); -461.2 (before it)
      - -90.6 (tree); -82.4 (placed)
      - 0.0 (FF, tree, 7,579 hold cells); -10.0 (FF, before the tree)

@@ -37,8 +37,9 @@ empty next slot. The descriptor store's deadlock was mended before it
 lays out c247615 on the frozen outline: synthesis 18,785 um2 (53.3%),
 placement -71.0 ps of setup at SS with -82.4 ns in all, from -461.2 ps
 before the repair, and its tree stage -73.1 ps (-90.6 ns) with hold at FF
-met and 7,579 delay cells, after 1 h 36 min. Its global route was running
-when this README was written; the detailed route, the views and `signoff`
+met and 7,579 delay cells, after 1 h 36 min. Its global route ended with
+no overflow (2,366,213 um of wire) and its repairs were running when this
+README was written; the detailed route, the views and `signoff`
 are still to come. A bench run added after the freeze, `late_behind_far`,
 fails on c247615 (see Open below). The pipeline model was not brought up to the
 queue (see the specification's RTL freeze section).
@@ -297,9 +298,9 @@ Open (signoff/pending lists each with its figure and cause):
 - Placed cells are about twice the plan's estimate (runs/r01, runs/r19).
 - The layout of the frozen revision (R45, runs/r45_revision_pass.rst) is
   not finished: its placement ends at -71.0 ps of setup at SS and its tree
-  stage at -73.1 ps with hold at FF met; its global route, whose setup
-  repairs now take the worst tenth of the failing endpoints, was running
-  when this README was written, and the detailed route (about three hours
+  stage at -73.1 ps with hold at FF met; its global route ended with no
+  overflow, and its repairs, whose setup repairs now take the worst tenth
+  of the failing endpoints, were running when this README was written, and the detailed route (about three hours
   or more at this size), the views and the whole `signoff` run are still to
   come. The layouts of the earlier revisions
   stop short of the detailed route: R43 (3728160) after its clock tree, R42
